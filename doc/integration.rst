@@ -1,0 +1,135 @@
+.. ----------------------------------------------------------------------
+.. integration.rst  Notes for chip integration of the tile
+.. ----------------------------------------------------------------------
+
+======================================
+nanning-llr tile integration notes
+======================================
+
+The tile ``llr_tile`` is an L-shaped hard block that terminates eight PCS
+links and connects them to the crossbar of the switch. It contains eight
+copies of the hardened partition ``llr_port``. The switch places sixteen
+tiles. The ports and registers are specified in the nanning-llr link-layer
+tile interface, and the design in the nanning-llr link-layer tile
+specification.
+
+1  Hand-off views
+=================
+
+The views below are handed over for each level. The Makefile builds them from
+a clean checkout into the level's build folder (``build/llr_port/`` and
+``build/llr_tile/``), none of them is committed, and sign-off reads the same
+files.
+
+=====================  =====================================================
+View                   Content
+=====================  =====================================================
+GDS                    Final layout, with the partitions merged into the tile
+LEF                    Abstract with pins, obstructions and power pins
+Liberty                Timing views at the slow, typical and fast corners
+Netlist                Final Verilog netlist after routing and scan
+SPEF                   Extracted parasitics per corner
+SDC                    Constraints per mode, ``func`` and ``shift``, kept in
+                       ``constraints/``
+=====================  =====================================================
+
+The Liberty views are written in one session per corner, from an SDC without
+a driving cell on the clock port, so a view carries no other corner's clock
+arrival. The memory macros inside have typical views only, and every figure
+that rests on them is an estimate.
+
+2  Pins and outline
+===================
+
+The tile's pins sit on the edges below.
+
+=================================  ==========================================
+Pins                               Edge
+=================================  ==========================================
+pcs0 to pcs5                       Outer south edge
+pcs6, pcs7                         Outer west edge
+xbi*, xbe* of ports 3 to 5         Horizontal inner edge of the notch
+xbi*, xbe* of ports 0 to 2, 6, 7   Vertical inner edge of the notch
+xbc_ret                            Vertical inner edge of the notch
+reg_*, rclk, rrst_n                North edge of the west leg, above the top
+                                   logic region
+=================================  ==========================================
+
+The crossbar ingress stage fills the notch, so the crossbar pins face it
+directly. Inside the tile each partition has its PCS pins on its south edge
+(receive west, transmit east) and all other pins on its north edge, facing the
+spine. The outline and the slot size are fixed at the first synthesis (the
+specification, section 13).
+
+3  Clocks and resets
+====================
+
+The tile takes the clocks below. Each clock is buffered inside the tile from
+its pin, so the integrator drives one pin per clock.
+
+=====  ========  ===========  ==============================================
+Pin    func      shift        Notes
+=====  ========  ===========  ==============================================
+clk    1.0 ns    10 ns        Port budgets count from the mean clock arrival
+                              at the tile's registers
+rclk   5.0 ns    10 ns        Asynchronous to clk
+=====  ========  ===========  ==============================================
+
+``rst_n`` and ``rrst_n`` are asynchronous and synchronized inside the tile.
+``rst_n`` must be held low for at least 8 clk cycles and ``rrst_n`` for at
+least 4 rclk cycles (20 ns). The crossbar ingress stage must be reset from the
+same ``rst_n`` as the tile, so that its queues are empty when the credit pool
+restarts at its capacity. The register requester should be reset with
+``rrst_n``. Either reset may be applied alone, and the tile recovers as the
+interface description states in section 7.
+
+4  Scan
+=======
+
+The tile has 37 scan chains on ``scan_in[36:0]`` and ``scan_out[36:0]``,
+four per partition and five in the top, with one clock per chain (bit 36 is
+the rclk chain). Shift runs at 100 MHz on both clocks with ``scan_en`` = 1.
+``scan_en`` must be 0 in functional operation.
+
+5  Power
+========
+
+The tile is fed on M8 and M9 from bumps over its area. The partitions use M1
+to M6 and bring power up on M6, the top routes signals on M1 to M7 and straps
+power on M7 over the partitions. The static IR-drop limit of 3% per rail is
+shared as 0.6% inside a partition and 2.4% in the top, from the bumps down.
+To keep the top's share, the bumps must be at 40 um or less per rail over
+the replay stores (the east part of each partition), where the macros draw
+about 4 W/mm2. The memory power used for the drop analysis is 4 mW per
+``fakeram_256x64`` and 3 mW per ``fakeregfile_64x64``, 41 mW per partition.
+
+6  Crossbar obligations
+=======================
+
+The crossbar must keep the following rules, which the tile relies on for
+correct delivery and for its credit count:
+
+* Staging. It holds each port's provisional flits in a staging buffer of two
+  codewords (32 flits) outside its VL queues, keyed by ``xbi{p}_cw_id``. On a
+  good status it moves the codeword's flits in order into their VL queues,
+  and on a failed status it drops them. A flit of a failed codeword never
+  occupies a VL entry.
+* Egress. It offers a flit of VL v on ``xbe{p}_*`` only in a cycle in which
+  ``xbe{p}_ready[v]`` is 1 at the tile, at most one flit per cycle.
+* Returns. It pulses bit 4p+v of ``xbc_ret`` once for every VL-v entry freed
+  that a flit of port p occupied, and never for a dropped flit.
+* Reset. It is reset from the tile's ``rst_n``.
+
+The PCS neighbour must send codewords as 17 consecutive groups with at least
+17 cycles from sof to sof, fill the parity of every transmitted codeword, and
+discard a partial codeword cut by a core reset. Its transmit pull pattern is
+free, but the replay latency holds only with at most one idle cycle between
+pulls.
+
+7  Known limitations
+====================
+
+The design is not yet signed off, and the RTL is not frozen. The slot size,
+the tile outline and the spine height are still estimates until the first
+synthesis and the first global route of the tile. The IR-drop figures are
+estimates until sign-off measures them at both levels.

@@ -1,0 +1,467 @@
+.. ----------------------------------------------------------------------
+.. interface.rst  Ports, timing and registers of the tile
+.. ----------------------------------------------------------------------
+
+==========================================
+nanning-llr link-layer tile interface
+==========================================
+
+The tile ``llr_tile`` connects eight PCS links to the switch crossbar and to
+a register requester. Each link is served by one partition ``llr_port``.
+Everything below is seen at the ports of these two modules. The design behind
+it is described in the nanning-llr link-layer tile specification.
+
+1  Ports of llr_tile
+====================
+
+1.1  Link ports
+---------------
+
+Each port p (0 to 7) has the ports below, with the index right after the
+interface prefix (``pcs3_rx_data``, ``xbi3_flit``, ``xbe3_ready``). All are
+synchronous to clk.
+
+=========================  ====  =====  =====================================
+Port                       Dir   Width  Meaning
+=========================  ====  =====  =====================================
+pcs{p}_rx_valid            in    1      A symbol group is on pcs{p}_rx_data
+pcs{p}_rx_sof              in    1      The group is group 0 of a codeword
+pcs{p}_rx_data             in    160    16 symbols of 10 bits
+pcs{p}_tx_ready            in    1      The PCS pulls the slot shown
+pcs{p}_tx_valid            out   1      A slot is shown (1 out of reset)
+pcs{p}_tx_sof              out   1      The slot shown is slot 0
+pcs{p}_tx_data             out   160    The slot shown
+xbi{p}_valid               out   1      A provisional flit is in the beat
+xbi{p}_vl                  out   2      Its VL
+xbi{p}_flit                out   128    The flit
+xbi{p}_cw_id               out   1      Codeword identifier (section 3.3)
+xbi{p}_cw_valid            out   1      A codeword status is in the beat
+xbi{p}_cw_good             out   1      1 good, 0 failed
+xbi{p}_ready               in    1      The crossbar takes the beat shown
+xbe{p}_valid               in    1      An egress flit is offered
+xbe{p}_vl                  in    2      Its VL
+xbe{p}_flit                in    128    The flit
+xbe{p}_ready               out   4      Per VL, a flit of that VL may be
+                                        offered
+=========================  ====  =====  =====================================
+
+1.2  Shared ports
+-----------------
+
+The tile's shared ports are listed below. No other port begins with ``pcs``,
+``xb`` or ``reg_``.
+
+=============  ====  =====  =====  ========================================
+Port           Dir   Width  Clock  Meaning
+=============  ====  =====  =====  ========================================
+clk            in    1             Core clock
+rst_n          in    1      async  Core reset, active low
+rclk           in    1             Register clock
+rrst_n         in    1      async  Register reset, active low
+scan_en        in    1             Scan shift enable
+scan_in        in    37            Scan chain inputs (section 8)
+scan_out       out   37            Scan chain outputs (section 8)
+xbc_ret        in    32     clk    Bit 4p+v: the crossbar frees one VL-v
+                                   entry that port p's flits used
+reg_req        in    1      rclk   Four-phase request
+reg_write      in    1      rclk   1 write, 0 read
+reg_addr       in    10     rclk   Word address
+reg_wdata      in    32     rclk   Write data
+reg_ack        out   1      rclk   Four-phase acknowledge
+reg_rdata      out   32     rclk   Read data, valid while reg_ack is 1
+=============  ====  =====  =====  ========================================
+
+2  Ports of llr_port
+====================
+
+The partition's ports are listed below. All are synchronous to clk. Inputs
+are registered at the partition edge, except ``rst_n``, which comes from a
+register in the top, and every output comes straight from a register.
+
+=============  ====  =====  ================================================
+Port           Dir   Width  Meaning
+=============  ====  =====  ================================================
+clk            in    1      Core clock
+rst_n          in    1      Synchronous reset, active low
+scan_en        in    1      Scan shift enable
+scan_in        in    4      Scan chain inputs
+scan_out       out   4      Scan chain outputs
+pcs_rx_valid   in    1      As pcs{p}_rx_valid
+pcs_rx_sof     in    1      As pcs{p}_rx_sof
+pcs_rx_data    in    160    As pcs{p}_rx_data
+pcs_tx_ready   in    1      As pcs{p}_tx_ready
+pcs_tx_valid   out   1      As pcs{p}_tx_valid
+pcs_tx_sof     out   1      As pcs{p}_tx_sof
+pcs_tx_data    out   160    As pcs{p}_tx_data
+xbi_valid      out   1      A provisional flit is in the beat
+xbi_vl         out   2      Its VL
+xbi_flit       out   128    The flit
+xbi_cw_id      out   1      Codeword identifier
+xbi_cw_valid   out   1      A codeword status is in the beat
+xbi_cw_good    out   1      1 good, 0 failed
+xbi_ready      in    1      The ingress slice has room for a beat
+xbe_valid      in    1      An egress flit arrives
+xbe_vl         in    2      Its VL
+xbe_flit       in    128    The flit
+xbe_ready      out   4      Per VL, a flit of that VL may be sent
+crd_req        out   20     Bits [5v+4:5v], new credits wanted on VL v
+                            this cycle (0 to 16)
+crd_gnt        in    20     Bits [5v+4:5v], credits granted on VL v this
+                            cycle (0 to 16)
+csr_req        in    1      One-cycle register request
+csr_write      in    1      1 write, 0 read
+csr_addr       in    5      Register address in the port
+csr_wdata      in    32     Write data
+csr_ack        out   1      One-cycle acknowledge
+csr_rdata      out   32     Read data, valid with csr_ack, 0 for a write
+=============  ====  =====  ================================================
+
+3  Interface timing
+===================
+
+3.1  Budgets
+------------
+
+Every port except the clocks and resets is timed against its clock with the
+external delays below, at the slow and fast corners.
+
+===================================  =====  =================  ==============
+Ports                                Clock  External delay     Driver, load
+===================================  =====  =================  ==============
+pcs*                                 clk    0 to 350 ps        BUFx4, 5 fF
+xbi*, xbe*, xbc_ret                  clk    0 to 450 ps        BUFx4, 5 fF
+reg_*                                rclk   0 to 2.5 ns        BUFx4, 5 fF
+===================================  =====  =================  ==============
+
+3.2  PCS receive
+----------------
+
+A codeword arrives as 17 consecutive groups with ``pcs_rx_valid`` = 1. The
+first has ``pcs_rx_sof`` = 1. Group c carries symbols 16c to 16c+15, symbol
+16c+k in bits [10k+9:10k]. Between codewords ``pcs_rx_valid`` may be 0 for
+any number of cycles. A sof must come at least 17 cycles after the previous
+one, and ``pcs_rx_valid`` must stay 1 for all 17 groups. Otherwise the
+behaviour is not specified. Groups that arrive after a reset and before the
+first sof are ignored. The receive path has no backpressure.
+
+3.3  PCS transmit
+-----------------
+
+Out of reset the port always shows a slot, with ``pcs_tx_valid`` = 1. Slots
+run from 0 to 16 and ``pcs_tx_sof`` is 1 on slot 0. The PCS pulls the slot
+shown by setting ``pcs_tx_ready`` = 1, and the next slot is shown in the
+following cycle. The slot shown may change until it is pulled, so the PCS must
+take ``pcs_tx_data`` in the pull cycle only. Until the pull, the following may
+change:
+
+* In slots 0 to 15, the flit and the whole tag. An empty slot can gain a flit,
+  a new flit can give way to a replayed one, and the acknowledge and credit
+  fields follow the receive side.
+* In slot 16, the control symbol (bits [9:0]).
+
+The slot index, and so ``pcs_tx_sof``, changes only on a pull. Bits [159:10]
+of slot 16 are always 0, and the PCS encoder fills them with parity. The pull
+pattern is free. The replay latency figure assumes at most one idle cycle
+between pulls.
+
+3.4  Crossbar ingress (xbi)
+---------------------------
+
+A beat is a cycle in which ``xbi_valid`` or ``xbi_cw_valid`` is 1. It carries
+a provisional flit, a codeword status, or both. All flits of a codeword come
+in earlier beats than its status. A status of codeword C may share a beat with
+a flit of codeword C+1, never with a flit of C. Beats keep their order from
+the partition to the tile.
+
+The codeword identifier toggles once for every codeword that has at least one
+flit taken. In a beat with a flit only, ``xbi_cw_id`` is the flit's codeword.
+In a beat with a status, ``xbi_cw_id`` is the status's codeword, and a flit in
+the same beat belongs to the other identifier. A status is sent only for a
+codeword of which at least one flit was taken.
+
+At the partition, a beat is transferred in a cycle with ``xbi_ready`` = 1.
+``xbi_ready`` is a registered room signal, and the port never waits on it. A
+flit whose beat is not taken is dropped, and its codeword is forced to fail.
+A status is never dropped. Up to two wait in the port's status queue and are
+sent in order.
+
+At the tile, ``xbi{p}_*`` is an ordinary valid and ready interface behind a
+two-entry skid buffer. A beat is shown unchanged until the cycle in which
+``xbi{p}_ready`` = 1, and it is transferred in that cycle. Flit slot 0 of a
+codeword reaches ``xbi{p}_flit`` 42 cycles after its sof on
+``pcs{p}_rx_data`` when the buffer is empty and the crossbar takes every beat.
+
+The crossbar must keep the staging contract below:
+
+* It holds each port's provisional flits, by codeword identifier, in a staging
+  buffer of two codewords (32 flits) outside its VL queues.
+* On a good status it moves that codeword's flits, in order, into their VL
+  queues. On a failed status it drops them.
+* A flit of a failed codeword never occupies a VL entry. Credits cover VL
+  entries only.
+
+3.5  Crossbar egress (xbe)
+--------------------------
+
+The crossbar may set ``xbe{p}_valid`` = 1 with VL v only in a cycle in which
+``xbe{p}_ready[v]`` = 1 at the tile. Such a flit is always taken, and there is
+no other handshake. At most one flit per cycle is offered on a port. Flits of
+one VL leave on the link in the order offered. ``xbe{p}_ready`` comes from a
+register in the top, and the offered flit is registered in the top and again
+at the partition edge. Every bit of ``xbe{p}_ready`` is 0 while the link is
+not UP, during a replay, and in reset.
+
+3.6  Crossbar returns (xbc_ret)
+-------------------------------
+
+Bit 4p+v of ``xbc_ret`` is 1 for one cycle for every VL-v entry that a flit
+of port p freed in the crossbar. Several bits may be 1 in one cycle, up to one
+per port and VL. The crossbar returns only entries that accepted flits
+occupied, never one for a dropped flit. The tile registers ``xbc_ret`` at its
+edge. A return for a port and VL with no credit out is ignored.
+
+3.7  Credit request and grant
+-----------------------------
+
+Inside the tile, each partition asks the pool for credits on ``crd_req`` and
+receives them on ``crd_gnt``. A request of k credits on VL v in one cycle adds
+k to that port's pending demand on v. The top grants up to 16 credits per port
+and VL per cycle, at the earliest three cycles after the request, and may
+split a demand over several cycles. Every credit requested is granted once,
+when the pool covers it. The port adds each grant to its advertised total.
+
+4  Credits
+==========
+
+Each VL v has a pool of crossbar ingress entries shared by the eight ports.
+Its capacity is POOL_CAP[v] (default 1024). Each port has a reserve of
+POOL_RESERVE entries on each VL (default 32), and the rest, POOL_CAP[v] minus
+8 x POOL_RESERVE (default 768), is shared. The credits out for port p on VL v
+are those granted to p minus the entries returned for p on ``xbc_ret``. A
+grant comes from the port's reserve while its reserve is not used up, and from
+the shared part otherwise. A return first frees a shared entry of that port,
+then a reserved one. Because every port keeps its own reserve on every VL, one
+congested port cannot take the whole pool and stop the others.
+
+A port advertises credits to its peer as a running total per VL, modulo 256,
+in the tag. The peer may send (total minus new flits sent) new flits on that
+VL. At link INIT each port requests its initial window W per VL (register
+INIT_WINDOW, default 128), so with the defaults eight ports take 32 reserved
+and 96 shared entries each and use the whole pool. After that, a port requests
+one credit for every flit forwarded in an accepted codeword, to refill the
+window.
+
+The unspent credits are kept through INIT. When a session is cleared, the
+credits advertised but not used by the peer, U[v], stay granted. The new
+session starts its advertised total at U[v] and requests max(0, W - U[v]), so
+a peer reset leaks nothing. After a core reset the pool returns to its
+capacity with nothing out.
+
+5  Register port
+================
+
+5.1  Four-phase handshake
+-------------------------
+
+The register port runs on rclk and is registered in the rclk domain. An access
+is a four-phase handshake:
+
+1. The requester sets ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises
+   ``reg_req``. It keeps them stable while ``reg_req`` is 1.
+2. The tile performs the access and raises ``reg_ack``. For a read,
+   ``reg_rdata`` is valid and stable while ``reg_ack`` is 1.
+3. The requester drops ``reg_req``.
+4. The tile drops ``reg_ack``. The requester may raise the next request once
+   it has seen ``reg_ack`` low.
+
+The access crosses to clk and back through two-flop synchronizers, so its
+duration is not fixed. An access to a port register reaches the partition as
+a one-cycle ``csr_req`` with ``csr_write``, ``csr_addr`` and ``csr_wdata``
+valid in that cycle. The partition answers with exactly one ``csr_ack``, 1 to
+4 cycles later, with ``csr_rdata`` valid in that cycle. The top sends a port
+no new request before the acknowledge of the last.
+
+5.2  Register map
+-----------------
+
+The tile's registers are listed below by word address. Bits not listed read
+0 and ignore writes.
+
+=====================  ==============  ====  =====  ===========  ==============
+Address                Name            Type  Bits   Reset        Content
+=====================  ==============  ====  =====  ===========  ==============
+0x000                  ID              RO    31:0   0x4C4C5201   Tile identifier
+0x001                  SCRATCH         RW    31:0   0            Free for
+                                                                 software
+0x004 + v              POOL_CAP[v]     RW    10:0   1024         Pool capacity
+                                                                 of VL v
+0x008                  POOL_RESERVE    RW    7:0    32           Reserve per
+                                                                 port and VL
+0x00C + v              POOL_FREE[v]    RO    10:0   768          Shared entries
+                                                                 free on VL v
+0x100 + 32p + r        port p, r       *     *      *            Register r of
+                                                                 port p
+=====================  ==============  ====  =====  ===========  ==============
+
+The registers of each port, at address r (``csr_addr``), are listed below.
+
+=======  ====================  ====  =====  ======  ===========================
+r        Name                  Type  Bits   Reset   Content
+=======  ====================  ====  =====  ======  ===========================
+0x00     LINK_STATE            RO    1:0    0       0 INIT, 1 INIT_DONE, 2 UP
+0x01     CW_GOOD               RO    31:0   0       Codewords accepted with no
+                                                    error
+0x02     CW_CORRECTED          RO    31:0   0       Codewords accepted after
+                                                    correction
+0x03     CW_FAILED             RO    31:0   0       Codewords failed by the
+                                                    decoder or by rollback
+0x04     CW_FORCED             RO    31:0   0       Codewords forced to fail
+0x05     FLIT_DUPLICATE        RO    31:0   0       Duplicate flits dropped
+0x06     ACK_DROPPED           RO    31:0   0       ACKs and NAKs dropped as
+                                                    out of window
+0x07     NAK_SENT_CODEWORDS    RO    31:0   0       Codewords sent with at
+                                                    least one NAK
+0x08     NAK_ACCEPTED          RO    31:0   0       NAKs that started or
+                                                    restarted a replay
+0x09     NAK_IGNORED           RO    31:0   0       NAKs ignored as naming an
+                                                    unsent flit
+0x10     INIT_WINDOW           RW    8:0    128     Initial credit window W
+0x11     SCRATCH               RW    31:0   0       Free for software
+=======  ====================  ====  =====  ======  ===========================
+
+Every received codeword counts in exactly one of CW_GOOD, CW_CORRECTED,
+CW_FAILED and CW_FORCED. The counters are 32 bits wide and wrap. An access to
+an unmapped address completes, a read returns 0 and a write is ignored. A
+write to a read-only register is ignored. POOL_FREE reads POOL_CAP[v] minus
+8 x POOL_RESERVE minus the shared entries out, and 0 when that is negative. It
+reads 768 with the default values once the pool has settled, two cycles after
+reset.
+
+INIT_WINDOW must be at most 255, because credit totals are carried modulo 256.
+POOL_CAP and POOL_RESERVE are meant to be written after a core reset and
+before any link is UP. A write takes effect in the pool within two cycles.
+Credits already out stay out and count against the new sizes.
+
+6  Where requests meet
+======================
+
+The outcome of every case in which two requests meet on one address or
+resource is listed below.
+
+======================================  ======================================
+Case                                    Outcome
+======================================  ======================================
+Register write and hardware update of   The write wins. The counters are
+one register in one cycle               read-only, so no count is lost to a
+                                        write.
+Register read and counter update in     The order is free. The read returns
+one cycle                               the value before or after the update,
+                                        and the update is kept.
+Write to INIT_WINDOW and a session      The order is free. The next session
+clear in one cycle                      clear uses the new value.
+Write to POOL_CAP or POOL_RESERVE       Credits out stay out. Shared grants
+with credits out                        stop while the shared part is
+                                        exhausted.
+Demands of several ports on one VL in   Reserve parts are always granted. The
+one cycle                               shared parts are granted in
+                                        round-robin order while the pool
+                                        covers them. The first port that goes
+                                        short comes first in the next round,
+                                        or the port after it if it got part.
+Grant and return for one port and VL    Both count in that cycle.
+in one cycle
+A status and a flit in one beat         The status is codeword C's, the flit
+                                        codeword C+1's. The crossbar applies
+                                        the status to C and stages the flit
+                                        under C+1.
+A flit beat not taken at the            The flit is dropped, its codeword is
+partition                               forced to fail and CW_FORCED counts.
+                                        A status follows if an earlier flit
+                                        of that codeword was taken.
+Status queue full when a codeword       The codeword forwards no flit, is
+would forward its first flit            forced to fail and counts. No status
+                                        is sent for it.
+A NAK during a replay of the same VL    The replay restarts from the new
+                                        NAK's number.
+A NAK during a replay of another VL     The new VL's first flit takes the
+                                        next flit slot. The rest of it follows
+                                        the replay in progress.
+NAKs for several VLs in one codeword    First flits in VL order 0 to 3, one
+                                        slot each, then the rest of each VL in
+                                        turn.
+NAK naming an unsent flit               Ignored and counted in NAK_IGNORED.
+                                        This covers a number equal to next_seq
+                                        now or at the staging read.
+A staged read and a new-flit write on   The read goes first. The write waits
+one bank                                in a one-flit buffer and is performed
+                                        in the next cycle in which the bank is
+                                        free. A read of an address whose write
+                                        is waiting returns the waiting flit.
+Replayed and new flits for one slot     The replayed flit is sent. New
+                                        transmission pauses until every
+                                        replay has ended.
+A pull and a change of the slot shown   The PCS receives the slot as shown in
+in one cycle                            the pull cycle.
+Core reset during a register access     The access waits and completes once
+                                        after the reset. One already
+                                        performed but not acknowledged on
+                                        rclk is performed again.
+Register reset during a register        The access is abandoned, and whether
+access                                  it was performed is not defined.
+Core reset during a received codeword   The codeword is lost. The port waits
+                                        for the next sof.
+Core reset during a sent codeword       The codeword is cut. After the reset
+                                        the port starts again at slot 0, and
+                                        the PCS discards the partial
+                                        codeword.
+Core reset with flits in the slices     The slices empty. The crossbar, reset
+or the crossbar                         from the same input, empties too.
+======================================  ======================================
+
+7  Resets
+=========
+
+The two reset inputs are asynchronous and active low. The minimum low times
+are listed below. Their derivation is in the nanning-llr link-layer tile
+specification, section 2.3.
+
+=======  ======================  ===========================================
+Input    Minimum low time        Released inside the tile
+=======  ======================  ===========================================
+rst_n    8 clk cycles (8 ns)     4 or 5 clk cycles after the input rises
+rrst_n   4 rclk cycles (20 ns)   2 or 3 rclk cycles after the input rises
+=======  ======================  ===========================================
+
+While the core is in reset, ``pcs*_tx_valid``, ``xbi*_valid``,
+``xbi*_cw_valid`` and ``xbe*_ready`` are 0, and ``pcs*_rx_*``,
+``pcs*_tx_ready``, ``xbi*_ready``, ``xbe*_valid`` and ``xbc_ret`` are ignored.
+No access completes on the register port. After the reset, every port is in
+link state INIT, the pool is at its capacity and the registers hold their
+reset values. The register front end is not reset by ``rst_n``.
+
+While the register front end is in reset, ``reg_ack`` is 0 and ``reg_req`` is
+ignored. The core side is not reset by ``rrst_n``. After the reset, the front
+end takes a request once it has seen the core's acknowledge low, two or three
+rclk cycles later, so a request raised in the first cycle after the reset
+completes normally.
+
+8  Test ports
+=============
+
+Scan runs in mode ``shift`` with ``scan_en`` = 1 and both clocks at 10 ns. In
+mode ``func``, ``scan_en`` must be 0. Every flop is on a chain, and each chain
+holds flops of one clock. The tile's chains are listed below.
+
+==============  ==========================================================
+scan_in bit     Chain
+==============  ==========================================================
+4p + c          Partition p, chain c (c = 0 to 3), clk
+32 to 35        Top, clk
+36              Top, rclk
+==============  ==========================================================
+
+``scan_out`` has the same order. The partition's ``scan_in[3:0]`` and
+``scan_out[3:0]`` are its four chains. In the RTL the chains do not exist yet,
+so the partition's ``scan_out`` and the top's own bits are tied to 0, and the
+chains are stitched in the layout. Clock gates pass the clock while
+``scan_en`` is 1.

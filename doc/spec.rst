@@ -1,0 +1,782 @@
+.. ----------------------------------------------------------------------
+.. spec.rst  Specification of the nanning-llr link-layer tile
+.. ----------------------------------------------------------------------
+
+=========================================
+nanning-llr link-layer tile specification
+=========================================
+
+1  Design
+=========
+
+The tile terminates eight links of the switch. Each link runs at 106.25 Gb/s
+over two PAM4 lanes and arrives from a PCS neighbour as RS(272,257) codewords
+over GF(2^10). The codewords carry 128-bit flits on four data virtual lanes
+(VL 0 to 3) under link-level retry, with credit flow control per VL. The tile
+is built on ASAP7 and runs at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
+
+The design has two levels, listed below.
+
+============  ============  ============================================  =============
+Level         Module        Contents                                      Planned cells
+============  ============  ============================================  =============
+Partition     ``llr_port``  One link: decoder, ack unit, transmit path    26,000
+                            and replay store. Hardened once and placed
+                            eight times as ``u_port0`` to ``u_port7``.
+Top           ``llr_tile``  Crossbar slices, credit pool and arbiter,     14,000
+                            register port, clock and reset distribution
+============  ============  ============================================  =============
+
+Every partition holds eleven memory macros, so the tile holds 88. The top
+holds none. The macros are listed below. Their views are typical only, so
+sign-off derates them by 10%.
+
+==============  =====================  =======  ============  ============
+Use             Macro                  Count    Size (um)     Read access
+==============  =====================  =======  ============  ============
+Delay line      ``fakeregfile_64x64``  3        8.36 x 28.0   218 ps
+Replay store    ``fakeram_256x64``     8        16.72 x 42.0  218 ps
+==============  =====================  =======  ============  ============
+
+The 256x128 shape (``fakeram_256x128``) is withdrawn because it failed
+qualification at the slow corner. Nothing instantiates it, and the kit set-up
+script removes its views from the run-time copy of the platform, so no step of
+the flow can bind it. Each macro sits behind a wrapper (``llr_ram_256x64``,
+``llr_rf_64x64``), and so do the clock gates (``llr_clock_gate``) and the
+synchronizers (``llr_sync_2ff``, ``llr_reset_sync``).
+
+The sizing parameter is ``CHIEN_POSITIONS`` (P), the number of codeword
+positions that the Chien search covers per cycle. It is a localparam in
+``rtl/llr_params.vh`` and is 16. No parameter is overridden at any instance.
+
+2  Clocks, resets and modes
+===========================
+
+2.1  Clocks and modes
+---------------------
+
+The tile has two clocks, listed below. The SDC clock names equal the port
+names.
+
+=========  ======  ==========  ==========  ===============================
+Clock      Port    ``func``    ``shift``   Logic
+=========  ======  ==========  ==========  ===============================
+Core       clk     1.0 ns      10 ns       ``llr_port``, most of the top
+Register   rclk    5.0 ns      10 ns       Register port front end
+=========  ======  ==========  ==========  ===============================
+
+The two clocks are asynchronous to each other. Signals cross between them only
+in the register port, through two-flop synchronizers. The two sign-off modes
+are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both clocks run
+at 100 MHz. Every flop is a scan flop in the layout, and each chain holds flops
+of one clock only, so no lockup latch is needed. Clock gates are ASAP7 ICG
+cells with their test enable tied to ``scan_en``.
+
+2.2  Reset structure
+--------------------
+
+The core reset ``rst_n`` and the register reset ``rrst_n`` are asynchronous,
+active-low inputs. Each is sampled by a two-flop synchronizer of its own clock
+(``llr_reset_sync``), so the reset is asserted and released synchronously.
+The synchronized core reset then passes two more register stages and drives
+the ``rst_n`` of every partition and the top's core logic from one register,
+so every core register enters and leaves reset in the same cycle. Every
+register of the design has a synchronous reset or none. Datapath registers
+without reset always sit behind a valid bit that is reset. A clock gate passes
+the clock while its domain is in reset, so gated registers are reset too.
+
+2.3  Minimum reset lengths
+--------------------------
+
+A reset input must be held low for at least the lengths below.
+
+=========  =====================  =========================================
+Input      Minimum low time       Derived need
+=========  =====================  =========================================
+rst_n      8 clk cycles (8 ns)    6 cycles
+rrst_n     4 rclk cycles (20 ns)  4 cycles
+=========  =====================  =========================================
+
+The need is derived from three terms. First, the reset path inside the tile
+is four clk cycles long for the core (two synchronizer flops and two pipeline
+stages) and two rclk cycles for the register front end. Second, an edge of the
+input that falls inside the first flop's setup and hold window may resolve
+either way, which can cost one cycle at the start of the internal reset.
+Third, logic outside the tile is reset from the same input, and the tile's
+internal reset must overlap that logic's reset by at least one cycle, so that
+both start empty together. For the core, that logic is the crossbar ingress
+stage, whose queues must be empty when the credit pool restarts at its
+capacity. For the register port, it is the register requester. The worst case
+is outside logic that follows the input with no delay and leaves reset as soon
+as the input rises. The tile's internal reset must then begin at least one
+cycle before the input rises, so the need is the path length plus two cycles.
+That is 6 clk cycles for ``rst_n`` and 4 rclk cycles for ``rrst_n``. The core
+minimum of 8 cycles keeps two cycles of margin.
+
+2.4  What each reset alone does
+-------------------------------
+
+A core reset alone has the following effects:
+
+* Every partition returns to link state INIT with empty pipelines. The replay
+  store's contents become unused.
+* The ingress and egress slices empty, the credit pool returns to its
+  capacity and the core register file returns to its reset values.
+* ``pcs*_tx_valid``, ``xbi*_valid``, ``xbi*_cw_valid`` and every bit of
+  ``xbe*_ready`` are 0 while the core is in reset. ``xbc_ret`` and PCS input
+  are ignored.
+* The register front end on rclk is not reset. A request that is pending
+  waits and completes once after the core reset ends. A request that the core
+  had performed before the reset but whose acknowledge had not yet crossed to
+  rclk is performed again. That is harmless because no register has a read
+  side effect and a repeated write leaves the same value.
+
+A register reset alone has the following effects:
+
+* The rclk front end returns to idle with ``reg_ack`` = 0.
+* The core side drops its acknowledge when it sees the request low.
+* The front end takes no new request until it has seen the core's acknowledge
+  low through its synchronizer. That synchronizer resets to 1 (busy), so a
+  stale acknowledge is never taken for a new one. A request raised in the first
+  rclk cycle after the reset ends is therefore taken two or three rclk cycles
+  later and completes normally.
+* An access that was in progress is abandoned. Whether the core performed it
+  is not defined.
+
+3  Receive path
+===============
+
+3.1  Units
+----------
+
+The receive path decodes each codeword and forwards its flits cut-through.
+Its units are listed below in data-flow order.
+
+==================  =========================================================
+Unit                Function
+==================  =========================================================
+Input register      Captures 16 symbols per cycle from ``pcs_rx_data``
+Syndrome            15 accumulators S0 to S14, each fed by all 160 input bits
+                    through constant multipliers, two final stages
+Delay line          Three ``fakeregfile_64x64`` side by side, 192 bits by 64
+                    entries, one entry written per input cycle
+Key equation        Inversionless Berlekamp-Massey, one iteration per cycle,
+                    14 iterations, then one more discrepancy on S14
+Error evaluator     Computed on the key-equation multipliers in one cycle
+Chien and Forney    P positions per cycle, three pipeline stages
+Correction          XORs the error values into the delay-line read data
+Ack unit            Sequence check per VL, forwarding, acceptance, ACK and
+                    NAK generation, rollback
+==================  =========================================================
+
+3.2  Cycle table
+----------------
+
+Cycle 0 is the cycle in which symbol group 0 (``pcs_rx_sof`` = 1) is on
+``pcs_rx_data``. The tile adds no register on this path, so the same numbers
+hold at the tile's ``pcs{p}_rx_data``. The events of one codeword are listed
+below.
+
+=========================================================  ===============
+Event                                                      Cycle
+=========================================================  ===============
+Group g in the input register                              g + 1
+Syndromes S0 to S14 final and registered                   20 at the latest
+Key equation, 14 iterations                                21 to 34
+S14 check (15th discrepancy) and error evaluator           35
+Chien load                                                 36
+Chien and Forney, three stages, group 0                    37 to 39
+Correction, group c on the decoder output                  40 + c
+Flit slot s on the partition's ``xbi_flit``                41 + s
+Flit slot 0 on the tile's ``xbi{p}_flit``                  42
+Status applied in the ack unit (acceptance, A)             57
+Status beat on the partition's ``xbi``, earliest           58
+=========================================================  ===============
+
+The acceptance cycle A is exactly 57 cycles after the codeword's sof
+(ACCEPT_OFFSET). Pointer registers of the ack unit hold their new values from
+A + 1. The decoder takes one codeword every 17 cycles at most, so a new sof
+comes at least 17 cycles after the previous one. ``pcs_rx_valid`` is 1 on all
+17 cycles of a codeword and may be 0 for any number of cycles between
+codewords. A sof less than 17 cycles after the previous one is a protocol
+error of the PCS, and the behaviour is then not specified.
+
+3.3  Decoder to link layer
+--------------------------
+
+Inside the partition, the decoder (``llr_decoder``) hands each corrected group
+to the link layer. Its outputs are listed below. All come from registers.
+
+==========================  =====  =====  ==================================
+Port                        Dir    Width  Meaning
+==========================  =====  =====  ==================================
+dec_valid                   out    1      A corrected group is on dec_data
+dec_index                   out    5      Group index 0 to 16
+dec_data                    out    160    Corrected group (uncorrected if the
+                                          codeword fails)
+dec_status_valid            out    1      One-cycle status of the codeword
+                                          whose group 16 was the last group
+dec_status_good             out    1      1 for no error or corrected
+dec_status_corrected        out    1      1 when errors were corrected
+==========================  =====  =====  ==================================
+
+For a codeword whose sof is on ``pcs_rx_data`` in cycle 0, group c is on
+``dec_*`` in cycle 40 + c (c = 0 to 16) and the status in cycle 57. The link
+layer checks group c's tag in cycle 40 + c and registers the beat, so flit
+slot c is on ``xbi_flit`` in cycle 41 + c.
+
+4  Code
+=======
+
+The code is RS(272,257) over GF(2^10), with the field built on the primitive
+polynomial x^10 + x^3 + 1 and alpha = 2. It has n = 272, k = 257 and 15 parity
+symbols. The generator is g(x) = (x - alpha^0)(x - alpha^1) ... (x - alpha^14),
+so the syndromes are S_j = r(alpha^j) for j = 0 to 14. The code corrects t = 7
+symbol errors and has distance 16. It is shortened from length 1023, so only
+the 272 positions of the codeword are valid error locations.
+
+Symbols are numbered by transmission order. Symbol index i (0 to 271) is the
+coefficient of x^(271-i), so the first symbol sent has the highest degree.
+Group c carries indices 16c to 16c+15, and symbol 16c+k occupies data bits
+[10k+9:10k]. Indices 0 to 256 are information symbols and 257 to 271 are
+parity. The groups of a codeword are used as follows.
+
+=========  =================  ===============================================
+Group      Bits               Content
+=========  =================  ===============================================
+0 to 15    [127:0]            Flit of slot c
+0 to 15    [159:128]          Link tag of slot c (section 5)
+16         [9:0]              Control symbol (information symbol 256)
+16         [159:10]           Parity symbols 257 to 271
+=========  =================  ===============================================
+
+On transmit, the port puts 0 in the parity bits, and the encoder in the PCS
+transmit path fills them outside the tile.
+
+A codeword fails when any of the following holds:
+
+* The degree of the error locator exceeds 7.
+* The number of roots found among the 272 valid positions differs from that
+  degree.
+* The discrepancy of a 15th Berlekamp-Massey step, on S14, is not zero.
+
+The 14 iterations use S0 to S13 only. Without the S14 check, a pattern of
+eight symbol errors can yield a locator of degree 7 with seven valid roots and
+be miscorrected. With it, every locator that passes generates all 15
+syndromes, so a pattern that passes is the only one of weight 7 or less with
+those syndromes, and every pattern of eight errors is detected. A codeword with
+no error is good, a codeword corrected is corrected (and counts as good), and
+any other is failed.
+
+5  Link format
+==============
+
+5.1  Link tag
+-------------
+
+Bits [159:128] of each flit slot form the link tag. Its fields are state
+rather than events, so a later good codeword restores whatever a failed one
+lost. The fields are listed below, with bit numbers within the tag.
+
+========  ==================================================================
+Bits      Field
+========  ==================================================================
+[11]      Slot valid: a flit is in this slot
+[10:9]    Slot VL
+[8:0]     Slot sequence number
+[23]      Acknowledge kind: 0 ACK, 1 NAK
+[22:21]   Acknowledge VL, always the slot index modulo 4
+[20:12]   Acknowledge sequence number
+[31:24]   Credit total of the acknowledge VL, modulo 256
+========  ==================================================================
+
+The acknowledge field rotates over the VLs, so each VL is refreshed four times
+per codeword. ACK(v, n) says that every flit of VL v up to and including n is
+accepted (n is the receiver's committed expected number minus 1). After INIT
+the expected number is 0, so the ACK reads ACK(v, 511). NAK(v, n) says that
+flit n of VL v is missing and acknowledges up to n - 1. A NAK is carried only
+in slots 0 to 3 (slot v for VL v) and is repeated in every codeword until a
+good codeword commits flit n of VL v. Every other slot carries an ACK.
+
+The credit total is the running count, modulo 256, of credits granted to the
+peer on that VL in the current link session. Sequence numbers are nine bits,
+and at most 256 flits per VL are unacknowledged, so every number within the
+window is unambiguous.
+
+5.2  Control symbol
+-------------------
+
+The control symbol of group 16 carries the sender's link state, as listed
+below.
+
+==========  =================================================================
+Bits        Content
+==========  =================================================================
+[1:0]       Link state: 0 INIT, 1 INIT_DONE, 2 UP (3 is reserved and read
+            as INIT)
+[9:2]       0
+==========  =================================================================
+
+5.3  Window and credit sizes
+----------------------------
+
+At line rate a codeword arrives every 25.6 ns, so one VL can receive 0.625
+flits per cycle. A credit goes once around a loop before it can be used again.
+The loop holds the flit's codeword up to acceptance (57 cycles), the grant by
+the pool, the next tag of that VL on transmit, one codeword at the peer's pull
+rate and the peer's own 57 cycles to acceptance. Without the PCS and the line
+it is estimated at about 170 cycles, or about 106 flits at line rate. The
+initial window of 128 per VL covers it with about 35 cycles to spare for the
+PCS and the line. The replay store holds 256 flits per VL, the whole sequence
+window, so a flit stays in its bank until it is acknowledged. The default pool
+capacity of 1024 per VL equals eight initial windows.
+
+6  Receive rules
+================
+
+6.1  Forwarding
+---------------
+
+The ack unit keeps the state below for each VL v.
+
+=========  ===================================================================
+State      Meaning
+=========  ===================================================================
+CE[v]      Committed expected sequence number
+TE[v]      Tentative expected sequence number
+NP[v]      NAK pending
+CA[v]      Credits advertised to the peer, running total
+FR[v]      Flits received in the session, for the unspent credits at INIT
+=========  ===================================================================
+
+Each flit slot is checked as it leaves correction, before its codeword's
+status is known, as follows:
+
+* While the link is not UP, the slot is ignored and nothing is forwarded.
+* A slot with its valid bit set, VL v and sequence number s is forwarded on
+  ``xbi`` when s equals TE[v], and TE[v] is incremented.
+* When s lies behind TE[v], in the 255 numbers before it modulo 512, the flit
+  is a duplicate. It is dropped and counted, and no NAK is due.
+* Any other s lies ahead. The flit is dropped and the codeword marks a gap on
+  v, so a NAK is due on v at acceptance if the codeword is good.
+
+6.2  Acceptance
+---------------
+
+At cycle A, a codeword that is good or corrected and not otherwise failed is
+committed, as follows:
+
+* CE takes the value of TE as it stands for this codeword.
+* Its tags (ACK, NAK and credit totals) are applied to the transmit side. The
+  credit totals take effect one cycle later.
+* One pool credit per forwarded flit is requested on ``crd_req``.
+* NP[v] is set where a gap was marked and cleared where CE[v] passed the
+  number of the pending NAK.
+* Status good is sent.
+
+A codeword that fails in the decoder, is forced to fail, or is failed by
+rollback sends status failed, if any of its flits was taken, and its tags are
+ignored. A decoder or forced failure rolls TE back to CE on every VL, sets NP
+on every VL, and marks failed by rollback every later codeword whose checks
+started against the rolled-back pointers. A codeword failed by rollback alone
+causes no rollback and sets no NP. Without that rule, one failed codeword
+would fail every following codeword received back to back.
+
+After a rollback, the hold rule applies: TE stays at CE and no flit is
+forwarded until slot 0 of the next codeword whose slot 0 arrives after the
+rollback.
+
+A codeword is forced to fail in two cases: a flit's beat is not taken on
+``xbi`` (the ingress slice has no room), or the status queue is full when the
+codeword would forward its first flit. In the second case the codeword
+forwards no flit.
+
+6.3  Counters
+-------------
+
+Each port counts the events below. Every counter is 32 bits wide and wraps.
+The nanning-llr link-layer tile interface gives their addresses in section
+5.2.
+
+================================  ============================================
+Counter                           Counts
+================================  ============================================
+CW_GOOD                           Codewords accepted with no error
+CW_CORRECTED                      Codewords accepted after correction
+CW_FAILED                         Codewords failed by the decoder
+CW_FORCED                         Codewords forced to fail
+FLIT_DUPLICATE                    Duplicate flits dropped
+ACK_DROPPED                       ACKs and NAKs dropped as out of window
+NAK_SENT_CODEWORDS                Codewords sent with at least one NAK
+NAK_ACCEPTED                      NAKs that started or restarted a replay
+NAK_IGNORED                       NAKs ignored as naming an unsent flit
+================================  ============================================
+
+7  Transmit rules
+=================
+
+7.1  Egress and credits
+-----------------------
+
+Flits from the crossbar enter an egress queue of four entries, shared by the
+VLs. Every flit in it already has a credit and window room, so no flit waits
+behind another. The port sets ``xbe_ready[v]`` only when all of the following
+hold:
+
+* The credits on v exceed the VL-v flits queued and possibly in flight.
+* The window room on v (256 minus the unacknowledged flits) exceeds the same
+  count.
+* The queue has room for every flit possibly in flight.
+* No replay is in progress, and the link is UP.
+
+The partition counts every cycle in which it showed ``xbe_ready[v]`` = 1 as a
+possible flit in flight, until that flit could have arrived. The credit
+available on v is the peer's credit total for v minus the new flits sent on v,
+modulo 256. Replayed flits use no new credit.
+
+7.2  Framer
+-----------
+
+The port always shows a slot on ``pcs_tx_data`` once out of reset. The slot
+index runs from 0 to 16, and ``pcs_tx_sof`` is 1 on slot 0. When the PCS pulls
+(``pcs_tx_ready`` = 1), the next slot is shown in the following cycle. A flit
+slot carries, in priority order, a replayed flit, a new flit from the egress
+queue, or nothing (slot valid 0). The slot shown may change until it is
+pulled. A new flit receives its sequence number, and is written into its VL
+bank at that number, when it is pulled. Every slot's acknowledge and credit
+fields carry the receive side's committed state at that time (section 5.1).
+Slot 16 carries the control symbol and zero parity.
+
+7.3  ACK and NAK
+----------------
+
+Each VL has an ack pointer (the oldest unacknowledged flit) and a next
+sequence number. An acknowledge is applied only from a good codeword, at its
+acceptance, as follows:
+
+* ACK(v, n) is valid when n lies in [ack_ptr - 1, next_seq - 1] modulo 512.
+  The ack pointer then becomes n + 1.
+* NAK(v, n) is valid when n lies in [ack_ptr, next_seq] modulo 512.
+* A NAK is ignored when n equals next_seq, or equals next_seq as it stood when
+  the staging read for that NAK was made. Either way the flit was unsent when
+  the NAK was formed, and its bank entry holds an older flit.
+* Any other valid NAK sets the ack pointer to n and starts a replay of v from n
+  to next_seq - 1. New transmission pauses until every replay has ended. A NAK
+  that arrives during a replay of the same VL restarts it from its own n.
+* An ACK or NAK that is not valid is dropped and counted.
+
+7.4  Staged replay read
+-----------------------
+
+The replay read starts ahead of acceptance. When a provisional NAK tag leaves
+correction (cycle 40 + v for slot v), the named flit is read from its VL bank
+into that VL's staging register, together with next_seq[v] as it stands. There
+are four staging registers of 128 bits. At acceptance, the staged flit moves
+to the transmit output register, where it is shown from A + 1. On a failed
+codeword it is dropped.
+
+When one codeword NAKs several VLs, the first flit of each VL is sent in VL
+order 0 to 3, one slot each, and then the rest of each VL in turn.
+
+8  Link initialization
+======================
+
+Each port runs the link state machine below. Only the control symbols of good
+codewords move it.
+
+============  ===============  =====================  ========================
+State         Sends            Peer state seen        Next state
+============  ===============  =====================  ========================
+INIT          INIT             INIT or INIT_DONE      INIT_DONE, session
+                                                      cleared
+INIT_DONE     INIT_DONE        INIT_DONE or UP        UP
+UP            UP               INIT                   INIT_DONE, session
+                                                      cleared
+============  ===============  =====================  ========================
+
+A core reset puts the port in INIT. In INIT the port forwards nothing, returns
+no credit and sends no flit. Flits and credits flow only in UP.
+
+Clearing the session sets every sequence number, ack and replay pointer,
+CE, TE, NP, the credit totals in both directions and FR to 0, so the expected
+and next numbers are 0. The replay store's contents become unused. The unspent
+credits U[v] = CA[v] - FR[v], as they stood, are kept. The new session's
+advertised total starts at U[v], and the port requests max(0, W - U[v]) from
+the pool, where W is the initial window (register INIT_WINDOW, default 128).
+The request goes out as pulses of at most 16 credits per VL per cycle. A peer
+reset therefore leaks nothing from the pool.
+
+9  Replay store
+===============
+
+Each VL has its own bank of two ``llr_ram_256x64`` macros, holding the low and
+high halves of the flit. The address is the sequence number's bits [7:0], so
+a bank holds 256 flits, the whole window. The replay capacity and latency are
+those of the withdrawn 256x128 bank.
+
+The macros are single-port, which is enough because a bank sees at most one
+access per cycle, for the following reasons:
+
+* New transmission pauses during a replay, so replay reads and new-flit writes
+  never compete.
+* A staged read takes the bank ahead of a new-flit write. The write then waits
+  in a one-flit write buffer and is performed in the next cycle in which its
+  bank is free.
+* A bank is read by staging at most once per received codeword, since slot v
+  carries the NAK of VL v, and received codewords are at least 17 cycles
+  apart. A run of new flits of one VL ends at the latest at the control slot
+  (every 17 pulls), so the buffer is empty before that bank's next staged read.
+
+Every read returns the flit last written at its address, including one still
+waiting in the write buffer.
+
+10  Latency
+===========
+
+10.1  FEC latency
+-----------------
+
+The FEC latency (figure ``fec_latency_cycles``) is measured on codewords whose
+slot 0 is forwarded. It is the cycle of that flit on ``xbi{p}_flit`` minus the
+cycle of the sof on ``pcs{p}_rx_data``. A codeword whose slot 0 is dropped
+(for example under the hold rule) leaves its first flit later and would
+measure the drop rather than the decoder, so it is not counted. The budget at
+the tile is listed below.
+
+=================================================  ======
+Step                                               Cycles
+=================================================  ======
+Input register                                     1
+Syndrome accumulation of 17 groups                 17
+Syndrome final stages                              2
+Key equation, 14 iterations                        14
+S14 check and error evaluator                      1
+Chien load                                         1
+Chien and Forney                                   3
+Correction                                         1
+Partition output register                          1
+Ingress slice in the top                           1
+Total, against the limit of 44                     42
+=================================================  ======
+
+The figure is 42 at the tile when the ingress slice is empty and the crossbar
+takes every beat.
+
+10.2  Replay latency
+--------------------
+
+The replay latency (figure ``replay_latency_cycles``) is measured for every
+accepted NAK, that is one not ignored, in codeword C. It is the cycle in which
+the first replayed flit is pulled (``pcs_tx_ready`` = 1 while that slot is
+shown) minus the cycle sof(C) + 57. The bench cannot see acceptance, so the
+measurement counts from that fixed offset. When one codeword NAKs several VLs,
+the figure is taken for its first replayed flit, and the other VLs follow one
+slot each.
+
+The staged flit is shown from A + 1. A legal pull pattern pulls one slot per
+``pcs_tx_ready`` cycle and leaves at most one idle cycle between pulls. Its
+worst case around a NAK is an idle cycle, the last flit slot, the control slot
+and another idle cycle, which delivers the flit by A + 5, against the limit of
+5.
+
+11  Throughput
+==============
+
+The decoder takes one codeword every 17 cycles, which is 2720 bits in 17 ns or
+160 Gb/s. The line delivers 106.25 Gb/s, one codeword every 25.6 ns, so the
+decoder keeps a margin of 1.5. In general the interval is max(17,
+ceil(272 / P)) cycles. At P = 11 it is 25 cycles, or 108.8 Gb/s, which still
+clears line rate, and at P = 10 it would not.
+
+The figure ``rx_line_gbps`` is the sum over the codewords decoded of 2720 bits,
+divided by the elapsed time in ns, per port, and the minimum over the ports is
+reported. The bench measures it in the sustained workload with all eight ports
+loaded, against a limit of at least 106.25. The measured value is recorded
+with the run in the run table.
+
+12  Size
+========
+
+12.1  Estimates
+---------------
+
+The planned size is 26,000 cells per partition and 14,000 for the top. The
+unit costs from the GF(2^10) constant-multiplier matrices put the partition
+near 40,000 cells at P = 16. The main contributors are listed below.
+
+==========================================  ================
+Unit                                        Estimate (cells)
+==========================================  ================
+Syndrome unit                               9,000
+Chien and Forney bank at P = 16             9,000
+Error evaluator as a separate unit          5,600
+==========================================  ================
+
+The error evaluator runs on the key-equation multipliers in one more cycle,
+which saves about 5,000 cells and brings the estimate to about 35,000.
+
+12.2  Choosing CHIEN_POSITIONS
+------------------------------
+
+P may lie between 11 and 16 and still clear line rate. The rule is to set P,
+after the first synthesis, to the value whose cell count comes nearest the
+planned size, and to correct the planned size when even that value misses it.
+The slot and the tile outline are then derived from the corrected size
+(section 13). A smaller P shrinks only the Chien and Forney bank, by about 560
+cells per position, and adds a gearbox that aligns P-position groups to
+16-symbol entries. P = 11 would save at most about 2,800 cells before the
+gearbox, which cannot bring an estimate of 35,000 near 26,000. P therefore
+stays at 16, the only value that the RTL builds, and the planned size is
+corrected to the first synthesis count.
+
+12.3  Size at first synthesis
+-----------------------------
+
+*This subsection is completed from the first synthesis run in the run table.*
+
+The sign-off ceilings are 52,000 cells for ``llr_port`` and 28,000 for the
+top's own logic, twice the planned sizes. Each
+partition holds exactly eleven macros with 6,320 um2 of macro area (three of
+234 um2 and eight of 702 um2).
+
+13  Floorplan
+=============
+
+13.1  Partition
+---------------
+
+The partition is a rectangle at 50% starting utilization, counting cells and
+macros over the core area. Its height follows from its cell count N as
+
+    area = (N x 0.155 um2 + 6,320 um2) / 0.5
+
+with a width of 115 um. The average cell area of 0.155 um2 is the plan's
+figure for this logic mix. At 26,000 cells the slot is about 115 um by 180 um,
+and at 36,000 about 115 um by 205 um. The slot is fixed from the first
+synthesis count.
+
+The macros are placed from the data flow. The PCS pins are on the south edge,
+receive in the west half and transmit in the east half. The crossbar, credit,
+register, clock, reset and scan pins are on the north edge, ingress above the
+decoder and egress above the replay store. The receive logic runs north from
+the receive pins to the ingress pins, and the transmit logic runs south from
+the egress pins to the transmit pins. The macro signal pins are all on one
+side edge (M4), so the placement is as follows:
+
+* The delay line stands at the west edge as a column of three register files
+  from the northwest corner down, mirrored so that their pins face east toward
+  the correction stage.
+* The replay store stands at the east edge as two columns of four RAMs, 168 um
+  high, from the southeast corner up. The west column is mirrored, so the two
+  columns face each other across a channel of about 12 um. The channel holds
+  the read multiplexer and the transmit output registers, which keeps the
+  replay read (access, wire and VL multiplexer in one cycle) short. The banks
+  run from VL 0 in the south to VL 3 in the north, with the low halves in the
+  west column and the high halves in the east column. The store is about
+  45.4 um wide.
+
+The north edge holds, from west to east, the ingress pins over the west 40% of
+the width, then the credit, register, clock, reset and scan pins, and the
+egress pins above the replay store. Pins use M4 on the side edges and M5 on
+the north and south edges.
+
+13.2  Tile
+----------
+
+The tile is L-shaped, a rectangle with its northeast quarter notched out for
+the crossbar ingress stage. It holds nine slots of partition size, as listed
+below.
+
+=====================  ==================================  ==================
+Row                    Slots, west to east                 Orientation
+=====================  ==================================  ==================
+South leg              ``u_port0`` to ``u_port5``          N, PCS pins on the
+                                                           tile's south edge
+West leg, above the    ``u_port6``, ``u_port7``, top       FS, PCS pins face
+spine                  logic region                        north and route to
+                                                           the west edge
+=====================  ==================================  ==================
+
+At the planned slot the bounding box is 750 um wide (six slots of 115 um and
+five channels of 12 um) and about 480 um high (two rows of 180 um, the spine
+of 60 um, and edge bands for pin escape and the power ring). The west leg is
+three slots and two channels wide, 369 um, so the notch is about 381 um wide.
+The outline is derived again from the slot fixed at first synthesis, before it
+joins the limits.
+
+A horizontal spine about 60 um high runs the full width between the rows. It
+carries the clock trunk and the crossbar buses. The buses of ports 3 to 5
+leave on the notch's horizontal edge, and those of ports 0 to 2, 6 and 7 on
+its vertical edge, beside the top logic region. Near ports 0, 1, 6 and 7 the
+spine carries about 1,450 wires against a horizontal track supply of about
+1,510, so the first global route of the tile decides the spine height. Plain
+channels between partitions in a row are 12 um at most.
+
+The tile's pins are on these edges:
+
+* PCS links on the outer south edge (ports 0 to 5) and the outer west edge
+  (ports 6 and 7).
+* Crossbar ingress, egress and returns on the two inner edges of the notch.
+* The register port on the west leg's north edge, above the top logic region.
+
+13.3  Layers and power
+----------------------
+
+Partitions route on M1 to M6 and bring their power pins out on M6. The top
+routes on M1 to M7, runs power straps over the partitions on M7, and feeds
+power on M8 and M9 from bumps over the tile.
+
+The static IR-drop limit is 3% per rail, shared as 0.6% inside a partition and
+2.4% in the top, since the drops of the two levels add. The split follows from
+the replay store. Each partition draws 41 mW in its macros (eight RAMs at 4 mW
+and three register files at 3 mW), and the 32 mW of the replay store fall on
+about 7,600 um2, about 4 W/mm2. With bumps at 50 um per rail, the top's drop
+over the replay columns was estimated at 3.4%, while the partition needs less
+than 0.5%. In a mesh fed at points, the drop scales with the square of the
+feed pitch, so bumps at 40 um or less per rail over the replay stores, with
+dense M7 straps there, bring the top's drop to about 3.4% x (40/50)^2 = 2.2%,
+within 2.4%. The partition's share of 0.6% keeps a margin over its 0.5%. These
+figures are estimates until sign-off measures both levels.
+
+14  Sign-off structure
+======================
+
+Sign-off runs on two levels, ``llr_port`` and ``llr_tile``, in the two modes
+``func`` and ``shift``. The partition is signed off alone, and the tile with
+the partition's views. The limits of each level are the specification's and
+are not relaxed. They are listed below.
+
+=================================  ==================  ====================
+Limit                              ``llr_port``        ``llr_tile``
+=================================  ==================  ====================
+Cell ceiling                       52,000              28,000 (top logic)
+Core clock period, func            1.0 ns              1.0 ns
+Register clock period, func        none                5.0 ns
+Both clocks, shift                 10 ns               10 ns
+Uncertainty, hold and setup        8 ps, 30 ps         8 ps, 30 ps
+PCS port delay                     none                350 ps
+Crossbar port delay                none                450 ps
+Register port delay (rclk)         none                2.5 ns
+Port driver and load               none                BUFx4, 5 fF
+Static IR drop per rail            0.6%                2.4%
+Signal layers                      M1 to M6            M1 to M7
+Supply layers up to                M6                  M9
+Macro power                        4 mW, 3 mW          from the partition
+rx_line_gbps                       at least 106.25     at least 106.25
+fec_latency_cycles                 at most 44          at most 44
+replay_latency_cycles              at most 5           at most 5
+=================================  ==================  ====================
+
+The partition's own port budgets, its clock crossings and the tile outline are
+not among the limits. The project's own scripts measure what sign-off does
+not: utilization, channel widths, pin edges, SLVT share (at most 28% of cells
+at each level), the macro count and shape (exactly eleven per partition, none
+of the withdrawn shape), the scan chains and a scan shift simulation through
+every chain, a four-state simulation in which no control output is unknown
+after reset, and flat timing across the hierarchy.
+
+15  RTL freeze status
+=====================
+
+The RTL is not frozen. At freeze, the tile outline joins the limits as a
+die-area goal and coverage joins the checks run on every change.
