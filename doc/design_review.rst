@@ -104,8 +104,8 @@ rules. Section numbers refer to the nanning-llr link-layer tile specification
        codeword and never sent again. Four failures stop a VL with 64
        credits, and a lost NAK leaves the receiver dropping flits for good.
      - High
-     - The tag carries state: a cumulative ACK, a running credit total per
-       VL, and a NAK repeated until the flit arrives (S 5.1).
+     - The tag carries state, namely a cumulative ACK, a running credit total
+       per VL and a NAK repeated until the flit arrives (S 5.1).
      - Workload run with failed codewords at the injected rate, where the
        credits return to capacity after draining. The link protocol model
        includes codeword loss.

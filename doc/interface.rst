@@ -61,7 +61,7 @@ rrst_n         in    1      async  Register reset, active low
 scan_en        in    1             Scan shift enable
 scan_in        in    37            Scan chain inputs (section 8)
 scan_out       out   37            Scan chain outputs (section 8)
-xbc_ret        in    32     clk    Bit 4p+v: the crossbar frees one VL-v
+xbc_ret        in    32     clk    Bit 4p+v, the crossbar frees one VL-v
                                    entry that port p's flits used
 reg_req        in    1      rclk   Four-phase request
 reg_write      in    1      rclk   1 write, 0 read
@@ -362,7 +362,7 @@ clear in one cycle                      clear uses the new value.
 Write to POOL_CAP or POOL_RESERVE       Credits out stay out. Shared grants
 with credits out                        stop while the shared part is
                                         exhausted.
-Demands of several ports on one VL in   Reserve parts are always granted. The
+Grants to several ports on one VL in    Reserve parts are always granted. The
 one cycle                               shared parts are granted in
                                         round-robin order while the pool
                                         covers them. The first port that goes
@@ -392,9 +392,9 @@ NAKs for several VLs in one codeword    First flits in VL order 0 to 3, one
 NAK naming an unsent flit               Ignored and counted in NAK_IGNORED.
                                         This covers a number equal to next_seq
                                         now or at the staging read.
-A staged read and a new-flit write on   The read goes first. The write waits
-one bank                                in a one-flit buffer and is performed
-                                        in the next cycle in which the bank is
+A replay read (staged or during a       The read goes first. The write waits
+replay) and a new-flit write on one     in a one-flit buffer and is performed
+bank                                    in the next cycle in which the bank is
                                         free. A read of an address whose write
                                         is waiting returns the waiting flit.
 Replayed and new flits for one slot     The replayed flit is sent. New

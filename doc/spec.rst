@@ -20,9 +20,9 @@ The design has two levels, listed below.
 ============  ============  ============================================  =============
 Level         Module        Contents                                      Planned cells
 ============  ============  ============================================  =============
-Partition     ``llr_port``  One link: decoder, ack unit, transmit path    26,000
-                            and replay store. Hardened once and placed
-                            eight times as ``u_port0`` to ``u_port7``.
+Partition     ``llr_port``  One link with decoder, ack unit, transmit     26,000
+                            path and replay store, hardened once and
+                            placed as ``u_port0`` to ``u_port7``
 Top           ``llr_tile``  Crossbar slices, credit pool and arbiter,     14,000
                             register port, clock and reset distribution
 ============  ============  ============================================  =============
@@ -281,7 +281,7 @@ lost. The fields are listed below, with bit numbers within the tag.
 ========  ==================================================================
 Bits      Field
 ========  ==================================================================
-[11]      Slot valid: a flit is in this slot
+[11]      Slot valid (a flit is in this slot)
 [10:9]    Slot VL
 [8:0]     Slot sequence number
 [23]      Acknowledge kind: 0 ACK, 1 NAK
@@ -382,14 +382,14 @@ started against the rolled-back pointers. A codeword failed by rollback alone
 causes no rollback and sets no NP. Without that rule, one failed codeword
 would fail every following codeword received back to back.
 
-After a rollback, the hold rule applies: TE stays at CE and no flit is
+After a rollback the hold rule applies. TE stays at CE and no flit is
 forwarded until slot 0 of the next codeword whose slot 0 arrives after the
 rollback.
 
-A codeword is forced to fail in two cases: a flit's beat is not taken on
-``xbi`` (the ingress slice has no room), or the status queue is full when the
-codeword would forward its first flit. In the second case the codeword
-forwards no flit.
+A codeword is forced to fail when a flit's beat is not taken on ``xbi``
+because the ingress slice has no room. It is also forced to fail when the
+status queue is full as it would forward its first flit, and it then forwards
+no flit.
 
 6.3  Counters
 -------------
@@ -769,9 +769,9 @@ replay_latency_cycles              at most 5           at most 5
 
 The partition's own port budgets, its clock crossings and the tile outline are
 not among the limits. The project's own scripts measure what sign-off does
-not: utilization, channel widths, pin edges, SLVT share (at most 28% of cells
-at each level), the macro count and shape (exactly eleven per partition, none
-of the withdrawn shape), the scan chains and a scan shift simulation through
+not. These are utilization, channel widths, pin edges, the SLVT share (at
+most 28% of cells at each level), the macro count and shape (exactly eleven
+per partition, none of the withdrawn shape), the scan chains and a scan shift simulation through
 every chain, a four-state simulation in which no control output is unknown
 after reset, and flat timing across the hierarchy.
 
