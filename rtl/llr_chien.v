@@ -1,0 +1,305 @@
+// ---------------------------------------------------------------
+// llr_chien.v  Chien search and Forney evaluation of the decoder
+// ---------------------------------------------------------------
+module llr_chien (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         load,
+    input  wire         load_fail,
+    input  wire [3:0]   load_degree,
+    input  wire [79:0]  load_locator,
+    input  wire [69:0]  load_evaluator,
+    output wire         read_request,
+    output reg          error_valid,
+    output reg  [4:0]   error_index,
+    output reg  [159:0] error_values,
+    output reg          status_valid,
+    output reg          status_good,
+    output reg          status_corrected
+);
+
+`include "llr_params.vh"
+
+    localparam POSITIONS        = 16;
+    localparam LAST_GROUP       = 16;
+    localparam LOCATOR_TERMS    = 8;
+
+    // Symbol i of the codeword is tested at x = alpha^(752 + i), the inverse
+    // of its locator alpha^(271 - i). The evaluator is carried as
+    // x^15 * H(x), so that Forney's value is that sum over the odd part of
+    // the locator.
+    localparam FIRST_POWER      = 752;
+    localparam EVALUATOR_OFFSET = 15;
+
+    // Only 16 positions per cycle are built: any other value stops
+    // elaboration at this instance.
+    generate
+        if (CHIEN_POSITIONS != POSITIONS) begin : unsupported
+            llr_chien_positions_unsupported u_unsupported ();
+        end
+    endgenerate
+
+    // GF(2^10) product, x^10 + x^3 + 1
+    function [9:0] gf_product;
+        input [9:0] left;
+        input [9:0] right;
+        integer     index;
+        reg   [9:0] shifted;
+        begin
+            gf_product = 10'h000;
+            shifted    = left;
+            for (index = 0; index < 10; index = index + 1) begin
+                gf_product = gf_product ^ (shifted & {10{right[index]}});
+                shifted    = {shifted[8:0], 1'b0} ^ (10'h009 & {10{shifted[9]}});
+            end
+        end
+    endfunction
+
+    // alpha^exponent
+    function [9:0] alpha_power;
+        input integer exponent;
+        integer       index;
+        integer       remaining;
+        reg   [9:0]   square;
+        begin
+            alpha_power = 10'h001;
+            square      = 10'h002;
+            remaining   = exponent % 1023;
+            for (index = 0; index < 10; index = index + 1) begin
+                if (remaining[index])
+                    alpha_power = gf_product(alpha_power, square);
+                square = gf_product(square, square);
+            end
+        end
+    endfunction
+
+    // Term t of a polynomial weighs alpha^((t + offset) * step)
+    function [79:0] term_factors;
+        input integer offset;
+        input integer step;
+        integer       term;
+        begin
+            term_factors = 80'h0;
+            for (term = 0; term < LOCATOR_TERMS; term = term + 1)
+                term_factors[10*term +: 10] = alpha_power((term + offset) * step);
+        end
+    endfunction
+
+    // scaled terms
+    function [79:0] scale_terms;
+        input [79:0] terms;
+        input [79:0] factors;
+        integer      term;
+        begin
+            for (term = 0; term < LOCATOR_TERMS; term = term + 1)
+                scale_terms[10*term +: 10] = gf_product(terms[10*term +: 10], factors[10*term +: 10]);
+        end
+    endfunction
+
+    // sum of the terms selected by a mask
+    function [9:0] term_sum;
+        input [79:0] terms;
+        input [79:0] factors;
+        input [7:0]  selected;
+        integer      term;
+        begin
+            term_sum = 10'h000;
+            for (term = 0; term < LOCATOR_TERMS; term = term + 1)
+                if (selected[term])
+                    term_sum = term_sum ^ gf_product(terms[10*term +: 10], factors[10*term +: 10]);
+        end
+    endfunction
+
+    localparam [79:0] LOCATOR_LOAD   = term_factors(0, FIRST_POWER);
+    localparam [79:0] EVALUATOR_LOAD = term_factors(EVALUATOR_OFFSET, FIRST_POWER);
+    localparam [79:0] LOCATOR_STEP   = term_factors(0, POSITIONS);
+    localparam [79:0] EVALUATOR_STEP = term_factors(EVALUATOR_OFFSET, POSITIONS);
+    localparam [7:0]  EVEN_TERMS     = 8'h55;
+    localparam [7:0]  ODD_TERMS      = 8'haa;
+    localparam [7:0]  EVALUATOR_MASK = 8'h7f;
+
+    // ---------------------------------------------------------------
+    // Chien registers, one group of 16 positions per cycle
+    // ---------------------------------------------------------------
+    reg  [79:0] locator_terms;
+    reg  [69:0] evaluator_terms;
+    reg         active;
+    reg  [4:0]  group;
+    reg         correct_enable;
+    reg  [3:0]  degree;
+    reg         pending_fail;
+    reg  [3:0]  pending_degree;
+
+    wire [79:0] evaluator_loaded  = scale_terms({10'h000, load_evaluator}, EVALUATOR_LOAD);
+    wire [79:0] evaluator_stepped = scale_terms({10'h000, evaluator_terms}, EVALUATOR_STEP);
+
+    always @(posedge clk) begin
+        if (load) begin
+            locator_terms   <= scale_terms(load_locator, LOCATOR_LOAD);
+            evaluator_terms <= evaluator_loaded[69:0];
+        end else begin
+            locator_terms   <= scale_terms(locator_terms, LOCATOR_STEP);
+            evaluator_terms <= evaluator_stepped[69:0];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            active         <= 1'b0;
+            group          <= 5'd0;
+            correct_enable <= 1'b0;
+            degree         <= 4'd0;
+            pending_fail   <= 1'b0;
+            pending_degree <= 4'd0;
+        end else begin
+            if (load) begin
+                active         <= 1'b1;
+                group          <= 5'd0;
+                correct_enable <= !load_fail;
+                degree         <= load_degree;
+            end else if (active) begin
+                active         <= group != LAST_GROUP;
+                group          <= group + 5'd1;
+            end
+
+            // Held for the root count, past the load of the next codeword
+            if (active && group == LAST_GROUP) begin
+                pending_fail   <= !correct_enable;
+                pending_degree <= degree;
+            end
+        end
+    end
+
+    // ---------------------------------------------------------------
+    // Stage 1: locator and evaluator sums per position
+    // ---------------------------------------------------------------
+    reg  [15:0]  stage1_root;
+    reg  [159:0] stage1_odd;
+    reg  [159:0] stage1_evaluator;
+    reg          stage1_valid;
+    reg  [4:0]   stage1_index;
+    wire [15:0]  position_root;
+    wire [159:0] position_odd;
+    wire [159:0] position_evaluator;
+
+    genvar position;
+    generate
+        for (position = 0; position < POSITIONS; position = position + 1) begin : sums
+            localparam [79:0] LOCATOR_FACTORS   = term_factors(0, position);
+            localparam [79:0] EVALUATOR_FACTORS = term_factors(EVALUATOR_OFFSET, position);
+
+            wire [9:0] even_sum = term_sum(locator_terms, LOCATOR_FACTORS, EVEN_TERMS);
+            wire [9:0] odd_sum  = term_sum(locator_terms, LOCATOR_FACTORS, ODD_TERMS);
+
+            assign position_root[position]               = (even_sum ^ odd_sum) == 10'h000;
+            assign position_odd[10*position +: 10]       = odd_sum;
+            assign position_evaluator[10*position +: 10] = term_sum({10'h000, evaluator_terms}, EVALUATOR_FACTORS, EVALUATOR_MASK);
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        stage1_root      <= position_root & {POSITIONS{correct_enable}};
+        stage1_odd       <= position_odd;
+        stage1_evaluator <= position_evaluator;
+        stage1_index     <= group;
+    end
+
+    // ---------------------------------------------------------------
+    // Stage 2: inverse of the odd part
+    // ---------------------------------------------------------------
+    reg  [15:0]  stage2_root;
+    reg  [159:0] stage2_inverse;
+    reg  [159:0] stage2_evaluator;
+    reg          stage2_valid;
+    reg  [4:0]   stage2_index;
+    wire [159:0] odd_inverse;
+
+    generate
+        for (position = 0; position < POSITIONS; position = position + 1) begin : inverters
+            llr_gf_inverter u_inverter (
+                .value   (stage1_odd[10*position +: 10]),
+                .inverse (odd_inverse[10*position +: 10])
+            );
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        stage2_root      <= stage1_root;
+        stage2_inverse   <= odd_inverse;
+        stage2_evaluator <= stage1_evaluator;
+        stage2_index     <= stage1_index;
+    end
+
+    // ---------------------------------------------------------------
+    // Stage 3: error values
+    // ---------------------------------------------------------------
+    reg  [4:0]   root_pop;
+    wire [159:0] forney_values;
+    reg  [4:0]   stage2_pop;
+    integer      bit_index;
+
+    generate
+        for (position = 0; position < POSITIONS; position = position + 1) begin : forney
+            llr_gf_multiplier u_value (
+                .multiplicand (stage2_evaluator[10*position +: 10]),
+                .multiplier   (stage2_inverse[10*position +: 10]),
+                .product      (forney_values[10*position +: 10])
+            );
+        end
+    endgenerate
+
+    always @* begin
+        stage2_pop = 5'd0;
+        for (bit_index = 0; bit_index < POSITIONS; bit_index = bit_index + 1)
+            stage2_pop = stage2_pop + {4'd0, stage2_root[bit_index]};
+    end
+
+    always @(posedge clk) begin
+        for (bit_index = 0; bit_index < POSITIONS; bit_index = bit_index + 1)
+            error_values[10*bit_index +: 10] <= forney_values[10*bit_index +: 10] & {10{stage2_root[bit_index]}};
+        error_index <= stage2_index;
+        root_pop    <= stage2_pop;
+    end
+
+    // ---------------------------------------------------------------
+    // Valid pipeline
+    // ---------------------------------------------------------------
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            stage1_valid <= 1'b0;
+            stage2_valid <= 1'b0;
+            error_valid  <= 1'b0;
+        end else begin
+            stage1_valid <= active;
+            stage2_valid <= stage1_valid;
+            error_valid  <= stage2_valid;
+        end
+    end
+
+    assign read_request = stage2_valid;
+
+    // ---------------------------------------------------------------
+    // Root count and codeword status
+    // ---------------------------------------------------------------
+    reg  [8:0] root_count;
+    reg        count_last;
+
+    always @(posedge clk)
+        if (error_valid)
+            root_count <= (error_index == 5'd0 ? 9'd0 : root_count) + {4'd0, root_pop};
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            count_last       <= 1'b0;
+            status_valid     <= 1'b0;
+            status_good      <= 1'b0;
+            status_corrected <= 1'b0;
+        end else begin
+            count_last       <= error_valid && error_index == LAST_GROUP;
+            status_valid     <= count_last;
+            status_good      <= count_last && !pending_fail && root_count == {5'd0, pending_degree};
+            status_corrected <= count_last && !pending_fail && root_count == {5'd0, pending_degree} && pending_degree != 4'd0;
+        end
+    end
+
+endmodule

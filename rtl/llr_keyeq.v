@@ -1,0 +1,120 @@
+// ---------------------------------------------------------------
+// llr_keyeq.v  Key equation solver, reformulated inversionless BM
+// ---------------------------------------------------------------
+module llr_keyeq (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         syndrome_valid,
+    input  wire [149:0] syndromes,
+    output reg          result_valid,
+    output reg          result_fail,
+    output reg  [3:0]   result_degree,
+    output reg  [79:0]  result_locator,
+    output reg  [69:0]  result_evaluator
+);
+
+    localparam CELLS       = 23;
+    localparam ROUNDS      = 14;
+    localparam CORRECTABLE = 7;
+
+    // The array holds the coefficients r..r+22 of lambda(x) * (S(x) + x^22)
+    // after r rounds, with S14 included. After 14 rounds cell 0 is the
+    // discrepancy of a 15th round, cells 1..7 the evaluator of x^15 and
+    // higher, and cells 8..15 the locator. x^22 keeps the locator clear of
+    // the evaluator for every locator of degree 7 or less.
+    localparam LOCATOR_CELL   = 8;
+    localparam EVALUATOR_CELL = 1;
+
+    reg  [10*CELLS-1:0] delta;
+    reg  [10*CELLS-1:0] theta;
+    reg  [9:0]          gamma;
+    reg  [3:0]          length;
+    reg  [3:0]          round;
+    reg                 busy;
+
+    wire [9:0]          discrepancy   = delta[9:0];
+    wire                iterating     = busy && (round != ROUNDS);
+    wire                swap          = iterating && (discrepancy != 10'h000) && ({length, 1'b0} <= {1'b0, round});
+    wire [10*CELLS-1:0] delta_shifted = {10'h000, delta[10*CELLS-1:10]};
+    wire [10*CELLS-1:0] initial_state = {10'h001, 70'h0, syndromes};
+    wire [10*CELLS-1:0] scaled_delta;
+    wire [10*CELLS-1:0] scaled_theta;
+
+    // ---------------------------------------------------------------
+    // Processing cells
+    // ---------------------------------------------------------------
+    genvar element;
+    generate
+        for (element = 0; element < CELLS; element = element + 1) begin : elements
+            llr_gf_multiplier u_theta_product (
+                .multiplicand (discrepancy),
+                .multiplier   (theta[10*element +: 10]),
+                .product      (scaled_theta[10*element +: 10])
+            );
+
+            if (element < CELLS - 1) begin : upper
+                llr_gf_multiplier u_delta_product (
+                    .multiplicand (gamma),
+                    .multiplier   (delta_shifted[10*element +: 10]),
+                    .product      (scaled_delta[10*element +: 10])
+                );
+            end else begin : top
+                assign scaled_delta[10*element +: 10] = 10'h000;
+            end
+        end
+    endgenerate
+
+    // ---------------------------------------------------------------
+    // Rounds
+    // ---------------------------------------------------------------
+    always @(posedge clk) begin
+        if (syndrome_valid) begin
+            delta  <= initial_state;
+            theta  <= initial_state;
+            gamma  <= 10'h001;
+            length <= 4'd0;
+        end else begin
+            delta <= scaled_delta ^ scaled_theta;
+            if (swap) begin
+                theta  <= delta_shifted;
+                gamma  <= discrepancy;
+                length <= round + 4'd1 - length;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            busy  <= 1'b0;
+            round <= 4'd0;
+        end else if (syndrome_valid) begin
+            busy  <= 1'b1;
+            round <= 4'd0;
+        end else if (iterating) begin
+            round <= round + 4'd1;
+        end else begin
+            busy  <= 1'b0;
+        end
+    end
+
+    // ---------------------------------------------------------------
+    // Result after the last round
+    // ---------------------------------------------------------------
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            result_valid  <= 1'b0;
+            result_fail   <= 1'b0;
+            result_degree <= 4'd0;
+        end else begin
+            result_valid  <= busy && !iterating;
+            result_fail   <= (length > CORRECTABLE) || (discrepancy != 10'h000);
+            result_degree <= length;
+        end
+    end
+
+    always @(posedge clk) begin
+        result_locator   <= delta[10*LOCATOR_CELL +: 80];
+        result_evaluator <= delta[10*EVALUATOR_CELL +: 70];
+    end
+
+endmodule
