@@ -1,0 +1,79 @@
+# ---------------------------------------------------------------
+# llr_port.func.sdc  Port partition, functional mode
+# ---------------------------------------------------------------
+# Units are those of the ASAP7 libraries: ps and fF.
+
+source /opt/signoff/sdc.tcl
+
+# ===============================================================
+# Core clock
+# ===============================================================
+set clock_period       1000
+set setup_uncertainty    30
+set hold_uncertainty      8
+
+create_clock -name clk -period $clock_period [get_ports clk]
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
+set_clock_uncertainty -hold  $hold_uncertainty  [get_clocks clk]
+
+# ===============================================================
+# Derates
+# ===============================================================
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# SRAM views exist at the typical corner only, so they get twice the margin
+set typical_only_macros [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
+set_timing_derate -early -cell_delay 0.90 $typical_only_macros
+set_timing_derate -late  -cell_delay 1.10 $typical_only_macros
+
+# ===============================================================
+# Port groups
+# ===============================================================
+set test_inputs   [get_ports {scan_en scan_in*}]
+set test_outputs  [get_ports {scan_out*}]
+set pcs_inputs    [get_ports {pcs_rx_valid pcs_rx_sof pcs_rx_data* pcs_tx_ready}]
+set pcs_outputs   [get_ports {pcs_tx_valid pcs_tx_sof pcs_tx_data*}]
+set top_inputs    [get_ports {rst_n xbi_ready xbe_valid xbe_vl* xbe_flit* crd_gnt* csr_req csr_write csr_addr* csr_wdata*}]
+set top_outputs   [get_ports {xbi_valid xbi_vl* xbi_flit* xbi_cw_id xbi_cw_valid xbi_cw_good xbe_ready* crd_req* csr_ack csr_rdata*}]
+
+# ===============================================================
+# Drivers and loads
+# ===============================================================
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# ===============================================================
+# Port budgets, from the mean clock arrival at the registers
+# ===============================================================
+# PCS ports wire straight to the tile edge: the tile's 350 ps budget plus
+# 100 ps for the top route from the tile edge to the partition pin.
+# Crossbar, credit, register bus and reset ports face registers of the top:
+# its clock-to-output and up to 600 um of spine wire take about 300 ps,
+# budgeted 600 ps, and the partition keeps 400 ps to its edge registers.
+# Test ports: the tile's 300 ps plus 150 ps for the top's scan_en tree.
+set pcs_budget     450
+set top_budget     600
+set test_budget    450
+
+set outside [at_mean_arrival clk]
+
+# PCS receive and transmit
+set_input_delay  {*}$outside -max $pcs_budget  $pcs_inputs
+set_input_delay  {*}$outside -min 0            $pcs_inputs
+set_output_delay {*}$outside -max $pcs_budget  $pcs_outputs
+set_output_delay {*}$outside -min 0            $pcs_outputs
+
+# Crossbar slices, credit pool, register bus and reset
+set_input_delay  {*}$outside -max $top_budget  $top_inputs
+set_input_delay  {*}$outside -min 0            $top_inputs
+set_output_delay {*}$outside -max $top_budget  $top_outputs
+set_output_delay {*}$outside -min 0            $top_outputs
+
+# Scan enable and chains
+set_input_delay  {*}$outside -max $test_budget $test_inputs
+set_input_delay  {*}$outside -min 0            $test_inputs
+set_output_delay {*}$outside -max $test_budget $test_outputs
+set_output_delay {*}$outside -min 0            $test_outputs

@@ -1,0 +1,133 @@
+# ---------------------------------------------------------------
+# llr_port.toml  Sign-off configuration of the port partition
+# ---------------------------------------------------------------
+
+include = "signoff/llr_port.limits.toml"
+design  = "designs/llr_port.json"
+
+# ===============================================================
+# Views
+# ===============================================================
+[files]
+synth = "build/llr_port/synth.v"
+def   = "build/llr_port/final.def"
+gds   = "build/llr_port/final.gds"
+
+# Run-time copy of the kit, without the withdrawn RAM
+[platform]
+lef = [
+  "build/kit/asap7/lef/asap7_tech_1x_201209.lef",
+  "build/kit/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+  "build/kit/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+  "build/kit/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+]
+gds = [
+  "build/kit/asap7/gds/asap7sc7p5t_28_L_220121a.gds",
+  "build/kit/asap7/gds/asap7sc7p5t_28_R_220121a.gds",
+  "build/kit/asap7/gds/asap7sc7p5t_28_SL_220121a.gds",
+]
+
+# ===============================================================
+# Macros
+# ===============================================================
+# Replay store banks; the project's model writes plainly
+[[macro]]
+name  = "fakeram_256x64"
+lef   = "build/kit/asap7/lef/fakeram_256x64.lef"
+lib   = { slow = "build/kit/asap7/lib/NLDM/fakeram_256x64.lib", typical = "build/kit/asap7/lib/NLDM/fakeram_256x64.lib", fast = "build/kit/asap7/lib/NLDM/fakeram_256x64.lib" }
+model = ["models/fakeram_256x64.v"]
+
+# Codeword delay line; the kit's model has the wrong ports
+[[macro]]
+name  = "fakeregfile_64x64"
+lef   = "build/kit/asap7/lef/fakeregfile_64x64.lef"
+lib   = { slow = "build/kit/asap7/lib/NLDM/fakeregfile_64x64.lib", typical = "build/kit/asap7/lib/NLDM/fakeregfile_64x64.lib", fast = "build/kit/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["models/fakeregfile_64x64.v"]
+
+# ===============================================================
+# Modes
+# ===============================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/llr_port.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/llr_port.shift.sdc"]
+
+# ===============================================================
+# Port budgets of the partition, derived from the tile's
+# ===============================================================
+# PCS ports: the tile's 350 ps plus 100 ps of top route
+[[timing.port]]
+name      = "pcs_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+# Ports that face registers of the top: 600 ps for the top's side
+[[timing.port]]
+name      = "xb*"
+modes     = ["func"]
+input_ns  = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "crd_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "csr_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "rst_n"
+modes     = ["func"]
+input_ns  = [0.0, 0.6]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+# Test ports: the tile's 300 ps plus 150 ps for the scan_en tree
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+# Every data port at the shift rate
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+# Clocks
+[[timing.port]]
+name      = "*"
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+# ===============================================================
+# Scan
+# ===============================================================
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops become scan flops and are stitched into chains after the floorplan"
