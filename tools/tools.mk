@@ -1,0 +1,104 @@
+# ---------------------------------------------------------------
+# tools.mk  Tool commands, settings and their rules
+# ---------------------------------------------------------------
+
+# ===============================================================
+# Tools and pinned thread counts
+# ===============================================================
+SYNTH          ?= gatesyn
+PNR            ?= laypnr
+SIM            ?= poppy
+EQUIV          ?= eqcheck
+TOOL_THREADS   ?= 4
+
+LEVELS         := llr_port llr_tile
+KIT_DIR        ?= build/kit/asap7
+ASAP7_VT       ?= L R SL
+KIT_READY      := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
+
+# The layout flow appends one script to this command
+PNR_RUN        := $(PNR) -threads $(TOOL_THREADS) -no_splash -exit
+
+# Equivalence runs are cut off after this many seconds
+EQUIV_WALL_S   ?= 3600
+
+# Placed netlists that equivalence compares with the RTL
+EQUIV_NETLIST_llr_port ?= build/llr_port/final.v
+EQUIV_NETLIST_llr_tile ?= build/llr_tile/final.v
+
+# ===============================================================
+# Kit copy
+# ===============================================================
+$(KIT_READY): flow/kit_setup.sh scripts/check_withdrawn.py
+	sh flow/kit_setup.sh
+
+# ===============================================================
+# Synthesis
+# ===============================================================
+# The tile holds the partition as a hardened block: a black box, timed by
+# the partition's slow view once layout has written it.
+PORT_SLOW_LIB  := build/llr_port/llr_port_slow.lib
+SYNTH_BLACKBOX_llr_port :=
+SYNTH_BLACKBOX_llr_tile := llr_port
+SYNTH_RESETS_llr_port   := rst_n
+SYNTH_RESETS_llr_tile   :=
+
+build/%/rtl_files.txt: designs/%.json $(wildcard rtl/*.v rtl/*.vh)
+	mkdir -p $(@D)
+	python3 scripts/rtl_files.py $< $(if $(SYNTH_BLACKBOX_$*),--blackbox $(SYNTH_BLACKBOX_$*)) > $@.new
+	mv $@.new $@
+
+build/%/synth.v: build/%/rtl_files.txt constraints/%.func.sdc tools/synth.tcl $(KIT_READY)
+	$(SYNTH) tools/synth.tcl top=$* out=build/$* files=build/$*/rtl_files.txt \
+	    sdc=constraints/$*.func.sdc kit=$(KIT_DIR) threads=$(TOOL_THREADS) \
+	    resets=$(SYNTH_RESETS_$*) blackbox=$(SYNTH_BLACKBOX_$*) \
+	    box_libs=$(if $(SYNTH_BLACKBOX_$*),$(wildcard $(PORT_SLOW_LIB))) \
+	    > build/$*/synth.log 2>&1 || { tail -20 build/$*/synth.log; exit 1; }
+	grep 'FLOW-040' build/$*/synth.log
+	test -s $@
+
+$(LEVELS:%=synth-%): synth-%: build/%/synth.v
+	python3 scripts/cell_counts.py $< --top $* --macro fakeram_256x64 --macro fakeregfile_64x64 \
+	    --macro llr_port --slvt-limit 28 > build/$*/cell_counts.txt; \
+	    status=$$?; cat build/$*/cell_counts.txt; exit $$status
+
+# ===============================================================
+# Equivalence with the RTL
+# ===============================================================
+# Scan is held off and its outputs leave both designs; the partition's
+# macros and, at the tile, the partitions are compared at their pins.
+EQUIV_CLOCKS_llr_port := clk
+EQUIV_CLOCKS_llr_tile := clk,rclk
+
+$(LEVELS:%=equiv-%): equiv-%: build/%/rtl_files.txt $(KIT_READY)
+	sh tools/equiv_job.sh top=$* netlist=$(EQUIV_NETLIST_$*) work=build/$*/equiv \
+	    files=build/$*/rtl_files.txt stages=build/$*/stages clocks=$(EQUIV_CLOCKS_$*) \
+	    kit=$(KIT_DIR) threads=$(TOOL_THREADS) wall=$(EQUIV_WALL_S) \
+	    remove=scan_out hold=scan_en:0 blackbox=$(SYNTH_BLACKBOX_$*) \
+	    box_libs=$(if $(SYNTH_BLACKBOX_$*),$(wildcard $(PORT_SLOW_LIB)))
+
+$(LEVELS:%=equiv-synth-%): equiv-synth-%: build/%/synth.v
+	sh tools/equiv_job.sh top=$* netlist=build/$*/synth.v work=build/$*/equiv_synth \
+	    files=build/$*/rtl_files.txt stages=build/$*/stages clocks=$(EQUIV_CLOCKS_$*) \
+	    kit=$(KIT_DIR) threads=$(TOOL_THREADS) wall=$(EQUIV_WALL_S) \
+	    blackbox=$(SYNTH_BLACKBOX_$*) \
+	    box_libs=$(if $(SYNTH_BLACKBOX_$*),$(wildcard $(PORT_SLOW_LIB)))
+
+# ===============================================================
+# Simulation of the bench
+# ===============================================================
+SIM_MODELS     := models/fakeram_256x64.v models/fakeregfile_64x64.v
+SIM_SEED       ?= 1
+SIM_ARGS       ?= +test=workload
+
+$(LEVELS:%=sim-%): sim-%: build/%/bench_files.txt
+	$(SIM) sim --threads $(TOOL_THREADS) -I rtl -I tb --top $*_tb --seed $(SIM_SEED) \
+	    -f build/$*/bench_files.txt $(SIM_ARGS)
+
+build/%/bench_files.txt: designs/%.json
+	mkdir -p $(@D)
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + sys.argv[2:] + d["bench"]["files"]))' \
+	    $< $(SIM_MODELS) > $@
+
+.PHONY: $(LEVELS:%=synth-%) $(LEVELS:%=equiv-%) $(LEVELS:%=equiv-synth-%) $(LEVELS:%=sim-%)
+.PRECIOUS: build/%/rtl_files.txt build/%/synth.v build/%/bench_files.txt
