@@ -31,6 +31,15 @@ module llr_chien (
     localparam FIRST_POWER      = 752;
     localparam EVALUATOR_OFFSET = 15;
 
+    // Basis of GF((2^5)^2) used by the inverter: composite bit i stands for
+    // zeta^i (i < 5) and y * zeta^(i-5), with zeta = 0x357 a root of
+    // z^5 + z^2 + 1 and y = 0x0ec a root of y^2 + y + 1. TO_COMPOSITE holds
+    // the images of x^0..x^9, TO_POLYNOMIAL those of the composite bits.
+    localparam [99:0] TO_COMPOSITE  = {10'h21c, 10'h2c1, 10'h22f, 10'h124, 10'h3fa,
+                                       10'h3bc, 10'h250, 10'h281, 10'h0c7, 10'h001};
+    localparam [99:0] TO_POLYNOMIAL = {10'h036, 10'h2cf, 10'h033, 10'h104, 10'h0ec,
+                                       10'h13a, 10'h16f, 10'h263, 10'h357, 10'h001};
+
     // Only 16 positions per cycle are built: any other value stops
     // elaboration at this instance.
     generate
@@ -52,6 +61,18 @@ module llr_chien (
                 gf_product = gf_product ^ (shifted & {10{right[index]}});
                 shifted    = {shifted[8:0], 1'b0} ^ (10'h009 & {10{shifted[9]}});
             end
+        end
+    endfunction
+
+    // basis change
+    function [9:0] change_basis;
+        input [9:0]  source;
+        input [99:0] columns;
+        integer      index;
+        begin
+            change_basis = 10'h000;
+            for (index = 0; index < 10; index = index + 1)
+                change_basis = change_basis ^ (columns[10*index +: 10] & {10{source[index]}});
         end
     endfunction
 
@@ -171,7 +192,8 @@ module llr_chien (
     end
 
     // ---------------------------------------------------------------
-    // Stage 1: locator and evaluator sums per position
+    // Stage 1: locator and evaluator sums per position, odd part in the
+    // composite basis
     // ---------------------------------------------------------------
     reg  [15:0]  stage1_root;
     reg  [159:0] stage1_odd;
@@ -192,7 +214,7 @@ module llr_chien (
             wire [9:0] odd_sum  = term_sum(locator_terms, LOCATOR_FACTORS, ODD_TERMS);
 
             assign position_root[position]               = (even_sum ^ odd_sum) == 10'h000;
-            assign position_odd[10*position +: 10]       = odd_sum;
+            assign position_odd[10*position +: 10]       = change_basis(odd_sum, TO_COMPOSITE);
             assign position_evaluator[10*position +: 10] = term_sum({10'h000, evaluator_terms}, EVALUATOR_FACTORS, EVALUATOR_MASK);
         end
     endgenerate
@@ -205,7 +227,7 @@ module llr_chien (
     end
 
     // ---------------------------------------------------------------
-    // Stage 2: inverse of the odd part
+    // Stage 2: inverse of the odd part, in the composite basis
     // ---------------------------------------------------------------
     reg  [15:0]  stage2_root;
     reg  [159:0] stage2_inverse;
@@ -240,9 +262,11 @@ module llr_chien (
 
     generate
         for (position = 0; position < POSITIONS; position = position + 1) begin : forney
+            wire [9:0] inverse = change_basis(stage2_inverse[10*position +: 10], TO_POLYNOMIAL);
+
             llr_gf_multiplier u_value (
                 .multiplicand (stage2_evaluator[10*position +: 10]),
-                .multiplier   (stage2_inverse[10*position +: 10]),
+                .multiplier   (inverse),
                 .product      (forney_values[10*position +: 10])
             );
         end

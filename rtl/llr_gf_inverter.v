@@ -1,31 +1,15 @@
 // ---------------------------------------------------------------
-// llr_gf_inverter.v  GF(2^10) inverter over the composite field
+// llr_gf_inverter.v  GF(2^10) inverter in the composite field basis
 // ---------------------------------------------------------------
 module llr_gf_inverter (
     input  wire [9:0] value,
     output wire [9:0] inverse
 );
 
-    // The inverse is taken in GF((2^5)^2) with the subfield modulo
-    // z^5 + z^2 + 1 and the extension y^2 + y + 1. Composite bit i maps to
-    // zeta^i (i < 5) and y * zeta^(i-5), with zeta = 0x357 and y = 0x0ec in
-    // the polynomial basis. The inverse of zero is zero.
-    localparam [99:0] TO_POLYNOMIAL = {10'h036, 10'h2cf, 10'h033, 10'h104, 10'h0ec,
-                                       10'h13a, 10'h16f, 10'h263, 10'h357, 10'h001};
-    localparam [99:0] TO_COMPOSITE  = {10'h21c, 10'h2c1, 10'h22f, 10'h124, 10'h3fa,
-                                       10'h3bc, 10'h250, 10'h281, 10'h0c7, 10'h001};
-
-    // basis change
-    function [9:0] change_basis;
-        input [9:0]  source;
-        input [99:0] columns;
-        integer      index;
-        begin
-            change_basis = 10'h000;
-            for (index = 0; index < 10; index = index + 1)
-                change_basis = change_basis ^ (columns[10*index +: 10] & {10{source[index]}});
-        end
-    endfunction
+    // Operand and result are in the basis of GF((2^5)^2): the subfield
+    // modulo z^5 + z^2 + 1 and the extension y^2 + y + 1, with bits [4:0]
+    // the subfield part and [9:5] the coefficient of y. The users change
+    // basis inside their linear logic. The inverse of zero is zero.
 
     // GF(2^5) product
     function [4:0] subfield_product;
@@ -84,9 +68,8 @@ module llr_gf_inverter (
         end
     endfunction
 
-    wire [9:0] composite    = change_basis(value, TO_COMPOSITE);
-    wire [4:0] low          = composite[4:0];
-    wire [4:0] high         = composite[9:5];
+    wire [4:0] low          = value[4:0];
+    wire [4:0] high         = value[9:5];
 
     // norm to the subfield
     wire [4:0] norm         = subfield_product(high, high) ^ subfield_product(high, low) ^ subfield_product(low, low);
@@ -96,6 +79,6 @@ module llr_gf_inverter (
     wire [4:0] result_high  = subfield_product(high, norm_inverse);
     wire [4:0] result_low   = subfield_product(high ^ low, norm_inverse);
 
-    assign inverse = change_basis({result_high, result_low}, TO_POLYNOMIAL);
+    assign inverse = {result_high, result_low};
 
 endmodule

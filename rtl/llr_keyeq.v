@@ -25,41 +25,87 @@ module llr_keyeq (
     localparam LOCATOR_CELL   = 8;
     localparam EVALUATOR_CELL = 1;
 
-    reg  [10*CELLS-1:0] delta;
-    reg  [10*CELLS-1:0] theta;
-    reg  [9:0]          gamma;
-    reg  [3:0]          length;
-    reg  [3:0]          round;
-    reg                 busy;
+    // gamma and the discrepancy drive about 230 multiplier inputs each, so
+    // every group of cells has its own copy of both registers and of the
+    // swap decision
+    localparam COPIES     = 4;
+    localparam COPY_CELLS = 6;
 
-    wire [9:0]          discrepancy   = delta[9:0];
-    wire                iterating     = busy && (round != ROUNDS);
-    wire                swap          = iterating && (discrepancy != 10'h000) && ({length, 1'b0} <= {1'b0, round});
-    wire [10*CELLS-1:0] delta_shifted = {10'h000, delta[10*CELLS-1:10]};
-    wire [10*CELLS-1:0] initial_state = {10'h001, 70'h0, syndromes};
-    wire [10*CELLS-1:0] scaled_delta;
-    wire [10*CELLS-1:0] scaled_theta;
+    reg  [10*CELLS-1:0]  delta;
+    wire [10*CELLS-1:0]  theta;
+    wire [10*COPIES-1:0] gamma;
+    wire [10*COPIES-1:0] discrepancy;
+    reg  [3:0]           length;
+    reg  [3:0]           round;
+    reg                  busy;
+
+    wire                 iterating     = busy && (round != ROUNDS);
+    wire                 length_ready  = {length, 1'b0} <= {1'b0, round};
+    wire [10*CELLS-1:0]  delta_shifted = {10'h000, delta[10*CELLS-1:10]};
+    wire [10*CELLS-1:0]  initial_state = {10'h001, 70'h0, syndromes};
+    wire [10*CELLS-1:0]  delta_next;
+    wire [COPIES-1:0]    swap;
 
     // ---------------------------------------------------------------
     // Processing cells
     // ---------------------------------------------------------------
+    genvar copy;
+    generate
+        for (copy = 0; copy < COPIES; copy = copy + 1) begin : copies
+            reg [9:0] gamma_copy;
+            reg [9:0] discrepancy_copy;
+
+            assign gamma[10*copy +: 10]       = gamma_copy;
+            assign discrepancy[10*copy +: 10] = discrepancy_copy;
+            assign swap[copy]                 = iterating && length_ready && (discrepancy_copy != 10'h000);
+
+            always @(posedge clk) begin
+                if (syndrome_valid) begin
+                    gamma_copy       <= 10'h001;
+                    discrepancy_copy <= syndromes[9:0];
+                end else begin
+                    discrepancy_copy <= delta_next[9:0];
+                    if (swap[copy])
+                        gamma_copy <= discrepancy_copy;
+                end
+            end
+        end
+    endgenerate
+
     genvar element;
     generate
         for (element = 0; element < CELLS; element = element + 1) begin : elements
+            localparam COPY = element / COPY_CELLS;
+
+            reg  [9:0] theta_cell;
+            wire [9:0] scaled_theta;
+            wire [9:0] scaled_delta;
+
+            assign theta[10*element +: 10] = theta_cell;
+
             llr_gf_multiplier u_theta_product (
-                .multiplicand (discrepancy),
+                .multiplicand (discrepancy[10*COPY +: 10]),
                 .multiplier   (theta[10*element +: 10]),
-                .product      (scaled_theta[10*element +: 10])
+                .product      (scaled_theta)
             );
 
             if (element < CELLS - 1) begin : upper
                 llr_gf_multiplier u_delta_product (
-                    .multiplicand (gamma),
+                    .multiplicand (gamma[10*COPY +: 10]),
                     .multiplier   (delta_shifted[10*element +: 10]),
-                    .product      (scaled_delta[10*element +: 10])
+                    .product      (scaled_delta)
                 );
             end else begin : top
-                assign scaled_delta[10*element +: 10] = 10'h000;
+                assign scaled_delta = 10'h000;
+            end
+
+            assign delta_next[10*element +: 10] = scaled_delta ^ scaled_theta;
+
+            always @(posedge clk) begin
+                if (syndrome_valid)
+                    theta_cell <= initial_state[10*element +: 10];
+                else if (swap[COPY])
+                    theta_cell <= delta_shifted[10*element +: 10];
             end
         end
     endgenerate
@@ -70,16 +116,11 @@ module llr_keyeq (
     always @(posedge clk) begin
         if (syndrome_valid) begin
             delta  <= initial_state;
-            theta  <= initial_state;
-            gamma  <= 10'h001;
             length <= 4'd0;
         end else begin
-            delta <= scaled_delta ^ scaled_theta;
-            if (swap) begin
-                theta  <= delta_shifted;
-                gamma  <= discrepancy;
+            delta <= delta_next;
+            if (swap[0])
                 length <= round + 4'd1 - length;
-            end
         end
     end
 
@@ -107,7 +148,7 @@ module llr_keyeq (
             result_degree <= 4'd0;
         end else begin
             result_valid  <= busy && !iterating;
-            result_fail   <= (length > CORRECTABLE) || (discrepancy != 10'h000);
+            result_fail   <= (length > CORRECTABLE) || (delta[9:0] != 10'h000);
             result_degree <= length;
         end
     end
