@@ -131,7 +131,28 @@ Ports                                Clock  External delay     Driver, load
 pcs*                                 clk    0 to 350 ps        BUFx4, 5 fF
 xbi*, xbe*, xbc_ret                  clk    0 to 450 ps        BUFx4, 5 fF
 reg_*                                rclk   0 to 2.5 ns        BUFx4, 5 fF
+scan_en, scan_in, scan_out           clk    0 to 300 ps        BUFx4, 5 fF
 ===================================  =====  =================  ==============
+
+Scan chain 36 is timed on rclk. The delays count from the mean clock arrival
+at the tile's registers.
+
+The partition's own budgets are set from the tile's, as listed below. They
+are not among the specification's limits, because the partition is only ever
+used inside the tile.
+
+===================================  ============  ==========================
+Partition ports                      func          Reason
+===================================  ============  ==========================
+pcs_*                                450 ps        Tile budget of 350 ps and
+                                                   100 ps of top route
+xbi_*, xbe_*, crd_*, csr_*, rst_n    600 ps        Top register and up to
+                                                   600 um of spine wire
+scan_en, scan_in, scan_out           450 ps        Tile budget of 300 ps and
+                                                   the top's scan_en tree
+===================================  ============  ==========================
+
+In mode ``shift`` every data port of the partition has 4.0 ns.
 
 3.2  PCS receive
 ----------------
@@ -141,8 +162,10 @@ first has ``pcs_rx_sof`` = 1. Group c carries symbols 16c to 16c+15, symbol
 16c+k in bits [10k+9:10k]. Between codewords ``pcs_rx_valid`` may be 0 for
 any number of cycles. A sof must come at least 17 cycles after the previous
 one, and ``pcs_rx_valid`` must stay 1 for all 17 groups. Otherwise the
-behaviour is not specified. Groups that arrive after a reset and before the
-first sof are ignored. The receive path has no backpressure.
+behaviour is not specified. A sof with ``pcs_rx_valid`` = 0 is ignored, and
+so are valid groups after group 16 that do not start with a sof. The first sof
+may come in the first cycle after the partition leaves reset. The receive path
+has no backpressure.
 
 3.3  PCS transmit
 -----------------
@@ -174,9 +197,12 @@ a flit of codeword C+1, never with a flit of C. Beats keep their order from
 the partition to the tile.
 
 The codeword identifier toggles once for every codeword that has at least one
-flit taken. In a beat with a flit only, ``xbi_cw_id`` is the flit's codeword.
-In a beat with a status, ``xbi_cw_id`` is the status's codeword, and a flit in
-the same beat belongs to the other identifier. A status is sent only for a
+flit taken, so at most two codewords are open in the crossbar's staging buffer
+and their identifiers differ. In a beat with a flit (``xbi_valid`` = 1),
+``xbi_cw_id`` is the flit's codeword. In a beat with a status only, the status
+is for codeword ``xbi_cw_id``. In a beat with both, the status is for the
+other identifier (the inverse of ``xbi_cw_id``), because a status only rides
+with a flit of the next codeword that has flits. A status is sent only for a
 codeword of which at least one flit was taken.
 
 At the partition, a beat is transferred in a cycle with ``xbi_ready`` = 1.
@@ -330,7 +356,8 @@ r        Name                  Type  Bits   Reset   Content
 =======  ====================  ====  =====  ======  ===========================
 
 Every received codeword counts in exactly one of CW_GOOD, CW_CORRECTED,
-CW_FAILED and CW_FORCED. The counters are 32 bits wide and wrap. An access to
+CW_FAILED and CW_FORCED, in every link state. A forced failure counts in
+CW_FORCED even when the codeword also failed otherwise. The counters are 32 bits wide and wrap. An access to
 an unmapped address completes, a read returns 0 and a write is ignored. A
 write to a read-only register is ignored. POOL_FREE reads POOL_CAP[v] minus
 8 x POOL_RESERVE minus the shared entries out, and 0 when that is negative. It
@@ -370,10 +397,11 @@ one cycle                               shared parts are granted in
                                         or the port after it if it got part.
 Grant and return for one port and VL    Both count in that cycle.
 in one cycle
-A status and a flit in one beat         The status is codeword C's, the flit
-                                        codeword C+1's. The crossbar applies
-                                        the status to C and stages the flit
-                                        under C+1.
+A status and a flit in one beat         The flit is codeword C+1's and
+                                        carries its identifier. The status is
+                                        for C, the other identifier. The
+                                        crossbar applies the status to C and
+                                        stages the flit under C+1.
 A flit beat not taken at the            The flit is dropped, its codeword is
 partition                               forced to fail and CW_FORCED counts.
                                         A status follows if an earlier flit

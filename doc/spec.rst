@@ -212,8 +212,9 @@ Port                        Dir    Width  Meaning
 ==========================  =====  =====  ==================================
 dec_valid                   out    1      A corrected group is on dec_data
 dec_index                   out    5      Group index 0 to 16
-dec_data                    out    160    Corrected group (uncorrected if the
-                                          codeword fails)
+dec_data                    out    160    Corrected group (provisional, may be
+                                          uncorrected or partly corrected if
+                                          the codeword fails)
 dec_status_valid            out    1      One-cycle status of the codeword
                                           whose group 16 was the last group
 dec_status_good             out    1      1 for no error or corrected
@@ -221,7 +222,10 @@ dec_status_corrected        out    1      1 when errors were corrected
 ==========================  =====  =====  ==================================
 
 For a codeword whose sof is on ``pcs_rx_data`` in cycle 0, group c is on
-``dec_*`` in cycle 40 + c (c = 0 to 16) and the status in cycle 57. The link
+``dec_*`` in cycle 40 + c (c = 0 to 16) and the status in cycle 57. Every
+codeword whose 17 groups arrived gets its 17 groups and exactly one status,
+failed ones included. Outside those cycles the outputs are 0. A core reset
+drops every codeword in flight, with no groups and no status. The link
 layer checks group c's tag in cycle 40 + c and registers the beat, so flit
 slot c is on ``xbi_flit`` in cycle 41 + c.
 
@@ -255,9 +259,11 @@ transmit path fills them outside the tile.
 
 A codeword fails when any of the following holds:
 
-* The degree of the error locator exceeds 7.
-* The number of roots found among the 272 valid positions differs from that
-  degree.
+* The length L of the error locator (the register length of the key
+  equation) exceeds 7.
+* The number of roots found among the 272 valid positions differs from L. A
+  locator whose polynomial degree is below L finds fewer roots, so it fails
+  here.
 * The discrepancy of a 15th Berlekamp-Massey step, on S14, is not zero.
 
 The 14 iterations use S0 to S13 only. Without the S14 check, a pattern of
@@ -403,7 +409,8 @@ Counter                           Counts
 ================================  ============================================
 CW_GOOD                           Codewords accepted with no error
 CW_CORRECTED                      Codewords accepted after correction
-CW_FAILED                         Codewords failed by the decoder
+CW_FAILED                         Codewords failed by the decoder or by
+                                  rollback
 CW_FORCED                         Codewords forced to fail
 FLIT_DUPLICATE                    Duplicate flits dropped
 ACK_DROPPED                       ACKs and NAKs dropped as out of window
@@ -411,6 +418,10 @@ NAK_SENT_CODEWORDS                Codewords sent with at least one NAK
 NAK_ACCEPTED                      NAKs that started or restarted a replay
 NAK_IGNORED                       NAKs ignored as naming an unsent flit
 ================================  ============================================
+
+Every received codeword counts in exactly one of the first four counters, in
+every link state. A forced failure counts in CW_FORCED even when the codeword
+also failed otherwise.
 
 7  Transmit rules
 =================
@@ -476,7 +487,9 @@ to the transmit output register, where it is shown from A + 1. On a failed
 codeword it is dropped.
 
 When one codeword NAKs several VLs, the first flit of each VL is sent in VL
-order 0 to 3, one slot each, and then the rest of each VL in turn.
+order 0 to 3, one slot each, and then the rest of each VL in turn. When a NAK
+on VL u is accepted while a replay of another VL runs, u's staged flit goes in
+the next flit slot, and the rest of u follows the replay in progress.
 
 8  Link initialization
 ======================
