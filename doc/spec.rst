@@ -78,9 +78,10 @@ cells with their test enable tied to ``scan_en``.
 The core reset ``rst_n`` and the register reset ``rrst_n`` are asynchronous,
 active-low inputs. Each is sampled by a two-flop synchronizer of its own clock
 (``llr_reset_sync``), so the reset is asserted and released synchronously.
-The synchronized core reset then passes two more register stages and drives
-the ``rst_n`` of every partition and the top's core logic from one register,
-so every core register enters and leaves reset in the same cycle. Every
+The synchronized core reset then passes two more register stages. The second
+stage has one register for each partition and one for the top's core logic,
+all loaded from the first, so every core register enters and leaves reset in
+the same cycle. Every
 register of the design has a synchronous reset or none. Datapath registers
 without reset always sit behind a valid bit that is reset. A clock gate passes
 the clock while its domain is in reset, so gated registers are reset too.
@@ -586,11 +587,13 @@ measurement counts from that fixed offset. When one codeword NAKs several VLs,
 the figure is taken for its first replayed flit, and the other VLs follow one
 slot each.
 
-The staged flit is shown from A + 1. A legal pull pattern pulls one slot per
-``pcs_tx_ready`` cycle and leaves at most one idle cycle between pulls. Its
-worst case around a NAK is an idle cycle, the last flit slot, the control slot
-and another idle cycle, which delivers the flit by A + 5, against the limit of
-5.
+The staged flit moves into the transmit output register in cycle A and is
+shown from A + 1 in the first flit slot not yet pulled, ahead of any new flit.
+A legal pull pattern pulls one slot per ``pcs_tx_ready`` cycle and leaves at
+most one idle cycle between pulls. In its worst case the last flit slot is
+pulled in cycle A, so the control slot is shown at A + 1 and pulled after one
+idle cycle, and slot 0 with the replayed flit is pulled after another idle
+cycle, at A + 4. That is one cycle inside the limit of 5.
 
 11  Throughput
 ==============
