@@ -279,8 +279,9 @@ window.
 
 The unspent credits are kept through INIT. When a session is cleared, the
 credits advertised but not used by the peer, U[v], stay granted. The new
-session starts its advertised total at U[v] and requests max(0, W - U[v]), so
-a peer reset leaks nothing. After a core reset the pool returns to its
+session starts its advertised total at U[v] and requests only what W lacks
+beyond U[v] and beyond the credits requested but not yet granted, so a peer
+reset leaks nothing. After a core reset the pool returns to its
 capacity with nothing out.
 
 5  Register port

@@ -515,8 +515,10 @@ Clearing the session sets every sequence number, ack and replay pointer,
 CE, TE, NP, the credit totals in both directions and FR to 0, so the expected
 and next numbers are 0. The replay store's contents become unused. The unspent
 credits U[v] = CA[v] - FR[v], as they stood, are kept. The new session's
-advertised total starts at U[v], and the port requests max(0, W - U[v]) from
-the pool, where W is the initial window (register INIT_WINDOW, default 128).
+advertised total starts at U[v]. The port requests from the pool what the
+initial window W lacks beyond U[v] and beyond its requests not yet granted,
+that is max(0, W - U[v] - Q[v]) with Q[v] the credits requested and not yet
+granted. W is the register INIT_WINDOW (default 128).
 The request goes out as pulses of at most 16 credits per VL per cycle. A peer
 reset therefore leaks nothing from the pool.
 
