@@ -121,7 +121,7 @@ if {[llength $gates]} {
 # ===============================================================
 # Build
 # ===============================================================
-synthesize -effort medium -stages $out/stages
+synthesize -effort high -stages $out/stages
 
 # ===============================================================
 # Results
