@@ -1,0 +1,134 @@
+# ---------------------------------------------------------------
+# flow.mk  Layout stages of llr_port and llr_tile
+# ---------------------------------------------------------------
+
+# The router's script runner (PNR_RUN) comes from the tools include.
+TOOLS_MK              ?= tools/tools.mk
+include $(TOOLS_MK)
+
+ifeq ($(strip $(PNR_RUN)),)
+$(error PNR_RUN is not set by $(TOOLS_MK))
+endif
+
+# ---------------------------------------------------------------
+# Kit
+# ---------------------------------------------------------------
+
+KIT_DIR               ?= build/kit/asap7
+export PLATFORM_DIR   := $(abspath $(KIT_DIR))
+export ASAP7_VT       ?= R L
+export TAP_CELL_NAME  ?= TAPCELL_ASAP7_75t_R
+
+KIT_VIEWS             := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                         $(foreach vt,$(ASAP7_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+                         $(PLATFORM_DIR)/setRC.tcl \
+                         $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# ---------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------
+
+# A stage reruns when the content of one of its inputs or settings
+# changes, not when a file is only touched: each stage depends on a
+# stamp file of checksums that is rewritten only if the sums differ.
+define stamp_recipe
+	@mkdir -p $(@D)
+	@md5sum $(1) > $@.new
+	@printf '%s\n' $(2) >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Runs one stage script with its settings in the environment and
+# keeps its log beside the database.
+define run_stage
+	@echo "layout: $(2)"
+	@env $(3) $(PNR_RUN) $(1) > $(basename $@).log 2>&1 || { tail -n 40 $(basename $@).log; exit 1; }
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ---------------------------------------------------------------
+# llr_port
+# ---------------------------------------------------------------
+
+PORT                  := build/llr_port
+PORT_FLOW             := flow/llr_port
+PORT_COMMON           := $(PORT_FLOW)/setup.tcl $(PORT_FLOW)/checks.tcl $(PORT_FLOW)/scan.tcl $(KIT_VIEWS)
+PORT_NETLIST          ?= $(PORT)/synth.v
+PORT_SDC              ?= constraints/llr_port.func.sdc
+
+PORT_SETTINGS         := NETLIST=$(PORT_NETLIST) \
+                         SDC_FILE=$(PORT_SDC) \
+                         PARTITION_WIDTH=114.912 \
+                         CORE_MARGIN=0.864 \
+                         CORE_UTILIZATION=50 \
+                         REPLAY_CHANNEL=12 \
+                         MACRO_ROWS_HALO_X=1.08 \
+                         MACRO_ROWS_HALO_Y=1.08 \
+                         TAP_DISTANCE=25 \
+                         MIN_ROUTING_LAYER=M2 \
+                         MAX_ROUTING_LAYER=M6 \
+                         MIN_CLK_ROUTING_LAYER=M4 \
+                         PLACE_DENSITY=0.60 \
+                         SETUP_SLACK_MARGIN=0
+
+$(PORT)/1_floorplan.stamp: FORCE
+	$(call stamp_recipe,$(PORT_FLOW)/floorplan.tcl $(PORT_COMMON) $(PORT_NETLIST) $(PORT_SDC),$(PORT_SETTINGS) ASAP7_VT=$(ASAP7_VT))
+
+$(PORT)/1_floorplan.odb: $(PORT)/1_floorplan.stamp
+	$(call run_stage,$(PORT_FLOW)/floorplan.tcl,llr_port floorplan,$(PORT_SETTINGS))
+
+$(PORT)/2_grid.stamp: $(PORT)/1_floorplan.odb FORCE
+	$(call stamp_recipe,$(PORT_FLOW)/grid.tcl $(PORT_COMMON) $(PORT)/1_floorplan.odb,$(PORT_SETTINGS))
+
+$(PORT)/2_grid.odb: $(PORT)/2_grid.stamp
+	$(call run_stage,$(PORT_FLOW)/grid.tcl,llr_port power grid,$(PORT_SETTINGS))
+
+$(PORT)/3_global_place.stamp: $(PORT)/2_grid.odb FORCE
+	$(call stamp_recipe,$(PORT_FLOW)/global_place.tcl $(PORT_COMMON) $(PORT)/2_grid.odb $(PORT_SDC),$(PORT_SETTINGS))
+
+$(PORT)/3_global_place.odb: $(PORT)/3_global_place.stamp
+	$(call run_stage,$(PORT_FLOW)/global_place.tcl,llr_port global placement,$(PORT_SETTINGS))
+
+$(PORT)/4_resize.stamp: $(PORT)/3_global_place.odb FORCE
+	$(call stamp_recipe,$(PORT_FLOW)/resize.tcl $(PORT_COMMON) $(PORT)/3_global_place.odb $(PORT_SDC),$(PORT_SETTINGS))
+
+$(PORT)/4_resize.odb: $(PORT)/4_resize.stamp
+	$(call run_stage,$(PORT_FLOW)/resize.tcl,llr_port repair,$(PORT_SETTINGS))
+
+$(PORT)/5_place.stamp: $(PORT)/4_resize.odb FORCE
+	$(call stamp_recipe,$(PORT_FLOW)/detail_place.tcl $(PORT_COMMON) $(PORT)/4_resize.odb $(PORT_SDC),$(PORT_SETTINGS))
+
+$(PORT)/5_place.odb: $(PORT)/5_place.stamp
+	$(call run_stage,$(PORT_FLOW)/detail_place.tcl,llr_port detailed placement,$(PORT_SETTINGS))
+
+$(PORT)/placed.def $(PORT)/placed.v: $(PORT)/5_place.odb
+
+# Floorplan and scan targets on the placed partition
+PORT_CELL_LEFS        := $(foreach vt,$(ASAP7_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+
+llr_port_check: $(PORT)/placed.def
+	python3 scripts/check_floorplan.py --level llr_port --def $(PORT)/placed.def \
+	    --lef $(PORT_CELL_LEFS) --settings flow/flow.mk
+
+# Layout picture, drawn by OpenROAD from the placed DEF
+PICTURE_RUN           ?= openroad -no_splash -exit
+
+doc/figures/llr_port_placed.png: $(PORT)/placed.def $(PORT_FLOW)/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen $(PICTURE_RUN) $(PORT_FLOW)/picture.tcl > $(PORT)/picture.log 2>&1 || { tail -n 20 $(PORT)/picture.log; exit 1; }
+	test -s $@
+
+.PHONY: llr_port_floorplan llr_port_grid llr_port_global_place llr_port_place llr_port_check llr_port_picture
+llr_port_floorplan: $(PORT)/1_floorplan.odb
+llr_port_grid: $(PORT)/2_grid.odb
+llr_port_global_place: $(PORT)/3_global_place.odb
+llr_port_place: $(PORT)/5_place.odb
+llr_port_picture: doc/figures/llr_port_placed.png

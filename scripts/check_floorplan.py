@@ -1,0 +1,295 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------
+# check_floorplan.py  Placed layout and flow settings against targets
+# ---------------------------------------------------------------
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+ORIENT_NAMES = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX",
+                "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
+
+
+# ---------------------------------------------------------------
+# Readers
+# ---------------------------------------------------------------
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        text = Path(path).read_text()
+        for name, body in re.findall(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
+            sizes[name] = (float(size.group(1)), float(size.group(2)))
+    return sizes
+
+
+def def_section(text, name):
+    match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.S | re.M)
+    if not match:
+        return []
+    return [s.split() for s in match.group(1).split(";") if s.strip()]
+
+
+def read_def(path):
+    text = Path(path).read_text()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die_points = re.search(r"DIEAREA(.*?);", text).group(1)
+    die = [(int(x) / units, int(y) / units)
+           for x, y in re.findall(r"\( (-?\d+) (-?\d+) \)", die_points)]
+    rows = []
+    for x, y, count, step in re.findall(
+            r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+)", text, re.M):
+        rows.append((int(x) / units, int(y) / units,
+                     (int(x) + int(count) * int(step)) / units))
+    components = {}
+    for words in def_section(text, "COMPONENTS"):
+        name, master = words[1], words[2]
+        placed = None
+        for key in ("PLACED", "FIXED"):
+            if key in words:
+                at = words.index(key)
+                placed = (int(words[at + 2]) / units, int(words[at + 3]) / units,
+                          words[at + 5], key)
+        components[name] = (master, placed)
+    pins = {}
+    for words in def_section(text, "PINS"):
+        if "PLACED" in words or "FIXED" in words:
+            at = words.index("PLACED") if "PLACED" in words else words.index("FIXED")
+            layers = [words[i + 1] for i, w in enumerate(words) if w == "LAYER"]
+            pins[words[1]] = (int(words[at + 2]) / units, int(words[at + 3]) / units, layers)
+    blockages = []
+    for words in def_section(text, "BLOCKAGES"):
+        numbers = [int(w) / units for w in words if re.fullmatch(r"-?\d+", w)]
+        density = float(words[words.index("PARTIAL") + 1]) if "PARTIAL" in words else 100.0
+        blockages.append((numbers[:4], density))
+    nets = {}
+    for words in def_section(text, "NETS"):
+        name = words[1]
+        members = re.findall(r"\( (\S+) (\S+) \)", " ".join(words))
+        nets[name] = members
+    return {"die": die, "rows": rows, "components": components, "pins": pins,
+            "blockages": blockages, "nets": nets}
+
+
+def read_make_settings(path):
+    settings = {}
+    for key, value in re.findall(r"\b([A-Z_]+)=(\S+)", Path(path).read_text()):
+        settings.setdefault(key, value)
+    return settings
+
+
+# ---------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------
+
+def box_of(component, sizes):
+    master, (x, y, orient, _) = component
+    width, height = sizes[master]
+    if ORIENT_NAMES[orient] in ("R90", "R270", "MX90", "MY90"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+def check_port(layout, sizes, settings, faults):
+    die_x = max(x for x, _ in layout["die"])
+    die_y = max(y for _, y in layout["die"])
+    core = (min(r[0] for r in layout["rows"]), min(r[1] for r in layout["rows"]),
+            max(r[2] for r in layout["rows"]), max(r[1] for r in layout["rows"]) + 0.27)
+    components = layout["components"]
+
+    # Macros: eleven, of the two shapes, in their columns
+    macros = {n: c for n, c in components.items() if c[0].startswith("fake")}
+    counts = {}
+    for master, _ in macros.values():
+        counts[master] = counts.get(master, 0) + 1
+    if counts != {"fakeram_256x64": 8, "fakeregfile_64x64": 3}:
+        faults.append(f"macros {counts}, expected 8 fakeram_256x64 and 3 fakeregfile_64x64")
+    boxes = {}
+    for name, component in macros.items():
+        master, placed = component
+        if placed is None or placed[3] != "FIXED":
+            faults.append(f"macro {name} is not fixed")
+            continue
+        if master not in sizes:
+            faults.append(f"macro {name} of {master}, a master without a view here")
+            continue
+        boxes[name] = box_of(component, sizes)
+        orient = ORIENT_NAMES[placed[2]]
+        box = boxes[name]
+        if master == "fakeregfile_64x64":
+            if orient != "MY" or abs(box[0] - core[0]) > 0.06:
+                faults.append(f"delay line macro {name} at x {box[0]} in {orient}, "
+                              "expected MY on the west core edge")
+        elif master == "fakeram_256x64":
+            if orient == "R0":
+                if abs(box[2] - core[2]) > 0.06:
+                    faults.append(f"replay macro {name} (R0) is not on the east core edge")
+            elif orient == "MY":
+                partners = [b for b in boxes.values() if abs(b[1] - box[1]) < 0.01 and b[0] > box[2]]
+                partners += [box_of(c, sizes) for n, c in macros.items()
+                             if c[0] == master and c[1] and ORIENT_NAMES[c[1][2]] == "R0"
+                             and abs(c[1][1] - box[1]) < 0.01]
+                gaps = [p[0] - box[2] for p in partners if p[0] > box[2]]
+                if not gaps or not 11.0 <= min(gaps) <= 12.5:
+                    faults.append(f"replay macro {name} (MY) does not face a partner across "
+                                  "a channel of about 12 um")
+            else:
+                faults.append(f"replay macro {name} in {orient}, expected R0 or MY")
+        if box[0] < core[0] - 0.01 or box[2] > core[2] + 0.01 or box[1] < core[1] - 0.01 or box[3] > core[3] + 0.01:
+            faults.append(f"macro {name} lies outside the core")
+    names = sorted(boxes)
+    for i, first in enumerate(names):
+        for second in names[i + 1:]:
+            a, b = boxes[first], boxes[second]
+            if a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]:
+                faults.append(f"macros {first} and {second} overlap")
+
+    # Utilization over the core, taps included
+    cell_area = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in components.values()
+                    if c[0] in sizes)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    utilization = 100 * cell_area / core_area
+    target = float(settings["CORE_UTILIZATION"])
+    print(f"utilization {utilization:.1f}% of a {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um core")
+    if target != 50 or not target - 3 <= utilization <= target + 6:
+        faults.append(f"utilization {utilization:.1f}%, target {target}% at start")
+
+    # Keep-outs: halos around macros and room for hold buffers
+    halo = float(settings["MACRO_ROWS_HALO_X"])
+    for name, component in components.items():
+        master, placed = component
+        if name in macros or placed is None or master not in sizes:
+            continue
+        x, y = placed[0], placed[1]
+        for macro, box in boxes.items():
+            if box[0] - halo + 0.01 < x < box[2] + halo - 0.01 and box[1] - halo + 0.01 < y < box[3] + halo - 0.01:
+                faults.append(f"cell {name} lies in the keep-out of {macro}")
+                break
+    partial = [b for b in layout["blockages"] if b[1] <= 50]
+    if len(partial) < 2:
+        faults.append("the hold buffer areas beside the macros have no density limit")
+
+    # Pin sides
+    sides = [("pcs_rx_", "bottom", 0, die_x / 2), ("pcs_tx_", "bottom", die_x / 2, die_x),
+             ("xbi_", "top", 0, die_x / 2), ("xbe_", "top", die_x / 2, die_x),
+             ("crd_", "top", 0, die_x), ("csr_", "top", 0, die_x), ("scan_", "top", 0, die_x),
+             ("clk", "top", 0, die_x), ("rst_n", "top", 0, die_x)]
+    for pin, (x, y, layers) in layout["pins"].items():
+        if pin in ("VDD", "VSS"):
+            if set(layers) != {"M6"}:
+                faults.append(f"supply pin {pin} on {sorted(set(layers))}, expected M6")
+            continue
+        rule = next((s for s in sides if pin.startswith(s[0])), None)
+        if rule is None:
+            faults.append(f"pin {pin} has no side")
+            continue
+        edge_y = 0.0 if rule[1] == "bottom" else die_y
+        if abs(y - edge_y) > 0.5 or not rule[2] <= x <= rule[3]:
+            faults.append(f"pin {pin} at ({x}, {y}), expected on the {rule[1]} edge "
+                          f"between {rule[2]:.1f} and {rule[3]:.1f}")
+        if any(layer not in ("M4", "M5") for layer in layers):
+            faults.append(f"pin {pin} on {layers}")
+
+    # Scan chains: four, from scan_in[c] to scan_out[c] through every flop
+    check_chains(layout, 4, faults)
+
+    # Routing layers of the flow
+    if settings.get("MIN_ROUTING_LAYER") != "M2" or settings.get("MAX_ROUTING_LAYER") != "M6":
+        faults.append(f"routing layers {settings.get('MIN_ROUTING_LAYER')} to "
+                      f"{settings.get('MAX_ROUTING_LAYER')}, expected M2 to M6")
+
+
+def check_chains(layout, count, faults):
+    components = layout["components"]
+    flops = {n for n, c in components.items() if re.match(r"(SDF|DFF|DHL|DLL)", c[0])}
+    plain = [n for n in flops if not components[n][0].startswith("SDF")]
+    if plain:
+        faults.append(f"{len(plain)} flops are not scan flops, first {plain[0]}")
+    buffers = {n for n, c in components.items() if re.match(r"(BUF|INV|HB)", c[0])}
+    scan_input_of = {}
+    buffer_input_of = {}
+    output_net = {}
+    for net, members in layout["nets"].items():
+        for owner, pin in members:
+            if owner in flops and pin == "SI":
+                scan_input_of.setdefault(net, []).append(owner)
+            if owner in flops and pin == "QN":
+                output_net[owner] = net
+            if owner in buffers and pin == "A":
+                buffer_input_of.setdefault(net, []).append(owner)
+            if owner in buffers and pin == "Y":
+                output_net[owner] = net
+    port_net = {pin: net for net, members in layout["nets"].items()
+                for owner, pin in members if owner == "PIN"}
+
+    # Repair may put buffers or inverters on a chain: the chain goes on
+    # to the scan inputs, or the end port, that they reach.
+    def reach(net, end, depth=6):
+        if net == end:
+            return [], [end]
+        found = list(scan_input_of.get(net, []))
+        ends = []
+        if depth > 0:
+            for buffer in buffer_input_of.get(net, []):
+                more, more_ends = reach(output_net.get(buffer), end, depth - 1)
+                found += more
+                ends += more_ends
+        return found, ends
+
+    visited = set()
+    lengths = []
+    for chain in range(count):
+        net = port_net.get(f"scan_in[{chain}]")
+        end = port_net.get(f"scan_out[{chain}]")
+        length = 0
+        while True:
+            loads, ends = reach(net, end)
+            if ends and not loads:
+                break
+            if len(loads) != 1 or loads[0] in visited:
+                faults.append(f"chain {chain} breaks after {length} flops")
+                break
+            visited.add(loads[0])
+            length += 1
+            net = output_net.get(loads[0])
+        lengths.append(length)
+    missing = len(flops) - len(visited)
+    print(f"scan chains {lengths}, {missing} flops outside them")
+    if missing:
+        faults.append(f"{missing} flops are in no chain")
+    if lengths and max(lengths) - min(lengths) > 1:
+        faults.append(f"chains are unbalanced: {lengths}")
+
+
+# ---------------------------------------------------------------
+# Main
+# ---------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="Checks a placed layout against the floorplan targets.")
+    parser.add_argument("--level", choices=["llr_port"], required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--settings", default="flow/flow.mk")
+    args = parser.parse_args()
+
+    try:
+        sizes = read_lef_sizes(args.lef)
+        layout = read_def(args.def_file)
+        settings = read_make_settings(args.settings)
+    except (OSError, AttributeError, ValueError, IndexError) as error:
+        print(f"check_floorplan: cannot read the inputs: {error}")
+        return 2
+    faults = []
+    check_port(layout, sizes, settings, faults)
+    for fault in faults:
+        print(f"FAIL {fault}")
+    print("check_floorplan: " + ("FAIL" if faults else "PASS") + f" ({args.level})")
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
