@@ -55,17 +55,17 @@ module llr_delay_line (
     // ---------------------------------------------------------------
     // Correction
     // ---------------------------------------------------------------
+    // Index and data are zero outside valid groups
     always @(posedge clk) begin
         if (!rst_n) begin
             corrected_valid <= 1'b0;
             corrected_index <= 5'd0;
+            corrected_data  <= 160'h0;
         end else begin
             corrected_valid <= error_valid;
             corrected_index <= error_valid ? error_index : 5'd0;
+            corrected_data  <= error_valid ? (loaded[159:0] ^ error_values) : 160'h0;
         end
     end
-
-    always @(posedge clk)
-        corrected_data <= error_valid ? (loaded[159:0] ^ error_values) : 160'h0;
 
 endmodule
