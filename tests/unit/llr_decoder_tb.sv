@@ -22,6 +22,7 @@ module llr_decoder_tb;
     localparam KIND_EIGHT       = 1;
     localparam KIND_FIFTEEN     = 2;
     localparam KIND_HEAVY       = 3;
+    localparam KIND_NEIGHBOUR   = 4;
 
     reg          clk = 1'b0;
     reg          rst_n = 1'b0;
@@ -191,22 +192,45 @@ module llr_decoder_tb;
     int    failures = 0;
     int    statuses_seen = 0;
     bit    monitor_on = 1'b0;
-    int    kind_count     [0:3];
+    int    kind_count     [0:4];
     int    heavy_accepted = 0;
     int    corrected_count = 0;
+    int    dropped = 0;
 
     task automatic report_failure(string message);
         failures++;
         $error("cycle %0d: %s", cycle, message);
     endtask
 
+    // Word on `points` random positions with w_m = 1 / prod (X_m + X_l):
+    // its syndromes S0..S(points-2) are zero and S(points-1) is 1
+    task automatic spread_word(int points, ref int positions [0:SYMBOLS-1], ref word_t word);
+        int locators [0:SYMBOLS-1];
+        int product;
+        pick_positions(points, positions);
+        for (int index = 0; index < SYMBOLS; index++)
+            word[index] = 0;
+        for (int m = 0; m < points; m++)
+            locators[m] = alpha_power(SYMBOLS - 1 - positions[m]);
+        for (int m = 0; m < points; m++) begin
+            product = 1;
+            for (int l = 0; l < points; l++)
+                if (l != m)
+                    product = gf_mul(product, locators[m] ^ locators[l]);
+            word[positions[m]] = gf_inv(product);
+        end
+        for (int power = 0; power < points - 1 && power < PARITY; power++)
+            if (syndrome(word, power) != 0)
+                report_failure($sformatf("weight-%0d word has S%0d != 0", points, power));
+        if (points <= PARITY && syndrome(word, points - 1) == 0)
+            report_failure($sformatf("weight-%0d word has S%0d = 0", points, points - 1));
+    endtask
+
     // Builds codeword number n with errors of its kind
     task automatic build_record(int number);
         word_t message;
-        word_t weight15;
+        word_t spread;
         int    positions [0:SYMBOLS-1];
-        int    locators  [0:14];
-        int    product;
         int    choice;
         int    count;
 
@@ -218,15 +242,18 @@ module llr_decoder_tb;
         received[number] = original[number];
 
         choice = random_range(99);
-        if (choice < 50) begin
+        if (choice < 45) begin
             kind[number] = KIND_CORRECTABLE;
             count = random_range(CORRECTABLE);
-        end else if (choice < 65) begin
+        end else if (choice < 60) begin
             kind[number] = KIND_EIGHT;
             count = CORRECTABLE + 1;
-        end else if (choice < 80) begin
+        end else if (choice < 75) begin
             kind[number] = KIND_FIFTEEN;
             count = CORRECTABLE + 1;
+        end else if (choice < 85) begin
+            kind[number] = KIND_NEIGHBOUR;
+            count = CORRECTABLE + 2;
         end else begin
             kind[number] = KIND_HEAVY;
             count = random_range(60, CORRECTABLE + 2);
@@ -234,32 +261,29 @@ module llr_decoder_tb;
         errors[number] = count;
         kind_count[kind[number]]++;
 
-        if (kind[number] == KIND_FIFTEEN) begin
-            // w_m = 1 / prod (X_m + X_l) over 15 locators has S0..S13 = 0 and S14 = 1
-            pick_positions(15, positions);
-            for (int index = 0; index < SYMBOLS; index++)
-                weight15[index] = 0;
-            for (int m = 0; m < 15; m++)
-                locators[m] = alpha_power(SYMBOLS - 1 - positions[m]);
-            for (int m = 0; m < 15; m++) begin
-                product = 1;
-                for (int l = 0; l < 15; l++)
-                    if (l != m)
-                        product = gf_mul(product, locators[m] ^ locators[l]);
-                weight15[positions[m]] = gf_inv(product);
+        case (kind[number])
+            KIND_FIFTEEN: begin
+                // 8 symbols of a weight-15 word: 7 from a word with S0..S13 = 0
+                spread_word(15, positions, spread);
+                for (int m = 0; m < count; m++)
+                    received[number][positions[m]] = received[number][positions[m]] ^ spread[positions[m]];
             end
-            for (int power = 0; power < PARITY - 1; power++)
-                if (syndrome(weight15, power) != 0)
-                    report_failure("weight-15 word has a nonzero syndrome below S14");
-            if (syndrome(weight15, PARITY - 1) == 0)
-                report_failure("weight-15 word has S14 = 0");
-            for (int m = 0; m < count; m++)
-                received[number][positions[m]] = received[number][positions[m]] ^ weight15[positions[m]];
-        end else begin
-            pick_positions(count, positions);
-            for (int m = 0; m < count; m++)
-                received[number][positions[m]] = received[number][positions[m]] ^ nonzero_symbol();
-        end
+            KIND_NEIGHBOUR: begin
+                // 9 symbols of a weight-16 codeword: 7 from another codeword
+                spread_word(16, positions, spread);
+                for (int m = 0; m < count; m++)
+                    received[number][positions[m]] = received[number][positions[m]] ^ spread[positions[m]];
+                for (int index = 0; index < SYMBOLS; index++)
+                    original[number][index] = original[number][index] ^ spread[index];
+                if (!is_codeword(original[number]))
+                    report_failure("weight-16 neighbour is not a codeword");
+            end
+            default: begin
+                pick_positions(count, positions);
+                for (int m = 0; m < count; m++)
+                    received[number][positions[m]] = received[number][positions[m]] ^ nonzero_symbol();
+            end
+        endcase
     endtask
 
     // ---------------------------------------------------------------
@@ -278,6 +302,7 @@ module llr_decoder_tb;
     task automatic send_record(int number);
         for (int group = 0; group < GROUPS; group++) begin
             @(negedge clk);
+            rst_n = 1'b1;
             if (group == 0) begin
                 start[number] = cycle;
                 for (int later = 0; later < GROUPS; later++)
@@ -291,6 +316,32 @@ module llr_decoder_tb;
         end
     endtask
 
+    // Reset in mid-traffic: codewords in flight leave nothing, and the next
+    // codeword starts in the first cycle after the reset
+    task automatic reset_in_traffic();
+        int     stale [$];
+        repeat (random_range(60))
+            idle_cycle();
+        @(negedge clk);
+        rst_n        = 1'b0;
+        $display("reset at cycle %0d", cycle);
+        pcs_rx_valid = 1'b0;
+        foreach (group_owner[at])
+            if (at > cycle)
+                stale.push_back(at);
+        foreach (stale[index])
+            group_owner.delete(stale[index]);
+        stale.delete();
+        foreach (status_owner[at])
+            if (at > cycle)
+                stale.push_back(at);
+        foreach (stale[index])
+            status_owner.delete(stale[index]);
+        dropped = dropped + stale.size();
+        repeat (RESET_CYCLES - 1)
+            idle_cycle();
+    endtask
+
     initial begin
         int unsigned seed;
         int          gap;
@@ -301,7 +352,7 @@ module llr_decoder_tb;
         repeat (4)
             void'(next_random());
         build_tables();
-        for (int index = 0; index < 4; index++)
+        for (int index = 0; index <= KIND_NEIGHBOUR; index++)
             kind_count[index] = 0;
 
         repeat (RESET_CYCLES)
@@ -317,19 +368,22 @@ module llr_decoder_tb;
                 2:       gap = random_range(3, 1);
                 default: gap = random_range(40, 4);
             endcase
-            repeat (gap)
-                idle_cycle();
+            if (number == CODEWORDS / 2)
+                reset_in_traffic();
+            else
+                repeat (gap)
+                    idle_cycle();
             send_record(number);
         end
 
         repeat (STATUS_LATENCY + 2)
             idle_cycle();
 
-        if (statuses_seen != CODEWORDS)
-            report_failure($sformatf("%0d statuses for %0d codewords", statuses_seen, CODEWORDS));
-        $display("codewords %0d: correctable %0d (corrected %0d), eight errors %0d, weight-15 part %0d, heavy %0d (accepted %0d)",
+        if (statuses_seen + dropped != CODEWORDS)
+            report_failure($sformatf("%0d statuses and %0d dropped for %0d codewords", statuses_seen, dropped, CODEWORDS));
+        $display("codewords %0d: correctable %0d (corrected %0d), eight errors %0d, weight-15 part %0d, neighbour %0d, heavy %0d (accepted %0d), dropped by reset %0d",
                  CODEWORDS, kind_count[KIND_CORRECTABLE], corrected_count, kind_count[KIND_EIGHT],
-                 kind_count[KIND_FIFTEEN], kind_count[KIND_HEAVY], heavy_accepted);
+                 kind_count[KIND_FIFTEEN], kind_count[KIND_NEIGHBOUR], kind_count[KIND_HEAVY], heavy_accepted, dropped);
         if (failures == 0)
             $display("BENCH PASS");
         else
@@ -350,7 +404,7 @@ module llr_decoder_tb;
     task automatic judge(int number);
         int changed;
         case (kind[number])
-            KIND_CORRECTABLE: begin
+            KIND_CORRECTABLE, KIND_NEIGHBOUR: begin
                 if (!dec_status_good)
                     report_failure($sformatf("codeword %0d with %0d errors failed", number, errors[number]));
                 else if (dec_status_corrected != (errors[number] != 0))
@@ -382,6 +436,9 @@ module llr_decoder_tb;
         int number;
         int group;
         if (monitor_on) begin
+            if ($isunknown({dec_valid, dec_index, dec_data, dec_status_valid, dec_status_good, dec_status_corrected}))
+                report_failure("unknown output after reset");
+
             if (group_owner.exists(cycle)) begin
                 number = group_owner[cycle];
                 group  = cycle - start[number] - GROUP_LATENCY;
@@ -391,7 +448,7 @@ module llr_decoder_tb;
                 for (int symbol = 0; symbol < GROUP_SYMBOLS; symbol++)
                     decoded[number][GROUP_SYMBOLS*group + symbol] = dec_data[10*symbol +: 10];
             end else if (dec_valid || dec_index != 0 || dec_data != 0) begin
-                report_failure("group output outside its cycles");
+                report_failure($sformatf("group output outside its cycles: valid %0d index %0d", dec_valid, dec_index));
             end
 
             if (status_owner.exists(cycle)) begin
