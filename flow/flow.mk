@@ -107,6 +107,7 @@ $(PORT)/5_place.stamp: $(PORT)/4_resize.odb FORCE
 $(PORT)/5_place.odb: $(PORT)/5_place.stamp
 	$(call run_stage,$(PORT_FLOW)/detail_place.tcl,llr_port detailed placement,$(PORT_SETTINGS))
 
+$(PORT)/3_global_place.def $(PORT)/3_global_place.v: $(PORT)/3_global_place.odb
 $(PORT)/placed.def $(PORT)/placed.v: $(PORT)/5_place.odb
 
 # Floorplan and scan targets on the placed partition

@@ -4,6 +4,7 @@
 # ---------------------------------------------------------------
 
 import argparse
+import os
 import re
 import sys
 from pathlib import Path
@@ -157,16 +158,15 @@ def check_port(layout, sizes, settings, faults):
     if target != 50 or not target - 3 <= utilization <= target + 6:
         faults.append(f"utilization {utilization:.1f}%, target {target}% at start")
 
-    # Keep-outs: halos around macros and room for hold buffers
-    halo = float(settings["MACRO_ROWS_HALO_X"])
-    for name, component in components.items():
-        master, placed = component
-        if name in macros or placed is None or master not in sizes:
-            continue
-        x, y = placed[0], placed[1]
+    # Keep-outs: no row within the halo of a macro, so that no cell can
+    # land there at any stage, and room for hold buffers at their inputs
+    halo_x = float(settings["MACRO_ROWS_HALO_X"])
+    halo_y = float(settings["MACRO_ROWS_HALO_Y"])
+    for x_low, y_low, x_high in layout["rows"]:
         for macro, box in boxes.items():
-            if box[0] - halo + 0.01 < x < box[2] + halo - 0.01 and box[1] - halo + 0.01 < y < box[3] + halo - 0.01:
-                faults.append(f"cell {name} lies in the keep-out of {macro}")
+            if (x_low < box[2] + halo_x - 0.01 and box[0] - halo_x + 0.01 < x_high
+                    and y_low < box[3] + halo_y - 0.01 and box[1] - halo_y + 0.01 < y_low + 0.27):
+                faults.append(f"row at ({x_low}, {y_low}) lies in the keep-out of {macro}")
                 break
     partial = [b for b in layout["blockages"] if b[1] <= 50]
     if len(partial) < 2:
@@ -271,10 +271,17 @@ def check_chains(layout, count, faults):
 def main():
     parser = argparse.ArgumentParser(description="Checks a placed layout against the floorplan targets.")
     parser.add_argument("--level", choices=["llr_port"], required=True)
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--def", dest="def_file", help="default: the global placement of the level")
+    parser.add_argument("--lef", nargs="+", help="default: the kit copy's cell and macro views")
+    parser.add_argument("--kit", default=os.environ.get("KIT_DIR", "build/kit/asap7"))
     parser.add_argument("--settings", default="flow/flow.mk")
     args = parser.parse_args()
+    if args.def_file is None:
+        args.def_file = f"build/{args.level}/3_global_place.def"
+    if args.lef is None:
+        lef_dir = Path(args.kit) / "lef"
+        args.lef = sorted(str(p) for p in lef_dir.glob("asap7sc7p5t_28_*_1x_220121a.lef"))
+        args.lef += [str(lef_dir / "fakeram_256x64.lef"), str(lef_dir / "fakeregfile_64x64.lef")]
 
     try:
         sizes = read_lef_sizes(args.lef)

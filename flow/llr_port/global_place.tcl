@@ -45,4 +45,5 @@ report_design_area
 report_worst_slack -max
 
 write_db [stage_db 3_global_place]
+write_def [file join $build 3_global_place.def]
 write_verilog -remove_cells [get_lib_cells TAPCELL_*] [file join $build 3_global_place.v]
