@@ -6,10 +6,17 @@
     "rtl/llr_syndrome.v",
     "rtl/llr_keyeq.v",
     "rtl/llr_chien.v",
+    "rtl/llr_rf_64x64.v",
+    "rtl/llr_delay_line.v",
     "rtl/llr_decoder.v",
     "rtl/llr_clock_gate.v",
     "rtl/llr_ram_256x64.v",
-    "rtl/llr_rf_64x64.v",
+    "rtl/llr_ack_unit.v",
+    "rtl/llr_xbi_out.v",
+    "rtl/llr_replay_store.v",
+    "rtl/llr_egress_queue.v",
+    "rtl/llr_tx_framer.v",
+    "rtl/llr_port_csr.v",
     "rtl/llr_port.v",
     "rtl/llr_sync_2ff.v",
     "rtl/llr_reset_sync.v",

@@ -62,6 +62,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--top", required=True)
     parser.add_argument("--macro", action="append", default=[])
+    parser.add_argument("--expand", action="append", default=[])
     parser.add_argument("--slvt-limit", type=float, default=None)
     options = parser.parse_args()
 
@@ -74,19 +75,25 @@ def main():
 
     # One row for each unit under the top, and its own glue
     # Variants of one module that synthesis wrote apart (name$1) form one row
-    rows = []
-    units = collections.OrderedDict()
-    for cell, count in modules[options.top].items():
-        if cell in modules:
-            unit = re.sub(r"\$\w+$", "", cell)
-            cells, places = units.get(unit, (collections.Counter(), 0))
-            for inner, number in flat_counts(modules, cell, cache).items():
-                cells[inner] += number * count
-            units[unit] = (cells, places + count)
-    for unit, (cells, places) in units.items():
-        rows.append((f"{unit} x{places}" if places > 1 else unit, cells, 1))
-    glue = collections.Counter({cell: count for cell, count in modules[options.top].items() if cell not in modules})
-    rows.append((f"{options.top} (own logic)", glue, 1))
+    def unit_rows(parent, indent):
+        rows = []
+        units = collections.OrderedDict()
+        for cell, count in modules[parent].items():
+            if cell in modules:
+                unit = re.sub(r"\$\w+$", "", cell)
+                cells, places, names = units.get(unit, (collections.Counter(), 0, []))
+                for inner, number in flat_counts(modules, cell, cache).items():
+                    cells[inner] += number * count
+                units[unit] = (cells, places + count, names + [cell])
+        for unit, (cells, places, names) in units.items():
+            rows.append((indent + (f"{unit} x{places}" if places > 1 else unit), cells, 1))
+            if unit in options.expand and len(names) == 1:
+                rows.extend(unit_rows(names[0], indent + "  "))
+        glue = collections.Counter({cell: count for cell, count in modules[parent].items() if cell not in modules})
+        rows.append((f"{indent}{parent} (own logic)", glue, 1))
+        return rows
+
+    rows = unit_rows(options.top, "")
     whole = flat_counts(modules, options.top, cache)
     rows.append(("total", whole, 1))
 
