@@ -257,8 +257,18 @@ module llr_chien (
     // ---------------------------------------------------------------
     reg  [4:0]   root_pop;
     wire [159:0] forney_values;
-    reg  [4:0]   stage2_pop;
-    integer      bit_index;
+    wire [159:0] gated_values;
+
+    // roots in a group
+    function [4:0] count_roots;
+        input [15:0] roots;
+        integer      index;
+        begin
+            count_roots = 5'd0;
+            for (index = 0; index < POSITIONS; index = index + 1)
+                count_roots = count_roots + {4'd0, roots[index]};
+        end
+    endfunction
 
     generate
         for (position = 0; position < POSITIONS; position = position + 1) begin : forney
@@ -269,20 +279,15 @@ module llr_chien (
                 .multiplier   (inverse),
                 .product      (forney_values[10*position +: 10])
             );
+
+            assign gated_values[10*position +: 10] = forney_values[10*position +: 10] & {10{stage2_root[position]}};
         end
     endgenerate
 
-    always @* begin
-        stage2_pop = 5'd0;
-        for (bit_index = 0; bit_index < POSITIONS; bit_index = bit_index + 1)
-            stage2_pop = stage2_pop + {4'd0, stage2_root[bit_index]};
-    end
-
     always @(posedge clk) begin
-        for (bit_index = 0; bit_index < POSITIONS; bit_index = bit_index + 1)
-            error_values[10*bit_index +: 10] <= forney_values[10*bit_index +: 10] & {10{stage2_root[bit_index]}};
-        error_index <= stage2_index;
-        root_pop    <= stage2_pop;
+        error_values <= gated_values;
+        error_index  <= stage2_index;
+        root_pop     <= count_roots(stage2_root);
     end
 
     // ---------------------------------------------------------------
