@@ -5,6 +5,13 @@
 include = "signoff/llr_tile.limits.toml"
 design  = "designs/llr_tile.json"
 
+# Views of the hardened partition; an early run may name the placed ones
+[vars]
+port_lef     = "build/llr_port/llr_port.lef"
+port_slow    = "build/llr_port/llr_port_slow.lib"
+port_typical = "build/llr_port/llr_port_typical.lib"
+port_fast    = "build/llr_port/llr_port_fast.lib"
+
 # ===============================================================
 # Views
 # ===============================================================
@@ -33,9 +40,9 @@ gds = [
 # Hardened port partition, placed eight times
 [[macro]]
 name = "llr_port"
-lef  = "build/llr_port/llr_port.lef"
+lef  = "$port_lef"
 gds  = "build/llr_port/final.gds"
-lib  = { slow = "build/llr_port/llr_port_slow.lib", typical = "build/llr_port/llr_port_typical.lib", fast = "build/llr_port/llr_port_fast.lib" }
+lib  = { slow = "$port_slow", typical = "$port_typical", fast = "$port_fast" }
 
 # Memories inside the partition
 [[macro]]
