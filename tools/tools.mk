@@ -36,8 +36,9 @@ $(KIT_READY): flow/kit_setup.sh scripts/check_withdrawn.py
 # Synthesis
 # ===============================================================
 # The tile holds the partition as a hardened block: a black box, timed by
-# the partition's slow view once layout has written it.
-PORT_SLOW_LIB  := build/llr_port/llr_port_slow.lib
+# the partition's slow view, the routed one or else the placed one, once
+# layout has written it.
+PORT_SLOW_LIB  ?= $(firstword $(wildcard build/llr_port/llr_port_slow.lib build/llr_port/llr_port.placed_slow.lib))
 SYNTH_BLACKBOX_llr_port :=
 SYNTH_BLACKBOX_llr_tile := llr_port
 SYNTH_RESETS_llr_port   := rst_n
@@ -52,10 +53,12 @@ build/%/synth.v: build/%/rtl_files.txt constraints/%.func.sdc tools/synth.tcl $(
 	$(SYNTH) tools/synth.tcl top=$* out=build/$* files=build/$*/rtl_files.txt \
 	    sdc=constraints/$*.func.sdc kit=$(KIT_DIR) threads=$(TOOL_THREADS) \
 	    resets=$(SYNTH_RESETS_$*) blackbox=$(SYNTH_BLACKBOX_$*) \
-	    box_libs=$(if $(SYNTH_BLACKBOX_$*),$(wildcard $(PORT_SLOW_LIB))) \
+	    box_libs=$(if $(SYNTH_BLACKBOX_$*),$(PORT_SLOW_LIB)) \
 	    > build/$*/synth.log 2>&1 || { tail -20 build/$*/synth.log; exit 1; }
 	grep 'FLOW-040' build/$*/synth.log
 	test -s $@
+
+build/llr_tile/synth.v: $(PORT_SLOW_LIB)
 
 $(LEVELS:%=synth-%): synth-%: build/%/synth.v
 	python3 scripts/cell_counts.py $< --top $* --macro fakeram_256x64 --macro fakeregfile_64x64 \
@@ -75,14 +78,14 @@ $(LEVELS:%=equiv-%): equiv-%: build/%/rtl_files.txt $(KIT_READY)
 	    files=build/$*/rtl_files.txt stages=build/$*/stages clocks=$(EQUIV_CLOCKS_$*) \
 	    kit=$(KIT_DIR) threads=$(TOOL_THREADS) wall=$(EQUIV_WALL_S) \
 	    remove=scan_out hold=scan_en:0 blackbox=$(SYNTH_BLACKBOX_$*) \
-	    box_libs=$(if $(SYNTH_BLACKBOX_$*),$(wildcard $(PORT_SLOW_LIB)))
+	    box_libs=$(if $(SYNTH_BLACKBOX_$*),$(PORT_SLOW_LIB))
 
 $(LEVELS:%=equiv-synth-%): equiv-synth-%: build/%/synth.v
 	sh tools/equiv_job.sh top=$* netlist=build/$*/synth.v work=build/$*/equiv_synth \
 	    files=build/$*/rtl_files.txt stages=build/$*/stages clocks=$(EQUIV_CLOCKS_$*) \
 	    kit=$(KIT_DIR) threads=$(TOOL_THREADS) wall=$(EQUIV_WALL_S) \
 	    blackbox=$(SYNTH_BLACKBOX_$*) \
-	    box_libs=$(if $(SYNTH_BLACKBOX_$*),$(wildcard $(PORT_SLOW_LIB)))
+	    box_libs=$(if $(SYNTH_BLACKBOX_$*),$(PORT_SLOW_LIB))
 
 # ===============================================================
 # Simulation of the bench
