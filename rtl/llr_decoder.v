@@ -23,26 +23,36 @@ module llr_decoder (
     // Input register
     // ---------------------------------------------------------------
     reg          input_valid;
-    reg  [4:0]   input_index;
+    reg          input_sof;
     reg  [159:0] input_data;
+    reg  [4:0]   last_index;
 
-    // Groups past the last one, or before the first start of frame, carry
-    // no codeword: the index stops at NO_GROUP until the next sof.
     always @(posedge clk) begin
         if (!rst_n) begin
             input_valid <= 1'b0;
-            input_index <= NO_GROUP;
+            input_sof   <= 1'b0;
         end else begin
             input_valid <= pcs_rx_valid;
-            if (pcs_rx_valid && pcs_rx_sof)
-                input_index <= 5'd0;
-            else if (pcs_rx_valid && input_index != NO_GROUP)
-                input_index <= input_index + 5'd1;
+            input_sof   <= pcs_rx_sof;
         end
     end
 
     always @(posedge clk)
         input_data <= pcs_rx_data;
+
+    // Group index of the input register. Groups past the last one, or
+    // before the first start of frame, carry no codeword: the index stops
+    // at NO_GROUP until the next sof.
+    wire [4:0] input_index = (input_valid && input_sof) ? 5'd0 :
+                             (last_index == NO_GROUP)   ? NO_GROUP :
+                                                          last_index + 5'd1;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            last_index <= NO_GROUP;
+        else if (input_valid)
+            last_index <= input_index;
+    end
 
     wire group_valid = input_valid && input_index <= LAST_GROUP;
     wire group_first = input_index == 5'd0;

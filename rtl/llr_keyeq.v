@@ -28,8 +28,8 @@ module llr_keyeq (
     // gamma and the discrepancy drive about 230 multiplier inputs each, so
     // every group of cells has its own copy of both registers and of the
     // swap decision
-    localparam COPIES     = 4;
-    localparam COPY_CELLS = 6;
+    localparam COPIES     = 8;
+    localparam COPY_CELLS = 3;
 
     reg  [10*CELLS-1:0]  delta;
     wire [10*CELLS-1:0]  theta;
