@@ -50,11 +50,12 @@ module llr_reg_front (
     end
   end
 
-  // Command inputs follow the port only while idle and out of reset, so they
-  // stay put while the core may still sample them, even across a register
-  // reset.
+  // The command is registered on the edge that first sees the request and
+  // then held until the transfer is over, so the core always samples the
+  // command that came with the request, even if a requester in reset
+  // changes it.
   always @(posedge rclk) begin
-    if (rrst_n && idle) begin
+    if (rrst_n && idle && !request) begin
       cross_write <= reg_write;
       cross_addr  <= reg_addr;
       cross_wdata <= reg_wdata;
