@@ -25,9 +25,10 @@ module llr_chien (
     localparam LOCATOR_TERMS    = 8;
 
     // Symbol i of the codeword is tested at x = alpha^(752 + i), the inverse
-    // of its locator alpha^(271 - i). The evaluator is carried as
-    // x^15 * H(x), so that Forney's value is that sum over the odd part of
-    // the locator.
+    // of its locator alpha^(271 - i). Its error value is
+    // x^15 * H(x) / lambda_odd(x), with H(x) the evaluator from the key
+    // equation and lambda_odd(x) = x * lambda'(x), so the evaluator terms
+    // carry the factor x^15.
     localparam FIRST_POWER      = 752;
     localparam EVALUATOR_OFFSET = 15;
 
@@ -219,6 +220,7 @@ module llr_chien (
         end
     endgenerate
 
+    // A codeword that the key equation already failed leaves uncorrected
     always @(posedge clk) begin
         stage1_root      <= position_root & {POSITIONS{correct_enable}};
         stage1_odd       <= position_odd;

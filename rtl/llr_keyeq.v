@@ -17,17 +17,18 @@ module llr_keyeq (
     localparam ROUNDS      = 14;
     localparam CORRECTABLE = 7;
 
-    // The array holds the coefficients r..r+22 of lambda(x) * (S(x) + x^22)
-    // after r rounds, with S14 included. After 14 rounds cell 0 is the
-    // discrepancy of a 15th round, cells 1..7 the evaluator of x^15 and
-    // higher, and cells 8..15 the locator. x^22 keeps the locator clear of
-    // the evaluator for every locator of degree 7 or less.
+    // After r rounds cell i holds coefficient r + i of lambda(x) * (S(x) + x^22),
+    // with S0..S14 in S(x). After 14 rounds cell 0 is the discrepancy of a
+    // 15th round, cells 1..7 are coefficients 15..21 of lambda(x) * S(x) (the
+    // evaluator used by Forney) and cells 8..15 are the locator. The term
+    // x^22 keeps the locator clear of the evaluator for every locator of
+    // degree 7 or less.
     localparam LOCATOR_CELL   = 8;
     localparam EVALUATOR_CELL = 1;
 
     // gamma and the discrepancy drive about 230 multiplier inputs each, so
-    // every group of cells has its own copy of both registers and of the
-    // swap decision
+    // every group of three cells has its own copy of both registers and of
+    // the swap decision
     localparam COPIES     = 8;
     localparam COPY_CELLS = 3;
 
@@ -141,6 +142,8 @@ module llr_keyeq (
     // ---------------------------------------------------------------
     // Result after the last round
     // ---------------------------------------------------------------
+    // The register length stands for the locator degree: a locator whose
+    // polynomial degree falls below it finds fewer roots and fails.
     always @(posedge clk) begin
         if (!rst_n) begin
             result_valid  <= 1'b0;
