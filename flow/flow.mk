@@ -110,6 +110,15 @@ $(PORT)/5_place.odb: $(PORT)/5_place.stamp
 $(PORT)/3_global_place.def $(PORT)/3_global_place.v: $(PORT)/3_global_place.odb
 $(PORT)/placed.def $(PORT)/placed.v: $(PORT)/5_place.odb
 
+# Views of the placed partition for the tile's floorplan and placement
+$(PORT)/abstract.stamp: $(PORT)/5_place.odb FORCE
+	$(call stamp_recipe,$(PORT_FLOW)/abstract.tcl $(PORT_COMMON) $(PORT)/5_place.odb $(PORT_SDC),$(PORT_SETTINGS))
+
+$(PORT)/llr_port.placed.lef: $(PORT)/abstract.stamp
+	$(call run_stage,$(PORT_FLOW)/abstract.tcl,llr_port placement views,$(PORT_SETTINGS))
+
+$(PORT)/llr_port.placed_slow.lib: $(PORT)/llr_port.placed.lef
+
 # Floorplan and scan targets on the placed partition
 PORT_CELL_LEFS        := $(foreach vt,$(ASAP7_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                          $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
@@ -133,3 +142,70 @@ llr_port_grid: $(PORT)/2_grid.odb
 llr_port_global_place: $(PORT)/3_global_place.odb
 llr_port_place: $(PORT)/5_place.odb
 llr_port_picture: doc/figures/llr_port_placed.png
+
+# ---------------------------------------------------------------
+# llr_tile
+# ---------------------------------------------------------------
+
+TILE                  := build/llr_tile
+TILE_FLOW             := flow/llr_tile
+TILE_NETLIST          ?= $(TILE)/synth.v
+TILE_SDC              ?= constraints/llr_tile.func.sdc
+TILE_PARTITION_VIEWS  := $(PORT)/llr_port.placed.lef $(PORT)/llr_port.placed_slow.lib
+TILE_COMMON           := $(TILE_FLOW)/setup.tcl $(PORT_FLOW)/checks.tcl $(PORT_FLOW)/scan.tcl $(KIT_VIEWS) $(TILE_PARTITION_VIEWS)
+
+TILE_SETTINGS         := NETLIST=$(TILE_NETLIST) \
+                         SDC_FILE=$(TILE_SDC) \
+                         PARTITION_LEF=$(PORT)/llr_port.placed.lef \
+                         PARTITION_LIB=$(PORT)/llr_port.placed_slow.lib \
+                         CORE_MARGIN=0.864 \
+                         PARTITION_CHANNEL=11.664 \
+                         SPINE_HEIGHT=60.48 \
+                         PCS_CHANNEL=43.2 \
+                         MACRO_ROWS_HALO_X=1.08 \
+                         MACRO_ROWS_HALO_Y=1.08 \
+                         TAP_DISTANCE=25 \
+                         MIN_ROUTING_LAYER=M2 \
+                         MAX_ROUTING_LAYER=M7 \
+                         MIN_CLK_ROUTING_LAYER=M4 \
+                         PLACE_DENSITY=0.50 \
+                         SETUP_SLACK_MARGIN=0
+
+$(TILE)/1_floorplan.stamp: $(TILE_PARTITION_VIEWS) FORCE
+	$(call stamp_recipe,$(TILE_FLOW)/floorplan.tcl $(TILE_COMMON) $(TILE_NETLIST) $(TILE_SDC),$(TILE_SETTINGS) ASAP7_VT=$(ASAP7_VT))
+
+$(TILE)/1_floorplan.odb: $(TILE)/1_floorplan.stamp
+	$(call run_stage,$(TILE_FLOW)/floorplan.tcl,llr_tile floorplan,$(TILE_SETTINGS))
+
+$(TILE)/2_grid.stamp: $(TILE)/1_floorplan.odb FORCE
+	$(call stamp_recipe,$(TILE_FLOW)/grid.tcl $(TILE_COMMON) $(TILE)/1_floorplan.odb,$(TILE_SETTINGS))
+
+$(TILE)/2_grid.odb: $(TILE)/2_grid.stamp
+	$(call run_stage,$(TILE_FLOW)/grid.tcl,llr_tile power grid,$(TILE_SETTINGS))
+
+$(TILE)/3_global_place.stamp: $(TILE)/2_grid.odb FORCE
+	$(call stamp_recipe,$(TILE_FLOW)/global_place.tcl $(TILE_COMMON) $(TILE)/2_grid.odb $(TILE_SDC),$(TILE_SETTINGS))
+
+$(TILE)/3_global_place.odb: $(TILE)/3_global_place.stamp
+	$(call run_stage,$(TILE_FLOW)/global_place.tcl,llr_tile global placement,$(TILE_SETTINGS))
+
+$(TILE)/4_resize.stamp: $(TILE)/3_global_place.odb FORCE
+	$(call stamp_recipe,$(TILE_FLOW)/resize.tcl $(TILE_COMMON) $(TILE)/3_global_place.odb $(TILE_SDC),$(TILE_SETTINGS))
+
+$(TILE)/4_resize.odb: $(TILE)/4_resize.stamp
+	$(call run_stage,$(TILE_FLOW)/resize.tcl,llr_tile repair,$(TILE_SETTINGS))
+
+$(TILE)/5_place.stamp: $(TILE)/4_resize.odb FORCE
+	$(call stamp_recipe,$(TILE_FLOW)/detail_place.tcl $(TILE_COMMON) $(TILE)/4_resize.odb $(TILE_SDC),$(TILE_SETTINGS))
+
+$(TILE)/5_place.odb: $(TILE)/5_place.stamp
+	$(call run_stage,$(TILE_FLOW)/detail_place.tcl,llr_tile detailed placement,$(TILE_SETTINGS))
+
+$(TILE)/3_global_place.def $(TILE)/3_global_place.v: $(TILE)/3_global_place.odb
+$(TILE)/placed.def $(TILE)/placed.v: $(TILE)/5_place.odb
+
+.PHONY: llr_tile_floorplan llr_tile_grid llr_tile_global_place llr_tile_place
+llr_tile_floorplan: $(TILE)/1_floorplan.odb
+llr_tile_grid: $(TILE)/2_grid.odb
+llr_tile_global_place: $(TILE)/3_global_place.odb
+llr_tile_place: $(TILE)/5_place.odb

@@ -75,11 +75,10 @@ def read_def(path):
             "blockages": blockages, "nets": nets}
 
 
-def read_make_settings(path):
-    settings = {}
-    for key, value in re.findall(r"\b([A-Z_]+)=(\S+)", Path(path).read_text()):
-        settings.setdefault(key, value)
-    return settings
+def read_make_settings(path, level):
+    name = {"llr_port": "PORT_SETTINGS", "llr_tile": "TILE_SETTINGS"}[level]
+    block = re.search(rf"^{name}\s*:=(.*?)(?<!\\)\n", Path(path).read_text(), re.S | re.M).group(1)
+    return dict(re.findall(r"\b([A-Z_]+)=(\S+)", block))
 
 
 # ---------------------------------------------------------------
@@ -194,7 +193,9 @@ def check_port(layout, sizes, settings, faults):
             faults.append(f"pin {pin} on {layers}")
 
     # Scan chains: four, from scan_in[c] to scan_out[c] through every flop
-    check_chains(layout, 4, faults)
+    lengths = check_chains(layout, [f"scan_in[{c}]" for c in range(4)],
+                           [f"scan_out[{c}]" for c in range(4)], faults)
+    check_balance(lengths, faults)
 
     # Routing layers of the flow
     if settings.get("MIN_ROUTING_LAYER") != "M2" or settings.get("MAX_ROUTING_LAYER") != "M6":
@@ -202,7 +203,7 @@ def check_port(layout, sizes, settings, faults):
                       f"{settings.get('MAX_ROUTING_LAYER')}, expected M2 to M6")
 
 
-def check_chains(layout, count, faults):
+def check_chains(layout, in_ports, out_ports, faults):
     components = layout["components"]
     flops = {n for n, c in components.items() if re.match(r"(SDF|DFF|DHL|DLL)", c[0])}
     plain = [n for n in flops if not components[n][0].startswith("SDF")]
@@ -227,7 +228,7 @@ def check_chains(layout, count, faults):
 
     # Repair may put buffers or inverters on a chain: the chain goes on
     # to the scan inputs, or the end port, that they reach.
-    def reach(net, end, depth=6):
+    def reach(net, end, depth=32):
         if net == end:
             return [], [end]
         found = list(scan_input_of.get(net, []))
@@ -241,9 +242,9 @@ def check_chains(layout, count, faults):
 
     visited = set()
     lengths = []
-    for chain in range(count):
-        net = port_net.get(f"scan_in[{chain}]")
-        end = port_net.get(f"scan_out[{chain}]")
+    for chain, (in_port, out_port) in enumerate(zip(in_ports, out_ports)):
+        net = port_net.get(in_port)
+        end = port_net.get(out_port)
         length = 0
         while True:
             loads, ends = reach(net, end)
@@ -260,8 +261,119 @@ def check_chains(layout, count, faults):
     print(f"scan chains {lengths}, {missing} flops outside them")
     if missing:
         faults.append(f"{missing} flops are in no chain")
+    return lengths
+
+
+def check_balance(lengths, faults):
     if lengths and max(lengths) - min(lengths) > 1:
-        faults.append(f"chains are unbalanced: {lengths}")
+        faults.append(f"chains of one clock are unbalanced: {lengths}")
+
+
+def check_tile(layout, sizes, settings, faults):
+    die = layout["die"]
+    components = layout["components"]
+    xs = sorted({x for x, _ in die})
+    ys = sorted({y for _, y in die})
+    if len(die) != 6 or len(xs) != 3 or len(ys) != 3:
+        faults.append(f"outline {die} is not an L of six corners")
+        return
+    width, height = xs[2], ys[2]
+    notch_x, notch_y = xs[1], ys[1]
+    if (width, height) in die or (notch_x, notch_y) not in die:
+        faults.append("the outline's notch is not at the north-east corner")
+    print(f"tile {width:.3f} x {height:.3f} um, notch from ({notch_x:.3f}, {notch_y:.3f})")
+
+    # Partitions: eight, six upright along the south edge, two flipped above
+    blocks = {n: c for n, c in components.items() if c[0] not in sizes or sizes[c[0]][1] > 1.0}
+    boxes = {}
+    for name, component in sorted(blocks.items()):
+        master, placed = component
+        if master != "llr_port" or placed is None or placed[3] != "FIXED":
+            faults.append(f"block {name} of {master} is not a fixed partition")
+            continue
+        boxes[name] = box_of(component, sizes)
+    if sorted(boxes) != [f"u_port{p}" for p in range(8)]:
+        faults.append(f"partitions {sorted(boxes)}, expected u_port0 to u_port7")
+        return
+    for port in range(8):
+        orient = ORIENT_NAMES[blocks[f"u_port{port}"][1][2]]
+        expected = "R0" if port < 6 else "MX"
+        if orient != expected:
+            faults.append(f"u_port{port} in {orient}, expected {expected}")
+    south = sorted((boxes[f"u_port{p}"] for p in range(6)), key=lambda b: b[0])
+    west = sorted((boxes[f"u_port{p}"] for p in (6, 7)), key=lambda b: b[0])
+    if any(abs(b[1] - south[0][1]) > 0.01 for b in south) or south[0][1] > 3.0:
+        faults.append("ports 0 to 5 do not stand in one row on the south edge")
+    if any(b[1] < south[0][3] for b in west) or any(b[2] > notch_x for b in west):
+        faults.append("ports 6 and 7 do not stand in the west leg above the spine")
+    for row in (south, west):
+        for left, right in zip(row, row[1:]):
+            gap = right[0] - left[2]
+            if not 0 < gap <= 12.0:
+                faults.append(f"channel of {gap:.3f} um between partitions, at most 12")
+    spine = west[0][1] - south[0][3]
+    print(f"spine {spine:.2f} um, channels {[round(r[0] - l[2], 3) for l, r in zip(south, south[1:])]}")
+    if not 50 <= spine <= 70:
+        faults.append(f"spine of {spine:.2f} um, about 60 planned")
+
+    # Pin edges: PCS south and west, crossbar on the notch, register north
+    for pin, (x, y, layers) in layout["pins"].items():
+        if pin in ("VDD", "VSS"):
+            continue
+        match = re.match(r"(pcs|xbi|xbe)(\d)_", pin)
+        if match and match.group(1) == "pcs":
+            port = int(match.group(2))
+            if port < 6:
+                box = boxes[f"u_port{port}"]
+                good = y < 0.5 and box[0] <= x <= box[2]
+            else:
+                good = x < 0.5 and y >= west[0][3]
+        elif match:
+            port = int(match.group(2))
+            if port in (3, 4, 5):
+                box = boxes[f"u_port{port}"]
+                good = abs(y - notch_y) < 0.5 and box[0] <= x <= box[2]
+            else:
+                good = abs(x - notch_x) < 0.5 and y >= notch_y
+        elif pin.startswith("xbc_"):
+            good = abs(x - notch_x) < 0.5 and y >= notch_y
+        else:
+            good = abs(y - height) < 0.5 and west[-1][2] <= x <= notch_x
+        if not good:
+            faults.append(f"pin {pin} at ({x}, {y}) is off its edge")
+
+    # Partition chains pass through, buffers allowed; the top's own
+    # chains are one clock each
+    nets = layout["nets"]
+    buffers = {n for n, c in components.items() if re.match(r"(BUF|INV|HB)", c[0])}
+    net_of = {member: net for net, members in nets.items() for member in members}
+
+    def through_buffers(net, in_pin, out_pin):
+        seen = set(nets.get(net, []))
+        for _ in range(32):
+            step = [net_of.get((o, out_pin)) for o, p in nets.get(net, []) if o in buffers and p == in_pin]
+            if len(step) != 1 or step[0] is None:
+                break
+            net = step[0]
+            seen |= set(nets.get(net, []))
+        return seen
+
+    for port in range(8):
+        for chain in range(4):
+            bit = 4 * port + chain
+            reached_in = through_buffers(net_of.get(("PIN", f"scan_in[{bit}]")), "A", "Y")
+            reached_out = through_buffers(net_of.get(("PIN", f"scan_out[{bit}]")), "Y", "A")
+            if (f"u_port{port}", f"scan_in[{chain}]") not in reached_in:
+                faults.append(f"scan_in[{bit}] does not reach u_port{port}")
+            if (f"u_port{port}", f"scan_out[{chain}]") not in reached_out:
+                faults.append(f"scan_out[{bit}] does not come from u_port{port}")
+    lengths = check_chains(layout, [f"scan_in[{b}]" for b in range(32, 37)],
+                           [f"scan_out[{b}]" for b in range(32, 37)], faults)
+    check_balance(lengths[:4], faults)
+
+    if settings.get("MIN_ROUTING_LAYER") != "M2" or settings.get("MAX_ROUTING_LAYER") != "M7":
+        faults.append(f"routing layers {settings.get('MIN_ROUTING_LAYER')} to "
+                      f"{settings.get('MAX_ROUTING_LAYER')}, expected M2 to M7")
 
 
 # ---------------------------------------------------------------
@@ -270,7 +382,7 @@ def check_chains(layout, count, faults):
 
 def main():
     parser = argparse.ArgumentParser(description="Checks a placed layout against the floorplan targets.")
-    parser.add_argument("--level", choices=["llr_port"], required=True)
+    parser.add_argument("--level", choices=["llr_port", "llr_tile"], required=True)
     parser.add_argument("--def", dest="def_file", help="default: the global placement of the level")
     parser.add_argument("--lef", nargs="+", help="default: the kit copy's cell and macro views")
     parser.add_argument("--kit", default=os.environ.get("KIT_DIR", "build/kit/asap7"))
@@ -282,16 +394,21 @@ def main():
         lef_dir = Path(args.kit) / "lef"
         args.lef = sorted(str(p) for p in lef_dir.glob("asap7sc7p5t_28_*_1x_220121a.lef"))
         args.lef += [str(lef_dir / "fakeram_256x64.lef"), str(lef_dir / "fakeregfile_64x64.lef")]
+        if args.level == "llr_tile":
+            args.lef.append("build/llr_port/llr_port.placed.lef")
 
     try:
         sizes = read_lef_sizes(args.lef)
         layout = read_def(args.def_file)
-        settings = read_make_settings(args.settings)
+        settings = read_make_settings(args.settings, args.level)
     except (OSError, AttributeError, ValueError, IndexError) as error:
         print(f"check_floorplan: cannot read the inputs: {error}")
         return 2
     faults = []
-    check_port(layout, sizes, settings, faults)
+    if args.level == "llr_port":
+        check_port(layout, sizes, settings, faults)
+    else:
+        check_tile(layout, sizes, settings, faults)
     for fault in faults:
         print(f"FAIL {fault}")
     print("check_floorplan: " + ("FAIL" if faults else "PASS") + f" ({args.level})")

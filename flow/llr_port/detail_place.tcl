@@ -45,4 +45,4 @@ report_design_area
 
 write_db [stage_db 5_place]
 write_def [file join $build placed.def]
-write_verilog -remove_cells [get_lib_cells TAPCELL_*] [file join $build placed.v]
+write_verilog -remove_cells {TAPCELL_*} [file join $build placed.v]

@@ -46,4 +46,4 @@ report_worst_slack -max
 
 write_db [stage_db 3_global_place]
 write_def [file join $build 3_global_place.def]
-write_verilog -remove_cells [get_lib_cells TAPCELL_*] [file join $build 3_global_place.v]
+write_verilog -remove_cells {TAPCELL_*} [file join $build 3_global_place.v]

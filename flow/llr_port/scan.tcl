@@ -162,3 +162,47 @@ proc check_scan {} {
     error "[llength $open] scan pins unconnected, first: [lrange $open 0 9]"
   }
 }
+
+# Synchronizer first stages and other flops fed from another clock or
+# straight from a port, looking back through buffers and inverters.
+proc first_stage_flops {flops} {
+  set domain {}
+  foreach inst $flops {
+    dict set domain $inst 1
+  }
+  set found {}
+  foreach inst $flops {
+    set net [[$inst findITerm D] getNet]
+    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+      if {[$net getBTermCount] > 0} {
+        lappend found $inst
+        break
+      }
+      set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+      if {$driver eq ""} {
+        break
+      }
+      set source [$driver getInst]
+      if {[regexp {^(BUF|INV|HB)} [[$source getMaster] getName]]} {
+        set net [[$source findITerm A] getNet]
+        continue
+      }
+      if {[$source findITerm CLK] ne "NULL" && ![dict exists $domain $source]} {
+        lappend found $inst
+      }
+      break
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# Moves the last flop of the chain that is no first stage to its end.
+proc end_off_first_stages {order first_stages} {
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    if {[lindex $order $index] ni $first_stages} {
+      set last [lindex $order $index]
+      return [concat [lreplace $order $index $index] [list $last]]
+    }
+  }
+  error "a chain of first stages only"
+}
