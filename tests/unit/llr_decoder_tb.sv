@@ -81,7 +81,7 @@ module llr_decoder_tb;
             exponentials[power] = value;
             logarithms[value]   = power;
             value = value << 1;
-            if (value & 'h400)
+            if ((value & 'h400) != 0)
                 value = value ^ 'h409;
         end
 
@@ -295,7 +295,7 @@ module llr_decoder_tb;
     task automatic idle_cycle();
         @(negedge clk);
         pcs_rx_valid = 1'b0;
-        pcs_rx_sof   = random_range(1);
+        pcs_rx_sof   = random_range(1) != 0;
         pcs_rx_data  = {next_random(), next_random(), next_random(), next_random(), next_random()};
     endtask
 
@@ -312,7 +312,7 @@ module llr_decoder_tb;
             pcs_rx_valid = 1'b1;
             pcs_rx_sof   = group == 0;
             for (int symbol = 0; symbol < GROUP_SYMBOLS; symbol++)
-                pcs_rx_data[10*symbol +: 10] = received[number][GROUP_SYMBOLS*group + symbol];
+                pcs_rx_data[10*symbol +: 10] = 10'(received[number][GROUP_SYMBOLS*group + symbol]);
         end
     endtask
 
@@ -443,10 +443,10 @@ module llr_decoder_tb;
                 number = group_owner[cycle];
                 group  = cycle - start[number] - GROUP_LATENCY;
                 group_owner.delete(cycle);
-                if (!dec_valid || dec_index != group)
+                if (!dec_valid || int'(dec_index) != group)
                     report_failure($sformatf("codeword %0d group %0d: valid %0d index %0d", number, group, dec_valid, dec_index));
                 for (int symbol = 0; symbol < GROUP_SYMBOLS; symbol++)
-                    decoded[number][GROUP_SYMBOLS*group + symbol] = dec_data[10*symbol +: 10];
+                    decoded[number][GROUP_SYMBOLS*group + symbol] = int'(dec_data[10*symbol +: 10]);
             end else if (dec_valid || dec_index != 0 || dec_data != 0) begin
                 report_failure($sformatf("group output outside its cycles: valid %0d index %0d", dec_valid, dec_index));
             end
