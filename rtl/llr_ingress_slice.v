@@ -58,22 +58,32 @@ module llr_ingress_slice (
     if (!rst_n) begin
       tile_valid    <= 1'b0;
       tile_cw_valid <= 1'b0;
-      tile_vl       <= 2'd0;
-      tile_cw_id    <= 1'b0;
-      tile_cw_good  <= 1'b0;
     end else if (output_free) begin
       if (skid_full) begin
         tile_valid    <= skid_valid;
         tile_cw_valid <= skid_cw_valid;
-        tile_vl       <= skid_vl;
-        tile_cw_id    <= skid_cw_id;
-        tile_cw_good  <= skid_cw_good;
       end else begin
         tile_valid    <= port_valid & take;
         tile_cw_valid <= port_cw_valid & take;
-        tile_vl       <= port_vl;
-        tile_cw_id    <= port_cw_id;
-        tile_cw_good  <= port_cw_good;
+      end
+    end
+  end
+
+  // output entry, beat fields; reset so that no output is unknown
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      tile_vl      <= 2'd0;
+      tile_cw_id   <= 1'b0;
+      tile_cw_good <= 1'b0;
+    end else if (load_output) begin
+      if (skid_full) begin
+        tile_vl      <= skid_vl;
+        tile_cw_id   <= skid_cw_id;
+        tile_cw_good <= skid_cw_good;
+      end else begin
+        tile_vl      <= port_vl;
+        tile_cw_id   <= port_cw_id;
+        tile_cw_good <= port_cw_good;
       end
     end
   end
