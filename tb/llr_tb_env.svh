@@ -1,0 +1,519 @@
+// ---------------------------------------------------------------
+// llr_tb_env.svh  Per-port models, clocking and shared runs
+// ---------------------------------------------------------------
+
+// Models
+llr_tb_report     report;
+llr_rs_code       code;
+llr_tb_random     random;
+llr_link_peer     peer [PORTS];
+llr_crossbar_port xbar [PORTS];
+bit               started;
+longint           cycle;
+longint           watchdog_cycles;
+bit               reset_window;
+longint           reset_fall_cycle;
+longint           reset_rise_cycle;
+int               init_window [PORTS];
+bit [PORTS-1:0]   active;
+bit               resets_in_run;
+bit               forced_exact;
+bit               counters_exact;
+int               run_seed;
+
+// Egress offers, decided at each clock from the models
+bit [3:0]         egress_want  [PORTS];
+int               egress_start [PORTS];
+logic [127:0]     egress_flits [PORTS][4];
+
+// Decoder patterns from the pattern file
+logic [31:0]      pattern_words [0:32 * 1024 - 1];
+int               patterns_loaded;
+
+initial begin
+  started         = 0;
+  cycle           = 0;
+  watchdog_cycles = 200000;
+  reset_window    = 1;
+  resets_in_run   = 0;
+  forced_exact    = 0;
+  counters_exact  = 1;
+  active          = '1;
+  for (int p = 0; p < PORTS; p++) begin
+    egress_want[p]  = 0;
+    egress_start[p] = 0;
+    init_window[p]  = 128;
+  end
+end
+
+// ---------------------------------------------------------------
+// Egress offer: a VL only in a cycle where the port shows ready for it
+// ---------------------------------------------------------------
+always_comb begin
+  for (int p = 0; p < PORTS; p++) begin
+    xbe_valid[p] = 1'b0;
+    xbe_vl[p]    = 2'd0;
+    for (int k = 0; k < 4; k++) begin
+      if (!xbe_valid[p] && egress_want[p][(egress_start[p] + k) % 4] && xbe_ready[p][(egress_start[p] + k) % 4] === 1'b1) begin
+        xbe_valid[p] = 1'b1;
+        xbe_vl[p]    = 2'((egress_start[p] + k) % 4);
+      end
+    end
+    xbe_flit[p] = egress_flits[p][xbe_vl[p]];
+  end
+end
+
+// ---------------------------------------------------------------
+// One clock of every model
+// ---------------------------------------------------------------
+always @(posedge clk) begin
+  bit rx_valid;
+  bit rx_sof;
+  logic [159:0] rx_data;
+  bit tx_ready;
+  bit ready;
+  bit [3:0] returned;
+  if (started) begin
+    cycle       = cycle + 1;
+    report.cycle = cycle;
+    for (int p = 0; p < PORTS; p++) begin
+      peer[p].step(cycle, reset_window, pcs_tx_valid[p] === 1'b1, pcs_tx_sof[p] === 1'b1, pcs_tx_data[p],
+                   rx_valid, rx_sof, rx_data, tx_ready);
+      pcs_rx_valid[p] <= rx_valid;
+      pcs_rx_sof[p]   <= rx_sof;
+      pcs_rx_data[p]  <= rx_data;
+      pcs_tx_ready[p] <= tx_ready;
+
+      xbar[p].ingress_step(cycle, reset_window, xbi_valid[p] === 1'b1, int'(xbi_vl[p]), xbi_flit[p], xbi_cw_id[p] === 1'b1,
+                           xbi_cw_valid[p] === 1'b1, xbi_cw_good[p] === 1'b1, ready, returned);
+      xbi_ready[p]  <= ready;
+      xbc_return[p] <= returned;
+
+      xbar[p].egress_step(cycle, reset_window, xbe_valid[p], int'(xbe_vl[p]), xbe_ready[p]);
+      egress_want[p]  <= xbar[p].want_mask;
+      egress_start[p] <= xbar[p].priority_start;
+      for (int v = 0; v < 4; v++)
+        egress_flits[p][v] <= xbar[p].egress_flit[v];
+    end
+    bench_clock();
+    if (cycle > watchdog_cycles) begin
+      report.error($sformatf("watchdog: run longer than %0d cycles", watchdog_cycles));
+      finish_run();
+    end
+  end
+end
+
+// ---------------------------------------------------------------
+// Set-up
+// ---------------------------------------------------------------
+task automatic create_models(int seed);
+  logic [31:0] header;
+  run_seed = seed;
+  report   = new();
+  code     = new();
+  random   = new(seed);
+  if (code.self_test(random) != 0)
+    report.error("bench encoder self test failed");
+  for (int p = 0; p < PORTS; p++) begin
+    peer[p] = new(p, code, report, seed);
+    xbar[p] = new(p, code, report, peer[p], seed, FLIT_OFFSET, TILE);
+    peer[p].crossbar = xbar[p];
+    xbar[p].trace    = $test$plusargs("trace");
+    xbar[p].old_identifier = $test$plusargs("old_identifier");
+    for (int v = 0; v < 4; v++)
+      egress_flits[p][v] = xbar[p].egress_flit[v];
+  end
+  started = 1;
+endtask
+
+task automatic load_patterns();
+  int count;
+  int base;
+  int errors;
+  int index_list[$];
+  int value_list[$];
+  for (int i = 0; i < 32 * 1024; i++)
+    pattern_words[i] = 32'hFFFF_FFFF;
+  $readmemh("tests/cases/rs_patterns.hex", pattern_words);
+  count = int'(pattern_words[0]);
+  if (pattern_words[0] === 32'hFFFF_FFFF || count <= 0 || count > 1000) begin
+    report.error("decoder patterns: tests/cases/rs_patterns.hex is missing or has no patterns");
+    patterns_loaded = 0;
+    return;
+  end
+  for (int p = 0; p < PORTS; p++) begin
+    peer[p].pattern_count = count;
+    for (int k = 0; k < count; k++) begin
+      base   = 32 * (k + 1);
+      errors = int'(pattern_words[base]);
+      index_list.delete();
+      value_list.delete();
+      for (int e = 0; e < errors && e < 15; e++) begin
+        index_list.push_back(int'(pattern_words[base + 3 + e][31:16]));
+        value_list.push_back(int'(pattern_words[base + 3 + e][9:0]));
+      end
+      peer[p].pattern_errors.push_back(errors);
+      peer[p].pattern_outcome.push_back(int'(pattern_words[base + 1]));
+      peer[p].pattern_index.push_back(index_list);
+      peer[p].pattern_value.push_back(value_list);
+    end
+  end
+  patterns_loaded = count;
+endtask
+
+task automatic wait_cycles(int count);
+  repeat (count)
+    @(posedge clk);
+endtask
+
+// ---------------------------------------------------------------
+// Link bring-up
+// ---------------------------------------------------------------
+task automatic bring_up(bit [PORTS-1:0] mask, int limit);
+  bit all_up;
+  longint start;
+  start = cycle;
+  for (int p = 0; p < PORTS; p++)
+    if (mask[p])
+      peer[p].enable = 1;
+  do begin
+    wait_cycles(1);
+    all_up = 1;
+    for (int p = 0; p < PORTS; p++)
+      if (mask[p] && !(peer[p].state == LINK_UP && peer[p].dut_control == LINK_UP))
+        all_up = 0;
+  end while (!all_up && cycle - start < limit);
+  if (!all_up) begin
+    for (int p = 0; p < PORTS; p++)
+      if (mask[p] && !(peer[p].state == LINK_UP && peer[p].dut_control == LINK_UP))
+        report.error($sformatf("port %0d: link not up after %0d cycles (peer %0d, port sends %0d)",
+                               p, limit, peer[p].state, peer[p].dut_control));
+    finish_run();
+  end
+endtask
+
+// ---------------------------------------------------------------
+// Traffic profiles
+// ---------------------------------------------------------------
+task automatic set_traffic(bit [PORTS-1:0] mask, bit [3:0] lanes, int correctable, int uncorrectable, int loss);
+  for (int p = 0; p < PORTS; p++)
+    if (mask[p]) begin
+      peer[p].lane_mask             = lanes;
+      peer[p].hold_new              = 0;
+      peer[p].fill_percent          = 100;
+      peer[p].correctable_percent   = correctable;
+      peer[p].uncorrectable_percent = uncorrectable;
+      peer[p].inject_enable         = correctable > 0 || uncorrectable > 0;
+      peer[p].loss_percent          = loss;
+      xbar[p].egress_mask           = lanes;
+      xbar[p].egress_budget         = -1;
+      xbar[p].egress_percent        = 100;
+    end
+endtask
+
+// ---------------------------------------------------------------
+// Drain both directions, then stop the peers' codewords
+// ---------------------------------------------------------------
+function automatic bit port_drained(int p, output string why);
+  why = "";
+  if (!peer[p].transmit_drained())
+    why = "flits toward the port not all acknowledged";
+  else if (!xbar[p].drained())
+    why = "crossbar not empty";
+  else if (peer[p].frame_slot >= 0)
+    why = "codeword in flight";
+  for (int v = 0; v < 4 && why == ""; v++) begin
+    if (peer[p].rx_index[v] < xbar[p].egress_next[v] && xbar[p].egress_next[v] - 1 > peer[p].rx_skip_limit[v])
+      why = $sformatf("egress flits of VL %0d not all received (%0d of %0d)", v, peer[p].rx_index[v], xbar[p].egress_next[v]);
+    else if (peer[p].credits_available(v) != init_window[p])
+      why = $sformatf("VL %0d: the port advertises %0d unspent credits, window %0d",
+                      v, peer[p].credits_available(v), init_window[p]);
+    else if (peer[p].credit_due[v].size() != 0)
+      why = "peer credits still due";
+  end
+  return why == "";
+endfunction
+
+task automatic drain(bit [PORTS-1:0] mask, int limit);
+  bit all_done;
+  string why;
+  longint start;
+  for (int p = 0; p < PORTS; p++) begin
+    peer[p].hold_new      = 1;
+    peer[p].inject_enable = 0;
+    peer[p].loss_percent  = 0;
+    peer[p].starve_mask   = 0;
+    peer[p].ack_freeze    = 0;
+    peer[p].pattern_queue.delete();
+    xbar[p].egress_budget = 0;
+    xbar[p].stall_mode    = 0;
+    xbar[p].drain_stop    = 0;
+  end
+  start = cycle;
+  do begin
+    wait_cycles(8);
+    all_done = 1;
+    for (int p = 0; p < PORTS; p++)
+      if (mask[p] && !port_drained(p, why))
+        all_done = 0;
+  end while (!all_done && cycle - start < limit);
+  for (int p = 0; p < PORTS; p++)
+    if (mask[p] && !port_drained(p, why))
+      report.error($sformatf("port %0d not drained after %0d cycles: %s", p, limit, why));
+
+  // Every flit toward the port delivered once
+  for (int p = 0; p < PORTS; p++)
+    if (mask[p])
+      for (int v = 0; v < 4; v++)
+        if (peer[p].session_new[v] > 0 && xbar[p].xb_next[v] != peer[p].next_index[v])
+          report.error($sformatf("port %0d VL %0d: %0d flits sent, crossbar got up to %0d",
+                                 p, v, peer[p].next_index[v], xbar[p].xb_next[v]));
+
+  // Stop sending so that the counters hold still
+  for (int p = 0; p < PORTS; p++)
+    peer[p].enable = 0;
+  wait_cycles(100);
+endtask
+
+// ---------------------------------------------------------------
+// Port counters against the models
+// ---------------------------------------------------------------
+task automatic check_counters(bit [PORTS-1:0] mask);
+  logic [31:0] value [16];
+  int expected_sum;
+  int seen_sum;
+  for (int p = 0; p < PORTS; p++) begin
+    if (!mask[p])
+      continue;
+    for (int r = 0; r < 10; r++)
+      port_read(p, r, value[r]);
+    if (value[0][1:0] !== 2'd2)
+      report.error($sformatf("port %0d LINK_STATE reads %h, UP expected", p, value[0]));
+    expected_sum = peer[p].tally_clean + peer[p].tally_corrected + peer[p].tally_failed + peer[p].tally_dropped;
+    seen_sum     = int'(value[1] + value[2] + value[3] + value[4]);
+    $display("port %0d counters: good %0d corrected %0d failed %0d forced %0d duplicate %0d ack dropped %0d nak codewords %0d accepted %0d ignored %0d",
+             p, value[1], value[2], value[3], value[4], value[5], value[6], value[7], value[8], value[9]);
+    $display("port %0d expected: good %0d corrected %0d failed %0d forced %0d, NAKs sent %0d, NAK codewords received %0d",
+             p, peer[p].tally_clean, peer[p].tally_corrected, peer[p].tally_failed, peer[p].tally_dropped,
+             peer[p].naks_sent_good, peer[p].dut_nak_codewords);
+    if (seen_sum != expected_sum)
+      report.error($sformatf("port %0d: codeword counters add to %0d, %0d codewords received", p, seen_sum, expected_sum));
+    if (counters_exact) begin
+      if (int'(value[1]) != peer[p].tally_clean)
+        report.error($sformatf("port %0d CW_GOOD %0d, expected %0d", p, value[1], peer[p].tally_clean));
+      if (int'(value[2]) != peer[p].tally_corrected)
+        report.error($sformatf("port %0d CW_CORRECTED %0d, expected %0d", p, value[2], peer[p].tally_corrected));
+      if (int'(value[3]) != peer[p].tally_failed)
+        report.error($sformatf("port %0d CW_FAILED %0d, expected %0d", p, value[3], peer[p].tally_failed));
+    end
+    if ((counters_exact || forced_exact) && int'(value[4]) != peer[p].tally_dropped)
+      report.error($sformatf("port %0d CW_FORCED %0d, expected %0d", p, value[4], peer[p].tally_dropped));
+    if (!resets_in_run) begin
+      if (value[6] != 0)
+        report.error($sformatf("port %0d ACK_DROPPED %0d, the peer never left the window", p, value[6]));
+      if (int'(value[8] + value[9]) != peer[p].naks_sent_good)
+        report.error($sformatf("port %0d NAK_ACCEPTED + NAK_IGNORED %0d, %0d NAKs sent in good codewords",
+                               p, value[8] + value[9], peer[p].naks_sent_good));
+      if (int'(value[7]) < peer[p].dut_nak_codewords || int'(value[7]) > peer[p].dut_nak_codewords + 1)
+        report.error($sformatf("port %0d NAK_SENT_CODEWORDS %0d, %0d codewords with a NAK received",
+                               p, value[7], peer[p].dut_nak_codewords));
+    end
+  end
+endtask
+
+// ---------------------------------------------------------------
+// Figures of the sustained workload
+// ---------------------------------------------------------------
+task automatic print_figures(longint start, longint stop, int decoded_start [PORTS], bit [PORTS-1:0] mask);
+  real line_gbps;
+  real lowest;
+  int fec;
+  int replay;
+  int decoded;
+  lowest = 1.0e9;
+  fec    = 0;
+  replay = 0;
+  for (int p = 0; p < PORTS; p++) begin
+    if (!mask[p])
+      continue;
+    decoded   = peer[p].tally_clean + peer[p].tally_corrected + peer[p].tally_failed + peer[p].tally_dropped - decoded_start[p];
+    line_gbps = 2720.0 * decoded / ((stop - start) * period_ns);
+    $display("port %0d: %0d codewords decoded in %0d cycles, %0.2f Gb/s, FEC latency %0d (%0d samples), replay latency %0d (%0d samples)",
+             p, decoded, stop - start, line_gbps, xbar[p].fec_latency_max, xbar[p].fec_latency_count,
+             peer[p].replay_latency_max, peer[p].replay_latency_count);
+    if (line_gbps < lowest)
+      lowest = line_gbps;
+    if (xbar[p].fec_latency_max > fec)
+      fec = xbar[p].fec_latency_max;
+    if (peer[p].replay_latency_max > replay)
+      replay = peer[p].replay_latency_max;
+    if (xbar[p].fec_latency_count == 0)
+      report.error($sformatf("port %0d: no slot 0 flit forwarded, no FEC latency measured", p));
+    if (peer[p].replay_latency_count == 0)
+      report.error($sformatf("port %0d: no accepted NAK, no replay latency measured", p));
+  end
+  $display("FIGURE rx_line_gbps %0.2f", lowest);
+  $display("FIGURE fec_latency_cycles %0d", fec);
+  $display("FIGURE replay_latency_cycles %0d", replay);
+endtask
+
+task automatic snapshot_decoded(output int decoded [PORTS]);
+  for (int p = 0; p < PORTS; p++)
+    decoded[p] = peer[p].tally_clean + peer[p].tally_corrected + peer[p].tally_failed + peer[p].tally_dropped;
+endtask
+
+// ---------------------------------------------------------------
+// End of a run
+// ---------------------------------------------------------------
+task automatic finish_run();
+  if (report.errors == 0)
+    $display("BENCH PASS");
+  else begin
+    $display("BENCH FAIL %0d errors", report.errors);
+    $error("bench failed");
+  end
+  $finish;
+endtask
+
+// ---------------------------------------------------------------
+// Runs shared by both benches
+// ---------------------------------------------------------------
+
+// Sustained workload: every port at the shortest codeword interval
+task automatic run_workload();
+  longint start;
+  int decoded_start [PORTS];
+  for (int p = 0; p < PORTS; p++) begin
+    peer[p].interval         = 17;
+    peer[p].pull_idle_percent = 30;
+    xbar[p].drain_percent    = 95;
+  end
+  bring_up(active, 3000);
+  set_traffic(active, 4'hF, 15, 3, 3);
+  wait_cycles(300);
+  snapshot_decoded(decoded_start);
+  start = cycle;
+  wait_cycles(2400);
+  print_figures(start, cycle, decoded_start, active);
+  drain(active, 4000);
+  check_counters(active);
+  check_pool(active);
+endtask
+
+// Uncorrectable codewords: the same VL continued, corrupted tags, a steady rate
+task automatic run_failures();
+  for (int p = 0; p < PORTS; p++)
+    peer[p].interval = 17;
+  bring_up(active, 3000);
+
+  // A failed codeword, then a good one continuing VL 0 at the shortest interval
+  set_traffic(active, 4'h1, 0, 0, 0);
+  for (int p = 0; p < PORTS; p++)
+    for (int k = 0; k < 12; k++) begin
+      peer[p].pattern_queue.push_back(-1);
+      peer[p].pattern_queue.push_back(-1);
+      peer[p].pattern_queue.push_back(-1);
+      peer[p].pattern_queue.push_back(-1);
+      peer[p].pattern_queue.push_back(-2);
+    end
+  wait_cycles(12 * 5 * 17 + 100);
+
+  // Failed codewords with their tags corrupted
+  set_traffic(active, 4'hF, 0, 12, 0);
+  for (int p = 0; p < PORTS; p++)
+    peer[p].corrupt_tags = 1;
+  wait_cycles(800);
+
+  // Failures at a set rate with correctable codewords and losses
+  for (int p = 0; p < PORTS; p++)
+    peer[p].corrupt_tags = 0;
+  set_traffic(active, 4'hF, 20, 8, 4);
+  wait_cycles(800);
+
+  drain(active, 4000);
+  check_counters(active);
+  check_pool(active);
+endtask
+
+// One VL starved of credit in each direction while the others run
+task automatic run_starve();
+  longint start;
+  int slots_start [PORTS];
+  int flits_start [PORTS];
+  int committed_start [PORTS][4];
+  int received_start [PORTS][4];
+  real egress_share;
+  real ingress_rate;
+  int committed;
+  for (int p = 0; p < PORTS; p++) begin
+    peer[p].interval          = 17;
+    peer[p].pull_idle_percent = 0;
+    peer[p].worst_pull        = 0;
+    xbar[p].drain_percent     = 100;
+  end
+  bring_up(active, 3000);
+  set_traffic(active, 4'hF, 0, 0, 0);
+  wait_cycles(300);
+
+  // VL 2 loses its credits: the peer keeps its buffer full, the crossbar keeps its queue
+  for (int p = 0; p < PORTS; p++) begin
+    peer[p].starve_mask = 4'b0100;
+    xbar[p].drain_stop  = 4'b0100;
+  end
+  wait_cycles(600);
+  start = cycle;
+  for (int p = 0; p < PORTS; p++) begin
+    slots_start[p] = peer[p].flit_slots_pulled;
+    flits_start[p] = peer[p].flits_pulled;
+    for (int v = 0; v < 4; v++) begin
+      committed_start[p][v] = xbar[p].committed[v];
+      received_start[p][v]  = peer[p].measure_lanes_flits[v];
+    end
+  end
+  wait_cycles(1200);
+  for (int p = 0; p < PORTS; p++) begin
+    egress_share = real'(peer[p].flits_pulled - flits_start[p]) / real'(peer[p].flit_slots_pulled - slots_start[p]);
+    committed    = 0;
+    for (int v = 0; v < 4; v++)
+      if (v != 2)
+        committed += xbar[p].committed[v] - committed_start[p][v];
+    ingress_rate = real'(committed) / (real'(cycle - start) * 16.0 / 17.0);
+    $display("port %0d starved VL 2: egress flits in %0.3f of slots, ingress %0.3f of line rate, VL 2 moved %0d out and %0d in",
+             p, egress_share, ingress_rate, peer[p].measure_lanes_flits[2] - received_start[p][2],
+             xbar[p].committed[2] - committed_start[p][2]);
+    if (egress_share < 0.85)
+      report.error($sformatf("port %0d: with VL 2 starved the other VLs fill only %0.3f of the slots sent", p, egress_share));
+    if (ingress_rate < 0.85)
+      report.error($sformatf("port %0d: with VL 2 starved the other VLs arrive at only %0.3f of line rate", p, ingress_rate));
+    if (peer[p].measure_lanes_flits[2] != received_start[p][2])
+      report.error($sformatf("port %0d: flits sent on VL 2 without credit", p));
+  end
+  drain(active, 6000);
+  check_counters(active);
+  check_pool(active);
+endtask
+
+// Every pattern of the pattern file, each codeword alone
+task automatic run_decoder();
+  int count;
+  load_patterns();
+  if (patterns_loaded == 0)
+    finish_run();
+  count = patterns_loaded;
+  for (int p = 0; p < PORTS; p++)
+    peer[p].interval = 90;
+  bring_up(active, 6000);
+  set_traffic(active, 4'hF, 0, 0, 0);
+  for (int p = 0; p < PORTS; p++)
+    for (int k = 0; k < count; k++) begin
+      // Pattern k on port p, rotated so that every port sees every pattern
+      peer[p].pattern_queue.push_back((k + p) % count);
+      peer[p].pattern_queue.push_back(-1);
+    end
+  wait_cycles(2 * count * 90 + 400);
+  for (int p = 0; p < PORTS; p++)
+    peer[p].interval = 17;
+  drain(active, 6000);
+  check_counters(active);
+  check_pool(active);
+endtask
