@@ -41,25 +41,34 @@ that rests on them is an estimate.
 2  Pins and outline
 ===================
 
-The tile's pins sit on the edges below.
+The tile is about 749.5 um wide and 553 um high, with its northeast part
+notched out from about 381 um east and 287 um north of the southwest corner.
+These figures follow from the partition slot of 114.9 um by 222.5 um and are
+fixed when the outline joins the limits at RTL freeze. The tile's pins sit on
+the edges below.
 
-=================================  ==========================================
-Pins                               Edge
-=================================  ==========================================
-pcs0 to pcs5                       Outer south edge
-pcs6, pcs7                         Outer west edge
-xbi*, xbe* of ports 3 to 5         Horizontal inner edge of the notch
-xbi*, xbe* of ports 0 to 2, 6, 7   Vertical inner edge of the notch
-xbc_ret                            Vertical inner edge of the notch
-reg_*, rclk, rrst_n                North edge of the west leg, above the top
-                                   logic region
-=================================  ==========================================
+=====================================  ======================================
+Pins                                   Edge
+=====================================  ======================================
+pcs0 to pcs5                           Outer south edge, under each partition
+pcs6, pcs7                             Outer west edge, at the channel above
+                                       the west leg
+xbi, xbe of ports 3 to 5               Horizontal edge of the notch, above
+                                       each partition
+xbi, xbe of ports 0 to 2, 6, 7,        Vertical edge of the notch
+xbc_ret, clk, rst_n, scan_en
+scan_in, scan_out of a partition       Beside that partition's crossbar pins
+reg_*, rclk, rrst_n, top chains        North edge of the west leg, above the
+                                       top logic region
+=====================================  ======================================
 
 The crossbar ingress stage fills the notch, so the crossbar pins face it
-directly. Inside the tile each partition has its PCS pins on its south edge
-(receive west, transmit east) and all other pins on its north edge, facing the
-spine. The outline and the slot size are fixed at the first synthesis (the
-specification, section 13).
+directly, and each crossbar and PCS pin of ports 0 to 5 is in line with the
+partition pin behind it. The core clock enters at the notch corner, which is
+the point nearest to all eight partitions. Inside the tile each partition has
+its PCS pins on its south edge (receive west, transmit east) and all other
+pins on its north edge, facing the spine. Pins are on M4 and M6 on the
+vertical edges and on M5 on the horizontal edges.
 
 3  Clocks and resets
 ====================
@@ -88,7 +97,8 @@ interface description states in section 7.
 
 The tile has 37 scan chains on ``scan_in[36:0]`` and ``scan_out[36:0]``,
 four per partition and five in the top, with one clock per chain (bit 36 is
-the rclk chain). Shift runs at 100 MHz on both clocks with ``scan_en`` = 1.
+the rclk chain). At the first placement each partition chain held about
+1,370 flops. Shift runs at 100 MHz on both clocks with ``scan_en`` = 1.
 ``scan_en`` must be 0 in functional operation.
 
 5  Power

@@ -213,7 +213,10 @@ sent in order.
 
 At the tile, ``xbi{p}_*`` is an ordinary valid and ready interface behind a
 two-entry skid buffer. A beat is shown unchanged until the cycle in which
-``xbi{p}_ready`` = 1, and it is transferred in that cycle. Flit slot 0 of a
+``xbi{p}_ready`` = 1, and it is transferred in that cycle. A partition beat
+of cycle t is on ``xbi{p}_*`` in t + 1 when the buffer is empty. The
+partition sees ``xbi_ready`` = 0 only when two beats are held while the
+crossbar takes none, during a core reset and in the first cycle after it. Flit slot 0 of a
 codeword reaches ``xbi{p}_flit`` 42 cycles after its sof on
 ``pcs{p}_rx_data`` when the buffer is empty and the crossbar takes every beat.
 
@@ -234,8 +237,13 @@ The crossbar may set ``xbe{p}_valid`` = 1 with VL v only in a cycle in which
 no other handshake. At most one flit per cycle is offered on a port. Flits of
 one VL leave on the link in the order offered. ``xbe{p}_ready`` comes from a
 register in the top, and the offered flit is registered in the top and again
-at the partition edge. Every bit of ``xbe{p}_ready`` is 0 while the link is
-not UP, during a replay, and in reset.
+at the partition edge. A flit offered at the tile in cycle t reaches the
+partition in t + 1, and the partition's ``xbe_ready`` in cycle t is
+``xbe{p}_ready`` in t + 1. Every bit of ``xbe{p}_ready`` is 0 in reset, while
+the link is not UP, during a replay, and until the port has received a good
+codeword carrying UP in the current session. A flit that reaches the
+partition while the link is not UP is dropped, and a session clear empties
+the egress queue.
 
 3.6  Crossbar returns (xbc_ret)
 -------------------------------
@@ -251,10 +259,12 @@ edge. A return for a port and VL with no credit out is ignored.
 
 Inside the tile, each partition asks the pool for credits on ``crd_req`` and
 receives them on ``crd_gnt``. A request of k credits on VL v in one cycle adds
-k to that port's pending demand on v. The top grants up to 16 credits per port
-and VL per cycle, at the earliest three cycles after the request, and may
-split a demand over several cycles. Every credit requested is granted once,
-when the pool covers it. The port adds each grant to its advertised total.
+k to that port's pending demand on v. The VLs take turns in the arbiter, one
+round per VL every four cycles. In a round the top grants up to 16 credits to
+every port of that VL in the same cycle, while the pool covers them, so a
+grant comes 3 to 6 cycles after the request when the pool has room. A demand
+may be split over several rounds. Every credit requested is granted once, and
+the port adds each grant to its advertised total.
 
 4  Credits
 ==========
@@ -266,7 +276,8 @@ POOL_RESERVE entries on each VL (default 32), and the rest, POOL_CAP[v] minus
 are those granted to p minus the entries returned for p on ``xbc_ret``. A
 grant comes from the port's reserve while its reserve is not used up, and from
 the shared part otherwise. A return first frees a shared entry of that port,
-then a reserved one. Because every port keeps its own reserve on every VL, one
+then a reserved one. Reserve grants do not check POOL_CAP, so POOL_CAP[v] must
+be at least 8 x POOL_RESERVE. Because every port keeps its own reserve on every VL, one
 congested port cannot take the whole pool and stop the others.
 
 A port advertises credits to its peer as a running total per VL, modulo 256,
@@ -302,7 +313,8 @@ is a four-phase handshake:
    it has seen ``reg_ack`` low.
 
 The access crosses to clk and back through two-flop synchronizers, so its
-duration is not fixed. An access to a port register reaches the partition as
+duration is not fixed. ``reg_ack`` rises about 4 to 6 rclk cycles after
+``reg_req``, and falls on the second rclk edge after ``reg_req`` falls. An access to a port register reaches the partition as
 a one-cycle ``csr_req`` with ``csr_write``, ``csr_addr`` and ``csr_wdata``
 valid in that cycle. The partition answers with exactly one ``csr_ack``, 1 to
 4 cycles later, with ``csr_rdata`` valid in that cycle. The top sends a port
@@ -362,13 +374,14 @@ CW_FORCED even when the codeword also failed otherwise. The counters are 32 bits
 an unmapped address completes, a read returns 0 and a write is ignored. A
 write to a read-only register is ignored. POOL_FREE reads POOL_CAP[v] minus
 8 x POOL_RESERVE minus the shared entries out, and 0 when that is negative. It
-reads 768 with the default values once the pool has settled, two cycles after
-reset.
+reads 768 with the default values from the third cycle after a core reset,
+and follows a grant or a return within 2 to 3 cycles. The addresses 0x002,
+0x003, 0x009 to 0x00B, 0x010 to 0x0FF and 0x200 to 0x3FF are unmapped.
 
 INIT_WINDOW must be at most 255, because credit totals are carried modulo 256.
 POOL_CAP and POOL_RESERVE are meant to be written after a core reset and
-before any link is UP. A write takes effect in the pool within two cycles.
-Credits already out stay out and count against the new sizes.
+before any link is UP. A write takes effect in the pool two cycles after it is
+performed. Credits already out stay out and count against the new sizes.
 
 6  Where requests meet
 ======================
@@ -431,12 +444,17 @@ Replayed and new flits for one slot     The replayed flit is sent. New
                                         replay has ended.
 A pull and a change of the slot shown   The PCS receives the slot as shown in
 in one cycle                            the pull cycle.
-Core reset during a register access     The access waits and completes once
-                                        after the reset. One already
-                                        performed but not acknowledged on
-                                        rclk is performed again.
-Register reset during a register        The access is abandoned, and whether
-access                                  it was performed is not defined.
+Core reset during a register access     The access waits and completes once,
+                                        at least 6 clk cycles after the
+                                        reset. One whose acknowledge the
+                                        reset cut is either performed again
+                                        (a read then returns the value after
+                                        the reset) or completes with the data
+                                        read before it.
+Register reset during a register        ``reg_ack`` is 0 from the third rclk
+access                                  edge of ``rrst_n`` low. The access
+                                        may or may not have been performed,
+                                        never with another command.
 Core reset during a received codeword   The codeword is lost. The port waits
                                         for the next sof.
 Core reset during a sent codeword       The codeword is cut. After the reset

@@ -18,16 +18,18 @@ is built on ASAP7 and runs at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
 The design has two levels, listed below.
 
 ============  ============  ============================================  =============
-Level         Module        Contents                                      Planned cells
+Level         Module        Contents                                      Cells
 ============  ============  ============================================  =============
-Partition     ``llr_port``  One link with decoder, ack unit, transmit     26,000
+Partition     ``llr_port``  One link with decoder, ack unit, transmit     40,000
                             path and replay store, hardened once and
                             placed as ``u_port0`` to ``u_port7``
-Top           ``llr_tile``  Crossbar slices, credit pool and arbiter,     14,000
+Top           ``llr_tile``  Crossbar slices, credit pool and arbiter,     20,000
                             register port, clock and reset distribution
 ============  ============  ============================================  =============
 
-Every partition holds eleven memory macros, so the tile holds 88. The top
+The cell counts are the planned sizes as corrected at the first synthesis
+(section 12). Every partition holds eleven memory macros, so the tile holds
+88. The top
 holds none. The macros are listed below. Their views are typical only, so
 sign-off derates them by 10%.
 
@@ -127,10 +129,12 @@ A core reset alone has the following effects:
   ``xbe*_ready`` are 0 while the core is in reset. ``xbc_ret`` and PCS input
   are ignored.
 * The register front end on rclk is not reset. A request that is pending
-  waits and completes once after the core reset ends. A request that the core
-  had performed before the reset but whose acknowledge had not yet crossed to
-  rclk is performed again. That is harmless because no register has a read
-  side effect and a repeated write leaves the same value.
+  waits and completes once after the core reset ends. The core takes no
+  request for 6 clk cycles after its reset, so that an acknowledge cut by the
+  reset cannot change the read data while the front end samples it. A request
+  whose acknowledge the reset cut either completes with the data read before
+  the reset or is performed again. A repeat is harmless because no register
+  has a read side effect and a repeated write leaves the value written.
 
 A register reset alone has the following effects:
 
@@ -362,10 +366,12 @@ status is known, as follows:
 * While the link is not UP, the slot is ignored and nothing is forwarded.
 * A slot with its valid bit set, VL v and sequence number s is forwarded on
   ``xbi`` when s equals TE[v], and TE[v] is incremented.
-* When s lies behind TE[v], in the 255 numbers before it modulo 512, the flit
-  is a duplicate. It is dropped and counted, and no NAK is due.
-* Any other s lies ahead. The flit is dropped and the codeword marks a gap on
-  v, so a NAK is due on v at acceptance if the codeword is good.
+* When s lies in the 256 numbers before TE[v] (TE[v] - 256 to TE[v] - 1,
+  modulo 512), the flit is a duplicate. It is dropped and counted, and no NAK
+  is due.
+* Any other s (TE[v] + 1 to TE[v] + 255) lies ahead. The flit is dropped and
+  the codeword marks a gap on v, so a NAK is due on v at acceptance if the
+  codeword is good.
 
 6.2  Acceptance
 ---------------
@@ -440,8 +446,12 @@ hold:
   count.
 * The queue has room for every flit possibly in flight.
 * No replay is in progress, and the link is UP.
+* In this session the port has received a good codeword whose control symbol
+  is UP. Before that, the peer may still be in INIT_DONE and would ignore the
+  flit without a NAK (section 15.2, L2).
 
-The partition counts every cycle in which it showed ``xbe_ready[v]`` = 1 as a
+A flit that arrives on ``xbe`` while the link is not UP is dropped, because
+it was offered under the previous session's ``xbe_ready``. The partition counts every cycle in which it showed ``xbe_ready[v]`` = 1 as a
 possible flit in flight, until that flit could have arrived. The credit
 available on v is the peer's credit total for v minus the new flits sent on v,
 modulo 256. Replayed flits use no new credit.
@@ -508,8 +518,22 @@ UP            UP               INIT                   INIT_DONE, session
                                                       cleared
 ============  ===============  =====================  ========================
 
-A core reset puts the port in INIT. In INIT the port forwards nothing, returns
-no credit and sends no flit. Flits and credits flow only in UP.
+In INIT_DONE a peer INIT changes nothing. A core reset puts the port in INIT.
+In INIT the port forwards nothing, returns no credit and sends no flit. Flits
+and credits flow only in UP. The tags of a good codeword are applied only when
+the port is UP after that codeword's state change and the codeword did not
+clear the session, so the tags of INIT and INIT_DONE codewords are ignored.
+
+After a core reset the port holds in INIT and ignores every received codeword
+(control symbol, tags and flits) for a hold time. Without the hold, a stale
+INIT_DONE that the peer sent before it saw the reset lets the reset port join
+the peer's old session (section 15.2, L1). The hold covers one round trip of
+the link: the port's own last codeword out (up to 34 cycles at one idle cycle
+per pull), the PCS and channel to the peer, the peer's decode to acceptance
+(57 cycles) and framing (17), the way back, and the port's own decode (57).
+The hold time and the bound on PCS and channel latency that it assumes are
+not fixed yet. A hold of 1024 cycles would allow a one-way PCS and channel
+latency of about 430 cycles.
 
 Clearing the session sets every sequence number, ack and replay pointer,
 CE, TE, NP, the credit totals in both directions and FR to 0, so the expected
@@ -518,9 +542,12 @@ credits U[v] = CA[v] - FR[v], as they stood, are kept. The new session's
 advertised total starts at U[v]. The port requests from the pool what the
 initial window W lacks beyond U[v] and beyond its requests not yet granted,
 that is max(0, W - U[v] - Q[v]) with Q[v] the credits requested and not yet
-granted. W is the register INIT_WINDOW (default 128).
-The request goes out as pulses of at most 16 credits per VL per cycle. A peer
-reset therefore leaks nothing from the pool.
+granted. W is the register INIT_WINDOW (default 128). The request goes out as
+pulses of at most 16 credits per VL per cycle. A peer reset therefore leaks
+nothing from the pool, and U[v] + Q[v] never exceeds W.
+
+A session clear also empties the egress queue, whose flits were reserved
+against the old session's credits.
 
 9  Replay store
 ===============
@@ -618,9 +645,10 @@ with the run in the run table.
 12.1  Estimates
 ---------------
 
-The planned size is 26,000 cells per partition and 14,000 for the top. The
+The planned size was 26,000 cells per partition and 14,000 for the top. The
 unit costs from the GF(2^10) constant-multiplier matrices put the partition
-near 40,000 cells at P = 16. The main contributors are listed below.
+near 40,000 cells at P = 16. The main contributors of that estimate are
+listed below.
 
 ==========================================  ================
 Unit                                        Estimate (cells)
@@ -631,7 +659,7 @@ Error evaluator as a separate unit          5,600
 ==========================================  ================
 
 The error evaluator runs on the key-equation multipliers in one more cycle,
-which saves about 5,000 cells and brings the estimate to about 35,000.
+which saves about 5,000 cells.
 
 12.2  Choosing CHIEN_POSITIONS
 ------------------------------
@@ -640,22 +668,63 @@ P may lie between 11 and 16 and still clear line rate. The rule is to set P,
 after the first synthesis, to the value whose cell count comes nearest the
 planned size, and to correct the planned size when even that value misses it.
 The slot and the tile outline are then derived from the corrected size
-(section 13). A smaller P shrinks only the Chien and Forney bank, by about 560
-cells per position, and adds a gearbox that aligns P-position groups to
-16-symbol entries. P = 11 would save at most about 2,800 cells before the
-gearbox, which cannot bring an estimate of 35,000 near 26,000. P therefore
-stays at 16, the only value that the RTL builds, and the planned size is
-corrected to the first synthesis count.
+(section 13). A smaller P shrinks only the Chien and Forney bank, roughly in
+proportion to the positions, and adds a gearbox that aligns P-position groups
+to 16-symbol entries. It also lengthens the codeword interval to 25 cycles at
+P = 11 and breaks the decoder's fixed timing of one corrected group per cycle.
+
+Applied to the first synthesis (section 12.3), the Chien and Forney bank is
+12,338 cells, 31% of the partition. P = 11 would save roughly 3,900 cells
+before the gearbox and still leave about 35,900, 38% over the plan. P
+therefore stays at 16, the only value that the RTL builds, and the planned
+sizes are corrected to 40,000 cells for the partition and 20,000 for the top.
+Both stay within the sign-off ceilings of 52,000 and 28,000 cells.
 
 12.3  Size at first synthesis
 -----------------------------
 
-*This subsection is completed from the first synthesis run in the run table.*
+*The figures of this subsection come from the first synthesis run of both
+levels, recorded in the run table. They are synthesis estimates at the slow
+corner, before scan insertion and layout.*
 
-The sign-off ceilings are 52,000 cells for ``llr_port`` and 28,000 for the
-top's own logic, twice the planned sizes. Each
-partition holds exactly eleven macros with 6,320 um2 of macro area (three of
-234 um2 and eight of 702 um2).
+The partition's cells by unit are listed below. The cells exclude the eleven
+macros and include registers and clock gates.
+
+===========================  =======  =========  ======  =====
+Unit                         Cells    Registers  Macros  SLVT
+===========================  =======  =========  ======  =====
+Syndromes                    4,681    304        0       7.2%
+Key equation                 9,098    705        0       1.5%
+Chien and Forney             12,338   1,032      0       3.0%
+Delay line                   685      170        3       0.6%
+Decoder control              356      166        0       34.0%
+Ack unit                     2,552    386        0       11.9%
+Ingress output               326      142        0       36.5%
+Replay store                 4,772    1,253      8       0.4%
+Egress queue                 2,155    742        0       0.9%
+Transmit framer              1,245    182        0       1.5%
+Port registers               1,594    401        0       4.9%
+Glue                         9        0          0       22.2%
+Partition                    39,811   5,483      11      3.8%
+===========================  =======  =========  ======  =====
+
+The top's own cells are listed below, without the partitions.
+
+===========================  =======  =========  =====
+Unit                         Cells    Registers  SLVT
+===========================  =======  =========  =====
+Ingress slices (8)           7,602    2,152      0.7%
+Egress slices (8)            2,216    1,080      0.0%
+Credit pool and arbiter      8,646    1,662      4.7%
+Register front end (rclk)    245      80         0.0%
+Register core                796      175        0.6%
+Resets and glue              34       14         8.8%
+Top                          19,539   5,163      2.4%
+===========================  =======  =========  =====
+
+Both levels meet the 1.0 ns clock by synthesis's own estimate, and both stay
+far below the SLVT ceiling of 28%. Each partition holds exactly eleven macros
+with 6,320 um2 of macro area (three of 234 um2 and eight of 702 um2).
 
 13  Floorplan
 =============
@@ -664,14 +733,14 @@ partition holds exactly eleven macros with 6,320 um2 of macro area (three of
 ---------------
 
 The partition is a rectangle at 50% starting utilization, counting cells and
-macros over the core area. Its height follows from its cell count N as
-
-    area = (N x 0.155 um2 + 6,320 um2) / 0.5
-
-with a width of 115 um. The average cell area of 0.155 um2 is the plan's
-figure for this logic mix. At 26,000 cells the slot is about 115 um by 180 um,
-and at 36,000 about 115 um by 205 um. The slot is fixed from the first
-synthesis count.
+macros over the core area. The cell area counts every flop at the size of its
+scan twin, so the core is at 50% after the flops are swapped. The width is
+fixed at 114.9 um by the replay store and the delay line. At the first
+synthesis the cells take 6,018 um2 and the macros 6,320 um2, so the core needs
+about 24,700 um2. With the height rounded up to whole steps of 2.16 um (eight
+rows and 45 tracks of M4, so a macro on any step has its pins on M4 tracks)
+and a margin on each side, the slot is 114.9 um by 222.5 um. The plan's
+180 um assumed 26,000 cells.
 
 The macros are placed from the data flow. The PCS pins are on the south edge,
 receive in the west half and transmit in the east half. The crossbar, credit,
@@ -710,32 +779,41 @@ Row                    Slots, west to east                 Orientation
 =====================  ==================================  ==================
 South leg              ``u_port0`` to ``u_port5``          N, PCS pins on the
                                                            tile's south edge
-West leg, above the    ``u_port6``, ``u_port7``, top       FS, PCS pins face
-spine                  logic region                        north and route to
-                                                           the west edge
+West leg, above the    ``u_port6``, ``u_port7``, top       FS, crossbar pins
+spine                  logic region                        face the spine and
+                                                           PCS pins face north
 =====================  ==================================  ==================
 
-At the planned slot the bounding box is 750 um wide (six slots of 115 um and
-five channels of 12 um) and about 480 um high (two rows of 180 um, the spine
-of 60 um, and edge bands for pin escape and the power ring). The west leg is
-three slots and two channels wide, 369 um, so the notch is about 381 um wide.
-The outline is derived again from the slot fixed at first synthesis, before it
-joins the limits.
+The outline follows from the slot of 114.9 um by 222.5 um. The width is six
+slots and five channels of 11.7 um, 747.8 um of core and about 749.5 um of
+die. The height is the south row, the spine of 60.5 um, the north row and a
+channel of 43.2 um above the west leg, which carries the PCS buses of ports 6
+and 7 west to the tile's edge. That is about 553 um of die. The west leg is
+three slots and two channels wide, so the notch starts about 381 um from the
+west edge and about 287 um from the south edge. The plan's box of about
+750 um by 480 um assumed the 180 um slot. The outline joins the limits at RTL
+freeze.
 
-A horizontal spine about 60 um high runs the full width between the rows. It
-carries the clock trunk and the crossbar buses. The buses of ports 3 to 5
-leave on the notch's horizontal edge, and those of ports 0 to 2, 6 and 7 on
-its vertical edge, beside the top logic region. Near ports 0, 1, 6 and 7 the
-spine carries about 1,450 wires against a horizontal track supply of about
-1,510, so the first global route of the tile decides the spine height. Plain
-channels between partitions in a row are 12 um at most.
+The spine runs the full width between the rows. It carries the clock trunk
+and the crossbar buses. The buses of ports 3 to 5 leave on the notch's
+horizontal edge, and those of ports 0 to 2, 6 and 7 on its vertical edge,
+beside the top logic region. Near ports 0, 1, 6 and 7 the spine carries about
+1,450 wires against a horizontal track supply of about 1,510, so the first
+global route of the tile decides the spine height. Plain channels between
+partitions in a row are 12 um at most.
 
 The tile's pins are on these edges:
 
-* PCS links on the outer south edge (ports 0 to 5) and the outer west edge
-  (ports 6 and 7).
-* Crossbar ingress, egress and returns on the two inner edges of the notch.
-* The register port on the west leg's north edge, above the top logic region.
+* PCS links on the outer south edge (ports 0 to 5, under their partitions)
+  and the outer west edge (ports 6 and 7).
+* Crossbar ingress and egress of ports 3 to 5 on the notch's horizontal edge,
+  above their partitions, in line with the partition pins.
+* Crossbar ingress and egress of ports 0 to 2, 6 and 7, the crossbar returns,
+  and ``clk``, ``rst_n`` and ``scan_en`` on the notch's vertical edge. The
+  notch corner is the point nearest to all eight partitions.
+* The register port, ``rclk``, ``rrst_n`` and the top's own scan chains on the
+  west leg's north edge, above the top logic region.
+* Each partition's scan chain pins beside its crossbar pins.
 
 13.3  Layers and power
 ----------------------
@@ -793,7 +871,135 @@ per partition, none of the withdrawn shape), the scan chains and a scan shift si
 every chain, a four-state simulation in which no control output is unknown
 after reset, and flat timing across the hierarchy.
 
-15  RTL freeze status
+15  Model checking of the link protocol
+=======================================
+
+15.1  Link protocol model
+-------------------------
+
+The link protocol was model-checked in Murphi before its RTL was written. The
+model holds two ports joined by a link in each direction: the sender's
+transmit side with its replay bank, the receiver's ack unit, credit pool and
+crossbar entries, and one other port that shares the pool and may block. It
+checks that every flit is delivered once, in order and with its own data,
+that no flit is accepted without a credit, that the model cannot deadlock,
+and that every flit taken is acknowledged and its credits return. With the
+rules of this specification it passes, over 5,575,510 states in about 150 s
+on four threads. Each rule found or confirmed by the model has a switch in
+the model, and with the switch off the model finds the counterexample below.
+The model runs with ``make model``, outside the checks run on every change.
+
+15.2  Findings
+--------------
+
+The model's findings are listed below. Each counterexample is a bench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 50 10 34
+
+   * - Id
+     - Counterexample
+     - Severity
+     - Rule
+   * - L1
+     - The peer sends two INIT_DONE codewords back to back. The port takes
+       the first, goes UP and advertises a credit, and then its core is reset
+       alone. In INIT it takes the second, stale INIT_DONE, clears a session
+       and goes UP, while the peer never saw an INIT and keeps its old
+       session. The peer sends a flit on a credit that the reset pool never
+       granted, so the crossbar queue overflows. Variants lose a flit or stop
+       the link.
+     - High
+     - After a core reset the port ignores every received codeword for a
+       hold time of one link round trip (section 8). No rule on the control
+       symbol alone fixes it without an identity that survives the reset.
+   * - L2
+     - The port goes UP on the peer's INIT_DONE before it has sent INIT_DONE
+       itself, and puts a flit in its first codeword, which carries UP. The
+       peer is still in INIT_DONE when it checks the slot, so it ignores the
+       flit without a gap or a NAK, and the VL stops with one flit
+       unacknowledged.
+     - High
+     - No new flit is sent until a good UP codeword was received in the
+       session (section 7.1).
+   * - L3
+     - A flit waits in the egress queue, reserved against the old session's
+       credits, when the peer resets. After the new handshake it is sent
+       with a peer credit total of 0, so the peer accepts a flit without a
+       credit.
+     - High
+     - A session clear empties the egress queue, and a flit arriving while
+       the link is not UP is dropped (sections 7.1 and 8).
+   * - L4
+     - The pool is short and the peer resets twice before it grants. Each
+       clear requests the whole window again, so the port's credits grow by a
+       window per reset and alias beyond 255.
+     - Medium
+     - The refill at a clear counts the requests not yet granted, so the
+       unspent and pending credits never exceed the window (section 8).
+   * - L5
+     - A replay started by a NAK in flight while the receiver committed the
+       whole window brings flit TE - 256. An open duplicate interval calls it
+       ahead, marks a gap and sends a NAK that the sender ignores, repeated
+       until a new flit arrives.
+     - Low
+     - The duplicate interval is closed at 256 numbers behind TE (section
+       6.1).
+   * - L6
+     - The 9-bit INIT_WINDOW allows 511, while credit totals are carried
+       modulo 256.
+     - Low
+     - INIT_WINDOW is at most 255.
+   * - C1
+     - A NAK names flit n while next_seq is n, flit n is sent before
+       acceptance, and the old bank entry is replayed under n.
+     - High
+     - Confirmed: the NAK that names next_seq as seen at the staging read is
+       ignored (section 7.3).
+   * - C2
+     - Without the unspent credits kept through INIT, a peer reset loses the
+       unspent window from the pool.
+     - High
+     - Confirmed: unspent credits are kept (section 8).
+   * - C3
+     - Without a reserve per port, a port whose crossbar output is blocked
+       takes the whole pool and the other link never gets a credit.
+     - High
+     - Confirmed: a reserve per port and VL.
+
+15.3  Decisions taken in the model
+----------------------------------
+
+Writing the model required the following choices, which this specification
+adopts:
+
+* The tags of a good codeword are applied only when the port is UP after the
+  codeword's state change and the codeword did not clear the session.
+* All tags of one codeword carry one committed state, and the NAK slot is
+  applied before the ACK slots.
+* A failed codeword sets NP in any link state. The session clear clears it.
+* In INIT_DONE a peer INIT changes nothing.
+* With these rules an ACK or NAK outside the window, a flit number outside
+  both windows, and a flit without a credit never occur between correct
+  ports. The model treats each as an error, and the counters remain for
+  corrupt codewords.
+
+15.4  What the model leaves out
+-------------------------------
+
+The model is cut down to stay well under five minutes. It has one VL, one
+flit slot and one acknowledge per codeword, sequence numbers modulo 4 with a
+window of 2, and credit totals modulo 4 with a window of 2. The pool holds 3
+entries (a reserve of 1 per port and 1 shared) and is shared with one other
+port. Data flows one way, so the sender's pool and the receiver's own flits
+are not modelled. A run takes at most 3 flits and one reset of either port,
+and at most two codewords are in flight in each direction. It has no cycle
+timing, so the tentative pointers, the hold rule, rollback marking and the
+staging overlap are left to the replay pipeline model. The reset hold is
+ideal, in that no codeword sent before the peer saw the reset acts after it.
+
+16  RTL freeze status
 =====================
 
 The RTL is not frozen. At freeze, the tile outline joins the limits as a
