@@ -62,6 +62,8 @@ PORT_COMMON           := $(PORT_FLOW)/setup.tcl $(PORT_FLOW)/checks.tcl $(PORT_F
 PORT_NETLIST          ?= $(PORT)/synth.v
 PORT_SDC              ?= constraints/llr_port.func.sdc
 
+# The partition is 115 um wide on the 0.432 um step that the site and
+# the M5 tracks share; its height follows from the netlist at 50%.
 PORT_SETTINGS         := NETLIST=$(PORT_NETLIST) \
                          SDC_FILE=$(PORT_SDC) \
                          PARTITION_WIDTH=114.912 \
@@ -154,6 +156,9 @@ TILE_SDC              ?= constraints/llr_tile.func.sdc
 TILE_PARTITION_VIEWS  := $(PORT)/llr_port.placed.lef $(PORT)/llr_port.placed_slow.lib
 TILE_COMMON           := $(TILE_FLOW)/setup.tcl $(PORT_FLOW)/checks.tcl $(PORT_FLOW)/scan.tcl $(KIT_VIEWS) $(TILE_PARTITION_VIEWS)
 
+# Channels of 27 steps of 0.432 um stay under the 12 um limit. The
+# spine and the channel north of ports 6 and 7, which carries their PCS
+# buses west, step by 2.16 um, the height of eight rows.
 TILE_SETTINGS         := NETLIST=$(TILE_NETLIST) \
                          SDC_FILE=$(TILE_SDC) \
                          PARTITION_LEF=$(PORT)/llr_port.placed.lef \

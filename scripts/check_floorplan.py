@@ -321,6 +321,9 @@ def check_tile(layout, sizes, settings, faults):
         if pin in ("VDD", "VSS"):
             continue
         match = re.match(r"(pcs|xbi|xbe)(\d)_", pin)
+        scan_bit = re.fullmatch(r"scan_(in|out)\[(\d+)\]", pin)
+        if scan_bit and int(scan_bit.group(2)) < 32:
+            match = re.match(r"(xb)(\d)", f"xb{int(scan_bit.group(2)) // 4}")
         if match and match.group(1) == "pcs":
             port = int(match.group(2))
             if port < 6:
@@ -335,7 +338,7 @@ def check_tile(layout, sizes, settings, faults):
                 good = abs(y - notch_y) < 0.5 and box[0] <= x <= box[2]
             else:
                 good = abs(x - notch_x) < 0.5 and y >= notch_y
-        elif pin.startswith("xbc_"):
+        elif pin.startswith("xbc_") or pin in ("clk", "rst_n", "scan_en"):
             good = abs(x - notch_x) < 0.5 and y >= notch_y
         else:
             good = abs(y - height) < 0.5 and west[-1][2] <= x <= notch_x

@@ -32,10 +32,9 @@ check_constrained [file join $build 5_place.constrained.rpt]
 # ---------------------------------------------------------------
 
 set report [file join $build 5_place.timing.rpt]
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
-  -fields {slew cap fanout input_pins} -digits 1 > $report
-report_checks -path_delay max -group_path_count 1 -unique_paths_to_endpoint -endpoint_path_count 1 \
-  -format end -digits 1 >> $report
+report_checks -path_delay max -group_path_count 30 -sort_by_slack -format end > $report
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap fanout input_pins} -digits 1 >> $report
 report_worst_slack -max >> $report
 report_tns >> $report
 report_design_area >> $report

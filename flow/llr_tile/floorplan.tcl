@@ -169,21 +169,43 @@ for {set port 0} {$port < 6} {incr port} {
 set channel_low   [expr {$spine_top + $slot_height}]
 place_pin_line [ports_matching {pcs6_* pcs7_*}] vertical 0 1 $channel_low $core_top {M4 M6}
 
+# Partition chain pins go with their port's crossbar pins, so that the
+# chain ends stay as short as the crossbar buses.
+proc partition_scan_ports {port} {
+  set ports {}
+  for {set chain 0} {$chain < 4} {incr chain} {
+    lappend ports "scan_in\[[expr {4 * $port + $chain}]\]" "scan_out\[[expr {4 * $port + $chain}]\]"
+  }
+  return $ports
+}
+
 # Crossbar of ports 3 to 5 on the notch's horizontal edge, above them
 for {set port 3} {$port < 6} {incr port} {
   place_pins_in_line [ports_matching [list xbi${port}_* xbe${port}_*]] $die_notch_y -1
+  set box [[[ord::get_db_block] findInst u_port$port] getBBox]
+  set scan_from [expr {[ord::dbu_to_microns [$box xMin]] + 0.4 * $slot_width}]
+  place_pin_line [partition_scan_ports $port] horizontal $die_notch_y -1 $scan_from [expr {$scan_from + 2.0}] {M5}
 }
 
 # Crossbar of ports 0 to 2, 6 and 7 and the credit return on the
-# notch's vertical edge, beside the top logic region
-place_pin_line [ports_matching {xbc_* xbi0_* xbe0_* xbi1_* xbe1_* xbi2_* xbe2_* xbi6_* xbe6_* xbi7_* xbe7_*}] \
-  vertical $die_notch_x -1 $die_notch_y $core_top {M4 M6}
+# notch's vertical edge, beside the top logic region. The core clock,
+# its reset and the scan enable enter at the notch corner, which is
+# nearest to all eight partitions.
+set corner_ports  [ports_matching {clk rst_n scan_en}]
+foreach port {0 1 2 6 7} {
+  lappend corner_ports {*}[partition_scan_ports $port]
+}
+lappend corner_ports {*}[ports_matching {xbc_* xbi0_* xbe0_* xbi1_* xbe1_* xbi2_* xbe2_* xbi6_* xbe6_* xbi7_* xbe7_*}]
+place_pin_line $corner_ports vertical $die_notch_x -1 $die_notch_y $core_top {M4 M6}
 
-# Register port, clocks, resets and test on the west leg's north edge,
-# above the top logic region
+# Register port, its clock and reset and the top's own chains on the
+# west leg's north edge, above the top logic region
 set region_left   [expr {$core_left + 2 * $slot_pitch}]
-place_pin_line [ports_matching {reg_* clk rclk rst_n rrst_n scan_en scan_in* scan_out*}] \
-  horizontal $die_top -1 $region_left [expr {$region_left + $slot_width}] {M5}
+set north_ports   [ports_matching {reg_* rclk rrst_n}]
+for {set bit 32} {$bit < 37} {incr bit} {
+  lappend north_ports "scan_in\[$bit\]" "scan_out\[$bit\]"
+}
+place_pin_line $north_ports horizontal $die_top -1 $region_left [expr {$region_left + $slot_width}] {M5}
 
 set placed 0
 foreach bterm [[ord::get_db_block] getBTerms] {
