@@ -322,6 +322,11 @@ def check_tile(layout, sizes, settings, faults):
             continue
         match = re.match(r"(pcs|xbi|xbe)(\d)_", pin)
         scan_bit = re.fullmatch(r"scan_(in|out)\[(\d+)\]", pin)
+        if scan_bit and int(scan_bit.group(2)) // 4 in (0, 1, 6, 7):
+            good = x < 0.5 and south[0][3] <= y <= west[0][1]
+            if not good:
+                faults.append(f"pin {pin} at ({x}, {y}) is off its edge")
+            continue
         if scan_bit and int(scan_bit.group(2)) < 32:
             match = re.match(r"(xb)(\d)", f"xb{int(scan_bit.group(2)) // 4}")
         if match and match.group(1) == "pcs":

@@ -14,4 +14,4 @@ read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeregfile_64x64.lef
 read_def [file join $root build llr_port placed.def]
 
-save_image -resolution 0.15 [file join $root doc figures llr_port_placed.png]
+save_image -resolution 0.2 [file join $root doc figures llr_port_placed.png]

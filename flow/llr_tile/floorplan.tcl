@@ -187,14 +187,20 @@ for {set port 3} {$port < 6} {incr port} {
   place_pin_line [partition_scan_ports $port] horizontal $die_notch_y -1 $scan_from [expr {$scan_from + 2.0}] {M5}
 }
 
+# Chain pins of ports 0, 1, 6 and 7 on the west edge, where the spine
+# meets it, between the partitions' own chain pins
+set west_scan     {}
+foreach port {0 6 1 7} {
+  lappend west_scan {*}[partition_scan_ports $port]
+}
+place_pin_line $west_scan vertical 0 1 $south_top $spine_top {M4 M6}
+
 # Crossbar of ports 0 to 2, 6 and 7 and the credit return on the
 # notch's vertical edge, beside the top logic region. The core clock,
 # its reset and the scan enable enter at the notch corner, which is
 # nearest to all eight partitions.
 set corner_ports  [ports_matching {clk rst_n scan_en}]
-foreach port {0 1 2 6 7} {
-  lappend corner_ports {*}[partition_scan_ports $port]
-}
+lappend corner_ports {*}[partition_scan_ports 2]
 lappend corner_ports {*}[ports_matching {xbc_* xbi0_* xbe0_* xbi1_* xbe1_* xbi2_* xbe2_* xbi6_* xbe6_* xbi7_* xbe7_*}]
 place_pin_line $corner_ports vertical $die_notch_x -1 $die_notch_y $core_top {M4 M6}
 
