@@ -20,7 +20,7 @@ proc read_checked_sdc {sdc log} {
   set fid [open $log]
   set text [read $fid]
   close $fid
-  set misses [regexp -all -inline -line {^.*STA-(0363|0366|0367|0368|0369|0370|0371|0391|0471|0472).*$} $text]
+  set misses [regexp -all -inline -line {^.*STA-(?:0363|0366|0367|0368|0369|0370|0371|0391|0471|0472).*$} $text]
   if {[llength $misses] > 0} {
     error "constraints match nothing:\n[join $misses \n]"
   }
