@@ -77,7 +77,7 @@ PORT_SETTINGS         := NETLIST=$(PORT_NETLIST) \
                          MAX_ROUTING_LAYER=M6 \
                          MIN_CLK_ROUTING_LAYER=M4 \
                          PLACE_DENSITY=0.60 \
-                         SETUP_SLACK_MARGIN=0
+                         SETUP_SLACK_MARGIN=20
 
 $(PORT)/1_floorplan.stamp: FORCE
 	$(call stamp_recipe,$(PORT_FLOW)/floorplan.tcl $(PORT_COMMON) $(PORT_NETLIST) $(PORT_SDC),$(PORT_SETTINGS) ASAP7_VT=$(ASAP7_VT))
@@ -174,7 +174,7 @@ TILE_SETTINGS         := NETLIST=$(TILE_NETLIST) \
                          MAX_ROUTING_LAYER=M7 \
                          MIN_CLK_ROUTING_LAYER=M4 \
                          PLACE_DENSITY=0.50 \
-                         SETUP_SLACK_MARGIN=0
+                         SETUP_SLACK_MARGIN=20
 
 $(TILE)/1_floorplan.stamp: $(TILE_PARTITION_VIEWS) FORCE
 	$(call stamp_recipe,$(TILE_FLOW)/floorplan.tcl $(TILE_COMMON) $(TILE_NETLIST) $(TILE_SDC),$(TILE_SETTINGS) ASAP7_VT=$(ASAP7_VT))
