@@ -105,3 +105,55 @@ build/%/bench_files.txt: designs/%.json
 
 .PHONY: $(LEVELS:%=synth-%) $(LEVELS:%=equiv-%) $(LEVELS:%=equiv-synth-%) $(LEVELS:%=sim-%)
 .PRECIOUS: build/%/rtl_files.txt build/%/synth.v build/%/bench_files.txt
+
+# ===============================================================
+# Scan shift, four-state reset and flat timing checks
+# ===============================================================
+# The check scripts fill in {files} and {top}
+CHECK_SIM      := $(SIM) sim --threads 2 -nospecify -f {files} --top {top}
+CHECK_PNR_RUN  := $(PNR) -threads 2 -no_splash -exit
+
+# Stitched netlists that the scan and netlist reset runs read
+CHECK_NETLIST_llr_port ?= build/llr_port/3_global_place.v
+CHECK_NETLIST_llr_tile ?= build/llr_tile/3_global_place.v
+
+scan-llr_port: $(CHECK_NETLIST_llr_port)
+	python3 scripts/scan_shift.py --top llr_port --chains 4 \
+	    --netlist $(CHECK_NETLIST_llr_port) \
+	    --work build/llr_port/scan --sim '$(CHECK_SIM)'
+
+scan-llr_tile: $(CHECK_NETLIST_llr_tile) $(CHECK_NETLIST_llr_port)
+	python3 scripts/scan_shift.py --top llr_tile --chains 37 --register-clock rclk \
+	    --netlist $(CHECK_NETLIST_llr_tile) --netlist $(CHECK_NETLIST_llr_port) \
+	    --work build/llr_tile/scan --sim '$(CHECK_SIM)'
+
+$(LEVELS:%=xprop-%): xprop-%:
+	python3 tests/xprop/run_xprop.py --level $* --work build/$*/xprop --sim '$(CHECK_SIM)'
+	python3 tests/xprop/run_xprop.py --level $* --plusarg +data_unknown \
+	    --work build/$*/xprop_data --sim '$(CHECK_SIM)'
+
+xprop-netlist-llr_port: $(CHECK_NETLIST_llr_port)
+	python3 tests/xprop/run_xprop.py --level llr_port --netlist $(CHECK_NETLIST_llr_port) \
+	    --work build/llr_port/xprop_netlist --sim '$(CHECK_SIM)'
+
+xprop-netlist-llr_tile: $(CHECK_NETLIST_llr_tile) $(CHECK_NETLIST_llr_port)
+	python3 tests/xprop/run_xprop.py --level llr_tile --netlist $(CHECK_NETLIST_llr_tile) \
+	    --netlist $(CHECK_NETLIST_llr_port) --work build/llr_tile/xprop_netlist --sim '$(CHECK_SIM)'
+
+# Flat timing of the tile at one corner a session (FLAT_CORNER slow or
+# fast), from the final netlists and each level's parasitics
+FLAT_CORNER    ?= slow
+FLAT_OUT_llr_port ?= build/signoff/llr_port
+FLAT_OUT_llr_tile ?= build/signoff/llr_tile
+
+flat-timing:
+	env FLAT_CORNER=$(FLAT_CORNER) FLAT_KIT=$(KIT_DIR) FLAT_VT='$(ASAP7_VT)' \
+	    FLAT_TILE_NETLIST=$(FLAT_OUT_llr_tile)/layout/final.v \
+	    FLAT_PORT_NETLIST=$(FLAT_OUT_llr_port)/layout/final.v \
+	    FLAT_TILE_SPEF=$(FLAT_OUT_llr_tile)/parasitics/$(FLAT_CORNER).spef \
+	    FLAT_PORT_SPEF=$(FLAT_OUT_llr_port)/parasitics/$(FLAT_CORNER).spef \
+	    FLAT_SDC=constraints/llr_tile.func.sdc FLAT_CLOCK_TREE=1 \
+	    FLAT_REPORT=build/llr_tile/flat_$(FLAT_CORNER).rpt \
+	    $(CHECK_PNR_RUN) scripts/flat_timing.tcl
+
+.PHONY: scan-llr_port scan-llr_tile $(LEVELS:%=xprop-%) xprop-netlist-llr_port xprop-netlist-llr_tile flat-timing
