@@ -57,7 +57,9 @@ xbi, xbe of ports 3 to 5               Horizontal edge of the notch, above
                                        each partition
 xbi, xbe of ports 0 to 2, 6, 7,        Vertical edge of the notch
 xbc_ret, clk, rst_n, scan_en
-scan_in, scan_out of a partition       Beside that partition's crossbar pins
+Partition chains of ports 0, 1, 6, 7   Outer west edge, at the spine
+Partition chains of port 2             Vertical edge of the notch
+Partition chains of ports 3 to 5       Horizontal edge of the notch
 reg_*, rclk, rrst_n, top chains        North edge of the west leg, above the
                                        top logic region
 =====================================  ======================================
@@ -104,9 +106,11 @@ the rclk chain). At the first placement each partition chain held about
 5  Power
 ========
 
-The tile is fed on M8 and M9 from bumps over its area. The partitions use M1
-to M6 and bring power up on M6, the top routes signals on M1 to M7 and straps
-power on M7 over the partitions. The static IR-drop limit of 3% per rail is
+The tile's supply pins are its M9 straps, 1.6 um wide at 36 um per rail,
+which the bumps over the tile feed. Below them the top has M8 straps, M7
+straps at 5.4 um pitch that land on the partitions' M6 power pins, and rails
+and straps of its own. The partitions use M1 to M6 and the top routes signals
+on M1 to M7. The static IR-drop limit of 3% per rail is
 shared as 0.6% inside a partition and 2.4% in the top, from the bumps down.
 To keep the top's share, the bumps must be at 40 um or less per rail over
 the replay stores (the east part of each partition), where the macros draw

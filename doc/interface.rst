@@ -364,7 +364,7 @@ r        Name                  Type  Bits   Reset   Content
                                                     restarted a replay
 0x09     NAK_IGNORED           RO    31:0   0       NAKs ignored as naming an
                                                     unsent flit
-0x10     INIT_WINDOW           RW    8:0    128     Initial credit window W
+0x10     INIT_WINDOW           RW    7:0    128     Initial credit window W
 0x11     SCRATCH               RW    31:0   0       Free for software
 =======  ====================  ====  =====  ======  ===========================
 
@@ -378,7 +378,8 @@ reads 768 with the default values from the third cycle after a core reset,
 and follows a grant or a return within 2 to 3 cycles. The addresses 0x002,
 0x003, 0x009 to 0x00B, 0x010 to 0x0FF and 0x200 to 0x3FF are unmapped.
 
-INIT_WINDOW must be at most 255, because credit totals are carried modulo 256.
+INIT_WINDOW is 8 bits wide, because credit totals are carried modulo 256 and
+the credits out on a VL must stay below 256.
 POOL_CAP and POOL_RESERVE are meant to be written after a core reset and
 before any link is UP. A write takes effect in the pool two cycles after it is
 performed. Credits already out stay out and count against the new sizes.

@@ -520,7 +520,9 @@ UP            UP               INIT                   INIT_DONE, session
 
 In INIT_DONE a peer INIT changes nothing. A core reset puts the port in INIT.
 In INIT the port forwards nothing, returns no credit and sends no flit. Flits
-and credits flow only in UP. The tags of a good codeword are applied only when
+and credits flow only in UP. A session clear is not a rollback, so the
+codeword after a session-clearing codeword is judged on its own. The tags of a
+good codeword are applied only when
 the port is UP after that codeword's state change and the codeword did not
 clear the session, so the tags of INIT and INIT_DONE codewords are ignored.
 
@@ -813,14 +815,18 @@ The tile's pins are on these edges:
   notch corner is the point nearest to all eight partitions.
 * The register port, ``rclk``, ``rrst_n`` and the top's own scan chains on the
   west leg's north edge, above the top logic region.
-* Each partition's scan chain pins beside its crossbar pins.
+* The scan chain pins of each partition near it, on the west edge at the
+  spine for ports 0, 1, 6 and 7, on the notch's vertical edge for port 2 and
+  on its horizontal edge for ports 3 to 5.
 
 13.3  Layers and power
 ----------------------
 
 Partitions route on M1 to M6 and bring their power pins out on M6. The top
-routes on M1 to M7, runs power straps over the partitions on M7, and feeds
-power on M8 and M9 from bumps over the tile.
+routes on M1 to M7. Its grid has rails on M1 and M2, straps on M5 and M6
+outside the partitions, straps on M7 at a pitch of 5.4 um everywhere, which
+land on the partitions' M6 pins, and straps of 1.6 um on M8 and M9 at 36 um
+per rail. The M9 straps are the supply pins, fed from bumps over the tile.
 
 The static IR-drop limit is 3% per rail, shared as 0.6% inside a partition and
 2.4% in the top, since the drops of the two levels add. The split follows from
@@ -947,10 +953,10 @@ The model's findings are listed below. Each counterexample is a bench run.
      - The duplicate interval is closed at 256 numbers behind TE (section
        6.1).
    * - L6
-     - The 9-bit INIT_WINDOW allows 511, while credit totals are carried
+     - A 9-bit INIT_WINDOW allows 511, while credit totals are carried
        modulo 256.
      - Low
-     - INIT_WINDOW is at most 255.
+     - INIT_WINDOW is 8 bits wide, so the window is at most 255.
    * - C1
      - A NAK names flit n while next_seq is n, flit n is sent before
        acceptance, and the old bank entry is replayed under n.
