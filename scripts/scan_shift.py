@@ -324,6 +324,7 @@ class Design:
         stack = []
         net = port_bit
         flops = []
+        crossings = []
         inversions = 0
         for _ in range(1_000_000):
             found, net = self.driver(module, net)
@@ -334,7 +335,8 @@ class Design:
                 raise NetlistError(f"{path}{net} is tied to {found[1]}")
             if kind == "port":
                 if not stack:
-                    return found[1], list(reversed(flops)), inversions
+                    return found[1], list(reversed(flops)), inversions, list(reversed(crossings))
+                crossings.append(f"{path}{found[1]}")
                 module, path, instance = stack.pop()
                 net = self.parent_net(module, instance, found[1])
                 continue
@@ -345,6 +347,7 @@ class Design:
                 module = self.modules[cell]
                 path = f"{path}{instance}/"
                 net = pin
+                crossings.append(f"{path}{pin}")
             elif re.match(r"SDF", cell) and pin in ("Q", "QN"):
                 flops.append(path + instance)
                 inversions += pin == "QN"
@@ -458,6 +461,8 @@ def main():
                         help="stitched netlist; the top's first, then its partitions'")
     parser.add_argument("--chains", type=int, required=True, help="number of scan_in/scan_out bits")
     parser.add_argument("--register-clock", default="", help="second clock port, shifted with clk")
+    parser.add_argument("--partition-chains", default="",
+                        help="PREFIX:COUNT, partitions PREFIX0.. with COUNT chains each, first in the level's order")
     parser.add_argument("--work", required=True, help="run folder")
     parser.add_argument("--kit-cells", default=str(KIT_CELLS), help="kit cell model folder")
     parser.add_argument("--model", action="append", default=[str(p) for p in MACRO_MODELS],
@@ -479,13 +484,31 @@ def main():
         cell_pins = model_pin_directions(cell_files + [Path(m) for m in args.model])
         design = Design(read_netlists(args.netlist), args.top, cell_pins)
 
-        # Chains from the netlist
+        # Chains from the netlist; partition p's chain c is the level's
+        # chain count * p + c
+        partitions = []
+        if args.partition_chains:
+            prefix = args.partition_chains.split(":")[0]
+            partitions = [name for name, (cell, _) in design.modules[args.top].instances.items()
+                          if cell in design.modules and re.fullmatch(rf"{re.escape(prefix)}\d+", name)]
+            print(f"scan: {len(partitions)} partitions {prefix}N")
         chains = []
         chained = []
         for chain in range(args.chains):
-            start, flops, inversions = design.trace(f"scan_out[{chain}]")
+            start, flops, inversions, crossings = design.trace(f"scan_out[{chain}]")
             if start != f"scan_in[{chain}]":
                 failures.append(f"chain {chain} starts at {start}")
+            if args.partition_chains:
+                prefix, count = args.partition_chains.split(":")
+                count = int(count)
+                wanted = []
+                if chain < len(partitions) * count:
+                    inner = chain % count
+                    instance = f"{prefix}{chain // count}"
+                    wanted = [f"{instance}/scan_in[{inner}]", f"{instance}/scan_out[{inner}]"]
+                if crossings != wanted:
+                    failures.append(f"chain {chain} crosses {crossings or 'no partition'}, "
+                                    f"expected {wanted or 'no partition'}")
             chains.append((len(flops), inversions % 2))
             chained += flops
             print(f"scan: chain {chain:2d}  {len(flops):5d} flops  {inversions:5d} inversions  "
