@@ -12,7 +12,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from scan_shift import NetlistError, read_netlists  # noqa: E402
 
-# Targets of the specification, sections "Layers", "Outline" and "Memories"
+# Targets of the specification, sections "Floorplan" and "Sign-off structure"
 SLVT_SHARE_MAX     = 28.0
 CHANNEL_MAX_UM     = 12.0
 START_UTILIZATION  = 50.0
