@@ -209,7 +209,12 @@ $(TILE)/5_place.odb: $(TILE)/5_place.stamp
 $(TILE)/3_global_place.def $(TILE)/3_global_place.v: $(TILE)/3_global_place.odb
 $(TILE)/placed.def $(TILE)/placed.v: $(TILE)/5_place.odb
 
-.PHONY: llr_tile_floorplan llr_tile_grid llr_tile_global_place llr_tile_place
+# Floorplan and scan targets on the placed tile
+llr_tile_check: $(TILE)/placed.def
+	python3 scripts/check_floorplan.py --level llr_tile --def $(TILE)/placed.def \
+	    --lef $(PORT_CELL_LEFS) $(PORT)/llr_port.placed.lef --settings flow/flow.mk
+
+.PHONY: llr_tile_floorplan llr_tile_grid llr_tile_global_place llr_tile_place llr_tile_check
 llr_tile_floorplan: $(TILE)/1_floorplan.odb
 llr_tile_grid: $(TILE)/2_grid.odb
 llr_tile_global_place: $(TILE)/3_global_place.odb

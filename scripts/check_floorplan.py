@@ -19,12 +19,15 @@ ORIENT_NAMES = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX",
 
 def read_lef_sizes(paths):
     sizes = {}
+    blocks = set()
     for path in paths:
         text = Path(path).read_text()
         for name, body in re.findall(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
             size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
             sizes[name] = (float(size.group(1)), float(size.group(2)))
-    return sizes
+            if re.search(r"CLASS BLOCK", body):
+                blocks.add(name)
+    return sizes, blocks
 
 
 def def_section(text, name):
@@ -93,7 +96,7 @@ def box_of(component, sizes):
     return (x, y, x + width, y + height)
 
 
-def check_port(layout, sizes, settings, faults):
+def check_port(layout, sizes, blocks, settings, faults):
     die_x = max(x for x, _ in layout["die"])
     die_y = max(y for _, y in layout["die"])
     core = (min(r[0] for r in layout["rows"]), min(r[1] for r in layout["rows"]),
@@ -101,7 +104,7 @@ def check_port(layout, sizes, settings, faults):
     components = layout["components"]
 
     # Macros: eleven, of the two shapes, in their columns
-    macros = {n: c for n, c in components.items() if c[0].startswith("fake")}
+    macros = {n: c for n, c in components.items() if c[0] in blocks or c[0] not in sizes}
     counts = {}
     for master, _ in macros.values():
         counts[master] = counts.get(master, 0) + 1
@@ -128,12 +131,10 @@ def check_port(layout, sizes, settings, faults):
                 if abs(box[2] - core[2]) > 0.06:
                     faults.append(f"replay macro {name} (R0) is not on the east core edge")
             elif orient == "MY":
-                partners = [b for b in boxes.values() if abs(b[1] - box[1]) < 0.01 and b[0] > box[2]]
-                partners += [box_of(c, sizes) for n, c in macros.items()
-                             if c[0] == master and c[1] and ORIENT_NAMES[c[1][2]] == "R0"
-                             and abs(c[1][1] - box[1]) < 0.01]
-                gaps = [p[0] - box[2] for p in partners if p[0] > box[2]]
-                if not gaps or not 11.0 <= min(gaps) <= 12.5:
+                partners = [box_of(c, sizes)[0] - box[2] for c in macros.values()
+                            if c[0] == master and c[1] and ORIENT_NAMES[c[1][2]] == "R0"
+                            and abs(c[1][1] - box[1]) < 0.01]
+                if len(partners) != 1 or not 11.0 <= partners[0] <= 12.5:
                     faults.append(f"replay macro {name} (MY) does not face a partner across "
                                   "a channel of about 12 um")
             else:
@@ -269,7 +270,7 @@ def check_balance(lengths, faults):
         faults.append(f"chains of one clock are unbalanced: {lengths}")
 
 
-def check_tile(layout, sizes, settings, faults):
+def check_tile(layout, sizes, blocks, settings, faults):
     die = layout["die"]
     components = layout["components"]
     xs = sorted({x for x, _ in die})
@@ -284,9 +285,9 @@ def check_tile(layout, sizes, settings, faults):
     print(f"tile {width:.3f} x {height:.3f} um, notch from ({notch_x:.3f}, {notch_y:.3f})")
 
     # Partitions: eight, six upright along the south edge, two flipped above
-    blocks = {n: c for n, c in components.items() if c[0] not in sizes or sizes[c[0]][1] > 1.0}
+    partitions = {n: c for n, c in components.items() if c[0] in blocks or c[0] not in sizes}
     boxes = {}
-    for name, component in sorted(blocks.items()):
+    for name, component in sorted(partitions.items()):
         master, placed = component
         if master != "llr_port" or placed is None or placed[3] != "FIXED":
             faults.append(f"block {name} of {master} is not a fixed partition")
@@ -296,7 +297,7 @@ def check_tile(layout, sizes, settings, faults):
         faults.append(f"partitions {sorted(boxes)}, expected u_port0 to u_port7")
         return
     for port in range(8):
-        orient = ORIENT_NAMES[blocks[f"u_port{port}"][1][2]]
+        orient = ORIENT_NAMES[partitions[f"u_port{port}"][1][2]]
         expected = "R0" if port < 6 else "MX"
         if orient != expected:
             faults.append(f"u_port{port} in {orient}, expected {expected}")
@@ -406,7 +407,7 @@ def main():
             args.lef.append("build/llr_port/llr_port.placed.lef")
 
     try:
-        sizes = read_lef_sizes(args.lef)
+        sizes, blocks = read_lef_sizes(args.lef)
         layout = read_def(args.def_file)
         settings = read_make_settings(args.settings, args.level)
     except (OSError, AttributeError, ValueError, IndexError) as error:
@@ -414,9 +415,9 @@ def main():
         return 2
     faults = []
     if args.level == "llr_port":
-        check_port(layout, sizes, settings, faults)
+        check_port(layout, sizes, blocks, settings, faults)
     else:
-        check_tile(layout, sizes, settings, faults)
+        check_tile(layout, sizes, blocks, settings, faults)
     for fault in faults:
         print(f"FAIL {fault}")
     print("check_floorplan: " + ("FAIL" if faults else "PASS") + f" ({args.level})")
