@@ -373,17 +373,18 @@ class Design:
                 found[path + instance] = (stack, module, pins)
         return found
 
-    # Net driven by a top port through buffers and inverter pairs
-    def from_port(self, stack, module, net, port):
+    # Top port and inversion count behind a net, through buffers,
+    # inverters and, on clock nets, clock gates; None for other logic
+    def source_port(self, stack, module, net):
         stack = list(stack)
         inversions = 0
         for _ in range(1000):
             found, net = self.driver(module, net)
             if found is None or found[0] == "const":
-                return False
+                return None
             if found[0] == "port":
                 if not stack:
-                    return found[1] == port and inversions % 2 == 0
+                    return found[1], inversions % 2
                 module, instance = stack.pop()
                 net = self.parent_net(module, instance, found[1])
                 continue
@@ -394,13 +395,15 @@ class Design:
                 module = self.modules[cell]
                 net = pin
             elif re.match(r"(BUF|HB)", cell):
-                net = pins["A"][0]
+                net = pin_net(pins, "A", instance)
             elif re.match(r"(CK)?INV", cell):
                 inversions += 1
-                net = pins["A"][0]
+                net = pin_net(pins, "A", instance)
+            elif re.match(r"ICG", cell):
+                net = pin_net(pins, "CLK", instance)
             else:
-                return False
-        return False
+                return None
+        return None
 
 
 # ---------------------------------------------------------------
@@ -494,6 +497,7 @@ def main():
             print(f"scan: {len(partitions)} partitions {prefix}N")
         chains = []
         chained = []
+        chain_members = []
         for chain in range(args.chains):
             start, flops, inversions, crossings = design.trace(f"scan_out[{chain}]")
             if start != f"scan_in[{chain}]":
@@ -511,6 +515,7 @@ def main():
                                     f"expected {wanted or 'no partition'}")
             chains.append((len(flops), inversions % 2))
             chained += flops
+            chain_members.append(flops)
             print(f"scan: chain {chain:2d}  {len(flops):5d} flops  {inversions:5d} inversions  "
                   f"{flops[0] if flops else '-'} .. {flops[-1] if flops else '-'}")
 
@@ -522,15 +527,28 @@ def main():
         if outside:
             failures.append(f"{len(outside)} scan flops on no chain, first: {outside[:5]}")
         print(f"scan: {len(flops)} scan flops, {len(set(chained))} on the chains")
-        enables = {}
+        sources = {}
         for flop, (stack, module, pins) in flops.items():
-            net = pins.get("SE", [None])[0]
-            key = (tuple(instance for _, instance in stack), net)
-            if key not in enables:
-                enables[key] = net is not None and design.from_port(stack, module, net, "scan_en")
-            if not enables[key]:
+            path = tuple(instance for _, instance in stack)
+            for pin in ("SE", "CLK"):
+                key = (path, pins.get(pin, [None])[0])
+                if key not in sources:
+                    sources[key] = key[1] and design.source_port(stack, module, key[1])
+            if sources[(path, pins.get("SE", [None])[0])] != ("scan_en", 0):
                 failures.append(f"{flop}/SE is not driven by scan_en")
                 break
+
+        # Chains of one clock each
+        for chain, members in enumerate(chain_members):
+            clocks = set()
+            for flop in members:
+                stack, module, pins = flops[flop]
+                path = tuple(instance for _, instance in stack)
+                clocks.add(sources[(path, pins.get("CLK", [None])[0])])
+            names = sorted(str(clock[0]) if clock else "logic" for clock in clocks)
+            print(f"scan: chain {chain:2d}  clock {' '.join(names)}")
+            if len(clocks) != 1 or not all(clocks):
+                failures.append(f"chain {chain} is clocked by {names}")
 
         if not args.trace_only:
             if not args.sim:
