@@ -495,6 +495,9 @@ def main():
             partitions = [name for name, (cell, _) in design.modules[args.top].instances.items()
                           if cell in design.modules and re.fullmatch(rf"{re.escape(prefix)}\d+", name)]
             print(f"scan: {len(partitions)} partitions {prefix}N")
+        width = len(design.modules[args.top].bits("scan_out"))
+        if width != args.chains:
+            failures.append(f"{args.top} has {width} scan outputs, not {args.chains}")
         chains = []
         chained = []
         chain_members = []
