@@ -43,18 +43,21 @@ set top_outputs   [get_ports {xbi_valid xbi_vl* xbi_flit* xbi_cw_id xbi_cw_valid
 # Drivers and loads
 # ===============================================================
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 5 [all_outputs]
+
+# Outputs drive the top's wire up to its first buffer, about 100 um
+set_load 20 [all_outputs]
 
 # ===============================================================
 # Port budgets, from the mean clock arrival at the registers
 # ===============================================================
 # PCS ports wire straight to the tile edge: the tile's 350 ps budget plus
-# 100 ps for the top route from the tile edge to the partition pin.
+# 300 ps for the top route, up to 250 um for ports 6 and 7. The PCS
+# registers sit at the partition's edge and keep the other 350 ps.
 # Crossbar, credit, register bus and reset ports face registers of the top:
 # its clock-to-output and up to 600 um of spine wire take about 300 ps,
 # budgeted 600 ps, and the partition keeps 400 ps to its edge registers.
 # Test ports: the tile's 300 ps plus 150 ps for the top's scan_en tree.
-set pcs_budget     450
+set pcs_budget     650
 set top_budget     600
 set test_budget    450
 

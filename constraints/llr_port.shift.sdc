@@ -45,7 +45,9 @@ set shift_outputs [concat $test_outputs $pcs_outputs $top_outputs]
 # Drivers and loads
 # ===============================================================
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 5 [all_outputs]
+
+# Outputs drive the top's wire up to its first buffer, about 100 um
+set_load 20 [all_outputs]
 
 # ===============================================================
 # Shift enable

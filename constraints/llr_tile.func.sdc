@@ -96,6 +96,10 @@ set_output_delay {*}$register_outside -min 0            $register_scan_out
 # ===============================================================
 # Asynchronous resets
 # ===============================================================
+# The zero input delays give the timer a start point and no budget.
+set_input_delay 0 -clock clk  [get_ports rst_n]
+set_input_delay 0 -clock rclk [get_ports rrst_n]
+
 # rst_n and rrst_n are asynchronous to both clocks and enter two-flop
 # synchronizers. Each is bounded to one period of its own clock so that the
 # assertion reaches the first stage within a cycle, and has no hold check.

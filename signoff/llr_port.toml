@@ -58,14 +58,15 @@ sdc  = ["constraints/llr_port.shift.sdc"]
 # ===============================================================
 # Port budgets of the partition, derived from the tile's
 # ===============================================================
-# PCS ports: the tile's 350 ps plus 100 ps of top route
+# Outputs carry the top's wire up to its first buffer, about 100 um.
+# PCS ports: the tile's 350 ps plus 300 ps of top route
 [[timing.port]]
 name      = "pcs_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.45]
-output_ns = [0.0, 0.45]
+input_ns  = [0.0, 0.65]
+output_ns = [0.0, 0.65]
 driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 5.0
+load_ff   = 20.0
 
 # Ports that face registers of the top: 600 ps for the top's side
 [[timing.port]]
@@ -74,7 +75,7 @@ modes     = ["func"]
 input_ns  = [0.0, 0.6]
 output_ns = [0.0, 0.6]
 driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 5.0
+load_ff   = 20.0
 
 [[timing.port]]
 name      = "crd_*"
@@ -82,7 +83,7 @@ modes     = ["func"]
 input_ns  = [0.0, 0.6]
 output_ns = [0.0, 0.6]
 driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 5.0
+load_ff   = 20.0
 
 [[timing.port]]
 name      = "csr_*"
@@ -90,14 +91,14 @@ modes     = ["func"]
 input_ns  = [0.0, 0.6]
 output_ns = [0.0, 0.6]
 driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 5.0
+load_ff   = 20.0
 
 [[timing.port]]
 name      = "rst_n"
 modes     = ["func"]
 input_ns  = [0.0, 0.6]
 driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 5.0
+load_ff   = 20.0
 
 # Test ports: the tile's 300 ps plus 150 ps for the scan_en tree
 [[timing.port]]
@@ -106,7 +107,7 @@ modes     = ["func"]
 input_ns  = [0.0, 0.45]
 output_ns = [0.0, 0.45]
 driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 5.0
+load_ff   = 20.0
 
 # Every data port at the shift rate
 [[timing.port]]
@@ -115,13 +116,13 @@ modes     = ["shift"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 5.0
+load_ff   = 20.0
 
 # Clocks
 [[timing.port]]
 name      = "*"
 driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 5.0
+load_ff   = 20.0
 
 # ===============================================================
 # Scan
