@@ -112,6 +112,10 @@ if {[llength $kept]} {
 # ===============================================================
 read_sdc -read_dir /opt/signoff $option(sdc)
 
+# Synthesis keeps no margin of its own, so its late derate stands 5% over
+# the layout's for the delay that placement and repair add.
+set_timing_derate -late -cell_delay 1.10
+
 # Always-enabled clock gates are kept too
 set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
 if {[llength $gates]} {
