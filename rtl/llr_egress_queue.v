@@ -1,0 +1,230 @@
+// ---------------------------------------------------------------
+// llr_egress_queue.v  Egress flit queue and per-VL ready
+// ---------------------------------------------------------------
+
+module llr_egress_queue (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         scan_en,
+
+  // crossbar egress
+  input  wire         xbe_valid,
+  input  wire [1:0]   xbe_vl,
+  input  wire [127:0] xbe_flit,
+  output reg  [3:0]   xbe_ready,
+
+  // link and credit state
+  input  wire         link_up,
+  input  wire         replay_busy,
+  input  wire         session_clear,
+  input  wire         credit_apply,
+  input  wire [31:0]  credit_total,
+  input  wire [35:0]  window_used,
+
+  // transmit slot
+  input  wire         pull,
+  input  wire [1:0]   shown_kind,
+  input  wire [1:0]   shown_vl,
+
+  // queue head and the entry behind it
+  output wire         head_valid,
+  output wire [1:0]   head_vl,
+  output wire [127:0] head_flit,
+  output wire         second_valid,
+  output wire [1:0]   second_vl,
+  output wire [127:0] second_flit
+);
+
+  localparam KIND_NEW = 2'd1;
+  localparam DEPTH    = 4;
+
+  genvar i;
+  genvar v;
+
+  // ---------------------------------------------------------------
+  // Input register
+  // ---------------------------------------------------------------
+  reg          in_valid;
+  reg  [1:0]   in_vl;
+  reg  [127:0] in_flit;
+  wire         in_clk;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+      in_vl    <= 2'd0;
+    end else begin
+      in_valid <= xbe_valid;
+      in_vl    <= xbe_vl;
+    end
+  end
+
+  llr_clock_gate u_in_gate (
+    .clk       (clk),
+    .enable    (xbe_valid),
+    .scan_en   (scan_en),
+    .gated_clk (in_clk)
+  );
+
+  always @(posedge in_clk) begin
+    in_flit <= xbe_flit;
+  end
+
+  // ---------------------------------------------------------------
+  // Queue of four entries, head at entry 0
+  // ---------------------------------------------------------------
+  reg  [2:0]   count;
+  wire [1:0]   entry_vl   [0:DEPTH];
+  wire [127:0] entry_flit [0:DEPTH];
+
+  wire       pop;
+  wire       push;
+  wire [2:0] count_after_pop;
+
+  assign pop             = pull & (shown_kind == KIND_NEW) & (count != 3'd0);
+  assign push            = in_valid & ((count != DEPTH) | pop);
+  assign count_after_pop = count - {2'd0, pop};
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      count <= 3'd0;
+    end else begin
+      count <= count_after_pop + {2'd0, push};
+    end
+  end
+
+  generate
+    for (i = 0; i < DEPTH; i = i + 1) begin : g_entry
+      wire         shift;
+      wire         write;
+      wire         entry_clk;
+      reg  [1:0]   vl;
+      reg  [127:0] flit;
+
+      if (i < DEPTH - 1) begin : g_shift
+        assign shift = pop & ((i + 1) < count);
+      end else begin : g_last
+        assign shift = 1'b0;
+      end
+
+      assign write = push & (count_after_pop == i);
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          vl <= 2'd0;
+        end else if (write) begin
+          vl <= in_vl;
+        end else if (shift) begin
+          vl <= entry_vl[i + 1];
+        end
+      end
+
+      llr_clock_gate u_entry_gate (
+        .clk       (clk),
+        .enable    (write | shift),
+        .scan_en   (scan_en),
+        .gated_clk (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        if (write) begin
+          flit <= in_flit;
+        end else begin
+          flit <= entry_flit[i + 1];
+        end
+      end
+
+      assign entry_vl[i]   = vl;
+      assign entry_flit[i] = flit;
+    end
+  endgenerate
+
+  // nothing shifts in behind the last entry
+  assign entry_vl[DEPTH]   = 2'd0;
+  assign entry_flit[DEPTH] = 128'd0;
+
+  assign head_valid   = count != 3'd0;
+  assign head_vl      = entry_vl[0];
+  assign head_flit    = entry_flit[0];
+  assign second_valid = count > 3'd1;
+  assign second_vl    = entry_vl[1];
+  assign second_flit  = entry_flit[1];
+
+  // ---------------------------------------------------------------
+  // Ready: credits, window room and queue room for flits in flight
+  // ---------------------------------------------------------------
+  // A ready shown in cycle k brings its flit into the input register in
+  // cycle k + 3, so the readies of the last three cycles and the input
+  // register are counted as flits in flight.
+  reg  [3:0] ready_delay_one;
+  reg  [3:0] ready_delay_two;
+  wire [2:0] flight_total;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      ready_delay_one <= 4'd0;
+      ready_delay_two <= 4'd0;
+    end else begin
+      ready_delay_one <= xbe_ready;
+      ready_delay_two <= ready_delay_one;
+    end
+  end
+
+  assign flight_total = {2'd0, |xbe_ready} + {2'd0, |ready_delay_one} + {2'd0, |ready_delay_two} + {2'd0, in_valid};
+
+  generate
+    for (v = 0; v < 4; v = v + 1) begin : g_credit
+      reg  [2:0] queued;
+      reg  [7:0] peer_total;
+      reg  [7:0] sent;
+      wire [7:0] available;
+      wire [2:0] flight;
+      wire [3:0] needed;
+      wire [9:0] window_after;
+      wire       ready_next;
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          queued <= 3'd0;
+        end else begin
+          queued <= queued + {2'd0, push & (in_vl == v)} - {2'd0, pop & (head_vl == v)};
+        end
+      end
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          peer_total <= 8'd0;
+          sent       <= 8'd0;
+        end else if (session_clear) begin
+          peer_total <= 8'd0;
+          sent       <= 8'd0;
+        end else begin
+          if (credit_apply) begin
+            peer_total <= credit_total[8 * v +: 8];
+          end
+          if (pop & (shown_vl == v)) begin
+            sent <= sent + 8'd1;
+          end
+        end
+      end
+
+      assign available    = peer_total - sent;
+      assign flight       = {2'd0, xbe_ready[v]} + {2'd0, ready_delay_one[v]} + {2'd0, ready_delay_two[v]} + {2'd0, in_valid & (in_vl == v)};
+      assign needed       = {1'b0, queued} + {1'b0, flight} + 4'd1;
+      assign window_after = {1'b0, window_used[9 * v +: 9]} + {6'd0, needed};
+      assign ready_next   = link_up & ~replay_busy &
+                            (({1'b0, count} + {1'b0, flight_total}) < 4'd4) &
+                            ({4'd0, needed} <= available) &
+                            (window_after <= 10'd256);
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          xbe_ready[v] <= 1'b0;
+        end else begin
+          xbe_ready[v] <= ready_next;
+        end
+      end
+    end
+  endgenerate
+
+endmodule
