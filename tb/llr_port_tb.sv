@@ -209,6 +209,11 @@ module llr_port_tb;
       end
     end
 
+    // The crossbar never holds more entries than the pool granted
+    for (int v = 0; v < 4; v++)
+      if (xbar[0].occupancy[v] > pool.outstanding[v])
+        report.error($sformatf("VL %0d: %0d crossbar entries in use, %0d credits out", v, xbar[0].occupancy[v], pool.outstanding[v]));
+
     // Credit pool and the crossbar's returns
     pool.step(reset_window && cycle < reset_until, crd_req, xbc_return[0], grant);
     crd_gnt <= grant;
@@ -239,9 +244,9 @@ module llr_port_tb;
   task automatic check_pool(bit [PORTS-1:0] mask);
     for (int v = 0; v < 4; v++) begin
       if (pool.pending[v] != 0)
-        report.error($sformatf("pool VL %0d: %0d credits still asked for", v, pool.pending[v]));
+        report.fatal($sformatf("pool VL %0d: %0d credits still asked for", v, pool.pending[v]));
       if (pool.outstanding[v] != init_window[0])
-        report.error($sformatf("pool VL %0d: %0d credits out after draining, window %0d", v, pool.outstanding[v], init_window[0]));
+        report.fatal($sformatf("pool VL %0d: %0d credits out after draining, window %0d", v, pool.outstanding[v], init_window[0]));
     end
   endtask
 
@@ -341,6 +346,8 @@ module llr_port_tb;
     peer[0].ack_freeze = 0;
 
     // Traffic recovers with the default window
+    peer[0].hold_new      = 1;
+    xbar[0].egress_budget = 0;
     bring_up(active, 3000);
     check_initial_credits();
     set_traffic(active, 4'hF, 10, 2, 2);
@@ -358,6 +365,24 @@ module llr_port_tb;
     wait_cycles(400);
     drain(active, 4000);
     check_pool(active);
+  endtask
+
+  // Core reset as soon as the port is seen UP while the peer may still send INIT_DONE
+  task automatic protocol_reset_case();
+    longint start;
+    resets_in_run = 1;
+    set_traffic(active, 4'hF, 0, 0, 0);
+    for (int p = 0; p < PORTS; p++)
+      if (active[p])
+        peer[p].restart();
+    start = cycle;
+    while (peer[0].dut_control == LINK_UP && cycle - start < 2000)
+      wait_cycles(1);
+    while (peer[0].dut_control != LINK_UP && cycle - start < 2000)
+      wait_cycles(1);
+    core_reset(8, 0);
+    bring_up(active, 3000);
+    wait_cycles(400);
   endtask
 
   // ---------------------------------------------------------------
@@ -388,6 +413,7 @@ module llr_port_tb;
       "starve":   run_starve();
       "resets":   run_resets();
       "decoder":  run_decoder();
+      "protocol": run_protocol();
       default:    report.error($sformatf("unknown test %s", test));
     endcase
     finish_run();

@@ -40,6 +40,12 @@ class llr_tb_report;
     end
   endfunction
 
+  // Always printed: the reason a run stops
+  function void fatal(string text);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, text);
+  endfunction
+
   function void note(string text);
     $display("NOTE  cycle %0d: %s", cycle, text);
   endfunction

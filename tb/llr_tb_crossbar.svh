@@ -176,7 +176,7 @@ class llr_crossbar_port;
       if (source != null && source.must_fail())
         report.error($sformatf("port %0d: good status for the codeword sent at %0d, which must fail (outcome %0d, dropped %0d, after a failure %0d)",
                                port, source.sof, source.outcome, source.dropped, source.rollback_victim()));
-      foreach (staging[id][i])
+      for (int i = 0; i < staging[id].size(); i++)
         commit(staging[id][i]);
     end
     else begin

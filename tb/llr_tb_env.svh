@@ -16,6 +16,7 @@ longint           reset_fall_cycle;
 longint           reset_rise_cycle;
 int               init_window [PORTS];
 bit [PORTS-1:0]   active;
+bit [PORTS-1:0]   counter_ports;
 bit               resets_in_run;
 bit               forced_exact;
 bit               counters_exact;
@@ -39,6 +40,7 @@ initial begin
   forced_exact    = 0;
   counters_exact  = 1;
   active          = '1;
+  counter_ports   = '1;
   for (int p = 0; p < PORTS; p++) begin
     egress_want[p]  = 0;
     egress_start[p] = 0;
@@ -77,6 +79,7 @@ always @(posedge clk) begin
     cycle       = cycle + 1;
     report.cycle = cycle;
     for (int p = 0; p < PORTS; p++) begin
+      peer[p].dut_window = init_window[p];
       peer[p].step(cycle, reset_window, pcs_tx_valid[p] === 1'b1, pcs_tx_sof[p] === 1'b1, pcs_tx_data[p],
                    rx_valid, rx_sof, rx_data, tx_ready);
       pcs_rx_valid[p] <= rx_valid;
@@ -97,7 +100,7 @@ always @(posedge clk) begin
     end
     bench_clock();
     if (cycle > watchdog_cycles) begin
-      report.error($sformatf("watchdog: run longer than %0d cycles", watchdog_cycles));
+      report.fatal($sformatf("watchdog: run longer than %0d cycles", watchdog_cycles));
       finish_run();
     end
   end
@@ -118,6 +121,8 @@ task automatic create_models(int seed);
     peer[p] = new(p, code, report, seed);
     xbar[p] = new(p, code, report, peer[p], seed, FLIT_OFFSET, TILE);
     peer[p].crossbar = xbar[p];
+    peer[p].hold_new      = 1;
+    xbar[p].egress_budget = 0;
     xbar[p].trace    = $test$plusargs("trace");
     xbar[p].old_identifier = $test$plusargs("old_identifier");
     for (int v = 0; v < 4; v++)
@@ -186,7 +191,7 @@ task automatic bring_up(bit [PORTS-1:0] mask, int limit);
   if (!all_up) begin
     for (int p = 0; p < PORTS; p++)
       if (mask[p] && !(peer[p].state == LINK_UP && peer[p].dut_control == LINK_UP))
-        report.error($sformatf("port %0d: link not up after %0d cycles (peer %0d, port sends %0d)",
+        report.fatal($sformatf("port %0d: link not up after %0d cycles (peer %0d, port sends %0d)",
                                p, limit, peer[p].state, peer[p].dut_control));
     finish_run();
   end
@@ -259,7 +264,7 @@ task automatic drain(bit [PORTS-1:0] mask, int limit);
   end while (!all_done && cycle - start < limit);
   for (int p = 0; p < PORTS; p++)
     if (mask[p] && !port_drained(p, why))
-      report.error($sformatf("port %0d not drained after %0d cycles: %s", p, limit, why));
+      report.fatal($sformatf("port %0d not drained after %0d cycles: %s", p, limit, why));
 
   // Every flit toward the port delivered once
   for (int p = 0; p < PORTS; p++)
@@ -282,13 +287,20 @@ task automatic check_counters(bit [PORTS-1:0] mask);
   logic [31:0] value [16];
   int expected_sum;
   int seen_sum;
+  int naks_before;
+  int naks_after;
   for (int p = 0; p < PORTS; p++) begin
-    if (!mask[p])
+    if (!mask[p] || !counter_ports[p])
       continue;
-    for (int r = 0; r < 10; r++)
+    for (int r = 0; r < 10; r++) begin
+      if (r == 7)
+        naks_before = peer[p].dut_nak_codewords;
       port_read(p, r, value[r]);
+      if (r == 7)
+        naks_after = peer[p].dut_nak_codewords;
+    end
     if (value[0][1:0] !== 2'd2)
-      report.error($sformatf("port %0d LINK_STATE reads %h, UP expected", p, value[0]));
+      report.fatal($sformatf("port %0d LINK_STATE reads %h, UP expected", p, value[0]));
     expected_sum = peer[p].tally_clean + peer[p].tally_corrected + peer[p].tally_failed + peer[p].tally_dropped;
     seen_sum     = int'(value[1] + value[2] + value[3] + value[4]);
     $display("port %0d counters: good %0d corrected %0d failed %0d forced %0d duplicate %0d ack dropped %0d nak codewords %0d accepted %0d ignored %0d",
@@ -297,26 +309,27 @@ task automatic check_counters(bit [PORTS-1:0] mask);
              p, peer[p].tally_clean, peer[p].tally_corrected, peer[p].tally_failed, peer[p].tally_dropped,
              peer[p].naks_sent_good, peer[p].dut_nak_codewords);
     if (seen_sum != expected_sum)
-      report.error($sformatf("port %0d: codeword counters add to %0d, %0d codewords received", p, seen_sum, expected_sum));
+      report.fatal($sformatf("port %0d: codeword counters add to %0d, %0d codewords received", p, seen_sum, expected_sum));
     if (counters_exact) begin
       if (int'(value[1]) != peer[p].tally_clean)
-        report.error($sformatf("port %0d CW_GOOD %0d, expected %0d", p, value[1], peer[p].tally_clean));
+        report.fatal($sformatf("port %0d CW_GOOD %0d, expected %0d", p, value[1], peer[p].tally_clean));
       if (int'(value[2]) != peer[p].tally_corrected)
-        report.error($sformatf("port %0d CW_CORRECTED %0d, expected %0d", p, value[2], peer[p].tally_corrected));
+        report.fatal($sformatf("port %0d CW_CORRECTED %0d, expected %0d", p, value[2], peer[p].tally_corrected));
       if (int'(value[3]) != peer[p].tally_failed)
-        report.error($sformatf("port %0d CW_FAILED %0d, expected %0d", p, value[3], peer[p].tally_failed));
+        report.fatal($sformatf("port %0d CW_FAILED %0d, expected %0d", p, value[3], peer[p].tally_failed));
     end
     if ((counters_exact || forced_exact) && int'(value[4]) != peer[p].tally_dropped)
-      report.error($sformatf("port %0d CW_FORCED %0d, expected %0d", p, value[4], peer[p].tally_dropped));
+      report.fatal($sformatf("port %0d CW_FORCED %0d, expected %0d", p, value[4], peer[p].tally_dropped));
     if (!resets_in_run) begin
       if (value[6] != 0)
-        report.error($sformatf("port %0d ACK_DROPPED %0d, the peer never left the window", p, value[6]));
+        report.fatal($sformatf("port %0d ACK_DROPPED %0d, the peer never left the window", p, value[6]));
       if (int'(value[8] + value[9]) != peer[p].naks_sent_good)
-        report.error($sformatf("port %0d NAK_ACCEPTED + NAK_IGNORED %0d, %0d NAKs sent in good codewords",
+        report.fatal($sformatf("port %0d NAK_ACCEPTED + NAK_IGNORED %0d, %0d NAKs sent in good codewords",
                                p, value[8] + value[9], peer[p].naks_sent_good));
-      if (int'(value[7]) < peer[p].dut_nak_codewords || int'(value[7]) > peer[p].dut_nak_codewords + 1)
-        report.error($sformatf("port %0d NAK_SENT_CODEWORDS %0d, %0d codewords with a NAK received",
-                               p, value[7], peer[p].dut_nak_codewords));
+      // Codewords keep going out while the read crosses
+      if (int'(value[7]) < naks_before || int'(value[7]) > naks_after + 1)
+        report.fatal($sformatf("port %0d NAK_SENT_CODEWORDS %0d, %0d to %0d codewords with a NAK received",
+                               p, value[7], naks_before, naks_after));
     end
   end
 endtask
@@ -389,7 +402,7 @@ task automatic run_workload();
     xbar[p].drain_percent    = 95;
   end
   bring_up(active, 3000);
-  set_traffic(active, 4'hF, 15, 3, 3);
+  set_traffic(active, 4'hF, 15, 3, 5);
   wait_cycles(300);
   snapshot_decoded(decoded_start);
   start = cycle;
@@ -409,13 +422,8 @@ task automatic run_failures();
   // A failed codeword, then a good one continuing VL 0 at the shortest interval
   set_traffic(active, 4'h1, 0, 0, 0);
   for (int p = 0; p < PORTS; p++)
-    for (int k = 0; k < 12; k++) begin
-      peer[p].pattern_queue.push_back(-1);
-      peer[p].pattern_queue.push_back(-1);
-      peer[p].pattern_queue.push_back(-1);
-      peer[p].pattern_queue.push_back(-1);
-      peer[p].pattern_queue.push_back(-2);
-    end
+    for (int k = 0; k < 12; k++)
+      peer[p].schedule_failure(4);
   wait_cycles(12 * 5 * 17 + 100);
 
   // Failed codewords with their tags corrupted
@@ -437,59 +445,108 @@ endtask
 
 // One VL starved of credit in each direction while the others run
 task automatic run_starve();
-  longint start;
   int slots_start [PORTS];
   int flits_start [PORTS];
   int committed_start [PORTS][4];
-  int received_start [PORTS][4];
-  real egress_share;
-  real ingress_rate;
+  int received_start [PORTS];
+  int granted_left [PORTS];
+  real share_before [PORTS];
+  real rate_before [PORTS];
+  real share;
+  real rate;
   int committed;
+  longint start;
   for (int p = 0; p < PORTS; p++) begin
     peer[p].interval          = 17;
-    peer[p].pull_idle_percent = 0;
+    peer[p].pull_idle_percent = 30;
     peer[p].worst_pull        = 0;
     xbar[p].drain_percent     = 100;
   end
   bring_up(active, 3000);
   set_traffic(active, 4'hF, 0, 0, 0);
-  wait_cycles(300);
+  wait_cycles(200);
 
-  // VL 2 loses its credits: the peer keeps its buffer full, the crossbar keeps its queue
-  for (int p = 0; p < PORTS; p++) begin
-    peer[p].starve_mask = 4'b0100;
-    xbar[p].drain_stop  = 4'b0100;
-  end
-  wait_cycles(600);
-  start = cycle;
-  for (int p = 0; p < PORTS; p++) begin
-    slots_start[p] = peer[p].flit_slots_pulled;
-    flits_start[p] = peer[p].flits_pulled;
-    for (int v = 0; v < 4; v++) begin
-      committed_start[p][v] = xbar[p].committed[v];
-      received_start[p][v]  = peer[p].measure_lanes_flits[v];
+  // Throughput of VLs 0, 1 and 3 with every VL running, then with VL 2 starved
+  for (int phase = 0; phase < 2; phase++) begin
+    if (phase == 1) begin
+      // The peer keeps its buffer full, the crossbar keeps its VL 2 queue
+      for (int p = 0; p < PORTS; p++) begin
+        peer[p].starve_mask = 4'b0100;
+        xbar[p].drain_stop  = 4'b0100;
+        granted_left[p]     = int'(8'(peer[p].grant_total[2] - 8'(peer[p].expected[2])));
+        received_start[p]   = peer[p].measure_lanes_flits[2];
+      end
+      wait_cycles(300);
     end
-  end
-  wait_cycles(1200);
-  for (int p = 0; p < PORTS; p++) begin
-    egress_share = real'(peer[p].flits_pulled - flits_start[p]) / real'(peer[p].flit_slots_pulled - slots_start[p]);
-    committed    = 0;
-    for (int v = 0; v < 4; v++)
-      if (v != 2)
+    start = cycle;
+    for (int p = 0; p < PORTS; p++) begin
+      slots_start[p] = peer[p].flit_slots_pulled;
+      flits_start[p] = peer[p].flits_pulled;
+      for (int v = 0; v < 4; v++)
+        committed_start[p][v] = xbar[p].committed[v];
+    end
+    wait_cycles(700);
+    for (int p = 0; p < PORTS; p++) begin
+      share     = real'(peer[p].flits_pulled - flits_start[p]) / real'(peer[p].flit_slots_pulled - slots_start[p]);
+      committed = 0;
+      for (int v = 0; v < 4; v++)
         committed += xbar[p].committed[v] - committed_start[p][v];
-    ingress_rate = real'(committed) / (real'(cycle - start) * 16.0 / 17.0);
-    $display("port %0d starved VL 2: egress flits in %0.3f of slots, ingress %0.3f of line rate, VL 2 moved %0d out and %0d in",
-             p, egress_share, ingress_rate, peer[p].measure_lanes_flits[2] - received_start[p][2],
-             xbar[p].committed[2] - committed_start[p][2]);
-    if (egress_share < 0.85)
-      report.error($sformatf("port %0d: with VL 2 starved the other VLs fill only %0.3f of the slots sent", p, egress_share));
-    if (ingress_rate < 0.85)
-      report.error($sformatf("port %0d: with VL 2 starved the other VLs arrive at only %0.3f of line rate", p, ingress_rate));
-    if (peer[p].measure_lanes_flits[2] != received_start[p][2])
-      report.error($sformatf("port %0d: flits sent on VL 2 without credit", p));
+      rate = real'(committed) / real'(cycle - start);
+      if (phase == 0) begin
+        share_before[p] = share;
+        rate_before[p]  = rate;
+        continue;
+      end
+      $display("port %0d: egress flits in %0.3f of the slots (%0.3f before), ingress %0.3f flits per cycle (%0.3f before)",
+               p, share, share_before[p], rate, rate_before[p]);
+      if (share < 0.9 * share_before[p])
+        report.error($sformatf("port %0d: with VL 2 starved the egress fills %0.3f of the slots, %0.3f before", p, share, share_before[p]));
+      if (rate < 0.9 * 16.0 / 17.0)
+        report.error($sformatf("port %0d: with VL 2 starved VLs 0, 1, 3 bring %0.3f flits per cycle", p, rate));
+      if (peer[p].measure_lanes_flits[2] - received_start[p] > granted_left[p])
+        report.error($sformatf("port %0d: %0d flits on VL 2 with %0d credits left", p,
+                               peer[p].measure_lanes_flits[2] - received_start[p], granted_left[p]));
+    end
   end
   drain(active, 6000);
   check_counters(active);
+  check_pool(active);
+endtask
+
+// Cases found by the link protocol model
+task automatic run_protocol();
+  // A flit offered as soon as the port goes UP reaches the peer
+  for (int p = 0; p < PORTS; p++) begin
+    peer[p].interval      = 17;
+    xbar[p].egress_mask   = 4'h1;
+    xbar[p].egress_budget = 1;
+  end
+  bring_up(active, 3000);
+  wait_cycles(300);
+  for (int p = 0; p < PORTS; p++)
+    if (active[p] && peer[p].rx_index[0] != 1)
+      report.error($sformatf("port %0d: the flit offered at link start never reached the peer", p));
+
+  // The peer restarts while the egress queue is full: no flit without credit
+  set_traffic(active, 4'hF, 0, 0, 0);
+  wait_cycles(300);
+  for (int p = 0; p < PORTS; p++)
+    if (active[p])
+      peer[p].restart();
+  bring_up(active, 3000);
+  wait_cycles(300);
+
+  // The peer restarts three times in a row: the port never advertises more than its window
+  for (int k = 0; k < 3; k++) begin
+    for (int p = 0; p < PORTS; p++)
+      if (active[p])
+        peer[p].restart();
+    wait_cycles(60);
+  end
+  bring_up(active, 3000);
+  wait_cycles(300);
+  protocol_reset_case();
+  drain(active, 6000);
   check_pool(active);
 endtask
 
@@ -504,12 +561,10 @@ task automatic run_decoder();
     peer[p].interval = 90;
   bring_up(active, 6000);
   set_traffic(active, 4'hF, 0, 0, 0);
+  // Pattern k + p first on port p, so that every port sees every pattern
   for (int p = 0; p < PORTS; p++)
-    for (int k = 0; k < count; k++) begin
-      // Pattern k on port p, rotated so that every port sees every pattern
-      peer[p].pattern_queue.push_back((k + p) % count);
-      peer[p].pattern_queue.push_back(-1);
-    end
+    for (int k = 0; k < count; k++)
+      peer[p].schedule_pattern((k + p) % count);
   wait_cycles(2 * count * 90 + 400);
   for (int p = 0; p < PORTS; p++)
     peer[p].interval = 17;

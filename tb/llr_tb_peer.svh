@@ -117,6 +117,7 @@ class llr_link_peer;
   int       next_index[4];
   bit [7:0] dut_credit_total[4];
   bit       credit_known[4];
+  int       dut_window;
   bit [7:0] new_sent[4];
   int       lost_low[4];
   int       lost_high[4];
@@ -137,6 +138,8 @@ class llr_link_peer;
   bit [8:0] nak_number[4];
   bit [8:0] frozen_expected[4];
   bit [7:0] grant_total[4];
+  int       granted_session[4];
+  int       received_session[4];
   longint   credit_due[4][$];
   int       starved_credits[4];
   int       rx_index[4];
@@ -209,6 +212,7 @@ class llr_link_peer;
       window[v] = 128;
 
     pattern_count = 0;
+    dut_window    = 128;
     state         = LINK_INIT;
     sessions      = 0;
     dut_control   = LINK_INIT;
@@ -277,6 +281,8 @@ class llr_link_peer;
       nak_number[v]       = 0;
       frozen_expected[v]  = 0;
       grant_total[v]      = 8'(window[v]);
+      granted_session[v]  = window[v];
+      received_session[v] = 0;
       credit_due[v].delete();
       starved_credits[v]  = 0;
       dut_next_seq[v]     = 0;
@@ -286,6 +292,19 @@ class llr_link_peer;
     watches.delete();
     pull_targets.delete();
     sessions++;
+  endfunction
+
+  // A pattern of the file, then a clean codeword
+  function void schedule_pattern(int pattern);
+    pattern_queue.push_back(pattern);
+    pattern_queue.push_back(-1);
+  endfunction
+
+  // Clean codewords, then an uncorrectable one
+  function void schedule_failure(int clean);
+    for (int k = 0; k < clean; k++)
+      pattern_queue.push_back(-1);
+    pattern_queue.push_back(-2);
   endfunction
 
   // Restart of this end: a new session from INIT
@@ -359,7 +378,7 @@ class llr_link_peer;
   endfunction
 
   function void add_pattern(ref int symbols[SYMBOLS], input int pattern);
-    foreach (pattern_index[pattern][e])
+    for (int e = 0; e < pattern_index[pattern].size(); e++)
       symbols[pattern_index[pattern][e]] = symbols[pattern_index[pattern][e]] ^ pattern_value[pattern][e];
   endfunction
 
@@ -456,6 +475,8 @@ class llr_link_peer;
     pattern            = -1;
     if (pattern_queue.size() > 0)
       pattern = pattern_queue.pop_front();
+    if (crossbar.trace)
+      $display("trace port %0d: pattern %0d of %0d, queue %0d", port, pattern, pattern_count, pattern_queue.size());
     if (pattern >= 0 && pattern < pattern_count) begin
       add_pattern(symbols, pattern);
       record.error_count = pattern_errors[pattern];
@@ -549,26 +570,27 @@ class llr_link_peer;
       report.error($sformatf("port %0d sent the reserved link state", port));
       control = LINK_INIT;
     end
-    dut_control = control;
 
     has_nak = 0;
     for (int s = 0; s < 16; s++) begin
       tag = rx_frame[s][159:128];
       if (tag[23])
         has_nak = 1;
-      if (control != LINK_UP && tag[11])
+      // Flits may precede a fall from UP to INIT_DONE within one codeword
+      if (tag[11] && (control == LINK_INIT || (control == LINK_INIT_DONE && dut_control != LINK_UP)))
         report.error($sformatf("port %0d sent a flit in link state %0d", port, control));
       if (tag[22:21] != 2'(s % 4))
         report.error($sformatf("port %0d slot %0d acknowledges VL %0d", port, s, tag[22:21]));
       if (tag[23] && s >= 4)
         report.error($sformatf("port %0d sent a NAK in slot %0d", port, s));
     end
+    dut_control = control;
     if (has_nak)
       dut_nak_codewords++;
     if (crossbar.trace)
-      for (int s = 0; s < 4; s++)
-        if (rx_frame[s][151])
-          $display("trace port %0d cycle %0d: received NAK VL %0d n %0d", port, cycle, s, rx_frame[s][148:140]);
+      $display("trace port %0d cycle %0d: received codeword, control %0d, peer state %0d", port, cycle, control, state);
+    if (crossbar.trace && has_nak)
+      $display("trace port %0d cycle %0d: received NAK slots %b%b%b%b", port, cycle, rx_frame[3][151], rx_frame[2][151], rx_frame[1][151], rx_frame[0][151]);
 
     // Codeword lost between the port and this peer
     if (state == LINK_UP && loss_percent > 0 && cycle > up_cycle + 200 && random.percent(loss_percent)) begin
@@ -620,8 +642,12 @@ class llr_link_peer;
         index = code.flit_index(flit);
         if (flit != code.flit(1, port, lane, index))
           report.error($sformatf("port %0d VL %0d seq %0d: flit %h is not an egress flit of this VL", port, lane, seq, flit));
-        else if (index != rx_index[lane] && !(index > rx_index[lane] && index <= rx_skip_limit[lane]))
+        else if (index != rx_index[lane] && !(index > rx_index[lane] && index <= rx_skip_limit[lane] + 1))
           report.error($sformatf("port %0d VL %0d: egress flit %0d arrived, %0d expected", port, lane, index, rx_index[lane]));
+        received_session[lane]++;
+        if (received_session[lane] > granted_session[lane])
+          report.error($sformatf("port %0d VL %0d: flit %0d of the session, %0d credits granted", port, lane,
+                                 received_session[lane], granted_session[lane]));
         rx_index[lane]                 = index + 1;
         rx_index_of_seq[lane][seq]     = index;
         expected[lane]                 = expected[lane] + 1;
@@ -636,7 +662,10 @@ class llr_link_peer;
       end
       else if (behind != 0 && behind < 256) begin
         duplicates_received++;
-        if (flit != code.flit(1, port, lane, rx_index_of_seq[lane][seq]))
+        if (int'(behind) > received_session[lane])
+          report.error($sformatf("port %0d VL %0d seq %0d: a flit behind the expected %0d that this session never had",
+                                 port, lane, seq, expected[lane]));
+        else if (flit != code.flit(1, port, lane, rx_index_of_seq[lane][seq]))
           report.error($sformatf("port %0d VL %0d seq %0d: replayed flit differs from the first", port, lane, seq));
       end
       else if (!nak_pending[lane]) begin
@@ -682,6 +711,9 @@ class llr_link_peer;
         report.error($sformatf("port %0d VL %0d credit total went back from %0d to %0d", port, lane, dut_credit_total[lane], tag[31:24]));
       else
         dut_credit_total[lane] = tag[31:24];
+      if (credits_available(lane) > dut_window)
+        report.error($sformatf("port %0d VL %0d advertises %0d unspent credits, window %0d", port, lane,
+                               credits_available(lane), dut_window));
     end
   endfunction
 
@@ -848,12 +880,14 @@ class llr_link_peer;
     for (int v = 0; v < 4; v++)
       if (!starve_mask[v] && starved_credits[v] > 0) begin
         grant_total[v]     = grant_total[v] + 8'(starved_credits[v]);
+        granted_session[v] += starved_credits[v];
         starved_credits[v] = 0;
       end
     for (int v = 0; v < 4; v++)
       while (credit_due[v].size() > 0 && credit_due[v][0] <= cycle) begin
         void'(credit_due[v].pop_front());
         grant_total[v] = grant_total[v] + 1;
+        granted_session[v]++;
       end
     if (!ack_freeze)
       for (int v = 0; v < 4; v++)

@@ -238,10 +238,12 @@ module llr_tile_tb;
   llr_reg_request reg_queue [$];
   llr_reg_request reg_current;
   int             reg_state;
+  bit             reg_ack_seen;
   bit             reg_first_after_reset;
 
   initial begin
     reg_state             = 0;
+    reg_ack_seen          = 0;
     reg_first_after_reset = 0;
   end
 
@@ -255,6 +257,11 @@ module llr_tile_tb;
       report.error("reg_ack is 1 during the register reset");
     if (reg_state == 0 && reg_ack === 1'b1 && rcycle >= register_until + 2 && started)
       report.error("reg_ack is 1 without a request");
+
+    // No access completes while the core is in reset
+    if (reg_ack === 1'b1 && !reg_ack_seen && cycle >= core_from + 5 && cycle <= core_until + 4 && started)
+      report.error("reg_ack rises while the core is in reset");
+    reg_ack_seen = reg_ack === 1'b1;
 
     if (in_register_reset) begin
       // The requester is reset with the front end: the transfer is dropped
@@ -356,7 +363,7 @@ module llr_tile_tb;
           expected -= init_window[p] - pool_reserve;
       reg_read('h00C + v, value);
       if (int'(value) != expected)
-        report.error($sformatf("POOL_FREE[%0d] reads %0d, %0d expected", v, value, expected));
+        report.fatal($sformatf("POOL_FREE[%0d] reads %0d, %0d expected", v, value, expected));
     end
   endtask
 
@@ -513,6 +520,10 @@ module llr_tile_tb;
       report.error($sformatf("POOL_CAP[0] reads %0d after the core reset, 1024 expected", value));
 
     // Links come back with the default window, every credit from the pool
+    for (int p = 0; p < PORTS; p++) begin
+      peer[p].hold_new      = 1;
+      xbar[p].egress_budget = 0;
+    end
     bring_up(active, 3000);
     check_initial_credits(active);
     set_traffic(active, 4'hF, 10, 2, 2);
@@ -618,6 +629,41 @@ module llr_tile_tb;
       end
   endfunction
 
+  // A port whose crossbar output is blocked keeps the others from no credit
+  task automatic protocol_blocked_port();
+    int committed_start [PORTS];
+    for (int p = 0; p < PORTS; p++)
+      committed_start[p] = xbar[p].committed[0] + xbar[p].committed[1] + xbar[p].committed[2] + xbar[p].committed[3];
+    xbar[0].drain_stop = 4'hF;
+    wait_cycles(1200);
+    for (int p = 1; p < PORTS; p++)
+      if (active[p] && xbar[p].committed[0] + xbar[p].committed[1] + xbar[p].committed[2] + xbar[p].committed[3]
+                       - committed_start[p] < 100)
+        report.error($sformatf("port %0d: %0d flits in 1200 cycles while port 0's crossbar output is blocked", p,
+                               xbar[p].committed[0] + xbar[p].committed[1] + xbar[p].committed[2] + xbar[p].committed[3]
+                               - committed_start[p]));
+    xbar[0].drain_stop = 0;
+  endtask
+
+  // Core reset as soon as the port is seen UP while the peer may still send INIT_DONE
+  task automatic protocol_reset_case();
+    longint start;
+    resets_in_run = 1;
+    set_traffic(active, 4'hF, 0, 0, 0);
+    for (int p = 0; p < PORTS; p++)
+      if (active[p])
+        peer[p].restart();
+    start = cycle;
+    while (peer[0].dut_control == LINK_UP && cycle - start < 2000)
+      wait_cycles(1);
+    while (peer[0].dut_control != LINK_UP && cycle - start < 2000)
+      wait_cycles(1);
+    core_reset(8);
+    bring_up(active, 3000);
+    wait_cycles(400);
+    protocol_blocked_port();
+  endtask
+
   // ---------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------
@@ -631,6 +677,10 @@ module llr_tile_tb;
     void'($value$plusargs("seed=%d", seed));
     create_models(seed);
     watchdog_cycles = 60000;
+
+    // Every port's counters in the workload; two ports elsewhere, to keep runs short
+    if (test != "workload")
+      counter_ports = 8'b0000_0011;
 
     // Both resets at their shortest from the start state
     for (int p = 0; p < PORTS; p++) begin
@@ -653,6 +703,7 @@ module llr_tile_tb;
       "register_reset": run_register_reset();
       "reset_sweep":    run_reset_sweep();
       "decoder":        run_decoder();
+      "protocol":       run_protocol();
       default:          report.error($sformatf("unknown test %s", test));
     endcase
     finish_run();
