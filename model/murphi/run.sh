@@ -38,6 +38,7 @@ check() {
     local name=$1
     local source=$2
     local want=$3
+    local quiet=${4:-}
     local binary=$build/$name
     local log=$build/$name.log
 
@@ -77,10 +78,17 @@ check() {
         if [ $status -ne 0 ] && grep -q 'error(s) found' "$log"; then
             echo "PASS: $name: error as expected: $message (${seconds} s)"
         else
-            echo "FAIL: $name: no error found with the rule switched off"
+            if [ -z "$quiet" ]; then
+                echo "FAIL: $name: no error found"
+            fi
             failures=$((failures + 1))
         fi
     fi
+}
+
+# Write a copy of $1 with constant $2 set to $3
+variant() {
+    sed "s/^\( *$2 *: *\)[a-z]*;/\1$3;/" "$1" > "$4"
 }
 
 for model in "${models[@]}"; do
@@ -91,21 +99,65 @@ for model in "${models[@]}"; do
         continue
     fi
 
+    # a model with a TRANSMIT_SIDE constant is checked once per side
+    sides=(all)
+    if grep -q '^ *TRANSMIT_SIDE *:' "$source"; then
+        sides=(receive transmit)
+    fi
+
+    for side in "${sides[@]}"; do
+        name=$model
+        sided=$source
+        if [ "$side" != all ]; then
+            name=${model}_$side
+            sided=$build/$name.m
+            if [ "$side" = transmit ]; then
+                variant "$source" TRANSMIT_SIDE true "$sided"
+            else
+                variant "$source" TRANSMIT_SIDE false "$sided"
+            fi
+        fi
+
+        if [ $negative -eq 0 ]; then
+            check "$name" "$sided" pass
+        fi
+    done
+
     if [ $negative -eq 0 ]; then
-        check "$model" "$source" pass
         continue
     fi
 
-    # each rule switch off in turn must end in an error
+    # each rule switch off in turn must end in an error on some side
     switches=$(sed -n '/rule switches/,/^$/p' "$source" | grep -o '^ *[A-Z_]* *: *true;' | sed 's/ *:.*//; s/^ *//')
     if [ -z "$switches" ]; then
         echo "FAIL: $model: no rule switches"
         failures=$((failures + 1))
     fi
     for switch in $switches; do
-        variant=$build/${model}_no_$switch.m
-        sed "s/^\( *$switch *: *\)true;/\1false;/" "$source" > "$variant"
-        check "${model}_no_$switch" "$variant" error
+        found=0
+        for side in "${sides[@]}"; do
+            name=${model}_no_$switch
+            if [ "$side" != all ]; then
+                name=${model}_${side}_no_$switch
+            fi
+            sided=$build/$name.m
+            variant "$source" "$switch" false "$sided"
+            if [ "$side" = transmit ]; then
+                variant "$sided" TRANSMIT_SIDE true "$sided.tmp"
+                mv "$sided.tmp" "$sided"
+            fi
+            before=$failures
+            check "$name" "$sided" error quiet
+            if [ $failures -eq $before ]; then
+                found=1
+                break
+            fi
+            failures=$before
+        done
+        if [ $found -eq 0 ]; then
+            echo "FAIL: $model: no error found with $switch off"
+            failures=$((failures + 1))
+        fi
     done
 done
 
