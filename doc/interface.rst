@@ -144,15 +144,18 @@ used inside the tile.
 ===================================  ============  ==========================
 Partition ports                      func          Reason
 ===================================  ============  ==========================
-pcs_*                                450 ps        Tile budget of 350 ps and
-                                                   100 ps of top route
+pcs_*                                650 ps        Tile budget of 350 ps and
+                                                   300 ps of top route to the
+                                                   west edge for ports 6, 7
 xbi_*, xbe_*, crd_*, csr_*, rst_n    600 ps        Top register and up to
                                                    600 um of spine wire
 scan_en, scan_in, scan_out           450 ps        Tile budget of 300 ps and
                                                    the top's scan_en tree
 ===================================  ============  ==========================
 
-In mode ``shift`` every data port of the partition has 4.0 ns.
+Every partition output drives 20 fF, the top's wire up to its first buffer.
+In mode ``func``, ``scan_en`` is held at 0. In mode ``shift`` every data port
+of the partition has 4.0 ns.
 
 3.2  PCS receive
 ----------------
@@ -435,11 +438,12 @@ NAKs for several VLs in one codeword    First flits in VL order 0 to 3, one
 NAK naming an unsent flit               Ignored and counted in NAK_IGNORED.
                                         This covers a number equal to next_seq
                                         now or at the staging read.
-A replay read (staged or during a       The read goes first. The write waits
-replay) and a new-flit write on one     in a one-flit buffer and is performed
-bank                                    in the next cycle in which the bank is
-                                        free. A read of an address whose write
-                                        is waiting returns the waiting flit.
+A replay read (staged or during a       A staged read goes first, then the
+replay) and a new-flit write on one     write buffer drains, then a replay
+bank                                    read. A new flit that finds its bank
+                                        taken waits in the one-flit buffer.
+                                        Every read returns the flit last
+                                        written at its address.
 Replayed and new flits for one slot     The replayed flit is sent. New
                                         transmission pauses until every
                                         replay has ended.

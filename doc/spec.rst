@@ -549,7 +549,9 @@ pulses of at most 16 credits per VL per cycle. A peer reset therefore leaks
 nothing from the pool, and U[v] + Q[v] never exceeds W.
 
 A session clear also empties the egress queue, whose flits were reserved
-against the old session's credits.
+against the old session's credits. From the cycle after the clear no slot
+carries a flit of the old session, so the first new flit of each VL is sent
+with number 0.
 
 9  Replay store
 ===============
@@ -564,16 +566,21 @@ access per cycle, for the following reasons:
 
 * New transmission pauses during a replay, so replay reads and new-flit writes
   never compete.
-* A staged read takes the bank ahead of a new-flit write. The write then waits
-  in a one-flit write buffer and is performed in the next cycle in which its
-  bank is free.
+* Each cycle a bank serves, in priority order, a staged read, the drain of
+  the one-flit write buffer, and a replay read. A new flit is written straight
+  to its bank only when none of these uses it, and otherwise waits in the
+  buffer. Because the buffer drains before any replay read, no replay read
+  finds its flit still waiting (section 15.5, P1).
 * A bank is read by staging at most once per received codeword, since slot v
   carries the NAK of VL v, and received codewords are at least 17 cycles
   apart. A run of new flits of one VL ends at the latest at the control slot
-  (every 17 pulls), so the buffer is empty before that bank's next staged read.
+  (every 17 pulls), so the buffer is empty before that bank's next staged read
+  and a staged read never finds its flit in the buffer.
 
-Every read returns the flit last written at its address, including one still
-waiting in the write buffer.
+The margin of the last argument is exactly zero. It holds only while the
+decoder takes at most one codeword every 17 cycles and the transmit codeword
+has a control slot every 17 pulls. Every read therefore returns the flit last
+written at its address.
 
 10  Latency
 ===========
@@ -1004,6 +1011,95 @@ and at most two codewords are in flight in each direction. It has no cycle
 timing, so the tentative pointers, the hold rule, rollback marking and the
 staging overlap are left to the replay pipeline model. The reset hold is
 ideal, in that no codeword sent before the peer saw the reset acts after it.
+
+15.5  Replay pipeline model
+---------------------------
+
+The replay pipeline was model-checked cycle by cycle, with the tables and only
+the stalls and bypasses that this specification states. The receive side
+holds the tentative and committed pointers, the hold rule, rollback marking,
+the status queue and the ordered ingress slice. The transmit side holds the
+staging registers, the write buffer, the bank, the replay reads and the
+framer. Slot c is checked in step c, acceptance A follows the control group
+and is also slot 0 of a back-to-back next codeword, and pointers take their
+new values at A + 1. Both sides pass, the receive side over 1,362,320 states
+in about 50 s and the transmit side over 96,544 states in about 16 s. The
+findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 50 10 34
+
+   * - Id
+     - Counterexample
+     - Severity
+     - Rule
+   * - P1
+     - Codeword C NAKs VL 0 and is accepted at A. The back-to-back codeword
+       C + 1 repeats the NAK, so its staged read takes the bank at A, when
+       the PCS also pulls a new VL-0 flit, which waits in the write buffer.
+       At A + 1 a replay read of that number takes the bank ahead of the
+       buffer and sends the old entry.
+     - High
+     - Bank priority is staged read, buffer drain, then replay read
+       (section 9).
+   * - P2
+     - C0 fails and C1 follows back to back. C1's slot 1 carries VL 1's
+       committed expected flit and is checked against the rolled-back
+       pointer. Without the hold it is forwarded in a codeword failed by
+       rollback, C2 then commits past it, and the flit is never delivered.
+     - High
+     - Confirmed: the hold rule (section 6.2).
+   * - P3
+     - C0 with VL 0 flits 10 to 12 fails. C1's flit 13 is checked against
+       the tentative pointer, accepted and committed, so the crossbar
+       receives 13 before 10 to 12.
+     - High
+     - Confirmed: marking failed by rollback (section 6.2).
+   * - P4
+     - Every back-to-back codeword after one failure is failed by rollback,
+       each marking the next, so the link never recovers at line rate.
+     - High
+     - Confirmed: a codeword failed by rollback alone causes no rollback.
+   * - P5
+     - A status that bypasses the ingress slice reaches the crossbar while
+       its codeword's last flits still wait in the slice.
+     - Medium
+     - Confirmed: statuses ride the ordered beat stream.
+   * - P6
+     - NAK(n) staged with n equal to next_seq, flit n pulled before A, and
+       the old entry sent under n at A + 1.
+     - High
+     - Confirmed: the staged next_seq rule (section 7.3).
+
+Writing the pipeline model required the following choices. All but the first
+are adopted by this specification.
+
+* The model toggles the codeword identifier at every codeword start and lets
+  the crossbar resolve a status against its oldest staged codeword. The
+  specification instead toggles the identifier once per codeword with a flit
+  taken, because the crossbar keys its staging buffer by identifier.
+* The hold starts at A, with pointers rolled back from A + 1, and ends at
+  slot 0 of the first codeword that starts after A. The codeword failed by
+  rollback is the one whose slot 0 is checked in cycle A, which exists only
+  when codewords come back to back.
+* A codeword that would forward its first flit while the status queue is full
+  forwards none and is forced to fail, so the crossbar never holds three
+  unresolved codewords.
+* The framer shows a slot from the registers of its cycle. A new flit shown in
+  cycle A may be pulled in A although the replay starts at A. It is numbered
+  next_seq and falls inside the replay range.
+* Replay reads run one flit ahead of the output register, so one replayed
+  flit can leave per pull.
+* The credit total of an accepted codeword is applied at A + 1. A flit taken
+  at A uses the older total, which is safe because totals only grow within a
+  session.
+
+The pipeline model has one VL, so several NAKs in one codeword, their VL order
+and the four staging registers are not modelled. It has two flit slots per
+codeword, sequence numbers modulo 4 and a window of 2. NAK generation on the
+receive side and the link states are left to the link model. The two sides are
+checked apart and share only the codeword status, which each takes as free.
 
 16  RTL freeze status
 =====================
