@@ -8,7 +8,7 @@ module llr_credit_pool (
 
   // port p, VL v at bits [20p+5v+4:20p+5v]
   input  wire [159:0] crd_req,
-  output reg  [159:0] crd_gnt,
+  output wire [159:0] crd_gnt,
 
   // bit 4p+v
   input  wire [31:0]  xbc_ret,
@@ -22,30 +22,6 @@ module llr_credit_pool (
   localparam PORTS = 8;
   localparam LANES = 4;
 
-  // The VLs take turns in one arbiter of two stages and an update step, so
-  // each VL starts a round every fourth cycle and its round has ended
-  // before its next one starts. Stage one sizes each port's demand, splits
-  // it into a reserve part and a shared part, and sums the shared demand
-  // ahead of each port in round-robin order. Stage two grants the shared
-  // part while the shared free count covers it. The update step adds the
-  // grants to the counters.
-  //
-  // The per-port counters of a VL move one slot further every cycle, so
-  // each step finds its VL in a fixed slot: slot 0 feeds stage one, slot 2
-  // takes the update, and new demand and returns are steered to the slot
-  // that holds their VL.
-
-  // counters per slot and port
-  reg [11:0] pending      [0:LANES-1][0:PORTS-1];
-  reg [7:0]  reserve_held [0:LANES-1][0:PORTS-1];
-  reg [10:0] shared_held  [0:LANES-1][0:PORTS-1];
-
-  // counters per VL
-  reg [10:0] shared_used  [0:LANES-1];
-  reg [12:0] shared_base  [0:LANES-1];
-  reg [12:0] shared_free  [0:LANES-1];
-  reg [2:0]  pointer      [0:LANES-1];
-
   // returns, registered at the tile edge
   reg [31:0] returned;
 
@@ -57,295 +33,247 @@ module llr_credit_pool (
     end
   end
 
-  // ---------------------------------------------------------------
-  // turns
-  // ---------------------------------------------------------------
+  // Each VL has its own arbiter of two stages and starts a round every
+  // cycle. Stage one sizes each port's demand, splits it into a reserve
+  // part and a shared part, and sums the shared demand ahead of each port
+  // in round-robin order. Stage two grants the shared part while the
+  // shared free count covers it and updates the counters.
+  //
+  // Stage one works on counters that already hold the round in stage two
+  // as granted in full: its reserve part always is, and the shortfall of
+  // its shared part is handed back to the demand count by stage two. So no
+  // demand is granted twice and the free count is exact in every round.
+  genvar lane;
+  generate
+    for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
 
-  // VL in stage one, stage two and the update step
-  reg [1:0] lane_first;
-  reg [1:0] lane_second;
-  reg [1:0] lane_third;
+      // demand not yet in a round, reserve entries held or in a round,
+      // shared entries held
+      reg [11:0] waiting       [0:PORTS-1];
+      reg [7:0]  reserve_held  [0:PORTS-1];
+      reg [10:0] shared_held   [0:PORTS-1];
 
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      lane_first  <= 2'd0;
-      lane_second <= 2'd3;
-      lane_third  <= 2'd2;
-    end else begin
-      lane_first  <= lane_first + 2'd1;
-      lane_second <= lane_first;
-      lane_third  <= lane_second;
-    end
-  end
+      reg [12:0] shared_base;
+      reg [12:0] shared_free;
+      reg [2:0]  pointer;
 
-  // ---------------------------------------------------------------
-  // stage one
-  // ---------------------------------------------------------------
+      // ---------------------------------------------------------------
+      // stage one
+      // ---------------------------------------------------------------
 
-  reg [4:0] take_reserve [0:PORTS-1];
-  reg [4:0] take_shared  [0:PORTS-1];
-  reg [6:0] ahead        [0:PORTS-1];
-  reg [7:0] total;
-  reg [2:0] rank_port;
-  reg [2:0] rank_other;
+      reg [4:0] want         [0:PORTS-1];
+      reg [4:0] take_reserve [0:PORTS-1];
+      reg [4:0] take_shared  [0:PORTS-1];
+      reg [5:0] pair         [0:3];
+      reg [6:0] quad_high;
+      reg [6:0] sum_before   [0:PORTS-1];
+      reg [7:0] total;
+      reg [6:0] pointer_sum;
 
-  // demand and reserve room, prepared from the counters entering slot 0
-  reg [4:0] want      [0:PORTS-1];
-  reg [4:0] room      [0:PORTS-1];
-  reg [4:0] want_next [0:PORTS-1];
-  reg [4:0] room_next [0:PORTS-1];
-  reg [7:0] room_full;
+      // reserve room, up to 16, prepared a cycle ahead
+      reg [4:0] room      [0:PORTS-1];
+      reg [4:0] room_next [0:PORTS-1];
+      reg [7:0] room_full;
 
-  always @(*) begin
-    total = 8'd0;
-    for (int port = 0; port < PORTS; port = port + 1) begin
-      take_reserve[port] = (want[port] > room[port]) ? room[port] : want[port];
-      take_shared[port]  = want[port] - take_reserve[port];
-      total = total + {3'd0, take_shared[port]};
-    end
-    for (int port = 0; port < PORTS; port = port + 1) begin
-      ahead[port] = 7'd0;
-      rank_port   = port[2:0] - pointer[lane_first];
-      for (int other = 0; other < PORTS; other = other + 1) begin
-        rank_other = other[2:0] - pointer[lane_first];
-        if (rank_other < rank_port) begin
-          ahead[port] = ahead[port] + {2'd0, take_shared[other]};
+      always @(*) begin
+        for (int port = 0; port < PORTS; port = port + 1) begin
+          want[port] = (waiting[port] > 12'd15) ? 5'd16 : waiting[port][4:0];
+          take_reserve[port] = (want[port] > room[port]) ? room[port] : want[port];
+          take_shared[port]  = want[port] - take_reserve[port];
+        end
+
+        // shared demand of the ports below each port, as a tree
+        for (int index = 0; index < 4; index = index + 1) begin
+          pair[index] = {1'b0, take_shared[2 * index]} + {1'b0, take_shared[2 * index + 1]};
+        end
+        quad_high     = {1'b0, pair[2]} + {1'b0, pair[3]};
+        sum_before[0] = 7'd0;
+        sum_before[1] = {2'd0, take_shared[0]};
+        sum_before[2] = {1'b0, pair[0]};
+        sum_before[3] = {1'b0, pair[0]} + {2'd0, take_shared[2]};
+        sum_before[4] = {1'b0, pair[0]} + {1'b0, pair[1]};
+        sum_before[5] = sum_before[4] + {2'd0, take_shared[4]};
+        sum_before[6] = sum_before[4] + {1'b0, pair[2]};
+        sum_before[7] = sum_before[6] + {2'd0, take_shared[6]};
+        total         = {1'b0, sum_before[4]} + {1'b0, quad_high};
+
+        pointer_sum = sum_before[pointer];
+      end
+
+      reg [4:0] round_reserve [0:PORTS-1];
+      reg [4:0] round_shared  [0:PORTS-1];
+      reg [6:0] round_before  [0:PORTS-1];
+      reg [6:0] round_pointer_sum;
+      reg [2:0] round_pointer;
+      reg [7:0] round_total;
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          for (int port = 0; port < PORTS; port = port + 1) begin
+            round_reserve[port] <= 5'd0;
+            round_shared[port]  <= 5'd0;
+            round_before[port]  <= 7'd0;
+          end
+          round_pointer_sum <= 7'd0;
+          round_pointer     <= 3'd0;
+          round_total       <= 8'd0;
+        end else begin
+          for (int port = 0; port < PORTS; port = port + 1) begin
+            round_reserve[port] <= take_reserve[port];
+            round_shared[port]  <= take_shared[port];
+            round_before[port]  <= sum_before[port];
+          end
+          round_pointer_sum <= pointer_sum;
+          round_pointer     <= pointer;
+          round_total       <= total;
         end
       end
-    end
-  end
 
-  reg [4:0] round_reserve [0:PORTS-1];
-  reg [4:0] round_shared  [0:PORTS-1];
-  reg [6:0] round_ahead   [0:PORTS-1];
-  reg [7:0] round_total;
+      // ---------------------------------------------------------------
+      // stage two
+      // ---------------------------------------------------------------
 
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      for (int port = 0; port < PORTS; port = port + 1) begin
-        round_reserve[port] <= 5'd0;
-        round_shared[port]  <= 5'd0;
-        round_ahead[port]   <= 7'd0;
-      end
-      round_total <= 8'd0;
-    end else begin
-      for (int port = 0; port < PORTS; port = port + 1) begin
-        round_reserve[port] <= take_reserve[port];
-        round_shared[port]  <= take_shared[port];
-        round_ahead[port]   <= ahead[port];
-      end
-      round_total <= total;
-    end
-  end
+      reg [7:0] free_clipped;
+      reg [9:0] reach_straight;
+      reg [9:0] reach_wrapped;
+      reg [9:0] left;
+      reg [4:0] give_shared [0:PORTS-1];
+      reg [4:0] grant       [0:PORTS-1];
+      reg [7:0] given_total;
+      reg       short_found;
+      reg [2:0] pointer_next;
 
-  // ---------------------------------------------------------------
-  // stage two
-  // ---------------------------------------------------------------
+      // The shared demand ahead of a port in round-robin order runs from
+      // the pointer up to the port, wrapping past port 7. What the free
+      // count leaves for a port is the free count less that demand, taken
+      // here as the free count plus the sum below the pointer, less the sum
+      // below the port, less the whole sum for a port below the pointer.
+      always @(*) begin
+        if (shared_free[12]) begin
+          free_clipped = 8'd0;
+        end else if (|shared_free[11:8]) begin
+          free_clipped = 8'd255;
+        end else begin
+          free_clipped = shared_free[7:0];
+        end
+        reach_straight = {2'd0, free_clipped} + {3'd0, round_pointer_sum};
+        reach_wrapped  = reach_straight - {2'd0, round_total};
 
-  reg [7:0] free_clipped;
-  reg [8:0] left;
-  reg [4:0] give_shared [0:PORTS-1];
-  reg [4:0] grant       [0:PORTS-1];
-  reg [7:0] given_total;
-  reg       short_found;
-  reg [2:0] pointer_next;
-
-  always @(*) begin
-    if (shared_free[lane_second][12]) begin
-      free_clipped = 8'd0;
-    end else if (|shared_free[lane_second][11:8]) begin
-      free_clipped = 8'd255;
-    end else begin
-      free_clipped = shared_free[lane_second][7:0];
-    end
-
-    short_found  = 1'b0;
-    pointer_next = pointer[lane_second];
-    for (int port = 0; port < PORTS; port = port + 1) begin
-      left = {1'b0, free_clipped} - {2'd0, round_ahead[port]};
-      if (left[8]) begin
-        give_shared[port] = 5'd0;
-      end else if (left >= {4'd0, round_shared[port]}) begin
-        give_shared[port] = round_shared[port];
-      end else begin
-        give_shared[port] = left[4:0];
-      end
-      grant[port] = round_reserve[port] + give_shared[port];
-
-      // The first port to go short has the next turn, unless it got part
-      // of its demand; then the port after it has.
-      if (!left[8] && left < {4'd0, round_shared[port]}) begin
-        short_found  = 1'b1;
-        pointer_next = (left == 9'd0) ? port[2:0] : port[2:0] + 3'd1;
-      end
-    end
-
-    given_total = (round_total > free_clipped) ? free_clipped : round_total;
-  end
-
-  reg [4:0] update_reserve [0:PORTS-1];
-  reg [4:0] update_shared  [0:PORTS-1];
-  reg [7:0] update_total;
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      for (int port = 0; port < PORTS; port = port + 1) begin
-        update_reserve[port] <= 5'd0;
-        update_shared[port]  <= 5'd0;
-      end
-      update_total <= 8'd0;
-      crd_gnt      <= 160'd0;
-    end else begin
-      for (int port = 0; port < PORTS; port = port + 1) begin
-        update_reserve[port] <= round_reserve[port];
-        update_shared[port]  <= give_shared[port];
-      end
-      update_total <= given_total;
-      for (int lane = 0; lane < LANES; lane = lane + 1) begin
+        short_found  = 1'b0;
+        pointer_next = pointer;
         for (int port = 0; port < PORTS; port = port + 1) begin
-          if (lane[1:0] == lane_second) begin
-            crd_gnt[20 * port + 5 * lane +: 5] <= grant[port];
+          if (port[2:0] < round_pointer) begin
+            left = reach_wrapped - {3'd0, round_before[port]};
           end else begin
-            crd_gnt[20 * port + 5 * lane +: 5] <= 5'd0;
+            left = reach_straight - {3'd0, round_before[port]};
+          end
+          if (left[9]) begin
+            give_shared[port] = 5'd0;
+          end else if (left >= {5'd0, round_shared[port]}) begin
+            give_shared[port] = round_shared[port];
+          end else begin
+            give_shared[port] = left[4:0];
+          end
+          grant[port] = round_reserve[port] + give_shared[port];
+
+          // The first port to go short has the next turn, unless it got
+          // part of its demand; then the port after it has.
+          if (!left[9] && left < {5'd0, round_shared[port]}) begin
+            short_found  = 1'b1;
+            pointer_next = (left == 10'd0) ? port[2:0] : port[2:0] + 3'd1;
+          end
+        end
+
+        given_total = (round_total > free_clipped) ? free_clipped : round_total;
+      end
+
+      // ---------------------------------------------------------------
+      // counters
+      // ---------------------------------------------------------------
+
+      reg        from_shared  [0:PORTS-1];
+      reg        from_reserve [0:PORTS-1];
+      reg [3:0]  freed;
+      reg [12:0] base_next;
+      reg [6:0]  waiting_change [0:PORTS-1];
+      reg [7:0]  reserve_next   [0:PORTS-1];
+
+      always @(*) begin
+        freed = 4'd0;
+        for (int port = 0; port < PORTS; port = port + 1) begin
+
+          // A return frees a shared entry first. A return with nothing
+          // outstanding is ignored.
+          from_shared[port]  = returned[4 * port + lane] & (shared_held[port] != 11'd0);
+          from_reserve[port] = returned[4 * port + lane] & (shared_held[port] == 11'd0) & (reserve_held[port] != 8'd0);
+          freed = freed + {3'd0, from_shared[port]};
+        end
+        base_next = {2'd0, pool_cap[11 * lane +: 11]} - {2'd0, pool_reserve, 3'd0};
+
+        for (int port = 0; port < PORTS; port = port + 1) begin
+          reserve_next[port] = reserve_held[port] + {3'd0, take_reserve[port]} - {7'd0, from_reserve[port]};
+          room_full          = (pool_reserve > reserve_next[port]) ? (pool_reserve - reserve_next[port]) : 8'd0;
+          room_next[port]    = (room_full > 8'd15) ? 5'd16 : room_full[4:0];
+        end
+
+        // new demand and the shortfall of stage two come back, the round
+        // that stage one takes leaves
+        for (int port = 0; port < PORTS; port = port + 1) begin
+          waiting_change[port] = {2'd0, crd_req[20 * port + 5 * lane +: 5]} + {2'd0, round_shared[port]}
+                                 - {2'd0, give_shared[port]} - {2'd0, want[port]};
+        end
+      end
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          for (int port = 0; port < PORTS; port = port + 1) begin
+            waiting[port]      <= 12'd0;
+            reserve_held[port] <= 8'd0;
+            room[port]         <= 5'd0;
+            shared_held[port]  <= 11'd0;
+          end
+          shared_base <= 13'd0;
+          shared_free <= 13'd0;
+          pointer     <= 3'd0;
+        end else begin
+          for (int port = 0; port < PORTS; port = port + 1) begin
+            waiting[port]      <= waiting[port] + {{5{waiting_change[port][6]}}, waiting_change[port]};
+            reserve_held[port] <= reserve_next[port];
+            room[port]         <= room_next[port];
+            shared_held[port]  <= shared_held[port] + {6'd0, give_shared[port]} - {10'd0, from_shared[port]};
+          end
+          shared_base <= base_next;
+          shared_free <= shared_free + base_next - shared_base - {5'd0, given_total} + {9'd0, freed};
+          if (short_found) begin
+            pointer <= pointer_next;
           end
         end
       end
-    end
-  end
 
-  // round-robin turn per VL
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      for (int lane = 0; lane < LANES; lane = lane + 1) begin
-        pointer[lane] <= 3'd0;
-      end
-    end else if (short_found) begin
-      pointer[lane_second] <= pointer_next;
-    end
-  end
+      // ---------------------------------------------------------------
+      // grants
+      // ---------------------------------------------------------------
 
-  // ---------------------------------------------------------------
-  // counters
-  // ---------------------------------------------------------------
+      reg [4:0] granted [0:PORTS-1];
 
-  reg [1:0]  slot_lane;
-  reg [4:0]  demand;
-  reg        give_back;
-  reg        from_shared;
-  reg        from_reserve;
-  reg [11:0] pending_before;
-  reg [7:0]  reserve_before;
-  reg [10:0] shared_before;
-  reg [3:0]  freed_slot  [0:LANES-1];
-  reg [3:0]  freed       [0:LANES-1];
-  reg [10:0] used_before;
-  reg [10:0] used_next   [0:LANES-1];
-  reg [11:0] pending_next      [0:LANES-1][0:PORTS-1];
-  reg [7:0]  reserve_held_next [0:LANES-1][0:PORTS-1];
-  reg [10:0] shared_held_next  [0:LANES-1][0:PORTS-1];
-
-  always @(*) begin
-    for (int slot = 0; slot < LANES; slot = slot + 1) begin
-      slot_lane        = lane_first - slot[1:0];
-      freed_slot[slot] = 4'd0;
-      for (int port = 0; port < PORTS; port = port + 1) begin
-        demand    = crd_req[20 * port + 5 * int'(slot_lane) +: 5];
-        give_back = returned[4 * port + int'(slot_lane)];
-
-        if (slot == 2) begin
-          pending_before     = pending[slot][port] - {7'd0, update_reserve[port]} - {7'd0, update_shared[port]};
-          reserve_before     = reserve_held[slot][port] + {3'd0, update_reserve[port]};
-          shared_before      = shared_held[slot][port] + {6'd0, update_shared[port]};
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          for (int port = 0; port < PORTS; port = port + 1) begin
+            granted[port] <= 5'd0;
+          end
         end else begin
-          pending_before     = pending[slot][port];
-          reserve_before     = reserve_held[slot][port];
-          shared_before      = shared_held[slot][port];
-        end
-
-        // A return frees a shared entry first. A return with nothing
-        // outstanding is ignored.
-        from_shared  = give_back & (shared_held[slot][port] != 11'd0);
-        from_reserve = give_back & (shared_held[slot][port] == 11'd0) & (reserve_held[slot][port] != 8'd0);
-        freed_slot[slot] = freed_slot[slot] + {3'd0, from_shared};
-
-        pending_next[(slot + 1) % LANES][port]      = pending_before + {7'd0, demand};
-        reserve_held_next[(slot + 1) % LANES][port] = reserve_before - {7'd0, from_reserve};
-        shared_held_next[(slot + 1) % LANES][port]  = shared_before - {10'd0, from_shared};
-      end
-    end
-
-    for (int lane = 0; lane < LANES; lane = lane + 1) begin
-      freed[lane] = freed_slot[lane_first - lane[1:0]];
-      if (lane[1:0] == lane_third) begin
-        used_before = shared_used[lane] + {3'd0, update_total};
-      end else begin
-        used_before = shared_used[lane];
-      end
-      used_next[lane] = used_before - {7'd0, freed[lane]};
-    end
-  end
-
-  // stage one inputs
-  always @(*) begin
-    for (int port = 0; port < PORTS; port = port + 1) begin
-      want_next[port] = (pending_next[0][port] > 12'd15) ? 5'd16 : pending_next[0][port][4:0];
-      room_full       = (pool_reserve > reserve_held_next[0][port]) ? (pool_reserve - reserve_held_next[0][port]) : 8'd0;
-      room_next[port] = (room_full > 8'd15) ? 5'd16 : room_full[4:0];
-    end
-  end
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      for (int port = 0; port < PORTS; port = port + 1) begin
-        want[port] <= 5'd0;
-        room[port] <= 5'd0;
-      end
-    end else begin
-      for (int port = 0; port < PORTS; port = port + 1) begin
-        want[port] <= want_next[port];
-        room[port] <= room_next[port];
-      end
-    end
-  end
-
-  // The free count follows the used count one cycle later. A VL's grants
-  // reach it before the VL's next stage two, and returns not yet seen only
-  // make it smaller than true.
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      for (int slot = 0; slot < LANES; slot = slot + 1) begin
-        for (int port = 0; port < PORTS; port = port + 1) begin
-          pending[slot][port]      <= 12'd0;
-          reserve_held[slot][port] <= 8'd0;
-          shared_held[slot][port]  <= 11'd0;
+          for (int port = 0; port < PORTS; port = port + 1) begin
+            granted[port] <= grant[port];
+          end
         end
       end
-      for (int lane = 0; lane < LANES; lane = lane + 1) begin
-        shared_used[lane] <= 11'd0;
-        shared_base[lane] <= 13'd0;
-        shared_free[lane] <= 13'd0;
-      end
-    end else begin
-      for (int slot = 0; slot < LANES; slot = slot + 1) begin
-        for (int port = 0; port < PORTS; port = port + 1) begin
-          pending[slot][port]      <= pending_next[slot][port];
-          reserve_held[slot][port] <= reserve_held_next[slot][port];
-          shared_held[slot][port]  <= shared_held_next[slot][port];
-        end
-      end
-      for (int lane = 0; lane < LANES; lane = lane + 1) begin
-        shared_used[lane] <= used_next[lane];
-        shared_base[lane] <= {2'd0, pool_cap[11 * lane +: 11]} - {2'd0, pool_reserve, 3'd0};
-        shared_free[lane] <= shared_base[lane] - {2'd0, shared_used[lane]};
-      end
-    end
-  end
 
-  // shared entries free, for the registers
-  genvar status_lane;
-  generate
-    for (status_lane = 0; status_lane < LANES; status_lane = status_lane + 1) begin : g_free
-      assign pool_free[11 * status_lane +: 11] = shared_free[status_lane][12] ? 11'd0 : shared_free[status_lane][10:0];
+      for (genvar port = 0; port < PORTS; port = port + 1) begin : g_port
+        assign crd_gnt[20 * port + 5 * lane +: 5] = granted[port];
+      end
+
+      assign pool_free[11 * lane +: 11] = shared_free[12] ? 11'd0 : shared_free[10:0];
+
     end
   endgenerate
 

@@ -8,7 +8,7 @@ module llr_credit_pool_tb;
   localparam PORTS          = 8;
   localparam LANES          = 4;
   localparam GRANT_MAX      = 16;
-  localparam LATENCY_MAX    = 6;
+  localparam LATENCY_MAX    = 3;
   localparam SETTLE_CYCLES  = 40;
   localparam RESET_CYCLES   = 8;
   localparam WATCHDOG_NS    = 400000;
@@ -334,7 +334,7 @@ module llr_credit_pool_tb;
     set_config(CAP_DEFAULT, 100, CAP_DEFAULT, CAP_DEFAULT, reserve_small);
     idle(4);
     begin_case();
-    request(0, 1, 200);
+    request(0, 1, reserve_small + 100 - PORTS * reserve_small);
     idle(SETTLE_CYCLES);
     expect_granted(0, 1, reserve_small + 100 - PORTS * reserve_small, "shared, one port");
     expect_free(1, 0, "shared, one port");
@@ -359,7 +359,7 @@ module llr_credit_pool_tb;
           spread_high = granted_in_case(port, 1);
         end
       end
-      if (spread_high - spread_low > 6) begin
+      if (spread_high - spread_low > 3) begin
         fail($sformatf("round-robin: grants of short ports range from %0d to %0d", spread_low, spread_high));
       end
     end
@@ -409,6 +409,11 @@ module llr_credit_pool_tb;
       fail($sformatf("grant %0d cycles after demand", worst_latency));
     end
     expect_free(3, CAP_DEFAULT - PORTS * RESERVE_DEFAULT - PORTS * GRANT_MAX, "same cycle");
+
+    // a full grant every cycle while the demand lasts
+    request(2, 3, 8 * GRANT_MAX);
+    idle(LATENCY_MAX);
+    expect_granted(2, 3, RESERVE_DEFAULT + 9 * GRANT_MAX, "a grant every cycle");
     drain("same cycle");
   endtask
 
