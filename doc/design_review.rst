@@ -16,7 +16,8 @@ below was shown with its failing case and then fixed.
 The faults are listed below. Rows R1 to R13 came from the first reading of
 the plan and rows R14 to R19 from a second reading of its link and decoder
 rules. Section numbers refer to the nanning-llr link-layer tile specification
-(S) and interface (I).
+(S) and interface (I). The model findings (L, C and P) are those listed in the
+specification, section 15. Bench runs are named by their plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -36,9 +37,9 @@ rules. Section numbers refer to the nanning-llr link-layer tile specification
      - A codeword identifier on every flit and status. A rollback also fails
        every codeword whose checks started against the rolled-back pointers
        (S 6.2).
-     - Bench run with an uncorrectable codeword followed at the minimum
-       interval by a good one that continues the same VL. The crossbar model
-       fails on a duplicate or out-of-order flit. The replay pipeline model.
+     - Port and tile benches, +test=failures (a failed codeword, then a good
+       one continuing VL 0 at the shortest interval). Replay pipeline model,
+       P3.
    * - R2
      - A failed codeword's corrupt tags file its flits under random VLs. The
        entries they take are never freed on those VLs, so each failure leaks
@@ -46,9 +47,8 @@ rules. Section numbers refer to the nanning-llr link-layer tile specification
      - High
      - Provisional flits wait in the crossbar's staging buffer outside the
        VL queues, and credits cover VL entries only (I 3.4).
-     - Bench run with uncorrectable codewords whose tags are corrupted. The
-       crossbar model enforces the staging contract, and every run ends with
-       the pool at its capacity.
+     - Port and tile benches, +test=failures (failed codewords with corrupted
+       tags), ending with the pool at its capacity.
    * - R3
      - ``xbi_ready`` stays low for three cycles and the two-entry slice
        overflows. The third flit is dropped, yet its codeword is accepted and
@@ -56,8 +56,8 @@ rules. Section numbers refer to the nanning-llr link-layer tile specification
      - High
      - A flit that the slice cannot take forces its codeword to fail, and
        the failure is counted. Retry acts as backpressure (S 6.2).
-     - Bench run with bursts of ``xbi_ready`` low. Every flit arrives once
-       and in order, and CW_FORCED equals the forced failures.
+     - Port and tile benches, +test=stalls (bursts of ``xbi_ready`` low with an
+       exact count of forced failures).
    * - R4
      - The egress slice holds a VL0 flit with no VL0 credit, and VL1 flits
        wait behind it. One starved VL stops the port and can deadlock the
@@ -65,8 +65,8 @@ rules. Section numbers refer to the nanning-llr link-layer tile specification
      - High
      - ``xbe_ready`` per VL, set only while credits and window room exceed
        the flits queued and in flight on that VL (S 7.1).
-     - Bench run with one VL starved of credit while the others run at full
-       rate. The other VLs keep their throughput.
+     - Port and tile benches, +test=starve (one VL starved while the others
+       keep their throughput).
    * - R5
      - A core reset alone restarts the port's sequence numbers at 0 while the
        peer expects 150 and keeps sending ACK 149. The sender counts 372
@@ -75,10 +75,9 @@ rules. Section numbers refer to the nanning-llr link-layer tile specification
      - INIT handshake in the control symbol. ACKs and NAKs outside the window
        are dropped and counted. The crossbar ingress is reset with the core
        and the pool restarts at its capacity (S 8).
-     - Bench run with a core reset alone while 200 flits are
-       unacknowledged, traffic recovering after it, and a register access in
-       the first cycle after the reset. The link protocol model includes
-       INIT.
+     - Tile bench, +test=core_reset, and port bench, +test=resets (a core
+       reset with 200 flits unacknowledged and a register access right
+       after it). Link protocol model, L1.
    * - R6
      - Eight ports need 7.5 credits per cycle at the 17-cycle interval, but an
        arbiter that grants one port per VL per cycle gives each port 20% of
@@ -87,8 +86,8 @@ rules. Section numbers refer to the nanning-llr link-layer tile specification
      - Ports request a count per VL. The arbiter grants every demand of a VL
        that the pool covers and uses round-robin only for who goes short.
        ``xbc_ret`` returns up to eight entries per VL per cycle (I 3.6, 3.7).
-     - Sustained-workload run with all eight ports on one VL.
-       ``rx_line_gbps`` is at least 106.25 on every port.
+     - Tile bench, +test=one_vl (all ports on one VL at the shortest
+       interval, each at line rate).
    * - R7
      - Acceptance at cycle 0, the replayed flit in the output register at 3,
        then an idle cycle, the control slot and another idle cycle. The flit
@@ -97,8 +96,8 @@ rules. Section numbers refer to the nanning-llr link-layer tile specification
      - NAKs ride in slots 0 to 3 only. The named flit is read into a staging
        register when the NAK tag leaves correction and is shown from A + 1
        (S 7.4).
-     - The bench's PCS model uses the worst legal pull pattern around every
-       NAK. ``replay_latency_cycles`` is the maximum over the workload.
+     - Port and tile benches, +test=workload (``replay_latency_cycles``).
+       Replay pipeline model.
    * - R8
      - Credit returns and NAKs sent as events are lost with a failed
        codeword and never sent again. Four failures stop a VL with 64
@@ -106,9 +105,8 @@ rules. Section numbers refer to the nanning-llr link-layer tile specification
      - High
      - The tag carries state, namely a cumulative ACK, a running credit total
        per VL and a NAK repeated until the flit arrives (S 5.1).
-     - Workload run with failed codewords at the injected rate, where the
-       credits return to capacity after draining. The link protocol model
-       includes codeword loss.
+     - Port and tile benches, +test=failures (failures at a set rate with
+       losses). Link protocol model.
    * - R9
      - After a failure, slot 0 of the next codeword is dropped, so its first
        forwarded flit leaves at cycle 50 and the latency figure reads 50 for
@@ -116,7 +114,7 @@ rules. Section numbers refer to the nanning-llr link-layer tile specification
      - Medium
      - The FEC latency is measured on codewords whose slot 0 is forwarded
        (S 10.1).
-     - The measurement rule, as used by the bench.
+     - Port and tile benches, +test=workload (``fec_latency_cycles``).
    * - R10
      - The listed units cost about 40,000 cells at P = 16, so the 115 by
        180 um slot and the 750 by 480 um outline cannot hold 50%
@@ -126,8 +124,8 @@ rules. Section numbers refer to the nanning-llr link-layer tile specification
        cycle. The first synthesis counts the cells, the planned size is
        corrected, and the slot and outline are derived from it before the
        outline joins the limits (S 12).
-     - First synthesis of ``llr_port``, with cells by unit, in the run
-       table.
+     - First synthesis of both levels, recorded in the run table as "First
+       synthesis, both levels".
    * - R11
      - The replay column draws about 4 W/mm2. With bumps at 50 um the top's
        drop over it is about 3.4% against a top share of 2.0%, while the
@@ -136,16 +134,16 @@ rules. Section numbers refer to the nanning-llr link-layer tile specification
      - The split becomes 0.6% in the partition and 2.4% in the top, with
        bumps at 40 um or less per rail and dense M7 straps over the replay
        stores (S 13.3).
-     - The IR-drop check at both levels, with the top's drop map over the
-       replay columns.
+     - The IR-drop check of sign-off at both levels, with the top's drop map
+       over the replay columns. Not run yet.
    * - R12
      - Credits are requested only for accepted flits, so after a reset no
        peer ever receives a first credit and no flit is sent.
      - High
      - At link INIT each port requests its initial window per VL from the
        pool. Idle slots carry the credit state too (S 8).
-     - Reset runs that start traffic from reset with every credit coming from
-       the pool. The pool count equals its capacity less the windows granted.
+     - Tile bench, +test=core_reset (links restart with every credit from the
+       pool, checked against the windows).
    * - R13
      - The spine near ports 0, 1, 6 and 7 carries about 1,450 crossbar wires
        against a horizontal track supply of about 1,510, so it routes only if
@@ -153,7 +151,8 @@ rules. Section numbers refer to the nanning-llr link-layer tile specification
      - Medium
      - The first global route of the tile sets the spine height before the
        outline joins the limits (S 13.2).
-     - First tile global route, with its congestion map.
+     - First global route of the tile, with its congestion map. Not run
+       yet.
    * - R14
      - A NAK names flit n while next_seq is n, so the staging read takes the
        bank entry of flit n - 256. Flit n is sent before acceptance, the NAK
@@ -161,8 +160,9 @@ rules. Section numbers refer to the nanning-llr link-layer tile specification
      - High
      - The staging read also keeps next_seq, and a NAK that names it is
        ignored (S 7.3).
-     - Bench run in which the peer NAKs the next unsent number while new
-       flits are sent. The replay pipeline model.
+     - Replay pipeline model, P6, and link protocol model, C1. Port and tile
+       benches, +test=workload, check every replayed flit against the data
+       first sent under its number.
    * - R15
      - S14 is never used, so a pattern of eight symbol errors can give a
        degree-7 locator with seven roots and be miscorrected into a wrong
@@ -170,8 +170,8 @@ rules. Section numbers refer to the nanning-llr link-layer tile specification
      - High
      - A 15th discrepancy step on S14, and the codeword fails when it is not
        zero (S 4).
-     - Bench run with eight-symbol error patterns, every one reported failed.
-       The decoder's reference model.
+     - Port and tile benches, +test=decoder (every pattern of the pattern
+       file). The decoder's unit bench fails every eight-error pattern.
    * - R16
      - A status sent beside the beat stream overtakes the flits of its
        codeword still held in the ingress slice, so the crossbar commits a
@@ -180,8 +180,7 @@ rules. Section numbers refer to the nanning-llr link-layer tile specification
      - The status rides the ordered beat stream through the slice, in a
        queue of two in the port, and is sent only for codewords with a flit
        taken (I 3.4).
-     - Bench run with ``xbi_ready`` held low around the status beat. The
-       crossbar model fails on a status before its last flit.
+     - Port and tile benches, +test=stalls. Replay pipeline model, P5.
    * - R17
      - One congested port takes the whole shared pool on a VL. The other
        ports get no credit, and two switches that wait on each other
@@ -189,9 +188,8 @@ rules. Section numbers refer to the nanning-llr link-layer tile specification
      - High
      - Returns by port and VL on ``xbc_ret``, and a reserve per port and VL
        in the pool (I 4).
-     - Bench run with one port's crossbar queue stalled while the other
-       ports keep running on the same VL. The link protocol model with two
-       switches.
+     - Tile bench, +test=starve (the crossbar holds one VL queue while the
+       other VLs run). Link protocol model, C3.
    * - R18
      - The peer resets with credits advertised but unused. The new session
        advertises a fresh window, and the old credits never return to the
@@ -199,8 +197,8 @@ rules. Section numbers refer to the nanning-llr link-layer tile specification
      - High
      - Unspent credits are kept through INIT. The new session starts from
        them and requests only the rest of the window (S 8).
-     - Bench run with a peer reset in mid-traffic. The pool is at its
-       capacity after draining.
+     - Port and tile benches, +test=protocol (the peer restarts, also three
+       times in a row). Link protocol model, C2 and L4.
    * - R19
      - One failed codeword rolls the pointers back, the next codeword is
        failed by rollback and rolls back again, and so on, so every following
@@ -208,5 +206,4 @@ rules. Section numbers refer to the nanning-llr link-layer tile specification
      - High
      - The hold rule, and a codeword failed by rollback alone causes no
        rollback and sets no NAK (S 6.2).
-     - Bench run with one uncorrectable codeword in back-to-back traffic.
-       Only the codewords already in flight fail, and traffic recovers.
+     - Port and tile benches, +test=failures. Replay pipeline model, P4.
