@@ -145,8 +145,10 @@ A register reset alone has the following effects:
   stale acknowledge is never taken for a new one. A request raised in the first
   rclk cycle after the reset ends is therefore taken two or three rclk cycles
   later and completes normally.
-* An access that was in progress is abandoned. Whether the core performed it
-  is not defined.
+* An access that was in progress is abandoned, and ``reg_ack`` is 0 from the
+  third rclk edge with ``rrst_n`` low. The core may or may not have performed
+  the access, but never with another command than the one raised with
+  ``reg_req``.
 
 3  Receive path
 ===============
@@ -163,7 +165,7 @@ Unit                Function
 Input register      Captures 16 symbols per cycle from ``pcs_rx_data``
 Syndrome            15 accumulators S0 to S14, each fed by all 160 input bits
                     through constant multipliers, two final stages
-Delay line          Three ``fakeregfile_64x64`` side by side, 192 bits by 64
+Delay line          Three ``fakeregfile_64x64`` forming 192 bits by 64
                     entries, one entry written per input cycle
 Key equation        Inversionless Berlekamp-Massey, one iteration per cycle,
                     14 iterations, then one more discrepancy on S14
