@@ -163,37 +163,25 @@ proc check_scan {} {
   }
 }
 
-# Synchronizer first stages and other flops fed from another clock or
-# straight from a port, looking back through buffers and inverters.
-proc first_stage_flops {flops} {
-  set domain {}
-  foreach inst $flops {
-    dict set domain $inst 1
+# Synchronizer first stages and other flops whose data starts at a flop
+# of another clock or at a port, found by the timer's fan-in walk.
+proc first_stage_flops {flops others} {
+  set other {}
+  foreach inst $others {
+    dict set other [$inst getName] 1
   }
   set found {}
   foreach inst $flops {
-    set net [[$inst findITerm D] getNet]
-    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
-      if {[$net getBTermCount] > 0} {
+    set data [get_pins -quiet "[$inst getName]/D"]
+    foreach cell [get_fanin -to $data -startpoints_only -only_cells] {
+      set name [get_full_name $cell]
+      if {$name eq "" || [dict exists $other $name]} {
         lappend found $inst
         break
       }
-      set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-      if {$driver eq ""} {
-        break
-      }
-      set source [$driver getInst]
-      if {[regexp {^(BUF|INV|HB)} [[$source getMaster] getName]]} {
-        set net [[$source findITerm A] getNet]
-        continue
-      }
-      if {[$source findITerm CLK] ne "NULL" && ![dict exists $domain $source]} {
-        lappend found $inst
-      }
-      break
     }
   }
-  return [lsort -unique $found]
+  return $found
 }
 
 # Moves the last flop of the chain that is no first stage to its end.

@@ -37,8 +37,9 @@ foreach lib $slow_libs {
   read_liberty $lib
 }
 
-# Cells kept out of repair
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASR* ICG* SDF* DHL* DLL*}
+# Cells kept out of repair. The scan flops stay free, so that repair can
+# size the swapped flops, such as those that drive output pins.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASR* ICG* SDFL* DHL* DLL*}
 
 # Stage results
 proc stage_db {name} {

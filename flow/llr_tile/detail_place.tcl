@@ -16,6 +16,12 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 
 detailed_placement
 optimize_mirroring
+
+# Legalizing moves cells that repair placed on top of others: the paths
+# that it lengthened are repaired once more on the legal placement.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap
+detailed_placement
 check_placement -verbose
 
 # ---------------------------------------------------------------

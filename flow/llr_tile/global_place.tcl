@@ -33,11 +33,13 @@ set band_height   [ord::microns_to_dbu 10.0]
 set core_flops    [scan_flops clk]
 set register_flops [scan_flops rclk]
 set chains {}
+set core_first    [first_stage_flops $core_flops $register_flops]
+set register_first [first_stage_flops $register_flops $core_flops]
 foreach order [order_by_location $core_flops 4 $band_height] {
-  lappend chains [end_off_first_stages $order [first_stage_flops $core_flops]]
+  lappend chains [end_off_first_stages $order $core_first]
 }
 foreach order [order_by_location $register_flops 1 $band_height] {
-  lappend chains [end_off_first_stages $order [first_stage_flops $register_flops]]
+  lappend chains [end_off_first_stages $order $register_first]
 }
 stitch_chains $chains \
   {scan_in[32] scan_in[33] scan_in[34] scan_in[35] scan_in[36]} \
