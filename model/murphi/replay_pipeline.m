@@ -84,7 +84,7 @@ var
   current       : codeword_t;
   accepting     : codeword_t;
   next_serial   : serial_t;
-  next_id       : boolean;
+  last_id       : boolean;
 
   -- receive pointers
   tentative     : seq_t;
@@ -260,7 +260,7 @@ begin
     busy                 := true;
     phase                := 0;
     current.serial       := next_serial;
-    current.id           := next_id;
+    undefine current.id;
     current.taken        := false;
     current.forced       := false;
     current.victim       := false;
@@ -268,7 +268,6 @@ begin
     undefine current.ending;
     undefine current.nak_seq;
     next_serial          := (next_serial + 1) % SERIAL_MOD;
-    next_id              := !next_id;
 
     -- hold ends at slot 0 of a codeword that starts after the rollback
     hold := false;
@@ -346,6 +345,9 @@ begin
     undefine slice[SLICE_DEPTH - 1];
     slice_count := slice_count - 1;
     if popped.status.valid then
+      if popped.flit.valid & popped.status.id = popped.flit.id then
+        error "status with a flit names the flit's own identifier";
+      end;
       crossbar_status(popped.status);
     end;
     if popped.flit.valid then
@@ -375,20 +377,14 @@ begin
         undefine status_queue[STATUS_DEPTH - 1];
         status_count := status_count - 1;
       end;
-      if beat.flit.valid then
-        if current.serial = beat.flit.serial then
-          current.taken := true;
-        else
-          accepting.taken := true;
-        end;
+      if beat.flit.valid & !current.taken then
+        current.taken := true;
+        current.id    := beat.flit.id;
+        last_id       := beat.flit.id;
       end;
     elsif beat.flit.valid then
       -- flit dropped, its codeword forced to fail
-      if current.serial = beat.flit.serial then
-        current.forced := true;
-      else
-        accepting.forced := true;
-      end;
+      current.forced := true;
     end;
   end;
   ready := slice_count < SLICE_DEPTH;
@@ -405,7 +401,12 @@ begin
       elsif !current.forced then
         beat_flit.valid  := true;
         beat_flit.seq    := tentative;
-        beat_flit.id     := current.id;
+        -- identifier toggles once per codeword with a flit taken
+        if current.taken then
+          beat_flit.id   := current.id;
+        else
+          beat_flit.id   := !last_id;
+        end;
         beat_flit.serial := current.serial;
         if !rolled_back then
           new_tentative := seq_inc(tentative);
@@ -667,7 +668,7 @@ begin
   undefine current;
   undefine accepting;
   next_serial   := 0;
-  next_id       := false;
+  last_id       := true;
 
   tentative     := 0;
   committed     := 0;
