@@ -55,6 +55,7 @@ module llr_credit_pool (
 
       reg [12:0] shared_base;
       reg [12:0] shared_free;
+      reg [7:0]  free_clipped;
       reg [2:0]  pointer;
 
       // ---------------------------------------------------------------
@@ -133,7 +134,6 @@ module llr_credit_pool (
       // stage two
       // ---------------------------------------------------------------
 
-      reg [7:0] free_clipped;
       reg [9:0] reach_straight;
       reg [9:0] reach_wrapped;
       reg [9:0] left;
@@ -149,13 +149,6 @@ module llr_credit_pool (
       // here as the free count plus the sum below the pointer, less the sum
       // below the port, less the whole sum for a port below the pointer.
       always @(*) begin
-        if (shared_free[12]) begin
-          free_clipped = 8'd0;
-        end else if (|shared_free[11:8]) begin
-          free_clipped = 8'd255;
-        end else begin
-          free_clipped = shared_free[7:0];
-        end
         reach_straight = {2'd0, free_clipped} + {3'd0, round_pointer_sum};
         reach_wrapped  = reach_straight - {2'd0, round_total};
 
@@ -195,6 +188,8 @@ module llr_credit_pool (
       reg        from_reserve [0:PORTS-1];
       reg [3:0]  freed;
       reg [12:0] base_next;
+      reg [12:0] free_next;
+      reg [7:0]  clipped_next;
       reg [6:0]  waiting_change [0:PORTS-1];
       reg [7:0]  reserve_next   [0:PORTS-1];
 
@@ -209,6 +204,16 @@ module llr_credit_pool (
           freed = freed + {3'd0, from_shared[port]};
         end
         base_next = {2'd0, pool_cap[11 * lane +: 11]} - {2'd0, pool_reserve, 3'd0};
+        free_next = shared_free + base_next - shared_base - {5'd0, given_total} + {9'd0, freed};
+
+        // free count for stage two, up to 255
+        if (free_next[12]) begin
+          clipped_next = 8'd0;
+        end else if (|free_next[11:8]) begin
+          clipped_next = 8'd255;
+        end else begin
+          clipped_next = free_next[7:0];
+        end
 
         for (int port = 0; port < PORTS; port = port + 1) begin
           reserve_next[port] = reserve_held[port] + {3'd0, take_reserve[port]} - {7'd0, from_reserve[port]};
@@ -232,9 +237,10 @@ module llr_credit_pool (
             room[port]         <= 5'd0;
             shared_held[port]  <= 11'd0;
           end
-          shared_base <= 13'd0;
-          shared_free <= 13'd0;
-          pointer     <= 3'd0;
+          shared_base  <= 13'd0;
+          shared_free  <= 13'd0;
+          free_clipped <= 8'd0;
+          pointer      <= 3'd0;
         end else begin
           for (int port = 0; port < PORTS; port = port + 1) begin
             waiting[port]      <= waiting[port] + {{5{waiting_change[port][6]}}, waiting_change[port]};
@@ -242,8 +248,9 @@ module llr_credit_pool (
             room[port]         <= room_next[port];
             shared_held[port]  <= shared_held[port] + {6'd0, give_shared[port]} - {10'd0, from_shared[port]};
           end
-          shared_base <= base_next;
-          shared_free <= shared_free + base_next - shared_base - {5'd0, given_total} + {9'd0, freed};
+          shared_base  <= base_next;
+          shared_free  <= free_next;
+          free_clipped <= clipped_next;
           if (short_found) begin
             pointer <= pointer_next;
           end
