@@ -1,0 +1,198 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------
+# test_model.py  Self-test of the code and link reference models
+# ---------------------------------------------------------------
+
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import link
+import rs
+
+results = {"passed": 0, "failed": 0}
+
+
+def check(condition, name):
+    if condition:
+        results["passed"] += 1
+    else:
+        results["failed"] += 1
+        print("FAIL: " + name)
+
+
+def corrupt(word, errors):
+    received = list(word)
+    for index, value in errors.items():
+        received[index] ^= value
+    return received
+
+
+# ---------------------------------------------------------------
+# Field and generator
+# ---------------------------------------------------------------
+
+def test_field():
+    check(rs.alpha(1023) == 1, "alpha has order 1023")
+    check(len(set(rs.alpha(i) for i in range(1023))) == 1023, "alpha is primitive")
+    check(all(rs.multiply(a, rs.inverse(a)) == 1 for a in range(1, rs.FIELD_SIZE)), "inverses")
+    check(rs.multiply(rs.alpha(9), 2) == 0x009, "x^10 reduces to x^3 + 1")
+
+
+def test_generator():
+    g = rs.GENERATOR
+    check(len(g) == 16 and g[15] == 1, "generator is monic of degree 15")
+    check(all(rs.poly_evaluate(g, rs.alpha(i)) == 0 for i in range(15)), "roots alpha^0..alpha^14")
+    check(rs.poly_evaluate(g, rs.alpha(15)) != 0, "alpha^15 is no root")
+
+
+# ---------------------------------------------------------------
+# Encoder and decoder
+# ---------------------------------------------------------------
+
+def test_round_trips(generator):
+    for trial in range(40):
+        message = [generator.randrange(rs.FIELD_SIZE) for _ in range(rs.K)]
+        word = rs.encode(message)
+        check(word[:rs.K] == message, "systematic message symbols")
+        check(not any(rs.syndromes(word)), "codeword has zero syndromes")
+
+        outcome, corrected, changes = rs.decode(word)
+        check(outcome == rs.Outcome.GOOD and corrected == word and not changes, "clean codeword is good")
+
+        for count in range(1, rs.CORRECTABLE + 1):
+            positions = generator.sample(range(rs.N), count)
+            errors = {index: generator.randrange(1, rs.FIELD_SIZE) for index in positions}
+            outcome, corrected, changes = rs.decode(corrupt(word, errors))
+            check(outcome == rs.Outcome.CORRECTED, "%d errors corrected" % count)
+            check(corrected == word and changes == errors, "%d errors: changes equal the errors" % count)
+            check(rs.decode_pattern(errors) == (outcome, changes), "pattern decode equals word decode")
+
+        positions = generator.sample(range(rs.N), 8)
+        errors = {index: generator.randrange(1, rs.FIELD_SIZE) for index in positions}
+        outcome, corrected, changes = rs.decode(corrupt(word, errors))
+        check(outcome == rs.Outcome.FAILED and not changes, "8 errors fail")
+
+
+def test_edges():
+    word = rs.encode([0] * rs.K)
+    for index in (0, 255, 256, 257, 271):
+        errors = {index: 0x3FF}
+        outcome, corrected, changes = rs.decode(corrupt(word, errors))
+        check(outcome == rs.Outcome.CORRECTED and changes == errors, "single error at %d" % index)
+
+
+def test_s14(generator):
+    for trial in range(10):
+        positions = sorted(generator.sample(range(rs.N), rs.PARITY))
+        word = rs.s14_word(positions)
+        syndrome = rs.pattern_syndromes(word)
+        check(not any(syndrome[:14]) and syndrome[14] != 0, "weight-15 word has S0..S13 = 0")
+
+        chosen = generator.sample(positions, 8)
+        errors = {index: word[index] for index in chosen}
+        syndrome = rs.pattern_syndromes(errors)
+
+        # S0..S13 alone point at the other 7 symbols, a wrong correction
+        locator, length = rs.berlekamp_massey(syndrome, 14)
+        roots = [i for i in range(rs.N)
+                 if rs.poly_evaluate(locator, rs.alpha(-rs.position_power(i))) == 0]
+        others = sorted(set(positions) - set(chosen))
+        check(length == 7 and roots == others, "14 steps alone find the wrong 7 symbols")
+        check(rs.final_discrepancy(locator, length, syndrome) != 0, "the S14 step is nonzero")
+        check(rs.decode_pattern(errors)[0] == rs.Outcome.FAILED, "the S14 case fails")
+
+
+# ---------------------------------------------------------------
+# Link rules
+# ---------------------------------------------------------------
+
+def test_tags():
+    tag = link.pack_tag(1, 2, 300, link.NAK, 3, 511, 200)
+    check(link.unpack_tag(tag) == {"slot_valid": 1, "slot_vl": 2, "slot_seq": 300, "ack_kind": 1,
+                                   "ack_vl": 3, "ack_seq": 511, "credit_total": 200}, "tag fields")
+    check(link.control_state(3) == link.INIT, "reserved state reads as INIT")
+    kinds = [link.acknowledge_field(s, [5, 6, 7, 8], [True, False, False, False]) for s in range(16)]
+    check(kinds[0] == (link.NAK, 0, 5) and kinds[4] == (link.ACK, 0, 4), "NAK only in slot v")
+    check(kinds[1] == (link.ACK, 1, 5) and all(k[1] == s % 4 for s, k in enumerate(kinds)), "VL = slot mod 4")
+
+
+def test_receive_rules():
+    check(link.classify_flit(10, 10) == link.IN_SEQUENCE, "expected flit forwarded")
+    check(link.classify_flit(10, 9) == link.DUPLICATE, "flit behind is a duplicate")
+    check(link.classify_flit(300, 44) == link.DUPLICATE, "256 behind is a duplicate")
+    check(link.classify_flit(300, 43) == link.GAP, "257 behind is ahead")
+    check(link.classify_flit(0, 255) == link.GAP, "255 ahead is a gap")
+    check(link.classify_flit(0, 511) == link.DUPLICATE, "behind across the wrap")
+
+    check(link.link_transition(link.INIT, link.INIT) == (link.INIT_DONE, True), "INIT on INIT clears")
+    check(link.link_transition(link.INIT, link.UP) == (link.INIT, False), "INIT ignores UP")
+    check(link.link_transition(link.INIT_DONE, link.INIT) == (link.INIT_DONE, False), "INIT_DONE keeps on INIT")
+    check(link.link_transition(link.INIT_DONE, link.UP) == (link.UP, False), "INIT_DONE to UP")
+    check(link.link_transition(link.UP, link.INIT) == (link.INIT_DONE, True), "UP clears on INIT")
+    check(link.link_transition(link.UP, link.INIT_DONE) == (link.UP, False), "UP keeps on INIT_DONE")
+
+    check(link.unspent_credits(5, 250) == 11, "unspent credits modulo 256")
+    check(link.clear_request(128, 100, 20) == 8, "clear request counts pending credits")
+    check(link.clear_request(128, 100, 40) == 0, "no request beyond the window")
+
+
+def test_rollback():
+    # failed codeword, then a back-to-back codeword failed by rollback
+    receiver = link.Receiver()
+    first = receiver.start_codeword()
+    for seq in (0, 1, 2):
+        receiver.check_slot(first, 0, seq)
+    second = receiver.start_codeword()
+    receiver.check_slot(second, 0, 3)
+    check(not receiver.accept(first, decoder_good=False, forced=False, next_codeword=second),
+          "failed codeword rolls back")
+    check(receiver.tentative == [0] * 4 and receiver.nak == [True] * 4, "rollback to committed, NAK on all")
+    check(not receiver.check_slot(second, 1, 0), "hold until the next codeword")
+    check(not receiver.accept(second, decoder_good=True, forced=False), "victim fails")
+    check(receiver.tentative == [0] * 4, "victim alone causes no rollback")
+
+    third = receiver.start_codeword()
+    for seq in (0, 1):
+        check(receiver.check_slot(third, 0, seq), "replayed flit %d forwarded" % seq)
+    receiver.check_slot(third, 0, 3)
+    check(receiver.accept(third, decoder_good=True, forced=False), "good codeword commits")
+    check(receiver.committed[0] == 2 and receiver.nak[0], "commit to 2, gap keeps NAK")
+    check(all(receiver.nak[1:]), "NAK repeats on VLs whose expected flit has not come")
+
+
+def test_transmit_rules():
+    check(link.ack_valid(10, 20, 9) and link.ack_valid(10, 20, 19), "ACK window ends")
+    check(not link.ack_valid(10, 20, 8) and not link.ack_valid(10, 20, 20), "ACK outside the window")
+    check(link.nak_action(10, 20, 20, 9) == "dropped", "NAK below the window")
+    check(link.nak_action(10, 20, 20, 20) == "ignored", "NAK of next_seq ignored")
+    check(link.nak_action(10, 20, 15, 15) == "ignored", "NAK of the staged next_seq ignored")
+    check(link.nak_action(10, 20, 20, 12) == "replay", "NAK in the window replays")
+    check(link.nak_action(500, 4, 4, 510) == "replay", "NAK across the wrap")
+    check(link.credit_available(3, 250) == 9, "credit available modulo 256")
+    check(link.window_room(300, 44) == 0, "window of 256 full")
+    check(link.egress_ready(10, 5, 0, 3, 4, 1, False, True, True), "ready with credit and room")
+    check(not link.egress_ready(10, 5, 0, 3, 5, 1, False, True, True), "credit covers queued and in flight")
+    check(not link.egress_ready(10, 5, 0, 3, 0, 1, True, True, True), "no new flit during a replay")
+    check(not link.egress_ready(10, 5, 0, 3, 0, 1, False, True, False), "no flit before the peer is up")
+
+
+def main():
+    generator = random.Random(1)
+    test_field()
+    test_generator()
+    test_round_trips(generator)
+    test_edges()
+    test_s14(generator)
+    test_tags()
+    test_receive_rules()
+    test_rollback()
+    test_transmit_rules()
+    print("%d passed, %d failed" % (results["passed"], results["failed"]))
+    return 1 if results["failed"] else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
