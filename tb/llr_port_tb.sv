@@ -323,6 +323,7 @@ module llr_port_tb;
     port_read(0, 'h10, value);
     if (value !== 32'd100)
       report.error($sformatf("INIT_WINDOW reads %h after writing 100", value));
+    check_port_registers(0);
     peer[0].interval = 17;
     bring_up(active, 3000);
     check_initial_credits();

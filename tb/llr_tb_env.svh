@@ -335,6 +335,42 @@ task automatic check_counters(bit [PORTS-1:0] mask);
 endtask
 
 // ---------------------------------------------------------------
+// Port register map: read-write, read-only and unmapped words
+// ---------------------------------------------------------------
+task automatic check_port_registers(int p);
+  logic [31:0] value;
+  logic [31:0] earlier;
+  port_write(p, 'h11, 32'hC3A5_5A3C);
+  port_read(p, 'h11, value);
+  if (value !== 32'hC3A5_5A3C)
+    report.fatal($sformatf("port %0d SCRATCH reads %h, C3A55A3C written", p, value));
+  port_write(p, 'h11, 32'h3C5A_A5C3);
+  port_read(p, 'h11, value);
+  if (value !== 32'h3C5A_A5C3)
+    report.fatal($sformatf("port %0d SCRATCH reads %h, 3C5AA5C3 written", p, value));
+  port_write(p, 'h10, 32'h0000_01F0);
+  port_read(p, 'h10, value);
+  if (value !== 32'h0000_00F0)
+    report.fatal($sformatf("port %0d INIT_WINDOW reads %h after writing 1F0, 8 bits F0 expected", p, value));
+  port_write(p, 'h10, init_window[p]);
+  port_read(p, 'h10, value);
+  if (int'(value) != init_window[p])
+    report.fatal($sformatf("port %0d INIT_WINDOW reads %h, %0d written", p, value, init_window[p]));
+  port_read(p, 'h01, earlier);
+  port_write(p, 'h01, ~earlier);
+  port_read(p, 'h01, value);
+  if (value !== earlier)
+    report.fatal($sformatf("port %0d CW_GOOD changed from %h to %h on a write", p, earlier, value));
+  port_write(p, 'h0C, 32'hFFFF_FFFF);
+  port_read(p, 'h0C, value);
+  if (value !== 0)
+    report.fatal($sformatf("port %0d unmapped word 0C reads %h", p, value));
+  port_read(p, 'h1F, value);
+  if (value !== 0)
+    report.fatal($sformatf("port %0d unmapped word 1F reads %h", p, value));
+endtask
+
+// ---------------------------------------------------------------
 // Figures of the sustained workload
 // ---------------------------------------------------------------
 task automatic print_figures(longint start, longint stop, int decoded_start [PORTS], bit [PORTS-1:0] mask);
@@ -497,10 +533,10 @@ task automatic run_starve();
         rate_before[p]  = rate;
         continue;
       end
-      $display("port %0d: egress flits in %0.3f of the slots (%0.3f before), ingress %0.3f flits per cycle (%0.3f before)",
+      $display("port %0d: egress flits in %0.3f of the slots (%0.3f earlier), ingress %0.3f flits per cycle (%0.3f earlier)",
                p, share, share_before[p], rate, rate_before[p]);
       if (share < 0.9 * share_before[p])
-        report.error($sformatf("port %0d: with VL 2 starved the egress fills %0.3f of the slots, %0.3f before", p, share, share_before[p]));
+        report.error($sformatf("port %0d: with VL 2 starved the egress fills %0.3f of the slots, %0.3f earlier", p, share, share_before[p]));
       if (rate < 0.9 * 16.0 / 17.0)
         report.error($sformatf("port %0d: with VL 2 starved VLs 0, 1, 3 bring %0.3f flits per cycle", p, rate));
       if (peer[p].measure_lanes_flits[2] - received_start[p] > granted_left[p])

@@ -15,6 +15,7 @@ class llr_reg_request;
   bit          done;
   bit          aborted;
   longint      issue_cycle;
+  longint      issue_core_cycle;
 endclass
 
 // Connections of port p
@@ -258,9 +259,10 @@ module llr_tile_tb;
     if (reg_state == 0 && reg_ack === 1'b1 && rcycle >= register_until + 2 && started)
       report.error("reg_ack is 1 without a request");
 
-    // No access completes while the core is in reset
-    if (reg_ack === 1'b1 && !reg_ack_seen && cycle >= core_from + 5 && cycle <= core_until + 4 && started)
-      report.error("reg_ack rises while the core is in reset");
+    // An access raised while the core is in reset completes only after it
+    if (reg_ack === 1'b1 && !reg_ack_seen && reg_state == 1 && reg_current.issue_core_cycle >= core_from
+        && cycle <= core_until + 4 && started)
+      report.error("reg_ack rises for an access raised while the core is in reset");
     reg_ack_seen = reg_ack === 1'b1;
 
     if (in_register_reset) begin
@@ -278,7 +280,8 @@ module llr_tile_tb;
         0: begin
           if (reg_queue.size() > 0) begin
             reg_current             = reg_queue.pop_front();
-            reg_current.issue_cycle = rcycle;
+            reg_current.issue_cycle      = rcycle;
+            reg_current.issue_core_cycle = cycle;
             reg_req   <= 1'b1;
             reg_write <= reg_current.write;
             reg_addr  <= 10'(reg_current.address);
@@ -544,10 +547,45 @@ module llr_tile_tb;
     check_pool(active);
   endtask
 
+  // Top register map
+  task automatic check_top_registers();
+    logic [31:0] value;
+    reg_write_word('h000, 32'h0);
+    reg_read('h000, value);
+    if (value !== ID_VALUE)
+      report.fatal($sformatf("ID reads %h after a write", value));
+    reg_write_word('h008, 32'h0000_0117);
+    reg_read('h008, value);
+    if (value !== 32'h17)
+      report.fatal($sformatf("POOL_RESERVE reads %h after writing 117, 8 bits 17 expected", value));
+    reg_write_word('h008, 32);
+    reg_write_word('h005, 32'h0000_0C10);
+    reg_read('h005, value);
+    if (value !== 32'h410)
+      report.fatal($sformatf("POOL_CAP[1] reads %h after writing C10, 11 bits 410 expected", value));
+    reg_write_word('h005, 1024);
+    reg_read('h00D, value);
+    if (value !== 32'd768)
+      report.fatal($sformatf("POOL_FREE[1] reads %0d with every link down, 768 expected", value));
+    reg_write_word('h00D, 32'h5);
+    reg_read('h00D, value);
+    if (value !== 32'd768)
+      report.fatal($sformatf("POOL_FREE[1] reads %0d after a write, 768 expected", value));
+    reg_read('h002, value);
+    if (value !== 0)
+      report.fatal($sformatf("unmapped word 002 reads %h", value));
+    reg_write_word('h2A5, 32'hFFFF_FFFF);
+    reg_read('h2A5, value);
+    if (value !== 0)
+      report.fatal($sformatf("unmapped word 2A5 reads %h", value));
+    check_port_registers(5);
+  endtask
+
   // Register reset in mid-transfer, then an access in its first cycle
   task automatic run_register_reset();
     logic [31:0] value;
     llr_reg_request request;
+    check_top_registers();
     bring_up(8'b0000_0011, 3000);
 
     reg_write_word('h001, 32'h1234_5678);
