@@ -39,7 +39,7 @@ module llr_ack_unit (
   input  wire [19:0]  crd_gnt,
 
   // settings and counter increments
-  input  wire [8:0]   init_window,
+  input  wire [7:0]   init_window,
   output reg          good_increment,
   output reg          corrected_increment,
   output reg          failed_increment,
@@ -50,6 +50,13 @@ module llr_ack_unit (
   localparam STATE_INIT      = 2'd0;
   localparam STATE_INIT_DONE = 2'd1;
   localparam STATE_UP        = 2'd2;
+
+  // After a core reset every received codeword is ignored for one round
+  // trip of the link, so that codewords the peer sent before it saw this
+  // port's INIT cannot bring up a session the peer then abandons. The
+  // figure allows about 430 cycles of PCS and channel latency each way.
+  localparam LINK_HOLD_CYCLES = 1024;
+  localparam HOLD_BITS        = 11;
 
   genvar v;
 
@@ -125,7 +132,7 @@ module llr_ack_unit (
     end else begin
       if (codeword_start) begin
         codeword_duplicates      <= {4'd0, duplicate};
-        codeword_rollback_failed <= rollback | clear_now;
+        codeword_rollback_failed <= rollback;
       end else if (duplicate) begin
         codeword_duplicates      <= codeword_duplicates + 5'd1;
       end
@@ -138,19 +145,36 @@ module llr_ack_unit (
   // ---------------------------------------------------------------
   // Acceptance
   // ---------------------------------------------------------------
+  reg  [HOLD_BITS-1:0] reset_hold_count;
+  wire                 reset_hold;
+  wire                 acting;
+  wire                 accept_good;
+
+  assign reset_hold = reset_hold_count != LINK_HOLD_CYCLES;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_hold_count <= {HOLD_BITS{1'b0}};
+    end else if (reset_hold) begin
+      reset_hold_count <= reset_hold_count + 1'b1;
+    end
+  end
+
   assign accept       = dec_status_valid;
+  assign acting       = accept & ~reset_hold;
   assign verdict_good = dec_status_good & ~codeword_forced & ~codeword_rollback_failed;
-  assign rollback     = accept & (~dec_status_good | codeword_forced);
+  assign accept_good  = acting & verdict_good;
+  assign rollback     = acting & (~dec_status_good | codeword_forced);
   assign peer_init    = (codeword_peer_state == STATE_INIT) | (codeword_peer_state == 2'd3);
   assign peer_ready   = (codeword_peer_state == STATE_INIT_DONE) | (codeword_peer_state == STATE_UP);
 
-  assign clear_now    = accept & verdict_good &
+  assign clear_now    = accept_good &
                         (((link_state == STATE_INIT) & (codeword_peer_state != STATE_UP)) |
                          ((link_state == STATE_UP) & peer_init));
 
   always @(*) begin
     state_after = link_state;
-    if (accept & verdict_good) begin
+    if (accept_good) begin
       case (link_state)
         STATE_INIT: begin
           if (codeword_peer_state != STATE_UP) begin
@@ -177,7 +201,7 @@ module llr_ack_unit (
   assign status_push   = accept;
   assign status_good   = verdict_good;
   assign session_clear = clear_now;
-  assign tag_apply     = accept & verdict_good & ~clear_now & (state_after == STATE_UP);
+  assign tag_apply     = accept_good & ~clear_now & (state_after == STATE_UP);
   assign peer_up       = peer_seen_up;
 
   always @(posedge clk) begin
@@ -203,16 +227,20 @@ module llr_ack_unit (
   // ---------------------------------------------------------------
   // Per-VL pointers, NAK pending and credits
   // ---------------------------------------------------------------
+  // Credit counters follow an acceptance one cycle later.
   reg  [19:0] grant;
-  wire [8:0]  window;
+  reg         clear_late;
+  wire [7:0]  window;
 
   assign window = init_window;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      grant <= 20'd0;
+      grant      <= 20'd0;
+      clear_late <= 1'b0;
     end else begin
-      grant <= crd_gnt;
+      grant      <= crd_gnt;
+      clear_late <= clear_now;
     end
   end
 
@@ -222,7 +250,7 @@ module llr_ack_unit (
       wire        gap_here;
       wire        credit_here;
       wire [4:0]  grant_here;
-      wire [4:0]  used;
+      reg  [4:0]  used;
       reg  [10:0] unspent;
       reg  [7:0]  advertised;
       reg  [9:0]  demand;
@@ -230,7 +258,7 @@ module llr_ack_unit (
       wire [11:0] unspent_grown;
       wire [10:0] unspent_next;
       wire [11:0] covered;
-      wire [9:0]  refill;
+      wire [8:0]  refill;
       wire [9:0]  demand_added;
       wire [10:0] demand_total;
       wire [4:0]  request_now;
@@ -277,7 +305,7 @@ module llr_ack_unit (
           if (forward_here) begin
             tentative[v] <= tentative[v] + 9'd1;
           end
-          if (accept & verdict_good) begin
+          if (accept_good) begin
             committed[v] <= tentative[v];
             nak_flag[v]  <= codeword_gap[v] | (nak_flag[v] & (tentative[v] == committed[v]));
           end
@@ -287,28 +315,29 @@ module llr_ack_unit (
       // Unspent credits of the peer are kept across a session clear; the
       // pool is asked only for what the window lacks beyond them and
       // beyond requests still outstanding.
-      assign used          = (accept & verdict_good) ? codeword_forwarded[v] : 5'd0;
       assign unspent_grown = {1'b0, unspent} + {7'd0, grant_here};
       assign unspent_next  = (unspent_grown < {7'd0, used}) ? 11'd0 : unspent_grown[10:0] - {6'd0, used};
       assign covered       = {1'b0, unspent_next} + {1'b0, outstanding};
-      assign refill        = (clear_now & (covered < {3'd0, window})) ? ({1'b0, window} - covered[9:0]) : 10'd0;
-      assign demand_added  = {5'd0, used} + refill;
+      assign refill        = (clear_late & (covered < {4'd0, window})) ? ({1'b0, window} - covered[8:0]) : 9'd0;
+      assign demand_added  = {5'd0, used} + {1'b0, refill};
       assign request_now   = (demand > 10'd16) ? 5'd16 : demand[4:0];
       assign demand_total  = {1'b0, demand} - {6'd0, request_now} + {1'b0, demand_added};
 
       always @(posedge clk) begin
         if (!rst_n) begin
+          used        <= 5'd0;
           unspent     <= 11'd0;
           advertised  <= 8'd0;
           demand      <= 10'd0;
           outstanding <= 11'd0;
           crd_req[5 * v +: 5] <= 5'd0;
         end else begin
+          used        <= accept_good ? codeword_forwarded[v] : 5'd0;
           unspent     <= unspent_next;
           demand      <= demand_total[10] ? 10'h3ff : demand_total[9:0];
           outstanding <= outstanding + {1'b0, demand_added} - {6'd0, grant_here};
           crd_req[5 * v +: 5] <= request_now;
-          if (clear_now) begin
+          if (clear_late) begin
             advertised <= unspent_next[7:0];
           end else begin
             advertised <= advertised + {3'd0, grant_here};
@@ -340,11 +369,11 @@ module llr_ack_unit (
   // ---------------------------------------------------------------
   // Counter increments
   // ---------------------------------------------------------------
-  // Every codeword counts once: failed by the decoder or by a rollback,
-  // else forced, else corrected or good.
+  // Every codeword counts once: forced, else failed by the decoder or by a
+  // rollback, else corrected or good.
   wire failed_class;
 
-  assign failed_class = ~dec_status_good | codeword_rollback_failed;
+  assign failed_class = ~codeword_forced & (~dec_status_good | codeword_rollback_failed);
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -355,10 +384,10 @@ module llr_ack_unit (
       duplicate_increment <= 5'd0;
     end else begin
       failed_increment    <= accept & failed_class;
-      forced_increment    <= accept & ~failed_class & codeword_forced;
+      forced_increment    <= accept & codeword_forced;
       corrected_increment <= accept & verdict_good & dec_status_corrected;
       good_increment      <= accept & verdict_good & ~dec_status_corrected;
-      duplicate_increment <= (accept & verdict_good) ? codeword_duplicates : 5'd0;
+      duplicate_increment <= accept_good ? codeword_duplicates : 5'd0;
     end
   end
 

@@ -15,18 +15,18 @@ module llr_egress_queue (
 
   // link and credit state
   input  wire         link_up,
+  input  wire         new_flits_allowed,
   input  wire         replay_busy,
   input  wire         session_clear,
   input  wire         credit_apply,
   input  wire [31:0]  credit_total,
   input  wire [35:0]  window_used,
 
-  // transmit slot
-  input  wire         pull,
-  input  wire [1:0]   shown_kind,
-  input  wire [1:0]   shown_vl,
+  // slot pulled in the cycle before
+  input  wire [1:0]   pulled_kind,
+  input  wire [1:0]   pulled_vl,
 
-  // queue head and the entry behind it
+  // queue head and the entry behind it, without a pulled flit
   output wire         head_valid,
   output wire [1:0]   head_vl,
   output wire [127:0] head_flit,
@@ -81,15 +81,18 @@ module llr_egress_queue (
   wire       push;
   wire [2:0] count_after_pop;
 
-  assign pop             = pull & (shown_kind == KIND_NEW) & (count != 3'd0);
-  assign push            = in_valid & ((count != DEPTH) | pop);
+  // A session clear empties the queue, and a flit that arrives while the
+  // link is not UP was offered under the old session's ready: both are
+  // dropped, with the flits the clear leaves unacknowledged.
+  assign pop             = (pulled_kind == KIND_NEW) & (count != 3'd0);
+  assign push            = in_valid & link_up & ~session_clear & ((count != DEPTH) | pop);
   assign count_after_pop = count - {2'd0, pop};
 
   always @(posedge clk) begin
     if (!rst_n) begin
       count <= 3'd0;
     end else begin
-      count <= count_after_pop + {2'd0, push};
+      count <= session_clear ? 3'd0 : count_after_pop + {2'd0, push};
     end
   end
 
@@ -143,12 +146,12 @@ module llr_egress_queue (
   assign entry_vl[DEPTH]   = 2'd0;
   assign entry_flit[DEPTH] = 128'd0;
 
-  assign head_valid   = count != 3'd0;
-  assign head_vl      = entry_vl[0];
-  assign head_flit    = entry_flit[0];
-  assign second_valid = count > 3'd1;
-  assign second_vl    = entry_vl[1];
-  assign second_flit  = entry_flit[1];
+  assign head_valid   = count_after_pop != 3'd0;
+  assign head_vl      = pop ? entry_vl[1] : entry_vl[0];
+  assign head_flit    = pop ? entry_flit[1] : entry_flit[0];
+  assign second_valid = count_after_pop > 3'd1;
+  assign second_vl    = pop ? entry_vl[2] : entry_vl[1];
+  assign second_flit  = pop ? entry_flit[2] : entry_flit[1];
 
   // ---------------------------------------------------------------
   // Ready: credits, window room and queue room for flits in flight
@@ -186,8 +189,10 @@ module llr_egress_queue (
       always @(posedge clk) begin
         if (!rst_n) begin
           queued <= 3'd0;
+        end else if (session_clear) begin
+          queued <= 3'd0;
         end else begin
-          queued <= queued + {2'd0, push & (in_vl == v)} - {2'd0, pop & (head_vl == v)};
+          queued <= queued + {2'd0, push & (in_vl == v)} - {2'd0, pop & (entry_vl[0] == v)};
         end
       end
 
@@ -202,7 +207,7 @@ module llr_egress_queue (
           if (credit_apply) begin
             peer_total <= credit_total[8 * v +: 8];
           end
-          if (pop & (shown_vl == v)) begin
+          if (pop & (pulled_vl == v)) begin
             sent <= sent + 8'd1;
           end
         end
@@ -212,7 +217,7 @@ module llr_egress_queue (
       assign flight       = {2'd0, xbe_ready[v]} + {2'd0, ready_delay_one[v]} + {2'd0, ready_delay_two[v]} + {2'd0, in_valid & (in_vl == v)};
       assign needed       = {1'b0, queued} + {1'b0, flight} + 4'd1;
       assign window_after = {1'b0, window_used[9 * v +: 9]} + {6'd0, needed};
-      assign ready_next   = link_up & ~replay_busy &
+      assign ready_next   = new_flits_allowed & ~replay_busy &
                             (({1'b0, count} + {1'b0, flight_total}) < 4'd4) &
                             ({4'd0, needed} <= available) &
                             (window_after <= 10'd256);

@@ -16,9 +16,9 @@ module llr_port (
 
   // PCS transmit
   input  wire         pcs_tx_ready,
-  output wire         pcs_tx_valid,
-  output wire         pcs_tx_sof,
-  output wire [159:0] pcs_tx_data,
+  output reg          pcs_tx_valid,
+  output reg          pcs_tx_sof,
+  output reg  [159:0] pcs_tx_data,
 
   // crossbar ingress
   output wire         xbi_valid,
@@ -52,6 +52,27 @@ module llr_port (
   assign scan_out = 4'd0;
 
   // ---------------------------------------------------------------
+  // Reset, one register per unit
+  // ---------------------------------------------------------------
+  // The reset input arrives late from the top and fans out to thousands
+  // of registers, so each unit takes it through a register of its own. The
+  // register bus keeps the input itself, so that a request in the first
+  // cycle after reset is taken.
+  reg decoder_rst_n;
+  reg receive_rst_n;
+  reg transmit_rst_n;
+  reg egress_rst_n;
+  reg replay_rst_n;
+
+  always @(posedge clk) begin
+    decoder_rst_n  <= rst_n;
+    receive_rst_n  <= rst_n;
+    transmit_rst_n <= rst_n;
+    egress_rst_n   <= rst_n;
+    replay_rst_n   <= rst_n;
+  end
+
+  // ---------------------------------------------------------------
   // Decoder
   // ---------------------------------------------------------------
   wire         dec_valid;
@@ -63,7 +84,7 @@ module llr_port (
 
   llr_decoder u_decoder (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (decoder_rst_n),
     .scan_en              (scan_en),
     .pcs_rx_valid         (pcs_rx_valid),
     .pcs_rx_sof           (pcs_rx_sof),
@@ -94,7 +115,7 @@ module llr_port (
   wire         session_clear;
   wire         credit_apply;
   wire [31:0]  credit_total;
-  wire [8:0]   init_window;
+  wire [7:0]   init_window;
   wire         good_increment;
   wire         corrected_increment;
   wire         failed_increment;
@@ -103,7 +124,7 @@ module llr_port (
 
   llr_ack_unit u_ack (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (receive_rst_n),
     .dec_valid            (dec_valid),
     .dec_index            (dec_index),
     .dec_tag              (dec_data[159:128]),
@@ -138,7 +159,7 @@ module llr_port (
 
   llr_xbi_out u_xbi (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (receive_rst_n),
     .scan_en         (scan_en),
     .codeword_start  (codeword_start),
     .forward_request (forward_request),
@@ -159,10 +180,10 @@ module llr_port (
   // ---------------------------------------------------------------
   // Transmit side
   // ---------------------------------------------------------------
-  wire         pull;
-  wire [1:0]   shown_kind;
-  wire [1:0]   shown_vl;
-  wire [8:0]   shown_sequence;
+  wire [1:0]   pulled_kind;
+  wire [1:0]   pulled_vl;
+  wire [8:0]   pulled_sequence;
+  reg  [127:0] pulled_flit;
   wire [35:0]  next_sequence;
   wire [35:0]  window_used;
   wire [3:0]   staged_ready;
@@ -186,24 +207,31 @@ module llr_port (
   wire [1:0]   second_vl;
   wire [127:0] second_flit;
   wire         nak_sent_increment;
+  wire         link_up;
   wire         new_flits_allowed;
+  wire         pull;
+  wire         hold_sof;
+  wire [159:0] hold_data;
+  wire         advance_sof;
+  wire [159:0] advance_data;
 
-  assign new_flits_allowed = (link_state == 2'd2) & peer_up;
+  // New flits wait for a good codeword of the peer in UP.
+  assign link_up           = link_state == 2'd2;
+  assign new_flits_allowed = link_up & peer_up;
 
   llr_replay_store u_replay (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (replay_rst_n),
     .scan_en              (scan_en),
     .dec_valid            (dec_valid),
     .dec_index            (dec_index),
     .dec_tag              (dec_data[159:128]),
     .tag_apply            (tag_apply),
     .session_clear        (session_clear),
-    .pull                 (pull),
-    .shown_kind           (shown_kind),
-    .shown_vl             (shown_vl),
-    .shown_sequence       (shown_sequence),
-    .shown_flit           (pcs_tx_data[127:0]),
+    .pulled_kind          (pulled_kind),
+    .pulled_vl            (pulled_vl),
+    .pulled_sequence      (pulled_sequence),
+    .pulled_flit          (pulled_flit),
     .next_sequence        (next_sequence),
     .window_used          (window_used),
     .staged_ready         (staged_ready),
@@ -224,21 +252,21 @@ module llr_port (
 
   llr_egress_queue u_egress (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (egress_rst_n),
     .scan_en       (scan_en),
     .xbe_valid     (xbe_valid),
     .xbe_vl        (xbe_vl),
     .xbe_flit      (xbe_flit),
     .xbe_ready     (xbe_ready),
-    .link_up       (new_flits_allowed),
+    .link_up           (link_up),
+    .new_flits_allowed (new_flits_allowed),
     .replay_busy   (replay_busy),
     .session_clear (session_clear),
     .credit_apply  (credit_apply),
     .credit_total  (credit_total),
     .window_used   (window_used),
-    .pull          (pull),
-    .shown_kind    (shown_kind),
-    .shown_vl      (shown_vl),
+    .pulled_kind   (pulled_kind),
+    .pulled_vl     (pulled_vl),
     .head_valid    (head_valid),
     .head_vl       (head_vl),
     .head_flit     (head_flit),
@@ -249,13 +277,15 @@ module llr_port (
 
   llr_tx_framer u_framer (
     .clk                  (clk),
-    .rst_n                (rst_n),
-    .pcs_tx_ready         (pcs_tx_ready),
-    .pcs_tx_valid         (pcs_tx_valid),
-    .pcs_tx_sof           (pcs_tx_sof),
-    .pcs_tx_data          (pcs_tx_data),
+    .rst_n                (transmit_rst_n),
+    .pull                 (pull),
+    .hold_sof             (hold_sof),
+    .hold_data            (hold_data),
+    .advance_sof          (advance_sof),
+    .advance_data         (advance_data),
     .link_state           (link_state),
     .new_flits_allowed    (new_flits_allowed),
+    .session_clear        (session_clear),
     .committed_expected   (committed_expected),
     .nak_pending          (nak_pending),
     .credit_advertised    (credit_advertised),
@@ -277,12 +307,35 @@ module llr_port (
     .second_vl            (second_vl),
     .second_flit          (second_flit),
     .next_sequence        (next_sequence),
-    .pull                 (pull),
-    .shown_kind           (shown_kind),
-    .shown_vl             (shown_vl),
-    .shown_sequence       (shown_sequence),
+    .pulled_kind          (pulled_kind),
+    .pulled_vl            (pulled_vl),
+    .pulled_sequence      (pulled_sequence),
     .nak_codeword_sent    (nak_sent_increment)
   );
+
+  // PCS transmit registers. The pull input arrives late in the cycle, so
+  // it drives only the select between the framer's two candidates, which
+  // the unit boundary keeps apart from the logic that forms them.
+  assign pull = pcs_tx_ready & pcs_tx_valid;
+
+  always @(posedge clk) begin
+    if (!transmit_rst_n) begin
+      pcs_tx_valid <= 1'b0;
+      pcs_tx_sof   <= 1'b0;
+    end else begin
+      pcs_tx_valid <= 1'b1;
+      pcs_tx_sof   <= pull ? advance_sof : hold_sof;
+    end
+  end
+
+  always @(posedge clk) begin
+    pcs_tx_data <= pull ? advance_data : hold_data;
+  end
+
+  // pulled flit, written into its bank in the next cycle
+  always @(posedge clk) begin
+    pulled_flit <= pcs_tx_data[127:0];
+  end
 
   // ---------------------------------------------------------------
   // Registers

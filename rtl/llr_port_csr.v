@@ -27,7 +27,7 @@ module llr_port_csr (
   input  wire [2:0]  nak_ignored_increment,
 
   // settings
-  output reg  [8:0]  init_window
+  output reg  [7:0]  init_window
 );
 
   localparam ADDR_LINK_STATE      = 5'h00;
@@ -42,11 +42,21 @@ module llr_port_csr (
   localparam ADDR_NAK_IGNORED     = 5'h09;
   localparam ADDR_INIT_WINDOW     = 5'h10;
   localparam ADDR_SCRATCH         = 5'h11;
-  localparam INIT_WINDOW_RESET    = 9'd128;
+  localparam INIT_WINDOW_RESET    = 8'd128;
 
   // ---------------------------------------------------------------
   // Request register
   // ---------------------------------------------------------------
+  // The request register takes the reset input itself, so that a request
+  // in the first cycle after reset is taken; the rest of the unit takes a
+  // registered copy, one cycle later, which keeps the late reset input off
+  // the counters and the read multiplexer.
+  reg unit_rst_n;
+
+  always @(posedge clk) begin
+    unit_rst_n <= rst_n;
+  end
+
   reg        request;
   reg        request_write;
   reg [4:0]  request_addr;
@@ -81,7 +91,7 @@ module llr_port_csr (
   reg [31:0] scratch;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       cw_good        <= 32'd0;
       cw_corrected   <= 32'd0;
       cw_failed      <= 32'd0;
@@ -112,12 +122,12 @@ module llr_port_csr (
   assign write_strobe = request & request_write;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       init_window <= INIT_WINDOW_RESET;
       scratch     <= 32'd0;
     end else if (write_strobe) begin
       if (request_addr == ADDR_INIT_WINDOW) begin
-        init_window <= request_wdata[8:0];
+        init_window <= request_wdata[7:0];
       end
       if (request_addr == ADDR_SCRATCH) begin
         scratch <= request_wdata;
@@ -142,14 +152,14 @@ module llr_port_csr (
       ADDR_NAK_SENT:       read_value = nak_sent;
       ADDR_NAK_ACCEPTED:   read_value = nak_accepted;
       ADDR_NAK_IGNORED:    read_value = nak_ignored;
-      ADDR_INIT_WINDOW:    read_value = {23'd0, init_window};
+      ADDR_INIT_WINDOW:    read_value = {24'd0, init_window};
       ADDR_SCRATCH:        read_value = scratch;
       default:             read_value = 32'd0;
     endcase
   end
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       csr_ack   <= 1'b0;
       csr_rdata <= 32'd0;
     end else begin

@@ -16,18 +16,17 @@ module llr_replay_store (
   input  wire         tag_apply,
   input  wire         session_clear,
 
-  // transmit slot
-  input  wire         pull,
-  input  wire [1:0]   shown_kind,
-  input  wire [1:0]   shown_vl,
-  input  wire [8:0]   shown_sequence,
-  input  wire [127:0] shown_flit,
+  // slot pulled in the cycle before
+  input  wire [1:0]   pulled_kind,
+  input  wire [1:0]   pulled_vl,
+  input  wire [8:0]   pulled_sequence,
+  input  wire [127:0] pulled_flit,
 
-  // pointers
+  // pointers, counting a pulled new flit
   output wire [35:0]  next_sequence,
   output wire [35:0]  window_used,
 
-  // replay candidates
+  // replay candidates, without a pulled flit
   output wire [3:0]   staged_ready,
   output wire [511:0] staged_flit,
   output wire [35:0]  staged_sequence,
@@ -85,7 +84,10 @@ module llr_replay_store (
   reg        replay_active[0:3];
   reg  [8:0] replay_next  [0:3];
 
+  wire [8:0]  unwritten [0:3];
+  wire [8:0]  next_after [0:3];
   wire [3:0]  stage_read;
+  wire [3:0]  stage_cancel;
   wire [3:0]  start_now;
   wire [3:0]  ack_drop;
   wire [3:0]  nak_drop;
@@ -101,15 +103,14 @@ module llr_replay_store (
   wire flush;
   wire fifo_pop;
 
-  assign flush    = (|start_now) | session_clear;
-  assign fifo_pop = pull & (shown_kind == KIND_FIFO) & (fifo_count != 2'd0);
+  assign fifo_pop = (pulled_kind == KIND_FIFO) & (count != 2'd0);
 
   // ---------------------------------------------------------------
   // Bank access: staging read, write buffer, new write, replay read
   // ---------------------------------------------------------------
   reg         buffer_valid;
   reg  [1:0]  buffer_vl;
-  reg  [7:0]  buffer_seq;
+  reg  [8:0]  buffer_seq;
   reg  [127:0] buffer_flit;
 
   reg         read_sync;
@@ -138,7 +139,7 @@ module llr_replay_store (
 
       assign stage_read[v]   = slot_valid & (dec_index == v) & tag_is_nak;
       assign buffer_write[v] = buffer_valid & (buffer_vl == v) & ~stage_read[v];
-      assign direct_want[v]  = pull & (shown_kind == KIND_NEW) & (shown_vl == v);
+      assign direct_want[v]  = (pulled_kind == KIND_NEW) & (pulled_vl == v);
       assign direct_write[v] = direct_want[v] & ~stage_read[v] & ~buffer_write[v];
       assign bank_free[v]    = ~stage_read[v] & ~buffer_write[v] & ~direct_want[v];
       assign replay_read[v]  = read_issue & (read_vl == v);
@@ -146,10 +147,10 @@ module llr_replay_store (
       assign bank_enable  = stage_read[v] | buffer_write[v] | direct_write[v] | replay_read[v];
       assign bank_write   = buffer_write[v] | direct_write[v];
       assign bank_address = stage_read[v]   ? tag_number[7:0] :
-                            buffer_write[v] ? buffer_seq :
-                            direct_write[v] ? shown_sequence[7:0] :
+                            buffer_write[v] ? buffer_seq[7:0] :
+                            direct_write[v] ? pulled_sequence[7:0] :
                                               read_ptr[7:0];
-      assign bank_data    = buffer_write[v] ? buffer_flit : shown_flit;
+      assign bank_data    = buffer_write[v] ? buffer_flit : pulled_flit;
 
       llr_ram_256x64 u_low (
         .clk        (clk),
@@ -180,13 +181,13 @@ module llr_replay_store (
     if (!rst_n) begin
       buffer_valid <= 1'b0;
       buffer_vl    <= 2'd0;
-      buffer_seq   <= 8'd0;
+      buffer_seq   <= 9'd0;
     end else if (session_clear) begin
       buffer_valid <= 1'b0;
     end else if (buffer_load) begin
       buffer_valid <= 1'b1;
-      buffer_vl    <= shown_vl;
-      buffer_seq   <= shown_sequence[7:0];
+      buffer_vl    <= pulled_vl;
+      buffer_seq   <= pulled_sequence;
     end else if (|buffer_write) begin
       buffer_valid <= 1'b0;
     end
@@ -202,7 +203,7 @@ module llr_replay_store (
   );
 
   always @(posedge buffer_clk) begin
-    buffer_flit <= shown_flit;
+    buffer_flit <= pulled_flit;
   end
 
   // ---------------------------------------------------------------
@@ -218,11 +219,18 @@ module llr_replay_store (
       wire [8:0] nak_offset;
       wire [8:0] stage_offset;
       wire       slot_here;
+      wire [8:0] unwritten_here;
       wire       stage_enable;
       wire       stage_clk;
       reg  [127:0] staging;
 
       assign slot_here = slot_valid & (dec_index[1:0] == v);
+
+      // Lowest number of the VL not yet in its bank: a flit waits in the
+      // buffer, or was pulled in the cycle before and is not written while
+      // the staging read holds the bank.
+      assign unwritten_here = (buffer_valid & (buffer_vl == v)) ? buffer_seq : next_seq[v];
+      assign unwritten[v]   = unwritten_here;
 
       // acknowledge captures of the codeword
       always @(posedge clk) begin
@@ -245,15 +253,18 @@ module llr_replay_store (
         end else if (stage_read[v]) begin
           nak_seen[v]     <= 1'b1;
           nak_number[v]   <= tag_number;
-          nak_snapshot[v] <= next_seq[v];
+          nak_snapshot[v] <= unwritten[v];
         end else if (codeword_start) begin
           nak_seen[v]     <= 1'b0;
         end
       end
 
-      // The staged flit of a replay not yet sent is kept: a staging read
-      // meeting it is not loaded, and its acknowledge is then ignored.
-      assign stage_enable = stage_pending[v] & ~stage_send[v];
+      // A staging read may land while the staged flit of the codeword
+      // before still waits for its slot. With the same number the data is
+      // the same; with another number that staged flit is dropped, since
+      // the peer's newer NAK shows it holds that flit already.
+      assign stage_enable = stage_pending[v];
+      assign stage_cancel[v] = stage_pending[v] & stage_send[v] & (nak_number[v] != send_seq[v]);
 
       always @(posedge clk) begin
         if (!rst_n) begin
@@ -262,7 +273,7 @@ module llr_replay_store (
         end else begin
           stage_pending[v] <= stage_read[v];
           if (stage_pending[v]) begin
-            stage_loaded[v] <= ~stage_send[v];
+            stage_loaded[v] <= 1'b1;
           end else if (codeword_start) begin
             stage_loaded[v] <= 1'b0;
           end
@@ -308,12 +319,12 @@ module llr_replay_store (
       assign nak_ignore[v] = pre_nak_valid[v] & ~pre_nak_go[v];
 
       assign window_used[9 * v +: 9]   = used;
-      assign next_sequence[9 * v +: 9] = next_seq[v];
+      assign next_sequence[9 * v +: 9] = next_after[v];
 
       // ack pointer and next sequence number
-      assign new_pull[v]    = pull & (shown_kind == KIND_NEW) & (shown_vl == v);
-      assign staged_pull[v] = pull & (shown_kind == KIND_STAGED) & (shown_vl == v) & stage_send[v];
-      assign fifo_pull[v]   = fifo_pop & (shown_vl == v);
+      assign new_pull[v]    = (pulled_kind == KIND_NEW) & (pulled_vl == v);
+      assign staged_pull[v] = (pulled_kind == KIND_STAGED) & (pulled_vl == v) & stage_send[v];
+      assign fifo_pull[v]   = fifo_pop & (pulled_vl == v);
 
       always @(posedge clk) begin
         if (!rst_n) begin
@@ -335,7 +346,8 @@ module llr_replay_store (
       end
 
       // replay of this VL
-      assign replay_left[v] = replay_active[v] & (replay_next[v] != next_seq[v]);
+      assign next_after[v]  = next_seq[v] + {8'd0, new_pull[v]};
+      assign replay_left[v] = replay_active[v] & (replay_next[v] != next_after[v]);
 
       always @(posedge clk) begin
         if (!rst_n) begin
@@ -353,18 +365,18 @@ module llr_replay_store (
           replay_active[v] <= 1'b1;
           replay_next[v]   <= nak_number[v] + 9'd1;
         end else begin
-          if (staged_pull[v]) begin
+          if (staged_pull[v] | stage_cancel[v]) begin
             stage_send[v] <= 1'b0;
           end
           if (fifo_pull[v]) begin
-            replay_next[v] <= shown_sequence + 9'd1;
-          end else if (replay_active[v] & (replay_next[v] == next_seq[v])) begin
+            replay_next[v] <= pulled_sequence + 9'd1;
+          end else if (~replay_left[v]) begin
             replay_active[v] <= 1'b0;
           end
         end
       end
 
-      assign staged_ready[v]            = stage_send[v] | start_now[v];
+      assign staged_ready[v]            = (stage_send[v] & ~staged_pull[v]) | start_now[v];
       assign staged_sequence[9 * v +: 9] = start_now[v] ? nak_number[v] : send_seq[v];
     end
   endgenerate
@@ -372,7 +384,7 @@ module llr_replay_store (
   assign staged_flit = staging_data;
 
   // ---------------------------------------------------------------
-  // Replay reads, lowest VL first
+  // Replay reads, one VL to its end, then the lowest VL left
   // ---------------------------------------------------------------
   reg [1:0] current_vl;
   reg       current_valid;
@@ -393,9 +405,11 @@ module llr_replay_store (
     end
   end
 
-  assign read_room  = ({1'b0, fifo_count} + {2'd0, inflight_valid}) < 3'd2;
-  assign read_issue = read_sync & current_valid & (current_vl == read_vl) &
-                      (read_ptr != next_seq[read_vl]) & read_room &
+  // A restart of the VL being read drops what was read ahead of it.
+  assign flush      = session_clear | (read_sync & start_now[read_vl]);
+  assign read_room  = ({1'b0, count} + {2'd0, inflight_valid}) < 3'd2;
+  assign read_issue = read_sync & replay_left[read_vl] &
+                      (read_ptr != next_after[read_vl]) & read_room &
                       bank_free[read_vl] & ~flush;
 
   always @(posedge clk) begin
@@ -405,10 +419,12 @@ module llr_replay_store (
       read_ptr  <= 9'd0;
     end else if (flush) begin
       read_sync <= 1'b0;
-    end else if (~read_sync | (current_vl != read_vl)) begin
+    end else if (~read_sync) begin
       read_sync <= current_valid;
       read_vl   <= current_vl;
       read_ptr  <= replay_next[current_vl];
+    end else if (~replay_left[read_vl]) begin
+      read_sync <= 1'b0;
     end else if (read_issue) begin
       read_ptr  <= read_ptr + 9'd1;
     end
@@ -512,15 +528,15 @@ module llr_replay_store (
     second_flit <= read_flit;
   end
 
-  assign fifo_count           = count;
-  assign fifo_head_flit       = head_flit;
-  assign fifo_head_vl         = head_vl;
-  assign fifo_head_sequence   = head_seq;
+  assign fifo_count           = count - {1'b0, fifo_pop};
+  assign fifo_head_flit       = fifo_pop ? second_flit : head_flit;
+  assign fifo_head_vl         = fifo_pop ? second_vl : head_vl;
+  assign fifo_head_sequence   = fifo_pop ? second_seq : head_seq;
   assign fifo_second_flit     = second_flit;
   assign fifo_second_vl       = second_vl;
   assign fifo_second_sequence = second_seq;
 
-  assign replay_busy = (|staged_ready) |
+  assign replay_busy = stage_send[0] | stage_send[1] | stage_send[2] | stage_send[3] | (|start_now) |
                        replay_active[0] | replay_active[1] | replay_active[2] | replay_active[3] |
                        (count != 2'd0) | inflight_valid;
 

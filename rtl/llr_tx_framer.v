@@ -6,15 +6,17 @@ module llr_tx_framer (
   input  wire         clk,
   input  wire         rst_n,
 
-  // PCS transmit
-  input  wire         pcs_tx_ready,
-  output reg          pcs_tx_valid,
-  output reg          pcs_tx_sof,
-  output reg  [159:0] pcs_tx_data,
+  // pull of the shown slot, and the two candidates for the next cycle
+  input  wire         pull,
+  output wire         hold_sof,
+  output wire [159:0] hold_data,
+  output wire         advance_sof,
+  output wire [159:0] advance_data,
 
   // receive-side state for the tags
   input  wire [1:0]   link_state,
   input  wire         new_flits_allowed,
+  input  wire         session_clear,
   input  wire [35:0]  committed_expected,
   input  wire [3:0]   nak_pending,
   input  wire [31:0]  credit_advertised,
@@ -41,11 +43,10 @@ module llr_tx_framer (
   input  wire [127:0] second_flit,
   input  wire [35:0]  next_sequence,
 
-  // shown slot
-  output wire         pull,
-  output reg  [1:0]   shown_kind,
-  output reg  [1:0]   shown_vl,
-  output reg  [8:0]   shown_sequence,
+  // slot pulled in the cycle before
+  output reg  [1:0]   pulled_kind,
+  output reg  [1:0]   pulled_vl,
+  output reg  [8:0]   pulled_sequence,
 
   // counter increment
   output reg          nak_codeword_sent
@@ -60,43 +61,80 @@ module llr_tx_framer (
   genvar k;
 
   reg  [4:0] slot;
+  reg  [1:0] shown_kind;
+  reg  [1:0] shown_vl;
+  reg  [8:0] shown_sequence;
+  reg        shown_nak;
 
-  assign pull = pcs_tx_ready & pcs_tx_valid;
+  // ---------------------------------------------------------------
+  // Flit sources
+  // ---------------------------------------------------------------
+  // Sources 0 to 3 are the staged first flits of VL 0 to 3, 4 and 5 the
+  // replay FIFO's head and second entry, 6 and 7 the egress queue's.
+  localparam SOURCES = 8;
+
+  wire [127:0] source_flit [0:SOURCES-1];
+  wire [1:0]   source_vl   [0:SOURCES-1];
+  wire [8:0]   source_seq  [0:SOURCES-1];
+
+  genvar i;
+
+  generate
+    for (i = 0; i < 4; i = i + 1) begin : g_staged_source
+      assign source_flit[i] = staged_flit[128 * i +: 128];
+      assign source_vl[i]   = i;
+      assign source_seq[i]  = staged_sequence[9 * i +: 9];
+    end
+  endgenerate
+
+  assign source_flit[4] = fifo_head_flit;
+  assign source_vl[4]   = fifo_head_vl;
+  assign source_seq[4]  = fifo_head_sequence;
+  assign source_flit[5] = fifo_second_flit;
+  assign source_vl[5]   = fifo_second_vl;
+  assign source_seq[5]  = fifo_second_sequence;
+  assign source_flit[6] = head_flit;
+  assign source_vl[6]   = head_vl;
+  assign source_seq[6]  = next_sequence[9 * head_vl +: 9];
+  assign source_flit[7] = second_flit;
+  assign source_vl[7]   = second_vl;
+  assign source_seq[7]  = next_sequence[9 * second_vl +: 9] + {8'd0, second_vl == head_vl};
 
   // ---------------------------------------------------------------
   // Candidates: 0 keeps the shown slot, 1 is the slot after a pull
   // ---------------------------------------------------------------
-  wire [4:0]   candidate_slot  [0:1];
-  wire [159:0] candidate_data  [0:1];
-  wire [1:0]   candidate_kind  [0:1];
-  wire [1:0]   candidate_vl    [0:1];
-  wire [8:0]   candidate_seq   [0:1];
+  wire [4:0]   candidate_slot    [0:1];
+  wire         candidate_control [0:1];
+  wire [7:0]   candidate_select  [0:1];
+  wire [1:0]   candidate_kind    [0:1];
+  wire [19:0]  candidate_ack     [0:1];
+  wire [1:0]   candidate_vl      [0:1];
+  wire [8:0]   candidate_seq     [0:1];
+  wire [159:0] candidate_data    [0:1];
 
   generate
     for (k = 0; k < 2; k = k + 1) begin : g_candidate
-      wire [4:0]   slot_index;
-      wire [3:0]   staged_left;
-      wire         consumed_staged;
-      wire         consumed_fifo;
-      wire         consumed_new;
-      wire         fifo_valid;
-      wire [127:0] fifo_flit;
-      wire [1:0]   fifo_vl;
-      wire [8:0]   fifo_seq;
-      wire         new_valid;
-      wire [127:0] new_flit;
-      wire [1:0]   new_vl;
-      wire [8:0]   new_seq;
-      wire [1:0]   ack_vl;
-      wire         ack_nak;
-      wire [8:0]   expected;
-      wire [8:0]   ack_number;
-      wire [7:0]   credit;
-      reg  [1:0]   staged_vl;
-      reg  [1:0]   kind;
+      wire [4:0] slot_index;
+      wire       consumed_staged;
+      wire       consumed_fifo;
+      wire       consumed_new;
+      wire [3:0] staged_left;
+      wire [3:0] staged_first;
+      wire       fifo_valid;
+      wire       new_valid;
+      wire       flit_slot;
+      wire       take_staged;
+      wire       take_fifo;
+      wire       take_new;
+      wire [1:0] ack_vl;
+      wire       ack_nak;
+      wire [8:0] expected;
+      wire [8:0] ack_number;
+      wire [7:0] credit;
+      reg  [127:0] flit;
       reg  [1:0]   flit_vl;
       reg  [8:0]   flit_seq;
-      reg  [127:0] flit;
+      integer      source;
 
       if (k == 0) begin : g_hold
         assign slot_index      = slot;
@@ -110,60 +148,30 @@ module llr_tx_framer (
         assign consumed_new    = shown_kind == KIND_NEW;
       end
 
-      // replay sources: staged first flits by VL, then the FIFO
-      assign staged_left = staged_ready & ~({3'd0, consumed_staged} << shown_vl);
-
-      always @(*) begin
-        if (staged_left[0]) begin
-          staged_vl = 2'd0;
-        end else if (staged_left[1]) begin
-          staged_vl = 2'd1;
-        end else if (staged_left[2]) begin
-          staged_vl = 2'd2;
-        end else begin
-          staged_vl = 2'd3;
-        end
-      end
-
-      assign fifo_valid = consumed_fifo ? (fifo_count == 2'd2) : (fifo_count != 2'd0);
-      assign fifo_flit  = consumed_fifo ? fifo_second_flit : fifo_head_flit;
-      assign fifo_vl    = consumed_fifo ? fifo_second_vl : fifo_head_vl;
-      assign fifo_seq   = consumed_fifo ? fifo_second_sequence : fifo_head_sequence;
+      // replay first: staged first flits by VL, then the FIFO
+      assign staged_left  = staged_ready & ~({3'd0, consumed_staged} << shown_vl);
+      assign staged_first = staged_left & ~{staged_left[2:0], 1'b0} & ~{staged_left[1:0], 2'b0} & ~{staged_left[0], 3'b0};
+      assign fifo_valid   = consumed_fifo ? (fifo_count == 2'd2) : (fifo_count != 2'd0);
 
       // new flits pause during a replay
-      assign new_valid = new_flits_allowed & ~replay_busy & (consumed_new ? second_valid : head_valid);
-      assign new_flit  = consumed_new ? second_flit : head_flit;
-      assign new_vl    = consumed_new ? second_vl : head_vl;
-      assign new_seq   = next_sequence[9 * new_vl +: 9] + {8'd0, consumed_new & (shown_vl == new_vl)};
+      assign new_valid    = new_flits_allowed & ~replay_busy & (consumed_new ? second_valid : head_valid);
 
-      always @(*) begin
-        if (slot_index == CONTROL_SLOT) begin
-          kind     = KIND_NONE;
-          flit_vl  = 2'd0;
-          flit_seq = 9'd0;
-          flit     = {118'd0, 8'd0, link_state};
-        end else if (|staged_left) begin
-          kind     = KIND_STAGED;
-          flit_vl  = staged_vl;
-          flit_seq = staged_sequence[9 * staged_vl +: 9];
-          flit     = staged_flit[128 * staged_vl +: 128];
-        end else if (fifo_valid) begin
-          kind     = KIND_FIFO;
-          flit_vl  = fifo_vl;
-          flit_seq = fifo_seq;
-          flit     = fifo_flit;
-        end else if (new_valid) begin
-          kind     = KIND_NEW;
-          flit_vl  = new_vl;
-          flit_seq = new_seq;
-          flit     = new_flit;
-        end else begin
-          kind     = KIND_NONE;
-          flit_vl  = 2'd0;
-          flit_seq = 9'd0;
-          flit     = 128'd0;
-        end
-      end
+      // From the cycle after a session clear no slot carries a flit of the
+      // old session.
+      assign flit_slot    = (slot_index != CONTROL_SLOT) & ~session_clear;
+      assign take_staged  = flit_slot & (|staged_left);
+      assign take_fifo    = flit_slot & ~(|staged_left) & fifo_valid;
+      assign take_new     = flit_slot & ~(|staged_left) & ~fifo_valid & new_valid;
+
+      assign candidate_select[k] = {take_new & consumed_new,
+                                    take_new & ~consumed_new,
+                                    take_fifo & consumed_fifo,
+                                    take_fifo & ~consumed_fifo,
+                                    staged_first & {4{take_staged}}};
+      assign candidate_kind[k]   = take_staged ? KIND_STAGED :
+                                   take_fifo   ? KIND_FIFO :
+                                   take_new    ? KIND_NEW :
+                                                 KIND_NONE;
 
       // acknowledge and credit fields of VL (slot mod 4)
       assign ack_vl     = slot_index[1:0];
@@ -172,48 +180,86 @@ module llr_tx_framer (
       assign ack_number = ack_nak ? expected : expected - 9'd1;
       assign credit     = credit_advertised[8 * ack_vl +: 8];
 
-      assign candidate_slot[k] = slot_index;
-      assign candidate_kind[k] = kind;
-      assign candidate_vl[k]   = flit_vl;
-      assign candidate_seq[k]  = flit_seq;
-      assign candidate_data[k] = (slot_index == CONTROL_SLOT) ?
-                                 {32'd0, flit} :
-                                 {credit, ack_nak, ack_vl, ack_number, kind != KIND_NONE, flit_vl, flit_seq, flit};
+      // one-hot flit multiplexer
+      always @(*) begin
+        flit     = 128'd0;
+        flit_vl  = 2'd0;
+        flit_seq = 9'd0;
+        for (source = 0; source < SOURCES; source = source + 1) begin
+          flit     = flit | (source_flit[source] & {128{candidate_select[k][source]}});
+          flit_vl  = flit_vl | (source_vl[source] & {2{candidate_select[k][source]}});
+          flit_seq = flit_seq | (source_seq[source] & {9{candidate_select[k][source]}});
+        end
+      end
+
+      assign candidate_slot[k]    = slot_index;
+      assign candidate_control[k] = slot_index == CONTROL_SLOT;
+      assign candidate_ack[k]     = {credit, ack_nak, ack_vl, ack_number} & {20{slot_index != CONTROL_SLOT}};
+      assign candidate_vl[k]      = flit_vl;
+      assign candidate_seq[k]     = flit_seq;
+      assign candidate_data[k]    = candidate_control[k] ?
+                                    {150'd0, 8'd0, link_state} :
+                                    {candidate_ack[k], |candidate_select[k], flit_vl, flit_seq, flit};
     end
   endgenerate
 
+  assign hold_sof     = candidate_slot[0] == 5'd0;
+  assign hold_data    = candidate_data[0];
+  assign advance_sof  = candidate_slot[1] == 5'd0;
+  assign advance_data = candidate_data[1];
+
   // ---------------------------------------------------------------
-  // Output register
+  // Shown slot
   // ---------------------------------------------------------------
+  // The slot on the PCS output registers of the partition, which take
+  // the advance candidate on a pull and the hold candidate otherwise.
   always @(posedge clk) begin
     if (!rst_n) begin
-      pcs_tx_valid   <= 1'b0;
-      pcs_tx_sof     <= 1'b0;
       slot           <= 5'd0;
       shown_kind     <= KIND_NONE;
       shown_vl       <= 2'd0;
       shown_sequence <= 9'd0;
+      shown_nak      <= 1'b0;
     end else if (pull) begin
-      pcs_tx_valid   <= 1'b1;
-      pcs_tx_sof     <= candidate_slot[1] == 5'd0;
       slot           <= candidate_slot[1];
       shown_kind     <= candidate_kind[1];
       shown_vl       <= candidate_vl[1];
       shown_sequence <= candidate_seq[1];
+      shown_nak      <= candidate_ack[1][11];
     end else begin
-      pcs_tx_valid   <= 1'b1;
-      pcs_tx_sof     <= candidate_slot[0] == 5'd0;
       shown_kind     <= candidate_kind[0];
       shown_vl       <= candidate_vl[0];
       shown_sequence <= candidate_seq[0];
+      shown_nak      <= candidate_ack[0][11];
     end
   end
 
+  // ---------------------------------------------------------------
+  // Pulled slot, acted on in the next cycle
+  // ---------------------------------------------------------------
+  // The late pull input only selects the next slot; queues, pointers and
+  // the replay banks see the pulled slot one cycle later, and the views
+  // they offer already leave it out. A slot pulled as a session clears
+  // counts for neither session.
+  reg pulled;
+  reg pulled_nak;
+  reg pulled_control;
+
   always @(posedge clk) begin
-    if (pull) begin
-      pcs_tx_data <= candidate_data[1];
+    if (!rst_n) begin
+      pulled          <= 1'b0;
+      pulled_kind     <= KIND_NONE;
+      pulled_vl       <= 2'd0;
+      pulled_sequence <= 9'd0;
+      pulled_nak      <= 1'b0;
+      pulled_control  <= 1'b0;
     end else begin
-      pcs_tx_data <= candidate_data[0];
+      pulled          <= pull;
+      pulled_kind     <= (pull & ~session_clear) ? shown_kind : KIND_NONE;
+      pulled_vl       <= shown_vl;
+      pulled_sequence <= shown_sequence;
+      pulled_nak      <= shown_nak & (slot < 5'd4);
+      pulled_control  <= slot == CONTROL_SLOT;
     end
   end
 
@@ -226,12 +272,12 @@ module llr_tx_framer (
     if (!rst_n) begin
       nak_in_codeword   <= 1'b0;
       nak_codeword_sent <= 1'b0;
-    end else if (pull & (slot == CONTROL_SLOT)) begin
+    end else if (pulled & pulled_control) begin
       nak_in_codeword   <= 1'b0;
       nak_codeword_sent <= nak_in_codeword;
     end else begin
       nak_codeword_sent <= 1'b0;
-      if (pull & (slot < 5'd4) & pcs_tx_data[151]) begin
+      if (pulled & pulled_nak) begin
         nak_in_codeword <= 1'b1;
       end
     end

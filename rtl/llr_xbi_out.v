@@ -154,8 +154,8 @@ module llr_xbi_out (
   // ---------------------------------------------------------------
   // Flit beat
   // ---------------------------------------------------------------
-  // With a status in the beat the identifier names the status's codeword;
-  // a flit riding with it belongs to the other identifier.
+  // With a flit in the beat the identifier names the flit's codeword; a
+  // status riding with it is for the other identifier.
   always @(posedge clk) begin
     if (!rst_n) begin
       xbi_valid <= 1'b0;
@@ -164,7 +164,7 @@ module llr_xbi_out (
     end else begin
       xbi_valid <= beat_flit;
       xbi_vl    <= forward_vl;
-      xbi_cw_id <= head_valid_next ? head_id_next : flit_id;
+      xbi_cw_id <= beat_flit ? flit_id : head_id_next;
     end
   end
 

@@ -399,13 +399,13 @@ module llr_port_link_tb;
           xbi_ready[p] <= !(ready_drops_on && random_below(50) == 0);
           if (xbi_ready[p] && xbi_valid[p]) begin
             int flit_id;
-            flit_id = xbi_cw_valid[p] ? int'(!xbi_cw_id[p]) : int'(xbi_cw_id[p]);
+            flit_id = int'(xbi_cw_id[p]);
             staged_flit[flit_id].push_back(xbi_flit[p]);
             staged_vl[flit_id].push_back(xbi_vl[p]);
           end
           if (xbi_ready[p] && xbi_cw_valid[p]) begin
             int status_id;
-            status_id = int'(xbi_cw_id[p]);
+            status_id = xbi_valid[p] ? int'(!xbi_cw_id[p]) : int'(xbi_cw_id[p]);
             if (staged_flit[status_id].size() == 0) begin
               $display("ERROR port %0d: status for codeword %0d without flits", p, status_id);
               errors++;
@@ -481,8 +481,8 @@ module llr_port_link_tb;
       errors++;
     end
 
-    // link start
-    repeat (600) @(posedge clk);
+    // link start, after the hold that follows a core reset
+    repeat (1700) @(posedge clk);
     for (int i = 0; i < PORTS; i++) begin
       csr_access(i, 1'b0, 5'h00, 32'd0, value);
       $display("port %0d link state %0d at cycle %0d", i, value, cycle);
