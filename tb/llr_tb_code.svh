@@ -45,10 +45,6 @@ class llr_tb_report;
     errors++;
     $display("ERROR cycle %0d: %s", cycle, text);
   endfunction
-
-  function void note(string text);
-    $display("NOTE  cycle %0d: %s", cycle, text);
-  endfunction
 endclass
 
 // ---------------------------------------------------------------

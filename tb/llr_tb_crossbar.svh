@@ -52,7 +52,6 @@ class llr_crossbar_port;
   bit [3:0]     want_mask;
   int           priority_start;
   logic [127:0] egress_flit[4];
-  int           offered;
 
   function new(int port_number, llr_rs_code code_handle, llr_tb_report report_handle, llr_link_peer peer_handle, longint seed, int offset, bit tile_slice);
     port          = port_number;
@@ -83,7 +82,6 @@ class llr_crossbar_port;
     egress_budget  = -1;
     want_mask      = 0;
     priority_start = 0;
-    offered        = 0;
     for (int v = 0; v < 4; v++) begin
       xb_next[v]     = 0;
       occupancy[v]   = 0;
@@ -168,6 +166,8 @@ class llr_crossbar_port;
       return;
     end
     source = staging[id][0].source;
+    if (source != null)
+      source.resolved = 1;
     if (trace)
       $display("trace port %0d cycle %0d: status %0d for the codeword sent at %0d", port, beat_cycle, good,
                source == null ? -1 : source.sof);
@@ -222,6 +222,8 @@ class llr_crossbar_port;
         resolve(beat_cycle, (valid && !old_identifier) ? 1 - int'(id) : int'(id), good);
       if (valid) begin
         source        = attribute(beat_cycle, lane, flit, slot);
+        if (source != null && source.resolved && exact_timing)
+          report.error($sformatf("port %0d: flit at cycle %0d after the status of its codeword sent at %0d", port, beat_cycle, source.sof));
         staged        = new();
         staged.flit   = flit;
         staged.lane   = lane;
@@ -270,6 +272,14 @@ class llr_crossbar_port;
       stall_gap  = random.range(0, 30);
       ready      = 0;
     end
+    else if (stall_mode == 4) begin
+      // Two cycles low right after the last flit slot of a codeword
+      source = peer.find_by_timing(cycle - 1, flit_offset, slot);
+      if (source != null && slot == 15) begin
+        stall_left = 1;
+        ready      = 0;
+      end
+    end
     else if (stall_mode == 3 && random.percent(10)) begin
       stall_left = random.range(1, 4) - 1;
       ready      = 0;
@@ -292,7 +302,6 @@ class llr_crossbar_port;
       egress_next[lane]++;
       peer.egress_offered[lane] = egress_next[lane];
       egress_flit[lane]         = code.flit(1, port, lane, egress_next[lane]);
-      offered++;
       if (egress_budget > 0)
         egress_budget--;
     end

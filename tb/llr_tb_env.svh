@@ -266,6 +266,15 @@ task automatic drain(bit [PORTS-1:0] mask, int limit);
     if (mask[p] && !port_drained(p, why))
       report.fatal($sformatf("port %0d not drained after %0d cycles: %s", p, limit, why));
 
+  // Traffic of the run
+  for (int p = 0; p < PORTS; p++)
+    if (mask[p])
+      $display("port %0d: %0d codewords sent, %0d received (%0d taken as lost), flits %0d in and %0d out, %0d replayed out, %0d duplicates, %0d good and %0d failed statuses, %0d beats dropped",
+               p, peer[p].codewords_sent, peer[p].codewords_received, peer[p].codewords_lost,
+               xbar[p].committed[0] + xbar[p].committed[1] + xbar[p].committed[2] + xbar[p].committed[3],
+               peer[p].flits_received, peer[p].replays_seen, peer[p].duplicates_received,
+               xbar[p].statuses_good, xbar[p].statuses_failed, xbar[p].dropped_beats);
+
   // Every flit toward the port delivered once
   for (int p = 0; p < PORTS; p++)
     if (mask[p])
@@ -455,8 +464,8 @@ task automatic run_failures();
     peer[p].interval = 17;
   bring_up(active, 3000);
 
-  // A failed codeword, then a good one continuing VL 0 at the shortest interval
-  set_traffic(active, 4'h1, 0, 0, 0);
+  // A failed codeword, then a good one continuing VLs 0 and 1 at the shortest interval
+  set_traffic(active, 4'h3, 0, 0, 0);
   for (int p = 0; p < PORTS; p++)
     for (int k = 0; k < 12; k++)
       peer[p].schedule_failure(4);
@@ -468,11 +477,15 @@ task automatic run_failures();
     peer[p].corrupt_tags = 1;
   wait_cycles(800);
 
-  // Failures at a set rate with correctable codewords and losses
-  for (int p = 0; p < PORTS; p++)
-    peer[p].corrupt_tags = 0;
+  // Failures at a set rate with correctable codewords and losses, intervals of 17 to 19 cycles
+  for (int p = 0; p < PORTS; p++) begin
+    peer[p].corrupt_tags    = 0;
+    peer[p].interval_jitter = 2;
+  end
   set_traffic(active, 4'hF, 20, 8, 4);
   wait_cycles(800);
+  for (int p = 0; p < PORTS; p++)
+    peer[p].interval_jitter = 0;
 
   drain(active, 4000);
   check_counters(active);
@@ -581,6 +594,19 @@ task automatic run_protocol();
   end
   bring_up(active, 3000);
   wait_cycles(300);
+
+  // Repeated NAKs of VL 0 with the PCS pulling every cycle: replays carry the data first sent
+  set_traffic(active, 4'h1, 0, 0, 12);
+  for (int p = 0; p < PORTS; p++) begin
+    peer[p].pull_idle_percent = 0;
+    peer[p].worst_pull        = 0;
+  end
+  wait_cycles(700);
+  for (int p = 0; p < PORTS; p++) begin
+    peer[p].loss_percent      = 0;
+    peer[p].pull_idle_percent = 30;
+    peer[p].worst_pull        = 1;
+  end
   protocol_reset_case();
   drain(active, 6000);
   check_pool(active);

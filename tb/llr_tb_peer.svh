@@ -13,6 +13,7 @@ class llr_sent_codeword;
   int               error_count;
   int               control;
   bit               dropped;
+  bit               resolved;
   bit               counted;
   llr_sent_codeword previous;
   bit               slot_valid[16];
@@ -25,6 +26,7 @@ class llr_sent_codeword;
 
   function new();
     dropped  = 0;
+    resolved = 0;
     counted  = 0;
     previous = null;
     nak_mask = 0;

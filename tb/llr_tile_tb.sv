@@ -415,7 +415,7 @@ module llr_tile_tb;
     set_traffic(active, 4'hF, 0, 0, 0);
     wait_cycles(200);
     for (int p = 0; p < PORTS; p++)
-      xbar[p].stall_mode = p < 4 ? 2 : 3;
+      xbar[p].stall_mode = p < 4 ? 2 : (p < 6 ? 3 : 4);
     wait_cycles(2000);
     drain(active, 6000);
     check_counters(active);
