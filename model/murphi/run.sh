@@ -63,6 +63,9 @@ check() {
     states=$(grep -o '[0-9]* states, [0-9]* rules fired' "$log" | tail -1)
     local message
     message=$(grep -A2 'error trace for the error' "$log" | sed -n 3p | sed 's/^[[:space:]]*//')
+    if [ -z "$message" ]; then
+        message=$(grep -m1 'liveness property .* violated' "$log" | sed 's/^[[:space:]]*//')
+    fi
 
     if [ $status -eq 124 ]; then
         echo "FAIL: $name: over $limit s"
