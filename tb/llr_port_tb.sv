@@ -273,6 +273,7 @@ module llr_port_tb;
     reset_from  = cycle + 2;
     reset_until = cycle + 2 + length;
     wait_cycles(length + RESET_SETTLE + 3);
+    wait_link_down(active, 400);
     if (read_after) begin
       while (!request.done)
         @(posedge clk);

@@ -197,6 +197,23 @@ task automatic bring_up(bit [PORTS-1:0] mask, int limit);
   end
 endtask
 
+// The peers see the reset ports send INIT
+task automatic wait_link_down(bit [PORTS-1:0] mask, int limit);
+  bit all_down;
+  longint start;
+  start = cycle;
+  do begin
+    wait_cycles(1);
+    all_down = 1;
+    for (int p = 0; p < PORTS; p++)
+      if (mask[p] && peer[p].enable && peer[p].dut_control != LINK_INIT)
+        all_down = 0;
+  end while (!all_down && cycle - start < limit);
+  for (int p = 0; p < PORTS; p++)
+    if (mask[p] && peer[p].enable && peer[p].dut_control != LINK_INIT)
+      report.fatal($sformatf("port %0d: no INIT seen %0d cycles after the core reset", p, limit));
+endtask
+
 // ---------------------------------------------------------------
 // Traffic profiles
 // ---------------------------------------------------------------
@@ -382,23 +399,24 @@ endtask
 // ---------------------------------------------------------------
 // Figures of the sustained workload
 // ---------------------------------------------------------------
-task automatic print_figures(longint start, longint stop, int decoded_start [PORTS], bit [PORTS-1:0] mask);
+task automatic print_figures(bit [PORTS-1:0] mask);
   real line_gbps;
   real lowest;
   int fec;
   int replay;
-  int decoded;
   lowest = 1.0e9;
   fec    = 0;
   replay = 0;
   for (int p = 0; p < PORTS; p++) begin
     if (!mask[p])
       continue;
-    decoded   = peer[p].tally_clean + peer[p].tally_corrected + peer[p].tally_failed + peer[p].tally_dropped - decoded_start[p];
-    line_gbps = 2720.0 * decoded / ((stop - start) * period_ns);
+    // Codewords decoded over the time between the first and the last of them
+    line_gbps = 0.0;
+    if (peer[p].measure_count > 1)
+      line_gbps = 2720.0 * (peer[p].measure_count - 1) / ((peer[p].measure_last - peer[p].measure_first) * period_ns);
     $display("port %0d: %0d codewords decoded in %0d cycles, %0.2f Gb/s, FEC latency %0d (%0d samples), replay latency %0d (%0d samples)",
-             p, decoded, stop - start, line_gbps, xbar[p].fec_latency_max, xbar[p].fec_latency_count,
-             peer[p].replay_latency_max, peer[p].replay_latency_count);
+             p, peer[p].measure_count, peer[p].measure_last - peer[p].measure_first, line_gbps, xbar[p].fec_latency_max,
+             xbar[p].fec_latency_count, peer[p].replay_latency_max, peer[p].replay_latency_count);
     if (line_gbps < lowest)
       lowest = line_gbps;
     if (xbar[p].fec_latency_max > fec)
@@ -415,10 +433,16 @@ task automatic print_figures(longint start, longint stop, int decoded_start [POR
   $display("FIGURE replay_latency_cycles %0d", replay);
 endtask
 
-task automatic snapshot_decoded(output int decoded [PORTS]);
-  for (int p = 0; p < PORTS; p++)
-    decoded[p] = peer[p].tally_clean + peer[p].tally_corrected + peer[p].tally_failed + peer[p].tally_dropped;
+// Codewords decoded from now for the given number of cycles
+task automatic measure_decoding(int cycles);
+  for (int p = 0; p < PORTS; p++) begin
+    peer[p].measure_from  = cycle;
+    peer[p].measure_to    = cycle + cycles;
+    peer[p].measure_count = 0;
+  end
+  wait_cycles(cycles);
 endtask
+
 
 // ---------------------------------------------------------------
 // End of a run
@@ -439,8 +463,6 @@ endtask
 
 // Sustained workload: every port at the shortest codeword interval
 task automatic run_workload();
-  longint start;
-  int decoded_start [PORTS];
   for (int p = 0; p < PORTS; p++) begin
     peer[p].interval         = 17;
     peer[p].pull_idle_percent = 30;
@@ -449,10 +471,8 @@ task automatic run_workload();
   bring_up(active, 3000);
   set_traffic(active, 4'hF, 15, 3, 5);
   wait_cycles(300);
-  snapshot_decoded(decoded_start);
-  start = cycle;
-  wait_cycles(2400);
-  print_figures(start, cycle, decoded_start, active);
+  measure_decoding(2400);
+  print_figures(active);
   drain(active, 4000);
   check_counters(active);
   check_pool(active);

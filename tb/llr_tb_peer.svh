@@ -181,6 +181,11 @@ class llr_link_peer;
   int       replay_latency_count;
   int       measure_lanes_flits[4];
   longint   count_from;
+  longint   measure_from;
+  longint   measure_to;
+  longint   measure_first;
+  longint   measure_last;
+  int       measure_count;
 
   function new(int port_number, llr_rs_code code_handle, llr_tb_report report_handle, longint seed);
     port     = port_number;
@@ -256,6 +261,11 @@ class llr_link_peer;
     replay_latency_max   = 0;
     replay_latency_count = 0;
     count_from           = 0;
+    measure_from         = 0;
+    measure_to           = 0;
+    measure_first        = 0;
+    measure_last         = 0;
+    measure_count        = 0;
     for (int v = 0; v < 4; v++)
       measure_lanes_flits[v] = 0;
   endfunction
@@ -628,7 +638,8 @@ class llr_link_peer;
           state = LINK_INIT_DONE;
         end
     endcase
-    if (previous_state != LINK_UP || control == LINK_INIT)
+    // Tags and flits count only from UP codewords of the session this peer is in
+    if (previous_state != LINK_UP || state != LINK_UP || control != LINK_UP)
       return;
 
     // Flits
@@ -838,6 +849,13 @@ class llr_link_peer;
     // Acceptance of codewords sent: expected counters, NAK watches
     foreach (history[i])
       if (history[i].sof + ACCEPT_OFFSET == pulled_cycle && !in_reset) begin
+        // Codewords decoded in the measured window
+        if (pulled_cycle >= measure_from && pulled_cycle < measure_to) begin
+          if (measure_count == 0)
+            measure_first = pulled_cycle;
+          measure_last = pulled_cycle;
+          measure_count++;
+        end
         if (history[i].counted) begin
           if (history[i].dropped)
             tally_dropped++;

@@ -387,6 +387,7 @@ module llr_tile_tb;
     core_from  = cycle + 2;
     core_until = cycle + 2 + length;
     wait_cycles(length + 2);
+    wait_link_down(active, 400);
   endtask
 
   // Register reset: rrst_n low for the given number of rclk cycles
@@ -433,7 +434,6 @@ module llr_tile_tb;
   task automatic run_one_vl();
     longint start;
     int committed_start [PORTS];
-    int decoded_start [PORTS];
     real payload_gbps;
     for (int p = 0; p < PORTS; p++) begin
       peer[p].interval          = 17;
@@ -443,18 +443,17 @@ module llr_tile_tb;
     bring_up(active, 3000);
     set_traffic(active, 4'h1, 0, 0, 0);
     wait_cycles(400);
-    snapshot_decoded(decoded_start);
     start = cycle;
     for (int p = 0; p < PORTS; p++)
       committed_start[p] = xbar[p].committed[0];
-    wait_cycles(1500);
+    measure_decoding(1500);
     for (int p = 0; p < PORTS; p++) begin
       payload_gbps = 2720.0 / 16.0 * (xbar[p].committed[0] - committed_start[p]) / ((cycle - start) * period_ns);
       $display("port %0d on VL 0: flits at %0.2f Gb/s of codeword line rate", p, payload_gbps);
       if (payload_gbps < 106.25)
         report.error($sformatf("port %0d: VL 0 flits at %0.2f Gb/s, under 106.25", p, payload_gbps));
     end
-    print_rates(start, cycle, decoded_start, active);
+    print_rates(active);
     drain(active, 4000);
     check_counters(active);
     check_pool(active);
@@ -654,13 +653,13 @@ module llr_tile_tb;
     check_initial_credits(8'b0000_0001);
   endtask
 
-  function automatic void print_rates(longint start, longint stop, int decoded_start [PORTS], bit [PORTS-1:0] mask);
-    int decoded;
+  function automatic void print_rates(bit [PORTS-1:0] mask);
     real line_gbps;
     for (int p = 0; p < PORTS; p++)
       if (mask[p]) begin
-        decoded   = peer[p].tally_clean + peer[p].tally_corrected + peer[p].tally_failed + peer[p].tally_dropped - decoded_start[p];
-        line_gbps = 2720.0 * decoded / ((stop - start) * period_ns);
+        line_gbps = 0.0;
+        if (peer[p].measure_count > 1)
+          line_gbps = 2720.0 * (peer[p].measure_count - 1) / ((peer[p].measure_last - peer[p].measure_first) * period_ns);
         $display("port %0d: rx_line_gbps %0.2f", p, line_gbps);
         if (line_gbps < 106.25)
           report.error($sformatf("port %0d: rx_line_gbps %0.2f under 106.25", p, line_gbps));
