@@ -138,12 +138,26 @@ The PCS neighbour must send codewords as 17 consecutive groups with at least
 17 cycles from sof to sof, fill the parity of every transmitted codeword, and
 discard a partial codeword cut by a core reset. Its transmit pull pattern is
 free, but the replay latency holds only with at most one idle cycle between
-pulls.
+pulls. The PCS and channel together must deliver a codeword to the peer within
+about 430 cycles each way, because after a core reset each port ignores the
+link for 1024 cycles, one round trip at that latency.
 
 7  Known limitations
 ====================
 
-The design is not yet signed off, and the RTL is not frozen. The slot size,
-the tile outline and the spine height are still estimates until the first
-synthesis and the first global route of the tile. The IR-drop figures are
-estimates until sign-off measures them at both levels.
+The design is not yet signed off, and the RTL is not frozen. The limitations
+known now are these:
+
+* The tile outline and the spine height are fixed only when the first global
+  route of the tile has run and the outline joins the limits.
+* The IR-drop figures are estimates until sign-off measures them at both
+  levels.
+* After a core reset a link takes more than 1024 cycles to come UP, because of
+  the reset hold.
+* Under codeword failures a NAK repeats in every codeword until the replayed
+  flit commits, and each accepted repeat restarts the replay, for about one
+  link round trip. After a rollback an idle VL keeps sending NAK(v, CE), which
+  the peer ignores, until a new flit of that VL commits. Both cost bandwidth
+  under failures, not correctness.
+* The rest of a replay after its first flit leaves at up to one flit per two
+  slots.

@@ -166,9 +166,9 @@ first has ``pcs_rx_sof`` = 1. Group c carries symbols 16c to 16c+15, symbol
 any number of cycles. A sof must come at least 17 cycles after the previous
 one, and ``pcs_rx_valid`` must stay 1 for all 17 groups. Otherwise the
 behaviour is not specified. A sof with ``pcs_rx_valid`` = 0 is ignored, and
-so are valid groups after group 16 that do not start with a sof. The first sof
-may come in the first cycle after the partition leaves reset. The receive path
-has no backpressure.
+so are valid groups after group 16 that do not start with a sof. The decoder
+leaves reset one cycle after the partition's ``rst_n`` rises, so the first sof
+may come in the second cycle after it. The receive path has no backpressure.
 
 3.3  PCS transmit
 -----------------
@@ -262,12 +262,14 @@ edge. A return for a port and VL with no credit out is ignored.
 
 Inside the tile, each partition asks the pool for credits on ``crd_req`` and
 receives them on ``crd_gnt``. A request of k credits on VL v in one cycle adds
-k to that port's pending demand on v. The VLs take turns in the arbiter, one
-round per VL every four cycles. In a round the top grants up to 16 credits to
-every port of that VL in the same cycle, while the pool covers them, so a
-grant comes 3 to 6 cycles after the request when the pool has room. A demand
-may be split over several rounds. Every credit requested is granted once, and
-the port adds each grant to its advertised total.
+k to that port's pending demand on v. Each VL has its own arbiter, which runs
+a round every cycle. In a round the top grants up to 16 credits to every port
+of that VL in the same cycle, while the pool covers them, so a demand in cycle
+c is on ``crd_gnt`` in cycle c + 3 when the pool has room. A shortfall is
+offered again two cycles later, and a demand may be split over several rounds.
+Every credit requested is granted once, and the port adds each grant to its
+advertised total. The port requests the credits of an accepted codeword in
+cycle A + 2, at most 16 per VL per cycle.
 
 4  Credits
 ==========
@@ -317,11 +319,14 @@ is a four-phase handshake:
 
 The access crosses to clk and back through two-flop synchronizers, so its
 duration is not fixed. ``reg_ack`` rises about 4 to 6 rclk cycles after
-``reg_req``, and falls on the second rclk edge after ``reg_req`` falls. An access to a port register reaches the partition as
-a one-cycle ``csr_req`` with ``csr_write``, ``csr_addr`` and ``csr_wdata``
-valid in that cycle. The partition answers with exactly one ``csr_ack``, 1 to
-4 cycles later, with ``csr_rdata`` valid in that cycle. The top sends a port
-no new request before the acknowledge of the last.
+``reg_req``, and falls on the second rclk edge after ``reg_req`` falls.
+
+An access to a port register reaches the partition as a one-cycle ``csr_req``
+with ``csr_write``, ``csr_addr`` and ``csr_wdata`` valid in that cycle. The
+partition answers with exactly one ``csr_ack``, 1 to 4 cycles later (2 in this
+design), with ``csr_rdata`` valid in that cycle. The top sends a port no new
+request before the acknowledge of the last. The partition's register bus
+takes a request in the first cycle after its reset.
 
 5.2  Register map
 -----------------
@@ -358,15 +363,16 @@ r        Name                  Type  Bits   Reset   Content
 0x03     CW_FAILED             RO    31:0   0       Codewords failed by the
                                                     decoder or by rollback
 0x04     CW_FORCED             RO    31:0   0       Codewords forced to fail
-0x05     FLIT_DUPLICATE        RO    31:0   0       Duplicate flits dropped
-0x06     ACK_DROPPED           RO    31:0   0       ACKs and NAKs dropped as
-                                                    out of window
-0x07     NAK_SENT_CODEWORDS    RO    31:0   0       Codewords sent with at
-                                                    least one NAK
+0x05     FLIT_DUPLICATE        RO    31:0   0       Duplicate flits in
+                                                    accepted good codewords
+0x06     ACK_DROPPED           RO    31:0   0       Out-of-window ACKs and
+                                                    NAKs
+0x07     NAK_SENT_CODEWORDS    RO    31:0   0       Codewords sent with a NAK
+                                                    in a pulled slot 0 to 3
 0x08     NAK_ACCEPTED          RO    31:0   0       NAKs that started or
                                                     restarted a replay
-0x09     NAK_IGNORED           RO    31:0   0       NAKs ignored as naming an
-                                                    unsent flit
+0x09     NAK_IGNORED           RO    31:0   0       NAKs ignored as naming a
+                                                    flit not yet in its bank
 0x10     INIT_WINDOW           RW    7:0    128     Initial credit window W
 0x11     SCRATCH               RW    31:0   0       Free for software
 =======  ====================  ====  =====  ======  ===========================
@@ -377,8 +383,8 @@ CW_FORCED even when the codeword also failed otherwise. The counters are 32 bits
 an unmapped address completes, a read returns 0 and a write is ignored. A
 write to a read-only register is ignored. POOL_FREE reads POOL_CAP[v] minus
 8 x POOL_RESERVE minus the shared entries out, and 0 when that is negative. It
-reads 768 with the default values from the third cycle after a core reset,
-and follows a grant or a return within 2 to 3 cycles. The addresses 0x002,
+reads 768 with the default values from the second cycle after a core reset.
+It follows a grant one cycle later and a return two cycles later. The addresses 0x002,
 0x003, 0x009 to 0x00B, 0x010 to 0x0FF and 0x200 to 0x3FF are unmapped.
 
 INIT_WINDOW is 8 bits wide, because credit totals are carried modulo 256 and
@@ -421,9 +427,10 @@ A status and a flit in one beat         The flit is codeword C+1's and
                                         crossbar applies the status to C and
                                         stages the flit under C+1.
 A flit beat not taken at the            The flit is dropped, its codeword is
-partition                               forced to fail and CW_FORCED counts.
-                                        A status follows if an earlier flit
-                                        of that codeword was taken.
+partition                               forced to fail, forwards no further
+                                        flit and counts once in CW_FORCED. A
+                                        status follows if an earlier flit of
+                                        that codeword was taken.
 Status queue full when a codeword       The codeword forwards no flit, is
 would forward its first flit            forced to fail and counts. No status
                                         is sent for it.
@@ -436,8 +443,12 @@ NAKs for several VLs in one codeword    First flits in VL order 0 to 3, one
                                         slot each, then the rest of each VL in
                                         turn.
 NAK naming an unsent flit               Ignored and counted in NAK_IGNORED.
-                                        This covers a number equal to next_seq
-                                        now or at the staging read.
+                                        This covers every number not older
+                                        than the lowest one of its VL not yet
+                                        written into its bank at the staging
+                                        read.
+Staging read while a staged flit of     The read loads. A flit of another
+that VL still waits to be sent          number that was waiting is dropped.
 A replay read (staged or during a       A staged read goes first, then the
 replay) and a new-flit write on one     write buffer drains, then a replay
 bank                                    read. A new flit that finds its bank
@@ -449,6 +460,9 @@ Replayed and new flits for one slot     The replayed flit is sent. New
                                         replay has ended.
 A pull and a change of the slot shown   The PCS receives the slot as shown in
 in one cycle                            the pull cycle.
+A pull in the cycle of a session clear  The slot pulled counts for neither
+                                        session. From the next cycle no slot
+                                        carries a flit of the old session.
 Core reset during a register access     The access waits and completes once,
                                         at least 6 clk cycles after the
                                         reset. One whose acknowledge the
@@ -481,6 +495,8 @@ specification, section 2.3.
 Input    Minimum low time        Released inside the tile
 =======  ======================  ===========================================
 rst_n    8 clk cycles (8 ns)     4 or 5 clk cycles after the input rises
+                                 in the top, one cycle later in the
+                                 partitions' decoder and link layer
 rrst_n   4 rclk cycles (20 ns)   2 or 3 rclk cycles after the input rises
 =======  ======================  ===========================================
 
@@ -489,7 +505,10 @@ While the core is in reset, ``pcs*_tx_valid``, ``xbi*_valid``,
 ``pcs*_tx_ready``, ``xbi*_ready``, ``xbe*_valid`` and ``xbc_ret`` are ignored.
 No access completes on the register port. After the reset, every port is in
 link state INIT, the pool is at its capacity and the registers hold their
-reset values. The register front end is not reset by ``rst_n``.
+reset values. Each port then ignores every received codeword for 1024 cycles
+(the reset hold), though it decodes and counts them, so a link takes more than
+1024 cycles to come UP. The core takes a register request from 6 cycles after
+its reset. The register front end is not reset by ``rst_n``.
 
 While the register front end is in reset, ``reg_ack`` is 0 and ``reg_req`` is
 ignored. The core side is not reset by ``rrst_n``. After the reset, the front

@@ -82,8 +82,9 @@ active-low inputs. Each is sampled by a two-flop synchronizer of its own clock
 (``llr_reset_sync``), so the reset is asserted and released synchronously.
 The synchronized core reset then passes two more register stages. The second
 stage has one register for each partition and one for the top's core logic,
-all loaded from the first, so every core register enters and leaves reset in
-the same cycle. Every
+all loaded from the first. Inside the partition every unit except the
+register bus takes the reset through one more register of its own, so the
+decoder and the link layer enter and leave reset one cycle after the top. Every
 register of the design has a synchronous reset or none. Datapath registers
 without reset always sit behind a valid bit that is reset. A clock gate passes
 the clock while its domain is in reset, so gated registers are reset too.
@@ -96,13 +97,14 @@ A reset input must be held low for at least the lengths below.
 =========  =====================  =========================================
 Input      Minimum low time       Derived need
 =========  =====================  =========================================
-rst_n      8 clk cycles (8 ns)    6 cycles
+rst_n      8 clk cycles (8 ns)    7 cycles
 rrst_n     4 rclk cycles (20 ns)  4 cycles
 =========  =====================  =========================================
 
 The need is derived from three terms. First, the reset path inside the tile
-is four clk cycles long for the core (two synchronizer flops and two pipeline
-stages) and two rclk cycles for the register front end. Second, an edge of the
+is five clk cycles long for the core (two synchronizer flops, two pipeline
+stages and the register of each partition unit) and two rclk cycles for the
+register front end. Second, an edge of the
 input that falls inside the first flop's setup and hold window may resolve
 either way, which can cost one cycle at the start of the internal reset.
 Third, logic outside the tile is reset from the same input, and the tile's
@@ -113,8 +115,8 @@ capacity. For the register port, it is the register requester. The worst case
 is outside logic that follows the input with no delay and leaves reset as soon
 as the input rises. The tile's internal reset must then begin at least one
 cycle before the input rises, so the need is the path length plus two cycles.
-That is 6 clk cycles for ``rst_n`` and 4 rclk cycles for ``rrst_n``. The core
-minimum of 8 cycles keeps two cycles of margin.
+That is 7 clk cycles for ``rst_n`` and 4 rclk cycles for ``rrst_n``. The core
+minimum of 8 cycles keeps one cycle of margin.
 
 2.4  What each reset alone does
 -------------------------------
@@ -402,9 +404,9 @@ forwarded until slot 0 of the next codeword whose slot 0 arrives after the
 rollback.
 
 A codeword is forced to fail when a flit's beat is not taken on ``xbi``
-because the ingress slice has no room. It is also forced to fail when the
-status queue is full as it would forward its first flit, and it then forwards
-no flit.
+because the ingress slice has no room, and it then forwards no further flit.
+It is also forced to fail when the status queue is full as it would forward
+its first flit, and it then forwards no flit. Either way it is counted once.
 
 6.3  Counters
 -------------
@@ -421,9 +423,12 @@ CW_CORRECTED                      Codewords accepted after correction
 CW_FAILED                         Codewords failed by the decoder or by
                                   rollback
 CW_FORCED                         Codewords forced to fail
-FLIT_DUPLICATE                    Duplicate flits dropped
-ACK_DROPPED                       ACKs and NAKs dropped as out of window
-NAK_SENT_CODEWORDS                Codewords sent with at least one NAK
+FLIT_DUPLICATE                    Duplicate flits in accepted good
+                                  codewords, added at acceptance
+ACK_DROPPED                       Out-of-window acknowledges, at most one ACK
+                                  and one NAK per VL and codeword
+NAK_SENT_CODEWORDS                Codewords sent with a NAK in a pulled slot
+                                  0 to 3, counted when slot 16 is pulled
 NAK_ACCEPTED                      NAKs that started or restarted a replay
 NAK_IGNORED                       NAKs ignored as naming an unsent flit
 ================================  ============================================
@@ -471,6 +476,14 @@ bank at that number, when it is pulled. Every slot's acknowledge and credit
 fields carry the receive side's committed state at that time (section 5.1).
 Slot 16 carries the control symbol and zero parity.
 
+``pcs_tx_ready`` arrives at the partition up to 650 ps into the cycle (the
+tile's 350 ps and up to 300 ps of top route for ports 6 and 7), so it only
+selects between holding the slot shown and the next slot,
+which is prepared ahead, and sets a one-bit register. Everything else that a
+pull changes (the bank write, next_seq, the credit counters and the egress
+queue) acts from that register in the cycle after the pull. The write buffer
+absorbs the delayed bank write.
+
 7.3  ACK and NAK
 ----------------
 
@@ -481,23 +494,32 @@ acceptance, as follows:
 * ACK(v, n) is valid when n lies in [ack_ptr - 1, next_seq - 1] modulo 512.
   The ack pointer then becomes n + 1.
 * NAK(v, n) is valid when n lies in [ack_ptr, next_seq] modulo 512.
-* A NAK is ignored when n equals next_seq, or equals next_seq as it stood when
-  the staging read for that NAK was made. Either way the flit was unsent when
-  the NAK was formed, and its bank entry holds an older flit.
+* A NAK is ignored when n is not older than the staging snapshot, the lowest
+  sequence number of its VL not yet written into its bank when the staging
+  read was made. A flit pulled in the cycle before the read, or waiting in the
+  write buffer, counts as not yet written. The rule covers n equal to next_seq
+  at the staging read and at acceptance. In each case the bank entry read holds
+  an older flit.
 * Any other valid NAK sets the ack pointer to n and starts a replay of v from n
   to next_seq - 1. New transmission pauses until every replay has ended. A NAK
   that arrives during a replay of the same VL restarts it from its own n.
 * An ACK or NAK that is not valid is dropped and counted.
+* Within one codeword the NAK of a VL is applied before its ACKs, and the ACK
+  checked and applied is the last ACK of that VL in the codeword.
 
 7.4  Staged replay read
 -----------------------
 
 The replay read starts ahead of acceptance. When a provisional NAK tag leaves
 correction (cycle 40 + v for slot v), the named flit is read from its VL bank
-into that VL's staging register, together with next_seq[v] as it stands. There
-are four staging registers of 128 bits. At acceptance, the staged flit moves
-to the transmit output register, where it is shown from A + 1. On a failed
-codeword it is dropped.
+into that VL's staging register, together with the staging snapshot of
+section 7.3. There are four staging registers of 128 bits. A staging read
+always loads. When it names another number than a staged flit of that VL still
+waiting to be sent, the waiting flit is dropped, because the newer NAK shows
+that the peer holds it. At acceptance the staged flit moves to the transmit
+output register, where it is shown from A + 1 when slot A + 1 is a flit slot.
+On a failed codeword it is dropped. The rest of a replay is read up to two
+flits ahead and leaves at up to one flit per two slots.
 
 When one codeword NAKs several VLs, the first flit of each VL is sent in VL
 order 0 to 3, one slot each, and then the rest of each VL in turn. When a NAK
@@ -524,20 +546,22 @@ In INIT_DONE a peer INIT changes nothing. A core reset puts the port in INIT.
 In INIT the port forwards nothing, returns no credit and sends no flit. Flits
 and credits flow only in UP. A session clear is not a rollback, so the
 codeword after a session-clearing codeword is judged on its own. The tags of a
-good codeword are applied only when
-the port is UP after that codeword's state change and the codeword did not
+good codeword are applied only when the port is UP after that codeword's
+state change and the codeword did not
 clear the session, so the tags of INIT and INIT_DONE codewords are ignored.
 
 After a core reset the port holds in INIT and ignores every received codeword
-(control symbol, tags and flits) for a hold time. Without the hold, a stale
+(control symbol, tags and flits, with no rollback and no NP) for 1024 cycles,
+counted from its first cycle out of reset (LINK_HOLD_CYCLES). The codewords
+are still decoded and counted. Without the hold, a stale
 INIT_DONE that the peer sent before it saw the reset lets the reset port join
 the peer's old session (section 15.2, L1). The hold covers one round trip of
 the link: the port's own last codeword out (up to 34 cycles at one idle cycle
 per pull), the PCS and channel to the peer, the peer's decode to acceptance
 (57 cycles) and framing (17), the way back, and the port's own decode (57).
-The hold time and the bound on PCS and channel latency that it assumes are
-not fixed yet. A hold of 1024 cycles would allow a one-way PCS and channel
-latency of about 430 cycles.
+With 1024 cycles, the PCS and channel latency must be at most about 430
+cycles each way, which the specification requires of the PCS neighbour. A link
+therefore takes more than 1024 cycles to come UP after a core reset.
 
 Clearing the session sets every sequence number, ack and replay pointer,
 CE, TE, NP, the credit totals in both directions and FR to 0, so the expected
@@ -552,8 +576,8 @@ nothing from the pool, and U[v] + Q[v] never exceeds W.
 
 A session clear also empties the egress queue, whose flits were reserved
 against the old session's credits. From the cycle after the clear no slot
-carries a flit of the old session, so the first new flit of each VL is sent
-with number 0.
+carries a flit of the old session, and a slot pulled in the clear cycle counts
+for neither session, so the first new flit of each VL is sent with number 0.
 
 9  Replay store
 ===============
@@ -926,8 +950,9 @@ The model's findings are listed below. Each counterexample is a bench run.
        granted, so the crossbar queue overflows. Variants lose a flit or stop
        the link.
      - High
-     - After a core reset the port ignores every received codeword for a
-       hold time of one link round trip (section 8). No rule on the control
+     - After a core reset the port ignores every received codeword for 1024
+       cycles, one link round trip at up to about 430 cycles of PCS and
+       channel latency each way (section 8). No rule on the control
        symbol alone fixes it without an identity that survives the reset.
    * - L2
      - The port goes UP on the peer's INIT_DONE before it has sent INIT_DONE
@@ -1024,8 +1049,8 @@ the status queue and the ordered ingress slice. The transmit side holds the
 staging registers, the write buffer, the bank, the replay reads and the
 framer. Slot c is checked in step c, acceptance A follows the control group
 and is also slot 0 of a back-to-back next codeword, and pointers take their
-new values at A + 1. Both sides pass, the receive side over 1,362,320 states
-in about 50 s and the transmit side over 96,544 states in about 16 s. The
+new values at A + 1. Both sides pass, the receive side over 2,724,640 states
+in about 100 s and the transmit side over 96,544 states in about 16 s. The
 findings are listed below.
 
 .. list-table::
@@ -1074,13 +1099,13 @@ findings are listed below.
      - High
      - Confirmed: the staged next_seq rule (section 7.3).
 
-Writing the pipeline model required the following choices. All but the first
-are adopted by this specification.
+Writing the pipeline model required the following choices, which this
+specification adopts:
 
-* The model toggles the codeword identifier at every codeword start and lets
-  the crossbar resolve a status against its oldest staged codeword. The
-  specification instead toggles the identifier once per codeword with a flit
-  taken, because the crossbar keys its staging buffer by identifier.
+* The identifier toggles once per codeword with a flit taken, and a status
+  that rides with a flit carries the other identifier. A status refers to the
+  oldest codeword that the crossbar has staged, and the crossbar applies a
+  beat's status before that beat's flit.
 * The hold starts at A, with pointers rolled back from A + 1, and ends at
   slot 0 of the first codeword that starts after A. The codeword failed by
   rollback is the one whose slot 0 is checked in cycle A, which exists only
