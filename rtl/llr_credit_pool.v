@@ -108,26 +108,17 @@ module llr_credit_pool (
       reg [2:0] round_pointer;
       reg [7:0] round_total;
 
+      // The round registers need no reset: the counters and grants behind
+      // them are held in reset, and a reset of two cycles clears them.
       always @(posedge clk) begin
-        if (!rst_n) begin
-          for (int port = 0; port < PORTS; port = port + 1) begin
-            round_reserve[port] <= 5'd0;
-            round_shared[port]  <= 5'd0;
-            round_before[port]  <= 7'd0;
-          end
-          round_pointer_sum <= 7'd0;
-          round_pointer     <= 3'd0;
-          round_total       <= 8'd0;
-        end else begin
-          for (int port = 0; port < PORTS; port = port + 1) begin
-            round_reserve[port] <= take_reserve[port];
-            round_shared[port]  <= take_shared[port];
-            round_before[port]  <= sum_before[port];
-          end
-          round_pointer_sum <= pointer_sum;
-          round_pointer     <= pointer;
-          round_total       <= total;
+        for (int port = 0; port < PORTS; port = port + 1) begin
+          round_reserve[port] <= take_reserve[port];
+          round_shared[port]  <= take_shared[port];
+          round_before[port]  <= sum_before[port];
         end
+        round_pointer_sum <= pointer_sum;
+        round_pointer     <= pointer;
+        round_total       <= total;
       end
 
       // ---------------------------------------------------------------
@@ -234,7 +225,6 @@ module llr_credit_pool (
           for (int port = 0; port < PORTS; port = port + 1) begin
             waiting[port]      <= 12'd0;
             reserve_held[port] <= 8'd0;
-            room[port]         <= 5'd0;
             shared_held[port]  <= 11'd0;
           end
           shared_base  <= 13'd0;
@@ -245,7 +235,6 @@ module llr_credit_pool (
           for (int port = 0; port < PORTS; port = port + 1) begin
             waiting[port]      <= waiting[port] + {{5{waiting_change[port][6]}}, waiting_change[port]};
             reserve_held[port] <= reserve_next[port];
-            room[port]         <= room_next[port];
             shared_held[port]  <= shared_held[port] + {6'd0, give_shared[port]} - {10'd0, from_shared[port]};
           end
           shared_base  <= base_next;
@@ -253,6 +242,19 @@ module llr_credit_pool (
           free_clipped <= clipped_next;
           if (short_found) begin
             pointer <= pointer_next;
+          end
+        end
+      end
+
+      // reserve room, reset to cut the loop through stage one
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          for (int port = 0; port < PORTS; port = port + 1) begin
+            room[port] <= 5'd0;
+          end
+        end else begin
+          for (int port = 0; port < PORTS; port = port + 1) begin
+            room[port] <= room_next[port];
           end
         end
       end
