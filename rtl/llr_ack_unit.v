@@ -258,7 +258,7 @@ module llr_ack_unit (
       wire [11:0] unspent_grown;
       wire [10:0] unspent_next;
       wire [11:0] covered;
-      wire [8:0]  refill;
+      reg  [8:0]  refill;
       wire [9:0]  demand_added;
       wire [10:0] demand_total;
       wire [4:0]  request_now;
@@ -313,12 +313,11 @@ module llr_ack_unit (
       end
 
       // Unspent credits of the peer are kept across a session clear; the
-      // pool is asked only for what the window lacks beyond them and
-      // beyond requests still outstanding.
+      // pool is asked, one cycle after the clear, only for what the window
+      // lacks beyond them and beyond requests still outstanding.
       assign unspent_grown = {1'b0, unspent} + {7'd0, grant_here};
       assign unspent_next  = (unspent_grown < {7'd0, used}) ? 11'd0 : unspent_grown[10:0] - {6'd0, used};
-      assign covered       = {1'b0, unspent_next} + {1'b0, outstanding};
-      assign refill        = (clear_late & (covered < {4'd0, window})) ? ({1'b0, window} - covered[8:0]) : 9'd0;
+      assign covered       = {1'b0, unspent} + {1'b0, outstanding};
       assign demand_added  = {5'd0, used} + {1'b0, refill};
       assign request_now   = (demand > 10'd16) ? 5'd16 : demand[4:0];
       assign demand_total  = {1'b0, demand} - {6'd0, request_now} + {1'b0, demand_added};
@@ -326,6 +325,7 @@ module llr_ack_unit (
       always @(posedge clk) begin
         if (!rst_n) begin
           used        <= 5'd0;
+          refill      <= 9'd0;
           unspent     <= 11'd0;
           advertised  <= 8'd0;
           demand      <= 10'd0;
@@ -333,6 +333,7 @@ module llr_ack_unit (
           crd_req[5 * v +: 5] <= 5'd0;
         end else begin
           used        <= accept_good ? codeword_forwarded[v] : 5'd0;
+          refill      <= (clear_late & (covered < {4'd0, window})) ? ({1'b0, window} - covered[8:0]) : 9'd0;
           unspent     <= unspent_next;
           demand      <= demand_total[10] ? 10'h3ff : demand_total[9:0];
           outstanding <= outstanding + {1'b0, demand_added} - {6'd0, grant_here};

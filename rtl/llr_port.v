@@ -185,6 +185,7 @@ module llr_port (
   wire [8:0]   pulled_sequence;
   reg  [127:0] pulled_flit;
   wire [35:0]  next_sequence;
+  wire [35:0]  next_sequence_ahead;
   wire [35:0]  window_used;
   wire [3:0]   staged_ready;
   wire [511:0] staged_flit;
@@ -233,6 +234,7 @@ module llr_port (
     .pulled_sequence      (pulled_sequence),
     .pulled_flit          (pulled_flit),
     .next_sequence        (next_sequence),
+    .next_sequence_ahead  (next_sequence_ahead),
     .window_used          (window_used),
     .staged_ready         (staged_ready),
     .staged_flit          (staged_flit),
@@ -307,6 +309,7 @@ module llr_port (
     .second_vl            (second_vl),
     .second_flit          (second_flit),
     .next_sequence        (next_sequence),
+    .next_sequence_ahead  (next_sequence_ahead),
     .pulled_kind          (pulled_kind),
     .pulled_vl            (pulled_vl),
     .pulled_sequence      (pulled_sequence),

@@ -24,6 +24,7 @@ module llr_replay_store (
 
   // pointers, counting a pulled new flit
   output wire [35:0]  next_sequence,
+  output wire [35:0]  next_sequence_ahead,
   output wire [35:0]  window_used,
 
   // replay candidates, without a pulled flit
@@ -220,6 +221,11 @@ module llr_replay_store (
       wire [8:0] stage_offset;
       wire       slot_here;
       wire [8:0] unwritten_here;
+      wire [8:0] next_seq_next;
+      wire [8:0] ack_ptr_next;
+      reg  [8:0] next_seq_one;
+      reg  [8:0] next_seq_two;
+      reg  [8:0] used_count;
       wire       stage_enable;
       wire       stage_clk;
       reg  [127:0] staging;
@@ -294,7 +300,7 @@ module llr_replay_store (
       assign staging_data[128 * v +: 128] = staging;
 
       // window checks, one cycle ahead of acceptance
-      assign used         = next_seq[v] - ack_ptr[v];
+      assign used         = used_count;
       assign ack_low      = ack_ptr[v] - 9'd1;
       assign ack_offset   = ack_number[v] - ack_low;
       assign nak_offset   = nak_number[v] - ack_ptr[v];
@@ -318,35 +324,42 @@ module llr_replay_store (
       assign nak_accept[v] = pre_nak_go[v];
       assign nak_ignore[v] = pre_nak_valid[v] & ~pre_nak_go[v];
 
-      assign window_used[9 * v +: 9]   = used;
-      assign next_sequence[9 * v +: 9] = next_after[v];
+      assign window_used[9 * v +: 9]         = used;
+      assign next_sequence[9 * v +: 9]       = next_after[v];
+      assign next_sequence_ahead[9 * v +: 9] = new_pull[v] ? next_seq_two : next_seq_one;
 
       // ack pointer and next sequence number
       assign new_pull[v]    = (pulled_kind == KIND_NEW) & (pulled_vl == v);
       assign staged_pull[v] = (pulled_kind == KIND_STAGED) & (pulled_vl == v) & stage_send[v];
       assign fifo_pull[v]   = fifo_pop & (pulled_vl == v);
 
+      // The window in use and the next numbers one and two ahead are kept
+      // in registers of their own, off the paths into the ready and the
+      // slot multiplexer.
+      assign next_seq_next = session_clear ? 9'd0 : next_after[v];
+      assign ack_ptr_next  = session_clear                ? 9'd0 :
+                             (tag_apply & pre_ack_valid[v]) ? ack_number[v] + 9'd1 :
+                             (tag_apply & pre_nak_valid[v]) ? nak_number[v] :
+                                                              ack_ptr[v];
+
       always @(posedge clk) begin
         if (!rst_n) begin
-          next_seq[v] <= 9'd0;
-          ack_ptr[v]  <= 9'd0;
-        end else if (session_clear) begin
-          next_seq[v] <= 9'd0;
-          ack_ptr[v]  <= 9'd0;
+          next_seq[v]  <= 9'd0;
+          next_seq_one <= 9'd1;
+          next_seq_two <= 9'd2;
+          ack_ptr[v]   <= 9'd0;
+          used_count   <= 9'd0;
         end else begin
-          if (new_pull[v]) begin
-            next_seq[v] <= next_seq[v] + 9'd1;
-          end
-          if (tag_apply & pre_ack_valid[v]) begin
-            ack_ptr[v] <= ack_number[v] + 9'd1;
-          end else if (tag_apply & pre_nak_valid[v]) begin
-            ack_ptr[v] <= nak_number[v];
-          end
+          next_seq[v]  <= next_seq_next;
+          next_seq_one <= next_seq_next + 9'd1;
+          next_seq_two <= next_seq_next + 9'd2;
+          ack_ptr[v]   <= ack_ptr_next;
+          used_count   <= next_seq_next - ack_ptr_next;
         end
       end
 
       // replay of this VL
-      assign next_after[v]  = next_seq[v] + {8'd0, new_pull[v]};
+      assign next_after[v]  = new_pull[v] ? next_seq_one : next_seq[v];
       assign replay_left[v] = replay_active[v] & (replay_next[v] != next_after[v]);
 
       always @(posedge clk) begin

@@ -42,6 +42,7 @@ module llr_tx_framer (
   input  wire [1:0]   second_vl,
   input  wire [127:0] second_flit,
   input  wire [35:0]  next_sequence,
+  input  wire [35:0]  next_sequence_ahead,
 
   // slot pulled in the cycle before
   output reg  [1:0]   pulled_kind,
@@ -98,7 +99,7 @@ module llr_tx_framer (
   assign source_seq[6]  = next_sequence[9 * head_vl +: 9];
   assign source_flit[7] = second_flit;
   assign source_vl[7]   = second_vl;
-  assign source_seq[7]  = next_sequence[9 * second_vl +: 9] + {8'd0, second_vl == head_vl};
+  assign source_seq[7]  = (second_vl == head_vl) ? next_sequence_ahead[9 * second_vl +: 9] : next_sequence[9 * second_vl +: 9];
 
   // ---------------------------------------------------------------
   // Candidates: 0 keeps the shown slot, 1 is the slot after a pull

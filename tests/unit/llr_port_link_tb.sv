@@ -30,6 +30,9 @@ module llr_port_link_tb;
   int          replay_measured = 0;
   bit          traffic_on = 1'b1;
   bit          ready_drops_on = 1'b0;
+  bit          reset_test = 1'b0;
+  bit          losses_allowed = 1'b0;
+  logic        port_rst_n [0:1] = '{1'b0, 1'b0};
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -136,6 +139,7 @@ module llr_port_link_tb;
   // offered and delivered flits, by source port and VL
   int offered   [0:PORTS-1][0:3];
   int delivered [0:PORTS-1][0:3];
+  int lost      [0:PORTS-1][0:3];
 
   genvar p;
 
@@ -145,7 +149,7 @@ module llr_port_link_tb;
 
       llr_port dut (
         .clk          (clk),
-        .rst_n        (rst_n),
+        .rst_n        (port_rst_n[p]),
         .scan_en      (1'b0),
         .scan_in      (4'd0),
         .scan_out     (scan_out),
@@ -192,7 +196,7 @@ module llr_port_link_tb;
       int tx_next   [0:3];
 
       always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!port_rst_n[p]) begin
           pcs_tx_ready[p] <= 1'b0;
           slot            <= 0;
           idle_last       <= 1'b0;
@@ -267,7 +271,7 @@ module llr_port_link_tb;
       int           gap_left = 0;
 
       always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!port_rst_n[p]) begin
           pcs_rx_valid[p] <= 1'b0;
           pcs_rx_sof[p]   <= 1'b0;
           pcs_rx_data[p]  <= 160'd0;
@@ -294,7 +298,7 @@ module llr_port_link_tb;
           end else if (random_below(100) == 0) begin
             errors_injected = 2;
           end
-          corrupted = (errors_injected != 0) || ready_drops_on;
+          corrupted = (errors_injected != 0) || ready_drops_on || losses_allowed;
           for (int e = 0; e < errors_injected; e++) begin
             int position;
             position = (e * 34 + random_below(30)) % 272;
@@ -336,13 +340,15 @@ module llr_port_link_tb;
       int         next_vl = 0;
 
       always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!port_rst_n[p]) begin
           ready_tile   <= 4'd0;
           xbe_valid[p] <= 1'b0;
           xbe_vl[p]    <= 2'd0;
           xbe_flit[p]  <= 128'd0;
-          for (int v = 0; v < 4; v++) begin
-            offered[p][v] = 0;
+          if (!losses_allowed) begin
+            for (int v = 0; v < 4; v++) begin
+              offered[p][v] = 0;
+            end
           end
         end else begin
           int chosen;
@@ -370,7 +376,7 @@ module llr_port_link_tb;
 
       // pool: every request granted one cycle later
       always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!port_rst_n[p]) begin
           crd_gnt[p] <= 20'd0;
         end else begin
           crd_gnt[p] <= crd_req[p];
@@ -385,11 +391,14 @@ module llr_port_link_tb;
       int           expected_index [0:3];
 
       always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!port_rst_n[p]) begin
           xbi_ready[p] <= 1'b0;
           for (int v = 0; v < 4; v++) begin
-            expected_index[v] = 0;
-            delivered[1 - p][v] = 0;
+            if (!losses_allowed) begin
+              expected_index[v]   = 0;
+              delivered[1 - p][v] = 0;
+              lost[1 - p][v]      = 0;
+            end
           end
           staged_flit[0].delete();
           staged_flit[1].delete();
@@ -416,6 +425,13 @@ module llr_port_link_tb;
                 int           vl;
                 flit = staged_flit[status_id].pop_front();
                 vl   = int'(staged_vl[status_id].pop_front());
+                // A core reset of one port loses the flits of the session it
+                // ends, never reorders or repeats one.
+                if (losses_allowed && int'(flit[95:64]) > expected_index[vl] &&
+                    flit == make_flit(1 - p, vl, int'(flit[95:64]))) begin
+                  lost[1 - p][vl] += int'(flit[95:64]) - expected_index[vl];
+                  expected_index[vl] = int'(flit[95:64]);
+                end
                 if (flit != make_flit(1 - p, vl, expected_index[vl])) begin
                   $display("ERROR port %0d cycle %0d: VL %0d expected flit %0d, got index %0d of VL %0d",
                            p, cycle, vl, expected_index[vl], flit[95:64], flit[103:96]);
@@ -464,6 +480,7 @@ module llr_port_link_tb;
     logic [31:0] value;
     if ($value$plusargs("seed=%d", seed)) begin
     end
+    reset_test = $test$plusargs("reset");
     for (int i = 0; i < PORTS; i++) begin
       csr_req[i]   = 1'b0;
       csr_write[i] = 1'b0;
@@ -471,7 +488,9 @@ module llr_port_link_tb;
       csr_wdata[i] = 32'd0;
     end
     repeat (RESET_CYCLES) @(posedge clk);
-    rst_n <= 1'b1;
+    rst_n         <= 1'b1;
+    port_rst_n[0] <= 1'b1;
+    port_rst_n[1] <= 1'b1;
     @(posedge clk);
 
     // access in the first cycle after reset
@@ -491,9 +510,27 @@ module llr_port_link_tb;
       end
     end
 
-    // traffic, then bursts of ingress back-pressure
+    // traffic, then bursts of ingress back-pressure or a core reset of
+    // port 1 alone in mid-traffic
     repeat (TRAFFIC_CYCLES / 2) @(posedge clk);
-    ready_drops_on = 1'b1;
+    if (reset_test) begin
+      losses_allowed = 1'b1;
+      port_rst_n[1] <= 1'b0;
+      repeat (RESET_CYCLES) @(posedge clk);
+      port_rst_n[1] <= 1'b1;
+      @(posedge clk);
+      csr_access(1, 1'b0, 5'h11, 32'd0, value);
+      repeat (2500) @(posedge clk);
+      for (int i = 0; i < PORTS; i++) begin
+        csr_access(i, 1'b0, 5'h00, 32'd0, value);
+        $display("port %0d link state %0d at cycle %0d after the reset of port 1", i, value, cycle);
+        if (value != 32'd2) begin
+          errors++;
+        end
+      end
+    end else begin
+      ready_drops_on = 1'b1;
+    end
     repeat (TRAFFIC_CYCLES / 2) @(posedge clk);
     ready_drops_on = 1'b0;
 
@@ -507,7 +544,7 @@ module llr_port_link_tb;
         done = 1'b1;
         for (int i = 0; i < PORTS; i++) begin
           for (int v = 0; v < 4; v++) begin
-            if (offered[i][v] < FLITS_PER_VL || delivered[i][v] != offered[i][v]) begin
+            if (offered[i][v] < FLITS_PER_VL || delivered[i][v] + lost[i][v] != offered[i][v]) begin
               done = 1'b0;
             end
           end
@@ -517,8 +554,8 @@ module llr_port_link_tb;
 
     for (int i = 0; i < PORTS; i++) begin
       for (int v = 0; v < 4; v++) begin
-        $display("port %0d VL %0d: offered %0d delivered %0d", i, v, offered[i][v], delivered[i][v]);
-        if (delivered[i][v] != FLITS_PER_VL) begin
+        $display("port %0d VL %0d: offered %0d delivered %0d lost %0d", i, v, offered[i][v], delivered[i][v], lost[i][v]);
+        if (delivered[i][v] + lost[i][v] != FLITS_PER_VL || (!losses_allowed && lost[i][v] != 0)) begin
           errors++;
         end
       end
