@@ -362,7 +362,7 @@ module llr_port_tb;
     peer[0].enable = 1;
     set_traffic(active, 4'hF, 0, 0, 0);
     wait_cycles(300);
-    peer[0].restart();
+    peer[0].restart(cycle);
     bring_up(active, 3000);
     wait_cycles(400);
     drain(active, 4000);
@@ -376,7 +376,7 @@ module llr_port_tb;
     set_traffic(active, 4'hF, 0, 0, 0);
     for (int p = 0; p < PORTS; p++)
       if (active[p])
-        peer[p].restart();
+        peer[p].restart(cycle);
     start = cycle;
     while (peer[0].dut_control == LINK_UP && cycle - start < 2000)
       wait_cycles(1);

@@ -14,6 +14,7 @@ localparam int LINK_UP        = 2;
 
 // Receive path timing from the specification
 localparam int ACCEPT_OFFSET   = 57;
+localparam int RESTART_HOLD    = 300;
 localparam int SYMBOLS         = 272;
 localparam int INFO_SYMBOLS    = 257;
 localparam int PARITY_SYMBOLS  = 15;

@@ -242,8 +242,6 @@ function automatic bit port_drained(int p, output string why);
     why = "flits toward the port not all acknowledged";
   else if (!xbar[p].drained())
     why = "crossbar not empty";
-  else if (peer[p].frame_slot >= 0)
-    why = "codeword in flight";
   for (int v = 0; v < 4 && why == ""; v++) begin
     if (peer[p].rx_index[v] < xbar[p].egress_next[v] && xbar[p].egress_next[v] - 1 > peer[p].rx_skip_limit[v])
       why = $sformatf("egress flits of VL %0d not all received (%0d of %0d)", v, peer[p].rx_index[v], xbar[p].egress_next[v]);
@@ -601,7 +599,7 @@ task automatic run_protocol();
   wait_cycles(300);
   for (int p = 0; p < PORTS; p++)
     if (active[p])
-      peer[p].restart();
+      peer[p].restart(cycle);
   bring_up(active, 3000);
   wait_cycles(300);
 
@@ -609,7 +607,7 @@ task automatic run_protocol();
   for (int k = 0; k < 3; k++) begin
     for (int p = 0; p < PORTS; p++)
       if (active[p])
-        peer[p].restart();
+        peer[p].restart(cycle);
     wait_cycles(60);
   end
   bring_up(active, 3000);

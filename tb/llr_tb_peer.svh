@@ -106,6 +106,7 @@ class llr_link_peer;
 
   // Link state
   int       state;
+  longint   hold_until;
   int       sessions;
   int       dut_control;
   longint   up_cycle;
@@ -221,6 +222,7 @@ class llr_link_peer;
     pattern_count = 0;
     dut_window    = 128;
     state         = LINK_INIT;
+    hold_until    = 0;
     sessions      = 0;
     dut_control   = LINK_INIT;
     up_cycle      = 0;
@@ -319,11 +321,14 @@ class llr_link_peer;
     pattern_queue.push_back(-2);
   endfunction
 
-  // Restart of this end: a new session from INIT
-  function void restart();
+  // Restart of this end, as after its reset: a new session from INIT.
+  // Like the port, it ignores what it receives for one round trip of the bench's link,
+  // so that no codeword sent before the peer saw the restart is taken for the new session.
+  function void restart(longint cycle);
     clear_session();
-    state    = LINK_INIT;
-    up_cycle = 0;
+    state      = LINK_INIT;
+    up_cycle   = 0;
+    hold_until = cycle + RESTART_HOLD;
   endfunction
 
   function void reset_tallies();
@@ -603,6 +608,10 @@ class llr_link_peer;
       $display("trace port %0d cycle %0d: received codeword, control %0d, peer state %0d", port, cycle, control, state);
     if (crossbar.trace && has_nak)
       $display("trace port %0d cycle %0d: received NAK slots %b%b%b%b", port, cycle, rx_frame[3][151], rx_frame[2][151], rx_frame[1][151], rx_frame[0][151]);
+
+    // Held after a restart
+    if (cycle < hold_until)
+      return;
 
     // Codeword lost between the port and this peer
     if (state == LINK_UP && loss_percent > 0 && cycle > up_cycle + 200 && random.percent(loss_percent)) begin

@@ -539,7 +539,7 @@ module llr_tile_tb;
       peer[p].enable = active[p];
     set_traffic(active, 4'hF, 0, 0, 0);
     wait_cycles(300);
-    peer[1].restart();
+    peer[1].restart(cycle);
     bring_up(active, 3000);
     wait_cycles(400);
     drain(active, 4000);
@@ -689,7 +689,7 @@ module llr_tile_tb;
     set_traffic(active, 4'hF, 0, 0, 0);
     for (int p = 0; p < PORTS; p++)
       if (active[p])
-        peer[p].restart();
+        peer[p].restart(cycle);
     start = cycle;
     while (peer[0].dut_control == LINK_UP && cycle - start < 2000)
       wait_cycles(1);
