@@ -553,6 +553,9 @@ end;
 -- ---------------------------------------------------------------
 -- Resets of one port alone
 -- ---------------------------------------------------------------
+-- A codeword that the peer sent before it had taken every codeword the
+-- reset port sent before its reset is marked stale. The hold after a reset
+-- lasts one link round trip, so the reset port never acts on one.
 
 rule "port 0 is reset"
   resets_left > 0
