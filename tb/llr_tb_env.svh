@@ -461,6 +461,8 @@ endtask
 
 // Sustained workload: every port at the shortest codeword interval
 task automatic run_workload();
+  int pulled_start [PORTS];
+  real lowest;
   for (int p = 0; p < PORTS; p++) begin
     peer[p].interval         = 17;
     peer[p].pull_idle_percent = 30;
@@ -469,8 +471,17 @@ task automatic run_workload();
   bring_up(active, 3000);
   set_traffic(active, 4'hF, 15, 3, 5);
   wait_cycles(300);
+  for (int p = 0; p < PORTS; p++)
+    pulled_start[p] = peer[p].flits_pulled;
   measure_decoding(2400);
   print_figures(active);
+
+  // Flits sent per cycle, the PCS pulling at line rate
+  lowest = 1.0;
+  for (int p = 0; p < PORTS; p++)
+    if (active[p] && real'(peer[p].flits_pulled - pulled_start[p]) / 2400.0 < lowest)
+      lowest = real'(peer[p].flits_pulled - pulled_start[p]) / 2400.0;
+  $display("FIGURE tx_flits_per_cycle %0.3f", lowest);
   drain(active, 4000);
   check_counters(active);
   check_pool(active);
@@ -525,13 +536,28 @@ task automatic run_starve();
   longint start;
   for (int p = 0; p < PORTS; p++) begin
     peer[p].interval          = 17;
-    peer[p].pull_idle_percent = 30;
+    peer[p].pull_idle_percent = 0;
     peer[p].worst_pull        = 0;
     xbar[p].drain_percent     = 100;
   end
   bring_up(active, 3000);
   set_traffic(active, 4'hF, 0, 0, 0);
   wait_cycles(200);
+
+  // The PCS pulling every cycle: a new flit in every flit slot
+  for (int p = 0; p < PORTS; p++) begin
+    slots_start[p] = peer[p].flit_slots_pulled;
+    flits_start[p] = peer[p].flits_pulled;
+  end
+  wait_cycles(500);
+  for (int p = 0; p < PORTS; p++) begin
+    share = real'(peer[p].flits_pulled - flits_start[p]) / real'(peer[p].flit_slots_pulled - slots_start[p]);
+    $display("port %0d: egress flits in %0.3f of the flit slots, the PCS pulling every cycle", p, share);
+    if (share < 0.95)
+      report.error($sformatf("port %0d: egress flits fill only %0.3f of the flit slots with the PCS pulling every cycle", p, share));
+  end
+  for (int p = 0; p < PORTS; p++)
+    peer[p].pull_idle_percent = 30;
 
   // Throughput of VLs 0, 1 and 3 with every VL running, then with VL 2 starved
   for (int phase = 0; phase < 2; phase++) begin
