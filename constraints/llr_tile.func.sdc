@@ -43,7 +43,7 @@ for {set chain 0} {$chain < 36} {incr chain} {
     lappend core_scan_in  "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
-set core_test_inputs   [get_ports [concat scan_en $core_scan_in]]
+set core_test_inputs   [get_ports $core_scan_in]
 set core_test_outputs  [get_ports $core_scan_out]
 set register_scan_in   [get_ports {scan_in[36]}]
 set register_scan_out  [get_ports {scan_out[36]}]
@@ -53,6 +53,13 @@ set register_scan_out  [get_ports {scan_out[36]}]
 # ===============================================================
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
+
+# ===============================================================
+# Scan enable
+# ===============================================================
+# scan_en is a test input, static in functional operation: held at 0, so
+# no functional path starts at it; the shift mode times its tree.
+set_case_analysis 0 [get_ports scan_en]
 
 # ===============================================================
 # Port budgets, from the mean clock arrival at the registers
@@ -83,7 +90,7 @@ set_input_delay  {*}$register_outside -min 0                $register_inputs
 set_output_delay {*}$register_outside -max $register_budget $register_outputs
 set_output_delay {*}$register_outside -min 0                $register_outputs
 
-# Scan enable and chains
+# Scan chains
 set_input_delay  {*}$core_outside     -max $test_budget $core_test_inputs
 set_input_delay  {*}$core_outside     -min 0            $core_test_inputs
 set_output_delay {*}$core_outside     -max $test_budget $core_test_outputs
@@ -113,10 +120,9 @@ set_false_path -hold                                 -from [get_ports rrst_n]
 # ===============================================================
 # The request and acknowledge pass two-flop synchronizers; address, write
 # data and read data are held stable by the handshake until the far side
-# samples them. Apart from scan_en, which is timed on clk and also reaches
-# the register clock's scan flops, every path between the two clocks is one
-# of these. Each is bounded to one core period, so held data settle before
-# the synchronized control selects them, and has no hold check.
+# samples them. Every path between the two clocks is one of these. Each is
+# bounded to one core period, so held data settle before the synchronized
+# control selects them, and has no hold check.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks rclk] -to [get_clocks clk]
 set_false_path -hold                             -from [get_clocks rclk] -to [get_clocks clk]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks rclk]

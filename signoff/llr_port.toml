@@ -59,6 +59,14 @@ sdc  = ["constraints/llr_port.shift.sdc"]
 # Port budgets of the partition, derived from the tile's
 # ===============================================================
 # Outputs carry the top's wire up to its first buffer, about 100 um.
+# Transmit pull: the tile's 350 ps plus 150 ps for one buffered wire
+[[timing.port]]
+name      = "pcs_tx_ready"
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 20.0
+
 # PCS ports: the tile's 350 ps plus 300 ps of top route
 [[timing.port]]
 name      = "pcs_*"
@@ -100,7 +108,7 @@ input_ns  = [0.0, 0.6]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 20.0
 
-# Test ports: the tile's 300 ps plus 150 ps for the scan_en tree
+# Scan chain ports: the tile's 300 ps plus 150 ps of top route
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
