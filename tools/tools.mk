@@ -123,7 +123,7 @@ scan-llr_port: $(CHECK_NETLIST_llr_port)
 	    --work build/llr_port/scan --sim '$(CHECK_SIM)'
 
 scan-llr_tile: $(CHECK_NETLIST_llr_tile) $(CHECK_NETLIST_llr_port)
-	python3 scripts/scan_shift.py --top llr_tile --chains 37 --register-clock rclk \
+	python3 scripts/scan_shift.py --top llr_tile --chains 37 --register-clock rclk --partition-chains u_port:4 \
 	    --netlist $(CHECK_NETLIST_llr_tile) --netlist $(CHECK_NETLIST_llr_port) \
 	    --work build/llr_tile/scan --sim '$(CHECK_SIM)'
 
