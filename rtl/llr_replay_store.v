@@ -101,8 +101,9 @@ module llr_replay_store (
   wire [63:0] read_low  [0:3];
   wire [63:0] read_high [0:3];
 
-  wire flush;
-  wire fifo_pop;
+  reg  [1:0] count;
+  wire       flush;
+  wire       fifo_pop;
 
   assign fifo_pop = (pulled_kind == KIND_FIFO) & (count != 2'd0);
 
@@ -458,7 +459,6 @@ module llr_replay_store (
   // ---------------------------------------------------------------
   // Replay FIFO, two entries, head first
   // ---------------------------------------------------------------
-  reg  [1:0]   count;
   reg  [1:0]   head_vl;
   reg  [8:0]   head_seq;
   reg  [1:0]   second_vl;
