@@ -42,7 +42,6 @@ class llr_crossbar_port;
   int           fec_latency_count;
   longint       settle_until;
   bit           trace;
-  bit           old_identifier;
 
   // Egress source
   int           egress_next[4];
@@ -215,11 +214,9 @@ class llr_crossbar_port;
 
     // A beat with both names the flit's codeword; the status is for the other identifier
     flit_id = int'(id);
-    if (old_identifier && valid && status_valid)
-      flit_id = 1 - int'(id);
     if ((valid || status_valid) && ready_driven) begin
       if (status_valid)
-        resolve(beat_cycle, (valid && !old_identifier) ? 1 - int'(id) : int'(id), good);
+        resolve(beat_cycle, valid ? 1 - int'(id) : int'(id), good);
       if (valid) begin
         source        = attribute(beat_cycle, lane, flit, slot);
         if (source != null && source.resolved && exact_timing)

@@ -124,7 +124,6 @@ task automatic create_models(int seed);
     peer[p].hold_new      = 1;
     xbar[p].egress_budget = 0;
     xbar[p].trace    = $test$plusargs("trace");
-    xbar[p].old_identifier = $test$plusargs("old_identifier");
     for (int v = 0; v < 4; v++)
       egress_flits[p][v] = xbar[p].egress_flit[v];
   end
