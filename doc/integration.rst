@@ -133,14 +133,23 @@ correct delivery and for its credit count:
 * Returns. It pulses bit 4p+v of ``xbc_ret`` once for every VL-v entry freed
   that a flit of port p occupied, and never for a dropped flit.
 * Reset. It is reset from the tile's ``rst_n``.
+* Session clear. A flit offered in the last cycles before a link's session
+  clears is dropped by the port, like every unacknowledged flit of the old
+  session, and the crossbar must not expect it to be delivered.
 
 The PCS neighbour must send codewords as 17 consecutive groups with at least
 17 cycles from sof to sof, fill the parity of every transmitted codeword, and
 discard a partial codeword cut by a core reset. Its transmit pull pattern is
 free, but the replay latency holds only with at most one idle cycle between
-pulls. The PCS and channel together must deliver a codeword to the peer within
-about 430 cycles each way, because after a core reset each port ignores the
-link for 1024 cycles, one round trip at that latency.
+pulls.
+
+The link round trip must stay under 1024 clk cycles. After a core reset each
+port ignores the link for 1024 cycles, so that no codeword sent before the
+peer saw the reset can act after it. The round trip is the port's last
+codeword out (up to 34 cycles), the PCS and channel to the peer, the peer's
+decode and framing (74 cycles), the way back and the port's own decode (57
+cycles). The PCS and channel together must therefore deliver a codeword
+within about 430 cycles each way.
 
 7  Known limitations
 ====================

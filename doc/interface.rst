@@ -144,9 +144,11 @@ used inside the tile.
 ===================================  ============  ==========================
 Partition ports                      func          Reason
 ===================================  ============  ==========================
-pcs_*                                650 ps        Tile budget of 350 ps and
+pcs_* except pcs_tx_ready            650 ps        Tile budget of 350 ps and
                                                    300 ps of top route to the
                                                    west edge for ports 6, 7
+pcs_tx_ready                         500 ps        Tile budget and 150 ps for
+                                                   one buffered wire
 xbi_*, xbe_*, crd_*, csr_*, rst_n    600 ps        Top register and up to
                                                    600 um of spine wire
 scan_en, scan_in, scan_out           450 ps        Tile budget of 300 ps and
@@ -246,7 +248,9 @@ partition in t + 1, and the partition's ``xbe_ready`` in cycle t is
 the link is not UP, during a replay, and until the port has received a good
 codeword carrying UP in the current session. A flit that reaches the
 partition while the link is not UP is dropped, and a session clear empties
-the egress queue.
+the egress queue, so a flit offered in the last cycles before a session clear
+is not delivered. The egress queue holds at least 8 flits, enough for the port
+to take a flit in 16 of every 17 cycles.
 
 3.6  Crossbar returns (xbc_ret)
 -------------------------------

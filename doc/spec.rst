@@ -443,8 +443,13 @@ also failed otherwise.
 7.1  Egress and credits
 -----------------------
 
-Flits from the crossbar enter an egress queue of four entries, shared by the
-VLs. Every flit in it already has a credit and window room, so no flit waits
+Flits from the crossbar enter an egress queue shared by the VLs. The queue is
+as deep as the round trip of ``xbe_ready`` in cycles (the partition's ready
+register, the top's register, the crossbar, the top's flit register, the
+queue write and the registered pull that frees an entry), and at least 8
+entries. A queue of Q entries on a round trip of T cycles passes at most Q / T
+flits per cycle, so Q must reach T for the transmit side to fill 16 slots of
+every 17 (section 11). Four entries gave about 0.53. Every flit in it already has a credit and window room, so no flit waits
 behind another. The port sets ``xbe_ready[v]`` only when all of the following
 hold:
 
@@ -476,9 +481,9 @@ bank at that number, when it is pulled. Every slot's acknowledge and credit
 fields carry the receive side's committed state at that time (section 5.1).
 Slot 16 carries the control symbol and zero parity.
 
-``pcs_tx_ready`` arrives at the partition up to 650 ps into the cycle (the
-tile's 350 ps and up to 300 ps of top route for ports 6 and 7), so it only
-selects between holding the slot shown and the next slot,
+``pcs_tx_ready`` arrives at the partition up to 500 ps into the cycle (the
+tile's 350 ps and 150 ps for one buffered wire to the west edge for ports 6
+and 7), so it only selects between holding the slot shown and the next slot,
 which is prepared ahead, and sets a one-bit register. Everything else that a
 pull changes (the bank write, next_seq, the credit counters and the egress
 queue) acts from that register in the cycle after the pull. The write buffer
@@ -671,8 +676,16 @@ clears line rate, and at P = 10 it would not.
 The figure ``rx_line_gbps`` is the sum over the codewords decoded of 2720 bits,
 divided by the elapsed time in ns, per port, and the minimum over the ports is
 reported. The bench measures it in the sustained workload with all eight ports
-loaded, against a limit of at least 106.25. The measured value is recorded
-with the run in the run table.
+loaded, against a limit of at least 106.25. The bench sends at the decoder's
+full rate, so the figure reads 160.00 when every codeword is decoded. The port
+bench measured 160.00 on the current RTL, with ``fec_latency_cycles`` 41 at
+the partition and ``replay_latency_cycles`` 2.
+
+The transmit side must sustain 16 new flits per 17 pulled slots, on one VL or
+spread over the VLs, when the PCS pulls every cycle and the crossbar offers
+flits under ``xbe_ready``. The bench requires at least 95% of the flit slots
+to carry a flit in that case, and prints ``tx_flits_per_cycle`` in the
+sustained workload.
 
 12  Size
 ========
