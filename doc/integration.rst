@@ -6,18 +6,17 @@
 nanning-llr tile integration notes
 ======================================
 
-The tile ``llr_tile`` is an L-shaped hard block that terminates eight PCS
-links and connects them to the crossbar of the switch. It contains eight
-copies of the hardened partition ``llr_port``. The switch places sixteen
-tiles. The ports and registers are specified in the nanning-llr link-layer
-tile interface, and the design in the nanning-llr link-layer tile
-specification.
+The tile ``llr_tile`` is an L-shaped hard block that terminates eight PCS links
+and connects them to the crossbar of the switch. It contains eight copies of
+the hardened partition ``llr_port``. The switch places sixteen tiles. The ports
+and registers are specified in the nanning-llr link-layer tile interface, and
+the design in the nanning-llr link-layer tile specification.
 
 1  Hand-off views
 =================
 
-The views below are handed over for each level. The Makefile builds them from
-a clean checkout into the level's build folder (``build/llr_port/`` and
+The views below are handed over for each level. The Makefile builds them from a
+clean checkout into the level's build folder (``build/llr_port/`` and
 ``build/llr_tile/``), none of them is committed, and sign-off reads the same
 files.
 
@@ -33,8 +32,8 @@ SDC                    Constraints per mode, ``func`` and ``shift``, kept in
                        ``constraints/``
 =====================  =====================================================
 
-The Liberty views are written in one session per corner, from an SDC without
-a driving cell on the clock port, so a view carries no other corner's clock
+The Liberty views are written in one session per corner, from an SDC without a
+driving cell on the clock port, so a view carries no other corner's clock
 arrival. The memory macros inside have typical views only, and every figure
 that rests on them is an estimate.
 
@@ -68,9 +67,9 @@ The crossbar ingress stage fills the notch, so the crossbar pins face it
 directly, and each crossbar and PCS pin of ports 0 to 5 is in line with the
 partition pin behind it. The core clock enters at the notch corner, which is
 the point nearest to all eight partitions. Inside the tile each partition has
-its PCS pins on its south edge (receive west, transmit east) and all other
-pins on its north edge, facing the spine. Pins are on M4 and M6 on the
-vertical edges and on M5 on the horizontal edges.
+its PCS pins on its south edge (receive west, transmit east) and all other pins
+on its north edge, facing the spine. Pins are on M4 and M6 on the vertical
+edges and on M5 on the horizontal edges.
 
 3  Clocks and resets
 ====================
@@ -97,25 +96,25 @@ interface description states in section 7.
 4  Scan
 =======
 
-The tile has 37 scan chains on ``scan_in[36:0]`` and ``scan_out[36:0]``,
-four per partition and five in the top, with one clock per chain (bit 36 is
-the rclk chain). At the first placement each partition chain held about
-1,370 flops. Shift runs at 100 MHz on both clocks with ``scan_en`` = 1.
-``scan_en`` must be 0 in functional operation.
+The tile has 37 scan chains on ``scan_in[36:0]`` and ``scan_out[36:0]``, four
+per partition and five in the top, with one clock per chain (bit 36 is the rclk
+chain). At the first placement each partition chain held about 1,370 flops.
+Shift runs at 100 MHz on both clocks with ``scan_en`` = 1. ``scan_en`` must be
+0 in functional operation.
 
 5  Power
 ========
 
-The tile's supply pins are its M9 straps, 1.6 um wide at 36 um per rail,
-which the bumps over the tile feed. Below them the top has M8 straps, M7
-straps at 5.4 um pitch that land on the partitions' M6 power pins, and rails
-and straps of its own. The partitions use M1 to M6 and the top routes signals
-on M1 to M7. The static IR-drop limit of 3% per rail is
-shared as 0.6% inside a partition and 2.4% in the top, from the bumps down.
-To keep the top's share, the bumps must be at 40 um or less per rail over
-the replay stores (the east part of each partition), where the macros draw
-about 4 W/mm2. The memory power used for the drop analysis is 4 mW per
-``fakeram_256x64`` and 3 mW per ``fakeregfile_64x64``, 41 mW per partition.
+The tile's supply pins are its M9 straps, 1.6 um wide at 36 um per rail, which
+the bumps over the tile feed. Below them the top has M8 straps, M7 straps at
+5.4 um pitch that land on the partitions' M6 power pins, and rails and straps
+of its own. The partitions use M1 to M6 and the top routes signals on M1 to M7.
+The static IR-drop limit of 3% per rail is shared as 0.6% inside a partition
+and 2.4% in the top, from the bumps down. To keep the top's share, the bumps
+must be at 40 um or less per rail over the replay stores (the east part of each
+partition), where the macros draw about 4 W/mm2. The memory power used for the
+drop analysis is 4 mW per ``fakeram_256x64`` and 3 mW per
+``fakeregfile_64x64``, 41 mW per partition.
 
 6  Crossbar obligations
 =======================
@@ -125,9 +124,9 @@ correct delivery and for its credit count:
 
 * Staging. It holds each port's provisional flits in a staging buffer of two
   codewords (32 flits) outside its VL queues, keyed by ``xbi{p}_cw_id``. On a
-  good status it moves the codeword's flits in order into their VL queues,
-  and on a failed status it drops them. A flit of a failed codeword never
-  occupies a VL entry.
+  good status it moves the codeword's flits in order into their VL queues, and
+  on a failed status it drops them. A flit of a failed codeword never occupies
+  a VL entry.
 * Egress. It offers a flit of VL v on ``xbe{p}_*`` only in a cycle in which
   ``xbe{p}_ready[v]`` is 1 at the tile, at most one flit per cycle.
 * Returns. It pulses bit 4p+v of ``xbc_ret`` once for every VL-v entry freed
@@ -137,19 +136,19 @@ correct delivery and for its credit count:
   clears is dropped by the port, like every unacknowledged flit of the old
   session, and the crossbar must not expect it to be delivered.
 
-The PCS neighbour must send codewords as 17 consecutive groups with at least
-17 cycles from sof to sof, fill the parity of every transmitted codeword, and
+The PCS neighbour must send codewords as 17 consecutive groups with at least 17
+cycles from sof to sof, fill the parity of every transmitted codeword, and
 discard a partial codeword cut by a core reset. Its transmit pull pattern is
 free, but the replay latency holds only with at most one idle cycle between
 pulls.
 
 The link round trip must stay under 1024 clk cycles. After a core reset each
-port ignores the link for 1024 cycles, so that no codeword sent before the
-peer saw the reset can act after it. The round trip is the port's last
-codeword out (up to 34 cycles), the PCS and channel to the peer, the peer's
-decode and framing (74 cycles), the way back and the port's own decode (57
-cycles). The PCS and channel together must therefore deliver a codeword
-within about 430 cycles each way.
+port ignores the link for 1024 cycles, so that no codeword sent before the peer
+saw the reset can act after it. The round trip is the port's last codeword out
+(up to 34 cycles), the PCS and channel to the peer, the peer's decode and
+framing (74 cycles), the way back and the port's own decode (57 cycles). The
+PCS and channel together must therefore deliver a codeword within about 430
+cycles each way.
 
 7  Known limitations
 ====================

@@ -6,8 +6,8 @@
 nanning-llr link-layer tile interface
 ==========================================
 
-The tile ``llr_tile`` connects eight PCS links to the switch crossbar and to
-a register requester. Each link is served by one partition ``llr_port``.
+The tile ``llr_tile`` connects eight PCS links to the switch crossbar and to a
+register requester. Each link is served by one partition ``llr_port``.
 Everything below is seen at the ports of these two modules. The design behind
 it is described in the nanning-llr link-layer tile specification.
 
@@ -74,9 +74,9 @@ reg_rdata      out   32     rclk   Read data, valid while reg_ack is 1
 2  Ports of llr_port
 ====================
 
-The partition's ports are listed below. All are synchronous to clk. Inputs
-are registered at the partition edge, except ``rst_n``, which comes from a
-register in the top, and every output comes straight from a register.
+The partition's ports are listed below. All are synchronous to clk. Inputs are
+registered at the partition edge, except ``rst_n``, which comes from a register
+in the top, and every output comes straight from a register.
 
 =============  ====  =====  ================================================
 Port           Dir   Width  Meaning
@@ -134,12 +134,12 @@ reg_*                                rclk   0 to 2.5 ns        BUFx4, 5 fF
 scan_en, scan_in, scan_out           clk    0 to 300 ps        BUFx4, 5 fF
 ===================================  =====  =================  ==============
 
-Scan chain 36 is timed on rclk. The delays count from the mean clock arrival
-at the tile's registers.
+Scan chain 36 is timed on rclk. The delays count from the mean clock arrival at
+the tile's registers.
 
-The partition's own budgets are set from the tile's, as listed below. They
-are not among the specification's limits, because the partition is only ever
-used inside the tile.
+The partition's own budgets are set from the tile's, as listed below. They are
+not among the specification's limits, because the partition is only ever used
+inside the tile.
 
 ===================================  ============  ==========================
 Partition ports                      func          Reason
@@ -155,31 +155,31 @@ scan_en, scan_in, scan_out           450 ps        Tile budget of 300 ps and
                                                    the top's scan_en tree
 ===================================  ============  ==========================
 
-Every partition output drives 20 fF, the top's wire up to its first buffer.
-In mode ``func``, ``scan_en`` is held at 0. In mode ``shift`` every data port
-of the partition has 4.0 ns.
+Every partition output drives 20 fF, the top's wire up to its first buffer. In
+mode ``func``, ``scan_en`` is held at 0. In mode ``shift`` every data port of
+the partition has 4.0 ns.
 
 3.2  PCS receive
 ----------------
 
 A codeword arrives as 17 consecutive groups with ``pcs_rx_valid`` = 1. The
 first has ``pcs_rx_sof`` = 1. Group c carries symbols 16c to 16c+15, symbol
-16c+k in bits [10k+9:10k]. Between codewords ``pcs_rx_valid`` may be 0 for
-any number of cycles. A sof must come at least 17 cycles after the previous
-one, and ``pcs_rx_valid`` must stay 1 for all 17 groups. Otherwise the
-behaviour is not specified. A sof with ``pcs_rx_valid`` = 0 is ignored, and
-so are valid groups after group 16 that do not start with a sof. The decoder
-leaves reset one cycle after the partition's ``rst_n`` rises, so the first sof
-may come in the second cycle after it. The receive path has no backpressure.
+16c+k in bits [10k+9:10k]. Between codewords ``pcs_rx_valid`` may be 0 for any
+number of cycles. A sof must come at least 17 cycles after the previous one,
+and ``pcs_rx_valid`` must stay 1 for all 17 groups. Otherwise the behaviour is
+not specified. A sof with ``pcs_rx_valid`` = 0 is ignored, and so are valid
+groups after group 16 that do not start with a sof. The decoder leaves reset
+one cycle after the partition's ``rst_n`` rises, so the first sof may come in
+the second cycle after it. The receive path has no backpressure.
 
 3.3  PCS transmit
 -----------------
 
-Out of reset the port always shows a slot, with ``pcs_tx_valid`` = 1. Slots
-run from 0 to 16 and ``pcs_tx_sof`` is 1 on slot 0. The PCS pulls the slot
-shown by setting ``pcs_tx_ready`` = 1, and the next slot is shown in the
-following cycle. The slot shown may change until it is pulled, so the PCS must
-take ``pcs_tx_data`` in the pull cycle only. Until the pull, the following may
+Out of reset the port always shows a slot, with ``pcs_tx_valid`` = 1. Slots run
+from 0 to 16 and ``pcs_tx_sof`` is 1 on slot 0. The PCS pulls the slot shown by
+setting ``pcs_tx_ready`` = 1, and the next slot is shown in the following
+cycle. The slot shown may change until it is pulled, so the PCS must take
+``pcs_tx_data`` in the pull cycle only. Until the pull, the following may
 change:
 
 * In slots 0 to 15, the flit and the whole tag. An empty slot can gain a flit,
@@ -187,43 +187,43 @@ change:
   fields follow the receive side.
 * In slot 16, the control symbol (bits [9:0]).
 
-The slot index, and so ``pcs_tx_sof``, changes only on a pull. Bits [159:10]
-of slot 16 are always 0, and the PCS encoder fills them with parity. The pull
+The slot index, and so ``pcs_tx_sof``, changes only on a pull. Bits [159:10] of
+slot 16 are always 0, and the PCS encoder fills them with parity. The pull
 pattern is free. The replay latency figure assumes at most one idle cycle
 between pulls.
 
 3.4  Crossbar ingress (xbi)
 ---------------------------
 
-A beat is a cycle in which ``xbi_valid`` or ``xbi_cw_valid`` is 1. It carries
-a provisional flit, a codeword status, or both. All flits of a codeword come
-in earlier beats than its status. A status of codeword C may share a beat with
-a flit of codeword C+1, never with a flit of C. Beats keep their order from
-the partition to the tile.
+A beat is a cycle in which ``xbi_valid`` or ``xbi_cw_valid`` is 1. It carries a
+provisional flit, a codeword status, or both. All flits of a codeword come in
+earlier beats than its status. A status of codeword C may share a beat with a
+flit of codeword C+1, never with a flit of C. Beats keep their order from the
+partition to the tile.
 
 The codeword identifier toggles once for every codeword that has at least one
 flit taken, so at most two codewords are open in the crossbar's staging buffer
 and their identifiers differ. In a beat with a flit (``xbi_valid`` = 1),
 ``xbi_cw_id`` is the flit's codeword. In a beat with a status only, the status
-is for codeword ``xbi_cw_id``. In a beat with both, the status is for the
-other identifier (the inverse of ``xbi_cw_id``), because a status only rides
-with a flit of the next codeword that has flits. A status is sent only for a
-codeword of which at least one flit was taken.
+is for codeword ``xbi_cw_id``. In a beat with both, the status is for the other
+identifier (the inverse of ``xbi_cw_id``), because a status only rides with a
+flit of the next codeword that has flits. A status is sent only for a codeword
+of which at least one flit was taken.
 
 At the partition, a beat is transferred in a cycle with ``xbi_ready`` = 1.
 ``xbi_ready`` is a registered room signal, and the port never waits on it. A
-flit whose beat is not taken is dropped, and its codeword is forced to fail.
-A status is never dropped. Up to two wait in the port's status queue and are
-sent in order.
+flit whose beat is not taken is dropped, and its codeword is forced to fail. A
+status is never dropped. Up to two wait in the port's status queue and are sent
+in order.
 
 At the tile, ``xbi{p}_*`` is an ordinary valid and ready interface behind a
 two-entry skid buffer. A beat is shown unchanged until the cycle in which
-``xbi{p}_ready`` = 1, and it is transferred in that cycle. A partition beat
-of cycle t is on ``xbi{p}_*`` in t + 1 when the buffer is empty. The
-partition sees ``xbi_ready`` = 0 only when two beats are held while the
-crossbar takes none, during a core reset and in the first cycle after it. Flit slot 0 of a
-codeword reaches ``xbi{p}_flit`` 42 cycles after its sof on
-``pcs{p}_rx_data`` when the buffer is empty and the crossbar takes every beat.
+``xbi{p}_ready`` = 1, and it is transferred in that cycle. A partition beat of
+cycle t is on ``xbi{p}_*`` in t + 1 when the buffer is empty. The partition
+sees ``xbi_ready`` = 0 only when two beats are held while the crossbar takes
+none, during a core reset and in the first cycle after it. Flit slot 0 of a
+codeword reaches ``xbi{p}_flit`` 42 cycles after its sof on ``pcs{p}_rx_data``
+when the buffer is empty and the crossbar takes every beat.
 
 The crossbar must keep the staging contract below:
 
@@ -241,57 +241,56 @@ The crossbar may set ``xbe{p}_valid`` = 1 with VL v only in a cycle in which
 ``xbe{p}_ready[v]`` = 1 at the tile. Such a flit is always taken, and there is
 no other handshake. At most one flit per cycle is offered on a port. Flits of
 one VL leave on the link in the order offered. ``xbe{p}_ready`` comes from a
-register in the top, and the offered flit is registered in the top and again
-at the partition edge. A flit offered at the tile in cycle t reaches the
-partition in t + 1, and the partition's ``xbe_ready`` in cycle t is
-``xbe{p}_ready`` in t + 1. Every bit of ``xbe{p}_ready`` is 0 in reset, while
-the link is not UP, during a replay, and until the port has received a good
-codeword carrying UP in the current session. A flit that reaches the
-partition while the link is not UP is dropped, and a session clear empties
-the egress queue, so a flit offered in the last cycles before a session clear
-is not delivered. The egress queue holds at least 8 flits, enough for the port
-to take a flit in 16 of every 17 cycles.
+register in the top, and the offered flit is registered in the top and again at
+the partition edge. A flit offered at the tile in cycle t reaches the partition
+in t + 1, and the partition's ``xbe_ready`` in cycle t is ``xbe{p}_ready`` in t
++ 1. Every bit of ``xbe{p}_ready`` is 0 in reset, while the link is not UP,
+during a replay, and until the port has received a good codeword carrying UP in
+the current session. A flit that reaches the partition while the link is not UP
+is dropped, and a session clear empties the egress queue, so a flit offered in
+the last cycles before a session clear is not delivered. The egress queue holds
+at least 8 flits, enough for the port to take a flit in 16 of every 17 cycles.
 
 3.6  Crossbar returns (xbc_ret)
 -------------------------------
 
-Bit 4p+v of ``xbc_ret`` is 1 for one cycle for every VL-v entry that a flit
-of port p freed in the crossbar. Several bits may be 1 in one cycle, up to one
-per port and VL. The crossbar returns only entries that accepted flits
-occupied, never one for a dropped flit. The tile registers ``xbc_ret`` at its
-edge. A return for a port and VL with no credit out is ignored.
+Bit 4p+v of ``xbc_ret`` is 1 for one cycle for every VL-v entry that a flit of
+port p freed in the crossbar. Several bits may be 1 in one cycle, up to one per
+port and VL. The crossbar returns only entries that accepted flits occupied,
+never one for a dropped flit. The tile registers ``xbc_ret`` at its edge. A
+return for a port and VL with no credit out is ignored.
 
 3.7  Credit request and grant
 -----------------------------
 
 Inside the tile, each partition asks the pool for credits on ``crd_req`` and
 receives them on ``crd_gnt``. A request of k credits on VL v in one cycle adds
-k to that port's pending demand on v. Each VL has its own arbiter, which runs
-a round every cycle. In a round the top grants up to 16 credits to every port
-of that VL in the same cycle, while the pool covers them, so a demand in cycle
-c is on ``crd_gnt`` in cycle c + 3 when the pool has room. A shortfall is
-offered again two cycles later, and a demand may be split over several rounds.
-Every credit requested is granted once, and the port adds each grant to its
+k to that port's pending demand on v. Each VL has its own arbiter, which runs a
+round every cycle. In a round the top grants up to 16 credits to every port of
+that VL in the same cycle, while the pool covers them, so a demand in cycle c
+is on ``crd_gnt`` in cycle c + 3 when the pool has room. A shortfall is offered
+again two cycles later, and a demand may be split over several rounds. Every
+credit requested is granted once, and the port adds each grant to its
 advertised total. The port requests the credits of an accepted codeword in
 cycle A + 2, at most 16 per VL per cycle.
 
 4  Credits
 ==========
 
-Each VL v has a pool of crossbar ingress entries shared by the eight ports.
-Its capacity is POOL_CAP[v] (default 1024). Each port has a reserve of
-POOL_RESERVE entries on each VL (default 32), and the rest, POOL_CAP[v] minus
-8 x POOL_RESERVE (default 768), is shared. The credits out for port p on VL v
-are those granted to p minus the entries returned for p on ``xbc_ret``. A
-grant comes from the port's reserve while its reserve is not used up, and from
-the shared part otherwise. A return first frees a shared entry of that port,
-then a reserved one. Reserve grants do not check POOL_CAP, so POOL_CAP[v] must
-be at least 8 x POOL_RESERVE. Because every port keeps its own reserve on every VL, one
-congested port cannot take the whole pool and stop the others.
+Each VL v has a pool of crossbar ingress entries shared by the eight ports. Its
+capacity is POOL_CAP[v] (default 1024). Each port has a reserve of POOL_RESERVE
+entries on each VL (default 32), and the rest, POOL_CAP[v] minus 8 x
+POOL_RESERVE (default 768), is shared. The credits out for port p on VL v are
+those granted to p minus the entries returned for p on ``xbc_ret``. A grant
+comes from the port's reserve while its reserve is not used up, and from the
+shared part otherwise. A return first frees a shared entry of that port, then a
+reserved one. Reserve grants do not check POOL_CAP, so POOL_CAP[v] must be at
+least 8 x POOL_RESERVE. Because every port keeps its own reserve on every VL,
+one congested port cannot take the whole pool and stop the others.
 
-A port advertises credits to its peer as a running total per VL, modulo 256,
-in the tag. The peer may send (total minus new flits sent) new flits on that
-VL. At link INIT each port requests its initial window W per VL (register
+A port advertises credits to its peer as a running total per VL, modulo 256, in
+the tag. The peer may send (total minus new flits sent) new flits on that VL.
+At link INIT each port requests its initial window W per VL (register
 INIT_WINDOW, default 128), so with the defaults eight ports take 32 reserved
 and 96 shared entries each and use the whole pool. After that, a port requests
 one credit for every flit forwarded in an accepted codeword, to refill the
@@ -301,8 +300,8 @@ The unspent credits are kept through INIT. When a session is cleared, the
 credits advertised but not used by the peer, U[v], stay granted. The new
 session starts its advertised total at U[v] and requests only what W lacks
 beyond U[v] and beyond the credits requested but not yet granted, so a peer
-reset leaks nothing. After a core reset the pool returns to its
-capacity with nothing out.
+reset leaks nothing. After a core reset the pool returns to its capacity with
+nothing out.
 
 5  Register port
 ================
@@ -329,14 +328,14 @@ An access to a port register reaches the partition as a one-cycle ``csr_req``
 with ``csr_write``, ``csr_addr`` and ``csr_wdata`` valid in that cycle. The
 partition answers with exactly one ``csr_ack``, 1 to 4 cycles later (2 in this
 design), with ``csr_rdata`` valid in that cycle. The top sends a port no new
-request before the acknowledge of the last. The partition's register bus
-takes a request in the first cycle after its reset.
+request before the acknowledge of the last. The partition's register bus takes
+a request in the first cycle after its reset.
 
 5.2  Register map
 -----------------
 
-The tile's registers are listed below by word address. Bits not listed read
-0 and ignore writes.
+The tile's registers are listed below by word address. Bits not listed read 0
+and ignore writes.
 
 =====================  ==============  ====  =====  ===========  ==============
 Address                Name            Type  Bits   Reset        Content
@@ -383,25 +382,26 @@ r        Name                  Type  Bits   Reset   Content
 
 Every received codeword counts in exactly one of CW_GOOD, CW_CORRECTED,
 CW_FAILED and CW_FORCED, in every link state. A forced failure counts in
-CW_FORCED even when the codeword also failed otherwise. The counters are 32 bits wide and wrap. An access to
-an unmapped address completes, a read returns 0 and a write is ignored. A
-write to a read-only register is ignored. POOL_FREE reads POOL_CAP[v] minus
-8 x POOL_RESERVE minus the shared entries out, and 0 when that is negative. It
-reads 768 with the default values from the second cycle after a core reset.
-It follows a grant one cycle later and a return two cycles later. The addresses 0x002,
-0x003, 0x009 to 0x00B, 0x010 to 0x0FF and 0x200 to 0x3FF are unmapped.
+CW_FORCED even when the codeword also failed otherwise. The counters are 32
+bits wide and wrap. An access to an unmapped address completes, a read returns
+0 and a write is ignored. A write to a read-only register is ignored. POOL_FREE
+reads POOL_CAP[v] minus 8 x POOL_RESERVE minus the shared entries out, and 0
+when that is negative. It reads 768 with the default values from the second
+cycle after a core reset. It follows a grant one cycle later and a return two
+cycles later. The addresses 0x002, 0x003, 0x009 to 0x00B, 0x010 to 0x0FF and
+0x200 to 0x3FF are unmapped.
 
 INIT_WINDOW is 8 bits wide, because credit totals are carried modulo 256 and
-the credits out on a VL must stay below 256.
-POOL_CAP and POOL_RESERVE are meant to be written after a core reset and
-before any link is UP. A write takes effect in the pool two cycles after it is
-performed. Credits already out stay out and count against the new sizes.
+the credits out on a VL must stay below 256. POOL_CAP and POOL_RESERVE are
+meant to be written after a core reset and before any link is UP. A write takes
+effect in the pool two cycles after it is performed. Credits already out stay
+out and count against the new sizes.
 
 6  Where requests meet
 ======================
 
-The outcome of every case in which two requests meet on one address or
-resource is listed below.
+The outcome of every case in which two requests meet on one address or resource
+is listed below.
 
 ======================================  ======================================
 Case                                    Outcome
@@ -491,8 +491,8 @@ or the crossbar                         from the same input, empties too.
 7  Resets
 =========
 
-The two reset inputs are asynchronous and active low. The minimum low times
-are listed below. Their derivation is in the nanning-llr link-layer tile
+The two reset inputs are asynchronous and active low. The minimum low times are
+listed below. Their derivation is in the nanning-llr link-layer tile
 specification, section 2.3.
 
 =======  ======================  ===========================================
@@ -508,11 +508,11 @@ While the core is in reset, ``pcs*_tx_valid``, ``xbi*_valid``,
 ``xbi*_cw_valid`` and ``xbe*_ready`` are 0, and ``pcs*_rx_*``,
 ``pcs*_tx_ready``, ``xbi*_ready``, ``xbe*_valid`` and ``xbc_ret`` are ignored.
 No access completes on the register port. After the reset, every port is in
-link state INIT, the pool is at its capacity and the registers hold their
-reset values. Each port then ignores every received codeword for 1024 cycles
-(the reset hold), though it decodes and counts them, so a link takes more than
-1024 cycles to come UP. The core takes a register request from 6 cycles after
-its reset. The register front end is not reset by ``rst_n``.
+link state INIT, the pool is at its capacity and the registers hold their reset
+values. Each port then ignores every received codeword for 1024 cycles (the
+reset hold), though it decodes and counts them, so a link takes more than 1024
+cycles to come UP. The core takes a register request from 6 cycles after its
+reset. The register front end is not reset by ``rst_n``.
 
 While the register front end is in reset, ``reg_ack`` is 0 and ``reg_req`` is
 ignored. The core side is not reset by ``rrst_n``. After the reset, the front
@@ -538,5 +538,5 @@ scan_in bit     Chain
 ``scan_out`` has the same order. The partition's ``scan_in[3:0]`` and
 ``scan_out[3:0]`` are its four chains. In the RTL the chains do not exist yet,
 so the partition's ``scan_out`` and the top's own bits are tied to 0, and the
-chains are stitched in the layout. Clock gates pass the clock while
-``scan_en`` is 1.
+chains are stitched in the layout. Clock gates pass the clock while ``scan_en``
+is 1.

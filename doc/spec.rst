@@ -11,27 +11,28 @@ nanning-llr link-layer tile specification
 
 The tile terminates eight links of the switch. Each link runs at 106.25 Gb/s
 over two PAM4 lanes and arrives from a PCS neighbour as RS(272,257) codewords
-over GF(2^10). The codewords carry 128-bit flits on four data virtual lanes
-(VL 0 to 3) under link-level retry, with credit flow control per VL. The tile
-is built on ASAP7 and runs at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
+over GF(2^10). The codewords carry 128-bit flits on four data virtual lanes (VL
+0 to 3) under link-level retry, with credit flow control per VL. The tile is
+built on ASAP7 and runs at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
 
 The design has two levels, listed below.
 
-============  ============  ============================================  =============
-Level         Module        Contents                                      Cells
-============  ============  ============================================  =============
-Partition     ``llr_port``  One link with decoder, ack unit, transmit     40,000
-                            path and replay store, hardened once and
-                            placed as ``u_port0`` to ``u_port7``
-Top           ``llr_tile``  Crossbar slices, credit pool and arbiter,     20,000
-                            register port, clock and reset distribution
-============  ============  ============================================  =============
+============  ============  ====================================  ========
+Level         Module        Contents                              Cells
+============  ============  ====================================  ========
+Partition     ``llr_port``  One link with decoder, ack unit,      40,000
+                            transmit path and replay store,
+                            hardened once and placed as
+                            ``u_port0`` to ``u_port7``
+Top           ``llr_tile``  Crossbar slices, credit pool and      20,000
+                            arbiter, register port, clock and
+                            reset distribution
+============  ============  ====================================  ========
 
 The cell counts are the planned sizes as corrected at the first synthesis
-(section 12). Every partition holds eleven memory macros, so the tile holds
-88. The top
-holds none. The macros are listed below. Their views are typical only, so
-sign-off derates them by 10%.
+(section 12). Every partition holds eleven memory macros, so the tile holds 88.
+The top holds none. The macros are listed below. Their views are typical only,
+so sign-off derates them by 10%.
 
 ==============  =====================  =======  ============  ============
 Use             Macro                  Count    Size (um)     Read access
@@ -79,15 +80,15 @@ cells with their test enable tied to ``scan_en``.
 
 The core reset ``rst_n`` and the register reset ``rrst_n`` are asynchronous,
 active-low inputs. Each is sampled by a two-flop synchronizer of its own clock
-(``llr_reset_sync``), so the reset is asserted and released synchronously.
-The synchronized core reset then passes two more register stages. The second
-stage has one register for each partition and one for the top's core logic,
-all loaded from the first. Inside the partition every unit except the
-register bus takes the reset through one more register of its own, so the
-decoder and the link layer enter and leave reset one cycle after the top. Every
-register of the design has a synchronous reset or none. Datapath registers
-without reset always sit behind a valid bit that is reset. A clock gate passes
-the clock while its domain is in reset, so gated registers are reset too.
+(``llr_reset_sync``), so the reset is asserted and released synchronously. The
+synchronized core reset then passes two more register stages. The second stage
+has one register for each partition and one for the top's core logic, all
+loaded from the first. Inside the partition every unit except the register bus
+takes the reset through one more register of its own, so the decoder and the
+link layer enter and leave reset one cycle after the top. Every register of the
+design has a synchronous reset or none. Datapath registers without reset always
+sit behind a valid bit that is reset. A clock gate passes the clock while its
+domain is in reset, so gated registers are reset too.
 
 2.3  Minimum reset lengths
 --------------------------
@@ -101,22 +102,21 @@ rst_n      8 clk cycles (8 ns)    7 cycles
 rrst_n     4 rclk cycles (20 ns)  4 cycles
 =========  =====================  =========================================
 
-The need is derived from three terms. First, the reset path inside the tile
-is five clk cycles long for the core (two synchronizer flops, two pipeline
-stages and the register of each partition unit) and two rclk cycles for the
-register front end. Second, an edge of the
-input that falls inside the first flop's setup and hold window may resolve
-either way, which can cost one cycle at the start of the internal reset.
-Third, logic outside the tile is reset from the same input, and the tile's
-internal reset must overlap that logic's reset by at least one cycle, so that
-both start empty together. For the core, that logic is the crossbar ingress
-stage, whose queues must be empty when the credit pool restarts at its
-capacity. For the register port, it is the register requester. The worst case
-is outside logic that follows the input with no delay and leaves reset as soon
-as the input rises. The tile's internal reset must then begin at least one
-cycle before the input rises, so the need is the path length plus two cycles.
-That is 7 clk cycles for ``rst_n`` and 4 rclk cycles for ``rrst_n``. The core
-minimum of 8 cycles keeps one cycle of margin.
+The need is derived from three terms. First, the reset path inside the tile is
+five clk cycles long for the core (two synchronizer flops, two pipeline stages
+and the register of each partition unit) and two rclk cycles for the register
+front end. Second, an edge of the input that falls inside the first flop's
+setup and hold window may resolve either way, which can cost one cycle at the
+start of the internal reset. Third, logic outside the tile is reset from the
+same input, and the tile's internal reset must overlap that logic's reset by at
+least one cycle, so that both start empty together. For the core, that logic is
+the crossbar ingress stage, whose queues must be empty when the credit pool
+restarts at its capacity. For the register port, it is the register requester.
+The worst case is outside logic that follows the input with no delay and leaves
+reset as soon as the input rises. The tile's internal reset must then begin at
+least one cycle before the input rises, so the need is the path length plus two
+cycles. That is 7 clk cycles for ``rst_n`` and 4 rclk cycles for ``rrst_n``.
+The core minimum of 8 cycles keeps one cycle of margin.
 
 2.4  What each reset alone does
 -------------------------------
@@ -125,18 +125,18 @@ A core reset alone has the following effects:
 
 * Every partition returns to link state INIT with empty pipelines. The replay
   store's contents become unused.
-* The ingress and egress slices empty, the credit pool returns to its
-  capacity and the core register file returns to its reset values.
+* The ingress and egress slices empty, the credit pool returns to its capacity
+  and the core register file returns to its reset values.
 * ``pcs*_tx_valid``, ``xbi*_valid``, ``xbi*_cw_valid`` and every bit of
   ``xbe*_ready`` are 0 while the core is in reset. ``xbc_ret`` and PCS input
   are ignored.
-* The register front end on rclk is not reset. A request that is pending
-  waits and completes once after the core reset ends. The core takes no
-  request for 6 clk cycles after its reset, so that an acknowledge cut by the
-  reset cannot change the read data while the front end samples it. A request
-  whose acknowledge the reset cut either completes with the data read before
-  the reset or is performed again. A repeat is harmless because no register
-  has a read side effect and a repeated write leaves the value written.
+* The register front end on rclk is not reset. A request that is pending waits
+  and completes once after the core reset ends. The core takes no request for 6
+  clk cycles after its reset, so that an acknowledge cut by the reset cannot
+  change the read data while the front end samples it. A request whose
+  acknowledge the reset cut either completes with the data read before the
+  reset or is performed again. A repeat is harmless because no register has a
+  read side effect and a repeated write leaves the value written.
 
 A register reset alone has the following effects:
 
@@ -158,8 +158,8 @@ A register reset alone has the following effects:
 3.1  Units
 ----------
 
-The receive path decodes each codeword and forwards its flits cut-through.
-Its units are listed below in data-flow order.
+The receive path decodes each codeword and forwards its flits cut-through. Its
+units are listed below in data-flow order.
 
 ==================  =========================================================
 Unit                Function
@@ -203,12 +203,12 @@ Status beat on the partition's ``xbi``, earliest           58
 =========================================================  ===============
 
 The acceptance cycle A is exactly 57 cycles after the codeword's sof
-(ACCEPT_OFFSET). Pointer registers of the ack unit hold their new values from
-A + 1. The decoder takes one codeword every 17 cycles at most, so a new sof
-comes at least 17 cycles after the previous one. ``pcs_rx_valid`` is 1 on all
-17 cycles of a codeword and may be 0 for any number of cycles between
-codewords. A sof less than 17 cycles after the previous one is a protocol
-error of the PCS, and the behaviour is then not specified.
+(ACCEPT_OFFSET). Pointer registers of the ack unit hold their new values from A
++ 1. The decoder takes one codeword every 17 cycles at most, so a new sof comes
+at least 17 cycles after the previous one. ``pcs_rx_valid`` is 1 on all 17
+cycles of a codeword and may be 0 for any number of cycles between codewords. A
+sof less than 17 cycles after the previous one is a protocol error of the PCS,
+and the behaviour is then not specified.
 
 3.3  Decoder to link layer
 --------------------------
@@ -234,9 +234,9 @@ For a codeword whose sof is on ``pcs_rx_data`` in cycle 0, group c is on
 ``dec_*`` in cycle 40 + c (c = 0 to 16) and the status in cycle 57. Every
 codeword whose 17 groups arrived gets its 17 groups and exactly one status,
 failed ones included. Outside those cycles the outputs are 0. A core reset
-drops every codeword in flight, with no groups and no status. The link
-layer checks group c's tag in cycle 40 + c and registers the beat, so flit
-slot c is on ``xbi_flit`` in cycle 41 + c.
+drops every codeword in flight, with no groups and no status. The link layer
+checks group c's tag in cycle 40 + c and registers the beat, so flit slot c is
+on ``xbi_flit`` in cycle 41 + c.
 
 4  Code
 =======
@@ -268,20 +268,20 @@ transmit path fills them outside the tile.
 
 A codeword fails when any of the following holds:
 
-* The length L of the error locator (the register length of the key
-  equation) exceeds 7.
+* The length L of the error locator (the register length of the key equation)
+  exceeds 7.
 * The number of roots found among the 272 valid positions differs from L. A
   locator whose polynomial degree is below L finds fewer roots, so it fails
   here.
 * The discrepancy of a 15th Berlekamp-Massey step, on S14, is not zero.
 
-The 14 iterations use S0 to S13 only. Without the S14 check, a pattern of
-eight symbol errors can yield a locator of degree 7 with seven valid roots and
-be miscorrected. With it, every locator that passes generates all 15
-syndromes, so a pattern that passes is the only one of weight 7 or less with
-those syndromes, and every pattern of eight errors is detected. A codeword with
-no error is good, a codeword corrected is corrected (and counts as good), and
-any other is failed.
+The 14 iterations use S0 to S13 only. Without the S14 check, a pattern of eight
+symbol errors can yield a locator of degree 7 with seven valid roots and be
+miscorrected. With it, every locator that passes generates all 15 syndromes, so
+a pattern that passes is the only one of weight 7 or less with those syndromes,
+and every pattern of eight errors is detected. A codeword with no error is
+good, a codeword corrected is corrected (and counts as good), and any other is
+failed.
 
 5  Link format
 ==============
@@ -289,9 +289,9 @@ any other is failed.
 5.1  Link tag
 -------------
 
-Bits [159:128] of each flit slot form the link tag. Its fields are state
-rather than events, so a later good codeword restores whatever a failed one
-lost. The fields are listed below, with bit numbers within the tag.
+Bits [159:128] of each flit slot form the link tag. Its fields are state rather
+than events, so a later good codeword restores whatever a failed one lost. The
+fields are listed below, with bit numbers within the tag.
 
 ========  ==================================================================
 Bits      Field
@@ -364,15 +364,14 @@ CA[v]      Credits advertised to the peer, running total
 FR[v]      Flits received in the session, for the unspent credits at INIT
 =========  ===================================================================
 
-Each flit slot is checked as it leaves correction, before its codeword's
-status is known, as follows:
+Each flit slot is checked as it leaves correction, before its codeword's status
+is known, as follows:
 
 * While the link is not UP, the slot is ignored and nothing is forwarded.
 * A slot with its valid bit set, VL v and sequence number s is forwarded on
   ``xbi`` when s equals TE[v], and TE[v] is incremented.
-* When s lies in the 256 numbers before TE[v] (TE[v] - 256 to TE[v] - 1,
-  modulo 512), the flit is a duplicate. It is dropped and counted, and no NAK
-  is due.
+* When s lies in the 256 numbers before TE[v] (TE[v] - 256 to TE[v] - 1, modulo
+  512), the flit is a duplicate. It is dropped and counted, and no NAK is due.
 * Any other s (TE[v] + 1 to TE[v] + 255) lies ahead. The flit is dropped and
   the codeword marks a gap on v, so a NAK is due on v at acceptance if the
   codeword is good.
@@ -387,8 +386,8 @@ committed, as follows:
 * Its tags (ACK, NAK and credit totals) are applied to the transmit side. The
   credit totals take effect one cycle later.
 * One pool credit per forwarded flit is requested on ``crd_req``.
-* NP[v] is set where a gap was marked and cleared where CE[v] passed the
-  number of the pending NAK.
+* NP[v] is set where a gap was marked and cleared where CE[v] passed the number
+  of the pending NAK.
 * Status good is sent.
 
 A codeword that fails in the decoder, is forced to fail, or is failed by
@@ -396,24 +395,22 @@ rollback sends status failed, if any of its flits was taken, and its tags are
 ignored. A decoder or forced failure rolls TE back to CE on every VL, sets NP
 on every VL, and marks failed by rollback every later codeword whose checks
 started against the rolled-back pointers. A codeword failed by rollback alone
-causes no rollback and sets no NP. Without that rule, one failed codeword
-would fail every following codeword received back to back.
+causes no rollback and sets no NP. Without that rule, one failed codeword would
+fail every following codeword received back to back.
 
-After a rollback the hold rule applies. TE stays at CE and no flit is
-forwarded until slot 0 of the next codeword whose slot 0 arrives after the
-rollback.
+After a rollback the hold rule applies. TE stays at CE and no flit is forwarded
+until slot 0 of the next codeword whose slot 0 arrives after the rollback.
 
-A codeword is forced to fail when a flit's beat is not taken on ``xbi``
-because the ingress slice has no room, and it then forwards no further flit.
-It is also forced to fail when the status queue is full as it would forward
-its first flit, and it then forwards no flit. Either way it is counted once.
+A codeword is forced to fail when a flit's beat is not taken on ``xbi`` because
+the ingress slice has no room, and it then forwards no further flit. It is also
+forced to fail when the status queue is full as it would forward its first
+flit, and it then forwards no flit. Either way it is counted once.
 
 6.3  Counters
 -------------
 
-Each port counts the events below. Every counter is 32 bits wide and wraps.
-The nanning-llr link-layer tile interface gives their addresses in section
-5.2.
+Each port counts the events below. Every counter is 32 bits wide and wraps. The
+nanning-llr link-layer tile interface gives their addresses in section 5.2.
 
 ================================  ============================================
 Counter                           Counts
@@ -445,28 +442,29 @@ also failed otherwise.
 
 Flits from the crossbar enter an egress queue shared by the VLs. The queue is
 as deep as the round trip of ``xbe_ready`` in cycles (the partition's ready
-register, the top's register, the crossbar, the top's flit register, the
-queue write and the registered pull that frees an entry), and at least 8
-entries. A queue of Q entries on a round trip of T cycles passes at most Q / T
-flits per cycle, so Q must reach T for the transmit side to fill 16 slots of
-every 17 (section 11). Four entries gave about 0.53. Every flit in it already has a credit and window room, so no flit waits
-behind another. The port sets ``xbe_ready[v]`` only when all of the following
-hold:
+register, the top's register, the crossbar, the top's flit register, the queue
+write and the registered pull that frees an entry), and at least 8 entries. A
+queue of Q entries on a round trip of T cycles passes at most Q / T flits per
+cycle, so Q must reach T for the transmit side to fill 16 slots of every 17
+(section 11). Four entries gave about 0.53. Every flit in it already has a
+credit and window room, so no flit waits behind another. The port sets
+``xbe_ready[v]`` only when all of the following hold:
 
 * The credits on v exceed the VL-v flits queued and possibly in flight.
 * The window room on v (256 minus the unacknowledged flits) exceeds the same
   count.
 * The queue has room for every flit possibly in flight.
 * No replay is in progress, and the link is UP.
-* In this session the port has received a good codeword whose control symbol
-  is UP. Before that, the peer may still be in INIT_DONE and would ignore the
-  flit without a NAK (section 15.2, L2).
+* In this session the port has received a good codeword whose control symbol is
+  UP. Before that, the peer may still be in INIT_DONE and would ignore the flit
+  without a NAK (section 15.2, L2).
 
-A flit that arrives on ``xbe`` while the link is not UP is dropped, because
-it was offered under the previous session's ``xbe_ready``. The partition counts every cycle in which it showed ``xbe_ready[v]`` = 1 as a
-possible flit in flight, until that flit could have arrived. The credit
-available on v is the peer's credit total for v minus the new flits sent on v,
-modulo 256. Replayed flits use no new credit.
+A flit that arrives on ``xbe`` while the link is not UP is dropped, because it
+was offered under the previous session's ``xbe_ready``. The partition counts
+every cycle in which it showed ``xbe_ready[v]`` = 1 as a possible flit in
+flight, until that flit could have arrived. The credit available on v is the
+peer's credit total for v minus the new flits sent on v, modulo 256. Replayed
+flits use no new credit.
 
 7.2  Framer
 -----------
@@ -475,36 +473,36 @@ The port always shows a slot on ``pcs_tx_data`` once out of reset. The slot
 index runs from 0 to 16, and ``pcs_tx_sof`` is 1 on slot 0. When the PCS pulls
 (``pcs_tx_ready`` = 1), the next slot is shown in the following cycle. A flit
 slot carries, in priority order, a replayed flit, a new flit from the egress
-queue, or nothing (slot valid 0). The slot shown may change until it is
-pulled. A new flit receives its sequence number, and is written into its VL
-bank at that number, when it is pulled. Every slot's acknowledge and credit
-fields carry the receive side's committed state at that time (section 5.1).
-Slot 16 carries the control symbol and zero parity.
+queue, or nothing (slot valid 0). The slot shown may change until it is pulled.
+A new flit receives its sequence number, and is written into its VL bank at
+that number, when it is pulled. Every slot's acknowledge and credit fields
+carry the receive side's committed state at that time (section 5.1). Slot 16
+carries the control symbol and zero parity.
 
 ``pcs_tx_ready`` arrives at the partition up to 500 ps into the cycle (the
-tile's 350 ps and 150 ps for one buffered wire to the west edge for ports 6
-and 7), so it only selects between holding the slot shown and the next slot,
-which is prepared ahead, and sets a one-bit register. Everything else that a
-pull changes (the bank write, next_seq, the credit counters and the egress
-queue) acts from that register in the cycle after the pull. The write buffer
-absorbs the delayed bank write.
+tile's 350 ps and 150 ps for one buffered wire to the west edge for ports 6 and
+7), so it only selects between holding the slot shown and the next slot, which
+is prepared ahead, and sets a one-bit register. Everything else that a pull
+changes (the bank write, next_seq, the credit counters and the egress queue)
+acts from that register in the cycle after the pull. The write buffer absorbs
+the delayed bank write.
 
 7.3  ACK and NAK
 ----------------
 
-Each VL has an ack pointer (the oldest unacknowledged flit) and a next
-sequence number. An acknowledge is applied only from a good codeword, at its
-acceptance, as follows:
+Each VL has an ack pointer (the oldest unacknowledged flit) and a next sequence
+number. An acknowledge is applied only from a good codeword, at its acceptance,
+as follows:
 
-* ACK(v, n) is valid when n lies in [ack_ptr - 1, next_seq - 1] modulo 512.
-  The ack pointer then becomes n + 1.
+* ACK(v, n) is valid when n lies in [ack_ptr - 1, next_seq - 1] modulo 512. The
+  ack pointer then becomes n + 1.
 * NAK(v, n) is valid when n lies in [ack_ptr, next_seq] modulo 512.
 * A NAK is ignored when n is not older than the staging snapshot, the lowest
-  sequence number of its VL not yet written into its bank when the staging
-  read was made. A flit pulled in the cycle before the read, or waiting in the
-  write buffer, counts as not yet written. The rule covers n equal to next_seq
-  at the staging read and at acceptance. In each case the bank entry read holds
-  an older flit.
+  sequence number of its VL not yet written into its bank when the staging read
+  was made. A flit pulled in the cycle before the read, or waiting in the write
+  buffer, counts as not yet written. The rule covers n equal to next_seq at the
+  staging read and at acceptance. In each case the bank entry read holds an
+  older flit.
 * Any other valid NAK sets the ack pointer to n and starts a replay of v from n
   to next_seq - 1. New transmission pauses until every replay has ended. A NAK
   that arrives during a replay of the same VL restarts it from its own n.
@@ -517,14 +515,14 @@ acceptance, as follows:
 
 The replay read starts ahead of acceptance. When a provisional NAK tag leaves
 correction (cycle 40 + v for slot v), the named flit is read from its VL bank
-into that VL's staging register, together with the staging snapshot of
-section 7.3. There are four staging registers of 128 bits. A staging read
-always loads. When it names another number than a staged flit of that VL still
-waiting to be sent, the waiting flit is dropped, because the newer NAK shows
-that the peer holds it. At acceptance the staged flit moves to the transmit
-output register, where it is shown from A + 1 when slot A + 1 is a flit slot.
-On a failed codeword it is dropped. The rest of a replay is read up to two
-flits ahead and leaves at up to one flit per two slots.
+into that VL's staging register, together with the staging snapshot of section
+7.3. There are four staging registers of 128 bits. A staging read always loads.
+When it names another number than a staged flit of that VL still waiting to be
+sent, the waiting flit is dropped, because the newer NAK shows that the peer
+holds it. At acceptance the staged flit moves to the transmit output register,
+where it is shown from A + 1 when slot A + 1 is a flit slot. On a failed
+codeword it is dropped. The rest of a replay is read up to two flits ahead and
+leaves at up to one flit per two slots.
 
 When one codeword NAKs several VLs, the first flit of each VL is sent in VL
 order 0 to 3, one slot each, and then the rest of each VL in turn. When a NAK
@@ -549,28 +547,28 @@ UP            UP               INIT                   INIT_DONE, session
 
 In INIT_DONE a peer INIT changes nothing. A core reset puts the port in INIT.
 In INIT the port forwards nothing, returns no credit and sends no flit. Flits
-and credits flow only in UP. A session clear is not a rollback, so the
-codeword after a session-clearing codeword is judged on its own. The tags of a
-good codeword are applied only when the port is UP after that codeword's
-state change and the codeword did not
-clear the session, so the tags of INIT and INIT_DONE codewords are ignored.
+and credits flow only in UP. A session clear is not a rollback, so the codeword
+after a session-clearing codeword is judged on its own. The tags of a good
+codeword are applied only when the port is UP after that codeword's state
+change and the codeword did not clear the session, so the tags of INIT and
+INIT_DONE codewords are ignored.
 
 After a core reset the port holds in INIT and ignores every received codeword
 (control symbol, tags and flits, with no rollback and no NP) for 1024 cycles,
-counted from its first cycle out of reset (LINK_HOLD_CYCLES). The codewords
-are still decoded and counted. Without the hold, a stale
-INIT_DONE that the peer sent before it saw the reset lets the reset port join
-the peer's old session (section 15.2, L1). The hold covers one round trip of
-the link: the port's own last codeword out (up to 34 cycles at one idle cycle
-per pull), the PCS and channel to the peer, the peer's decode to acceptance
-(57 cycles) and framing (17), the way back, and the port's own decode (57).
-With 1024 cycles, the PCS and channel latency must be at most about 430
-cycles each way, which the specification requires of the PCS neighbour. A link
-therefore takes more than 1024 cycles to come UP after a core reset.
+counted from its first cycle out of reset (LINK_HOLD_CYCLES). The codewords are
+still decoded and counted. Without the hold, a stale INIT_DONE that the peer
+sent before it saw the reset lets the reset port join the peer's old session
+(section 15.2, L1). The hold covers one round trip of the link: the port's own
+last codeword out (up to 34 cycles at one idle cycle per pull), the PCS and
+channel to the peer, the peer's decode to acceptance (57 cycles) and framing
+(17), the way back, and the port's own decode (57). With 1024 cycles, the PCS
+and channel latency must be at most about 430 cycles each way, which the
+specification requires of the PCS neighbour. A link therefore takes more than
+1024 cycles to come UP after a core reset.
 
-Clearing the session sets every sequence number, ack and replay pointer,
-CE, TE, NP, the credit totals in both directions and FR to 0, so the expected
-and next numbers are 0. The replay store's contents become unused. The unspent
+Clearing the session sets every sequence number, ack and replay pointer, CE,
+TE, NP, the credit totals in both directions and FR to 0, so the expected and
+next numbers are 0. The replay store's contents become unused. The unspent
 credits U[v] = CA[v] - FR[v], as they stood, are kept. The new session's
 advertised total starts at U[v]. The port requests from the pool what the
 initial window W lacks beyond U[v] and beyond its requests not yet granted,
@@ -588,8 +586,8 @@ for neither session, so the first new flit of each VL is sent with number 0.
 ===============
 
 Each VL has its own bank of two ``llr_ram_256x64`` macros, holding the low and
-high halves of the flit. The address is the sequence number's bits [7:0], so
-a bank holds 256 flits, the whole window. The replay capacity and latency are
+high halves of the flit. The address is the sequence number's bits [7:0], so a
+bank holds 256 flits, the whole window. The replay capacity and latency are
 those of the withdrawn 256x128 bank.
 
 The macros are single-port, which is enough because a bank sees at most one
@@ -597,16 +595,16 @@ access per cycle, for the following reasons:
 
 * New transmission pauses during a replay, so replay reads and new-flit writes
   never compete.
-* Each cycle a bank serves, in priority order, a staged read, the drain of
-  the one-flit write buffer, and a replay read. A new flit is written straight
-  to its bank only when none of these uses it, and otherwise waits in the
-  buffer. Because the buffer drains before any replay read, no replay read
-  finds its flit still waiting (section 15.5, P1).
+* Each cycle a bank serves, in priority order, a staged read, the drain of the
+  one-flit write buffer, and a replay read. A new flit is written straight to
+  its bank only when none of these uses it, and otherwise waits in the buffer.
+  Because the buffer drains before any replay read, no replay read finds its
+  flit still waiting (section 15.5, P1).
 * A bank is read by staging at most once per received codeword, since slot v
-  carries the NAK of VL v, and received codewords are at least 17 cycles
-  apart. A run of new flits of one VL ends at the latest at the control slot
-  (every 17 pulls), so the buffer is empty before that bank's next staged read
-  and a staged read never finds its flit in the buffer.
+  carries the NAK of VL v, and received codewords are at least 17 cycles apart.
+  A run of new flits of one VL ends at the latest at the control slot (every 17
+  pulls), so the buffer is empty before that bank's next staged read and a
+  staged read never finds its flit in the buffer.
 
 The margin of the last argument is exactly zero. It holds only while the
 decoder takes at most one codeword every 17 cycles and the transmit codeword
@@ -621,10 +619,10 @@ written at its address.
 
 The FEC latency (figure ``fec_latency_cycles``) is measured on codewords whose
 slot 0 is forwarded. It is the cycle of that flit on ``xbi{p}_flit`` minus the
-cycle of the sof on ``pcs{p}_rx_data``. A codeword whose slot 0 is dropped
-(for example under the hold rule) leaves its first flit later and would
-measure the drop rather than the decoder, so it is not counted. The budget at
-the tile is listed below.
+cycle of the sof on ``pcs{p}_rx_data``. A codeword whose slot 0 is dropped (for
+example under the hold rule) leaves its first flit later and would measure the
+drop rather than the decoder, so it is not counted. The budget at the tile is
+listed below.
 
 =================================================  ======
 Step                                               Cycles
@@ -656,36 +654,36 @@ measurement counts from that fixed offset. When one codeword NAKs several VLs,
 the figure is taken for its first replayed flit, and the other VLs follow one
 slot each.
 
-The staged flit moves into the transmit output register in cycle A and is
-shown from A + 1 in the first flit slot not yet pulled, ahead of any new flit.
-A legal pull pattern pulls one slot per ``pcs_tx_ready`` cycle and leaves at
-most one idle cycle between pulls. In its worst case the last flit slot is
-pulled in cycle A, so the control slot is shown at A + 1 and pulled after one
-idle cycle, and slot 0 with the replayed flit is pulled after another idle
-cycle, at A + 4. That is one cycle inside the limit of 5.
+The staged flit moves into the transmit output register in cycle A and is shown
+from A + 1 in the first flit slot not yet pulled, ahead of any new flit. A
+legal pull pattern pulls one slot per ``pcs_tx_ready`` cycle and leaves at most
+one idle cycle between pulls. In its worst case the last flit slot is pulled in
+cycle A, so the control slot is shown at A + 1 and pulled after one idle cycle,
+and slot 0 with the replayed flit is pulled after another idle cycle, at A + 4.
+That is one cycle inside the limit of 5.
 
 11  Throughput
 ==============
 
 The decoder takes one codeword every 17 cycles, which is 2720 bits in 17 ns or
 160 Gb/s. The line delivers 106.25 Gb/s, one codeword every 25.6 ns, so the
-decoder keeps a margin of 1.5. In general the interval is max(17,
-ceil(272 / P)) cycles. At P = 11 it is 25 cycles, or 108.8 Gb/s, which still
-clears line rate, and at P = 10 it would not.
+decoder keeps a margin of 1.5. In general the interval is max(17, ceil(272 /
+P)) cycles. At P = 11 it is 25 cycles, or 108.8 Gb/s, which still clears line
+rate, and at P = 10 it would not.
 
 The figure ``rx_line_gbps`` is the sum over the codewords decoded of 2720 bits,
 divided by the elapsed time in ns, per port, and the minimum over the ports is
 reported. The bench measures it in the sustained workload with all eight ports
 loaded, against a limit of at least 106.25. The bench sends at the decoder's
 full rate, so the figure reads 160.00 when every codeword is decoded. The port
-bench measured 160.00 on the current RTL, with ``fec_latency_cycles`` 41 at
-the partition and ``replay_latency_cycles`` 2.
+bench measured 160.00 on the current RTL, with ``fec_latency_cycles`` 41 at the
+partition and ``replay_latency_cycles`` 2.
 
 The transmit side must sustain 16 new flits per 17 pulled slots, on one VL or
 spread over the VLs, when the PCS pulls every cycle and the crossbar offers
-flits under ``xbe_ready``. The bench requires at least 95% of the flit slots
-to carry a flit in that case, and prints ``tx_flits_per_cycle`` in the
-sustained workload.
+flits under ``xbe_ready``. The bench requires at least 95% of the flit slots to
+carry a flit in that case, and prints ``tx_flits_per_cycle`` in the sustained
+workload.
 
 12  Size
 ========
@@ -695,8 +693,8 @@ sustained workload.
 
 The planned size was 26,000 cells per partition and 14,000 for the top. The
 unit costs from the GF(2^10) constant-multiplier matrices put the partition
-near 40,000 cells at P = 16. The main contributors of that estimate are
-listed below.
+near 40,000 cells at P = 16. The main contributors of that estimate are listed
+below.
 
 ==========================================  ================
 Unit                                        Estimate (cells)
@@ -715,21 +713,21 @@ which saves about 5,000 cells.
 P may lie between 11 and 16 and still clear line rate. The rule is to set P,
 after the first synthesis, to the value whose cell count comes nearest the
 planned size, and to correct the planned size when even that value misses it.
-The slot and the tile outline are then derived from the corrected size
-(section 13). A smaller P shrinks only the Chien and Forney bank, roughly in
-proportion to the positions, and adds a gearbox that aligns P-position groups
-to 16-symbol entries. It also lengthens the codeword interval to 25 cycles at
-P = 11 and breaks the decoder's fixed timing of one corrected group per cycle.
+The slot and the tile outline are then derived from the corrected size (section
+13). A smaller P shrinks only the Chien and Forney bank, roughly in proportion
+to the positions, and adds a gearbox that aligns P-position groups to 16-symbol
+entries. It also lengthens the codeword interval to 25 cycles at P = 11 and
+breaks the decoder's fixed timing of one corrected group per cycle.
 
 Applied to the first synthesis (section 12.3), the Chien and Forney bank is
 12,338 cells, 31% of the partition. P = 11 would save roughly 3,900 cells
-before the gearbox and still leave about 35,900, 38% over the plan. P
-therefore stays at 16, the only value that the RTL builds, and the planned
-sizes are corrected to 40,000 cells for the partition and 20,000 for the top.
-Both stay within the sign-off ceilings of 52,000 and 28,000 cells. After the
-first synthesis the credit pool was rebuilt to grant on every VL in every
-cycle. A quick synthesis of the top then gave about 27,100 cells, over the
-corrected 20,000 and close to the ceiling, with the pool at about 16,800.
+before the gearbox and still leave about 35,900, 38% over the plan. P therefore
+stays at 16, the only value that the RTL builds, and the planned sizes are
+corrected to 40,000 cells for the partition and 20,000 for the top. Both stay
+within the sign-off ceilings of 52,000 and 28,000 cells. After the first
+synthesis the credit pool was rebuilt to grant on every VL in every cycle. A
+quick synthesis of the top then gave about 27,100 cells, over the corrected
+20,000 and close to the ceiling, with the pool at about 16,800.
 
 12.3  Size at first synthesis
 -----------------------------
@@ -789,17 +787,17 @@ scan twin, so the core is at 50% after the flops are swapped. The width is
 fixed at 114.9 um by the replay store and the delay line. At the first
 synthesis the cells take 6,018 um2 and the macros 6,320 um2, so the core needs
 about 24,700 um2. With the height rounded up to whole steps of 2.16 um (eight
-rows and 45 tracks of M4, so a macro on any step has its pins on M4 tracks)
-and a margin on each side, the slot is 114.9 um by 222.5 um. The plan's
-180 um assumed 26,000 cells.
+rows and 45 tracks of M4, so a macro on any step has its pins on M4 tracks) and
+a margin on each side, the slot is 114.9 um by 222.5 um. The plan's 180 um
+assumed 26,000 cells.
 
 The macros are placed from the data flow. The PCS pins are on the south edge,
 receive in the west half and transmit in the east half. The crossbar, credit,
 register, clock, reset and scan pins are on the north edge, ingress above the
 decoder and egress above the replay store. The receive logic runs north from
 the receive pins to the ingress pins, and the transmit logic runs south from
-the egress pins to the transmit pins. The macro signal pins are all on one
-side edge (M4), so the placement is as follows:
+the egress pins to the transmit pins. The macro signal pins are all on one side
+edge (M4), so the placement is as follows:
 
 * The delay line stands at the west edge as a column of three register files
   from the northwest corner down, mirrored so that their pins face east toward
@@ -810,13 +808,13 @@ side edge (M4), so the placement is as follows:
   the read multiplexer and the transmit output registers, which keeps the
   replay read (access, wire and VL multiplexer in one cycle) short. The banks
   run from VL 0 in the south to VL 3 in the north, with the low halves in the
-  west column and the high halves in the east column. The store is about
-  45.4 um wide.
+  west column and the high halves in the east column. The store is about 45.4
+  um wide.
 
 The north edge holds, from west to east, the ingress pins over the west 40% of
 the width, then the credit, register, clock, reset and scan pins, and the
-egress pins above the replay store. Pins use M4 on the side edges and M5 on
-the north and south edges.
+egress pins above the replay store. Pins use M4 on the side edges and M5 on the
+north and south edges.
 
 13.2  Tile
 ----------
@@ -836,27 +834,26 @@ spine                  logic region                        face the spine and
 =====================  ==================================  ==================
 
 The outline follows from the slot of 114.9 um by 222.5 um. The width is six
-slots and five channels of 11.7 um, 747.8 um of core and about 749.5 um of
-die. The height is the south row, the spine of 60.5 um, the north row and a
-channel of 43.2 um above the west leg, which carries the PCS buses of ports 6
-and 7 west to the tile's edge. That is about 553 um of die. The west leg is
-three slots and two channels wide, so the notch starts about 381 um from the
-west edge and about 287 um from the south edge. The plan's box of about
-750 um by 480 um assumed the 180 um slot. The outline joins the limits at RTL
-freeze.
+slots and five channels of 11.7 um, 747.8 um of core and about 749.5 um of die.
+The height is the south row, the spine of 60.5 um, the north row and a channel
+of 43.2 um above the west leg, which carries the PCS buses of ports 6 and 7
+west to the tile's edge. That is about 553 um of die. The west leg is three
+slots and two channels wide, so the notch starts about 381 um from the west
+edge and about 287 um from the south edge. The plan's box of about 750 um by
+480 um assumed the 180 um slot. The outline joins the limits at RTL freeze.
 
-The spine runs the full width between the rows. It carries the clock trunk
-and the crossbar buses. The buses of ports 3 to 5 leave on the notch's
-horizontal edge, and those of ports 0 to 2, 6 and 7 on its vertical edge,
-beside the top logic region. Near ports 0, 1, 6 and 7 the spine carries about
-1,450 wires against a horizontal track supply of about 1,510, so the first
-global route of the tile decides the spine height. Plain channels between
-partitions in a row are 12 um at most.
+The spine runs the full width between the rows. It carries the clock trunk and
+the crossbar buses. The buses of ports 3 to 5 leave on the notch's horizontal
+edge, and those of ports 0 to 2, 6 and 7 on its vertical edge, beside the top
+logic region. Near ports 0, 1, 6 and 7 the spine carries about 1,450 wires
+against a horizontal track supply of about 1,510, so the first global route of
+the tile decides the spine height. Plain channels between partitions in a row
+are 12 um at most.
 
 The tile's pins are on these edges:
 
-* PCS links on the outer south edge (ports 0 to 5, under their partitions)
-  and the outer west edge (ports 6 and 7).
+* PCS links on the outer south edge (ports 0 to 5, under their partitions) and
+  the outer west edge (ports 6 and 7).
 * Crossbar ingress and egress of ports 3 to 5 on the notch's horizontal edge,
   above their partitions, in line with the partition pins.
 * Crossbar ingress and egress of ports 0 to 2, 6 and 7, the crossbar returns,
@@ -864,9 +861,9 @@ The tile's pins are on these edges:
   notch corner is the point nearest to all eight partitions.
 * The register port, ``rclk``, ``rrst_n`` and the top's own scan chains on the
   west leg's north edge, above the top logic region.
-* The scan chain pins of each partition near it, on the west edge at the
-  spine for ports 0, 1, 6 and 7, on the notch's vertical edge for port 2 and
-  on its horizontal edge for ports 3 to 5.
+* The scan chain pins of each partition near it, on the west edge at the spine
+  for ports 0, 1, 6 and 7, on the notch's vertical edge for port 2 and on its
+  horizontal edge for ports 3 to 5.
 
 13.3  Layers and power
 ----------------------
@@ -874,8 +871,8 @@ The tile's pins are on these edges:
 Partitions route on M1 to M6 and bring their power pins out on M6. The top
 routes on M1 to M7. Its grid has rails on M1 and M2, straps on M5 and M6
 outside the partitions, straps on M7 at a pitch of 5.4 um everywhere, which
-land on the partitions' M6 pins, and straps of 1.6 um on M8 and M9 at 36 um
-per rail. The M9 straps are the supply pins, fed from bumps over the tile.
+land on the partitions' M6 pins, and straps of 1.6 um on M8 and M9 at 36 um per
+rail. The M9 straps are the supply pins, fed from bumps over the tile.
 
 The static IR-drop limit is 3% per rail, shared as 0.6% inside a partition and
 2.4% in the top, since the drops of the two levels add. The split follows from
@@ -883,19 +880,19 @@ the replay store. Each partition draws 41 mW in its macros (eight RAMs at 4 mW
 and three register files at 3 mW), and the 32 mW of the replay store fall on
 about 7,600 um2, about 4 W/mm2. With bumps at 50 um per rail, the top's drop
 over the replay columns was estimated at 3.4%, while the partition needs less
-than 0.5%. In a mesh fed at points, the drop scales with the square of the
-feed pitch, so bumps at 40 um or less per rail over the replay stores, with
-dense M7 straps there, bring the top's drop to about 3.4% x (40/50)^2 = 2.2%,
-within 2.4%. The partition's share of 0.6% keeps a margin over its 0.5%. These
-figures are estimates until sign-off measures both levels.
+than 0.5%. In a mesh fed at points, the drop scales with the square of the feed
+pitch, so bumps at 40 um or less per rail over the replay stores, with dense M7
+straps there, bring the top's drop to about 3.4% x (40/50)^2 = 2.2%, within
+2.4%. The partition's share of 0.6% keeps a margin over its 0.5%. These figures
+are estimates until sign-off measures both levels.
 
 14  Sign-off structure
 ======================
 
 Sign-off runs on two levels, ``llr_port`` and ``llr_tile``, in the two modes
 ``func`` and ``shift``. The partition is signed off alone, and the tile with
-the partition's views. The limits of each level are the specification's and
-are not relaxed. They are listed below.
+the partition's views. The limits of each level are the specification's and are
+not relaxed. They are listed below.
 
 =================================  ==================  ====================
 Limit                              ``llr_port``        ``llr_tile``
@@ -919,12 +916,12 @@ replay_latency_cycles              at most 5           at most 5
 =================================  ==================  ====================
 
 The partition's own port budgets, its clock crossings and the tile outline are
-not among the limits. The project's own scripts measure what sign-off does
-not. These are utilization, channel widths, pin edges, the SLVT share (at
-most 28% of cells at each level), the macro count and shape (exactly eleven
-per partition, none of the withdrawn shape), the scan chains and a scan shift simulation through
-every chain, a four-state simulation in which no control output is unknown
-after reset, and flat timing across the hierarchy.
+not among the limits. The project's own scripts measure what sign-off does not.
+These are utilization, channel widths, pin edges, the SLVT share (at most 28%
+of cells at each level), the macro count and shape (exactly eleven per
+partition, none of the withdrawn shape), the scan chains and a scan shift
+simulation through every chain, a four-state simulation in which no control
+output is unknown after reset, and flat timing across the hierarchy.
 
 15  Model checking of the link protocol
 =======================================
@@ -933,16 +930,16 @@ after reset, and flat timing across the hierarchy.
 -------------------------
 
 The link protocol was model-checked in Murphi before its RTL was written. The
-model holds two ports joined by a link in each direction: the sender's
-transmit side with its replay bank, the receiver's ack unit, credit pool and
-crossbar entries, and one other port that shares the pool and may block. It
-checks that every flit is delivered once, in order and with its own data,
-that no flit is accepted without a credit, that the model cannot deadlock,
-and that every flit taken is acknowledged and its credits return. With the
-rules of this specification it passes, over 5,575,510 states in about 150 s
-on four threads. Each rule found or confirmed by the model has a switch in
-the model, and with the switch off the model finds the counterexample below.
-The model runs with ``make model``, outside the checks run on every change.
+model holds two ports joined by a link in each direction: the sender's transmit
+side with its replay bank, the receiver's ack unit, credit pool and crossbar
+entries, and one other port that shares the pool and may block. It checks that
+every flit is delivered once, in order and with its own data, that no flit is
+accepted without a credit, that the model cannot deadlock, and that every flit
+taken is acknowledged and its credits return. With the rules of this
+specification it passes, over 5,575,510 states in about 150 s on four threads.
+Each rule found or confirmed by the model has a switch in the model, and with
+the switch off the model finds the counterexample below. The model runs with
+``make model``, outside the checks run on every change.
 
 15.2  Findings
 --------------
@@ -1036,38 +1033,36 @@ adopts:
   applied before the ACK slots.
 * A failed codeword sets NP in any link state. The session clear clears it.
 * In INIT_DONE a peer INIT changes nothing.
-* With these rules an ACK or NAK outside the window, a flit number outside
-  both windows, and a flit without a credit never occur between correct
-  ports. The model treats each as an error, and the counters remain for
-  corrupt codewords.
+* With these rules an ACK or NAK outside the window, a flit number outside both
+  windows, and a flit without a credit never occur between correct ports. The
+  model treats each as an error, and the counters remain for corrupt codewords.
 
 15.4  What the model leaves out
 -------------------------------
 
-The model is cut down to stay well under five minutes. It has one VL, one
-flit slot and one acknowledge per codeword, sequence numbers modulo 4 with a
-window of 2, and credit totals modulo 4 with a window of 2. The pool holds 3
-entries (a reserve of 1 per port and 1 shared) and is shared with one other
-port. Data flows one way, so the sender's pool and the receiver's own flits
-are not modelled. A run takes at most 3 flits and one reset of either port,
-and at most two codewords are in flight in each direction. It has no cycle
-timing, so the tentative pointers, the hold rule, rollback marking and the
-staging overlap are left to the replay pipeline model. The reset hold is
-ideal, in that no codeword sent before the peer saw the reset acts after it.
+The model is cut down to stay well under five minutes. It has one VL, one flit
+slot and one acknowledge per codeword, sequence numbers modulo 4 with a window
+of 2, and credit totals modulo 4 with a window of 2. The pool holds 3 entries
+(a reserve of 1 per port and 1 shared) and is shared with one other port. Data
+flows one way, so the sender's pool and the receiver's own flits are not
+modelled. A run takes at most 3 flits and one reset of either port, and at most
+two codewords are in flight in each direction. It has no cycle timing, so the
+tentative pointers, the hold rule, rollback marking and the staging overlap are
+left to the replay pipeline model. The reset hold is ideal, in that no codeword
+sent before the peer saw the reset acts after it.
 
 15.5  Replay pipeline model
 ---------------------------
 
 The replay pipeline was model-checked cycle by cycle, with the tables and only
-the stalls and bypasses that this specification states. The receive side
-holds the tentative and committed pointers, the hold rule, rollback marking,
-the status queue and the ordered ingress slice. The transmit side holds the
-staging registers, the write buffer, the bank, the replay reads and the
-framer. Slot c is checked in step c, acceptance A follows the control group
-and is also slot 0 of a back-to-back next codeword, and pointers take their
-new values at A + 1. Both sides pass, the receive side over 2,724,640 states
-in about 100 s and the transmit side over 96,544 states in about 16 s. The
-findings are listed below.
+the stalls and bypasses that this specification states. The receive side holds
+the tentative and committed pointers, the hold rule, rollback marking, the
+status queue and the ordered ingress slice. The transmit side holds the staging
+registers, the write buffer, the bank, the replay reads and the framer. Slot c
+is checked in step c, acceptance A follows the control group and is also slot 0
+of a back-to-back next codeword, and pointers take their new values at A + 1.
+Both sides pass, the receive side over 2,724,640 states in about 100 s and the
+transmit side over 96,544 states in about 16 s. The findings are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1118,24 +1113,24 @@ findings are listed below.
 Writing the pipeline model required the following choices, which this
 specification adopts:
 
-* The identifier toggles once per codeword with a flit taken, and a status
-  that rides with a flit carries the other identifier. A status refers to the
-  oldest codeword that the crossbar has staged, and the crossbar applies a
-  beat's status before that beat's flit.
-* The hold starts at A, with pointers rolled back from A + 1, and ends at
-  slot 0 of the first codeword that starts after A. The codeword failed by
-  rollback is the one whose slot 0 is checked in cycle A, which exists only
-  when codewords come back to back.
+* The identifier toggles once per codeword with a flit taken, and a status that
+  rides with a flit carries the other identifier. A status refers to the oldest
+  codeword that the crossbar has staged, and the crossbar applies a beat's
+  status before that beat's flit.
+* The hold starts at A, with pointers rolled back from A + 1, and ends at slot
+  0 of the first codeword that starts after A. The codeword failed by rollback
+  is the one whose slot 0 is checked in cycle A, which exists only when
+  codewords come back to back.
 * A codeword that would forward its first flit while the status queue is full
   forwards none and is forced to fail, so the crossbar never holds three
   unresolved codewords.
 * The framer shows a slot from the registers of its cycle. A new flit shown in
   cycle A may be pulled in A although the replay starts at A. It is numbered
   next_seq and falls inside the replay range.
-* Replay reads run one flit ahead of the output register, so one replayed
-  flit can leave per pull.
-* The credit total of an accepted codeword is applied at A + 1. A flit taken
-  at A uses the older total, which is safe because totals only grow within a
+* Replay reads run one flit ahead of the output register, so one replayed flit
+  can leave per pull.
+* The credit total of an accepted codeword is applied at A + 1. A flit taken at
+  A uses the older total, which is safe because totals only grow within a
   session.
 
 The pipeline model has one VL, so several NAKs in one codeword, their VL order
