@@ -33,16 +33,17 @@ module llr_credit_pool (
     end
   end
 
-  // Each VL has its own arbiter of two stages and starts a round every
-  // cycle. Stage one sizes each port's demand, splits it into a reserve
-  // part and a shared part, and sums the shared demand ahead of each port
-  // in round-robin order. Stage two grants the shared part while the
-  // shared free count covers it and updates the counters.
+  // Each VL has its own arbiter of three stages and starts a round every
+  // cycle. Stage one sizes each port's demand and splits it into a reserve
+  // part and a shared part. Stage two sums the shared demand ahead of each
+  // port in round-robin order. Stage three grants the shared part while
+  // the shared free count covers it and updates the counters.
   //
-  // Stage one works on counters that already hold the round in stage two
-  // as granted in full: its reserve part always is, and the shortfall of
-  // its shared part is handed back to the demand count by stage two. So no
-  // demand is granted twice and the free count is exact in every round.
+  // Stage one works on counters that already hold the rounds in stages two
+  // and three as granted in full: their reserve parts always are, and the
+  // shortfall of a shared part is handed back to the demand count by stage
+  // three. So no demand is granted twice, and the free count, which only
+  // stage three changes, is exact in every round.
   genvar lane;
   generate
     for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
@@ -54,6 +55,7 @@ module llr_credit_pool (
       reg [10:0] shared_held   [0:PORTS-1];
 
       reg [12:0] shared_base;
+      reg [12:0] base_applied;
       reg [12:0] shared_free;
       reg [7:0]  free_clipped;
       reg [2:0]  pointer;
@@ -65,11 +67,6 @@ module llr_credit_pool (
       reg [4:0] want         [0:PORTS-1];
       reg [4:0] take_reserve [0:PORTS-1];
       reg [4:0] take_shared  [0:PORTS-1];
-      reg [5:0] pair         [0:3];
-      reg [6:0] quad_high;
-      reg [6:0] sum_before   [0:PORTS-1];
-      reg [7:0] total;
-      reg [6:0] pointer_sum;
 
       // reserve room, up to 16, prepared a cycle ahead
       reg [4:0] room      [0:PORTS-1];
@@ -82,78 +79,93 @@ module llr_credit_pool (
           take_reserve[port] = (want[port] > room[port]) ? room[port] : want[port];
           take_shared[port]  = want[port] - take_reserve[port];
         end
-
-        // shared demand of the ports below each port, as a tree
-        for (int index = 0; index < 4; index = index + 1) begin
-          pair[index] = {1'b0, take_shared[2 * index]} + {1'b0, take_shared[2 * index + 1]};
-        end
-        quad_high     = {1'b0, pair[2]} + {1'b0, pair[3]};
-        sum_before[0] = 7'd0;
-        sum_before[1] = {2'd0, take_shared[0]};
-        sum_before[2] = {1'b0, pair[0]};
-        sum_before[3] = {1'b0, pair[0]} + {2'd0, take_shared[2]};
-        sum_before[4] = {1'b0, pair[0]} + {1'b0, pair[1]};
-        sum_before[5] = sum_before[4] + {2'd0, take_shared[4]};
-        sum_before[6] = sum_before[4] + {1'b0, pair[2]};
-        sum_before[7] = sum_before[6] + {2'd0, take_shared[6]};
-        total         = {1'b0, sum_before[4]} + {1'b0, quad_high};
-
-        pointer_sum = sum_before[pointer];
       end
 
-      reg [4:0] round_reserve [0:PORTS-1];
-      reg [4:0] round_shared  [0:PORTS-1];
-      reg [6:0] round_before  [0:PORTS-1];
-      reg [6:0] round_pointer_sum;
-      reg [2:0] round_pointer;
-      reg [7:0] round_total;
+      // The round registers need no reset: the counters behind them are
+      // held in reset, and a reset of three cycles clears them.
+      reg [4:0] split_reserve [0:PORTS-1];
+      reg [4:0] split_shared  [0:PORTS-1];
 
-      // The round registers need no reset: the counters and grants behind
-      // them are held in reset, and a reset of two cycles clears them.
       always @(posedge clk) begin
         for (int port = 0; port < PORTS; port = port + 1) begin
-          round_reserve[port] <= take_reserve[port];
-          round_shared[port]  <= take_shared[port];
-          round_before[port]  <= sum_before[port];
+          split_reserve[port] <= take_reserve[port];
+          split_shared[port]  <= take_shared[port];
         end
-        round_pointer_sum <= pointer_sum;
-        round_pointer     <= pointer;
-        round_total       <= total;
       end
 
       // ---------------------------------------------------------------
       // stage two
       // ---------------------------------------------------------------
 
-      reg [9:0] reach_straight;
-      reg [9:0] reach_wrapped;
-      reg [9:0] left;
+      reg [5:0] pair         [0:3];
+      reg [6:0] quad_high;
+      reg [6:0] sum_before   [0:PORTS-1];
+      reg [7:0] total;
+      reg [6:0] pointer_sum;
+      reg [6:0] ahead        [0:PORTS-1];
+
+      // The shared demand ahead of a port in round-robin order runs from
+      // the pointer up to the port, wrapping past port 7: the sum below
+      // the port, less the sum below the pointer, plus the whole sum for a
+      // port below the pointer.
+      always @(*) begin
+        for (int index = 0; index < 4; index = index + 1) begin
+          pair[index] = {1'b0, split_shared[2 * index]} + {1'b0, split_shared[2 * index + 1]};
+        end
+        quad_high     = {1'b0, pair[2]} + {1'b0, pair[3]};
+        sum_before[0] = 7'd0;
+        sum_before[1] = {2'd0, split_shared[0]};
+        sum_before[2] = {1'b0, pair[0]};
+        sum_before[3] = {1'b0, pair[0]} + {2'd0, split_shared[2]};
+        sum_before[4] = {1'b0, pair[0]} + {1'b0, pair[1]};
+        sum_before[5] = sum_before[4] + {2'd0, split_shared[4]};
+        sum_before[6] = sum_before[4] + {1'b0, pair[2]};
+        sum_before[7] = sum_before[6] + {2'd0, split_shared[6]};
+        total         = {1'b0, sum_before[4]} + {1'b0, quad_high};
+
+        pointer_sum = sum_before[pointer];
+        for (int port = 0; port < PORTS; port = port + 1) begin
+          if (port[2:0] < pointer) begin
+            ahead[port] = sum_before[port] - pointer_sum + total[6:0];
+          end else begin
+            ahead[port] = sum_before[port] - pointer_sum;
+          end
+        end
+      end
+
+      reg [4:0] round_reserve [0:PORTS-1];
+      reg [4:0] round_shared  [0:PORTS-1];
+      reg [6:0] round_ahead   [0:PORTS-1];
+      reg [7:0] round_total;
+
+      always @(posedge clk) begin
+        for (int port = 0; port < PORTS; port = port + 1) begin
+          round_reserve[port] <= split_reserve[port];
+          round_shared[port]  <= split_shared[port];
+          round_ahead[port]   <= ahead[port];
+        end
+        round_total <= total;
+      end
+
+      // ---------------------------------------------------------------
+      // stage three
+      // ---------------------------------------------------------------
+
+      reg [8:0] left;
       reg [4:0] give_shared [0:PORTS-1];
       reg [4:0] grant       [0:PORTS-1];
       reg [7:0] given_total;
       reg       short_found;
       reg [2:0] pointer_next;
 
-      // The shared demand ahead of a port in round-robin order runs from
-      // the pointer up to the port, wrapping past port 7. What the free
-      // count leaves for a port is the free count less that demand, taken
-      // here as the free count plus the sum below the pointer, less the sum
-      // below the port, less the whole sum for a port below the pointer.
       always @(*) begin
-        reach_straight = {2'd0, free_clipped} + {3'd0, round_pointer_sum};
-        reach_wrapped  = reach_straight - {2'd0, round_total};
-
         short_found  = 1'b0;
         pointer_next = pointer;
         for (int port = 0; port < PORTS; port = port + 1) begin
-          if (port[2:0] < round_pointer) begin
-            left = reach_wrapped - {3'd0, round_before[port]};
-          end else begin
-            left = reach_straight - {3'd0, round_before[port]};
-          end
-          if (left[9]) begin
+          left = {1'b0, free_clipped} - {2'd0, round_ahead[port]};
+          if (left[8]) begin
             give_shared[port] = 5'd0;
-          end else if (left >= {5'd0, round_shared[port]}) begin
+          end else if (left >= {4'd0, round_shared[port]}) begin
             give_shared[port] = round_shared[port];
           end else begin
             give_shared[port] = left[4:0];
@@ -162,9 +174,9 @@ module llr_credit_pool (
 
           // The first port to go short has the next turn, unless it got
           // part of its demand; then the port after it has.
-          if (!left[9] && left < {5'd0, round_shared[port]}) begin
+          if (!left[8] && left < {4'd0, round_shared[port]}) begin
             short_found  = 1'b1;
-            pointer_next = (left == 10'd0) ? port[2:0] : port[2:0] + 3'd1;
+            pointer_next = (left == 9'd0) ? port[2:0] : port[2:0] + 3'd1;
           end
         end
 
@@ -195,7 +207,7 @@ module llr_credit_pool (
           freed = freed + {3'd0, from_shared[port]};
         end
         base_next = {2'd0, pool_cap[11 * lane +: 11]} - {2'd0, pool_reserve, 3'd0};
-        free_next = shared_free + base_next - shared_base - {5'd0, given_total} + {9'd0, freed};
+        free_next = shared_free + shared_base - base_applied - {5'd0, given_total} + {9'd0, freed};
 
         // free count for stage two, up to 255
         if (free_next[12]) begin
@@ -228,6 +240,7 @@ module llr_credit_pool (
             shared_held[port]  <= 11'd0;
           end
           shared_base  <= 13'd0;
+          base_applied <= 13'd0;
           shared_free  <= 13'd0;
           free_clipped <= 8'd0;
           pointer      <= 3'd0;
@@ -238,6 +251,7 @@ module llr_credit_pool (
             shared_held[port]  <= shared_held[port] + {6'd0, give_shared[port]} - {10'd0, from_shared[port]};
           end
           shared_base  <= base_next;
+          base_applied <= shared_base;
           shared_free  <= free_next;
           free_clipped <= clipped_next;
           if (short_found) begin

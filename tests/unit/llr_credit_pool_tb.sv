@@ -8,7 +8,7 @@ module llr_credit_pool_tb;
   localparam PORTS          = 8;
   localparam LANES          = 4;
   localparam GRANT_MAX      = 16;
-  localparam LATENCY_MAX    = 3;
+  localparam LATENCY_MAX    = 4;
   localparam SETTLE_CYCLES  = 40;
   localparam RESET_CYCLES   = 8;
   localparam WATCHDOG_NS    = 400000;
