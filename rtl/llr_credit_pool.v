@@ -209,7 +209,7 @@ module llr_credit_pool (
         base_next = {2'd0, pool_cap[11 * lane +: 11]} - {2'd0, pool_reserve, 3'd0};
         free_next = shared_free + shared_base - base_applied - {5'd0, given_total} + {9'd0, freed};
 
-        // free count for stage two, up to 255
+        // free count for stage three, up to 255
         if (free_next[12]) begin
           clipped_next = 8'd0;
         end else if (|free_next[11:8]) begin
@@ -224,7 +224,7 @@ module llr_credit_pool (
           room_next[port]    = (room_full > 8'd15) ? 5'd16 : room_full[4:0];
         end
 
-        // new demand and the shortfall of stage two come back, the round
+        // new demand and the shortfall of stage three come back, the round
         // that stage one takes leaves
         for (int port = 0; port < PORTS; port = port + 1) begin
           waiting_change[port] = {2'd0, crd_req[20 * port + 5 * lane +: 5]} + {2'd0, round_shared[port]}
