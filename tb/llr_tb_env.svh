@@ -662,15 +662,16 @@ task automatic run_decoder();
   if (patterns_loaded == 0)
     finish_run();
   count = patterns_loaded;
+  // One cycle over the shortest interval, so that no codeword is failed by rollback
   for (int p = 0; p < PORTS; p++)
-    peer[p].interval = 90;
+    peer[p].interval = 18;
   bring_up(active, 6000);
   set_traffic(active, 4'hF, 0, 0, 0);
   // Pattern k + p first on port p, so that every port sees every pattern
   for (int p = 0; p < PORTS; p++)
     for (int k = 0; k < count; k++)
       peer[p].schedule_pattern((k + p) % count);
-  wait_cycles(2 * count * 90 + 400);
+  wait_cycles(2 * count * 18 + 200);
   for (int p = 0; p < PORTS; p++)
     peer[p].interval = 17;
   drain(active, 6000);
