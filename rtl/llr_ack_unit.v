@@ -63,11 +63,11 @@ module llr_ack_unit (
   // ---------------------------------------------------------------
   // Slot check against the tentative expected numbers
   // ---------------------------------------------------------------
-  reg  [8:0] tentative [0:3];
-  reg  [8:0] committed [0:3];
-  reg  [3:0] nak_flag;
-  reg        hold;
-  reg        peer_seen_up;
+  reg [8:0] tentative    [0:3];
+  reg [8:0] committed    [0:3];
+  reg [3:0] nak_flag;
+  reg       hold;
+  reg       peer_seen_up;
 
   wire       slot_valid;
   wire       flit_valid;
@@ -109,19 +109,19 @@ module llr_ack_unit (
   // ---------------------------------------------------------------
   // Codeword accumulators, restarted by slot 0
   // ---------------------------------------------------------------
-  reg  [4:0] codeword_forwarded [0:3];
-  reg  [3:0] codeword_gap;
-  reg  [4:0] codeword_duplicates;
-  reg        codeword_rollback_failed;
-  reg  [1:0] codeword_peer_state;
-  reg  [7:0] codeword_credit [0:3];
+  reg [4:0] codeword_forwarded       [0:3];
+  reg [3:0] codeword_gap;
+  reg [4:0] codeword_duplicates;
+  reg       codeword_rollback_failed;
+  reg [1:0] codeword_peer_state;
+  reg [7:0] codeword_credit          [0:3];
 
-  wire accept;
-  wire verdict_good;
-  wire rollback;
-  wire peer_init;
-  wire peer_ready;
-  wire clear_now;
+  wire       accept;
+  wire       verdict_good;
+  wire       rollback;
+  wire       peer_init;
+  wire       peer_ready;
+  wire       clear_now;
   reg  [1:0] state_after;
 
   always @(posedge clk) begin

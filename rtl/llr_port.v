@@ -100,27 +100,27 @@ module llr_port (
   // ---------------------------------------------------------------
   // Receive side
   // ---------------------------------------------------------------
-  wire         codeword_forced;
-  wire         codeword_start;
-  wire         forward_request;
-  wire [1:0]   forward_vl;
-  wire         status_push;
-  wire         status_good;
-  wire [1:0]   link_state;
-  wire         peer_up;
-  wire [35:0]  committed_expected;
-  wire [3:0]   nak_pending;
-  wire [31:0]  credit_advertised;
-  wire         tag_apply;
-  wire         session_clear;
-  wire         credit_apply;
-  wire [31:0]  credit_total;
-  wire [7:0]   init_window;
-  wire         good_increment;
-  wire         corrected_increment;
-  wire         failed_increment;
-  wire         forced_increment;
-  wire [4:0]   duplicate_increment;
+  wire        codeword_forced;
+  wire        codeword_start;
+  wire        forward_request;
+  wire [1:0]  forward_vl;
+  wire        status_push;
+  wire        status_good;
+  wire [1:0]  link_state;
+  wire        peer_up;
+  wire [35:0] committed_expected;
+  wire [3:0]  nak_pending;
+  wire [31:0] credit_advertised;
+  wire        tag_apply;
+  wire        session_clear;
+  wire        credit_apply;
+  wire [31:0] credit_total;
+  wire [7:0]  init_window;
+  wire        good_increment;
+  wire        corrected_increment;
+  wire        failed_increment;
+  wire        forced_increment;
+  wire [4:0]  duplicate_increment;
 
   llr_ack_unit u_ack (
     .clk                  (clk),

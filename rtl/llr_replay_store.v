@@ -68,25 +68,25 @@ module llr_replay_store (
   // ---------------------------------------------------------------
   // Per-VL state
   // ---------------------------------------------------------------
-  reg  [8:0] next_seq     [0:3];
-  reg  [8:0] ack_ptr      [0:3];
-  reg        ack_seen     [0:3];
-  reg  [8:0] ack_number   [0:3];
-  reg        nak_seen     [0:3];
-  reg  [8:0] nak_number   [0:3];
-  reg  [8:0] nak_snapshot [0:3];
-  reg        stage_pending[0:3];
-  reg        stage_loaded [0:3];
-  reg        pre_ack_valid[0:3];
-  reg        pre_nak_valid[0:3];
-  reg        pre_nak_go   [0:3];
-  reg        stage_send   [0:3];
-  reg  [8:0] send_seq     [0:3];
-  reg        replay_active[0:3];
-  reg  [8:0] replay_next  [0:3];
+  reg [8:0] next_seq      [0:3];
+  reg [8:0] ack_ptr       [0:3];
+  reg       ack_seen      [0:3];
+  reg [8:0] ack_number    [0:3];
+  reg       nak_seen      [0:3];
+  reg [8:0] nak_number    [0:3];
+  reg [8:0] nak_snapshot  [0:3];
+  reg       stage_pending [0:3];
+  reg       stage_loaded  [0:3];
+  reg       pre_ack_valid [0:3];
+  reg       pre_nak_valid [0:3];
+  reg       pre_nak_go    [0:3];
+  reg       stage_send    [0:3];
+  reg [8:0] send_seq      [0:3];
+  reg       replay_active [0:3];
+  reg [8:0] replay_next   [0:3];
 
-  wire [8:0]  unwritten [0:3];
-  wire [8:0]  next_after [0:3];
+  wire [8:0]  unwritten    [0:3];
+  wire [8:0]  next_after   [0:3];
   wire [3:0]  stage_read;
   wire [3:0]  stage_cancel;
   wire [3:0]  start_now;
@@ -98,8 +98,8 @@ module llr_replay_store (
   wire [3:0]  staged_pull;
   wire [3:0]  new_pull;
   wire [3:0]  fifo_pull;
-  wire [63:0] read_low  [0:3];
-  wire [63:0] read_high [0:3];
+  wire [63:0] read_low     [0:3];
+  wire [63:0] read_high    [0:3];
 
   reg  [1:0] count;
   wire       flush;
@@ -111,32 +111,32 @@ module llr_replay_store (
   // Bank access: staging read, write buffer, new write, replay read
   // ---------------------------------------------------------------
   reg         buffer_valid;
-  reg  [1:0]  buffer_vl;
-  reg  [8:0]  buffer_seq;
-  reg  [127:0] buffer_flit;
+  reg [1:0]   buffer_vl;
+  reg [8:0]   buffer_seq;
+  reg [127:0] buffer_flit;
 
-  reg         read_sync;
-  reg  [1:0]  read_vl;
-  reg  [8:0]  read_ptr;
-  reg         inflight_valid;
-  reg  [1:0]  inflight_vl;
-  reg  [8:0]  inflight_seq;
+  reg       read_sync;
+  reg [1:0] read_vl;
+  reg [8:0] read_ptr;
+  reg       inflight_valid;
+  reg [1:0] inflight_vl;
+  reg [8:0] inflight_seq;
 
-  wire [3:0]  buffer_write;
-  wire [3:0]  direct_want;
-  wire [3:0]  direct_write;
-  wire [3:0]  replay_read;
-  wire [3:0]  bank_free;
-  wire        direct_blocked;
-  wire        buffer_load;
-  wire        read_issue;
-  wire        read_room;
+  wire [3:0] buffer_write;
+  wire [3:0] direct_want;
+  wire [3:0] direct_write;
+  wire [3:0] replay_read;
+  wire [3:0] bank_free;
+  wire       direct_blocked;
+  wire       buffer_load;
+  wire       read_issue;
+  wire       read_room;
 
   generate
     for (v = 0; v < 4; v = v + 1) begin : g_bank
-      wire        bank_enable;
-      wire        bank_write;
-      wire [7:0]  bank_address;
+      wire         bank_enable;
+      wire         bank_write;
+      wire [7:0]   bank_address;
       wire [127:0] bank_data;
 
       assign stage_read[v]   = slot_valid & (dec_index == v) & tag_is_nak;
@@ -215,20 +215,20 @@ module llr_replay_store (
 
   generate
     for (v = 0; v < 4; v = v + 1) begin : g_vl
-      wire [8:0] ack_low;
-      wire [8:0] used;
-      wire [8:0] ack_offset;
-      wire [8:0] nak_offset;
-      wire [8:0] stage_offset;
-      wire       slot_here;
-      wire [8:0] unwritten_here;
-      wire [8:0] next_seq_next;
-      wire [8:0] ack_ptr_next;
-      reg  [8:0] next_seq_one;
-      reg  [8:0] next_seq_two;
-      reg  [8:0] used_count;
-      wire       stage_enable;
-      wire       stage_clk;
+      wire [8:0]   ack_low;
+      wire [8:0]   used;
+      wire [8:0]   ack_offset;
+      wire [8:0]   nak_offset;
+      wire [8:0]   stage_offset;
+      wire         slot_here;
+      wire [8:0]   unwritten_here;
+      wire [8:0]   next_seq_next;
+      wire [8:0]   ack_ptr_next;
+      reg  [8:0]   next_seq_one;
+      reg  [8:0]   next_seq_two;
+      reg  [8:0]   used_count;
+      wire         stage_enable;
+      wire         stage_clk;
       reg  [127:0] staging;
 
       assign slot_here = slot_valid & (dec_index[1:0] == v);
@@ -459,13 +459,13 @@ module llr_replay_store (
   // ---------------------------------------------------------------
   // Replay FIFO, two entries, head first
   // ---------------------------------------------------------------
-  reg  [1:0]   head_vl;
-  reg  [8:0]   head_seq;
-  reg  [1:0]   second_vl;
-  reg  [8:0]   second_seq;
-  reg  [127:0] head_flit;
-  reg  [127:0] second_flit;
-  reg  [127:0] read_flit;
+  reg [1:0]   head_vl;
+  reg [8:0]   head_seq;
+  reg [1:0]   second_vl;
+  reg [8:0]   second_seq;
+  reg [127:0] head_flit;
+  reg [127:0] second_flit;
+  reg [127:0] read_flit;
 
   wire push;
   wire head_from_read;

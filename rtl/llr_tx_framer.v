@@ -61,11 +61,11 @@ module llr_tx_framer (
 
   genvar k;
 
-  reg  [4:0] slot;
-  reg  [1:0] shown_kind;
-  reg  [1:0] shown_vl;
-  reg  [8:0] shown_sequence;
-  reg        shown_nak;
+  reg [4:0] slot;
+  reg [1:0] shown_kind;
+  reg [1:0] shown_vl;
+  reg [8:0] shown_sequence;
+  reg       shown_nak;
 
   // ---------------------------------------------------------------
   // Flit sources
@@ -115,23 +115,23 @@ module llr_tx_framer (
 
   generate
     for (k = 0; k < 2; k = k + 1) begin : g_candidate
-      wire [4:0] slot_index;
-      wire       consumed_staged;
-      wire       consumed_fifo;
-      wire       consumed_new;
-      wire [3:0] staged_left;
-      wire [3:0] staged_first;
-      wire       fifo_valid;
-      wire       new_valid;
-      wire       flit_slot;
-      wire       take_staged;
-      wire       take_fifo;
-      wire       take_new;
-      wire [1:0] ack_vl;
-      wire       ack_nak;
-      wire [8:0] expected;
-      wire [8:0] ack_number;
-      wire [7:0] credit;
+      wire [4:0]   slot_index;
+      wire         consumed_staged;
+      wire         consumed_fifo;
+      wire         consumed_new;
+      wire [3:0]   staged_left;
+      wire [3:0]   staged_first;
+      wire         fifo_valid;
+      wire         new_valid;
+      wire         flit_slot;
+      wire         take_staged;
+      wire         take_fifo;
+      wire         take_new;
+      wire [1:0]   ack_vl;
+      wire         ack_nak;
+      wire [8:0]   expected;
+      wire [8:0]   ack_number;
+      wire [7:0]   credit;
       reg  [127:0] flit;
       reg  [1:0]   flit_vl;
       reg  [8:0]   flit_seq;

@@ -35,13 +35,13 @@ module llr_xbi_out (
   // formed for both of its values and the input only picks one.
   // The beat shown when slot 0 of a codeword is checked carries group 16
   // of the codeword before, never a flit, so the flags restart cleanly.
-  reg  codeword_taken;
-  reg  codeword_requested;
-  reg  last_id;
-  reg  status_head_id;
-  reg  status_tail_valid;
-  reg  status_tail_id;
-  reg  status_tail_good;
+  reg codeword_taken;
+  reg codeword_requested;
+  reg last_id;
+  reg status_head_id;
+  reg status_tail_valid;
+  reg status_tail_id;
+  reg status_tail_good;
 
   wire requested_now;
   wire taken_before;
