@@ -265,14 +265,14 @@ return for a port and VL with no credit out is ignored.
 
 Inside the tile, each partition asks the pool for credits on ``crd_req`` and
 receives them on ``crd_gnt``. A request of k credits on VL v in one cycle adds
-k to that port's pending demand on v. Each VL has its own arbiter, which runs a
-round every cycle. In a round the top grants up to 16 credits to every port of
-that VL in the same cycle, while the pool covers them, so a demand in cycle c
-is on ``crd_gnt`` in cycle c + 3 when the pool has room. A shortfall is offered
-again two cycles later, and a demand may be split over several rounds. Every
-credit requested is granted once, and the port adds each grant to its
-advertised total. The port requests the credits of an accepted codeword in
-cycle A + 2, at most 16 per VL per cycle.
+k to that port's pending demand on v. Each VL has its own arbiter of three
+stages, which starts a round every cycle. In a round the top grants up to 16
+credits to every port of that VL in the same cycle, while the pool covers them,
+so a demand in cycle c is on ``crd_gnt`` in cycle c + 4 when the pool has room.
+A shortfall is offered again three cycles later, and a demand may be split over
+several rounds. Every credit requested is granted once, and the port adds each
+grant to its advertised total. The port requests the credits of an accepted
+codeword in cycle A + 2, at most 16 per VL per cycle.
 
 4  Credits
 ==========
@@ -386,7 +386,7 @@ CW_FORCED even when the codeword also failed otherwise. The counters are 32
 bits wide and wrap. An access to an unmapped address completes, a read returns
 0 and a write is ignored. A write to a read-only register is ignored. POOL_FREE
 reads POOL_CAP[v] minus 8 x POOL_RESERVE minus the shared entries out, and 0
-when that is negative. It reads 768 with the default values from the second
+when that is negative. It reads 768 with the default values from the third
 cycle after a core reset. It follows a grant one cycle later and a return two
 cycles later. The addresses 0x002, 0x003, 0x009 to 0x00B, 0x010 to 0x0FF and
 0x200 to 0x3FF are unmapped.

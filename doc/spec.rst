@@ -726,8 +726,8 @@ stays at 16, the only value that the RTL builds, and the planned sizes are
 corrected to 40,000 cells for the partition and 20,000 for the top. Both stay
 within the sign-off ceilings of 52,000 and 28,000 cells. After the first
 synthesis the credit pool was rebuilt to grant on every VL in every cycle. A
-quick synthesis of the top then gave about 27,100 cells, over the corrected
-20,000 and close to the ceiling, with the pool at about 16,800.
+quick synthesis of the top with a three-stage arbiter then gave about 26,500
+cells, over the corrected 20,000 and close to the ceiling.
 
 12.3  Size at first synthesis
 -----------------------------
