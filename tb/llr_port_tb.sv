@@ -159,7 +159,10 @@ module llr_port_tb;
       reset_window = 1;
       peer[0].port_reset(cycle);
       peer[0].reset_tallies();
-      peer[0].count_from = reset_until;
+      // The decoder leaves reset one cycle after rst_n rises: no sof in the first cycle
+      peer[0].count_from  = reset_until + 1;
+      peer[0].quiet_from  = reset_until;
+      peer[0].quiet_until = reset_until + 1;
       xbar[0].core_reset();
       xbar[0].settle_until = reset_until + RESET_SETTLE;
       pool.reset();
@@ -404,7 +407,7 @@ module llr_port_tb;
     // Reset at its shortest from the start state
     reset_from  = 0;
     reset_until = 8;
-    peer[0].count_from = reset_until;
+    peer[0].count_from = reset_until + 1;
     xbar[0].settle_until = reset_until + RESET_SETTLE;
     wait_cycles(12);
 
