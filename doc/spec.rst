@@ -427,7 +427,8 @@ ACK_DROPPED                       Out-of-window acknowledges, at most one ACK
 NAK_SENT_CODEWORDS                Codewords sent with a NAK in a pulled slot
                                   0 to 3, counted when slot 16 is pulled
 NAK_ACCEPTED                      NAKs that started or restarted a replay
-NAK_IGNORED                       NAKs ignored as naming an unsent flit
+NAK_IGNORED                       NAKs ignored as naming a flit not yet
+                                  in its bank at the staging read
 ================================  ============================================
 
 Every received codeword counts in exactly one of the first four counters, in
@@ -446,9 +447,10 @@ register, the top's register, the crossbar, the top's flit register, the queue
 write and the registered pull that frees an entry), and at least 8 entries. A
 queue of Q entries on a round trip of T cycles passes at most Q / T flits per
 cycle, so Q must reach T for the transmit side to fill 16 slots of every 17
-(section 11). Four entries gave about 0.53. Every flit in it already has a
-credit and window room, so no flit waits behind another. The port sets
-``xbe_ready[v]`` only when all of the following hold:
+(section 11). A first design with four entries filled about 53% of the flit
+slots. Every flit in it already has a credit and window room, so no flit waits
+behind another. The port sets ``xbe_ready[v]`` only when all of the following
+hold:
 
 * The credits on v exceed the VL-v flits queued and possibly in flight.
 * The window room on v (256 minus the unacknowledged flits) exceeds the same
