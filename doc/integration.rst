@@ -40,9 +40,9 @@ that rests on them is an estimate.
 2  Pins and outline
 ===================
 
-The tile is about 749.5 um wide and 553 um high, with its northeast part
-notched out from about 381 um east and 287 um north of the southwest corner.
-These figures follow from the partition slot of 114.9 um by 222.5 um and are
+The tile is 749.5 um wide and 557.3 um high, with its northeast part notched
+out from 381.5 um east and 289.4 um north of the southwest corner. These
+figures follow from the current partition slot of 114.9 um by 224.6 um and are
 fixed when the outline joins the limits at RTL freeze. The tile's pins sit on
 the edges below.
 

@@ -791,7 +791,8 @@ synthesis the cells take 6,018 um2 and the macros 6,320 um2, so the core needs
 about 24,700 um2. With the height rounded up to whole steps of 2.16 um (eight
 rows and 45 tracks of M4, so a macro on any step has its pins on M4 tracks) and
 a margin on each side, the slot is 114.9 um by 222.5 um. The plan's 180 um
-assumed 26,000 cells.
+assumed 26,000 cells. The slot is derived again from each netlist until RTL
+freeze. The current netlist (6,109 um2 of cells) gives 114.9 um by 224.6 um.
 
 The macros are placed from the data flow. The PCS pins are on the south edge,
 receive in the west half and transmit in the east half. The crossbar, credit,
@@ -835,14 +836,14 @@ spine                  logic region                        face the spine and
                                                            PCS pins face north
 =====================  ==================================  ==================
 
-The outline follows from the slot of 114.9 um by 222.5 um. The width is six
-slots and five channels of 11.7 um, 747.8 um of core and about 749.5 um of die.
-The height is the south row, the spine of 60.5 um, the north row and a channel
-of 43.2 um above the west leg, which carries the PCS buses of ports 6 and 7
-west to the tile's edge. That is about 553 um of die. The west leg is three
-slots and two channels wide, so the notch starts about 381 um from the west
-edge and about 287 um from the south edge. The plan's box of about 750 um by
-480 um assumed the 180 um slot. The outline joins the limits at RTL freeze.
+The outline follows from the slot. The width is six slots and five channels of
+11.7 um, 747.8 um of core and 749.5 um of die. The height is the south row, the
+spine of 60.5 um, the north row and a channel of 43.2 um above the west leg,
+which carries the PCS buses of ports 6 and 7 west to the tile's edge. With the
+current slot of 224.6 um that is 557.3 um of die. The west leg is three slots
+and two channels wide, so the notch starts 381.5 um from the west edge and
+289.4 um from the south edge. The plan's box of about 750 um by 480 um assumed
+the 180 um slot. The outline joins the limits at RTL freeze.
 
 The spine runs the full width between the rows. It carries the clock trunk and
 the crossbar buses. The buses of ports 3 to 5 leave on the notch's horizontal
