@@ -73,7 +73,7 @@ $(LEVELS:%=synth-%): synth-%: build/%/synth.v
 EQUIV_CLOCKS_llr_port := clk
 EQUIV_CLOCKS_llr_tile := clk,rclk
 
-$(LEVELS:%=equiv-%): equiv-%: build/%/rtl_files.txt $(KIT_READY)
+$(LEVELS:%=equiv-%): equiv-%: build/%/synth.v $(KIT_READY)
 	sh tools/equiv_job.sh top=$* netlist=$(EQUIV_NETLIST_$*) work=build/$*/equiv \
 	    files=build/$*/rtl_files.txt stages=build/$*/stages clocks=$(EQUIV_CLOCKS_$*) \
 	    kit=$(KIT_DIR) threads=$(TOOL_THREADS) wall=$(EQUIV_WALL_S) \
