@@ -1,0 +1,139 @@
+# ---------------------------------------------------------------
+# backend.mk  Clock tree, routing and hand-off views
+# ---------------------------------------------------------------
+
+# Included after flow/flow.mk, whose stamps, stage runner and kit
+# settings these rules share.
+
+PORT_MACRO_LEFS       := $(KIT_DIR)/lef/fakeram_256x64.lef \
+                         $(KIT_DIR)/lef/fakeregfile_64x64.lef
+PORT_MACRO_LIBS       := $(KIT_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(KIT_DIR)/lib/NLDM/fakeregfile_64x64.lib
+
+# The SRAMs have one view, at the typical corner, for every corner.
+# Hold keeps a few ps for the flat view of the tile, in which the
+# partition's hold reads worse than alone.
+PORT_BACKEND_SETTINGS := SDC_FILE=$(PORT_SDC) \
+                         MACRO_LEFS='$(PORT_MACRO_LEFS)' \
+                         MACRO_LIBS_SLOW='$(PORT_MACRO_LIBS)' \
+                         MACRO_LIBS_FAST='$(PORT_MACRO_LIBS)' \
+                         MACRO_LIBS_TYPICAL='$(PORT_MACRO_LIBS)' \
+                         CORNERS='slow fast' \
+                         MIN_ROUTING_LAYER=M2 \
+                         MAX_ROUTING_LAYER=M6 \
+                         MIN_CLK_ROUTING_LAYER=M4 \
+                         SETUP_SLACK_MARGIN=10 \
+                         HOLD_SLACK_MARGIN=6
+
+# The tree is bounded in skew, so that repair does not spend it.
+PORT_CTS_SETTINGS     := $(PORT_BACKEND_SETTINGS) \
+                         CTS_ROOT_BUFFER=BUFx24_ASAP7_75t_L \
+                         CTS_BUFFERS='BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L' \
+                         CTS_MAX_SKEW=40
+
+# Capacity held back on the lower layers, where pin access and the
+# rails' vias crowd. On global routes hold is repaired to 10 ps, since
+# extraction read it up to 9 ps below the estimate there.
+PORT_ROUTE_SETTINGS   := $(PORT_BACKEND_SETTINGS) \
+                         ROUTE_ADJUSTMENTS='M2 0.50 M3 0.30 M4 0.20 M5 0.10 M6 0.10' \
+                         ROUTE_HOLD_MARGIN=10 \
+                         ROUTE_SETUP_LIMIT=15 \
+                         ROUTE_HOLD_LIMIT=2
+
+PORT_BACKEND_COMMON   := $(PORT_FLOW)/corners.tcl $(PORT_FLOW)/checks.tcl $(KIT_VIEWS)
+
+# ---------------------------------------------------------------
+# llr_port: clock tree and timing repair
+# ---------------------------------------------------------------
+
+$(PORT)/6_cts.stamp: $(PORT)/5_place.odb FORCE
+	$(call stamp_recipe,$(PORT_FLOW)/cts.tcl $(PORT_BACKEND_COMMON) $(PORT)/5_place.odb $(PORT_SDC),$(PORT_CTS_SETTINGS) ASAP7_VT=$(ASAP7_VT))
+
+$(PORT)/6_cts.odb: $(PORT)/6_cts.stamp
+	$(call run_stage,$(PORT_FLOW)/cts.tcl,llr_port clock tree,$(PORT_CTS_SETTINGS))
+
+# ---------------------------------------------------------------
+# llr_port: global route, judged before detailed routing
+# ---------------------------------------------------------------
+
+$(PORT)/7_global_route.stamp: $(PORT)/6_cts.odb FORCE
+	$(call stamp_recipe,$(PORT_FLOW)/global_route.tcl $(PORT_BACKEND_COMMON) $(PORT)/6_cts.odb $(PORT_SDC),$(PORT_ROUTE_SETTINGS))
+
+$(PORT)/7_global_route.odb: $(PORT)/7_global_route.stamp
+	$(call run_stage,$(PORT_FLOW)/global_route.tcl,llr_port global route,$(PORT_ROUTE_SETTINGS))
+
+.PHONY: llr_port_cts llr_port_global_route
+llr_port_cts: $(PORT)/6_cts.odb
+llr_port_global_route: $(PORT)/7_global_route.odb
+
+# ---------------------------------------------------------------
+# llr_port: detailed route
+# ---------------------------------------------------------------
+
+$(PORT)/8_route.stamp: $(PORT)/7_global_route.odb FORCE
+	$(call stamp_recipe,$(PORT_FLOW)/route.tcl $(PORT_BACKEND_COMMON) $(PORT)/7_global_route.odb $(PORT_SDC),$(PORT_ROUTE_SETTINGS))
+
+$(PORT)/8_route.odb: $(PORT)/8_route.stamp
+	$(call run_stage,$(PORT_FLOW)/route.tcl,llr_port detailed route,$(PORT_ROUTE_SETTINGS))
+
+.PHONY: llr_port_route
+llr_port_route: $(PORT)/8_route.odb
+
+# ---------------------------------------------------------------
+# llr_port: fill, checks and the hand-off database
+# ---------------------------------------------------------------
+
+PORT_FINISH_SETTINGS  := $(PORT_BACKEND_SETTINGS) \
+                         FILL_CELLS='$(foreach vt,$(ASAP7_VT),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))'
+
+$(PORT)/final.stamp: $(PORT)/8_route.odb FORCE
+	$(call stamp_recipe,$(PORT_FLOW)/finish.tcl $(PORT_BACKEND_COMMON) $(PORT)/8_route.odb $(PORT_SDC) $(KIT_DIR)/rcx_patterns.rules,$(PORT_FINISH_SETTINGS))
+
+$(PORT)/final.odb: $(PORT)/final.stamp
+	$(call run_stage,$(PORT_FLOW)/finish.tcl,llr_port fill and final checks,$(PORT_FINISH_SETTINGS))
+
+$(PORT)/final.def $(PORT)/final.v $(PORT)/final.spef: $(PORT)/final.odb
+
+# ---------------------------------------------------------------
+# GDS: the routed DEF merged with the cells' layout
+# ---------------------------------------------------------------
+
+# The SRAM views of the kit have no drawing: their cells stay empty.
+STREAM_RUN            ?= klayout -b -r flow/stream_gds.py
+STREAM_TECH           := $(KIT_DIR)/KLayout/asap7.lyt
+STREAM_CELL_LEFS      := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+                         $(foreach vt,$(ASAP7_VT),$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+STREAM_CELL_GDS       := $(foreach vt,$(ASAP7_VT),$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+STREAM_EMPTY          := fakeram_256x64|fakeregfile_64x64
+
+$(PORT)/final.gds: $(PORT)/final.def flow/stream_gds.py
+	@echo "layout: llr_port GDS"
+	@$(STREAM_RUN) -rd tech=$(STREAM_TECH) -rd def=$< \
+	    -rd lefs='$(STREAM_CELL_LEFS) $(PORT_MACRO_LEFS)' -rd gds='$(STREAM_CELL_GDS)' \
+	    -rd empty='$(STREAM_EMPTY)' -rd out=$@ > $(PORT)/final_gds.log 2>&1 || { tail -n 20 $(PORT)/final_gds.log; rm -f $@; exit 1; }
+	@tail -n 1 $(PORT)/final_gds.log
+
+# ---------------------------------------------------------------
+# llr_port: abstract and timing views, one corner a session
+# ---------------------------------------------------------------
+
+PORT_VIEW_INPUTS      := $(PORT_FLOW)/views.tcl $(PORT_BACKEND_COMMON) $(PORT)/final.odb $(PORT_SDC) $(KIT_DIR)/rcx_patterns.rules
+
+$(PORT)/llr_port_slow.lib: $(PORT_VIEW_INPUTS)
+	$(call run_stage,$(PORT_FLOW)/views.tcl,llr_port slow view and abstract,$(PORT_BACKEND_SETTINGS) CORNERS=slow WRITE_ABSTRACT=1)
+
+$(PORT)/llr_port.lef: $(PORT)/llr_port_slow.lib
+
+$(PORT)/llr_port_typical.lib: $(PORT_VIEW_INPUTS)
+	$(call run_stage,$(PORT_FLOW)/views.tcl,llr_port typical view,$(PORT_BACKEND_SETTINGS) CORNERS=typical WRITE_ABSTRACT=0)
+
+$(PORT)/llr_port_fast.lib: $(PORT_VIEW_INPUTS)
+	$(call run_stage,$(PORT_FLOW)/views.tcl,llr_port fast view,$(PORT_BACKEND_SETTINGS) CORNERS=fast WRITE_ABSTRACT=0)
+
+PORT_HANDOFF          := $(PORT)/final.def $(PORT)/final.gds $(PORT)/llr_port.lef \
+                         $(PORT)/llr_port_slow.lib $(PORT)/llr_port_typical.lib $(PORT)/llr_port_fast.lib
+
+.PHONY: llr_port_final llr_port_views llr_port_layout
+llr_port_final: $(PORT)/final.odb $(PORT)/final.gds
+llr_port_views: $(PORT)/llr_port.lef $(PORT)/llr_port_slow.lib $(PORT)/llr_port_typical.lib $(PORT)/llr_port_fast.lib
+llr_port_layout: $(PORT_HANDOFF)

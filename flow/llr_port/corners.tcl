@@ -1,0 +1,76 @@
+# ---------------------------------------------------------------
+# corners.tcl  Kit views at every corner for the late stages
+# ---------------------------------------------------------------
+
+# Paths
+set flow_dir   [file normalize [file join [file dirname [info script]] ..]]
+set root       [file dirname $flow_dir]
+if {![info exists design]} {
+  set design   llr_port
+}
+set build      [file join $root build $design]
+set platform   $::env(PLATFORM_DIR)
+set sdc_file   [file join $root $::env(SDC_FILE)]
+
+source [file join $flow_dir llr_port checks.tcl]
+
+# Technology, cell views and the level's macros
+set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
+foreach vt $::env(ASAP7_VT) {
+  lappend lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef $::env(MACRO_LEFS) {
+  lappend lefs [file join $root $lef]
+}
+foreach lef $lefs {
+  require_file $lef
+  read_lef $lef
+}
+
+# Corners: CORNERS names the ones this session loads. A view of the
+# partition is written in a session of one corner, so that no corner
+# takes another's clock-to-output.
+set corner_tags   {slow SS fast FF typical TT}
+set corner_macros {slow MACRO_LIBS_SLOW fast MACRO_LIBS_FAST typical MACRO_LIBS_TYPICAL}
+set corners       $::env(CORNERS)
+define_corners {*}$corners
+
+proc corner_libs {corner} {
+  set tag [dict get $::corner_tags $corner]
+  set libs {}
+  foreach vt $::env(ASAP7_VT) {
+    lappend libs $::platform/lib/NLDM/asap7sc7p5t_AO_${vt}VT_${tag}_nldm_211120.lib.gz
+    lappend libs $::platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz
+    lappend libs $::platform/lib/NLDM/asap7sc7p5t_OA_${vt}VT_${tag}_nldm_211120.lib.gz
+    lappend libs $::platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}VT_${tag}_nldm_211120.lib.gz
+    lappend libs $::platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
+  }
+  foreach lib $::env([dict get $::corner_macros $corner]) {
+    lappend libs [file join $::root $lib]
+  }
+  return $libs
+}
+
+foreach corner $corners {
+  foreach lib [corner_libs $corner] {
+    require_file $lib
+    read_liberty -corner $corner $lib
+  }
+}
+
+# Cells kept out of repair, as in placement
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASR* ICG* SDFL* DHL* DLL*}
+
+# Stage results
+proc stage_db {name} {
+  return [file join $::build $name.odb]
+}
+
+# Parasitic estimates: the platform's layer values, and clock wires on M5,
+# which the platform's single clock value overstates by two and a half.
+proc load_wire_values {} {
+  source $::platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
