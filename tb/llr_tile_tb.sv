@@ -387,7 +387,6 @@ module llr_tile_tb;
     core_from  = cycle + 2;
     core_until = cycle + 2 + length;
     wait_cycles(length + 2);
-    wait_link_down(active, 400);
   endtask
 
   // Register reset: rrst_n low for the given number of rclk cycles
@@ -509,6 +508,7 @@ module llr_tile_tb;
     pending = reg_post(0, 'h000, 0);
     core_reset(8);
     first = reg_post(0, 'h100 + 'h10, 0);
+    wait_link_down(active, 400);
     for (int p = 0; p < PORTS; p++)
       peer[p].ack_freeze = 0;
     while (!pending.done || !first.done)
@@ -696,6 +696,7 @@ module llr_tile_tb;
     while (peer[0].dut_control != LINK_UP && cycle - start < 2000)
       wait_cycles(1);
     core_reset(8);
+    wait_link_down(active, 400);
     bring_up(active, 3000);
     wait_cycles(400);
     protocol_blocked_port();
