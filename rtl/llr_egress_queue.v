@@ -36,7 +36,7 @@ module llr_egress_queue (
 );
 
   localparam KIND_NEW = 2'd1;
-  localparam DEPTH    = 4;
+  localparam DEPTH    = 8;
 
   genvar i;
   genvar v;
@@ -71,28 +71,31 @@ module llr_egress_queue (
   end
 
   // ---------------------------------------------------------------
-  // Queue of four entries, head at entry 0
+  // Queue of eight entries, head at entry 0
   // ---------------------------------------------------------------
-  reg  [2:0]   count;
+  // An entry is held from the cycle its ready is decided until the cycle
+  // after its flit is pulled, seven cycles when the PCS pulls every cycle,
+  // so eight entries sustain a flit in every slot.
+  reg  [3:0]   count;
   wire [1:0]   entry_vl   [0:DEPTH];
   wire [127:0] entry_flit [0:DEPTH];
 
   wire       pop;
   wire       push;
-  wire [2:0] count_after_pop;
+  wire [3:0] count_after_pop;
 
   // A session clear empties the queue, and a flit that arrives while the
   // link is not UP was offered under the old session's ready: both are
   // dropped, with the flits the clear leaves unacknowledged.
-  assign pop             = (pulled_kind == KIND_NEW) & (count != 3'd0);
+  assign pop             = (pulled_kind == KIND_NEW) & (count != 4'd0);
   assign push            = in_valid & link_up & ~session_clear & ((count != DEPTH) | pop);
-  assign count_after_pop = count - {2'd0, pop};
+  assign count_after_pop = count - {3'd0, pop};
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      count <= 3'd0;
+      count <= 4'd0;
     end else begin
-      count <= session_clear ? 3'd0 : count_after_pop + {2'd0, push};
+      count <= session_clear ? 4'd0 : count_after_pop + {3'd0, push};
     end
   end
 
@@ -146,10 +149,10 @@ module llr_egress_queue (
   assign entry_vl[DEPTH]   = 2'd0;
   assign entry_flit[DEPTH] = 128'd0;
 
-  assign head_valid   = count_after_pop != 3'd0;
+  assign head_valid   = count_after_pop != 4'd0;
   assign head_vl      = pop ? entry_vl[1] : entry_vl[0];
   assign head_flit    = pop ? entry_flit[1] : entry_flit[0];
-  assign second_valid = count_after_pop > 3'd1;
+  assign second_valid = count_after_pop > 4'd1;
   assign second_vl    = pop ? entry_vl[2] : entry_vl[1];
   assign second_flit  = pop ? entry_flit[2] : entry_flit[1];
 
@@ -177,22 +180,23 @@ module llr_egress_queue (
 
   generate
     for (v = 0; v < 4; v = v + 1) begin : g_credit
-      reg  [2:0] queued;
+      reg  [3:0] queued;
+      wire [3:0] queued_after_pop;
       reg  [7:0] peer_total;
       reg  [7:0] sent;
       wire [7:0] available;
       wire [2:0] flight;
-      wire [3:0] needed;
+      wire [4:0] needed;
       wire [9:0] window_after;
       wire       ready_next;
 
       always @(posedge clk) begin
         if (!rst_n) begin
-          queued <= 3'd0;
+          queued <= 4'd0;
         end else if (session_clear) begin
-          queued <= 3'd0;
+          queued <= 4'd0;
         end else begin
-          queued <= queued + {2'd0, push & (in_vl == v)} - {2'd0, pop & (entry_vl[0] == v)};
+          queued <= queued_after_pop + {3'd0, push & (in_vl == v)};
         end
       end
 
@@ -215,11 +219,15 @@ module llr_egress_queue (
 
       assign available    = peer_total - sent;
       assign flight       = {2'd0, xbe_ready[v]} + {2'd0, ready_delay_one[v]} + {2'd0, ready_delay_two[v]} + {2'd0, in_valid & (in_vl == v)};
-      assign needed       = {1'b0, queued} + {1'b0, flight} + 4'd1;
-      assign window_after = {1'b0, window_used[9 * v +: 9]} + {6'd0, needed};
+      // A flit pulled in the cycle before still counts against its VL's
+      // credits and window here, which only count it as sent in the next
+      // cycle; its queue entry already counts as free below.
+      assign queued_after_pop = queued - {3'd0, pop & (entry_vl[0] == v)};
+      assign needed       = {1'b0, queued} + {2'd0, flight} + 5'd1;
+      assign window_after = {1'b0, window_used[9 * v +: 9]} + {5'd0, needed};
       assign ready_next   = new_flits_allowed & ~replay_busy &
-                            (({1'b0, count} + {1'b0, flight_total}) < 4'd4) &
-                            ({4'd0, needed} <= available) &
+                            (({1'b0, count_after_pop} + {2'd0, flight_total}) < DEPTH) &
+                            ({3'd0, needed} <= available) &
                             (window_after <= 10'd256);
 
       always @(posedge clk) begin

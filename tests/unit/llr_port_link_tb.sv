@@ -31,6 +31,10 @@ module llr_port_link_tb;
   bit          traffic_on = 1'b1;
   bit          ready_drops_on = 1'b0;
   bit          reset_test = 1'b0;
+  bit          rate_test = 1'b0;
+  bit          rate_window = 1'b0;
+  int          rate_slots = 0;
+  int          rate_flits = 0;
   bit          losses_allowed = 1'b0;
   logic        port_rst_n [0:1] = '{1'b0, 1'b0};
 
@@ -210,6 +214,12 @@ module llr_port_link_tb;
               errors++;
             end
             assembly[slot] = pcs_tx_data[p];
+            if (p == 0 && rate_window && slot < 16) begin
+              rate_slots++;
+              if (pcs_tx_data[p][139]) begin
+                rate_flits++;
+              end
+            end
             if (slot < 16 && pcs_tx_data[p][139]) begin
               int vl;
               int number;
@@ -253,7 +263,7 @@ module llr_port_link_tb;
             nak_cycle.delete(0);
             nak_seq.delete(0);
           end
-          if (idle_last || random_below(8) != 0) begin
+          if (idle_last || rate_test || random_below(8) != 0) begin
             pcs_tx_ready[p] <= 1'b1;
             idle_last       <= 1'b0;
           end else begin
@@ -293,7 +303,9 @@ module llr_port_link_tb;
           end
           corrupted       = 1'b0;
           errors_injected = 0;
-          if (cycle > 3000 && random_below(100) == 0) begin
+          if (rate_test) begin
+            errors_injected = 0;
+          end else if (cycle > 3000 && random_below(100) == 0) begin
             errors_injected = 8;
           end else if (random_below(100) == 0) begin
             errors_injected = 2;
@@ -326,7 +338,7 @@ module llr_port_link_tb;
           pcs_rx_sof[p]   <= 1'b1;
           pcs_rx_data[p]  <= incoming[0];
           group           <= 1;
-          gap_left        <= random_below(3);
+          gap_left        <= rate_test ? 0 : random_below(3);
         end else begin
           pcs_rx_valid[p] <= 1'b0;
           pcs_rx_sof[p]   <= 1'b0;
@@ -358,7 +370,7 @@ module llr_port_link_tb;
             int v;
             v = (next_vl + k) % 4;
             if (chosen < 0 && traffic_on && ready_tile[v] && offered[p][v] < FLITS_PER_VL &&
-                random_below(4) != 0) begin
+                (rate_test || random_below(4) != 0)) begin
               chosen = v;
             end
           end
@@ -481,6 +493,7 @@ module llr_port_link_tb;
     if ($value$plusargs("seed=%d", seed)) begin
     end
     reset_test = $test$plusargs("reset");
+    rate_test  = $test$plusargs("rate");
     for (int i = 0; i < PORTS; i++) begin
       csr_req[i]   = 1'b0;
       csr_write[i] = 1'b0;
@@ -512,6 +525,16 @@ module llr_port_link_tb;
 
     // traffic, then bursts of ingress back-pressure or a core reset of
     // port 1 alone in mid-traffic
+    if (rate_test) begin
+      repeat (1000) @(posedge clk);
+      rate_window = 1'b1;
+      repeat (4000) @(posedge clk);
+      rate_window = 1'b0;
+      $display("transmit flits per flit slot %0d / %0d", rate_flits, rate_slots);
+      if (rate_flits * 20 < rate_slots * 19) begin
+        errors++;
+      end
+    end
     repeat (TRAFFIC_CYCLES / 2) @(posedge clk);
     if (reset_test) begin
       losses_allowed = 1'b1;
