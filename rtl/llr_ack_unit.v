@@ -94,7 +94,7 @@ module llr_ack_unit (
   assign hold_now       = hold & ~codeword_start;
   assign checked        = slot_valid & flit_valid & link_up & ~hold_now;
 
-  // Behind covers (expected - 256, expected - 1]: a replay that starts 256
+  // Behind covers expected - 256 to expected - 1: a replay that starts 256
   // flits back is a duplicate, not a gap.
   assign expected_now   = tentative[flit_vl];
   assign ahead          = flit_seq - expected_now;
