@@ -643,7 +643,7 @@ module llr_tile_tb;
           report.error($sformatf("ID read across a core reset at offset %0d gave %h", offset, request.read_data));
         if (first.read_data !== ID_VALUE)
           report.error($sformatf("ID read after reset kind %0d at offset %0d gave %h", kind, offset, first.read_data));
-        wait_cycles(20);
+        wait_cycles(4);
       end
     reg_write_word('h001, 32'h0BAD_F00D);
     reg_read('h001, value);
