@@ -15,27 +15,32 @@ the design in the nanning-llr link-layer tile specification.
 1  Hand-off views
 =================
 
-The views below are handed over for each level. The Makefile builds them from a
-clean checkout into the level's build folder (``build/llr_port/`` and
-``build/llr_tile/``), none of them is committed, and sign-off reads the same
-files.
+The views below are handed over for each level. The Makefile builds them from
+a clean checkout into the level's build folder, none of them is committed, and
+sign-off reads the same files. For the partition, ``make llr_port_layout``
+builds every view. For the tile, ``make llr_tile_final`` builds the layout,
+netlist and parasitics.
 
-=====================  =====================================================
-View                   Content
-=====================  =====================================================
-GDS                    Final layout, with the partitions merged into the tile
-LEF                    Abstract with pins, obstructions and power pins
-Liberty                Timing views at the slow, typical and fast corners
-Netlist                Final Verilog netlist after routing and scan
-SPEF                   Extracted parasitics per corner
-SDC                    Constraints per mode, ``func`` and ``shift``, kept in
-                       ``constraints/``
-=====================  =====================================================
+=======  ==================================  ==================================
+View     ``llr_port`` (build/llr_port/)      ``llr_tile`` (build/llr_tile/)
+=======  ==================================  ==================================
+GDS      final.gds                           final.gds, partitions merged
+DEF      final.def                           final.def
+LEF      llr_port.lef                        not built yet
+Liberty  llr_port_slow.lib,                  not built yet
+         llr_port_typical.lib,
+         llr_port_fast.lib
+Netlist  final.v, without taps and fillers   final.v
+SPEF     final.spef                          final.spef
+SDC      constraints/llr_port.func.sdc,      constraints/llr_tile.func.sdc,
+         constraints/llr_port.shift.sdc      constraints/llr_tile.shift.sdc
+=======  ==================================  ==================================
 
-The Liberty views are written in one session per corner, from an SDC without a
-driving cell on the clock port, so a view carries no other corner's clock
-arrival. The memory macros inside have typical views only, and every figure
-that rests on them is an estimate.
+The kit has one set of extraction rules for ASAP7, so each level has one SPEF
+that serves every corner. The Liberty views are written in one session per
+corner, from an SDC without a driving cell on the clock port, so a view carries
+no other corner's clock arrival. The memory macros inside have typical views
+only, and every figure that rests on them is an estimate.
 
 2  Pins and outline
 ===================
@@ -158,6 +163,7 @@ known now are these:
 
 * The tile outline and the spine height are fixed only when the first global
   route of the tile has run and the outline joins the limits.
+* The tile's own abstract (LEF) and timing views (Liberty) are not built yet.
 * The IR-drop figures are estimates until sign-off measures them at both
   levels.
 * After a core reset a link takes more than 1024 cycles to come UP, because of

@@ -20,11 +20,11 @@ The design has two levels, listed below.
 ============  ============  ====================================  ========
 Level         Module        Contents                              Cells
 ============  ============  ====================================  ========
-Partition     ``llr_port``  One link with decoder, ack unit,      40,000
+Partition     ``llr_port``  One link with decoder, ack unit,      41,000
                             transmit path and replay store,
                             hardened once and placed as
                             ``u_port0`` to ``u_port7``
-Top           ``llr_tile``  Crossbar slices, credit pool and      20,000
+Top           ``llr_tile``  Crossbar slices, credit pool and      26,000
                             arbiter, register port, clock and
                             reset distribution
 ============  ============  ====================================  ========
@@ -340,11 +340,14 @@ flits per cycle. A credit goes once around a loop before it can be used again.
 The loop holds the flit's codeword up to acceptance (57 cycles), the grant by
 the pool, the next tag of that VL on transmit, one codeword at the peer's pull
 rate and the peer's own 57 cycles to acceptance. Without the PCS and the line
-it is estimated at about 170 cycles, or about 106 flits at line rate. The
-initial window of 128 per VL covers it with about 35 cycles to spare for the
-PCS and the line. The replay store holds 256 flits per VL, the whole sequence
-window, so a flit stays in its bank until it is acknowledged. The default pool
-capacity of 1024 per VL equals eight initial windows.
+it is about 190 cycles in the RTL. A VL can carry at most W flits per round
+trip, so the default window of 128 allows about 0.67 flits per cycle on one VL,
+just above the line's 0.625. A transmit rate of 16 flits per 17 cycles on a
+single VL, which the PCS reaches when it pulls every cycle, needs a window of
+about 180 or more at zero PCS and channel latency. Spread over the four VLs,
+the default window is enough. The replay store holds 256 flits per VL, the
+whole sequence window, so a flit stays in its bank until it is acknowledged.
+The default pool capacity of 1024 per VL equals eight initial windows.
 
 6  Receive rules
 ================
@@ -447,10 +450,11 @@ register, the top's register, the crossbar, the top's flit register, the queue
 write and the registered pull that frees an entry), and at least 8 entries. A
 queue of Q entries on a round trip of T cycles passes at most Q / T flits per
 cycle, so Q must reach T for the transmit side to fill 16 slots of every 17
-(section 11). A first design with four entries filled about 53% of the flit
-slots. Every flit in it already has a credit and window room, so no flit waits
-behind another. The port sets ``xbe_ready[v]`` only when all of the following
-hold:
+(section 11). An entry is held from its ready decision to the cycle after its
+pull, 7 cycles when the PCS pulls every cycle, so 8 entries are built. A first
+design with four entries filled about 53% of the flit slots. Every flit in it
+already has a credit and window room, so no flit waits behind another. The port
+sets ``xbe_ready[v]`` only when all of the following hold:
 
 * The credits on v exceed the VL-v flits queued and possibly in flight.
 * The window room on v (256 minus the unacknowledged flits) exceeds the same
@@ -683,9 +687,10 @@ partition and ``replay_latency_cycles`` 2.
 
 The transmit side must sustain 16 new flits per 17 pulled slots, on one VL or
 spread over the VLs, when the PCS pulls every cycle and the crossbar offers
-flits under ``xbe_ready``. The bench requires at least 95% of the flit slots to
-carry a flit in that case, and prints ``tx_flits_per_cycle`` in the sustained
-workload.
+flits under ``xbe_ready``. On one VL the peer's credits also bound the rate, so
+it reaches 16 per 17 only with a window that covers the credit round trip
+(section 5.3). The bench requires at least 95% of the flit slots to carry a
+flit in that case, and prints ``tx_flits_per_cycle`` in the sustained workload.
 
 12  Size
 ========
@@ -722,14 +727,12 @@ entries. It also lengthens the codeword interval to 25 cycles at P = 11 and
 breaks the decoder's fixed timing of one corrected group per cycle.
 
 Applied to the first synthesis (section 12.3), the Chien and Forney bank is
-12,338 cells, 31% of the partition. P = 11 would save roughly 3,900 cells
-before the gearbox and still leave about 35,900, 38% over the plan. P therefore
+12,514 cells, 30% of the partition. P = 11 would save roughly 3,900 cells
+before the gearbox and still leave about 37,400, 44% over the plan. P therefore
 stays at 16, the only value that the RTL builds, and the planned sizes are
-corrected to 40,000 cells for the partition and 20,000 for the top. Both stay
-within the sign-off ceilings of 52,000 and 28,000 cells. After the first
-synthesis the credit pool was rebuilt to grant on every VL in every cycle. A
-quick synthesis of the top with a three-stage arbiter then gave about 26,500
-cells, over the corrected 20,000 and close to the ceiling.
+corrected to 41,000 cells for the partition and 26,000 for the top, of which
+the credit pool that grants on every VL in every cycle takes 14,709. Both stay
+within the sign-off ceilings of 52,000 and 28,000 cells.
 
 12.3  Size at first synthesis
 -----------------------------
@@ -744,19 +747,19 @@ macros and include registers and clock gates.
 ===========================  =======  =========  ======  =====
 Unit                         Cells    Registers  Macros  SLVT
 ===========================  =======  =========  ======  =====
-Syndromes                    4,681    304        0       7.2%
-Key equation                 9,098    705        0       1.5%
-Chien and Forney             12,338   1,032      0       3.0%
-Delay line                   685      170        3       0.6%
-Decoder control              356      166        0       34.0%
-Ack unit                     2,552    386        0       11.9%
-Ingress output               326      142        0       36.5%
-Replay store                 4,772    1,253      8       0.4%
-Egress queue                 2,155    742        0       0.9%
-Transmit framer              1,245    182        0       1.5%
-Port registers               1,594    401        0       4.9%
-Glue                         9        0          0       22.2%
-Partition                    39,811   5,483      11      3.8%
+Syndromes                    4,690    304        0       7.2%
+Key equation                 9,402    785        0       1.1%
+Chien and Forney             12,514   1,032      0       3.6%
+Delay line                   686      170        3       1.0%
+Decoder control              362      167        0       35.6%
+Ack unit                     2,246    454        0       3.3%
+Ingress output               335      142        0       50.4%
+Replay store                 5,349    1,362      8       1.4%
+Egress queue                 2,053    742        0       1.5%
+Transmit framer              1,422    37         0       1.8%
+Port registers               1,529    401        0       7.2%
+Partition's own logic        762      295        0       20.1%
+Partition                    41,350   5,891      11      4.0%
 ===========================  =======  =========  ======  =====
 
 The top's own cells are listed below, without the partitions.
@@ -764,18 +767,21 @@ The top's own cells are listed below, without the partitions.
 ===========================  =======  =========  =====
 Unit                         Cells    Registers  SLVT
 ===========================  =======  =========  =====
-Ingress slices (8)           7,602    2,152      0.7%
+Ingress slices (8)           7,622    2,152      0.7%
 Egress slices (8)            2,216    1,080      0.0%
-Credit pool and arbiter      8,646    1,662      4.7%
+Credit pool and arbiter      14,709   2,108      14.5%
 Register front end (rclk)    245      80         0.0%
-Register core                796      175        0.6%
-Resets and glue              34       14         8.8%
-Top                          19,539   5,163      2.4%
+Register core                789      175        1.1%
+Resets and glue              44       14         20.5%
+Top                          25,625   5,609      8.6%
 ===========================  =======  =========  =====
 
-Both levels meet the 1.0 ns clock by synthesis's own estimate, and both stay
-far below the SLVT ceiling of 28%. Each partition holds exactly eleven macros
-with 6,320 um2 of macro area (three of 234 um2 and eight of 702 um2).
+The run synthesized the first commit holding the whole RTL, with a 10% late
+cell derate as margin for placement, and with the egress queue still at four
+entries. Both levels meet the 1.0 ns clock by synthesis's own estimate, and
+both stay far below the SLVT ceiling of 28%. Each partition holds exactly
+eleven macros with 6,320 um2 of macro area (three of 234 um2 and eight of 702
+um2).
 
 13  Floorplan
 =============
@@ -787,12 +793,12 @@ The partition is a rectangle at 50% starting utilization, counting cells and
 macros over the core area. The cell area counts every flop at the size of its
 scan twin, so the core is at 50% after the flops are swapped. The width is
 fixed at 114.9 um by the replay store and the delay line. At the first
-synthesis the cells take 6,018 um2 and the macros 6,320 um2, so the core needs
-about 24,700 um2. With the height rounded up to whole steps of 2.16 um (eight
-rows and 45 tracks of M4, so a macro on any step has its pins on M4 tracks) and
-a margin on each side, the slot is 114.9 um by 222.5 um. The plan's 180 um
-assumed 26,000 cells. The slot is derived again from each netlist until RTL
-freeze. The current netlist (6,109 um2 of cells) gives 114.9 um by 224.6 um.
+synthesis the cells take 6,342 um2 with every flop at its scan size and the
+macros 6,320 um2, so the core needs about 25,300 um2. With the height rounded
+up to whole steps of 2.16 um (eight rows and 45 tracks of M4, so a macro on any
+step has its pins on M4 tracks) and a margin on each side, the slot is 114.9 um
+by 224.6 um. The plan's 180 um assumed 26,000 cells. The slot is derived again
+from each netlist until RTL freeze.
 
 The macros are placed from the data flow. The PCS pins are on the south edge,
 receive in the west half and transmit in the east half. The crossbar, credit,
