@@ -153,7 +153,12 @@ TILE                  := build/llr_tile
 TILE_FLOW             := flow/llr_tile
 TILE_NETLIST          ?= $(TILE)/synth.v
 TILE_SDC              ?= constraints/llr_tile.func.sdc
-TILE_PARTITION_VIEWS  := $(PORT)/llr_port.placed.lef $(PORT)/llr_port.placed_slow.lib
+# The tile takes the routed partition's views; the placement views
+# (llr_port.placed.lef and llr_port.placed_slow.lib) can stand in for
+# them until the partition is routed.
+TILE_PARTITION_LEF    ?= $(PORT)/llr_port.lef
+TILE_PARTITION_LIB    ?= $(PORT)/llr_port_slow.lib
+TILE_PARTITION_VIEWS  := $(TILE_PARTITION_LEF) $(TILE_PARTITION_LIB)
 TILE_COMMON           := $(TILE_FLOW)/setup.tcl $(PORT_FLOW)/checks.tcl $(PORT_FLOW)/scan.tcl $(KIT_VIEWS) $(TILE_PARTITION_VIEWS)
 
 # Channels of 27 steps of 0.432 um stay under the 12 um limit. The
@@ -161,8 +166,8 @@ TILE_COMMON           := $(TILE_FLOW)/setup.tcl $(PORT_FLOW)/checks.tcl $(PORT_F
 # buses west, step by 2.16 um, the height of eight rows.
 TILE_SETTINGS         := NETLIST=$(TILE_NETLIST) \
                          SDC_FILE=$(TILE_SDC) \
-                         PARTITION_LEF=$(PORT)/llr_port.placed.lef \
-                         PARTITION_LIB=$(PORT)/llr_port.placed_slow.lib \
+                         PARTITION_LEF=$(TILE_PARTITION_LEF) \
+                         PARTITION_LIB=$(TILE_PARTITION_LIB) \
                          CORE_MARGIN=0.864 \
                          PARTITION_CHANNEL=11.664 \
                          SPINE_HEIGHT=60.48 \
@@ -212,7 +217,7 @@ $(TILE)/placed.def $(TILE)/placed.v: $(TILE)/5_place.odb
 # Floorplan and scan targets on the placed tile
 llr_tile_check: $(TILE)/placed.def
 	python3 scripts/check_floorplan.py --level llr_tile --def $(TILE)/placed.def \
-	    --lef $(PORT_CELL_LEFS) $(PORT)/llr_port.placed.lef --settings flow/flow.mk
+	    --lef $(PORT_CELL_LEFS) $(TILE_PARTITION_LEF) --settings flow/flow.mk
 
 .PHONY: llr_tile_floorplan llr_tile_grid llr_tile_global_place llr_tile_place llr_tile_check
 llr_tile_floorplan: $(TILE)/1_floorplan.odb

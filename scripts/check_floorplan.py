@@ -404,7 +404,7 @@ def main():
         args.lef = sorted(str(p) for p in lef_dir.glob("asap7sc7p5t_28_*_1x_220121a.lef"))
         args.lef += [str(lef_dir / "fakeram_256x64.lef"), str(lef_dir / "fakeregfile_64x64.lef")]
         if args.level == "llr_tile":
-            args.lef.append("build/llr_port/llr_port.placed.lef")
+            args.lef.append("build/llr_port/llr_port.lef")
 
     try:
         sizes, blocks = read_lef_sizes(args.lef)
