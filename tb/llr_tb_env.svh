@@ -565,7 +565,7 @@ task automatic run_starve();
       for (int p = 0; p < PORTS; p++) begin
         peer[p].starve_mask = 4'b0100;
         xbar[p].drain_stop  = 4'b0100;
-        granted_left[p]     = int'(8'(peer[p].grant_total[2] - 8'(peer[p].expected[2])));
+        granted_left[p]     = int'(8'(peer[p].grant_total[2] - 8'(peer[p].expected[2]))) + peer[p].credit_due[2].size();
         received_start[p]   = peer[p].measure_lanes_flits[2];
       end
       wait_cycles(300);
