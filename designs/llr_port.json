@@ -26,9 +26,18 @@
     "top": "llr_port_tb",
     "files": ["tb/llr_port_tb.sv"],
     "inc": ["rtl", "tb"],
-    "data": [],
+    "data": ["tests/cases/rs_patterns.hex"],
+    "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=failures",
+      "+test=stalls",
+      "+test=starve",
+      "+test=resets",
+      "+test=decoder",
+      "+test=protocol"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/rs.py",

@@ -38,9 +38,21 @@
     "top": "llr_tile_tb",
     "files": ["tb/llr_tile_tb.sv"],
     "inc": ["rtl", "tb"],
-    "data": [],
+    "data": ["tests/cases/rs_patterns.hex"],
+    "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=failures",
+      "+test=stalls",
+      "+test=starve",
+      "+test=one_vl",
+      "+test=core_reset",
+      "+test=register_reset",
+      "+test=reset_sweep",
+      "+test=decoder",
+      "+test=protocol"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/rs.py",
