@@ -681,16 +681,28 @@ The figure ``rx_line_gbps`` is the sum over the codewords decoded of 2720 bits,
 divided by the elapsed time in ns, per port, and the minimum over the ports is
 reported. The bench measures it in the sustained workload with all eight ports
 loaded, against a limit of at least 106.25. The bench sends at the decoder's
-full rate, so the figure reads 160.00 when every codeword is decoded. The port
-bench measured 160.00 on the current RTL, with ``fec_latency_cycles`` 41 at the
-partition and ``replay_latency_cycles`` 2.
+full rate, so the figure reads 160.00 when every codeword is decoded. The
+figures of the sustained workload on the current RTL are listed below.
+
+=========================  ==========  ==========  =====================
+Figure                     Partition   Tile        Limit
+=========================  ==========  ==========  =====================
+``rx_line_gbps``           160.00      160.00      at least 106.25
+``fec_latency_cycles``     41          42          at most 44
+``replay_latency_cycles``  2           2           at most 5
+``tx_flits_per_cycle``     0.655       0.560       none
+=========================  ==========  ==========  =====================
+
+The partition's FEC latency is one cycle shorter because the ingress slice of
+the top is not in its path. ``tx_flits_per_cycle`` depends on the workload's
+pull pattern, losses and replays, and has no limit.
 
 The transmit side must sustain 16 new flits per 17 pulled slots, on one VL or
 spread over the VLs, when the PCS pulls every cycle and the crossbar offers
 flits under ``xbe_ready``. On one VL the peer's credits also bound the rate, so
 it reaches 16 per 17 only with a window that covers the credit round trip
 (section 5.3). The bench requires at least 95% of the flit slots to carry a
-flit in that case, and prints ``tx_flits_per_cycle`` in the sustained workload.
+flit in that case, and measures 1.000 with the eight-entry queue.
 
 12  Size
 ========
@@ -1007,7 +1019,9 @@ The model's findings are listed below. Each counterexample is a bench run.
        until a new flit arrives.
      - Low
      - The duplicate interval is closed at 256 numbers behind TE (section
-       6.1).
+       6.1). A peer that follows this specification cannot produce the case,
+       because a window of at most 255 credits never leaves 256 flits
+       unacknowledged, so the rule is a guard and has no bench run.
    * - L6
      - A 9-bit INIT_WINDOW allows 511, while credit totals are carried
        modulo 256.
