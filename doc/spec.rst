@@ -673,9 +673,9 @@ That is one cycle inside the limit of 5.
 
 The decoder takes one codeword every 17 cycles, which is 2720 bits in 17 ns or
 160 Gb/s. The line delivers 106.25 Gb/s, one codeword every 25.6 ns, so the
-decoder keeps a margin of 1.5. In general the interval is max(17, ceil(272 /
-P)) cycles. At P = 11 it is 25 cycles, or 108.8 Gb/s, which still clears line
-rate, and at P = 10 it would not.
+decoder keeps a margin of 1.5. In general the interval is max(17, ceil(272/P))
+cycles. At P = 11 it is 25 cycles, or 108.8 Gb/s, which still clears line rate,
+and at P = 10 it would not.
 
 The figure ``rx_line_gbps`` is the sum over the codewords decoded of 2720 bits,
 divided by the elapsed time in ns, per port, and the minimum over the ports is
