@@ -243,13 +243,14 @@ no other handshake. At most one flit per cycle is offered on a port. Flits of
 one VL leave on the link in the order offered. ``xbe{p}_ready`` comes from a
 register in the top, and the offered flit is registered in the top and again at
 the partition edge. A flit offered at the tile in cycle t reaches the partition
-in t + 1, and the partition's ``xbe_ready`` in cycle t is ``xbe{p}_ready`` in t
-+ 1. Every bit of ``xbe{p}_ready`` is 0 in reset, while the link is not UP,
-during a replay, and until the port has received a good codeword carrying UP in
-the current session. A flit that reaches the partition while the link is not UP
-is dropped, and a session clear empties the egress queue, so a flit offered in
-the last cycles before a session clear is not delivered. The egress queue holds
-at least 8 flits, enough for the port to take a flit in 16 of every 17 cycles.
+in t + 1, and the partition's ``xbe_ready`` of cycle t is ``xbe{p}_ready`` one
+cycle later. Every bit of ``xbe{p}_ready`` is 0 in reset, while the link is not
+UP, during a replay, and until the port has received a good codeword carrying
+UP in the current session. A flit that reaches the partition while the link is
+not UP is dropped, and a session clear empties the egress queue, so a flit
+offered in the last cycles before a session clear is not delivered. The egress
+queue holds at least 8 flits, enough for the port to take a flit in 16 of every
+17 cycles.
 
 3.6  Crossbar returns (xbc_ret)
 -------------------------------

@@ -203,7 +203,7 @@ Status beat on the partition's ``xbi``, earliest           58
 =========================================================  ===============
 
 The acceptance cycle A is exactly 57 cycles after the codeword's sof
-(ACCEPT_OFFSET). Pointer registers of the ack unit hold their new values from A
+(ACCEPT_OFFSET). The ack unit's pointer registers hold their new values from A
 + 1. The decoder takes one codeword every 17 cycles at most, so a new sof comes
 at least 17 cycles after the previous one. ``pcs_rx_valid`` is 1 on all 17
 cycles of a codeword and may be 0 for any number of cycles between codewords. A
