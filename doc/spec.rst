@@ -202,13 +202,13 @@ Status applied in the ack unit (acceptance, A)             57
 Status beat on the partition's ``xbi``, earliest           58
 =========================================================  ===============
 
-The acceptance cycle A is exactly 57 cycles after the codeword's sof
-(ACCEPT_OFFSET). The ack unit's pointer registers hold their new values from A
-+ 1. The decoder takes one codeword every 17 cycles at most, so a new sof comes
-at least 17 cycles after the previous one. ``pcs_rx_valid`` is 1 on all 17
-cycles of a codeword and may be 0 for any number of cycles between codewords. A
-sof less than 17 cycles after the previous one is a protocol error of the PCS,
-and the behaviour is then not specified.
+The acceptance cycle A comes exactly 57 cycles after the codeword's sof
+(ACCEPT_OFFSET), and the ack unit's pointer registers hold their new values
+from A + 1. The decoder takes one codeword every 17 cycles at most, so a new
+sof comes at least 17 cycles after the previous one. ``pcs_rx_valid`` is 1 on
+all 17 cycles of a codeword and may be 0 for any number of cycles between
+codewords. A sof less than 17 cycles after the previous one is a protocol error
+of the PCS, and the behaviour is then not specified.
 
 3.3  Decoder to link layer
 --------------------------
