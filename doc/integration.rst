@@ -15,8 +15,8 @@ the design in the nanning-llr link-layer tile specification.
 1  Hand-off views
 =================
 
-The views below are handed over for each level. The Makefile builds them from
-a clean checkout into the level's build folder, none of them is committed, and
+The views below are handed over for each level. The Makefile builds them from a
+clean checkout into the level's build folder, none of them is committed, and
 sign-off reads the same files. For the partition, ``make llr_port_layout``
 builds every view. For the tile, ``make llr_tile_final`` builds the layout,
 netlist and parasitics.

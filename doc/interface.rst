@@ -280,9 +280,9 @@ codeword in cycle A + 2, at most 16 per VL per cycle.
 
 Each VL v has a pool of crossbar ingress entries shared by the eight ports. Its
 capacity is POOL_CAP[v] (default 1024). Each port has a reserve of POOL_RESERVE
-entries on each VL (default 32), and the rest, POOL_CAP[v] minus 8 x
-POOL_RESERVE (default 768), is shared. The credits out for port p on VL v are
-those granted to p minus the entries returned for p on ``xbc_ret``. A grant
+entries on each VL (default 32), and the rest, POOL_CAP[v] minus
+8 x POOL_RESERVE (default 768), is shared. The credits out for port p on VL v
+are those granted to p minus the entries returned for p on ``xbc_ret``. A grant
 comes from the port's reserve while its reserve is not used up, and from the
 shared part otherwise. A return first frees a shared entry of that port, then a
 reserved one. Reserve grants do not check POOL_CAP, so POOL_CAP[v] must be at
