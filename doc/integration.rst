@@ -80,7 +80,7 @@ edges and on M5 on the horizontal edges.
 ====================
 
 The tile takes the clocks below. Each clock is buffered inside the tile from
-its pin, so the integrator drives one pin per clock.
+its pin, so the chip drives one pin per clock.
 
 =====  ========  ===========  ==============================================
 Pin    func      shift        Notes

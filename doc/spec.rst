@@ -740,11 +740,11 @@ breaks the decoder's fixed timing of one corrected group per cycle.
 
 Applied to the first synthesis (section 12.3), the Chien and Forney bank is
 12,514 cells, 30% of the partition. P = 11 would save roughly 3,900 cells
-before the gearbox and still leave about 37,400, 44% over the plan. P therefore
-stays at 16, the only value that the RTL builds, and the planned sizes are
-corrected to 41,000 cells for the partition and 26,000 for the top, of which
-the credit pool that grants on every VL in every cycle takes 14,709. Both stay
-within the sign-off ceilings of 52,000 and 28,000 cells.
+before the gearbox and still leave about 37,400, 44% over the planned 26,000. P
+therefore stays at 16, the only value that the RTL builds, and the planned
+sizes are corrected to 41,000 cells for the partition and 26,000 for the top,
+of which the credit pool that grants on every VL in every cycle takes 14,709.
+Both stay within the sign-off ceilings of 52,000 and 28,000 cells.
 
 12.3  Size at first synthesis
 -----------------------------
@@ -809,8 +809,8 @@ synthesis the cells take 6,342 um2 with every flop at its scan size and the
 macros 6,320 um2, so the core needs about 25,300 um2. With the height rounded
 up to whole steps of 2.16 um (eight rows and 45 tracks of M4, so a macro on any
 step has its pins on M4 tracks) and a margin on each side, the slot is 114.9 um
-by 224.6 um. The plan's 180 um assumed 26,000 cells. The slot is derived again
-from each netlist until RTL freeze.
+by 224.6 um. The first estimate of 180 um assumed 26,000 cells. The slot is
+derived again from each netlist until RTL freeze.
 
 The macros are placed from the data flow. The PCS pins are on the south edge,
 receive in the west half and transmit in the east half. The crossbar, credit,
@@ -860,8 +860,8 @@ spine of 60.5 um, the north row and a channel of 43.2 um above the west leg,
 which carries the PCS buses of ports 6 and 7 west to the tile's edge. With the
 current slot of 224.6 um that is 557.3 um of die. The west leg is three slots
 and two channels wide, so the notch starts 381.5 um from the west edge and
-289.4 um from the south edge. The plan's box of about 750 um by 480 um assumed
-the 180 um slot. The outline joins the limits at RTL freeze.
+289.4 um from the south edge. The first estimate of about 750 um by 480 um
+assumed the 180 um slot. The outline joins the limits at RTL freeze.
 
 The spine runs the full width between the rows. It carries the clock trunk and
 the crossbar buses. The buses of ports 3 to 5 leave on the notch's horizontal
