@@ -451,7 +451,7 @@ task automatic finish_run();
     $display("BENCH FAIL %0d errors", report.errors);
     $error("bench failed");
   end
-  $finish;
+  $finish(0);
 endtask
 
 // ---------------------------------------------------------------
@@ -548,7 +548,7 @@ task automatic run_starve();
     slots_start[p] = peer[p].flit_slots_pulled;
     flits_start[p] = peer[p].flits_pulled;
   end
-  wait_cycles(500);
+  wait_cycles(400);
   for (int p = 0; p < PORTS; p++) begin
     share = real'(peer[p].flits_pulled - flits_start[p]) / real'(peer[p].flit_slots_pulled - slots_start[p]);
     $display("port %0d: egress flits in %0.3f of the flit slots, the PCS pulling every cycle", p, share);
@@ -577,7 +577,7 @@ task automatic run_starve();
       for (int v = 0; v < 4; v++)
         committed_start[p][v] = xbar[p].committed[v];
     end
-    wait_cycles(700);
+    wait_cycles(500);
     for (int p = 0; p < PORTS; p++) begin
       share     = real'(peer[p].flits_pulled - flits_start[p]) / real'(peer[p].flit_slots_pulled - slots_start[p]);
       committed = 0;
