@@ -109,8 +109,9 @@ stretch the codeword interval to 25 cycles (108.8 Gb/s against the line's
 106.25 Gb/s) and break the decoder's fixed timing of one corrected group
 per cycle.
 
-The planned 26,000 cells must therefore be corrected to 41,000 for the
-partition (41,350 measured) and the top's 14,000 to 26,000 (25,625
+The planned 26,000 cells must therefore be corrected to about 43,000 for
+the partition (41,350 measured here, 42,561 once the egress queue grew to
+eight entries, section 6) and the top's 14,000 to 26,000 (25,625
 measured; the credit pool that grants every cycle is 14,709 of them).
 Both stay within the specification's limits file, whose ceilings are
 52,000 and 28,000 cells.
@@ -137,4 +138,27 @@ the partition's placed slow view named for all three corners, judged them
 and passed, but its sdc check then read the partitions as views of the
 typical corner only and asked for a 10% derate on them
 (``derate/func: u_port0 ... derated 5%, with a typical view only``). That
-failure goes once the partition's views exist at all three corners.
+failure went with the routed views at all three corners (section 6).
+
+6 Later run
+===========
+
+Both levels were synthesized again at commit d5f420d, after the egress
+queue grew from four to eight entries so that transmit fills every flit
+slot. The partition then had its routed views at all three corners, and
+the tile's early run with them judged the paths into and out of the
+partitions and passed all four checks. Both netlists were again proved
+equal to the RTL. The figures of the two runs are compared below.
+
+======================  ==========  ==========
+figure                  1efe8e8     d5f420d
+======================  ==========  ==========
+partition cells         41,350      42,561
+partition registers     5,891       6,416
+egress queue cells      2,053       3,153
+partition SLVT          4.0%        3.8%
+partition estimate      0 ps        +5 ps
+tile top cells          25,625      24,986
+tile top SLVT           8.6%        6.5%
+tile top estimate       0 ps        +3 ps
+======================  ==========  ==========
