@@ -45,9 +45,9 @@ only, and every figure that rests on them is an estimate.
 2  Pins and outline
 ===================
 
-The tile is 749.5 um wide and 557.3 um high, with its northeast part notched
-out from 381.5 um east and 289.4 um north of the southwest corner. These
-figures follow from the current partition slot of 114.9 um by 224.6 um and are
+The tile is 749.5 um wide and 574.6 um high, with its northeast part notched
+out from 381.5 um east and 298.1 um north of the southwest corner. These
+figures follow from the current partition slot of 114.9 um by 233.3 um and are
 fixed when the outline joins the limits at RTL freeze. The tile's pins sit on
 the edges below.
 

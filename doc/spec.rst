@@ -791,9 +791,10 @@ Top                          25,625   5,609      8.6%
 The run synthesized the first commit holding the whole RTL, with a 10% late
 cell derate as margin for placement, and with the egress queue still at four
 entries. Both levels meet the 1.0 ns clock by synthesis's own estimate, and
-both stay far below the SLVT ceiling of 28%. Each partition holds exactly
-eleven macros with 6,320 um2 of macro area (three of 234 um2 and eight of 702
-um2).
+both stay far below the SLVT ceiling of 28%. After the egress queue grew to
+eight entries, a later synthesis gave 42,561 cells for the partition and 24,986
+for the top. Each partition holds exactly eleven macros with 6,320 um2 of macro
+area (three of 234 um2 and eight of 702 um2).
 
 13  Floorplan
 =============
@@ -810,7 +811,9 @@ macros 6,320 um2, so the core needs about 25,300 um2. With the height rounded
 up to whole steps of 2.16 um (eight rows and 45 tracks of M4, so a macro on any
 step has its pins on M4 tracks) and a margin on each side, the slot is 114.9 um
 by 224.6 um. The first estimate of 180 um assumed 26,000 cells. The slot is
-derived again from each netlist until RTL freeze.
+derived again from each netlist until RTL freeze. The netlist with the
+eight-entry egress queue (42,572 cells) gives 114.9 um by 233.3 um, which is
+the current slot.
 
 The macros are placed from the data flow. The PCS pins are on the south edge,
 receive in the west half and transmit in the east half. The crossbar, credit,
@@ -858,9 +861,9 @@ The outline follows from the slot. The width is six slots and five channels of
 11.7 um, 747.8 um of core and 749.5 um of die. The height is the south row, the
 spine of 60.5 um, the north row and a channel of 43.2 um above the west leg,
 which carries the PCS buses of ports 6 and 7 west to the tile's edge. With the
-current slot of 224.6 um that is 557.3 um of die. The west leg is three slots
+current slot of 233.3 um that is 574.6 um of die. The west leg is three slots
 and two channels wide, so the notch starts 381.5 um from the west edge and
-289.4 um from the south edge. The first estimate of about 750 um by 480 um
+298.1 um from the south edge. The first estimate of about 750 um by 480 um
 assumed the 180 um slot. The outline joins the limits at RTL freeze.
 
 The spine runs the full width between the rows. It carries the clock trunk and
@@ -1166,4 +1169,7 @@ checked apart and share only the codeword status, which each takes as free.
 =====================
 
 The RTL is not frozen. At freeze, the tile outline joins the limits as a
-die-area goal and coverage joins the checks run on every change.
+die-area goal and coverage joins the checks run on every change. Neither level
+is signed off. The partition has been routed once, from a netlist older than
+the current RTL, and sign-off's extraction then read setup +26.2 ps at SS and
+hold +2.7 ps at FF, as recorded in the run table.
