@@ -79,7 +79,7 @@ PORT_SETTINGS         := NETLIST=$(PORT_NETLIST) \
                          PLACE_DENSITY=0.60 \
                          SETUP_SLACK_MARGIN=20
 
-$(PORT)/1_floorplan.stamp: FORCE
+$(PORT)/1_floorplan.stamp: $(KIT_READY) $(PORT_NETLIST) FORCE
 	$(call stamp_recipe,$(PORT_FLOW)/floorplan.tcl $(PORT_COMMON) $(PORT_NETLIST) $(PORT_SDC),$(PORT_SETTINGS) ASAP7_VT=$(ASAP7_VT))
 
 $(PORT)/1_floorplan.odb: $(PORT)/1_floorplan.stamp
@@ -181,7 +181,7 @@ TILE_SETTINGS         := NETLIST=$(TILE_NETLIST) \
                          PLACE_DENSITY=0.50 \
                          SETUP_SLACK_MARGIN=20
 
-$(TILE)/1_floorplan.stamp: $(TILE_PARTITION_VIEWS) FORCE
+$(TILE)/1_floorplan.stamp: $(KIT_READY) $(TILE_NETLIST) $(TILE_PARTITION_VIEWS) FORCE
 	$(call stamp_recipe,$(TILE_FLOW)/floorplan.tcl $(TILE_COMMON) $(TILE_NETLIST) $(TILE_SDC),$(TILE_SETTINGS) ASAP7_VT=$(ASAP7_VT))
 
 $(TILE)/1_floorplan.odb: $(TILE)/1_floorplan.stamp
