@@ -32,6 +32,13 @@ EQUIV_NETLIST_llr_tile ?= build/llr_tile/final.v
 $(KIT_READY): flow/kit_setup.sh scripts/check_withdrawn.py
 	sh flow/kit_setup.sh
 
+# Every other view comes with the same copy, under either spelling of its path
+$(KIT_DIR)/%: $(KIT_READY)
+	test -f $@
+
+$(abspath $(KIT_DIR))/%: $(KIT_READY)
+	test -f $@
+
 # ===============================================================
 # Synthesis
 # ===============================================================
