@@ -1,0 +1,73 @@
+.. ---------------------------------------------------------------
+.. README.rst  Table of the runs that decided something
+.. ---------------------------------------------------------------
+
+====
+Runs
+====
+
+Each run that decided something has a record in this folder. The table
+lists them in order. Setup and hold are at the slow (SS) and fast (FF)
+corners in ``func``. A dash means that the run did not reach or measure
+the figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 10 10 10 10 10 14
+
+   * - Record
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - ``synthesis_first``, partition
+     - synthesis
+     - -0.8 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 39,811 cells
+   * - ``synthesis_first``, tile top
+     - synthesis
+     - +0.1 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 19,539 cells
+   * - ``flat_timing_estimate``, tile flat
+     - placement
+     - -130.4
+     - -7,896
+     - -5.8
+     - -
+     - -
+     - -
+   * - ``001_port_route_first``, partition
+     - sign-off
+     - +26.2
+     - 0
+     - +2.7
+     - 0
+     - 0 router
+     - 13,274 um2 cells
+   * - ``place_first``, partition
+     - detailed placement
+     - +39.9
+     - 0
+     - -
+     - -
+     - -
+     - 42,572 cells, 114.9 x 233.3 um
+   * - ``place_first``, tile
+     - detailed placement
+     - +39.6
+     - 0
+     - -
+     - -
+     - -
+     - 25,625 top cells, 749.5 x 574.6 um
