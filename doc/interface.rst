@@ -508,18 +508,22 @@ rrst_n   4 rclk cycles (20 ns)   2 or 3 rclk cycles after the input rises
 While the core is in reset, ``pcs*_tx_valid``, ``xbi*_valid``,
 ``xbi*_cw_valid`` and ``xbe*_ready`` are 0, and ``pcs*_rx_*``,
 ``pcs*_tx_ready``, ``xbi*_ready``, ``xbe*_valid`` and ``xbc_ret`` are ignored.
-No access completes on the register port. After the reset, every port is in
-link state INIT, the pool is at its capacity and the registers hold their reset
-values. Each port then ignores every received codeword for 1024 cycles (the
-reset hold), though it decodes and counts them, so a link takes more than 1024
-cycles to come UP. The core takes a register request from 6 cycles after its
-reset. The register front end is not reset by ``rst_n``.
+No access completes on the register port. ``xbi*_vl``, ``xbi*_cw_id`` and
+``xbi*_cw_good`` are 0 during a core reset and stay 0 until the first beat
+after it. After the reset, every port is in link state INIT, the pool is at its
+capacity and the registers hold their reset values. Each port then ignores
+every received codeword for 1024 cycles (the reset hold), though it decodes and
+counts them, so a link takes more than 1024 cycles to come UP. The core takes a
+register request from 6 cycles after its reset. The register front end is not
+reset by ``rst_n``.
 
-While the register front end is in reset, ``reg_ack`` is 0 and ``reg_req`` is
-ignored. The core side is not reset by ``rrst_n``. After the reset, the front
-end takes a request once it has seen the core's acknowledge low, two or three
-rclk cycles later, so a request raised in the first cycle after the reset
-completes normally.
+While the register front end is in reset, ``reg_ack`` is 0 from the third rclk
+edge with ``rrst_n`` low, and ``reg_req`` is ignored even when the requester
+holds it high through the reset. A transfer started before the reset is not
+acknowledged during it. The core side is not reset by ``rrst_n``. After the
+reset, the front end takes a request once it has seen the core's acknowledge
+low, two or three rclk cycles later, so a request raised in the first cycle
+after the reset completes normally.
 
 8  Test ports
 =============
