@@ -568,9 +568,9 @@ sent before it saw the reset lets the reset port join the peer's old session
 last codeword out (up to 34 cycles at one idle cycle per pull), the PCS and
 channel to the peer, the peer's decode to acceptance (57 cycles) and framing
 (17), the way back, and the port's own decode (57). With 1024 cycles, the PCS
-and channel latency must be at most about 430 cycles each way, which the
-specification requires of the PCS neighbour. A link therefore takes more than
-1024 cycles to come UP after a core reset.
+and channel latency must be at most about 430 cycles each way, a bound that
+this specification places on the PCS neighbour. A link therefore takes more
+than 1024 cycles to come UP after a core reset.
 
 Clearing the session sets every sequence number, ack and replay pointer, CE,
 TE, NP, the credit totals in both directions and FR to 0, so the expected and
@@ -600,12 +600,12 @@ The macros are single-port, which is enough because a bank sees at most one
 access per cycle, for the following reasons:
 
 * New transmission pauses during a replay, so replay reads and new-flit writes
-  never compete.
+  compete only at its start, when a flit shown before the replay is pulled.
 * Each cycle a bank serves, in priority order, a staged read, the drain of the
-  one-flit write buffer, and a replay read. A new flit is written straight to
-  its bank only when none of these uses it, and otherwise waits in the buffer.
-  Because the buffer drains before any replay read, no replay read finds its
-  flit still waiting (section 15.5, P1).
+  one-flit write buffer, the write of a new flit and a replay read. A new flit
+  that finds its bank taken waits in the buffer. Because the buffer drains
+  before any replay read, no replay read finds its flit still waiting (section
+  15.5, P1).
 * A bank is read by staging at most once per received codeword, since slot v
   carries the NAK of VL v, and received codewords are at least 17 cycles apart.
   A run of new flits of one VL ends at the latest at the control slot (every 17
