@@ -455,9 +455,11 @@ NAK naming an unsent flit               Ignored and counted in NAK_IGNORED.
 Staging read while a staged flit of     The read loads. A flit of another
 that VL still waits to be sent          number that was waiting is dropped.
 A replay read (staged or during a       A staged read goes first, then the
-replay) and a new-flit write on one     write buffer drains, then a replay
-bank                                    read. A new flit that finds its bank
-                                        taken waits in the one-flit buffer.
+replay) and a new-flit write on one     write buffer drains, then a new flit
+bank                                    is written, then a replay read is
+                                        served. A new flit that finds its
+                                        bank taken waits in the one-flit
+                                        buffer.
                                         Every read returns the flit last
                                         written at its address.
 Replayed and new flits for one slot     The replayed flit is sent. New
