@@ -7,6 +7,7 @@ SHELL          := /bin/bash
 .DEFAULT_GOAL  := ci
 
 include flow/flow.mk
+include flow/backend.mk
 
 PYTHON         ?= python3
 SIGNOFF        ?= signoff
@@ -65,6 +66,25 @@ floorplan-check: build/llr_port/3_global_place.odb
 	$(PYTHON) scripts/check_floorplan.py --level llr_port
 
 # ===============================================================
+# Layout targets that sign-off does not measure
+# ===============================================================
+TARGET_LEFS    := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+                  $(foreach vt,$(ASAP7_VT),$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                  $(KIT_DIR)/lef/fakeram_256x64.lef $(KIT_DIR)/lef/fakeregfile_64x64.lef
+TARGET_DEF_llr_port ?= build/llr_port/final.def
+TARGET_DEF_llr_tile ?= build/llr_tile/final.def
+TARGET_PORT_LEF     ?= build/llr_port/llr_port.lef
+
+.PHONY: targets-llr_port targets-llr_tile
+targets-llr_port:
+	$(PYTHON) scripts/check_targets.py --level llr_port --def $(TARGET_DEF_llr_port) \
+	    --lef $(TARGET_LEFS) --synth build/llr_port/synth.v
+
+targets-llr_tile:
+	$(PYTHON) scripts/check_targets.py --level llr_tile --def $(TARGET_DEF_llr_tile) \
+	    --lef $(TARGET_LEFS) $(TARGET_PORT_LEF)
+
+# ===============================================================
 # Continuous integration
 # ===============================================================
 # The flow stops after global placement of the partition; equivalence
@@ -78,6 +98,45 @@ ci: model-test vectors-check
 	$(MAKE) equiv-llr_port EQUIV_NETLIST_llr_port=build/llr_port/3_global_place.v
 	$(MAKE) early-llr_port
 	$(MAKE) early-llr_tile
+
+# ===============================================================
+# Sign-off of both levels
+# ===============================================================
+# Each level is built from its RTL to GDS, then judged whole; the tile
+# reads the partition's views, so the partition comes first. The
+# project's own checks follow on the final netlists.
+SIGNOFF_NETLISTS := CHECK_NETLIST_llr_port=build/signoff/llr_port/layout/final.v \
+                    CHECK_NETLIST_llr_tile=build/signoff/llr_tile/layout/final.v
+
+.PHONY: signoff signoff-llr_port signoff-llr_tile own-checks handoff
+signoff: signoff-llr_port signoff-llr_tile own-checks
+
+signoff-llr_port: llr_port_layout
+	$(SIGNOFF) run signoff/llr_port.toml -j $(SIGNOFF_JOBS) --out build/signoff/llr_port
+
+signoff-llr_tile: signoff-llr_port llr_tile_final
+	$(SIGNOFF) run signoff/llr_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/llr_tile
+
+own-checks:
+	$(MAKE) scan-llr_port scan-llr_tile $(SIGNOFF_NETLISTS)
+	$(MAKE) xprop-llr_port xprop-llr_tile
+	$(MAKE) xprop-netlist-llr_port xprop-netlist-llr_tile $(SIGNOFF_NETLISTS)
+	$(MAKE) flat-timing FLAT_CORNER=slow
+	$(MAKE) flat-timing FLAT_CORNER=fast
+	$(MAKE) targets-llr_port targets-llr_tile
+
+# Hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC of each level
+handoff: llr_port_layout llr_tile_final
+	rm -rf build/handoff
+	mkdir -p build/handoff
+	for level in llr_port llr_tile; do \
+	    for view in gds v spef def; do \
+	        cp build/$$level/final.$$view build/handoff/$$level.$$view || exit 1; \
+	    done; \
+	done
+	cp build/llr_port/llr_port.lef build/llr_port/llr_port_slow.lib \
+	    build/llr_port/llr_port_typical.lib build/llr_port/llr_port_fast.lib build/handoff/
+	cp constraints/*.sdc build/handoff/
 
 .PHONY: clean
 clean:
