@@ -17,9 +17,10 @@ the design in the nanning-llr link-layer tile specification.
 
 The views below are handed over for each level. The Makefile builds them from a
 clean checkout into the level's build folder, none of them is committed, and
-sign-off reads the same files. For the partition, ``make llr_port_layout``
-builds every view. For the tile, ``make llr_tile_final`` builds the layout,
-netlist and parasitics.
+sign-off reads the same files. ``make handoff`` builds both levels (through
+``llr_port_layout`` and ``llr_tile_final``) and collects the views in
+``build/handoff/``, named by level (``llr_port.gds``, ``llr_tile.spef``), with
+the partition's LEF and Liberty and the SDC files.
 
 =======  ==================================  ==================================
 View     ``llr_port`` (build/llr_port/)      ``llr_tile`` (build/llr_tile/)
@@ -163,7 +164,12 @@ known now are these:
 
 * The tile outline and the spine height are fixed only when the first global
   route of the tile has run and the outline joins the limits.
-* The tile's own abstract (LEF) and timing views (Liberty) are not built yet.
+* The tile's own abstract (LEF) and timing views (Liberty) are not built yet,
+  so ``make handoff`` does not collect them.
+* The tile has no standard-cell rows yet between its south edge and ports 0 to
+  5, so its PCS ports have no buffers and sign-off's port-buffer check is open
+  at the tile. The band of rows that fixes it will add a few micrometres to the
+  outline.
 * The IR-drop figures are estimates until sign-off measures them at both
   levels.
 * After a core reset a link takes more than 1024 cycles to come UP, because of
