@@ -162,6 +162,21 @@ class llr_link_peer;
   longint   new_pull_cycle[4][512];
   llr_nak_watch watches[$];
 
+  // Replay order: staged first flits by VL, then the rest of each VL
+  bit       staged_due[4];
+  bit       staged_maybe[4];
+  bit [8:0] staged_seq[4];
+  longint   staged_accept[4];
+  bit       replay_known[4];
+  bit       replay_on[4];
+  bit [8:0] replay_next[4];
+
+  // Link state of the port from the codewords it accepted
+  int       model_state;
+  int       model_previous;
+  longint   model_change;
+  longint   last_accept;
+
   // Measurements
   int       codewords_sent;
   int       codewords_received;
@@ -226,6 +241,10 @@ class llr_link_peer;
     sessions      = 0;
     dut_control   = LINK_INIT;
     up_cycle      = 0;
+    model_state    = -1;
+    model_previous = -1;
+    model_change   = -1000;
+    last_accept    = -1000;
     frame_slot    = -1;
     next_sof      = 0;
     last_sent     = null;
@@ -300,6 +319,10 @@ class llr_link_peer;
       credit_due[v].delete();
       starved_credits[v]  = 0;
       dut_next_seq[v]     = 0;
+      staged_due[v]       = 0;
+      staged_maybe[v]     = 0;
+      replay_known[v]     = 0;
+      replay_on[v]        = 0;
       for (int s = 0; s < 512; s++)
         new_pull_cycle[v][s] = -1000;
     end
@@ -345,6 +368,12 @@ class llr_link_peer;
     last_sent       = null;
     rx_synchronized = 0;
     rx_slot         = 0;
+    model_state     = -1;
+    for (int v = 0; v < 4; v++) begin
+      staged_due[v]   = 0;
+      staged_maybe[v] = 0;
+      replay_known[v] = 0;
+    end
     watches.delete();
     pull_targets.delete();
     foreach (history[i])
@@ -560,6 +589,120 @@ class llr_link_peer;
   endfunction
 
   // ---------------------------------------------------------------
+  // Link state of the port against the codewords it accepted
+  // ---------------------------------------------------------------
+  // The state is taken from the port once it has left INIT after its reset
+  // hold, away from an acceptance, and followed from then on.
+  function void check_link_state(longint cycle, int control);
+    if (model_state < 0) begin
+      if (control != LINK_INIT && cycle - last_accept > 3) begin
+        model_state  = control;
+        model_change = -1000;
+      end
+      return;
+    end
+    if (control == model_state || (control == model_previous && cycle - model_change <= 3))
+      return;
+    report.error($sformatf("port %0d sent link state %0d at cycle %0d, %0d expected from the codewords it accepted",
+                           port, control, cycle, model_state));
+    model_state = -1;
+  endfunction
+
+  function void apply_link_state(llr_sent_codeword record, longint cycle);
+    int next;
+    last_accept = cycle;
+    if (model_state < 0 || record.must_fail())
+      return;
+    next = model_state;
+    case (model_state)
+      LINK_INIT:
+        if (record.control == LINK_INIT || record.control == LINK_INIT_DONE)
+          next = LINK_INIT_DONE;
+      LINK_INIT_DONE:
+        if (record.control == LINK_INIT_DONE || record.control == LINK_UP)
+          next = LINK_UP;
+      default:
+        if (record.control == LINK_INIT)
+          next = LINK_INIT_DONE;
+    endcase
+    if (next == model_state)
+      return;
+    // A verdict the bench cannot be sure of leaves the state open
+    if (crossbar.unsure(cycle)) begin
+      model_state = -1;
+      return;
+    end
+    model_previous = model_state;
+    model_state    = next;
+    model_change   = cycle;
+  endfunction
+
+  // ---------------------------------------------------------------
+  // Replay order of the flit slots pulled
+  // ---------------------------------------------------------------
+  // From A + 1 every flit slot pulled carries a staged first flit while one
+  // is due, lowest VL first. The rest of a VL's replay follows in order up
+  // to the number sent last, and no new flit leaves while a replay runs.
+  // A staged flit that a later staging read may have dropped is allowed in
+  // its place or not at all.
+  function int first_staged(longint pulled);
+    for (int v = 0; v < 4; v++)
+      if ((staged_due[v] || staged_maybe[v]) && staged_accept[v] < pulled)
+        return v;
+    return -1;
+  endfunction
+
+  function void check_replay_order(longint pulled, logic [31:0] tag);
+    int lane;
+    int first;
+    bit [8:0] seq;
+    bit fresh;
+    lane  = int'(tag[10:9]);
+    seq   = tag[8:0];
+    fresh = tag[11] && seq == dut_next_seq[lane];
+    first = first_staged(pulled);
+    while (first >= 0 && staged_maybe[first] && !(tag[11] && !fresh && lane == first && seq == staged_seq[first])) begin
+      staged_maybe[first] = 0;
+      replay_known[first] = 0;
+      first = first_staged(pulled);
+    end
+    if (first >= 0) begin
+      if (!tag[11] || fresh || lane != first || seq != staged_seq[first])
+        report.error($sformatf("port %0d: flit slot pulled at %0d (valid %0d VL %0d seq %0d) instead of the staged flit VL %0d seq %0d accepted at %0d",
+                               port, pulled, tag[11], lane, seq, first, staged_seq[first], staged_accept[first]));
+      staged_due[first]   = 0;
+      staged_maybe[first] = 0;
+      replay_known[first] = 1;
+      replay_next[first]  = staged_seq[first] + 9'd1;
+      replay_on[first]    = staged_seq[first] + 9'd1 != dut_next_seq[first];
+      return;
+    end
+    if (!tag[11])
+      return;
+    if (fresh) begin
+      for (int v = 0; v < 4; v++) begin
+        if (replay_known[v] && replay_on[v])
+          report.error($sformatf("port %0d: new flit VL %0d seq %0d pulled at %0d during the replay of VL %0d (next %0d)",
+                                 port, lane, seq, pulled, v, replay_next[v]));
+        replay_known[v] = 1;
+        replay_on[v]    = 0;
+      end
+      return;
+    end
+    if (!replay_known[lane])
+      return;
+    if (!replay_on[lane] || seq != replay_next[lane]) begin
+      report.error($sformatf("port %0d: replayed flit VL %0d seq %0d pulled at %0d, %0s", port, lane, seq, pulled,
+                             replay_on[lane] ? $sformatf("seq %0d due", replay_next[lane]) : "no replay due"));
+      replay_known[lane] = 0;
+      return;
+    end
+    replay_next[lane] = replay_next[lane] + 9'd1;
+    if (replay_next[lane] == dut_next_seq[lane])
+      replay_on[lane] = 0;
+  endfunction
+
+  // ---------------------------------------------------------------
   // A codeword from the port, complete
   // ---------------------------------------------------------------
   function void process_received(longint cycle);
@@ -602,6 +745,7 @@ class llr_link_peer;
         report.error($sformatf("port %0d sent a NAK in slot %0d", port, s));
     end
     dut_control = control;
+    check_link_state(cycle, control);
     if (has_nak)
       dut_nak_codewords++;
     if (crossbar.trace)
@@ -798,6 +942,7 @@ class llr_link_peer;
     bit [8:0] seq;
     llr_nak_watch watch;
     int slot_next;
+    bit unclear;
 
     pulled_cycle = cycle - 1;
 
@@ -822,6 +967,14 @@ class llr_link_peer;
         if (slot < 16) begin
           tag = tx_data[159:128];
           flit_slots_pulled++;
+          if (watch_enable && state == LINK_UP && dut_control == LINK_UP && pulled_cycle > up_cycle + 100)
+            check_replay_order(pulled_cycle, tag);
+          else
+            for (int v = 0; v < 4; v++) begin
+              staged_due[v]   = 0;
+              staged_maybe[v] = 0;
+              replay_known[v] = 0;
+            end
           if (tag[11]) begin
             flits_pulled++;
             lane = int'(tag[10:9]);
@@ -855,6 +1008,16 @@ class llr_link_peer;
     end
     shown_slot = slot_next;
 
+    // A staging read of a later codeword drops a waiting staged flit of
+    // another number; a failed codeword's tag is not known
+    foreach (history[i])
+      for (int v = 0; v < 4; v++)
+        if (history[i].sof + 40 + v == pulled_cycle && staged_due[v] && staged_accept[v] < pulled_cycle
+            && (history[i].outcome == OUTCOME_FAILED || (history[i].nak_mask[v] && 9'(history[i].nak_seq[v]) != staged_seq[v]))) begin
+          staged_due[v]   = 0;
+          staged_maybe[v] = 1;
+        end
+
     // Acceptance of codewords sent: expected counters, NAK watches
     foreach (history[i])
       if (history[i].sof + ACCEPT_OFFSET == pulled_cycle && !in_reset) begin
@@ -865,6 +1028,7 @@ class llr_link_peer;
           measure_last = pulled_cycle;
           measure_count++;
         end
+        apply_link_state(history[i], pulled_cycle);
         if (history[i].counted) begin
           if (history[i].dropped)
             tally_dropped++;
@@ -882,15 +1046,32 @@ class llr_link_peer;
           watch.accept_cycle = pulled_cycle;
           watch.sof          = history[i].sof;
           watch.lanes        = 0;
+          unclear = 0;
           for (int v = 0; v < 4; v++)
             if (history[i].nak_mask[v]) begin
               seq = 9'(history[i].nak_seq[v]);
-              // Ignored: nothing to resend, or sent since the staging read
-              if (seq != dut_next_seq[v] && new_pull_cycle[v][seq] < history[i].sof + 38) begin
+              // Ignored: nothing to resend, or sent since the staging read;
+              // a pull close to the staging read may count either way
+              if (seq != dut_next_seq[v] && new_pull_cycle[v][seq] <= history[i].sof + 35) begin
                 watch.lanes[v] = 1;
                 watch.seq[v]   = history[i].nak_seq[v];
               end
+              else if (seq != dut_next_seq[v] && new_pull_cycle[v][seq] < history[i].sof + 44)
+                unclear = 1;
             end
+          for (int v = 0; v < 4; v++) begin
+            if (unclear) begin
+              staged_due[v]   = 0;
+              staged_maybe[v] = 0;
+              replay_known[v] = 0;
+            end
+            else if (watch.lanes[v]) begin
+              staged_due[v]    = 1;
+              staged_maybe[v]  = 0;
+              staged_seq[v]    = 9'(watch.seq[v]);
+              staged_accept[v] = pulled_cycle;
+            end
+          end
           if (watch.lanes != 0)
             watches.push_back(watch);
           if (crossbar.trace)
