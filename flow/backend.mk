@@ -29,7 +29,9 @@ PORT_BACKEND_SETTINGS := SDC_FILE=$(PORT_SDC) \
 PORT_CTS_SETTINGS     := $(PORT_BACKEND_SETTINGS) \
                          CTS_ROOT_BUFFER=BUFx24_ASAP7_75t_L \
                          CTS_BUFFERS='BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L' \
-                         CTS_MAX_SKEW=40
+                         CTS_MAX_SKEW=40 \
+                         CTS_MACRO_BUFFER=BUFx4f_ASAP7_75t_L \
+                         PORT_BUFFER=BUFx2_ASAP7_75t_R
 
 # Capacity held back on the lower layers, where pin access and the
 # rails' vias crowd. On global routes hold is repaired to 10 ps, since
@@ -37,6 +39,7 @@ PORT_CTS_SETTINGS     := $(PORT_BACKEND_SETTINGS) \
 PORT_ROUTE_SETTINGS   := $(PORT_BACKEND_SETTINGS) \
                          ROUTE_ADJUSTMENTS='M2 0.50 M3 0.30 M4 0.20 M5 0.10 M6 0.10' \
                          ROUTE_HOLD_MARGIN=10 \
+                         ROUTE_REPAIR_ROUNDS=3 \
                          ROUTE_SETUP_LIMIT=15 \
                          ROUTE_HOLD_LIMIT=2
 
@@ -137,3 +140,107 @@ PORT_HANDOFF          := $(PORT)/final.def $(PORT)/final.gds $(PORT)/llr_port.le
 llr_port_final: $(PORT)/final.odb $(PORT)/final.gds
 llr_port_views: $(PORT)/llr_port.lef $(PORT)/llr_port_slow.lib $(PORT)/llr_port_typical.lib $(PORT)/llr_port_fast.lib
 llr_port_layout: $(PORT_HANDOFF)
+
+# ---------------------------------------------------------------
+# llr_tile: the partitions as hardened blocks
+# ---------------------------------------------------------------
+
+TILE_MACRO_LEFS       := $(PORT)/llr_port.lef
+
+TILE_BACKEND_SETTINGS := SDC_FILE=$(TILE_SDC) \
+                         MACRO_LEFS='$(TILE_MACRO_LEFS)' \
+                         MACRO_LIBS_SLOW='$(PORT)/llr_port_slow.lib' \
+                         MACRO_LIBS_FAST='$(PORT)/llr_port_fast.lib' \
+                         MACRO_LIBS_TYPICAL='$(PORT)/llr_port_typical.lib' \
+                         CORNERS='slow fast' \
+                         MIN_ROUTING_LAYER=M2 \
+                         MAX_ROUTING_LAYER=M7 \
+                         MIN_CLK_ROUTING_LAYER=M4 \
+                         SETUP_SLACK_MARGIN=10 \
+                         HOLD_SLACK_MARGIN=6
+
+# The south PCS pins face their partition's pins across the margin,
+# with no row between them for a port buffer.
+TILE_CTS_SETTINGS     := $(TILE_BACKEND_SETTINGS) \
+                         CTS_ROOT_BUFFER=BUFx24_ASAP7_75t_L \
+                         CTS_BUFFERS='BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L' \
+                         CTS_MAX_SKEW=40 \
+                         PORT_BUFFER=BUFx2_ASAP7_75t_R \
+                         PORT_BUFFER_SKIP='pcs0_* pcs1_* pcs2_* pcs3_* pcs4_* pcs5_*'
+
+TILE_ROUTE_SETTINGS   := $(TILE_BACKEND_SETTINGS) \
+                         ROUTE_ADJUSTMENTS='M2 0.50 M3 0.30 M4 0.20 M5 0.10 M6 0.10 M7 0.10' \
+                         ROUTE_HOLD_MARGIN=10 \
+                         ROUTE_REPAIR_ROUNDS=3 \
+                         ROUTE_SETUP_LIMIT=15 \
+                         ROUTE_HOLD_LIMIT=2
+
+TILE_FINISH_SETTINGS  := $(TILE_BACKEND_SETTINGS) \
+                         FILL_CELLS='$(foreach vt,$(ASAP7_VT),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))'
+
+TILE_BACKEND_COMMON   := $(PORT_FLOW)/corners.tcl $(PORT_FLOW)/checks.tcl $(KIT_VIEWS) \
+                         $(PORT)/llr_port.lef $(PORT)/llr_port_slow.lib $(PORT)/llr_port_fast.lib
+
+$(TILE)/6_cts.stamp: $(TILE)/5_place.odb FORCE
+	$(call stamp_recipe,$(TILE_FLOW)/cts.tcl $(TILE_BACKEND_COMMON) $(TILE)/5_place.odb $(TILE_SDC),$(TILE_CTS_SETTINGS) ASAP7_VT=$(ASAP7_VT))
+
+$(TILE)/6_cts.odb: $(TILE)/6_cts.stamp
+	$(call run_stage,$(TILE_FLOW)/cts.tcl,llr_tile clock trees,$(TILE_CTS_SETTINGS))
+
+$(TILE)/7_global_route.stamp: $(TILE)/6_cts.odb FORCE
+	$(call stamp_recipe,$(TILE_FLOW)/global_route.tcl $(TILE_BACKEND_COMMON) $(TILE)/6_cts.odb $(TILE_SDC),$(TILE_ROUTE_SETTINGS))
+
+$(TILE)/7_global_route.odb: $(TILE)/7_global_route.stamp
+	$(call run_stage,$(TILE_FLOW)/global_route.tcl,llr_tile global route,$(TILE_ROUTE_SETTINGS))
+
+$(TILE)/8_route.stamp: $(TILE)/7_global_route.odb FORCE
+	$(call stamp_recipe,$(TILE_FLOW)/route.tcl $(TILE_BACKEND_COMMON) $(TILE)/7_global_route.odb $(TILE_SDC),$(TILE_ROUTE_SETTINGS))
+
+$(TILE)/8_route.odb: $(TILE)/8_route.stamp
+	$(call run_stage,$(TILE_FLOW)/route.tcl,llr_tile detailed route,$(TILE_ROUTE_SETTINGS))
+
+$(TILE)/final.stamp: $(TILE)/8_route.odb FORCE
+	$(call stamp_recipe,$(TILE_FLOW)/finish.tcl $(TILE_BACKEND_COMMON) $(TILE)/8_route.odb $(TILE_SDC) $(KIT_DIR)/rcx_patterns.rules,$(TILE_FINISH_SETTINGS))
+
+$(TILE)/final.odb: $(TILE)/final.stamp
+	$(call run_stage,$(TILE_FLOW)/finish.tcl,llr_tile fill and final checks,$(TILE_FINISH_SETTINGS))
+
+$(TILE)/final.def $(TILE)/final.v $(TILE)/final.spef: $(TILE)/final.odb
+
+# The partition's GDS brings its own cells; the kit's follow.
+$(TILE)/final.gds: $(TILE)/final.def $(PORT)/final.gds flow/stream_gds.py
+	@echo "layout: llr_tile GDS"
+	@$(STREAM_RUN) -rd tech=$(STREAM_TECH) -rd def=$< \
+	    -rd lefs='$(STREAM_CELL_LEFS) $(TILE_MACRO_LEFS)' -rd gds='$(PORT)/final.gds $(STREAM_CELL_GDS)' \
+	    -rd empty='$(STREAM_EMPTY)' -rd out=$@ > $(TILE)/final_gds.log 2>&1 || { tail -n 20 $(TILE)/final_gds.log; rm -f $@; exit 1; }
+	@tail -n 1 $(TILE)/final_gds.log
+
+.PHONY: llr_tile_cts llr_tile_global_route llr_tile_route llr_tile_final
+llr_tile_cts: $(TILE)/6_cts.odb
+llr_tile_global_route: $(TILE)/7_global_route.odb
+llr_tile_route: $(TILE)/8_route.odb
+llr_tile_final: $(TILE)/final.odb $(TILE)/final.gds
+
+# ---------------------------------------------------------------
+# Pictures of the routed levels, drawn by OpenROAD from the DEF
+# ---------------------------------------------------------------
+
+PICTURE_LEFS          := $(abspath $(STREAM_CELL_LEFS))
+
+doc/figures/llr_port_routed.png: $(PORT)/final.def flow/routed_picture.tcl
+	@mkdir -p $(@D)
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_RESOLUTION=0.5 \
+	    PICTURE_LEFS='$(PICTURE_LEFS) $(abspath $(PORT_MACRO_LEFS))' \
+	    $(PICTURE_RUN) flow/routed_picture.tcl > $(PORT)/routed_picture.log 2>&1 || { tail -n 20 $(PORT)/routed_picture.log; exit 1; }
+	test -s $@
+
+doc/figures/llr_tile_routed.png: $(TILE)/final.def flow/routed_picture.tcl
+	@mkdir -p $(@D)
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_RESOLUTION=1.5 \
+	    PICTURE_LEFS='$(PICTURE_LEFS) $(abspath $(TILE_MACRO_LEFS))' \
+	    $(PICTURE_RUN) flow/routed_picture.tcl > $(TILE)/routed_picture.log 2>&1 || { tail -n 20 $(TILE)/routed_picture.log; exit 1; }
+	test -s $@
+
+.PHONY: llr_port_routed_picture llr_tile_routed_picture
+llr_port_routed_picture: doc/figures/llr_port_routed.png
+llr_tile_routed_picture: doc/figures/llr_tile_routed.png

@@ -31,31 +31,35 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.top_cell()
 
-# Cells that the LEFs define; the DEF's own via cells stay as read
 macros = set()
 for path in lef_files:
     with open(path) as lef:
         macros.update(re.findall(r"^\s*MACRO\s+(\S+)", lef.read(), re.MULTILINE))
 
-# Cell layouts: each cell of the DEF takes the drawing of the GDS cell
-# of its name, or stays empty where the cell has no drawing at all.
-sources = {}
+# Cell layouts: a GDS cell replaces the DEF's cell of its name, with its
+# own hierarchy, so that a hardened block brings its cells and vias
+# under their names. Cells of the GDS that the design does not use are
+# dropped again.
+merge = pya.LoadLayoutOptions()
+merge.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
+drawn = set()
 for path in gds_files:
     library = pya.Layout()
     library.read(path)
-    for cell in library.each_cell():
-        sources.setdefault(cell.name, (library, cell.cell_index()))
+    drawn.update(cell.name for cell in library.each_cell())
+    layout.read(path, merge)
 
+for cell in list(layout.top_cells()):
+    if cell.name != top.name:
+        cell.prune_cell()
+
+# Cells with no drawing at all stay empty, the others must be drawn
 missing = []
 emptied = []
-for cell in list(layout.each_cell()):
-    if cell.cell_index() == top.cell_index() or cell.name not in macros:
+for cell in layout.each_cell():
+    if cell.name not in macros or cell.name in drawn:
         continue
-    if cell.name in sources:
-        library, index = sources[cell.name]
-        cell.clear()
-        cell.copy_tree(library.cell(index))
-    elif empty_cells and empty_cells.fullmatch(cell.name):
+    if empty_cells and empty_cells.fullmatch(cell.name):
         cell.clear()
         emptied.append(cell.name)
     else:
@@ -72,8 +76,8 @@ for index in layout.layer_indexes():
     info = layout.get_info(index)
     if info.datatype != PIN:
         continue
-    drawn = layout.layer(info.layer, DRAWN)
-    top.shapes(drawn).insert(top.shapes(index))
+    drawn_layer = layout.layer(info.layer, DRAWN)
+    top.shapes(drawn_layer).insert(top.shapes(index))
 
 layout.write(out_file)
-print("stream: %s, %d cells drawn, empty: %s" % (out_file, layout.cells(), " ".join(sorted(emptied)) or "none"))
+print("stream: %s, %d cells, empty: %s" % (out_file, layout.cells(), " ".join(sorted(emptied)) or "none"))

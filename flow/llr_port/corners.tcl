@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# corners.tcl  Kit views at every corner for the late stages
+# corners.tcl  Views, corners and helpers of the late stages
 # ---------------------------------------------------------------
 
 # Paths
@@ -73,4 +73,42 @@ proc load_wire_values {} {
   set_wire_rc -clock -layer M5
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
+# Every switching port must meet buffers or inverters alone. A port
+# that reaches a gate, a flop or a block's pin gets a buffer of its own:
+# an input ahead of its loads, an output behind its driver.
+proc matches_any {patterns name} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc buffer_bare_ports {buffer_cell skipped} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set name [$bterm getName]
+    if {[matches_any $skipped $name]} {
+      continue
+    }
+    set bare 0
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+    if {$bare} {
+      insert_buffer -buffer_cell $buffer_cell -net [[$bterm getNet] getName] \
+        -buffer_name port_buffer -net_name port_net
+      incr count
+    }
+  }
+  puts "ports: $count ports buffered"
 }

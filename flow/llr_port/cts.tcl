@@ -9,6 +9,14 @@ read_checked_sdc $sdc_file [file join $build 6_cts.sdc.log]
 load_wire_values
 
 # ---------------------------------------------------------------
+# Port buffers
+# ---------------------------------------------------------------
+
+# The clock gets its tree, and the scan enable is constant in both modes.
+buffer_bare_ports $::env(PORT_BUFFER) {clk scan_en}
+detailed_placement
+
+# ---------------------------------------------------------------
 # SRAM clock pins off the tree
 # ---------------------------------------------------------------
 
@@ -41,51 +49,36 @@ clock_tree_synthesis \
 
 # A leaf net of the register tree is one whose driver reaches the clock
 # port through buffers and inverters alone, with no clock gate between.
-proc ungated_clock_driver {net} {
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+proc driver_input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+proc ungated_clock_net {net} {
   while {$net ne "NULL"} {
     if {[$net getBTermCount] > 0} {
       return 1
     }
-    set driver "NULL"
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
+    set driver [net_driver $net]
     if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
       return 0
     }
-    set net "NULL"
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal]} {
-        set net [$iterm getNet]
-      }
-    }
+    set net [driver_input_net $driver]
   }
   return 0
-}
-
-proc register_leaf_nets {clock_net} {
-  set leaves {}
-  foreach cell [all_registers -clock [get_clocks clk] -edge_triggered] {
-    set inst [sta::sta_to_db_inst $cell]
-    if {[$inst findITerm SI] eq "NULL"} {
-      continue
-    }
-    set net [[$inst findITerm CLK] getNet]
-    if {$net eq "NULL" || [dict exists $leaves $net]} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-        if {[ungated_clock_driver $net]} {
-          dict set leaves $net [inst_center $driver]
-        }
-      }
-    }
-  }
-  return $leaves
 }
 
 proc inst_center {inst} {
@@ -93,28 +86,71 @@ proc inst_center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-set leaves [register_leaf_nets clk]
-if {[dict size $leaves] == 0} {
-  error "no leaf net of the register tree found"
+# Leaf buffers of the register tree, by their place
+proc register_leaf_buffers {} {
+  set leaves {}
+  foreach cell [all_registers -clock [get_clocks clk] -edge_triggered] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[$inst findITerm SI] eq "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver ne "NULL" && ![dict exists $leaves $driver] && [ungated_clock_net $net]} {
+      dict set leaves $driver [inst_center $driver]
+    }
+  }
+  return $leaves
 }
+
+# Each SRAM gets a buffer of its own beside its clock pins, fed from the
+# net that feeds the nearest leaf buffer, so that it is clocked at a
+# leaf's time without loading that leaf's net with a long wire.
+set leaves [register_leaf_buffers]
+if {[dict size $leaves] == 0} {
+  error "no leaf buffer of the register tree found"
+}
+set macro_buffer [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)]
+set block [ord::get_db_block]
+set index 0
+set by_macro {}
 foreach {iterm old_net} $macro_clock_pins {
-  set box [$iterm getBBox]
+  dict lappend by_macro [$iterm getInst] $iterm
+}
+dict for {inst pins} $by_macro {
+  set box [[lindex $pins 0] getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
   set best_distance 0
-  dict for {net center} $leaves {
+  dict for {leaf center} $leaves {
     lassign $center x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $net
+      set best $leaf
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "cts: %s/%s on %s, driver %.1f um away" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+  set feed [driver_input_net $best]
+  set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
+  set clock_net [odb::dbNet_create $block clknet_macro_$index]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $clock_net
+  foreach iterm $pins {
+    $iterm connect $clock_net
+  }
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s on %s, fed beside %s, %.1f um away" [$inst getName] [$clock_net getName] \
+    [$best getName] [ord::dbu_to_microns $best_distance]]
+  incr index
 }
+global_connect
+detailed_placement
 
 # ---------------------------------------------------------------
 # Constraints with the tree built

@@ -34,22 +34,24 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
+# Each round repairs on the routes that the last one left: the reroute
+# at its end moves neighbouring wires, and with them setup and hold.
+# The hold margin covers the gap between these estimates and
+# extraction, which grows between branches behind different clock gates.
+for {set round 1} {$round <= $::env(ROUTE_REPAIR_ROUNDS)} {incr round} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  if {$round == 1} {
+    repair_design -slew_margin 10 -cap_margin 10
+  }
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap
+  repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion
+  estimate_parasitics -global_routing
+  puts [format "global route, round %d: setup %.1f hold %.1f" $round [worst_slack -max] [worst_slack -min]]
+}
 
-# The routes that the repair moved change the hold of their neighbours:
-# a second round of hold repair works on the final global routes. The
-# margin covers the gap between these estimates and extraction, which
-# grows between branches behind different clock gates.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
 check_placement -verbose
 
 # ---------------------------------------------------------------
