@@ -104,9 +104,9 @@ interface description states in section 7.
 
 The tile has 37 scan chains on ``scan_in[36:0]`` and ``scan_out[36:0]``, four
 per partition and five in the top, with one clock per chain (bit 36 is the rclk
-chain). At the first placement each partition chain held about 1,370 flops.
-Shift runs at 100 MHz on both clocks with ``scan_en`` = 1. ``scan_en`` must be
-0 in functional operation.
+chain). With the eight-entry egress queue each partition chain holds about
+1,600 flops. Shift runs at 100 MHz on both clocks with ``scan_en`` = 1.
+``scan_en`` must be 0 in functional operation.
 
 5  Power
 ========
