@@ -27,6 +27,18 @@ bit [3:0]         egress_want  [PORTS];
 int               egress_start [PORTS];
 logic [127:0]     egress_flits [PORTS][4];
 
+// Port bench: the tile's egress register each way, so that a ready of
+// cycle k brings its flit to the partition in k + 2
+bit               egress_registered;
+logic [3:0]       ready_seen   [PORTS];
+logic [3:0]       ready_held   [PORTS];
+logic             offer_valid  [PORTS];
+logic [1:0]       offer_vl     [PORTS];
+logic [127:0]     offer_flit   [PORTS];
+logic             held_valid   [PORTS];
+logic [1:0]       held_vl      [PORTS];
+logic [127:0]     held_flit    [PORTS];
+
 // Decoder patterns from the pattern file
 logic [31:0]      pattern_words [0:32 * 1024 - 1];
 int               patterns_loaded;
@@ -41,10 +53,15 @@ initial begin
   counters_exact  = 1;
   active          = '1;
   counter_ports   = '1;
+  egress_registered = 0;
   for (int p = 0; p < PORTS; p++) begin
     egress_want[p]  = 0;
     egress_start[p] = 0;
     init_window[p]  = 128;
+    ready_held[p]   = 0;
+    held_valid[p]   = 0;
+    held_vl[p]      = 0;
+    held_flit[p]    = 0;
   end
 end
 
@@ -53,17 +70,29 @@ end
 // ---------------------------------------------------------------
 always_comb begin
   for (int p = 0; p < PORTS; p++) begin
-    xbe_valid[p] = 1'b0;
-    xbe_vl[p]    = 2'd0;
+    ready_seen[p]  = egress_registered ? ready_held[p] : xbe_ready[p];
+    offer_valid[p] = 1'b0;
+    offer_vl[p]    = 2'd0;
     for (int k = 0; k < 4; k++) begin
-      if (!xbe_valid[p] && egress_want[p][(egress_start[p] + k) % 4] && xbe_ready[p][(egress_start[p] + k) % 4] === 1'b1) begin
-        xbe_valid[p] = 1'b1;
-        xbe_vl[p]    = 2'((egress_start[p] + k) % 4);
+      if (!offer_valid[p] && egress_want[p][(egress_start[p] + k) % 4] && ready_seen[p][(egress_start[p] + k) % 4] === 1'b1) begin
+        offer_valid[p] = 1'b1;
+        offer_vl[p]    = 2'((egress_start[p] + k) % 4);
       end
     end
-    xbe_flit[p] = egress_flits[p][xbe_vl[p]];
+    offer_flit[p] = egress_flits[p][offer_vl[p]];
+    xbe_valid[p]  = egress_registered ? held_valid[p] : offer_valid[p];
+    xbe_vl[p]     = egress_registered ? held_vl[p] : offer_vl[p];
+    xbe_flit[p]   = egress_registered ? held_flit[p] : offer_flit[p];
   end
 end
+
+always @(posedge clk)
+  for (int p = 0; p < PORTS; p++) begin
+    ready_held[p] <= xbe_ready[p];
+    held_valid[p] <= offer_valid[p];
+    held_vl[p]    <= offer_vl[p];
+    held_flit[p]  <= offer_flit[p];
+  end
 
 // ---------------------------------------------------------------
 // One clock of every model
@@ -92,7 +121,7 @@ always @(posedge clk) begin
       xbi_ready[p]  <= ready;
       xbc_return[p] <= returned;
 
-      xbar[p].egress_step(cycle, reset_window, xbe_valid[p], int'(xbe_vl[p]), xbe_ready[p]);
+      xbar[p].egress_step(cycle, reset_window, offer_valid[p], int'(offer_vl[p]), ready_seen[p]);
       egress_want[p]  <= xbar[p].want_mask;
       egress_start[p] <= xbar[p].priority_start;
       for (int v = 0; v < 4; v++)
@@ -527,6 +556,8 @@ task automatic run_starve();
   int committed_start [PORTS][4];
   int received_start [PORTS];
   int granted_left [PORTS];
+  int credits_left [PORTS][4];
+  int received_from [PORTS][4];
   real share_before [PORTS];
   real rate_before [PORTS];
   real share;
@@ -539,6 +570,7 @@ task automatic run_starve();
     peer[p].worst_pull        = 0;
     xbar[p].drain_percent     = 100;
   end
+  egress_registered = !TILE;
   bring_up(active, 3000);
   set_traffic(active, 4'hF, 0, 0, 0);
   wait_cycles(200);
@@ -600,6 +632,38 @@ task automatic run_starve();
                                peer[p].measure_lanes_flits[2] - received_start[p], granted_left[p]));
     end
   end
+
+  // Every VL starved: the port sends exactly the credits that it holds.
+  // Each VL stops when its last total has a set pattern in bits 1:0, so
+  // that a total bit stuck at either value shows.
+  for (int p = 0; p < PORTS; p++) begin
+    peer[p].starve_mask       = 4'h0;
+    peer[p].pull_idle_percent = 0;
+    xbar[p].drain_stop        = 0;
+  end
+  start = cycle;
+  do begin
+    wait_cycles(1);
+    for (int p = 0; p < PORTS; p++)
+      for (int v = 0; v < 4; v++)
+        if (!peer[p].starve_mask[v]
+            && (2'(int'(peer[p].grant_total[v]) + peer[p].credit_due[v].size()) == 2'(3 - v) || cycle - start >= 80)) begin
+          peer[p].starve_mask[v] = 1;
+          credits_left[p][v]     = int'(8'(peer[p].grant_total[v] - 8'(peer[p].expected[v]))) + peer[p].credit_due[v].size();
+          received_from[p][v]    = peer[p].measure_lanes_flits[v];
+        end
+  end while (cycle - start < 80);
+  wait_cycles(STARVE_ALL_CYCLES);
+  for (int p = 0; p < PORTS; p++)
+    if (active[p])
+      $display("port %0d: %0d %0d %0d %0d flits on VLs 0 to 3 with every VL starved", p,
+               peer[p].measure_lanes_flits[0] - received_from[p][0], peer[p].measure_lanes_flits[1] - received_from[p][1],
+               peer[p].measure_lanes_flits[2] - received_from[p][2], peer[p].measure_lanes_flits[3] - received_from[p][3]);
+  for (int p = 0; p < PORTS; p++)
+    for (int v = 0; v < 4; v++)
+      if (active[p] && peer[p].measure_lanes_flits[v] - received_from[p][v] != credits_left[p][v])
+        report.error($sformatf("port %0d VL %0d: %0d flits sent with every VL starved, %0d credits held", p, v,
+                               peer[p].measure_lanes_flits[v] - received_from[p][v], credits_left[p][v]));
   drain(active, 6000);
   check_counters(active);
   check_pool(active);

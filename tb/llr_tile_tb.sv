@@ -45,6 +45,9 @@ module llr_tile_tb;
   localparam int FLIT_OFFSET = 42;
   localparam bit TILE        = 1;
 
+  // Cycles for a port to spend its credits with every VL starved
+  localparam int STARVE_ALL_CYCLES = 700;
+
   // Register clock phase, not a multiple of the core period
   localparam real RCLK_PERIOD = 5.0;
   localparam real RCLK_PHASE  = 1.37;
