@@ -159,14 +159,12 @@ TILE_BACKEND_SETTINGS := SDC_FILE=$(TILE_SDC) \
                          SETUP_SLACK_MARGIN=10 \
                          HOLD_SLACK_MARGIN=6
 
-# The south PCS pins face their partition's pins across the margin,
-# with no row between them for a port buffer.
 TILE_CTS_SETTINGS     := $(TILE_BACKEND_SETTINGS) \
                          CTS_ROOT_BUFFER=BUFx24_ASAP7_75t_L \
                          CTS_BUFFERS='BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L' \
                          CTS_MAX_SKEW=40 \
                          PORT_BUFFER=BUFx2_ASAP7_75t_R \
-                         PORT_BUFFER_SKIP='pcs0_* pcs1_* pcs2_* pcs3_* pcs4_* pcs5_*'
+                         PORT_BUFFER_SKIP=''
 
 TILE_ROUTE_SETTINGS   := $(TILE_BACKEND_SETTINGS) \
                          ROUTE_ADJUSTMENTS='M2 0.50 M3 0.30 M4 0.20 M5 0.10 M6 0.10 M7 0.10' \

@@ -163,7 +163,9 @@ TILE_COMMON           := $(TILE_FLOW)/setup.tcl $(PORT_FLOW)/checks.tcl $(PORT_F
 
 # Channels of 27 steps of 0.432 um stay under the 12 um limit. The
 # spine and the channel north of ports 6 and 7, which carries their PCS
-# buses west, step by 2.16 um, the height of eight rows.
+# buses west, step by 2.16 um, the height of eight rows. Sixteen rows
+# under the south leg hold a buffer and a hold buffer for each PCS port
+# of ports 0 to 5, beside its pin.
 TILE_SETTINGS         := NETLIST=$(TILE_NETLIST) \
                          SDC_FILE=$(TILE_SDC) \
                          PARTITION_LEF=$(TILE_PARTITION_LEF) \
@@ -172,6 +174,7 @@ TILE_SETTINGS         := NETLIST=$(TILE_NETLIST) \
                          PARTITION_CHANNEL=11.664 \
                          SPINE_HEIGHT=60.48 \
                          PCS_CHANNEL=43.2 \
+                         PCS_BUFFER_BAND=4.32 \
                          MACRO_ROWS_HALO_X=1.08 \
                          MACRO_ROWS_HALO_Y=1.08 \
                          TAP_DISTANCE=25 \

@@ -26,15 +26,19 @@ set margin_y      [expr {ceil($margin / $height_step) * $height_step}]
 set channel       $::env(PARTITION_CHANNEL)
 set spine         $::env(SPINE_HEIGHT)
 set pcs_channel   $::env(PCS_CHANNEL)
+set pcs_band      $::env(PCS_BUFFER_BAND)
 set slot_pitch    [expr {$slot_width + $channel}]
 
 # Core corners: the south leg holds six slots, the west leg above the
 # spine three (ports 6 and 7 and the top logic region) and the notch's
-# vertical edge one channel east of the top logic region.
+# vertical edge one channel east of the top logic region. Rows under
+# the south leg hold the buffers of the PCS ports, between each tile pin
+# and its partition's pin.
 set core_left     $margin
 set core_bottom   $margin_y
 set core_right    [expr {$core_left + 6 * $slot_width + 5 * $channel}]
-set south_top     [expr {$core_bottom + $slot_height}]
+set south_bottom  [expr {$core_bottom + $pcs_band}]
+set south_top     [expr {$south_bottom + $slot_height}]
 set spine_top     [expr {$south_top + $spine}]
 set core_top      [expr {$spine_top + $slot_height + $pcs_channel}]
 set notch_x       [expr {$core_left + 3 * $slot_pitch}]
@@ -67,7 +71,7 @@ swap_scan_flops scan_en
 
 # South leg: ports 0 to 5 upright, PCS pins on the tile's south edge.
 for {set port 0} {$port < 6} {incr port} {
-  place_macro -macro_name u_port$port -location [list [expr {$core_left + $port * $slot_pitch}] $core_bottom] \
+  place_macro -macro_name u_port$port -location [list [expr {$core_left + $port * $slot_pitch}] $south_bottom] \
     -orientation R0 -exact
 }
 
