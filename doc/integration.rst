@@ -46,8 +46,8 @@ only, and every figure that rests on them is an estimate.
 2  Pins and outline
 ===================
 
-The tile is 749.5 um wide and 574.6 um high, with its northeast part notched
-out from 381.5 um east and 298.1 um north of the southwest corner. These
+The tile is 749.5 um wide and 578.9 um high, with its northeast part notched
+out from 381.5 um east and 302.4 um north of the southwest corner. These
 figures follow from the current partition slot of 114.9 um by 233.3 um and are
 fixed when the outline joins the limits at RTL freeze. The tile's pins sit on
 the edges below.
@@ -162,14 +162,17 @@ cycles each way.
 The design is not yet signed off, and the RTL is not frozen. The limitations
 known now are these:
 
-* The tile outline and the spine height are fixed only when the first global
-  route of the tile has run and the outline joins the limits.
+* The tile outline follows the partition slot and is fixed when it joins the
+  limits at RTL freeze.
 * The tile's own abstract (LEF) and timing views (Liberty) are not built yet,
   so ``make handoff`` does not collect them.
-* The tile has no standard-cell rows yet between its south edge and ports 0 to
-  5, so its PCS ports have no buffers and sign-off's port-buffer check is open
-  at the tile. The band of rows that fixes it will add a few micrometres to the
-  outline.
+* The tile's router reports 4,453 markers, all between the pins on the notch
+  edges and the notch itself, which the router counts as an obstruction.
+  Sign-off's routing check on the tile decides whether they stand.
+* The partition's first sign-off run, on a netlist older than the current RTL,
+  failed its gate-level simulation and mutant checks and could not run power
+  and IR drop for that reason. Its port-buffer and clock-slew failures are
+  fixed in the flow. The runs on the current netlists are the next step.
 * The IR-drop figures are estimates until sign-off measures them at both
   levels.
 * After a core reset a link takes more than 1024 cycles to come UP, because of

@@ -858,12 +858,13 @@ spine                  logic region                        face the spine and
 =====================  ==================================  ==================
 
 The outline follows from the slot. The width is six slots and five channels of
-11.7 um, 747.8 um of core and 749.5 um of die. The height is the south row, the
-spine of 60.5 um, the north row and a channel of 43.2 um above the west leg,
-which carries the PCS buses of ports 6 and 7 west to the tile's edge. With the
-current slot of 233.3 um that is 574.6 um of die. The west leg is three slots
-and two channels wide, so the notch starts 381.5 um from the west edge and
-298.1 um from the south edge. The first estimate of about 750 um by 480 um
+11.7 um, 747.8 um of core and 749.5 um of die. The height is a band of 4.3 um
+(16 rows) under the south row for the buffers of the PCS ports, the south row,
+the spine of 60.5 um, the north row and a channel of 43.2 um above the west
+leg, which carries the PCS buses of ports 6 and 7 west to the tile's edge. With
+the current slot of 233.3 um that is 578.9 um of die. The west leg is three
+slots and two channels wide, so the notch starts 381.5 um from the west edge
+and 302.4 um from the south edge. The first estimate of about 750 um by 480 um
 assumed the 180 um slot. The outline joins the limits at RTL freeze.
 
 The spine runs the full width between the rows. It carries the clock trunk and
@@ -871,8 +872,9 @@ the crossbar buses. The buses of ports 3 to 5 leave on the notch's horizontal
 edge, and those of ports 0 to 2, 6 and 7 on its vertical edge, beside the top
 logic region. Near ports 0, 1, 6 and 7 the spine carries about 1,450 wires
 against a horizontal track supply of about 1,510, so the first global route of
-the tile decides the spine height. Plain channels between partitions in a row
-are 12 um at most.
+the tile decides the spine height. That route, with the spine at 60.5 um, left
+no real overflow and 88 gcell edges over the adjusted capacity, so the spine
+keeps its height. Plain channels between partitions in a row are 12 um at most.
 
 The tile's pins are on these edges:
 
@@ -1170,6 +1172,8 @@ checked apart and share only the codeword status, which each takes as free.
 
 The RTL is not frozen. At freeze, the tile outline joins the limits as a
 die-area goal and coverage joins the checks run on every change. Neither level
-is signed off. The partition has been routed once, from a netlist older than
-the current RTL, and sign-off's extraction then read setup +26.2 ps at SS and
-hold +2.7 ps at FF, as recorded in the run table.
+is signed off. Both levels have been routed. The partition's first route, from
+a netlist older than the current RTL, read setup +26.2 ps at SS and hold +2.7
+ps at FF by sign-off's extraction, as recorded in the run table. Its route from
+the current netlist and the tile's route both met setup and hold by the flow's
+own extraction, and their sign-off runs are the next step.
