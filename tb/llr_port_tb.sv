@@ -22,6 +22,9 @@ module llr_port_tb;
   localparam int FLIT_OFFSET = 41;
   localparam bit TILE        = 0;
 
+  // Codewords with errors on the acknowledge fields in the decoder run
+  localparam int FIELD_ERROR_CODEWORDS = 40;
+
   // Cycles for a port to spend its credits with every VL starved
   localparam int STARVE_ALL_CYCLES = 600;
 

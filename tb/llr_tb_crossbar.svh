@@ -196,9 +196,11 @@ class llr_crossbar_port;
     llr_staged_flit staged;
     int slot;
     int flit_id;
+    bit certain;
 
     beat_cycle = cycle - 1;
     returned   = 0;
+    certain    = stall_mode == 7 && stall_left > 0;
     if (in_reset || cycle < settle_until) begin
       staging[0].delete();
       staging[1].delete();
@@ -281,7 +283,17 @@ class llr_crossbar_port;
       stall_left = random.range(1, 4) - 1;
       ready      = 0;
     end
-    if (!ready) begin
+    else if (stall_mode == 7) begin
+      // The slice holds slot 15 for two cycles, so the status that follows
+      // goes into its second entry
+      source = peer.find_by_timing(cycle, flit_offset, slot);
+      if (source != null && slot == 15 && source.slot_valid[15]) begin
+        stall_left = 1;
+        ready      = 0;
+        certain    = 1;
+      end
+    end
+    if (!ready && !certain) begin
       last_stall_cycle = cycle;
       if (stall_left > 2)
         last_long_stall_cycle = cycle + stall_left;

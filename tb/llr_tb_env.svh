@@ -634,8 +634,8 @@ task automatic run_starve();
   end
 
   // Every VL starved: the port sends exactly the credits that it holds.
-  // Each VL stops when its last total has a set pattern in bits 1:0, so
-  // that a total bit stuck at either value shows.
+  // Each VL stops when its last total has a set pattern in bits 1:0, other
+  // for each VL and port, so that a total bit stuck at either value shows.
   for (int p = 0; p < PORTS; p++) begin
     peer[p].starve_mask       = 4'h0;
     peer[p].pull_idle_percent = 0;
@@ -647,7 +647,7 @@ task automatic run_starve();
     for (int p = 0; p < PORTS; p++)
       for (int v = 0; v < 4; v++)
         if (!peer[p].starve_mask[v]
-            && (2'(int'(peer[p].grant_total[v]) + peer[p].credit_due[v].size()) == 2'(3 - v) || cycle - start >= 80)) begin
+            && (2'(int'(peer[p].grant_total[v]) + peer[p].credit_due[v].size()) == 2'(3 - v + p) || cycle - start >= 80)) begin
           peer[p].starve_mask[v] = 1;
           credits_left[p][v]     = int'(8'(peer[p].grant_total[v] - 8'(peer[p].expected[v]))) + peer[p].credit_due[v].size();
           received_from[p][v]    = peer[p].measure_lanes_flits[v];
@@ -732,10 +732,12 @@ task automatic run_decoder();
   bring_up(active, 6000);
   set_traffic(active, 4'hF, 0, 0, 0);
   // Pattern k + p first on port p, so that every port sees every pattern
-  for (int p = 0; p < PORTS; p++)
+  for (int p = 0; p < PORTS; p++) begin
     for (int k = 0; k < count; k++)
       peer[p].schedule_pattern((k + p) % count);
-  wait_cycles(2 * count * 18 + 200);
+    peer[p].schedule_field_errors(FIELD_ERROR_CODEWORDS);
+  end
+  wait_cycles((2 * count + FIELD_ERROR_CODEWORDS) * 18 + 200);
   for (int p = 0; p < PORTS; p++)
     peer[p].interval = 17;
   drain(active, 6000);

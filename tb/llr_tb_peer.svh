@@ -331,6 +331,28 @@ class llr_link_peer;
     sessions++;
   endfunction
 
+  // Correctable errors on the acknowledge and credit fields that count:
+  // the tags of slots 0 to 3 (NAKs) and 12 to 15 (last of each VL)
+  function void add_field_errors(ref int symbols[SYMBOLS], input int count);
+    int positions[$];
+    int position;
+    int group;
+    while (positions.size() < count) begin
+      group    = random.below(8);
+      group    = group < 4 ? group : group + 8;
+      position = 16 * group + 13 + random.below(3);
+      if (!(position inside {positions}))
+        positions.push_back(position);
+    end
+    foreach (positions[i])
+      symbols[positions[i]] = symbols[positions[i]] ^ (1 + random.below(1023));
+  endfunction
+
+  function void schedule_field_errors(int count);
+    for (int k = 0; k < count; k++)
+      pattern_queue.push_back(-4);
+  endfunction
+
   // A pattern of the file, then a clean codeword
   function void schedule_pattern(int pattern);
     pattern_queue.push_back(pattern);
@@ -536,6 +558,11 @@ class llr_link_peer;
       add_random_errors(symbols, 8, corrupt_tags);
       record.error_count = 8;
       record.outcome     = OUTCOME_FAILED;
+    end
+    else if (pattern == -4) begin
+      record.error_count = 1 + random.below(7);
+      add_field_errors(symbols, record.error_count);
+      record.outcome = OUTCOME_CORRECTED;
     end
     else if (pattern == -3 || (pattern == -1 && inject_enable && random.percent(correctable_percent))) begin
       record.error_count = 1 + random.below(7);

@@ -45,8 +45,11 @@ module llr_tile_tb;
   localparam int FLIT_OFFSET = 42;
   localparam bit TILE        = 1;
 
+  // Codewords with errors on the acknowledge fields in the decoder run
+  localparam int FIELD_ERROR_CODEWORDS = 40;
+
   // Cycles for a port to spend its credits with every VL starved
-  localparam int STARVE_ALL_CYCLES = 700;
+  localparam int STARVE_ALL_CYCLES = 620;
 
   // Register clock phase, not a multiple of the core period
   localparam real RCLK_PERIOD = 5.0;
@@ -244,11 +247,13 @@ module llr_tile_tb;
   int             reg_state;
   bit             reg_ack_seen;
   bit             reg_first_after_reset;
+  bit             reg_hold_in_reset;
 
   initial begin
     reg_state             = 0;
     reg_ack_seen          = 0;
     reg_first_after_reset = 0;
+    reg_hold_in_reset     = 0;
   end
 
   always @(posedge rclk) begin
@@ -268,7 +273,7 @@ module llr_tile_tb;
       report.error("reg_ack rises for an access raised while the core is in reset");
     reg_ack_seen = reg_ack === 1'b1;
 
-    if (in_register_reset) begin
+    if (in_register_reset && !reg_hold_in_reset) begin
       // The requester is reset with the front end: the transfer is dropped
       if (reg_state != 0) begin
         reg_current.aborted = 1;
@@ -408,8 +413,10 @@ module llr_tile_tb;
   task automatic run_stalls();
     logic [31:0] forced;
     int total;
+    // Ports 4 and 5 hold a status in the slice's second entry with no
+    // beat of the partition behind it, so nothing is dropped there
     for (int p = 0; p < PORTS; p++) begin
-      peer[p].interval      = 17;
+      peer[p].interval      = p == 4 || p == 5 ? 24 : 17;
       peer[p].watch_enable  = 0;
       xbar[p].exact_timing  = 0;
     end
@@ -418,7 +425,7 @@ module llr_tile_tb;
     set_traffic(active, 4'hF, 0, 0, 0);
     wait_cycles(200);
     for (int p = 0; p < PORTS; p++)
-      xbar[p].stall_mode = p < 4 ? 2 : (p < 6 ? 3 : 4);
+      xbar[p].stall_mode = p < 4 ? 2 : (p < 6 ? 7 : 4);
     wait_cycles(2000);
     drain(active, 6000);
     check_counters(active);
@@ -432,11 +439,44 @@ module llr_tile_tb;
     check_pool(active);
   endtask
 
+  // Both values in every SCRATCH bit of the top and of each port, each
+  // port with its own words, all written before any is read
+  bit scratch_walk_done;
+
+  function automatic logic [31:0] scratch_word(int p, int k);
+    logic [31:0] word;
+    word = 32'hA5C3_3C5A ^ (32'h1111_1111 * (p + 1));
+    return k == 0 ? word : ~word;
+  endfunction
+
+  task automatic check_scratch_everywhere();
+    logic [31:0] value;
+    scratch_walk_done = 0;
+    for (int k = 0; k < 2; k++) begin
+      reg_write_word('h001, scratch_word(-1, k));
+      for (int p = 0; p < PORTS; p++)
+        port_write(p, 'h11, scratch_word(p, k));
+      reg_read('h001, value);
+      if (value !== scratch_word(-1, k))
+        report.error($sformatf("SCRATCH reads %h, %h written", value, scratch_word(-1, k)));
+      for (int p = 0; p < PORTS; p++) begin
+        port_read(p, 'h11, value);
+        if (value !== scratch_word(p, k))
+          report.error($sformatf("port %0d SCRATCH reads %h, %h written", p, value, scratch_word(p, k)));
+      end
+    end
+    scratch_walk_done = 1;
+  endtask
+
   // All ports on one VL at the shortest interval: every port keeps line rate
   task automatic run_one_vl();
     longint start;
     int committed_start [PORTS];
     real payload_gbps;
+    // The register walk runs beside the links' reset hold
+    fork
+      check_scratch_everywhere();
+    join_none
     for (int p = 0; p < PORTS; p++) begin
       peer[p].interval          = 17;
       peer[p].pull_idle_percent = 30;
@@ -457,6 +497,8 @@ module llr_tile_tb;
     end
     print_rates(active);
     drain(active, 4000);
+    if (!scratch_walk_done)
+      report.error("the SCRATCH walk did not finish");
     check_counters(active);
     check_pool(active);
   endtask
@@ -605,6 +647,26 @@ module llr_tile_tb;
       if (value !== 32'h1234_5678)
         report.error($sformatf("SCRATCH reads %h after a register reset, the core keeps it", value));
     end
+
+    // A requester that keeps its request up through a register reset, or
+    // raises it inside one, is acknowledged only after the reset
+    reg_hold_in_reset = 1;
+    for (int k = 0; k < 3; k++) begin
+      if (k > 0)
+        request = reg_post(0, 'h001, 0);
+      register_from  = rcycle + 1;
+      register_until = rcycle + 11;
+      if (k == 0) begin
+        repeat (3)
+          @(posedge rclk);
+        request = reg_post(0, 'h001, 0);
+      end
+      while (!request.done)
+        @(posedge rclk);
+      if (request.read_data !== 32'h1234_5678)
+        report.error($sformatf("SCRATCH read held through a register reset gave %h", request.read_data));
+    end
+    reg_hold_in_reset = 0;
     drain(8'b0000_0011, 4000);
     check_counters(8'b0000_0011);
   endtask
