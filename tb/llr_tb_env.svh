@@ -534,15 +534,21 @@ task automatic run_failures();
     peer[p].corrupt_tags = 1;
   wait_cycles(800);
 
-  // Failures at a set rate with correctable codewords and losses, intervals of 17 to 19 cycles
+  // Failures at a set rate with correctable codewords and losses, intervals
+  // of 17 to 19 cycles, and the PCS pausing for up to six cycles at a time
   for (int p = 0; p < PORTS; p++) begin
-    peer[p].corrupt_tags    = 0;
-    peer[p].interval_jitter = 2;
+    peer[p].corrupt_tags       = 0;
+    peer[p].interval_jitter    = 2;
+    peer[p].pull_pause_percent = 8;
+    peer[p].worst_pull         = 0;
   end
   set_traffic(active, 4'hF, 20, 8, 4);
   wait_cycles(800);
-  for (int p = 0; p < PORTS; p++)
-    peer[p].interval_jitter = 0;
+  for (int p = 0; p < PORTS; p++) begin
+    peer[p].interval_jitter    = 0;
+    peer[p].pull_pause_percent = 0;
+    peer[p].worst_pull         = 1;
+  end
 
   drain(active, 4000);
   check_counters(active);

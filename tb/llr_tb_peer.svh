@@ -95,6 +95,8 @@ class llr_link_peer;
   int       return_delay;
   bit       pull_enable;
   int       pull_idle_percent;
+  int       pull_pause_percent;
+  int       pause_left;
   bit       worst_pull;
 
   // Decoder patterns from the pattern file
@@ -167,6 +169,8 @@ class llr_link_peer;
   bit       staged_maybe[4];
   bit [8:0] staged_seq[4];
   longint   staged_accept[4];
+  longint   staged_pulled_at[4];
+  bit [8:0] staged_pulled_seq[4];
   bit       replay_known[4];
   bit       replay_on[4];
   bit [8:0] replay_next[4];
@@ -230,6 +234,8 @@ class llr_link_peer;
     return_delay      = 8;
     pull_enable       = 1;
     pull_idle_percent = 30;
+    pull_pause_percent = 0;
+    pause_left        = 0;
     worst_pull        = 1;
     for (int v = 0; v < 4; v++)
       window[v] = 128;
@@ -321,6 +327,7 @@ class llr_link_peer;
       dut_next_seq[v]     = 0;
       staged_due[v]       = 0;
       staged_maybe[v]     = 0;
+      staged_pulled_at[v] = -1000;
       replay_known[v]     = 0;
       replay_on[v]        = 0;
       for (int s = 0; s < 512; s++)
@@ -697,9 +704,11 @@ class llr_link_peer;
       if (!tag[11] || fresh || lane != first || seq != staged_seq[first])
         report.error($sformatf("port %0d: flit slot pulled at %0d (valid %0d VL %0d seq %0d) instead of the staged flit VL %0d seq %0d accepted at %0d",
                                port, pulled, tag[11], lane, seq, first, staged_seq[first], staged_accept[first]));
-      staged_due[first]   = 0;
-      staged_maybe[first] = 0;
-      replay_known[first] = 1;
+      staged_due[first]        = 0;
+      staged_maybe[first]      = 0;
+      staged_pulled_at[first]  = pulled;
+      staged_pulled_seq[first] = staged_seq[first];
+      replay_known[first]      = 1;
       replay_next[first]  = staged_seq[first] + 9'd1;
       replay_on[first]    = staged_seq[first] + 9'd1 != dut_next_seq[first];
       return;
@@ -952,6 +961,15 @@ class llr_link_peer;
         return 1;
       end
     end
+    // Pauses of several cycles let the replay reads run ahead
+    if (pause_left > 0) begin
+      pause_left--;
+      return 0;
+    end
+    if (random.percent(pull_pause_percent)) begin
+      pause_left = random.range(1, 5);
+      return 0;
+    end
     if (!last_idle && random.percent(pull_idle_percent))
       return 0;
     return 1;
@@ -1092,6 +1110,10 @@ class llr_link_peer;
               staged_maybe[v] = 0;
               replay_known[v] = 0;
             end
+            // A staged flit of that number pulled in the acceptance cycle
+            // itself serves the new NAK as well
+            else if (watch.lanes[v] && staged_pulled_at[v] == pulled_cycle && staged_pulled_seq[v] == 9'(watch.seq[v]))
+              staged_due[v] = 0;
             else if (watch.lanes[v]) begin
               staged_due[v]    = 1;
               staged_maybe[v]  = 0;
