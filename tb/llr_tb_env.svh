@@ -44,15 +44,15 @@ logic [31:0]      pattern_words [0:32 * 1024 - 1];
 int               patterns_loaded;
 
 initial begin
-  started         = 0;
-  cycle           = 0;
-  watchdog_cycles = 200000;
-  reset_window    = 1;
-  resets_in_run   = 0;
-  forced_exact    = 0;
-  counters_exact  = 1;
-  active          = '1;
-  counter_ports   = '1;
+  started           = 0;
+  cycle             = 0;
+  watchdog_cycles   = 200000;
+  reset_window      = 1;
+  resets_in_run     = 0;
+  forced_exact      = 0;
+  counters_exact    = 1;
+  active            = '1;
+  counter_ports     = '1;
   egress_registered = 0;
   for (int p = 0; p < PORTS; p++) begin
     egress_want[p]  = 0;
