@@ -31,7 +31,7 @@ PORT_CTS_SETTINGS     := $(PORT_BACKEND_SETTINGS) \
                          CTS_BUFFERS='BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L' \
                          CTS_MAX_SKEW=40 \
                          CTS_MACRO_BUFFER=BUFx4f_ASAP7_75t_L \
-                         PORT_BUFFER=BUFx2_ASAP7_75t_R
+                         PORT_BUFFER=BUFx4f_ASAP7_75t_L
 
 # Capacity held back on the lower layers, where pin access and the
 # rails' vias crowd. On global routes hold is repaired to 10 ps, since
@@ -109,9 +109,11 @@ STREAM_CELL_LEFS      := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
 STREAM_CELL_GDS       := $(foreach vt,$(ASAP7_VT),$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 STREAM_EMPTY          := fakeram_256x64|fakeregfile_64x64
 
-$(PORT)/final.gds: $(PORT)/final.def flow/stream_gds.py
+# The GDS follows the database, whose stage writes the DEF: make does not
+# look at the DEF's time again once the database is made.
+$(PORT)/final.gds: $(PORT)/final.odb flow/stream_gds.py
 	@echo "layout: llr_port GDS"
-	@$(STREAM_RUN) -rd tech=$(STREAM_TECH) -rd def=$< \
+	@$(STREAM_RUN) -rd tech=$(STREAM_TECH) -rd def=$(PORT)/final.def \
 	    -rd lefs='$(STREAM_CELL_LEFS) $(PORT_MACRO_LEFS)' -rd gds='$(STREAM_CELL_GDS)' \
 	    -rd empty='$(STREAM_EMPTY)' -rd out=$@ > $(PORT)/final_gds.log 2>&1 || { tail -n 20 $(PORT)/final_gds.log; rm -f $@; exit 1; }
 	@tail -n 1 $(PORT)/final_gds.log
@@ -163,7 +165,7 @@ TILE_CTS_SETTINGS     := $(TILE_BACKEND_SETTINGS) \
                          CTS_ROOT_BUFFER=BUFx24_ASAP7_75t_L \
                          CTS_BUFFERS='BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L' \
                          CTS_MAX_SKEW=40 \
-                         PORT_BUFFER=BUFx2_ASAP7_75t_R \
+                         PORT_BUFFER=BUFx4f_ASAP7_75t_L \
                          PORT_BUFFER_SKIP=''
 
 TILE_ROUTE_SETTINGS   := $(TILE_BACKEND_SETTINGS) \
@@ -206,9 +208,9 @@ $(TILE)/final.odb: $(TILE)/final.stamp
 $(TILE)/final.def $(TILE)/final.v $(TILE)/final.spef: $(TILE)/final.odb
 
 # The partition's GDS brings its own cells; the kit's follow.
-$(TILE)/final.gds: $(TILE)/final.def $(PORT)/final.gds flow/stream_gds.py
+$(TILE)/final.gds: $(TILE)/final.odb $(PORT)/final.gds flow/stream_gds.py
 	@echo "layout: llr_tile GDS"
-	@$(STREAM_RUN) -rd tech=$(STREAM_TECH) -rd def=$< \
+	@$(STREAM_RUN) -rd tech=$(STREAM_TECH) -rd def=$(TILE)/final.def \
 	    -rd lefs='$(STREAM_CELL_LEFS) $(TILE_MACRO_LEFS)' -rd gds='$(PORT)/final.gds $(STREAM_CELL_GDS)' \
 	    -rd empty='$(STREAM_EMPTY)' -rd out=$@ > $(TILE)/final_gds.log 2>&1 || { tail -n 20 $(TILE)/final_gds.log; rm -f $@; exit 1; }
 	@tail -n 1 $(TILE)/final_gds.log
@@ -225,16 +227,16 @@ llr_tile_final: $(TILE)/final.odb $(TILE)/final.gds
 
 PICTURE_LEFS          := $(abspath $(STREAM_CELL_LEFS))
 
-doc/figures/llr_port_routed.png: $(PORT)/final.def flow/routed_picture.tcl
+doc/figures/llr_port_routed.png: $(PORT)/final.odb flow/routed_picture.tcl
 	@mkdir -p $(@D)
-	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_RESOLUTION=0.5 \
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PORT)/final.def PICTURE_OUT=$@ PICTURE_RESOLUTION=0.5 \
 	    PICTURE_LEFS='$(PICTURE_LEFS) $(abspath $(PORT_MACRO_LEFS))' \
 	    $(PICTURE_RUN) flow/routed_picture.tcl > $(PORT)/routed_picture.log 2>&1 || { tail -n 20 $(PORT)/routed_picture.log; exit 1; }
 	test -s $@
 
-doc/figures/llr_tile_routed.png: $(TILE)/final.def flow/routed_picture.tcl
+doc/figures/llr_tile_routed.png: $(TILE)/final.odb flow/routed_picture.tcl
 	@mkdir -p $(@D)
-	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_RESOLUTION=1.5 \
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TILE)/final.def PICTURE_OUT=$@ PICTURE_RESOLUTION=1.5 \
 	    PICTURE_LEFS='$(PICTURE_LEFS) $(abspath $(TILE_MACRO_LEFS))' \
 	    $(PICTURE_RUN) flow/routed_picture.tcl > $(TILE)/routed_picture.log 2>&1 || { tail -n 20 $(TILE)/routed_picture.log; exit 1; }
 	test -s $@

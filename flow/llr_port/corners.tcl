@@ -77,7 +77,9 @@ proc load_wire_values {} {
 
 # Every switching port must meet buffers or inverters alone. A port
 # that reaches a gate, a flop or a block's pin gets a buffer of its own:
-# an input ahead of its loads, an output behind its driver.
+# an input ahead of its loads, an output behind its driver. Setup repair
+# took out the buffer of the one input on a critical path (pcs_tx_ready),
+# so the port buffers are kept out of repair.
 proc matches_any {patterns name} {
   foreach pattern $patterns {
     if {[string match $pattern $name]} {
@@ -105,8 +107,9 @@ proc buffer_bare_ports {buffer_cell skipped} {
       }
     }
     if {$bare} {
-      insert_buffer -buffer_cell $buffer_cell -net [[$bterm getNet] getName] \
-        -buffer_name port_buffer -net_name port_net
+      set buffer [insert_buffer -buffer_cell $buffer_cell -net [[$bterm getNet] getName] \
+        -buffer_name port_buffer -net_name port_net]
+      set_dont_touch $buffer
       incr count
     }
   }
