@@ -44,7 +44,15 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Macro supply pins are M4 rails: the M5 straps cross them.
+# Macro supply pins are M4 rails: the M5 straps cross them. The delay
+# line's rails are 0.096 um wide, and at the core's 2.16 um pitch they
+# carried each 3 mW SRAM's current far enough to pass the partition's
+# 0.6% share of the drop: M5 straps at half that pitch stand over them.
+define_pdn_grid -name delay_line -macro -cells fakeregfile_64x64 -voltage_domains CORE -halo {0 0}
+add_pdn_stripe -grid delay_line -layer M5 -width 0.120 -spacing 0.420 -pitch 1.080 -offset 0.270
+add_pdn_connect -grid delay_line -layers {M4 M5}
+add_pdn_connect -grid delay_line -layers {M5 M6}
+
 define_pdn_grid -name macros -macro -default -voltage_domains CORE \
   -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
 add_pdn_connect -grid macros -layers {M4 M5}
