@@ -966,7 +966,7 @@ class llr_link_peer;
       pause_left--;
       return 0;
     end
-    if (random.percent(pull_pause_percent)) begin
+    if (pull_pause_percent > 0 && random.percent(pull_pause_percent)) begin
       pause_left = random.range(1, 5);
       return 0;
     end
