@@ -37,7 +37,7 @@ vectors-check:
 # ===============================================================
 # Function checks
 # ===============================================================
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: function-llr_port function-llr_tile
 function-llr_port function-llr_tile: function-%:

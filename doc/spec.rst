@@ -1170,10 +1170,21 @@ checked apart and share only the codeword status, which each takes as free.
 16  RTL freeze status
 =====================
 
-The RTL is not frozen. At freeze, the tile outline joins the limits as a
-die-area goal and coverage joins the checks run on every change. Neither level
-is signed off. Both levels have been routed. The partition's first route, from
-a netlist older than the current RTL, read setup +26.2 ps at SS and hold +2.7
-ps at FF by sign-off's extraction, as recorded in the run table. Its route from
-the current netlist and the tile's route both met setup and hold by the flow's
-own extraction, and their sign-off runs are the next step.
+The RTL is frozen at commit e191855, the last commit that changed ``rtl/``.
+Later changes to the benches, constraints and layout scripts leave it as it
+is. From freeze on, coverage is among the checks run on every change, and the
+tile outline at freeze joins the limits as a die-area goal. The outline and
+slot at freeze are listed below.
+
+==============  ================================================================
+Level           Outline at freeze
+==============  ================================================================
+``llr_port``    Rectangle, 114.912 um by 233.280 um (26,807 um2)
+``llr_tile``    L-shaped, bounding box 749.520 um by 578.880 um, the northeast
+                part notched out from x = 381.456 um and y = 302.400 um
+                (332,120 um2)
+==============  ================================================================
+
+Neither level is signed off. The items that are open stand in
+``signoff/pending`` with their figures, and the run table in ``runs/`` gives
+the figures of each level's latest runs.
