@@ -26,7 +26,7 @@ module llr_port_tb;
   localparam int FIELD_ERROR_CODEWORDS = 40;
 
   // Cycles for a port to spend its credits with every VL starved
-  localparam int STARVE_ALL_CYCLES = 600;
+  localparam int STARVE_ALL_CYCLES = 660;
 
   // Clock
   real  period_ns;

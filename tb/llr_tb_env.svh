@@ -564,6 +564,7 @@ task automatic run_starve();
   int granted_left [PORTS];
   int credits_left [PORTS][4];
   int received_from [PORTS][4];
+  int grace;
   real share_before [PORTS];
   real rate_before [PORTS];
   real share;
@@ -640,25 +641,23 @@ task automatic run_starve();
   end
 
   // Every VL starved: the port sends exactly the credits that it holds.
-  // Each VL stops when its last total has a set pattern in bits 1:0, other
-  // for each VL and port, so that a total bit stuck at either value shows.
+  // Each VL still returns the credits of up to three more flits, so that
+  // its last total has a set pattern in bits 1:0, other for each VL and
+  // port, and a total bit stuck at either value shows.
   for (int p = 0; p < PORTS; p++) begin
     peer[p].starve_mask       = 4'h0;
     peer[p].pull_idle_percent = 0;
     xbar[p].drain_stop        = 0;
   end
-  start = cycle;
-  do begin
-    wait_cycles(1);
-    for (int p = 0; p < PORTS; p++)
-      for (int v = 0; v < 4; v++)
-        if (!peer[p].starve_mask[v]
-            && (2'(int'(peer[p].grant_total[v]) + peer[p].credit_due[v].size()) == 2'(3 - v + p) || cycle - start >= 80)) begin
-          peer[p].starve_mask[v] = 1;
-          credits_left[p][v]     = int'(8'(peer[p].grant_total[v] - 8'(peer[p].expected[v]))) + peer[p].credit_due[v].size();
-          received_from[p][v]    = peer[p].measure_lanes_flits[v];
-        end
-  end while (cycle - start < 80);
+  wait_cycles(2);
+  for (int p = 0; p < PORTS; p++)
+    for (int v = 0; v < 4; v++) begin
+      grace = ((3 - v + p - int'(peer[p].grant_total[v]) - peer[p].credit_due[v].size()) % 4 + 4) % 4;
+      peer[p].starve_grace[v] = grace;
+      peer[p].starve_mask[v]  = 1;
+      credits_left[p][v]      = int'(8'(peer[p].grant_total[v] - 8'(peer[p].expected[v]))) + peer[p].credit_due[v].size() + grace;
+      received_from[p][v]     = peer[p].measure_lanes_flits[v];
+    end
   wait_cycles(STARVE_ALL_CYCLES);
   for (int p = 0; p < PORTS; p++)
     if (active[p])

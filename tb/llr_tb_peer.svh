@@ -91,6 +91,7 @@ class llr_link_peer;
   int       loss_percent;
   bit       ack_freeze;
   bit [3:0] starve_mask;
+  int       starve_grace[4];
   int       window[4];
   int       return_delay;
   bit       pull_enable;
@@ -237,8 +238,10 @@ class llr_link_peer;
     pull_pause_percent = 0;
     pause_left         = 0;
     worst_pull         = 1;
-    for (int v = 0; v < 4; v++)
-      window[v] = 128;
+    for (int v = 0; v < 4; v++) begin
+      window[v]       = 128;
+      starve_grace[v] = 0;
+    end
 
     pattern_count  = 0;
     dut_window     = 128;
@@ -857,10 +860,13 @@ class llr_link_peer;
         measure_lanes_flits[lane]++;
         if (nak_pending[lane] && seq == nak_number[lane])
           nak_pending[lane] = 0;
-        if (starve_mask[lane])
+        if (starve_mask[lane] && starve_grace[lane] == 0)
           starved_credits[lane]++;
-        else
+        else begin
+          if (starve_mask[lane])
+            starve_grace[lane]--;
           credit_due[lane].push_back(cycle + random.below(return_delay + 1));
+        end
       end
       else if (behind != 0 && behind < 256) begin
         duplicates_received++;

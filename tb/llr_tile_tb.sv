@@ -49,7 +49,7 @@ module llr_tile_tb;
   localparam int FIELD_ERROR_CODEWORDS = 40;
 
   // Cycles for a port to spend its credits with every VL starved
-  localparam int STARVE_ALL_CYCLES = 620;
+  localparam int STARVE_ALL_CYCLES = 680;
 
   // Register clock phase, not a multiple of the core period
   localparam real RCLK_PERIOD = 5.0;
