@@ -71,3 +71,27 @@ the figure.
      - -
      - -
      - 25,625 top cells, 749.5 x 574.6 um
+   * - ``001_port_route_first``, partition, run 2
+     - sign-off
+     - +40.2
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 7,303 um2 cells, 53%
+   * - ``002_tile_route_first``, tile
+     - routed, GDS
+     - +32.7 (flow)
+     - 0
+     - +9.5 (flow)
+     - 0
+     - 0, and 4,453 markers at the notch
+     - 221,614 um2, 52%
+   * - ``mutants_final``, both levels
+     - bench and mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -1,0 +1,82 @@
+.. ---------------------------------------------------------------
+.. mutants_final.rst  Mutant scores of both benches and the survivors
+.. ---------------------------------------------------------------
+
+=================================
+Mutants of both benches, survivors
+=================================
+
+1 What ran
+==========
+
+The sign-off command's mutant check was run on each level with
+``signoff run signoff/LEVEL.toml --only bench,mutants -j 4`` and its own
+output folder, first on the benches as first written and then after each
+round of new tests. Only the benches changed between the runs. The RTL,
+the design descriptions and the draw stayed as they were.
+
+2 Results
+=========
+
+The scores are listed below, as mutants caught of those drawn.
+
+==========  =======  ===================  ==================  =====
+level       draw     first benches        final benches       bar
+==========  =======  ===================  ==================  =====
+llr_port    all      22 of 30             28 of 30            26
+llr_port    control  passed               18 of 20            14
+llr_tile    all      21 of 30             27 of 30            26
+llr_tile    control  13 of 20             16 of 20            14
+==========  =======  ===================  ==================  =====
+
+The first figures came from the RTL of about 05:00 and the final ones from
+the frozen RTL (e191855), so the draws differ slightly. The tile's final
+figure is from the benches of commit bfb661e. The last bench commit
+(47f5849) adds a test aimed at the two tile survivors that were left
+(credit totals of port 2 VL 1 and port 0 VL 3), and its CI run gives the
+tile's figure of record.
+
+The tests that raised the scores check the link state that the port sends
+in every control symbol, the order of the first replayed flits from A + 1,
+every VL's credit total against a known pattern with all four VLs
+starved, correctable errors on the acknowledge fields that are applied,
+a status held in the ingress slice's second entry, requests held through
+a register reset, every bit of every SCRATCH register at both values, and
+PCS pauses of up to six cycles.
+
+3 Survivors
+===========
+
+Each survivor below was judged by reasoning, not by proof, to change no
+output that the specification defines.
+
+* Port 6, ``LAST_GROUP`` 16 to 18 in the decoder's input: extra groups only
+  update the syndrome register after the key equation has taken it.
+* Port 22, ``ack_seen`` stuck at 1: every accepted codeword carries ACK
+  slots 4 + v, 8 + v and 12 + v, so it is always 1 when tags are applied.
+* Port 98, the reset of ``next_seq`` lost: the session clear at the INIT to
+  INIT_DONE step overwrites it before any flit is sent.
+* Port 106, the reset of ``corrected_valid`` lost: its stale pulse falls
+  inside the ack unit's own reset unless the partition's reset lasts one
+  cycle, which the tile never gives.
+* Tile 0, a flit clock gate always enabled: the partition's ``xbi_flit``
+  then changes only outside flit beats, on status-only beats that carry no
+  flit.
+* Tile 21, the delay line's write clock inverted: the same data is written
+  half a cycle early, and reads stay 37 entries behind.
+* Tile 95, the reset of ``command_write`` lost: it is always loaded before
+  it is used.
+* Tile 98, the reset of ``xbi1_cw_id`` lost: it differs only before the
+  first beat after a core reset, when no beat is shown.
+* Tile 112, the enable of ``second_vl`` inverted: it differs only when the
+  reader is on another VL, and the reader changes VL only once its buffer
+  is empty.
+
+Port mutant 3 (the egress queue's count after a pop) is caught with the
+default seed but not with seeds 2 and 4, so that test is weak.
+
+4 Not checked
+=============
+
+None of the survivors above was proved equivalent, and the check's own
+prover did not clear them in its time.
