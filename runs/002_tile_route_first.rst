@@ -75,11 +75,28 @@ apart and passes on them; sign-off's routing check judges them.
 
 55,198 top cells, 8 partitions, 19,745 taps and 3,473,510 fillers;
 221,614 um2 of cells and blocks, 52% of the core. On extracted wires
-the top meets setup by 32.7 ps at SS and hold by 9.5 ps at FF.
+the top meets setup by 32.7 ps at SS and hold by 9.5 ps at FF; rebuilt
+on the partition views with kept port buffers (layout 002b), +45.4 ps
+and +8.8 ps.
+
+Sign-off run 1 of the tile (on 002b, started 06:57) had passed lock,
+size, structure, design, equiv, bench, coverage, rtl, gatesim, mutants,
+lvs and grid by 08:07, and failed crossings on the reset entries of its
+configuration:
+
+::
+
+    fail other/rst_n: rst_n, rrst_n: matches no crossing that an earlier
+      entry has not taken
+
+Its drc (870 windows, 3.5 million fillers in the GDS), routing, timing
+and ir checks were still running at the end of the session.
 
 5 Not checked
 =============
 
 Flat timing of the tile with the partitions' netlists and parasitics was
 not run here. Whether sign-off counts the notch markers is open until
-the tile's sign-off run.
+the tile's sign-off run reaches its routing check. The tile has no bump
+feed points in its sign-off configuration yet, so its drop is read over
+every M9 strap.
