@@ -25,16 +25,14 @@ level       draw     first benches        final benches       bar
 ==========  =======  ===================  ==================  =====
 llr_port    all      22 of 30             28 of 30            26
 llr_port    control  passed               18 of 20            14
-llr_tile    all      21 of 30             27 of 30            26
-llr_tile    control  13 of 20             16 of 20            14
+llr_tile    all      21 of 30             28 of 30            26
+llr_tile    control  13 of 20             17 of 20            14
 ==========  =======  ===================  ==================  =====
 
 The first figures came from the RTL of about 05:00 and the final ones from
-the frozen RTL (e191855), so the draws differ slightly. The tile's final
-figure is from the benches of commit bfb661e. The last bench commit
-(47f5849) adds a test aimed at the two tile survivors that were left
-(credit totals of port 2 VL 1 and port 0 VL 3), and its CI run gives the
-tile's figure of record.
+the frozen RTL (e191855), so the draws differ slightly. The final figures
+are those of the CI sequence on a clean checkout of commit 47f5849, whose
+mutant runs took 336 s at the partition and 1,751 s at the tile.
 
 The tests that raised the scores check the link state that the port sends
 in every control symbol, the order of the first replayed flits from A + 1,
@@ -64,13 +62,15 @@ output that the specification defines.
   flit.
 * Tile 21, the delay line's write clock inverted: the same data is written
   half a cycle early, and reads stay 37 entries behind.
-* Tile 95, the reset of ``command_write`` lost: it is always loaded before
-  it is used.
 * Tile 98, the reset of ``xbi1_cw_id`` lost: it differs only before the
   first beat after a core reset, when no beat is shown.
 * Tile 112, the enable of ``second_vl`` inverted: it differs only when the
   reader is on another VL, and the reader changes VL only once its buffer
   is empty.
+
+Tile mutant 114 (``stage_pending[v]`` inverted in the staging load of
+port 1's replay store) survived the final run and has not been analysed
+yet. It needs a better test or a reason.
 
 Port mutant 3 (the egress queue's count after a pop) is caught with the
 default seed but not with seeds 2 and 4, so that test is weak.

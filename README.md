@@ -53,7 +53,7 @@ The figures come from those runs and from the benches on the frozen RTL
 | routing layers | M1 to M6, top M1 to M7 | M2 to M6 | M2 to M7, M8 and M9 power |
 | DRC, LVS | clean | 0 and clean (sign-off) | not signed off |
 | cells | 52,000 and 28,000 planned ceilings | 42,561 synthesized | 24,986 top cells synthesized |
-| mutants, coverage | 85% and 70%, 90% | 93% and 90%, lines 98.8%, branches 98.2% | 90% and 80%, lines 99.0%, branches 98.2% |
+| mutants, coverage | 85% and 70%, 90% | 93% and 90%, lines 98.8%, branches 98.2% | 93% and 85%, lines 99.0%, branches 98.2% |
 
 The partition slot is 114.912 um by 233.280 um and the tile's L outline
 749.520 um by 578.880 um, with the notch from (381.456, 298.080) um.
