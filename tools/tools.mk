@@ -153,12 +153,16 @@ FLAT_CORNER    ?= slow
 FLAT_OUT_llr_port ?= build/signoff/llr_port
 FLAT_OUT_llr_tile ?= build/signoff/llr_tile
 
+# Sign-off names its parasitics by the kit's corner
+FLAT_SPEF_slow := SS
+FLAT_SPEF_fast := FF
+
 flat-timing:
 	env FLAT_CORNER=$(FLAT_CORNER) FLAT_KIT=$(KIT_DIR) FLAT_VT='$(ASAP7_VT)' \
 	    FLAT_TILE_NETLIST=$(FLAT_OUT_llr_tile)/layout/final.v \
 	    FLAT_PORT_NETLIST=$(FLAT_OUT_llr_port)/layout/final.v \
-	    FLAT_TILE_SPEF=$(FLAT_OUT_llr_tile)/parasitics/$(FLAT_CORNER).spef \
-	    FLAT_PORT_SPEF=$(FLAT_OUT_llr_port)/parasitics/$(FLAT_CORNER).spef \
+	    FLAT_TILE_SPEF=$(FLAT_OUT_llr_tile)/parasitics/$(FLAT_SPEF_$(FLAT_CORNER)).spef \
+	    FLAT_PORT_SPEF=$(FLAT_OUT_llr_port)/parasitics/$(FLAT_SPEF_$(FLAT_CORNER)).spef \
 	    FLAT_SDC=constraints/llr_tile.func.sdc FLAT_CLOCK_TREE=1 \
 	    FLAT_REPORT=build/llr_tile/flat_$(FLAT_CORNER).rpt \
 	    $(CHECK_PNR_RUN) scripts/flat_timing.tcl
