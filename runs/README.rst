@@ -87,6 +87,14 @@ the figure.
      - 0
      - 0, and 4,453 markers at the notch
      - 221,614 um2, 52%
+   * - ``flat_timing_routed``, tile flat
+     - routed
+     - -42.3
+     - -975
+     - -36.6
+     - -
+     - -
+     - -
    * - ``mutants_final``, both levels
      - bench and mutants
      - -

@@ -41,6 +41,7 @@ The figures come from those runs and from the benches on the frozen RTL
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C | 1.0 ns | setup +40.2 ps (sign-off, 001b) | setup +45.4 ps (layout flow, 002b) |
 | hold at SS and FF | 8 ps uncertainty | +9.1 ps at FF (sign-off, 001b) | +8.8 ps at FF (layout flow, 002b) |
+| flat timing across the hierarchy | met | | setup -42.3 ps at SS, hold -36.6 ps at FF (open, `runs/flat_timing_routed.rst`) |
 | shift mode | 10 ns | setup +5.57 ns, hold +9.1 ps | not signed off |
 | FEC latency | at most 44 cycles | 41 at the partition pins | 42 (tile bench) |
 | replay latency | at most 5 cycles | 2 | 2 (tile bench) |
