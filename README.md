@@ -27,10 +27,15 @@ among them. The port buffer and the drop are mended in the committed flow
 (layouts 001c and 001d, `runs/003_port_delay_line_grid.rst`); a partial
 run read 0.414% of drop on 001d, and no whole run has been made on it.
 
-The tile's first whole sign-off run (layout 002b) was still running when
-these figures were taken; the checks it had finished passed but for
-crossings, whose configuration entry has been corrected since. Its
-figures below are the layout flow's own.
+The tile's first whole sign-off run (layout 002b) was stopped after about
+75 minutes, because its DRC had covered 54 of 870 windows of a GDS with
+3.5 million filler cells. Before it was stopped it had printed passes for
+lock, size, structure, design, equivalence, bench, coverage, RTL match,
+gate simulation, mutants, LVS and grid, and a failure of crossings, whose
+configuration entry has been corrected since (a crossings run then
+passed). No report of that run was written, so the tile's timing figures
+below are the layout flow's own. Flat timing across both levels misses at
+both corners (see below).
 
 The figures come from those runs and from the benches on the frozen RTL
 (CI at commit 47f5849). `runs/README.rst` lists every run.
@@ -52,12 +57,12 @@ The figures come from those runs and from the benches on the frozen RTL
 | utilization at start | 50% | 49.9% (53.0% routed) | 52% routed |
 | channels between partitions | at most 12 um | | 11.664 um |
 | routing layers | M1 to M6, top M1 to M7 | M2 to M6 | M2 to M7, M8 and M9 power |
-| DRC, LVS | clean | 0 and clean (sign-off) | not signed off |
+| DRC, LVS | clean | 0 and clean (sign-off) | DRC not finished, LVS passed (stopped run, no report) |
 | cells | 52,000 and 28,000 planned ceilings | 42,561 synthesized | 24,986 top cells synthesized |
 | mutants, coverage | 85% and 70%, 90% | 93% and 90%, lines 98.8%, branches 98.2% | 93% and 85%, lines 99.0%, branches 98.2% |
 
 The partition slot is 114.912 um by 233.280 um and the tile's L outline
-749.520 um by 578.880 um, with the notch from (381.456, 298.080) um.
+749.520 um by 578.880 um, with the notch from (381.456, 302.400) um.
 
 ## Known weaknesses
 
