@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# corners.tcl  Views, corners and helpers of the late stages
+# corners.tcl  Views, corners and procedures of the late stages
 # ---------------------------------------------------------------
 
 # Paths
