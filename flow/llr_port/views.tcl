@@ -11,7 +11,9 @@ set corner [lindex $corners 0]
 
 read_db [file join $build final.odb]
 load_wire_values
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# The extraction reaches the timer only when handed over, and a view
+# without it leaves every wire out of the clock tree and the arcs.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 
 # ---------------------------------------------------------------
 # Constraints without drivers
