@@ -12,6 +12,8 @@ include flow/backend.mk
 PYTHON         ?= python3
 SIGNOFF        ?= signoff
 SIGNOFF_JOBS   ?= 4
+# Whole runs write their figures to runs/signoff.csv
+SIGNOFF_RECORD ?= --record
 
 # ===============================================================
 # Models
@@ -112,10 +114,10 @@ SIGNOFF_NETLISTS := CHECK_NETLIST_llr_port=build/signoff/llr_port/layout/final.v
 signoff: signoff-llr_port signoff-llr_tile own-checks
 
 signoff-llr_port: llr_port_layout
-	$(SIGNOFF) run signoff/llr_port.toml -j $(SIGNOFF_JOBS) --out build/signoff/llr_port
+	$(SIGNOFF) run signoff/llr_port.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/llr_port
 
 signoff-llr_tile: signoff-llr_port llr_tile_final
-	$(SIGNOFF) run signoff/llr_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/llr_tile
+	$(SIGNOFF) run signoff/llr_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/llr_tile
 
 own-checks:
 	$(MAKE) scan-llr_port scan-llr_tile $(SIGNOFF_NETLISTS)
