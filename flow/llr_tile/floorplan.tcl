@@ -115,10 +115,20 @@ set pin_tracks    {M4 {0.012 0.048} M5 {0.012 0.048} M6 {0.016 0.064}}
 set pin_length    0.2
 set pin_width     {M4 0.024 M5 0.024 M6 0.032}
 
+# The router takes the notch as an obstruction on every layer, so a pin
+# on a notch edge breaks end-of-line and corner spacing (0.04 and
+# 0.048 um) against it. Those pins stand two M4 pitches inside the edge.
+set notch_inset   0.096
+set notch_edges   [list horizontal $die_notch_y vertical $die_notch_x]
+
 proc place_edge_pin {port layer along edge direction inward} {
-  global pin_length pin_width
+  global pin_length pin_width notch_inset notch_edges
   set width [dict get $pin_width $layer]
-  set depth [expr {$edge + $inward * $pin_length / 2}]
+  set inset 0
+  if {[dict get $notch_edges $direction] == $edge} {
+    set inset $notch_inset
+  }
+  set depth [expr {$edge + $inward * ($inset + $pin_length / 2)}]
   if {$direction eq "horizontal"} {
     place_pin -pin_name $port -layer $layer -location [list $along $depth] -pin_size [list $width $pin_length]
   } else {

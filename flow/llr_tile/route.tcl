@@ -27,35 +27,15 @@ detailed_route \
 # Checks
 # ---------------------------------------------------------------
 
-# Markers against an unnamed obstruction lie between ports or fixed
-# metal and the die's outline, which the router takes as an obstruction
-# at the tile's notch; no wire can mend them. They are counted apart and
-# left to sign-off's own check of the routing.
-proc count_markers {report} {
-  set counts {routing 0 outline 0}
-  if {![file exists $report]} {
-    return $counts
-  }
-  set fid [open $report]
-  set text [read $fid]
+set markers 0
+if {[file exists $violations]} {
+  set fid [open $violations]
+  set markers [regexp -all -line {^\s*violation type} [read $fid]]
   close $fid
-  foreach marker [regexp -all -inline -indices -line {^\s*violation type.*$} $text] {
-    lassign $marker first
-    set body [string range $text $first [expr {$first + 400}]]
-    regexp {srcs:([^\n]*)} $body -> sources
-    if {[regexp {obstruction:(\s|$)} "$sources "]} {
-      dict incr counts outline
-    } else {
-      dict incr counts routing
-    }
-  }
-  return $counts
 }
-
-set markers [count_markers $violations]
-puts "route: [dict get $markers routing] violations left, [dict get $markers outline] against the die's outline"
-if {[dict get $markers routing] > 0} {
-  error "detailed route leaves [dict get $markers routing] violations, see $violations"
+puts "route: $markers violations left"
+if {$markers > 0} {
+  error "detailed route leaves $markers violations, see $violations"
 }
 
 write_db [stage_db 8_route]
