@@ -241,6 +241,22 @@ doc/figures/llr_tile_routed.png: $(TILE)/final.odb flow/routed_picture.tcl
 	    $(PICTURE_RUN) flow/routed_picture.tcl > $(TILE)/routed_picture.log 2>&1 || { tail -n 20 $(TILE)/routed_picture.log; exit 1; }
 	test -s $@
 
-.PHONY: llr_port_routed_picture llr_tile_routed_picture
+# Congestion map of the tile's first global route: the open router
+# routes the placed tile with the flow's layer adjustments, and the map
+# shows the busiest global cell of every 5.7 um square.
+MAP_RUN               ?= openroad -gui -no_splash -threads 4
+PICTURE_PYTHON        ?= $(or $(PYTHON_EXE),python3)
+
+doc/figures/llr_tile_congestion.png: $(TILE)/6_cts.odb flow/llr_tile/cts_def.tcl flow/congestion_map.tcl scripts/heat_map.py
+	@mkdir -p $(@D)
+	env $(TILE_ROUTE_SETTINGS) ASAP7_VT='$(ASAP7_VT)' $(PNR_RUN) flow/llr_tile/cts_def.tcl > $(TILE)/6_cts_def.log 2>&1 || { tail -n 20 $(TILE)/6_cts_def.log; exit 1; }
+	env QT_QPA_PLATFORM=offscreen $(TILE_ROUTE_SETTINGS) MAP_DEF=$(TILE)/6_cts.def MAP_CSV=$(TILE)/congestion.csv \
+	    MAP_LEFS='$(PICTURE_LEFS) $(abspath $(TILE_MACRO_LEFS))' \
+	    $(MAP_RUN) flow/congestion_map.tcl > $(TILE)/congestion_map.log 2>&1 || { tail -n 20 $(TILE)/congestion_map.log; exit 1; }
+	$(PICTURE_PYTHON) scripts/heat_map.py --boxes $(TILE)/congestion.csv --def $(TILE)/6_cts.def \
+	    --macro $(PORT)/llr_port.lef --tile 5.7 --statistic max --bins 50,70,85,100 --out $@
+
+.PHONY: llr_port_routed_picture llr_tile_routed_picture llr_tile_congestion_map
+llr_tile_congestion_map: doc/figures/llr_tile_congestion.png
 llr_port_routed_picture: doc/figures/llr_port_routed.png
 llr_tile_routed_picture: doc/figures/llr_tile_routed.png
