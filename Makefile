@@ -127,6 +127,28 @@ own-checks:
 	$(MAKE) flat-timing FLAT_CORNER=fast
 	$(MAKE) targets-llr_port targets-llr_tile
 
+# Static drop maps of each rail, from the sign-off runs' ir reports. A
+# cell of the map shows its worst point, in mV below 0.7 V or above 0 V.
+IR_RAILS        := VDD VSS
+IR_OFFSET_VDD   := 0.7
+IR_SCALE_VDD    := -1000
+IR_OFFSET_VSS   := 0
+IR_SCALE_VSS    := 1000
+IR_MAP_llr_port := --def build/llr_port/final.def --tile 1.08 --width 500 --bins 0.25,0.5,1,2,4.2 \
+                   --macro $(KIT_DIR)/lef/fakeram_256x64.lef --macro $(KIT_DIR)/lef/fakeregfile_64x64.lef
+IR_MAP_llr_tile := --def build/llr_tile/final.def --tile 5.4 --width 1200 --bins 2,4,8,12,16.8 \
+                   --macro build/llr_port/llr_port.lef
+
+.PHONY: ir-maps
+ir-maps: $(foreach level,$(LEVELS),$(foreach rail,$(IR_RAILS),doc/figures/$(level)_ir_$(rail).png))
+
+define ir_map_rule
+doc/figures/$(1)_ir_%.png: build/signoff/$(1)/ir/%.voltage.csv scripts/heat_map.py
+	$$(PICTURE_PYTHON) scripts/heat_map.py --points $$< --columns 'X location,Y location,Voltage' \
+	    --offset $$(IR_OFFSET_$$*) --scale $$(IR_SCALE_$$*) --statistic max $$(IR_MAP_$(1)) --out $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call ir_map_rule,$(level))))
+
 # Hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC of each level
 handoff: llr_port_layout llr_tile_final
 	rm -rf build/handoff

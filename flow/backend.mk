@@ -254,7 +254,7 @@ doc/figures/llr_tile_congestion.png: $(TILE)/6_cts.odb flow/llr_tile/cts_def.tcl
 	    MAP_LEFS='$(PICTURE_LEFS) $(abspath $(TILE_MACRO_LEFS))' \
 	    $(MAP_RUN) flow/congestion_map.tcl > $(TILE)/congestion_map.log 2>&1 || { tail -n 20 $(TILE)/congestion_map.log; exit 1; }
 	$(PICTURE_PYTHON) scripts/heat_map.py --boxes $(TILE)/congestion.csv --def $(TILE)/6_cts.def \
-	    --macro $(PORT)/llr_port.lef --tile 5.7 --statistic max --bins 50,70,85,100 --out $@
+	    --macro $(PORT)/llr_port.lef --mask-macros --tile 5.7 --statistic max --bins 50,70,85,100 --out $@
 
 .PHONY: llr_port_routed_picture llr_tile_routed_picture llr_tile_congestion_map
 llr_tile_congestion_map: doc/figures/llr_tile_congestion.png

@@ -37,7 +37,7 @@ def read_boxes(path):
     return boxes
 
 
-def read_points(path, x_column, y_column, value_column, scale):
+def read_points(path, x_column, y_column, value_column, offset, scale):
     """Rows with a place and a value, named by their header."""
     points = []
     with open(path, newline="") as handle:
@@ -48,7 +48,7 @@ def read_points(path, x_column, y_column, value_column, scale):
         for number, row in enumerate(rows, start=2):
             try:
                 points.append((float(row[x_column]), float(row[y_column]),
-                               float(row[value_column]) * scale))
+                               (float(row[value_column]) - offset) * scale))
             except ValueError:
                 fail(f"{path}:{number}: unparsed line {row}")
     return points
@@ -91,7 +91,9 @@ def main():
     parser.add_argument("--boxes", help="CSV of x0, y0, x1, y1, value")
     parser.add_argument("--points", help="CSV with a place and a value per row")
     parser.add_argument("--columns", default="x,y,value", help="point columns: x, y, value")
-    parser.add_argument("--scale", type=float, default=1.0, help="factor on each point's value")
+    parser.add_argument("--offset", type=float, default=0.0, help="subtracted from each point's value")
+    parser.add_argument("--scale", type=float, default=1.0, help="factor on each point's value after the offset")
+    parser.add_argument("--mask-macros", action="store_true", help="leave out samples inside the macros")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--macro", action="append", default=[], help="LEF of a macro whose outline is drawn")
     parser.add_argument("--tile", type=float, required=True, help="side of a picture cell, um")
@@ -111,14 +113,16 @@ def main():
                    for x0, y0, x1, y1, value in read_boxes(arguments.boxes)]
     elif arguments.points:
         x_column, y_column, value_column = arguments.columns.split(",")
-        samples = read_points(arguments.points, x_column, y_column, value_column, arguments.scale)
+        samples = read_points(arguments.points, x_column, y_column, value_column,
+                              arguments.offset, arguments.scale)
     else:
         fail("neither --boxes nor --points")
     if not samples:
         fail("no samples")
 
-    # Only the die outside the macros is drawn: the map reads a macro's
-    # area and the notch as fully used.
+    # Samples outside the die are left out, and with --mask-macros those
+    # inside the macros too: a congestion map reads a macro's area and the
+    # notch as fully used.
     sizes = dict(read_macro_size(path) for path in arguments.macro)
     corners, placed = read_outlines(arguments.def_file, list(sizes))
     die = db.DPolygon([db.DPoint(x, y) for x, y in corners])
@@ -133,6 +137,8 @@ def main():
         point = db.DPoint(x, y)
         if not die.inside(point):
             return False
+        if not arguments.mask_macros:
+            return True
         return not any(box.contains(point) for box in macro_boxes)
 
     # Picture cells
