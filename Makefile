@@ -150,7 +150,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call ir_map_rule,$(level))))
 
 # Hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC of each level
-handoff: llr_port_layout llr_tile_final
+handoff: llr_port_layout llr_tile_final llr_tile_views
 	rm -rf build/handoff
 	mkdir -p build/handoff
 	for level in llr_port llr_tile; do \
@@ -160,6 +160,8 @@ handoff: llr_port_layout llr_tile_final
 	done
 	cp build/llr_port/llr_port.lef build/llr_port/llr_port_slow.lib \
 	    build/llr_port/llr_port_typical.lib build/llr_port/llr_port_fast.lib build/handoff/
+	cp build/llr_tile/llr_tile.lef build/llr_tile/llr_tile_slow.lib \
+	    build/llr_tile/llr_tile_typical.lib build/llr_tile/llr_tile_fast.lib build/handoff/
 	cp constraints/*.sdc build/handoff/
 
 .PHONY: clean

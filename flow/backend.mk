@@ -222,6 +222,26 @@ llr_tile_route: $(TILE)/8_route.odb
 llr_tile_final: $(TILE)/final.odb $(TILE)/final.gds
 
 # ---------------------------------------------------------------
+# llr_tile: abstract and timing views, one corner a session
+# ---------------------------------------------------------------
+
+TILE_VIEW_INPUTS      := $(TILE_FLOW)/views.tcl $(TILE_BACKEND_COMMON) $(TILE)/final.odb $(TILE_SDC) $(KIT_DIR)/rcx_patterns.rules
+
+$(TILE)/llr_tile_slow.lib: $(TILE_VIEW_INPUTS)
+	$(call run_stage,$(TILE_FLOW)/views.tcl,llr_tile slow view and abstract,$(TILE_BACKEND_SETTINGS) CORNERS=slow WRITE_ABSTRACT=1)
+
+$(TILE)/llr_tile.lef: $(TILE)/llr_tile_slow.lib
+
+$(TILE)/llr_tile_typical.lib: $(TILE_VIEW_INPUTS)
+	$(call run_stage,$(TILE_FLOW)/views.tcl,llr_tile typical view,$(TILE_BACKEND_SETTINGS) CORNERS=typical WRITE_ABSTRACT=0)
+
+$(TILE)/llr_tile_fast.lib: $(TILE_VIEW_INPUTS)
+	$(call run_stage,$(TILE_FLOW)/views.tcl,llr_tile fast view,$(TILE_BACKEND_SETTINGS) CORNERS=fast WRITE_ABSTRACT=0)
+
+.PHONY: llr_tile_views
+llr_tile_views: $(TILE)/llr_tile.lef $(TILE)/llr_tile_slow.lib $(TILE)/llr_tile_typical.lib $(TILE)/llr_tile_fast.lib
+
+# ---------------------------------------------------------------
 # Pictures of the routed levels, drawn by OpenROAD from the DEF
 # ---------------------------------------------------------------
 
