@@ -103,3 +103,27 @@ the figure.
      - -
      - -
      - -
+   * - ``004_port_signoff_pass``, partition 001d
+     - sign-off, PASS
+     - +37.4
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 7,269 um2 cells, 52.9%
+   * - tile 002c, whole run (not ended at this commit)
+     - sign-off, drc, slack, ir PASS
+     - slack PASS
+     - -
+     - slack PASS
+     - 0
+     - 0
+     - 52%
+   * - ``flat_timing_routed`` section 5, tile flat
+     - routed
+     - +37.0
+     - 0
+     - +4.1
+     - -
+     - -
+     - -

@@ -73,3 +73,24 @@ top's before it is judged.
 
 The shift mode was not timed flat. The partition's own paths were timed
 with the parasitics of layout 001b, not 001c or 001d.
+
+5 Second run, layouts 001d and 002c
+===================================
+
+``make flat-timing FLAT_CORNER=slow`` and ``FLAT_CORNER=fast`` were run
+again on the final netlists and the SS and FF parasitics of the
+partition's whole sign-off run of layout 001d (SIGNOFF PASS, record 004)
+and of the tile's whole run of layout 002c, after the partition's views
+had been written with their wires (record 004, section 3).
+
+========  =================  =================
+corner    setup              hold
+========  =================  =================
+slow      +37.0 ps           +13.3 ps
+fast      +259.7 ps          +4.1 ps
+========  =================  =================
+
+Both corners print ``flat: PASS``. The crd_req paths now meet, since the
+tile's tree reaches the partitions' clock pins early by the partitions'
+own tree delay, and the hold misses at the tile outputs are gone with the
+corrected views. The shift mode was not timed flat.

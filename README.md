@@ -13,56 +13,48 @@ the crossbar slices, the shared credit pool and the register port.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS from the
-RTL of commit e191855, which is frozen (see the specification, section 16).
+Both levels are routed to GDS from the RTL of commit e191855, which is
+frozen (see the specification, section 16). The partition is **signed
+off**: its whole run of layout 001d gives SIGNOFF PASS
+(`runs/004_port_signoff_pass.rst`, figures in `runs/signoff.csv`). The
+tile is **not yet signed off**: its whole run of layout 002c had printed
+PASS for every check up to and including drc, slack, power and ir when
+these figures were committed, and its routing, levels, goals and record
+checks were still running, so no verdict and no `runs/signoff.csv` rows
+of the tile are on record. Flat timing across both levels passes at both
+corners on the sign-off parasitics (`runs/flat_timing_routed.rst`,
+section 5). `signoff/pending` holds no open item.
 
-The partition's last whole sign-off run (layout 001b of
-`runs/001_port_route_first.rst`) gives SIGNOFF FAIL on four items, each in
-`signoff/pending` with its figure: static IR drop (0.618% against the 0.6%
-share), one port without a buffer (`pcs_tx_ready`), the gate-level runs of
-a bench test that has changed since, and the missing `runs/signoff.csv`
-row. Every other check passes, setup and hold in both modes at all three
-corners, DRC, LVS, routing, equivalence, crossings, coverage and mutants
-among them. The port buffer and the drop are mended in the committed flow
-(layouts 001c and 001d, `runs/003_port_delay_line_grid.rst`); a partial
-run read 0.414% of drop on 001d, and no whole run has been made on it.
-
-The tile's first whole sign-off run (layout 002b) was stopped after about
-75 minutes, because its DRC had covered 54 of 870 windows of a GDS with
-3.5 million filler cells. Before it was stopped it had printed passes for
-lock, size, structure, design, equivalence, bench, coverage, RTL match,
-gate simulation, mutants, LVS and grid, and a failure of crossings, whose
-configuration entry has been corrected since (a crossings run then
-passed). No report of that run was written, so the tile's timing figures
-below are the layout flow's own. Flat timing across both levels misses at
-both corners (see below).
-
-The figures come from those runs and from the benches on the frozen RTL
-(CI at commit 47f5849). `runs/README.rst` lists every run.
+The figures come from those runs and from the benches on the frozen RTL.
+`runs/README.rst` lists every run.
 
 ## Targets and results
 
-| target | limit | partition `llr_port` | tile `llr_tile` |
+| target | limit | partition `llr_port` (sign-off, 001d) | tile `llr_tile` (sign-off run of 002c, unfinished) |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.0 ns | setup +40.2 ps (sign-off, 001b) | setup +45.4 ps (layout flow, 002b) |
-| hold at SS and FF | 8 ps uncertainty | +9.1 ps at FF (sign-off, 001b) | +8.8 ps at FF (layout flow, 002b) |
-| flat timing across the hierarchy | met | | setup -42.3 ps at SS, hold -36.6 ps at FF (open, `runs/flat_timing_routed.rst`) |
-| shift mode | 10 ns | setup +5.57 ns, hold +9.1 ps | not signed off |
+| core clock at SS, 0.63 V, 100 C | 1.0 ns | setup +37.4 ps | slack PASS (36 of 36 items) |
+| hold at SS and FF | 8 ps uncertainty | +4.0 ps at FF | slack PASS |
+| flat timing across the hierarchy | met | | setup +37.0 ps at SS, hold +4.1 ps at FF (own script) |
+| shift mode | 10 ns | setup +5.59 ns, hold +4.0 ps | slack PASS |
 | FEC latency | at most 44 cycles | 41 at the partition pins | 42 (tile bench) |
 | replay latency | at most 5 cycles | 2 | 2 (tile bench) |
 | receive throughput | at least 106.25 Gb/s | 160 Gb/s | 160 Gb/s on every port (tile bench) |
-| static IR drop | 0.6% partition, 2.4% top | 0.618% (001b, open); 0.414% (001d, partial run) | not measured yet |
+| static IR drop | 0.6% partition, 2.4% top | 0.414% | 1.68%, ir PASS |
+| power | | 97.5 mW | power PASS, each partition at 97.51 mW |
 | SLVT share | at most 28% of cells | 3.8% (synthesis) | 6.5% of the top (synthesis) |
 | macros per partition | eleven, none 256x128 | 8 `fakeram_256x64` + 3 `fakeregfile_64x64` | 88 in eight partitions |
-| utilization at start | 50% | 49.9% (53.0% routed) | 52% routed |
+| utilization at start | 50% | 49.9% (52.9% routed) | 52% routed |
 | channels between partitions | at most 12 um | | 11.664 um |
 | routing layers | M1 to M6, top M1 to M7 | M2 to M6 | M2 to M7, M8 and M9 power |
-| DRC, LVS | clean | 0 and clean (sign-off) | DRC not finished, LVS passed (stopped run, no report) |
-| cells | 52,000 and 28,000 planned ceilings | 42,561 synthesized | 24,986 top cells synthesized |
-| mutants, coverage | 85% and 70%, 90% | 93% and 90%, lines 98.8%, branches 98.2% | 93% and 85%, lines 99.0%, branches 98.2% |
+| DRC, LVS | clean | 0 and clean | drc PASS (870 windows), lvs PASS |
+| cells | 52,000 and 28,000 planned ceilings | 42,561 synthesized | 25,478 top cells synthesized |
+| mutants, coverage | 85% and 70%, 90% | 93% and 90%, lines 98.8%, branches 98.2% | mutants and coverage PASS |
 
 The partition slot is 114.912 um by 233.280 um and the tile's L outline
-749.520 um by 578.880 um, with the notch from (381.456, 302.400) um.
+749.520 um by 578.880 um, with the notch from (381.456, 302.400) um. The
+tile's congestion map (`doc/figures/llr_tile_congestion.png`) and the
+static drop maps of each rail (`make ir-maps`, `doc/figures/`) come from
+the same layouts.
 
 ## Known weaknesses
 
@@ -91,6 +83,13 @@ reasoning, and are not yet closed.
   correctness.
 - One VL alone reaches about 0.67 flits per cycle with the default
   `INIT_WINDOW` of 128; 16 flits per 17 slots on a single VL needs about 180.
+- The tile's whole sign-off run had not ended when these figures were
+  committed, so its verdict is not on record. Its DRC covered 870 of the
+  die's 4,350 windows of 10 um, the share that the sign-off command draws;
+  the rest of the GDS was not checked.
+- The tile's timing view leaves out the path exceptions that name ports
+  (the reset inputs' and the register crossing's maximum delays), so it is
+  tighter there than the tile's own constraints.
 - CI takes about an hour, mostly the tile's mutants, against an aim of 20
   minutes.
 
@@ -110,7 +109,9 @@ early constraint checks at both levels.
 | `make vectors` | regenerates `tests/cases/` from `model/gen_vectors.py` |
 | `make synth-llr_port`, `make synth-llr_tile` | synthesis, with cells by unit |
 | `make llr_port_place`, `make llr_tile_place` | floorplan, grid, scan and placement |
-| `make llr_port_layout`, `make llr_tile_layout` | clock tree, routing, fill, GDS and hand-off views |
+| `make llr_port_layout`, `make llr_tile_final` | clock tree, routing, fill and GDS |
+| `make llr_tile_views`, `make handoff` | abstract and timing views of the tile; every hand-off view of both levels |
+| `make ir-maps`, `make llr_tile_congestion_map` | static drop maps from the sign-off runs, the tile's congestion map |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own checks |
 
 The project needs the machine's `signoff` command, which is its sign-off:
