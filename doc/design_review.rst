@@ -134,8 +134,10 @@ specification, section 15. Bench runs are named by their plusarg.
      - The split becomes 0.6% in the partition and 2.4% in the top, with
        bumps at 40 um or less per rail and dense M7 straps over the replay
        stores (S 13.3).
-     - The IR-drop check of sign-off at both levels, with the top's drop map
-       over the replay columns. Not run yet.
+     - The IR-drop check of sign-off at both levels: 0.414% in the partition
+       (layout 001d) and 1.68% in the top (layout 002c), both passing. The
+       drop maps of each rail are doc/figures/llr_port_ir_*.png and
+       llr_tile_ir_*.png.
    * - R12
      - Credits are requested only for accepted flits, so after a reset no
        peer ever receives a first credit and no flit is sent.
@@ -152,7 +154,10 @@ specification, section 15. Bench runs are named by their plusarg.
      - The first global route of the tile sets the spine height before the
        outline joins the limits (S 13.2).
      - First route of the tile: no real overflow with the spine at 60.5 um,
-       88 gcell edges over the adjusted capacity.
+       88 gcell edges over the adjusted capacity. The congestion map of layout
+       002c (doc/figures/llr_tile_congestion.png) shows no global cell over
+       its capacity, the busiest at 85 to 100% in the spine beside ports 1
+       and 2.
    * - R14
      - A NAK names flit n while next_seq is n, so the staging read takes the
        bank entry of flit n - 256. Flit n is sent before acceptance, the NAK
