@@ -111,11 +111,11 @@ the figure.
      - 0
      - 0
      - 7,269 um2 cells, 52.9%
-   * - tile 002c, whole run (not ended at this commit)
-     - sign-off, drc, slack, ir PASS
-     - slack PASS
-     - -
-     - slack PASS
+   * - tile 002c, whole run
+     - sign-off, PASS
+     - +43.0
+     - 0
+     - +9.8
      - 0
      - 0
      - 52%

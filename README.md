@@ -14,33 +14,32 @@ the crossbar slices, the shared credit pool and the register port.
 ## Status
 
 Both levels are routed to GDS from the RTL of commit e191855, which is
-frozen (see the specification, section 16). The partition is **signed
-off**: its whole run of layout 001d gives SIGNOFF PASS
-(`runs/004_port_signoff_pass.rst`, figures in `runs/signoff.csv`). The
-tile is **not yet signed off**: its whole run of layout 002c had printed
-PASS for every check up to and including drc, slack, power and ir when
-these figures were committed, and its routing, levels, goals and record
-checks were still running, so no verdict and no `runs/signoff.csv` rows
-of the tile are on record. Flat timing across both levels passes at both
-corners on the sign-off parasitics (`runs/flat_timing_routed.rst`,
-section 5). `signoff/pending` holds no open item.
+frozen (see the specification, section 16). Both levels give **SIGNOFF
+PASS** in whole runs of the sign-off command: the partition on layout 001d
+(`runs/004_port_signoff_pass.rst`) and the tile on layout 002c (29 checks
+passed, levels among them, in 203 minutes), with their figures in
+`runs/signoff.csv`. Flat timing across both levels passes at both corners on
+those runs' parasitics (`runs/flat_timing_routed.rst`, section 5).
+`signoff/pending` holds no open item. The project's scan shift, four-state
+and target scripts were last run on the layouts before 001d and 002c and
+were not run again on them, so the design is not yet signed off in full.
 
 The figures come from those runs and from the benches on the frozen RTL.
 `runs/README.rst` lists every run.
 
 ## Targets and results
 
-| target | limit | partition `llr_port` (sign-off, 001d) | tile `llr_tile` (sign-off run of 002c, unfinished) |
+| target | limit | partition `llr_port` (sign-off, 001d) | tile `llr_tile` (sign-off, 002c) |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.0 ns | setup +37.4 ps | slack PASS (36 of 36 items) |
-| hold at SS and FF | 8 ps uncertainty | +4.0 ps at FF | slack PASS |
+| core clock at SS, 0.63 V, 100 C | 1.0 ns | setup +37.4 ps | setup +43.0 ps |
+| hold at SS and FF | 8 ps uncertainty | +4.0 ps at FF | +9.8 ps |
 | flat timing across the hierarchy | met | | setup +37.0 ps at SS, hold +4.1 ps at FF (own script) |
-| shift mode | 10 ns | setup +5.59 ns, hold +4.0 ps | slack PASS |
+| shift mode | 10 ns | setup +5.59 ns, hold +4.0 ps | slack PASS in shift |
 | FEC latency | at most 44 cycles | 41 at the partition pins | 42 (tile bench) |
 | replay latency | at most 5 cycles | 2 | 2 (tile bench) |
 | receive throughput | at least 106.25 Gb/s | 160 Gb/s | 160 Gb/s on every port (tile bench) |
 | static IR drop | 0.6% partition, 2.4% top | 0.414% | 1.68%, ir PASS |
-| power | | 97.5 mW | power PASS, each partition at 97.51 mW |
+| power | | 97.5 mW | 796.5 mW, each partition at 97.51 mW |
 | SLVT share | at most 28% of cells | 3.8% (synthesis) | 6.5% of the top (synthesis) |
 | macros per partition | eleven, none 256x128 | 8 `fakeram_256x64` + 3 `fakeregfile_64x64` | 88 in eight partitions |
 | utilization at start | 50% | 49.9% (52.9% routed) | 52% routed |
@@ -83,10 +82,8 @@ reasoning, and are not yet closed.
   correctness.
 - One VL alone reaches about 0.67 flits per cycle with the default
   `INIT_WINDOW` of 128; 16 flits per 17 slots on a single VL needs about 180.
-- The tile's whole sign-off run had not ended when these figures were
-  committed, so its verdict is not on record. Its DRC covered 870 of the
-  die's 4,350 windows of 10 um, the share that the sign-off command draws;
-  the rest of the GDS was not checked.
+- The tile's DRC covered 870 of the die's 4,350 windows of 10 um, the share
+  that the sign-off command draws; the rest of the GDS was not checked.
 - The tile's timing view leaves out the path exceptions that name ports
   (the reset inputs' and the register crossing's maximum delays), so it is
   tighter there than the tile's own constraints.
