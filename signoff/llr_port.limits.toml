@@ -41,3 +41,8 @@ max = 44
 [[goal]]
 figure = "bench_replay_latency_cycles"
 max = 5
+
+# Outline at 50% starting utilization, from the RTL frozen at e191855 (slot 114.912 x 233.280 um)
+[[goal]]
+figure = "die_area_um2"
+max = 26807

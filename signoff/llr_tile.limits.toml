@@ -71,3 +71,9 @@ max = 44
 [[goal]]
 figure = "bench_replay_latency_cycles"
 max = 5
+
+# Outline from the partition slots, 12 um channels and the spine, RTL frozen at e191855
+# (bounding box 749.520 x 578.880 um, northeast part notched out)
+[[goal]]
+figure = "die_area_um2"
+max = 433883
