@@ -108,7 +108,7 @@ ci: model-test vectors-check
 # reads the partition's views, so the partition comes first. The
 # project's own checks follow on the final netlists.
 SIGNOFF_NETLISTS := CHECK_NETLIST_llr_port=build/signoff/llr_port/layout/final.v \
-                    CHECK_NETLIST_llr_tile=build/signoff/llr_tile/layout/final.v
+                    CHECK_NETLIST_llr_tile=build/llr_tile/final.v
 
 .PHONY: signoff signoff-llr_port signoff-llr_tile own-checks handoff
 signoff: signoff-llr_port signoff-llr_tile own-checks

@@ -21,7 +21,7 @@
   ],
   "inc": ["rtl"],
   "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "llr_port_tb",
     "files": ["tb/llr_port_tb.sv"],
