@@ -89,17 +89,32 @@ targets-llr_tile:
 # ===============================================================
 # Continuous integration
 # ===============================================================
-# The flow stops after global placement of the partition; equivalence
-# then proves that netlist equal to the RTL.
-.PHONY: ci
-ci: model-test vectors-check
-	$(MAKE) function-llr_port
-	$(MAKE) function-llr_tile
-	$(MAKE) llr_port_global_place
+# Four branches run side by side: the models, the function checks of
+# each level and the flow. The flow stops after global placement of the
+# partition; equivalence then proves that netlist equal to the RTL. Job
+# counts add up to the machine's 15 cores.
+CI_JOBS_PORT   ?= 4
+CI_JOBS_TILE   ?= 7
+CI_FLOW_THREADS ?= 4
+
+.PHONY: ci ci-models ci-function-llr_port ci-function-llr_tile ci-flow
+ci:
+	$(MAKE) -j 4 --output-sync=target ci-models ci-function-llr_port ci-function-llr_tile ci-flow
+
+ci-models: model-test vectors-check
+
+ci-function-llr_port:
+	$(MAKE) function-llr_port SIGNOFF_JOBS=$(CI_JOBS_PORT)
+
+ci-function-llr_tile:
+	$(MAKE) function-llr_tile SIGNOFF_JOBS=$(CI_JOBS_TILE)
+
+ci-flow:
+	$(MAKE) llr_port_global_place TOOL_THREADS=$(CI_FLOW_THREADS)
 	$(MAKE) floorplan-check
-	$(MAKE) equiv-llr_port EQUIV_NETLIST_llr_port=build/llr_port/3_global_place.v
-	$(MAKE) early-llr_port
-	$(MAKE) early-llr_tile
+	$(MAKE) equiv-llr_port EQUIV_NETLIST_llr_port=build/llr_port/3_global_place.v TOOL_THREADS=$(CI_FLOW_THREADS)
+	$(MAKE) early-llr_port SIGNOFF_JOBS=$(CI_FLOW_THREADS)
+	$(MAKE) early-llr_tile SIGNOFF_JOBS=$(CI_FLOW_THREADS) TOOL_THREADS=$(CI_FLOW_THREADS)
 
 # ===============================================================
 # Sign-off of both levels
