@@ -4,17 +4,19 @@
 # ---------------------------------------------------------------
 # Words: top= netlist= work= files= stages= clocks=A,B kit= threads=
 #        wall= [remove=PORT,PORT] [hold=PORT:VALUE,..] [blackbox=MODULE] [box_libs=LIB,..]
+#        [include=DIR,DIR]
 set -eu
 
 remove=""
 hold=""
 blackbox=""
 box_libs=""
+include="rtl"
 for word in "$@"; do
     key=${word%%=*}
     value=${word#*=}
     case $key in
-        top|netlist|work|files|stages|clocks|kit|threads|wall|remove|hold|blackbox|box_libs) eval "$key=\$value" ;;
+        top|netlist|work|files|stages|clocks|kit|threads|wall|remove|hold|blackbox|box_libs|include) eval "$key=\$value" ;;
         *) echo "equiv_job.sh: unknown word $word" >&2; exit 2 ;;
     esac
 done
@@ -57,7 +59,11 @@ done
 if [ -n "$blackbox" ]; then
     ref_words="$ref_words --blackbox $blackbox"
 fi
-gatesyn ref --top "$top" $ref_words -I rtl --findings "$work/in/ref.findings" \
+include_words=""
+for dir in $(echo "$include" | tr , ' '); do
+    include_words="$include_words -I $dir"
+done
+gatesyn ref --top "$top" $ref_words $include_words --findings "$work/in/ref.findings" \
     -o "$work/in/ref.v" $(cat "$files")
 
 # Netlist copy without the same ports

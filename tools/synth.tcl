@@ -3,6 +3,7 @@
 # ---------------------------------------------------------------
 # Words: top=NAME out=DIR files=LIST sdc=FILE kit=DIR threads=N
 #        [resets=PORT,PORT] [blackbox=MODULE] [box_libs=LIB,LIB]
+#        [include=DIR,DIR]
 
 foreach word $argv {
     lassign [split $word =] key value
@@ -75,7 +76,15 @@ foreach line [split [read $list_file] \n] {
 }
 close $list_file
 
-set read_options [list -top $top -include rtl]
+# A sizing trial puts its own llr_params.vh ahead of rtl/
+set include_dirs rtl
+if {[info exists option(include)] && $option(include) ne ""} {
+    set include_dirs [split $option(include) ,]
+}
+set read_options [list -top $top]
+foreach dir $include_dirs {
+    lappend read_options -include $dir
+}
 if {$blackbox ne ""} {
     lappend read_options -blackbox $blackbox
 }

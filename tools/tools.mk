@@ -95,6 +95,42 @@ $(LEVELS:%=equiv-synth-%): equiv-synth-%: build/%/synth.v
 	    box_libs=$(if $(SYNTH_BLACKBOX_$*),$(PORT_SLOW_LIB))
 
 # ===============================================================
+# Sizing trials of the partition
+# ===============================================================
+# A trial synthesizes and proves the partition at another
+# CHIEN_POSITIONS, with its own copy of llr_params.vh ahead of rtl/.
+SIZE_POSITIONS ?= 11 12 13 14 15 16
+SIZE_THREADS   ?= 2
+
+build/size_p%/llr_params.vh: rtl/llr_params.vh
+	mkdir -p $(@D)
+	sed 's/^localparam CHIEN_POSITIONS = .*;/localparam CHIEN_POSITIONS = $*;/' $< > $@
+	grep -q '^localparam CHIEN_POSITIONS = $*;' $@
+
+build/size_p%/synth.v: build/size_p%/llr_params.vh build/llr_port/rtl_files.txt constraints/llr_port.func.sdc \
+                       tools/synth.tcl $(KIT_READY)
+	$(SYNTH) tools/synth.tcl top=llr_port out=build/size_p$* files=build/llr_port/rtl_files.txt \
+	    sdc=constraints/llr_port.func.sdc kit=$(KIT_DIR) threads=$(SIZE_THREADS) \
+	    resets=$(SYNTH_RESETS_llr_port) include=build/size_p$*,rtl \
+	    > build/size_p$*/synth.log 2>&1 || { tail -20 build/size_p$*/synth.log; exit 1; }
+	test -s $@
+
+build/size_p%/cell_counts.txt: build/size_p%/synth.v
+	python3 scripts/cell_counts.py $< --top llr_port --macro fakeram_256x64 --macro fakeregfile_64x64 \
+	    --expand llr_decoder --slvt-limit 28 > $@.new
+	mv $@.new $@
+
+build/size_p%/equiv.pass: build/size_p%/synth.v
+	sh tools/equiv_job.sh top=llr_port netlist=$< work=build/size_p$*/equiv \
+	    files=build/llr_port/rtl_files.txt stages=build/size_p$*/stages clocks=$(EQUIV_CLOCKS_llr_port) \
+	    kit=$(KIT_DIR) threads=$(SIZE_THREADS) wall=$(EQUIV_WALL_S) include=build/size_p$*,rtl
+	touch $@
+
+.PHONY: size-trials
+size-trials: $(foreach p,$(SIZE_POSITIONS),build/size_p$(p)/cell_counts.txt build/size_p$(p)/equiv.pass)
+	for p in $(SIZE_POSITIONS); do echo "CHIEN_POSITIONS = $$p"; cat build/size_p$$p/cell_counts.txt; done
+
+# ===============================================================
 # Simulation of the bench
 # ===============================================================
 SIM_MODELS     := models/fakeram_256x64.v models/fakeregfile_64x64.v
