@@ -18,6 +18,13 @@ CHANNEL_MAX_UM     = 12.0
 START_UTILIZATION  = 50.0
 UTILIZATION_SLACK  = 1.0
 PARTITION_MACROS   = {"fakeram_256x64": 8, "fakeregfile_64x64": 3}
+MACRO_SIZES_UM     = {"fakeram_256x64": (16.72, 42.0), "fakeregfile_64x64": (8.36, 28.0)}
+SIGNAL_LAYERS      = {"llr_port": ["M1", "M2", "M3", "M4", "M5", "M6"],
+                      "llr_tile": ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]}
+POWER_LAYERS       = {"llr_port": ["M1", "M2", "M3", "M4", "M5", "M6"],
+                      "llr_tile": ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]}
+FEC_LATENCY_MAX    = 44
+REPLAY_LATENCY_MAX = 5
 WITHDRAWN          = "fakeram_256x128"
 PARTITION          = "llr_port"
 PARTITION_COPIES   = 8
@@ -72,7 +79,7 @@ def read_def(path):
                 at = words.index(key)
                 placed = (int(words[at + 2]) / units, int(words[at + 3]) / units, words[at + 5])
         components.append((words[1], words[2], placed))
-    return die, rows, components
+    return die, rows, components, text
 
 
 def box(component, masters):
@@ -195,6 +202,40 @@ def check_channels(components, masters, faults):
             faults.append(f"channel of {gap:.3f} um between {name} and {other}")
 
 
+# Layers that carry routing, by section: signal nets and special nets
+def routing_layers(text, section):
+    body = re.search(rf"^{section} \d+ ;(.*?)^END {section}", text, re.S | re.M)
+    if not body:
+        raise NetlistError(f"the DEF has no {section} section")
+    return sorted(set(re.findall(r"\b(?:ROUTED|NEW|FIXED|COVER)\s+(\w+)", body.group(1))))
+
+
+def check_layers(level, text, faults):
+    for section, allowed in (("NETS", SIGNAL_LAYERS[level]), ("SPECIALNETS", POWER_LAYERS[level])):
+        used = routing_layers(text, section)
+        print(f"targets: {section.lower()} routed on {' '.join(used) or 'no layer'} "
+              f"(allowed {allowed[0]} to {allowed[-1]})")
+        if not used:
+            faults.append(f"no routing in {section}")
+        extra = [layer for layer in used if layer not in allowed]
+        if extra:
+            faults.append(f"{section} routed on {extra}, outside {allowed[0]} to {allowed[-1]}")
+
+
+def check_macro_shapes(components, masters, faults):
+    for master, (width, height) in MACRO_SIZES_UM.items():
+        if master not in masters:
+            faults.append(f"no view of {master}")
+            continue
+        actual = masters[master][:2]
+        print(f"targets: {master} {actual[0]:.3f} x {actual[1]:.3f} um (planned {width} x {height})")
+        if abs(actual[0] - width) > 1e-3 or abs(actual[1] - height) > 1e-3:
+            faults.append(f"{master} is {actual[0]} x {actual[1]} um, planned {width} x {height}")
+    for name, master, placed in components:
+        if master in MACRO_SIZES_UM and placed and placed[2] not in ("N", "S", "FN", "FS"):
+            faults.append(f"macro {name} turned to {placed[2]}")
+
+
 # ---------------------------------------------------------------
 # Main
 # ---------------------------------------------------------------
@@ -211,15 +252,17 @@ def main():
     faults = []
     try:
         masters = read_lef(args.lef)
-        die, rows, components = read_def(args.def_file)
+        die, rows, components, text = read_def(args.def_file)
         missing = sorted({master for _, master, _ in components if master not in masters})
         if missing:
             raise NetlistError(f"no LEF view for {missing[:5]}")
         print(f"targets: {args.level} from {args.def_file}, {len(components)} components")
         check_slvt(components, masters, faults)
         check_withdrawn(components, faults)
+        check_layers(args.level, text, faults)
         if args.level == "llr_port":
             check_partition_macros(components, masters, faults)
+            check_macro_shapes(components, masters, faults)
             check_utilization(die, rows, components, masters, args.synth, faults)
         else:
             check_channels(components, masters, faults)
