@@ -126,6 +126,8 @@ build/size_p%/equiv.pass: build/size_p%/synth.v
 	    kit=$(KIT_DIR) threads=$(SIZE_THREADS) wall=$(EQUIV_WALL_S) include=build/size_p$*,rtl
 	touch $@
 
+.PRECIOUS: build/size_p%/llr_params.vh build/size_p%/synth.v
+
 .PHONY: size-trials
 size-trials: $(foreach p,$(SIZE_POSITIONS),build/size_p$(p)/cell_counts.txt build/size_p$(p)/equiv.pass)
 	for p in $(SIZE_POSITIONS); do echo "CHIEN_POSITIONS = $$p"; cat build/size_p$$p/cell_counts.txt; done
