@@ -89,8 +89,26 @@ llr_port_route: $(PORT)/8_route.odb
 PORT_FINISH_SETTINGS  := $(PORT_BACKEND_SETTINGS) \
                          FILL_CELLS='$(foreach vt,$(ASAP7_VT),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))'
 
-$(PORT)/final.stamp: $(PORT)/8_route.odb FORCE
-	$(call stamp_recipe,$(PORT_FLOW)/finish.tcl $(PORT_BACKEND_COMMON) $(PORT)/8_route.odb $(PORT_SDC) $(KIT_DIR)/rcx_patterns.rules,$(PORT_FINISH_SETTINGS))
+# ECO on the routed database: repair of what misses its margin on
+# extracted wires, and an incremental route of the changed nets. With
+# every endpoint inside its margin, the database passes unchanged. The
+# partition keeps 10 ps of hold, since its hold reads about 4 ps worse
+# in flat timing of the tile than alone.
+PORT_ECO_SETTINGS    := $(PORT_ROUTE_SETTINGS) \
+                         ECO_SETUP_MARGIN=10 \
+                         ECO_HOLD_MARGIN=10
+
+$(PORT)/8_eco.stamp: $(PORT)/8_route.odb FORCE
+	$(call stamp_recipe,$(PORT_FLOW)/eco.tcl $(PORT_FLOW)/eco.tcl $(PORT_BACKEND_COMMON) $(PORT)/8_route.odb $(PORT_SDC) $(KIT_DIR)/rcx_patterns.rules,$(PORT_ECO_SETTINGS))
+
+$(PORT)/8_eco.odb: $(PORT)/8_eco.stamp
+	$(call run_stage,$(PORT_FLOW)/eco.tcl,llr_port timing ECO,$(PORT_ECO_SETTINGS))
+
+.PHONY: llr_port_eco
+llr_port_eco: $(PORT)/8_eco.odb
+
+$(PORT)/final.stamp: $(PORT)/8_eco.odb FORCE
+	$(call stamp_recipe,$(PORT_FLOW)/finish.tcl $(PORT_BACKEND_COMMON) $(PORT)/8_eco.odb $(PORT_SDC) $(KIT_DIR)/rcx_patterns.rules,$(PORT_FINISH_SETTINGS))
 
 $(PORT)/final.odb: $(PORT)/final.stamp
 	$(call run_stage,$(PORT_FLOW)/finish.tcl,llr_port fill and final checks,$(PORT_FINISH_SETTINGS))
@@ -199,8 +217,24 @@ $(TILE)/8_route.stamp: $(TILE)/7_global_route.odb FORCE
 $(TILE)/8_route.odb: $(TILE)/8_route.stamp
 	$(call run_stage,$(TILE_FLOW)/route.tcl,llr_tile detailed route,$(TILE_ROUTE_SETTINGS))
 
-$(TILE)/final.stamp: $(TILE)/8_route.odb FORCE
-	$(call stamp_recipe,$(TILE_FLOW)/finish.tcl $(TILE_BACKEND_COMMON) $(TILE)/8_route.odb $(TILE_SDC) $(KIT_DIR)/rcx_patterns.rules,$(TILE_FINISH_SETTINGS))
+# ECO on the routed database: repair of what misses its margin on
+# extracted wires, and an incremental route of the changed nets. With
+# every endpoint inside its margin, the database passes unchanged.
+TILE_ECO_SETTINGS    := $(TILE_ROUTE_SETTINGS) \
+                         ECO_SETUP_MARGIN=10 \
+                         ECO_HOLD_MARGIN=6
+
+$(TILE)/8_eco.stamp: $(TILE)/8_route.odb FORCE
+	$(call stamp_recipe,$(TILE_FLOW)/eco.tcl $(PORT_FLOW)/eco.tcl $(TILE_BACKEND_COMMON) $(TILE)/8_route.odb $(TILE_SDC) $(KIT_DIR)/rcx_patterns.rules,$(TILE_ECO_SETTINGS))
+
+$(TILE)/8_eco.odb: $(TILE)/8_eco.stamp
+	$(call run_stage,$(TILE_FLOW)/eco.tcl,llr_tile timing ECO,$(TILE_ECO_SETTINGS))
+
+.PHONY: llr_tile_eco
+llr_tile_eco: $(TILE)/8_eco.odb
+
+$(TILE)/final.stamp: $(TILE)/8_eco.odb FORCE
+	$(call stamp_recipe,$(TILE_FLOW)/finish.tcl $(TILE_BACKEND_COMMON) $(TILE)/8_eco.odb $(TILE_SDC) $(KIT_DIR)/rcx_patterns.rules,$(TILE_FINISH_SETTINGS))
 
 $(TILE)/final.odb: $(TILE)/final.stamp
 	$(call run_stage,$(TILE_FLOW)/finish.tcl,llr_tile fill and final checks,$(TILE_FINISH_SETTINGS))

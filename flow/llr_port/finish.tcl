@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] corners.tcl]
 
-read_db [stage_db 8_route]
+read_db [stage_db 8_eco]
 set ::clock_tree_built 1
 read_checked_sdc $sdc_file [file join $build 9_final.sdc.log]
 load_wire_values

@@ -1,0 +1,115 @@
+# ---------------------------------------------------------------
+# eco.tcl  Timing ECO on the routed database
+# ---------------------------------------------------------------
+
+source [file join [file dirname [info script]] corners.tcl]
+
+read_db [stage_db 8_route]
+set ::clock_tree_built 1
+read_checked_sdc $sdc_file [file join $build 8_eco.sdc.log]
+load_wire_values
+
+# ---------------------------------------------------------------
+# Slack on extracted wires
+# ---------------------------------------------------------------
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+
+proc slack_line {label} {
+  set line "eco: $label"
+  foreach corner $::corners {
+    append line [format " %s setup %.1f hold %.1f" $corner \
+      [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]
+  }
+  puts $line
+}
+
+slack_line before
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin  $::env(ECO_HOLD_MARGIN)
+set setup_short  [expr {[worst_slack -max] < $setup_margin}]
+set hold_short   [expr {[worst_slack -min] < $hold_margin}]
+
+if {!$setup_short && !$hold_short} {
+  puts "eco: every endpoint meets its margin, the routed database is kept"
+  write_db [stage_db 8_eco]
+  exit
+}
+
+# ---------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------
+
+# Cells that were placed before the repair stay where they are: only
+# new and resized cells move in legalisation.
+set block  [ord::get_db_block]
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+read_guides [file join $build 7_global_route.guide]
+global_route -start_incremental
+
+if {$setup_short} {
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+}
+if {$hold_short || [worst_slack -min] < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Wires of nets whose pins changed or moved are routed again
+set touched 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
+    }
+  }
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] new cells, $touched wires removed"
+global_route -end_incremental
+
+set violations [file join $build 8_eco.drc.rpt]
+detailed_route \
+  -output_drc           $violations \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer    $::env(MAX_ROUTING_LAYER) \
+  -droute_end_iter      64 \
+  -verbose              1
+
+set markers 0
+if {[file exists $violations]} {
+  set fid [open $violations]
+  set markers [regexp -all -line {^\s*violation type} [read $fid]]
+  close $fid
+}
+puts "eco: $markers routing violations left"
+if {$markers > 0} {
+  error "the ECO's detailed route leaves $markers violations, see $violations"
+}
+
+# ---------------------------------------------------------------
+# Result
+# ---------------------------------------------------------------
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+slack_line after
+write_db [stage_db 8_eco]
