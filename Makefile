@@ -67,6 +67,11 @@ early-llr_tile: build/llr_tile/synth.v
 floorplan-check: build/llr_port/3_global_place.odb
 	$(PYTHON) scripts/check_floorplan.py --level llr_port
 
+# Outline, macros, partitions and pin edges of the routed layouts
+.PHONY: floorplan-final-llr_port floorplan-final-llr_tile
+floorplan-final-llr_port floorplan-final-llr_tile: floorplan-final-%:
+	$(PYTHON) scripts/check_floorplan.py --level $* --def $(TARGET_DEF_$*) --final
+
 # ===============================================================
 # Layout targets that sign-off does not measure
 # ===============================================================
@@ -141,6 +146,7 @@ own-checks:
 	$(MAKE) flat-timing FLAT_CORNER=slow
 	$(MAKE) flat-timing FLAT_CORNER=fast
 	$(MAKE) targets-llr_port targets-llr_tile
+	$(MAKE) floorplan-final-llr_port floorplan-final-llr_tile
 
 # Static drop maps of each rail, from the sign-off runs' ir reports. A
 # cell of the map shows its worst point, in mV below 0.7 V or above 0 V.

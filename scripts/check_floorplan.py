@@ -96,7 +96,7 @@ def box_of(component, sizes):
     return (x, y, x + width, y + height)
 
 
-def check_port(layout, sizes, blocks, settings, faults):
+def check_port(layout, sizes, blocks, settings, faults, final=False):
     die_x = max(x for x, _ in layout["die"])
     die_y = max(y for _, y in layout["die"])
     core = (min(r[0] for r in layout["rows"]), min(r[1] for r in layout["rows"]),
@@ -149,13 +149,15 @@ def check_port(layout, sizes, blocks, settings, faults):
                 faults.append(f"macros {first} and {second} overlap")
 
     # Utilization over the core, taps included
+    if final:
+        print("final layout: utilization, keep-outs and chains are left to the target and scan scripts")
     cell_area = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in components.values()
                     if c[0] in sizes)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = 100 * cell_area / core_area
     target = float(settings["CORE_UTILIZATION"])
     print(f"utilization {utilization:.1f}% of a {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um core")
-    if target != 50 or not target - 3 <= utilization <= target + 6:
+    if not final and (target != 50 or not target - 3 <= utilization <= target + 6):
         faults.append(f"utilization {utilization:.1f}%, target {target}% at start")
 
     # Keep-outs: no row within the halo of a macro, so that no cell can
@@ -169,7 +171,7 @@ def check_port(layout, sizes, blocks, settings, faults):
                 faults.append(f"row at ({x_low}, {y_low}) lies in the keep-out of {macro}")
                 break
     partial = [b for b in layout["blockages"] if b[1] <= 50]
-    if len(partial) < 2:
+    if not final and len(partial) < 2:
         faults.append("the hold buffer areas beside the macros have no density limit")
 
     # Pin sides
@@ -194,9 +196,10 @@ def check_port(layout, sizes, blocks, settings, faults):
             faults.append(f"pin {pin} on {layers}")
 
     # Scan chains: four, from scan_in[c] to scan_out[c] through every flop
-    lengths = check_chains(layout, [f"scan_in[{c}]" for c in range(4)],
-                           [f"scan_out[{c}]" for c in range(4)], faults)
-    check_balance(lengths, faults)
+    if not final:
+        lengths = check_chains(layout, [f"scan_in[{c}]" for c in range(4)],
+                               [f"scan_out[{c}]" for c in range(4)], faults)
+        check_balance(lengths, faults)
 
     # Routing layers of the flow
     if settings.get("MIN_ROUTING_LAYER") != "M2" or settings.get("MAX_ROUTING_LAYER") != "M6":
@@ -303,7 +306,9 @@ def check_tile(layout, sizes, blocks, settings, faults):
             faults.append(f"u_port{port} in {orient}, expected {expected}")
     south = sorted((boxes[f"u_port{p}"] for p in range(6)), key=lambda b: b[0])
     west = sorted((boxes[f"u_port{p}"] for p in (6, 7)), key=lambda b: b[0])
-    if any(abs(b[1] - south[0][1]) > 0.01 for b in south) or south[0][1] > 3.0:
+    # The south leg stands on the band of PCS buffers
+    band = float(settings.get("PCS_BUFFER_BAND", 0)) + float(settings.get("CORE_MARGIN", 0))
+    if any(abs(b[1] - south[0][1]) > 0.01 for b in south) or south[0][1] > band + 3.0:
         faults.append("ports 0 to 5 do not stand in one row on the south edge")
     if any(b[1] < south[0][3] for b in west) or any(b[2] > notch_x for b in west):
         faults.append("ports 6 and 7 do not stand in the west leg above the spine")
@@ -396,6 +401,8 @@ def main():
     parser.add_argument("--lef", nargs="+", help="default: the kit copy's cell and macro views")
     parser.add_argument("--kit", default=os.environ.get("KIT_DIR", "build/kit/asap7"))
     parser.add_argument("--settings", default="flow/flow.mk")
+    parser.add_argument("--final", action="store_true",
+                        help="a routed layout: outline, macros, partitions and pins only")
     args = parser.parse_args()
     if args.def_file is None:
         args.def_file = f"build/{args.level}/3_global_place.def"
@@ -415,7 +422,7 @@ def main():
         return 2
     faults = []
     if args.level == "llr_port":
-        check_port(layout, sizes, blocks, settings, faults)
+        check_port(layout, sizes, blocks, settings, faults, args.final)
     else:
         check_tile(layout, sizes, blocks, settings, faults)
     for fault in faults:
