@@ -111,14 +111,14 @@ the figure.
      - 0
      - 0
      - 7,269 um2 cells, 52.9%
-   * - tile 002c, whole run
+   * - ``005_tile_signoff_pass``, tile 002c
      - sign-off, PASS
      - +43.0
      - 0
      - +9.8
      - 0
-     - 0
-     - 52%
+     - 0 (870 of 4,350 windows)
+     - 6,908 um2 top cells, 51.7%
    * - ``flat_timing_routed`` section 5, tile flat
      - routed
      - +37.0
