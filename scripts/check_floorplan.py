@@ -346,7 +346,7 @@ def check_tile(layout, sizes, blocks, settings, faults):
             port = int(match.group(2))
             if port in (3, 4, 5):
                 box = boxes[f"u_port{port}"]
-                good = abs(y - notch_y) < 0.5 and box[0] <= x <= box[2]
+                good = abs(y - notch_y) < 0.5 and max(box[0], notch_x) < x <= box[2]
             else:
                 good = abs(x - notch_x) < 0.5 and y >= notch_y
         elif pin.startswith("xbc_") or pin in ("clk", "rst_n", "scan_en"):

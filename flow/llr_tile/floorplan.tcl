@@ -161,15 +161,28 @@ proc place_pin_line {ports direction edge inward from to layers} {
 
 # A tile port of one partition is placed in line with the partition's
 # own pin (pcs3_rx_data[7] with u_port3/pcs_rx_data[7]), so that the
-# bus runs straight across the margin or the spine.
-proc place_pins_in_line {ports edge inward} {
-  set block [ord::get_db_block]
+# bus runs straight across the margin or the spine. A pin whose partition
+# pin lies west of the given bound (the notch's vertical edge, which
+# u_port3 overhangs) moves east onto the next free M5 track past it.
+proc place_pins_in_line {ports edge inward {low 0}} {
+  global pin_tracks
+  lassign [dict get $pin_tracks M5] offset track
+  set block  [ord::get_db_block]
+  set wanted {}
   foreach port $ports {
     regexp {^(pcs|xbi|xbe)([0-9])_(.*)$} $port -> interface index rest
     set iterm [[$block findInst u_port$index] findITerm ${interface}_$rest]
     set box [$iterm getBBox]
-    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    lappend wanted [list $port [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]]
+  }
+  set next [expr {$offset + ceil(($low - $offset) / $track) * $track}]
+  foreach pair [lsort -real -index 1 $wanted] {
+    lassign $pair port x
+    if {$x < $next} {
+      set x $next
+    }
     place_edge_pin $port M5 $x $edge horizontal $inward
+    set next [expr {max($next, $x + 2 * $track)}]
   }
 }
 
@@ -195,7 +208,8 @@ proc partition_scan_ports {port} {
 
 # Crossbar of ports 3 to 5 on the notch's horizontal edge, above them
 for {set port 3} {$port < 6} {incr port} {
-  place_pins_in_line [ports_matching [list xbi${port}_* xbe${port}_*]] $die_notch_y -1
+  place_pins_in_line [ports_matching [list xbi${port}_* xbe${port}_*]] $die_notch_y -1 \
+    [expr {$die_notch_x + $notch_inset + 0.048}]
   set box [[[ord::get_db_block] findInst u_port$port] getBBox]
   set scan_from [expr {[ord::dbu_to_microns [$box xMin]] + 0.4 * $slot_width}]
   place_pin_line [partition_scan_ports $port] horizontal $die_notch_y -1 $scan_from [expr {$scan_from + 2.0}] {M5}
