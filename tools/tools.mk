@@ -98,20 +98,25 @@ $(LEVELS:%=equiv-synth-%): equiv-synth-%: build/%/synth.v
 # Sizing trials of the partition
 # ===============================================================
 # A trial synthesizes and proves the partition at another
-# CHIEN_POSITIONS, with its own copy of llr_params.vh ahead of rtl/.
+# CHIEN_POSITIONS, on its own copy of the RTL with that value.
 SIZE_POSITIONS ?= 11 12 13 14 15 16
 SIZE_THREADS   ?= 2
 
-build/size_p%/llr_params.vh: rtl/llr_params.vh
-	mkdir -p $(@D)
-	sed 's/^localparam CHIEN_POSITIONS = .*;/localparam CHIEN_POSITIONS = $*;/' $< > $@
-	grep -q '^localparam CHIEN_POSITIONS = $*;' $@
+# The RTL is copied whole, since an include is found first beside the
+# file that names it.
+build/size_p%/rtl_files.txt: build/llr_port/rtl_files.txt $(wildcard rtl/*.v rtl/*.vh)
+	rm -rf build/size_p$*/rtl
+	mkdir -p build/size_p$*/rtl
+	cp rtl/*.v rtl/*.vh build/size_p$*/rtl/
+	sed -i 's/^localparam CHIEN_POSITIONS = .*;/localparam CHIEN_POSITIONS = $*;/' build/size_p$*/rtl/llr_params.vh
+	grep -q '^localparam CHIEN_POSITIONS = $*;' build/size_p$*/rtl/llr_params.vh
+	sed 's|^rtl/|build/size_p$*/rtl/|' $< > $@
+	! grep -v '^build/size_p$*/rtl/' $@
 
-build/size_p%/synth.v: build/size_p%/llr_params.vh build/llr_port/rtl_files.txt constraints/llr_port.func.sdc \
-                       tools/synth.tcl $(KIT_READY)
-	$(SYNTH) tools/synth.tcl top=llr_port out=build/size_p$* files=build/llr_port/rtl_files.txt \
+build/size_p%/synth.v: build/size_p%/rtl_files.txt constraints/llr_port.func.sdc tools/synth.tcl $(KIT_READY)
+	$(SYNTH) tools/synth.tcl top=llr_port out=build/size_p$* files=build/size_p$*/rtl_files.txt \
 	    sdc=constraints/llr_port.func.sdc kit=$(KIT_DIR) threads=$(SIZE_THREADS) \
-	    resets=$(SYNTH_RESETS_llr_port) include=build/size_p$*,rtl \
+	    resets=$(SYNTH_RESETS_llr_port) include=build/size_p$*/rtl \
 	    > build/size_p$*/synth.log 2>&1 || { tail -20 build/size_p$*/synth.log; exit 1; }
 	test -s $@
 
@@ -122,11 +127,11 @@ build/size_p%/cell_counts.txt: build/size_p%/synth.v
 
 build/size_p%/equiv.pass: build/size_p%/synth.v
 	sh tools/equiv_job.sh top=llr_port netlist=$< work=build/size_p$*/equiv \
-	    files=build/llr_port/rtl_files.txt stages=build/size_p$*/stages clocks=$(EQUIV_CLOCKS_llr_port) \
-	    kit=$(KIT_DIR) threads=$(SIZE_THREADS) wall=$(EQUIV_WALL_S) include=build/size_p$*,rtl
+	    files=build/size_p$*/rtl_files.txt stages=build/size_p$*/stages clocks=$(EQUIV_CLOCKS_llr_port) \
+	    kit=$(KIT_DIR) threads=$(SIZE_THREADS) wall=$(EQUIV_WALL_S) include=build/size_p$*/rtl
 	touch $@
 
-.PRECIOUS: build/size_p%/llr_params.vh build/size_p%/synth.v
+.PRECIOUS: build/size_p%/rtl_files.txt build/size_p%/synth.v
 
 .PHONY: size-trials
 size-trials: $(foreach p,$(SIZE_POSITIONS),build/size_p$(p)/cell_counts.txt build/size_p$(p)/equiv.pass)
