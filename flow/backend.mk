@@ -119,28 +119,43 @@ $(PORT)/final.gds: $(PORT)/final.odb flow/stream_gds.py
 	@tail -n 1 $(PORT)/final_gds.log
 
 # ---------------------------------------------------------------
-# llr_port: abstract and timing views, one corner a session
+# llr_port: abstract, timing views and SPEF, one corner a session
 # ---------------------------------------------------------------
+
+# Model of the kit's extraction rules that each corner's SPEF takes.
+# The rules hold a single model, so all three corners get model 0.
+EXTRACTION_MODEL_slow    := 0
+EXTRACTION_MODEL_typical := 0
+EXTRACTION_MODEL_fast    := 0
 
 PORT_VIEW_INPUTS      := $(PORT_FLOW)/views.tcl $(PORT_BACKEND_COMMON) $(PORT)/final.odb $(PORT_SDC) $(KIT_DIR)/rcx_patterns.rules
 
 $(PORT)/llr_port_slow.lib: $(PORT_VIEW_INPUTS)
-	$(call run_stage,$(PORT_FLOW)/views.tcl,llr_port slow view and abstract,$(PORT_BACKEND_SETTINGS) CORNERS=slow WRITE_ABSTRACT=1)
+	$(call run_stage,$(PORT_FLOW)/views.tcl,llr_port slow view and abstract,$(PORT_BACKEND_SETTINGS) CORNERS=slow EXTRACTION_MODEL=$(EXTRACTION_MODEL_slow) WRITE_ABSTRACT=1)
 
-$(PORT)/llr_port.lef: $(PORT)/llr_port_slow.lib
+$(PORT)/llr_port.lef $(PORT)/llr_port_slow.spef: $(PORT)/llr_port_slow.lib
 
 $(PORT)/llr_port_typical.lib: $(PORT_VIEW_INPUTS)
-	$(call run_stage,$(PORT_FLOW)/views.tcl,llr_port typical view,$(PORT_BACKEND_SETTINGS) CORNERS=typical WRITE_ABSTRACT=0)
+	$(call run_stage,$(PORT_FLOW)/views.tcl,llr_port typical view,$(PORT_BACKEND_SETTINGS) CORNERS=typical EXTRACTION_MODEL=$(EXTRACTION_MODEL_typical) WRITE_ABSTRACT=0)
+
+$(PORT)/llr_port_typical.spef: $(PORT)/llr_port_typical.lib
 
 $(PORT)/llr_port_fast.lib: $(PORT_VIEW_INPUTS)
-	$(call run_stage,$(PORT_FLOW)/views.tcl,llr_port fast view,$(PORT_BACKEND_SETTINGS) CORNERS=fast WRITE_ABSTRACT=0)
+	$(call run_stage,$(PORT_FLOW)/views.tcl,llr_port fast view,$(PORT_BACKEND_SETTINGS) CORNERS=fast EXTRACTION_MODEL=$(EXTRACTION_MODEL_fast) WRITE_ABSTRACT=0)
+
+$(PORT)/llr_port_fast.spef: $(PORT)/llr_port_fast.lib
+
+# Constraints of each mode, resolved on the routed partition
+$(PORT)/llr_port.%.sdc: flow/mode_sdc.tcl $(PORT_BACKEND_COMMON) $(PORT)/final.odb constraints/llr_port.%.sdc
+	$(call run_stage,flow/mode_sdc.tcl,llr_port $* constraints,$(PORT_BACKEND_SETTINGS) DESIGN=llr_port SDC_FILE=constraints/llr_port.$*.sdc MODE_SDC=$@)
 
 PORT_HANDOFF          := $(PORT)/final.def $(PORT)/final.gds $(PORT)/llr_port.lef \
                          $(PORT)/llr_port_slow.lib $(PORT)/llr_port_typical.lib $(PORT)/llr_port_fast.lib
 
 .PHONY: llr_port_final llr_port_views llr_port_layout
 llr_port_final: $(PORT)/final.odb $(PORT)/final.gds
-llr_port_views: $(PORT)/llr_port.lef $(PORT)/llr_port_slow.lib $(PORT)/llr_port_typical.lib $(PORT)/llr_port_fast.lib
+llr_port_views: $(PORT)/llr_port.lef $(foreach corner,slow typical fast,$(PORT)/llr_port_$(corner).lib $(PORT)/llr_port_$(corner).spef) \
+                $(PORT)/llr_port.func.sdc $(PORT)/llr_port.shift.sdc
 llr_port_layout: $(PORT_HANDOFF)
 
 # ---------------------------------------------------------------
@@ -222,24 +237,33 @@ llr_tile_route: $(TILE)/8_route.odb
 llr_tile_final: $(TILE)/final.odb $(TILE)/final.gds
 
 # ---------------------------------------------------------------
-# llr_tile: abstract and timing views, one corner a session
+# llr_tile: abstract, timing views and SPEF, one corner a session
 # ---------------------------------------------------------------
 
 TILE_VIEW_INPUTS      := $(TILE_FLOW)/views.tcl $(TILE_BACKEND_COMMON) $(TILE)/final.odb $(TILE_SDC) $(KIT_DIR)/rcx_patterns.rules
 
 $(TILE)/llr_tile_slow.lib: $(TILE_VIEW_INPUTS)
-	$(call run_stage,$(TILE_FLOW)/views.tcl,llr_tile slow view and abstract,$(TILE_BACKEND_SETTINGS) CORNERS=slow WRITE_ABSTRACT=1)
+	$(call run_stage,$(TILE_FLOW)/views.tcl,llr_tile slow view and abstract,$(TILE_BACKEND_SETTINGS) CORNERS=slow EXTRACTION_MODEL=$(EXTRACTION_MODEL_slow) WRITE_ABSTRACT=1)
 
-$(TILE)/llr_tile.lef: $(TILE)/llr_tile_slow.lib
+$(TILE)/llr_tile.lef $(TILE)/llr_tile_slow.spef: $(TILE)/llr_tile_slow.lib
 
 $(TILE)/llr_tile_typical.lib: $(TILE_VIEW_INPUTS)
-	$(call run_stage,$(TILE_FLOW)/views.tcl,llr_tile typical view,$(TILE_BACKEND_SETTINGS) CORNERS=typical WRITE_ABSTRACT=0)
+	$(call run_stage,$(TILE_FLOW)/views.tcl,llr_tile typical view,$(TILE_BACKEND_SETTINGS) CORNERS=typical EXTRACTION_MODEL=$(EXTRACTION_MODEL_typical) WRITE_ABSTRACT=0)
+
+$(TILE)/llr_tile_typical.spef: $(TILE)/llr_tile_typical.lib
 
 $(TILE)/llr_tile_fast.lib: $(TILE_VIEW_INPUTS)
-	$(call run_stage,$(TILE_FLOW)/views.tcl,llr_tile fast view,$(TILE_BACKEND_SETTINGS) CORNERS=fast WRITE_ABSTRACT=0)
+	$(call run_stage,$(TILE_FLOW)/views.tcl,llr_tile fast view,$(TILE_BACKEND_SETTINGS) CORNERS=fast EXTRACTION_MODEL=$(EXTRACTION_MODEL_fast) WRITE_ABSTRACT=0)
+
+$(TILE)/llr_tile_fast.spef: $(TILE)/llr_tile_fast.lib
+
+# Constraints of each mode, resolved on the routed tile
+$(TILE)/llr_tile.%.sdc: flow/mode_sdc.tcl $(TILE_BACKEND_COMMON) $(TILE)/final.odb constraints/llr_tile.%.sdc
+	$(call run_stage,flow/mode_sdc.tcl,llr_tile $* constraints,$(TILE_BACKEND_SETTINGS) DESIGN=llr_tile SDC_FILE=constraints/llr_tile.$*.sdc MODE_SDC=$@)
 
 .PHONY: llr_tile_views
-llr_tile_views: $(TILE)/llr_tile.lef $(TILE)/llr_tile_slow.lib $(TILE)/llr_tile_typical.lib $(TILE)/llr_tile_fast.lib
+llr_tile_views: $(TILE)/llr_tile.lef $(foreach corner,slow typical fast,$(TILE)/llr_tile_$(corner).lib $(TILE)/llr_tile_$(corner).spef) \
+                $(TILE)/llr_tile.func.sdc $(TILE)/llr_tile.shift.sdc
 
 # ---------------------------------------------------------------
 # Pictures of the routed levels, drawn by OpenROAD from the DEF

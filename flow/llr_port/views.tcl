@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# views.tcl  Abstract and one corner's timing view of llr_port
+# views.tcl  Abstract, one corner's timing view and SPEF of llr_port
 # ---------------------------------------------------------------
 
 source [file join [file dirname [info script]] corners.tcl]
@@ -11,9 +11,28 @@ set corner [lindex $corners 0]
 
 read_db [file join $build final.odb]
 load_wire_values
+
+# ---------------------------------------------------------------
+# Parasitics of the corner
+# ---------------------------------------------------------------
+
+# The make rules name the model of the extraction rules that each
+# corner takes. The kit's rules hold one model, so today every corner
+# gets the same values.
+set rules  [file join $platform rcx_patterns.rules]
+set model  $::env(EXTRACTION_MODEL)
+set fid    [open $rules]
+set models [regexp -all -line {^DensityModel\s+\d+\s*$} [read $fid]]
+close $fid
+if {$model >= $models} {
+  error "extraction model $model of the $corner corner is not among the $models of $rules"
+}
+define_process_corner -ext_model_index $model $corner
+
 # The extraction reaches the timer only when handed over, and a view
 # without it leaves every wire out of the clock tree and the arcs.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $rules -for_timing
+write_spef [file join $build ${design}_$corner.spef]
 
 # ---------------------------------------------------------------
 # Constraints without drivers
