@@ -126,6 +126,7 @@ own-checks:
 	$(MAKE) flat-timing FLAT_CORNER=slow
 	$(MAKE) flat-timing FLAT_CORNER=fast
 	$(MAKE) targets-llr_port targets-llr_tile
+	$(MAKE) macros-check
 
 # Static drop maps of each rail, from the sign-off runs' ir reports. A
 # cell of the map shows its worst point, in mV below 0.7 V or above 0 V.
@@ -148,6 +149,41 @@ doc/figures/$(1)_ir_%.png: build/signoff/$(1)/ir/%.voltage.csv scripts/heat_map.
 	    --offset $$(IR_OFFSET_$$*) --scale $$(IR_SCALE_$$*) --statistic max $$(IR_MAP_$(1)) --out $$@
 endef
 $(foreach level,$(LEVELS),$(eval $(call ir_map_rule,$(level))))
+
+# ===============================================================
+# Macros of the routed levels
+# ===============================================================
+# Eleven macros at their planned places in the signed-off partition,
+# eight partitions in the tile, and 88 macros and no withdrawn cell in
+# the merged GDS. A missing input fails the check.
+LAYOUT_PYTHON    ?= $(or $(PYTHON_EXE),python3)
+MACRO_PORT_DEF   ?= build/signoff/llr_port/layout/final.def
+MACRO_TILE_DEF   ?= build/signoff/llr_tile/layout/final.def
+MACRO_TILE_GDS   ?= build/llr_tile/final.gds
+MACRO_CHECK       = $(LAYOUT_PYTHON) scripts/check_macros.py --lef $(TARGET_LEFS)
+
+.PHONY: macros-check macros-check-negative
+macros-check:
+	$(MACRO_CHECK) --port-def $(MACRO_PORT_DEF) --tile-def $(MACRO_TILE_DEF) --tile-gds $(MACRO_TILE_GDS)
+
+# The check must fail on each bad input: a partition without one of
+# its SRAMs, a tile GDS that holds a withdrawn cell, and a missing GDS.
+MACRO_BAD        := build/macros_negative
+
+macros-check-negative:
+	rm -rf $(MACRO_BAD)
+	mkdir -p $(MACRO_BAD)
+	$(LAYOUT_PYTHON) tests/macros/bad_inputs.py --def $(MACRO_PORT_DEF) --gds $(MACRO_TILE_GDS) --out $(MACRO_BAD)
+	! $(MACRO_CHECK) --port-def $(MACRO_BAD)/llr_port.def --tile-def $(MACRO_TILE_DEF) \
+	    --tile-gds $(MACRO_TILE_GDS) > $(MACRO_BAD)/missing_macro.log
+	grep -q '^partition DEF: fakeram_256x64 .* FAIL$$' $(MACRO_BAD)/missing_macro.log
+	! $(MACRO_CHECK) --port-def $(MACRO_PORT_DEF) --tile-def $(MACRO_TILE_DEF) \
+	    --tile-gds $(MACRO_BAD)/llr_tile.gds > $(MACRO_BAD)/withdrawn_cell.log
+	grep -q '^tile GDS: cells named fakeram_256x128\* .* FAIL$$' $(MACRO_BAD)/withdrawn_cell.log
+	! $(MACRO_CHECK) --port-def $(MACRO_PORT_DEF) --tile-def $(MACRO_TILE_DEF) \
+	    --tile-gds $(MACRO_BAD)/absent.gds > $(MACRO_BAD)/missing_gds.log
+	grep -q '^check_macros: FAIL, input not read' $(MACRO_BAD)/missing_gds.log
+	@echo "macros-check-negative: the check failed on all three bad inputs"
 
 # Hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC of each level
 handoff: llr_port_layout llr_tile_final llr_tile_views
