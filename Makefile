@@ -110,7 +110,7 @@ ci: model-test vectors-check
 SIGNOFF_NETLISTS := CHECK_NETLIST_llr_port=build/signoff/llr_port/layout/final.v \
                     CHECK_NETLIST_llr_tile=build/signoff/llr_tile/layout/final.v
 
-.PHONY: signoff signoff-llr_port signoff-llr_tile own-checks handoff
+.PHONY: signoff signoff-llr_port signoff-llr_tile own-checks
 signoff: signoff-llr_port signoff-llr_tile own-checks
 
 signoff-llr_port: llr_port_layout
@@ -185,20 +185,41 @@ macros-check-negative:
 	grep -q '^check_macros: FAIL, input not read' $(MACRO_BAD)/missing_gds.log
 	@echo "macros-check-negative: the check failed on all three bad inputs"
 
-# Hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC of each level
-handoff: llr_port_layout llr_tile_final llr_tile_views
-	rm -rf build/handoff
-	mkdir -p build/handoff
-	for level in llr_port llr_tile; do \
-	    for view in gds v spef def; do \
-	        cp build/$$level/final.$$view build/handoff/$$level.$$view || exit 1; \
-	    done; \
-	done
-	cp build/llr_port/llr_port.lef build/llr_port/llr_port_slow.lib \
-	    build/llr_port/llr_port_typical.lib build/llr_port/llr_port_fast.lib build/handoff/
-	cp build/llr_tile/llr_tile.lef build/llr_tile/llr_tile_slow.lib \
-	    build/llr_tile/llr_tile_typical.lib build/llr_tile/llr_tile_fast.lib build/handoff/
-	cp constraints/*.sdc build/handoff/
+# ===============================================================
+# Hand-off views
+# ===============================================================
+# Each level's GDS, DEF, netlist, abstract, Liberty and SPEF at each
+# corner and SDC of each mode, collected with the kit set-up script and
+# the run records. The MANIFEST names the stage of every file.
+HANDOFF          := build/handoff
+HANDOFF_CORNERS  := slow typical fast
+HANDOFF_MODES    := func shift
+HANDOFF_RECORDS  := $(wildcard runs/*.rst) runs/signoff.csv
+
+handoff_views = build/$(1)/final.gds build/$(1)/final.def build/$(1)/final.v build/$(1)/$(1).lef \
+                $(foreach corner,$(HANDOFF_CORNERS),build/$(1)/$(1)_$(corner).lib build/$(1)/$(1)_$(corner).spef) \
+                $(foreach mode,$(HANDOFF_MODES),build/$(1)/$(1).$(mode).sdc)
+
+define handoff_rule
+$(HANDOFF)/$(1)/MANIFEST: $(call handoff_views,$(1)) flow/kit_setup.sh scripts/check_withdrawn.py \
+                          $(HANDOFF_RECORDS) scripts/handoff_manifest.py
+	rm -rf $(HANDOFF)/$(1)
+	mkdir -p $(HANDOFF)/$(1)/runs $(HANDOFF)/$(1)/flow $(HANDOFF)/$(1)/scripts
+	cp build/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp build/$(1)/final.def $(HANDOFF)/$(1)/$(1).def
+	cp build/$(1)/final.v $(HANDOFF)/$(1)/$(1).v
+	cp $(filter %.lef %.lib %.spef %.sdc,$(call handoff_views,$(1))) $(HANDOFF)/$(1)/
+	cp flow/kit_setup.sh $(HANDOFF)/$(1)/flow/
+	cp scripts/check_withdrawn.py $(HANDOFF)/$(1)/scripts/
+	cp $(HANDOFF_RECORDS) $(HANDOFF)/$(1)/runs/
+	$(PYTHON) scripts/handoff_manifest.py --level $(1) --folder $(HANDOFF)/$(1) --out $$@ \
+	    $(foreach corner,$(HANDOFF_CORNERS),--model $(corner)=$(EXTRACTION_MODEL_$(corner)))
+	cat $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level))))
+
+.PHONY: handoff
+handoff: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/MANIFEST)
 
 .PHONY: clean
 clean:
