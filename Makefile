@@ -130,7 +130,7 @@ ci-flow:
 SIGNOFF_NETLISTS := CHECK_NETLIST_llr_port=build/signoff/llr_port/layout/final.v \
                     CHECK_NETLIST_llr_tile=build/llr_tile/final.v
 
-.PHONY: signoff signoff-llr_port signoff-llr_tile own-checks handoff
+.PHONY: signoff signoff-llr_port signoff-llr_tile own-checks
 signoff: signoff-llr_port signoff-llr_tile own-checks
 
 signoff-llr_port: llr_port_layout
@@ -147,6 +147,7 @@ own-checks:
 	$(MAKE) flat-timing FLAT_CORNER=fast
 	$(MAKE) targets-llr_port targets-llr_tile
 	$(MAKE) floorplan-final-llr_port floorplan-final-llr_tile
+	$(MAKE) macros-check
 
 # Static drop maps of each rail, from the sign-off runs' ir reports. A
 # cell of the map shows its worst point, in mV below 0.7 V or above 0 V.
@@ -170,20 +171,76 @@ doc/figures/$(1)_ir_%.png: build/signoff/$(1)/ir/%.voltage.csv scripts/heat_map.
 endef
 $(foreach level,$(LEVELS),$(eval $(call ir_map_rule,$(level))))
 
-# Hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC of each level
-handoff: llr_port_layout llr_tile_final llr_tile_views
-	rm -rf build/handoff
-	mkdir -p build/handoff
-	for level in llr_port llr_tile; do \
-	    for view in gds v spef def; do \
-	        cp build/$$level/final.$$view build/handoff/$$level.$$view || exit 1; \
-	    done; \
-	done
-	cp build/llr_port/llr_port.lef build/llr_port/llr_port_slow.lib \
-	    build/llr_port/llr_port_typical.lib build/llr_port/llr_port_fast.lib build/handoff/
-	cp build/llr_tile/llr_tile.lef build/llr_tile/llr_tile_slow.lib \
-	    build/llr_tile/llr_tile_typical.lib build/llr_tile/llr_tile_fast.lib build/handoff/
-	cp constraints/*.sdc build/handoff/
+# ===============================================================
+# Macros of the routed levels
+# ===============================================================
+# Eleven macros at their planned places in the signed-off partition,
+# eight partitions in the tile, and 88 macros and no withdrawn cell in
+# the merged GDS. A missing input fails the check.
+LAYOUT_PYTHON    ?= $(or $(PYTHON_EXE),python3)
+MACRO_PORT_DEF   ?= build/signoff/llr_port/layout/final.def
+MACRO_TILE_DEF   ?= build/llr_tile/final.def
+MACRO_TILE_GDS   ?= build/llr_tile/final.gds
+MACRO_CHECK       = $(LAYOUT_PYTHON) scripts/check_macros.py --lef $(TARGET_LEFS)
+
+.PHONY: macros-check macros-check-negative
+macros-check:
+	$(MACRO_CHECK) --port-def $(MACRO_PORT_DEF) --tile-def $(MACRO_TILE_DEF) --tile-gds $(MACRO_TILE_GDS)
+
+# The check must fail on each bad input: a partition without one of
+# its SRAMs, a tile GDS that holds a withdrawn cell, and a missing GDS.
+MACRO_BAD        := build/macros_negative
+
+macros-check-negative:
+	rm -rf $(MACRO_BAD)
+	mkdir -p $(MACRO_BAD)
+	$(LAYOUT_PYTHON) tests/macros/bad_inputs.py --def $(MACRO_PORT_DEF) --gds $(MACRO_TILE_GDS) --out $(MACRO_BAD)
+	! $(MACRO_CHECK) --port-def $(MACRO_BAD)/llr_port.def --tile-def $(MACRO_TILE_DEF) \
+	    --tile-gds $(MACRO_TILE_GDS) > $(MACRO_BAD)/missing_macro.log
+	grep -q '^partition DEF: fakeram_256x64 .* FAIL$$' $(MACRO_BAD)/missing_macro.log
+	! $(MACRO_CHECK) --port-def $(MACRO_PORT_DEF) --tile-def $(MACRO_TILE_DEF) \
+	    --tile-gds $(MACRO_BAD)/llr_tile.gds > $(MACRO_BAD)/withdrawn_cell.log
+	grep -q '^tile GDS: cells named fakeram_256x128\* .* FAIL$$' $(MACRO_BAD)/withdrawn_cell.log
+	! $(MACRO_CHECK) --port-def $(MACRO_PORT_DEF) --tile-def $(MACRO_TILE_DEF) \
+	    --tile-gds $(MACRO_BAD)/absent.gds > $(MACRO_BAD)/missing_gds.log
+	grep -q '^check_macros: FAIL, input not read' $(MACRO_BAD)/missing_gds.log
+	@echo "macros-check-negative: the check failed on all three bad inputs"
+
+# ===============================================================
+# Hand-off views
+# ===============================================================
+# Each level's GDS, DEF, netlist, abstract, Liberty and SPEF at each
+# corner and SDC of each mode, collected with the kit set-up script and
+# the run records. The MANIFEST names the stage of every file.
+HANDOFF          := build/handoff
+HANDOFF_CORNERS  := slow typical fast
+HANDOFF_MODES    := func shift
+HANDOFF_RECORDS  := $(wildcard runs/*.rst) runs/signoff.csv
+
+handoff_views = build/$(1)/final.gds build/$(1)/final.def build/$(1)/final.v build/$(1)/$(1).lef \
+                $(foreach corner,$(HANDOFF_CORNERS),build/$(1)/$(1)_$(corner).lib build/$(1)/$(1)_$(corner).spef) \
+                $(foreach mode,$(HANDOFF_MODES),build/$(1)/$(1).$(mode).sdc)
+
+define handoff_rule
+$(HANDOFF)/$(1)/MANIFEST: $(call handoff_views,$(1)) flow/kit_setup.sh scripts/check_withdrawn.py \
+                          $(HANDOFF_RECORDS) scripts/handoff_manifest.py
+	rm -rf $(HANDOFF)/$(1)
+	mkdir -p $(HANDOFF)/$(1)/runs $(HANDOFF)/$(1)/flow $(HANDOFF)/$(1)/scripts
+	cp build/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp build/$(1)/final.def $(HANDOFF)/$(1)/$(1).def
+	cp build/$(1)/final.v $(HANDOFF)/$(1)/$(1).v
+	cp $(filter %.lef %.lib %.spef %.sdc,$(call handoff_views,$(1))) $(HANDOFF)/$(1)/
+	cp flow/kit_setup.sh $(HANDOFF)/$(1)/flow/
+	cp scripts/check_withdrawn.py $(HANDOFF)/$(1)/scripts/
+	cp $(HANDOFF_RECORDS) $(HANDOFF)/$(1)/runs/
+	$(PYTHON) scripts/handoff_manifest.py --level $(1) --folder $(HANDOFF)/$(1) --out $$@ \
+	    $(foreach corner,$(HANDOFF_CORNERS),--model $(corner)=$(EXTRACTION_MODEL_$(corner)))
+	cat $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level))))
+
+.PHONY: handoff
+handoff: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/MANIFEST)
 
 .PHONY: clean
 clean:
