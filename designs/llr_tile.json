@@ -6,6 +6,7 @@
     "rtl/llr_syndrome.v",
     "rtl/llr_keyeq.v",
     "rtl/llr_chien.v",
+    "rtl/llr_gearbox.v",
     "rtl/llr_rf_64x64.v",
     "rtl/llr_delay_line.v",
     "rtl/llr_decoder.v",

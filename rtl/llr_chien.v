@@ -9,10 +9,11 @@ module llr_chien (
     input  wire [3:0]   load_degree,
     input  wire [79:0]  load_locator,
     input  wire [69:0]  load_evaluator,
-    output wire         read_request,
+    output wire         ahead_valid,
+    output wire [4:0]   ahead_group,
     output reg          error_valid,
     output reg  [4:0]   error_index,
-    output reg  [159:0] error_values,
+    output wire [159:0] error_values,
     output reg          status_valid,
     output reg          status_good,
     output reg          status_corrected
@@ -20,9 +21,17 @@ module llr_chien (
 
 `include "llr_params.vh"
 
-    localparam POSITIONS        = 16;
-    localparam LAST_GROUP       = 16;
+    localparam POSITIONS        = CHIEN_POSITIONS;
     localparam LOCATOR_TERMS    = 8;
+
+    // Groups of a codeword, the last one partial for P other than 16
+    localparam GROUPS           = (272 + POSITIONS - 1) / POSITIONS;
+    localparam [4:0] LAST_GROUP = GROUPS[4:0] - 5'd1;
+
+    // The last group holds the positions up to 271 only. Roots beyond them
+    // lie in the shortened part of the code and must not count.
+    localparam LAST_WIDTH       = 272 - LAST_GROUP * POSITIONS;
+    localparam [POSITIONS-1:0] LAST_MASK = {POSITIONS{1'b1}} >> (POSITIONS - LAST_WIDTH);
 
     // Symbol i of the codeword is tested at x = alpha^(752 + i), the inverse
     // of its locator alpha^(271 - i). Its error value is
@@ -41,10 +50,11 @@ module llr_chien (
     localparam [99:0] TO_POLYNOMIAL = {10'h036, 10'h2cf, 10'h033, 10'h104, 10'h0ec,
                                        10'h13a, 10'h16f, 10'h263, 10'h357, 10'h001};
 
-    // Only 16 positions per cycle are built: any other value stops
+    // Below 11 positions the decoder no longer clears line rate, and above
+    // 16 a group could finish two delay-line entries. Either stops
     // elaboration at this instance.
     generate
-        if (CHIEN_POSITIONS != POSITIONS) begin : unsupported
+        if (POSITIONS < 11 || POSITIONS > 16) begin : unsupported
             llr_chien_positions_unsupported u_unsupported ();
         end
     endgenerate
@@ -141,7 +151,7 @@ module llr_chien (
     localparam [7:0]  EVALUATOR_MASK = 8'h7f;
 
     // ---------------------------------------------------------------
-    // Chien registers, one group of 16 positions per cycle
+    // Chien registers, one group of P positions per cycle
     // ---------------------------------------------------------------
     reg  [79:0] locator_terms;
     reg  [69:0] evaluator_terms;
@@ -196,14 +206,15 @@ module llr_chien (
     // Stage 1: locator and evaluator sums per position, odd part in the
     // composite basis
     // ---------------------------------------------------------------
-    reg  [15:0]  stage1_root;
-    reg  [159:0] stage1_odd;
-    reg  [159:0] stage1_evaluator;
-    reg          stage1_valid;
-    reg  [4:0]   stage1_index;
-    wire [15:0]  position_root;
-    wire [159:0] position_odd;
-    wire [159:0] position_evaluator;
+    reg  [POSITIONS-1:0]    stage1_root;
+    reg  [10*POSITIONS-1:0] stage1_odd;
+    reg  [10*POSITIONS-1:0] stage1_evaluator;
+    reg                     stage1_valid;
+    reg  [4:0]              stage1_index;
+    wire [POSITIONS-1:0]    position_root;
+    wire [POSITIONS-1:0]    position_mask;
+    wire [10*POSITIONS-1:0] position_odd;
+    wire [10*POSITIONS-1:0] position_evaluator;
 
     genvar position;
     generate
@@ -220,9 +231,11 @@ module llr_chien (
         end
     endgenerate
 
+    assign position_mask = (group == LAST_GROUP) ? LAST_MASK : {POSITIONS{1'b1}};
+
     // A codeword that the key equation already failed leaves uncorrected
     always @(posedge clk) begin
-        stage1_root      <= position_root & {POSITIONS{correct_enable}};
+        stage1_root      <= position_root & position_mask & {POSITIONS{correct_enable}};
         stage1_odd       <= position_odd;
         stage1_evaluator <= position_evaluator;
         stage1_index     <= group;
@@ -231,12 +244,12 @@ module llr_chien (
     // ---------------------------------------------------------------
     // Stage 2: inverse of the odd part, in the composite basis
     // ---------------------------------------------------------------
-    reg  [15:0]  stage2_root;
-    reg  [159:0] stage2_inverse;
-    reg  [159:0] stage2_evaluator;
-    reg          stage2_valid;
-    reg  [4:0]   stage2_index;
-    wire [159:0] odd_inverse;
+    reg  [POSITIONS-1:0]    stage2_root;
+    reg  [10*POSITIONS-1:0] stage2_inverse;
+    reg  [10*POSITIONS-1:0] stage2_evaluator;
+    reg                     stage2_valid;
+    reg  [4:0]              stage2_index;
+    wire [10*POSITIONS-1:0] odd_inverse;
 
     generate
         for (position = 0; position < POSITIONS; position = position + 1) begin : inverters
@@ -257,13 +270,14 @@ module llr_chien (
     // ---------------------------------------------------------------
     // Stage 3: error values
     // ---------------------------------------------------------------
-    reg  [4:0]   root_pop;
-    wire [159:0] forney_values;
-    wire [159:0] gated_values;
+    reg  [4:0]              root_pop;
+    reg  [10*POSITIONS-1:0] values;
+    wire [10*POSITIONS-1:0] forney_values;
+    wire [10*POSITIONS-1:0] gated_values;
 
     // roots in a group
     function [4:0] count_roots;
-        input [15:0] roots;
+        input [POSITIONS-1:0] roots;
         integer      index;
         begin
             count_roots = 5'd0;
@@ -287,7 +301,7 @@ module llr_chien (
     endgenerate
 
     always @(posedge clk) begin
-        error_values <= gated_values;
+        values       <= gated_values;
         error_index  <= stage2_index;
         root_pop     <= count_roots(stage2_root);
     end
@@ -307,7 +321,18 @@ module llr_chien (
         end
     end
 
-    assign read_request = stage2_valid;
+    // A group narrower than a delay-line entry leaves the upper symbols 0
+    assign error_values[10*POSITIONS-1:0] = values;
+
+    generate
+        for (position = POSITIONS; position < 16; position = position + 1) begin : narrow
+            assign error_values[10*position +: 10] = 10'h000;
+        end
+    endgenerate
+
+    // The gearbox reads the delay line one cycle ahead of the Forney output
+    assign ahead_valid = stage2_valid;
+    assign ahead_group = stage2_index;
 
     // ---------------------------------------------------------------
     // Root count and codeword status

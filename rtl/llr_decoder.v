@@ -99,10 +99,11 @@ module llr_decoder (
     // ---------------------------------------------------------------
     // Chien search and Forney evaluation
     // ---------------------------------------------------------------
-    wire         read_request;
-    wire         error_valid;
-    wire [4:0]   error_index;
-    wire [159:0] error_values;
+    wire         ahead_valid;
+    wire [4:0]   ahead_group;
+    wire         chien_valid;
+    wire [4:0]   chien_group;
+    wire [159:0] chien_values;
 
     llr_chien u_chien (
         .clk              (clk),
@@ -112,13 +113,37 @@ module llr_decoder (
         .load_degree      (result_degree),
         .load_locator     (result_locator),
         .load_evaluator   (result_evaluator),
-        .read_request     (read_request),
-        .error_valid      (error_valid),
-        .error_index      (error_index),
-        .error_values     (error_values),
+        .ahead_valid      (ahead_valid),
+        .ahead_group      (ahead_group),
+        .error_valid      (chien_valid),
+        .error_index      (chien_group),
+        .error_values     (chien_values),
         .status_valid     (dec_status_valid),
         .status_good      (dec_status_good),
         .status_corrected (dec_status_corrected)
+    );
+
+    // ---------------------------------------------------------------
+    // Gearbox from P-position groups to 16-symbol entries
+    // ---------------------------------------------------------------
+    wire         read_request;
+    wire [4:0]   read_lag;
+    wire         error_valid;
+    wire [4:0]   error_index;
+    wire [159:0] error_values;
+
+    llr_gearbox u_gearbox (
+        .clk          (clk),
+        .ahead_valid  (ahead_valid),
+        .ahead_group  (ahead_group),
+        .read_request (read_request),
+        .read_lag     (read_lag),
+        .group_valid  (chien_valid),
+        .group_index  (chien_group),
+        .group_values (chien_values),
+        .entry_valid  (error_valid),
+        .entry_index  (error_index),
+        .entry_errors (error_values)
     );
 
     // ---------------------------------------------------------------
@@ -130,6 +155,7 @@ module llr_decoder (
         .write_valid     (input_valid),
         .write_data      (input_data),
         .read_request    (read_request),
+        .read_lag        (read_lag),
         .error_valid     (error_valid),
         .error_index     (error_index),
         .error_values    (error_values),

@@ -7,6 +7,7 @@ module llr_delay_line (
     input  wire         write_valid,
     input  wire [159:0] write_data,
     input  wire         read_request,
+    input  wire [4:0]   read_lag,
     input  wire         error_valid,
     input  wire [4:0]   error_index,
     input  wire [159:0] error_values,
@@ -17,13 +18,15 @@ module llr_delay_line (
 
     localparam MACROS = 3;
 
-    // A group is read back 37 cycles after its write, when its error
-    // values leave the Chien pipeline. The slot counter runs every cycle, so
-    // the read address is the write address of 37 cycles before.
+    // Entry e is read back one cycle before the Chien group that finishes it
+    // leaves the Forney stage, 37 cycles after its write when P is 16 and
+    // up to 8 cycles later (the gearbox's read lag) for smaller P. The slot
+    // counter runs every cycle, so the read address is the write address of
+    // that many cycles before. The 64 entries cover at most 45.
     localparam READ_DISTANCE = 37;
 
     reg  [5:0]           slot;
-    wire [5:0]           read_address = slot - READ_DISTANCE[5:0];
+    wire [5:0]           read_address = slot - READ_DISTANCE[5:0] - {1'b0, read_lag};
     wire [64*MACROS-1:0] stored       = {32'h0, write_data};
     wire [64*MACROS-1:0] loaded;
 
