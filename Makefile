@@ -37,6 +37,34 @@ vectors-check:
 	diff -r tests/cases build/vectors
 
 # ===============================================================
+# Decoder unit bench at any CHIEN_POSITIONS
+# ===============================================================
+# `make decoder-unit CHIEN_POSITIONS=11` builds the bench against a copy of
+# the parameter file with that value, placed first on the include path.
+CHIEN_POSITIONS ?= $(shell sed -n 's/^localparam CHIEN_POSITIONS *= *\([0-9]*\);.*/\1/p' rtl/llr_params.vh)
+DECODER_UNIT    := build/decoder_p$(CHIEN_POSITIONS)
+DECODER_FILES   := models/fakeregfile_64x64.v rtl/llr_gf_multiplier.v rtl/llr_gf_inverter.v \
+                   rtl/llr_syndrome.v rtl/llr_keyeq.v rtl/llr_chien.v rtl/llr_gearbox.v \
+                   rtl/llr_rf_64x64.v rtl/llr_delay_line.v rtl/llr_decoder.v
+DECODER_SEED    ?= 1
+BENCH_JOBS      ?= 4
+
+.PHONY: decoder-unit
+decoder-unit:
+	rm -rf $(DECODER_UNIT)
+	mkdir -p $(DECODER_UNIT)
+	sed 's/^\(localparam CHIEN_POSITIONS *= *\)[0-9]*;/\1$(CHIEN_POSITIONS);/' rtl/llr_params.vh \
+	    > $(DECODER_UNIT)/llr_params.vh
+	grep -q '^localparam CHIEN_POSITIONS *= *$(CHIEN_POSITIONS);' $(DECODER_UNIT)/llr_params.vh
+	verilator --binary --timing --timescale 1ns/1ps --threads 1 -j $(BENCH_JOBS) \
+	    --top-module llr_decoder_tb --Mdir $(DECODER_UNIT)/obj -o llr_decoder_tb \
+	    +incdir+$(DECODER_UNIT) +incdir+rtl $(DECODER_FILES) tests/unit/llr_decoder_tb.sv \
+	    > $(DECODER_UNIT)/build.log 2>&1 || { tail -n 20 $(DECODER_UNIT)/build.log; exit 1; }
+	$(DECODER_UNIT)/obj/llr_decoder_tb +seed=$(DECODER_SEED) > $(DECODER_UNIT)/bench.log 2>&1; \
+	    status=$$?; grep -E 'P = |codewords|Error|BENCH' $(DECODER_UNIT)/bench.log | head -n 20; \
+	    test $$status -eq 0 && ! grep -q 'Error' $(DECODER_UNIT)/bench.log && grep -q '^BENCH PASS' $(DECODER_UNIT)/bench.log
+
+# ===============================================================
 # Function checks
 # ===============================================================
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage

@@ -5,17 +5,25 @@
 
 module llr_decoder_tb;
 
+`include "llr_params.vh"
+
     localparam SYMBOLS        = 272;
     localparam INFORMATION    = 257;
     localparam PARITY         = 15;
     localparam GROUPS         = 17;
     localparam GROUP_SYMBOLS  = 16;
     localparam CORRECTABLE    = 7;
-    localparam GROUP_LATENCY  = 40;
-    localparam STATUS_LATENCY = 57;
     localparam CODEWORDS      = 300;
     localparam RESET_CYCLES   = 8;
     localparam WATCHDOG_NS    = 100000;
+
+    // Timing of the decoder output for P positions per cycle: entry e in
+    // cycle 40 + floor((16e + 15) / P) after its sof, the status in 40 + G
+    localparam POSITIONS      = CHIEN_POSITIONS;
+    localparam CHIEN_GROUPS   = (SYMBOLS + POSITIONS - 1) / POSITIONS;
+    localparam INTERVAL       = CHIEN_GROUPS > GROUPS ? CHIEN_GROUPS : GROUPS;
+    localparam ENTRY_LATENCY  = 40;
+    localparam STATUS_LATENCY = ENTRY_LATENCY + CHIEN_GROUPS;
 
     // codeword kinds
     localparam KIND_CORRECTABLE = 0;
@@ -23,6 +31,7 @@ module llr_decoder_tb;
     localparam KIND_FIFTEEN     = 2;
     localparam KIND_HEAVY       = 3;
     localparam KIND_NEIGHBOUR   = 4;
+    localparam KIND_OUTSIDE     = 5;
 
     reg          clk = 1'b0;
     reg          rst_n = 1'b0;
@@ -184,6 +193,7 @@ module llr_decoder_tb;
     word_t decoded  [0:CODEWORDS-1];
     int    kind     [0:CODEWORDS-1];
     int    errors   [0:CODEWORDS-1];
+    int    outside_position [0:CODEWORDS-1];
     int    start    [0:CODEWORDS-1];
     int    group_owner  [int];
     int    status_owner [int];
@@ -192,7 +202,7 @@ module llr_decoder_tb;
     int    failures = 0;
     int    statuses_seen = 0;
     bit    monitor_on = 1'b0;
-    int    kind_count     [0:4];
+    int    kind_count     [0:KIND_OUTSIDE];
     int    heavy_accepted = 0;
     int    corrected_count = 0;
     int    dropped = 0;
@@ -203,22 +213,29 @@ module llr_decoder_tb;
     endtask
 
     // Word on `points` random positions with w_m = 1 / prod (X_m + X_l):
-    // its syndromes S0..S(points-2) are zero and S(points-1) is 1
-    task automatic spread_word(int points, ref int positions [0:SYMBOLS-1], ref word_t word);
+    // its syndromes S0..S(points-2) are zero and S(points-1) is 1. With
+    // `outside` the last point lies beyond symbol 271, in the shortened part
+    // of the code, and only the points inside go into the word.
+    task automatic spread_word(int points, ref int positions [0:SYMBOLS-1], ref word_t word, input int outside = -1);
         int locators [0:SYMBOLS-1];
         int product;
         pick_positions(points, positions);
+        if (outside >= 0)
+            positions[points - 1] = outside;
         for (int index = 0; index < SYMBOLS; index++)
             word[index] = 0;
         for (int m = 0; m < points; m++)
-            locators[m] = alpha_power(SYMBOLS - 1 - positions[m]);
+            locators[m] = alpha_power(1023 + SYMBOLS - 1 - positions[m]);
         for (int m = 0; m < points; m++) begin
             product = 1;
             for (int l = 0; l < points; l++)
                 if (l != m)
                     product = gf_mul(product, locators[m] ^ locators[l]);
-            word[positions[m]] = gf_inv(product);
+            if (positions[m] < SYMBOLS)
+                word[positions[m]] = gf_inv(product);
         end
+        if (outside >= 0)
+            return;
         for (int power = 0; power < points - 1 && power < PARITY; power++)
             if (syndrome(word, power) != 0)
                 report_failure($sformatf("weight-%0d word has S%0d != 0", points, power));
@@ -242,18 +259,21 @@ module llr_decoder_tb;
         received[number] = original[number];
 
         choice = random_range(99);
-        if (choice < 45) begin
+        if (choice < 40) begin
             kind[number] = KIND_CORRECTABLE;
             count = random_range(CORRECTABLE);
-        end else if (choice < 60) begin
+        end else if (choice < 55) begin
             kind[number] = KIND_EIGHT;
             count = CORRECTABLE + 1;
-        end else if (choice < 75) begin
+        end else if (choice < 70) begin
             kind[number] = KIND_FIFTEEN;
             count = CORRECTABLE + 1;
-        end else if (choice < 85) begin
+        end else if (choice < 80) begin
             kind[number] = KIND_NEIGHBOUR;
             count = CORRECTABLE + 2;
+        end else if (choice < 90) begin
+            kind[number] = KIND_OUTSIDE;
+            count = random_range(CORRECTABLE - 1);
         end else begin
             kind[number] = KIND_HEAVY;
             count = random_range(60, CORRECTABLE + 2);
@@ -278,6 +298,20 @@ module llr_decoder_tb;
                 if (!is_codeword(original[number]))
                     report_failure("weight-16 neighbour is not a codeword");
             end
+            KIND_OUTSIDE: begin
+                // One error beyond symbol 271, where the last Chien group
+                // has positions unless P divides 272, and up to 6 inside:
+                // the syndromes of the error outside come from the 15 inside
+                // points of a weight-16 word of the full-length code
+                spread_word(16, positions, spread, random_range(CHIEN_GROUPS * POSITIONS > SYMBOLS ?
+                                                                CHIEN_GROUPS * POSITIONS - 1 : SYMBOLS, SYMBOLS));
+                outside_position[number] = positions[15];
+                for (int index = 0; index < SYMBOLS; index++)
+                    received[number][index] = received[number][index] ^ spread[index];
+                pick_positions(count, positions);
+                for (int m = 0; m < count; m++)
+                    received[number][positions[m]] = received[number][positions[m]] ^ nonzero_symbol();
+            end
             default: begin
                 pick_positions(count, positions);
                 for (int m = 0; m < count; m++)
@@ -292,6 +326,17 @@ module llr_decoder_tb;
     always @(posedge clk)
         cycle <= cycle + 1;
 
+    function automatic int entry_offset(int entry);
+        return ENTRY_LATENCY + (GROUP_SYMBOLS * entry + GROUP_SYMBOLS - 1) / POSITIONS;
+    endfunction
+
+    function automatic int entry_of(int offset);
+        for (int entry = 0; entry < GROUPS; entry++)
+            if (entry_offset(entry) == offset)
+                return entry;
+        return -1;
+    endfunction
+
     task automatic idle_cycle();
         @(negedge clk);
         pcs_rx_valid = 1'b0;
@@ -305,8 +350,11 @@ module llr_decoder_tb;
             rst_n = 1'b1;
             if (group == 0) begin
                 start[number] = cycle;
-                for (int later = 0; later < GROUPS; later++)
-                    group_owner[cycle + GROUP_LATENCY + later] = number;
+                for (int entry = 0; entry < GROUPS; entry++) begin
+                    if (group_owner.exists(cycle + entry_offset(entry)))
+                        report_failure($sformatf("codeword %0d entry %0d meets another entry", number, entry));
+                    group_owner[cycle + entry_offset(entry)] = number;
+                end
                 status_owner[cycle + STATUS_LATENCY] = number;
             end
             pcs_rx_valid = 1'b1;
@@ -352,8 +400,10 @@ module llr_decoder_tb;
         repeat (4)
             void'(next_random());
         build_tables();
-        for (int index = 0; index <= KIND_NEIGHBOUR; index++)
+        for (int index = 0; index <= KIND_OUTSIDE; index++)
             kind_count[index] = 0;
+        $display("P = %0d: %0d Chien groups, codeword interval %0d, entries from cycle %0d to %0d, status in cycle %0d",
+                 POSITIONS, CHIEN_GROUPS, INTERVAL, entry_offset(0), entry_offset(GROUPS - 1), STATUS_LATENCY);
 
         repeat (RESET_CYCLES)
             idle_cycle();
@@ -363,10 +413,11 @@ module llr_decoder_tb;
 
         for (int number = 0; number < CODEWORDS; number++) begin
             build_record(number);
+            // sofs at least INTERVAL cycles apart
             case (random_range(3))
-                0, 1:    gap = 0;
-                2:       gap = random_range(3, 1);
-                default: gap = random_range(40, 4);
+                0, 1:    gap = INTERVAL - GROUPS;
+                2:       gap = INTERVAL - GROUPS + random_range(3, 1);
+                default: gap = INTERVAL - GROUPS + random_range(40, 4);
             endcase
             if (number == CODEWORDS / 2)
                 reset_in_traffic();
@@ -381,9 +432,10 @@ module llr_decoder_tb;
 
         if (statuses_seen + dropped != CODEWORDS)
             report_failure($sformatf("%0d statuses and %0d dropped for %0d codewords", statuses_seen, dropped, CODEWORDS));
-        $display("codewords %0d: correctable %0d (corrected %0d), eight errors %0d, weight-15 part %0d, neighbour %0d, heavy %0d (accepted %0d), dropped by reset %0d",
+        $display("codewords %0d: correctable %0d (corrected %0d), eight errors %0d, weight-15 part %0d, neighbour %0d, outside %0d, heavy %0d (accepted %0d), dropped by reset %0d",
                  CODEWORDS, kind_count[KIND_CORRECTABLE], corrected_count, kind_count[KIND_EIGHT],
-                 kind_count[KIND_FIFTEEN], kind_count[KIND_NEIGHBOUR], kind_count[KIND_HEAVY], heavy_accepted, dropped);
+                 kind_count[KIND_FIFTEEN], kind_count[KIND_NEIGHBOUR], kind_count[KIND_OUTSIDE], kind_count[KIND_HEAVY],
+                 heavy_accepted, dropped);
         if (failures == 0)
             $display("BENCH PASS");
         else
@@ -419,6 +471,11 @@ module llr_decoder_tb;
                 if (dec_status_good || dec_status_corrected)
                     report_failure($sformatf("codeword %0d of kind %0d with 8 errors accepted", number, kind[number]));
             end
+            KIND_OUTSIDE: begin
+                if (dec_status_good || dec_status_corrected)
+                    report_failure($sformatf("codeword %0d with an error at position %0d beyond the codeword accepted",
+                                             number, outside_position[number]));
+            end
             default: begin
                 if (dec_status_good) begin
                     heavy_accepted++;
@@ -441,7 +498,7 @@ module llr_decoder_tb;
 
             if (group_owner.exists(cycle)) begin
                 number = group_owner[cycle];
-                group  = cycle - start[number] - GROUP_LATENCY;
+                group  = entry_of(cycle - start[number]);
                 group_owner.delete(cycle);
                 if (!dec_valid || int'(dec_index) != group)
                     report_failure($sformatf("codeword %0d group %0d: valid %0d index %0d", number, group, dec_valid, dec_index));
