@@ -211,8 +211,10 @@ module llr_port (
   wire         link_up;
   wire         new_flits_allowed;
   wire         pull;
+  wire         hold_valid;
   wire         hold_sof;
   wire [159:0] hold_data;
+  wire         advance_valid;
   wire         advance_sof;
   wire [159:0] advance_data;
 
@@ -281,8 +283,10 @@ module llr_port (
     .clk                  (clk),
     .rst_n                (transmit_rst_n),
     .pull                 (pull),
+    .hold_valid           (hold_valid),
     .hold_sof             (hold_sof),
     .hold_data            (hold_data),
+    .advance_valid        (advance_valid),
     .advance_sof          (advance_sof),
     .advance_data         (advance_data),
     .link_state           (link_state),
@@ -326,7 +330,7 @@ module llr_port (
       pcs_tx_valid <= 1'b0;
       pcs_tx_sof   <= 1'b0;
     end else begin
-      pcs_tx_valid <= 1'b1;
+      pcs_tx_valid <= pull ? advance_valid : hold_valid;
       pcs_tx_sof   <= pull ? advance_sof : hold_sof;
     end
   end

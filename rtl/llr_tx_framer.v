@@ -8,8 +8,10 @@ module llr_tx_framer (
 
   // pull of the shown slot, and the two candidates for the next cycle
   input  wire         pull,
+  output wire         hold_valid,
   output wire         hold_sof,
   output wire [159:0] hold_data,
+  output wire         advance_valid,
   output wire         advance_sof,
   output wire [159:0] advance_data,
 
@@ -58,6 +60,12 @@ module llr_tx_framer (
   localparam KIND_STAGED  = 2'd2;
   localparam KIND_FIFO    = 2'd3;
   localparam CONTROL_SLOT = 5'd16;
+
+`include "llr_params.vh"
+
+  // Codeword interval of a peer decoder with the same P
+  localparam GROUPS   = (272 + CHIEN_POSITIONS - 1) / CHIEN_POSITIONS;
+  localparam INTERVAL = (GROUPS > 17) ? GROUPS : 17;
 
   genvar k;
 
@@ -234,6 +242,41 @@ module llr_tx_framer (
       shown_nak      <= candidate_ack[0][11];
     end
   end
+
+  // ---------------------------------------------------------------
+  // Codeword spacing
+  // ---------------------------------------------------------------
+  // Slot 0 is shown as not valid until INTERVAL cycles have passed since
+  // the last pulled sof, so that a peer decoder of the same P never sees
+  // codewords closer than it takes them. At 17 cycles the 17 slots of a
+  // codeword already keep that spacing, and no logic is built.
+  generate
+    if (INTERVAL > 17) begin : g_spacing
+      localparam [4:0] LAST_AGE = INTERVAL[4:0] - 5'd1;
+
+      // Cycles since the last sof pull, held at LAST_AGE
+      reg  [4:0] sof_age;
+      wire       spaced;
+
+      assign spaced = sof_age == LAST_AGE;
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          sof_age <= LAST_AGE;
+        end else if (pull & (slot == 5'd0)) begin
+          sof_age <= 5'd1;
+        end else if (~spaced) begin
+          sof_age <= sof_age + 5'd1;
+        end
+      end
+
+      assign hold_valid    = ~hold_sof | spaced;
+      assign advance_valid = ~advance_sof | spaced;
+    end else begin : g_no_spacing
+      assign hold_valid    = 1'b1;
+      assign advance_valid = 1'b1;
+    end
+  endgenerate
 
   // ---------------------------------------------------------------
   // Pulled slot, acted on in the next cycle
