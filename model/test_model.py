@@ -11,6 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import link
 import rs
+import timing
 
 results = {"passed": 0, "failed": 0}
 
@@ -179,6 +180,74 @@ def test_transmit_rules():
     check(not link.egress_ready(10, 5, 0, 3, 0, 1, False, True, False), "no flit before the peer is up")
 
 
+# ---------------------------------------------------------------
+# Timing for P positions per cycle
+# ---------------------------------------------------------------
+
+def test_timing():
+    check(timing.read_positions() in range(timing.POSITIONS_LOW, timing.POSITIONS_HIGH + 1),
+          "parameter file holds a P from 11 to 16")
+    check((timing.groups(16), timing.interval(16), timing.accept_offset(16)) == (17, 17, 57), "P = 16 timing")
+    check((timing.groups(11), timing.interval(11), timing.accept_offset(11)) == (25, 25, 65), "P = 11 timing")
+    check(timing.line_gbps(11) >= timing.LINE_GBPS > timing.line_gbps(10), "P = 11 clears line rate and P = 10 not")
+    check([timing.entry_cycle(e, 16) for e in range(timing.ENTRIES)] == list(range(40, 57)),
+          "P = 16 entries one per cycle from 40")
+    check(timing.fec_latency(16) == 42 and timing.fec_latency(11) == 43, "FEC latency 42 and 43 at the tile")
+    for positions in range(timing.POSITIONS_LOW, timing.POSITIONS_HIGH + 1):
+        cycles = [timing.entry_cycle(e, positions) for e in range(timing.ENTRIES)]
+        check(all(b > a for a, b in zip(cycles, cycles[1:])), "P = %d: at most one entry per cycle" % positions)
+        check(cycles[-1] + 1 == timing.accept_offset(positions), "P = %d: status after the last entry" % positions)
+        check(timing.interval(positions) * positions >= rs.N, "P = %d: interval covers the groups" % positions)
+        check(timing.fec_latency(positions) <= 44, "P = %d: FEC latency within 44" % positions)
+        distances = [timing.read_distance(e, positions) for e in range(timing.ENTRIES)]
+        check(max(distances) < timing.DELAY_ENTRIES, "P = %d: delay line deep enough" % positions)
+        check(timing.rollback_victim_possible(positions) == (positions == 16),
+              "P = %d: rollback victim only back to back at 17 cycles" % positions)
+        spacing = timing.interval(positions)
+        sofs = timing.framer_sofs(range(2000), positions)
+        check(all(b - a == spacing for a, b in zip(sofs, sofs[1:])), "P = %d: framer spaces sofs" % positions)
+    check(max(timing.read_distance(e, 11) for e in range(timing.ENTRIES)) == 45, "read distance 45 at P = 11")
+    check([timing.replay_latency_worst(p) for p in range(11, 17)] == [10, 8, 6, 5, 4, 4],
+          "worst replay latency by P")
+    check(timing.framer_sofs(range(0, 200, 2), 16) == list(range(0, 200, 34)), "no wait with idle cycles at P = 16")
+    try:
+        timing.check_positions(10)
+        check(False, "P = 10 refused")
+    except ValueError:
+        check(True, "P = 10 refused")
+
+
+def test_groups(generator):
+    for positions in range(timing.POSITIONS_LOW, timing.POSITIONS_HIGH + 1):
+        for trial in range(6):
+            count = generator.randrange(1, rs.CORRECTABLE + 1)
+            errors = {index: generator.randrange(1, rs.FIELD_SIZE) for index in generator.sample(range(rs.N), count)}
+            outcome, changes = rs.decode_pattern(errors)
+            locator, _ = rs.berlekamp_massey(rs.pattern_syndromes(errors), 14)
+            check(sorted(timing.chien_roots_by_group(locator, positions)) == sorted(changes),
+                  "P = %d: roots by group equal the roots" % positions)
+            entries = timing.gearbox(changes, positions)
+            check(sorted(e for e, _ in entries.values()) == list(range(timing.ENTRIES)),
+                  "P = %d: every entry once" % positions)
+            for group, (entry, values) in entries.items():
+                expected = [changes.get(timing.ENTRY_SYMBOLS * entry + k, 0) for k in range(timing.ENTRY_SYMBOLS)]
+                check(values == expected and timing.ENTRY_BASE + group == timing.entry_cycle(entry, positions),
+                      "P = %d: entry %d values and cycle" % (positions, entry))
+
+        # One error beyond symbol 271, in the last group's extra positions
+        extra = timing.groups(positions) * positions - rs.N
+        outside = rs.N + generator.randrange(max(extra, 1))
+        errors = {outside: 0x155, 3: 0x2A}
+        syndrome = [0] * rs.SYNDROMES
+        for index, value in errors.items():
+            for j in range(rs.SYNDROMES):
+                syndrome[j] ^= rs.multiply(value, rs.alpha(j * rs.position_power(index)))
+        locator, length = rs.berlekamp_massey(syndrome, 14)
+        check(rs.decode_syndromes(syndrome)[0] == rs.Outcome.FAILED, "P = %d: error outside fails" % positions)
+        unmasked = len(timing.chien_roots_by_group(locator, positions, masked=False)) == length
+        check(unmasked == (extra > 0), "P = %d: only the mask keeps the outside root out" % positions)
+
+
 def main():
     generator = random.Random(1)
     test_field()
@@ -190,6 +259,8 @@ def main():
     test_receive_rules()
     test_rollback()
     test_transmit_rules()
+    test_timing()
+    test_groups(generator)
     print("%d passed, %d failed" % (results["passed"], results["failed"]))
     return 1 if results["failed"] else 0
 
