@@ -54,7 +54,8 @@ module llr_ack_unit (
   // After a core reset every received codeword is ignored for one round
   // trip of the link, so that codewords the peer sent before it saw this
   // port's INIT cannot bring up a session the peer then abandons. The
-  // figure allows about 430 cycles of PCS and channel latency each way.
+  // figure allows about 430 cycles of PCS and channel latency each way at
+  // 16 Chien positions and about 417 at 11, where decoding takes longer.
   localparam LINK_HOLD_CYCLES = 1024;
   localparam HOLD_BITS        = 11;
 
