@@ -28,7 +28,8 @@ pcs{p}_rx_valid            in    1      A symbol group is on pcs{p}_rx_data
 pcs{p}_rx_sof              in    1      The group is group 0 of a codeword
 pcs{p}_rx_data             in    160    16 symbols of 10 bits
 pcs{p}_tx_ready            in    1      The PCS pulls the slot shown
-pcs{p}_tx_valid            out   1      A slot is shown (1 out of reset)
+pcs{p}_tx_valid            out   1      The slot shown may be pulled
+                                        (section 3.3)
 pcs{p}_tx_sof              out   1      The slot shown is slot 0
 pcs{p}_tx_data             out   160    The slot shown
 xbi{p}_valid               out   1      A provisional flit is in the beat
@@ -165,20 +166,35 @@ the partition has 4.0 ns.
 A codeword arrives as 17 consecutive groups with ``pcs_rx_valid`` = 1. The
 first has ``pcs_rx_sof`` = 1. Group c carries symbols 16c to 16c+15, symbol
 16c+k in bits [10k+9:10k]. Between codewords ``pcs_rx_valid`` may be 0 for any
-number of cycles. A sof must come at least 17 cycles after the previous one,
+number of cycles. A sof must come at least I cycles after the previous one,
 and ``pcs_rx_valid`` must stay 1 for all 17 groups. Otherwise the behaviour is
-not specified. A sof with ``pcs_rx_valid`` = 0 is ignored, and so are valid
-groups after group 16 that do not start with a sof. The decoder leaves reset
+not specified. I is the codeword interval, max(17, ceil(272 / P)) cycles, with
+P the design's ``CHIEN_POSITIONS`` (11 to 16), as listed below.
+
+==============================  ====  ====  ====  ====  ====  ====
+P                               11    12    13    14    15    16
+==============================  ====  ====  ====  ====  ====  ====
+Least sof spacing I (cycles)    25    23    21    20    19    17
+==============================  ====  ====  ====  ====  ====  ====
+
+A sof with ``pcs_rx_valid`` = 0 is ignored, and so are valid groups after group
+16 that do not start with a sof. The decoder leaves reset
 one cycle after the partition's ``rst_n`` rises, so the first sof may come in
 the second cycle after it. The receive path has no backpressure.
 
 3.3  PCS transmit
 -----------------
 
-Out of reset the port always shows a slot, with ``pcs_tx_valid`` = 1. Slots run
-from 0 to 16 and ``pcs_tx_sof`` is 1 on slot 0. The PCS pulls the slot shown by
-setting ``pcs_tx_ready`` = 1, and the next slot is shown in the following
-cycle. The slot shown may change until it is pulled, so the PCS must take
+Out of reset the port always shows a slot. Slots run from 0 to 16 and
+``pcs_tx_sof`` is 1 on slot 0. The PCS pulls the slot shown by setting
+``pcs_tx_ready`` = 1 while ``pcs_tx_valid`` = 1, and the next slot is shown in
+the following cycle. The port keeps its sofs at least I cycles apart (section
+3.2), so that a peer of the same P never receives codewords closer than it
+takes them. Slot 0 is shown with ``pcs_tx_valid`` = 0 until I cycles have
+passed since the last pulled sof, and ``pcs_tx_ready`` is ignored while
+``pcs_tx_valid`` is 0. Every other slot is shown with ``pcs_tx_valid`` = 1. At
+P = 16 the 17 slots already take 17 cycles, so ``pcs_tx_valid`` is 1 in every
+cycle out of reset. The slot shown may change until it is pulled, so the PCS must take
 ``pcs_tx_data`` in the pull cycle only. Until the pull, the following may
 change:
 
@@ -190,7 +206,10 @@ change:
 The slot index, and so ``pcs_tx_sof``, changes only on a pull. Bits [159:10] of
 slot 16 are always 0, and the PCS encoder fills them with parity. The pull
 pattern is free. The replay latency figure assumes at most one idle cycle
-between pulls.
+between pulls. Below P = 16 a PCS that pulls every cycle can hold a replayed
+flit on the waiting slot 0, so the worst replay latency is max(4, I - 15)
+cycles, 10 at P = 11, and meets the specification's limit of 5 only for P of
+14 or more.
 
 3.4  Crossbar ingress (xbi)
 ---------------------------
@@ -221,9 +240,12 @@ two-entry skid buffer. A beat is shown unchanged until the cycle in which
 ``xbi{p}_ready`` = 1, and it is transferred in that cycle. A partition beat of
 cycle t is on ``xbi{p}_*`` in t + 1 when the buffer is empty. The partition
 sees ``xbi_ready`` = 0 only when two beats are held while the crossbar takes
-none, during a core reset and in the first cycle after it. Flit slot 0 of a
-codeword reaches ``xbi{p}_flit`` 42 cycles after its sof on ``pcs{p}_rx_data``
-when the buffer is empty and the crossbar takes every beat.
+none, during a core reset and in the first cycle after it. Flit slot s of a
+codeword reaches ``xbi{p}_flit`` 42 + floor((16s + 15) / P) cycles after its
+sof on ``pcs{p}_rx_data`` when the buffer is empty and the crossbar takes every
+beat. Slot 0 therefore arrives after 42 cycles at P = 16 and after 43 cycles
+for P from 11 to 15. The codeword's status is applied in the port
+40 + ceil(272 / P) cycles after the sof (57 at P = 16, 65 at P = 11).
 
 The crossbar must keep the staging contract below:
 

@@ -50,7 +50,15 @@ synchronizers (``llr_sync_2ff``, ``llr_reset_sync``).
 
 The sizing parameter is ``CHIEN_POSITIONS`` (P), the number of codeword
 positions that the Chien search covers per cycle. It is a localparam in
-``rtl/llr_params.vh`` and is 16. No parameter is overridden at any instance.
+``rtl/llr_params.vh`` and is 16. The RTL builds every P from 11 to 16, and any
+other value stops elaboration. No parameter is overridden at any instance, so a
+build at another P places a copy of the parameter file with that value first on
+the include path. Two figures follow from P and are used throughout:
+
+* G = ceil(272 / P), the Chien groups per codeword. The last group is partial
+  unless P is 16.
+* I = max(17, G), the codeword interval in cycles. Within the range, I equals
+  G.
 
 2  Clocks, resets and modes
 ===========================
@@ -172,7 +180,8 @@ Delay line          Three ``fakeregfile_64x64`` forming 192 bits by 64
 Key equation        Inversionless Berlekamp-Massey, one iteration per cycle,
                     14 iterations, then one more discrepancy on S14
 Error evaluator     Computed on the key-equation multipliers in one cycle
-Chien and Forney    P positions per cycle, three pipeline stages
+Chien and Forney    P positions per cycle in G groups, three pipeline stages
+Gearbox             Aligns the groups to the 16-symbol delay-line entries
 Correction          XORs the error values into the delay-line read data
 Ack unit            Sequence check per VL, forwarding, acceptance, ACK and
                     NAK generation, rollback
@@ -181,36 +190,67 @@ Ack unit            Sequence check per VL, forwarding, acceptance, ACK and
 3.2  Cycle table
 ----------------
 
-Cycle 0 is the cycle in which symbol group 0 (``pcs_rx_sof`` = 1) is on
+Cycle 0 is the cycle in which input group 0 (``pcs_rx_sof`` = 1) is on
 ``pcs_rx_data``. The tile adds no register on this path, so the same numbers
-hold at the tile's ``pcs{p}_rx_data``. The events of one codeword are listed
-below.
+hold at the tile's ``pcs{p}_rx_data``. Input group c and delay-line entry e both
+hold 16 symbols, and f(e) = floor((16e + 15) / P) is the Chien group that
+finishes entry e. The events of one codeword are listed below, with the cycle
+of index 0 (c, g, e or s = 0) at P = 16 and at P = 11.
 
-=========================================================  ===============
-Event                                                      Cycle
-=========================================================  ===============
-Group g in the input register                              g + 1
-Syndromes S0 to S14 final and registered                   20 at the latest
-Key equation, 14 iterations                                21 to 34
-S14 check (15th discrepancy) and error evaluator           35
-Chien load                                                 36
-Chien and Forney, three stages, group 0                    37 to 39
-Correction, group c on the decoder output                  40 + c
-Flit slot s on the partition's ``xbi_flit``                41 + s
-Flit slot 0 on the tile's ``xbi{p}_flit``                  42
-Status applied in the ack unit (acceptance, A)             57
-Status beat on the partition's ``xbi``, earliest           58
-=========================================================  ===============
+================================================  ================  ======  ======
+Event                                             Cycle             P = 16  P = 11
+================================================  ================  ======  ======
+Input group c in the input register               c + 1             1       1
+Syndromes S0 to S14 final and registered          20 at the latest  20      20
+Key equation, 14 iterations                       21 to 34          21      21
+S14 check (15th discrepancy) and error evaluator  35                35      35
+Chien load                                        36                36      36
+Chien and Forney, three stages, Chien group g     37 + g to 39 + g  37      37
+Correction, entry e on the decoder output         40 + f(e)         40      41
+Last entry (e = 16) on the decoder output         39 + G            56      64
+Flit slot s on the partition's ``xbi_flit``       41 + f(s)         41      42
+Flit slot s on the tile's ``xbi{p}_flit``         42 + f(s)         42      43
+Status applied in the ack unit (acceptance, A)    40 + G            57      65
+Status beat on the partition's ``xbi``, earliest  41 + G            58      66
+================================================  ================  ======  ======
 
-The acceptance cycle A comes exactly 57 cycles after the codeword's sof
-(ACCEPT_OFFSET), and the ack unit's pointer registers hold their new values
-from A + 1. The decoder takes one codeword every 17 cycles at most, so a new
-sof comes at least 17 cycles after the previous one. ``pcs_rx_valid`` is 1 on
-all 17 cycles of a codeword and may be 0 for any number of cycles between
-codewords. A sof less than 17 cycles after the previous one is a protocol error
-of the PCS, and the behaviour is then not specified.
+The cycles of the first entry and of A at every P in the range are listed
+below. The first entry is at 40 for P = 16 and at 41 otherwise.
 
-3.3  Decoder to link layer
+==============================  ====  ====  ====  ====  ====  ====
+Figure                          11    12    13    14    15    16
+==============================  ====  ====  ====  ====  ====  ====
+Chien groups G                  25    23    21    20    19    17
+Codeword interval I             25    23    21    20    19    17
+Last entry, 39 + G              64    62    60    59    58    56
+Acceptance A (ACCEPT_OFFSET)    65    63    61    60    59    57
+==============================  ====  ====  ====  ====  ====  ====
+
+The acceptance cycle A comes exactly 40 + G cycles after the codeword's sof
+(ACCEPT_OFFSET), one cycle after the last entry, and the ack unit's pointer
+registers hold their new values from A + 1. The decoder takes one codeword
+every I cycles at most, so a new sof must come at least I cycles after the
+previous one. ``pcs_rx_valid`` is 1 on all 17 cycles of a codeword and may be 0
+for any number of cycles between codewords. A sof less than I cycles after the
+previous one is a protocol error of the PCS, and the behaviour is then not
+specified.
+
+3.3  Gearbox
+------------
+
+Chien group g covers positions gP to gP + P - 1, and with P at most 16 it
+finishes at most one entry, the one that holds its first position. The gearbox
+(``llr_gearbox``) rotates the values of each group by gP mod 16 symbols into
+entry order. The symbols of an entry that earlier groups delivered wait in one
+160-bit register, and the group that reaches the entry's last symbol completes
+it, so entry e is corrected in the cycle after group f(e) leaves the Forney
+stage. The delay line is read one cycle earlier at the write address of
+37 + f(e) - e cycles before (37 at P = 16, at most 45 at P = 11), within its 64
+entries. In the last group the positions beyond symbol 271 lie in the shortened
+part of the code, so their roots are masked before the root count. At P = 16
+the groups are the entries and the gearbox is wiring only.
+
+3.4  Decoder to link layer
 --------------------------
 
 Inside the partition, the decoder (``llr_decoder``) hands each corrected group
@@ -219,24 +259,25 @@ to the link layer. Its outputs are listed below. All come from registers.
 ==========================  =====  =====  ==================================
 Port                        Dir    Width  Meaning
 ==========================  =====  =====  ==================================
-dec_valid                   out    1      A corrected group is on dec_data
-dec_index                   out    5      Group index 0 to 16
-dec_data                    out    160    Corrected group (provisional, may be
+dec_valid                   out    1      A corrected entry is on dec_data
+dec_index                   out    5      Entry index 0 to 16
+dec_data                    out    160    Corrected entry (provisional, may be
                                           uncorrected or partly corrected if
                                           the codeword fails)
 dec_status_valid            out    1      One-cycle status of the codeword
-                                          whose group 16 was the last group
+                                          whose entry 16 was the last entry
 dec_status_good             out    1      1 for no error or corrected
 dec_status_corrected        out    1      1 when errors were corrected
 ==========================  =====  =====  ==================================
 
-For a codeword whose sof is on ``pcs_rx_data`` in cycle 0, group c is on
-``dec_*`` in cycle 40 + c (c = 0 to 16) and the status in cycle 57. Every
-codeword whose 17 groups arrived gets its 17 groups and exactly one status,
-failed ones included. Outside those cycles the outputs are 0. A core reset
-drops every codeword in flight, with no groups and no status. The link layer
-checks group c's tag in cycle 40 + c and registers the beat, so flit slot c is
-on ``xbi_flit`` in cycle 41 + c.
+For a codeword whose sof is on ``pcs_rx_data`` in cycle 0, entry e is on
+``dec_*`` in cycle 40 + f(e) (e = 0 to 16) and the status in cycle 40 + G.
+Below P = 16 the entries come with gaps of one cycle between some of them.
+Every codeword whose 17 input groups arrived gets its 17 entries and exactly
+one status, failed ones included. Outside those cycles the outputs are 0. A
+core reset drops every codeword in flight, with no entries and no status. The
+link layer checks entry e's tag in cycle 40 + f(e) and registers the beat, so
+flit slot s is on ``xbi_flit`` in cycle 41 + f(s).
 
 4  Code
 =======
@@ -250,8 +291,8 @@ the 272 positions of the codeword are valid error locations.
 
 Symbols are numbered by transmission order. Symbol index i (0 to 271) is the
 coefficient of x^(271-i), so the first symbol sent has the highest degree.
-Group c carries indices 16c to 16c+15, and symbol 16c+k occupies data bits
-[10k+9:10k]. Indices 0 to 256 are information symbols and 257 to 271 are
+Input group c carries indices 16c to 16c+15, and symbol 16c+k occupies data
+bits [10k+9:10k]. Indices 0 to 256 are information symbols and 257 to 271 are
 parity. The groups of a codeword are used as follows.
 
 =========  =================  ===============================================
@@ -337,9 +378,9 @@ Bits        Content
 
 At line rate a codeword arrives every 25.6 ns, so one VL can receive 0.625
 flits per cycle. A credit goes once around a loop before it can be used again.
-The loop holds the flit's codeword up to acceptance (57 cycles), the grant by
-the pool, the next tag of that VL on transmit, one codeword at the peer's pull
-rate and the peer's own 57 cycles to acceptance. Without the PCS and the line
+The loop holds the flit's codeword up to acceptance (A, 57 cycles at P = 16),
+the grant by the pool, the next tag of that VL on transmit, one codeword at the
+peer's pull rate and the peer's own A cycles to acceptance. Without the PCS and the line
 it is about 190 cycles in the RTL. A VL can carry at most W flits per round
 trip, so the default window of 128 allows about 0.67 flits per cycle on one VL,
 just above the line's 0.625. A transmit rate of 16 flits per 17 cycles on a
@@ -403,6 +444,12 @@ fail every following codeword received back to back.
 
 After a rollback the hold rule applies. TE stays at CE and no flit is forwarded
 until slot 0 of the next codeword whose slot 0 arrives after the rollback.
+
+A codeword is failed by rollback only when its slot 0 is checked in cycle A of
+the codeword before, which needs codewords back to back at P = 16. Below
+P = 16, slot 0 of the next codeword is checked at A + 1 at the earliest
+(I + 41 against A = 40 + G with I = G), after the rollback, so no codeword is
+failed by rollback and the hold ends with that slot 0.
 
 A codeword is forced to fail when a flit's beat is not taken on ``xbi`` because
 the ingress slice has no room, and it then forwards no further flit. It is also
@@ -485,6 +532,14 @@ that number, when it is pulled. Every slot's acknowledge and credit fields
 carry the receive side's committed state at that time (section 5.1). Slot 16
 carries the control symbol and zero parity.
 
+The framer keeps its sofs at least I cycles apart, so that a peer with the same
+P never receives codewords closer than its decoder takes them. Slot 0 is shown
+with ``pcs_tx_valid`` = 0 until I cycles have passed since the last pulled sof,
+and the PCS cannot pull it before. At P = 16 the 17 slots of a codeword already
+take 17 cycles, so ``pcs_tx_valid`` stays 1 out of reset and no logic is built.
+When the PCS pulls every cycle, a codeword takes I cycles, with I - 17 cycles of
+wait on slot 0 (8 at P = 11).
+
 ``pcs_tx_ready`` arrives at the partition up to 500 ps into the cycle (the
 tile's 350 ps and 150 ps for one buffered wire to the west edge for ports 6 and
 7), so it only selects between holding the slot shown and the next slot, which
@@ -566,10 +621,11 @@ still decoded and counted. Without the hold, a stale INIT_DONE that the peer
 sent before it saw the reset lets the reset port join the peer's old session
 (section 15.2, L1). The hold covers one round trip of the link: the port's own
 last codeword out (up to 34 cycles at one idle cycle per pull), the PCS and
-channel to the peer, the peer's decode to acceptance (57 cycles) and framing
-(17), the way back, and the port's own decode (57). With 1024 cycles, the PCS
-and channel latency must be at most about 430 cycles each way, a bound that
-this specification places on the PCS neighbour. A link therefore takes more
+channel to the peer, the peer's decode to acceptance (A) and framing (I), the
+way back, and the port's own decode (A). With 1024 cycles, the PCS and channel
+latency L must meet 34 + 2A + I + 2L <= 1024, so L is at most about 430 cycles
+each way at P = 16 and about 417 at P = 11, a bound that this specification
+places on the PCS neighbour. A link therefore takes more
 than 1024 cycles to come UP after a core reset.
 
 Clearing the session sets every sequence number, ack and replay pointer, CE,
@@ -607,15 +663,17 @@ access per cycle, for the following reasons:
   before any replay read, no replay read finds its flit still waiting (section
   15.5, P1).
 * A bank is read by staging at most once per received codeword, since slot v
-  carries the NAK of VL v, and received codewords are at least 17 cycles apart.
-  A run of new flits of one VL ends at the latest at the control slot (every 17
-  pulls), so the buffer is empty before that bank's next staged read and a
-  staged read never finds its flit in the buffer.
+  carries the NAK of VL v, and received codewords are at least I cycles apart,
+  so the staged reads of one bank are at least I cycles apart too. A run of new
+  flits of one VL ends at the latest at the control slot (every 17 pulls, at
+  most one pull per cycle), so the buffer is empty at most 17 cycles after the
+  staged read that filled it, before that bank's next staged read, and a staged
+  read never finds its flit in the buffer.
 
-The margin of the last argument is exactly zero. It holds only while the
-decoder takes at most one codeword every 17 cycles and the transmit codeword
-has a control slot every 17 pulls. Every read therefore returns the flit last
-written at its address.
+The margin of the last argument is I - 17 cycles, exactly zero at P = 16 and 8
+at P = 11. It holds while the PCS keeps its sofs at least I cycles apart and
+the transmit codeword has a control slot every 17 pulls. Every read therefore
+returns the flit last written at its address.
 
 10  Latency
 ===========
@@ -640,14 +698,18 @@ Key equation, 14 iterations                        14
 S14 check and error evaluator                      1
 Chien load                                         1
 Chien and Forney                                   3
+Chien groups before the one finishing entry 0      f(0)
 Correction                                         1
 Partition output register                          1
 Ingress slice in the top                           1
-Total, against the limit of 44                     42
+Total, against the limit of 44                     42 + f(0)
 =================================================  ======
 
-The figure is 42 at the tile when the ingress slice is empty and the crossbar
-takes every beat.
+The figure is 42 + f(0) at the tile when the ingress slice is empty and the
+crossbar takes every beat, with f(0) = floor(15 / P). It is 42 at P = 16 and
+43 for P from 11 to 15, because entry 0 then needs a second Chien group. At
+P = 11, flit slot 0 reaches the partition's ``xbi_flit`` in cycle 42 and the
+tile's pins in cycle 43, one cycle inside the limit.
 
 10.2  Replay latency
 --------------------
@@ -655,8 +717,8 @@ takes every beat.
 The replay latency (figure ``replay_latency_cycles``) is measured for every
 accepted NAK, that is one not ignored, in codeword C. It is the cycle in which
 the first replayed flit is pulled (``pcs_tx_ready`` = 1 while that slot is
-shown) minus the cycle sof(C) + 57. The bench cannot see acceptance, so the
-measurement counts from that fixed offset. When one codeword NAKs several VLs,
+shown) minus the cycle sof(C) + A, with A = 40 + G. The bench cannot see
+acceptance, so the measurement counts from that fixed offset. When one codeword NAKs several VLs,
 the figure is taken for its first replayed flit, and the other VLs follow one
 slot each.
 
@@ -668,20 +730,42 @@ cycle A, so the control slot is shown at A + 1 and pulled after one idle cycle,
 and slot 0 with the replayed flit is pulled after another idle cycle, at A + 4.
 That is one cycle inside the limit of 5.
 
+Below P = 16 the framer's sof spacing adds a second worst case. When the PCS
+pulls every cycle and the last flit slot is pulled in cycle A, its sof was
+pulled at A - 15 and the next slot 0 is valid from A - 15 + I, so the replayed
+flit is pulled at A + I - 15. The worst replay latency is therefore
+max(4, I - 15) cycles, as listed below. It holds the limit of 5 only for P of
+14 or more. Below that, the figure depends on how fast the PCS pulls, and a
+PCS that pulls at line rate rather than every cycle waits on slot 0 less.
+
+================================  ====  ====  ====  ====  ====  ====
+P                                 11    12    13    14    15    16
+================================  ====  ====  ====  ====  ====  ====
+Worst replay latency (cycles)     10    8     6     5     4     4
+================================  ====  ====  ====  ====  ====  ====
+
+
 11  Throughput
 ==============
 
-The decoder takes one codeword every 17 cycles, which is 2720 bits in 17 ns or
-160 Gb/s. The line delivers 106.25 Gb/s, one codeword every 25.6 ns, so the
-decoder keeps a margin of 1.5. In general the interval is max(17, ceil(272/P))
-cycles. At P = 11 it is 25 cycles, or 108.8 Gb/s, which still clears line rate,
-and at P = 10 it would not.
+The decoder takes one codeword every I cycles. At P = 16 that is 2720 bits in
+17 ns or 160 Gb/s. The line delivers 106.25 Gb/s, one codeword every 25.6 ns,
+so the decoder keeps a margin of 1.5. The rate at each P in the range is listed
+below. At P = 10 the interval would be 28 cycles, below line rate.
+
+================================  ======  ======  ======  ======  ======  ======
+P                                 11      12      13      14      15      16
+================================  ======  ======  ======  ======  ======  ======
+Interval I (cycles)               25      23      21      20      19      17
+Decoder rate (Gb/s)               108.80  118.26  129.52  136.00  143.16  160.00
+================================  ======  ======  ======  ======  ======  ======
+
 
 The figure ``rx_line_gbps`` is the sum over the codewords decoded of 2720 bits,
 divided by the elapsed time in ns, per port, and the minimum over the ports is
 reported. The bench measures it in the sustained workload with all eight ports
 loaded, against a limit of at least 106.25. The bench sends at the decoder's
-full rate, so the figure reads 160.00 when every codeword is decoded. The
+full rate, so the figure reads 160.00 at P = 16 when every codeword is decoded. The
 figures of the sustained workload on the current RTL are listed below.
 
 =========================  ==========  ==========  =====================
@@ -702,7 +786,9 @@ spread over the VLs, when the PCS pulls every cycle and the crossbar offers
 flits under ``xbe_ready``. On one VL the peer's credits also bound the rate, so
 it reaches 16 per 17 only with a window that covers the credit round trip
 (section 5.3). The bench requires at least 95% of the flit slots to carry a
-flit in that case, and measures 1.000 with the eight-entry queue.
+flit in that case, and measures 1.000 with the eight-entry queue. Below P = 16
+the sof spacing limits the transmit side to 16 flits per I cycles, 0.640 per
+cycle at P = 11.
 
 12  Size
 ========
@@ -741,10 +827,10 @@ breaks the decoder's fixed timing of one corrected group per cycle.
 Applied to the first synthesis (section 12.3), the Chien and Forney bank is
 12,514 cells, 30% of the partition. P = 11 would save roughly 3,900 cells
 before the gearbox and still leave about 37,400, 44% over the planned 26,000. P
-therefore stays at 16, the only value that the RTL builds, and the planned
-sizes are corrected to 41,000 cells for the partition and 26,000 for the top,
+therefore stays at 16, and the planned sizes are corrected to 41,000 cells for the partition and 26,000 for the top,
 of which the credit pool that grants on every VL in every cycle takes 14,709.
-Both stay within the sign-off ceilings of 52,000 and 28,000 cells.
+Both stay within the sign-off ceilings of 52,000 and 28,000 cells. The RTL
+builds every P from 11 to 16.
 
 12.3  Size at first synthesis
 -----------------------------
