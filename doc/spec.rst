@@ -20,7 +20,7 @@ The design has two levels, listed below.
 ============  ============  ====================================  ========
 Level         Module        Contents                              Cells
 ============  ============  ====================================  ========
-Partition     ``llr_port``  One link with decoder, ack unit,      41,000
+Partition     ``llr_port``  One link with decoder, ack unit,      42,561
                             transmit path and replay store,
                             hardened once and placed as
                             ``u_port0`` to ``u_port7``
@@ -716,32 +716,32 @@ tile's pins in cycle 43, one cycle inside the limit.
 
 The replay latency (figure ``replay_latency_cycles``) is measured for every
 accepted NAK, that is one not ignored, in codeword C. It is the cycle in which
-the first replayed flit is pulled (``pcs_tx_ready`` = 1 while that slot is
-shown) minus the cycle sof(C) + A, with A = 40 + G. The bench cannot see
-acceptance, so the measurement counts from that fixed offset. When one codeword NAKs several VLs,
-the figure is taken for its first replayed flit, and the other VLs follow one
-slot each.
+the first replayed flit is pulled minus the cycle sof(C) + A, with A = 40 + G.
+A slot is pulled in a cycle in which both ``pcs_tx_ready`` and ``pcs_tx_valid``
+are 1. The bench cannot see acceptance, so the measurement counts from that
+fixed offset. When one codeword NAKs several VLs, the figure is taken for its
+first replayed flit, and the other VLs follow one slot each.
 
 The staged flit moves into the transmit output register in cycle A and is shown
 from A + 1 in the first flit slot not yet pulled, ahead of any new flit. A
-legal pull pattern pulls one slot per ``pcs_tx_ready`` cycle and leaves at most
-one idle cycle between pulls. In its worst case the last flit slot is pulled in
-cycle A, so the control slot is shown at A + 1 and pulled after one idle cycle,
-and slot 0 with the replayed flit is pulled after another idle cycle, at A + 4.
-That is one cycle inside the limit of 5.
+legal pull pattern pulls one slot per cycle in which ``pcs_tx_ready`` and
+``pcs_tx_valid`` are 1 and leaves at most one idle cycle between pulls. In its
+worst case the last flit slot is pulled in cycle A, so the control slot is
+shown at A + 1 and pulled after one idle cycle, and slot 0 with the replayed
+flit is pulled after another idle cycle, at A + 4. That is one cycle inside the
+limit of 5.
 
 Below P = 16 the framer's sof spacing adds a second worst case. When the PCS
 pulls every cycle and the last flit slot is pulled in cycle A, its sof was
-pulled at A - 15 and the next slot 0 is valid from A - 15 + I, so the replayed
-flit is pulled at A + I - 15. The worst replay latency is therefore
-max(4, I - 15) cycles, as listed below. It holds the limit of 5 only for P of
-14 or more. Below that, the figure depends on how fast the PCS pulls, and a
-PCS that pulls at line rate rather than every cycle waits on slot 0 less.
+pulled at A - 15 and the next slot 0 is valid from A - 15 + I. If the PCS then
+takes its one idle cycle in the first cycle of valid, the replayed flit is
+pulled at A + I - 14. The worst replay latency is therefore max(4, I - 14)
+cycles, as listed below. It holds the limit of 5 only for P of 15 or more.
 
 ================================  ====  ====  ====  ====  ====  ====
 P                                 11    12    13    14    15    16
 ================================  ====  ====  ====  ====  ====  ====
-Worst replay latency (cycles)     10    8     6     5     4     4
+Worst replay latency (cycles)     11    9     7     6     5     4
 ================================  ====  ====  ====  ====  ====  ====
 
 
@@ -824,13 +824,31 @@ to the positions, and adds a gearbox that aligns P-position groups to 16-symbol
 entries. It also lengthens the codeword interval to 25 cycles at P = 11 and
 breaks the decoder's fixed timing of one corrected group per cycle.
 
-Applied to the first synthesis (section 12.3), the Chien and Forney bank is
-12,514 cells, 30% of the partition. P = 11 would save roughly 3,900 cells
-before the gearbox and still leave about 37,400, 44% over the planned 26,000. P
-therefore stays at 16, and the planned sizes are corrected to 41,000 cells for the partition and 26,000 for the top,
-of which the credit pool that grants on every VL in every cycle takes 14,709.
-Both stay within the sign-off ceilings of 52,000 and 28,000 cells. The RTL
-builds every P from 11 to 16.
+The partition was synthesized at every P from 11 to 16 on the RTL that builds
+them all, each with its own copy of the parameter file, and each netlist was
+proved equal to its RTL. The cells by P are listed below. The gearbox costs 700
+to 1,600 cells, so the partition shrinks by at most 2,355 cells (at P = 12),
+and no value comes near the planned 26,000.
+
+============================  ======  ======  ======  ======  ======  ======
+P                             11      12      13      14      15      16
+============================  ======  ======  ======  ======  ======  ======
+Chien and Forney bank         8,820   9,504   10,436  11,162  11,840  12,576
+Gearbox                       1,454   677     1,598   1,095   1,593   0
+Partition                     40,386  40,206  42,369  42,776  43,406  42,561
+FEC latency at the tile       43      43      43      43      43      42
+Worst replay latency          11      9       7       6       5       4
+Decoder rate (Gb/s)           108.80  118.26  129.52  136.00  143.16  160.00
+============================  ======  ======  ======  ======  ======  ======
+
+P = 11 meets the FEC latency and the receive rate, but its worst replay latency
+is 11 cycles against the limit of 5 (section 10.2). Stepping up one value at a
+time, the limit is first met at P = 15, and P = 16 has fewer cells than P = 15.
+P therefore stays at 16, which also keeps the decoder's margin of 1.5 over line
+rate. The planned sizes stay corrected to 42,561 cells for the partition and
+26,000 for the top, of which the credit pool that grants on every VL in every
+cycle takes 14,709. Both stay within the sign-off ceilings of 52,000 and 28,000
+cells, and the slot and the tile outline of section 13 are unchanged.
 
 12.3  Size at first synthesis
 -----------------------------
@@ -1256,21 +1274,24 @@ checked apart and share only the codeword status, which each takes as free.
 16  RTL freeze status
 =====================
 
-The RTL is frozen at commit e191855, the last commit that changed ``rtl/``.
-Later changes to the benches, constraints and layout scripts leave it as it
-is. From freeze on, coverage is among the checks run on every change, and the
-tile outline at freeze joins the limits as a die-area goal. The outline and
-slot at freeze are listed below.
+The RTL is frozen at commit 6412bdc, the last commit that changed ``rtl/``.
+It was first frozen at e191855 with P fixed at 16. It was changed once after
+that, so that every P from 11 to 16 builds and the choice of P could be made by
+measurement (section 12.2). At the chosen P = 16 the gearbox is wiring and the
+framer's sof spacing builds no logic, and the partition's outputs are
+cycle-identical to those of e191855. Later changes to the benches, constraints
+and layout scripts leave the RTL as it is. Coverage is among the checks run on
+every change, and the outline joins the limits as a die-area goal. The
+outline and slot at freeze are listed below.
 
 ==============  ================================================================
 Level           Outline at freeze
 ==============  ================================================================
 ``llr_port``    Rectangle, 114.912 um by 233.280 um (26,807 um2)
-``llr_tile``    L-shaped, bounding box 749.520 um by 578.880 um, the northeast
-                part notched out from x = 381.456 um and y = 302.400 um
-                (332,120 um2)
+``llr_tile``    L-shaped, bounding box 749.520 um by 578.880 um (433,882 um2),
+                the northeast part notched out from x = 381.456 um and
+                y = 302.400 um (332,120 um2 of die)
 ==============  ================================================================
 
-Neither level is signed off. The items that are open stand in
-``signoff/pending`` with their figures, and the run table in ``runs/`` gives
-the figures of each level's latest runs.
+The run table in ``runs/`` gives the figures of each level's latest runs, and
+the items that are open stand in ``signoff/pending`` with their figures.
