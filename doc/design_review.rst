@@ -15,7 +15,9 @@ below was shown with its failing case and then fixed.
 
 The faults are listed below. Rows R1 to R13 came from the first reading of
 the plan and rows R14 to R19 from a second reading of its link and decoder
-rules. Section numbers refer to the nanning-llr link-layer tile specification
+rules. Rows R20 to R27 came from a third reading, of the specification
+changed so that CHIEN_POSITIONS (P) builds from 11 to 16, by two readers who
+had only the requirements and the changed specification. Section numbers refer to the nanning-llr link-layer tile specification
 (S) and interface (I). The model findings (L, C and P) are those listed in the
 specification, section 15. Bench runs are named by their plusarg.
 
@@ -212,3 +214,76 @@ specification, section 15. Bench runs are named by their plusarg.
      - The hold rule, and a codeword failed by rollback alone causes no
        rollback and sets no NAK (S 6.2).
      - Port and tile benches, +test=failures. Replay pipeline model, P4.
+   * - R20
+     - At P = 11 the PCS pulls every cycle. The sof of the transmit codeword
+       is pulled at A - 15 and its last flit slot at A, and the replayed flit
+       waits in slot 0, which the framer's sof spacing holds invalid until
+       A + 10. The replay latency is 10, or 11 when the PCS takes its idle
+       cycle as slot 0 turns valid. P = 12, 13 and 14 give 9, 7 and 6.
+     - High
+     - The worst case max(4, I - 14) is stated (S 10.2), and P is chosen by
+       measurement at 16, the smaller of the two values that meet the limit
+       (S 12.2). At P = 16 the spacing builds no logic.
+     - Sizing trials at every P (``runs/006_sizing_trials.rst``). Port and
+       tile benches at P = 16, the replay latency over every accepted NAK
+       with the worst legal pull pattern. No level bench ran below P = 16.
+   * - R21
+     - The bench counted a pull as ``pcs_tx_ready`` = 1 while a slot is
+       shown. In R20's case slot 0 is shown with ``pcs_tx_valid`` = 0 from
+       A + 2, so the bench would read 2 where the flit leaves at A + 10.
+     - High
+     - A slot is pulled only with ``pcs_tx_ready`` and ``pcs_tx_valid``
+       both 1 (S 10.2, I 3.3).
+     - Port and tile benches: the PCS models pull on both signals, and at
+       P = 16 fail on ``pcs_tx_valid`` = 0.
+   * - R22
+     - At P = 11 the credit loop grows by 2(A - 57) + (I - 17), about 24
+       cycles, to about 214, so one VL with the default window of 128
+       carries 0.598 flits per cycle against the line's 0.625.
+     - Medium
+     - None needed at the chosen P = 16, where the loop and the single-VL
+       rate of S 5.3 stand. A P below 16 would need a larger INIT_WINDOW.
+     - Tile bench, +test=one_vl, at P = 16.
+   * - R23
+     - With the default window of 128 on four VLs and a PCS and channel
+       latency near the 430 cycles that the link hold allows, a port carries
+       about 0.49 flits per cycle, 78% of line rate. The default window
+       carries line rate only up to about 300 cycles each way.
+     - Medium
+     - The specification states the latency up to which the default window
+       carries line rate, apart from the hold's bound (S 5.3).
+     - Port and tile benches with link latency at zero and at the longest
+       round trip of S 5.3.
+   * - R24
+     - At P = 11 the decoder needs sofs 25 cycles apart and the line
+       delivers one every 25.6 ns, a margin of 0.6 cycle. A PCS whose
+       crossing into ``clk`` jitters by one cycle presents sofs 24 apart,
+       and the Chien groups of two codewords overlap.
+     - Medium
+     - P = 16 keeps I = 17 against 25.6 (S 12.2). The PCS must keep its sofs
+       at least I apart (I 3.2).
+     - The benches' peers never send sofs closer than I and check the
+       port's transmit sofs against I.
+   * - R25
+     - Below P = 16 the next codeword's slot 0 is checked at A + 1 and its
+       staged reads move to 40 + f(v). The replay pipeline model assumes slot
+       0 at A, so its proofs do not cover those timings.
+     - Medium
+     - The model covers the chosen P = 16, whose timing it assumes (S 15.5).
+     - Replay pipeline model (``make model``) at P = 16.
+   * - R26
+     - ``rx_line_gbps`` over a short window at P = 11 (20 codewords, first sof
+       to last acceptance) reads 100.7 Gb/s although the decoder runs at
+       108.8.
+     - Low
+     - At P = 16 the margin is 50% and the figure is the sum of 2,720 bits
+       per codeword over the elapsed time of the sustained workload (S 11).
+     - Port and tile benches, +test=workload (160.00 Gb/s).
+   * - R27
+     - The state of the framer's sof spacing after a core reset is not
+       given, and a PCS built to the old contract (``pcs_tx_valid`` always
+       1) would pull slot 0 while it is held.
+     - Low
+     - At P = 16 no spacing logic is built and ``pcs_tx_valid`` is 1 from
+       reset (S 7). The integration notes name the signal for P below 16.
+     - Port and tile benches at P = 16.

@@ -35,13 +35,16 @@ PORT_CTS_SETTINGS     := $(PORT_BACKEND_SETTINGS) \
 
 # Capacity held back on the lower layers, where pin access and the
 # rails' vias crowd. On global routes hold is repaired to 10 ps, since
-# extraction read it up to 9 ps below the estimate there.
+# extraction read it up to 9 ps below the estimate there. Detailed
+# routing may start with hold 5 ps short, which the ECO stage repairs on
+# extracted wires; the last reroute of global route can leave that much
+# on scan paths.
 PORT_ROUTE_SETTINGS   := $(PORT_BACKEND_SETTINGS) \
                          ROUTE_ADJUSTMENTS='M2 0.50 M3 0.30 M4 0.20 M5 0.10 M6 0.10' \
                          ROUTE_HOLD_MARGIN=10 \
                          ROUTE_REPAIR_ROUNDS=3 \
                          ROUTE_SETUP_LIMIT=15 \
-                         ROUTE_HOLD_LIMIT=2
+                         ROUTE_HOLD_LIMIT=5
 
 PORT_BACKEND_COMMON   := $(PORT_FLOW)/corners.tcl $(PORT_FLOW)/checks.tcl $(KIT_VIEWS)
 
