@@ -36,7 +36,9 @@
       "+test=starve",
       "+test=resets",
       "+test=decoder",
-      "+test=protocol"
+      "+test=protocol",
+      "+test=link_latency",
+      "+test=replay"
     ]
   },
   "spec": "doc/spec.rst",

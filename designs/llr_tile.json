@@ -51,7 +51,9 @@
       "+test=register_reset",
       "+test=reset_sweep",
       "+test=decoder",
-      "+test=protocol"
+      "+test=protocol",
+      "+test=link_latency",
+      "+test=replay"
     ]
   },
   "spec": "doc/spec.rst",

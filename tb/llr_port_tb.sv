@@ -163,10 +163,9 @@ module llr_port_tb;
     rst_n <= !in_reset_next;
     if (cycle == reset_from) begin
       reset_window = 1;
-      peer[0].port_reset(cycle);
+      peer[0].port_reset(cycle, reset_until + 1);
       peer[0].reset_tallies();
       // The decoder leaves reset one cycle after rst_n rises: no sof in the first cycle
-      peer[0].count_from  = reset_until + 1;
       peer[0].quiet_from  = reset_until;
       peer[0].quiet_until = reset_until + 1;
       xbar[0].core_reset();
@@ -261,7 +260,7 @@ module llr_port_tb;
 
   // Credits of a new session come from the pool, the window on every VL
   task automatic check_initial_credits();
-    wait_cycles(150);
+    wait_cycles(150 + link_latency);
     for (int v = 0; v < 4; v++)
       if (peer[0].credits_available(v) != init_window[0])
         report.error($sformatf("VL %0d: %0d credits advertised at the start of the session, window %0d",
@@ -300,7 +299,7 @@ module llr_port_tb;
   // Beats not taken: short bursts with an exact forced count, then long bursts
   task automatic run_stalls();
     for (int p = 0; p < PORTS; p++)
-      peer[p].interval = 17;
+      peer[p].interval = CODEWORD_INTERVAL;
     bring_up(active, 3000);
     set_traffic(active, 4'hF, 0, 0, 0);
     wait_cycles(200);
@@ -326,17 +325,22 @@ module llr_port_tb;
   // Core reset with 200 flits unacknowledged, then a restart from the peer
   task automatic run_resets();
     logic [31:0] value;
-    int unacknowledged;
-    longint start;
     port_write(0, 'h10, 100);
     init_window[0] = 100;
     port_read(0, 'h10, value);
     if (value !== 32'd100)
       report.error($sformatf("INIT_WINDOW reads %h after writing 100", value));
     check_port_registers(0);
-    peer[0].interval = 17;
+    peer[0].interval = CODEWORD_INTERVAL;
     bring_up(active, 3000);
     check_initial_credits();
+    reset_cases();
+  endtask
+
+  // Core reset with 200 flits unacknowledged, recovery, then a restart from the peer
+  task automatic reset_cases();
+    int unacknowledged;
+    longint start;
     set_traffic(active, 4'hF, 10, 2, 0);
     wait_cycles(500);
 
@@ -396,12 +400,31 @@ module llr_port_tb;
     wait_cycles(400);
   endtask
 
+  // Workload, failures and resets over the longest link
+  task automatic run_link_latency();
+    set_link_latency(LONG_LINK_LATENCY);
+    run_workload(1200, 0);
+    run_failures(6, 400);
+    bring_up(active, 3000);
+    resets_in_run = 1;
+    reset_cases();
+  endtask
+
+  // The R14 case, then the whole bank of one VL replayed
+  task automatic run_replay();
+    run_nak_next();
+    port_write(0, 'h10, 255);
+    init_window[0] = 255;
+    replay_capacity_case();
+  endtask
+
   // ---------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------
   initial begin
     string test;
     int seed;
+    int latency;
     seed = 1;
     test = "workload";
     void'($value$plusargs("test=%s", test));
@@ -415,6 +438,8 @@ module llr_port_tb;
     reset_until = 8;
     peer[0].count_from = reset_until + 1;
     xbar[0].settle_until = reset_until + RESET_SETTLE;
+    if ($value$plusargs("link_latency=%d", latency))
+      set_link_latency(latency);
     wait_cycles(12);
 
     case (test)
@@ -425,6 +450,8 @@ module llr_port_tb;
       "resets":   run_resets();
       "decoder":  run_decoder();
       "protocol": run_protocol();
+      "link_latency": run_link_latency();
+      "replay":   run_replay();
       default:    report.error($sformatf("unknown test %s", test));
     endcase
     finish_run();

@@ -12,12 +12,27 @@ localparam int LINK_INIT      = 0;
 localparam int LINK_INIT_DONE = 1;
 localparam int LINK_UP        = 2;
 
-// Receive path timing from the specification
-localparam int ACCEPT_OFFSET   = 57;
-localparam int RESTART_HOLD    = 300;
+// Code sizes
 localparam int SYMBOLS         = 272;
 localparam int INFO_SYMBOLS    = 257;
 localparam int PARITY_SYMBOLS  = 15;
+
+// Receive path timing from the specification, derived from CHIEN_POSITIONS
+`include "llr_params.vh"
+localparam int CHIEN_CYCLES      = (SYMBOLS + CHIEN_POSITIONS - 1) / CHIEN_POSITIONS;
+localparam int CODEWORD_INTERVAL = CHIEN_CYCLES > 17 ? CHIEN_CYCLES : 17;
+localparam int ACCEPT_OFFSET     = 40 + CHIEN_CYCLES;
+
+// Latency limits, in cycles
+localparam int FEC_LATENCY_LIMIT    = 44;
+localparam int REPLAY_LATENCY_LIMIT = 5;
+
+// Peer hold after its restart, before the link's own latency
+localparam int RESTART_HOLD = 300;
+
+// PCS and channel latency each way at the longest link round trip
+// supported at line rate on one VL
+localparam int LONG_LINK_LATENCY = 109;
 
 // ---------------------------------------------------------------
 // Error report shared by every model

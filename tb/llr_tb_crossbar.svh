@@ -35,6 +35,7 @@ class llr_crossbar_port;
   int           stall_gap;
   longint       last_stall_cycle;
   longint       last_long_stall_cycle;
+  longint       last_ready_low;
   int           dropped_beats;
   int           statuses_good;
   int           statuses_failed;
@@ -69,6 +70,7 @@ class llr_crossbar_port;
     stall_gap     = 0;
     last_stall_cycle      = -100000;
     last_long_stall_cycle = -100000;
+    last_ready_low        = -100000;
     dropped_beats     = 0;
     statuses_good     = 0;
     statuses_failed   = 0;
@@ -116,6 +118,7 @@ class llr_crossbar_port;
   // ---------------------------------------------------------------
   function llr_sent_codeword attribute(longint beat_cycle, int lane, logic [127:0] flit, output int slot);
     llr_sent_codeword source;
+    int latency;
     if (exact_timing) begin
       source = peer.find_by_timing(beat_cycle, flit_offset, slot);
       if (source == null) begin
@@ -133,10 +136,16 @@ class llr_crossbar_port;
     end
     else
       source = peer.find_by_content(beat_cycle, flit_offset, flit, slot);
-    if (source != null && slot == 0) begin
-      if (int'(beat_cycle - source.sof) > fec_latency_max)
-        fec_latency_max = int'(beat_cycle - source.sof);
+    // FEC latency of every codeword whose slot 0 is forwarded. At the tile a
+    // beat that the crossbar held back measures the stall, so it is left out.
+    if (source != null && slot == 0 && !(hold_on_stall && beat_cycle - last_ready_low < 64)) begin
+      latency = int'(beat_cycle - source.sof);
+      if (latency > fec_latency_max)
+        fec_latency_max = latency;
       fec_latency_count++;
+      if (latency > FEC_LATENCY_LIMIT)
+        report.fatal($sformatf("port %0d: FEC latency %0d cycles for the codeword sent at %0d, limit %0d",
+                               port, latency, source.sof, FEC_LATENCY_LIMIT));
     end
     return source;
   endfunction
@@ -293,6 +302,8 @@ class llr_crossbar_port;
         certain    = 1;
       end
     end
+    if (!ready)
+      last_ready_low = cycle;
     if (!ready && !certain) begin
       last_stall_cycle = cycle;
       if (stall_left > 2)

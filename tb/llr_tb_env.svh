@@ -21,6 +21,7 @@ bit               resets_in_run;
 bit               forced_exact;
 bit               counters_exact;
 int               run_seed;
+int               link_latency;
 
 // Egress offers, decided at each clock from the models
 bit [3:0]         egress_want  [PORTS];
@@ -54,6 +55,7 @@ initial begin
   active            = '1;
   counter_ports     = '1;
   egress_registered = 0;
+  link_latency      = 0;
   for (int p = 0; p < PORTS; p++) begin
     egress_want[p]  = 0;
     egress_start[p] = 0;
@@ -159,6 +161,13 @@ task automatic create_models(int seed);
   started = 1;
 endtask
 
+// PCS and channel latency each way; the channels must be empty
+task automatic set_link_latency(int cycles);
+  link_latency = cycles;
+  for (int p = 0; p < PORTS; p++)
+    peer[p].link_latency = cycles;
+endtask
+
 task automatic load_patterns();
   int count;
   int base;
@@ -236,10 +245,10 @@ task automatic wait_link_down(bit [PORTS-1:0] mask, int limit);
     for (int p = 0; p < PORTS; p++)
       if (mask[p] && peer[p].enable && peer[p].dut_control != LINK_INIT)
         all_down = 0;
-  end while (!all_down && cycle - start < limit);
+  end while (!all_down && cycle - start < limit + 2 * link_latency);
   for (int p = 0; p < PORTS; p++)
     if (mask[p] && peer[p].enable && peer[p].dut_control != LINK_INIT)
-      report.fatal($sformatf("port %0d: no INIT seen %0d cycles after the core reset", p, limit));
+      report.fatal($sformatf("port %0d: no INIT seen %0d cycles after the core reset", p, limit + 2 * link_latency));
 endtask
 
 // ---------------------------------------------------------------
@@ -290,6 +299,7 @@ task automatic drain(bit [PORTS-1:0] mask, int limit);
     peer[p].hold_new      = 1;
     peer[p].inject_enable = 0;
     peer[p].loss_percent  = 0;
+    peer[p].losses_due    = 0;
     peer[p].starve_mask   = 0;
     peer[p].ack_freeze    = 0;
     peer[p].pattern_queue.delete();
@@ -329,7 +339,7 @@ task automatic drain(bit [PORTS-1:0] mask, int limit);
   // Stop sending so that the counters hold still
   for (int p = 0; p < PORTS; p++)
     peer[p].enable = 0;
-  wait_cycles(100);
+  wait_cycles(100 + link_latency);
 endtask
 
 // ---------------------------------------------------------------
@@ -459,6 +469,28 @@ task automatic print_figures(bit [PORTS-1:0] mask);
   $display("FIGURE replay_latency_cycles %0d", replay);
 endtask
 
+// Largest latencies of the run so far, over every port
+function automatic void print_latencies(string label);
+  int fec;
+  int fec_count;
+  int replay;
+  int replay_count;
+  fec          = 0;
+  fec_count    = 0;
+  replay       = 0;
+  replay_count = 0;
+  for (int p = 0; p < PORTS; p++) begin
+    if (xbar[p].fec_latency_max > fec)
+      fec = xbar[p].fec_latency_max;
+    if (peer[p].replay_latency_max > replay)
+      replay = peer[p].replay_latency_max;
+    fec_count    += xbar[p].fec_latency_count;
+    replay_count += peer[p].replay_latency_count;
+  end
+  $display("latency %s: FEC at most %0d cycles over %0d codewords, replay at most %0d cycles over %0d NAKs, link latency %0d",
+           label, fec, fec_count, replay, replay_count, link_latency);
+endfunction
+
 // Codewords decoded from now for the given number of cycles
 task automatic measure_decoding(int cycles);
   for (int p = 0; p < PORTS; p++) begin
@@ -474,6 +506,7 @@ endtask
 // End of a run
 // ---------------------------------------------------------------
 task automatic finish_run();
+  print_latencies("of the run");
   if (report.errors == 0)
     $display("BENCH PASS");
   else begin
@@ -487,55 +520,76 @@ endtask
 // Runs shared by both benches
 // ---------------------------------------------------------------
 
-// Sustained workload: every port at the shortest codeword interval
-task automatic run_workload();
+// Sustained workload: every port at the shortest codeword interval, with
+// failures and losses mixed in so that replays run under load
+task automatic run_workload(int measure_cycles = 2400, bit figures = 1);
   int pulled_start [PORTS];
+  int replays_start [PORTS];
+  int failed_start [PORTS];
   real lowest;
   for (int p = 0; p < PORTS; p++) begin
-    peer[p].interval         = 17;
+    peer[p].interval         = CODEWORD_INTERVAL;
     peer[p].pull_idle_percent = 30;
     xbar[p].drain_percent    = 95;
   end
   bring_up(active, 3000);
   set_traffic(active, 4'hF, 15, 3, 5);
   wait_cycles(300);
+  for (int p = 0; p < PORTS; p++) begin
+    pulled_start[p]  = peer[p].flits_pulled;
+    replays_start[p] = peer[p].replay_latency_count;
+    failed_start[p]  = peer[p].tally_failed;
+    peer[p].schedule_failure(8 + 5 * p);
+    peer[p].losses_due = 1;
+  end
+  measure_decoding(measure_cycles);
   for (int p = 0; p < PORTS; p++)
-    pulled_start[p] = peer[p].flits_pulled;
-  measure_decoding(2400);
-  print_figures(active);
+    if (active[p]) begin
+      if (peer[p].tally_failed == failed_start[p])
+        report.error($sformatf("port %0d: no failed codeword in the measured workload", p));
+      if (peer[p].replay_latency_count == replays_start[p])
+        report.error($sformatf("port %0d: no replay measured in the workload at line rate", p));
+    end
+  if (figures)
+    print_figures(active);
 
   // Flits sent per cycle, the PCS pulling at line rate
   lowest = 1.0;
   for (int p = 0; p < PORTS; p++)
-    if (active[p] && real'(peer[p].flits_pulled - pulled_start[p]) / 2400.0 < lowest)
-      lowest = real'(peer[p].flits_pulled - pulled_start[p]) / 2400.0;
-  $display("FIGURE tx_flits_per_cycle %0.3f", lowest);
+    if (active[p] && real'(peer[p].flits_pulled - pulled_start[p]) / real'(measure_cycles) < lowest)
+      lowest = real'(peer[p].flits_pulled - pulled_start[p]) / real'(measure_cycles);
+  if (figures)
+    $display("FIGURE tx_flits_per_cycle %0.3f", lowest);
+  else
+    $display("tx flits per cycle %0.3f", lowest);
   drain(active, 4000);
   check_counters(active);
   check_pool(active);
+  print_latencies("of the workload");
 endtask
 
 // Uncorrectable codewords: the same VL continued, corrupted tags, a steady rate
-task automatic run_failures();
+task automatic run_failures(int repeats = 12, int phase_cycles = 800);
   for (int p = 0; p < PORTS; p++)
-    peer[p].interval = 17;
+    peer[p].interval = CODEWORD_INTERVAL;
   bring_up(active, 3000);
 
   // A failed codeword, then a good one continuing VLs 0 and 1 at the shortest interval
   set_traffic(active, 4'h3, 0, 0, 0);
   for (int p = 0; p < PORTS; p++)
-    for (int k = 0; k < 12; k++)
+    for (int k = 0; k < repeats; k++)
       peer[p].schedule_failure(4);
-  wait_cycles(12 * 5 * 17 + 100);
+  wait_cycles(repeats * 5 * CODEWORD_INTERVAL + 100);
 
   // Failed codewords with their tags corrupted
   set_traffic(active, 4'hF, 0, 12, 0);
   for (int p = 0; p < PORTS; p++)
     peer[p].corrupt_tags = 1;
-  wait_cycles(800);
+  wait_cycles(phase_cycles);
 
   // Failures at a set rate with correctable codewords and losses, intervals
-  // of 17 to 19 cycles, and the PCS pausing for up to six cycles at a time
+  // up to two cycles over the shortest, and the PCS pausing for up to six
+  // cycles at a time
   for (int p = 0; p < PORTS; p++) begin
     peer[p].corrupt_tags       = 0;
     peer[p].interval_jitter    = 2;
@@ -543,7 +597,7 @@ task automatic run_failures();
     peer[p].worst_pull         = 0;
   end
   set_traffic(active, 4'hF, 20, 8, 4);
-  wait_cycles(800);
+  wait_cycles(phase_cycles);
   for (int p = 0; p < PORTS; p++) begin
     peer[p].interval_jitter    = 0;
     peer[p].pull_pause_percent = 0;
@@ -553,6 +607,7 @@ task automatic run_failures();
   drain(active, 4000);
   check_counters(active);
   check_pool(active);
+  print_latencies("after the failures");
 endtask
 
 // One VL starved of credit in each direction while the others run
@@ -572,7 +627,7 @@ task automatic run_starve();
   int committed;
   longint start;
   for (int p = 0; p < PORTS; p++) begin
-    peer[p].interval          = 17;
+    peer[p].interval          = CODEWORD_INTERVAL;
     peer[p].pull_idle_percent = 0;
     peer[p].worst_pull        = 0;
     xbar[p].drain_percent     = 100;
@@ -632,7 +687,7 @@ task automatic run_starve();
                p, share, share_before[p], rate, rate_before[p]);
       if (share < 0.9 * share_before[p])
         report.error($sformatf("port %0d: with VL 2 starved the egress fills %0.3f of the slots, %0.3f earlier", p, share, share_before[p]));
-      if (rate < 0.9 * 16.0 / 17.0)
+      if (rate < 0.9 * 16.0 / CODEWORD_INTERVAL)
         report.error($sformatf("port %0d: with VL 2 starved VLs 0, 1, 3 bring %0.3f flits per cycle", p, rate));
       if (peer[p].measure_lanes_flits[2] - received_start[p] > granted_left[p])
         report.error($sformatf("port %0d: %0d flits on VL 2 with %0d credits left", p,
@@ -678,7 +733,7 @@ endtask
 task automatic run_protocol();
   // A flit offered as soon as the port goes UP reaches the peer
   for (int p = 0; p < PORTS; p++) begin
-    peer[p].interval      = 17;
+    peer[p].interval      = CODEWORD_INTERVAL;
     xbar[p].egress_mask   = 4'h1;
     xbar[p].egress_budget = 1;
   end
@@ -733,7 +788,7 @@ task automatic run_decoder();
   count = patterns_loaded;
   // One cycle over the shortest interval, so that no codeword is failed by rollback
   for (int p = 0; p < PORTS; p++)
-    peer[p].interval = 18;
+    peer[p].interval = CODEWORD_INTERVAL + 1;
   bring_up(active, 6000);
   set_traffic(active, 4'hF, 0, 0, 0);
   // Pattern k + p first on port p, so that every port sees every pattern
@@ -742,9 +797,181 @@ task automatic run_decoder();
       peer[p].schedule_pattern((k + p) % count);
     peer[p].schedule_field_errors(FIELD_ERROR_CODEWORDS);
   end
-  wait_cycles((2 * count + FIELD_ERROR_CODEWORDS) * 18 + 200);
+  wait_cycles((2 * count + FIELD_ERROR_CODEWORDS) * (CODEWORD_INTERVAL + 1) + 200);
   for (int p = 0; p < PORTS; p++)
-    peer[p].interval = 17;
+    peer[p].interval = CODEWORD_INTERVAL;
+  drain(active, 6000);
+  check_counters(active);
+  check_pool(active);
+endtask
+
+// Review row R14: an idle VL gets a repeated NAK naming its next number,
+// the named flit is pulled after the staging read, and uncorrectable
+// codewords come back to back with the NAK codewords
+task automatic run_nak_next();
+  int hits [PORTS];
+  int number [PORTS];
+  bit wrapped;
+  longint start;
+  longint pulled;
+  for (int p = 0; p < PORTS; p++) begin
+    peer[p].interval          = CODEWORD_INTERVAL;
+    peer[p].pull_idle_percent = 30;
+    hits[p]                   = 0;
+  end
+  bring_up(active, 3000);
+
+  // VL 2 goes round its bank once, so that every entry holds an older flit
+  set_traffic(active, 4'b0100, 0, 0, 0);
+  start = cycle;
+  do begin
+    wait_cycles(8);
+    wrapped = 1;
+    for (int p = 0; p < PORTS; p++)
+      if (active[p] && peer[p].dut_next_seq[2] < 260)
+        wrapped = 0;
+  end while (!wrapped && cycle - start < 2000);
+  if (!wrapped)
+    report.error("VL 2 did not send 260 flits");
+
+  // VL 2 falls idle and is acknowledged while the other VLs run
+  set_traffic(active, 4'hF, 0, 0, 0);
+  for (int p = 0; p < PORTS; p++)
+    xbar[p].egress_mask = 4'b1011;
+  wait_cycles(300 + 2 * link_latency);
+
+  for (int k = 0; k < 6; k++) begin
+    // The peer NAKs the number not yet sent in every codeword, and every
+    // third codeword is uncorrectable
+    for (int p = 0; p < PORTS; p++)
+      if (active[p]) begin
+        number[p]              = int'(peer[p].dut_next_seq[2]);
+        peer[p].nak_pending[2] = 1;
+        peer[p].nak_number[2]  = peer[p].expected[2];
+        if (peer[p].expected[2] != peer[p].dut_next_seq[2])
+          report.error($sformatf("port %0d: VL 2 not idle, %0d sent and %0d received", p,
+                                 peer[p].dut_next_seq[2], peer[p].expected[2]));
+        for (int c = 0; c < 3; c++)
+          peer[p].schedule_failure(2);
+      end
+    wait_cycles(4 * CODEWORD_INTERVAL + 7 * k);
+
+    // One flit of VL 2, taken under a NAK that names it
+    for (int p = 0; p < PORTS; p++) begin
+      xbar[p].egress_mask   = 4'b0100;
+      xbar[p].egress_budget = 0;
+    end
+    wait_cycles(2);
+    for (int p = 0; p < PORTS; p++)
+      xbar[p].egress_budget = 1;
+    wait_cycles(3 * CODEWORD_INTERVAL);
+    for (int p = 0; p < PORTS; p++) begin
+      xbar[p].egress_mask   = 4'b1011;
+      xbar[p].egress_budget = -1;
+    end
+    wait_cycles(300 + 2 * link_latency);
+
+    // The pull fell between the staging read and the acceptance of a good NAK codeword
+    for (int p = 0; p < PORTS; p++)
+      if (active[p]) begin
+        pulled = peer[p].new_pull_cycle[2][number[p]];
+        foreach (peer[p].history[i])
+          if (peer[p].history[i].nak_mask[2] && peer[p].history[i].nak_seq[2] == number[p] && !peer[p].history[i].must_fail()
+              && !peer[p].history[i].lost && pulled >= peer[p].history[i].sof + 39 && pulled < peer[p].history[i].sof + ACCEPT_OFFSET)
+            hits[p]++;
+      end
+  end
+  for (int p = 0; p < PORTS; p++)
+    if (active[p]) begin
+      $display("port %0d: %0d of 6 flits of VL 2 pulled under a NAK that named them, %0d replayed flits checked",
+               p, hits[p], peer[p].replays_checked);
+      if (hits[p] == 0)
+        report.error($sformatf("port %0d: no flit of VL 2 was pulled between a staging read and the acceptance that named it", p));
+    end
+  drain(active, 4000);
+  check_counters(active);
+  check_pool(active);
+endtask
+
+// Replay capacity: all 256 entries of VL 1's bank unacknowledged, then
+// replayed from the oldest
+task automatic replay_capacity_case();
+  int held [PORTS];
+  int replays_start [PORTS];
+  bit [8:0] oldest [PORTS];
+  bit full;
+  longint start;
+  for (int p = 0; p < PORTS; p++) begin
+    peer[p].interval          = CODEWORD_INTERVAL;
+    peer[p].pull_idle_percent = 0;
+    peer[p].worst_pull        = 0;
+    for (int v = 0; v < 4; v++)
+      peer[p].window[v] = 255;
+  end
+
+  // A new session at both ends takes up the windows
+  for (int p = 0; p < PORTS; p++)
+    if (active[p])
+      peer[p].restart(cycle);
+  bring_up(active, 3000);
+  set_traffic(active, 4'b0010, 0, 0, 0);
+  for (int p = 0; p < PORTS; p++) begin
+    peer[p].hold_new   = 1;
+    peer[p].ack_freeze = 1;
+  end
+
+  // The peer takes every flit and returns its credit, but acknowledges none
+  start = cycle;
+  do begin
+    wait_cycles(8);
+    full = 1;
+    for (int p = 0; p < PORTS; p++)
+      if (active[p]) begin
+        held[p] = int'(9'(peer[p].dut_next_seq[1] - peer[p].frozen_expected[1]));
+        if (held[p] < 256)
+          full = 0;
+      end
+  end while (!full && cycle - start < 1500);
+  wait_cycles(200);
+  for (int p = 0; p < PORTS; p++)
+    if (active[p]) begin
+      held[p] = int'(9'(peer[p].dut_next_seq[1] - peer[p].frozen_expected[1]));
+      $display("port %0d: %0d flits of VL 1 unacknowledged", p, held[p]);
+      if (held[p] != 256)
+        report.error($sformatf("port %0d: VL 1 holds %0d flits unacknowledged, the bank holds 256", p, held[p]));
+    end
+
+  // One NAK of the oldest; the whole bank is replayed
+  for (int p = 0; p < PORTS; p++)
+    if (active[p]) begin
+      oldest[p]              = peer[p].frozen_expected[1];
+      replays_start[p]       = peer[p].replays_lane[1];
+      peer[p].nak_pending[1] = 1;
+      peer[p].nak_number[1]  = oldest[p];
+    end
+  start = cycle;
+  do begin
+    wait_cycles(1);
+    full = 1;
+    for (int p = 0; p < PORTS; p++)
+      if (active[p] && peer[p].nak_pending[1]) begin
+        if (peer[p].last_sent != null && peer[p].last_sent.nak_mask[1])
+          peer[p].nak_pending[1] = 0;
+        else
+          full = 0;
+      end
+  end while (!full && cycle - start < 100);
+  wait_cycles(3 * 256 + 200 + 2 * link_latency);
+  for (int p = 0; p < PORTS; p++)
+    if (active[p]) begin
+      $display("port %0d: %0d flits of VL 1 replayed from %0d", p, peer[p].replays_lane[1] - replays_start[p], oldest[p]);
+      if (peer[p].replays_lane[1] - replays_start[p] != held[p] || held[p] == 0)
+        report.error($sformatf("port %0d: %0d flits of VL 1 replayed, %0d held", p, peer[p].replays_lane[1] - replays_start[p], held[p]));
+    end
+  for (int p = 0; p < PORTS; p++) begin
+    peer[p].ack_freeze = 0;
+    peer[p].worst_pull = 1;
+  end
   drain(active, 6000);
   check_counters(active);
   check_pool(active);

@@ -15,6 +15,7 @@ class llr_sent_codeword;
   bit               dropped;
   bit               resolved;
   bit               counted;
+  bit               lost;
   llr_sent_codeword previous;
   bit               slot_valid[16];
   int               slot_lane[16];
@@ -28,6 +29,7 @@ class llr_sent_codeword;
     dropped  = 0;
     resolved = 0;
     counted  = 0;
+    lost     = 0;
     previous = null;
     nak_mask = 0;
     for (int s = 0; s < 16; s++)
@@ -43,7 +45,7 @@ class llr_sent_codeword;
   function bit rollback_victim();
     if (previous == null)
       return 0;
-    return sof - previous.sof <= 17 && previous.failed_at_source();
+    return sof - previous.sof <= ACCEPT_OFFSET - 40 && previous.failed_at_source() && !previous.lost;
   endfunction
 
   function bit must_fail();
@@ -59,6 +61,18 @@ class llr_nak_watch;
   longint sof;
   bit [3:0] lanes;
   int       seq[4];
+endclass
+
+// ---------------------------------------------------------------
+// One cycle on the PCS and channel, either way
+// ---------------------------------------------------------------
+class llr_line_beat;
+  longint           arrival;
+  bit               valid;
+  bit               sof;
+  int               slot;
+  logic [159:0]     data;
+  llr_sent_codeword record;
 endclass
 
 // ---------------------------------------------------------------
@@ -86,9 +100,18 @@ class llr_link_peer;
   int       pattern_queue[$];
   bit       hold_new;
   int       new_budget;
+  longint   last_sof_sent;
+
+  // PCS and channel, cycles each way
+  int           link_latency;
+  llr_line_beat downlink[$];
+  llr_line_beat uplink[$];
+  int           suppress_left;
+  longint       ignore_until;
 
   // Codewords from the port
   int       loss_percent;
+  int       losses_due;
   bit       ack_freeze;
   bit [3:0] starve_mask;
   int       starve_grace[4];
@@ -112,6 +135,7 @@ class llr_link_peer;
   longint   hold_until;
   int       sessions;
   int       dut_control;
+  int       pulled_control;
   longint   up_cycle;
 
   // Transmit side toward the port
@@ -153,16 +177,21 @@ class llr_link_peer;
   int       rx_skip_limit[4];
   int       rx_index_of_seq[4][512];
   logic [159:0] rx_frame[17];
+  logic [159:0] far_frame[17];
   int       rx_slot;
   bit       rx_synchronized;
 
   // Pull model and transmit observation
   bit       ready_driven;
   bit       last_idle;
+  longint   long_pause_at;
   int       shown_slot;
   longint   pull_targets[$];
   bit [8:0] dut_next_seq[4];
   longint   new_pull_cycle[4][512];
+  logic [127:0] sent_flit[4][512];
+  bit       sent_known[4][512];
+  longint   last_sof_pulled;
   llr_nak_watch watches[$];
 
   // Replay order: staged first flits by VL, then the rest of each VL
@@ -200,8 +229,11 @@ class llr_link_peer;
   int       replays_seen;
   int       replay_latency_max;
   int       replay_latency_count;
+  int       replays_checked;
+  int       replays_lane[4];
   int       measure_lanes_flits[4];
   longint   count_from;
+  longint   reset_start;
   longint   measure_from;
   longint   measure_to;
   longint   measure_first;
@@ -228,8 +260,13 @@ class llr_link_peer;
     inject_enable         = 0;
     hold_new              = 0;
     new_budget            = -1;
+    last_sof_sent         = -1000;
+    link_latency          = 0;
+    suppress_left         = 0;
+    ignore_until          = 0;
 
     loss_percent       = 0;
+    losses_due         = 0;
     ack_freeze         = 0;
     starve_mask        = 0;
     return_delay       = 8;
@@ -249,6 +286,7 @@ class llr_link_peer;
     hold_until     = 0;
     sessions       = 0;
     dut_control    = LINK_INIT;
+    pulled_control = LINK_INIT;
     up_cycle       = 0;
     model_state    = -1;
     model_previous = -1;
@@ -271,7 +309,9 @@ class llr_link_peer;
     rx_synchronized = 0;
     ready_driven    = 0;
     last_idle       = 0;
+    long_pause_at   = -1000;
     shown_slot      = 0;
+    last_sof_pulled = -1000;
 
     codewords_sent       = 0;
     codewords_received   = 0;
@@ -290,14 +330,18 @@ class llr_link_peer;
     replays_seen         = 0;
     replay_latency_max   = 0;
     replay_latency_count = 0;
+    replays_checked      = 0;
     count_from           = 0;
+    reset_start          = -1000;
     measure_from         = 0;
     measure_to           = 0;
     measure_first        = 0;
     measure_last         = 0;
     measure_count        = 0;
-    for (int v = 0; v < 4; v++)
+    for (int v = 0; v < 4; v++) begin
       measure_lanes_flits[v] = 0;
+      replays_lane[v]        = 0;
+    end
   endfunction
 
   // ---------------------------------------------------------------
@@ -333,8 +377,10 @@ class llr_link_peer;
       staged_pulled_at[v] = -1000;
       replay_known[v]     = 0;
       replay_on[v]        = 0;
-      for (int s = 0; s < 512; s++)
+      for (int s = 0; s < 512; s++) begin
         new_pull_cycle[v][s] = -1000;
+        sent_known[v][s]     = 0;
+      end
     end
     watches.delete();
     pull_targets.delete();
@@ -383,7 +429,7 @@ class llr_link_peer;
     clear_session();
     state      = LINK_INIT;
     up_cycle   = 0;
-    hold_until = cycle + RESTART_HOLD;
+    hold_until = cycle + RESTART_HOLD + 2 * link_latency;
   endfunction
 
   function void reset_tallies();
@@ -396,7 +442,7 @@ class llr_link_peer;
   endfunction
 
   // The port was reset: its flits in flight and its session are gone
-  function void port_reset(longint cycle);
+  function void port_reset(longint cycle, longint counted_from);
     last_sent       = null;
     rx_synchronized = 0;
     rx_slot         = 0;
@@ -408,9 +454,17 @@ class llr_link_peer;
     end
     watches.delete();
     pull_targets.delete();
-    foreach (history[i])
-      if (history[i].sof > cycle - 80)
+    last_sof_pulled = -1000;
+    // Codewords that reach the port in its reset hold start no replay
+    ignore_until = cycle + 1100;
+    reset_start  = cycle;
+    count_from   = counted_from;
+    foreach (history[i]) begin
+      if (history[i].sof > cycle - 80 && history[i].sof < count_from)
         history[i].counted = 0;
+      if (history[i].sof > cycle && history[i].sof < count_from)
+        history[i].lost = 1;
+    end
   endfunction
 
   function int credits_available(int v);
@@ -474,10 +528,11 @@ class llr_link_peer;
     int pattern;
 
     record          = new();
-    record.sof      = cycle;
+    record.sof      = cycle + link_latency;
     record.control  = state;
     record.previous = last_sent;
-    record.counted  = cycle >= count_from;
+    record.counted  = record.sof >= count_from;
+    record.lost     = record.sof > reset_start && record.sof < count_from;
 
     for (int s = 0; s < 16; s++) begin
       tag  = 0;
@@ -584,7 +639,7 @@ class llr_link_peer;
 
     // Worst pull pattern around the acceptance of an expected NAK
     if (record.nak_mask != 0 && record.outcome != OUTCOME_FAILED)
-      pull_targets.push_back(cycle + ACCEPT_OFFSET);
+      pull_targets.push_back(record.sof + ACCEPT_OFFSET);
 
     if (crossbar != null && crossbar.trace)
       $display("trace port %0d cycle %0d: sof, control %0d, outcome %0d, first VL %0d index %0d seq %0d, nak mask %b",
@@ -600,7 +655,7 @@ class llr_link_peer;
   function llr_sent_codeword find_by_timing(longint flit_cycle, int offset, output int slot);
     for (int i = history.size() - 1; i >= 0; i--) begin
       slot = int'(flit_cycle - history[i].sof) - offset;
-      if (slot >= 0 && slot < 16)
+      if (slot >= 0 && slot < 16 && !history[i].lost)
         return history[i];
       if (flit_cycle - history[i].sof > offset + 40)
         break;
@@ -742,24 +797,13 @@ class llr_link_peer;
   endfunction
 
   // ---------------------------------------------------------------
-  // A codeword from the port, complete
+  // A codeword from the port as pulled at the port
   // ---------------------------------------------------------------
-  function void process_received(longint cycle);
+  function void check_pulled_codeword(longint cycle);
     int control;
-    int previous_state;
     logic [31:0] tag;
-    logic [127:0] flit;
-    int lane;
-    bit [8:0] seq;
-    bit [8:0] behind;
-    bit [8:0] number;
-    bit [8:0] span;
-    bit [8:0] offset;
-    bit [7:0] credit_step;
-    int index;
     bit has_nak;
 
-    codewords_received++;
     control = int'(rx_frame[16][1:0]);
     if (rx_frame[16][9:2] != 0)
       report.error($sformatf("port %0d sent a control symbol with nonzero bits %h", port, rx_frame[16][9:0]));
@@ -776,28 +820,54 @@ class llr_link_peer;
       if (tag[23])
         has_nak = 1;
       // Flits may precede a fall from UP to INIT_DONE within one codeword
-      if (tag[11] && (control == LINK_INIT || (control == LINK_INIT_DONE && dut_control != LINK_UP)))
+      if (tag[11] && (control == LINK_INIT || (control == LINK_INIT_DONE && pulled_control != LINK_UP)))
         report.error($sformatf("port %0d sent a flit in link state %0d", port, control));
       if (tag[22:21] != 2'(s % 4))
         report.error($sformatf("port %0d slot %0d acknowledges VL %0d", port, s, tag[22:21]));
       if (tag[23] && s >= 4)
         report.error($sformatf("port %0d sent a NAK in slot %0d", port, s));
     end
-    dut_control = control;
+    pulled_control = control;
     check_link_state(cycle, control);
     if (has_nak)
       dut_nak_codewords++;
+    if (crossbar.trace && has_nak)
+      $display("trace port %0d cycle %0d: pulled NAK slots %b%b%b%b", port, cycle, rx_frame[3][151], rx_frame[2][151], rx_frame[1][151], rx_frame[0][151]);
+  endfunction
+
+  // ---------------------------------------------------------------
+  // A codeword from the port, complete at this end
+  // ---------------------------------------------------------------
+  function void process_received(longint cycle);
+    int control;
+    int previous_state;
+    logic [31:0] tag;
+    logic [127:0] flit;
+    int lane;
+    bit [8:0] seq;
+    bit [8:0] behind;
+    bit [8:0] number;
+    bit [8:0] span;
+    bit [8:0] offset;
+    bit [7:0] credit_step;
+    int index;
+
+    codewords_received++;
+    control = int'(far_frame[16][1:0]);
+    if (control == 3)
+      control = LINK_INIT;
+    dut_control = control;
     if (crossbar.trace)
       $display("trace port %0d cycle %0d: received codeword, control %0d, peer state %0d", port, cycle, control, state);
-    if (crossbar.trace && has_nak)
-      $display("trace port %0d cycle %0d: received NAK slots %b%b%b%b", port, cycle, rx_frame[3][151], rx_frame[2][151], rx_frame[1][151], rx_frame[0][151]);
 
     // Held after a restart
     if (cycle < hold_until)
       return;
 
     // Codeword lost between the port and this peer
-    if (state == LINK_UP && loss_percent > 0 && cycle > up_cycle + 200 && random.percent(loss_percent)) begin
+    if (state == LINK_UP && cycle > up_cycle + 200 && (losses_due > 0 || (loss_percent > 0 && random.percent(loss_percent)))) begin
+      if (losses_due > 0)
+        losses_due--;
       codewords_lost++;
       if (crossbar.trace)
         $display("trace port %0d cycle %0d: codeword from the port lost", port, cycle);
@@ -836,8 +906,8 @@ class llr_link_peer;
 
     // Flits
     for (int s = 0; s < 16; s++) begin
-      tag  = rx_frame[s][159:128];
-      flit = rx_frame[s][127:0];
+      tag  = far_frame[s][159:128];
+      flit = far_frame[s][127:0];
       if (!tag[11])
         continue;
       lane   = int'(tag[10:9]);
@@ -868,7 +938,7 @@ class llr_link_peer;
           credit_due[lane].push_back(cycle + random.below(return_delay + 1));
         end
       end
-      else if (behind != 0 && behind < 256) begin
+      else if (behind != 0 && behind <= 256) begin
         duplicates_received++;
         if (int'(behind) > received_session[lane])
           report.error($sformatf("port %0d VL %0d seq %0d: a flit behind the expected %0d that this session never had",
@@ -884,7 +954,7 @@ class llr_link_peer;
 
     // Acknowledges and credits for the flits this peer sent
     for (int s = 0; s < 16; s++) begin
-      tag    = rx_frame[s][159:128];
+      tag    = far_frame[s][159:128];
       lane   = s % 4;
       number = tag[20:12];
       span   = next_seq[lane] - ack_ptr[lane];
@@ -992,16 +1062,20 @@ class llr_link_peer;
     int lane;
     bit [8:0] seq;
     llr_nak_watch watch;
+    llr_line_beat beat;
     int slot_next;
     bit unclear;
+    bit in_session;
 
     pulled_cycle = cycle - 1;
+    in_session   = state == LINK_UP && dut_control == LINK_UP && pulled_cycle > up_cycle + 100 + 2 * link_latency;
 
-    // Receive side: the slot pulled in the cycle that ended
+    // Port side: the slot pulled in the cycle that ended
     if (in_reset) begin
       rx_synchronized = 0;
       rx_slot         = 0;
       slot_next       = 0;
+      last_sof_pulled = -1000;
     end
     else begin
       if (!tx_valid && rx_synchronized)
@@ -1015,10 +1089,16 @@ class llr_link_peer;
       if (tx_valid && ready_driven && rx_synchronized) begin
         rx_frame[slot] = tx_data;
         slot_next      = (slot + 1) % 17;
+        if (slot == 0) begin
+          if (pulled_cycle - last_sof_pulled < CODEWORD_INTERVAL)
+            report.fatal($sformatf("port %0d: sof pulled %0d cycles after the previous one, %0d at least",
+                                   port, pulled_cycle - last_sof_pulled, CODEWORD_INTERVAL));
+          last_sof_pulled = pulled_cycle;
+        end
         if (slot < 16) begin
           tag = tx_data[159:128];
           flit_slots_pulled++;
-          if (watch_enable && state == LINK_UP && dut_control == LINK_UP && pulled_cycle > up_cycle + 100)
+          if (watch_enable && in_session)
             check_replay_order(pulled_cycle, tag);
           else
             for (int v = 0; v < 4; v++) begin
@@ -1036,16 +1116,39 @@ class llr_link_peer;
             if (seq == dut_next_seq[lane]) begin
               dut_next_seq[lane]        = dut_next_seq[lane] + 1;
               new_pull_cycle[lane][seq] = pulled_cycle;
+              sent_flit[lane][seq]      = tx_data[127:0];
+              sent_known[lane][seq]     = 1;
             end
             else begin
               replays_seen++;
+              replays_lane[lane]++;
+
+              // Every replayed flit is the one first sent under its number
+              if (in_session) begin
+                replays_checked++;
+                if (!sent_known[lane][seq])
+                  report.error($sformatf("port %0d VL %0d seq %0d: replayed at %0d, never sent in this session",
+                                         port, lane, seq, pulled_cycle));
+                else if (tx_data[127:0] != sent_flit[lane][seq])
+                  report.error($sformatf("port %0d VL %0d seq %0d: replayed at %0d as %h, first sent as %h",
+                                         port, lane, seq, pulled_cycle, tx_data[127:0], sent_flit[lane][seq]));
+              end
+
               for (int i = 0; i < watches.size(); i++)
                 if (watches[i].lanes[lane] && watches[i].seq[lane] == int'(seq) && watches[i].accept_cycle < pulled_cycle) begin
                   if (crossbar.trace)
                     $display("trace port %0d cycle %0d: replay latency %0d for the codeword sent at %0d", port, pulled_cycle,
                              pulled_cycle - watches[i].accept_cycle, watches[i].sof);
+                  // The limit assumes at most one idle cycle between pulls
+                  if (long_pause_at >= watches[i].accept_cycle - 2) begin
+                    watches.delete(i);
+                    break;
+                  end
                   if (int'(pulled_cycle - watches[i].accept_cycle) > replay_latency_max)
                     replay_latency_max = int'(pulled_cycle - watches[i].accept_cycle);
+                  if (pulled_cycle - watches[i].accept_cycle > REPLAY_LATENCY_LIMIT)
+                    report.fatal($sformatf("port %0d: replay latency %0d cycles for the NAK of the codeword sent at %0d, limit %0d",
+                                           port, pulled_cycle - watches[i].accept_cycle, watches[i].sof, REPLAY_LATENCY_LIMIT));
                   replay_latency_count++;
                   watches.delete(i);
                   break;
@@ -1054,16 +1157,31 @@ class llr_link_peer;
           end
         end
         else
-          process_received(pulled_cycle);
+          check_pulled_codeword(pulled_cycle);
+
+        // Over the PCS and channel to this end
+        beat         = new();
+        beat.arrival = pulled_cycle + link_latency;
+        beat.slot    = slot;
+        beat.data    = tx_data;
+        uplink.push_back(beat);
       end
     end
     shown_slot = slot_next;
+
+    // This end receives what the channel delivers
+    while (uplink.size() > 0 && uplink[0].arrival <= pulled_cycle) begin
+      beat = uplink.pop_front();
+      far_frame[beat.slot] = beat.data;
+      if (beat.slot == 16)
+        process_received(beat.arrival);
+    end
 
     // A staging read of a later codeword drops a waiting staged flit of
     // another number; a failed codeword's tag is not known
     foreach (history[i])
       for (int v = 0; v < 4; v++)
-        if (history[i].sof + 40 + v == pulled_cycle && staged_due[v] && staged_accept[v] < pulled_cycle
+        if (history[i].sof + 40 + v == pulled_cycle && staged_due[v] && staged_accept[v] < pulled_cycle && !history[i].lost
             && (history[i].outcome == OUTCOME_FAILED || (history[i].nak_mask[v] && 9'(history[i].nak_seq[v]) != staged_seq[v]))) begin
           staged_due[v]   = 0;
           staged_maybe[v] = 1;
@@ -1071,7 +1189,7 @@ class llr_link_peer;
 
     // Acceptance of codewords sent: expected counters, NAK watches
     foreach (history[i])
-      if (history[i].sof + ACCEPT_OFFSET == pulled_cycle && !in_reset) begin
+      if (history[i].sof + ACCEPT_OFFSET == pulled_cycle && !in_reset && !history[i].lost) begin
         // Codewords decoded in the measured window
         if (pulled_cycle >= measure_from && pulled_cycle < measure_to) begin
           if (measure_count == 0)
@@ -1092,7 +1210,8 @@ class llr_link_peer;
         end
         if (history[i].nak_mask != 0 && !history[i].must_fail() && history[i].control == LINK_UP)
           naks_sent_good += $countones(history[i].nak_mask);
-        if (history[i].nak_mask != 0 && !history[i].must_fail() && state == LINK_UP && watch_enable) begin
+        if (history[i].nak_mask != 0 && !history[i].must_fail() && state == LINK_UP && watch_enable
+            && history[i].sof >= ignore_until) begin
           watch              = new();
           watch.accept_cycle = pulled_cycle;
           watch.sof          = history[i].sof;
@@ -1160,25 +1279,56 @@ class llr_link_peer;
 
     // Pull for the cycle that starts
     tx_ready     = pull_decision(cycle, shown_slot);
+    if (!tx_ready && last_idle)
+      long_pause_at = cycle;
     last_idle    = !tx_ready;
     ready_driven = tx_ready;
 
     // Codeword toward the port
+    beat         = new();
+    beat.arrival = cycle + link_latency;
+    beat.valid   = 0;
+    beat.sof     = 0;
+    beat.data    = 0;
+    if (frame_slot >= 0) begin
+      beat.valid = 1;
+      beat.data  = frame[frame_slot];
+      frame_slot = frame_slot == 16 ? -1 : frame_slot + 1;
+    end
+    else if (enable && cycle >= next_sof && !(beat.arrival >= quiet_from && beat.arrival < quiet_until)) begin
+      build_codeword(cycle);
+      if (cycle - last_sof_sent < CODEWORD_INTERVAL)
+        report.fatal($sformatf("bench peer %0d sent a sof %0d cycles after the previous one", port, cycle - last_sof_sent));
+      last_sof_sent = cycle;
+      beat.valid    = 1;
+      beat.sof      = 1;
+      beat.data     = frame[0];
+      beat.record   = last_sent;
+      frame_slot    = 1;
+      next_sof      = cycle + interval + random.below(interval_jitter + 1);
+    end
+    downlink.push_back(beat);
+
+    // The PCS and channel deliver it; a codeword that would start in the
+    // first cycles after a core reset is lost there
+    beat     = downlink[0];
     rx_valid = 0;
     rx_sof   = 0;
     rx_data  = 0;
-    if (frame_slot >= 0) begin
-      rx_valid   = 1;
-      rx_data    = frame[frame_slot];
-      frame_slot = frame_slot == 16 ? -1 : frame_slot + 1;
-    end
-    else if (enable && cycle >= next_sof && !(cycle >= quiet_from && cycle < quiet_until)) begin
-      build_codeword(cycle);
-      rx_valid   = 1;
-      rx_sof     = 1;
-      rx_data    = frame[0];
-      frame_slot = 1;
-      next_sof   = cycle + interval + random.below(interval_jitter + 1);
+    if (beat.arrival <= cycle) begin
+      void'(downlink.pop_front());
+      if (beat.sof && cycle >= quiet_from && cycle < quiet_until) begin
+        suppress_left       = 17;
+        beat.record.lost    = 1;
+        beat.record.counted = 0;
+      end
+      if (suppress_left > 0)
+        suppress_left--;
+      else begin
+        rx_valid = beat.valid;
+        rx_sof   = beat.sof;
+        rx_data  = beat.data;
+      end
     end
   endfunction
 endclass

@@ -210,9 +210,8 @@ module llr_tile_tb;
     if (cycle == core_from) begin
       reset_window = 1;
       for (int p = 0; p < PORTS; p++) begin
-        peer[p].port_reset(cycle);
+        peer[p].port_reset(cycle, core_until + RESET_SETTLE);
         peer[p].reset_tallies();
-        peer[p].count_from   = core_until + RESET_SETTLE;
         peer[p].quiet_from   = core_until;
         peer[p].quiet_until  = core_until + RESET_SETTLE;
         xbar[p].core_reset();
@@ -380,7 +379,7 @@ module llr_tile_tb;
 
   // Credits of a new session come from the pool, the window on every VL
   task automatic check_initial_credits(bit [PORTS-1:0] mask);
-    wait_cycles(200);
+    wait_cycles(200 + link_latency);
     for (int p = 0; p < PORTS; p++)
       if (mask[p])
         for (int v = 0; v < 4; v++)
@@ -416,7 +415,7 @@ module llr_tile_tb;
     // Ports 4 and 5 hold a status in the slice's second entry with no
     // beat of the partition behind it, so nothing is dropped there
     for (int p = 0; p < PORTS; p++) begin
-      peer[p].interval      = p == 4 || p == 5 ? 24 : 17;
+      peer[p].interval      = p == 4 || p == 5 ? CODEWORD_INTERVAL + 7 : CODEWORD_INTERVAL;
       peer[p].watch_enable  = 0;
       xbar[p].exact_timing  = 0;
     end
@@ -483,7 +482,7 @@ module llr_tile_tb;
       check_scratch_everywhere();
     join_none
     for (int p = 0; p < PORTS; p++) begin
-      peer[p].interval          = 17;
+      peer[p].interval          = CODEWORD_INTERVAL;
       peer[p].pull_idle_percent = 30;
       xbar[p].drain_percent     = 100;
     end
@@ -510,11 +509,6 @@ module llr_tile_tb;
 
   // Core reset with 200 flits unacknowledged, registers in the first cycle after it
   task automatic run_core_reset();
-    logic [31:0] value;
-    llr_reg_request pending;
-    llr_reg_request first;
-    int unacknowledged;
-    longint start;
 
     // Pool and windows set before the links start
     for (int v = 0; v < 4; v++) begin
@@ -528,6 +522,16 @@ module llr_tile_tb;
     active = 8'b0111_1111;
     bring_up(active, 3000);
     check_initial_credits(active);
+    core_reset_cases();
+  endtask
+
+  // Core reset with 200 flits unacknowledged, recovery, then a peer restart
+  task automatic core_reset_cases();
+    logic [31:0] value;
+    llr_reg_request pending;
+    llr_reg_request first;
+    int unacknowledged;
+    longint start;
     set_traffic(active, 4'hF, 10, 2, 0);
     wait_cycles(400);
 
@@ -772,12 +776,38 @@ module llr_tile_tb;
     protocol_blocked_port();
   endtask
 
+  // Workload, failures and resets over the longest link
+  task automatic run_link_latency();
+    set_link_latency(LONG_LINK_LATENCY);
+    run_workload(1200, 0);
+    run_failures(4, 300);
+    bring_up(active, 3000);
+    resets_in_run = 1;
+    core_reset_cases();
+  endtask
+
+  // The R14 case, then the whole bank of one VL replayed. The pool grows
+  // so that every port can take a window of 255 on every VL.
+  task automatic run_replay();
+    run_nak_next();
+    for (int v = 0; v < 4; v++) begin
+      reg_write_word('h004 + v, 2047);
+      pool_cap[v] = 2047;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      port_write(p, 'h10, 255);
+      init_window[p] = 255;
+    end
+    replay_capacity_case();
+  endtask
+
   // ---------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------
   initial begin
     string test;
     int seed;
+    int latency;
     logic [31:0] value;
     seed = 1;
     test = "workload";
@@ -795,6 +825,8 @@ module llr_tile_tb;
       peer[p].count_from   = core_until + RESET_SETTLE;
       xbar[p].settle_until = core_until + RESET_SETTLE;
     end
+    if ($value$plusargs("link_latency=%d", latency))
+      set_link_latency(latency);
     wait_cycles(30);
     reset_window = 0;
     reg_read('h000, value);
@@ -812,6 +844,8 @@ module llr_tile_tb;
       "reset_sweep":    run_reset_sweep();
       "decoder":        run_decoder();
       "protocol":       run_protocol();
+      "link_latency":   run_link_latency();
+      "replay":         run_replay();
       default:          report.error($sformatf("unknown test %s", test));
     endcase
     finish_run();
