@@ -349,6 +349,13 @@ the default window is enough. The replay store holds 256 flits per VL, the
 whole sequence window, so a flit stays in its bank until it is acknowledged.
 The default pool capacity of 1024 per VL equals eight initial windows.
 
+The window also bounds the PCS and channel latency at which one VL still
+keeps line rate. The largest window of 255 credits, one less than the 256
+flits of a replay bank, covers a loop of 255 / 0.625 = 408 cycles. The loop
+takes about 190 cycles in the RTL, so the PCS and the channel may add at most
+218 cycles over the round trip, that is 109 cycles each way, and the benches
+run their long-link cases at that latency.
+
 6  Receive rules
 ================
 
