@@ -166,8 +166,10 @@ specification, section 15. Bench runs are named by their plusarg.
      - The staging read also keeps next_seq, and a NAK that names it is
        ignored (S 7.3).
      - Replay pipeline model, P6, and link protocol model, C1. Port and tile
-       benches, +test=workload, check every replayed flit against the data
-       first sent under its number.
+       benches, +test=replay (an idle VL NAKed at its next number in every
+       codeword, the named flit pulled between the staging read and
+       acceptance, uncorrectable codewords back to back). Every run checks
+       each replayed flit against the data first sent under its number.
    * - R15
      - S14 is never used, so a pattern of eight symbol errors can give a
        degree-7 locator with seven roots and be miscorrected into a wrong
