@@ -696,8 +696,8 @@ Figure                     Partition   Tile        Limit
 =========================  ==========  ==========  =====================
 ``rx_line_gbps``           160.00      160.00      at least 106.25
 ``fec_latency_cycles``     41          42          at most 44
-``replay_latency_cycles``  2           2           at most 5
-``tx_flits_per_cycle``     0.655       0.560       none
+``replay_latency_cycles``  2           3           at most 5
+``tx_flits_per_cycle``     0.593       0.553       none
 =========================  ==========  ==========  =====================
 
 The partition's FEC latency is one cycle shorter because the ingress slice of
