@@ -52,7 +52,9 @@
       "+test=register_reset",
       "+test=reset_sweep",
       "+test=decoder",
-      "+test=protocol"
+      "+test=protocol",
+      "+test=link_latency",
+      "+test=replay"
     ]
   },
   "spec": "doc/spec.rst",

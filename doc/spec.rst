@@ -390,6 +390,13 @@ the default window is enough. The replay store holds 256 flits per VL, the
 whole sequence window, so a flit stays in its bank until it is acknowledged.
 The default pool capacity of 1024 per VL equals eight initial windows.
 
+The window also bounds the PCS and channel latency at which one VL still
+keeps line rate. The largest window of 255 credits, one less than the 256
+flits of a replay bank, covers a loop of 255 / 0.625 = 408 cycles. The loop
+takes about 190 cycles in the RTL, so the PCS and the channel may add at most
+218 cycles over the round trip, that is 109 cycles each way, and the benches
+run their long-link cases at that latency.
+
 6  Receive rules
 ================
 
@@ -773,8 +780,8 @@ Figure                     Partition   Tile        Limit
 =========================  ==========  ==========  =====================
 ``rx_line_gbps``           160.00      160.00      at least 106.25
 ``fec_latency_cycles``     41          42          at most 44
-``replay_latency_cycles``  2           2           at most 5
-``tx_flits_per_cycle``     0.655       0.560       none
+``replay_latency_cycles``  2           3           at most 5
+``tx_flits_per_cycle``     0.593       0.553       none
 =========================  ==========  ==========  =====================
 
 The partition's FEC latency is one cycle shorter because the ingress slice of
