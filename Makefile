@@ -199,6 +199,15 @@ doc/figures/$(1)_ir_%.png: build/signoff/$(1)/ir/%.voltage.csv scripts/heat_map.
 endef
 $(foreach level,$(LEVELS),$(eval $(call ir_map_rule,$(level))))
 
+# Pin tables of the tile for the integration notes, from the routed DEF
+PIN_LAYOUT ?= 002d
+
+.PHONY: pin-tables
+pin-tables: build/llr_tile/final.def scripts/pin_map.py
+	$(PYTHON) scripts/pin_map.py --def $< --layout $(PIN_LAYOUT) \
+	    --groups doc/tables/llr_tile_pin_groups.rst --supply doc/tables/llr_tile_supply_pins.rst \
+	    --list doc/tables/llr_tile_pins.csv
+
 # ===============================================================
 # Macros of the routed levels
 # ===============================================================
