@@ -75,6 +75,28 @@ function-llr_port function-llr_tile: function-%:
 	    --out build/signoff/$*.function
 
 # ===============================================================
+# Long-link failures at the tile
+# ===============================================================
+# The tile bench's failures run, whole, at the longest PCS and channel
+# latency of one VL at line rate. It fails while a replay restarted in
+# the cycle in which the replay reader picks its VL sends one flit twice
+# (signoff/pending).
+LONG_LINK       := build/long_link
+LONG_LINK_FILES  = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/llr_tile.json"))["files"]))')
+
+.PHONY: bench-long-link-failures
+bench-long-link-failures:
+	rm -rf $(LONG_LINK)
+	mkdir -p $(LONG_LINK)
+	verilator --binary --timing --timescale 1ns/1ps --threads 1 -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module llr_tile_tb --Mdir $(LONG_LINK)/obj -o llr_tile_tb +incdir+rtl +incdir+tb \
+	    models/fakeram_256x64.v models/fakeregfile_64x64.v models/ICGx1_ASAP7_75t_R.v \
+	    $(LONG_LINK_FILES) tb/llr_tile_tb.sv > $(LONG_LINK)/build.log 2>&1 || { tail -n 20 $(LONG_LINK)/build.log; exit 1; }
+	$(LONG_LINK)/obj/llr_tile_tb +test=failures +link_latency=109 +period_ns=1 > $(LONG_LINK)/bench.log 2>&1; \
+	    status=$$?; grep -E 'ERROR|FIGURE|BENCH' $(LONG_LINK)/bench.log | head -n 10; \
+	    test $$status -eq 0 && grep -q '^BENCH PASS' $(LONG_LINK)/bench.log && ! grep -q 'BENCH FAIL' $(LONG_LINK)/bench.log
+
+# ===============================================================
 # Early constraint checks
 # ===============================================================
 .PHONY: early-llr_port early-llr_tile
@@ -109,21 +131,25 @@ TARGET_LEFS    := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
 TARGET_DEF_llr_port ?= build/llr_port/final.def
 TARGET_DEF_llr_tile ?= build/llr_tile/final.def
 TARGET_PORT_LEF     ?= build/llr_port/llr_port.lef
+# Both latencies of the sustained workload and the failures run, at RTL
+# and on the final netlists, from the bench and gate-level logs
+TARGET_RUNS_llr_port ?= build/signoff/llr_port
+TARGET_RUNS_llr_tile ?= build/signoff/llr_tile
 
 .PHONY: targets-llr_port targets-llr_tile
 targets-llr_port:
 	$(PYTHON) scripts/check_targets.py --level llr_port --def $(TARGET_DEF_llr_port) \
-	    --lef $(TARGET_LEFS) --synth build/llr_port/synth.v
+	    --lef $(TARGET_LEFS) --synth build/llr_port/synth.v --runs $(TARGET_RUNS_llr_port)
 
 targets-llr_tile:
 	$(PYTHON) scripts/check_targets.py --level llr_tile --def $(TARGET_DEF_llr_tile) \
-	    --lef $(TARGET_LEFS) $(TARGET_PORT_LEF)
+	    --lef $(TARGET_LEFS) $(TARGET_PORT_LEF) --runs $(TARGET_RUNS_llr_tile)
 
 # ===============================================================
 # Continuous integration
 # ===============================================================
-# Four branches run side by side: the models, the function checks of
-# each level and the flow. The flow stops after global placement of the
+# Four branches run side by side: the models with the decoder unit bench
+# at 11 and 16 positions, the function checks of each level and the flow. The flow stops after global placement of the
 # partition; equivalence then proves that netlist equal to the RTL. Job
 # counts add up to the machine's 15 cores.
 CI_JOBS_PORT   ?= 4
@@ -135,6 +161,8 @@ ci:
 	$(MAKE) -j 4 --output-sync=target ci-models ci-function-llr_port ci-function-llr_tile ci-flow
 
 ci-models: model-test vectors-check
+	$(MAKE) decoder-unit CHIEN_POSITIONS=11 BENCH_JOBS=2
+	$(MAKE) decoder-unit CHIEN_POSITIONS=16 BENCH_JOBS=2
 
 ci-function-llr_port:
 	$(MAKE) function-llr_port SIGNOFF_JOBS=$(CI_JOBS_PORT)

@@ -236,6 +236,37 @@ def check_macro_shapes(components, masters, faults):
             faults.append(f"macro {name} turned to {placed[2]}")
 
 
+# Maxima that the benches print for each run, from the bench and
+# gate-level logs of a sign-off run
+LATENCY_LINE = re.compile(r"^latency of the run: FEC at most (\d+) cycles over (\d+) codewords, "
+                          r"replay at most (\d+) cycles over (\d+) NAKs")
+
+
+def check_latencies(run_dir, faults):
+    runs = ("test=workload", "test=failures")
+    logs = sorted(p for folder in ("bench", "gatesim") for p in (Path(run_dir) / folder).glob("**/*.log")
+                  if any(name in p.name for name in runs) and ".cmd" not in p.name)
+    if not logs:
+        raise NetlistError(f"no workload or failures log under {run_dir}")
+    for run in runs:
+        if not any(run in p.name for p in logs):
+            raise NetlistError(f"no {run} log under {run_dir}")
+    for log in logs:
+        lines = [LATENCY_LINE.match(line) for line in log.read_text(errors="replace").splitlines()]
+        found = [m for m in lines if m]
+        label = f"{log.parent.name}/{log.name}"
+        if not found:
+            faults.append(f"{label} prints no latency line")
+            continue
+        fec, codewords, replay, naks = (int(x) for x in found[-1].groups())
+        print(f"targets: {label}: FEC at most {fec} over {codewords} codewords (at most "
+              f"{FEC_LATENCY_MAX}), replay at most {replay} over {naks} NAKs (at most {REPLAY_LATENCY_MAX})")
+        if codewords == 0 or naks == 0:
+            faults.append(f"{label} measured {codewords} codewords and {naks} NAKs")
+        if fec > FEC_LATENCY_MAX or replay > REPLAY_LATENCY_MAX:
+            faults.append(f"{label}: FEC {fec}, replay {replay} over the limits")
+
+
 # ---------------------------------------------------------------
 # Main
 # ---------------------------------------------------------------
@@ -247,6 +278,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True,
                         help="cell, macro and, at the tile, partition views")
     parser.add_argument("--synth", help="synthesized netlist of the partition, for the starting utilization")
+    parser.add_argument("--runs", help="sign-off output folder whose bench and gate-level logs give the latencies")
     args = parser.parse_args()
 
     faults = []
@@ -266,6 +298,8 @@ def main():
             check_utilization(die, rows, components, masters, args.synth, faults)
         else:
             check_channels(components, masters, faults)
+        if args.runs:
+            check_latencies(args.runs, faults)
     except (NetlistError, OSError, ValueError) as error:
         faults.append(str(error))
 
