@@ -94,12 +94,13 @@ PORT_FINISH_SETTINGS  := $(PORT_BACKEND_SETTINGS) \
 
 # ECO on the routed database: repair of what misses its margin on
 # extracted wires, and an incremental route of the changed nets. With
-# every endpoint inside its margin, the database passes unchanged. The
-# partition keeps 10 ps of hold, since its hold reads about 4 ps worse
-# in flat timing of the tile than alone.
+# every endpoint inside its margin and no limit broken, the repair
+# changes nothing. The partition keeps 10 ps of hold, since its hold
+# reads about 4 ps worse in flat timing of the tile than alone.
 PORT_ECO_SETTINGS    := $(PORT_ROUTE_SETTINGS) \
                          ECO_SETUP_MARGIN=10 \
-                         ECO_HOLD_MARGIN=10
+                         ECO_HOLD_MARGIN=10 \
+                         ECO_SLEW_MARGIN=10
 
 $(PORT)/8_eco.stamp: $(PORT)/8_route.odb FORCE
 	$(call stamp_recipe,$(PORT_FLOW)/eco.tcl $(PORT_FLOW)/eco.tcl $(PORT_BACKEND_COMMON) $(PORT)/8_route.odb $(PORT_SDC) $(KIT_DIR)/rcx_patterns.rules,$(PORT_ECO_SETTINGS))
@@ -237,10 +238,12 @@ $(TILE)/8_route.odb: $(TILE)/8_route.stamp
 
 # ECO on the routed database: repair of what misses its margin on
 # extracted wires, and an incremental route of the changed nets. With
-# every endpoint inside its margin, the database passes unchanged.
+# every endpoint inside its margin and no limit broken, the repair
+# changes nothing.
 TILE_ECO_SETTINGS    := $(TILE_ROUTE_SETTINGS) \
                          ECO_SETUP_MARGIN=10 \
-                         ECO_HOLD_MARGIN=6
+                         ECO_HOLD_MARGIN=6 \
+                         ECO_SLEW_MARGIN=10
 
 $(TILE)/8_eco.stamp: $(TILE)/8_route.odb FORCE
 	$(call stamp_recipe,$(TILE_FLOW)/eco.tcl $(PORT_FLOW)/eco.tcl $(TILE_BACKEND_COMMON) $(TILE)/8_route.odb $(TILE_SDC) $(KIT_DIR)/rcx_patterns.rules,$(TILE_ECO_SETTINGS))

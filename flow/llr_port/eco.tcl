@@ -27,14 +27,19 @@ proc slack_line {label} {
 slack_line before
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin  $::env(ECO_HOLD_MARGIN)
+set slew_margin  $::env(ECO_SLEW_MARGIN)
 set setup_short  [expr {[worst_slack -max] < $setup_margin}]
 set hold_short   [expr {[worst_slack -min] < $hold_margin}]
 
-if {!$setup_short && !$hold_short} {
-  puts "eco: every endpoint meets its margin, the routed database is kept"
-  write_db [stage_db 8_eco]
-  exit
+# The functional constraints hold scan_en at 0, which leaves the scan
+# enable's buffer tree out of the slew and capacitance checks. Sign-off
+# judges that tree in every mode, so the limits are repaired here with
+# the case lifted.
+proc limit_faults {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
+unset_case_analysis [get_ports scan_en]
+puts "eco: [limit_faults] slew and capacitance violations with scan_en free"
 
 # ---------------------------------------------------------------
 # Repair
@@ -57,6 +62,12 @@ foreach inst [$block getInsts] {
 
 read_guides [file join $build 7_global_route.guide]
 global_route -start_incremental
+
+# Sign-off's extraction reads a few ps more than this one on long nets,
+# so the limits keep a margin
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+puts "eco: [limit_faults] slew and capacitance violations after repair"
+set_case_analysis 0 [get_ports scan_en]
 
 if {$setup_short} {
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
@@ -112,4 +123,6 @@ if {$markers > 0} {
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 slack_line after
+unset_case_analysis [get_ports scan_en]
+puts "eco: [limit_faults] slew and capacitance violations at the end"
 write_db [stage_db 8_eco]
