@@ -78,9 +78,9 @@ function-llr_port function-llr_tile: function-%:
 # Long-link failures at the tile
 # ===============================================================
 # The tile bench's failures run, whole, at the longest PCS and channel
-# latency of one VL at line rate. It fails while a replay restarted in
-# the cycle in which the replay reader picks its VL sends one flit twice
-# (signoff/pending).
+# latency of one VL at line rate, which the bench's own runs shorten. It
+# failed on the RTL of 6412bdc, which sent one flit twice when a replay
+# restarted in the cycle in which the replay reader picked its VL.
 LONG_LINK       := build/long_link
 LONG_LINK_FILES  = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/llr_tile.json"))["files"]))')
 
@@ -204,6 +204,7 @@ own-checks:
 	$(MAKE) targets-llr_port targets-llr_tile
 	$(MAKE) floorplan-final-llr_port floorplan-final-llr_tile
 	$(MAKE) macros-check
+	$(MAKE) bench-long-link-failures
 
 # Static drop maps of each rail, from the sign-off runs' ir reports. A
 # cell of the map shows its worst point, in mV below 0.7 V or above 0 V.

@@ -1281,14 +1281,19 @@ checked apart and share only the codeword status, which each takes as free.
 16  RTL freeze status
 =====================
 
-The RTL is frozen at commit 6412bdc, the last commit that changed ``rtl/``.
-It was first frozen at e191855 with P fixed at 16. It was changed once after
-that, so that every P from 11 to 16 builds and the choice of P could be made by
-measurement (section 12.2). At the chosen P = 16 the gearbox is wiring and the
-framer's sof spacing builds no logic, and the partition's outputs are
-cycle-identical to those of e191855. Later changes to the benches, constraints
-and layout scripts leave the RTL as it is. Coverage is among the checks run on
-every change, and the outline joins the limits as a die-area goal. The
+The RTL is frozen at the commit that fixed the replay reader, the last
+commit that changed ``rtl/`` (its hash is in the README). It was first frozen
+at e191855 with P fixed at 16. It was changed twice after that. The first
+change made every P from 11 to 16 build, so that the choice of P could be made
+by measurement (section 12.2, commit 6412bdc). At the chosen P = 16 the gearbox
+is wiring and the framer's sof spacing builds no logic, and the partition's
+outputs were cycle-identical to those of e191855. The second change fixed a
+replay that sent one flit twice: when a NAK restarted the replay of a VL in
+the cycle in which the replay reader picked that VL, the reader started from
+the old replay pointer. The tile bench's failures run at 109 cycles of link
+latency showed it, and it now waits one cycle for the new pointer. Later
+changes to the benches, constraints and layout scripts leave the RTL as it is.
+Coverage is among the checks run on every change, and the outline joins the limits as a die-area goal. The
 outline and slot at freeze are listed below.
 
 ==============  ================================================================

@@ -434,7 +434,9 @@ module llr_replay_store (
     end else if (flush) begin
       read_sync <= 1'b0;
     end else if (~read_sync) begin
-      read_sync <= current_valid;
+      // A restart of the chosen VL in this cycle moves its replay pointer,
+      // so the reader waits one cycle and starts from the new one.
+      read_sync <= current_valid & ~start_now[current_vl];
       read_vl   <= current_vl;
       read_ptr  <= replay_next[current_vl];
     end else if (~replay_left[read_vl]) begin
