@@ -205,11 +205,12 @@ change:
 
 The slot index, and so ``pcs_tx_sof``, changes only on a pull. Bits [159:10] of
 slot 16 are always 0, and the PCS encoder fills them with parity. The pull
-pattern is free. The replay latency figure assumes at most one idle cycle
-between pulls. Below P = 16 a PCS that pulls every cycle can hold a replayed
-flit on the waiting slot 0, so the worst replay latency is max(4, I - 15)
-cycles, 10 at P = 11, and meets the specification's limit of 5 only for P of
-14 or more.
+pattern is free. A slot is pulled in a cycle in which ``pcs_tx_ready`` and
+``pcs_tx_valid`` are both 1. The replay latency figure assumes at most one
+idle cycle between pulls. Below P = 16 a PCS that pulls every cycle can hold a
+replayed flit on the waiting slot 0, so the worst replay latency is max(4, I -
+14) cycles, 11 at P = 11, and meets the specification's limit of 5 only for P
+of 15 or more.
 
 3.4  Crossbar ingress (xbi)
 ---------------------------
