@@ -13,15 +13,39 @@ credit pool, register port). The switch places sixteen tiles. The ports and
 registers are specified in the nanning-llr link-layer tile interface, and the
 design in the nanning-llr link-layer tile specification.
 
-The figures below come from the routed tile of layout 002c and the routed
-partition of layout 001d. Both layouts passed the sign-off command as a whole
-(SIGNOFF PASS), as the run records "Tile sign-off, layout 002c" and "Partition
-sign-off, layout 001d" state. Each table names its source.
+The tile of layout 002d and the partition of layout 001e were built from the
+RTL frozen at commit 6412bdc, with ``CHIEN_POSITIONS`` kept at 16 by
+measurement, as the specification explains in sections 12.2 and 16. At P = 16
+the partition's outputs are cycle-identical to those of the RTL first frozen at
+e191855, from which layouts 001d and 002c were built. The layout figures below
+come from 002d and 001e. The whole sign-off runs of 001e and 002d have not
+finished, so a figure that only the sign-off command measures (clock arrival at
+the port registers, static IR drop, power, the DRC share) is still that of the
+run records "Partition sign-off, layout 001d" and "Tile sign-off, layout 002c",
+in which both levels gave SIGNOFF PASS. The figures of 001e and 002d will follow
+from their whole runs. Each table names its layout or run.
+
+After detailed routing, a timing ECO stage of the flow extracts the wires,
+repairs setup and hold that miss their margins with the placed cells locked,
+and routes the changed nets again. Its results on the two layouts are listed
+below, from the flow's own timing on extracted wires (setup at SS, hold at FF).
+
+============  ======  ==================  ==================  ==========  ==========
+Level         Layout  Before the ECO      After the ECO       Hold        Routing
+                                                              buffers     violations
+============  ======  ==================  ==================  ==========  ==========
+``llr_port``  001e    +30.8 ps, +4.8 ps   +31.4 ps, +10.4 ps  769         0
+``llr_tile``  002d    +34.9 ps, +5.9 ps   +34.9 ps, +10.6 ps  377         0
+============  ======  ==================  ==================  ==========  ==========
+
+The ECO also resized 6 cells in the partition and 9 in the top. It repairs
+timing, not slew, so the partition's ten pins over the slew limit on layout
+001e remain open (section 11).
 
 1  Outline
 ==========
 
-The die is the polygon below, taken from the DEF of layout 002c. The bounding
+The die is the polygon below, taken from the DEF of layout 002d. The bounding
 box is 749.520 um by 578.880 um (433,882 um2), and the notch of 368.064 um by
 276.480 um at the northeast is left for the crossbar ingress stage, so the tile
 itself covers 332,120 um2.
@@ -40,7 +64,7 @@ Northwest corner                           0.000       578.880
 The outline was frozen with the RTL and is the die-area goal of the tile's
 limits, which the sign-off command measures on the bounding box. The rows keep
 0.864 um from the east and west edges and 2.16 um from the north and south
-edges. The partitions are placed as listed below (layout 002c). Each is 114.912
+edges. The partitions are placed as listed below (layout 002d). Each is 114.912
 um by 233.280 um, and the channels between them are 11.664 um wide.
 
 ===========  ==================  ============  ===============================
@@ -71,17 +95,19 @@ edges stand 0.096 um inside it, because the router takes the notch as an
 obstruction and would otherwise break end-of-line spacing against it.
 
 The pins are summarised below by interface and port index. The table is
-generated from the DEF of layout 002c by ``scripts/pin_map.py``. The script
+generated from the DEF of layout 002d by ``scripts/pin_map.py``. The script
 also writes every signal pin with its edge, layer and centre to
 ``doc/tables/llr_tile_pins.csv``.
 
 .. include:: tables/llr_tile_pin_groups.rst
 
-Two pins of port 3, ``xbi3_valid`` and ``xbi3_ready``, lie on no edge. The
-in-line placement put them straight above the partition's own pins, which
-stand 0.372 um and 0.036 um west of the notch corner. They therefore sit under
-the west leg, 0.096 um below its southern boundary, and cannot be reached from
-the notch without a wire that enters the outline (section 11).
+Every signal pin of layout 002d lies on its edge. Note that ``u_port3`` reaches
+0.864 um west of the notch corner, under the west leg, so a tile pin placed in
+line with its own pin there would stand off the outline. The floorplan moves
+such pins of the notch's horizontal edge east onto the next free M5 track past
+the corner, so ``xbi3_valid`` and ``xbi3_ready`` stand at x = 381.612 um and
+x = 381.708 um, east of the corner at 381.456 um. The floorplan check requires
+every pin of that edge to lie east of the corner.
 
 3  Port budgets
 ===============
@@ -115,42 +141,56 @@ setup and 8 ps for hold, with a derate of 5% on cells and wires, in both modes.
 
 The tile has two clocks, each entering at one pin and buffered inside, so the
 chip drives one pin per clock. The entry points are listed below. The centres
-come from the DEF of layout 002c and the pin capacitance from the tile's slow
-timing view.
+come from the DEF of layout 002d and the pin capacitance from the tile's slow
+timing view of the same layout.
 
 =====  ===============================  ==================  =====  =====  ===========
 Pin    Edge, layer                      Centre (um)         func   shift  Capacitance
 =====  ===============================  ==================  =====  =====  ===========
-clk    Notch's vertical edge, M4        (381.260, 302.508)  1 ns   10 ns  7.63 fF
-rclk   North edge of the west leg, M5   (354.060, 578.780)  5 ns   10 ns  2.52 fF
+clk    Notch's vertical edge, M4        (381.260, 302.508)  1 ns   10 ns  2.65 fF
+rclk   North edge of the west leg, M5   (354.060, 578.780)  5 ns   10 ns  4.52 fF
 =====  ===============================  ==================  =====  =====  ===========
 
 The core clock enters at the notch corner, the point nearest to all eight
 partitions. The two clocks are asynchronous to each other and meet only in the
 register port's synchronizers.
 
-The insertion delays at each corner are listed below. The mean arrival and the
-port skew are those of the sign-off run of layout 002c, over the 3,268 clk and
-78 rclk registers behind the ports, which the port budgets count from. The
-clock tree path is the range of the minimum and maximum clock tree path arcs of
-the tile's slow timing view, at an input transition of 20 ps, for the rising
-and falling edges. The typical and fast timing views of the tile were not built
-from layout 002c, so those columns have no figure at TT and FF.
+The insertion delays at each corner are listed below. The clock tree path is
+the range of the minimum and maximum clock tree path arcs of the tile's slow,
+typical and fast timing views of layout 002d, at an input transition of 20 ps,
+for the rising and falling edges. The mean arrival and the port skew over the
+3,268 clk and 78 rclk registers behind the ports, which the port budgets count
+from, are measured only by the sign-off command. They are those of the run
+record "Tile sign-off, layout 002c", and the figures of 002d will follow from
+its whole run.
 
-=======================  ===========  ============  ===========  ==================  ==================
-Corner                   clk, mean    clk, port     rclk, mean   clk, tree path      rclk, tree path
-                         arrival      skew          arrival      (slow view)         (slow view)
-=======================  ===========  ============  ===========  ==================  ==================
-SS, 0.63 V, 100 C        463.0 ps     20.0 ps       161.0 ps     384.6 to 500.9 ps   151.2 to 169.6 ps
-TT                       345.4 ps     14.4 ps       127.3 ps     not built           not built
-FF                       279.4 ps     11.1 ps       108.5 ps     not built           not built
-=======================  ===========  ============  ===========  ==================  ==================
+=======================  ==================  ==================  ===========  ============  ===========
+Corner                   clk, tree path      rclk, tree path     clk, mean    clk, port     rclk, mean
+                         (002d view)         (002d view)         arrival      skew          arrival
+                                                                 (002c)       (002c)        (002c)
+=======================  ==================  ==================  ===========  ============  ===========
+SS, 0.63 V, 100 C        415.1 to 511.9 ps   163.7 to 184.1 ps   463.0 ps     20.0 ps       161.0 ps
+TT, 0.70 V, 25 C         315.1 to 397.0 ps   129.4 to 145.5 ps   345.4 ps     14.4 ps       127.3 ps
+FF, 0.77 V, 0 C          257.6 to 335.3 ps   109.0 to 123.0 ps   279.4 ps     11.1 ps       108.5 ps
+=======================  ==================  ==================  ===========  ============  ===========
 
-Inside each partition the clock reaches the registers behind its ports
-247.0 ps (SS), 185.7 ps (TT) and 151.3 ps (FF) after the partition's clock pin,
-by the sign-off run of layout 001d. The tile's tree reaches the partitions'
-clock pins early by about that amount, as the run record "Flat timing of the
-routed tile", section 5, explains.
+Inside each partition the clock reaches the registers as listed below. The tree path comes
+from the partition's timing views of layout 001e, taken the same way, and the
+mean arrival at the registers behind the partition's ports from the run record
+"Partition sign-off, layout 001d".
+
+=======================  ==================  ==============================
+Corner                   clk, tree path      Mean arrival behind the ports
+                         (001e view)         (001d)
+=======================  ==================  ==============================
+SS, 0.63 V, 100 C        224.5 to 302.3 ps   247.0 ps
+TT, 0.70 V, 25 C         171.4 to 233.7 ps   185.7 ps
+FF, 0.77 V, 0 C          140.6 to 198.0 ps   151.3 ps
+=======================  ==================  ==============================
+
+The tile's tree reaches the partitions' clock pins early by about the
+partition's own insertion delay, as the run record "Flat timing of the routed
+tile", section 5, explains.
 
 5  Resets
 =========
@@ -199,7 +239,7 @@ chain holds flops of one clock only, so no lockup latch is needed, and the
 clock gates pass the clock while ``scan_en`` is 1. Shift runs with ``scan_en``
 at 1 and both clocks at 100 MHz. ``scan_en`` must be 0 in functional operation,
 and capture then uses the functional constraints. The chains of the routed
-netlists of layouts 002c and 001d are listed below.
+netlists of layouts 002d and 001e are listed below.
 
 ==========================  =====================  =====  =====  =========
 Bits                        Chain                  Clock  Flops  Inverting
@@ -214,14 +254,16 @@ The chains hold 57,269 flops, every flop of both levels. The longest chain
 needs 1,604 shift cycles, 16.04 us per load at 100 MHz. An inverting chain has
 an odd number of inversions between its ports, so a bit leaves ``scan_out`` as
 the complement of the bit shifted in. The lengths were traced from the routed
-netlists with the project's scan script in trace mode. The shift simulation
-itself has no recorded run on these two layouts.
+netlists with the project's scan script in trace mode, and every chain starts
+and ends at its own bits. They are the same as on layouts 002c and 001d,
+because the ECO's hold buffers add no flop. The shift simulation itself has no
+recorded run on layouts 002d and 001e.
 
 7  Power
 ========
 
 The tile has one supply domain, VDD and VSS. Its supply pins are the M9 straps
-listed below, generated by ``scripts/pin_map.py`` from the DEF of layout 002c.
+listed below, generated by ``scripts/pin_map.py`` from the DEF of layout 002d.
 The straps east of the notch's vertical edge end under the notch.
 
 .. include:: tables/llr_tile_supply_pins.rst
@@ -248,8 +290,10 @@ VSS    266                (9.864, 11.160)   36 by 36
 =====  =================  ================  ==========
 
 The static IR-drop limit is 3% per rail, shared as 0.6% inside a partition and
-2.4% in the top, because the drops of the two levels add. The measured drops
-are listed below, in percent of the 0.7 V supply. The top's analysis took ideal
+2.4% in the top, because the drops of the two levels add. The drops are
+measured only by the sign-off command, so those listed below, in percent of the
+0.7 V supply, come from the whole runs of layouts 001d and 002c. The drops of
+001e and 002d will follow from their whole runs. The top's analysis took ideal
 supplies at the bump points above, and the partition's at its own M6 pins.
 
 =========  =======  ===================  ===================  ============
@@ -260,8 +304,10 @@ llr_tile   2.4%     1.679% (11.76 mV)    1.589% (11.13 mV)    002c
 Sum        3.0%     2.075%               2.003%
 =========  =======  ===================  ===================  ============
 
-The tile draws 796.4 mW at TT in the sustained workload of the bench (layout
-002c), with each partition taken at the 97.51 mW of its own run (layout 001d).
+The tile draws 796.4 mW at TT in the sustained workload of the bench, by the
+whole run of layout 002c, with each partition taken at the 97.51 mW of the
+whole run of layout 001d. The power of 002d and 001e, whose ECO added 377 and
+769 hold buffers, will follow from their whole runs.
 The specification sets the memory power for the drop analysis at 4 mW per
 ``fakeram_256x64`` and 3 mW per ``fakeregfile_64x64``. Glitch power is left
 out, and the memories have typical-only models, so the power and drop figures
@@ -284,8 +330,10 @@ The keep-outs and rules at the tile's boundary are these:
 =================
 
 ``make handoff`` builds the views of both levels that are missing and
-collects them in ``build/handoff/``. What each view of the tile leaves out, and
-the effect for the chip, is listed below.
+collects each level's in ``build/handoff/llr_tile/`` and
+``build/handoff/llr_port/``, with a generated ``MANIFEST`` that names the flow
+stage of each file and marks the timing views as estimates. The views of layout
+002d, and what each leaves out with the effect for the chip, are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -314,16 +362,20 @@ the effect for the chip, is listed below.
        ingress stage is placed there by region. The bump layer's obstruction
        must be ignored where bumps land on the M9 pins.
    * - Liberty
-     - ``llr_tile_slow.lib``
-     - The typical and fast views, which had not been built from layout 002c.
-       The path exceptions that name ports (the reset inputs' maximum delays
-       and their missing hold checks), which the timing-model writer drops.
-       The shift mode, since ``scan_en`` is held at 0 and has no arc.
-     - ``rst_n`` is timed as a setup check against ``clk`` and ``rrst_n`` as
-       setup and hold checks against ``rclk``, where the tile's own
-       constraints bound each by one period and check no hold. The view is
-       therefore tighter on the resets, and the chip should give both inputs
-       the exceptions of section 3. Paths through the memories rest on
+     - ``llr_tile_slow.lib``, ``llr_tile_typical.lib``,
+       ``llr_tile_fast.lib``
+     - The path exceptions that name ports (the reset inputs' maximum delays
+       of one period without clock latency), which the timing-model writer
+       drops. The input driver, because the views are written without the
+       constraints' ``set_driving_cell``, which would otherwise enter every
+       arc, the clock pins' too. The shift mode, since ``scan_en`` is held at
+       0 and has no arc.
+     - ``rst_n`` and ``rrst_n`` are timed as setup checks against ``clk`` and
+       ``rclk``, counted with the clock's insertion delay, where the tile's
+       own constraints bound each by one period without it. Like the
+       constraints, the views hold no hold check on the resets. The chip
+       should give both inputs the exceptions of section 3 and time its own
+       drivers of the tile's inputs. Paths through the memories rest on
        typical-only models and are estimates.
    * - Netlist
      - ``llr_tile.v``
@@ -331,50 +383,74 @@ the effect for the chip, is listed below.
        netlist is ``llr_port.v``.
      - Flat simulation or timing needs both netlists.
    * - SPEF
-     - ``llr_tile.spef``
-     - The partitions' nets, which are in ``llr_port.spef``, and a SPEF for
-       each corner, since the kit has one set of extraction rules.
-     - One SPEF per level serves every corner. Flat timing reads both.
+     - ``llr_tile_slow.spef``, ``llr_tile_typical.spef``,
+       ``llr_tile_fast.spef``
+     - The partitions' nets, which are in the partition's SPEF of the same
+       corner. Any difference between corners, since the kit's extraction
+       rules hold one model and the three files carry the same values.
+     - Flat timing reads the SPEF of both levels.
    * - SDC
      - ``llr_tile.func.sdc``, ``llr_tile.shift.sdc``
-     - The mean clock arrival as a number. The files compute it with
-       ``at_mean_arrival``, a procedure that the sign-off command installs
-       (``/opt/signoff/sdc.tcl``).
-     - A chip flow without that procedure replaces each call by the mean
-       arrivals of section 4.
+     - The mean clock arrival as a procedure. The constraints were read on the
+       routed database of layout 002d and written out resolved, so each port
+       budget counts from the clock pin of one register that stands for the
+       mean arrival (``u_egress3/port_flit[20]`` for ``clk``,
+       ``u_reg_front/cross_wdata[0]`` for ``rclk``).
+     - The files read in any flow without the sign-off command's procedure.
+       They fit layout 002d only and are written again for a new layout.
 
-The partition's own views (``llr_port.lef``, ``llr_port_slow.lib``,
-``llr_port_typical.lib``, ``llr_port_fast.lib``) were written from the
-extraction of layout 001d. They serve the tile's build and are not needed by
-the chip.
+The partition's own views (``llr_port.lef``, its slow, typical and fast timing
+views and SPEF, and its resolved constraints) were written from the extraction
+of layout 001e. They serve the tile's build and are not needed by the chip.
 
 10  Neighbours
 ==============
 
 The crossbar and the PCS neighbour must keep the rules of the interface,
-sections 3.2 to 3.6. Two of them concern integration. The crossbar ingress
-stage is reset from the tile's ``rst_n`` (section 5). The link round trip must
-stay under 1024 clk cycles, so the PCS and channel together must deliver a
-codeword within about 430 cycles each way, as the specification derives in
-section 8.
+sections 3.2 to 3.6. Those below concern integration:
+
+* The crossbar ingress stage is reset from the tile's ``rst_n`` (section 5).
+* The PCS must keep the sofs of each port's receive codewords at least 17
+  cycles apart, the codeword interval I at P = 16 (interface, section 3.2). A
+  closer sof is a protocol error of the PCS, and the behaviour is then not
+  specified.
+* The PCS pulls a transmit slot only in a cycle with both ``pcs*_tx_ready``
+  and ``pcs*_tx_valid`` at 1 (interface, section 3.3). At P = 16 the framer's
+  sof spacing builds no logic, so ``pcs*_tx_valid`` is 1 in every cycle from
+  the first cycle after the core reset, and a PCS that takes it as always 1
+  outside reset still works. Below P = 16, slot 0 would be shown with
+  ``pcs*_tx_valid`` at 0 until I cycles have passed since the last pulled
+  sof.
+* The link round trip must stay under 1024 clk cycles, so the PCS and channel
+  together must deliver a codeword within about 430 cycles each way, as the
+  specification derives in section 8.
+* One VL keeps line rate only while the PCS and channel add at most 109 cycles
+  each way, with the largest window of 255 credits (specification, section
+  5.3).
 
 11  Known limitations
 =====================
 
-The limitations known for layouts 001d and 002c are these:
+The limitations known for layouts 001e and 002d are these:
 
-* ``xbi3_valid`` and ``xbi3_ready`` lie 0.372 um and 0.036 um west of the notch
-  corner, under the west leg (section 2). ``xbi3_ready`` also starts the tile's
-  worst setup path (+43.0 ps at SS), so a longer wire to it costs slack.
-* The tile's typical and fast timing views were not built, and its slow view
-  leaves out the reset exceptions (section 9).
+* The partition misses the slew limit of 0.32 ns on ten pins of layout 001e,
+  worst 0.3238 ns at ``u_xbi/rebuffer55/A``, in both modes at SS. The ECO
+  stage repairs timing, not slew.
+* In the tile's whole failures run at 109 cycles of link latency each way, port
+  1 replays one flit twice. A NAK restart in the cycle in which the replay
+  reader picks its VL leaves the reader on the old replay pointer.
+* The timing views leave out the reset exceptions and the input drivers
+  (section 9).
 * The tile's DRC ran on 870 of the die's 4,350 windows of 10 um and the
-  partition's on 58 of 288, the share that the sign-off command draws. The rest
-  of each GDS was not checked.
+  partition's on 58 of 288, the share that the sign-off command draws, on
+  layouts 002c and 001d. The rest of each GDS was not checked, and the share of
+  002d and 001e will follow from their whole runs.
 * The kit has no LVS deck. The GDS's metal and vias were traced to the cells'
   pins, and the partitions to their pins.
-* Hold at FF has little margin, +9.8 ps in the top and +4.0 ps inside the
-  partition, and +4.1 ps when both levels are timed flat on the same layouts.
+* Hold at FF is +10.4 ps inside the partition (001e) and +10.6 ps in the top
+  (002d) by the flow's own timing after the ECO. The sign-off runs of 001d and
+  002c gave +4.0 ps and +9.8 ps, and +4.1 ps with both levels timed flat.
+  Flat timing has not been run on 001e and 002d.
 * After a core reset a link takes more than 1024 cycles to come UP, because of
   the reset hold.
 * Under codeword failures a NAK repeats in every codeword until the replayed
