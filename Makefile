@@ -180,20 +180,24 @@ ci-flow:
 # ===============================================================
 # Sign-off of both levels
 # ===============================================================
-# Each level is built from its RTL to GDS, then judged whole; the tile
-# reads the partition's views, so the partition comes first. The
-# project's own checks follow on the final netlists.
+# Each level is built from its RTL to GDS, then judged whole. The tile
+# reads the partition's layout views, not its sign-off, so the two runs
+# go side by side under make -j 2. The project's own checks follow on
+# the final netlists once both runs have ended.
 SIGNOFF_NETLISTS := CHECK_NETLIST_llr_port=build/signoff/llr_port/layout/final.v \
                     CHECK_NETLIST_llr_tile=build/llr_tile/final.v
+SIGNOFF_JOBS_llr_port ?= $(SIGNOFF_JOBS)
+SIGNOFF_JOBS_llr_tile ?= $(SIGNOFF_JOBS)
 
 .PHONY: signoff signoff-llr_port signoff-llr_tile own-checks
-signoff: signoff-llr_port signoff-llr_tile own-checks
+signoff: signoff-llr_port signoff-llr_tile
+	$(MAKE) own-checks
 
 signoff-llr_port: llr_port_layout
-	$(SIGNOFF) run signoff/llr_port.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/llr_port
+	$(SIGNOFF) run signoff/llr_port.toml -j $(SIGNOFF_JOBS_llr_port) $(SIGNOFF_RECORD) --out build/signoff/llr_port
 
-signoff-llr_tile: signoff-llr_port llr_tile_final
-	$(SIGNOFF) run signoff/llr_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/llr_tile
+signoff-llr_tile: llr_tile_final
+	$(SIGNOFF) run signoff/llr_tile.toml -j $(SIGNOFF_JOBS_llr_tile) $(SIGNOFF_RECORD) --out build/signoff/llr_tile
 
 own-checks:
 	$(MAKE) scan-llr_port scan-llr_tile $(SIGNOFF_NETLISTS)
