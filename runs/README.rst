@@ -127,3 +127,19 @@ the figure.
      - -
      - -
      - -
+   * - ``006_sizing_trials``, partition at P = 11 to 16
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 40,206 to 43,406 cells, 42,561 at P = 16
+   * - ``007_port_scan_enable_slew``, partition 001e
+     - sign-off, FAIL (slew)
+     - +31.2
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 27 checks passed
