@@ -155,11 +155,26 @@ def planned_places(layout, sizes, site_width, settings, height_step):
         planned[name] = (core_left, y, "MY")
         y -= rf_pitch
 
-    # Replay banks paired by their address net, VL 0 at the south
+    # Replay banks paired by their address net, VL 0 at the south. Repair
+    # after the floorplan can put a buffer ahead of one half, so each net
+    # is followed back through buffers to the net that both halves share.
+    net_of_pin = {pin: net for net, pins in layout["nets"].items() for pin in pins}
+
+    def shared_net(net):
+        seen = set()
+        while net not in seen:
+            seen.add(net)
+            driver = [cell for cell, pin in layout["nets"][net]
+                      if pin == "Y" and layout["components"].get(cell, ("",))[0].startswith(("BUF", "HB"))]
+            if len(driver) != 1 or (driver[0], "A") not in net_of_pin:
+                return net
+            net = net_of_pin[(driver[0], "A")]
+        return net
+
     banks = {}
     for name in of_master("fakeram_256x64"):
-        net = [net for net, pins in layout["nets"].items() if (name, "addr_in[0]") in pins]
-        banks.setdefault(net[0] if net else f"unconnected {name}", []).append(name)
+        net = net_of_pin.get((name, "addr_in[0]"))
+        banks.setdefault(shared_net(net) if net else f"unconnected {name}", []).append(name)
     east_x = core_left + snap(core_width - ram_width, site_width)
     west_x = east_x - site_width * math.ceil((channel + ram_width) / site_width)
     y = core_bottom
