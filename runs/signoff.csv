@@ -2,19 +2,19 @@ name,figure,value
 llr_port,bench_fec_latency_cycles,41
 llr_port,bench_replay_latency_cycles,2
 llr_port,bench_rx_line_gbps,160
-llr_port,bench_tx_flits_per_cycle,0.655
-llr_port,cell_area_um2,7269.38
+llr_port,bench_tx_flits_per_cycle,0.593
+llr_port,cell_area_um2,7302.5
 llr_port,core_area_um2,25914.6
 llr_port,die_area_um2,26806.7
 llr_port,excepted_endpoints,0
 llr_port,exceptions,2
-llr_port,hold_slack_ns,0.004033
+llr_port,hold_slack_ns,0.008552
 llr_port,period_ns,1
-llr_port,power_mw,97.5058
-llr_port,setup_slack_ns,0.037386
-llr_port,synth_cells,42561
+llr_port,power_mw,97.2174
+llr_port,setup_slack_ns,0.07563
+llr_port,synth_cells,42728
 llr_port,timed_endpoints,27992
-llr_port,wire_length_um,474451
+llr_port,wire_length_um,476762
 llr_tile,bench_fec_latency_cycles,42
 llr_tile,bench_replay_latency_cycles,2
 llr_tile,bench_rx_line_gbps,160
