@@ -143,3 +143,11 @@ the figure.
      - 0
      - 0
      - 27 checks passed
+   * - ``009_port_signoff_001f``, partition 001f
+     - sign-off, PASS
+     - +75.6
+     - 0
+     - +8.6
+     - 0
+     - 0 (58 of 288 windows)
+     - 7,303 um2 cells, 53.0%
