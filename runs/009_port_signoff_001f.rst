@@ -82,3 +82,21 @@ loses against the partition alone (record 010, section 3).
 * The mutant survivors are ports 6, 22, 98 and 106, the four judged in
   record ``mutants_final``. Fourteen mutants were set aside by the check's
   own rule (idle RAM pins, unused reads, word order or scan mode).
+
+4 Release run
+=============
+
+Once the figures above were committed to ``runs/signoff.csv`` (commit
+d393a0c), ``signoff run signoff/llr_port.toml --release -j 4`` judged the
+same layout from a clean checkout of that commit. A release run has no
+open items to lean on and compares every recorded figure with the run
+record. It ended in 21 minutes.
+
+::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS llr_port: 29 passed; not applicable: frozen, antenna,
+      rebuilt, levels, faults
+
+Every one of the 16 recorded figures equalled its recorded value. The
+configuration lists no fault of its own, so the release planted none.
