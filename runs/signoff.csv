@@ -16,19 +16,19 @@ llr_port,synth_cells,42728
 llr_port,timed_endpoints,27992
 llr_port,wire_length_um,476762
 llr_tile,bench_fec_latency_cycles,42
-llr_tile,bench_replay_latency_cycles,2
+llr_tile,bench_replay_latency_cycles,3
 llr_tile,bench_rx_line_gbps,160
-llr_tile,bench_tx_flits_per_cycle,0.56
-llr_tile,cell_area_um2,6908.19
+llr_tile,bench_tx_flits_per_cycle,0.553
+llr_tile,cell_area_um2,6963.38
 llr_tile,core_area_um2,429651
 llr_tile,die_area_um2,433882
 llr_tile,excepted_endpoints,316
 llr_tile,exceptions,18
-llr_tile,hold_slack_ns,0.00975
+llr_tile,hold_slack_ns,0.002747
 llr_tile,max_delays_ns,16
 llr_tile,period_ns,1
-llr_tile,power_mw,796.45
-llr_tile,setup_slack_ns,0.043004
-llr_tile,synth_cells,25470
+llr_tile,power_mw,793.91
+llr_tile,setup_slack_ns,0.07383
+llr_tile,synth_cells,25342
 llr_tile,timed_endpoints,34448
-llr_tile,wire_length_um,1.02531e+06
+llr_tile,wire_length_um,1.04072e+06
