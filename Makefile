@@ -233,7 +233,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call ir_map_rule,$(level))))
 
 # Pin tables of the tile for the integration notes, from the routed DEF
-PIN_LAYOUT ?= 002d
+PIN_LAYOUT ?= 002e
 
 .PHONY: pin-tables
 pin-tables: build/llr_tile/final.def scripts/pin_map.py
