@@ -13,39 +13,43 @@ credit pool, register port). The switch places sixteen tiles. The ports and
 registers are specified in the nanning-llr link-layer tile interface, and the
 design in the nanning-llr link-layer tile specification.
 
-The tile of layout 002d and the partition of layout 001e were built from the
-RTL frozen at commit 6412bdc, with ``CHIEN_POSITIONS`` kept at 16 by
-measurement, as the specification explains in sections 12.2 and 16. At P = 16
-the partition's outputs are cycle-identical to those of the RTL first frozen at
-e191855, from which layouts 001d and 002c were built. The layout figures below
-come from 002d and 001e. The whole sign-off runs of 001e and 002d have not
-finished, so a figure that only the sign-off command measures (clock arrival at
-the port registers, static IR drop, power, the DRC share) is still that of the
-run records "Partition sign-off, layout 001d" and "Tile sign-off, layout 002c",
-in which both levels gave SIGNOFF PASS. The figures of 001e and 002d will follow
-from their whole runs. Each table names its layout or run.
+The tile of layout 002e and the partition of layout 001f were built at commit
+9a47713 from the RTL frozen at commit 4422f99, with ``CHIEN_POSITIONS`` kept at
+16 by measurement, as the specification explains in sections 12.2 and 16. The
+layout figures below come from 002e and 001f. The whole sign-off run of the
+partition (layout 001f, commit 9a47713) gave SIGNOFF PASS with 28 checks
+passed, and the partition's figures that only the sign-off command measures
+(clock arrival at the port registers, static IR drop, power, the DRC share)
+come from it. The whole sign-off run of the tile (layout 002e, same commit) has
+not ended, so the tile's figures of that kind are still those of the run
+record "Tile sign-off, layout 002c" and are marked 002c wherever they stand. Each table names its layout or run.
 
-After detailed routing, a timing ECO stage of the flow extracts the wires,
-repairs setup and hold that miss their margins with the placed cells locked,
-and routes the changed nets again. Its results on the two layouts are listed
-below, from the flow's own timing on extracted wires (setup at SS, hold at FF).
+After detailed routing, a timing ECO stage of the flow extracts the wires and
+repairs them with the placed cells locked. It first lifts the case analysis
+that holds ``scan_en`` at 0 and repairs slew and capacitance on every net, the
+scan enable tree included, then sets the case again, repairs timing and routes
+the changed nets again. Its results on the two layouts are listed below, from
+the flow's own timing on extracted wires (setup at SS, hold at FF).
 
 ============  ======  ==================  ==================  ==========  ==========
 Level         Layout  Before the ECO      After the ECO       Hold        Routing
                                                               buffers     violations
 ============  ======  ==================  ==================  ==========  ==========
-``llr_port``  001e    +30.8 ps, +4.8 ps   +31.4 ps, +10.4 ps  769         0
-``llr_tile``  002d    +34.9 ps, +5.9 ps   +34.9 ps, +10.6 ps  377         0
+``llr_port``  001f    +59.9 ps, +3.0 ps   +57.8 ps, +11.2 ps  718         0
+``llr_tile``  002e    +70.8 ps, +5.9 ps   +70.8 ps, +9.9 ps   1,089       0
 ============  ======  ==================  ==================  ==========  ==========
 
-The ECO also resized 6 cells in the partition and 9 in the top. It repairs
-timing, not slew, so the partition's ten pins over the slew limit on layout
-001e remain open (section 11).
+The repair of slew and capacitance added 4 buffers in the partition and 87 in
+the top, the latter on long wires and on nets into the partitions. The hold
+repair also resized 2 cells in the partition and 37 in the top. Both levels end
+the stage with no slew or capacitance violation with ``scan_en`` free, and the
+partition's sign-off run found none (worst slew 0.2741 ns at
+``u_xbi/rebuffer212/A`` against 0.32 ns, at SS).
 
 1  Outline
 ==========
 
-The die is the polygon below, taken from the DEF of layout 002d. The bounding
+The die is the polygon below, taken from the DEF of layout 002e. The bounding
 box is 749.520 um by 578.880 um (433,882 um2), and the notch of 368.064 um by
 276.480 um at the northeast is left for the crossbar ingress stage, so the tile
 itself covers 332,120 um2.
@@ -64,7 +68,7 @@ Northwest corner                           0.000       578.880
 The outline was frozen with the RTL and is the die-area goal of the tile's
 limits, which the sign-off command measures on the bounding box. The rows keep
 0.864 um from the east and west edges and 2.16 um from the north and south
-edges. The partitions are placed as listed below (layout 002d). Each is 114.912
+edges. The partitions are placed as listed below (layout 002e). Each is 114.912
 um by 233.280 um, and the channels between them are 11.664 um wide.
 
 ===========  ==================  ============  ===============================
@@ -95,13 +99,13 @@ edges stand 0.096 um inside it, because the router takes the notch as an
 obstruction and would otherwise break end-of-line spacing against it.
 
 The pins are summarised below by interface and port index. The table is
-generated from the DEF of layout 002d by ``scripts/pin_map.py``. The script
+generated from the DEF of layout 002e by ``scripts/pin_map.py``. The script
 also writes every signal pin with its edge, layer and centre to
 ``doc/tables/llr_tile_pins.csv``.
 
 .. include:: tables/llr_tile_pin_groups.rst
 
-Every signal pin of layout 002d lies on its edge. Note that ``u_port3`` reaches
+Every signal pin of layout 002e lies on its edge. Note that ``u_port3`` reaches
 0.864 um west of the notch corner, under the west leg, so a tile pin placed in
 line with its own pin there would stand off the outline. The floorplan moves
 such pins of the notch's horizontal edge east onto the next free M5 track past
@@ -141,14 +145,14 @@ setup and 8 ps for hold, with a derate of 5% on cells and wires, in both modes.
 
 The tile has two clocks, each entering at one pin and buffered inside, so the
 chip drives one pin per clock. The entry points are listed below. The centres
-come from the DEF of layout 002d and the pin capacitance from the tile's slow
+come from the DEF of layout 002e and the pin capacitance from the tile's slow
 timing view of the same layout.
 
 =====  ===============================  ==================  =====  =====  ===========
 Pin    Edge, layer                      Centre (um)         func   shift  Capacitance
 =====  ===============================  ==================  =====  =====  ===========
-clk    Notch's vertical edge, M4        (381.260, 302.508)  1 ns   10 ns  2.65 fF
-rclk   North edge of the west leg, M5   (354.060, 578.780)  5 ns   10 ns  4.52 fF
+clk    Notch's vertical edge, M4        (381.260, 302.508)  1 ns   10 ns  7.57 fF
+rclk   North edge of the west leg, M5   (354.060, 578.780)  5 ns   10 ns  4.56 fF
 =====  ===============================  ==================  =====  =====  ===========
 
 The core clock enters at the notch corner, the point nearest to all eight
@@ -157,36 +161,36 @@ register port's synchronizers.
 
 The insertion delays at each corner are listed below. The clock tree path is
 the range of the minimum and maximum clock tree path arcs of the tile's slow,
-typical and fast timing views of layout 002d, at an input transition of 20 ps,
+typical and fast timing views of layout 002e, at an input transition of 20 ps,
 for the rising and falling edges. The mean arrival and the port skew over the
 3,268 clk and 78 rclk registers behind the ports, which the port budgets count
-from, are measured only by the sign-off command. They are those of the run
-record "Tile sign-off, layout 002c", and the figures of 002d will follow from
-its whole run.
+from, are measured only by the sign-off command. Until the whole run of layout
+002e ends they are those of the run record "Tile sign-off, layout 002c".
 
 =======================  ==================  ==================  ===========  ============  ===========
 Corner                   clk, tree path      rclk, tree path     clk, mean    clk, port     rclk, mean
-                         (002d view)         (002d view)         arrival      skew          arrival
+                         (002e view)         (002e view)         arrival      skew          arrival
                                                                  (002c)       (002c)        (002c)
 =======================  ==================  ==================  ===========  ============  ===========
-SS, 0.63 V, 100 C        415.1 to 511.9 ps   163.7 to 184.1 ps   463.0 ps     20.0 ps       161.0 ps
-TT, 0.70 V, 25 C         315.1 to 397.0 ps   129.4 to 145.5 ps   345.4 ps     14.4 ps       127.3 ps
-FF, 0.77 V, 0 C          257.6 to 335.3 ps   109.0 to 123.0 ps   279.4 ps     11.1 ps       108.5 ps
+SS, 0.63 V, 100 C        378.8 to 483.2 ps   173.5 to 197.7 ps   463.0 ps     20.0 ps       161.0 ps
+TT, 0.70 V, 25 C         289.5 to 372.4 ps   138.3 to 156.3 ps   345.4 ps     14.4 ps       127.3 ps
+FF, 0.77 V, 0 C          237.7 to 314.1 ps   117.4 to 132.1 ps   279.4 ps     11.1 ps       108.5 ps
 =======================  ==================  ==================  ===========  ============  ===========
 
-Inside each partition the clock reaches the registers as listed below. The tree path comes
-from the partition's timing views of layout 001e, taken the same way, and the
-mean arrival at the registers behind the partition's ports from the run record
-"Partition sign-off, layout 001d".
+Inside each partition the clock reaches the registers as listed below. The
+tree path comes from the partition's timing views of layout 001f, taken the
+same way. The mean arrival and the port skew over the 741 registers behind the
+partition's ports come from the whole sign-off run of layout 001f, which reports a clock skew of
+43.4 ps.
 
-=======================  ==================  ==============================
-Corner                   clk, tree path      Mean arrival behind the ports
-                         (001e view)         (001d)
-=======================  ==================  ==============================
-SS, 0.63 V, 100 C        224.5 to 302.3 ps   247.0 ps
-TT, 0.70 V, 25 C         171.4 to 233.7 ps   185.7 ps
-FF, 0.77 V, 0 C          140.6 to 198.0 ps   151.3 ps
-=======================  ==================  ==============================
+=======================  ==================  ==============  ==============
+Corner                   clk, tree path      clk, mean       clk, port
+                         (001f view)         arrival (001f)  skew (001f)
+=======================  ==================  ==============  ==============
+SS, 0.63 V, 100 C        220.8 to 294.7 ps   247.4 ps        23.8 ps
+TT, 0.70 V, 25 C         169.6 to 224.2 ps   186.7 ps        19.6 ps
+FF, 0.77 V, 0 C          138.7 to 187.9 ps   152.6 ps        17.0 ps
+=======================  ==================  ==============  ==============
 
 The tile's tree reaches the partitions' clock pins early by about the
 partition's own insertion delay, as the run record "Flat timing of the routed
@@ -239,7 +243,7 @@ chain holds flops of one clock only, so no lockup latch is needed, and the
 clock gates pass the clock while ``scan_en`` is 1. Shift runs with ``scan_en``
 at 1 and both clocks at 100 MHz. ``scan_en`` must be 0 in functional operation,
 and capture then uses the functional constraints. The chains of the routed
-netlists of layouts 002d and 001e are listed below.
+netlists of layouts 002e and 001f are listed below.
 
 ==========================  =====================  =====  =====  =========
 Bits                        Chain                  Clock  Flops  Inverting
@@ -253,17 +257,17 @@ Bits                        Chain                  Clock  Flops  Inverting
 The chains hold 57,269 flops, every flop of both levels. The longest chain
 needs 1,604 shift cycles, 16.04 us per load at 100 MHz. An inverting chain has
 an odd number of inversions between its ports, so a bit leaves ``scan_out`` as
-the complement of the bit shifted in. The lengths were traced from the routed
-netlists with the project's scan script in trace mode, and every chain starts
-and ends at its own bits. They are the same as on layouts 002c and 001d,
-because the ECO's hold buffers add no flop. The shift simulation itself has no
-recorded run on layouts 002d and 001e.
+the complement of the bit shifted in. The project's scan shift simulation
+traced every chain of the final netlists of layouts 001f and 002e and shifted
+a pattern through it at both levels, with no mismatch on any chain, and every
+chain starts and ends at its own bits. The lengths are the same as on layouts
+001d and 002c, because the ECO's buffers add no flop.
 
 7  Power
 ========
 
 The tile has one supply domain, VDD and VSS. Its supply pins are the M9 straps
-listed below, generated by ``scripts/pin_map.py`` from the DEF of layout 002d.
+listed below, generated by ``scripts/pin_map.py`` from the DEF of layout 002e.
 The straps east of the notch's vertical edge end under the notch.
 
 .. include:: tables/llr_tile_supply_pins.rst
@@ -291,25 +295,26 @@ VSS    266                (9.864, 11.160)   36 by 36
 
 The static IR-drop limit is 3% per rail, shared as 0.6% inside a partition and
 2.4% in the top, because the drops of the two levels add. The drops are
-measured only by the sign-off command, so those listed below, in percent of the
-0.7 V supply, come from the whole runs of layouts 001d and 002c. The drops of
-001e and 002d will follow from their whole runs. The top's analysis took ideal
-supplies at the bump points above, and the partition's at its own M6 pins.
+measured only by the sign-off command. Those listed below, in percent of the
+0.7 V supply, come from the whole run of layout 001f for the partition and,
+until the whole run of layout 002e ends, from that of layout 002c for the top.
+The top's analysis took ideal supplies at the bump points above, and the
+partition's at its own M6 pins.
 
 =========  =======  ===================  ===================  ============
 Level      Share    VDD                  VSS                  Layout
 =========  =======  ===================  ===================  ============
-llr_port   0.6%     0.396% (2.77 mV)     0.414% (2.90 mV)     001d
+llr_port   0.6%     0.395% (2.77 mV)     0.414% (2.90 mV)     001f
 llr_tile   2.4%     1.679% (11.76 mV)    1.589% (11.13 mV)    002c
-Sum        3.0%     2.075%               2.003%
+Sum        3.0%     2.074%               2.003%
 =========  =======  ===================  ===================  ============
 
-The tile draws 796.4 mW at TT in the sustained workload of the bench, by the
-whole run of layout 002c, with each partition taken at the 97.51 mW of the
-whole run of layout 001d. The power of 002d and 001e, whose ECO added 377 and
-769 hold buffers, will follow from their whole runs.
-The specification sets the memory power for the drop analysis at 4 mW per
-``fakeram_256x64`` and 3 mW per ``fakeregfile_64x64``. Glitch power is left
+Each partition draws 97.22 mW at TT in the sustained workload of the bench, by
+the whole run of layout 001f. The tile's power is that of the whole run of
+layout 002c until the run of 002e ends, 796.4 mW with each partition taken at
+the 97.51 mW of layout 001d. The specification sets the memory power for the
+drop analysis at 4 mW per ``fakeram_256x64`` and 3 mW per
+``fakeregfile_64x64``. Glitch power is left
 out, and the memories have typical-only models, so the power and drop figures
 are estimates.
 
@@ -333,7 +338,7 @@ The keep-outs and rules at the tile's boundary are these:
 collects each level's in ``build/handoff/llr_tile/`` and
 ``build/handoff/llr_port/``, with a generated ``MANIFEST`` that names the flow
 stage of each file and marks the timing views as estimates. The views of layout
-002d, and what each leaves out with the effect for the chip, are listed below.
+002e, and what each leaves out with the effect for the chip, are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -392,16 +397,16 @@ stage of each file and marks the timing views as estimates. The views of layout
    * - SDC
      - ``llr_tile.func.sdc``, ``llr_tile.shift.sdc``
      - The mean clock arrival as a procedure. The constraints were read on the
-       routed database of layout 002d and written out resolved, so each port
+       routed database of layout 002e and written out resolved, so each port
        budget counts from the clock pin of one register that stands for the
-       mean arrival (``u_egress3/port_flit[20]`` for ``clk``,
-       ``u_reg_front/cross_wdata[0]`` for ``rclk``).
+       mean arrival (``u_egress6/tile_ready[0]`` for ``clk``,
+       ``u_reg_front/cross_wdata[18]`` for ``rclk``).
      - The files read in any flow without the sign-off command's procedure.
-       They fit layout 002d only and are written again for a new layout.
+       They fit layout 002e only and are written again for a new layout.
 
 The partition's own views (``llr_port.lef``, its slow, typical and fast timing
 views and SPEF, and its resolved constraints) were written from the extraction
-of layout 001e. They serve the tile's build and are not needed by the chip.
+of layout 001f. They serve the tile's build and are not needed by the chip.
 
 10  Neighbours
 ==============
@@ -431,26 +436,22 @@ sections 3.2 to 3.6. Those below concern integration:
 11  Known limitations
 =====================
 
-The limitations known for layouts 001e and 002d are these:
+The limitations known for layouts 001f and 002e are these:
 
-* The partition misses the slew limit of 0.32 ns on ten pins of layout 001e,
-  worst 0.3238 ns at ``u_xbi/rebuffer55/A``, in both modes at SS. The ECO
-  stage repairs timing, not slew.
-* In the tile's whole failures run at 109 cycles of link latency each way, port
-  1 replays one flit twice. A NAK restart in the cycle in which the replay
-  reader picks its VL leaves the reader on the old replay pointer.
 * The timing views leave out the reset exceptions and the input drivers
   (section 9).
-* The tile's DRC ran on 870 of the die's 4,350 windows of 10 um and the
-  partition's on 58 of 288, the share that the sign-off command draws, on
-  layouts 002c and 001d. The rest of each GDS was not checked, and the share of
-  002d and 001e will follow from their whole runs.
+* The partition's DRC ran on 58 of the die's 288 windows of 10 um on layout
+  001f, the share that the sign-off command draws. The tile's ran on 870 of
+  4,350 on layout 002c, and the share of 002e is that of its whole run, which
+  has not ended. The rest of each GDS was not checked.
 * The kit has no LVS deck. The GDS's metal and vias were traced to the cells'
   pins, and the partitions to their pins.
-* Hold at FF is +10.4 ps inside the partition (001e) and +10.6 ps in the top
-  (002d) by the flow's own timing after the ECO. The sign-off runs of 001d and
-  002c gave +4.0 ps and +9.8 ps, and +4.1 ps with both levels timed flat.
-  Flat timing has not been run on 001e and 002d.
+* Hold at FF is +8.6 ps inside the partition by the whole sign-off run of
+  001f, and +9.9 ps in the top of 002e by the flow's own timing after the ECO.
+  Timed flat across both levels by the project's script on the sign-off
+  parasitics of 001f and 002e, hold is +9.6 ps at FF and +20.4 ps at SS, and
+  setup +54.0 ps at SS and +267.5 ps at FF, with no endpoint below 0. The
+  shift mode was not timed flat.
 * After a core reset a link takes more than 1024 cycles to come UP, because of
   the reset hold.
 * Under codeword failures a NAK repeats in every codeword until the replayed
