@@ -6,18 +6,17 @@
 nanning-llr release 1.0 notes
 ======================================
 
-**Draft. The release figures will come from the whole sign-off runs of
-layouts 001e and 002d, which have not finished. Until then the sign-off figures
-below are those of layouts 001d and 002c.**
-
 Release 1.0 holds the link-layer tile of the 128-port switch, built on ASAP7
 at 1.0 GHz. The tile terminates eight 106.25 Gb/s links with RS(272,257)
 decoding, link-level retry and credits on four virtual lanes. The partition of
-layout 001e and the tile of layout 002d are built from the RTL frozen at commit
-6412bdc. The last whole runs of the sign-off command, on layouts 001d and 002c,
-gave SIGNOFF PASS at both levels. Two items are open on the new layouts
-(section 4), and the project's own scan shift, four-state and target scripts
-have no recorded run on them, so the design is not yet signed off.
+layout 001f and the tile of layout 002e were built and judged at commit
+9a47713, from the RTL frozen at commit 4422f99. The whole sign-off run of the
+partition gave SIGNOFF PASS with 28 checks passed. The whole sign-off run of
+the tile on layout 002e has not ended, so the tile's sign-off figures below are
+still those of layout 002c and are marked as such. The project's own checks
+(scan shift, four-state simulation, flat timing, floorplan, macros and the
+long-link failures run) pass on 001f and 002e. ``signoff run --release`` has
+not been run at either level (section 4).
 
 1  Contents
 ===========
@@ -26,19 +25,19 @@ have no recorded run on them, so the design is not yet signed off.
 -----------
 
 The release holds the two levels below, built from the RTL frozen at commit
-6412bdc with ``CHIEN_POSITIONS`` = 16.
+4422f99 with ``CHIEN_POSITIONS`` = 16.
 
 ============  ============  =========  ======  ============================  ===========================
 Level         Module        Instances  Layout  Cells (synthesis)             Memory macros
 ============  ============  =========  ======  ============================  ===========================
-Partition     ``llr_port``  8          001e    42,561 (sizing trials at      8 ``fakeram_256x64`` and 3
-                                               P = 16)                       ``fakeregfile_64x64``
-Top           ``llr_tile``  1          002d    25,470 of the top (sign-off   88, all in the partitions
+Partition     ``llr_port``  8          001f    42,728 (sign-off run of       8 ``fakeram_256x64`` and 3
+                                               001f)                         ``fakeregfile_64x64``
+Top           ``llr_tile``  1          002e    25,470 of the top (sign-off   88, all in the partitions
                                                run of 002c)
 ============  ============  =========  ======  ============================  ===========================
 
 No instance of the withdrawn 256x128 memory exists at either level of layouts
-001e and 002d, and the kit set-up script removes its views from the run-time
+001f and 002e, and the kit set-up script removes its views from the run-time
 copy of the kit.
 
 1.2  Views
@@ -104,42 +103,56 @@ Folder               Content
 2  Changes since layouts 001d and 002c
 ======================================
 
-The changes below separate layouts 001e and 002d from 001d and 002c.
+The changes below separate layouts 001f and 002e from 001d and 002c.
 
-* The RTL is frozen at 6412bdc, the last commit that changed it, with which
-  every ``CHIEN_POSITIONS`` from 11 to 16 builds. The partition was
-  synthesized at each value, and P stays at 16 because P = 11 to 14 miss the replay latency
-  and P = 15 is larger (specification, section 12.2). At P = 16 the gearbox is
-  wiring, the framer's sof spacing builds no logic, and the partition's
-  outputs are cycle-identical to those of the RTL first frozen at e191855.
+* The RTL is frozen at 4422f99, the last commit that changed it. The replay
+  reader now starts from the new replay pointer when a NAK restarts its VL in
+  the cycle in which the reader picks that VL. Before, it kept the old pointer
+  and sent the staged flit again, so in the tile's failures run at 109 cycles
+  of link latency each way port 1 replayed VL 1 flit 478 twice. With the fix
+  the reader waits one cycle for the new pointer, and the same run passes.
+* The commit before it, 6412bdc, made every ``CHIEN_POSITIONS`` from 11 to 16
+  build. The partition was synthesized at each value, and P stays at 16
+  because P = 11 to 14 miss the replay latency and P = 15 is larger
+  (specification, section 12.2). At P = 16 the gearbox is wiring and the
+  framer's sof spacing builds no logic.
 * A transmit slot is pulled only in a cycle with both ``pcs_tx_ready`` and
   ``pcs_tx_valid`` at 1. At P = 16 the framer keeps ``pcs_tx_valid`` at 1 in
   every cycle from the end of the core reset.
 * The PCS must keep the sofs of received codewords at least I cycles apart,
   17 at P = 16 (interface, section 3.2).
-* A timing ECO stage follows detailed routing at both levels. It repairs setup
-  and hold on the extracted wires with the placed cells locked and routes the
-  changed nets again. It added 769 hold buffers to the partition of 001e and
-  377 to the top of 002d, and detailed routing may now start up to 5 ps short
-  of hold.
+* A timing ECO stage follows detailed routing at both levels, on the extracted
+  wires with the placed cells locked. It lifts the case analysis that holds
+  ``scan_en`` at 0 and repairs slew and capacitance on every net, the scan
+  enable tree included, then sets the case again, repairs timing and routes
+  the changed nets again. The run record "Partition sign-off, layout 001e"
+  gives the slew miss on the scan enable tree that led to this order. On
+  001f and 002e the stage added 4 and 87 repair buffers and 718 and 1,089
+  hold buffers, and detailed routing may start up to 5 ps short of hold.
+* The project's macro check follows each replay macro's address net back
+  through buffers to the net that both halves of a VL bank share, and pairs
+  the macros there, because the ECO stage can buffer the address of one half
+  on the routed partition.
 * ``xbi3_valid`` and ``xbi3_ready`` stand on the notch's horizontal edge at
-  x = 381.612 um and 381.708 um, so every signal pin of 002d lies on its edge.
+  x = 381.612 um and 381.708 um, so every signal pin of 002e lies on its edge.
   On 002c they stood under the west leg.
 * The tile has typical and fast timing views. Each level has a SPEF for each
   corner and its constraints of both modes resolved for hand-off.
 * The benches model a PCS and channel latency each way and run the workload,
-  failures, core reset and peer restart at 109 cycles each way. A replay run
-  covers a NAK that names an unsent flit and the replay of a whole 256-flit
-  bank. Every run checks the FEC and replay latencies against their limits,
-  and the target script holds the maxima that the benches print.
+  failures, core reset and peer restart at 109 cycles each way. A directed
+  replay run (``+test=replay``) covers a NAK that names an unsent flit (review
+  row R14) and the replay of a whole 256-flit bank. Every run checks the FEC
+  and replay latencies against their limits, and the target script holds the
+  maxima that the benches print.
+* CI runs the decoder unit bench at 11 and 16 positions, and ``make signoff``
+  runs the sign-off of the two levels side by side, with the project's own
+  checks and the long-link failures run after both.
 
 3  Runs behind the release
 ==========================
 
-The release rests on the runs below. The layouts 001e and 002d have no run
-record yet, and their figures come from the final stage of the flow, which
-times the extracted wires at SS and FF. The other runs are recorded in
-``runs/`` under the title given.
+The release rests on the runs below. A run with a record in ``runs/`` is
+named by the record's title, and any other by what ran.
 
 .. list-table::
    :header-rows: 1
@@ -149,16 +162,42 @@ times the extracted wires at SS and FF. The other runs are recorded in
      - Level, layout
      - Result
      - Figures
-   * - Final stage of the flow, layout 001e
+   * - Whole sign-off run of layout 001f, commit 9a47713
+     - ``llr_port``, 001f
+     - SIGNOFF PASS, 28 checks
+     - Setup +75.6 ps at SS and hold +8.6 ps at FF (func), shift setup
+       +5.60 ns at SS, drop 0.414%, 97.2 mW, utilization 53.0%,
+       476,762 um of wire, 0 router and DRC violations
+   * - Whole sign-off run of layout 002e, commit 9a47713
+     - ``llr_tile``, 002e
+     - Not ended
+     - None yet. Its figures will replace those of 002c below.
+   * - Flat timing of layouts 001f and 002e
+     - Both levels, on the sign-off parasitics of the two runs above
+     - Passed at SS and FF
+     - Setup +54.0 ps and hold +20.4 ps at SS, setup +267.5 ps and hold
+       +9.6 ps at FF, no endpoint below 0
+   * - Own checks on 001f and 002e
+     - Both levels, final netlists and layouts
+     - Passed
+     - Scan shift through every chain with no mismatch, four-state reset
+       simulation on RTL and final netlists, floorplan check in final mode,
+       macro check (30 checks), long-link failures run at 109 cycles (BENCH
+       PASS)
+   * - FEC and replay latency in the workload
+     - Both levels, RTL and netlists, in the whole runs of 9a47713
+     - Both limits held in every bench run
+     - FEC latency at most 42 cycles, replay latency at most 3 cycles
+   * - CI on a clean clone of 9a47713
+     - Both levels, function checks and the flow to global placement
+     - Passed
+     - 19 min 12 s, run alongside a layout build, so a little slower than
+       alone
+   * - Partition sign-off, layout 001e
      - ``llr_port``, 001e
-     - Routed, whole sign-off run not finished
-     - Setup +31.4 ps at SS, hold +10.4 ps at FF, utilization 53%, 0 router
-       violations after the ECO
-   * - Final stage of the flow, layout 002d
-     - ``llr_tile``, 002d
-     - Routed, whole sign-off run not finished
-     - Setup +34.9 ps at SS, hold +10.6 ps at FF, utilization 52%, 0 router
-       violations after the ECO
+     - SIGNOFF FAIL, 27 checks passed
+     - Slew 0.3238 ns on 10 pins of the scan enable tree, setup +31.2 ps at
+       SS, hold +10.8 ps at FF
    * - Partition sign-off, layout 001d
      - ``llr_port``, 001d
      - SIGNOFF PASS, 28 checks
@@ -169,10 +208,6 @@ times the extracted wires at SS and FF. The other runs are recorded in
      - SIGNOFF PASS, 29 checks, 203 minutes
      - Setup +43.0 ps at SS, hold +9.8 ps at FF, drop 1.68%, 796.4 mW,
        utilization 51.7%, 0 router and DRC violations
-   * - Flat timing of the routed tile, section 5
-     - Both levels, 001d and 002c
-     - Passed at SS and FF
-     - Setup +37.0 ps at SS, hold +4.1 ps at FF
    * - Sizing trials of CHIEN_POSITIONS
      - ``llr_port``, synthesis at P = 11 to 16
      - Six netlists proved equal to their RTL, P kept at 16
@@ -186,35 +221,37 @@ times the extracted wires at SS and FF. The other runs are recorded in
      - Outline grown by a band of 16 rows under the south leg
      - Die 749.520 um by 578.880 um, global route passed
    * - Mutants of both benches, survivors
-     - Both levels, RTL of e191855 and the benches as they stood then
-     - Above the bars
-     - 28 of 30 at each level, control 18 of 20 (partition) and 17 of 20
-       (tile)
+     - Both levels, RTL of e191855
+     - Survivors judged by reasoning
+     - The partition's run of 001f leaves the same four survivors as the
+       record. Tile mutant 114 is not analysed (section 6).
 
 The layout targets are compared below with the results of those runs. A
-figure that only the sign-off command measures is given for 001d and 002c, and
-that of 001e and 002d will follow from its whole run.
+figure that only the sign-off command measures is given for the tile from the
+run of 002c, next to the flow's own figure of 002e where the flow measures it.
 
-=================================  ====================  ===========  ===========  ===========  ===========
-Target                             Limit                 001d,        001e,        002c,        002d,
-                                                         sign-off     flow         sign-off     flow
-=================================  ====================  ===========  ===========  ===========  ===========
-Core clock at SS, 0.63 V, 100 C    1.0 ns                +37.4 ps     +31.4 ps     +43.0 ps     +34.9 ps
-Hold at FF                         8 ps uncertainty      +4.0 ps      +10.4 ps     +9.8 ps      +10.6 ps
-Slew at SS                         0.32 ns               passed       10 pins,     passed       whole run
-                                                                      0.3238 ns
-Static IR drop, worse rail         0.6% and 2.4%         0.414%       whole run    1.679%       whole run
-Power at TT                        none                  97.5 mW      whole run    796.4 mW     whole run
-Utilization                        50% at start          52.9%        53%          51.7%        52%
-Router violations                  0                     0            0            0            0
-Memory macros per partition        eleven, none 256x128  11           11           88 in eight  88 in eight
-=================================  ====================  ===========  ===========  ===========  ===========
+=================================  ====================  ===========  ===========  ===========
+Target                             Limit                 001f,        002c,        002e,
+                                                         sign-off     sign-off     flow
+=================================  ====================  ===========  ===========  ===========
+Core clock at SS, 0.63 V, 100 C    1.0 ns                +75.6 ps     +43.0 ps     +70.8 ps
+Hold at FF                         8 ps uncertainty      +8.6 ps      +9.8 ps      +9.9 ps
+Scan shift at SS                   10 ns                 +5.60 ns     passed       not timed
+Slew at SS                         0.32 ns               0.274 ns     passed       0 over
+Static IR drop, worse rail         0.6% and 2.4%         0.414%       1.679%       not measured
+Power at TT                        none                  97.2 mW      796.4 mW     not measured
+Utilization                        50% at start          53.0%        51.7%        51.7%
+Router violations                  0                     0            0            0
+DRC violations                     0                     0            0            not measured
+Memory macros per partition        eleven, none 256x128  11           88 in eight  88 in eight
+=================================  ====================  ===========  ===========  ===========
 
 The function targets are measured by the benches in the sustained workload on
-the RTL of 6412bdc and are listed below. With the current benches, which force
-a failure and a loss into each port's measured window, the tile's replay
-latency reads 3 cycles. The sign-off runs of 001d and 002c had measured 2 at
-both levels with the earlier benches.
+the RTL of 4422f99 and are listed below. The latencies come from the whole
+sign-off runs of 9a47713, whose every bench run stays within both limits on
+the RTL and on the synthesized and final netlists (record "FEC and replay
+latency in the workload"). The throughput comes from the partition's whole run
+and, for the tile, from the CI run of 9a47713 until the tile's whole run ends.
 
 =============================  ====================  ============  ============
 Target                         Limit                 ``llr_port``  ``llr_tile``
@@ -227,28 +264,43 @@ Receive throughput per port    at least 106.25 Gb/s  160 Gb/s      160 Gb/s
 4  Open items
 =============
 
-The items below stand open in the sign-off list of pending items with their
-figures, and the release waits for them.
+The sign-off list of pending items is empty. The two items that stood open on
+layouts 001e and 002d are closed on 001f and 002e as listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 22 30 30
+   :widths: 18 30 26 26
 
    * - Item
-     - Level, layout or run
-     - Figure
-     - Cause
+     - Figure on 001e or 002d
+     - Fix
+     - Closed by
    * - Slew at SS, in ``func`` and ``shift``
-     - ``llr_port``, layout 001e
-     - 10 pins over 0.32 ns, worst 0.3238 ns at ``u_xbi/rebuffer55/A``, the
-       same pins in both modes
-     - The ECO stage repairs timing, but not slew on the extracted wires.
+     - 10 pins over 0.32 ns on the scan enable tree of the partition, worst
+       0.3238 ns at ``u_xbi/rebuffer55/A`` (record "Partition sign-off,
+       layout 001e")
+     - The ECO stage repairs slew and capacitance with the case analysis on
+       ``scan_en`` lifted.
+     - Whole sign-off run of 001f, 0 pins over, worst 0.2741 ns
    * - Replay duplicate at long link latency
-     - ``llr_tile``, the whole failures run at 109 cycles of link latency
-       (``bench-long-link-failures``)
-     - Port 1 replays VL 1 flit 478 twice (pulled at 3860, with 479 due).
-     - A NAK restart in the cycle in which the replay reader picks its VL
-       leaves the reader on the old replay pointer.
+     - Port 1 of the tile replayed VL 1 flit 478 twice in the failures run at
+       109 cycles of link latency each way (``bench-long-link-failures``)
+     - The replay reader starts from the new pointer when its VL restarts
+       (commit 4422f99).
+     - Long-link failures run on the RTL of 4422f99, BENCH PASS
+
+Two steps remain before the release is complete:
+
+* The whole sign-off run of the tile on layout 002e must end with SIGNOFF
+  PASS. Until then the tile's sign-off figures in these notes are those of
+  layout 002c.
+* ``signoff run --release`` has not been run at the tile. A release run
+  compares its figures with those recorded in ``runs/signoff.csv``, so it can
+  only follow the recorded whole runs of both levels.
+
+**Release run of the partition: not run yet.** ``signoff run --release`` on
+layout 001f is planned after its recorded run. Its verdict and figures will
+stand here once it has run.
 
 5  Design review rows R20 to R27
 ================================
@@ -338,17 +390,21 @@ Verification:
   ignore rule, so a case between the two would show as a false error, never as
   a false pass.
 * The benches run the link at zero latency and at 109 cycles each way. The
-  bound of about 430 cycles that the link hold allows is not exercised.
+  bound of about 430 cycles that the link hold allows is not exercised. No
+  bench run produced the worst replay latency of 4 cycles, which needs a PCS
+  that idles in both of two chosen cycles.
 * The level benches run at P = 16 only. The decoder unit bench runs at every
   P, and in CI at 11 and 16.
-* Tile mutant 114 (``stage_pending[v]`` inverted in port 1's replay store)
-  survives and has not been analysed. Port mutant 3 (the egress queue's count
-  after a pop) is caught with the default seed only.
+* The partition's mutant score is 93.3% of all mutants (28 of 30) and 90.0% of
+  control mutants (18 of 20) in the whole run of 001f, with line coverage of
+  98.8% and branch coverage of 98.2%. Its four survivors are those judged in
+  the record "Mutants of both benches, survivors". Tile mutant 114
+  (``stage_pending[v]`` inverted in port 1's replay store) survived the
+  record's run and has not been analysed. Port mutant 3 (the egress queue's
+  count after a pop) was caught there with the default seed only.
 
 Design:
 
-* A NAK restart in the cycle in which the replay reader picks its VL can
-  replay a flit twice (section 4).
 * After a rollback an idle VL keeps sending a NAK until a new flit of that VL
   commits, and a NAK repeated in every codeword restarts its replay once per
   codeword for one link round trip. Both cost bandwidth under failures, not
@@ -359,33 +415,31 @@ Design:
 
 Layout and views:
 
-* The partition misses the slew limit on ten pins of layout 001e (section 4).
 * The timing views leave out the path exceptions that name ports (the reset
   inputs' maximum delays) and the input drivers, so the chip gives the resets
   their exceptions and times its own drivers.
 * The tile's abstract is a rectangle of the bounding box, with the L given by
   obstructions on every layer, the bump layer included.
-* Hold at FF left +4.0 ps inside the partition and +4.1 ps flat on layouts
-  001d and 002c. The ECO stage brings it to +10.4 ps on 001e and +10.6 ps on
-  002d by the flow's own timing, and the sign-off figures follow from the whole
-  runs.
-
-Process:
-
-* CI takes about an hour, mostly the tile's mutants, against an aim of 20
-  minutes.
+* Hold at FF is +8.6 ps inside the partition by the whole run of 001f, and
+  +9.6 ps with both levels timed flat on 001f and 002e, a little above the
+  8 ps uncertainty. The tile's own figure of 002e follows from its whole run,
+  and the flow's timing gives +9.9 ps.
 
 7  What was not checked
 =======================
 
 The following was not checked in the runs behind this release:
 
-* The whole sign-off runs of layouts 001e and 002d have not finished, so no
-  check of the sign-off command has judged them as a whole.
-* DRC ran on 870 of the tile's 4,350 windows of 10 um and on 58 of the
-  partition's 288, the share that the sign-off command draws, on layouts 002c
-  and 001d. Markers in rules that stock blocks break too (578,324 at the tile,
-  47,951 in the partition) were not judged.
+* The whole sign-off run of the tile on layout 002e has not ended, so no check
+  of the sign-off command has judged that layout as a whole.
+* ``signoff run --release`` was not run at either level (section 4).
+* The project's target script (``scripts/check_targets.py``) was not run on
+  layouts 001f and 002e. It reads the bench logs of both whole runs, and the
+  tile's has not ended.
+* DRC ran on 58 of the partition's 288 windows of 10 um on layout 001f, and on
+  870 of the tile's 4,350 on layout 002c, the share that the sign-off command
+  draws. Markers in rules that stock blocks break too (48,453 in 11 rules in
+  the partition of 001f, 578,324 at the tile of 002c) were not judged.
 * The memory macros have no layout in the kit, so DRC and LVS saw them as
   black boxes. Their timing views are typical only, derated by 10%, and paths
   through them are estimates. Their power is only what their views and the
@@ -393,19 +447,16 @@ The following was not checked in the runs behind this release:
 * The kit has no LVS deck. The GDS's metal and vias were traced to the cells'
   pins, and at the tile the partitions to their pins.
 * The kit has no antenna rules.
-* In the sign-off runs of 002c and 001d, the netlists were proved equal to the
-  RTL except for 56 of 23,144 compare points at the tile and 181 of 20,633 in
-  the partition, which rest on 20,000 random cycles. Equivalence holds
-  ``scan_en`` at 0 and leaves out the scan outputs.
+* In the whole run of 001f the partition's netlist was proved equal to the RTL
+  except for 182 of 20,633 compare points, which rest on 64 random runs of
+  20,000 cycles with no difference. At the tile, the run of 002c left 56 of
+  23,144 points to random cycles. Equivalence holds ``scan_en`` at 0 and
+  leaves out the scan outputs.
 * The clock-domain crossings were checked for structure only, and the shift
   mode was not searched.
 * Power leaves out glitches, because the activity comes from a run without
   cell delays. The drop is static, with ideal supplies at the bump points.
-* Flat timing across both levels ran on layouts 001d and 002c only, and the
-  shift mode was not timed flat.
-* The project's scan shift simulation, four-state simulation and target
-  scripts have no recorded run on layouts 001e and 002d. The scan chains of
-  both were only traced for the integration notes.
+* The shift mode was not timed flat across both levels.
 * No check routes to the pins from outside the outline. The floorplan check
   and the pin table generator hold every pin to its edge.
 * Mutant survivors were judged by reasoning, not proved equivalent.
