@@ -16,13 +16,11 @@ design in the nanning-llr link-layer tile specification.
 The tile of layout 002e and the partition of layout 001f were built at commit
 9a47713 from the RTL frozen at commit 4422f99, with ``CHIEN_POSITIONS`` kept at
 16 by measurement, as the specification explains in sections 12.2 and 16. The
-layout figures below come from 002e and 001f. The whole sign-off run of the
-partition (layout 001f, commit 9a47713) gave SIGNOFF PASS with 28 checks
-passed, and the partition's figures that only the sign-off command measures
-(clock arrival at the port registers, static IR drop, power, the DRC share)
-come from it. The whole sign-off run of the tile (layout 002e, same commit) has
-not ended, so the tile's figures of that kind are still those of the run
-record "Tile sign-off, layout 002c" and are marked 002c wherever they stand. Each table names its layout or run.
+layout figures below come from 002e and 001f. The whole sign-off runs of
+commit 9a47713 gave SIGNOFF PASS on both, with 28 checks passed at the
+partition and 29 at the tile, and the figures that only the sign-off command
+measures (clock arrival at the port registers, static IR drop, power, the DRC
+share) come from them. Each table names its layout or run.
 
 After detailed routing, a timing ECO stage of the flow extracts the wires and
 repairs them with the placed cells locked. It first lifts the case analysis
@@ -164,17 +162,17 @@ the range of the minimum and maximum clock tree path arcs of the tile's slow,
 typical and fast timing views of layout 002e, at an input transition of 20 ps,
 for the rising and falling edges. The mean arrival and the port skew over the
 3,268 clk and 78 rclk registers behind the ports, which the port budgets count
-from, are measured only by the sign-off command. Until the whole run of layout
-002e ends they are those of the run record "Tile sign-off, layout 002c".
+from, are measured only by the sign-off command and come from the whole run
+of layout 002e, which reports a clock skew of 19.4 ps.
 
 =======================  ==================  ==================  ===========  ============  ===========
 Corner                   clk, tree path      rclk, tree path     clk, mean    clk, port     rclk, mean
                          (002e view)         (002e view)         arrival      skew          arrival
-                                                                 (002c)       (002c)        (002c)
+                                                                 (002e)       (002e)        (002e)
 =======================  ==================  ==================  ===========  ============  ===========
-SS, 0.63 V, 100 C        378.8 to 483.2 ps   173.5 to 197.7 ps   463.0 ps     20.0 ps       161.0 ps
-TT, 0.70 V, 25 C         289.5 to 372.4 ps   138.3 to 156.3 ps   345.4 ps     14.4 ps       127.3 ps
-FF, 0.77 V, 0 C          237.7 to 314.1 ps   117.4 to 132.1 ps   279.4 ps     11.1 ps       108.5 ps
+SS, 0.63 V, 100 C        378.8 to 483.2 ps   173.5 to 197.7 ps   443.8 ps     11.5 ps       190.4 ps
+TT, 0.70 V, 25 C         289.5 to 372.4 ps   138.3 to 156.3 ps   333.1 ps     11.0 ps       147.9 ps
+FF, 0.77 V, 0 C          237.7 to 314.1 ps   117.4 to 132.1 ps   271.4 ps     10.5 ps       123.7 ps
 =======================  ==================  ==================  ===========  ============  ===========
 
 Inside each partition the clock reaches the registers as listed below. The
@@ -296,27 +294,24 @@ VSS    266                (9.864, 11.160)   36 by 36
 The static IR-drop limit is 3% per rail, shared as 0.6% inside a partition and
 2.4% in the top, because the drops of the two levels add. The drops are
 measured only by the sign-off command. Those listed below, in percent of the
-0.7 V supply, come from the whole run of layout 001f for the partition and,
-until the whole run of layout 002e ends, from that of layout 002c for the top.
-The top's analysis took ideal supplies at the bump points above, and the
-partition's at its own M6 pins.
+0.7 V supply, come from the whole runs of layouts 001f and 002e. The top's
+analysis took ideal supplies at the bump points above, and the partition's at
+its own M6 pins.
 
 =========  =======  ===================  ===================  ============
 Level      Share    VDD                  VSS                  Layout
 =========  =======  ===================  ===================  ============
 llr_port   0.6%     0.395% (2.77 mV)     0.414% (2.90 mV)     001f
-llr_tile   2.4%     1.679% (11.76 mV)    1.589% (11.13 mV)    002c
-Sum        3.0%     2.074%               2.003%
+llr_tile   2.4%     1.675% (11.7 mV)     1.584% (11.1 mV)     002e
+Sum        3.0%     2.070%               1.998%
 =========  =======  ===================  ===================  ============
 
-Each partition draws 97.22 mW at TT in the sustained workload of the bench, by
-the whole run of layout 001f. The tile's power is that of the whole run of
-layout 002c until the run of 002e ends, 796.4 mW with each partition taken at
-the 97.51 mW of layout 001d. The specification sets the memory power for the
+The tile draws 793.9 mW at TT in the sustained workload of the bench, by the
+whole run of layout 002e, with each partition taken at the 97.22 mW of the
+whole run of layout 001f. The specification sets the memory power for the
 drop analysis at 4 mW per ``fakeram_256x64`` and 3 mW per
-``fakeregfile_64x64``. Glitch power is left
-out, and the memories have typical-only models, so the power and drop figures
-are estimates.
+``fakeregfile_64x64``. Glitch power is left out, and the memories have
+typical-only models, so the power and drop figures are estimates.
 
 8  Keep-outs
 ============
@@ -440,18 +435,19 @@ The limitations known for layouts 001f and 002e are these:
 
 * The timing views leave out the reset exceptions and the input drivers
   (section 9).
-* The partition's DRC ran on 58 of the die's 288 windows of 10 um on layout
-  001f, the share that the sign-off command draws. The tile's ran on 870 of
-  4,350 on layout 002c, and the share of 002e is that of its whole run, which
-  has not ended. The rest of each GDS was not checked.
+* The tile's DRC ran on 870 of the die's 4,350 windows of 10 um and the
+  partition's on 58 of 288, the share that the sign-off command draws, on
+  layouts 002e and 001f. The rest of each GDS was not checked.
 * The kit has no LVS deck. The GDS's metal and vias were traced to the cells'
   pins, and the partitions to their pins.
-* Hold at FF is +8.6 ps inside the partition by the whole sign-off run of
-  001f, and +9.9 ps in the top of 002e by the flow's own timing after the ECO.
-  Timed flat across both levels by the project's script on the sign-off
-  parasitics of 001f and 002e, hold is +9.6 ps at FF and +20.4 ps at SS, and
-  setup +54.0 ps at SS and +267.5 ps at FF, with no endpoint below 0. The
-  shift mode was not timed flat.
+* Hold at FF is +8.6 ps inside the partition and +2.7 ps in the top by the
+  whole sign-off runs of 001f and 002e. The top's worst hold path runs from
+  the input ``scan_in[35]`` to the scan input of ``u_egress2/tile_ready[0]``,
+  and the flow's own timing after the ECO had given the top +9.9 ps. Timed
+  flat across both levels by the project's script on the sign-off parasitics
+  of 001f and 002e, hold is +9.6 ps at FF and +20.4 ps at SS, and setup
+  +54.0 ps at SS and +267.5 ps at FF, with no endpoint below 0. The shift mode
+  was not timed flat.
 * After a core reset a link takes more than 1024 cycles to come UP, because of
   the reset hold.
 * Under codeword failures a NAK repeats in every codeword until the replayed
