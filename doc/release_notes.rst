@@ -10,13 +10,13 @@ Release 1.0 holds the link-layer tile of the 128-port switch, built on ASAP7
 at 1.0 GHz. The tile terminates eight 106.25 Gb/s links with RS(272,257)
 decoding, link-level retry and credits on four virtual lanes. The partition of
 layout 001f and the tile of layout 002e were built and judged at commit
-9a47713, from the RTL frozen at commit 4422f99. The whole sign-off run of the
-partition gave SIGNOFF PASS with 28 checks passed. The whole sign-off run of
-the tile on layout 002e has not ended, so the tile's sign-off figures below are
-still those of layout 002c and are marked as such. The project's own checks
-(scan shift, four-state simulation, flat timing, floorplan, macros and the
-long-link failures run) pass on 001f and 002e. ``signoff run --release`` has
-not been run at either level (section 4).
+9a47713, from the RTL frozen at commit 4422f99. The whole sign-off runs of
+that commit gave SIGNOFF PASS at both levels, with 28 checks passed at the
+partition and 29 at the tile. The project's own checks (scan shift, four-state
+simulation, flat timing, floorplan, macros and the long-link failures run)
+pass on 001f and 002e. The project's target script was not run on these
+layouts, and ``signoff run --release`` has not been run at either level
+(section 4), so the release is not yet signed off in full.
 
 1  Contents
 ===========
@@ -32,8 +32,8 @@ Level         Module        Instances  Layout  Cells (synthesis)             Mem
 ============  ============  =========  ======  ============================  ===========================
 Partition     ``llr_port``  8          001f    42,728 (sign-off run of       8 ``fakeram_256x64`` and 3
                                                001f)                         ``fakeregfile_64x64``
-Top           ``llr_tile``  1          002e    25,470 of the top (sign-off   88, all in the partitions
-                                               run of 002c)
+Top           ``llr_tile``  1          002e    25,342 of the top (sign-off   88, all in the partitions
+                                               run of 002e)
 ============  ============  =========  ======  ============================  ===========================
 
 No instance of the withdrawn 256x128 memory exists at either level of layouts
@@ -170,8 +170,10 @@ named by the record's title, and any other by what ran.
        476,762 um of wire, 0 router and DRC violations
    * - Whole sign-off run of layout 002e, commit 9a47713
      - ``llr_tile``, 002e
-     - Not ended
-     - None yet. Its figures will replace those of 002c below.
+     - SIGNOFF PASS, 29 checks
+     - Setup +73.8 ps at SS and hold +2.7 ps at FF (func), shift setup
+       +6.36 ns at SS, drop 1.675%, 793.9 mW, utilization 51.7%,
+       1,040,722 um of wire, 0 router and DRC violations
    * - Flat timing of layouts 001f and 002e
      - Both levels, on the sign-off parasitics of the two runs above
      - Passed at SS and FF
@@ -223,35 +225,36 @@ named by the record's title, and any other by what ran.
    * - Mutants of both benches, survivors
      - Both levels, RTL of e191855
      - Survivors judged by reasoning
-     - The partition's run of 001f leaves the same four survivors as the
-       record. Tile mutant 114 is not analysed (section 6).
+     - The runs of 001f and 002e leave the same survivors as the record.
+       Tile mutant 114 is not analysed (section 6).
 
-The layout targets are compared below with the results of those runs. A
-figure that only the sign-off command measures is given for the tile from the
-run of 002c, next to the flow's own figure of 002e where the flow measures it.
+The layout targets are compared below with the results of the whole sign-off
+runs of layouts 001f and 002e.
 
-=================================  ====================  ===========  ===========  ===========
-Target                             Limit                 001f,        002c,        002e,
-                                                         sign-off     sign-off     flow
-=================================  ====================  ===========  ===========  ===========
-Core clock at SS, 0.63 V, 100 C    1.0 ns                +75.6 ps     +43.0 ps     +70.8 ps
-Hold at FF                         8 ps uncertainty      +8.6 ps      +9.8 ps      +9.9 ps
-Scan shift at SS                   10 ns                 +5.60 ns     passed       not timed
-Slew at SS                         0.32 ns               0.274 ns     passed       0 over
-Static IR drop, worse rail         0.6% and 2.4%         0.414%       1.679%       not measured
-Power at TT                        none                  97.2 mW      796.4 mW     not measured
-Utilization                        50% at start          53.0%        51.7%        51.7%
-Router violations                  0                     0            0            0
-DRC violations                     0                     0            0            not measured
-Memory macros per partition        eleven, none 256x128  11           88 in eight  88 in eight
-=================================  ====================  ===========  ===========  ===========
+=================================  ====================  ==============  ==============
+Target                             Limit                 ``llr_port``,   ``llr_tile``,
+                                                         001f            002e
+=================================  ====================  ==============  ==============
+Core clock at SS, 0.63 V, 100 C    1.0 ns                +75.6 ps        +73.8 ps
+Hold at FF                         8 ps uncertainty      +8.6 ps         +2.7 ps
+Scan shift at SS                   10 ns                 +5.60 ns        +6.36 ns
+Slew at SS, worst pin              0.32 ns               0.274 ns        0.191 ns
+Static IR drop, worse rail         0.6% and 2.4%         0.414%          1.675%
+Power at TT                        none                  97.2 mW         793.9 mW
+Utilization                        50% at start          53.0%           51.7%
+Router violations                  0                     0               0
+DRC violations                     0                     0               0
+Memory macros per partition        eleven, none 256x128  11              88 in eight
+=================================  ====================  ==============  ==============
+
+Timed flat across both levels by the project's script, the two layouts meet
+setup by +54.0 ps at SS and hold by +9.6 ps at FF.
 
 The function targets are measured by the benches in the sustained workload on
 the RTL of 4422f99 and are listed below. The latencies come from the whole
 sign-off runs of 9a47713, whose every bench run stays within both limits on
 the RTL and on the synthesized and final netlists (record "FEC and replay
-latency in the workload"). The throughput comes from the partition's whole run
-and, for the tile, from the CI run of 9a47713 until the tile's whole run ends.
+latency in the workload"). The throughput comes from the same runs.
 
 =============================  ====================  ============  ============
 Target                         Limit                 ``llr_port``  ``llr_tile``
@@ -289,14 +292,10 @@ layouts 001e and 002d are closed on 001f and 002e as listed below.
        (commit 4422f99).
      - Long-link failures run on the RTL of 4422f99, BENCH PASS
 
-Two steps remain before the release is complete:
-
-* The whole sign-off run of the tile on layout 002e must end with SIGNOFF
-  PASS. Until then the tile's sign-off figures in these notes are those of
-  layout 002c.
-* ``signoff run --release`` has not been run at the tile. A release run
-  compares its figures with those recorded in ``runs/signoff.csv``, so it can
-  only follow the recorded whole runs of both levels.
+``signoff run --release`` has not been run at the tile. A release run
+compares its figures with those recorded in ``runs/signoff.csv``, so it can
+only follow the recorded whole runs of both levels, and the tile's release run
+is still to be made.
 
 **Release run of the partition: not run yet.** ``signoff run --release`` on
 layout 001f is planned after its recorded run. Its verdict and figures will
@@ -395,13 +394,19 @@ Verification:
   that idles in both of two chosen cycles.
 * The level benches run at P = 16 only. The decoder unit bench runs at every
   P, and in CI at 11 and 16.
-* The partition's mutant score is 93.3% of all mutants (28 of 30) and 90.0% of
-  control mutants (18 of 20) in the whole run of 001f, with line coverage of
-  98.8% and branch coverage of 98.2%. Its four survivors are those judged in
-  the record "Mutants of both benches, survivors". Tile mutant 114
-  (``stage_pending[v]`` inverted in port 1's replay store) survived the
-  record's run and has not been analysed. Port mutant 3 (the egress queue's
-  count after a pop) was caught there with the default seed only.
+* The mutant scores and coverage of the whole runs of 001f and 002e are
+  listed below. The survivors of both runs are those of the record "Mutants
+  of both benches, survivors". Tile mutant 114 (``stage_pending[v]`` inverted
+  in port 1's replay store) survives again and has not been analysed. Port
+  mutant 3 (the egress queue's count after a pop) is caught in the run of
+  001f, but the record found it caught with the default seed only.
+
+  ============  ==================  ==================  ======  ========
+  Level         Mutants, all        Mutants, control    Lines   Branches
+  ============  ==================  ==================  ======  ========
+  ``llr_port``  93.3% (28 of 30)    90.0% (18 of 20)    98.8%   98.2%
+  ``llr_tile``  93.3% (28 of 30)    85.0% (17 of 20)    99.0%   98.3%
+  ============  ==================  ==================  ======  ========
 
 Design:
 
@@ -420,26 +425,24 @@ Layout and views:
   their exceptions and times its own drivers.
 * The tile's abstract is a rectangle of the bounding box, with the L given by
   obstructions on every layer, the bump layer included.
-* Hold at FF is +8.6 ps inside the partition by the whole run of 001f, and
-  +9.6 ps with both levels timed flat on 001f and 002e, a little above the
-  8 ps uncertainty. The tile's own figure of 002e follows from its whole run,
-  and the flow's timing gives +9.9 ps.
+* Hold at FF is +2.7 ps in the top by the whole run of 002e, on the path from
+  the input ``scan_in[35]`` to the scan input of ``u_egress2/tile_ready[0]``.
+  The flow's own timing after the ECO had given the top +9.9 ps. The
+  partition's run of 001f gives +8.6 ps, and both levels timed flat give
+  +9.6 ps.
 
 7  What was not checked
 =======================
 
 The following was not checked in the runs behind this release:
 
-* The whole sign-off run of the tile on layout 002e has not ended, so no check
-  of the sign-off command has judged that layout as a whole.
 * ``signoff run --release`` was not run at either level (section 4).
 * The project's target script (``scripts/check_targets.py``) was not run on
-  layouts 001f and 002e. It reads the bench logs of both whole runs, and the
-  tile's has not ended.
-* DRC ran on 58 of the partition's 288 windows of 10 um on layout 001f, and on
-  870 of the tile's 4,350 on layout 002c, the share that the sign-off command
-  draws. Markers in rules that stock blocks break too (48,453 in 11 rules in
-  the partition of 001f, 578,324 at the tile of 002c) were not judged.
+  layouts 001f and 002e.
+* DRC ran on 870 of the tile's 4,350 windows of 10 um and on 58 of the
+  partition's 288, the share that the sign-off command draws, on layouts 002e
+  and 001f. Markers in rules that stock blocks break too (585,747 in 14 rules
+  at the tile, 48,453 in 11 rules in the partition) were not judged.
 * The memory macros have no layout in the kit, so DRC and LVS saw them as
   black boxes. Their timing views are typical only, derated by 10%, and paths
   through them are estimates. Their power is only what their views and the
@@ -447,11 +450,11 @@ The following was not checked in the runs behind this release:
 * The kit has no LVS deck. The GDS's metal and vias were traced to the cells'
   pins, and at the tile the partitions to their pins.
 * The kit has no antenna rules.
-* In the whole run of 001f the partition's netlist was proved equal to the RTL
-  except for 182 of 20,633 compare points, which rest on 64 random runs of
-  20,000 cycles with no difference. At the tile, the run of 002c left 56 of
-  23,144 points to random cycles. Equivalence holds ``scan_en`` at 0 and
-  leaves out the scan outputs.
+* In the whole runs of 002e and 001f the netlists were proved equal to the
+  RTL except for 53 of 23,144 compare points at the tile and 182 of 20,633 in
+  the partition, which rest on 64 random runs of 20,000 cycles with no
+  difference. Equivalence holds ``scan_en`` at 0 and leaves out the scan
+  outputs.
 * The clock-domain crossings were checked for structure only, and the shift
   mode was not searched.
 * Power leaves out glitches, because the activity comes from a run without
