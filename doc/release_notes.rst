@@ -14,9 +14,9 @@ layout 001f and the tile of layout 002e were built and judged at commit
 that commit gave SIGNOFF PASS at both levels, with 28 checks passed at the
 partition and 29 at the tile. The project's own checks (scan shift, four-state
 simulation, flat timing, floorplan, macros and the long-link failures run)
-pass on 001f and 002e. The project's target script was not run on these
-layouts, and ``signoff run --release`` has not been run at either level
-(section 4), so the release is not yet signed off in full.
+and the target script pass on 001f and 002e. The partition's release run
+passed. The tile's release run has not been made (section 4), so the release
+is signed off but not yet released at the tile.
 
 1  Contents
 ===========
@@ -183,9 +183,9 @@ named by the record's title, and any other by what ran.
      - Both levels, final netlists and layouts
      - Passed
      - Scan shift through every chain with no mismatch, four-state reset
-       simulation on RTL and final netlists, floorplan check in final mode,
-       macro check (30 checks), long-link failures run at 109 cycles (BENCH
-       PASS)
+       simulation on RTL and final netlists, target script at both levels,
+       floorplan check in final mode, macro check (30 checks), long-link
+       failures run at 109 cycles (BENCH PASS), record 010, section 3
    * - FEC and replay latency in the workload
      - Both levels, RTL and netlists, in the whole runs of 9a47713
      - Both limits held in every bench run
@@ -297,9 +297,10 @@ compares its figures with those recorded in ``runs/signoff.csv``, so it can
 only follow the recorded whole runs of both levels, and the tile's release run
 is still to be made.
 
-**Release run of the partition: not run yet.** ``signoff run --release`` on
-layout 001f is planned after its recorded run. Its verdict and figures will
-stand here once it has run.
+The partition's release run judged layout 001f from a clean checkout of
+commit d393a0c, which holds its recorded figures. It gave SIGNOFF PASS with
+29 checks passed, every one of its 16 recorded figures equal to the record
+(record 009, section 4).
 
 5  Design review rows R20 to R27
 ================================
@@ -436,9 +437,7 @@ Layout and views:
 
 The following was not checked in the runs behind this release:
 
-* ``signoff run --release`` was not run at either level (section 4).
-* The project's target script (``scripts/check_targets.py``) was not run on
-  layouts 001f and 002e.
+* ``signoff run --release`` was not run at the tile (section 4).
 * DRC ran on 870 of the tile's 4,350 windows of 10 um and on 58 of the
   partition's 288, the share that the sign-off command draws, on layouts 002e
   and 001f. Markers in rules that stock blocks break too (585,747 in 14 rules

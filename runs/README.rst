@@ -151,3 +151,19 @@ the figure.
      - 0
      - 0 (58 of 288 windows)
      - 7,303 um2 cells, 53.0%
+   * - ``010_tile_signoff_002e``, tile 002e
+     - sign-off, PASS
+     - +73.8
+     - 0
+     - +2.7
+     - 0
+     - 0 (870 of 4,350 windows)
+     - 6,963 um2 top cells, 51.7%
+   * - ``010_tile_signoff_002e`` section 3, tile flat
+     - routed
+     - +54.0
+     - 0
+     - +9.6
+     - -
+     - -
+     - -

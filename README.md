@@ -13,47 +13,64 @@ the crossbar slices, the shared credit pool and the register port.
 
 ## Status
 
-Both levels are routed to GDS from the RTL of commit e191855, which is
-frozen (see the specification, section 16). Both levels give **SIGNOFF
-PASS** in whole runs of the sign-off command: the partition on layout 001d
-(`runs/004_port_signoff_pass.rst`) and the tile on layout 002c (29 checks
-passed, levels among them, in 203 minutes), with their figures in
-`runs/signoff.csv`. Flat timing across both levels passes at both corners on
-those runs' parasitics (`runs/flat_timing_routed.rst`, section 5).
-`signoff/pending` holds no open item. The project's scan shift, four-state
-and target scripts were last run on the layouts before 001d and 002c and
-were not run again on them, so the design is not yet signed off in full.
+This is release 1.0, built from the RTL frozen at commit 4422f99 with
+`CHIEN_POSITIONS` = 16 (see the specification, sections 12.2 and 16).
+`make -j 2 signoff` in a clean checkout of commit 9a47713, with an empty
+build folder, rebuilt both levels to GDS (partition layout 001f, tile layout
+002e) and gave **SIGNOFF PASS** at both levels in whole runs of the sign-off
+command: the partition in 26 minutes (`runs/009_port_signoff_001f.rst`) and
+the tile in 144 minutes (`runs/010_tile_signoff_002e.rst`). Their figures
+are in `runs/signoff.csv`. The partition's release run
+(`signoff run --release`) passed at commit d393a0c.
 
-The figures come from those runs and from the benches on the frozen RTL.
-`runs/README.rst` lists every run.
+The project's own checks passed on the same layouts: scan shift through every
+chain, the four-state reset simulation on RTL and final netlists, flat timing
+across both levels at SS and FF on the sign-off parasitics, the target,
+floorplan and macro checks, and the failures run at the longest link latency
+(record 010, section 3). They ran at commit 055885e or later, because the
+macro check at 9a47713 paired the replay macros by a net that the ECO stage
+had buffered on one half, and failed on a correct layout (record 010).
+`signoff/pending` holds no open item.
+
+Open: the tile's release run has not been run. A release compares every
+figure with `runs/signoff.csv`, so it must follow the recorded run, and the
+tile's whole run takes about two and a half hours.
+
+CI (`.ci/run`) took 19 min 12 s on a clean clone of commit 9a47713, with a
+layout build running beside it. `runs/README.rst` lists every run.
 
 ## Targets and results
 
-| target | limit | partition `llr_port` (sign-off, 001d) | tile `llr_tile` (sign-off, 002c) |
+The table gives each target against the whole sign-off runs of commit 9a47713
+(partition 001f, tile 002e) and, where marked, the project's own checks on
+those layouts.
+
+| target | limit | partition `llr_port` (001f) | tile `llr_tile` (002e) |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.0 ns | setup +37.4 ps | setup +43.0 ps |
-| hold at SS and FF | 8 ps uncertainty | +4.0 ps at FF | +9.8 ps |
-| flat timing across the hierarchy | met | | setup +37.0 ps at SS, hold +4.1 ps at FF (own script) |
-| shift mode | 10 ns | setup +5.59 ns, hold +4.0 ps | slack PASS in shift |
-| FEC latency | at most 44 cycles | 41 at the partition pins | 42 (tile bench) |
-| replay latency | at most 5 cycles | 2 | 2 (tile bench) |
-| receive throughput | at least 106.25 Gb/s | 160 Gb/s | 160 Gb/s on every port (tile bench) |
-| static IR drop | 0.6% partition, 2.4% top | 0.414% | 1.68%, ir PASS |
-| power | | 97.5 mW | 796.5 mW, each partition at 97.51 mW |
-| SLVT share | at most 28% of cells | 3.8% (synthesis) | 6.5% of the top (synthesis) |
-| macros per partition | eleven, none 256x128 | 8 `fakeram_256x64` + 3 `fakeregfile_64x64` | 88 in eight partitions |
-| utilization at start | 50% | 49.9% (52.9% routed) | 52% routed |
-| channels between partitions | at most 12 um | | 11.664 um |
+| core clock at SS, 0.63 V, 100 C | 1.0 ns | setup +75.6 ps | setup +73.8 ps |
+| hold at SS and FF | 8 ps uncertainty | +8.6 ps at FF | +2.7 ps at FF |
+| flat timing across the hierarchy | met | | setup +54.0 ps at SS, hold +9.6 ps at FF (own script) |
+| shift mode | 10 ns | setup +5.60 ns | setup +6.36 ns |
+| FEC latency | at most 44 cycles | 41 at the partition pins | 42 |
+| replay latency | at most 5 cycles | 2 | 3 |
+| receive throughput | at least 106.25 Gb/s | 160 Gb/s | 160 Gb/s on every port |
+| static IR drop | 0.6% partition, 2.4% top | 0.414% | 1.67% VDD, 1.58% VSS |
+| power | | 97.2 mW | 793.9 mW, each partition at 97.22 mW |
+| SLVT share | at most 28% of cells | 5.4% (own script) | 18.4% of the top's cells (own script) |
+| macros per partition | eleven, none 256x128 | 8 `fakeram_256x64` + 3 `fakeregfile_64x64` | 88 in eight partitions, none 256x128 in the GDS (own script) |
+| utilization | 50% at start | 49.9% at start, 53.0% routed | 51.7% routed |
+| channels between partitions | at most 12 um | | 11.664 um (own script) |
 | routing layers | M1 to M6, top M1 to M7 | M2 to M6 | M2 to M7, M8 and M9 power |
-| DRC, LVS | clean | 0 and clean | drc PASS (870 windows), lvs PASS |
-| cells | 52,000 and 28,000 planned ceilings | 42,561 synthesized | 25,478 top cells synthesized |
-| mutants, coverage | 85% and 70%, 90% | 93% and 90%, lines 98.8%, branches 98.2% | mutants and coverage PASS |
+| DRC, LVS | clean | 0, lvs PASS (58 of 288 windows) | 0, lvs PASS (870 of 4,350 windows) |
+| cells | 52,000 and 28,000 ceilings | 42,728 synthesized | 25,342 top cells synthesized |
+| die area | 26,807 and 433,883 um2 | 26,806.7 um2 | 433,882.1 um2 |
+| mutants, coverage | 85% and 70%, 90% | 93.3% and 90.0%, lines 98.8%, branches 98.2% | 93.3% and 85.0%, lines 99.0%, branches 98.3% |
 
 The partition slot is 114.912 um by 233.280 um and the tile's L outline
 749.520 um by 578.880 um, with the notch from (381.456, 302.400) um. The
-tile's congestion map (`doc/figures/llr_tile_congestion.png`) and the
-static drop maps of each rail (`make ir-maps`, `doc/figures/`) come from
-the same layouts.
+latencies are the largest over every codeword and every accepted NAK of the
+sustained workload and the failures run, at RTL and on both netlists
+(`runs/008_latencies_in_workload.rst`).
 
 ## Known weaknesses
 
@@ -68,35 +85,38 @@ reasoning, and are not yet closed.
 - The replay-latency check decides which NAKs are accepted by a rule that is
   narrower than the RTL's ignore rule. A case between the two would show as a
   false error, never as a false pass.
-- A NAK that names an unsent flit (review row R14) has no directed bench case.
-  It is covered by the replay pipeline model and by the workload's check of
-  every replayed flit against the data first sent under its number.
-- The benches have no PCS or channel latency, so the 1024-cycle hold after a
-  core reset is exercised only at zero latency.
+- The benches run the link at zero latency and at 109 cycles each way. Longer
+  links, up to the bound of about 430 cycles that the hold after a core reset
+  allows, are not exercised.
+- The level benches run at `CHIEN_POSITIONS` = 16 only. The decoder unit
+  bench runs at every value, and in CI at 11 and 16.
 - Mutants that no bench catches and that change no specified output are
-  listed with their reasons in `runs/mutants_final.rst`. One port mutant (the
-  egress queue's count after a pop) is caught with the default seed only.
+  listed with their reasons in `runs/mutants_final.rst`. Tile mutant 114 (`stage_pending` inverted in the staging load of port 1's replay store) survives and has not been analysed. One port
+  mutant (the egress queue's count after a pop) is caught with the default
+  seed only.
 - After a rollback, idle VLs keep sending a NAK until a new flit of that VL
   commits, and a NAK repeated in every codeword restarts its replay once per
   codeword for one link round trip. Both cost bandwidth under failures, not
   correctness.
 - One VL alone reaches about 0.67 flits per cycle with the default
   `INIT_WINDOW` of 128; 16 flits per 17 slots on a single VL needs about 180.
-- The tile's DRC covered 870 of the die's 4,350 windows of 10 um, the share
-  that the sign-off command draws; the rest of the GDS was not checked.
+- DRC covered the share of windows that the sign-off command draws (58 of the
+  partition's 288 and 870 of the tile's windows of 10 um); the rest of
+  each GDS was not checked.
+- The memories have typical timing views only, so every path through them,
+  and the timing views of both levels, are estimates.
 - The tile's timing view leaves out the path exceptions that name ports
   (the reset inputs' and the register crossing's maximum delays), so it is
   tighter there than the tile's own constraints.
-- CI takes about an hour, mostly the tile's mutants, against an aim of 20
-  minutes.
 
 ## Using the repository
 
-The test command is `make ci`, which `.ci/run` calls. It runs the reference
-model's self-test, checks the generated vectors, runs the sign-off command's
-function checks (lock, design, bench, mutants, coverage) at both levels, takes the
+The test command is `make ci`, which `.ci/run` calls. It runs four branches
+side by side: the reference model's self-test with the generated vectors and
+the decoder unit bench at 11 and 16 positions; the sign-off command's function
+checks (lock, design, bench, mutants, coverage) of each level; and the
 partition through synthesis, floorplan and global placement with the
-floorplan and scan checks, proves that netlist equal to the RTL, and runs the
+floorplan and scan checks, the equivalence of that netlist to the RTL, and the
 early constraint checks at both levels.
 
 | target | what it does |
@@ -106,10 +126,11 @@ early constraint checks at both levels.
 | `make vectors` | regenerates `tests/cases/` from `model/gen_vectors.py` |
 | `make synth-llr_port`, `make synth-llr_tile` | synthesis, with cells by unit |
 | `make llr_port_place`, `make llr_tile_place` | floorplan, grid, scan and placement |
-| `make llr_port_layout`, `make llr_tile_final` | clock tree, routing, fill and GDS |
+| `make llr_port_layout`, `make llr_tile_final` | clock tree, routing, timing ECO, fill and GDS |
 | `make llr_tile_views`, `make handoff` | abstract and timing views of the tile; every hand-off view of both levels |
 | `make ir-maps`, `make llr_tile_congestion_map` | static drop maps from the sign-off runs, the tile's congestion map |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own checks |
+| `make size-trials` | synthesis of the partition at every `CHIEN_POSITIONS` from 11 to 16 |
+| `make signoff` | every level from a clean checkout to GDS, then the sign-off command at both levels (side by side under `make -j 2`) and the project's own checks |
 
 The project needs the machine's `signoff` command, which is its sign-off:
 only `SIGNOFF PASS` counts as signed off. The synthesis, layout, simulation
@@ -121,7 +142,7 @@ and equivalence tools, their versions and which step each runs are listed in
 | folder | content |
 |---|---|
 | `rtl/` | the design, one module per file; `rtl/llr_params.vh` holds `CHIEN_POSITIONS` |
-| `models/` | behavioural models of the SRAM macros |
+| `models/` | behavioural models of the SRAM macros and the clock gate |
 | `tb/` | the self-checking benches of both levels |
 | `tests/` | unit benches, scan and reset checks; `tests/cases/` holds generated vectors |
 | `model/` | the reference model (code and link) and the Murphi models |
@@ -130,6 +151,6 @@ and equivalence tools, their versions and which step each runs are listed in
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, the locked limits and the open items (`signoff/pending`) |
 | `designs/` | design descriptions read by sign-off |
-| `doc/` | specification, interface, design review, integration notes |
+| `doc/` | specification, interface, design review, integration notes, release notes |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the tools |
