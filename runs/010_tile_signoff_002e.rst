@@ -90,9 +90,11 @@ The check paired the replay macros by the net on ``addr_in[0]``, as the
 floorplan script does, but on the routed partition the ECO stage had put a
 buffer ahead of one half of bank 2, so the two halves no longer shared a
 net. The layout was right and the check's rule was wrong. From commit
-055885e the check follows each net back through buffers, and on the same
-layouts it passed in 30 checks, still failed on its three bad inputs, and
-the failures run at 109 cycles of link latency passed. The figures of the
+055885e the check follows each net back through buffers. With the same
+checkout moved to commit d0f9cd6 and the build folder kept, the check passed
+on the same layouts in 30 checks, still failed on its three bad inputs, and
+the failures run at 109 cycles of link latency, which the failed step had
+left out, passed. The figures of the
 own checks are listed below.
 
 ====================================  ==============================================
