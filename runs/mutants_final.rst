@@ -67,10 +67,20 @@ output that the specification defines.
 * Tile 112, the enable of ``second_vl`` inverted: it differs only when the
   reader is on another VL, and the reader changes VL only once its buffer
   is empty.
+* Tile 114, ``stage_pending[v]`` inverted in the update of ``stage_loaded``
+  in port 1's replay store: the flag then stays at 1, so ``pre_nak_go`` can
+  rise two cycles after a staging read instead of three. It is read only at
+  acceptance, which comes 14 or more cycles after the codeword's last
+  staging read (slot 3) and no later than the first one of the next.
 
-Tile mutant 114 (``stage_pending[v]`` inverted in the staging load of
-port 1's replay store) survived the final run and has not been analysed
-yet. It needs a better test or a reason.
+Tile mutant 114 was left by the whole sign-off run of the tile at commit
+9a47713 (layout 002e), not by the runs of section 2. Its reason was also
+checked in simulation. A copy of the RTL kept the mutant's flag and its
+``pre_nak_go`` beside the real ones in every replay store, and ran every
+bench run of both levels and the tile's long-link failures run. Counted
+per VL, the two values differed 509 times at the partition and 3,516 times
+at the tile, never with ``tag_apply`` asserted. Every run also passed with
+the inversion itself in every port.
 
 Port mutant 3 (the egress queue's count after a pop) is caught with the
 default seed but not with seeds 2 and 4, so that test is weak.
