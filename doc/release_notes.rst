@@ -341,9 +341,8 @@ Verification:
   bound of about 430 cycles that the link hold allows is not exercised.
 * The level benches run at P = 16 only. The decoder unit bench runs at every
   P, and in CI at 11 and 16.
-* Tile mutant 114 (``stage_pending[v]`` inverted in port 1's replay store)
-  survives and has not been analysed. Port mutant 3 (the egress queue's count
-  after a pop) is caught with the default seed only.
+* Port mutant 3 (the egress queue's count after a pop) is caught with the
+  default seed only.
 
 Design:
 
