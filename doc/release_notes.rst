@@ -397,10 +397,10 @@ Verification:
   P, and in CI at 11 and 16.
 * The mutant scores and coverage of the whole runs of 001f and 002e are
   listed below. The survivors of both runs are those of the record "Mutants
-  of both benches, survivors". Tile mutant 114 (``stage_pending[v]`` inverted
-  in port 1's replay store) survives again and has not been analysed. Port
-  mutant 3 (the egress queue's count after a pop) is caught in the run of
-  001f, but the record found it caught with the default seed only.
+  of both benches, survivors", which gives the reason of each, tile mutant
+  114 included. Port mutant 3 (the egress queue's count after a pop) is
+  caught in the run of 001f, but the record found it caught with the default
+  seed only.
 
   ============  ==================  ==================  ======  ========
   Level         Mutants, all        Mutants, control    Lines   Branches

@@ -91,7 +91,8 @@ reasoning, and are not yet closed.
 - The level benches run at `CHIEN_POSITIONS` = 16 only. The decoder unit
   bench runs at every value, and in CI at 11 and 16.
 - Mutants that no bench catches and that change no specified output are
-  listed with their reasons in `runs/mutants_final.rst`. Tile mutant 114 (`stage_pending` inverted in the staging load of port 1's replay store) survives and has not been analysed. One port
+  listed with their reasons in `runs/mutants_final.rst`; they were judged by
+  reasoning, not proved. One port
   mutant (the egress queue's count after a pop) is caught with the default
   seed only.
 - After a rollback, idle VLs keep sending a NAK until a new flit of that VL
