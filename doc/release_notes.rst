@@ -226,7 +226,7 @@ named by the record's title, and any other by what ran.
      - Both levels, RTL of e191855
      - Survivors judged by reasoning
      - The runs of 001f and 002e leave the same survivors as the record.
-       Tile mutant 114 is not analysed (section 6).
+       The record gives the reason of each, tile mutant 114 included.
 
 The layout targets are compared below with the results of the whole sign-off
 runs of layouts 001f and 002e.
