@@ -136,4 +136,21 @@ tile's own worst, which starts at a scan input port.
   pool's clipped free counts), not by proof.
 * The mutant survivors are tile mutants 0, 21, 98, 112 and 114, as in
   record ``mutants_final``.
-* No release run of the tile was made.
+* The tile's release run followed (section 5).
+
+5 Release run
+=============
+
+Once the figures above were committed to ``runs/signoff.csv``,
+``signoff run signoff/llr_tile.toml --release -j 11`` judged the same
+layout from a clean checkout of commit d0f9cd6, with the partition's
+report of record 009 in the same build folder. It ended in 141 minutes.
+
+::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS llr_tile: 30 passed; not applicable: frozen, antenna,
+      rebuilt, faults
+
+Every recorded figure lay within its tolerance of the record. The
+configuration lists no fault of its own, so the release planted none.

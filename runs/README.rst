@@ -167,3 +167,19 @@ the figure.
      - -
      - -
      - -
+   * - ``009_port_signoff_001f`` section 4, partition 001f
+     - release, PASS
+     - +75.6
+     - 0
+     - +8.6
+     - 0
+     - 0 (58 of 288 windows)
+     - 7,303 um2 cells, 53.0%
+   * - ``010_tile_signoff_002e`` section 5, tile 002e
+     - release, PASS
+     - +73.8
+     - 0
+     - +2.7
+     - 0
+     - 0 (870 of 4,350 windows)
+     - 6,963 um2 top cells, 51.7%

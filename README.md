@@ -20,8 +20,9 @@ build folder, rebuilt both levels to GDS (partition layout 001f, tile layout
 002e) and gave **SIGNOFF PASS** at both levels in whole runs of the sign-off
 command: the partition in 26 minutes (`runs/009_port_signoff_001f.rst`) and
 the tile in 144 minutes (`runs/010_tile_signoff_002e.rst`). Their figures
-are in `runs/signoff.csv`. The partition's release run
-(`signoff run --release`) passed at commit d393a0c.
+are in `runs/signoff.csv`. The release runs (`signoff run --release`) then passed
+at both levels: the partition at commit d393a0c and the tile at commit
+d0f9cd6 (records 009 and 010).
 
 The project's own checks passed on the same layouts: scan shift through every
 chain, the four-state reset simulation on RTL and final netlists, flat timing
@@ -32,12 +33,11 @@ macro check at 9a47713 paired the replay macros by a net that the ECO stage
 had buffered on one half, and failed on a correct layout (record 010).
 `signoff/pending` holds no open item.
 
-Open: the tile's release run has not been run. A release compares every
-figure with `runs/signoff.csv`, so it must follow the recorded run, and the
-tile's whole run takes about two and a half hours.
+Nothing is open.
 
-CI (`.ci/run`) took 19 min 12 s on a clean clone of commit 9a47713, with a
-layout build running beside it. `runs/README.rst` lists every run.
+CI (`.ci/run`) took 19 min 12 s on a clean clone of commit 9a47713 and
+21 min 28 s on one of commit 27f73ec, each with a layout or sign-off run
+beside it. `runs/README.rst` lists every run.
 
 ## Targets and results
 
