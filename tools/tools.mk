@@ -9,7 +9,7 @@ SYNTH          ?= gatesyn
 PNR            ?= laypnr
 SIM            ?= poppy
 EQUIV          ?= eqcheck
-TOOL_THREADS   ?= 4
+TOOL_THREADS   ?= 8
 
 LEVELS         := llr_port llr_tile
 KIT_DIR        ?= build/kit/asap7
@@ -43,9 +43,11 @@ $(abspath $(KIT_DIR))/%: $(KIT_READY)
 # Synthesis
 # ===============================================================
 # The tile holds the partition as a hardened block: a black box, timed by
-# the partition's slow view, the routed one or else the placed one, once
-# layout has written it.
-PORT_SLOW_LIB  ?= $(firstword $(wildcard build/llr_port/llr_port_slow.lib build/llr_port/llr_port.placed_slow.lib))
+# the routed partition's slow view, which the tile's synthesis waits for.
+# The path is fixed, so that every order of a parallel make synthesizes
+# the same tile. Set empty, the tile is synthesized with no timing of the
+# partition, as the early check before routing does.
+PORT_SLOW_LIB  ?= build/llr_port/llr_port_slow.lib
 SYNTH_BLACKBOX_llr_port :=
 SYNTH_BLACKBOX_llr_tile := llr_port
 SYNTH_RESETS_llr_port   := rst_n
