@@ -6,6 +6,12 @@ SHELL          := /bin/bash
 .SHELLFLAGS    := -o pipefail -c
 .DEFAULT_GOAL  := ci
 
+# Own checks read the layouts that sign-off judged. With JUDGED set, a
+# check waits for the check of the judged list instead of the layout's
+# rules, so that it never builds or rebuilds a layout.
+JUDGED         ?=
+judged_or       = $(if $(JUDGED),judged-check,$(1))
+
 include flow/flow.mk
 include flow/backend.mk
 
@@ -119,7 +125,7 @@ floorplan-check: build/llr_port/3_global_place.odb
 
 # Outline, macros, partitions and pin edges of the routed layouts
 .PHONY: floorplan-final-llr_port floorplan-final-llr_tile
-floorplan-final-llr_port floorplan-final-llr_tile: floorplan-final-%:
+floorplan-final-llr_port floorplan-final-llr_tile: floorplan-final-%: $(call judged_or,)
 	$(PYTHON) scripts/check_floorplan.py --level $* --def $(TARGET_DEF_$*) --final
 
 # ===============================================================
@@ -137,11 +143,11 @@ TARGET_RUNS_llr_port ?= build/signoff/llr_port
 TARGET_RUNS_llr_tile ?= build/signoff/llr_tile
 
 .PHONY: targets-llr_port targets-llr_tile
-targets-llr_port:
+targets-llr_port: $(call judged_or,)
 	$(PYTHON) scripts/check_targets.py --level llr_port --def $(TARGET_DEF_llr_port) \
 	    --lef $(TARGET_LEFS) --synth build/llr_port/synth.v --runs $(TARGET_RUNS_llr_port)
 
-targets-llr_tile:
+targets-llr_tile: $(call judged_or,)
 	$(PYTHON) scripts/check_targets.py --level llr_tile --def $(TARGET_DEF_llr_tile) \
 	    --lef $(TARGET_LEFS) $(TARGET_PORT_LEF) --runs $(TARGET_RUNS_llr_tile)
 
@@ -150,8 +156,10 @@ targets-llr_tile:
 # ===============================================================
 # Four branches run side by side: the models with the decoder unit bench
 # at 11 and 16 positions, the function checks of each level and the flow. The flow stops after global placement of the
-# partition; equivalence then proves that netlist equal to the RTL. Job
-# counts add up to the machine's 15 cores.
+# partition; equivalence then proves that netlist equal to the RTL. The
+# tile's early check reads a netlist synthesized before any partition is
+# routed, so with no timing of the partition. Job counts add up to the
+# machine's 15 cores.
 CI_JOBS_PORT   ?= 4
 CI_JOBS_TILE   ?= 7
 CI_FLOW_THREADS ?= 4
@@ -175,40 +183,83 @@ ci-flow:
 	$(MAKE) floorplan-check
 	$(MAKE) equiv-llr_port EQUIV_NETLIST_llr_port=build/llr_port/3_global_place.v TOOL_THREADS=$(CI_FLOW_THREADS)
 	$(MAKE) early-llr_port SIGNOFF_JOBS=$(CI_FLOW_THREADS)
-	$(MAKE) early-llr_tile SIGNOFF_JOBS=$(CI_FLOW_THREADS) TOOL_THREADS=$(CI_FLOW_THREADS)
+	$(MAKE) early-llr_tile SIGNOFF_JOBS=$(CI_FLOW_THREADS) TOOL_THREADS=$(CI_FLOW_THREADS) PORT_SLOW_LIB=
 
 # ===============================================================
 # Sign-off of both levels
 # ===============================================================
 # Each level is built from its RTL to GDS, then judged whole. The tile
 # reads the partition's layout views, not its sign-off, so the two runs
-# go side by side under make -j 2. The project's own checks follow on
-# the final netlists once both runs have ended.
+# go side by side under make -j 2, with ten jobs for the tile and four
+# for the partition. The project's own checks follow on the final
+# netlists once both runs have ended.
 SIGNOFF_NETLISTS := CHECK_NETLIST_llr_port=build/signoff/llr_port/layout/final.v \
                     CHECK_NETLIST_llr_tile=build/llr_tile/final.v
-SIGNOFF_JOBS_llr_port ?= $(SIGNOFF_JOBS)
-SIGNOFF_JOBS_llr_tile ?= $(SIGNOFF_JOBS)
+SIGNOFF_JOBS_llr_port ?= 4
+SIGNOFF_JOBS_llr_tile ?= 10
+
+# Files of each level that its run must read, and the rest of what the
+# own checks read from the layout. Each run lists their checksums before
+# it starts and seals the list with its report and views when it ends;
+# a file that changed in between fails the run.
+JUDGED_READ_llr_port := build/llr_port/synth.v build/llr_port/final.def build/llr_port/final.gds
+JUDGED_READ_llr_tile := build/llr_tile/synth.v build/llr_tile/final.def build/llr_tile/final.gds \
+                        build/llr_port/llr_port.lef build/llr_port/final.gds \
+                        $(foreach corner,slow typical fast,build/llr_port/llr_port_$(corner).lib)
+JUDGED_llr_port      := $(JUDGED_READ_llr_port)
+JUDGED_llr_tile      := $(JUDGED_READ_llr_tile) build/llr_tile/final.v
+JUDGED_RUN            = $(PYTHON) scripts/judged_layout.py
 
 .PHONY: signoff signoff-llr_port signoff-llr_tile own-checks
 signoff: signoff-llr_port signoff-llr_tile
 	$(MAKE) own-checks
 
-signoff-llr_port: llr_port_layout
-	$(SIGNOFF) run signoff/llr_port.toml -j $(SIGNOFF_JOBS_llr_port) $(SIGNOFF_RECORD) --out build/signoff/llr_port
+signoff-llr_port signoff-llr_tile: signoff-%:
+	mkdir -p build/signoff
+	$(JUDGED_RUN) start --list build/signoff/$*.judged --files $(JUDGED_$*)
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS_$*) $(SIGNOFF_RECORD) --out build/signoff/$*
+	$(JUDGED_RUN) seal --list build/signoff/$*.judged --report build/signoff/$*/report.json --read $(JUDGED_READ_$*)
 
+signoff-llr_port: llr_port_layout
 signoff-llr_tile: llr_tile_final
-	$(SIGNOFF) run signoff/llr_tile.toml -j $(SIGNOFF_JOBS_llr_tile) $(SIGNOFF_RECORD) --out build/signoff/llr_tile
 
 own-checks:
-	$(MAKE) scan-llr_port scan-llr_tile $(SIGNOFF_NETLISTS)
+	$(MAKE) judged-check
+	$(MAKE) judged-check-negative
+	$(MAKE) JUDGED=1 scan-llr_port scan-llr_tile $(SIGNOFF_NETLISTS)
 	$(MAKE) xprop-llr_port xprop-llr_tile
-	$(MAKE) xprop-netlist-llr_port xprop-netlist-llr_tile $(SIGNOFF_NETLISTS)
-	$(MAKE) flat-timing FLAT_CORNER=slow
-	$(MAKE) flat-timing FLAT_CORNER=fast
-	$(MAKE) targets-llr_port targets-llr_tile
-	$(MAKE) floorplan-final-llr_port floorplan-final-llr_tile
-	$(MAKE) macros-check
+	$(MAKE) JUDGED=1 xprop-netlist-llr_port xprop-netlist-llr_tile $(SIGNOFF_NETLISTS)
+	$(MAKE) JUDGED=1 flat-timing FLAT_CORNER=slow
+	$(MAKE) JUDGED=1 flat-timing FLAT_CORNER=fast
+	$(MAKE) JUDGED=1 targets-llr_port targets-llr_tile
+	$(MAKE) JUDGED=1 floorplan-final-llr_port floorplan-final-llr_tile
+	$(MAKE) JUDGED=1 macros-check
 	$(MAKE) bench-long-link-failures
+
+# ===============================================================
+# Layouts that sign-off judged
+# ===============================================================
+.PHONY: judged-check judged-check-negative
+judged-check:
+	$(JUDGED_RUN) check --list build/signoff/llr_port.judged
+	$(JUDGED_RUN) check --list build/signoff/llr_tile.judged
+
+# The check must fail on a listed file whose content differs and on a
+# listed file that is missing.
+JUDGED_BAD           := build/judged_negative
+
+judged-check-negative:
+	rm -rf $(JUDGED_BAD)
+	mkdir -p $(JUDGED_BAD)
+	awk '!/^# / && !done { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2); done = 1 } 1' \
+	    build/signoff/llr_tile.judged > $(JUDGED_BAD)/changed.judged
+	! $(JUDGED_RUN) check --list $(JUDGED_BAD)/changed.judged > $(JUDGED_BAD)/changed.log
+	grep -q '^judged_layout: FAIL, .* is not the file judged$$' $(JUDGED_BAD)/changed.log
+	awk '!/^# / && !done { $$0 = substr($$0, 1, 66) "$(JUDGED_BAD)/absent.def"; done = 1 } 1' \
+	    build/signoff/llr_tile.judged > $(JUDGED_BAD)/missing.judged
+	! $(JUDGED_RUN) check --list $(JUDGED_BAD)/missing.judged > $(JUDGED_BAD)/missing.log
+	grep -q '^judged_layout: FAIL, $(JUDGED_BAD)/absent.def is missing$$' $(JUDGED_BAD)/missing.log
+	@echo "judged-check-negative: the check failed on both bad inputs"
 
 # Static drop maps of each rail, from the sign-off runs' ir reports. A
 # cell of the map shows its worst point, in mV below 0.7 V or above 0 V.
@@ -254,7 +305,7 @@ MACRO_TILE_GDS   ?= build/llr_tile/final.gds
 MACRO_CHECK       = $(LAYOUT_PYTHON) scripts/check_macros.py --lef $(TARGET_LEFS)
 
 .PHONY: macros-check macros-check-negative
-macros-check:
+macros-check: $(call judged_or,)
 	$(MACRO_CHECK) --port-def $(MACRO_PORT_DEF) --tile-def $(MACRO_TILE_DEF) --tile-gds $(MACRO_TILE_GDS)
 
 # The check must fail on each bad input: a partition without one of
