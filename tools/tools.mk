@@ -169,12 +169,12 @@ CHECK_PNR_RUN  := $(PNR) -threads 2 -no_splash -exit
 CHECK_NETLIST_llr_port ?= build/llr_port/3_global_place.v
 CHECK_NETLIST_llr_tile ?= build/llr_tile/3_global_place.v
 
-scan-llr_port: $(CHECK_NETLIST_llr_port)
+scan-llr_port: $(call judged_or,$(CHECK_NETLIST_llr_port))
 	python3 scripts/scan_shift.py --top llr_port --chains 4 \
 	    --netlist $(CHECK_NETLIST_llr_port) \
 	    --work build/llr_port/scan --sim '$(CHECK_SIM)'
 
-scan-llr_tile: $(CHECK_NETLIST_llr_tile) $(CHECK_NETLIST_llr_port)
+scan-llr_tile: $(call judged_or,$(CHECK_NETLIST_llr_tile) $(CHECK_NETLIST_llr_port))
 	python3 scripts/scan_shift.py --top llr_tile --chains 37 --register-clock rclk --partition-chains u_port:4 \
 	    --netlist $(CHECK_NETLIST_llr_tile) --netlist $(CHECK_NETLIST_llr_port) \
 	    --work build/llr_tile/scan --sim '$(CHECK_SIM)'
@@ -184,11 +184,11 @@ $(LEVELS:%=xprop-%): xprop-%:
 	python3 tests/xprop/run_xprop.py --level $* --plusarg +data_unknown \
 	    --work build/$*/xprop_data --sim '$(CHECK_SIM)'
 
-xprop-netlist-llr_port: $(CHECK_NETLIST_llr_port)
+xprop-netlist-llr_port: $(call judged_or,$(CHECK_NETLIST_llr_port))
 	python3 tests/xprop/run_xprop.py --level llr_port --netlist $(CHECK_NETLIST_llr_port) \
 	    --work build/llr_port/xprop_netlist --sim '$(CHECK_SIM)'
 
-xprop-netlist-llr_tile: $(CHECK_NETLIST_llr_tile) $(CHECK_NETLIST_llr_port)
+xprop-netlist-llr_tile: $(call judged_or,$(CHECK_NETLIST_llr_tile) $(CHECK_NETLIST_llr_port))
 	python3 tests/xprop/run_xprop.py --level llr_tile --netlist $(CHECK_NETLIST_llr_tile) \
 	    --netlist $(CHECK_NETLIST_llr_port) --work build/llr_tile/xprop_netlist --sim '$(CHECK_SIM)'
 
@@ -202,7 +202,7 @@ FLAT_OUT_llr_tile ?= build/signoff/llr_tile
 FLAT_SPEF_slow := SS
 FLAT_SPEF_fast := FF
 
-flat-timing:
+flat-timing: $(call judged_or,)
 	env FLAT_CORNER=$(FLAT_CORNER) FLAT_KIT=$(KIT_DIR) FLAT_VT='$(ASAP7_VT)' \
 	    FLAT_TILE_NETLIST=$(FLAT_OUT_llr_tile)/layout/final.v \
 	    FLAT_PORT_NETLIST=$(FLAT_OUT_llr_port)/layout/final.v \
