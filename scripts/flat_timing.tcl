@@ -90,19 +90,6 @@ if {[llength $partitions] != 8} {
 }
 
 # ---------------------------------------------------------------
-# Constraints
-# ---------------------------------------------------------------
-
-# The port delays follow the mean clock arrival once a tree exists
-if {$clock_tree} {
-  set ::clock_tree_built 1
-}
-read_sdc $sdc_file
-if {$clock_tree} {
-  set_propagated_clock [all_clocks]
-}
-
-# ---------------------------------------------------------------
 # Parasitics
 # ---------------------------------------------------------------
 
@@ -120,6 +107,21 @@ if {$tile_spef ne "none"} {
   set wires "$tile_spef and $port_spef"
 } else {
   set wires "none"
+}
+
+# ---------------------------------------------------------------
+# Constraints
+# ---------------------------------------------------------------
+
+# The port delays follow the mean clock arrival once a tree exists. The
+# constraints are read after the parasitics, since the reference register
+# that they pick depends on the clock arrival with wires.
+if {$clock_tree} {
+  set ::clock_tree_built 1
+}
+read_sdc $sdc_file
+if {$clock_tree} {
+  set_propagated_clock [all_clocks]
 }
 
 # ---------------------------------------------------------------
