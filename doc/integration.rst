@@ -14,11 +14,13 @@ registers are specified in the nanning-llr link-layer tile interface, and the
 design in the nanning-llr link-layer tile specification.
 
 The tile of layout 002e and the partition of layout 001f were built at commit
-9a47713 from the RTL frozen at commit 4422f99, with ``CHIEN_POSITIONS`` kept at
-16 by measurement, as the specification explains in sections 12.2 and 16. The
+9a47713 for release 1.0, and again from a clean checkout of commit 27befb0
+for release 1.0.1 with the same DEF and netlist checksums at both levels, from
+the RTL frozen at commit 4422f99, with ``CHIEN_POSITIONS`` kept at 16 by
+measurement, as the specification explains in sections 12.2 and 16. The
 layout figures below come from 002e and 001f. The whole sign-off runs of
-commit 9a47713 gave SIGNOFF PASS on both, with 28 checks passed at the
-partition and 29 at the tile, and the figures that only the sign-off command
+either commit gave SIGNOFF PASS on both, with 28 checks passed at the
+partition and 29 at the tile and the same figures, and the figures that only the sign-off command
 measures (clock arrival at the port registers, static IR drop, power, the DRC
 share) come from them. Each table names its layout or run.
 
@@ -443,10 +445,19 @@ The limitations known for layouts 001f and 002e are these:
 * Hold at FF is +8.6 ps inside the partition and +2.7 ps in the top by the
   whole sign-off runs of 001f and 002e. The top's worst hold path runs from
   the input ``scan_in[35]`` to the scan input of ``u_egress2/tile_ready[0]``,
-  and the flow's own timing after the ECO had given the top +9.9 ps. Timed
-  flat across both levels by the project's script on the sign-off parasitics
-  of 001f and 002e, hold is +9.6 ps at FF and +20.4 ps at SS, and setup
-  +54.0 ps at SS and +267.5 ps at FF, with no endpoint below 0. The shift mode
+  which the flow's own timing after the ECO reads at +14.4 ps. The flow's
+  stages read the constraints before the parasitics, so the port budgets
+  count from another reference register than sign-off's, and the router's
+  extraction differs from sign-off's by about 3 ps on these paths.
+* The resolved constraints of the hand-off were also read on the database
+  without parasitics. Their reference register for ``clk``
+  (``u_egress6/tile_ready[0]``) is not the one that sign-off picks with wires
+  (``u_ingress6/tile_flit[125]``), so input hold timed with them reads about
+  8 ps better than sign-off's on the tile's input paths.
+* Timed flat across both levels by the project's script on the sign-off
+  parasitics of 001f and 002e, hold is +4.4 ps at FF and +21.0 ps at SS, and
+  setup +58.0 ps at SS and +274.7 ps at FF, with no endpoint below 0. The
+  worst hold at FF lies on the same path as the tile's own. The shift mode
   was not timed flat.
 * After a core reset a link takes more than 1024 cycles to come UP, because of
   the reset hold.

@@ -1,21 +1,28 @@
 .. ----------------------------------------------------------------------
-.. release_notes.rst  Release notes of the tile, release 1.0
+.. release_notes.rst  Release notes of the tile, release 1.0.1
 .. ----------------------------------------------------------------------
 
 ======================================
-nanning-llr release 1.0 notes
+nanning-llr release 1.0.1 notes
 ======================================
 
-Release 1.0 holds the link-layer tile of the 128-port switch, built on ASAP7
+Release 1.0.1 holds the link-layer tile of the 128-port switch, built on ASAP7
 at 1.0 GHz. The tile terminates eight 106.25 Gb/s links with RS(272,257)
-decoding, link-level retry and credits on four virtual lanes. The partition of
-layout 001f and the tile of layout 002e were built and judged at commit
-9a47713, from the RTL frozen at commit 4422f99. The whole sign-off runs of
-that commit gave SIGNOFF PASS at both levels, with 28 checks passed at the
-partition and 29 at the tile. The project's own checks (scan shift, four-state
-simulation, flat timing, floorplan, macros and the long-link failures run)
-and the target script pass on 001f and 002e. The release runs of
-``signoff run --release`` passed at both levels (section 4).
+decoding, link-level retry and credits on four virtual lanes. The design is
+that of release 1.0: the RTL frozen at commit 4422f99, with its constraints,
+floorplan and flow settings. Release 1.0.1 changes the build, so that one
+clean ``make -j 2 signoff`` signs off and checks the same layouts at both
+levels (section 2).
+
+``make -j 2 signoff`` in a clean checkout of commit 27befb0, with an empty build
+folder, built the partition of layout 001f and the tile of layout 002e and
+gave SIGNOFF PASS at both levels, with 28 checks passed at the partition and
+29 at the tile. Every recorded figure equals that of release 1.0. The
+project's own checks (scan shift, four-state simulation, flat timing,
+floorplan, macros, targets and the long-link failures run) passed on the
+layouts that those runs judged. The release runs of ``signoff run --release``
+passed at both levels on a second clean build with the same DEF and netlist
+checksums (section 5).
 
 1  Contents
 ===========
@@ -99,10 +106,44 @@ Folder               Content
                      and these notes
 ===================  ===========================================================
 
-2  Changes since layouts 001d and 002c
-======================================
+2  Changes in release 1.0.1
+===========================
 
-The changes below separate layouts 001f and 002e from 001d and 002c.
+A clean build of release 1.0 (commit 56f8960, empty build folder,
+``make -j 2 signoff`` at the then default of four threads) gave SIGNOFF PASS
+at both levels, but the tile that was signed off was not the tile of the
+record, and the own checks read a third layout. The run record "Clean build
+and sign-off, 1.0.1" gives the figures. The changes below fix the build and
+leave the design as it was.
+
+* The tile's synthesis and equivalence read the partition's routed slow
+  timing view by its fixed path and wait for the rule that writes it. Before,
+  the view was found by a wildcard that make expanded when it started, which
+  in an empty build folder matched nothing, so under ``make -j 2`` the tile
+  was synthesized at once with no timing of the partition (setup +40.8 ps
+  against +73.8 ps at sign-off, and cell area out of the record's
+  tolerance).
+* Each sign-off run of ``make signoff`` lists the checksums of the files that
+  it judges before it starts, checks them when it ends and seals the list
+  with its report and its layout and parasitics views. The own checks begin
+  with a check of both lists and read nothing else from the layouts, so they
+  never build or rebuild a layout, and they fail on a listed file that
+  differs or is missing. Before, the own checks ran in a sub-make that
+  synthesized and laid out the tile again.
+* The tools run at eight threads by default, the count that the run records
+  name, and ``make -j 2 signoff`` runs the sign-off command with four jobs at
+  the partition and ten at the tile.
+* The flat timing check reads the parasitics before the constraints, so that
+  the port budgets' reference register is picked with wires, as sign-off
+  picks it.
+* The limits of the ECO 1 levels (``llr_port_eco1``, ``llr_tile_eco1``) are
+  in the project beside those of the released levels.
+
+3  Changes of release 1.0 since layouts 001d and 002c
+=====================================================
+
+The changes below separated layouts 001f and 002e from 001d and 002c in
+release 1.0.
 
 * The RTL is frozen at 4422f99, the last commit that changed it. The replay
   reader now starts from the new replay pointer when a NAK restarts its VL in
@@ -147,7 +188,7 @@ The changes below separate layouts 001f and 002e from 001d and 002c.
   runs the sign-off of the two levels side by side, with the project's own
   checks and the long-link failures run after both.
 
-3  Runs behind the release
+4  Runs behind the release
 ==========================
 
 The release rests on the runs below. A run with a record in ``runs/`` is
@@ -161,6 +202,29 @@ named by the record's title, and any other by what ran.
      - Level, layout
      - Result
      - Figures
+   * - Whole sign-off run of layout 001f, commit 27befb0 (record "Clean
+       build and sign-off, 1.0.1")
+     - ``llr_port``, 001f
+     - SIGNOFF PASS, 28 checks
+     - Every figure equal to the run of 9a47713 below
+   * - Whole sign-off run of layout 002e, commit 27befb0 (same record)
+     - ``llr_tile``, 002e
+     - SIGNOFF PASS, 29 checks
+     - Every figure equal to the run of 9a47713 below
+   * - Own checks of commit 27befb0 on the judged files of those runs
+     - Both levels
+     - Passed
+     - Judged lists, scan shift, four-state reset simulation, targets,
+       floorplan, macros (30 checks), long-link failures run
+   * - Flat timing at commit 81b4b0a on the same files
+     - Both levels, sign-off parasitics
+     - Passed at SS and FF
+     - Setup +58.0 ps and hold +21.0 ps at SS, setup +274.7 ps and hold
+       +4.4 ps at FF, no endpoint below 0
+   * - Second clean build of 27befb0
+     - Both levels
+     - Same DEF and netlist checksums
+     - Release runs of both levels, section 5
    * - Whole sign-off run of layout 001f, commit 9a47713
      - ``llr_port``, 001f
      - SIGNOFF PASS, 28 checks
@@ -228,7 +292,8 @@ named by the record's title, and any other by what ran.
        The record gives the reason of each, tile mutant 114 included.
 
 The layout targets are compared below with the results of the whole sign-off
-runs of layouts 001f and 002e.
+runs of layouts 001f and 002e at commit 27befb0, which equal those of
+9a47713.
 
 =================================  ====================  ==============  ==============
 Target                             Limit                 ``llr_port``,   ``llr_tile``,
@@ -246,8 +311,8 @@ DRC violations                     0                     0               0
 Memory macros per partition        eleven, none 256x128  11              88 in eight
 =================================  ====================  ==============  ==============
 
-Timed flat across both levels by the project's script, the two layouts meet
-setup by +54.0 ps at SS and hold by +9.6 ps at FF.
+Timed flat across both levels by the project's script at commit 81b4b0a, the
+two layouts meet setup by +58.0 ps at SS and hold by +4.4 ps at FF.
 
 The function targets are measured by the benches in the sustained workload on
 the RTL of 4422f99 and are listed below. The latencies come from the whole
@@ -263,7 +328,7 @@ Replay latency                 at most 5 cycles      2             3
 Receive throughput per port    at least 106.25 Gb/s  160 Gb/s      160 Gb/s
 =============================  ====================  ============  ============
 
-4  Open items
+5  Open items
 =============
 
 The sign-off list of pending items is empty. The two items that stood open on
@@ -292,8 +357,10 @@ layouts 001e and 002d are closed on 001f and 002e as listed below.
      - Long-link failures run on the RTL of 4422f99, BENCH PASS
 
 A release run compares its figures with those recorded in
-``runs/signoff.csv``, so each followed the recorded whole run of its level.
-The tile's release run judged layout 002e from a clean checkout of commit
+``runs/signoff.csv``. For release 1.0.1, RELEASE_PARA
+
+For release 1.0, each release run followed the recorded whole run of its
+level. The tile's release run judged layout 002e from a clean checkout of commit
 d0f9cd6. It gave SIGNOFF PASS with 30 checks passed in 141 minutes, every
 recorded figure within its tolerance (record 010, section 5).
 
@@ -302,7 +369,7 @@ commit d393a0c, which holds its recorded figures. It gave SIGNOFF PASS with
 29 checks passed, every one of its 16 recorded figures equal to the record
 (record 009, section 4).
 
-5  Design review rows R20 to R27
+6  Design review rows R20 to R27
 ================================
 
 Rows R20 to R27 of the nanning-llr design review came from a reading of the
@@ -373,7 +440,7 @@ are summarised below with their outcome.
        name the signal for smaller P.
      - Port and tile benches at P = 16.
 
-6  Known weaknesses
+7  Known weaknesses
 ===================
 
 The weaknesses below are known and not yet closed. They come from the benches'
@@ -428,11 +495,19 @@ Layout and views:
   obstructions on every layer, the bump layer included.
 * Hold at FF is +2.7 ps in the top by the whole run of 002e, on the path from
   the input ``scan_in[35]`` to the scan input of ``u_egress2/tile_ready[0]``.
-  The flow's own timing after the ECO had given the top +9.9 ps. The
-  partition's run of 001f gives +8.6 ps, and both levels timed flat give
-  +9.6 ps.
+  The partition's run of 001f gives +8.6 ps, and both levels timed flat give
+  +4.4 ps on the same path.
+* The layout flow's stages read the constraints before the parasitics, so
+  their port budgets count from another reference register than sign-off's,
+  and the router's extraction differs from sign-off's by about 3 ps. The
+  flow's ECO reads the path above at +14.4 ps, so the tile's hold is
+  repaired against optimistic figures.
+* The hand-off constraints were resolved in the same order. They name
+  ``u_egress6/tile_ready[0]`` as the reference for ``clk``, where sign-off
+  picks ``u_ingress6/tile_flit[125]``, so input hold timed with them reads
+  about 8 ps better than sign-off's.
 
-7  What was not checked
+8  What was not checked
 =======================
 
 The following was not checked in the runs behind this release:

@@ -183,3 +183,35 @@ the figure.
      - 0
      - 0 (870 of 4,350 windows)
      - 6,963 um2 top cells, 51.7%
+   * - ``011_clean_build_1_0_1``, partition 001f, clean build of 27befb0
+     - sign-off, PASS
+     - +75.6
+     - 0
+     - +8.6
+     - 0
+     - 0 (58 of 288 windows)
+     - 7,303 um2 cells, 53.0%
+   * - ``011_clean_build_1_0_1``, tile 002e, clean build of 27befb0
+     - sign-off, PASS
+     - +73.8
+     - 0
+     - +2.7
+     - 0
+     - 0 (870 of 4,350 windows)
+     - 6,963 um2 top cells, 51.7%
+   * - ``011_clean_build_1_0_1`` section 4, tile flat at 81b4b0a
+     - routed
+     - +58.0
+     - 0
+     - +4.4
+     - -
+     - -
+     - -
+   * - ``011_clean_build_1_0_1`` section 6, partition 001f
+     - release, PASS
+     - +75.6
+     - 0
+     - +8.6
+     - 0
+     - 0 (58 of 288 windows)
+     - 7,303 um2 cells, 53.0%

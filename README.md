@@ -13,35 +13,37 @@ the crossbar slices, the shared credit pool and the register port.
 
 ## Status
 
-This is release 1.0, built from the RTL frozen at commit 4422f99 with
-`CHIEN_POSITIONS` = 16 (see the specification, sections 12.2 and 16).
-`make -j 2 signoff` in a clean checkout of commit 9a47713, with an empty
+This is release 1.0.1. Its design is that of release 1.0: the RTL frozen at
+commit 4422f99 with `CHIEN_POSITIONS` = 16 (see the specification, sections
+12.2 and 16), with the same constraints, floorplan and flow settings.
+Release 1.0.1 changes the build: the tile's synthesis waits for the
+partition's routed timing view, the own checks read only the layouts that
+the sign-off runs judged, and the default thread count is the eight that the
+run records name (`doc/release_notes.rst`, section 2).
+
+`make -j 2 signoff` in a clean checkout of commit 27befb0, with an empty
 build folder, rebuilt both levels to GDS (partition layout 001f, tile layout
 002e) and gave **SIGNOFF PASS** at both levels in whole runs of the sign-off
-command: the partition in 26 minutes (`runs/009_port_signoff_001f.rst`) and
-the tile in 144 minutes (`runs/010_tile_signoff_002e.rst`). Their figures
-are in `runs/signoff.csv`. The release runs (`signoff run --release`) then passed
-at both levels: the partition at commit d393a0c and the tile at commit
-d0f9cd6 (records 009 and 010).
+command, with every recorded figure equal to that of release 1.0. The
+project's own checks then passed in the same run on the files that the two
+runs had sealed: scan shift through every chain, the four-state reset
+simulation on RTL and final netlists, flat timing across both levels at SS
+and FF on the sign-off parasitics, the target, floorplan and macro checks,
+and the failures run at 109 cycles of link latency. Flat timing was run again
+at commit 81b4b0a, which reads the parasitics before the constraints
+(`runs/011_clean_build_1_0_1.rst`). A second clean build of 27befb0 gave the
+same DEF and netlist checksums at both levels, and the release runs
+(`signoff run --release`) RELEASE_STATUS. The figures below come from these
+runs.
 
-The project's own checks passed on the same layouts: scan shift through every
-chain, the four-state reset simulation on RTL and final netlists, flat timing
-across both levels at SS and FF on the sign-off parasitics, the target,
-floorplan and macro checks, and the failures run at the longest link latency
-(record 010, section 3). They ran at commit 055885e or later, because the
-macro check at 9a47713 paired the replay macros by a net that the ECO stage
-had buffered on one half, and failed on a correct layout (record 010).
-`signoff/pending` holds no open item.
+`signoff/pending` holds no open item, and nothing is open in the sign-off.
 
-Nothing is open.
-
-CI (`.ci/run`) took 19 min 12 s on a clean clone of commit 9a47713 and
-21 min 28 s on one of commit 27f73ec, each with a layout or sign-off run
-beside it. `runs/README.rst` lists every run.
+CI (`.ci/run`) took 19 min 37 s on a clean clone of commit 81b4b0a with an
+empty home, beside the tile's release run. `runs/README.rst` lists every run.
 
 ## Targets and results
 
-The table gives each target against the whole sign-off runs of commit 9a47713
+The table gives each target against the whole sign-off runs of commit 27befb0
 (partition 001f, tile 002e) and, where marked, the project's own checks on
 those layouts.
 
@@ -49,7 +51,7 @@ those layouts.
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C | 1.0 ns | setup +75.6 ps | setup +73.8 ps |
 | hold at SS and FF | 8 ps uncertainty | +8.6 ps at FF | +2.7 ps at FF |
-| flat timing across the hierarchy | met | | setup +54.0 ps at SS, hold +9.6 ps at FF (own script) |
+| flat timing across the hierarchy | met | | setup +58.0 ps at SS, hold +4.4 ps at FF (own script, commit 81b4b0a) |
 | shift mode | 10 ns | setup +5.60 ns | setup +6.36 ns |
 | FEC latency | at most 44 cycles | 41 at the partition pins | 42 |
 | replay latency | at most 5 cycles | 2 | 3 |
@@ -106,6 +108,15 @@ reasoning, and are not yet closed.
   each GDS was not checked.
 - The memories have typical timing views only, so every path through them,
   and the timing views of both levels, are estimates.
+- The layout flow's stages read the constraints before the parasitics, so
+  their port budgets count from another reference register than sign-off's,
+  and the router's extraction differs from sign-off's by about 3 ps. On
+  layout 002e the flow's ECO reads the tile's worst input hold path at
+  +14.4 ps where sign-off reads +2.7 ps, so the flow repairs hold against
+  optimistic figures. The hand-off constraints were resolved in the same
+  order and name `u_egress6/tile_ready[0]` as the reference for `clk`,
+  where sign-off picks `u_ingress6/tile_flit[125]`; input hold timed with
+  them reads about 8 ps better than sign-off's.
 - The tile's timing view leaves out the path exceptions that name ports
   (the reset inputs' and the register crossing's maximum delays), so it is
   tighter there than the tile's own constraints.
