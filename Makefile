@@ -25,9 +25,13 @@ SIGNOFF_RECORD ?= --record
 # Models
 # ===============================================================
 # Model checking runs outside CI: it needs the rumur package.
-.PHONY: model model-test vectors vectors-check
+.PHONY: model model-negative model-test vectors vectors-check
 model: model-test
 	bash model/murphi/run.sh
+
+# Each rule switch off, and the release 1.0 sender, must end in an error
+model-negative:
+	bash model/murphi/run.sh --negative
 
 model-test:
 	$(PYTHON) model/test_model.py

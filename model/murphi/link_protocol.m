@@ -16,6 +16,11 @@ const
   RESET_BUDGET         : 1;
   OFFER_BUDGET         : 3;
 
+  -- sender rule, false for the release 1.0 sender; the one-replay check
+  -- fails on that sender and is left out when it is checked for safety
+  NAK_HOLD             : true;
+  ONE_REPLAY_CHECKED   : true;
+
   -- rule switches, each false reproduces one counterexample
   PEER_UP_BEFORE_FLITS : true;
   RESET_HOLD           : true;
@@ -25,6 +30,10 @@ const
   PORT_RESERVE         : true;
   DUPLICATE_CLOSED     : true;
   DEMAND_COUNTED       : true;
+  HOLD_COVERS_LOOP     : true;
+  HOLD_TIMER           : true;
+  HOLD_ENDS_ON_ACK     : true;
+  HOLD_ENDS_AT_CLEAR   : true;
 
 type
   seq_t      : 0..SEQ_MOD-1;
@@ -53,6 +62,7 @@ type
                  nak      : boolean;
                  expected : seq_t;
                  total    : credit_t;
+                 fresh    : boolean;
                end;
 
 var
@@ -70,6 +80,8 @@ var
   bank           : array [seq_t] of data_t;
   queue_valid    : boolean;
   queue_data     : data_t;
+  replay_hold    : boolean;
+  hold_running   : boolean;
 
   -- port 0 decoder holding a codeword of port 1
   decode_valid   : boolean;
@@ -108,6 +120,13 @@ var
   old_from_tx    : 0..CHANNEL_DEPTH;
   old_from_rx    : 0..CHANNEL_DEPTH+1;
   offers_left    : 0..OFFER_BUDGET;
+
+  -- checking state of the replay hold
+  hold_seq       : 0..SEQ_MOD;
+  head_left      : 0..CHANNEL_DEPTH;
+  loop_left      : 0..CHANNEL_DEPTH+1;
+  unanswered     : boolean;
+  unpaid_replay  : boolean;
 
 -- ---------------------------------------------------------------
 -- Arithmetic
@@ -157,6 +176,73 @@ begin
 end;
 
 -- ---------------------------------------------------------------
+-- Replay hold of port 0
+-- ---------------------------------------------------------------
+-- The hold timer is abstract. It starts when the first replayed flit is
+-- pulled and may run out only once that flit's codeword has been taken or
+-- lost by port 1 and every codeword that port 1 framed before then has
+-- reached port 0, which is the link round trip that the timer covers.
+-- A NAK is fresh when port 1 lost a codeword after the last replay start
+-- from the NAK's number, and only a fresh NAK may start a replay.
+
+procedure hold_clear();
+begin
+  replay_hold  := false;
+  hold_running := false;
+  undefine hold_seq;
+  undefine head_left;
+  undefine loop_left;
+end;
+
+procedure hold_start(n : seq_t);
+begin
+  replay_hold  := true;
+  hold_running := false;
+  hold_seq     := n;
+  undefine head_left;
+  undefine loop_left;
+end;
+
+procedure forward_taken();
+begin
+  if hold_running then
+    if head_left > 0 then
+      head_left := head_left - 1;
+      if head_left = 0 then
+        loop_left := reverse_count;
+        if decode_valid then
+          loop_left := loop_left + 1;
+        end;
+      end;
+    end;
+  end;
+end;
+
+procedure reverse_taken();
+begin
+  if hold_running then
+    if head_left = 0 & loop_left > 0 then
+      loop_left := loop_left - 1;
+    end;
+  end;
+end;
+
+-- a replay from n answers every NAK of n framed so far
+procedure answer(n : seq_t);
+begin
+  for i : 0..CHANNEL_DEPTH-1 do
+    if i < reverse_count then
+      if reverse[i].nak & reverse[i].expected = n then
+        reverse[i].fresh := false;
+      end;
+    end;
+  end;
+  if expected = n then
+    unanswered := false;
+  end;
+end;
+
+-- ---------------------------------------------------------------
 -- Session clear
 -- ---------------------------------------------------------------
 
@@ -174,6 +260,12 @@ begin
   stage_valid := false;
   undefine stage_data;
   undefine stage_next;
+
+  if HOLD_ENDS_AT_CLEAR then
+    hold_clear();
+  elsif replay_hold then
+    hold_seq := SEQ_MOD;
+  end;
 
   if EGRESS_DROP_ON_CLEAR then
     queue_valid := false;
@@ -198,6 +290,7 @@ begin
 
   expected    := 0;
   nak_pending := false;
+  unanswered  := false;
   advertised  := unspent;
   received    := 0;
   if DEMAND_COUNTED then
@@ -253,6 +346,12 @@ begin
         word.data  := head_data;
         head_valid := false;
         undefine head_data;
+
+        -- hold timer starts at the pull of the replay's first flit
+        if replay_hold & !hold_running then
+          hold_running := true;
+          head_left    := forward_count + 1;
+        end;
       else
         word.data := bank[replay_ptr];
       end;
@@ -289,6 +388,7 @@ begin
     if old_from_rx > 0 then
       old_from_rx := old_from_rx - 1;
     end;
+    reverse_taken();
   else
     decode       := reverse[0];
     decode_valid := true;
@@ -316,6 +416,7 @@ var
   restart : boolean;
   n       : seq_t;
 begin
+  reverse_taken();
   peer    := decode.state;
   restart := false;
 
@@ -351,15 +452,35 @@ begin
     -- negative acknowledge
     if decode.nak then
       if n != next_seq & !(STAGED_NEXT_IGNORE & stage_valid & n = stage_next) then
-        ack_ptr    := n;
-        replay     := true;
-        replay_ptr := n;
-        head_valid := true;
-        head_data  := stage_data;
+        if NAK_HOLD & replay_hold & n = ack_ptr then
+          -- repeat of the NAK that started the replay, ignored
+          if hold_seq != n then
+            error "NAK ignored that does not repeat the replay's own NAK";
+          end;
+        else
+          -- replay start
+          if ONE_REPLAY_CHECKED then
+            if !decode.fresh then
+              unpaid_replay := true;
+            end;
+            answer(n);
+          end;
+          ack_ptr    := n;
+          replay     := true;
+          replay_ptr := n;
+          head_valid := true;
+          head_data  := stage_data;
+          if NAK_HOLD then
+            hold_start(n);
+          end;
+        end;
       end;
     end;
 
-    -- cumulative acknowledge of n - 1
+    -- cumulative acknowledge of n - 1; the hold ends when the pointer moves
+    if HOLD_ENDS_ON_ACK & replay_hold & n != ack_ptr then
+      hold_clear();
+    end;
     ack_ptr := n;
 
     -- credits
@@ -380,6 +501,7 @@ rule "port 0 fails a codeword"
   decode_valid
 ==>
 begin
+  reverse_taken();
   if old_from_rx > 0 then
     old_from_rx := old_from_rx - 1;
   end;
@@ -425,6 +547,7 @@ begin
         occupied    := occupied + 1;
         demand      := demand + 1;
         nak_pending := false;
+        unanswered  := false;
       elsif back >= 1 & (back < WINDOW | (DUPLICATE_CLOSED & back = WINDOW)) then
         -- duplicate, dropped
       elsif ahead >= 1 & ahead < WINDOW then
@@ -477,6 +600,7 @@ begin
   if old_from_tx > 0 then
     old_from_tx := old_from_tx - 1;
   end;
+  forward_taken();
 
   if !(RESET_HOLD & word.stale) then
     receive_forward(word);
@@ -495,9 +619,13 @@ begin
   if old_from_tx > 0 then
     old_from_tx := old_from_tx - 1;
   end;
+  forward_taken();
 
   -- rollback to the committed pointer
   nak_pending := true;
+  if ONE_REPLAY_CHECKED then
+    unanswered := true;
+  end;
 end;
 
 rule "port 1 sends a codeword"
@@ -511,6 +639,11 @@ begin
   word.nak      := nak_pending;
   word.expected := expected;
   word.total    := advertised;
+  if nak_pending & ONE_REPLAY_CHECKED then
+    word.fresh := unanswered;
+  else
+    undefine word.fresh;
+  end;
   reverse[reverse_count] := word;
   reverse_count          := reverse_count + 1;
 end;
@@ -550,6 +683,14 @@ begin
   other_granted := other_granted - 1;
 end;
 
+rule "hold timer of port 0 runs out"
+  HOLD_TIMER & replay_hold & hold_running
+  & (!HOLD_COVERS_LOOP | (head_left = 0 & loop_left = 0))
+==>
+begin
+  hold_clear();
+end;
+
 -- ---------------------------------------------------------------
 -- Resets of one port alone
 -- ---------------------------------------------------------------
@@ -577,6 +718,9 @@ begin
   decode_valid := false;
   undefine decode;
   sender_clear();
+
+  -- core reset clears the hold
+  hold_clear();
 end;
 
 rule "port 1 tile is reset"
@@ -596,6 +740,7 @@ begin
   end;
   expected      := 0;
   nak_pending   := false;
+  unanswered    := false;
   advertised    := 0;
   received      := 0;
   demand        := 0;
@@ -628,6 +773,8 @@ ruleset budget : 0..RESET_BUDGET; blocked : boolean do
     end;
     queue_valid   := false;
     undefine queue_data;
+    replay_hold   := false;
+    hold_running  := false;
     decode_valid  := false;
     undefine decode;
     stage_valid   := false;
@@ -659,6 +806,11 @@ ruleset budget : 0..RESET_BUDGET; blocked : boolean do
     old_from_rx   := 0;
     resets_left   := budget;
     offers_left   := OFFER_BUDGET;
+    undefine hold_seq;
+    undefine head_left;
+    undefine loop_left;
+    unanswered    := false;
+    unpaid_replay := false;
   end;
 end;
 
@@ -676,6 +828,9 @@ invariant "credit window of port 1"
 
 invariant "sender window"
   seq_sub(next_seq, ack_ptr) <= WINDOW;
+
+invariant "one replay per lost codeword"
+  !ONE_REPLAY_CHECKED | !unpaid_replay;
 
 liveness "every flit taken is acknowledged and the credits return"
   tx_state = UP & tx_peer_up & rx_state = UP

@@ -16,6 +16,9 @@ const
   -- which each side takes as free, so each is checked alone
   TRANSMIT_SIDE         : false;
 
+  -- sender rule, false for the release 1.0 sender
+  NAK_HOLD              : true;
+
   -- rule switches, each false reproduces one counterexample
   HOLD_AFTER_ROLLBACK   : true;
   MARK_ROLLBACK_VICTIMS : true;
@@ -23,6 +26,7 @@ const
   SLICE_KEEPS_ORDER     : true;
   STAGED_NEXT_IGNORE    : true;
   WRITE_BUFFER_FIRST    : true;
+  HOLD_ENDS_ON_ACK      : true;
 
 type
   seq_t      : 0..SEQ_MOD-1;
@@ -114,14 +118,21 @@ var
   stage_next    : seq_t;
   read_back     : entry_t;
   out_flit      : entry_t;
+  out_head      : boolean;
   spare         : entry_t;
   replay        : boolean;
   replay_ptr    : seq_t;
+  replay_hold   : boolean;
+  hold_running  : boolean;
   tx_slot       : phase_t;
   peer_total    : credit_t;
   total_next    : credit_t;
   total_due     : boolean;
   sent_new      : credit_t;
+
+  -- checking state of the transmit side
+  hold_seq      : seq_t;
+  send_expect   : seq_t;
 
 -- ---------------------------------------------------------------
 -- Arithmetic
@@ -226,8 +237,8 @@ procedure cycle(start        : boolean;
                 ack_input    : seq_t;
                 credit_input : boolean;
                 pull         : boolean;
-                offer        : boolean);
-var
+                offer        : boolean;
+                expire       : boolean);
 var
   check          : boolean;
   slot           : phase_t;
@@ -250,6 +261,9 @@ var
   out_replaced   : boolean;
   shown_old      : boolean;
   shown_new      : boolean;
+  new_out_head   : boolean;
+  nak_pointer    : seq_t;
+  expect_now     : seq_t;
 begin
   -- ---------------------------------------------------------------
   -- Receive side
@@ -437,7 +451,18 @@ begin
   new_stage     := stage;
   new_read_back := read_back;
   new_out       := out_flit;
+  new_out_head  := out_head;
   new_spare     := spare;
+  if replay then
+    expect_now := send_expect;
+  end;
+
+  -- hold timer, abstract: it may run out at any time after it started
+  if expire then
+    replay_hold  := false;
+    hold_running := false;
+    undefine hold_seq;
+  end;
 
   -- credit total of an accepted codeword applies one cycle later
   if total_due then
@@ -465,21 +490,43 @@ begin
       nak_seq := accepting.nak_seq;
       if in_window(nak_seq, ack_ptr, next_seq) & nak_seq != next_seq
          & !(STAGED_NEXT_IGNORE & nak_seq = stage_next) then
-        ack_ptr      := nak_seq;
-        replay       := true;
-        new_out      := stage;
-        out_replaced := true;
-        replay_ptr   := seq_inc(nak_seq);
-        new_read_back.valid := false;
-        undefine new_read_back.seq;
-        undefine new_read_back.data;
-        new_spare.valid := false;
-        undefine new_spare.seq;
-        undefine new_spare.data;
+        if NAK_HOLD & replay_hold & nak_seq = ack_ptr then
+          -- repeat of the replay's own NAK, ignored
+          if nak_seq != hold_seq then
+            error "NAK ignored that does not repeat the replay's own NAK";
+          end;
+        else
+          ack_ptr      := nak_seq;
+          replay       := true;
+          new_out      := stage;
+          new_out_head := true;
+          out_replaced := true;
+          replay_ptr   := seq_inc(nak_seq);
+          send_expect  := nak_seq;
+          new_read_back.valid := false;
+          undefine new_read_back.seq;
+          undefine new_read_back.data;
+          new_spare.valid := false;
+          undefine new_spare.seq;
+          undefine new_spare.data;
+          if NAK_HOLD then
+            replay_hold  := true;
+            hold_running := false;
+            hold_seq     := nak_seq;
+          end;
+        end;
       end;
     end;
+
+    -- the hold ends when the ACK moves the pointer off the NAKed flit
+    nak_pointer := ack_ptr;
     if in_window(ack_input, ack_ptr, next_seq) then
       ack_ptr := ack_input;
+    end;
+    if HOLD_ENDS_ON_ACK & replay_hold & ack_ptr != nak_pointer then
+      replay_hold  := false;
+      hold_running := false;
+      undefine hold_seq;
     end;
     if credit_input & credit_sub(peer_total, sent_new) < WINDOW then
       total_next := (peer_total + 1) % CREDIT_MOD;
@@ -536,8 +583,19 @@ begin
       if out_flit.data != assigned[out_flit.seq] then
         error "stale replay data sent under a sequence number";
       end;
+      if out_flit.seq != expect_now then
+        error "replayed flit out of order";
+      end;
+
+      -- hold timer starts at the pull of the replay's first flit
+      if out_head & replay_hold & !hold_running & !out_replaced then
+        hold_running := true;
+      end;
+
       if !out_replaced then
+        send_expect   := seq_inc(expect_now);
         new_out.valid := false;
+        new_out_head  := false;
         undefine new_out.seq;
         undefine new_out.data;
       end;
@@ -575,13 +633,18 @@ begin
   end;
 
   if replay & !new_out.valid & !new_spare.valid & !new_read_back.valid & replay_ptr = next_seq then
+    if send_expect != next_seq then
+      error "replay ended before its last flit";
+    end;
     replay := false;
     undefine replay_ptr;
+    undefine send_expect;
   end;
 
   stage     := new_stage;
   read_back := new_read_back;
   out_flit  := new_out;
+  out_head  := new_out_head;
   spare     := new_spare;
 
   -- ---------------------------------------------------------------
@@ -633,7 +696,7 @@ do
     & (decoder_good | accept_due)
   ==>
   begin
-    cycle(start, slot_input, decoder_good, crossbar_pop, 0, 0, false, false, false);
+    cycle(start, slot_input, decoder_good, crossbar_pop, 0, 0, false, false, false, false);
   end;
 end;
 
@@ -643,16 +706,18 @@ ruleset start        : boolean;
         ack_input    : seq_t;
         credit_input : boolean;
         pull         : boolean;
-        offer        : boolean
+        offer        : boolean;
+        expire       : boolean
 do
   rule "transmit side cycle"
     TRANSMIT_SIDE
     & (!busy | !start)
     & (nak_input = 0 | will_check_first(start))
     & (accept_due | (decoder_good & ack_input = 0 & !credit_input))
+    & (!expire | hold_running)
   ==>
   begin
-    cycle(start, 0, decoder_good, true, nak_input, ack_input, credit_input, pull, offer);
+    cycle(start, 0, decoder_good, true, nak_input, ack_input, credit_input, pull, offer, expire);
   end;
 end;
 
@@ -712,11 +777,16 @@ begin
   out_flit.valid := false;
   undefine out_flit.seq;
   undefine out_flit.data;
+  out_head      := false;
   spare.valid   := false;
   undefine spare.seq;
   undefine spare.data;
   replay        := false;
   undefine replay_ptr;
+  replay_hold   := false;
+  hold_running  := false;
+  undefine hold_seq;
+  undefine send_expect;
   tx_slot       := 0;
   peer_total    := 2;
   undefine total_next;

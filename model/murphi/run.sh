@@ -8,7 +8,7 @@ set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 build=${MODEL_BUILD_DIR:-$root/build/model/murphi}
-threads=4
+threads=3
 limit=300
 
 negative=0
@@ -124,10 +124,31 @@ for model in "${models[@]}"; do
         if [ $negative -eq 0 ]; then
             check "$name" "$sided" pass
         fi
+
+        # the release 1.0 sender against the same receiver, without the
+        # one-replay check that it fails
+        if [ $negative -eq 0 ] && [ "$side" != receive ] && grep -q '^ *NAK_HOLD *:' "$source"; then
+            variant "$sided" NAK_HOLD false "$build/${name}_release10.m"
+            variant "$build/${name}_release10.m" ONE_REPLAY_CHECKED false "$build/${name}_release10.tmp"
+            mv "$build/${name}_release10.tmp" "$build/${name}_release10.m"
+            check "${name}_release10" "$build/${name}_release10.m" pass
+        fi
     done
 
     if [ $negative -eq 0 ]; then
         continue
+    fi
+
+    # the release 1.0 sender must fail the one-replay check
+    if grep -q '^ *ONE_REPLAY_CHECKED *:' "$source"; then
+        name=${model}_release10_one_replay
+        variant "$source" NAK_HOLD false "$build/$name.m"
+        before=$failures
+        check "$name" "$build/$name.m" error
+        if [ $failures -eq $before ] && ! grep -q 'one replay per lost codeword' "$build/$name.log"; then
+            echo "FAIL: $name: the error is not the one-replay check"
+            failures=$((failures + 1))
+        fi
     fi
 
     # each rule switch off in turn must end in an error on some side
