@@ -332,6 +332,23 @@ macros-check-negative:
 	@echo "macros-check-negative: the check failed on all three bad inputs"
 
 # ===============================================================
+# ECO 1 sources
+# ===============================================================
+# The RTL and bench changes of ECO 1 stand as patches on the released
+# files and are applied to a copy, so that the released RTL still
+# rebuilds its databases.
+ECO1_SRC         := build/eco1/src
+ECO1_PATCHES     := eco/eco1_rtl.patch eco/eco1_bench.patch
+
+.PHONY: eco1-sources
+eco1-sources: $(ECO1_PATCHES)
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r rtl tb models model designs $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do patch -p1 -s -d $(ECO1_SRC) < $$patch || exit 1; done
+	@echo "eco1-sources: $(words $(ECO1_PATCHES)) patches applied in $(ECO1_SRC)"
+
+# ===============================================================
 # Hand-off views
 # ===============================================================
 # Each level's GDS, DEF, netlist, abstract, Liberty and SPEF at each
