@@ -1,0 +1,481 @@
+.. ----------------------------------------------------------------------
+.. eco1.rst  ECO 1 change specification, one replay per lost codeword
+.. ----------------------------------------------------------------------
+
+================================================
+nanning-llr ECO 1: one replay per lost codeword
+================================================
+
+1  Change
+=========
+
+In release 1.0 a port restarts the replay of a VL on every NAK that names the
+VL's ack pointer. The receiver repeats its NAK in every codeword until the
+missing flit arrives (the specification, section 5.1), so one lost codeword
+restarts the replay about once per peer codeword for a link round trip, and new
+transmission pauses for as long. Release 1.1 adds a replay hold per VL. The
+first NAK of a loss starts the replay and sets the hold, and its repeats are
+ignored while the hold runs. The hold ends when the ack pointer moves, when a
+timer set by the new port register REPLAY_HOLD runs out, or at a session clear
+or core reset. A lost codeword then starts at most one replay on each VL that
+it NAKs, and a replayed flit that is lost too is replayed again once the timer
+has run out. ECO 1 turns release 1.0.1 into release 1.1.
+
+The effect was measured with the tile bench's failures test at 109 cycles of
+link latency, with a monitor in the replay store that counts the NAK decisions
+of all eight ports. The counts over the run are listed below.
+
+==========================  ==============  ========  ========  ========
+Build                       Lost codewords  Accepted  Ignored   Held
+==========================  ==============  ========  ========  ========
+Release RTL                 10              457       0         0
+Patched RTL, default 1024   10              29        415       392
+==========================  ==============  ========  ========  ========
+
+A loss sets NAK pending on every VL at the peer, and in the patched run ports
+4, 5 and 6 started exactly four replays per lost codeword. Note that the 98 and
+501 NAKs of the run record "FEC and replay latency in the workload" are replay
+latency samples of the link_latency test, not lost codewords or replay starts,
+so they do not measure this symptom.
+
+The change is in the sender alone. The link format and the receiver's NAK rule
+(the specification, sections 5 and 6) do not change, so a 1.1 port works with a
+1.0 peer. The 1.1 side then starts one replay per loss and the 1.0 side keeps
+its release 1.0 behaviour. With REPLAY_HOLD at 0 a 1.1 port follows the release
+1.0 rule exactly.
+
+2  Sender rule
+==============
+
+This section and the loop table and bound of section 4 replace the
+specification, section 7.3, whole, and section numbers in it are the
+specification's. The rules that do not name the hold are those of release 1.0,
+with the pointer move of an ignored NAK stated as the release 1.0 RTL makes it.
+The cycles at which the hold ends are those of the RTL of section 7.
+
+Each VL has an ack pointer (the oldest unacknowledged flit), a next sequence
+number and a replay hold. An acknowledge is applied only from a good codeword,
+at its acceptance, as follows:
+
+* ACK(v, n) is valid when n lies in [ack_ptr - 1, next_seq - 1] modulo 512. The
+  ack pointer then becomes n + 1.
+* NAK(v, n) is valid when n lies in [ack_ptr, next_seq] modulo 512. A valid NAK
+  sets the ack pointer to n, applied or ignored, because it acknowledges every
+  flit before n.
+* A NAK is ignored when n is not older than the staging snapshot, the lowest
+  sequence number of its VL not yet written into its bank when the staging read
+  was made. A flit pulled in the cycle before the read, or waiting in the write
+  buffer, counts as not yet written. The rule covers n equal to next_seq at the
+  staging read and at acceptance. In each case the bank entry read holds an
+  older flit.
+* A NAK is ignored when the replay hold of v is set and n equals the ack
+  pointer. Such a NAK repeats the NAK that started the replay in progress.
+* Any other valid NAK starts a replay of v from n to next_seq - 1 and sets the
+  replay hold of v. New transmission pauses until every replay has ended. A NAK
+  that is applied during a replay of the same VL restarts it from its own n.
+* An ACK or NAK that is not valid is dropped and counted.
+* Within one codeword the NAK of a VL is applied before its ACKs, and the ACK
+  checked and applied is the last ACK of that VL in the codeword.
+
+The receiver repeats its NAK in every codeword until flit n arrives (section
+5.1), so the NAKs of one lost codeword keep arriving for about one link round
+trip after the replay has started. The hold lets the first of them start the
+replay and ignores the rest. A NAK that names a later number than the ack
+pointer is applied as it arrives, since the peer then holds flit n. A held NAK
+still makes its staging read (section 7.4). It names the replay's own first
+flit, so a staged flit that still waits to be sent is kept.
+
+The replay hold of v ends in the first of the following cases:
+
+* The ack pointer of v takes another value, through an ACK or NAK of the
+  codeword that set the hold or of a later one. When the last ACK of v in the
+  codeword that starts the replay moves the pointer past n, no hold remains.
+* The hold timer of v reaches REPLAY_HOLD. The timer is cleared when the hold
+  is set, counts every cycle from the cycle after the pull of the replay's
+  first flit (flit n), and ends the hold when it is at or above the value in
+  force.
+* The session is cleared (section 8), or the core is reset.
+
+The NAK decision is registered one cycle before acceptance, and the hold one
+cycle after its timer, so a NAK accepted up to REPLAY_HOLD + 2 cycles after the
+pull of flit n is still held, and one accepted REPLAY_HOLD + 3 or more cycles
+after it is not. A write to REPLAY_HOLD acts on running holds, so a value at or
+below a running timer ends its hold, and 0 ends every hold. With REPLAY_HOLD at
+0 the hold is never set, and every valid NAK that the staging snapshot does not
+exclude starts or restarts a replay, as in release 1.0.
+
+When the replayed flit n is lost as well, the peer goes on naming n, and the
+first of its NAKs accepted REPLAY_HOLD + 3 or more cycles after the pull of
+flit n starts the next replay. That NAK is accepted at most one received
+codeword later, and the same holds for every further loss of flit n.
+REPLAY_HOLD must cover the loop from the pull of flit n to the acceptance of
+the last NAK that the peer framed before it committed flit n, less the two
+cycles above. The loop and the bound follow.
+
+3  Register and counters
+========================
+
+The interface, section 5.2, gains the port register below.
+
+=======  ====================  ====  =====  ======  ===========================
+r        Name                  Type  Bits   Reset   Content
+=======  ====================  ====  =====  ======  ===========================
+0x12     REPLAY_HOLD           RW    10:0   1024    Replay hold in cycles, 0
+                                                    turns the hold off
+=======  ====================  ====  =====  ======  ===========================
+
+The register is 11 bits wide to hold the default of 1024 (LINK_HOLD_CYCLES).
+Every value keeps data and order. Address 0x12 is unused in release 1.0.
+
+The two counters below change meaning, in the specification, section 6.3, and
+the interface, section 5.2.
+
+================  ===========================================================
+Counter           Counts in release 1.1
+================  ===========================================================
+NAK_ACCEPTED      NAKs that started or restarted a replay, now one per NAKed
+                  VL and lost codeword
+NAK_IGNORED       NAKs ignored as naming a flit not yet in its bank at the
+                  staging read, or as repeating the NAK of a replay under
+                  its hold
+================  ===========================================================
+
+No counter is added, and the sum of the two still counts every valid NAK taken
+from a good codeword. A held NAK is ignored, so section 10.2 does not change.
+
+In the interface, section 6, the first two rows below replace the row "A NAK
+during a replay of the same VL", and the others are added.
+
+==================================  ==========================================
+Case                                Outcome
+==================================  ==========================================
+A NAK during a replay of the same   Ignored and counted in NAK_IGNORED.
+VL naming the ack pointer under
+the VL's hold
+A NAK during a replay of the same   The replay restarts from the new NAK's
+VL naming another number            number, and the hold is set again with
+                                    its timer cleared.
+NAK(v, n) and ACK(v, n) in one      The replay of n starts, and no hold
+codeword                            remains.
+Write to REPLAY_HOLD while a hold   The timer is compared with the value in
+runs                                force. A value at or below the timer ends
+                                    the hold, a higher one lengthens it.
+Session clear or core reset while   The hold and its timer clear, so the new
+a hold runs                         session's NAK of flit 0 starts a replay.
+==================================  ==========================================
+
+4  Derivation of the hold
+=========================
+
+REPLAY_HOLD must outlast the NAKs that the peer framed before it committed the
+replayed flit n. The steps of that loop are listed below, with L the PCS and
+channel latency each way from the pull of a slot to its arrival at the peer,
+and A the cycles from a codeword's sof to its acceptance.
+
+=================================================================  ==========
+Step                                                               Cycles
+=================================================================  ==========
+Flit n's codeword to the peer, from a sof pulled no later than n   L
+Peer's decode to acceptance                                        A
+Peer's framer, one slot ahead, so the next tag pulled names n      1
+Peer's codeword with that tag to the port, from its sof            L
+Port's decode to acceptance                                        A
+Total after the pull of flit n                                     2A + 2L + 1
+=================================================================  ==========
+
+The specification, section 8, bounds L by 34 + 2A + I + 2L <= 1024, the round
+trip that the reset hold covers. A NAK accepted up to REPLAY_HOLD + 2 cycles
+after the pull is held, so REPLAY_HOLD must be at least 2A + 2L - 1. The
+figures at both ends of the range of P are listed below.
+
+====  ====  ====  ===========  ===========  =================  ==============
+P     A     I     Largest L    Loop         Least REPLAY_HOLD  Spare at 1024
+====  ====  ====  ===========  ===========  =================  ==============
+16    57    17    429          973          971                53
+11    65    25    417          965          963                61
+====  ====  ====  ===========  ===========  =================  ==============
+
+The default of 1024 therefore covers every P and L that the specification
+allows. At the benches' 109 cycles each way the loop is 333 cycles at P = 16,
+and at zero latency 115. The credit loop of section 5.3 is longer because it
+also waits for the pool's grant and the VL's next tag.
+
+A value below the loop lets late repeats restart the replay (H2). A value above
+it delays the next replay of a lost replayed flit by the difference. In the
+tile bench's workload test at zero link latency, where replayed first flits are
+sometimes lost too, ``tx_flits_per_cycle`` (a figure without a limit) fell from
+0.553 and 0.531 on the release RTL to 0.488 and 0.510 at REPLAY_HOLD 1024, and
+read 0.534 and 0.511 with 128 set as the reset value in a copy. A register
+therefore lets integration set each port to its measured loop plus a margin,
+gives the release 1.0 rule at 0 as a fallback, and lets the bench show H2.
+
+5  Model checking
+=================
+
+The text below replaces the specification, section 15.1, and adds to sections
+15.2 to 15.5. Rows L1 to L6, C1 to C3 and P1 to P6 stay, and each release 1.0
+switch still gives its counterexample.
+
+5.1  Link protocol model
+------------------------
+
+The link protocol was model-checked in Murphi before its RTL was written. The
+model holds two ports joined by a link in each direction: the sender's transmit
+side with its replay bank and replay hold, the receiver's ack unit, credit pool
+and crossbar entries, and one other port that shares the pool and may block. It
+checks that every flit is delivered once, in order and with its own data, that
+no flit is accepted without a credit, that the model cannot deadlock, that
+every flit taken is acknowledged and its credits return, and that every replay
+start follows a codeword lost after the last replay start from the same number.
+The release 1.0 sender passes every check but the last against the same
+receiver. The sender rule changes neither the tags nor the receiver, so these
+runs also cover a link between a port of each release. The runs of ``make
+model`` are listed below, on three threads of a machine under other load. Each
+passes.
+
+=====================================  ==========  ===========  =======
+Model                                  Sender      States       Time
+=====================================  ==========  ===========  =======
+link_protocol                          1.1         7,007,524    98 s
+link_protocol, one-replay check off    1.0         5,575,510    68 s
+replay_pipeline, receive side          Unchanged   2,724,640    176 s
+replay_pipeline, transmit side         1.1         143,792      39 s
+replay_pipeline, transmit side         1.0         110,464      26 s
+=====================================  ==========  ===========  =======
+
+``make model-negative`` runs the switches, outside the checks run on every
+change. In it the release 1.0 sender fails the invariant "one replay per lost
+codeword" in 0 s, and the switches of H2 to H5 and P7 find their
+counterexamples in 1, 104, 0, 11 and 1 s.
+
+5.2  Findings
+-------------
+
+The rows below, with the switch that shows each case, are added to section
+15.2, and P7 to the table of section 15.5.
+
+====  ======================================  ========  =====================
+Id    Counterexample                          Severity  Rule, switch
+====  ======================================  ========  =====================
+H1    The peer names lost flit n in every     Medium    The hold. The 1.0
+      codeword until the replay arrives, and            sender.
+      the port restarts on each repeat.
+H2    The hold ends before the last repeat    Medium    Cover the loop.
+      framed before the peer's commit, and              HOLD_COVERS_LOOP
+      that repeat restarts the replay.
+H3    The hold ends only on a pointer move.   High      A timer ends it.
+      The replayed flit is lost too, every              HOLD_TIMER
+      repeat is held and the VL stops.
+H4    A hold that outlives a pointer move     Medium    End on a move.
+      holds the NAK of a new loss.                      HOLD_ENDS_ON_ACK
+H5    A hold left from the last session       Medium    End at a clear.
+      holds the new session's NAK of 0.                 HOLD_ENDS_AT_CLEAR
+P7    NAK(0, n) in slot 0 and ACK(0, n) in    Medium    End on the last ACK.
+      slot 4 of one codeword. The ACK moves             HOLD_ENDS_ON_ACK
+      the pointer to n + 1, and the next
+      codeword's NAK of n + 1 is held.
+====  ======================================  ========  =====================
+
+5.3  Decisions and what the models leave out
+--------------------------------------------
+
+Writing the models required the following choices, added to section 15.3:
+
+* The hold is keyed to the ack pointer and stores no number, so it needs no
+  9-bit register and has no case at the wrap of the numbers. A stored n that
+  ended on its timer alone would ignore a fresh NAK of n + 512 on a short link.
+* The timer starts at the pull of the replay's first flit, not at acceptance.
+* A held NAK still makes its staging read and keeps the waiting staged flit.
+* Held NAKs count in NAK_IGNORED, so NAK_ACCEPTED counts replay starts.
+
+Section 15.4 gains the following. The hold timer is abstract and runs out only
+once the loop has completed (with HOLD_COVERS_LOOP off, any time after the
+pull), so the model shows one replay per loss and recovery from any number of
+lost replays, while the loop's length, REPLAY_HOLD and the time to recover rest
+on section 7.3. Both models have one VL, so several NAKs per codeword under a
+hold are not checked. Writes to REPLAY_HOLD are not modelled.
+
+In section 15.5 the state counts become those above, and the transmit side
+checks that replayed flits leave in order and that a replay ends only after its
+last flit. Both checks were seen to fail on a bad input.
+
+6  Bench cases
+==============
+
+The bench peer keeps the unchanged receiver. The committed benches expect a
+replay within 5 cycles for every NAK that the peer sends in a good codeword and
+that the snapshot rule does not exclude. That is the release 1.0 sender rule,
+which every held NAK fails. The benches must gain the following:
+
+* A plusarg that writes port register 0x12 after the core reset, before UP.
+* A peer rule that follows that value. At 0 the peer keeps the release 1.0
+  rule. Otherwise a NAK opens a watch only when the reference model's replay
+  hold applies it, and a held NAK opens none and raises NAK_IGNORED by one.
+* The directed cases below, at P = 16 with 109 cycles of link latency each way
+  (a loop of 333 cycles) and REPLAY_HOLD at 1024 unless stated. A codeword is
+  lost by corrupting it beyond correction on its way to the bench peer.
+
+====  ===================================  ===================================
+Id    Set-up                               The bench must see
+====  ===================================  ===================================
+H1    Traffic on VL 0 only. Lose the       NAK_ACCEPTED + 1, about 13 repeats
+      codeword with flit n. Variants with  in NAK_IGNORED, flits n to
+      four VLs, with VL 0 idle after the   next_seq - 1 sent once, every flit
+      loss, and with a codeword failed     delivered once in order. At
+      while the peer is in INIT_DONE.      REPLAY_HOLD 0 the 1.0 restarts, as
+                                           an expected failure.
+H2    As H1 at REPLAY_HOLD 100, then 340.  NAK_ACCEPTED + 2 or more at 100,
+                                           exactly + 1 at 340.
+H3    Lose flit n, then the replayed n,    Each further replay accepted within
+      up to three times. Repeat at         REPLAY_HOLD + 3 cycles and one peer
+      REPLAY_HOLD 340.                     codeword of the last pull of n
+                                           (about 1027 + 26), n delivered once.
+H4    Lose flit n. After the ACK past n,   NAK(0, m) starts its replay at its
+      about 333 cycles after the replayed  first arrival, not about 1024
+      pull, lose flit m > n.               cycles after the earlier pull.
+H5    REPLAY_HOLD 2047. Reset the peer's   NAK(0, 0) starts its replay at its
+      core within 200 cycles of a          first arrival. At the default the
+      replayed pull, then lose flit 0 of   timer runs out before a new session
+      the new session. Then the same with  is UP.
+      the DUT's core.
+P7    NAK(0, n) in slot 0 and ACK(0, n)    Replays from n and from n + 1,
+      in slot 4 of one codeword, then      NAK_ACCEPTED + 2.
+      NAK(0, n + 1) in the next.
+====  ===================================  ===================================
+
+Every replay start in these cases pulls its first flit within 5 cycles of its
+acceptance.
+
+7  RTL change
+=============
+
+The change is the patch ``eco/eco1_rtl.patch``, which applies to a copy of the
+files of release 1.0, so ``rtl/`` stays as released and make still rebuilds the
+release databases. It
+adds the module ``llr_replay_hold`` with one instance ``u_hold`` in
+``llr_replay_store``, the register in ``llr_port_csr``, and the hold in the
+reference model (``ReplayHold``). No existing name or port changes.
+
+The hold gates the NAK decision in one place. The term ``~nak_held[v]`` is
+added to the D input of ``pre_nak_go``, the register set one cycle before
+acceptance, where a 9-bit zero test of ``nak_offset`` runs beside the existing
+``nak_offset < stage_offset`` compare. The acceptance loop (``tag_apply`` to
+``ack_ptr_next`` to ``ack_ptr``) is unchanged. The end of the hold uses
+compares registered a cycle ahead, against the NAK's number when the same
+codeword starts the replay, so no compare of ``ack_ptr_next`` sits behind the
+loop. The unit holds the registers below for each VL, 60 in all, and with the
+11-bit REPLAY_HOLD the port gains 71 flops.
+
+==================  ====  ===================================================
+Register            Bits  Purpose
+==================  ====  ===================================================
+``hold_active``     1     The hold
+``hold_timer``      11    Timer, running while not 0, cleared on expiry
+``ack_at_pointer``  1     ``ack_offset == 0``
+``ack_at_nak``      1     ``ack_offset == nak_offset``
+``nak_at_pointer``  1     ``nak_offset == 0``
+==================  ====  ===================================================
+
+The partition was synthesized by the project's synthesis script on three
+threads, from the release RTL and from the patched RTL with the same kit and
+settings. The cell counts by unit are listed below.
+
+===============================  ========  ========  =========================
+Unit                             Release   ECO 1     Change
+===============================  ========  ========  =========================
+``llr_replay_store`` with hold   5,392     5,902     +510, the hold 442
+``llr_port_csr``                 1,532     1,699     +167
+``llr_decoder`` (unchanged)      27,607    28,111    +504
+``llr_port`` own logic           1,134     761       -373
+Total                            42,728    43,631    +903 (2.1%)
+===============================  ========  ========  =========================
+
+The change's own logic is about 680 cells, and the rest is the balance of
+unchanged modules in a new synthesis, which an ECO on the routed database does
+not repeat. Both runs meet 1000 ps by their layout estimate, with 3 ps and 4 ps
+to spare, and none of their 20 worst paths is in the replay store.
+
+The port and tile benches were run on the patched RTL at seeds 1 and 2, and
+the failures test also at 109 cycles of link latency. With 0 as the reset value
+of REPLAY_HOLD in a copy, every test printed the same lines as on the release
+RTL. At 1024 the replay tests passed, and the workload, failures and
+link_latency tests failed only on the peer's release 1.0 watch (595 errors in
+the tile's failures test at 109 cycles). With that watch turned off in a copy,
+the failures tests passed at both levels and delivery, order, replayed data and
+counters passed in every test. ``make model-test`` gives 1878 passed and 0
+failed on the patched reference model. A unit simulation of the new module,
+not among the benches, shows the hold cleared 1025 cycles after the cycle in
+which the pull is seen at 1024, as section 2 states.
+
+8  Timing set-up of the ECO
+===========================
+
+The released layout flow reads the tile's hold at FF as better than sign-off
+does. On layout 002e the path from ``scan_in[35]`` to the scan input of
+``u_egress2/tile_ready[0]`` reads +14.37 ps in the flow's ECO set-up and
++2.75 ps in sign-off's whole run. Sign-off's 20 worst hold paths all start at
+an input port, and the flow reads them 10.9 ps better on average. Two causes
+explain the gap, each tested alone on that layout:
+
+* The constraints are read before any parasitics exist. Input delays count
+  from the register nearest the tree's mean arrival when they are read, and
+  without wires the flow picks ``u_egress6/tile_ready[0]``, 7.8 ps later than
+  the register picked with wires. Every input hold path reads that much too
+  well. Sign-off reads its parasitics first.
+* The router's extraction reads the clock tree faster than the open extractor
+  that sign-off runs (OpenRCX), which adds 3.1 ps on average on sign-off's 20
+  worst paths. On sign-off's parasitics the router's timer reads the named
+  path at +2.78 ps, so the timer is not a cause.
+
+The released flow scripts stay frozen, so the fix goes into the ECO's own
+timing and final stages at both levels. Each stage writes a DEF of its layout,
+extracts it with sign-off's extractor and settings, reads that SPEF and only
+then reads the constraints. The ECO stage extracts again after its repairs, and
+the ECO's hand-off constraints are resolved in the same order.
+
+The ECO and final stages were rerun with this set-up from the routed databases
+of 001f and 002e, and timed by sign-off's extraction and timing steps outside
+the sign-off command, which reproduce sign-off's figures on both layouts. The
+results are listed below. They are not sign-off results.
+
+====================================  =================  =================
+Figure                                Released set-up    ECO set-up
+====================================  =================  =================
+Tile, FF hold                         +2.75 ps           +9.56 ps
+Tile, SS setup                        +73.83 ps          +73.83 ps
+Tile, hold buffers of the ECO stage   1,089              2,198
+Partition, FF hold                    +8.55 ps           +12.44 ps
+Partition, SS setup                   +75.63 ps          +55.30 ps
+====================================  =================  =================
+
+The partition's new hold buffers sit on the paths from ``pcs_rx_data`` to
+``u_decoder/input_data``, which now set its setup slack. A rebuilt partition
+brings new views, so the tile must be built on them. With the ECO set-up the
+flow matches the sign-off steps within 0.02 ps on the tile's 20 worst hold
+paths.
+
+9  Status
+=========
+
+The state of each part of the ECO is listed below. Layout, equivalence and the
+sign-off command have not been run on the change.
+
+=====================================  ======================================
+Part                                   State
+=====================================  ======================================
+Rule, register and derivation          Specified here, specification and
+                                       interface not yet edited
+Models                                 Done, every run passes
+RTL and reference model patch          Written, checked as in section 7
+Make rule that applies the patch       Open
+Bench patch                            Open (section 6). The stalls, starve,
+                                       resets, protocol and one_vl tests
+                                       have not run on the patched RTL.
+ECO script on the routed databases     Open, partition 001f first, then the
+                                       tile 002e on its new views
+Timing set-up of the ECO scripts       Specified, tried on reruns only
+Design review of the change            Open
+Sign-off configurations                Open. Their limits are in place,
+``llr_port_eco1``, ``llr_tile_eco1``   the [frozen] table and targets not.
+Release runs of release 1.1            Open
+=====================================  ======================================
