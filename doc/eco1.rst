@@ -467,7 +467,7 @@ Rule, register and derivation          Specified here, specification and
                                        interface not yet edited
 Models                                 Done, every run passes
 RTL and reference model patch          Written, checked as in section 7
-Make rule that applies the patch       Open
+Make rule that applies the patch       Done, ``make eco1-sources``
 Bench patch                            Open (section 6). The stalls, starve,
                                        resets, protocol and one_vl tests
                                        have not run on the patched RTL.

@@ -357,7 +357,12 @@ layouts 001e and 002d are closed on 001f and 002e as listed below.
      - Long-link failures run on the RTL of 4422f99, BENCH PASS
 
 A release run compares its figures with those recorded in
-``runs/signoff.csv``. For release 1.0.1, RELEASE_PARA
+``runs/signoff.csv``. For release 1.0.1, the release runs judged a
+second clean build of commit 27befb0, whose DEF and netlists have the same
+checksums as those of the recorded runs. The partition's run gave SIGNOFF
+PASS with 29 checks passed, all 18 record items within tolerance, and the
+tile's SIGNOFF PASS with 30 checks passed in 133 minutes, all 19 record items
+within tolerance (record "Clean build and sign-off, 1.0.1", section 6).
 
 For release 1.0, each release run followed the recorded whole run of its
 level. The tile's release run judged layout 002e from a clean checkout of commit

@@ -225,7 +225,21 @@ about 32 minutes, all 18 record items within tolerance:
       rebuilt, levels, faults
     judged_layout: 17 files sealed with verdict PASS
 
-TILE_RELEASE
+The tile's release run ran alone after build B's whole run and gave SIGNOFF
+PASS with 30 checks passed in 133 minutes:
+
+::
+
+    PASS  routing      6 of 6 items passed, 7998 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS llr_tile: 30 passed; not applicable: frozen, antenna,
+      rebuilt, faults
+    judged_layout: 23 files sealed with verdict PASS
+
+Two earlier tile release runs on build A, started beside build B's tile run,
+were stopped by the machine's out-of-memory killer, since each run's own
+process reaches about 16 to 18 GB in the routing check. Two tile runs must
+not go side by side on this machine.
 
 7 Not checked
 =============

@@ -215,3 +215,11 @@ the figure.
      - 0
      - 0 (58 of 288 windows)
      - 7,303 um2 cells, 53.0%
+   * - ``011_clean_build_1_0_1`` section 6, tile 002e
+     - release, PASS
+     - +73.8
+     - 0
+     - +2.7
+     - 0
+     - 0 (870 of 4,350 windows)
+     - 6,963 um2 top cells, 51.7%

@@ -33,7 +33,8 @@ and the failures run at 109 cycles of link latency. Flat timing was run again
 at commit 81b4b0a, which reads the parasitics before the constraints
 (`runs/011_clean_build_1_0_1.rst`). A second clean build of 27befb0 gave the
 same DEF and netlist checksums at both levels, and the release runs
-(`signoff run --release`) RELEASE_STATUS. The figures below come from these
+(`signoff run --release`) passed at both levels on that second build, the
+tile with all 19 record items within tolerance. The figures below come from these
 runs.
 
 `signoff/pending` holds no open item, and nothing is open in the sign-off.
