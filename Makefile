@@ -22,6 +22,33 @@ SIGNOFF_JOBS   ?= 4
 SIGNOFF_RECORD ?= --record
 
 # ===============================================================
+# ECO 1 sources
+# ===============================================================
+# The RTL and bench changes of ECO 1 stand as patches on the released
+# files and are applied to a copy, so that the released RTL still
+# rebuilds its databases.
+ECO1_SRC         := build/eco1/src
+ECO1_PATCHES     := eco/eco1_rtl.patch eco/eco1_bench.patch
+
+# The copy is remade when a patch or a released source changes. Its
+# design files name the copy's RTL and bench, so that sign-off of the
+# ECO levels judges the patched sources.
+ECO1_INPUTS      := $(ECO1_PATCHES) $(wildcard rtl/* tb/* models/* model/*.py designs/*.json) scripts/eco_designs.py
+ECO1_READY       := $(ECO1_SRC)/applied.txt
+
+$(ECO1_READY): $(ECO1_INPUTS)
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r rtl tb models model designs $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do patch -p1 -s -d $(ECO1_SRC) < $$patch || exit 1; done
+	$(PYTHON) scripts/eco_designs.py --src $(ECO1_SRC) $(ECO1_SRC)/designs/llr_port.json $(ECO1_SRC)/designs/llr_tile.json
+	md5sum $(ECO1_PATCHES) > $@
+	@echo "eco1-sources: $(words $(ECO1_PATCHES)) patches applied in $(ECO1_SRC)"
+
+.PHONY: eco1-sources
+eco1-sources: $(ECO1_READY)
+
+# ===============================================================
 # Models
 # ===============================================================
 # Model checking runs outside CI: it needs the rumur package.
@@ -91,17 +118,19 @@ function-llr_port function-llr_tile: function-%:
 # latency of one VL at line rate, which the bench's own runs shorten. It
 # failed on the RTL of 6412bdc, which sent one flit twice when a replay
 # restarted in the cycle in which the replay reader picked its VL.
-LONG_LINK       := build/long_link
-LONG_LINK_FILES  = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/llr_tile.json"))["files"]))')
+LONG_LINK        := build/long_link
+LONG_LINK_DESIGN ?= designs/llr_tile.json
+LONG_LINK_LIST    = $(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d[sys.argv[2]] if sys.argv[2] != "bench" else d["bench"]["files"]))' $(LONG_LINK_DESIGN)
+LONG_LINK_INCS    = $(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join("+incdir+" + p for p in d["bench"]["inc"]))' $(LONG_LINK_DESIGN)
 
 .PHONY: bench-long-link-failures
 bench-long-link-failures:
 	rm -rf $(LONG_LINK)
 	mkdir -p $(LONG_LINK)
 	verilator --binary --timing --timescale 1ns/1ps --threads 1 -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
-	    --top-module llr_tile_tb --Mdir $(LONG_LINK)/obj -o llr_tile_tb +incdir+rtl +incdir+tb \
+	    --top-module llr_tile_tb --Mdir $(LONG_LINK)/obj -o llr_tile_tb $$($(LONG_LINK_INCS)) \
 	    models/fakeram_256x64.v models/fakeregfile_64x64.v models/ICGx1_ASAP7_75t_R.v \
-	    $(LONG_LINK_FILES) tb/llr_tile_tb.sv > $(LONG_LINK)/build.log 2>&1 || { tail -n 20 $(LONG_LINK)/build.log; exit 1; }
+	    $$($(LONG_LINK_LIST) files) $$($(LONG_LINK_LIST) bench) > $(LONG_LINK)/build.log 2>&1 || { tail -n 20 $(LONG_LINK)/build.log; exit 1; }
 	$(LONG_LINK)/obj/llr_tile_tb +test=failures +link_latency=109 +period_ns=1 > $(LONG_LINK)/bench.log 2>&1; \
 	    status=$$?; grep -E 'ERROR|FIGURE|BENCH' $(LONG_LINK)/bench.log | head -n 10; \
 	    test $$status -eq 0 && grep -q '^BENCH PASS' $(LONG_LINK)/bench.log && ! grep -q 'BENCH FAIL' $(LONG_LINK)/bench.log
@@ -190,35 +219,52 @@ ci-flow:
 	$(MAKE) early-llr_tile SIGNOFF_JOBS=$(CI_FLOW_THREADS) TOOL_THREADS=$(CI_FLOW_THREADS) PORT_SLOW_LIB=
 
 # ===============================================================
-# Sign-off of both levels
+# Sign-off
 # ===============================================================
-# Each level is built from its RTL to GDS, then judged whole. The tile
-# reads the partition's layout views, not its sign-off, so the two runs
-# go side by side under make -j 2, with ten jobs for the tile and four
-# for the partition. The project's own checks follow on the final
-# netlists once both runs have ended.
-SIGNOFF_NETLISTS := CHECK_NETLIST_llr_port=build/signoff/llr_port/layout/final.v \
-                    CHECK_NETLIST_llr_tile=build/llr_tile/final.v
-SIGNOFF_JOBS_llr_port ?= 4
-SIGNOFF_JOBS_llr_tile ?= 10
+# make signoff judges release 1.1: it builds release 1.0.1 from its
+# RTL to GDS, applies ECO 1 to the routed databases of both levels and
+# judges the ECO levels whole. make signoff-1.0.1 judges the release
+# 1.0.1 levels themselves. The tile reads the partition's layout views,
+# not its sign-off, so the two runs of a release go side by side under
+# make -j 2, with ten jobs for the tile and four for the partition; a
+# tile run reaches 18 GB, so no two tile runs may share the machine.
+# The project's own checks follow on the judged files once both runs
+# have ended.
+SIGNOFF_JOBS_llr_port      ?= 4
+SIGNOFF_JOBS_llr_tile      ?= 10
+SIGNOFF_JOBS_llr_port_eco1 ?= 4
+SIGNOFF_JOBS_llr_tile_eco1 ?= 10
 
 # Files of each level that its run must read, and the rest of what the
 # own checks read from the layout. Each run lists their checksums before
 # it starts and seals the list with its report and views when it ends;
 # a file that changed in between fails the run.
-JUDGED_READ_llr_port := build/llr_port/synth.v build/llr_port/final.def build/llr_port/final.gds
-JUDGED_READ_llr_tile := build/llr_tile/synth.v build/llr_tile/final.def build/llr_tile/final.gds \
-                        build/llr_port/llr_port.lef build/llr_port/final.gds \
-                        $(foreach corner,slow typical fast,build/llr_port/llr_port_$(corner).lib)
-JUDGED_llr_port      := $(JUDGED_READ_llr_port)
-JUDGED_llr_tile      := $(JUDGED_READ_llr_tile) build/llr_tile/final.v
-JUDGED_RUN            = $(PYTHON) scripts/judged_layout.py
+JUDGED_READ_llr_port      := build/llr_port/synth.v build/llr_port/final.def build/llr_port/final.gds
+JUDGED_READ_llr_tile      := build/llr_tile/synth.v build/llr_tile/final.def build/llr_tile/final.gds \
+                             build/llr_port/llr_port.lef build/llr_port/final.gds \
+                             $(foreach corner,slow typical fast,build/llr_port/llr_port_$(corner).lib)
+JUDGED_READ_llr_port_eco1 := build/llr_port_eco1/synth.v build/llr_port_eco1/final.def \
+                             build/llr_port_eco1/final.gds build/llr_port/final.def
+JUDGED_READ_llr_tile_eco1 := build/llr_tile/synth.v build/llr_tile_eco1/final.def build/llr_tile_eco1/final.gds \
+                             build/llr_tile/final.def build/llr_port_eco1/llr_port.lef build/llr_port_eco1/final.gds \
+                             $(foreach corner,slow typical fast,build/llr_port_eco1/llr_port_$(corner).lib)
+JUDGED_llr_port           := $(JUDGED_READ_llr_port)
+JUDGED_llr_tile           := $(JUDGED_READ_llr_tile) build/llr_tile/final.v
+JUDGED_llr_port_eco1      := $(JUDGED_READ_llr_port_eco1) $(ECO1_READY)
+JUDGED_llr_tile_eco1      := $(JUDGED_READ_llr_tile_eco1) build/llr_tile_eco1/final.v $(ECO1_READY)
+JUDGED_RUN                 = $(PYTHON) scripts/judged_layout.py
+JUDGED_LEVELS             ?= llr_port_eco1 llr_tile_eco1
 
-.PHONY: signoff signoff-llr_port signoff-llr_tile own-checks
-signoff: signoff-llr_port signoff-llr_tile
+SIGNED_LEVELS             := llr_port llr_tile llr_port_eco1 llr_tile_eco1
+
+.PHONY: signoff signoff-1.0.1 $(SIGNED_LEVELS:%=signoff-%) own-checks own-checks-1.0.1
+signoff: signoff-llr_port_eco1 signoff-llr_tile_eco1
 	$(MAKE) own-checks
 
-signoff-llr_port signoff-llr_tile: signoff-%:
+signoff-1.0.1: signoff-llr_port signoff-llr_tile
+	$(MAKE) own-checks-1.0.1
+
+$(SIGNED_LEVELS:%=signoff-%): signoff-%:
 	mkdir -p build/signoff
 	$(JUDGED_RUN) start --list build/signoff/$*.judged --files $(JUDGED_$*)
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS_$*) $(SIGNOFF_RECORD) --out build/signoff/$*
@@ -226,41 +272,64 @@ signoff-llr_port signoff-llr_tile: signoff-%:
 
 signoff-llr_port: llr_port_layout
 signoff-llr_tile: llr_tile_final
+signoff-llr_port_eco1: llr_port_eco1_layout $(ECO1_READY)
+signoff-llr_tile_eco1: llr_tile_eco1_final $(ECO1_READY)
+
+# Own checks of one release: its two judged levels, their netlists,
+# layouts and sign-off folders, and its sources
+OWN_PORT     = $(word 1,$(OWN_LEVELS))
+OWN_TILE     = $(word 2,$(OWN_LEVELS))
+OWN_SETTINGS = JUDGED=1 JUDGED_LEVELS='$(OWN_LEVELS)' \
+               CHECK_NETLIST_llr_port=build/signoff/$(OWN_PORT)/layout/final.v \
+               CHECK_NETLIST_llr_tile=build/$(OWN_TILE)/final.v \
+               FLAT_OUT_llr_port=build/signoff/$(OWN_PORT) FLAT_OUT_llr_tile=build/signoff/$(OWN_TILE) \
+               TARGET_DEF_llr_port=build/$(OWN_PORT)/final.def TARGET_DEF_llr_tile=build/$(OWN_TILE)/final.def \
+               TARGET_PORT_LEF=build/$(OWN_PORT)/llr_port.lef \
+               TARGET_RUNS_llr_port=build/signoff/$(OWN_PORT) TARGET_RUNS_llr_tile=build/signoff/$(OWN_TILE) \
+               MACRO_PORT_DEF=build/signoff/$(OWN_PORT)/layout/final.def \
+               MACRO_TILE_DEF=build/$(OWN_TILE)/final.def MACRO_TILE_GDS=build/$(OWN_TILE)/final.gds
 
 own-checks:
-	$(MAKE) judged-check
-	$(MAKE) judged-check-negative
-	$(MAKE) JUDGED=1 scan-llr_port scan-llr_tile $(SIGNOFF_NETLISTS)
-	$(MAKE) xprop-llr_port xprop-llr_tile
-	$(MAKE) JUDGED=1 xprop-netlist-llr_port xprop-netlist-llr_tile $(SIGNOFF_NETLISTS)
-	$(MAKE) JUDGED=1 flat-timing FLAT_CORNER=slow
-	$(MAKE) JUDGED=1 flat-timing FLAT_CORNER=fast
-	$(MAKE) JUDGED=1 targets-llr_port targets-llr_tile
-	$(MAKE) JUDGED=1 floorplan-final-llr_port floorplan-final-llr_tile
-	$(MAKE) JUDGED=1 macros-check
-	$(MAKE) bench-long-link-failures
+	$(MAKE) own-checks-of OWN_LEVELS='llr_port_eco1 llr_tile_eco1' OWN_DESIGNS=$(ECO1_SRC)/designs
+
+own-checks-1.0.1:
+	$(MAKE) own-checks-of OWN_LEVELS='llr_port llr_tile' OWN_DESIGNS=designs
+
+.PHONY: own-checks-of
+own-checks-of:
+	$(MAKE) judged-check JUDGED_LEVELS='$(OWN_LEVELS)'
+	$(MAKE) judged-check-negative JUDGED_LEVELS='$(OWN_LEVELS)'
+	$(MAKE) $(OWN_SETTINGS) scan-llr_port scan-llr_tile
+	$(MAKE) xprop-llr_port xprop-llr_tile XPROP_DESIGNS=$(OWN_DESIGNS)
+	$(MAKE) $(OWN_SETTINGS) xprop-netlist-llr_port xprop-netlist-llr_tile
+	$(MAKE) $(OWN_SETTINGS) flat-timing FLAT_CORNER=slow
+	$(MAKE) $(OWN_SETTINGS) flat-timing FLAT_CORNER=fast
+	$(MAKE) $(OWN_SETTINGS) targets-llr_port targets-llr_tile
+	$(MAKE) $(OWN_SETTINGS) floorplan-final-llr_port floorplan-final-llr_tile
+	$(MAKE) $(OWN_SETTINGS) macros-check
+	$(MAKE) bench-long-link-failures LONG_LINK_DESIGN=$(OWN_DESIGNS)/llr_tile.json
 
 # ===============================================================
 # Layouts that sign-off judged
 # ===============================================================
 .PHONY: judged-check judged-check-negative
 judged-check:
-	$(JUDGED_RUN) check --list build/signoff/llr_port.judged
-	$(JUDGED_RUN) check --list build/signoff/llr_tile.judged
+	for level in $(JUDGED_LEVELS); do $(JUDGED_RUN) check --list build/signoff/$$level.judged || exit 1; done
 
 # The check must fail on a listed file whose content differs and on a
 # listed file that is missing.
 JUDGED_BAD           := build/judged_negative
+JUDGED_SAMPLE         = build/signoff/$(lastword $(JUDGED_LEVELS)).judged
 
 judged-check-negative:
 	rm -rf $(JUDGED_BAD)
 	mkdir -p $(JUDGED_BAD)
 	awk '!/^# / && !done { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2); done = 1 } 1' \
-	    build/signoff/llr_tile.judged > $(JUDGED_BAD)/changed.judged
+	    $(JUDGED_SAMPLE) > $(JUDGED_BAD)/changed.judged
 	! $(JUDGED_RUN) check --list $(JUDGED_BAD)/changed.judged > $(JUDGED_BAD)/changed.log
 	grep -q '^judged_layout: FAIL, .* is not the file judged$$' $(JUDGED_BAD)/changed.log
 	awk '!/^# / && !done { $$0 = substr($$0, 1, 66) "$(JUDGED_BAD)/absent.def"; done = 1 } 1' \
-	    build/signoff/llr_tile.judged > $(JUDGED_BAD)/missing.judged
+	    $(JUDGED_SAMPLE) > $(JUDGED_BAD)/missing.judged
 	! $(JUDGED_RUN) check --list $(JUDGED_BAD)/missing.judged > $(JUDGED_BAD)/missing.log
 	grep -q '^judged_layout: FAIL, $(JUDGED_BAD)/absent.def is missing$$' $(JUDGED_BAD)/missing.log
 	@echo "judged-check-negative: the check failed on both bad inputs"
@@ -330,23 +399,6 @@ macros-check-negative:
 	    --tile-gds $(MACRO_BAD)/absent.gds > $(MACRO_BAD)/missing_gds.log
 	grep -q '^check_macros: FAIL, input not read' $(MACRO_BAD)/missing_gds.log
 	@echo "macros-check-negative: the check failed on all three bad inputs"
-
-# ===============================================================
-# ECO 1 sources
-# ===============================================================
-# The RTL and bench changes of ECO 1 stand as patches on the released
-# files and are applied to a copy, so that the released RTL still
-# rebuilds its databases.
-ECO1_SRC         := build/eco1/src
-ECO1_PATCHES     := eco/eco1_rtl.patch eco/eco1_bench.patch
-
-.PHONY: eco1-sources
-eco1-sources: $(ECO1_PATCHES)
-	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)
-	cp -r rtl tb models model designs $(ECO1_SRC)/
-	for patch in $(ECO1_PATCHES); do patch -p1 -s -d $(ECO1_SRC) < $$patch || exit 1; done
-	@echo "eco1-sources: $(words $(ECO1_PATCHES)) patches applied in $(ECO1_SRC)"
 
 # ===============================================================
 # Hand-off views

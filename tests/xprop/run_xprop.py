@@ -18,8 +18,8 @@ sys.path.insert(0, str(ROOT / "scripts"))
 from scan_shift import KIT_CELLS, MACRO_MODELS, NetlistError, prepare_cells  # noqa: E402
 
 
-def design_files(level, replacements):
-    design = json.loads((ROOT / "designs" / f"{level}.json").read_text())
+def design_files(design_file, replacements):
+    design = json.loads(Path(design_file).read_text())
     files = []
     for name in design["files"]:
         files.append(Path(replacements.pop(name, ROOT / name)).resolve())
@@ -32,6 +32,7 @@ def design_files(level, replacements):
 def main():
     parser = argparse.ArgumentParser(description="Four-state reset simulation of one level")
     parser.add_argument("--level", required=True, choices=["llr_port", "llr_tile"])
+    parser.add_argument("--design", help="design file, default: the level's in designs/")
     parser.add_argument("--netlist", action="append", default=[],
                         help="netlist in place of the RTL; the level's first, then its partitions'")
     parser.add_argument("--replace", action="append", default=[],
@@ -61,7 +62,8 @@ def main():
             lines += [str(Path(path).resolve()) for path in args.netlist]
         else:
             replacements = dict(item.split("=", 1) for item in args.replace)
-            files, includes = design_files(args.level, replacements)
+            files, includes = design_files(args.design or ROOT / "designs" / f"{args.level}.json",
+                                           replacements)
             lines += [f"+incdir+{path}" for path in includes]
             lines += [str(path) for path in files]
         lines.append(str(bench))
