@@ -180,8 +180,8 @@ scan-llr_tile: $(call judged_or,$(CHECK_NETLIST_llr_tile) $(CHECK_NETLIST_llr_po
 	    --work build/llr_tile/scan --sim '$(CHECK_SIM)'
 
 $(LEVELS:%=xprop-%): xprop-%:
-	python3 tests/xprop/run_xprop.py --level $* --work build/$*/xprop --sim '$(CHECK_SIM)'
-	python3 tests/xprop/run_xprop.py --level $* --plusarg +data_unknown \
+	python3 tests/xprop/run_xprop.py --level $* $(if $(XPROP_DESIGNS),--design $(XPROP_DESIGNS)/$*.json) --work build/$*/xprop --sim '$(CHECK_SIM)'
+	python3 tests/xprop/run_xprop.py --level $* $(if $(XPROP_DESIGNS),--design $(XPROP_DESIGNS)/$*.json) --plusarg +data_unknown \
 	    --work build/$*/xprop_data --sim '$(CHECK_SIM)'
 
 xprop-netlist-llr_port: $(call judged_or,$(CHECK_NETLIST_llr_port))
