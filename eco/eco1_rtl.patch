@@ -23,7 +23,7 @@ index 65ef971..3652bbb 100644
      "rtl/llr_egress_queue.v",
      "rtl/llr_tx_framer.v",
 diff --git a/model/link.py b/model/link.py
-index f93edff..e750259 100644
+index f93edff..47d4fd0 100644
 --- a/model/link.py
 +++ b/model/link.py
 @@ -8,6 +8,7 @@ WINDOW      = 256
@@ -34,7 +34,7 @@ index f93edff..e750259 100644
  
  INIT        = 0
  INIT_DONE   = 1
-@@ -165,15 +166,70 @@ def ack_valid(ack_ptr, next_seq, n):
+@@ -165,15 +166,95 @@ def ack_valid(ack_ptr, next_seq, n):
      return in_range(n, seq_sub(ack_ptr, 1), seq_sub(next_seq, 1))
  
  
@@ -61,12 +61,17 @@ index f93edff..e750259 100644
 +        self.active  = False
 +        self.running = False
 +        self.timer   = 0
++        self.first   = None
 +
-+    def clear(self):
-+        # session clear or core reset
++    def end(self):
 +        self.active  = False
 +        self.running = False
 +        self.timer   = 0
++
++    def clear(self):
++        # session clear or core reset, which also drops a waiting first flit
++        self.end()
++        self.first = None
 +
 +    def accept(self, ack_ptr, next_seq, staged_next, nak=None, ack=None):
 +        # The VL's NAK and last ACK of one good codeword: the NAK's action
@@ -82,16 +87,36 @@ index f93edff..e750259 100644
 +
 +        # The hold keys on the pointer after the NAK step and ends when the
 +        # pointer takes another value.
++        if action == "replay":
++            self.first = nak
 +        if action == "replay" and self.cycles != 0:
 +            self.active  = pointer == nak
 +            self.running = False
 +            self.timer   = 0
 +        elif self.active and pointer != ack_ptr:
-+            self.clear()
++            self.end()
 +        return action, pointer
 +
++    def staging_read(self, n):
++        # Staging read of NAK(n), from a good or a failed codeword. Another
++        # number drops the first flit still waiting to be sent, and True is
++        # returned. A pull in the cycle of the read's drop comes after it.
++        if self.first is None or n == self.first:
++            return False
++        self.first = None
++        self.first_dropped()
++        return True
++
++    def first_dropped(self):
++        # the timer can no longer start, so the hold ends
++        if self.active:
++            self.end()
++
 +    def pull_first(self):
-+        # the replay's first flit is pulled
++        # the replay's first flit is pulled, unless it was dropped
++        if self.first is None:
++            return
++        self.first = None
 +        if self.active:
 +            self.running = True
 +
@@ -101,17 +126,17 @@ index f93edff..e750259 100644
 +        if self.running:
 +            self.timer += 1
 +        if self.active and self.timer >= self.cycles:
-+            self.clear()
++            self.end()
 +
 +
  def credit_available(peer_total, sent_new):
      return (peer_total - sent_new) % CREDIT_MOD
  
 diff --git a/model/test_model.py b/model/test_model.py
-index ca3b84f..adc5bf5 100644
+index ca3b84f..aad9882 100644
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -178,6 +178,84 @@ def test_transmit_rules():
+@@ -178,6 +178,129 @@ def test_transmit_rules():
      check(not link.egress_ready(10, 5, 0, 3, 5, 1, False, True, True), "credit covers queued and in flight")
      check(not link.egress_ready(10, 5, 0, 3, 0, 1, True, True, True), "no new flit during a replay")
      check(not link.egress_ready(10, 5, 0, 3, 0, 1, False, True, False), "no flit before the peer is up")
@@ -177,6 +202,51 @@ index ca3b84f..adc5bf5 100644
 +    hold.clear()
 +    check(hold.accept(0, 3, 3, nak=0, ack=511) == ("replay", 0), "new session's first NAK replays")
 +
++    # NAK and ACK of the pointer in one codeword under a running hold
++    hold = link.ReplayHold()
++    hold.accept(10, 20, 20, nak=12, ack=11)
++    check(hold.accept(12, 20, 20, nak=12, ack=12) == ("ignored", 13), "held NAK beside the ACK of its flit")
++    check(not hold.active, "that ACK ends the hold")
++
++    # a failed codeword's staging read drops the waiting first flit
++    hold = link.ReplayHold()
++    hold.accept(10, 20, 20, nak=12, ack=11)
++    check(not hold.staging_read(12), "read of the same number keeps the first flit")
++    check(hold.staging_read(17), "read of another number drops the first flit")
++    check(not hold.active, "the drop ends the hold")
++    hold.pull_first()
++    check(not hold.running, "pull in the cycle of the drop starts no timer")
++    check(hold.accept(12, 20, 20, nak=12, ack=11) == ("replay", 12), "next repeat replays after the drop")
++    check(hold.active and hold.first == 12, "that replay sets the hold again")
++    check(hold.accept(12, 20, 20, nak=12, ack=11) == ("ignored", 12), "its repeat is held")
++    hold.pull_first()
++    check(not hold.staging_read(17), "read after the pull drops nothing")
++    check(hold.active and hold.running, "the hold runs on after the pull")
++
++    # without the end at a drop the VL stops: every repeat is held
++    class HoldKeptAtDrop(link.ReplayHold):
++        def first_dropped(self):
++            pass
++
++    stopped = True
++    for rule in (HoldKeptAtDrop, link.ReplayHold):
++        hold = rule()
++        hold.accept(10, 20, 20, nak=12, ack=11)
++        hold.staging_read(17)
++        hold.pull_first()
++        replays = 0
++        for codeword in range(4 * link.REPLAY_HOLD // 17):
++            for cycle in range(17):
++                hold.tick()
++            action, pointer = hold.accept(12, 20, 20, nak=12, ack=11)
++            replays += action == "replay"
++            hold.pull_first()
++        if rule is HoldKeptAtDrop:
++            stopped = replays == 0 and hold.active
++        else:
++            check(replays == 4, "drop, then one replay per REPLAY_HOLD")
++    check(stopped, "a hold kept at a drop holds every repeat")
++
 +    # 0 gives the release 1.0 rule
 +    generator = random.Random(2)
 +    hold = link.ReplayHold(0)
@@ -196,7 +266,7 @@ index ca3b84f..adc5bf5 100644
  
  
  # ---------------------------------------------------------------
-@@ -259,6 +337,7 @@ def main():
+@@ -259,6 +382,7 @@ def main():
      test_receive_rules()
      test_rollback()
      test_transmit_rules()
@@ -286,10 +356,10 @@ index 07dfe1b..e13915d 100644
    end
 diff --git a/rtl/llr_replay_hold.v b/rtl/llr_replay_hold.v
 new file mode 100644
-index 0000000..277767e
+index 0000000..d79e81d
 --- /dev/null
 +++ b/rtl/llr_replay_hold.v
-@@ -0,0 +1,102 @@
+@@ -0,0 +1,116 @@
 +// ---------------------------------------------------------------
 +// llr_replay_hold.v  Replay hold against repeated NAKs
 +// ---------------------------------------------------------------
@@ -312,8 +382,9 @@ index 0000000..277767e
 +  input  wire [3:0]  ack_in_window,
 +  input  wire [3:0]  nak_in_window,
 +
-+  // staged first flit pulled in the cycle before
++  // staged first flit pulled in the cycle before, or cancelled
 +  input  wire [3:0]  first_pull,
++  input  wire [3:0]  first_cancel,
 +
 +  // NAK naming the ack pointer under the hold
 +  output wire [3:0]  nak_held
@@ -334,6 +405,7 @@ index 0000000..277767e
 +      wire        hold_ends;
 +      wire        timer_expired;
 +      wire        timer_counting;
++      wire        first_dropped;
 +      reg         ack_at_pointer;
 +      reg         ack_at_nak;
 +      reg         nak_at_pointer;
@@ -368,22 +440,34 @@ index 0000000..277767e
 +      assign hold_ends      = (tag_apply & pointer_moves) | timer_expired;
 +      assign timer_counting = hold_active & ((hold_timer != 11'd0) | first_pull[v]);
 +
-+      // hold and its timer
++      // The timer starts only at the pull of the first flit. A failed
++      // codeword's tag can name any number, and its staging read cancels
++      // that flit while it waits, so the hold ends there and the next repeat
++      // of the NAK replays. A pull in the cancel cycle is never seen as a
++      // pull, so it ends the hold too. The timer is still 0 at a drop.
++      assign first_dropped  = first_cancel[v] & ~first_pull[v];
++
++      // hold
 +      always @(posedge clk) begin
 +        if (!rst_n) begin
 +          hold_active <= 1'b0;
-+          hold_timer  <= 11'd0;
 +        end else if (session_clear) begin
 +          hold_active <= 1'b0;
-+          hold_timer  <= 11'd0;
 +        end else if (hold_begins) begin
 +          hold_active <= ~pointer_moves;
-+          hold_timer  <= 11'd0;
-+        end else if (hold_ends) begin
++        end else if (hold_ends | first_dropped) begin
 +          hold_active <= 1'b0;
-+          hold_timer  <= 11'd0;
++        end
++      end
++
++      // timer
++      always @(posedge clk) begin
++        if (!rst_n) begin
++          hold_timer <= 11'd0;
++        end else if (session_clear | hold_begins | hold_ends) begin
++          hold_timer <= 11'd0;
 +        end else if (timer_counting) begin
-+          hold_timer  <= hold_timer + 11'd1;
++          hold_timer <= hold_timer + 11'd1;
 +        end
 +      end
 +
@@ -393,7 +477,7 @@ index 0000000..277767e
 +
 +endmodule
 diff --git a/rtl/llr_replay_store.v b/rtl/llr_replay_store.v
-index 35c2ae0..b968210 100644
+index 35c2ae0..8288d9a 100644
 --- a/rtl/llr_replay_store.v
 +++ b/rtl/llr_replay_store.v
 @@ -16,6 +16,9 @@ module llr_replay_store (
@@ -439,7 +523,7 @@ index 35c2ae0..b968210 100644
        assign window_used[9 * v +: 9]         = used;
        assign next_sequence[9 * v +: 9]       = next_after[v];
        assign next_sequence_ahead[9 * v +: 9] = new_pull[v] ? next_seq_two : next_seq_one;
-@@ -397,6 +410,27 @@ module llr_replay_store (
+@@ -397,6 +410,28 @@ module llr_replay_store (
  
    assign staged_flit = staging_data;
  
@@ -461,6 +545,7 @@ index 35c2ae0..b968210 100644
 +    .ack_in_window (ack_in_window),
 +    .nak_in_window (nak_in_window),
 +    .first_pull    (staged_pull),
++    .first_cancel  (stage_cancel),
 +    .nak_held      (nak_held)
 +  );
 +
