@@ -27,6 +27,7 @@ const
   STAGED_NEXT_IGNORE    : true;
   WRITE_BUFFER_FIRST    : true;
   HOLD_ENDS_ON_ACK      : true;
+  HOLD_ENDS_ON_CANCEL   : true;
 
 type
   seq_t      : 0..SEQ_MOD-1;
@@ -124,6 +125,7 @@ var
   replay_ptr    : seq_t;
   replay_hold   : boolean;
   hold_running  : boolean;
+  cancel_due    : boolean;
   tx_slot       : phase_t;
   peer_total    : credit_t;
   total_next    : credit_t;
@@ -264,6 +266,7 @@ var
   new_out_head   : boolean;
   nak_pointer    : seq_t;
   expect_now     : seq_t;
+  dropping       : boolean;
 begin
   -- ---------------------------------------------------------------
   -- Receive side
@@ -457,6 +460,12 @@ begin
     expect_now := send_expect;
   end;
 
+  -- A staging read of another number in the cycle before drops the
+  -- replay's first flit if it still waits. A pull in this cycle still
+  -- sends it, but is never seen as the pull that starts the timer.
+  dropping   := cancel_due & out_flit.valid & out_head;
+  cancel_due := false;
+
   -- hold timer, abstract: it may run out at any time after it started
   if expire then
     replay_hold  := false;
@@ -540,6 +549,10 @@ begin
   -- staged read of the flit named by a NAK in slot 0
   if check & slot = 0 & nak_input > 0 then
     nak_seq := nak_input - 1;
+    if new_out.valid & new_out_head & new_out.seq != nak_seq then
+      cancel_due := true;
+    end;
+
     if in_window(nak_seq, ack_ptr, next_seq) then
       current.nak     := true;
       current.nak_seq := nak_seq;
@@ -577,6 +590,22 @@ begin
     bank_busy := true;
   end;
 
+  -- first flit dropped, the replay goes on from the next one
+  if dropping & !out_replaced then
+    if HOLD_ENDS_ON_CANCEL & replay_hold then
+      replay_hold  := false;
+      hold_running := false;
+      undefine hold_seq;
+    end;
+    if !(pull & shown_old) then
+      send_expect   := seq_inc(expect_now);
+      new_out.valid := false;
+      new_out_head  := false;
+      undefine new_out.seq;
+      undefine new_out.data;
+    end;
+  end;
+
   -- pull of the shown slot
   if pull then
     if shown_old then
@@ -588,7 +617,7 @@ begin
       end;
 
       -- hold timer starts at the pull of the replay's first flit
-      if out_head & replay_hold & !hold_running & !out_replaced then
+      if out_head & replay_hold & !hold_running & !out_replaced & !dropping then
         hold_running := true;
       end;
 
@@ -785,6 +814,7 @@ begin
   undefine replay_ptr;
   replay_hold   := false;
   hold_running  := false;
+  cancel_due    := false;
   undefine hold_seq;
   undefine send_expect;
   tx_slot       := 0;
@@ -803,3 +833,10 @@ invariant "committed pointer within the window of the tentative one"
 
 invariant "sender window"
   seq_sub(next_seq, ack_ptr) <= WINDOW;
+
+-- The timer starts only at the pull of the replay's first flit. Once that
+-- flit no longer waits, a hold whose timer never started ends only on an
+-- ACK that moves the pointer. A peer that lacks the flit sends none, and
+-- every NAK it sends names the pointer and is held, so the VL stops.
+invariant "every replay hold can end without an ACK"
+  !replay_hold | hold_running | (out_flit.valid & out_head);

@@ -8,7 +8,7 @@ set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 build=${MODEL_BUILD_DIR:-$root/build/model/murphi}
-threads=3
+threads=${MODEL_THREADS:-3}
 limit=300
 
 negative=0
