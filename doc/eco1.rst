@@ -230,23 +230,24 @@ start follows a codeword lost after the last replay start from the same number.
 The release 1.0 sender passes every check but the last against the same
 receiver. The sender rule changes neither the tags nor the receiver, so these
 runs also cover a link between a port of each release. The runs of ``make
-model`` are listed below, on three threads of a machine under other load. Each
-passes.
+model`` are listed below, on two threads (``MODEL_THREADS=2``) of a machine
+under other load. Each passes. The receive side takes 176 s on three threads.
 
 =====================================  ==========  ===========  =======
 Model                                  Sender      States       Time
 =====================================  ==========  ===========  =======
-link_protocol                          1.1         7,007,524    98 s
-link_protocol, one-replay check off    1.0         5,575,510    68 s
-replay_pipeline, receive side          Unchanged   2,724,640    176 s
-replay_pipeline, transmit side         1.1         143,792      39 s
-replay_pipeline, transmit side         1.0         110,464      26 s
+link_protocol                          1.1         7,007,524    116 s
+link_protocol, one-replay check off    1.0         5,575,510    94 s
+replay_pipeline, receive side          Unchanged   2,724,640    269 s
+replay_pipeline, transmit side         1.1         146,800      55 s
+replay_pipeline, transmit side         1.0         113,552      34 s
 =====================================  ==========  ===========  =======
 
 ``make model-negative`` runs the switches, outside the checks run on every
 change. In it the release 1.0 sender fails the invariant "one replay per lost
-codeword" in 0 s, and the switches of H2 to H5 and P7 find their
-counterexamples in 1, 104, 0, 11 and 1 s.
+codeword" in 1 s, and the switches of H2 to H6 and P7 find their
+counterexamples in 1, 112, 4, 15, 0 and 2 s. Each switch of the transmit side
+is tried on the receive side first, so the whole run takes about 25 minutes.
 
 5.2  Findings
 -------------
@@ -270,6 +271,12 @@ H4    A hold that outlives a pointer move     Medium    End on a move.
       holds the NAK of a new loss.                      HOLD_ENDS_ON_ACK
 H5    A hold left from the last session       Medium    End at a clear.
       holds the new session's NAK of 0.                 HOLD_ENDS_AT_CLEAR
+H6    A failed codeword's slot-0 tag names    High      End at a drop.
+      another number, and its staging read              HOLD_ENDS_ON_CANCEL
+      drops the replay's first flit while
+      it waits, or in the cycle of its pull.
+      The timer never starts, every repeat
+      is held and the VL stops.
 P7    NAK(0, n) in slot 0 and ACK(0, n) in    Medium    End on the last ACK.
       slot 4 of one codeword. The ACK moves             HOLD_ENDS_ON_ACK
       the pointer to n + 1, and the next
@@ -286,6 +293,11 @@ Writing the models required the following choices, added to section 15.3:
   ended on its timer alone would ignore a fresh NAK of n + 512 on a short link.
 * The timer starts at the pull of the replay's first flit, not at acceptance.
 * A held NAK still makes its staging read and keeps the waiting staged flit.
+* A staging read of another number drops the waiting first flit, as in
+  release 1.0, and the hold ends with it, because its timer can then never
+  start. A pull in the cycle of the drop is not seen as the first pull, so
+  it ends the hold too. The next repeat of the NAK starts the replay again
+  and sets the hold again.
 * Held NAKs count in NAK_IGNORED, so NAK_ACCEPTED counts replay starts.
 
 Section 15.4 gains the following. The hold timer is abstract and runs out only
@@ -295,9 +307,23 @@ lost replays, while the loop's length, REPLAY_HOLD and the time to recover rest
 on section 7.3. Both models have one VL, so several NAKs per codeword under a
 hold are not checked. Writes to REPLAY_HOLD are not modelled.
 
+The pipeline model has no peer, so a stopped VL is checked as a state of the
+hold. The invariant "every replay hold can end without an ACK" fails when a
+hold's timer has not started and its first flit no longer waits. The hold can
+then end only on an ACK past the flit, which a peer that lacks it never sends.
+A version that tracked the peer's expected number, with each pull delivered
+or lost, and checked the stop as a liveness property explored about 410,000
+states in 270 s and had not finished its liveness pass at five minutes, so it
+was cut down to this invariant. In the RTL the shown slot follows the staged
+flit one cycle late, so a pull in the cycle after the drop still sends the
+dropped flit. The model leaves that cycle out, since the hold has already
+ended and the peer drops the copy as a duplicate.
+
 In section 15.5 the state counts become those above, and the transmit side
-checks that replayed flits leave in order and that a replay ends only after its
-last flit. Both checks were seen to fail on a bad input.
+checks that replayed flits leave in order, that a replay ends only after its
+last flit, and that every replay hold can end without an ACK. The first two
+checks were seen to fail on a bad input, and the third fails with
+HOLD_ENDS_ON_CANCEL off (H6).
 
 6  Bench cases
 ==============
@@ -363,8 +389,12 @@ acceptance, where a 9-bit zero test of ``nak_offset`` runs beside the existing
 ``ack_ptr_next`` to ``ack_ptr``) is unchanged. The end of the hold uses
 compares registered a cycle ahead, against the NAK's number when the same
 codeword starts the replay, so no compare of ``ack_ptr_next`` sits behind the
-loop. The unit holds the registers below for each VL, 60 in all, and with the
-11-bit REPLAY_HOLD the port gains 71 flops.
+loop. The hold also ends when ``stage_cancel`` drops the replay's first flit in
+a cycle in which ``staged_pull`` does not show its pull. That term drives
+``hold_active`` alone, since the timer is still 0 before the first pull, and
+``pre_nak_go`` sees it a cycle later through ``nak_held``. The unit holds the
+registers below for each VL, 60 in all, and with the 11-bit REPLAY_HOLD the
+port gains 71 flops.
 
 ==================  ====  ===================================================
 Register            Bits  Purpose
@@ -376,24 +406,29 @@ Register            Bits  Purpose
 ``nak_at_pointer``  1     ``nak_offset == 0``
 ==================  ====  ===================================================
 
-The partition was synthesized by the project's synthesis script on three
+The partition was synthesized by the project's synthesis script on two
 threads, from the release RTL and from the patched RTL with the same kit and
 settings. The cell counts by unit are listed below.
 
 ===============================  ========  ========  =========================
 Unit                             Release   ECO 1     Change
 ===============================  ========  ========  =========================
-``llr_replay_store`` with hold   5,392     5,902     +510, the hold 442
-``llr_port_csr``                 1,532     1,699     +167
-``llr_decoder`` (unchanged)      27,607    28,111    +504
-``llr_port`` own logic           1,134     761       -373
-Total                            42,728    43,631    +903 (2.1%)
+``llr_replay_store`` with hold   5,392     5,866     +474, the hold 431
+``llr_port_csr``                 1,532     1,603     +71
+``llr_decoder`` (unchanged)      27,607    27,750    +143
+``llr_port`` own logic           1,134     1,140     +6
+Other units (unchanged)          7,063     7,127     +64
+Total                            42,728    43,486    +758 (1.8%)
 ===============================  ========  ========  =========================
 
-The change's own logic is about 680 cells, and the rest is the balance of
+The change's own logic is about 550 cells, and the rest is the balance of
 unchanged modules in a new synthesis, which an ECO on the routed database does
-not repeat. Both runs meet 1000 ps by their layout estimate, with 3 ps and 4 ps
-to spare, and none of their 20 worst paths is in the replay store.
+not repeat. By its layout estimate the release run meets 1000 ps with 3 ps to
+spare, and the patched run misses it by 0.16 ps on the output path from
+``u_xbi/xbi_valid``, which the change does not touch. Of the 20 worst paths
+before the estimate, the patched run has one in the replay store, from
+``u_framer/pulled_vl[1]`` to the replay reader's ``read_ptr[6]``, which is
+release logic, and none passes through the hold.
 
 The port and tile benches were run on the patched RTL at seeds 1 and 2, and
 the failures test also at 109 cycles of link latency. With 0 as the reset value
@@ -402,10 +437,18 @@ RTL. At 1024 the replay tests passed, and the workload, failures and
 link_latency tests failed only on the peer's release 1.0 watch (595 errors in
 the tile's failures test at 109 cycles). With that watch turned off in a copy,
 the failures tests passed at both levels and delivery, order, replayed data and
-counters passed in every test. ``make model-test`` gives 1878 passed and 0
+counters passed in every test. These bench runs predate the end of the hold
+at a drop and were not repeated with it. At REPLAY_HOLD 0 the hold is never
+set, so that term cannot act. ``make model-test`` gives 1891 passed and 0
 failed on the patched reference model. A unit simulation of the new module,
 not among the benches, shows the hold cleared 1025 cycles after the cycle in
-which the pull is seen at 1024, as section 2 states.
+which the pull is seen at 1024, as section 2 states. A second one, of the
+replay store and the framer with tags driven directly, shows the VL stopped
+without the end at a drop, both with the first flit dropped and with its pull
+in the cancel cycle or the cycle after, and the replay started again by the
+next repeat with it. In the same simulation a NAK accepted REPLAY_HOLD + 2
+cycles after the pull is held and one accepted REPLAY_HOLD + 3 cycles after it
+starts the replay.
 
 8  Timing set-up of the ECO
 ===========================
