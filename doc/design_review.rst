@@ -289,3 +289,71 @@ specification, section 15. Bench runs are named by their plusarg.
      - At P = 16 no spacing logic is built and ``pcs_tx_valid`` is 1 from
        reset (S 7). The integration notes name the signal for P below 16.
      - Port and tile benches at P = 16.
+
+2  Review of ECO 1
+==================
+
+Release 1.1 adds a replay hold per VL to the sender (ECO 1). Its faults are
+listed below. Rows E1 to E3 came from a reading of the change by a reader who
+had no part in it and had the requirements, the specification, the change
+specification (nanning-llr ECO 1) and the RTL patch. That reading recomputed
+the loop of the specification, section 7.3, which holds, and traced E1 again
+in the patched RTL. The fixes cite the rules as they now stand in the
+specification (S) and the interface (I). The directed cases of the hold run in
+one bench run at each level, ``+test=hold``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Codeword C carries NAK(0, n), starts the replay and sets the hold. The
+       next codeword fails in the decoder, and its provisional slot-0 tag
+       reads NAK(0, m) with m not n. Its staging read drops the staged flit
+       n, which is never pulled, so the hold timer, which starts at that
+       pull, never runs. Every later NAK(0, n) names the ack pointer under
+       the hold and is ignored, no ACK moves the pointer, and VL 0 stops
+       until a session clear, where release 1.0 recovered at the next
+       repeat. In a variant flit n is pulled in the cycle in which the drop
+       takes effect and is lost on the link.
+     - High
+     - The hold also ends when the staged first flit of its replay is
+       dropped before its pull, a pull in the cycle of the drop included.
+       The next repeat of NAK(0, n) starts the replay again and sets the
+       hold again (S 7.3, 7.4, I 6).
+     - Port and tile benches, +test=hold, both variants with the worst
+       legal pull pattern, each of which stops VL 0 without the fix.
+       Replay pipeline model with the drop of a waiting staged flit, P8,
+       switch HOLD_ENDS_ON_DROP.
+   * - E2
+     - At REPLAY_HOLD 1024 and zero link latency a replayed flit n is lost
+       as well. The NAKs that report the second loss are held until about
+       1,026 cycles after its pull, so n is replayed about 910 to 940 cycles
+       after the first of them. The replay latency figure cannot show it,
+       because held NAKs count as ignored.
+     - Medium
+     - None in the logic, because the sender cannot tell such a NAK from a
+       repeat without a change to the link format. The recovery time is
+       stated beside the replay latency (S 10.2), and the integration notes,
+       section 11, give the setting of REPLAY_HOLD for each link latency.
+     - Port and tile benches, +test=hold, case H3, with the figure
+       ``hold_recovery_cycles`` at the default and at the integration
+       setting.
+   * - E3
+     - With a hold running at pointer n, NAK(v, n) and ACK(v, n) in one
+       codeword give no replay, where the interface said that the replay
+       starts. A NAK for another number that the staging snapshot excludes
+       is ignored and ends the hold, where the interface said that the
+       replay restarts.
+     - Low
+     - The rows state what the RTL does. The NAK of the first case is held
+       (NAK_IGNORED + 1) and the ACK moves the pointer and ends the hold.
+       The NAK of the second is ignored (NAK_IGNORED + 1) and ends the hold
+       (I 6).
+     - Port and tile benches, +test=hold, a case for each outcome, with the
+       counters checked by the ack-unit reference model.

@@ -15,11 +15,12 @@ missing flit arrives (the specification, section 5.1), so one lost codeword
 restarts the replay about once per peer codeword for a link round trip, and new
 transmission pauses for as long. Release 1.1 adds a replay hold per VL. The
 first NAK of a loss starts the replay and sets the hold, and its repeats are
-ignored while the hold runs. The hold ends when the ack pointer moves, when a
-timer set by the new port register REPLAY_HOLD runs out, or at a session clear
-or core reset. A lost codeword then starts at most one replay on each VL that
-it NAKs, and a replayed flit that is lost too is replayed again once the timer
-has run out. ECO 1 turns release 1.0.1 into release 1.1.
+ignored while the hold runs. The hold ends when the ack pointer moves, when the
+replay's staged first flit is dropped before its pull, when a timer set by the
+new port register REPLAY_HOLD runs out, or at a session clear or core reset. A
+lost codeword then starts at most one replay on each VL that it NAKs, and a
+replayed flit that is lost too is replayed again once the timer has run out.
+ECO 1 turns release 1.0.1 into release 1.1.
 
 The effect was measured with the tile bench's failures test at 109 cycles of
 link latency, with a monitor in the replay store that counts the NAK decisions
@@ -47,11 +48,16 @@ its release 1.0 behaviour. With REPLAY_HOLD at 0 a 1.1 port follows the release
 2  Sender rule
 ==============
 
-This section and the loop table and bound of section 4 replace the
-specification, section 7.3, whole, and section numbers in it are the
-specification's. The rules that do not name the hold are those of release 1.0,
-with the pointer move of an ignored NAK stated as the release 1.0 RTL makes it.
-The cycles at which the hold ends are those of the RTL of section 7.
+The rule of this section, with the loop table and bound of section 4, is
+carried by the nanning-llr link-layer tile specification, section 7.3 (ACK and
+NAK), which it replaces whole. The drop of a staged flit is in section 7.4
+(Staged replay read), the session clear in section 8 (Link initialization) and
+the recovery of a lost replayed flit in section 10.2 (Replay latency). Section
+numbers below are the specification's. The rules that do not name the hold are
+those of release 1.0, with the pointer move of an ignored NAK stated as the
+release 1.0 RTL makes it. The cycles at which the hold ends are those of the
+RTL of section 7. The end of the hold at the drop of its staged first flit was
+added after the change's review (nanning-llr design review, section 2, E1).
 
 Each VL has an ack pointer (the oldest unacknowledged flit), a next sequence
 number and a replay hold. An acknowledge is applied only from a good codeword,
@@ -90,6 +96,12 @@ The replay hold of v ends in the first of the following cases:
 * The ack pointer of v takes another value, through an ACK or NAK of the
   codeword that set the hold or of a later one. When the last ACK of v in the
   codeword that starts the replay moves the pointer past n, no hold remains.
+* The staged first flit of the replay (flit n) is dropped before its pull,
+  because a later staging read of v names another number, a pull of flit n in
+  the cycle in which the drop takes effect included. The next NAK of n that is
+  applied starts the replay again and sets the hold again. The later read may
+  come from a codeword that fails, and without this end the timer, which waits
+  for the pull, would never run, so every repeat would be held.
 * The hold timer of v reaches REPLAY_HOLD. The timer is cleared when the hold
   is set, counts every cycle from the cycle after the pull of the replay's
   first flit (flit n), and ends the hold when it is at or above the value in
@@ -115,7 +127,8 @@ cycles above. The loop and the bound follow.
 3  Register and counters
 ========================
 
-The interface, section 5.2, gains the port register below.
+The nanning-llr link-layer tile interface, section 5.2 (Register map), carries
+the port register below.
 
 =======  ====================  ====  =====  ======  ===========================
 r        Name                  Type  Bits   Reset   Content
@@ -127,8 +140,8 @@ r        Name                  Type  Bits   Reset   Content
 The register is 11 bits wide to hold the default of 1024 (LINK_HOLD_CYCLES).
 Every value keeps data and order. Address 0x12 is unused in release 1.0.
 
-The two counters below change meaning, in the specification, section 6.3, and
-the interface, section 5.2.
+The two counters below change meaning. The specification, section 6.3
+(Counters), and the interface, section 5.2, carry the new meaning.
 
 ================  ===========================================================
 Counter           Counts in release 1.1
@@ -141,22 +154,38 @@ NAK_IGNORED       NAKs ignored as naming a flit not yet in its bank at the
 ================  ===========================================================
 
 No counter is added, and the sum of the two still counts every valid NAK taken
-from a good codeword. A held NAK is ignored, so section 10.2 does not change.
+from a good codeword. A held NAK is ignored, so the replay latency of the
+specification, section 10.2, is still measured only for NAKs that start or
+restart a replay. That section now also gives the recovery time of a lost
+replayed flit.
 
-In the interface, section 6, the first two rows below replace the row "A NAK
-during a replay of the same VL", and the others are added.
+The interface, section 6 (Where requests meet), carries the rows below in
+place of the release 1.0 row "A NAK during a replay of the same VL". Two
+outcomes were first written here otherwise and are corrected to what the RTL
+does (nanning-llr design review, section 2, E3). With a hold at pointer n,
+NAK(v, n) and ACK(v, n) in one codeword start no replay, and a NAK for another
+number that the staging snapshot excludes is ignored. The row for a dropped
+staged flit follows from section 2.
 
 ==================================  ==========================================
 Case                                Outcome
 ==================================  ==========================================
-A NAK during a replay of the same   Ignored and counted in NAK_IGNORED.
-VL naming the ack pointer under
-the VL's hold
-A NAK during a replay of the same   The replay restarts from the new NAK's
-VL naming another number            number, and the hold is set again with
-                                    its timer cleared.
+A NAK naming the ack pointer while  Ignored and counted in NAK_IGNORED.
+the VL's hold runs
+A NAK for another number while the  The replay restarts from its number, and
+hold runs, not excluded by the      the hold is set again with its timer
+staging snapshot                    cleared.
+A NAK for another number while the  Ignored and counted in NAK_IGNORED. The
+hold runs, excluded by the staging  pointer moves to its number, which ends
+snapshot                            the hold.
 NAK(v, n) and ACK(v, n) in one      The replay of n starts, and no hold
-codeword                            remains.
+codeword, no hold at pointer n      remains.
+NAK(v, n) and ACK(v, n) in one      No replay. The NAK is held and counted in
+codeword, hold running at pointer   NAK_IGNORED, and the ACK moves the
+n                                   pointer and ends the hold.
+Staged first flit of the replay     The hold ends. The next repeat of
+dropped before its pull             NAK(v, n) starts the replay again and
+                                    sets the hold again.
 Write to REPLAY_HOLD while a hold   The timer is compared with the value in
 runs                                force. A value at or below the timer ends
                                     the hold, a higher one lengthens it.
@@ -168,9 +197,11 @@ a hold runs                         session's NAK of flit 0 starts a replay.
 =========================
 
 REPLAY_HOLD must outlast the NAKs that the peer framed before it committed the
-replayed flit n. The steps of that loop are listed below, with L the PCS and
-channel latency each way from the pull of a slot to its arrival at the peer,
-and A the cycles from a codeword's sof to its acceptance.
+replayed flit n. The specification, section 7.3, carries the loop and its
+bound, and the nanning-llr tile integration notes, section 11 (Replay hold),
+the setting for each link latency. The steps of that loop are listed below,
+with L the PCS and channel latency each way from the pull of a slot to its
+arrival at the peer, and A the cycles from a codeword's sof to its acceptance.
 
 =================================================================  ==========
 Step                                                               Cycles
@@ -212,9 +243,12 @@ gives the release 1.0 rule at 0 as a fallback, and lets the bench show H2.
 5  Model checking
 =================
 
-The text below replaces the specification, section 15.1, and adds to sections
-15.2 to 15.5. Rows L1 to L6, C1 to C3 and P1 to P6 stay, and each release 1.0
-switch still gives its counterexample.
+The specification, section 15 (Model checking of the link protocol), carries
+the text and findings below, with rows L1 to L6, C1 to C3 and P1 to P6
+unchanged. Each release 1.0 switch still gives its counterexample. The
+specification also carries case P8 of the replay pipeline model, in which the
+drop of a waiting staged flit stops a VL under the hold, with its switch
+HOLD_ENDS_ON_DROP (section 2).
 
 5.1  Link protocol model
 ------------------------
@@ -295,9 +329,9 @@ lost replays, while the loop's length, REPLAY_HOLD and the time to recover rest
 on section 7.3. Both models have one VL, so several NAKs per codeword under a
 hold are not checked. Writes to REPLAY_HOLD are not modelled.
 
-In section 15.5 the state counts become those above, and the transmit side
-checks that replayed flits leave in order and that a replay ends only after its
-last flit. Both checks were seen to fail on a bad input.
+The specification, section 15.1, cites the state counts above. The transmit
+side checks that replayed flits leave in order and that a replay ends only
+after its last flit, and both checks were seen to fail on a bad input.
 
 6  Bench cases
 ==============
@@ -463,8 +497,10 @@ sign-off command have not been run on the change.
 =====================================  ======================================
 Part                                   State
 =====================================  ======================================
-Rule, register and derivation          Specified here, specification and
-                                       interface not yet edited
+Rule, register and derivation          In the specification, sections 6.3,
+                                       7.3, 7.4, 8, 10.2 and 15, the
+                                       interface, sections 5.2 and 6, and the
+                                       integration notes, section 11
 Models                                 Done, every run passes
 RTL and reference model patch          Written, checked as in section 7
 Make rule that applies the patch       Done, ``make eco1-sources``
@@ -474,7 +510,9 @@ Bench patch                            Open (section 6). The stalls, starve,
 ECO script on the routed databases     Open, partition 001f first, then the
                                        tile 002e on its new views
 Timing set-up of the ECO scripts       Specified, tried on reruns only
-Design review of the change            Open
+Design review of the change            Rows E1 to E3 in the design review,
+                                       section 2. A reading of the changed
+                                       specification is open.
 Sign-off configurations                Open. Their limits are in place,
 ``llr_port_eco1``, ``llr_tile_eco1``   the [frozen] table and targets not.
 Release runs of release 1.1            Open

@@ -227,7 +227,8 @@ reset runs as follows:
 4. A register request may be raised from the first rclk cycle after
    ``rrst_n`` rises. The core takes it from 6 clk cycles after its own reset.
 5. Write ``POOL_CAP`` and ``POOL_RESERVE``, if their defaults do not suit,
-   before any link is UP.
+   and from release 1.1 each port's ``REPLAY_HOLD`` (section 11), before any
+   link is UP.
 6. Each port ignores the link for 1024 clk cycles after the core reset, so no
    link comes UP earlier.
 
@@ -430,7 +431,75 @@ sections 3.2 to 3.6. Those below concern integration:
   each way, with the largest window of 255 credits (specification, section
   5.3).
 
-11  Known limitations
+11  Replay hold
+===============
+
+From release 1.1 each port ignores the repeats of a NAK that started a replay
+while the VL's replay hold runs, so that a lost codeword starts one replay on
+each VL that it NAKs. The hold lasts REPLAY_HOLD cycles (port register 0x12,
+interface, section 5.2) from the pull of the replay's first flit, and the value
+is set for each port from its link. The register exists in the RTL of release
+1.1, not in layouts 001f and 002e.
+
+The value must cover the loop of the specification, section 7.3, from the pull
+of the replayed flit to the acceptance of the last NAK that the peer framed
+before it committed that flit. The loop is 2A + 2L + 1 cycles, with L the PCS
+and channel latency each way (from the pull of a slot on ``pcs*_tx_data`` to
+its arrival on the peer's ``pcs*_rx_data``) and A the cycles from a codeword's
+sof to its acceptance, 57 at P = 16 and 65 at P = 11. A NAK is held when it is
+accepted up to REPLAY_HOLD + 2 cycles after the pull, so the least value is 2A
++ 2L - 1. When the two directions differ, 2L is their sum, and with a peer
+built at another P, 2A is the sum of the two ends' A.
+
+The setting adds a margin for the PCS's rate matching to the least value. The
+port's framer is pulled at 1 GHz, and the line carries one codeword every
+25.6 ns, so a PCS that buffers codewords between the two can add up to one
+codeword time to the latency that was measured for the link, depending on the
+phase of the pulls against the line. One codeword time, rounded up to 26
+cycles, in each direction gives a margin of 52 cycles. The setting of each port
+is therefore REPLAY_HOLD = 2A + 2L - 1 + 52 = 2A + 2L + 51 cycles. It is listed
+below, with the loop, for a range of link latencies L in cycles.
+
+=================  ============  ===============  ============  ===============
+L each way         Loop, P = 16  Setting, P = 16  Loop, P = 11  Setting, P = 11
+=================  ============  ===============  ============  ===============
+0                  115           165              131           181
+50                 215           265              231           281
+109                333           383              349           399
+200                515           565              531           581
+300                715           765              731           781
+417                949           999              965           1015
+429                973           1023             not allowed   not allowed
+=================  ============  ===============  ============  ===============
+
+The longest links that the specification allows (section 8) are 429 cycles
+each way at P = 16 and 417 at P = 11, and at both the setting stays within the
+reset value of 1024. The reset value therefore covers every supported link
+with the full margin, and it is kept as the safe default for a port whose link
+latency is not known.
+
+A setting below the loop lets a repeat that arrives after the hold has ended
+restart the replay, and the restart sets the hold again. A lost codeword then
+starts a replay about once per REPLAY_HOLD cycles of the loop instead of once,
+and at 0 once per repeat, which is the release 1.0 rule in full. Each restart
+sends the VL's unacknowledged flits again and pauses new transmission.
+
+A setting above the loop costs time only when a replayed flit is lost as well.
+Its next replay waits for the hold to end, about REPLAY_HOLD - 2A - 2L + 2
+cycles after the first NAK that reports the second loss (specification, section
+10.2), so it comes later than at the least value by the difference. At the
+reset value of 1024 with no PCS or channel latency at P = 16 that is 911 cycles
+later. In the tile bench's workload test at zero link latency, in which
+replayed first flits are sometimes lost too, ``tx_flits_per_cycle`` fell from
+0.553 and 0.531 in two runs on the release 1.0 RTL to 0.488 and 0.510 at 1024,
+and read 0.534 and 0.511 with 128, near that link's least value of 113
+(nanning-llr ECO 1, section 4). A link with a short latency should therefore
+get its own setting.
+
+A write to REPLAY_HOLD acts on the holds that are running (specification,
+section 7.3), so the value may also be changed while the link is UP.
+
+12  Known limitations
 =====================
 
 The limitations known for layouts 001f and 002e are these:
@@ -463,4 +532,8 @@ The limitations known for layouts 001f and 002e are these:
   the reset hold.
 * Under codeword failures a NAK repeats in every codeword until the replayed
   flit commits, and after a rollback an idle VL keeps sending a NAK until a new
-  flit of that VL commits. Both cost bandwidth under failures, not correctness.
+  flit of that VL commits. In release 1.0, and at REPLAY_HOLD 0, each repeat
+  of a NAK restarts its replay, which costs bandwidth under failures but not
+  correctness. From release 1.1 the replay hold ignores the repeats, and a
+  replayed flit that is lost too is replayed again only once the hold has
+  ended (section 11).

@@ -399,10 +399,27 @@ r        Name                  Type  Bits   Reset   Content
 0x08     NAK_ACCEPTED          RO    31:0   0       NAKs that started or
                                                     restarted a replay
 0x09     NAK_IGNORED           RO    31:0   0       NAKs ignored as naming a
-                                                    flit not yet in its bank
+                                                    flit not yet in its bank,
+                                                    or held as repeats under
+                                                    the replay hold (1.1)
 0x10     INIT_WINDOW           RW    7:0    128     Initial credit window W
 0x11     SCRATCH               RW    31:0   0       Free for software
+0x12     REPLAY_HOLD           RW    10:0   1024    Replay hold in cycles, 0
+                                                    turns the hold off (1.1)
 =======  ====================  ====  =====  ======  ===========================
+
+REPLAY_HOLD and the replay hold are from release 1.1, and address 0x12 is
+unmapped in release 1.0. The hold of a VL is set by a NAK that starts a replay,
+and a repeat of that NAK (one that names the ack pointer) is ignored while it
+runs. Its rules and the loop that the value must cover are given in the
+specification, section 7.3, and the nanning-llr tile integration notes, section
+11, give the setting for a link's latency. With REPLAY_HOLD at 0 the port
+follows the release 1.0 rule, in which every valid NAK that the staging
+snapshot does not exclude starts or restarts a replay. From release 1.1 a held
+NAK counts in NAK_IGNORED and not in NAK_ACCEPTED, so NAK_ACCEPTED counts
+replay starts, one on each VL that a lost codeword NAKs when the value covers
+the link's loop. The two counters together count every valid NAK applied from
+a good codeword. Every value of REPLAY_HOLD keeps data and order.
 
 Every received codeword counts in exactly one of CW_GOOD, CW_CORRECTED,
 CW_FAILED and CW_FORCED, in every link state. A forced failure counts in
@@ -463,7 +480,30 @@ Status queue full when a codeword       The codeword forwards no flit, is
 would forward its first flit            forced to fail and counts. No status
                                         is sent for it.
 A NAK during a replay of the same VL    The replay restarts from the new
-                                        NAK's number.
+while no replay hold runs               NAK's number and counts in
+                                        NAK_ACCEPTED, unless the staging
+                                        snapshot excludes the NAK. From
+                                        release 1.1 the NAK sets the hold
+                                        unless REPLAY_HOLD is 0.
+A NAK for another number than the ack   The replay restarts from the NAK's
+pointer while the VL's replay hold      number, or starts if the last one has
+runs, not excluded by the staging       ended, and counts in NAK_ACCEPTED.
+snapshot (release 1.1)                  The hold is set again with its timer
+                                        cleared.
+A NAK naming the ack pointer while      Ignored and counted in NAK_IGNORED,
+the VL's replay hold runs (release      during the replay or after it. Its
+1.1)                                    staging read keeps the waiting staged
+                                        flit.
+A NAK for another number while the      Ignored and counted in NAK_IGNORED.
+VL's replay hold runs, excluded by the  The NAK moves the ack pointer to its
+staging snapshot (release 1.1)          number, which ends the hold.
+NAK(v, n) and ACK(v, n) in one          The replay of n starts and counts in
+codeword, with no replay hold at        NAK_ACCEPTED. The ACK moves the
+pointer n                               pointer to n + 1, so no hold remains.
+NAK(v, n) and ACK(v, n) in one          No replay. The NAK is held and counts
+codeword while a replay hold runs at    in NAK_IGNORED, and the ACK moves the
+pointer n (release 1.1)                 pointer to n + 1, which ends the
+                                        hold.
 A NAK during a replay of another VL     The new VL's first flit takes the
                                         next flit slot. The rest of it follows
                                         the replay in progress.
@@ -477,6 +517,18 @@ NAK naming an unsent flit               Ignored and counted in NAK_IGNORED.
                                         read.
 Staging read while a staged flit of     The read loads. A flit of another
 that VL still waits to be sent          number that was waiting is dropped.
+The staged first flit of a replay       The hold ends, also when the PCS
+under a replay hold dropped before      pulls the flit in the cycle of the
+its pull (release 1.1)                  drop. The next repeat of NAK(v, n)
+                                        starts the replay again, counts in
+                                        NAK_ACCEPTED and sets the hold again.
+Write to REPLAY_HOLD while a replay     The timer is compared with the value
+hold runs (release 1.1)                 in force. A value at or below the
+                                        timer ends the hold, a higher one
+                                        lengthens it, and 0 ends every hold.
+Session clear or core reset while a     The hold and its timer clear, so the
+replay hold runs (release 1.1)          new session's first NAK of flit 0
+                                        starts a replay.
 A replay read (staged or during a       A staged read goes first, then the
 replay) and a new-flit write on one     write buffer drains, then a new flit
 bank                                    is written, then a replay read is

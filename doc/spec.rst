@@ -60,6 +60,12 @@ the include path. Two figures follow from P and are used throughout:
 * I = max(17, G), the codeword interval in cycles. Within the range, I equals
   G.
 
+Release 1.1 (ECO 1) adds a replay hold per VL to the transmit side, set by the
+port register REPLAY_HOLD, so that a lost codeword starts one replay on each VL
+that it NAKs instead of one per repeated NAK. The rules that it adds or changes
+are marked as from release 1.1 in sections 6.3, 7.3, 7.4, 8, 10.2 and 15. With
+REPLAY_HOLD at 0 the port follows the release 1.0 rule exactly.
+
 2  Clocks, resets and modes
 ===========================
 
@@ -483,14 +489,23 @@ ACK_DROPPED                       Out-of-window acknowledges, at most one ACK
                                   and one NAK per VL and codeword
 NAK_SENT_CODEWORDS                Codewords sent with a NAK in a pulled slot
                                   0 to 3, counted when slot 16 is pulled
-NAK_ACCEPTED                      NAKs that started or restarted a replay
+NAK_ACCEPTED                      NAKs that started or restarted a replay.
+                                  From release 1.1 a NAK held under the
+                                  replay hold is not counted here, so a lost
+                                  codeword counts once on each VL that it
+                                  NAKs while REPLAY_HOLD covers the loop
+                                  of section 7.3
 NAK_IGNORED                       NAKs ignored as naming a flit not yet
-                                  in its bank at the staging read
+                                  in its bank at the staging read, and from
+                                  release 1.1 NAKs held as repeats under the
+                                  replay hold (section 7.3)
 ================================  ============================================
 
 Every received codeword counts in exactly one of the first four counters, in
 every link state. A forced failure counts in CW_FORCED even when the codeword
-also failed otherwise.
+also failed otherwise. The sum of NAK_ACCEPTED and NAK_IGNORED counts every
+valid NAK applied from a good codeword, in both releases, and with REPLAY_HOLD
+at 0 each of them counts as in release 1.0.
 
 7  Transmit rules
 =================
@@ -558,25 +573,108 @@ the delayed bank write.
 7.3  ACK and NAK
 ----------------
 
-Each VL has an ack pointer (the oldest unacknowledged flit) and a next sequence
-number. An acknowledge is applied only from a good codeword, at its acceptance,
-as follows:
+Each VL has an ack pointer (the oldest unacknowledged flit), a next sequence
+number and a replay hold. The replay hold, and every rule below that names it,
+is from release 1.1. An acknowledge is applied only from a good codeword, at
+its acceptance, as follows:
 
 * ACK(v, n) is valid when n lies in [ack_ptr - 1, next_seq - 1] modulo 512. The
   ack pointer then becomes n + 1.
-* NAK(v, n) is valid when n lies in [ack_ptr, next_seq] modulo 512.
+* NAK(v, n) is valid when n lies in [ack_ptr, next_seq] modulo 512. A valid NAK
+  acknowledges every flit before n, so it sets the ack pointer to n whether it
+  is applied or ignored.
 * A NAK is ignored when n is not older than the staging snapshot, the lowest
   sequence number of its VL not yet written into its bank when the staging read
   was made. A flit pulled in the cycle before the read, or waiting in the write
   buffer, counts as not yet written. The rule covers n equal to next_seq at the
   staging read and at acceptance. In each case the bank entry read holds an
   older flit.
-* Any other valid NAK sets the ack pointer to n and starts a replay of v from n
-  to next_seq - 1. New transmission pauses until every replay has ended. A NAK
-  that arrives during a replay of the same VL restarts it from its own n.
+* A NAK is ignored when the replay hold of v is set and n equals the ack
+  pointer, because it repeats the NAK that started the replay in progress.
+* Any other valid NAK starts a replay of v from n to next_seq - 1 and sets the
+  replay hold of v with its timer cleared. New transmission pauses until every
+  replay has ended. A NAK that is applied during a replay of the same VL
+  restarts it from its own n.
 * An ACK or NAK that is not valid is dropped and counted.
 * Within one codeword the NAK of a VL is applied before its ACKs, and the ACK
   checked and applied is the last ACK of that VL in the codeword.
+
+The receiver repeats its NAK in every codeword until flit n arrives (section
+5.1), so the NAKs of one lost codeword keep arriving for about one link round
+trip after the replay has started. In release 1.0 each of them restarted the
+replay. The replay hold lets the first of them start it and ignores the rest. A
+NAK that names a later number than the ack pointer is applied as it arrives,
+because the peer then holds every flit before that number. A held NAK still
+makes its staging read (section 7.4). It names the replay's own first flit, so
+a staged flit that still waits to be sent is kept.
+
+The replay hold of v ends at the first of the following events:
+
+* The ack pointer of v takes another value, through an ACK or NAK of the
+  codeword that set the hold or of a later one. When the last ACK of v in the
+  codeword that starts the replay moves the pointer past n, no hold remains.
+* The staged first flit of the replay (flit n) is dropped before its pull,
+  because a later staging read of v names another number (section 7.4). This
+  includes a pull of flit n in the cycle in which the drop takes effect. The
+  next NAK of n that is applied then starts the replay again and sets the hold
+  again. Note that the later read may come from a codeword that fails, so that
+  none of its tags apply. Without this end the timer, which waits for the pull,
+  would never run, and every repeat of NAK(v, n) would be held until a session
+  clear.
+* The hold timer of v reaches REPLAY_HOLD. The timer is cleared when the hold
+  is set, counts every cycle from the cycle after the pull of flit n, and ends
+  the hold when it is at or above the value in force.
+* The session is cleared (section 8), or the core is reset.
+
+The NAK decision is registered one cycle before acceptance, and the hold ends
+one cycle after its timer, so a NAK accepted up to REPLAY_HOLD + 2 cycles after
+the pull of flit n is still held, and one accepted REPLAY_HOLD + 3 or more
+cycles after it is not. A write to REPLAY_HOLD acts on running holds, so a
+value at or below a running timer ends its hold, and 0 ends every hold. With
+REPLAY_HOLD at 0 no hold is set, and every valid NAK that the staging snapshot
+does not exclude starts or restarts a replay, as in release 1.0.
+
+When the replayed flit n is lost as well, the peer goes on naming n, and the
+first of its NAKs accepted REPLAY_HOLD + 3 or more cycles after the pull of
+flit n starts the next replay. The same holds for every further loss of flit n,
+and section 10.2 gives the time that this takes.
+
+REPLAY_HOLD must cover the loop from the pull of flit n to the acceptance of
+the last NAK that the peer framed before it committed flit n, less the two
+cycles above. The steps of that loop are listed below, with L the PCS and
+channel latency each way, from the pull of a slot to its arrival at the peer,
+and A the cycles from a codeword's sof to its acceptance (section 3.2).
+
+=================================================================  ===========
+Step                                                               Cycles
+=================================================================  ===========
+Flit n's codeword to the peer, from a sof pulled no later than n   L
+Peer's decode to acceptance                                        A
+Peer's framer, one slot ahead, so the next tag pulled names n      1
+Peer's codeword with that tag to the port, from its sof            L
+Port's decode to acceptance                                        A
+Loop after the pull of flit n                                      2A + 2L + 1
+=================================================================  ===========
+
+A NAK accepted up to REPLAY_HOLD + 2 cycles after the pull is held, so
+REPLAY_HOLD must be at least 2A + 2L - 1. At P = 16 the loop is 115 cycles with
+no PCS or channel latency and 333 cycles at the 109 cycles each way of the
+benches' long-link runs. Section 8 bounds L by 34 + 2A + I + 2L <= 1024. The
+least REPLAY_HOLD at the largest L, at both ends of the range of P, is listed
+below.
+
+====  ====  ====  ===========  ===========  =================  ==============
+P     A     I     Largest L    Loop         Least REPLAY_HOLD  Spare at 1024
+====  ====  ====  ===========  ===========  =================  ==============
+16    57    17    429          973          971                53
+11    65    25    417          965          963                61
+====  ====  ====  ===========  ===========  =================  ==============
+
+The reset value of 1024 therefore covers every P and L that this specification
+allows. A lower value lets the repeats that arrive after the hold has ended
+restart the replay, and a higher one delays the next replay of a lost replayed
+flit by the difference (section 10.2). The nanning-llr tile integration notes,
+section 11, give the setting for each link latency.
 
 7.4  Staged replay read
 -----------------------
@@ -587,10 +685,13 @@ into that VL's staging register, together with the staging snapshot of section
 7.3. There are four staging registers of 128 bits. A staging read always loads.
 When it names another number than a staged flit of that VL still waiting to be
 sent, the waiting flit is dropped, because the newer NAK shows that the peer
-holds it. At acceptance the staged flit moves to the transmit output register,
-where it is shown from A + 1 when slot A + 1 is a flit slot. On a failed
-codeword it is dropped. The rest of a replay is read up to two flits ahead and
-leaves at up to one flit per two slots.
+holds it. From release 1.1 that drop also ends the VL's replay hold, a pull of
+the flit in the cycle of the drop included (section 7.3), because the newer NAK
+may come from a codeword that then fails. A held NAK names the waiting flit's
+own number, so its read keeps that flit. At acceptance the staged flit moves to
+the transmit output register, where it is shown from A + 1 when slot A + 1 is a
+flit slot. On a failed codeword it is dropped. The rest of a replay is read up
+to two flits ahead and leaves at up to one flit per two slots.
 
 When one codeword NAKs several VLs, the first flit of each VL is sent in VL
 order 0 to 3, one slot each, and then the rest of each VL in turn. When a NAK
@@ -645,6 +746,11 @@ that is max(0, W - U[v] - Q[v]) with Q[v] the credits requested and not yet
 granted. W is the register INIT_WINDOW (default 128). The request goes out as
 pulses of at most 16 credits per VL per cycle. A peer reset therefore leaks
 nothing from the pool, and U[v] + Q[v] never exceeds W.
+
+From release 1.1 a session clear also ends the replay hold of every VL and
+clears its timer, as a core reset does. The new session's first NAK of flit 0
+therefore starts a replay even when a hold of the last session had time left
+(section 15.2, H5).
 
 A session clear also empties the egress queue, whose flits were reserved
 against the old session's credits. From the cycle after the clear no slot
@@ -750,6 +856,32 @@ P                                 11    12    13    14    15    16
 ================================  ====  ====  ====  ====  ====  ====
 Worst replay latency (cycles)     11    9     7     6     5     4
 ================================  ====  ====  ====  ====  ====  ====
+
+From release 1.1 a NAK held under the replay hold (section 7.3) is ignored, so
+it starts no replay and has no replay latency. The limit of 5 cycles applies to
+every NAK that starts or restarts a replay.
+
+A replayed flit that is lost as well takes longer to recover. The peer goes on
+naming flit n, and the next replay starts with the first of its NAKs accepted
+REPLAY_HOLD + 3 or more cycles after the pull of the lost copy. NAKs arrive
+once per received codeword (at least I cycles apart, about 26 cycles at line
+rate), so that NAK is accepted between REPLAY_HOLD + 3 cycles and one received
+codeword later, and its first flit is pulled within the replay latency above.
+Counted from the first NAK that reports the second loss, accepted at most one
+loop (2A + 2L + 1, section 7.3) after the pull, the recovery takes about
+REPLAY_HOLD - 2A - 2L + 2 cycles plus up to one received codeword. At P = 16
+with no PCS or channel latency and the default of 1024 that is about 912 to 938
+cycles. The replay latency figure does not show this time, because the NAKs
+that wait are held and count in NAK_IGNORED.
+
+The sender cannot tell a NAK that reports a second loss from a repeat of the
+first. The tag carries only the VL and the number of the missing flit (section
+5.1), and the peer frames the same NAK(v, n) before and after it has failed the
+replayed copy, so only the time since the pull separates the two. A field that
+did, for example a bit that the receiver toggles at each failed codeword, would
+change the link format. Release 1.1 keeps the format, so that a port of either
+release works with a peer of the other, and the recovery time is kept short
+instead by a REPLAY_HOLD near the link's loop.
 
 
 11  Throughput
@@ -1068,15 +1200,21 @@ output is unknown after reset, and flat timing across the hierarchy.
 
 The link protocol was model-checked in Murphi before its RTL was written. The
 model holds two ports joined by a link in each direction: the sender's transmit
-side with its replay bank, the receiver's ack unit, credit pool and crossbar
-entries, and one other port that shares the pool and may block. It checks that
-every flit is delivered once, in order and with its own data, that no flit is
-accepted without a credit, that the model cannot deadlock, and that every flit
-taken is acknowledged and its credits return. With the rules of this
-specification it passes, over 5,575,510 states in about 150 s on four threads.
-Each rule found or confirmed by the model has a switch in the model, and with
-the switch off the model finds the counterexample below. The model runs with
-``make model``, outside the checks run on every change.
+side with its replay bank and replay hold, the receiver's ack unit, credit pool
+and crossbar entries, and one other port that shares the pool and may block. It
+checks that every flit is delivered once, in order and with its own data, that
+no flit is accepted without a credit, that the model cannot deadlock, and that
+every flit taken is acknowledged and its credits return. From release 1.1 it
+also checks that every replay start follows a codeword lost after the last
+replay start from the same number. The release 1.0 sender passes every check
+but that one against the same receiver. The replay hold changes neither the
+tags nor the receiver, so the runs also cover a link between a port of each
+release. Each rule found or confirmed by the model has a switch in the model,
+and with the switch off the model finds the counterexample below. The models
+run with ``make model``, outside the checks run on every change, and ``make
+model-negative`` runs the switches and the release 1.0 sender. The state
+counts and run times of each model are recorded in nanning-llr ECO 1, section
+5.1.
 
 15.2  Findings
 --------------
@@ -1159,6 +1297,36 @@ The model's findings are listed below. Each counterexample is a bench run.
        takes the whole pool and the other link never gets a credit.
      - High
      - Confirmed: a reserve per port and VL.
+   * - H1
+     - From release 1.1. The peer names the lost flit n in every codeword
+       until the replay arrives, and the port restarts the replay on each
+       repeat.
+     - Medium
+     - The replay hold (section 7.3). The release 1.0 sender shows the case.
+   * - H2
+     - From release 1.1. The hold ends before the last repeat that the peer
+       framed before it committed the replayed flit, and that repeat restarts
+       the replay.
+     - Medium
+     - REPLAY_HOLD covers the loop (section 7.3). Switch
+       HOLD_COVERS_LOOP.
+   * - H3
+     - From release 1.1. The hold ends only on a pointer move. The replayed
+       flit is lost too, every repeat is held, and the VL stops.
+     - High
+     - A timer ends the hold (section 7.3). Switch HOLD_TIMER.
+   * - H4
+     - From release 1.1. A hold that outlives a pointer move holds the NAK
+       of a new loss.
+     - Medium
+     - The hold ends on a pointer move (section 7.3). Switch
+       HOLD_ENDS_ON_ACK.
+   * - H5
+     - From release 1.1. A hold left from the last session holds the new
+       session's NAK of flit 0.
+     - Medium
+     - A session clear ends the hold (section 8). Switch
+       HOLD_ENDS_AT_CLEAR.
 
 15.3  Decisions taken in the model
 ----------------------------------
@@ -1176,6 +1344,16 @@ adopts:
   windows, and a flit without a credit never occur between correct ports. The
   model treats each as an error, and the counters remain for corrupt codewords.
 
+From release 1.1 the models also required the following choices:
+
+* The replay hold is keyed to the ack pointer and stores no number, so it needs
+  no 9-bit register and has no case at the wrap of the numbers. A stored n that
+  ended on its timer alone would hold a fresh NAK of n + 512 on a short link.
+* The hold timer starts at the pull of the replay's first flit, not at
+  acceptance.
+* A held NAK still makes its staging read and keeps the waiting staged flit.
+* Held NAKs count in NAK_IGNORED, so NAK_ACCEPTED counts replay starts.
+
 15.4  What the model leaves out
 -------------------------------
 
@@ -1190,6 +1368,14 @@ tentative pointers, the hold rule, rollback marking and the staging overlap are
 left to the replay pipeline model. The reset hold is ideal, in that no codeword
 sent before the peer saw the reset acts after it.
 
+The replay hold's timer (release 1.1) is abstract. It runs out only once the
+loop of section 7.3 has completed (with HOLD_COVERS_LOOP off, at any time after
+the pull), so the model shows one replay per loss and recovery from any number
+of lost replays, while the loop's length, REPLAY_HOLD and the recovery time
+rest on sections 7.3 and 10.2. Both models have one VL, so several NAKs per
+codeword under a hold are not checked, and writes to REPLAY_HOLD are not
+modelled.
+
 15.5  Replay pipeline model
 ---------------------------
 
@@ -1197,11 +1383,13 @@ The replay pipeline was model-checked cycle by cycle, with the tables and only
 the stalls and bypasses that this specification states. The receive side holds
 the tentative and committed pointers, the hold rule, rollback marking, the
 status queue and the ordered ingress slice. The transmit side holds the staging
-registers, the write buffer, the bank, the replay reads and the framer. Slot c
+registers, the write buffer, the bank, the replay reads and the framer, and
+from release 1.1 the replay hold and the drop of a waiting staged flit. Slot c
 is checked in step c, acceptance A follows the control group and is also slot 0
 of a back-to-back next codeword, and pointers take their new values at A + 1.
-Both sides pass, the receive side over 2,724,640 states in about 100 s and the
-transmit side over 96,544 states in about 16 s. The findings are listed below.
+Both sides pass. The transmit side also checks that replayed flits leave in
+order and that a replay ends only after its last flit, and both checks were
+seen to fail on a bad input. The findings are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1248,6 +1436,23 @@ transmit side over 96,544 states in about 16 s. The findings are listed below.
        the old entry sent under n at A + 1.
      - High
      - Confirmed: the staged next_seq rule (section 7.3).
+   * - P7
+     - From release 1.1. NAK(0, n) in slot 0 and ACK(0, n) in slot 4 of one
+       codeword. The ACK moves the pointer to n + 1, and the next codeword's
+       NAK of n + 1 is held.
+     - Medium
+     - The hold ends on the codeword's last ACK (section 7.3). Switch
+       HOLD_ENDS_ON_ACK.
+   * - P8
+     - From release 1.1. NAK(0, n) starts a replay and sets the hold. The
+       next codeword fails, and the staging read of its provisional NAK of
+       another number drops the staged flit n before its pull. The hold
+       timer never starts, every repeat of NAK(0, n) is held, and VL 0 stops.
+       A variant pulls flit n in the cycle of the drop and loses it on the
+       link.
+     - High
+     - The drop of the staged first flit ends the hold (sections 7.3 and
+       7.4). Switch HOLD_ENDS_ON_DROP.
 
 Writing the pipeline model required the following choices, which this
 specification adopts:
@@ -1271,6 +1476,10 @@ specification adopts:
 * The credit total of an accepted codeword is applied at A + 1. A flit taken at
   A uses the older total, which is safe because totals only grow within a
   session.
+* From release 1.1 the hold ends when the staged first flit of its replay is
+  dropped, and its timer still starts at the pull. A timer counted from the
+  set of the hold would have to add the longest wait from the set to the pull
+  to the least REPLAY_HOLD of section 7.3.
 
 The pipeline model has one VL, so several NAKs in one codeword, their VL order
 and the four staging registers are not modelled. It has two flit slots per
