@@ -328,8 +328,8 @@ one bench run at each level, ``+test=hold``.
        hold again (S 7.3, 7.4, I 6).
      - Port and tile benches, +test=hold, both variants with the worst
        legal pull pattern, each of which stops VL 0 without the fix.
-       Replay pipeline model with the drop of a waiting staged flit, P8,
-       switch HOLD_ENDS_ON_DROP.
+       Replay pipeline model with the drop of a waiting staged flit, H6,
+       switch HOLD_ENDS_ON_CANCEL.
    * - E2
      - At REPLAY_HOLD 1024 and zero link latency a replayed flit n is lost
        as well. The NAKs that report the second loss are held until about

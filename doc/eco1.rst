@@ -246,9 +246,9 @@ gives the release 1.0 rule at 0 as a fallback, and lets the bench show H2.
 The specification, section 15 (Model checking of the link protocol), carries
 the text and findings below, with rows L1 to L6, C1 to C3 and P1 to P6
 unchanged. Each release 1.0 switch still gives its counterexample. The
-specification also carries case P8 of the replay pipeline model, in which the
-drop of a waiting staged flit stops a VL under the hold, with its switch
-HOLD_ENDS_ON_DROP (section 2).
+specification lists the rows of the replay pipeline model's switches (P7, and
+H6, the drop of a waiting staged flit under the hold, switch
+HOLD_ENDS_ON_CANCEL) in section 15.5 and the other rows in section 15.2.
 
 5.1  Link protocol model
 ------------------------

@@ -1389,7 +1389,11 @@ is checked in step c, acceptance A follows the control group and is also slot 0
 of a back-to-back next codeword, and pointers take their new values at A + 1.
 Both sides pass. The transmit side also checks that replayed flits leave in
 order and that a replay ends only after its last flit, and both checks were
-seen to fail on a bad input. The findings are listed below.
+seen to fail on a bad input. From release 1.1 it checks that every replay hold
+can end without an ACK, which fails with HOLD_ENDS_ON_CANCEL off (H6). The
+model has no peer, so a VL that stops is checked as a state of the hold, one
+whose timer has not started while its first flit no longer waits. The
+findings are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1443,16 +1447,15 @@ seen to fail on a bad input. The findings are listed below.
      - Medium
      - The hold ends on the codeword's last ACK (section 7.3). Switch
        HOLD_ENDS_ON_ACK.
-   * - P8
+   * - H6
      - From release 1.1. NAK(0, n) starts a replay and sets the hold. The
        next codeword fails, and the staging read of its provisional NAK of
-       another number drops the staged flit n before its pull. The hold
-       timer never starts, every repeat of NAK(0, n) is held, and VL 0 stops.
-       A variant pulls flit n in the cycle of the drop and loses it on the
-       link.
+       another number drops the staged flit n while it waits, or in the
+       cycle of its pull. The hold timer never starts, every repeat of
+       NAK(0, n) is held, and VL 0 stops.
      - High
      - The drop of the staged first flit ends the hold (sections 7.3 and
-       7.4). Switch HOLD_ENDS_ON_DROP.
+       7.4). Switch HOLD_ENDS_ON_CANCEL.
 
 Writing the pipeline model required the following choices, which this
 specification adopts:
@@ -1486,6 +1489,9 @@ and the four staging registers are not modelled. It has two flit slots per
 codeword, sequence numbers modulo 4 and a window of 2. NAK generation on the
 receive side and the link states are left to the link model. The two sides are
 checked apart and share only the codeword status, which each takes as free.
+In the RTL the shown slot follows the staging register one cycle late, so a
+pull in the cycle after a drop still sends the dropped flit. The model leaves
+that cycle out, because the hold has ended by then (release 1.1).
 
 16  RTL freeze status
 =====================
