@@ -447,33 +447,32 @@ before it committed that flit. The loop is 2A + 2L + 1 cycles, with L the PCS
 and channel latency each way (from the pull of a slot on ``pcs*_tx_data`` to
 its arrival on the peer's ``pcs*_rx_data``) and A the cycles from a codeword's
 sof to its acceptance, 57 at P = 16 and 65 at P = 11. A NAK is held when it is
-accepted up to REPLAY_HOLD + 2 cycles after the pull, so the least value is 2A
-+ 2L - 1. When the two directions differ, 2L is their sum, and with a peer
+accepted up to REPLAY_HOLD + 2 cycles after the pull, so the least value is
+2A + 2L - 1. When the two directions differ, 2L is their sum, and with a peer
 built at another P, 2A is the sum of the two ends' A.
 
-The setting adds a margin for the PCS's rate matching to the least value. The
-port's framer is pulled at 1 GHz, and the line carries one codeword every
-25.6 ns, so a PCS that buffers codewords between the two can add up to one
-codeword time to the latency that was measured for the link, depending on the
-phase of the pulls against the line. One codeword time, rounded up to 26
-cycles, in each direction gives a margin of 52 cycles. The setting of each port
-is therefore REPLAY_HOLD = 2A + 2L - 1 + 52 = 2A + 2L + 51 cycles. It is listed
-below, with the loop, for a range of link latencies L in cycles.
+The setting adds a margin to the loop for the error in the link's latency,
+which must be taken as the largest latency of each direction. A margin of 17
+cycles, one codeword interval at P = 16, covers an error of up to 8 cycles in
+each direction. The setting of each port is therefore
+REPLAY_HOLD = 2A + 2L + 1 + 17 = 2A + 2L + 18 cycles, 19 above the least
+value. It is listed below, with the loop, for a range of link latencies L in
+cycles.
 
 =================  ============  ===============  ============  ===============
 L each way         Loop, P = 16  Setting, P = 16  Loop, P = 11  Setting, P = 11
 =================  ============  ===============  ============  ===============
-0                  115           165              131           181
-50                 215           265              231           281
-109                333           383              349           399
-200                515           565              531           581
-300                715           765              731           781
-417                949           999              965           1015
-429                973           1023             not allowed   not allowed
+0                  115           132              131           148
+50                 215           232              231           248
+109                333           350              349           366
+200                515           532              531           548
+300                715           732              731           748
+417                949           966              965           982
+429                973           990              not allowed   not allowed
 =================  ============  ===============  ============  ===============
 
 The longest links that the specification allows (section 8) are 429 cycles
-each way at P = 16 and 417 at P = 11, and at both the setting stays within the
+each way at P = 16 and 417 at P = 11, and at both the setting stays below the
 reset value of 1024. The reset value therefore covers every supported link
 with the full margin, and it is kept as the safe default for a port whose link
 latency is not known.
@@ -492,7 +491,7 @@ reset value of 1024 with no PCS or channel latency at P = 16 that is 911 cycles
 later. In the tile bench's workload test at zero link latency, in which
 replayed first flits are sometimes lost too, ``tx_flits_per_cycle`` fell from
 0.553 and 0.531 in two runs on the release 1.0 RTL to 0.488 and 0.510 at 1024,
-and read 0.534 and 0.511 with 128, near that link's least value of 113
+and read 0.534 and 0.511 with 128, near that link's setting of 132
 (nanning-llr ECO 1, section 4). A link with a short latency should therefore
 get its own setting.
 
