@@ -286,7 +286,7 @@ counterexamples in 1, 104, 0, 11 and 1 s.
 -------------
 
 The rows below, with the switch that shows each case, are added to section
-15.2, and P7 to the table of section 15.5.
+15.2, and P7 and H6 to the table of section 15.5.
 
 ====  ======================================  ========  =====================
 Id    Counterexample                          Severity  Rule, switch
