@@ -297,10 +297,15 @@ Release 1.1 adds a replay hold per VL to the sender (ECO 1). Its faults are
 listed below. Rows E1 to E3 came from a reading of the change by a reader who
 had no part in it and had the requirements, the specification, the change
 specification (nanning-llr ECO 1) and the RTL patch. That reading recomputed
-the loop of the specification, section 7.3, which holds, and traced E1 again
-in the patched RTL. The fixes cite the rules as they now stand in the
+the loop of the specification, section 7.3, which holds, and traced E1 again in
+the patched RTL. The fixes cite the rules as they now stand in the
 specification (S) and the interface (I). The directed cases of the hold run in
-one bench run at each level, ``+test=hold``.
+one bench run at each level, ``+test=hold``. A second reading of the changed
+specification, with the requirements, worked a single loss at three link
+latencies, a replayed flit lost again, a NAK for another number, a core reset
+and a peer restart, a release 1.0 peer on either side, the one-cycle
+replay-release loop at the slow corner and writes of REPLAY_HOLD through it,
+and found rows E4 to E10.
 
 .. list-table::
    :header-rows: 1
@@ -357,3 +362,89 @@ one bench run at each level, ``+test=hold``.
        (I 6).
      - Port and tile benches, +test=hold, a case for each outcome, with the
        counters checked by the ack-unit reference model.
+   * - E4
+     - The reference model ended the hold at REPLAY_HOLD cycles after the
+       pull of the first flit, two or three cycles before the specification
+       and the RTL. At REPLAY_HOLD 40 it started a replay for a repeat
+       accepted 40 or 41 cycles after the pull, where the RTL holds every
+       NAK accepted up to 42 cycles after it. A bench peer that follows the
+       model would then expect a replay that the RTL rightly holds, for a
+       second loss of flit n whose repeat arrives in 2 or 3 of the 17
+       cycles of a peer codeword (H3).
+     - Medium
+     - The reference model takes the cycles of the specification, so it
+       holds a NAK accepted up to REPLAY_HOLD + 2 cycles after the pull and
+       not one accepted later (S 7.3).
+     - ``make model-test``, with the model's tests on both sides of that
+       boundary.
+   * - E5
+     - Every bench case of the change lost a codeword on its way to the
+       peer, and none failed one at the port while the replay's first flit
+       waited. A bench written from the cases passed the patch before the
+       fix of E1, which stops VL 0. No case covered the outcomes of E3 or a
+       write of REPLAY_HOLD while a hold runs.
+     - Medium
+     - The change specification, section 6, adds H6 (the drop with no pull,
+       a pull at A + 1 and a pull at A + 2), E3a and E3b (the outcomes of
+       E3), and W1 to W3 (writes below the timer, of 0 while the first flit
+       waits, and above the timer).
+     - Port and tile benches, +test=hold, with H6 seen to stop VL 0 without
+       the fix of E1.
+   * - E6
+     - A hold runs at pointer 40, and one good codeword carries NAK(0, 45)
+       and ACK(0, 45). One interface row said that the hold is set again,
+       another that no hold remains, and the RTL leaves none. NAK(0, 30),
+       older than the pointer, matched the row of a NAK for another number,
+       but it is dropped and counts in ACK_DROPPED.
+     - Low
+     - The rows name a valid NAK, and a NAK for another number sets the
+       hold again unless the codeword's last ACK moves the pointer past its
+       number. A NAK outside the window under a hold is dropped
+       (ACK_DROPPED + 1), and the hold ends only if its staging read drops
+       the waiting first flit (I 6).
+     - The documents, and +test=hold cases N1 and N2.
+   * - E7
+     - The specification and the interface counted a lost codeword once in
+       NAK_ACCEPTED on each VL that it NAKs. A failed codeword sets NAK
+       pending on every VL at the peer, and with traffic on VL 0 alone (H1)
+       the NAKs of VLs 1 to 3 name their next numbers, are excluded by the
+       staging snapshot and count in NAK_IGNORED, so NAK_ACCEPTED rises by
+       1, not 4.
+     - Low
+     - NAK_ACCEPTED counts once on each NAKed VL that has unacknowledged
+       flits from the named number, and the NAK of an idle VL counts in
+       NAK_IGNORED (S 6.3, I 5.2).
+     - The documents, and +test=hold case H1 with both counters predicted
+       for each VL.
+   * - E8
+     - Case H1 expected about 13 held repeats. At 109 cycles each way the
+       repeats span the loop of 333 cycles, and the bench peer sends a
+       codeword every 17 cycles, so H1 sees 17 to 20. 13 is the count at
+       line rate.
+     - Low
+     - The count is the loop divided by the peer's codeword interval, 17 to
+       20 in the bench and about 13 at line rate (ECO 1, section 6).
+     - The documents, and +test=hold case H1.
+   * - E9
+     - REPLAY_HOLD returns to 1024 at every core reset, and a core reset
+       alone may come in mid-traffic, but the integration notes wrote the
+       register only in the chip reset sequence. After a core reset alone, a
+       link with no PCS or channel latency ran at 1024, and a lost replayed
+       flit took about 912 to 938 cycles to recover instead of about 20 to
+       46.
+     - Low
+     - Software writes REPLAY_HOLD again after every core reset, before the
+       link is UP (integration notes, sections 5 and 11).
+     - The documents, and +test=hold case H5, whose variant with the port's
+       core reset reads 1024 after the reset and writes the register again.
+   * - E10
+     - At P = 16 NAK(0, n) is accepted at A, and the codeword after it, back
+       to back, fails with the slot-0 tag NAK(0, n + 3) and drops the staged
+       flit n at A + 1. The documents named one cycle in which a pull still
+       sends the dropped flit, where the RTL sends it unseen in two, when it
+       is pulled at A + 1 or at A + 2.
+     - Low
+     - The specification states both cycles once, in section 7.4, and
+       section 7.3 and the interface's row of the drop refer to it. The hold
+       ends at A + 1 in both (S 7.3, 7.4, I 6).
+     - The documents, and +test=hold case H6 with pulls at A + 1 and A + 2.

@@ -98,10 +98,11 @@ The replay hold of v ends in the first of the following cases:
   codeword that starts the replay moves the pointer past n, no hold remains.
 * The staged first flit of the replay (flit n) is dropped before its pull,
   because a later staging read of v names another number, a pull of flit n in
-  the cycle in which the drop takes effect included. The next NAK of n that is
-  applied starts the replay again and sets the hold again. The later read may
-  come from a codeword that fails, and without this end the timer, which waits
-  for the pull, would never run, so every repeat would be held.
+  the cycle of the drop or the next one included (the specification, section
+  7.4, gives both). The next NAK of n that is applied starts the replay again
+  and sets the hold again. The later read may come from a codeword that fails,
+  and without this end the timer, which waits for the pull, would never run, so
+  every repeat would be held.
 * The hold timer of v reaches REPLAY_HOLD. The timer is cleared when the hold
   is set, counts every cycle from the cycle after the pull of the replay's
   first flit (flit n), and ends the hold when it is at or above the value in
@@ -146,11 +147,12 @@ The two counters below change meaning. The specification, section 6.3
 ================  ===========================================================
 Counter           Counts in release 1.1
 ================  ===========================================================
-NAK_ACCEPTED      NAKs that started or restarted a replay, now one per NAKed
-                  VL and lost codeword
+NAK_ACCEPTED      NAKs that started or restarted a replay, now one per lost
+                  codeword on each NAKed VL that has unacknowledged flits
+                  from the named number
 NAK_IGNORED       NAKs ignored as naming a flit not yet in its bank at the
-                  staging read, or as repeating the NAK of a replay under
-                  its hold
+                  staging read, the NAK of an idle VL included, or as
+                  repeating the NAK of a replay under its hold
 ================  ===========================================================
 
 No counter is added, and the sum of the two still counts every valid NAK taken
@@ -159,33 +161,42 @@ specification, section 10.2, is still measured only for NAKs that start or
 restart a replay. That section now also gives the recovery time of a lost
 replayed flit.
 
-The interface, section 6 (Where requests meet), carries the rows below in
-place of the release 1.0 row "A NAK during a replay of the same VL". Two
-outcomes were first written here otherwise and are corrected to what the RTL
-does (nanning-llr design review, section 2, E3). With a hold at pointer n,
-NAK(v, n) and ACK(v, n) in one codeword start no replay, and a NAK for another
-number that the staging snapshot excludes is ignored. The row for a dropped
-staged flit follows from section 2.
+The interface, section 6 (Where requests meet), carries the rows below in place
+of the release 1.0 row "A NAK during a replay of the same VL". Two outcomes
+were first written here otherwise and are corrected to what the RTL does
+(nanning-llr design review, section 2, E3). With a hold at pointer n, NAK(v, n)
+and ACK(v, n) in one codeword start no replay, and a NAK for another number
+that the staging snapshot excludes is ignored. The second reading of the change
+(nanning-llr design review, section 2, E6) added "valid" to the rows of a NAK
+for another number, the case in which the codeword's last ACK moves the pointer
+past the NAK's number, and the row of a NAK outside the window. The row for a
+dropped staged flit follows from section 2.
 
 ==================================  ==========================================
 Case                                Outcome
 ==================================  ==========================================
 A NAK naming the ack pointer while  Ignored and counted in NAK_IGNORED.
 the VL's hold runs
-A NAK for another number while the  The replay restarts from its number, and
-hold runs, not excluded by the      the hold is set again with its timer
-staging snapshot                    cleared.
-A NAK for another number while the  Ignored and counted in NAK_IGNORED. The
-hold runs, excluded by the staging  pointer moves to its number, which ends
-snapshot                            the hold.
+A valid NAK for another number      The replay restarts from its number, and
+while the hold runs, not excluded   the hold is set again with its timer
+by the staging snapshot             cleared, unless the codeword's last ACK
+                                    of v moves the pointer past its number,
+                                    which leaves no hold.
+A valid NAK for another number      Ignored and counted in NAK_IGNORED. The
+while the hold runs, excluded by    pointer moves to its number, which ends
+the staging snapshot                the hold.
+A NAK outside the window while the  Dropped and counted in ACK_DROPPED. The
+hold runs                           hold ends only if the NAK's staging read
+                                    drops the waiting staged first flit.
 NAK(v, n) and ACK(v, n) in one      The replay of n starts, and no hold
 codeword, no hold at pointer n      remains.
 NAK(v, n) and ACK(v, n) in one      No replay. The NAK is held and counted in
 codeword, hold running at pointer   NAK_IGNORED, and the ACK moves the
 n                                   pointer and ends the hold.
-Staged first flit of the replay     The hold ends. The next repeat of
-dropped before its pull             NAK(v, n) starts the replay again and
-                                    sets the hold again.
+Staged first flit of the replay     The hold ends, also when one of the two
+dropped before its pull             pulls that can still send the flit takes
+                                    it. The next repeat of NAK(v, n) starts
+                                    the replay again and sets the hold again.
 Write to REPLAY_HOLD while a hold   The timer is compared with the value in
 runs                                force. A value at or below the timer ends
                                     the hold, a higher one lengthens it.
@@ -348,10 +359,9 @@ then end only on an ACK past the flit, which a peer that lacks it never sends.
 A version that tracked the peer's expected number, with each pull delivered
 or lost, and checked the stop as a liveness property explored about 410,000
 states in 270 s and had not finished its liveness pass at five minutes, so it
-was cut down to this invariant. In the RTL the shown slot follows the staged
-flit one cycle late, so a pull in the cycle after the drop still sends the
-dropped flit. The model leaves that cycle out, since the hold has already
-ended and the peer drops the copy as a duplicate.
+was cut down to this invariant. The model leaves out the pull in the cycle
+after the drop, which in the RTL still sends the dropped flit (the
+specification, section 7.4), since the hold has already ended by then.
 
 The specification, section 15.1, cites the state counts above. The transmit
 side checks that replayed flits leave in order, that a replay ends only after
@@ -367,40 +377,95 @@ replay within 5 cycles for every NAK that the peer sends in a good codeword and
 that the snapshot rule does not exclude. That is the release 1.0 sender rule,
 which every held NAK fails. The benches must gain the following:
 
-* A plusarg that writes port register 0x12 after the core reset, before UP.
+* A plusarg that writes port register 0x12 after every core reset, before UP.
 * A peer rule that follows that value. At 0 the peer keeps the release 1.0
   rule. Otherwise a NAK opens a watch only when the reference model's replay
   hold applies it, and a held NAK opens none and raises NAK_IGNORED by one.
 * The directed cases below, at P = 16 with 109 cycles of link latency each way
   (a loop of 333 cycles) and REPLAY_HOLD at 1024 unless stated. A codeword is
-  lost by corrupting it beyond correction on its way to the bench peer.
+  lost by corrupting it beyond correction on its way to the bench peer. In H6
+  the bench peer frames the slot-0 tag NAK(0, m) itself and corrupts the rest
+  of that codeword beyond correction, and in E3a, E3b, N1 and N2 it frames
+  the named tags itself.
 
 ====  ===================================  ===================================
 Id    Set-up                               The bench must see
 ====  ===================================  ===================================
-H1    Traffic on VL 0 only. Lose the       NAK_ACCEPTED + 1, about 13 repeats
-      codeword with flit n. Variants with  in NAK_IGNORED, flits n to
-      four VLs, with VL 0 idle after the   next_seq - 1 sent once, every flit
-      loss, and with a codeword failed     delivered once in order. At
-      while the peer is in INIT_DONE.      REPLAY_HOLD 0 the 1.0 restarts, as
+H1    Traffic on VL 0 only. Lose the       NAK_ACCEPTED + 1. VL 0's held
+      codeword with flit n. Variants with  repeats in NAK_IGNORED, one per
+      four VLs, with VL 0 idle after the   peer codeword over the loop, that
+      loss, and with a codeword failed     is the loop divided by the peer's
+      while the peer is in INIT_DONE.      codeword interval (17 to 20 at the
+                                           bench's 17-cycle interval, about 13
+                                           at line rate). The NAK of each idle
+                                           VL in NAK_IGNORED in every peer
+                                           codeword, with both counters
+                                           predicted for each VL by the
+                                           reference model. Flits n to
+                                           next_seq - 1 sent once, every flit
+                                           delivered once in order. At
+                                           REPLAY_HOLD 0 the 1.0 restarts, as
                                            an expected failure.
 H2    As H1 at REPLAY_HOLD 100, then 340.  NAK_ACCEPTED + 2 or more at 100,
                                            exactly + 1 at 340.
 H3    Lose flit n, then the replayed n,    Each further replay accepted within
       up to three times. Repeat at         REPLAY_HOLD + 3 cycles and one peer
       REPLAY_HOLD 340.                     codeword of the last pull of n
-                                           (about 1027 + 26), n delivered once.
+                                           (about 1027 + 26), n delivered
+                                           once.
 H4    Lose flit n. After the ACK past n,   NAK(0, m) starts its replay at its
       about 333 cycles after the replayed  first arrival, not about 1024
       pull, lose flit m > n.               cycles after the earlier pull.
 H5    REPLAY_HOLD 2047. Reset the peer's   NAK(0, 0) starts its replay at its
       core within 200 cycles of a          first arrival. At the default the
       replayed pull, then lose flit 0 of   timer runs out before a new session
-      the new session. Then the same with  is UP.
-      the DUT's core.
+      the new session. Then the same with  is UP. After the DUT's core reset
+      the DUT's core.                      REPLAY_HOLD reads 1024, and the
+                                           plusarg writes 2047 again before
+                                           UP.
+H6    NAK(0, n) accepted at A starts the   The hold ends at A + 1. The next
+      replay. The codeword after it, back  good repeat of NAK(0, n) starts the
+      to back at the DUT, fails there      replay (NAK_ACCEPTED + 1) and sets
+      with the slot-0 tag NAK(0, m), m     the hold again, and n is delivered
+      not n, so flit n is dropped at       once. Without the end at a drop
+      A + 1. Variants with no pull at      VL 0 stops in every variant.
+      A + 1 and A + 2, and with a pull at
+      A + 1 and at A + 2, each sending n
+      in a codeword that is lost.
 P7    NAK(0, n) in slot 0 and ACK(0, n)    Replays from n and from n + 1,
       in slot 4 of one codeword, then      NAK_ACCEPTED + 2.
       NAK(0, n + 1) in the next.
+E3a   A hold runs at pointer n. One good   No replay, NAK_IGNORED + 1, the
+      codeword carries NAK(0, n) and       pointer at n + 1 and the hold
+      ACK(0, n).                           ended, so the next NAK(0, n + 1)
+                                           starts a replay.
+E3b   A hold runs at pointer n. A good     NAK_IGNORED + 1, the pointer at
+      codeword carries NAK(0, next_seq),   next_seq and the hold ended. The
+      which the staging snapshot           replay of n to next_seq - 1 runs
+      excludes.                            on.
+N1    A hold runs at pointer 40 with       The replay restarts from 45
+      next_seq 60. A good codeword         (NAK_ACCEPTED + 1). With the ACK
+      carries NAK(0, 45) and ACK(0, 45),   the pointer is at 46 and no hold
+      and in a second run NAK(0, 45)       remains. The NAK alone sets the
+      alone.                               hold again with its timer cleared.
+N2    A hold runs at pointer 40. A good    ACK_DROPPED + 1 each time and the
+      codeword carries NAK(0, 39),         pointer unchanged. While flit 40
+      outside the window, once while flit  waits its staging read drops it and
+      40 waits and once after its pull.    the hold ends, so the next repeat
+                                           replays. After the pull the hold
+                                           stays.
+W1    Lose the replayed flit n, and write  The next replay at the first
+      60 to REPLAY_HOLD 100 cycles after   NAK(0, n) accepted after the write,
+      its pull.                            not about 1026 cycles after the
+                                           pull.
+W2    The PCS stops pulling after the NAK  The hold ends, no hold is set
+      that starts a replay, and 0 is       again, and every later repeat of
+      written while flit n waits.          NAK(0, n) restarts the replay, as
+                                           in release 1.0.
+W3    REPLAY_HOLD 340. Lose the replayed   NAKs of n held up to 2049 cycles
+      flit n, and write 2047 before the    after the pull, and the next replay
+      timer reaches 340.                   at the first one accepted after
+                                           that.
 ====  ===================================  ===================================
 
 Every replay start in these cases pulls its first flit within 5 cycles of its
@@ -441,8 +506,9 @@ Register            Bits  Purpose
 ==================  ====  ===================================================
 
 The partition was synthesized by the project's synthesis script on two
-threads, from the release RTL and from the patched RTL with the same kit and
-settings. The cell counts by unit are listed below.
+threads, from the release RTL and from the patched RTL with the end of the hold
+at a drop, with the same kit and settings. The cell counts by unit are listed
+below.
 
 ===============================  ========  ========  =========================
 Unit                             Release   ECO 1     Change
@@ -553,9 +619,12 @@ Bench patch                            Open (section 6). The stalls, starve,
 ECO script on the routed databases     Open, partition 001f first, then the
                                        tile 002e on its new views
 Timing set-up of the ECO scripts       Specified, tried on reruns only
-Design review of the change            Rows E1 to E3 in the design review,
-                                       section 2. A reading of the changed
-                                       specification is open.
+Design review of the change            Rows E1 to E10 in the design review,
+                                       section 2, from a reading of the
+                                       change and a second reading of the
+                                       changed specification. The
+                                       reference model's fix of E4 and the
+                                       bench cases of E5 to E10 are open.
 Sign-off configurations                Open. Their limits are in place,
 ``llr_port_eco1``, ``llr_tile_eco1``   the [frozen] table and targets not.
 Release runs of release 1.1            Open

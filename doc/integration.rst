@@ -228,13 +228,16 @@ reset runs as follows:
    ``rrst_n`` rises. The core takes it from 6 clk cycles after its own reset.
 5. Write ``POOL_CAP`` and ``POOL_RESERVE``, if their defaults do not suit,
    and from release 1.1 each port's ``REPLAY_HOLD`` (section 11), before any
-   link is UP.
+   link is UP. Every core reset, alone or in this sequence, returns these
+   registers to their reset values (``REPLAY_HOLD`` to 1024), so this step is
+   repeated after each one.
 6. Each port ignores the link for 1024 clk cycles after the core reset, so no
    link comes UP earlier.
 
 Either reset may also be applied alone, in mid-traffic, with the effects that
 the specification gives in section 2.4. The PCS must discard a partial codeword
-that a core reset cuts.
+that a core reset cuts. A register reset alone leaves the registers of step 5
+as they are.
 
 6  Scan
 =======
@@ -435,11 +438,11 @@ sections 3.2 to 3.6. Those below concern integration:
 ===============
 
 From release 1.1 each port ignores the repeats of a NAK that started a replay
-while the VL's replay hold runs, so that a lost codeword starts one replay on
-each VL that it NAKs. The hold lasts REPLAY_HOLD cycles (port register 0x12,
-interface, section 5.2) from the pull of the replay's first flit, and the value
-is set for each port from its link. The register exists in the RTL of release
-1.1, not in layouts 001f and 002e.
+while the VL's replay hold runs, so that a lost codeword starts at most one
+replay on each VL that it NAKs. The hold lasts REPLAY_HOLD cycles (port
+register 0x12, interface, section 5.2) from the pull of the replay's first
+flit, and the value is set for each port from its link. The register exists in
+the RTL of release 1.1, not in layouts 001f and 002e.
 
 The value must cover the loop of the specification, section 7.3, from the pull
 of the replayed flit to the acceptance of the last NAK that the peer framed
@@ -497,6 +500,12 @@ get its own setting.
 
 A write to REPLAY_HOLD acts on the holds that are running (specification,
 section 7.3), so the value may also be changed while the link is UP.
+REPLAY_HOLD returns to 1024 at every core reset, including a core reset alone
+in mid-traffic, so software writes the port's setting again after each one,
+before the link is UP (section 5, step 5). Until then a short link runs at
+1024, and on a link with no PCS or channel latency a lost replayed flit takes
+about 912 to 938 cycles to recover instead of about 20 to 46 at its setting of
+132.
 
 12  Known limitations
 =====================

@@ -417,9 +417,12 @@ specification, section 7.3, and the nanning-llr tile integration notes, section
 follows the release 1.0 rule, in which every valid NAK that the staging
 snapshot does not exclude starts or restarts a replay. From release 1.1 a held
 NAK counts in NAK_IGNORED and not in NAK_ACCEPTED, so NAK_ACCEPTED counts
-replay starts, one on each VL that a lost codeword NAKs when the value covers
-the link's loop. The two counters together count every valid NAK applied from
-a good codeword. Every value of REPLAY_HOLD keeps data and order.
+replay starts. When the value covers the link's loop, a lost codeword counts
+once in it on each NAKed VL that has unacknowledged flits from the named
+number. The NAK of an idle VL names its next sequence number, which the staging
+snapshot excludes, so it counts in NAK_IGNORED in every codeword that repeats
+it. The two counters together count every valid NAK applied from a good
+codeword. Every value of REPLAY_HOLD keeps data and order.
 
 Every received codeword counts in exactly one of CW_GOOD, CW_CORRECTED,
 CW_FAILED and CW_FORCED, in every link state. A forced failure counts in
@@ -485,18 +488,29 @@ while no replay hold runs               NAK's number and counts in
                                         snapshot excludes the NAK. From
                                         release 1.1 the NAK sets the hold
                                         unless REPLAY_HOLD is 0.
-A NAK for another number than the ack   The replay restarts from the NAK's
-pointer while the VL's replay hold      number, or starts if the last one has
-runs, not excluded by the staging       ended, and counts in NAK_ACCEPTED.
+A valid NAK for another number than     The replay restarts from the NAK's
+the ack pointer while the VL's replay   number, or starts if the last one has
+hold runs, not excluded by the staging  ended, and counts in NAK_ACCEPTED.
 snapshot (release 1.1)                  The hold is set again with its timer
-                                        cleared.
+                                        cleared, unless the codeword's last
+                                        ACK of the VL moves the pointer past
+                                        the NAK's number (or to any other
+                                        number), which leaves no hold.
 A NAK naming the ack pointer while      Ignored and counted in NAK_IGNORED,
 the VL's replay hold runs (release      during the replay or after it. Its
 1.1)                                    staging read keeps the waiting staged
                                         flit.
-A NAK for another number while the      Ignored and counted in NAK_IGNORED.
-VL's replay hold runs, excluded by the  The NAK moves the ack pointer to its
-staging snapshot (release 1.1)          number, which ends the hold.
+A valid NAK for another number while    Ignored and counted in NAK_IGNORED.
+the VL's replay hold runs, excluded by  The NAK moves the ack pointer to its
+the staging snapshot (release 1.1)      number, which ends the hold.
+A NAK outside the window while the      Dropped and counted in ACK_DROPPED.
+VL's replay hold runs (release 1.1)     The NAK itself changes neither the
+                                        pointer nor the hold. The hold ends
+                                        only if the NAK's staging read drops
+                                        the waiting staged first flit of the
+                                        replay, and the next repeat of the
+                                        NAK that started the replay then
+                                        starts it again.
 NAK(v, n) and ACK(v, n) in one          The replay of n starts and counts in
 codeword, with no replay hold at        NAK_ACCEPTED. The ACK moves the
 pointer n                               pointer to n + 1, so no hold remains.
@@ -517,11 +531,14 @@ NAK naming an unsent flit               Ignored and counted in NAK_IGNORED.
                                         read.
 Staging read while a staged flit of     The read loads. A flit of another
 that VL still waits to be sent          number that was waiting is dropped.
-The staged first flit of a replay       The hold ends, also when the PCS
-under a replay hold dropped before      pulls the flit in the cycle of the
-its pull (release 1.1)                  drop. The next repeat of NAK(v, n)
-                                        starts the replay again, counts in
-                                        NAK_ACCEPTED and sets the hold again.
+The staged first flit of a replay       The hold ends in the cycle of the
+under a replay hold dropped before      drop, also when the PCS pulls the
+its pull (release 1.1)                  flit in one of the two cycles in
+                                        which it can still be sent
+                                        (specification, section 7.4). The
+                                        next repeat of NAK(v, n) starts the
+                                        replay again, counts in NAK_ACCEPTED
+                                        and sets the hold again.
 Write to REPLAY_HOLD while a replay     The timer is compared with the value
 hold runs (release 1.1)                 in force. A value at or below the
                                         timer ends the hold, a higher one

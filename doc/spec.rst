@@ -491,15 +491,23 @@ NAK_SENT_CODEWORDS                Codewords sent with a NAK in a pulled slot
                                   0 to 3, counted when slot 16 is pulled
 NAK_ACCEPTED                      NAKs that started or restarted a replay.
                                   From release 1.1 a NAK held under the
-                                  replay hold is not counted here, so a lost
-                                  codeword counts once on each VL that it
-                                  NAKs while REPLAY_HOLD covers the loop
-                                  of section 7.3
+                                  replay hold is not counted here, so while
+                                  REPLAY_HOLD covers the loop of section 7.3
+                                  a lost codeword counts once on each NAKed
+                                  VL that has unacknowledged flits from the
+                                  named number
 NAK_IGNORED                       NAKs ignored as naming a flit not yet
                                   in its bank at the staging read, and from
                                   release 1.1 NAKs held as repeats under the
                                   replay hold (section 7.3)
 ================================  ============================================
+
+A codeword that the peer fails sets NAK pending there on every VL (section
+6.2). The NAK of an idle VL names its next_seq, which the staging snapshot
+excludes, so it counts in NAK_IGNORED in every codeword that repeats it. When
+that VL then sends flit n while the peer still repeats NAK(v, n), the first
+repeat accepted after the flit is written starts a replay of it and counts in
+NAK_ACCEPTED, and under the hold the later repeats are held.
 
 Every received codeword counts in exactly one of the first four counters, in
 every link state. A forced failure counts in CW_FORCED even when the codeword
@@ -614,13 +622,13 @@ The replay hold of v ends at the first of the following events:
   codeword that set the hold or of a later one. When the last ACK of v in the
   codeword that starts the replay moves the pointer past n, no hold remains.
 * The staged first flit of the replay (flit n) is dropped before its pull,
-  because a later staging read of v names another number (section 7.4). This
-  includes a pull of flit n in the cycle in which the drop takes effect. The
-  next NAK of n that is applied then starts the replay again and sets the hold
-  again. Note that the later read may come from a codeword that fails, so that
-  none of its tags apply. Without this end the timer, which waits for the pull,
-  would never run, and every repeat of NAK(v, n) would be held until a session
-  clear.
+  because a later staging read of v names another number. This includes the two
+  cycles in which a pull still sends the dropped flit without being seen as its
+  pull (section 7.4). The next NAK of n that is applied then starts the replay
+  again and sets the hold again. Note that the later read may come from a
+  codeword that fails, so that none of its tags apply. Without this end the
+  timer, which waits for the pull, would never run, and every repeat of
+  NAK(v, n) would be held until a session clear.
 * The hold timer of v reaches REPLAY_HOLD. The timer is cleared when the hold
   is set, counts every cycle from the cycle after the pull of flit n, and ends
   the hold when it is at or above the value in force.
@@ -683,15 +691,23 @@ The replay read starts ahead of acceptance. When a provisional NAK tag leaves
 correction (cycle 40 + v for slot v), the named flit is read from its VL bank
 into that VL's staging register, together with the staging snapshot of section
 7.3. There are four staging registers of 128 bits. A staging read always loads.
-When it names another number than a staged flit of that VL still waiting to be
-sent, the waiting flit is dropped, because the newer NAK shows that the peer
-holds it. From release 1.1 that drop also ends the VL's replay hold, a pull of
-the flit in the cycle of the drop included (section 7.3), because the newer NAK
-may come from a codeword that then fails. A held NAK names the waiting flit's
-own number, so its read keeps that flit. At acceptance the staged flit moves to
-the transmit output register, where it is shown from A + 1 when slot A + 1 is a
-flit slot. On a failed codeword it is dropped. The rest of a replay is read up
-to two flits ahead and leaves at up to one flit per two slots.
+At acceptance the staged flit moves to the transmit output register, where it
+is shown from A + 1 when slot A + 1 is a flit slot. On a failed codeword it is
+dropped. The rest of a replay is read up to two flits ahead and leaves at up to
+one flit per two slots.
+
+When a staging read names another number than a staged flit of that VL still
+waiting to be sent, the waiting flit is dropped, because the newer NAK shows
+that the peer holds it. The drop takes effect in the cycle after the read. The
+slots shown in that cycle and in the next one are both chosen while the flit
+still counts as staged, so a pull in the cycle of the drop or in the next cycle
+still sends the flit when it is shown there, and neither pull is seen as its
+pull. When the codeword after the one accepted at A comes back to back at
+P = 16 and drops the flit, these are cycles A + 1 and A + 2. From release 1.1
+the drop also ends the VL's replay hold in its own cycle, whether or not one of
+these pulls sends the flit (section 7.3), because the newer NAK may come from a
+codeword that then fails. A held NAK names the waiting flit's own number, so
+its read keeps that flit.
 
 When one codeword NAKs several VLs, the first flit of each VL is sent in VL
 order 0 to 3, one slot each, and then the rest of each VL in turn. When a NAK
@@ -1489,9 +1505,9 @@ and the four staging registers are not modelled. It has two flit slots per
 codeword, sequence numbers modulo 4 and a window of 2. NAK generation on the
 receive side and the link states are left to the link model. The two sides are
 checked apart and share only the codeword status, which each takes as free.
-In the RTL the shown slot follows the staging register one cycle late, so a
-pull in the cycle after a drop still sends the dropped flit. The model leaves
-that cycle out, because the hold has ended by then (release 1.1).
+The model leaves out the pull in the cycle after a drop, which in the RTL still
+sends the dropped flit (section 7.4), because the hold has ended by then
+(release 1.1).
 
 16  RTL freeze status
 =====================
