@@ -439,8 +439,9 @@ the tile's failures test at 109 cycles). With that watch turned off in a copy,
 the failures tests passed at both levels and delivery, order, replayed data and
 counters passed in every test. These bench runs predate the end of the hold
 at a drop and were not repeated with it. At REPLAY_HOLD 0 the hold is never
-set, so that term cannot act. ``make model-test`` gives 1891 passed and 0
-failed on the patched reference model. A unit simulation of the new module,
+set, so that term cannot act. The self-test of the patched reference model,
+run in the patched copy, gives 1926 passed and 0 failed, and checks the hold
+against the cycles of section 2. A unit simulation of the new module,
 not among the benches, shows the hold cleared 1025 cycles after the cycle in
 which the pull is seen at 1024, as section 2 states. A second one, of the
 replay store and the framer with tags driven directly, shows the VL stopped
