@@ -52,7 +52,7 @@ eco1-sources: $(ECO1_READY)
 # Models
 # ===============================================================
 # Model checking runs outside CI: it needs the rumur package.
-.PHONY: model model-negative model-test vectors vectors-check
+.PHONY: model model-negative model-test model-test-eco1 vectors vectors-check
 model: model-test
 	bash model/murphi/run.sh
 
@@ -62,6 +62,10 @@ model-negative:
 
 model-test:
 	$(PYTHON) model/test_model.py
+
+# The reference model of release 1.1, with the replay hold
+model-test-eco1: $(ECO1_READY)
+	cd $(ECO1_SRC) && $(PYTHON) model/test_model.py
 
 vectors:
 	$(PYTHON) model/gen_vectors.py --out tests/cases
@@ -201,7 +205,7 @@ CI_FLOW_THREADS ?= 4
 ci:
 	$(MAKE) -j 4 --output-sync=target ci-models ci-function-llr_port ci-function-llr_tile ci-flow
 
-ci-models: model-test vectors-check
+ci-models: model-test model-test-eco1 vectors-check
 	$(MAKE) decoder-unit CHIEN_POSITIONS=11 BENCH_JOBS=2
 	$(MAKE) decoder-unit CHIEN_POSITIONS=16 BENCH_JOBS=2
 
