@@ -97,6 +97,51 @@ $(LEVELS:%=equiv-synth-%): equiv-synth-%: build/%/synth.v
 	    box_libs=$(if $(SYNTH_BLACKBOX_$*),$(PORT_SLOW_LIB))
 
 # ===============================================================
+# ECO 1 of the partition
+# ===============================================================
+# The patched RTL in build/eco1/src is synthesized by the release's
+# script and settings, and the ECO layout's netlist is proved against it.
+# Synthesis and equivalence take four threads, the router six.
+ECO1_SRC_DIR       ?= build/eco1/src
+ECO1_PORT          ?= build/llr_port_eco1
+ECO1_TOOL_THREADS  ?= 4
+ECO1_PNR_THREADS   ?= 6
+ECO1_PNR_RUN       := $(PNR) -threads $(ECO1_PNR_THREADS) -no_splash -exit
+EQUIV_NETLIST_llr_port_eco1 ?= $(ECO1_PORT)/final.v
+
+# Every file must lie in the patched copy, never in the released rtl/
+$(ECO1_PORT)/rtl_files.txt: $(ECO1_SRC_DIR)/designs/llr_port.json $(wildcard $(ECO1_SRC_DIR)/rtl/*.v $(ECO1_SRC_DIR)/rtl/*.vh)
+	mkdir -p $(@D)
+	python3 scripts/rtl_files.py $< > $@.new
+	! grep -v '^$(ECO1_SRC_DIR)/rtl/' $@.new
+	mv $@.new $@
+
+$(ECO1_PORT)/synth.v: $(ECO1_PORT)/rtl_files.txt constraints/llr_port.func.sdc tools/synth.tcl $(KIT_READY)
+	$(SYNTH) tools/synth.tcl top=llr_port out=$(ECO1_PORT) files=$(ECO1_PORT)/rtl_files.txt \
+	    sdc=constraints/llr_port.func.sdc kit=$(KIT_DIR) threads=$(ECO1_TOOL_THREADS) \
+	    resets=$(SYNTH_RESETS_llr_port) include=$(ECO1_SRC_DIR)/rtl \
+	    > $(ECO1_PORT)/synth.log 2>&1 || { tail -20 $(ECO1_PORT)/synth.log; exit 1; }
+	grep 'FLOW-040' $(ECO1_PORT)/synth.log
+	test -s $@
+
+.PRECIOUS: $(ECO1_PORT)/rtl_files.txt $(ECO1_PORT)/synth.v
+
+synth-llr_port_eco1: $(ECO1_PORT)/synth.v
+	python3 scripts/cell_counts.py $< --top llr_port --macro fakeram_256x64 --macro fakeregfile_64x64 \
+	    --expand llr_decoder --slvt-limit 28 > $(ECO1_PORT)/cell_counts.txt; \
+	    status=$$?; cat $(ECO1_PORT)/cell_counts.txt; exit $$status
+
+# The ECO's routed netlist against the patched RTL, as equiv-llr_port
+# proves the release's
+equiv-llr_port_eco1: $(ECO1_PORT)/synth.v $(KIT_READY)
+	sh tools/equiv_job.sh top=llr_port netlist=$(EQUIV_NETLIST_llr_port_eco1) work=$(ECO1_PORT)/equiv \
+	    files=$(ECO1_PORT)/rtl_files.txt stages=$(ECO1_PORT)/stages clocks=$(EQUIV_CLOCKS_llr_port) \
+	    kit=$(KIT_DIR) threads=$(ECO1_TOOL_THREADS) wall=$(EQUIV_WALL_S) include=$(ECO1_SRC_DIR)/rtl \
+	    remove=scan_out hold=scan_en:0
+
+.PHONY: synth-llr_port_eco1 equiv-llr_port_eco1
+
+# ===============================================================
 # Sizing trials of the partition
 # ===============================================================
 # A trial synthesizes and proves the partition at another
