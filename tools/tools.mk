@@ -107,6 +107,11 @@ ECO1_PORT          ?= build/llr_port_eco1
 ECO1_TOOL_THREADS  ?= 4
 ECO1_PNR_THREADS   ?= 6
 ECO1_PNR_RUN       := $(PNR) -threads $(ECO1_PNR_THREADS) -no_splash -exit
+
+# laypnr's hold repair also pads the ends that meet the margin narrowly:
+# on the routed partition it put 590 buffers on the PCS input paths for
+# 10 ends under a 12 ps margin. This option pads only the ends that miss.
+ECO1_HOLD_REPAIR_OPTIONS := -hold_missed_only
 EQUIV_NETLIST_llr_port_eco1 ?= $(ECO1_PORT)/final.v
 
 # Every file must lie in the patched copy, never in the released rtl/
