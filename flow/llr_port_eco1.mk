@@ -14,19 +14,29 @@ ECO1_COMMON           := $(PORT_BACKEND_COMMON) flow/eco1/parasitics.tcl flow/ec
 # sign-off runs, on a DEF of the stage's layout, in one thread.
 EXTRACT_RUN           ?= openroad -no_splash -no_init -threads 1 -exit
 
-# The hold margin stands 2 ps over the release's 10, since a session
-# with both corners loaded reads hold at FF up to 1.2 ps better than a
-# session of the fast corner alone, which matches sign-off.
 ECO1_SETTINGS         := $(PORT_BACKEND_SETTINGS) \
                          EXTRACT_RUN='$(EXTRACT_RUN)' \
                          START_DB=$(ECO1_START_DB) \
-                         PATCH_TCL=$(ECO1_PORT)/1_patch.cones.tcl \
-                         ROUTE_ADJUSTMENTS='M2 0.50 M3 0.30 M4 0.20 M5 0.10 M6 0.10' \
-                         ECO_SETUP_MARGIN=30 \
+                         PATCH_TCL=$(ECO1_PORT)/1_patch.cones.tcl
+
+ECO1_ROUTE_SETTINGS   := $(ECO1_SETTINGS) \
+                         ROUTE_ADJUSTMENTS='M2 0.50 M3 0.30 M4 0.20 M5 0.10 M6 0.10'
+
+# The new logic sets the partition's setup, and repair is asked for more
+# than it reaches, so that it keeps what it can. The hold margin stands
+# 2 ps over the release's 10, since a session with both corners loaded
+# reads hold at FF up to 1.2 ps better than sign-off, which times one
+# corner a session.
+ECO1_TIMING_SETTINGS  := $(ECO1_ROUTE_SETTINGS) \
+                         ECO_SETUP_MARGIN=60 \
                          ECO_HOLD_MARGIN=12 \
-                         HOLD_REPAIR_OPTIONS='$(ECO1_HOLD_REPAIR_OPTIONS)' \
                          ECO_SLEW_MARGIN=10 \
-                         ANTENNA_ROUNDS=3 \
+                         HOLD_REPAIR_OPTIONS='$(ECO1_HOLD_REPAIR_OPTIONS)'
+
+ECO1_ANTENNA_SETTINGS := $(ECO1_ROUTE_SETTINGS) \
+                         ANTENNA_ROUNDS=3
+
+ECO1_FINISH_SETTINGS  := $(ECO1_SETTINGS) \
                          FILL_CELLS='$(foreach vt,$(ASAP7_VT),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))'
 
 # Each stage's wall time is added to stage_times.txt beside its log
@@ -82,32 +92,32 @@ $(ECO1_PORT)/2_place.odb: $(ECO1_PORT)/2_place.stamp
 	$(call eco1_stage,$(ECO1_FLOW)/place.tcl,llr_port_eco1 placement,$(ECO1_SETTINGS))
 
 $(ECO1_PORT)/3_route.stamp: $(ECO1_PORT)/2_place.odb FORCE
-	$(call stamp_recipe,$(ECO1_FLOW)/route.tcl $(ECO1_COMMON) $(ECO1_PORT)/2_place.odb,$(ECO1_SETTINGS))
+	$(call stamp_recipe,$(ECO1_FLOW)/route.tcl $(ECO1_COMMON) $(ECO1_PORT)/2_place.odb,$(ECO1_ROUTE_SETTINGS))
 
 $(ECO1_PORT)/3_route.odb: $(ECO1_PORT)/3_route.stamp
-	$(call eco1_stage,$(ECO1_FLOW)/route.tcl,llr_port_eco1 incremental route,$(ECO1_SETTINGS))
+	$(call eco1_stage,$(ECO1_FLOW)/route.tcl,llr_port_eco1 incremental route,$(ECO1_ROUTE_SETTINGS))
 
 $(ECO1_PORT)/4_timing.stamp: $(ECO1_PORT)/3_route.odb FORCE
-	$(call stamp_recipe,$(ECO1_FLOW)/timing.tcl $(ECO1_COMMON) $(ECO1_PORT)/3_route.odb $(PORT_SDC) $(KIT_DIR)/rcx_patterns.rules,$(ECO1_SETTINGS))
+	$(call stamp_recipe,$(ECO1_FLOW)/timing.tcl $(ECO1_COMMON) $(ECO1_PORT)/3_route.odb $(PORT_SDC) $(KIT_DIR)/rcx_patterns.rules,$(ECO1_TIMING_SETTINGS))
 
 $(ECO1_PORT)/4_timing.odb: $(ECO1_PORT)/4_timing.stamp
-	$(call eco1_stage,$(ECO1_FLOW)/timing.tcl,llr_port_eco1 timing ECO,$(ECO1_SETTINGS))
+	$(call eco1_stage,$(ECO1_FLOW)/timing.tcl,llr_port_eco1 timing ECO,$(ECO1_TIMING_SETTINGS))
 
 $(ECO1_PORT)/5_antenna.stamp: $(ECO1_PORT)/4_timing.odb FORCE
-	$(call stamp_recipe,$(ECO1_FLOW)/antenna.tcl $(ECO1_COMMON) $(ECO1_PORT)/4_timing.odb,$(ECO1_SETTINGS))
+	$(call stamp_recipe,$(ECO1_FLOW)/antenna.tcl $(ECO1_COMMON) $(ECO1_PORT)/4_timing.odb,$(ECO1_ANTENNA_SETTINGS))
 
 $(ECO1_PORT)/5_antenna.odb: $(ECO1_PORT)/5_antenna.stamp
-	$(call eco1_stage,$(ECO1_FLOW)/antenna.tcl,llr_port_eco1 antenna repair,$(ECO1_SETTINGS))
+	$(call eco1_stage,$(ECO1_FLOW)/antenna.tcl,llr_port_eco1 antenna repair,$(ECO1_ANTENNA_SETTINGS))
 
 # ---------------------------------------------------------------
 # Fill, hand-off database and GDS
 # ---------------------------------------------------------------
 
 $(ECO1_PORT)/final.stamp: $(ECO1_PORT)/5_antenna.odb FORCE
-	$(call stamp_recipe,$(ECO1_FLOW)/finish.tcl $(ECO1_COMMON) $(ECO1_PORT)/5_antenna.odb $(PORT_SDC) $(KIT_DIR)/rcx_patterns.rules,$(ECO1_SETTINGS))
+	$(call stamp_recipe,$(ECO1_FLOW)/finish.tcl $(ECO1_COMMON) $(ECO1_PORT)/5_antenna.odb $(PORT_SDC) $(KIT_DIR)/rcx_patterns.rules,$(ECO1_FINISH_SETTINGS))
 
 $(ECO1_PORT)/final.odb: $(ECO1_PORT)/final.stamp
-	$(call eco1_stage,$(ECO1_FLOW)/finish.tcl,llr_port_eco1 fill and final checks,$(ECO1_SETTINGS))
+	$(call eco1_stage,$(ECO1_FLOW)/finish.tcl,llr_port_eco1 fill and final checks,$(ECO1_FINISH_SETTINGS))
 
 $(ECO1_PORT)/final.def $(ECO1_PORT)/final.v $(ECO1_PORT)/final.spef: $(ECO1_PORT)/final.odb
 
