@@ -81,6 +81,19 @@ $(ECO1_PORT)/1_patch.stamp: $(ECO1_PORT)/1_patch.cones.tcl $(ECO1_START_DB) FORC
 $(ECO1_PORT)/1_patch.odb: $(ECO1_PORT)/1_patch.stamp
 	$(call eco1_stage,$(ECO1_FLOW)/patch.tcl,llr_port_eco1 netlist patch,$(ECO1_SETTINGS))
 
+# Netlist that sign-off's equivalence compares the layout with: the
+# patched synthesis, with the modules that the patch left alone as the
+# release synthesized them, which the layout keeps. Two syndrome registers
+# of a new synthesis of the decoder stayed undecided against the layout.
+ECO1_FLATTENED        := llr_gf_multiplier llr_gf_inverter llr_sync_2ff llr_reset_sync llr_clock_gate
+
+$(ECO1_PORT)/synth_eco.v: $(ECO1_PORT)/synth.v $(PORT)/synth.v scripts/eco_synth.py
+	python3 scripts/eco_synth.py --release $(PORT)/synth.v --patched $(ECO1_PORT)/synth.v \
+	    --release-rtl rtl --patched-rtl $(ECO1_SRC_DIR)/rtl --flattened $(ECO1_FLATTENED) \
+	    --out $@.new > $(ECO1_PORT)/synth_eco.log
+	cat $(ECO1_PORT)/synth_eco.log
+	mv $@.new $@
+
 # ---------------------------------------------------------------
 # Placement, routing and the timing ECO
 # ---------------------------------------------------------------
@@ -154,7 +167,7 @@ $(ECO1_PORT)/llr_port_fast.spef: $(ECO1_PORT)/llr_port_fast.lib
 $(ECO1_PORT)/llr_port.%.sdc: $(ECO1_FLOW)/mode_sdc.tcl $(ECO1_COMMON) $(ECO1_PORT)/final.odb constraints/llr_port.%.sdc
 	$(call eco1_stage,$(ECO1_FLOW)/mode_sdc.tcl,llr_port_eco1 $* constraints,$(ECO1_SETTINGS) SDC_FILE=constraints/llr_port.$*.sdc MODE_SDC=$@)
 
-ECO1_HANDOFF          := $(ECO1_PORT)/final.def $(ECO1_PORT)/final.gds $(ECO1_PORT)/final.v $(ECO1_PORT)/llr_port.lef \
+ECO1_HANDOFF          := $(ECO1_PORT)/synth_eco.v $(ECO1_PORT)/final.def $(ECO1_PORT)/final.gds $(ECO1_PORT)/final.v $(ECO1_PORT)/llr_port.lef \
                          $(foreach corner,slow typical fast,$(ECO1_PORT)/llr_port_$(corner).lib) \
                          $(foreach mode,func shift,$(ECO1_PORT)/llr_port.$(mode).sdc)
 
