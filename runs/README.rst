@@ -223,3 +223,11 @@ the figure.
      - 0
      - 0 (870 of 4,350 windows)
      - 6,963 um2 top cells, 51.7%
+   * - ``012_port_eco1``, partition 001f with ECO 1, eight checks
+     - sign-off ``--only``, 14 passed
+     - +46.8
+     - 0
+     - +11.8
+     - 0
+     - not run
+     - 7,382 um2 cells, 53.3%
