@@ -28,8 +28,8 @@ step                            result
 ``make equiv-llr_port_eco1``    EQUIVALENT against the patched RTL in 14 s;
                                 NOT-EQUIVALENT for the release netlist;
                                 EQUIVALENT for ``synth_eco.v`` (section 7)
-sign-off, ``--only`` eight      run ``build/signoff/eco_port_try``, section 6
-checks
+sign-off ``--only``             eight checks, run ``build/signoff/eco_port_try``,
+                                section 6
 ==============================  ================================================
 
 2 Patch
@@ -70,7 +70,7 @@ ECO cells resized by the timing ECO   17            48
 The 76 removed gates are 69 of the old read data cones of ``u_csr`` and 7
 of the old cones of ``pre_nak_go``. The route stage routed the 1,112 nets
 that the patch touched again, and the timing stage 110 more. Sign-off counts
-1,839 nets rerouted, since the router also moves neighbouring wires.
+1,846 nets rerouted, since the router also moves neighbouring wires.
 
 3 Scan chains and clock tree
 ============================
@@ -121,17 +121,18 @@ buffers beside each of these flops, which leave the worst at +8.55 ps.
     2.67  172.70 ^ u_decoder/input_data[33]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_SL)
           187.37   data required time
 
-With this set-up these paths read 8.5 to 12 ps at FF, which is the ECO's
-hold margin. The router's hold repair by default also pads the ends that
+With this set-up these paths read 8.5 to 12 ps at FF, about the ECO's hold
+margin. The router's hold repair by default also pads the ends that
 meet the margin narrowly. In the earlier rerun of section 8 of the change
-specification it added 1,057 buffers, two more beside
-``input_data[33]`` (``hold9909``, ``hold10470``), and each costs about 15 ps
-at SS on these paths, so SS setup fell to +55.3 ps. On the patched partition
-the same repair added 590 buffers for the 10 ends under a 12 ps margin. With
-the router's option that pads only the ends that miss the margin, set in
-``tools/tools.mk``, the timing ECO added 11, one beside ``input_data[33]``
-(``hold10603``), and the worst PCS input path reads +84.2 ps at SS, where
-the release reads +85.5 ps.
+specification it added 1,057 buffers, two more on ``input_data[33]``
+(``hold9909`` and ``hold10470``, beside the flop and the first hold buffer),
+and such buffers cost 15 to 30 ps each at SS on these paths, so SS setup
+fell to +55.3 ps. On the patched partition the same repair added 590
+buffers for the 10 ends under a 12 ps margin. With the router's option that
+pads only the ends that miss the margin, set in ``tools/tools.mk``, the
+timing ECO added 11, one beside ``input_data[33]`` (``hold10603``). That
+path's SS setup went from +138.9 to +109.0 ps, and the worst PCS input path
+reads +84.2 ps at SS, where the release reads +85.5 ps.
 
 5 Run time
 ==========
@@ -147,8 +148,7 @@ flat netlist                       1 s
 cone comparison                    about 35 s
 netlist patch                      2 s
 placement                          2 s
-incremental global and detailed    7 s
-route
+incremental route                  7 s
 timing ECO, two extractions        69 s
 antenna repair                     1 s
 fill, final DEF and netlist        39 s
@@ -224,7 +224,9 @@ DEF passed.
   buffers, hold at FF +14.76 ps and setup at SS +9.95 ps (section 4).
 * make rebuilt the release partition's stages on the first call, since the
   stamps of the copied build named another checkout's absolute paths. The
-  rebuild on six threads equals release 1.0.1 (section 1).
+  first six stages ran on eight threads before the call was stopped, and
+  the rest on six. The rebuilt DEF and netlist equal release 1.0.1
+  (section 1).
 * The first ``--only`` run failed ``frozen`` on an except name that matched
   no change: fill is not judged, so ``FILLER*`` left the list.
 * The second ``--only`` run failed ``equiv``: two registers of the
