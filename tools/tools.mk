@@ -115,9 +115,9 @@ ECO1_HOLD_REPAIR_OPTIONS := -hold_missed_only
 EQUIV_NETLIST_llr_port_eco1 ?= $(ECO1_PORT)/final.v
 
 # Every file must lie in the patched copy, never in the released rtl/
-$(ECO1_PORT)/rtl_files.txt: $(ECO1_SRC_DIR)/designs/llr_port.json $(wildcard $(ECO1_SRC_DIR)/rtl/*.v $(ECO1_SRC_DIR)/rtl/*.vh)
+$(ECO1_PORT)/rtl_files.txt: $(ECO1_SRC_DIR)/applied.txt $(ECO1_SRC_DIR)/designs/llr_port.json $(wildcard $(ECO1_SRC_DIR)/rtl/*.v $(ECO1_SRC_DIR)/rtl/*.vh)
 	mkdir -p $(@D)
-	python3 scripts/rtl_files.py $< > $@.new
+	python3 scripts/rtl_files.py $(ECO1_SRC_DIR)/designs/llr_port.json > $@.new
 	! grep -v '^$(ECO1_SRC_DIR)/rtl/' $@.new
 	mv $@.new $@
 
