@@ -111,10 +111,18 @@ decoder-unit:
 # ===============================================================
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: function-llr_port function-llr_tile
-function-llr_port function-llr_tile: function-%:
+# CI runs them on the patched sources of release 1.1, the product. The
+# release 1.0.1 bench on the released RTL stays a target of its own.
+FUNCTION_LEVELS := llr_port llr_tile llr_port_eco1 llr_tile_eco1
+
+.PHONY: $(FUNCTION_LEVELS:%=function-%) function-1.0.1
+$(FUNCTION_LEVELS:%=function-%): function-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) \
 	    --out build/signoff/$*.function
+
+function-llr_port_eco1 function-llr_tile_eco1: $(ECO1_READY)
+
+function-1.0.1: function-llr_port function-llr_tile
 
 # ===============================================================
 # Long-link failures at the tile
@@ -193,8 +201,10 @@ targets-llr_tile: $(call judged_or,)
 # Continuous integration
 # ===============================================================
 # Four branches run side by side: the models with the decoder unit bench
-# at 11 and 16 positions, the function checks of each level and the flow. The flow stops after global placement of the
-# partition; equivalence then proves that netlist equal to the RTL. The
+# at 11 and 16 positions, the function checks of each level on the
+# patched sources of release 1.1, and the flow. The flow rebuilds release
+# 1.0.1 and stops after global placement of the partition; equivalence
+# then proves that netlist equal to the released RTL. The
 # tile's early check reads a netlist synthesized before any partition is
 # routed, so with no timing of the partition. Job counts add up to the
 # machine's 15 cores.
@@ -211,10 +221,10 @@ ci-models: model-test model-test-eco1 vectors-check
 	$(MAKE) decoder-unit CHIEN_POSITIONS=16 BENCH_JOBS=2
 
 ci-function-llr_port:
-	$(MAKE) function-llr_port SIGNOFF_JOBS=$(CI_JOBS_PORT)
+	$(MAKE) function-llr_port_eco1 SIGNOFF_JOBS=$(CI_JOBS_PORT)
 
 ci-function-llr_tile:
-	$(MAKE) function-llr_tile SIGNOFF_JOBS=$(CI_JOBS_TILE)
+	$(MAKE) function-llr_tile_eco1 SIGNOFF_JOBS=$(CI_JOBS_TILE)
 
 ci-flow:
 	$(MAKE) llr_port_global_place TOOL_THREADS=$(CI_FLOW_THREADS)
