@@ -51,8 +51,10 @@ endef
 # Cone comparison and netlist patch
 # ---------------------------------------------------------------
 
-# Cell functions come from the slow corner's libraries, as in synthesis
-ECO1_LIBS             := $(foreach vt,R L SL,$(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_SS_nldm_*.lib*)) \
+# Cell functions come from the slow corner's libraries, as in synthesis.
+# The list is expanded when a recipe runs, since the kit copy that holds
+# them is made by an earlier rule of a clean build.
+ECO1_LIBS              = $(foreach vt,R L SL,$(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_SS_nldm_*.lib*)) \
                          $(PORT_MACRO_LIBS)
 
 $(ECO1_PORT)/synth_flat.stamp: $(ECO1_PORT)/synth.v FORCE
