@@ -14,6 +14,7 @@ judged_or       = $(if $(JUDGED),judged-check,$(1))
 
 include flow/flow.mk
 include flow/backend.mk
+include flow/llr_tile_eco1.mk
 
 PYTHON         ?= python3
 SIGNOFF        ?= signoff
