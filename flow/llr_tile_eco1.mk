@@ -43,8 +43,8 @@ ECO1_REPAIR_SETTINGS  := $(ECO1_TILE_SETTINGS) \
                          ECO_SETUP_MARGIN=10 \
                          ECO_HOLD_MARGIN=10 \
                          ECO_SLEW_MARGIN=10 \
-                         ECO_HOLD_OPTIONS='$(ECO1_HOLD_OPTIONS)' \
-                         ECO_SETUP_OPTIONS='$(ECO1_SETUP_OPTIONS)'
+                         ECO_HOLD_OPTIONS='$(ECO1_HOLD_REPAIR_OPTIONS)' \
+                         ECO_SETUP_OPTIONS='$(ECO1_SETUP_REPAIR_OPTIONS)'
 
 ECO1_HOLD_SETTINGS    := $(ECO1_REPAIR_SETTINGS) CORNERS=fast ECO_REPAIR=hold \
                          ECO_FROM=1_start ECO_STAGE=2_hold ECO_GUIDES=$(TILE)/7_global_route.guide

@@ -150,20 +150,26 @@ if {$short > 0} {
 
 set added   0
 set resized 0
-set moved   0
+set moved   {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters $name]} {
     incr added
-  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    continue
+  }
+  if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
     incr resized
-  } elseif {[dict get $places $name] ne [$inst getLocation]} {
-    incr moved
+  }
+  if {[dict get $places $name] ne [$inst getLocation]} {
+    lappend moved $name
   }
 }
 set removed [expr {[dict size $masters] + $added - [llength [$block getInsts]]}]
 set rerouted [expr {$short > 0 ? [dict size $nets] : 0}]
-puts "$stage: $added cells added, $removed removed, $resized resized, $moved moved, $rerouted nets to route again"
+puts "$stage: $added cells added, $removed removed, $resized resized, [llength $moved] moved in legalization, $rerouted nets to route again"
+if {[llength $moved] > 0} {
+  puts "$stage: moved [join [lsort $moved]]"
+}
 
 write_db [stage_db $stage]
 write_guides [file join $build $stage.guide]
