@@ -349,6 +349,28 @@ eco1-sources: $(ECO1_PATCHES)
 	@echo "eco1-sources: $(words $(ECO1_PATCHES)) patches applied in $(ECO1_SRC)"
 
 # ===============================================================
+# Case H1 of ECO 1 on the release RTL
+# ===============================================================
+# The ECO's port bench against the release RTL, which restarts the replay
+# on every repeat of a NAK. The run is expected to fail, and the target
+# passes only when it fails on those restarts.
+ECO1_RELEASE_H1 := build/eco1/release_h1
+ECO1_PORT_FILES  = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/llr_port.json"))["files"]))')
+
+.PHONY: bench-eco1-release-h1
+bench-eco1-release-h1: eco1-sources
+	rm -rf $(ECO1_RELEASE_H1)
+	mkdir -p $(ECO1_RELEASE_H1)
+	verilator --binary --timing --timescale 1ns/1ps --threads 1 -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module llr_port_tb --Mdir $(ECO1_RELEASE_H1)/obj -o llr_port_tb +incdir+rtl +incdir+$(ECO1_SRC)/tb \
+	    models/fakeram_256x64.v models/fakeregfile_64x64.v models/ICGx1_ASAP7_75t_R.v \
+	    $(ECO1_PORT_FILES) $(ECO1_SRC)/tb/llr_port_tb.sv > $(ECO1_RELEASE_H1)/build.log 2>&1 || { tail -n 20 $(ECO1_RELEASE_H1)/build.log; exit 1; }
+	$(ECO1_RELEASE_H1)/obj/llr_port_tb +test=hold +hold_case=H1 +period_ns=1 > $(ECO1_RELEASE_H1)/bench.log 2>&1; \
+	    status=$$?; grep -E 'ERROR|^H1|BENCH' $(ECO1_RELEASE_H1)/bench.log | head -n 10; \
+	    test $$status -ne 0 && grep -q '^BENCH FAIL' $(ECO1_RELEASE_H1)/bench.log && grep -q 'NAK_ACCEPTED [0-9]*, model 1$$' $(ECO1_RELEASE_H1)/bench.log
+	@echo "bench-eco1-release-h1: the release RTL restarts the replay on repeated NAKs, as expected"
+
+# ===============================================================
 # Hand-off views
 # ===============================================================
 # Each level's GDS, DEF, netlist, abstract, Liberty and SPEF at each
