@@ -223,3 +223,11 @@ the figure.
      - 0
      - 0 (870 of 4,350 windows)
      - 6,963 um2 top cells, 51.7%
+   * - ``013_tile_eco1``, tile ECO 1 on 002e, frozen and timing only
+     - ECO layout, PARTIAL
+     - +75.8
+     - 0
+     - +10.5
+     - -
+     - 0 router
+     - 002e and 34 buffers, 51.7%
