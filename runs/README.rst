@@ -231,3 +231,11 @@ the figure.
      - 0
      - not run
      - 7,382 um2 cells, 53.3%
+   * - ``013_tile_eco1``, tile ECO 1 on 002e, frozen and timing only
+     - ECO layout, PARTIAL
+     - +75.8
+     - 0
+     - +10.5
+     - -
+     - 0 router
+     - 002e and 34 buffers, 51.7%
