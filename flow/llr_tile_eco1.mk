@@ -173,3 +173,13 @@ llr_tile_eco1_final: $(ECO1_TILE)/final.odb $(ECO1_TILE)/final.gds
 llr_tile_eco1_timing: $(ECO1_TILE)/timing_slow.rpt $(ECO1_TILE)/timing_fast.rpt
 llr_tile_eco1_views: $(ECO1_TILE_VIEWS)
 llr_tile_eco1_layout: llr_tile_eco1_final llr_tile_eco1_timing llr_tile_eco1_views
+
+# ---------------------------------------------------------------
+# Release tile stages in a build of the ECO alone
+# ---------------------------------------------------------------
+
+# The release tile's stages list the release partition's views among
+# their stamped inputs without naming them as prerequisites, so a build
+# that asks only for the ECO makes the views first.
+$(foreach stage,6_cts 7_global_route 8_route 8_eco final,$(TILE)/$(stage).stamp): \
+    $(PORT)/llr_port.lef $(PORT)/llr_port_slow.lib $(PORT)/llr_port_fast.lib
