@@ -181,3 +181,23 @@ except = [
   "u_csr/replay_hold*",
 ]
 reason = "ECO 1 adds the replay hold and REPLAY_HOLD to the routed release 1.0.1 partition. The cones of the new and changed registers are copied from the patched synthesis, the gates that they leave without loads are removed, the new flops join leaves of the released clock tree and the scan chains, and every other cell keeps its place, size and connections to the tree"
+
+# ===============================================================
+# Goals of ECO 1
+# ===============================================================
+# The long-link failures run (link latency 429 each way, the peer on the
+# release 1.1 rule) starts at most one replay per NAKed number whose
+# replay was not lost
+[[goal]]
+figure = "bench_nak_restarts_per_loss"
+max    = 1
+
+# New flits per cycle on the worst port of that run. With one replay per
+# loss, each lost codeword pauses new flits for at most one loop of
+# 2A + 2L + 1 = 973 cycles, so the rate is at least the loss-free rate
+# over (1 + losses x 973 / cycles). The tile run's loss-free port sent
+# 0.471, and its worst port lost 9 codewords in about 9,350 cycles:
+# 0.471 / 1.937 = 0.243.
+[[goal]]
+figure = "bench_new_flits_per_cycle"
+min    = 0.24
