@@ -50,8 +50,8 @@ ECO1_HOLD_SETTINGS    := $(ECO1_REPAIR_SETTINGS) CORNERS=fast ECO_REPAIR=hold \
                          ECO_FROM=1_start ECO_STAGE=2_hold ECO_GUIDES=$(TILE)/7_global_route.guide
 ECO1_SETUP_SETTINGS   := $(ECO1_REPAIR_SETTINGS) CORNERS='slow fast' ECO_REPAIR=setup \
                          ECO_FROM=3_hold_route ECO_STAGE=4_setup ECO_GUIDES=$(ECO1_TILE)/3_hold_route.guide
-ECO1_ROUTE_SETTINGS   := $(ECO1_TILE_SETTINGS) CORNERS=fast ANTENNA_ROUNDS=3
-ECO1_FINISH_SETTINGS  := $(ECO1_TILE_SETTINGS) CORNERS='slow fast' ECO_FROM=5_setup_route \
+TILE_ECO1_ROUTE_SETTINGS   := $(ECO1_TILE_SETTINGS) CORNERS=fast ANTENNA_ROUNDS=3
+TILE_ECO1_FINISH_SETTINGS  := $(ECO1_TILE_SETTINGS) CORNERS='slow fast' ECO_FROM=5_setup_route \
                          FILL_CELLS='$(foreach vt,$(ASAP7_VT),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))'
 
 ECO1_TILE_COMMON      := $(PORT_FLOW)/corners.tcl $(PORT_FLOW)/checks.tcl $(KIT_VIEWS) \
@@ -78,10 +78,10 @@ $(ECO1_TILE)/2_hold.odb: $(ECO1_TILE)/2_hold.stamp
 	$(call run_stage,$(ECO1_TILE_FLOW)/repair.tcl,llr_tile ECO hold repair,$(ECO1_HOLD_SETTINGS))
 
 $(ECO1_TILE)/3_hold_route.stamp: $(ECO1_TILE)/2_hold.odb FORCE
-	$(call stamp_recipe,$(ECO1_TILE_FLOW)/route.tcl $(ECO1_TILE_COMMON) $(ECO1_TILE)/2_hold.odb $(ECO1_TILE)/2_hold.guide,$(ECO1_ROUTE_SETTINGS) ECO_FROM=2_hold ECO_STAGE=3_hold_route)
+	$(call stamp_recipe,$(ECO1_TILE_FLOW)/route.tcl $(ECO1_TILE_COMMON) $(ECO1_TILE)/2_hold.odb $(ECO1_TILE)/2_hold.guide,$(TILE_ECO1_ROUTE_SETTINGS) ECO_FROM=2_hold ECO_STAGE=3_hold_route)
 
 $(ECO1_TILE)/3_hold_route.odb: $(ECO1_TILE)/3_hold_route.stamp
-	$(call run_stage,$(ECO1_TILE_FLOW)/route.tcl,llr_tile ECO route of the hold repair,$(ECO1_ROUTE_SETTINGS) ECO_FROM=2_hold ECO_STAGE=3_hold_route)
+	$(call run_stage,$(ECO1_TILE_FLOW)/route.tcl,llr_tile ECO route of the hold repair,$(TILE_ECO1_ROUTE_SETTINGS) ECO_FROM=2_hold ECO_STAGE=3_hold_route)
 
 # ---------------------------------------------------------------
 # Setup and limits at SS, then their wires
@@ -94,10 +94,10 @@ $(ECO1_TILE)/4_setup.odb: $(ECO1_TILE)/4_setup.stamp
 	$(call run_stage,$(ECO1_TILE_FLOW)/repair.tcl,llr_tile ECO setup repair,$(ECO1_SETUP_SETTINGS))
 
 $(ECO1_TILE)/5_setup_route.stamp: $(ECO1_TILE)/4_setup.odb FORCE
-	$(call stamp_recipe,$(ECO1_TILE_FLOW)/route.tcl $(ECO1_TILE_COMMON) $(ECO1_TILE)/4_setup.odb $(ECO1_TILE)/4_setup.guide,$(ECO1_ROUTE_SETTINGS) ECO_FROM=4_setup ECO_STAGE=5_setup_route)
+	$(call stamp_recipe,$(ECO1_TILE_FLOW)/route.tcl $(ECO1_TILE_COMMON) $(ECO1_TILE)/4_setup.odb $(ECO1_TILE)/4_setup.guide,$(TILE_ECO1_ROUTE_SETTINGS) ECO_FROM=4_setup ECO_STAGE=5_setup_route)
 
 $(ECO1_TILE)/5_setup_route.odb: $(ECO1_TILE)/5_setup_route.stamp
-	$(call run_stage,$(ECO1_TILE_FLOW)/route.tcl,llr_tile ECO route of the setup repair,$(ECO1_ROUTE_SETTINGS) ECO_FROM=4_setup ECO_STAGE=5_setup_route)
+	$(call run_stage,$(ECO1_TILE_FLOW)/route.tcl,llr_tile ECO route of the setup repair,$(TILE_ECO1_ROUTE_SETTINGS) ECO_FROM=4_setup ECO_STAGE=5_setup_route)
 
 $(ECO1_TILE)/2_hold.guide: $(ECO1_TILE)/2_hold.odb
 $(ECO1_TILE)/3_hold_route.guide: $(ECO1_TILE)/3_hold_route.odb
@@ -108,10 +108,10 @@ $(ECO1_TILE)/4_setup.guide: $(ECO1_TILE)/4_setup.odb
 # ---------------------------------------------------------------
 
 $(ECO1_TILE)/final.stamp: $(ECO1_TILE)/5_setup_route.odb FORCE
-	$(call stamp_recipe,$(ECO1_TILE_FLOW)/finish.tcl $(ECO1_TIMING_SETUP) $(ECO1_TILE_COMMON) $(ECO1_TILE)/5_setup_route.odb $(TILE_SDC),$(ECO1_FINISH_SETTINGS))
+	$(call stamp_recipe,$(ECO1_TILE_FLOW)/finish.tcl $(ECO1_TIMING_SETUP) $(ECO1_TILE_COMMON) $(ECO1_TILE)/5_setup_route.odb $(TILE_SDC),$(TILE_ECO1_FINISH_SETTINGS))
 
 $(ECO1_TILE)/final.odb: $(ECO1_TILE)/final.stamp
-	$(call run_stage,$(ECO1_TILE_FLOW)/finish.tcl,llr_tile ECO fill and final checks,$(ECO1_FINISH_SETTINGS))
+	$(call run_stage,$(ECO1_TILE_FLOW)/finish.tcl,llr_tile ECO fill and final checks,$(TILE_ECO1_FINISH_SETTINGS))
 
 $(ECO1_TILE)/final.def $(ECO1_TILE)/final.v $(ECO1_TILE)/final.spef: $(ECO1_TILE)/final.odb
 
@@ -134,19 +134,19 @@ $(ECO1_TILE)/timing_%.rpt: $(ECO1_TILE_FLOW)/timing.tcl $(ECO1_TILE_COMMON) $(EC
 # Abstract, timing views and SPEF, one corner a session
 # ---------------------------------------------------------------
 
-ECO1_VIEW_INPUTS      := $(ECO1_TILE_FLOW)/views.tcl $(ECO1_TIMING_SETUP) $(ECO1_TILE_COMMON) $(ECO1_TILE)/final.odb $(TILE_SDC)
+TILE_ECO1_VIEW_INPUTS      := $(ECO1_TILE_FLOW)/views.tcl $(ECO1_TIMING_SETUP) $(ECO1_TILE_COMMON) $(ECO1_TILE)/final.odb $(TILE_SDC)
 
-$(ECO1_TILE)/llr_tile_slow.lib: $(ECO1_VIEW_INPUTS)
+$(ECO1_TILE)/llr_tile_slow.lib: $(TILE_ECO1_VIEW_INPUTS)
 	$(call run_stage,$(ECO1_TILE_FLOW)/views.tcl,llr_tile ECO slow view and abstract,$(ECO1_TILE_SETTINGS) CORNERS=slow EXTRACTION_MODEL=$(EXTRACTION_MODEL_slow) WRITE_ABSTRACT=1)
 
 $(ECO1_TILE)/llr_tile.lef $(ECO1_TILE)/llr_tile_slow.spef: $(ECO1_TILE)/llr_tile_slow.lib
 
-$(ECO1_TILE)/llr_tile_typical.lib: $(ECO1_VIEW_INPUTS)
+$(ECO1_TILE)/llr_tile_typical.lib: $(TILE_ECO1_VIEW_INPUTS)
 	$(call run_stage,$(ECO1_TILE_FLOW)/views.tcl,llr_tile ECO typical view,$(ECO1_TILE_SETTINGS) CORNERS=typical EXTRACTION_MODEL=$(EXTRACTION_MODEL_typical) WRITE_ABSTRACT=0)
 
 $(ECO1_TILE)/llr_tile_typical.spef: $(ECO1_TILE)/llr_tile_typical.lib
 
-$(ECO1_TILE)/llr_tile_fast.lib: $(ECO1_VIEW_INPUTS)
+$(ECO1_TILE)/llr_tile_fast.lib: $(TILE_ECO1_VIEW_INPUTS)
 	$(call run_stage,$(ECO1_TILE_FLOW)/views.tcl,llr_tile ECO fast view,$(ECO1_TILE_SETTINGS) CORNERS=fast EXTRACTION_MODEL=$(EXTRACTION_MODEL_fast) WRITE_ABSTRACT=0)
 
 $(ECO1_TILE)/llr_tile_fast.spef: $(ECO1_TILE)/llr_tile_fast.lib

@@ -239,3 +239,11 @@ the figure.
      - -
      - 0 router
      - 002e and 34 buffers, 51.7%
+   * - ``014_port_eco1_first_whole``, ECO partition, clean rebuild, old bench
+     - whole sign-off, FAIL on bench-driven checks only
+     - +46.8
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 7,382 um2 cells, 53.3%
