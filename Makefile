@@ -259,7 +259,7 @@ JUDGED_READ_llr_port      := build/llr_port/synth.v build/llr_port/final.def bui
 JUDGED_READ_llr_tile      := build/llr_tile/synth.v build/llr_tile/final.def build/llr_tile/final.gds \
                              build/llr_port/llr_port.lef build/llr_port/final.gds \
                              $(foreach corner,slow typical fast,build/llr_port/llr_port_$(corner).lib)
-JUDGED_READ_llr_port_eco1 := build/llr_port_eco1/synth.v build/llr_port_eco1/final.def \
+JUDGED_READ_llr_port_eco1 := build/llr_port_eco1/synth_eco.v build/llr_port_eco1/final.def \
                              build/llr_port_eco1/final.gds build/llr_port/final.def
 JUDGED_READ_llr_tile_eco1 := build/llr_tile/synth.v build/llr_tile_eco1/final.def build/llr_tile_eco1/final.gds \
                              build/llr_tile/final.def build/llr_port_eco1/llr_port.lef build/llr_port_eco1/final.gds \
@@ -415,6 +415,15 @@ macros-check-negative:
 	    --tile-gds $(MACRO_BAD)/absent.gds > $(MACRO_BAD)/missing_gds.log
 	grep -q '^check_macros: FAIL, input not read' $(MACRO_BAD)/missing_gds.log
 	@echo "macros-check-negative: the check failed on all three bad inputs"
+
+# ===============================================================
+# Egress pop mutant at every seed
+# ===============================================================
+# Mutant 3 of the sign-off draw, caught by starve and replay at seeds 1
+# to 8 on the patched sources
+.PHONY: mutant-egress-pop
+mutant-egress-pop: $(ECO1_READY)
+	bash tests/mutants/egress_pop_seeds.sh $(ECO1_SRC) build/egress_pop_seeds
 
 # ===============================================================
 # Case H1 of ECO 1 on the release RTL

@@ -15,6 +15,26 @@ llr_port,setup_slack_ns,0.07563
 llr_port,synth_cells,42728
 llr_port,timed_endpoints,27992
 llr_port,wire_length_um,476762
+llr_port_eco1,bench_fec_latency_cycles,41
+llr_port_eco1,bench_hold_recovery_cycles,750
+llr_port_eco1,bench_hold_recovery_cycles_integration,72
+llr_port_eco1,bench_nak_restarts_per_loss,1
+llr_port_eco1,bench_new_flits_per_cycle,0.423
+llr_port_eco1,bench_replay_latency_cycles,4
+llr_port_eco1,bench_rx_line_gbps,160
+llr_port_eco1,bench_tx_flits_per_cycle,0.607
+llr_port_eco1,cell_area_um2,7381.75
+llr_port_eco1,core_area_um2,25914.6
+llr_port_eco1,die_area_um2,26806.7
+llr_port_eco1,excepted_endpoints,0
+llr_port_eco1,exceptions,2
+llr_port_eco1,hold_slack_ns,0.011778
+llr_port_eco1,period_ns,1
+llr_port_eco1,power_mw,97.6007
+llr_port_eco1,setup_slack_ns,0.046774
+llr_port_eco1,synth_cells,43315
+llr_port_eco1,timed_endpoints,28276
+llr_port_eco1,wire_length_um,483962
 llr_tile,bench_fec_latency_cycles,42
 llr_tile,bench_replay_latency_cycles,3
 llr_tile,bench_rx_line_gbps,160
