@@ -601,8 +601,8 @@ paths.
 9  Status
 =========
 
-The state of each part of the ECO is listed below. Layout, equivalence and the
-sign-off command have not been run on the change.
+The state of each part of the ECO is listed below, with the run records
+that show it.
 
 =====================================  ======================================
 Part                                   State
@@ -612,21 +612,21 @@ Rule, register and derivation          In the specification, sections 6.3,
                                        interface, sections 5.2 and 6, and the
                                        integration notes, section 11
 Models                                 Done, every run passes
-RTL and reference model patch          Written, checked as in section 7
+RTL and reference model patch          Done, with the end of the hold at a
+                                       dropped first flit (E1) and the
+                                       model's hold in the RTL's cycles (E4)
 Make rule that applies the patch       Done, ``make eco1-sources``
-Bench patch                            Open (section 6). The stalls, starve,
-                                       resets, protocol and one_vl tests
-                                       have not run on the patched RTL.
-ECO script on the routed databases     Open, partition 001f first, then the
-                                       tile 002e on its new views
-Timing set-up of the ECO scripts       Specified, tried on reruns only
+Bench patch                            Done, ``+test=hold`` and the
+                                       long-link failures run at both
+                                       levels. Cases W1 to W3 are open.
+ECO script on the routed databases     Done at both levels (records 012 and
+                                       013), repeated from a clean checkout
+Timing set-up of the ECO scripts       In the ECO stages of both levels
 Design review of the change            Rows E1 to E10 in the design review,
-                                       section 2, from a reading of the
-                                       change and a second reading of the
-                                       changed specification. The
-                                       reference model's fix of E4 and the
-                                       bench cases of E5 to E10 are open.
-Sign-off configurations                Open. Their limits are in place,
-``llr_port_eco1``, ``llr_tile_eco1``   the [frozen] table and targets not.
+                                       section 2. Rows E5 (W1 to W3) and the
+                                       tile's interoperation runs are open.
+Sign-off of ``llr_port_eco1``          SIGNOFF PASS, record 015
+Sign-off of ``llr_tile_eco1``          Frozen and timing pass (record 013),
+                                       the whole run is open
 Release runs of release 1.1            Open
 =====================================  ======================================

@@ -247,3 +247,11 @@ the figure.
      - 0
      - 0
      - 7,382 um2 cells, 53.3%
+   * - ``015_port_eco1_signoff``, ECO partition, bench of release 1.1
+     - whole sign-off, PASS
+     - +46.8
+     - 0
+     - +11.8
+     - 0
+     - 0 (58 of 288 windows)
+     - 7,382 um2 cells, 53.3%

@@ -13,7 +13,54 @@ the crossbar slices, the shared credit pool and the register port.
 
 ## Status
 
-This is release 1.0.1. Its design is that of release 1.0: the RTL frozen at
+The signed-off release is 1.0.1. Release 1.1, the first change to the
+released block, is under way and not yet signed off at the tile.
+
+### Release 1.1 (ECO 1), in progress
+
+Release 1.1 adds a replay hold per VL, so that a lost codeword starts one
+replay of each VL that it NAKs instead of one per repeated NAK, with the
+port register `REPLAY_HOLD` (0x12, default 1024; 0 gives the release 1.0
+rule). The rule is in the specification, sections 6.3, 7.3, 7.4, 8, 10.2
+and 15, the interface, sections 5.2 and 6, and the integration notes,
+section 11; `doc/eco1.rst` is the change's record and
+`doc/design_review.rst`, section 2, holds the review rows E1 to E10. The
+RTL and bench changes are patches in `eco/`, applied by `make
+eco1-sources` to `build/eco1/src`, and the ECO is a script on the routed
+databases of release 1.0.1 at each level (`flow/llr_port_eco1*`,
+`flow/llr_tile_eco1*`, `flow/eco1/`).
+
+What stands, from the runs of commits f32d6f3 to ea9c1f0:
+
+- The partition's ECO (`make llr_port_eco1_layout`) repeats from a clean
+  checkout: 658 cells added, 76 removed, none moved, 1,846 nets rerouted,
+  the 71 new flops on four chains of 1,622 or 1,621 flops
+  (`runs/012_port_eco1.rst`). Its whole sign-off run with the release 1.1
+  bench gave **SIGNOFF PASS** at `llr_port_eco1` with 29 checks
+  (`runs/015_port_eco1_signoff.rst`): setup +46.8 ps at SS, hold +11.8 ps
+  at FF, DRC 0, one replay start per lost codeword and 0.423 new flits per
+  cycle in the failures run at 429 cycles of link latency each way.
+- The tile's ECO (`make llr_tile_eco1_final`) repeats from a clean checkout
+  with the same DEF checksum. It adds 34 hold buffers and resizes 20 to
+  repair hold against the reference register that sign-off picks. A sign-off
+  run of its frozen and timing checks passed: setup +75.8 ps at SS, hold
+  +10.5 ps at FF (`runs/013_tile_eco1.rst`).
+- CI runs the function checks on the patched sources (record 015, 21 min
+  55 s on a loaded machine). The release 1.0.1 bench on the released RTL
+  moved out of CI to `make function-1.0.1`.
+
+Open for release 1.1: the whole sign-off run of `llr_tile_eco1`, the
+project's own checks on the ECO layouts (`make signoff` now judges the ECO
+levels and then runs them; `make signoff-1.0.1` judges release 1.0.1), the
+release runs and `make handoff` of the 1.1 views, and the release notes of
+1.1. The bench's cases of `REPLAY_HOLD` writes (W1 to W3 in
+`doc/eco1.rst`, section 6) and the interface row on such writes have no
+bench case yet, and interoperation with a release 1.0 peer is shown at the
+partition only.
+
+### Release 1.0.1
+
+Release 1.0.1's design is that of release 1.0: the RTL frozen at
 commit 4422f99 with `CHIEN_POSITIONS` = 16 (see the specification, sections
 12.2 and 16), with the same constraints, floorplan and flow settings.
 Release 1.0.1 changes the build: the tile's synthesis waits for the
@@ -39,12 +86,14 @@ runs.
 
 `signoff/pending` holds no open item, and nothing is open in the sign-off.
 
-CI (`.ci/run`) took 19 min 37 s on a clean clone of commit 81b4b0a with an
-empty home, beside the tile's release run. `runs/README.rst` lists every run.
+CI took 19 min 37 s on a clean clone of commit 81b4b0a, on the release
+1.0.1 bench. `runs/README.rst` lists every run.
 
 ## Targets and results
 
-The table gives each target against the whole sign-off runs of commit 27befb0
+The table gives the results of release 1.0.1, the signed-off release; the
+partition's results of release 1.1 are in `runs/015_port_eco1_signoff.rst`.
+It gives each target against the whole sign-off runs of commit 27befb0
 (partition 001f, tile 002e) and, where marked, the project's own checks on
 those layouts.
 
@@ -78,7 +127,10 @@ sustained workload and the failures run, at RTL and on both netlists
 ## Known weaknesses
 
 These were found by the benches' authors, by the model checking or by
-reasoning, and are not yet closed.
+reasoning, and are not yet closed. The first group is of release 1.0.1's
+bench and design. The release 1.1 bench closes the missing reference model
+of the ack unit, the untested long links and the seed-dependent mutant;
+the hold closes the repeated restarts.
 
 - The benches have no reference model of the ack unit. Which flits are
   forwarded is not predicted, `FLIT_DUPLICATE` is only printed, and of
@@ -122,12 +174,39 @@ reasoning, and are not yet closed.
   (the reset inputs' and the register crossing's maximum delays), so it is
   tighter there than the tile's own constraints.
 
+Found in the work on release 1.1:
+
+- The bench has no case of a write to `REPLAY_HOLD` while a hold runs (W1
+  to W3 in `doc/eco1.rst`, section 6), and its reference model stops being
+  exact after such a write. The reference model in `model/link.py` and a
+  unit simulation of the hold cover those writes.
+- Interoperation with a peer on the release 1.0 rule is run at the
+  partition (failures and link_latency, seeds 1 and 2); at the tile the
+  peer's release 1.1 rule runs only in the long-link failures run.
+- The tile's twelve runs take about 52 s together, over the 40 s that keeps
+  gate simulation and mutants short; the tile's bench also takes 9 to 12
+  minutes to build.
+- The new-flit goal of the long-link run (at least 0.24 per cycle) is
+  derived from that run's own loss-free port and loss count
+  (`signoff/llr_port_eco1.toml`); the specification does not yet state
+  the figure.
+- The setting rule of `REPLAY_HOLD` (the loop plus 17 cycles) covers an
+  error of up to 8 cycles in each direction's link latency; a PCS whose
+  latency moves by a whole codeword needs its largest latency used.
+- The partition's ECO copies cones by a comparison on random patterns, and
+  equivalence of the final netlist to the patched RTL is the proof. Its
+  list of removed gates in `[frozen]` is written by name and must be
+  renewed if the patch changes.
+- After ECO 1 the partition's worst setup path (+46.8 ps) runs through the
+  new logic, against +75.6 ps in release 1.0.1.
+
 ## Using the repository
 
 The test command is `make ci`, which `.ci/run` calls. It runs four branches
 side by side: the reference model's self-test with the generated vectors and
 the decoder unit bench at 11 and 16 positions; the sign-off command's function
-checks (lock, design, bench, mutants, coverage) of each level; and the
+checks (lock, design, bench, mutants, coverage) of each ECO level, on the
+patched sources of release 1.1; and the
 partition through synthesis, floorplan and global placement with the
 floorplan and scan checks, the equivalence of that netlist to the RTL, and the
 early constraint checks at both levels.
@@ -143,7 +222,11 @@ early constraint checks at both levels.
 | `make llr_tile_views`, `make handoff` | abstract and timing views of the tile; every hand-off view of both levels |
 | `make ir-maps`, `make llr_tile_congestion_map` | static drop maps from the sign-off runs, the tile's congestion map |
 | `make size-trials` | synthesis of the partition at every `CHIEN_POSITIONS` from 11 to 16 |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command at both levels (side by side under `make -j 2`) and the project's own checks |
+| `make eco1-sources` | the sources of release 1.1: the patches in `eco/` applied to a copy in `build/eco1/src` |
+| `make llr_port_eco1_layout`, `make llr_tile_eco1_final` | ECO 1 on the routed release 1.0.1 databases, with the partition's views |
+| `make signoff` | release 1.0.1 from a clean checkout to GDS, ECO 1 at both levels, then the sign-off command at `llr_port_eco1` and `llr_tile_eco1` (side by side under `make -j 2`; the tile's run reaches 18 GB, so no two tile runs may share the machine) and the project's own checks on the ECO layouts |
+| `make signoff-1.0.1`, `make function-1.0.1` | the sign-off and the function checks of release 1.0.1 on the released RTL |
+| `make bench-eco1-release-h1`, `make mutant-egress-pop` | case H1 of the hold on the release RTL (an expected failure); mutant 3 of the draw at seeds 1 to 8 |
 
 The project needs the machine's `signoff` command, which is its sign-off:
 only `SIGNOFF PASS` counts as signed off. The synthesis, layout, simulation
