@@ -84,3 +84,7 @@ partition run for its last six. The tile's function checks took the longest
 branch (mutants 1,313 s): 99.1% of lines, 98.5% of branches, 93.3% and
 80.0% of mutants. The bench notes that the tile's runs take 52 s in all,
 over the 40 s that keeps gate simulation and mutants quick.
+
+A second CI run on a clean clone of commit ea9c1f0, which holds the judged
+list and the seed sweep of this record, passed in 1311 s (21 min 51 s) on
+an otherwise idle machine.
