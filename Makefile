@@ -214,7 +214,10 @@ CI_JOBS_TILE   ?= 7
 CI_FLOW_THREADS ?= 4
 
 .PHONY: ci ci-models ci-function-llr_port ci-function-llr_tile ci-flow
+# The ECO 1 copy is made once before the parallel part: each part's own
+# make would otherwise apply the patches into the same folder at once.
 ci:
+	$(MAKE) eco1-sources
 	$(MAKE) -j 4 --output-sync=target ci-models ci-function-llr_port ci-function-llr_tile ci-flow
 
 ci-models: model-test model-test-eco1 vectors-check
