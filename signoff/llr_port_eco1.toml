@@ -201,3 +201,11 @@ max    = 1
 [[goal]]
 figure = "bench_new_flits_per_cycle"
 min    = 0.24
+
+# The replay run fills VL 1's bank of 256 entries with flits that the
+# peer does not acknowledge, then NAKs the oldest: the figure is the
+# least, over the active ports, of the flits held and the flits
+# replayed from it (specification, section 5.3)
+[[goal]]
+figure = "bench_replay_capacity_flits"
+min    = 256
