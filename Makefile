@@ -455,36 +455,43 @@ bench-eco1-release-h1: eco1-sources
 # ===============================================================
 # Each level's GDS, DEF, netlist, abstract, Liberty and SPEF at each
 # corner and SDC of each mode, collected with the kit set-up script and
-# the run records. The MANIFEST names the stage of every file.
+# the run records. The MANIFEST names the stage of every file. make
+# handoff collects release 1.1, the ECO layouts of both levels, under
+# build/handoff/1.1; make handoff-1.0.1 collects release 1.0.1 under
+# build/handoff/1.0.1. The files keep the level's name in both.
 HANDOFF          := build/handoff
 HANDOFF_CORNERS  := slow typical fast
 HANDOFF_MODES    := func shift
 HANDOFF_RECORDS  := $(wildcard runs/*.rst) runs/signoff.csv
 
-handoff_views = build/$(1)/final.gds build/$(1)/final.def build/$(1)/final.v build/$(1)/$(1).lef \
-                $(foreach corner,$(HANDOFF_CORNERS),build/$(1)/$(1)_$(corner).lib build/$(1)/$(1)_$(corner).spef) \
-                $(foreach mode,$(HANDOFF_MODES),build/$(1)/$(1).$(mode).sdc)
+# $(1) level, $(2) build folder of its layout
+handoff_views = build/$(2)/final.gds build/$(2)/final.def build/$(2)/final.v build/$(2)/$(1).lef \
+                $(foreach corner,$(HANDOFF_CORNERS),build/$(2)/$(1)_$(corner).lib build/$(2)/$(1)_$(corner).spef) \
+                $(foreach mode,$(HANDOFF_MODES),build/$(2)/$(1).$(mode).sdc)
 
+# $(1) level, $(2) build folder of its layout, $(3) release
 define handoff_rule
-$(HANDOFF)/$(1)/MANIFEST: $(call handoff_views,$(1)) flow/kit_setup.sh scripts/check_withdrawn.py \
+$(HANDOFF)/$(3)/$(1)/MANIFEST: $(call handoff_views,$(1),$(2)) flow/kit_setup.sh scripts/check_withdrawn.py \
                           $(HANDOFF_RECORDS) scripts/handoff_manifest.py
-	rm -rf $(HANDOFF)/$(1)
-	mkdir -p $(HANDOFF)/$(1)/runs $(HANDOFF)/$(1)/flow $(HANDOFF)/$(1)/scripts
-	cp build/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
-	cp build/$(1)/final.def $(HANDOFF)/$(1)/$(1).def
-	cp build/$(1)/final.v $(HANDOFF)/$(1)/$(1).v
-	cp $(filter %.lef %.lib %.spef %.sdc,$(call handoff_views,$(1))) $(HANDOFF)/$(1)/
-	cp flow/kit_setup.sh $(HANDOFF)/$(1)/flow/
-	cp scripts/check_withdrawn.py $(HANDOFF)/$(1)/scripts/
-	cp $(HANDOFF_RECORDS) $(HANDOFF)/$(1)/runs/
-	$(PYTHON) scripts/handoff_manifest.py --level $(1) --folder $(HANDOFF)/$(1) --out $$@ \
+	rm -rf $(HANDOFF)/$(3)/$(1)
+	mkdir -p $(HANDOFF)/$(3)/$(1)/runs $(HANDOFF)/$(3)/$(1)/flow $(HANDOFF)/$(3)/$(1)/scripts
+	cp build/$(2)/final.gds $(HANDOFF)/$(3)/$(1)/$(1).gds
+	cp build/$(2)/final.def $(HANDOFF)/$(3)/$(1)/$(1).def
+	cp build/$(2)/final.v $(HANDOFF)/$(3)/$(1)/$(1).v
+	cp $(filter %.lef %.lib %.spef %.sdc,$(call handoff_views,$(1),$(2))) $(HANDOFF)/$(3)/$(1)/
+	cp flow/kit_setup.sh $(HANDOFF)/$(3)/$(1)/flow/
+	cp scripts/check_withdrawn.py $(HANDOFF)/$(3)/$(1)/scripts/
+	cp $(HANDOFF_RECORDS) $(HANDOFF)/$(3)/$(1)/runs/
+	$(PYTHON) scripts/handoff_manifest.py --level $(1) --folder $(HANDOFF)/$(3)/$(1) --out $$@ \
 	    $(foreach corner,$(HANDOFF_CORNERS),--model $(corner)=$(EXTRACTION_MODEL_$(corner)))
 	cat $$@
 endef
-$(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level),$(level),1.0.1)))
+$(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level),$(level)_eco1,1.1)))
 
-.PHONY: handoff
-handoff: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/MANIFEST)
+.PHONY: handoff handoff-1.0.1
+handoff: $(foreach level,$(LEVELS),$(HANDOFF)/1.1/$(level)/MANIFEST)
+handoff-1.0.1: $(foreach level,$(LEVELS),$(HANDOFF)/1.0.1/$(level)/MANIFEST)
 
 .PHONY: clean
 clean:

@@ -335,11 +335,14 @@ The keep-outs and rules at the tile's boundary are these:
 9  Hand-off views
 =================
 
-``make handoff`` builds the views of both levels that are missing and
-collects each level's in ``build/handoff/llr_tile/`` and
-``build/handoff/llr_port/``, with a generated ``MANIFEST`` that names the flow
-stage of each file and marks the timing views as estimates. The views of layout
-002e, and what each leaves out with the effect for the chip, are listed below.
+``make handoff`` builds the views of release 1.1 at both levels that are
+missing and collects each level's in ``build/handoff/1.1/llr_tile/`` and
+``build/handoff/1.1/llr_port/``, with a generated ``MANIFEST`` that names the
+flow stage of each file and marks the timing views as estimates. ``make
+handoff-1.0.1`` does the same for release 1.0.1 under ``build/handoff/1.0.1/``.
+The files keep the level's name in both releases. The views of layout 002e,
+and what each leaves out with the effect for the chip, are listed below; the
+views of release 1.1 have the same files and leave out the same.
 
 .. list-table::
    :header-rows: 1
