@@ -294,6 +294,28 @@ signoff-llr_tile: llr_tile_final
 signoff-llr_port_eco1: llr_port_eco1_layout $(ECO1_READY)
 signoff-llr_tile_eco1: llr_tile_eco1_final $(ECO1_READY)
 
+# A release run judges the same layout with the release bars, against
+# the figures of runs/signoff.csv. Each has a folder and a judged list of
+# its own under build/release, so that the whole run's folder, which the
+# own checks read, stays as that run left it.
+RELEASE_OUT   := build/release
+RELEASE_LEVELS = llr_port_eco1 llr_tile_eco1
+
+.PHONY: release release-1.0.1 $(SIGNED_LEVELS:%=release-%)
+release: $(RELEASE_LEVELS:%=release-%)
+release-1.0.1: release-llr_port release-llr_tile
+
+$(SIGNED_LEVELS:%=release-%): release-%:
+	mkdir -p $(RELEASE_OUT)
+	$(JUDGED_RUN) start --list $(RELEASE_OUT)/$*.judged --files $(JUDGED_$*)
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS_$*) --release --out $(RELEASE_OUT)/$*
+	$(JUDGED_RUN) seal --list $(RELEASE_OUT)/$*.judged --report $(RELEASE_OUT)/$*/report.json --read $(JUDGED_READ_$*)
+
+release-llr_port: llr_port_layout
+release-llr_tile: llr_tile_final
+release-llr_port_eco1: llr_port_eco1_layout $(ECO1_READY)
+release-llr_tile_eco1: llr_tile_eco1_final $(ECO1_READY)
+
 # Own checks of one release: its two judged levels, their netlists,
 # layouts and sign-off folders, and its sources
 OWN_PORT     = $(word 1,$(OWN_LEVELS))
