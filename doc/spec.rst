@@ -945,7 +945,30 @@ flit in that case, and measures 1.000 with the eight-entry queue. Below P = 16
 the sof spacing limits the transmit side to 16 flits per I cycles, 0.640 per
 cycle at P = 11.
 
+From release 1.1, with one replay per lost codeword (section 7.3), the rate of
+new flits on a port under losses has an estimated floor. A lost codeword
+pauses new flits on the VLs that it NAKs for about one loop of section 7.3,
+2A + 2L + 1 cycles, since it starts one replay; a replayed flit that is lost
+again waits for the hold to end instead (section 10.2). Counting every lost
+codeword as one loop, a port that loses k codewords in a run of T cycles, and
+that sends r0 new flits per cycle with no loss, sends at least about
+
+    r0 / (1 + k (2A + 2L + 1) / T)
+
+new flits per cycle, where the release 1.0 rule, which restarts the replay
+at every repeat of the NAK, has no such floor. The benches' long-link failures
+run (L = 429 each way at P = 16, a loop of 973 cycles, about 550 codewords of
+17 cycles, so T is about 9,350) prints the least rate over its ports as
+``new_flits_per_cycle``. In the sign-off run of ``llr_tile_eco1`` at commit
+e5a7189 its loss-free port sent 0.471 and its worst port lost 9 codewords, so
+the floor is 0.471 / (1 + 9 x 973 / 9,350) = 0.243, and the sign-off goal of
+both ECO levels is at least 0.24. That run measured 0.304 on the worst port
+and the partition's run at the same commit 0.423. The floor is a bound for
+these runs' loss counts, not a figure of the link: it falls as losses crowd
+into a run.
+
 12  Size
+=======12  Size
 ========
 
 12.1  Estimates

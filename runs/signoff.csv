@@ -20,6 +20,7 @@ llr_port_eco1,bench_hold_recovery_cycles,750
 llr_port_eco1,bench_hold_recovery_cycles_integration,72
 llr_port_eco1,bench_nak_restarts_per_loss,1
 llr_port_eco1,bench_new_flits_per_cycle,0.423
+llr_port_eco1,bench_replay_capacity_flits,256
 llr_port_eco1,bench_replay_latency_cycles,4
 llr_port_eco1,bench_rx_line_gbps,160
 llr_port_eco1,bench_tx_flits_per_cycle,0.607
