@@ -491,7 +491,9 @@ handoff_views = build/$(2)/final.gds build/$(2)/final.def build/$(2)/final.v bui
                 $(foreach corner,$(HANDOFF_CORNERS),build/$(2)/$(1)_$(corner).lib build/$(2)/$(1)_$(corner).spef) \
                 $(foreach mode,$(HANDOFF_MODES),build/$(2)/$(1).$(mode).sdc)
 
-# $(1) level, $(2) build folder of its layout, $(3) release
+# $(1) level, $(2) build folder of its layout, $(3) release, $(4) the
+# extraction that wrote its SPEF files: the router's in release 1.0.1,
+# the open extractor of the ECO's timing set-up in release 1.1
 define handoff_rule
 $(HANDOFF)/$(3)/$(1)/MANIFEST: $(call handoff_views,$(1),$(2)) flow/kit_setup.sh scripts/check_withdrawn.py \
                           $(HANDOFF_RECORDS) scripts/handoff_manifest.py
@@ -505,11 +507,11 @@ $(HANDOFF)/$(3)/$(1)/MANIFEST: $(call handoff_views,$(1),$(2)) flow/kit_setup.sh
 	cp scripts/check_withdrawn.py $(HANDOFF)/$(3)/$(1)/scripts/
 	cp $(HANDOFF_RECORDS) $(HANDOFF)/$(3)/$(1)/runs/
 	$(PYTHON) scripts/handoff_manifest.py --level $(1) --folder $(HANDOFF)/$(3)/$(1) --out $$@ \
-	    $(foreach corner,$(HANDOFF_CORNERS),--model $(corner)=$(EXTRACTION_MODEL_$(corner)))
+	    $(foreach corner,$(HANDOFF_CORNERS),--model $(corner)=$(EXTRACTION_MODEL_$(corner))) --extractor $(4)
 	cat $$@
 endef
-$(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level),$(level),1.0.1)))
-$(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level),$(level)_eco1,1.1)))
+$(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level),$(level),1.0.1,router)))
+$(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level),$(level)_eco1,1.1,open)))
 
 .PHONY: handoff handoff-1.0.1
 handoff: $(foreach level,$(LEVELS),$(HANDOFF)/1.1/$(level)/MANIFEST)

@@ -17,7 +17,14 @@ ESTIMATE_RUNS = ("estimate for its timing and power figures, which rest on the S
                  "typical-only timing models")
 
 
-def entries(level, models):
+SPEF_SOURCE = {
+    "router": "extraction in the {0} corner's view session, model {model} of the kit's rules",
+    "open": "extraction of the {0} corner's view session's DEF by the open extractor "
+            "that sign-off runs, with the kit's rules",
+}
+
+
+def entries(level, models, extractor="router"):
     """Pattern of each file name, its source stage and whether it is an estimate."""
     timing = ESTIMATE_PORT if level == SRAM_LEVEL else ESTIMATE_TILE
     return [
@@ -27,8 +34,7 @@ def entries(level, models):
         (rf"{level}\.lef", "abstract, written in the slow corner's view session", ""),
         (rf"{level}_(slow|typical|fast)\.lib",
          "timing view, written in a session of the {0} corner alone", timing),
-        (rf"{level}_(slow|typical|fast)\.spef",
-         "extraction in the {0} corner's view session, model {model} of the kit's rules", ""),
+        (rf"{level}_(slow|typical|fast)\.spef", SPEF_SOURCE[extractor], ""),
         (rf"{level}\.(func|shift)\.sdc",
          "constraints/{level}.{0}.sdc read on the routed database and written resolved", ""),
         (r"flow/kit_setup\.sh", "kit set-up script, which removes the withdrawn SRAM's views", ""),
@@ -46,6 +52,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--model", action="append", default=[],
                         help="CORNER=INDEX, the extraction model of a corner")
+    parser.add_argument("--extractor", choices=sorted(SPEF_SOURCE), default="router",
+                        help="which extraction wrote the SPEF files")
     args = parser.parse_args()
 
     models = dict(item.split("=", 1) for item in args.model)
@@ -60,7 +68,7 @@ def main():
     rows = []
     unknown = []
     for name in files:
-        for pattern, stage, note in entries(args.level, models):
+        for pattern, stage, note in entries(args.level, models, args.extractor):
             match = re.fullmatch(pattern, name)
             if not match:
                 continue
