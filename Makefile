@@ -451,6 +451,33 @@ bench-eco1-release-h1: eco1-sources
 	@echo "bench-eco1-release-h1: the release RTL restarts the replay on repeated NAKs, as expected"
 
 # ===============================================================
+# ECO 1 bench runs beyond the design files
+# ===============================================================
+# Every run of both levels but the hold cases, with REPLAY_HOLD at the
+# integration setting for the run's link latency, and the failures run of
+# each level against a peer of the other release. Plusargs given in
+# BENCH_EXTRA_PLUSARGS go ahead of every run's own.
+ECO1_EXTRA           := build/eco1/extra
+BENCH_EXTRA_PLUSARGS ?=
+ECO1_DESIGN_FILES     = $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))'
+
+define eco1_extra_build
+$(ECO1_EXTRA)/$(1)/obj/$(1)_tb: $(ECO1_READY)
+	rm -rf $(ECO1_EXTRA)/$(1)
+	mkdir -p $(ECO1_EXTRA)/$(1)
+	verilator --binary --timing --timescale 1ns/1ps --threads 1 -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module $(1)_tb --Mdir $(ECO1_EXTRA)/$(1)/obj -o $(1)_tb +incdir+$(ECO1_SRC)/rtl +incdir+$(ECO1_SRC)/tb \
+	    models/fakeram_256x64.v models/fakeregfile_64x64.v models/ICGx1_ASAP7_75t_R.v \
+	    $$$$($(ECO1_DESIGN_FILES) $(ECO1_SRC)/designs/$(1).json) $(ECO1_SRC)/tb/$(1)_tb.sv \
+	    > $(ECO1_EXTRA)/$(1)/build.log 2>&1 || { tail -n 20 $(ECO1_EXTRA)/$(1)/build.log; exit 1; }
+endef
+$(foreach level,llr_port llr_tile,$(eval $(call eco1_extra_build,$(level))))
+
+.PHONY: bench-eco1-extra
+bench-eco1-extra: $(ECO1_EXTRA)/llr_port/obj/llr_port_tb $(ECO1_EXTRA)/llr_tile/obj/llr_tile_tb
+	BENCH_JOBS=$(BENCH_JOBS) BENCH_EXTRA_PLUSARGS='$(BENCH_EXTRA_PLUSARGS)' bash tests/bench/eco1_extra.sh $(ECO1_SRC) $(ECO1_EXTRA)
+
+# ===============================================================
 # Hand-off views
 # ===============================================================
 # Each level's GDS, DEF, netlist, abstract, Liberty and SPEF at each
