@@ -389,7 +389,8 @@ and found rows E4 to E10.
        E3), and W1 to W3 (writes below the timer, of 0 while the first flit
        waits, and above the timer).
      - Port and tile benches, +test=hold, with H6 seen to stop VL 0 without
-       the fix of E1.
+       the fix of E1, and W1 to W3 each seen to fail on a copy of the RTL
+       whose timer keeps the value of the hold's set (port only).
    * - E6
      - A hold runs at pointer 40, and one good codeword carries NAK(0, 45)
        and ACK(0, 45). One interface row said that the hold is set again,

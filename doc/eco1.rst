@@ -608,7 +608,7 @@ that show it.
 Part                                   State
 =====================================  ======================================
 Rule, register and derivation          In the specification, sections 6.3,
-                                       7.3, 7.4, 8, 10.2 and 15, the
+                                       7.3, 7.4, 8, 10.2, 11 and 15, the
                                        interface, sections 5.2 and 6, and the
                                        integration notes, section 11
 Models                                 Done, every run passes
@@ -616,15 +616,18 @@ RTL and reference model patch          Done, with the end of the hold at a
                                        dropped first flit (E1) and the
                                        model's hold in the RTL's cycles (E4)
 Make rule that applies the patch       Done, ``make eco1-sources``
-Bench patch                            Done, ``+test=hold`` and the
-                                       long-link failures run at both
-                                       levels. Cases W1 to W3 are open.
+Bench patch                            Done, ``+test=hold`` with every
+                                       case of section 6 and the long-link
+                                       failures run at both levels, and
+                                       ``make bench-eco1-extra``: every run
+                                       at the integration setting, and
+                                       interoperation with a peer on either
+                                       rule at both levels
 ECO script on the routed databases     Done at both levels (records 012 and
                                        013), repeated from a clean checkout
 Timing set-up of the ECO scripts       In the ECO stages of both levels
 Design review of the change            Rows E1 to E10 in the design review,
-                                       section 2. Rows E5 (W1 to W3) and the
-                                       tile's interoperation runs are open.
+                                       section 2, each with its test
 Sign-off of ``llr_port_eco1``          SIGNOFF PASS, record 015
 Sign-off of ``llr_tile_eco1``          Frozen and timing pass (record 013),
                                        the whole run is open
