@@ -454,6 +454,12 @@ N2    A hold runs at pointer 40. A good    ACK_DROPPED + 1 each time and the
       40 waits and once after its pull.    the hold ends, so the next repeat
                                            replays. After the pull the hold
                                            stays.
+N3    A hold runs at pointer n, flit n     ACK_DROPPED + 1 and the NAK held
+      pulled. A good codeword carries the  (NAK_IGNORED + 1), no replay. The
+      repeat NAK(0, n) and, in every ACK   pointer does not move, so the hold
+      slot of VL 0, n - 100, outside the   stays and the next repeat of NAK(0,
+      window; in a second run the same     n) is held too.
+      ACKs with no NAK of VL 0.
 W1    Lose the replayed flit n, and write  The next replay at the first
       60 to REPLAY_HOLD 100 cycles after   NAK(0, n) accepted after the write,
       its pull.                            not about 1026 cycles after the

@@ -90,3 +90,39 @@ default seed but not with seeds 2 and 4, so that test is weak.
 
 None of the survivors above was proved equivalent, and the check's own
 prover did not clear them in its time.
+
+5 Release 1.1
+=============
+
+The draws of the ECO levels (``llr_port_eco1``, ``llr_tile_eco1``) mutate
+the patched sources, so their numbers differ from those above. The whole
+sign-off runs of commit e5a7189 and the function checks of a CI try of
+commit 7da7f64 left the same survivors: port 6, 23, 98, 99 and 108 (93.3%
+and 85.0%) and tile 0, 22, 98, 107, 112 and 114 (93.3% and 80.0%).
+
+* Port 6, 23, 98 and 108 are the mutations of release 1.0.1's port 6, 22,
+  98 and 106 above, with the same reasons.
+* Tile 0, 22, 98 and 112 are those of release 1.0.1's tile 0, 21, 98 and
+  112, with the same reasons.
+* Tile 114 is the same inversion of ``stage_pending[v]``. Its reason was
+  traced again in the patched lines: ``pre_nak_go`` is still read only
+  through ``start_now``, ``nak_accept`` and ``nak_ignore``, all taken at
+  ``tag_apply``, and the hold's ``nak_held`` enters it as before. The
+  simulation check of release 1.0.1 was not repeated on the patched RTL.
+* Port 99, the reset of ``ack_number`` lost (``llr_replay_store.v``): the
+  register is written in every cycle that sets ``ack_seen``, and every read
+  (``pre_ack_valid``, ``ack_drop``, the next pointer and, through
+  ``ack_in_window``, the hold's pointer compare) is gated by ``ack_seen``
+  or ``pre_ack_valid``, both reset. Judged by reasoning.
+* Tile 107, in the hold's ``pointer_moves`` (``llr_replay_hold.v``): the
+  term of a codeword with no valid ACK of the VL stuck at 1, so that a
+  good codeword whose ACKs of the VL are outside the window ends a running
+  hold. This changes ``NAK_ACCEPTED`` and the replays, and no case sent
+  such a codeword while a hold ran. Case N3 of the change specification,
+  section 6, sends it at both levels (commit 9fdc214). On a copy of the
+  patched RTL with that term at 1 (every port at the tile), the hold run
+  failed at both levels, first at N3 (port: 32 errors; tile: 88, the
+  first ``port 2: replayed flit VL 0 seq 81 pulled at 68068, seq 100
+  due``), and it passed on the patched RTL at seeds 1 and 2. The
+  sign-off command's draw has not been run on that bench yet.
+
