@@ -244,11 +244,13 @@ ci-flow:
 # RTL to GDS, applies ECO 1 to the routed databases of both levels and
 # judges the ECO levels whole. make signoff-1.0.1 judges the release
 # 1.0.1 levels themselves. The tile reads the partition's layout views,
-# not its sign-off, so the two runs of a release go side by side under
-# make -j 2, with ten jobs for the tile and four for the partition; a
-# tile run reaches 18 GB, so no two tile runs may share the machine.
-# The project's own checks follow on the judged files once both runs
-# have ended.
+# not its sign-off, so the two runs of a release may go side by side
+# under make -j 2, with ten jobs for the tile and four for the partition.
+# A tile run of release 1.1 reached 33 GB in its largest process and the
+# partition's mutant draw an estimated 15 GB, so on a machine of 47 GB run them
+# one after the other (plain make signoff), and never two tile runs at
+# once. The project's own checks follow on the judged files once both
+# runs have ended.
 SIGNOFF_JOBS_llr_port      ?= 4
 SIGNOFF_JOBS_llr_tile      ?= 10
 SIGNOFF_JOBS_llr_port_eco1 ?= 4

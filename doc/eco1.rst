@@ -634,8 +634,12 @@ ECO script on the routed databases     Done at both levels (records 012 and
 Timing set-up of the ECO scripts       In the ECO stages of both levels
 Design review of the change            Rows E1 to E10 in the design review,
                                        section 2, each with its test
-Sign-off of ``llr_port_eco1``          SIGNOFF PASS, record 015
-Sign-off of ``llr_tile_eco1``          Frozen and timing pass (record 013),
-                                       the whole run is open
-Release runs of release 1.1            Open
+Sign-off of ``llr_port_eco1``          SIGNOFF PASS, records 015 and 016
+Sign-off of ``llr_tile_eco1``          SIGNOFF PASS, record 016
+Own checks on the ECO layouts          Passed but for the partition's
+                                       target check, record 016
+Tile mutant 107                        Survives: N3 runs on VL 0, the draw
+                                       mutates VL 1
+Release runs of release 1.1            The partition's in record 016; the
+                                       tile's is open
 =====================================  ======================================

@@ -14,7 +14,14 @@ routed databases of release 1.0.1 at both levels: the partition's layout
 001f and the tile's layout 002e keep their outlines, pins, macros and every
 cell that the change does not touch.
 
-@@SUMMARY@@
+Whole runs of the sign-off command at commit e5a7189 gave SIGNOFF PASS at
+both ECO levels, ``llr_port_eco1`` with 29 checks and ``llr_tile_eco1`` with
+30, on a clean build of release 1.0.1 with ECO 1 applied (run records
+"Whole sign-off of both ECO levels, release 1.1" and "First whole sign-off
+run of the ECO partition"). The project's own checks passed on the files of those
+runs but for the partition's target check (section 5). The release run of
+the tile has not been run, so release 1.1 is not yet released; these notes
+say what stands.
 
 1  Change
 =========
@@ -48,7 +55,27 @@ released RTL still rebuilds release 1.0.1. The ECO is a script at each
 level (``flow/llr_port_eco1*``, ``flow/llr_tile_eco1*``, ``flow/eco1/``)
 that starts from the routed database of release 1.0.1.
 
-@@LEVELS@@
+============  ============  =========  ===============================  ==========================
+Level         Module        Instances  Layout                           Change at the level
+============  ============  =========  ===============================  ==========================
+Partition     ``llr_port``  8          001f with ECO 1                  658 cells added, 76
+                                                                        removed, none moved, 1,846
+                                                                        nets rerouted, the 71 new
+                                                                        flops on the four scan
+                                                                        chains (1,622, 1,622,
+                                                                        1,622 and 1,621 flops)
+Top           ``llr_tile``  1          002e with ECO 1                  34 hold buffers added, 20
+                                                                        cells resized, 6 moved,
+                                                                        104 nets rerouted; the
+                                                                        partition's abstract is
+                                                                        release 1.0.1's byte for
+                                                                        byte
+============  ============  =========  ===============================  ==========================
+
+The ECO partition keeps the outline, pins, pin order and macros of layout
+001f, and the tile those of layout 002e. The ``[frozen]`` table of each
+level's sign-off configuration names every cell that the ECO added,
+removed, resized or moved, with its reason.
 
 3  Views
 ========
@@ -66,9 +93,78 @@ parasitics ahead of the constraints (ECO 1 change specification, section
 4  Runs behind the release
 ==========================
 
-@@RUNS@@
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 18 38
+
+   * - Run
+     - Level
+     - Result
+     - Figures
+   * - Whole sign-off run at commit e5a7189 (record "Whole sign-off of
+       both ECO levels, release 1.1")
+     - ``llr_port_eco1``
+     - SIGNOFF PASS, 29 checks
+     - Setup +46.8 ps at SS, hold +11.8 ps at FF (func), shift setup
+       +5.59 ns, drop 0.414%, 97.6 mW, utilization 53.3%, DRC 0 (58 of 288
+       windows), lines 99.0%, branches 98.5%, mutants 93.3% and 85.0%
+   * - The same, tile
+     - ``llr_tile_eco1``
+     - SIGNOFF PASS, 30 checks
+     - Setup +75.8 ps at SS, hold +10.5 ps at FF (func), shift setup
+       +6.36 ns, drop 1.68%, 795.9 mW, utilization 51.7%, DRC 0 (870 of
+       4,350 windows), lines 99.1%, branches 98.5%, mutants 93.3% and
+       80.0%
+   * - Bench figures of the same runs
+     - Both levels
+     - Every goal held
+     - FEC latency 41 and 42 cycles (at most 44), replay latency 4 (at
+       most 5), 160 Gb/s, replay capacity 256 flits, one replay start per
+       lost codeword and 0.423 and 0.304 new flits per cycle (at least
+       0.24) at 429 cycles of link latency each way
+   * - Own checks on the sealed files of those runs
+     - Both levels
+     - Passed but for the partition's target check
+     - Judged lists, scan shift, four-state reset simulation, flat timing
+       (setup +41.8 ps at SS, hold +10.5 ps at FF), floorplan, macros (30
+       checks), the tile's targets; the partition's failures runs measure
+       no replay-latency sample (section 5)
+   * - CI try on a clean clone of 0f41968
+     - Function checks of both levels, the flow to global placement
+     - Passed, 23 min 6 s beside a tile sign-off run
+     - The bench with N1 to N3 and W1 to W3; tile mutants 93.3% and
+       80.0%
+   * - ECO of the partition (record "ECO 1 of the partition, layout
+       001f") and of the tile (record "Tile ECO 1 on layout 002e")
+     - Both levels
+     - Rebuilt from a clean checkout with the same DEF
+     - Cells and nets as in section 2; the tile's hold target of 10 ps
+       against the reference register that sign-off picks
+   * - Case H1 on the release RTL (``make bench-eco1-release-h1``)
+     - Partition
+     - Fails, as expected
+     - The release RTL restarts the replay on the repeats of one NAK
+   * - Release run of the partition (``make release-llr_port_eco1``)
+     - ``llr_port_eco1``
+     - SIGNOFF PASS, 30 checks, all 23 record items within tolerance,
+       commit 03b8bc9
+     - Against the figures of ``runs/signoff.csv``
 
 5  Open items and weaknesses
 ============================
 
-@@OPEN@@
+* The tile's release run (``make release-llr_tile_eco1``) has not been
+  run. A tile run takes about 2.5 hours, 33 GB of memory for its largest
+  process and 12 GB of disk, and two earlier tries of the tile's whole run
+  were lost, one to the memory of a partition run beside it and one to a
+  full disk.
+* The partition's target check fails on its failures runs at 0 and 429
+  cycles of link latency, which measure no replay-latency sample under
+  the rule of one replay per loss (README, status). The tile's failures
+  runs measure it (at most 4 cycles).
+* Tile mutant 107 (the hold's pointer compare on VL 1 of port 4)
+  survives the sign-off command's draw: case N3 fails the same mutation
+  on every VL, but runs on VL 0 only (mutant record, section 5).
+* The known weaknesses of release 1.1 are listed in the README. The
+  limitations of the views are those of release 1.0.1 (integration notes,
+  section 12).

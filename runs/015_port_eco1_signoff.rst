@@ -42,7 +42,7 @@ Setup, shift, SS                +5.60 ns          +5.59 ns
 Power                           97.2 mW           97.6 mW
 Static IR drop                  0.414%            0.414%
 DRC, router violations          0, 0              0, 0 (58 of 288 windows)
-FEC, replay latency (cycles)    41, 4             41, 4
+FEC, replay latency (cycles)    41, 2             41, 4
 Receive throughput              160 Gb/s          160 Gb/s
 NAK restarts per loss           not measured      1 (at most 1)
 New flits per cycle, long link  not measured      0.423 (at least 0.24)

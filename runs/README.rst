@@ -255,3 +255,27 @@ the figure.
      - 0
      - 0 (58 of 288 windows)
      - 7,382 um2 cells, 53.3%
+   * - ``016_eco1_whole_signoff``, ECO partition, commit e5a7189
+     - whole sign-off, PASS
+     - +46.8
+     - 0
+     - +11.8
+     - 0
+     - 0 (58 of 288 windows)
+     - 7,382 um2 cells, 53.3%
+   * - ``016_eco1_whole_signoff``, ECO tile, commit e5a7189
+     - whole sign-off, PASS
+     - +75.8
+     - 0
+     - +10.5
+     - 0
+     - 0 (870 of 4,350 windows)
+     - 6,966 um2 top cells, 51.7%
+   * - ``016_eco1_whole_signoff`` section 3, tile flat with ECO 1
+     - routed
+     - +41.8
+     - 0
+     - +10.5
+     - -
+     - -
+     - -

@@ -124,5 +124,8 @@ and 85.0%) and tile 0, 22, 98, 107, 112 and 114 (93.3% and 80.0%).
   failed at both levels, first at N3 (port: 32 errors; tile: 88, the
   first ``port 2: replayed flit VL 0 seq 81 pulled at 68068, seq 100
   due``), and it passed on the patched RTL at seeds 1 and 2. The
-  sign-off command's draw has not been run on that bench yet.
+  sign-off command's draw on that bench (function checks of a CI try of
+  commit 0f41968) still leaves mutant 107 alive: the draw mutates VL 1 of
+  port 4 (``u_port4.u_replay.u_hold.g_vl[1]``), and N3, like every hold
+  case, runs on VL 0. N3 on every VL is the open next step.
 

@@ -53,3 +53,25 @@ llr_tile,setup_slack_ns,0.07383
 llr_tile,synth_cells,25342
 llr_tile,timed_endpoints,34448
 llr_tile,wire_length_um,1.04072e+06
+llr_tile_eco1,bench_fec_latency_cycles,42
+llr_tile_eco1,bench_hold_recovery_cycles,750
+llr_tile_eco1,bench_hold_recovery_cycles_integration,72
+llr_tile_eco1,bench_nak_restarts_per_loss,1
+llr_tile_eco1,bench_new_flits_per_cycle,0.304
+llr_tile_eco1,bench_replay_capacity_flits,256
+llr_tile_eco1,bench_replay_latency_cycles,4
+llr_tile_eco1,bench_rx_line_gbps,160
+llr_tile_eco1,bench_tx_flits_per_cycle,0.421
+llr_tile_eco1,cell_area_um2,6966.43
+llr_tile_eco1,core_area_um2,429651
+llr_tile_eco1,die_area_um2,433882
+llr_tile_eco1,excepted_endpoints,316
+llr_tile_eco1,exceptions,18
+llr_tile_eco1,hold_slack_ns,0.010477
+llr_tile_eco1,max_delays_ns,16
+llr_tile_eco1,period_ns,1
+llr_tile_eco1,power_mw,795.864
+llr_tile_eco1,setup_slack_ns,0.07578
+llr_tile_eco1,synth_cells,25342
+llr_tile_eco1,timed_endpoints,34448
+llr_tile_eco1,wire_length_um,1.04075e+06

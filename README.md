@@ -14,49 +14,71 @@ the crossbar slices, the shared credit pool and the register port.
 ## Status
 
 The signed-off release is 1.0.1. Release 1.1, the first change to the
-released block, is under way and not yet signed off at the tile.
+released block, has passed the whole sign-off at both levels; its own
+checks are met but for one, and its release runs at the tile are open.
 
-### Release 1.1 (ECO 1), in progress
+### Release 1.1 (ECO 1)
 
 Release 1.1 adds a replay hold per VL, so that a lost codeword starts one
 replay of each VL that it NAKs instead of one per repeated NAK, with the
 port register `REPLAY_HOLD` (0x12, default 1024; 0 gives the release 1.0
-rule). The rule is in the specification, sections 6.3, 7.3, 7.4, 8, 10.2
-and 15, the interface, sections 5.2 and 6, and the integration notes,
-section 11; `doc/eco1.rst` is the change's record and
-`doc/design_review.rst`, section 2, holds the review rows E1 to E10. The
-RTL and bench changes are patches in `eco/`, applied by `make
-eco1-sources` to `build/eco1/src`, and the ECO is a script on the routed
-databases of release 1.0.1 at each level (`flow/llr_port_eco1*`,
-`flow/llr_tile_eco1*`, `flow/eco1/`).
+rule). The rule is in the specification, sections 6.3, 7.3, 7.4, 8, 10.2,
+11 and 15, the interface, sections 5.2 and 6, and the integration notes,
+section 11; `doc/eco1.rst` is the change's record,
+`doc/design_review.rst`, section 2, holds the review rows E1 to E10, and
+`doc/release_notes_1.1.rst` holds the release notes. The RTL and bench
+changes are patches in `eco/`, applied by `make eco1-sources` to
+`build/eco1/src`, and the ECO is a script on the routed databases of
+release 1.0.1 at each level (`flow/llr_port_eco1*`, `flow/llr_tile_eco1*`,
+`flow/eco1/`).
 
-What stands, from the runs of commits f32d6f3 to ea9c1f0:
+What stands, from the runs of commits e5a7189 to 0f41968
+(`runs/016_eco1_whole_signoff.rst`):
 
-- The partition's ECO (`make llr_port_eco1_layout`) repeats from a clean
-  checkout: 658 cells added, 76 removed, none moved, 1,846 nets rerouted,
-  the 71 new flops on four chains of 1,622 or 1,621 flops
-  (`runs/012_port_eco1.rst`). Its whole sign-off run with the release 1.1
-  bench gave **SIGNOFF PASS** at `llr_port_eco1` with 29 checks
-  (`runs/015_port_eco1_signoff.rst`): setup +46.8 ps at SS, hold +11.8 ps
-  at FF, DRC 0, one replay start per lost codeword and 0.423 new flits per
-  cycle in the failures run at 429 cycles of link latency each way.
-- The tile's ECO (`make llr_tile_eco1_final`) repeats from a clean checkout
-  with the same DEF checksum. It adds 34 hold buffers and resizes 20 to
-  repair hold against the reference register that sign-off picks. A sign-off
-  run of its frozen and timing checks passed: setup +75.8 ps at SS, hold
-  +10.5 ps at FF (`runs/013_tile_eco1.rst`).
-- CI runs the function checks on the patched sources (record 015, 21 min
-  55 s on a loaded machine). The release 1.0.1 bench on the released RTL
-  moved out of CI to `make function-1.0.1`.
+- **SIGNOFF PASS** at `llr_port_eco1` (29 checks) and at `llr_tile_eco1`
+  (30 checks), in whole runs at commit e5a7189 on the clean build of
+  record 014. Partition: setup +46.8 ps at SS, hold +11.8 ps at FF, DRC 0,
+  97.6 mW. Tile: setup +75.8 ps at SS, hold +10.5 ps at FF, DRC 0,
+  795.9 mW, drop 1.68%. At both levels the long-link failures run (429
+  cycles each way) starts one replay per lost codeword, the new-flit rate
+  (0.423 and 0.304) holds the floor of the specification, section 11
+  (0.24), and the replay run replays the whole 256-flit bank.
+- The ECOs: partition 658 cells added, 76 removed, none moved, 1,846 nets
+  rerouted (record 012); tile 34 hold buffers added, 20 cells resized, 6
+  moved, 104 nets rerouted (record 013). Both repeat from a clean checkout
+  with the same DEF.
+- The project's own checks ran on the sealed files of both runs: judged
+  lists, scan shift through every chain, four-state reset simulation, flat
+  timing across both levels (setup +41.8 ps at SS, hold +10.5 ps at FF),
+  floorplan, macros and the tile's targets passed. The partition's
+  target check **fails**: its failures runs, at 0 and at 429 cycles of
+  link latency, measure no replay-latency sample. With one replay per
+  loss these runs accept only a few NAKs that start replays; in a trace of
+  the run at 0 cycles the one watched NAK was accepted within two cycles
+  of a pause of two idle pulls, which the measurement leaves out (its
+  replay came 4 cycles after acceptance). The run at 429 cycles was not
+  traced. The latency is measured in the workload, link_latency and hold
+  runs (at most 4 cycles), not in these two. The tile's whole failures run at 109 cycles
+  each way passed (BENCH PASS, at most one replay start per NAKed
+  number).
+- The bench of release 1.1 gained cases N1, N2, W1 to W3 and N3 after the
+  sign-off runs (commits 2cf0002 and 9fdc214), with `make
+  bench-eco1-extra` (every run at the integration setting of
+  `REPLAY_HOLD`, interoperation with a peer on either rule at both
+  levels). N3 fails a copy of the RTL with the term of the tile draw's
+  surviving mutant 107 at 1 on every VL, but the draw mutates VL 1 of
+  port 4 and N3 runs on VL 0, so the draw still leaves 107 alive. The function checks of both levels pass on that bench in CI
+  (a clean clone of 0f41968: 23 min 6 s, beside the tile's sign-off run).
+- The partition's release run (`make release-llr_port_eco1`):
+  **SIGNOFF PASS** with 30 checks, all 23 record items within tolerance,
+  at commit 03b8bc9 on the same files. The tile's release run has not been run: a tile run needs
+  about 2.5 hours, 33 GB of memory and 12 GB of disk.
+- `make handoff` collects the 1.1 views (`build/handoff/1.1/`), the tile's views written one corner a
+  session.
 
-Open for release 1.1: the whole sign-off run of `llr_tile_eco1`, the
-project's own checks on the ECO layouts (`make signoff` now judges the ECO
-levels and then runs them; `make signoff-1.0.1` judges release 1.0.1), the
-release runs and `make handoff` of the 1.1 views, and the release notes of
-1.1. The bench's cases of `REPLAY_HOLD` writes (W1 to W3 in
-`doc/eco1.rst`, section 6) and the interface row on such writes have no
-bench case yet, and interoperation with a release 1.0 peer is shown at the
-partition only.
+Open for release 1.1: the tile's release run; the partition's target
+check (replay-latency samples in its failures runs); tile mutant 107,
+which needs N3 on every VL.
 
 ### Release 1.0.1
 
@@ -176,20 +198,26 @@ the hold closes the repeated restarts.
 
 Found in the work on release 1.1:
 
-- The bench has no case of a write to `REPLAY_HOLD` while a hold runs (W1
-  to W3 in `doc/eco1.rst`, section 6), and its reference model stops being
-  exact after such a write. The reference model in `model/link.py` and a
-  unit simulation of the hold cover those writes.
-- Interoperation with a peer on the release 1.0 rule is run at the
-  partition (failures and link_latency, seeds 1 and 2); at the tile the
-  peer's release 1.1 rule runs only in the long-link failures run.
-- The tile's twelve runs take about 52 s together, over the 40 s that keeps
-  gate simulation and mutants short; the tile's bench also takes 9 to 12
-  minutes to build.
-- The new-flit goal of the long-link run (at least 0.24 per cycle) is
-  derived from that run's own loss-free port and loss count
-  (`signoff/llr_port_eco1.toml`); the specification does not yet state
-  the figure.
+- The hold cases N1, N2 and W1 to W3 were seen to fail on mutated copies
+  of the RTL at the partition only. N1 does not show on its own that a
+  restart clears the timer (at 1024 a restart that kept the old timer
+  passes the case), and it uses pointers n, n + 5 and n + 6 rather than
+  the specification's 40, 45 and 60.
+- The write cases W1 and W2 hold back the written ports' codewords while
+  the register write runs (about 580 cycles at the tile), and the tile's
+  write must end within 72 cycles (59 measured); a slower write fails the
+  case. W3 rests on losses staggered by 32 flits a port, and fails, not
+  passes, if the traffic changes so that the reference model loses
+  certainty.
+- `make bench-eco1-extra` takes A = 57, right only at 16 Chien positions.
+- The tile's twelve runs took 47 s in all in the function checks of the
+  CI try of 7da7f64 (before N3, which adds about 1 s to the hold run),
+  over the 40 s that keeps gate simulation and mutants short; the tile's
+  bench also takes 9 to 13 minutes to build.
+- The new-flit goal of the long-link run (at least 0.24 per cycle) is the
+  floor of the specification, section 11, for that run's own loss-free
+  port and loss count; it is a bound for the run, not a figure of the
+  link.
 - The setting rule of `REPLAY_HOLD` (the loop plus 17 cycles) covers an
   error of up to 8 cycles in each direction's link latency; a PCS whose
   latency moves by a whole codeword needs its largest latency used.
@@ -199,6 +227,12 @@ Found in the work on release 1.1:
   renewed if the patch changes.
 - After ECO 1 the partition's worst setup path (+46.8 ps) runs through the
   new logic, against +75.6 ps in release 1.0.1.
+- A tile sign-off run needs about 33 GB of memory for its largest process
+  and 12 GB of disk for its folder (record 016); two earlier tries of the
+  tile's whole run were lost, one to the memory of a partition run beside
+  it and one to a full disk. `make signoff` runs the two levels side by
+  side under `make -j 2`, which this machine's 47 GB may not hold at the
+  moment that the partition's mutant draw runs.
 
 ## Using the repository
 
@@ -219,13 +253,15 @@ early constraint checks at both levels.
 | `make synth-llr_port`, `make synth-llr_tile` | synthesis, with cells by unit |
 | `make llr_port_place`, `make llr_tile_place` | floorplan, grid, scan and placement |
 | `make llr_port_layout`, `make llr_tile_final` | clock tree, routing, timing ECO, fill and GDS |
-| `make llr_tile_views`, `make handoff` | abstract and timing views of the tile; every hand-off view of both levels |
+| `make llr_tile_views`, `make handoff`, `make handoff-1.0.1` | abstract and timing views of the tile; every hand-off view of both levels of release 1.1 or 1.0.1, in `build/handoff` |
 | `make ir-maps`, `make llr_tile_congestion_map` | static drop maps from the sign-off runs, the tile's congestion map |
 | `make size-trials` | synthesis of the partition at every `CHIEN_POSITIONS` from 11 to 16 |
 | `make eco1-sources` | the sources of release 1.1: the patches in `eco/` applied to a copy in `build/eco1/src` |
 | `make llr_port_eco1_layout`, `make llr_tile_eco1_final` | ECO 1 on the routed release 1.0.1 databases, with the partition's views |
-| `make signoff` | release 1.0.1 from a clean checkout to GDS, ECO 1 at both levels, then the sign-off command at `llr_port_eco1` and `llr_tile_eco1` (side by side under `make -j 2`; the tile's run reaches 18 GB, so no two tile runs may share the machine) and the project's own checks on the ECO layouts |
+| `make signoff` | release 1.0.1 from a clean checkout to GDS, ECO 1 at both levels, then the sign-off command at `llr_port_eco1` and `llr_tile_eco1` (one after the other: the tile's run reaches 33 GB and 12 GB of disk, and the partition's mutant draw an estimated 15 GB, so `make -j 2` may not fit in 47 GB) and the project's own checks on the ECO layouts |
 | `make signoff-1.0.1`, `make function-1.0.1` | the sign-off and the function checks of release 1.0.1 on the released RTL |
+| `make release`, `make release-1.0.1` | the release runs of the sign-off command at each level of release 1.1 or 1.0.1, in `build/release` |
+| `make bench-eco1-extra` | every bench run of release 1.1 at the integration setting of `REPLAY_HOLD`, and interoperation with a peer on either rule at both levels |
 | `make bench-eco1-release-h1`, `make mutant-egress-pop` | case H1 of the hold on the release RTL (an expected failure); mutant 3 of the draw at seeds 1 to 8 |
 
 The project needs the machine's `signoff` command, which is its sign-off:
