@@ -114,7 +114,8 @@ CI took 19 min 37 s on a clean clone of commit 81b4b0a, on the release
 ## Targets and results
 
 The table gives the results of release 1.0.1, the signed-off release; the
-partition's results of release 1.1 are in `runs/015_port_eco1_signoff.rst`.
+results of release 1.1 at both levels are in
+`runs/016_eco1_whole_signoff.rst`, section 2, beside those of 1.0.1.
 It gives each target against the whole sign-off runs of commit 27befb0
 (partition 001f, tile 002e) and, where marked, the project's own checks on
 those layouts.
