@@ -114,12 +114,19 @@ ECO1_PNR_RUN       := $(PNR) -threads $(ECO1_PNR_THREADS) -no_splash -exit
 ECO1_HOLD_REPAIR_OPTIONS := -hold_missed_only
 EQUIV_NETLIST_llr_port_eco1 ?= $(ECO1_PORT)/final.v
 
-# Every file must lie in the patched copy, never in the released rtl/
-$(ECO1_PORT)/rtl_files.txt: $(ECO1_SRC_DIR)/applied.txt $(ECO1_SRC_DIR)/designs/llr_port.json $(wildcard $(ECO1_SRC_DIR)/rtl/*.v $(ECO1_SRC_DIR)/rtl/*.vh)
+# Every file must lie in the patched copy, never in the released rtl/.
+# The copy is remade whenever a patch changes, the bench's too, so the
+# file list takes a new date only when the checksums of the RTL that it
+# names change, and a change to the bench alone leaves synthesis as it is.
+$(ECO1_PORT)/rtl.md5: $(ECO1_SRC_DIR)/applied.txt
 	mkdir -p $(@D)
-	python3 scripts/rtl_files.py $(ECO1_SRC_DIR)/designs/llr_port.json > $@.new
-	! grep -v '^$(ECO1_SRC_DIR)/rtl/' $@.new
-	mv $@.new $@
+	python3 scripts/rtl_files.py $(ECO1_SRC_DIR)/designs/llr_port.json > $(@D)/rtl_files.list
+	! grep -v '^$(ECO1_SRC_DIR)/rtl/' $(@D)/rtl_files.list
+	md5sum $$(cat $(@D)/rtl_files.list) $(ECO1_SRC_DIR)/rtl/*.vh > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO1_PORT)/rtl_files.txt: $(ECO1_PORT)/rtl.md5
+	cp $(@D)/rtl_files.list $@
 
 $(ECO1_PORT)/synth.v: $(ECO1_PORT)/rtl_files.txt constraints/llr_port.func.sdc tools/synth.tcl $(KIT_READY)
 	$(SYNTH) tools/synth.tcl top=llr_port out=$(ECO1_PORT) files=$(ECO1_PORT)/rtl_files.txt \
@@ -129,7 +136,7 @@ $(ECO1_PORT)/synth.v: $(ECO1_PORT)/rtl_files.txt constraints/llr_port.func.sdc t
 	grep 'FLOW-040' $(ECO1_PORT)/synth.log
 	test -s $@
 
-.PRECIOUS: $(ECO1_PORT)/rtl_files.txt $(ECO1_PORT)/synth.v
+.PRECIOUS: $(ECO1_PORT)/rtl.md5 $(ECO1_PORT)/rtl_files.txt $(ECO1_PORT)/synth.v
 
 synth-llr_port_eco1: $(ECO1_PORT)/synth.v
 	python3 scripts/cell_counts.py $< --top llr_port --macro fakeram_256x64 --macro fakeregfile_64x64 \
