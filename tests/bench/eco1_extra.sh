@@ -12,8 +12,14 @@ work=${2:-build/eco1/extra}
 jobs=${BENCH_JOBS:-4}
 extra=${BENCH_EXTRA_PLUSARGS:-}
 
-# Integration setting of REPLAY_HOLD, 2A + 2L + 18 with A = 57 at P = 16
-accept=57
+# Integration setting of REPLAY_HOLD, 2A + 2L + 18, with the acceptance
+# offset A = 40 + I and the codeword interval I = max(17, ceil(272 / P))
+positions=$(sed -n 's/^ *localparam *CHIEN_POSITIONS *= *\([0-9][0-9]*\) *;.*/\1/p' "$src/rtl/llr_params.vh")
+[ -n "$positions" ] || { echo "eco1_extra: FAIL, no CHIEN_POSITIONS in $src/rtl/llr_params.vh"; exit 1; }
+interval=$(( (272 + positions - 1) / positions ))
+[ "$interval" -ge 17 ] || interval=17
+accept=$((40 + interval))
+echo "eco1_extra: CHIEN_POSITIONS $positions, interval $interval, A = $accept"
 hold_for() {
   echo $((2 * accept + 2 * $1 + 18))
 }
