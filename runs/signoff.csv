@@ -17,7 +17,7 @@ llr_port,timed_endpoints,27992
 llr_port,wire_length_um,476762
 llr_port_eco1,bench_fec_latency_cycles,41
 llr_port_eco1,bench_hold_recovery_cycles,750
-llr_port_eco1,bench_hold_recovery_cycles_integration,72
+llr_port_eco1,bench_hold_recovery_cycles_integration,70
 llr_port_eco1,bench_nak_restarts_per_loss,1
 llr_port_eco1,bench_new_flits_per_cycle,0.423
 llr_port_eco1,bench_replay_capacity_flits,256
