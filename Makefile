@@ -319,17 +319,20 @@ release-llr_port_eco1: llr_port_eco1_layout $(ECO1_READY)
 release-llr_tile_eco1: llr_tile_eco1_final $(ECO1_READY)
 
 # Own checks of one release: its two judged levels, their netlists,
-# layouts and sign-off folders, and its sources
+# layouts and sign-off folders, and its sources. OWN_RUNS=build/release
+# reads the folders and judged lists of the release runs instead of the
+# whole runs'.
+OWN_RUNS    ?= build/signoff
 OWN_PORT     = $(word 1,$(OWN_LEVELS))
 OWN_TILE     = $(word 2,$(OWN_LEVELS))
 OWN_SETTINGS = JUDGED=1 JUDGED_LEVELS='$(OWN_LEVELS)' \
-               CHECK_NETLIST_llr_port=build/signoff/$(OWN_PORT)/layout/final.v \
+               CHECK_NETLIST_llr_port=$(OWN_RUNS)/$(OWN_PORT)/layout/final.v \
                CHECK_NETLIST_llr_tile=build/$(OWN_TILE)/final.v \
-               FLAT_OUT_llr_port=build/signoff/$(OWN_PORT) FLAT_OUT_llr_tile=build/signoff/$(OWN_TILE) \
+               FLAT_OUT_llr_port=$(OWN_RUNS)/$(OWN_PORT) FLAT_OUT_llr_tile=$(OWN_RUNS)/$(OWN_TILE) \
                TARGET_DEF_llr_port=build/$(OWN_PORT)/final.def TARGET_DEF_llr_tile=build/$(OWN_TILE)/final.def \
                TARGET_PORT_LEF=build/$(OWN_PORT)/llr_port.lef \
-               TARGET_RUNS_llr_port=build/signoff/$(OWN_PORT) TARGET_RUNS_llr_tile=build/signoff/$(OWN_TILE) \
-               MACRO_PORT_DEF=build/signoff/$(OWN_PORT)/layout/final.def \
+               TARGET_RUNS_llr_port=$(OWN_RUNS)/$(OWN_PORT) TARGET_RUNS_llr_tile=$(OWN_RUNS)/$(OWN_TILE) \
+               MACRO_PORT_DEF=$(OWN_RUNS)/$(OWN_PORT)/layout/final.def \
                MACRO_TILE_DEF=build/$(OWN_TILE)/final.def MACRO_TILE_GDS=build/$(OWN_TILE)/final.gds
 
 own-checks:
@@ -357,12 +360,12 @@ own-checks-of:
 # ===============================================================
 .PHONY: judged-check judged-check-negative
 judged-check:
-	for level in $(JUDGED_LEVELS); do $(JUDGED_RUN) check --list build/signoff/$$level.judged || exit 1; done
+	for level in $(JUDGED_LEVELS); do $(JUDGED_RUN) check --list $(OWN_RUNS)/$$level.judged || exit 1; done
 
 # The check must fail on a listed file whose content differs and on a
 # listed file that is missing.
 JUDGED_BAD           := build/judged_negative
-JUDGED_SAMPLE         = build/signoff/$(lastword $(JUDGED_LEVELS)).judged
+JUDGED_SAMPLE         = $(OWN_RUNS)/$(lastword $(JUDGED_LEVELS)).judged
 
 judged-check-negative:
 	rm -rf $(JUDGED_BAD)
