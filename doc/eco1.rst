@@ -458,8 +458,10 @@ N3    A hold runs at pointer n, flit n     ACK_DROPPED + 1 and the NAK held
       pulled. A good codeword carries the  (NAK_IGNORED + 1), no replay. The
       repeat NAK(0, n) and, in every ACK   pointer does not move, so the hold
       slot of VL 0, n - 100, outside the   stays and the next repeat of NAK(0,
-      window; in a second run the same     n) is held too.
-      ACKs with no NAK of VL 0.
+      window; in a second run the same     n) is held too. The same on VLs 1
+      ACKs with no NAK of VL 0. The first  to 3.
+      run also on VLs 1, 2 and 3, each
+      with traffic on that VL alone.
 W1    Lose the replayed flit n, and write  The next replay at the first
       60 to REPLAY_HOLD 100 cycles after   NAK(0, n) accepted after the write,
       its pull.                            not about 1026 cycles after the
@@ -624,9 +626,11 @@ RTL and reference model patch          Done, with the end of the hold at a
 Make rule that applies the patch       Done, ``make eco1-sources``
 Bench patch                            Done, ``+test=hold`` with every
                                        case of section 6 and the long-link
-                                       failures run at both levels, and
-                                       ``make bench-eco1-extra``: every run
-                                       at the integration setting, and
+                                       failures run at both levels, a lost
+                                       codeword on each VL in every
+                                       failures run, and ``make
+                                       bench-eco1-extra``: every run at the
+                                       integration setting, and
                                        interoperation with a peer on either
                                        rule at both levels
 ECO script on the routed databases     Done at both levels (records 012 and
@@ -636,10 +640,12 @@ Design review of the change            Rows E1 to E10 in the design review,
                                        section 2, each with its test
 Sign-off of ``llr_port_eco1``          SIGNOFF PASS, records 015 and 016
 Sign-off of ``llr_tile_eco1``          SIGNOFF PASS, record 016
-Own checks on the ECO layouts          Passed but for the partition's
+Own checks on the ECO layouts          Passed on the files of the release
+                                       runs, record 017; on those of the
+                                       whole runs but for the partition's
                                        target check, record 016
-Tile mutant 107                        Survives: N3 runs on VL 0, the draw
-                                       mutates VL 1
-Release runs of release 1.1            The partition's in record 016; the
-                                       tile's is open
+Tile mutant 107                        Caught by N3 on VL 1 in the draw of
+                                       commit be5ffc8, record 017
+Release runs of release 1.1            SIGNOFF PASS at both levels,
+                                       record 017
 =====================================  ======================================

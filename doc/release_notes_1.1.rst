@@ -18,10 +18,13 @@ Whole runs of the sign-off command at commit e5a7189 gave SIGNOFF PASS at
 both ECO levels, ``llr_port_eco1`` with 29 checks and ``llr_tile_eco1`` with
 30, on a clean build of release 1.0.1 with ECO 1 applied (run records
 "Whole sign-off of both ECO levels, release 1.1" and "First whole sign-off
-run of the ECO partition"). The project's own checks passed on the files of those
-runs but for the partition's target check (section 5). The release run of
-the tile has not been run, so release 1.1 is not yet released; these notes
-say what stands.
+run of the ECO partition"). The release runs of the sign-off command
+(``signoff run --release``) then passed at both levels on the same layouts
+with the bench of commit be5ffc8, the partition with 30 checks and the tile
+with 31, every recorded figure within tolerance (run record "Bench of
+release 1.1 and the release runs"). The project's own checks passed on the files
+that the release runs sealed, so release 1.1 is released; these notes say
+what it holds.
 
 1  Change
 =========
@@ -127,13 +130,8 @@ parasitics ahead of the constraints (ECO 1 change specification, section
      - Passed but for the partition's target check
      - Judged lists, scan shift, four-state reset simulation, flat timing
        (setup +41.8 ps at SS, hold +10.5 ps at FF), floorplan, macros (30
-       checks), the tile's targets; the partition's failures runs measure
-       no replay-latency sample (section 5)
-   * - CI try on a clean clone of 0f41968
-     - Function checks of both levels, the flow to global placement
-     - Passed, 23 min 6 s beside a tile sign-off run
-     - The bench with N1 to N3 and W1 to W3; tile mutants 93.3% and
-       80.0%
+       checks), the tile's targets; the partition's failures runs of that
+       bench measured no replay-latency sample
    * - ECO of the partition (record "ECO 1 of the partition, layout
        001f") and of the tile (record "Tile ECO 1 on layout 002e")
      - Both levels
@@ -144,27 +142,43 @@ parasitics ahead of the constraints (ECO 1 change specification, section
      - Partition
      - Fails, as expected
      - The release RTL restarts the replay on the repeats of one NAK
-   * - Release run of the partition (``make release-llr_port_eco1``)
+   * - Release run of the tile (``make release-llr_tile_eco1``), commit
+       be5ffc8
+     - ``llr_tile_eco1``
+     - SIGNOFF PASS, 31 checks, all 24 record items within tolerance
+     - The figures of the whole run; the draw catches mutant 107 (93.3%
+       and 85.0%)
+   * - Release run of the partition (``make release-llr_port_eco1``),
+       commit be5ffc8
      - ``llr_port_eco1``
-     - SIGNOFF PASS, 30 checks, all 23 record items within tolerance,
-       commit 03b8bc9
-     - Against the figures of ``runs/signoff.csv``
+     - SIGNOFF PASS, 30 checks, all 23 record items within tolerance
+     - The figures of the whole run, with
+       ``bench_hold_recovery_cycles_integration`` renewed to 70
+   * - Own checks on the sealed files of the release runs (``make
+       own-checks OWN_RUNS=build/release``)
+     - Both levels
+     - Passed
+     - Judged lists, scan shift, four-state reset simulation, flat timing
+       (setup +41.8 ps at SS, hold +10.5 ps at FF), the targets of both
+       levels (the partition's failures runs measure 4 and 3 NAKs, at most
+       4 cycles), floorplan, macros (30 checks), the tile's long-link
+       failures run at 109 cycles each way
+   * - CI try on a clean clone of be5ffc8
+     - Function checks of both levels, the flow to global placement
+     - Passed, 23 min 11 s beside the tile's release run
+     - Tile mutants 93.3% and 85.0%, 107 caught
 
 5  Open items and weaknesses
 ============================
 
-* The tile's release run (``make release-llr_tile_eco1``) has not been
-  run. A tile run takes about 2.5 hours, 33 GB of memory for its largest
-  process and 12 GB of disk, and two earlier tries of the tile's whole run
-  were lost, one to the memory of a partition run beside it and one to a
-  full disk.
-* The partition's target check fails on its failures runs at 0 and 429
-  cycles of link latency, which measure no replay-latency sample under
-  the rule of one replay per loss (README, status). The tile's failures
-  runs measure it (at most 4 cycles).
-* Tile mutant 107 (the hold's pointer compare on VL 1 of port 4)
-  survives the sign-off command's draw: case N3 fails the same mutation
-  on every VL, but runs on VL 0 only (mutant record, section 5).
+* The second variant of case N3 and every other hold case run on VL 0
+  only; the first variant of N3 runs on every VL (README, known
+  weaknesses).
+* The tile's twelve bench runs take about 50 s in all, over the 40 s that
+  the sign-off command names for short gate simulation and mutants.
+* DRC covers the share of windows that the sign-off command draws (58 of
+  288 at the partition, 870 of 4,350 at the tile), and the SRAM timing is
+  typical-only, so every path through the memories is an estimate.
 * The known weaknesses of release 1.1 are listed in the README. The
   limitations of the views are those of release 1.0.1 (integration notes,
   section 12).

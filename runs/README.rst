@@ -279,3 +279,19 @@ the figure.
      - -
      - -
      - -
+   * - ``017_eco1_release``, ECO partition, commit be5ffc8
+     - release run, PASS
+     - +46.8
+     - 0
+     - +11.8
+     - 0
+     - 0 (58 of 288 windows)
+     - 7,382 um2 cells, 53.3%
+   * - ``017_eco1_release``, ECO tile, commit be5ffc8
+     - release run, PASS
+     - +75.8
+     - 0
+     - +10.5
+     - 0
+     - 0 (870 of 4,350 windows)
+     - 6,966 um2 top cells, 51.7%

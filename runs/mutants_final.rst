@@ -98,7 +98,8 @@ The draws of the ECO levels (``llr_port_eco1``, ``llr_tile_eco1``) mutate
 the patched sources, so their numbers differ from those above. The whole
 sign-off runs of commit e5a7189 and the function checks of a CI try of
 commit 7da7f64 left the same survivors: port 6, 23, 98, 99 and 108 (93.3%
-and 85.0%) and tile 0, 22, 98, 107, 112 and 114 (93.3% and 80.0%).
+and 85.0%) and tile 0, 22, 98, 107, 112 and 114 (93.3% and 80.0%). From
+commit be5ffc8 on, tile 107 is caught (below).
 
 * Port 6, 23, 98 and 108 are the mutations of release 1.0.1's port 6, 22,
   98 and 106 above, with the same reasons.
@@ -125,7 +126,14 @@ and 85.0%) and tile 0, 22, 98, 107, 112 and 114 (93.3% and 80.0%).
   first ``port 2: replayed flit VL 0 seq 81 pulled at 68068, seq 100
   due``), and it passed on the patched RTL at seeds 1 and 2. The
   sign-off command's draw on that bench (function checks of a CI try of
-  commit 0f41968) still leaves mutant 107 alive: the draw mutates VL 1 of
-  port 4 (``u_port4.u_replay.u_hold.g_vl[1]``), and N3, like every hold
-  case, runs on VL 0. N3 on every VL is the open next step.
+  commit 0f41968) still left mutant 107 alive, because the draw mutates
+  VL 1 of port 4 (``u_port4.u_replay.u_hold.g_vl[1]``) and N3 ran on VL
+  0 only. Since commit 96a0bbd the first variant of N3 runs on VLs 1 to 3
+  as well. On a copy with the term at 1 in VL 1 only, the hold run failed
+  at both levels at ``N3_nak_vl1`` (partition: ``port 0: replayed flit VL
+  1 seq 139 pulled at 115068, seq 158 due``; tile: ``port 0: replayed
+  flit VL 1 seq 136 pulled at 153657, seq 155 due``, and the same error at
+  the other seven ports). The draw of the function checks of a CI try of commit be5ffc8
+  catches 107, and the tile's survivors are 0, 22, 98, 112 and 114
+  (93.3% and 85.0%).
 

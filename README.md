@@ -11,11 +11,16 @@ the crossbar slices, the shared credit pool and the register port.
 
 ![Routed tile: six partitions on the south leg, two on the west leg, the notch at the northeast](doc/figures/llr_tile_routed.png)
 
+The picture is of the routed tile layout 002e of release 1.0.1 (record
+010, drawn at commit 8b4a502); ECO 1 of release 1.1 adds, resizes or
+moves 60 of its top cells and keeps its outline, partitions and macros.
+
 ## Status
 
-The signed-off release is 1.0.1. Release 1.1, the first change to the
-released block, has passed the whole sign-off at both levels; its own
-checks are met but for one, and its release runs at the tile are open.
+The released block is release 1.1. Its ECO layouts passed the whole
+sign-off and the release runs of the sign-off command at both levels, and
+the project's own checks passed on the files that the release runs sealed.
+Release 1.0.1 stays signed off as the base of the ECO.
 
 ### Release 1.1 (ECO 1)
 
@@ -32,53 +37,46 @@ changes are patches in `eco/`, applied by `make eco1-sources` to
 release 1.0.1 at each level (`flow/llr_port_eco1*`, `flow/llr_tile_eco1*`,
 `flow/eco1/`).
 
-What stands, from the runs of commits e5a7189 to 0f41968
-(`runs/016_eco1_whole_signoff.rst`):
+What stands, from the runs of commits e5a7189 to eedcc0c
+(`runs/016_eco1_whole_signoff.rst`, `runs/017_eco1_release.rst`):
 
-- **SIGNOFF PASS** at `llr_port_eco1` (29 checks) and at `llr_tile_eco1`
-  (30 checks), in whole runs at commit e5a7189 on the clean build of
-  record 014. Partition: setup +46.8 ps at SS, hold +11.8 ps at FF, DRC 0,
-  97.6 mW. Tile: setup +75.8 ps at SS, hold +10.5 ps at FF, DRC 0,
-  795.9 mW, drop 1.68%. At both levels the long-link failures run (429
-  cycles each way) starts one replay per lost codeword, the new-flit rate
-  (0.423 and 0.304) holds the floor of the specification, section 11
-  (0.24), and the replay run replays the whole 256-flit bank.
+- **SIGNOFF PASS** in the release runs (`make release`, `signoff run
+  --release`) at commit be5ffc8: `llr_port_eco1` with 30 checks and all
+  23 recorded figures within tolerance, `llr_tile_eco1` with 31 checks and
+  all 24 within tolerance. The whole runs at commit e5a7189 passed with 29
+  and 30 checks on the same layouts, the clean build of record 014.
+  Partition: setup +46.8 ps at SS, hold +11.8 ps at FF, DRC 0, 97.6 mW.
+  Tile: setup +75.8 ps at SS, hold +10.5 ps at FF, DRC 0, 795.9 mW, drop
+  1.68%. At both levels the long-link failures run (429 cycles each way)
+  starts one replay per lost codeword, the new-flit rate (0.423 and 0.304)
+  holds the floor of the specification, section 11 (0.24), and the replay
+  run replays the whole 256-flit bank.
+- The project's own checks (`make own-checks OWN_RUNS=build/release`, at
+  commit eedcc0c) passed on the files that the release runs sealed:
+  judged lists, scan shift through every chain, the four-state reset
+  simulation on RTL and final netlists, flat timing across both levels
+  (setup +41.8 ps at SS, hold +10.5 ps at FF), the targets of both levels
+  (the partition's failures runs now measure the replay latency, 4 and 3
+  NAKs at most 4 cycles), floorplan, macros, and the tile's failures run at 109 cycles each way
+  (at most one replay start per NAKed number).
 - The ECOs: partition 658 cells added, 76 removed, none moved, 1,846 nets
   rerouted (record 012); tile 34 hold buffers added, 20 cells resized, 6
   moved, 104 nets rerouted (record 013). Both repeat from a clean checkout
   with the same DEF.
-- The project's own checks ran on the sealed files of both runs: judged
-  lists, scan shift through every chain, four-state reset simulation, flat
-  timing across both levels (setup +41.8 ps at SS, hold +10.5 ps at FF),
-  floorplan, macros and the tile's targets passed. The partition's
-  target check **fails**: its failures runs, at 0 and at 429 cycles of
-  link latency, measure no replay-latency sample. With one replay per
-  loss these runs accept only a few NAKs that start replays; in a trace of
-  the run at 0 cycles the one watched NAK was accepted within two cycles
-  of a pause of two idle pulls, which the measurement leaves out (its
-  replay came 4 cycles after acceptance). The run at 429 cycles was not
-  traced. The latency is measured in the workload, link_latency and hold
-  runs (at most 4 cycles), not in these two. The tile's whole failures run at 109 cycles
-  each way passed (BENCH PASS, at most one replay start per NAKed
-  number).
-- The bench of release 1.1 gained cases N1, N2, W1 to W3 and N3 after the
-  sign-off runs (commits 2cf0002 and 9fdc214), with `make
-  bench-eco1-extra` (every run at the integration setting of
-  `REPLAY_HOLD`, interoperation with a peer on either rule at both
-  levels). N3 fails a copy of the RTL with the term of the tile draw's
-  surviving mutant 107 at 1 on every VL, but the draw mutates VL 1 of
-  port 4 and N3 runs on VL 0, so the draw still leaves 107 alive. The function checks of both levels pass on that bench in CI
-  (a clean clone of 0f41968: 23 min 6 s, beside the tile's sign-off run).
-- The partition's release run (`make release-llr_port_eco1`):
-  **SIGNOFF PASS** with 30 checks, all 23 record items within tolerance,
-  at commit 03b8bc9 on the same files. The tile's release run has not been run: a tile run needs
-  about 2.5 hours, 33 GB of memory and 12 GB of disk.
-- `make handoff` collects the 1.1 views (`build/handoff/1.1/`), the tile's views written one corner a
-  session.
+- The bench gained, after the whole runs, cases N1, N2, W1 to W3 and N3,
+  case N3 on VLs 1 to 3, and a lost codeword on each VL in every failures
+  run. The sign-off command's draw now catches tile mutant 107 (control
+  mutants 85.0%). `make bench-eco1-extra` (every run at the integration
+  setting of `REPLAY_HOLD`, interoperation with a peer on either rule)
+  passes its 26 runs.
+- `make handoff` collects the 1.1 views (`build/handoff/1.1/`), the
+  tile's views written one corner a session.
 
-Open for release 1.1: the tile's release run; the partition's target
-check (replay-latency samples in its failures runs); tile mutant 107,
-which needs N3 on every VL.
+`signoff/pending` holds no open item. The layouts that these runs judged
+were built by make from a clean checkout with an empty build folder
+(record 014, commit f32d6f3), and the sign-off runs, release runs and own
+checks were then run level by level as make targets. `make signoff` as one
+command from an empty build folder has not been run for release 1.1.
 
 ### Release 1.0.1
 
@@ -113,39 +111,42 @@ CI took 19 min 37 s on a clean clone of commit 81b4b0a, on the release
 
 ## Targets and results
 
-The table gives the results of release 1.0.1, the signed-off release; the
-results of release 1.1 at both levels are in
-`runs/016_eco1_whole_signoff.rst`, section 2, beside those of 1.0.1.
-It gives each target against the whole sign-off runs of commit 27befb0
-(partition 001f, tile 002e) and, where marked, the project's own checks on
-those layouts.
+The table gives the results of release 1.1, the released block, against
+each target: the release runs of the sign-off command at commit be5ffc8 on
+the ECO layouts of both levels (partition 001f with ECO 1, tile 002e with
+ECO 1) and, where marked, the project's own checks on the files that those
+runs sealed (`runs/017_eco1_release.rst`). The results of release 1.0.1
+stand beside them in `runs/016_eco1_whole_signoff.rst`, section 2.
 
-| target | limit | partition `llr_port` (001f) | tile `llr_tile` (002e) |
+| target | limit | partition `llr_port_eco1` | tile `llr_tile_eco1` |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.0 ns | setup +75.6 ps | setup +73.8 ps |
-| hold at SS and FF | 8 ps uncertainty | +8.6 ps at FF | +2.7 ps at FF |
-| flat timing across the hierarchy | met | | setup +58.0 ps at SS, hold +4.4 ps at FF (own script, commit 81b4b0a) |
-| shift mode | 10 ns | setup +5.60 ns | setup +6.36 ns |
+| core clock at SS, 0.63 V, 100 C | 1.0 ns | setup +46.8 ps | setup +75.8 ps |
+| hold at SS and FF | 8 ps uncertainty | +11.8 ps at FF | +10.5 ps at FF |
+| flat timing across the hierarchy | met | | setup +41.8 ps at SS, hold +10.5 ps at FF (own script) |
+| shift mode | 10 ns | setup +5.59 ns | setup +6.36 ns |
 | FEC latency | at most 44 cycles | 41 at the partition pins | 42 |
-| replay latency | at most 5 cycles | 2 | 3 |
+| replay latency | at most 5 cycles | 4 | 4 |
 | receive throughput | at least 106.25 Gb/s | 160 Gb/s | 160 Gb/s on every port |
-| static IR drop | 0.6% partition, 2.4% top | 0.414% | 1.67% VDD, 1.58% VSS |
-| power | | 97.2 mW | 793.9 mW, each partition at 97.22 mW |
+| replay capacity | 256 flits per VL | 256 | 256 |
+| restarts per lost codeword, 429 cycles each way | at most 1 (goal of ECO 1) | 1 | 1 |
+| static IR drop | 0.6% partition, 2.4% top | 0.414% | 1.68% and 1.59% on the two rails |
+| power | | 97.6 mW | 795.9 mW |
 | SLVT share | at most 28% of cells | 5.4% (own script) | 18.4% of the top's cells (own script) |
-| macros per partition | eleven, none 256x128 | 8 `fakeram_256x64` + 3 `fakeregfile_64x64` | 88 in eight partitions, none 256x128 in the GDS (own script) |
-| utilization | 50% at start | 49.9% at start, 53.0% routed | 51.7% routed |
+| macros per partition | eleven, none 256x128 | 8 `fakeram_256x64` + 3 `fakeregfile_64x64` (own script) | 88 in eight partitions, none 256x128 in the GDS (own script) |
+| utilization | 50% at start | 49.9% at start, 53.3% routed | 51.7% routed |
 | channels between partitions | at most 12 um | | 11.664 um (own script) |
-| routing layers | M1 to M6, top M1 to M7 | M2 to M6 | M2 to M7, M8 and M9 power |
+| routing layers | M1 to M6, top M1 to M7 | M1 to M6 (own script) | M1 to M7, M8 and M9 power (own script) |
 | DRC, LVS | clean | 0, lvs PASS (58 of 288 windows) | 0, lvs PASS (870 of 4,350 windows) |
-| cells | 52,000 and 28,000 ceilings | 42,728 synthesized | 25,342 top cells synthesized |
+| cells | 52,000 and 28,000 ceilings | 43,315 synthesized | 25,342 top cells synthesized |
 | die area | 26,807 and 433,883 um2 | 26,806.7 um2 | 433,882.1 um2 |
-| mutants, coverage | 85% and 70%, 90% | 93.3% and 90.0%, lines 98.8%, branches 98.2% | 93.3% and 85.0%, lines 99.0%, branches 98.3% |
+| mutants, coverage | 85% and 70%, 90% | 93.3% and 85.0%, lines 99.0%, branches 98.5% | 93.3% and 85.0%, lines 99.1%, branches 98.5% |
 
 The partition slot is 114.912 um by 233.280 um and the tile's L outline
 749.520 um by 578.880 um, with the notch from (381.456, 302.400) um. The
 latencies are the largest over every codeword and every accepted NAK of the
-sustained workload and the failures run, at RTL and on both netlists
-(`runs/008_latencies_in_workload.rst`).
+sustained workload and the failures runs, at RTL and on both netlists; the
+worst replay latency of 4 cycles is the worst legal pull pattern of the
+specification, section 10.2, which the bench of release 1.1 produces.
 
 ## Known weaknesses
 
@@ -210,11 +211,13 @@ Found in the work on release 1.1:
   case. W3 rests on losses staggered by 32 flits a port, and fails, not
   passes, if the traffic changes so that the reference model loses
   certainty.
-- `make bench-eco1-extra` takes A = 57, right only at 16 Chien positions.
-- The tile's twelve runs took 47 s in all in the function checks of the
-  CI try of 7da7f64 (before N3, which adds about 1 s to the hold run),
-  over the 40 s that keeps gate simulation and mutants short; the tile's
-  bench also takes 9 to 13 minutes to build.
+- The tile's twelve runs took 49 s in all in the function checks of the
+  CI try of be5ffc8, over the 40 s that keeps gate simulation and mutants
+  short; the tile's bench also takes 9 to 13 minutes to build.
+- Of the hold cases only the first variant of N3 runs on VLs 1 to 3;
+  every other hold case, the second variant of N3 included, runs on VL 0
+  only. Case E1's forced failure writes the slot-0 tag, so it cannot move
+  to another VL as it stands.
 - The new-flit goal of the long-link run (at least 0.24 per cycle) is the
   floor of the specification, section 11, for that run's own loss-free
   port and loss count; it is a bound for the run, not a figure of the
@@ -229,11 +232,13 @@ Found in the work on release 1.1:
 - After ECO 1 the partition's worst setup path (+46.8 ps) runs through the
   new logic, against +75.6 ps in release 1.0.1.
 - A tile sign-off run needs about 33 GB of memory for its largest process
-  and 12 GB of disk for its folder (record 016); two earlier tries of the
-  tile's whole run were lost, one to the memory of a partition run beside
-  it and one to a full disk. `make signoff` runs the two levels side by
-  side under `make -j 2`, which this machine's 47 GB may not hold at the
-  moment that the partition's mutant draw runs.
+  and 12 GB of disk for its folder (records 016 and 017); two earlier tries
+  of the tile's whole run were lost, one to the memory of a partition run
+  beside it and one to a full disk. Under `make -j 2` the two levels run
+  side by side, which this machine's 47 GB may not hold at the moment that
+  the partition's mutant draw runs; the release runs of record 017 reached
+  40.2 GB, sampled each minute, with the partition's run started 77
+  minutes after the tile's.
 
 ## Using the repository
 
@@ -262,6 +267,7 @@ early constraint checks at both levels.
 | `make signoff` | release 1.0.1 from a clean checkout to GDS, ECO 1 at both levels, then the sign-off command at `llr_port_eco1` and `llr_tile_eco1` (one after the other: the tile's run reaches 33 GB and 12 GB of disk, and the partition's mutant draw an estimated 15 GB, so `make -j 2` may not fit in 47 GB) and the project's own checks on the ECO layouts |
 | `make signoff-1.0.1`, `make function-1.0.1` | the sign-off and the function checks of release 1.0.1 on the released RTL |
 | `make release`, `make release-1.0.1` | the release runs of the sign-off command at each level of release 1.1 or 1.0.1, in `build/release` |
+| `make own-checks`, `make own-checks OWN_RUNS=build/release` | the project's own checks of release 1.1 on the files that its whole runs or its release runs sealed (`make own-checks-1.0.1` for release 1.0.1) |
 | `make bench-eco1-extra` | every bench run of release 1.1 at the integration setting of `REPLAY_HOLD`, and interoperation with a peer on either rule at both levels |
 | `make bench-eco1-release-h1`, `make mutant-egress-pop` | case H1 of the hold on the release RTL (an expected failure); mutant 3 of the draw at seeds 1 to 8 |
 
