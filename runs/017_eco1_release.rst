@@ -206,3 +206,8 @@ record 014's clean build, whose layout targets were made one by one and
 which the bench changes do not touch. The release runs took no
 ``--record``, so ``runs/signoff.csv`` holds the whole runs' figures with
 the partition's renewed bench figure.
+
+``make handoff`` ran again at commit 04392c0 and collected the views of
+both ECO levels, with these records, under ``build/handoff/1.1``. No view
+was rebuilt, and the tile's DEF there has the checksum of the judged one
+(ad6d7c4b...).
