@@ -77,6 +77,8 @@ were built by make from a clean checkout with an empty build folder
 (record 014, commit f32d6f3), and the sign-off runs, release runs and own
 checks were then run level by level as make targets. `make signoff` as one
 command from an empty build folder has not been run for release 1.1.
+CI (`.ci/run` on a clean clone with an empty home) took 20 min 1 s at
+commit 04392c0 on an idle machine.
 
 ### Release 1.0.1
 
