@@ -648,4 +648,6 @@ Tile mutant 107                        Caught by N3 on VL 1 in the draw of
                                        commit be5ffc8, record 017
 Release runs of release 1.1            SIGNOFF PASS at both levels,
                                        record 017
+``make signoff`` from a clean          SIGNOFF PASS at both levels and
+checkout                               every own check passed, record 018
 =====================================  ======================================

@@ -23,8 +23,12 @@ run of the ECO partition"). The release runs of the sign-off command
 with the bench of commit be5ffc8, the partition with 30 checks and the tile
 with 31, every recorded figure within tolerance (run record "Bench of
 release 1.1 and the release runs"). The project's own checks passed on the files
-that the release runs sealed, so release 1.1 is released; these notes say
-what it holds.
+that the release runs sealed, so release 1.1 is released. Later,
+``make signoff`` as one command, from a clean checkout of commit cd52bcf
+with an empty build folder, rebuilt both levels with the same DEF
+checksums, gave SIGNOFF PASS at both ECO levels with every recorded figure
+unchanged, and passed every own check (run record "Release 1.1 by make
+signoff, clean checkout"). These notes say what release 1.1 holds.
 
 1  Change
 =========
@@ -163,6 +167,13 @@ parasitics ahead of the constraints (ECO 1 change specification, section
        levels (the partition's failures runs measure 4 and 3 NAKs, at most
        4 cycles), floorplan, macros (30 checks), the tile's long-link
        failures run at 109 cycles each way
+   * - ``make signoff`` in a clean clone of cd52bcf, empty build folder
+     - Both levels, from release 1.0.1 to the own checks
+     - SIGNOFF PASS at both ECO levels, every own check passed
+     - 3 h 6 min; the DEF checksums of the earlier clean builds, and no
+       line of ``runs/signoff.csv`` changed by ``--record``; the lock check
+       was not applicable in the clone and passed alone in the working
+       checkout
    * - CI try on a clean clone of be5ffc8
      - Function checks of both levels, the flow to global placement
      - Passed, 23 min 11 s beside the tile's release run

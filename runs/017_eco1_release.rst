@@ -200,8 +200,9 @@ The partition's target check read::
 6 Not run
 =========
 
-``make signoff`` as one command from an empty build folder has not been
-run for release 1.1. The release runs and own checks read the layouts of
+``make signoff`` as one command from an empty build folder had not been
+run for release 1.1 at the time of these runs; it ran later, in record
+018. The release runs and own checks read the layouts of
 record 014's clean build, whose layout targets were made one by one and
 which the bench changes do not touch. The release runs took no
 ``--record``, so ``runs/signoff.csv`` holds the whole runs' figures with

@@ -295,3 +295,27 @@ the figure.
      - 0
      - 0 (870 of 4,350 windows)
      - 6,966 um2 top cells, 51.7%
+   * - ``018_eco1_make_signoff``, ECO partition, commit cd52bcf
+     - ``make signoff`` from a clean checkout, PASS
+     - +46.8
+     - 0
+     - +11.8
+     - 0
+     - 0 (58 of 288 windows)
+     - 7,382 um2 cells, 53.3%
+   * - ``018_eco1_make_signoff``, ECO tile, commit cd52bcf
+     - ``make signoff`` from a clean checkout, PASS
+     - +75.8
+     - 0
+     - +10.5
+     - 0
+     - 0 (870 of 4,350 windows)
+     - 6,966 um2 top cells, 51.7%
+   * - ``018_eco1_make_signoff`` section 3, tile flat with ECO 1
+     - routed
+     - +41.8
+     - 0
+     - +10.5
+     - -
+     - -
+     - -

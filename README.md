@@ -17,10 +17,13 @@ moves 60 of its top cells and keeps its outline, partitions and macros.
 
 ## Status
 
-The released block is release 1.1. Its ECO layouts passed the whole
-sign-off and the release runs of the sign-off command at both levels, and
-the project's own checks passed on the files that the release runs sealed.
-Release 1.0.1 stays signed off as the base of the ECO.
+The released block is release 1.1. `make signoff`, run as one command
+from a clean checkout of commit cd52bcf with an empty build folder,
+rebuilt release 1.0.1 and ECO 1 at both levels and gave SIGNOFF PASS at
+`llr_port_eco1` and `llr_tile_eco1`, and every own check passed on the
+files that those runs sealed. The release runs of the sign-off command
+passed at both levels on the same layouts. Release 1.0.1 stays signed off
+as the base of the ECO.
 
 ### Release 1.1 (ECO 1)
 
@@ -37,9 +40,18 @@ changes are patches in `eco/`, applied by `make eco1-sources` to
 release 1.0.1 at each level (`flow/llr_port_eco1*`, `flow/llr_tile_eco1*`,
 `flow/eco1/`).
 
-What stands, from the runs of commits e5a7189 to eedcc0c
-(`runs/016_eco1_whole_signoff.rst`, `runs/017_eco1_release.rst`):
+What stands, from the runs of commits e5a7189 to cd52bcf
+(`runs/016_eco1_whole_signoff.rst`, `runs/017_eco1_release.rst`,
+`runs/018_eco1_make_signoff.rst`):
 
+- **SIGNOFF PASS** from a clean checkout: `make signoff` at commit
+  cd52bcf, with an empty build folder, exited 0 after 3 h 6 min. Both
+  layouts came out with the DEF checksums of the earlier clean builds,
+  the runs with `--record` left every line of `runs/signoff.csv` as it
+  was, and the own checks inside the same command passed. The partition's
+  run passed 28 checks and the tile's 29; the lock check was not
+  applicable in that clone, and passed at both levels when run alone in
+  the working checkout.
 - **SIGNOFF PASS** in the release runs (`make release`, `signoff run
   --release`) at commit be5ffc8: `llr_port_eco1` with 30 checks and all
   23 recorded figures within tolerance, `llr_tile_eco1` with 31 checks and
@@ -72,11 +84,8 @@ What stands, from the runs of commits e5a7189 to eedcc0c
 - `make handoff` collects the 1.1 views (`build/handoff/1.1/`), the
   tile's views written one corner a session.
 
-`signoff/pending` holds no open item. The layouts that these runs judged
-were built by make from a clean checkout with an empty build folder
-(record 014, commit f32d6f3), and the sign-off runs, release runs and own
-checks were then run level by level as make targets. `make signoff` as one
-command from an empty build folder has not been run for release 1.1.
+`signoff/pending` holds no open item, and nothing is open in the
+sign-off of release 1.1.
 CI (`.ci/run` on a clean clone with an empty home) took 20 min 1 s at
 commit 04392c0 on an idle machine.
 
@@ -117,8 +126,10 @@ The table gives the results of release 1.1, the released block, against
 each target: the release runs of the sign-off command at commit be5ffc8 on
 the ECO layouts of both levels (partition 001f with ECO 1, tile 002e with
 ECO 1) and, where marked, the project's own checks on the files that those
-runs sealed (`runs/017_eco1_release.rst`). The results of release 1.0.1
-stand beside them in `runs/016_eco1_whole_signoff.rst`, section 2.
+runs sealed (`runs/017_eco1_release.rst`). `make signoff` at commit
+cd52bcf gave every figure of the table again, from a clean checkout
+(`runs/018_eco1_make_signoff.rst`). The results of release 1.0.1 stand
+beside them in `runs/016_eco1_whole_signoff.rst`, section 2.
 
 | target | limit | partition `llr_port_eco1` | tile `llr_tile_eco1` |
 |---|---|---|---|
@@ -266,7 +277,7 @@ early constraint checks at both levels.
 | `make size-trials` | synthesis of the partition at every `CHIEN_POSITIONS` from 11 to 16 |
 | `make eco1-sources` | the sources of release 1.1: the patches in `eco/` applied to a copy in `build/eco1/src` |
 | `make llr_port_eco1_layout`, `make llr_tile_eco1_final` | ECO 1 on the routed release 1.0.1 databases, with the partition's views |
-| `make signoff` | release 1.0.1 from a clean checkout to GDS, ECO 1 at both levels, then the sign-off command at `llr_port_eco1` and `llr_tile_eco1` (one after the other: the tile's run reaches 33 GB and 12 GB of disk, and the partition's mutant draw an estimated 15 GB, so `make -j 2` may not fit in 47 GB) and the project's own checks on the ECO layouts |
+| `make signoff` | release 1.0.1 from a clean checkout to GDS, ECO 1 at both levels, then the sign-off command at `llr_port_eco1` and `llr_tile_eco1` (one after the other: the tile's run reaches 33 GB and 12 GB of disk, and the partition's mutant draw an estimated 15 GB, so `make -j 2` may not fit in 47 GB) and the project's own checks on the ECO layouts; 3 h 6 min from an empty build folder, at most 32 GB in use and 23 GB of build folder (record 018) |
 | `make signoff-1.0.1`, `make function-1.0.1` | the sign-off and the function checks of release 1.0.1 on the released RTL |
 | `make release`, `make release-1.0.1` | the release runs of the sign-off command at each level of release 1.1 or 1.0.1, in `build/release` |
 | `make own-checks`, `make own-checks OWN_RUNS=build/release` | the project's own checks of release 1.1 on the files that its whole runs or its release runs sealed (`make own-checks-1.0.1` for release 1.0.1) |
