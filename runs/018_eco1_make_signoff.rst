@@ -120,8 +120,28 @@ cycles each way                          per lost codeword, 0.502 new flits
                                          per cycle on the worst port
 =======================================  ======================================
 
-4 Release runs on this build
-============================
+4 Release runs and hand-off on this build
+=========================================
 
 The release runs of record 017 judged layouts with the same checksums at
-commit be5ffc8.
+commit be5ffc8. They were run again on this build, from the same clone,
+with ``make release-llr_tile_eco1`` (ten jobs) and ``make
+release-llr_port_eco1`` (four jobs, at the kernel's highest kill
+priority) started one minute apart. Make rebuilt no layout. The memory
+in use, sampled each minute, reached 44.7 GB of 47 GB about eight minutes
+in, while both runs were in their early checks.
+
+The partition's run took 26 min 43 s and gave::
+
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS llr_port_eco1: 29 passed; not applicable: lock, antenna,
+    rebuilt, levels, faults
+    judged_layout: 19 files sealed with verdict PASS
+
+with setup +46.8 ps at SS, hold +11.8 ps at FF, and mutants at 93.3% and
+85.0%.
+
+``make handoff`` then ran in the same clone in 3 min 36 s. It
+wrote the tile's views one corner a session and collected both levels'
+views under ``build/handoff/1.1``. The tile's DEF there has the checksum
+of the judged one (ad6d7c4b...).

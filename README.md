@@ -251,7 +251,8 @@ Found in the work on release 1.1:
   side by side, which this machine's 47 GB may not hold at the moment that
   the partition's mutant draw runs; the release runs of record 017 reached
   40.2 GB, sampled each minute, with the partition's run started 77
-  minutes after the tile's.
+  minutes after the tile's, and those of record 018 44.7 GB with the two
+  runs started a minute apart.
 
 ## Using the repository
 
