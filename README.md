@@ -87,7 +87,8 @@ What stands, from the runs of commits e5a7189 to cd52bcf
 `signoff/pending` holds no open item, and nothing is open in the
 sign-off of release 1.1.
 CI (`.ci/run` on a clean clone with an empty home) took 20 min 1 s at
-commit 04392c0 on an idle machine.
+commit 04392c0 on an idle machine, and 24 min 22 s at commit fefecad
+beside the tile's release run of record 018.
 
 ### Release 1.0.1
 
