@@ -27,8 +27,9 @@ that the release runs sealed, so release 1.1 is released. Later,
 ``make signoff`` as one command, from a clean checkout of commit cd52bcf
 with an empty build folder, rebuilt both levels with the same DEF
 checksums, gave SIGNOFF PASS at both ECO levels with every recorded figure
-unchanged, and passed every own check (run record "Release 1.1 by make
-signoff, clean checkout"). These notes say what release 1.1 holds.
+unchanged, and passed every own check; the release runs passed again on
+that build, every recorded figure within tolerance (run record "Release
+1.1 by make signoff, clean checkout"). These notes say what release 1.1 holds.
 
 1  Change
 =========

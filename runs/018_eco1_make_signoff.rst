@@ -141,6 +141,18 @@ The partition's run took 26 min 43 s and gave::
 with setup +46.8 ps at SS, hold +11.8 ps at FF, and mutants at 93.3% and
 85.0%.
 
+The tile's run took 2 h 22 min 47 s, with 33.7 GB in its largest
+process and the CI try of commit fefecad beside it for 24 minutes, and
+gave::
+
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS llr_tile_eco1: 30 passed; not applicable: lock, antenna,
+    rebuilt, faults
+    judged_layout: 25 files sealed with verdict PASS
+
+The level check read the partition's release report, which had passed by
+then.
+
 ``make handoff`` then ran in the same clone in 3 min 36 s. It
 wrote the tile's views one corner a session and collected both levels'
 views under ``build/handoff/1.1``. The tile's DEF there has the checksum

@@ -22,7 +22,8 @@ from a clean checkout of commit cd52bcf with an empty build folder,
 rebuilt release 1.0.1 and ECO 1 at both levels and gave SIGNOFF PASS at
 `llr_port_eco1` and `llr_tile_eco1`, and every own check passed on the
 files that those runs sealed. The release runs of the sign-off command
-passed at both levels on the same layouts. Release 1.0.1 stays signed off
+passed at both levels on that build too, every recorded figure within
+tolerance. Release 1.0.1 stays signed off
 as the base of the ECO.
 
 ### Release 1.1 (ECO 1)
