@@ -2,9 +2,9 @@
 .. 018_eco1_make_signoff.rst  Release 1.1 by make signoff, clean checkout
 .. ---------------------------------------------------------------
 
-==============================================
+===============================================
 Release 1.1 by ``make signoff``, clean checkout
-==============================================
+===============================================
 
 1 What ran
 ==========
@@ -19,18 +19,18 @@ counts. It exited 0 after 3 h 6 min 5 s of wall time.
 
 The steps and their times, from the log and the files' dates, were:
 
-==============================================  ================
-Step                                            Wall time
-==============================================  ================
+================================================  ================
+Step                                              Wall time
+================================================  ================
 Kit set-up, synthesis and layout of ``llr_port``  1 min 39 s
 (release 1.0.1, layout 001f)
-ECO 1 of the partition, views and constraints   about 4 min
-Sign-off of ``llr_port_eco1`` (four jobs)       about 21 min
-Partition views of 1.0.1, tile synthesis and    about 8 min
+ECO 1 of the partition, views and constraints     about 4 min
+Sign-off of ``llr_port_eco1`` (four jobs)         about 21 min
+Partition views of 1.0.1, tile synthesis and      about 8 min
 layout 002e, ECO 1 of the tile
-Sign-off of ``llr_tile_eco1`` (ten jobs)        about 2 h 14 min
-Own checks on the sealed files                  18 min
-==============================================  ================
+Sign-off of ``llr_tile_eco1`` (ten jobs)          about 2 h 14 min
+Own checks on the sealed files                    18 min
+================================================  ================
 
 The largest process reached 29.2 GB (``Maximum resident set size``), and
 the memory in use, sampled each minute, at most 32.1 GB of 47 GB. The
