@@ -12,6 +12,7 @@ SHELL          := /bin/bash
 JUDGED         ?=
 judged_or       = $(if $(JUDGED),judged-check,$(1))
 
+include flow/llr_1100mhz.mk
 include flow/flow.mk
 include flow/backend.mk
 include flow/llr_port_eco1.mk
@@ -49,6 +50,26 @@ $(ECO1_READY): $(ECO1_INPUTS)
 
 .PHONY: eco1-sources
 eco1-sources: $(ECO1_READY)
+
+# ===============================================================
+# 1.1 GHz grade
+# ===============================================================
+# Design files of the grade: release 1.1's, with the core clock at the
+# grade's period, which the bench also takes, and the grade's constraints.
+GRADE_DESIGNS_READY := $(GRADE_DESIGNS)/llr_port.json $(GRADE_DESIGNS)/llr_tile.json
+
+$(GRADE_DESIGNS)/%.json: $(ECO1_READY) scripts/grade_designs.py $(GRADE_PORT_SDC) $(GRADE_TILE_SDC)
+	$(PYTHON) scripts/grade_designs.py --period $(GRADE_PERIOD_NS) --suffix $(GRADE_SUFFIX) \
+	    --out $(GRADE_DESIGNS) $(ECO1_SRC)/designs/$*.json
+
+.PHONY: grade-designs
+grade-designs: $(GRADE_DESIGNS_READY)
+
+# make grade-llr_port_place runs llr_port_place in the grade's folders,
+# and so on for every layout target.
+.PHONY: grade-%
+grade-%: $(ECO1_READY) $(GRADE_DESIGNS_READY)
+	+$(GRADE_MAKE) $*
 
 # ===============================================================
 # Models

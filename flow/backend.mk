@@ -14,6 +14,7 @@ PORT_MACRO_LIBS       := $(KIT_DIR)/lib/NLDM/fakeram_256x64.lib \
 # Hold keeps a few ps for the flat view of the tile, in which the
 # partition's hold reads worse than alone.
 PORT_BACKEND_SETTINGS := SDC_FILE=$(PORT_SDC) \
+                         LAYOUT_SUFFIX=$(LAYOUT_SUFFIX) \
                          MACRO_LEFS='$(PORT_MACRO_LEFS)' \
                          MACRO_LIBS_SLOW='$(PORT_MACRO_LIBS)' \
                          MACRO_LIBS_FAST='$(PORT_MACRO_LIBS)' \
@@ -187,6 +188,7 @@ llr_port_layout: $(PORT_HANDOFF)
 TILE_MACRO_LEFS       := $(PORT)/llr_port.lef
 
 TILE_BACKEND_SETTINGS := SDC_FILE=$(TILE_SDC) \
+                         LAYOUT_SUFFIX=$(LAYOUT_SUFFIX) \
                          MACRO_LEFS='$(TILE_MACRO_LEFS)' \
                          MACRO_LIBS_SLOW='$(PORT)/llr_port_slow.lib' \
                          MACRO_LIBS_FAST='$(PORT)/llr_port_fast.lib' \

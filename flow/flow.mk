@@ -64,9 +64,16 @@ PORT_SDC              ?= constraints/llr_port.func.sdc
 
 # The partition is 115 um wide on the 0.432 um step that the site and
 # the M5 tracks share; its height follows from the netlist at 50%.
+# A speed grade builds in folders named with its suffix, and keeps the
+# released slot's height.
+LAYOUT_SUFFIX         ?=
+PARTITION_HEIGHT      ?=
+
 PORT_SETTINGS         := NETLIST=$(PORT_NETLIST) \
                          SDC_FILE=$(PORT_SDC) \
+                         LAYOUT_SUFFIX=$(LAYOUT_SUFFIX) \
                          PARTITION_WIDTH=114.912 \
+                         PARTITION_HEIGHT=$(PARTITION_HEIGHT) \
                          CORE_MARGIN=0.864 \
                          CORE_UTILIZATION=50 \
                          REPLAY_CHANNEL=12 \
@@ -168,6 +175,7 @@ TILE_COMMON           := $(TILE_FLOW)/setup.tcl $(PORT_FLOW)/checks.tcl $(PORT_F
 # of ports 0 to 5, beside its pin.
 TILE_SETTINGS         := NETLIST=$(TILE_NETLIST) \
                          SDC_FILE=$(TILE_SDC) \
+                         LAYOUT_SUFFIX=$(LAYOUT_SUFFIX) \
                          PARTITION_LEF=$(TILE_PARTITION_LEF) \
                          PARTITION_LIB=$(TILE_PARTITION_LIB) \
                          CORE_MARGIN=0.864 \

@@ -162,3 +162,56 @@ proc report_untapped_rows {} {
   puts "taps: [llength [$block getRows]] rows, $untapped without a tap"
   return $untapped
 }
+
+# Worst setup slack of each path group of the level, one line a group
+proc report_timing_groups {design report} {
+  # Groups of the partition and of the tile, each as the endpoints or
+  # start points that name it
+  set groups(llr_port) {
+    "Chien search and Forney"      {-to u_decoder/u_chien/*}
+    "Syndrome"                     {-to u_decoder/u_syndrome/*}
+    "Key equation"                 {-to u_decoder/u_keyeq/*}
+    "Replay-release loop"          {-to {u_replay/ack_ptr* u_replay/pre_* u_ack/committed* u_ack/tentative*}}
+    "Replay hold"                  {-to u_replay/u_hold/*}
+    "Replay read, macros to mux"   {-from u_replay/g_bank*}
+    "Credit ports"                 {-through {crd_req* crd_gnt*}}
+    "Crossbar ports"               {-through {xbi_* xbe_*}}
+    "PCS ports"                    {-through {pcs_*}}
+    "Register bus"                 {-through {csr_*}}
+  }
+  set groups(llr_tile) {
+    "Credit path from the partitions"   {-through u_port*/crd_req*}
+    "Credit grants to the partitions"   {-through u_port*/crd_gnt*}
+    "Credit pool"                       {-to u_credit_pool/*}
+    "Crossbar, short leg (ports 6, 7)"  {-through {xbi6_* xbi7_* xbe6_* xbe7_*}}
+    "Crossbar, south leg (ports 0 to 5)" {-through {xbi0_* xbi1_* xbi2_* xbi3_* xbi4_* xbi5_* xbe0_* xbe1_* xbe2_* xbe3_* xbe4_* xbe5_*}}
+    "Crossbar entry return"             {-through {xbc_*}}
+    "PCS ports"                         {-through {pcs*}}
+    "Register port"                     {-through {reg_*}}
+  }
+
+  set out [open $report w]
+  puts $out [format "%-38s %10s  %s" "Group" "Slack (ps)" "Endpoint"]
+  foreach {name selection} $groups($design) {
+    set option [lindex $selection 0]
+    set objects {}
+    foreach pattern [lindex $selection 1] {
+      lappend objects {*}[get_pins -quiet $pattern]
+      lappend objects {*}[get_ports -quiet $pattern]
+      if {$option ne "-through"} {
+        lappend objects {*}[get_cells -quiet $pattern]
+      }
+    }
+    if {![llength $objects]} {
+      error "timing group $name matches nothing"
+    }
+    set paths [find_timing_paths -path_delay max $option $objects -group_path_count 1]
+    if {![llength $paths]} {
+      puts $out [format "%-38s %10s  %s" $name "none" "no constrained path"]
+      continue
+    }
+    set path [lindex $paths 0]
+    puts $out [format "%-38s %10.1f  %s" $name [get_property $path slack] [get_full_name [$path endpoint]]]
+  }
+  close $out
+}

@@ -8,7 +8,9 @@ set root       [file dirname $flow_dir]
 if {![info exists design]} {
   set design   llr_port
 }
-set build      [file join $root build $design]
+# A speed grade builds in folders of its own, named with its suffix
+set suffix     [expr {[info exists ::env(LAYOUT_SUFFIX)] ? $::env(LAYOUT_SUFFIX) : ""}]
+set build      [file join $root build $design$suffix]
 set platform   $::env(PLATFORM_DIR)
 set sdc_file   [file join $root $::env(SDC_FILE)]
 

@@ -75,6 +75,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef [file join $build final.spef]
 read_spef [file join $build final.spef]
 
+report_timing_groups $design [file join $build 9_final.groups.rpt]
 set report [file join $build 9_final.timing.rpt]
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format end > $report
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -format end >> $report

@@ -64,6 +64,15 @@ set core_height   [expr {max($core_height, $column_height + $height_step)}]
 set core_height   [expr {ceil($core_height / $height_step) * $height_step}]
 set die_height    [expr {$core_height + 2 * $margin_y}]
 
+# A speed grade keeps the released slot, so its height is given
+if {[info exists ::env(PARTITION_HEIGHT)] && $::env(PARTITION_HEIGHT) ne ""} {
+  set die_height  $::env(PARTITION_HEIGHT)
+  set core_height [expr {$die_height - 2 * $margin_y}]
+  if {abs($core_height / $height_step - round($core_height / $height_step)) > 1e-6} {
+    error "PARTITION_HEIGHT $die_height leaves a core off the $height_step um step"
+  }
+}
+
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin_y [expr {$die_width - $margin}] [expr {$die_height - $margin_y}]] \

@@ -62,6 +62,7 @@ check_supplies {VDD VSS}
 estimate_parasitics -global_routing
 check_constrained [file join $build 7_global_route.constrained.rpt]
 
+report_timing_groups $design [file join $build 7_global_route.groups.rpt]
 set report [file join $build 7_global_route.timing.rpt]
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format end > $report
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -format end >> $report

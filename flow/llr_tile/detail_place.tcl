@@ -37,6 +37,7 @@ check_constrained [file join $build 5_place.constrained.rpt]
 # Timing at the slow corner, ideal clocks
 # ---------------------------------------------------------------
 
+report_timing_groups $design [file join $build 5_place.groups.rpt]
 set report [file join $build 5_place.timing.rpt]
 report_checks -path_delay max -group_path_count 30 -sort_by_slack -format end > $report
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
