@@ -154,6 +154,55 @@ equiv-llr_port_eco1: $(ECO1_PORT)/synth.v $(KIT_READY)
 .PHONY: synth-llr_port_eco1 equiv-llr_port_eco1
 
 # ===============================================================
+# 1.1 GHz grade
+# ===============================================================
+# Both levels are synthesized anew from release 1.1's patched RTL with
+# the grade's constraints. The partition takes the file list of ECO 1,
+# which changes only with the checksums of the RTL; the tile takes its
+# list from the grade's design file, remade likewise.
+GRADE_SYNTH_THREADS   ?= $(TOOL_THREADS)
+
+$(GRADE_PORT)/rtl_files.txt: $(ECO1_PORT)/rtl_files.txt
+	mkdir -p $(@D)
+	if ! cmp -s $< $@; then cp $< $@; fi
+
+$(GRADE_TILE)/rtl_files.txt: $(GRADE_DESIGNS)/llr_tile.json
+	mkdir -p $(@D)
+	python3 scripts/rtl_files.py $< --blackbox llr_port > $@.new
+	! grep -v '^$(ECO1_SRC_DIR)/rtl/' $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(GRADE_PORT)/synth.v: $(GRADE_PORT)/rtl_files.txt $(GRADE_PORT_SDC) tools/synth.tcl $(KIT_READY)
+	$(SYNTH) tools/synth.tcl top=llr_port out=$(GRADE_PORT) files=$(GRADE_PORT)/rtl_files.txt \
+	    sdc=$(GRADE_PORT_SDC) kit=$(KIT_DIR) threads=$(GRADE_SYNTH_THREADS) \
+	    resets=$(SYNTH_RESETS_llr_port) include=$(ECO1_SRC_DIR)/rtl \
+	    > $(GRADE_PORT)/synth.log 2>&1 || { tail -20 $(GRADE_PORT)/synth.log; exit 1; }
+	grep 'FLOW-040' $(GRADE_PORT)/synth.log
+	test -s $@
+
+# The tile waits for the grade partition's routed slow view
+$(GRADE_TILE)/synth.v: $(GRADE_TILE)/rtl_files.txt $(GRADE_TILE_SDC) tools/synth.tcl $(KIT_READY) $(GRADE_PORT)/llr_port_slow.lib
+	$(SYNTH) tools/synth.tcl top=llr_tile out=$(GRADE_TILE) files=$(GRADE_TILE)/rtl_files.txt \
+	    sdc=$(GRADE_TILE_SDC) kit=$(KIT_DIR) threads=$(GRADE_SYNTH_THREADS) \
+	    blackbox=llr_port box_libs=$(GRADE_PORT)/llr_port_slow.lib include=$(ECO1_SRC_DIR)/rtl \
+	    > $(GRADE_TILE)/synth.log 2>&1 || { tail -20 $(GRADE_TILE)/synth.log; exit 1; }
+	grep 'FLOW-040' $(GRADE_TILE)/synth.log
+	test -s $@
+
+.PRECIOUS: $(GRADE_PORT)/rtl_files.txt $(GRADE_TILE)/rtl_files.txt $(GRADE_PORT)/synth.v $(GRADE_TILE)/synth.v
+
+.PHONY: synth-llr_port_1100mhz synth-llr_tile_1100mhz
+synth-llr_port_1100mhz: $(GRADE_PORT)/synth.v
+	python3 scripts/cell_counts.py $< --top llr_port --macro fakeram_256x64 --macro fakeregfile_64x64 \
+	    --expand llr_decoder --slvt-limit 28 > $(GRADE_PORT)/cell_counts.txt; \
+	    status=$$?; cat $(GRADE_PORT)/cell_counts.txt; exit $$status
+
+synth-llr_tile_1100mhz: $(GRADE_TILE)/synth.v
+	python3 scripts/cell_counts.py $< --top llr_tile --macro fakeram_256x64 --macro fakeregfile_64x64 \
+	    --macro llr_port --slvt-limit 28 > $(GRADE_TILE)/cell_counts.txt; \
+	    status=$$?; cat $(GRADE_TILE)/cell_counts.txt; exit $$status
+
+# ===============================================================
 # Sizing trials of the partition
 # ===============================================================
 # A trial synthesizes and proves the partition at another
