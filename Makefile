@@ -276,6 +276,8 @@ SIGNOFF_JOBS_llr_port      ?= 4
 SIGNOFF_JOBS_llr_tile      ?= 10
 SIGNOFF_JOBS_llr_port_eco1 ?= 4
 SIGNOFF_JOBS_llr_tile_eco1 ?= 10
+SIGNOFF_JOBS_llr_port_1100mhz ?= 4
+SIGNOFF_JOBS_llr_tile_1100mhz ?= 10
 
 # Files of each level that its run must read, and the rest of what the
 # own checks read from the layout. Each run lists their checksums before
@@ -290,14 +292,20 @@ JUDGED_READ_llr_port_eco1 := build/llr_port_eco1/synth_eco.v build/llr_port_eco1
 JUDGED_READ_llr_tile_eco1 := build/llr_tile/synth.v build/llr_tile_eco1/final.def build/llr_tile_eco1/final.gds \
                              build/llr_tile/final.def build/llr_port_eco1/llr_port.lef build/llr_port_eco1/final.gds \
                              $(foreach corner,slow typical fast,build/llr_port_eco1/llr_port_$(corner).lib)
+JUDGED_READ_llr_port_1100mhz := $(GRADE_PORT)/synth.v $(GRADE_PORT)/final.def $(GRADE_PORT)/final.gds
+JUDGED_READ_llr_tile_1100mhz := $(GRADE_TILE)/synth.v $(GRADE_TILE)/final.def $(GRADE_TILE)/final.gds \
+                             $(GRADE_PORT)/llr_port.lef $(GRADE_PORT)/final.gds \
+                             $(foreach corner,slow typical fast,$(GRADE_PORT)/llr_port_$(corner).lib)
 JUDGED_llr_port           := $(JUDGED_READ_llr_port)
 JUDGED_llr_tile           := $(JUDGED_READ_llr_tile) build/llr_tile/final.v
 JUDGED_llr_port_eco1      := $(JUDGED_READ_llr_port_eco1) $(ECO1_READY)
 JUDGED_llr_tile_eco1      := $(JUDGED_READ_llr_tile_eco1) build/llr_tile_eco1/final.v $(ECO1_READY)
+JUDGED_llr_port_1100mhz   := $(JUDGED_READ_llr_port_1100mhz) $(GRADE_DESIGNS_READY)
+JUDGED_llr_tile_1100mhz   := $(JUDGED_READ_llr_tile_1100mhz) $(GRADE_TILE)/final.v $(GRADE_DESIGNS_READY)
 JUDGED_RUN                 = $(PYTHON) scripts/judged_layout.py
 JUDGED_LEVELS             ?= llr_port_eco1 llr_tile_eco1
 
-SIGNED_LEVELS             := llr_port llr_tile llr_port_eco1 llr_tile_eco1
+SIGNED_LEVELS             := llr_port llr_tile llr_port_eco1 llr_tile_eco1 llr_port_1100mhz llr_tile_1100mhz
 
 .PHONY: signoff signoff-1.0.1 $(SIGNED_LEVELS:%=signoff-%) own-checks own-checks-1.0.1
 signoff: signoff-llr_port_eco1 signoff-llr_tile_eco1
@@ -316,6 +324,8 @@ signoff-llr_port: llr_port_layout
 signoff-llr_tile: llr_tile_final
 signoff-llr_port_eco1: llr_port_eco1_layout $(ECO1_READY)
 signoff-llr_tile_eco1: llr_tile_eco1_final $(ECO1_READY)
+signoff-llr_port_1100mhz: grade-llr_port_layout $(GRADE_DESIGNS_READY)
+signoff-llr_tile_1100mhz: grade-llr_tile_final $(GRADE_DESIGNS_READY)
 
 # A release run judges the same layout with the release bars, against
 # the figures of runs/signoff.csv. Each has a folder and a judged list of
@@ -338,6 +348,8 @@ release-llr_port: llr_port_layout
 release-llr_tile: llr_tile_final
 release-llr_port_eco1: llr_port_eco1_layout $(ECO1_READY)
 release-llr_tile_eco1: llr_tile_eco1_final $(ECO1_READY)
+release-llr_port_1100mhz: grade-llr_port_layout $(GRADE_DESIGNS_READY)
+release-llr_tile_1100mhz: grade-llr_tile_final $(GRADE_DESIGNS_READY)
 
 # Own checks of one release: its two judged levels, their netlists,
 # layouts and sign-off folders, and its sources. OWN_RUNS=build/release
@@ -466,6 +478,46 @@ macros-check-negative:
 	    --tile-gds $(MACRO_BAD)/absent.gds > $(MACRO_BAD)/missing_gds.log
 	grep -q '^check_macros: FAIL, input not read' $(MACRO_BAD)/missing_gds.log
 	@echo "macros-check-negative: the check failed on all three bad inputs"
+
+# ===============================================================
+# Abstract of the 1.1 GHz grade
+# ===============================================================
+# The grade's partition drops into the slots of release 1.1, so its
+# abstract must equal release 1.1's in size, pin names, directions,
+# uses, layers and shapes. A missing input fails the check.
+ABSTRACT_REFERENCE ?= build/llr_port_eco1/llr_port.lef
+ABSTRACT_CANDIDATE ?= build/llr_port_1100mhz/llr_port.lef
+ABSTRACT_CHECK      = python3 scripts/check_abstract.py
+
+.PHONY: abstract-check abstract-check-negative
+abstract-check:
+	$(ABSTRACT_CHECK) --reference $(ABSTRACT_REFERENCE) --candidate $(ABSTRACT_CANDIDATE)
+
+# The check must fail on each bad copy of the reference: a pin moved by
+# one M5 track, a pin renamed, the height 0.216 um more, a pin on M4,
+# and a missing abstract.
+ABSTRACT_BAD       := build/abstract_negative
+
+abstract-check-negative:
+	rm -rf $(ABSTRACT_BAD)
+	mkdir -p $(ABSTRACT_BAD)
+	python3 tests/abstract/bad_inputs.py --lef $(ABSTRACT_REFERENCE) --out $(ABSTRACT_BAD)
+	! $(ABSTRACT_CHECK) --reference $(ABSTRACT_REFERENCE) --candidate $(ABSTRACT_BAD)/moved_pin.lef \
+	    > $(ABSTRACT_BAD)/moved_pin.log
+	grep -q '^pin layers and shapes: 1 of .* FAIL$$' $(ABSTRACT_BAD)/moved_pin.log
+	! $(ABSTRACT_CHECK) --reference $(ABSTRACT_REFERENCE) --candidate $(ABSTRACT_BAD)/renamed_pin.lef \
+	    > $(ABSTRACT_BAD)/renamed_pin.log
+	grep -q '^pins: .* FAIL$$' $(ABSTRACT_BAD)/renamed_pin.log
+	! $(ABSTRACT_CHECK) --reference $(ABSTRACT_REFERENCE) --candidate $(ABSTRACT_BAD)/taller.lef \
+	    > $(ABSTRACT_BAD)/taller.log
+	grep -q '^size: .* FAIL$$' $(ABSTRACT_BAD)/taller.log
+	! $(ABSTRACT_CHECK) --reference $(ABSTRACT_REFERENCE) --candidate $(ABSTRACT_BAD)/layer_m4.lef \
+	    > $(ABSTRACT_BAD)/layer_m4.log
+	grep -q '^  [^ ]*: layers M4, reference M5$$' $(ABSTRACT_BAD)/layer_m4.log
+	! $(ABSTRACT_CHECK) --reference $(ABSTRACT_REFERENCE) --candidate $(ABSTRACT_BAD)/absent.lef \
+	    > $(ABSTRACT_BAD)/missing_lef.log
+	grep -q '^check_abstract: FAIL, input not read' $(ABSTRACT_BAD)/missing_lef.log
+	@echo "abstract-check-negative: the check failed on all five bad inputs"
 
 # ===============================================================
 # Egress pop mutant at every seed

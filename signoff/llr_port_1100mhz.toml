@@ -60,11 +60,12 @@ sdc  = ["constraints/llr_port.shift.sdc"]
 # Port budgets of the partition, derived from the tile's at 0.909 ns
 # ===============================================================
 # Outputs carry the top's wire up to its first buffer, about 100 um.
-# Transmit pull: the tile's 350 ps plus 110 ps for one buffered wire
+# Transmit pull: the tile's 350 ps, 110 ps for one buffered wire and
+# 120 ps by which the tile clocks the partitions ahead of its own registers
 [[timing.port]]
 name      = "pcs_tx_ready"
 modes     = ["func"]
-input_ns  = [0.0, 0.46]
+input_ns  = [0.0, 0.58]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 20.0
 
