@@ -155,6 +155,7 @@ function-1.0.1: function-llr_port function-llr_tile
 # restarted in the cycle in which the replay reader picked its VL.
 LONG_LINK        := build/long_link
 LONG_LINK_DESIGN ?= designs/llr_tile.json
+LONG_LINK_PERIOD ?= 1
 LONG_LINK_LIST    = $(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d[sys.argv[2]] if sys.argv[2] != "bench" else d["bench"]["files"]))' $(LONG_LINK_DESIGN)
 LONG_LINK_INCS    = $(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join("+incdir+" + p for p in d["bench"]["inc"]))' $(LONG_LINK_DESIGN)
 
@@ -166,7 +167,7 @@ bench-long-link-failures:
 	    --top-module llr_tile_tb --Mdir $(LONG_LINK)/obj -o llr_tile_tb $$($(LONG_LINK_INCS)) \
 	    models/fakeram_256x64.v models/fakeregfile_64x64.v models/ICGx1_ASAP7_75t_R.v \
 	    $$($(LONG_LINK_LIST) files) $$($(LONG_LINK_LIST) bench) > $(LONG_LINK)/build.log 2>&1 || { tail -n 20 $(LONG_LINK)/build.log; exit 1; }
-	$(LONG_LINK)/obj/llr_tile_tb +test=failures +link_latency=109 +period_ns=1 > $(LONG_LINK)/bench.log 2>&1; \
+	$(LONG_LINK)/obj/llr_tile_tb +test=failures +link_latency=109 +period_ns=$(LONG_LINK_PERIOD) > $(LONG_LINK)/bench.log 2>&1; \
 	    status=$$?; grep -E 'ERROR|FIGURE|BENCH' $(LONG_LINK)/bench.log | head -n 10; \
 	    test $$status -eq 0 && grep -q '^BENCH PASS' $(LONG_LINK)/bench.log && ! grep -q 'BENCH FAIL' $(LONG_LINK)/bench.log
 
@@ -205,6 +206,9 @@ TARGET_LEFS    := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
 TARGET_DEF_llr_port ?= build/llr_port/final.def
 TARGET_DEF_llr_tile ?= build/llr_tile/final.def
 TARGET_PORT_LEF     ?= build/llr_port/llr_port.lef
+# The partition's starting utilization is that of the netlist that its
+# floorplan was sized from
+TARGET_SYNTH_llr_port ?= build/llr_port/synth.v
 # Both latencies of the sustained workload and the failures run, at RTL
 # and on the final netlists, from the bench and gate-level logs
 TARGET_RUNS_llr_port ?= build/signoff/llr_port
@@ -213,7 +217,7 @@ TARGET_RUNS_llr_tile ?= build/signoff/llr_tile
 .PHONY: targets-llr_port targets-llr_tile
 targets-llr_port: $(call judged_or,)
 	$(PYTHON) scripts/check_targets.py --level llr_port --def $(TARGET_DEF_llr_port) \
-	    --lef $(TARGET_LEFS) --synth build/llr_port/synth.v --runs $(TARGET_RUNS_llr_port)
+	    --lef $(TARGET_LEFS) --synth $(TARGET_SYNTH_llr_port) --runs $(TARGET_RUNS_llr_port)
 
 targets-llr_tile: $(call judged_or,)
 	$(PYTHON) scripts/check_targets.py --level llr_tile --def $(TARGET_DEF_llr_tile) \
@@ -307,12 +311,15 @@ JUDGED_LEVELS             ?= llr_port_eco1 llr_tile_eco1
 
 SIGNED_LEVELS             := llr_port llr_tile llr_port_eco1 llr_tile_eco1 llr_port_1100mhz llr_tile_1100mhz
 
-.PHONY: signoff signoff-1.0.1 $(SIGNED_LEVELS:%=signoff-%) own-checks own-checks-1.0.1
+.PHONY: signoff signoff-1.0.1 signoff-1.2 $(SIGNED_LEVELS:%=signoff-%) own-checks own-checks-1.0.1 own-checks-1.2
 signoff: signoff-llr_port_eco1 signoff-llr_tile_eco1
 	$(MAKE) own-checks
 
 signoff-1.0.1: signoff-llr_port signoff-llr_tile
 	$(MAKE) own-checks-1.0.1
+
+signoff-1.2: signoff-llr_port_1100mhz signoff-llr_tile_1100mhz
+	$(MAKE) own-checks-1.2
 
 $(SIGNED_LEVELS:%=signoff-%): signoff-%:
 	mkdir -p build/signoff
@@ -373,6 +380,14 @@ own-checks:
 
 own-checks-1.0.1:
 	$(MAKE) own-checks-of OWN_LEVELS='llr_port llr_tile' OWN_DESIGNS=designs
+
+# The grade's own checks add its abstract against release 1.1's, and
+# time the tile flat with the grade's constraints
+own-checks-1.2:
+	$(MAKE) own-checks-of OWN_LEVELS='llr_port_1100mhz llr_tile_1100mhz' OWN_DESIGNS=$(GRADE_DESIGNS) \
+	    TARGET_SYNTH_llr_port=$(GRADE_PORT)/synth.v FLAT_SDC=$(GRADE_TILE_SDC) LONG_LINK_PERIOD=$(GRADE_PERIOD_NS)
+	$(MAKE) abstract-check ABSTRACT_CANDIDATE=$(GRADE_PORT)/llr_port.lef
+	$(MAKE) abstract-check-negative
 
 .PHONY: own-checks-of
 own-checks-of:

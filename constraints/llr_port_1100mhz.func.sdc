@@ -63,9 +63,9 @@ set_case_analysis 0 [get_ports scan_en]
 # The neighbours keep their delays in ps, so the 91 ps that the faster
 # clock takes are shared between the top and the partition (specification,
 # section 17.2). PCS ports: the tile's 350 ps plus 250 ps for the top route
-# to the tile edge, which measured at most 233 ps for ports 6 and 7 in the
-# routed tile of release 1.1. pcs_tx_ready: the tile's 350 ps, 110 ps for
-# its one buffered wire to port 7, and 120 ps by which the tile's tree
+# to the tile edge, which took at most 221 ps, for port 7, in the grade's
+# first routed tile. pcs_tx_ready: the tile's 350 ps, 110 ps for its one
+# buffered wire to port 7 (73 ps there), and 120 ps by which the tile's tree
 # clocks the partitions' registers ahead of the top's, from whose mean
 # arrival the tile's budgets count. Crossbar, register bus and reset ports
 # face registers of the top: its clock-to-output and spine wire, 560 ps.

@@ -1561,3 +1561,111 @@ Level           Outline at freeze
 
 The run table in ``runs/`` gives the figures of each level's latest runs, and
 the items that are open stand in ``signoff/pending`` with their figures.
+
+17  Timing plan of the 1.1 GHz grade
+====================================
+
+17.1  Clocks and limits
+-----------------------
+
+The 1.1 GHz grade is release 1.1's design, the replay hold of ECO 1 included,
+built anew from synthesis at the levels ``llr_port_1100mhz`` and
+``llr_tile_1100mhz``. Only the core clock changes. Its period is 0.909 ns in
+mode ``func`` at SS, 0.63 V, 100 C. The register clock (5 ns), the scan shift
+clock (10 ns), the uncertainty (30 ps for setup, 8 ps for hold), the 5%
+derate, the neighbours' port delays in ps, the latencies in cycles, the
+replay capacity, the SLVT ceiling, the IR-drop shares, the layers and
+release 1.1's slot, outline, pin order and pin positions stay as they are,
+so that the grade's partition and tile drop into release 1.1's places. The
+bench of release 1.1 runs unchanged at the grade's period.
+
+The RTL is release 1.1's. No unit is pipelined further, so the latencies of
+section 10 keep their cycle counts. At 0.909 ns the FEC latency of 41 cycles
+is 37.3 ns and the replay latency of at most 5 cycles 4.5 ns, and the receive
+path clears 106.25 Gb/s with more margin than at 1.0 GHz, because a
+codeword of 17 cycles now takes 15.5 ns.
+
+17.2  Port budgets of the partition
+-----------------------------------
+
+The partition's port budgets count from the mean clock arrival at its own
+registers, and the tile's from the mean arrival at the top's registers. They
+are derived again at 0.909 ns from the tile's limits, which keep their
+delays in ps, from the top routes of release 1.1's tile, whose outline and
+pins the grade keeps, and from the offset between the two levels' clocks.
+The tile's clock tree reaches each partition's clock pin ahead of the top's
+registers by about the partition's own insertion delay. On the grade's first
+tile layout the partitions' registers were still clocked about 120 ps ahead
+of the top's at global route, so a tile input that ends inside a partition
+loses those 120 ps and a partition output that ends in the top gains them.
+
+The budgets are listed below, as external delays at the partition's ports
+(maximum; every minimum is 0).
+
+===================================  ===========  ==========  ===========================================
+Partition ports                      Release 1.1  Grade       Derivation at 0.909 ns
+===================================  ===========  ==========  ===========================================
+``pcs_*`` except ``pcs_tx_ready``    650 ps       600 ps      Tile 350 ps and 250 ps of top route (at
+                                                              most 221 ps, port 7, on the first routed
+                                                              tile of the grade)
+``pcs_tx_ready``                     500 ps       580 ps      Tile 350 ps, 110 ps of buffered wire to
+                                                              port 7 (73 ps there) and the 120 ps clock
+                                                              offset
+``xbi_*``, ``xbe_*``, ``csr_*``,     600 ps       560 ps      The top's clock-to-output and spine wire
+``rst_n``
+``crd_req``, ``crd_gnt``             600 ps       620 ps      The pool's arbitration between the port and
+                                                              the top's register
+``scan_in``, ``scan_out``            450 ps       420 ps      Tile 300 ps and 120 ps of top route
+===================================  ===========  ==========  ===========================================
+
+The partition keeps the rest of the period, less 30 ps of uncertainty, for
+the path between its port and its edge register. ``pcs_tx_ready`` selects
+about 200 transmit registers between the pulled slot and the next one
+(section 7.2), so its path inside the partition is a buffer tree and one
+multiplexer, and the budget holds it to 299 ps. In mode ``shift`` every data
+port keeps 4.0 ns, as in release 1.1.
+
+17.3  Clock tree latency and skew
+---------------------------------
+
+The derivation of section 17.2 assumes the clock trees listed below, at SS.
+The partition's figures come from the grade's first partition layout, whose
+timing was read by the sign-off command. The tile's offset comes from the
+grade's first tile layout at global route.
+
+==================================================  ==================
+Figure                                              Assumed at SS
+==================================================  ==================
+Partition, mean arrival at its registers            250 ps
+Partition, skew over the registers behind ports     at most 25 ps
+Partition, clock tree path in its timing view       217 ps to 290 ps
+Partition, skew over all registers                  at most 45 ps
+Tile, partitions' registers ahead of the top's      about 120 ps
+==================================================  ==================
+
+No clock is skewed on purpose. The tree builder bounds the skew at both
+levels (40 ps), and a useful skew would need a written reason here.
+
+17.4  Margins inside the partition
+----------------------------------
+
+Flat timing across both levels reads the partition's hold 4 ps to 6 ps worse
+than the partition's own sign-off, and setup within a few ps of it. The
+partition is therefore repaired to 10 ps of hold and to 10 ps of setup on its
+routed wires, and the tile to 6 ps of hold. The partition's slow timing view
+gives a minimum period of 885 ps for its clock pin, 24 ps under the grade's
+period.
+
+17.5  Power and IR drop at 1.1 GHz
+----------------------------------
+
+Release 1.1 drew 97.6 mW per partition and 795.9 mW for the tile in the
+sustained workload at 1.0 GHz, with static drops of 0.414% and 1.68%. At the
+same activity per cycle the dynamic power grows with the clock by 10%, and
+the leakage (1.5 mW per partition) does not. The estimate at 1.1 GHz is
+therefore about 107 mW per partition and 875 mW for the tile. The drop
+follows the current, so the estimate is about 0.46% in the partition against
+its share of 0.6%, and about 1.85% in the top against 2.4%. The drop check
+uses the fixed macro powers of section 13.3, which do not grow with the
+clock, so the measured drops should lie below these estimates. The sign-off
+runs of the grade measure both.
