@@ -303,6 +303,7 @@ xprop-netlist-llr_tile: $(call judged_or,$(CHECK_NETLIST_llr_tile) $(CHECK_NETLI
 FLAT_CORNER    ?= slow
 FLAT_OUT_llr_port ?= build/signoff/llr_port
 FLAT_OUT_llr_tile ?= build/signoff/llr_tile
+FLAT_SDC       ?= constraints/llr_tile.func.sdc
 
 # Sign-off names its parasitics by the kit's corner
 FLAT_SPEF_slow := SS
@@ -314,7 +315,7 @@ flat-timing: $(call judged_or,)
 	    FLAT_PORT_NETLIST=$(FLAT_OUT_llr_port)/layout/final.v \
 	    FLAT_TILE_SPEF=$(FLAT_OUT_llr_tile)/parasitics/$(FLAT_SPEF_$(FLAT_CORNER)).spef \
 	    FLAT_PORT_SPEF=$(FLAT_OUT_llr_port)/parasitics/$(FLAT_SPEF_$(FLAT_CORNER)).spef \
-	    FLAT_SDC=constraints/llr_tile.func.sdc FLAT_CLOCK_TREE=1 \
+	    FLAT_SDC=$(FLAT_SDC) FLAT_CLOCK_TREE=1 \
 	    FLAT_REPORT=build/llr_tile/flat_$(FLAT_CORNER).rpt \
 	    $(CHECK_PNR_RUN) scripts/flat_timing.tcl
 
