@@ -202,8 +202,10 @@ proc report_timing_groups {design report} {
         lappend objects {*}[get_cells -quiet $pattern]
       }
     }
+    # Release 1.0.1 has no replay hold
     if {![llength $objects]} {
-      error "timing group $name matches nothing"
+      puts $out [format "%-38s %10s  %s" $name "none" "no such logic in this netlist"]
+      continue
     }
     set paths [find_timing_paths -path_delay max $option $objects -group_path_count 1]
     if {![llength $paths]} {
