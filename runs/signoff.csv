@@ -15,6 +15,27 @@ llr_port,setup_slack_ns,0.07563
 llr_port,synth_cells,42728
 llr_port,timed_endpoints,27992
 llr_port,wire_length_um,476762
+llr_port_1100mhz,bench_fec_latency_cycles,41
+llr_port_1100mhz,bench_hold_recovery_cycles,750
+llr_port_1100mhz,bench_hold_recovery_cycles_integration,70
+llr_port_1100mhz,bench_nak_restarts_per_loss,1
+llr_port_1100mhz,bench_new_flits_per_cycle,0.423
+llr_port_1100mhz,bench_replay_capacity_flits,256
+llr_port_1100mhz,bench_replay_latency_cycles,4
+llr_port_1100mhz,bench_rx_line_gbps,176.02
+llr_port_1100mhz,bench_tx_flits_per_cycle,0.607
+llr_port_1100mhz,cell_area_um2,7488.75
+llr_port_1100mhz,core_area_um2,25914.6
+llr_port_1100mhz,die_area_um2,26806.7
+llr_port_1100mhz,excepted_endpoints,0
+llr_port_1100mhz,exceptions,2
+llr_port_1100mhz,hold_slack_ns,0.010838
+llr_port_1100mhz,period_ns,0.909
+llr_port_1100mhz,power_mw,103.238
+llr_port_1100mhz,setup_slack_ns,0.014572
+llr_port_1100mhz,synth_cells,44307
+llr_port_1100mhz,timed_endpoints,28276
+llr_port_1100mhz,wire_length_um,470987
 llr_port_eco1,bench_fec_latency_cycles,41
 llr_port_eco1,bench_hold_recovery_cycles,750
 llr_port_eco1,bench_hold_recovery_cycles_integration,70
