@@ -19,6 +19,26 @@ load_wire_values
 buffer_bare_ports $::env(PORT_BUFFER) [concat {clk rclk scan_en} $::env(PORT_BUFFER_SKIP)]
 detailed_placement
 
+# Ports whose input reaches a load other than a buffer or inverter, or
+# whose output has another driver
+proc unbuffered_ports {skipped} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] ne "SIGNAL" || [matches_any $skipped $name]} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      set buffer [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]
+      if {!$buffer && ([$bterm getIoType] eq "INPUT" || [$iterm isOutputSignal])} {
+        lappend found $name
+        break
+      }
+    }
+  }
+  return $found
+}
+
 # ---------------------------------------------------------------
 # Clock trees
 # ---------------------------------------------------------------
@@ -50,6 +70,18 @@ report_clock_skew
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Repair can take out a buffer that stood alone between a port and its
+# logic, so such a port gets a buffer of its own again. An output whose
+# buffer also feeds logic inside keeps it.
+set rebuffered 0
+foreach name [unbuffered_ports [concat {clk rclk scan_en} $::env(PORT_BUFFER_SKIP)]] {
+  set net [[[ord::get_db_block] findBTerm $name] getNet]
+  set_dont_touch [insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [$net getName] \
+    -buffer_name port_buffer -net_name port_net]
+  incr rebuffered
+}
+puts "ports: $rebuffered ports buffered again after repair"
 detailed_placement
 check_placement -verbose
 

@@ -60,6 +60,26 @@ if {$antenna_faults > 0} {
   error "$antenna_faults antenna violations"
 }
 
+# Every switching input meets buffers or inverters alone, and every
+# output has one as its driver
+set bare {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] ne "SIGNAL" || [matches_any {clk rclk scan_en} $name]} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set buffer [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]
+    if {!$buffer && ([$bterm getIoType] eq "INPUT" || [$iterm isOutputSignal])} {
+      lappend bare $name
+      break
+    }
+  }
+}
+if {[llength $bare]} {
+  error "ports that meet logic with no buffer: $bare"
+}
+
 # ---------------------------------------------------------------
 # Hand-off database, written before extraction
 # ---------------------------------------------------------------
