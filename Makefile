@@ -185,6 +185,17 @@ early-llr_tile: build/llr_tile/synth.v
 	$(SIGNOFF) run signoff/llr_tile.toml --early $< -j $(SIGNOFF_JOBS) \
 	    --out build/signoff/llr_tile.early
 
+# The grade's levels, on the partition's global placement and the top's
+# netlist
+.PHONY: early-llr_port_1100mhz early-llr_tile_1100mhz
+early-llr_port_1100mhz: grade-llr_port_global_place
+	$(SIGNOFF) run signoff/llr_port_1100mhz.toml --early $(GRADE_PORT)/3_global_place.def -j $(SIGNOFF_JOBS) \
+	    --out build/signoff/llr_port_1100mhz.early
+
+early-llr_tile_1100mhz: $(GRADE_TILE)/synth.v $(GRADE_DESIGNS_READY)
+	$(SIGNOFF) run signoff/llr_tile_1100mhz.toml --early $< -j $(SIGNOFF_JOBS) \
+	    --out build/signoff/llr_tile_1100mhz.early
+
 # ===============================================================
 # Floorplan and scan targets
 # ===============================================================
@@ -232,7 +243,9 @@ targets-llr_tile: $(call judged_or,)
 # 1.0.1 and stops after global placement of the partition; equivalence
 # then proves that netlist equal to the released RTL. The
 # tile's early check reads a netlist synthesized before any partition is
-# routed, so with no timing of the partition. Job counts add up to the
+# routed, so with no timing of the partition. The flow then places the
+# 1.1 GHz grade's partition, checks its floorplan, and runs the early
+# checks of both grade levels the same way. Job counts add up to the
 # machine's 15 cores.
 CI_JOBS_PORT   ?= 4
 CI_JOBS_TILE   ?= 7
@@ -261,6 +274,9 @@ ci-flow:
 	$(MAKE) equiv-llr_port EQUIV_NETLIST_llr_port=build/llr_port/3_global_place.v TOOL_THREADS=$(CI_FLOW_THREADS)
 	$(MAKE) early-llr_port SIGNOFF_JOBS=$(CI_FLOW_THREADS)
 	$(MAKE) early-llr_tile SIGNOFF_JOBS=$(CI_FLOW_THREADS) TOOL_THREADS=$(CI_FLOW_THREADS) PORT_SLOW_LIB=
+	$(MAKE) early-llr_port_1100mhz SIGNOFF_JOBS=$(CI_FLOW_THREADS) TOOL_THREADS=$(CI_FLOW_THREADS)
+	$(PYTHON) scripts/check_floorplan.py --level llr_port --def $(GRADE_PORT)/3_global_place.def
+	$(MAKE) early-llr_tile_1100mhz SIGNOFF_JOBS=$(CI_FLOW_THREADS) TOOL_THREADS=$(CI_FLOW_THREADS) GRADE_PORT_BOX_LIB=
 
 # ===============================================================
 # Sign-off
