@@ -180,11 +180,15 @@ $(GRADE_PORT)/synth.v: $(GRADE_PORT)/rtl_files.txt $(GRADE_PORT_SDC) tools/synth
 	grep 'FLOW-040' $(GRADE_PORT)/synth.log
 	test -s $@
 
-# The tile waits for the grade partition's routed slow view
-$(GRADE_TILE)/synth.v: $(GRADE_TILE)/rtl_files.txt $(GRADE_TILE_SDC) tools/synth.tcl $(KIT_READY) $(GRADE_PORT)/llr_port_slow.lib
+# The tile waits for the grade partition's routed slow view. Set empty,
+# the tile is synthesized with no timing of the partition, as the early
+# check before routing does.
+GRADE_PORT_BOX_LIB    ?= $(GRADE_PORT)/llr_port_slow.lib
+
+$(GRADE_TILE)/synth.v: $(GRADE_TILE)/rtl_files.txt $(GRADE_TILE_SDC) tools/synth.tcl $(KIT_READY) $(GRADE_PORT_BOX_LIB)
 	$(SYNTH) tools/synth.tcl top=llr_tile out=$(GRADE_TILE) files=$(GRADE_TILE)/rtl_files.txt \
 	    sdc=$(GRADE_TILE_SDC) kit=$(KIT_DIR) threads=$(GRADE_SYNTH_THREADS) \
-	    blackbox=llr_port box_libs=$(GRADE_PORT)/llr_port_slow.lib include=$(ECO1_SRC_DIR)/rtl \
+	    blackbox=llr_port box_libs=$(GRADE_PORT_BOX_LIB) include=$(ECO1_SRC_DIR)/rtl \
 	    > $(GRADE_TILE)/synth.log 2>&1 || { tail -20 $(GRADE_TILE)/synth.log; exit 1; }
 	grep 'FLOW-040' $(GRADE_TILE)/synth.log
 	test -s $@
