@@ -313,14 +313,14 @@ llr_tile_views: $(TILE)/llr_tile.lef $(foreach corner,slow typical fast,$(TILE)/
 
 PICTURE_LEFS          := $(abspath $(STREAM_CELL_LEFS))
 
-doc/figures/llr_port_routed.png: $(PORT)/final.odb flow/routed_picture.tcl
+doc/figures/llr_port$(LAYOUT_SUFFIX)_routed.png: $(PORT)/final.odb flow/routed_picture.tcl
 	@mkdir -p $(@D)
 	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PORT)/final.def PICTURE_OUT=$@ PICTURE_RESOLUTION=0.5 \
 	    PICTURE_LEFS='$(PICTURE_LEFS) $(abspath $(PORT_MACRO_LEFS))' \
 	    $(PICTURE_RUN) flow/routed_picture.tcl > $(PORT)/routed_picture.log 2>&1 || { tail -n 20 $(PORT)/routed_picture.log; exit 1; }
 	test -s $@
 
-doc/figures/llr_tile_routed.png: $(TILE)/final.odb flow/routed_picture.tcl
+doc/figures/llr_tile$(LAYOUT_SUFFIX)_routed.png: $(TILE)/final.odb flow/routed_picture.tcl
 	@mkdir -p $(@D)
 	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TILE)/final.def PICTURE_OUT=$@ PICTURE_RESOLUTION=1.5 \
 	    PICTURE_LEFS='$(PICTURE_LEFS) $(abspath $(TILE_MACRO_LEFS))' \
@@ -344,5 +344,5 @@ doc/figures/llr_tile_congestion.png: $(TILE)/6_cts.odb flow/llr_tile/cts_def.tcl
 
 .PHONY: llr_port_routed_picture llr_tile_routed_picture llr_tile_congestion_map
 llr_tile_congestion_map: doc/figures/llr_tile_congestion.png
-llr_port_routed_picture: doc/figures/llr_port_routed.png
-llr_tile_routed_picture: doc/figures/llr_tile_routed.png
+llr_port_routed_picture: doc/figures/llr_port$(LAYOUT_SUFFIX)_routed.png
+llr_tile_routed_picture: doc/figures/llr_tile$(LAYOUT_SUFFIX)_routed.png
