@@ -281,17 +281,21 @@ ci-flow:
 # ===============================================================
 # Sign-off
 # ===============================================================
-# make signoff judges release 1.1: it builds release 1.0.1 from its
-# RTL to GDS, applies ECO 1 to the routed databases of both levels and
-# judges the ECO levels whole. make signoff-1.0.1 judges the release
-# 1.0.1 levels themselves. The tile reads the partition's layout views,
-# not its sign-off, so the two runs of a release may go side by side
-# under make -j 2, with ten jobs for the tile and four for the partition.
-# A tile run of release 1.1 reached 33 GB in its largest process and the
-# partition's mutant draw an estimated 15 GB, so on a machine of 47 GB run them
-# one after the other (plain make signoff), and never two tile runs at
-# once. The project's own checks follow on the judged files once both
-# runs have ended.
+# make signoff judges every release from a clean checkout: it builds
+# release 1.0.1 from its RTL to GDS, applies ECO 1 to the routed
+# databases of both levels and judges the ECO levels whole (release 1.1),
+# builds the 1.1 GHz grade from synthesis and judges its levels whole
+# (release 1.2), and runs the project's own checks of each release on the
+# files that its runs judged. make signoff-1.0.1 judges the release 1.0.1
+# levels themselves.
+#
+# A tile run reached 33 GB in its largest process and a partition's
+# mutant draw an estimated 15 GB, on a machine of 47 GB. Two runs go side
+# by side only where they fit: the two partition runs at the start, and
+# the own checks of release 1.1 beside the grade tile's run. The tiles'
+# runs wait for both partitions' runs and never overlap. One run takes
+# about 25 minutes a partition and 2 h 15 min a tile, so the whole takes
+# about 5 h 20 min instead of 6 h 15 min one after the other.
 SIGNOFF_JOBS_llr_port      ?= 4
 SIGNOFF_JOBS_llr_tile      ?= 10
 SIGNOFF_JOBS_llr_port_eco1 ?= 4
@@ -327,9 +331,17 @@ JUDGED_LEVELS             ?= llr_port_eco1 llr_tile_eco1
 
 SIGNED_LEVELS             := llr_port llr_tile llr_port_eco1 llr_tile_eco1 llr_port_1100mhz llr_tile_1100mhz
 
-.PHONY: signoff signoff-1.0.1 signoff-1.2 $(SIGNED_LEVELS:%=signoff-%) own-checks own-checks-1.0.1 own-checks-1.2
-signoff: signoff-llr_port_eco1 signoff-llr_tile_eco1
+.PHONY: signoff signoff-1.0.1 signoff-1.1 signoff-1.2 $(SIGNED_LEVELS:%=signoff-%) own-checks own-checks-1.0.1 own-checks-1.2
+signoff:
+	$(MAKE) -j 2 signoff-1.1 signoff-1.2 SIGNOFF_ALL=1
+
+signoff-1.1: signoff-llr_port_eco1 signoff-llr_tile_eco1
 	$(MAKE) own-checks
+
+ifdef SIGNOFF_ALL
+signoff-llr_tile_eco1: | signoff-llr_port_1100mhz
+signoff-llr_tile_1100mhz: | signoff-llr_tile_eco1
+endif
 
 signoff-1.0.1: signoff-llr_port signoff-llr_tile
 	$(MAKE) own-checks-1.0.1
@@ -616,7 +628,8 @@ bench-eco1-extra: $(ECO1_EXTRA)/llr_port/obj/llr_port_tb $(ECO1_EXTRA)/llr_tile/
 # the run records. The MANIFEST names the stage of every file. make
 # handoff collects release 1.1, the ECO layouts of both levels, under
 # build/handoff/1.1; make handoff-1.0.1 collects release 1.0.1 under
-# build/handoff/1.0.1. The files keep the level's name in both.
+# build/handoff/1.0.1, and make handoff-1.2 the 1.1 GHz grade under
+# build/handoff/1.2. The files keep the level's name in each.
 HANDOFF          := build/handoff
 HANDOFF_CORNERS  := slow typical fast
 HANDOFF_MODES    := func shift
@@ -648,10 +661,16 @@ $(HANDOFF)/$(3)/$(1)/MANIFEST: $(call handoff_views,$(1),$(2)) flow/kit_setup.sh
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level),$(level),1.0.1,router)))
 $(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level),$(level)_eco1,1.1,open)))
+$(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level),$(level)$(GRADE_SUFFIX),1.2,router)))
 
-.PHONY: handoff handoff-1.0.1
+.PHONY: handoff handoff-1.0.1 handoff-1.2
 handoff: $(foreach level,$(LEVELS),$(HANDOFF)/1.1/$(level)/MANIFEST)
 handoff-1.0.1: $(foreach level,$(LEVELS),$(HANDOFF)/1.0.1/$(level)/MANIFEST)
+
+# The grade's views are made in its own folders first
+handoff-1.2:
+	$(MAKE) grade-llr_port_views grade-llr_tile_views
+	$(MAKE) $(foreach level,$(LEVELS),$(HANDOFF)/1.2/$(level)/MANIFEST)
 
 .PHONY: clean
 clean:

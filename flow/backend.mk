@@ -169,8 +169,13 @@ $(PORT)/llr_port_fast.lib: $(PORT_VIEW_INPUTS)
 $(PORT)/llr_port_fast.spef: $(PORT)/llr_port_fast.lib
 
 # Constraints of each mode, resolved on the routed partition
-$(PORT)/llr_port.%.sdc: flow/mode_sdc.tcl $(PORT_BACKEND_COMMON) $(PORT)/final.odb constraints/llr_port.%.sdc
-	$(call run_stage,flow/mode_sdc.tcl,llr_port $* constraints,$(PORT_BACKEND_SETTINGS) DESIGN=llr_port SDC_FILE=constraints/llr_port.$*.sdc MODE_SDC=$@)
+# The functional mode's source is the level's own, which a speed grade
+# replaces; scan shift has one for every grade.
+PORT_MODE_SDC_func    := $(PORT_SDC)
+PORT_MODE_SDC_shift   := constraints/llr_port.shift.sdc
+
+$(PORT)/llr_port.func.sdc $(PORT)/llr_port.shift.sdc: $(PORT)/llr_port.%.sdc: flow/mode_sdc.tcl $(PORT_BACKEND_COMMON) $(PORT)/final.odb $(PORT_SDC) constraints/llr_port.shift.sdc
+	$(call run_stage,flow/mode_sdc.tcl,llr_port $* constraints,$(PORT_BACKEND_SETTINGS) DESIGN=llr_port SDC_FILE=$(PORT_MODE_SDC_$*) MODE_SDC=$@)
 
 PORT_HANDOFF          := $(PORT)/final.def $(PORT)/final.gds $(PORT)/llr_port.lef \
                          $(PORT)/llr_port_slow.lib $(PORT)/llr_port_typical.lib $(PORT)/llr_port_fast.lib
@@ -300,8 +305,11 @@ $(TILE)/llr_tile_fast.lib: $(TILE_VIEW_INPUTS)
 $(TILE)/llr_tile_fast.spef: $(TILE)/llr_tile_fast.lib
 
 # Constraints of each mode, resolved on the routed tile
-$(TILE)/llr_tile.%.sdc: flow/mode_sdc.tcl $(TILE_BACKEND_COMMON) $(TILE)/final.odb constraints/llr_tile.%.sdc
-	$(call run_stage,flow/mode_sdc.tcl,llr_tile $* constraints,$(TILE_BACKEND_SETTINGS) DESIGN=llr_tile SDC_FILE=constraints/llr_tile.$*.sdc MODE_SDC=$@)
+TILE_MODE_SDC_func    := $(TILE_SDC)
+TILE_MODE_SDC_shift   := constraints/llr_tile.shift.sdc
+
+$(TILE)/llr_tile.func.sdc $(TILE)/llr_tile.shift.sdc: $(TILE)/llr_tile.%.sdc: flow/mode_sdc.tcl $(TILE_BACKEND_COMMON) $(TILE)/final.odb $(TILE_SDC) constraints/llr_tile.shift.sdc
+	$(call run_stage,flow/mode_sdc.tcl,llr_tile $* constraints,$(TILE_BACKEND_SETTINGS) DESIGN=llr_tile SDC_FILE=$(TILE_MODE_SDC_$*) MODE_SDC=$@)
 
 .PHONY: llr_tile_views
 llr_tile_views: $(TILE)/llr_tile.lef $(foreach corner,slow typical fast,$(TILE)/llr_tile_$(corner).lib $(TILE)/llr_tile_$(corner).spef) \
