@@ -74,6 +74,28 @@ llr_tile,setup_slack_ns,0.07383
 llr_tile,synth_cells,25342
 llr_tile,timed_endpoints,34448
 llr_tile,wire_length_um,1.04072e+06
+llr_tile_1100mhz,bench_fec_latency_cycles,42
+llr_tile_1100mhz,bench_hold_recovery_cycles,750
+llr_tile_1100mhz,bench_hold_recovery_cycles_integration,72
+llr_tile_1100mhz,bench_nak_restarts_per_loss,1
+llr_tile_1100mhz,bench_new_flits_per_cycle,0.304
+llr_tile_1100mhz,bench_replay_capacity_flits,256
+llr_tile_1100mhz,bench_replay_latency_cycles,4
+llr_tile_1100mhz,bench_rx_line_gbps,176.02
+llr_tile_1100mhz,bench_tx_flits_per_cycle,0.421
+llr_tile_1100mhz,cell_area_um2,6844.27
+llr_tile_1100mhz,core_area_um2,429651
+llr_tile_1100mhz,die_area_um2,433882
+llr_tile_1100mhz,excepted_endpoints,316
+llr_tile_1100mhz,exceptions,18
+llr_tile_1100mhz,hold_slack_ns,0.009853
+llr_tile_1100mhz,max_delays_ns,15.909
+llr_tile_1100mhz,period_ns,0.909
+llr_tile_1100mhz,power_mw,841.978
+llr_tile_1100mhz,setup_slack_ns,0.041035
+llr_tile_1100mhz,synth_cells,25930
+llr_tile_1100mhz,timed_endpoints,34448
+llr_tile_1100mhz,wire_length_um,1.02783e+06
 llr_tile_eco1,bench_fec_latency_cycles,42
 llr_tile_eco1,bench_hold_recovery_cycles,750
 llr_tile_eco1,bench_hold_recovery_cycles_integration,72
