@@ -548,3 +548,39 @@ The limitations known for layouts 001f and 002e are these:
   correctness. From release 1.1 the replay hold ignores the repeats, and a
   replayed flit that is lost too is replayed again only once the hold has
   ended (section 11).
+
+13  The 1.1 GHz grade
+=====================
+
+Release 1.2 is the tile at a core clock period of 0.909 ns, with release
+1.1's function, outline, pins and pin positions, so it drops into the same
+place on the chip as release 1.1. Its layouts are 003b (partition) and 004c
+(tile), judged by the whole sign-off runs of the run record "Whole sign-off
+of the 1.1 GHz grade", whose figures this section gives.
+
+At the tile's ports the chip meets the budgets of section 3 unchanged: the
+same external delays in ps, counted from the mean clock arrival at the top's
+registers, now within a ``clk`` period of 909 ps. ``rclk``, the scan shift
+clock and the resets are as in release 1.1. The clock figures of the grade
+are listed below. The tree paths come from the grade tile's timing views
+(rising edge), and the mean arrival and port skew from its whole sign-off
+run, which reports a clock skew of 25.5 ps.
+
+=======================  ==================  ==================  ===========  ============  ===========
+Corner                   clk, tree path      rclk, tree path     clk, mean    clk, port     rclk, mean
+                         (004c view)         (004c view)         arrival      skew          arrival
+=======================  ==================  ==================  ===========  ============  ===========
+SS, 0.63 V, 100 C        413.6 to 493.1 ps   178.5 to 187.2 ps   455.4 ps     14.3 ps       196.1 ps
+TT, 0.70 V, 25 C         311.2 to 373.8 ps   140.3 to 147.3 ps   341.1 ps                   152.4 ps
+FF, 0.77 V, 0 C          253.3 to 313.2 ps   118.1 to 124.3 ps   277.2 ps                   127.5 ps
+=======================  ==================  ==================  ===========  ============  ===========
+
+The ``clk`` pin loads 2.59 fF at SS and the ``rclk`` pin 3.42 fF, from the
+slow view. The grade tile draws 842.0 mW in the sustained workload, against
+795.9 mW for release 1.1, with a static drop of 1.78% in the top; its power
+grid, bumps and supply pins are those of section 7. Timed flat across both
+levels, the grade has +33.3 ps of setup at SS and +9.8 ps of hold at FF.
+
+The views are collected by ``make handoff-1.2`` in ``build/handoff/1.2``.
+They have the limitations of section 9 and of section 12, with the grade's
+own figures in place of those of layouts 001f and 002e.

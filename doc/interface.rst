@@ -160,6 +160,11 @@ Every partition output drives 20 fF, the top's wire up to its first buffer. In
 mode ``func``, ``scan_en`` is held at 0. In mode ``shift`` every data port of
 the partition has 4.0 ns.
 
+The 1.1 GHz grade (release 1.2) keeps the tile's external delays above at a
+core clock period of 0.909 ns, so the chip meets the same budgets at the
+tile's ports in both grades. Its partition's own budgets are derived again
+in the specification, section 17.2.
+
 3.2  PCS receive
 ----------------
 

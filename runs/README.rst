@@ -319,3 +319,75 @@ the figure.
      - -
      - -
      - -
+   * - ``019_grade_first_layouts``, grade partition 003a, commit 2e3d0d2
+     - routed, flow's extraction
+     - +19.4
+     - 0
+     - +10.4
+     - 0
+     - 0 router
+     - 44,808 cells synthesized, 54%
+   * - ``019_grade_first_layouts``, grade tile 004a
+     - global route, stopped
+     - -70.6
+     - -70.6
+     - +10.0
+     - 0
+     - -
+     - 26,322 top cells synthesized, 52%
+   * - ``019_grade_first_layouts``, grade partition 003b, commit c8548e6
+     - routed, flow's extraction
+     - +18.2
+     - 0
+     - +10.8
+     - 0
+     - 0 router
+     - 54%
+   * - ``019_grade_first_layouts``, grade tile 004b
+     - routed, flow's extraction
+     - +25.6
+     - 0
+     - +7.7
+     - 0
+     - 0 router
+     - 52%
+   * - ``020_grade_signoff``, grade partition 003b, commits c8548e6 and ab6ed68
+     - whole sign-off, PASS (twice)
+     - +14.6
+     - 0
+     - +10.8
+     - 0
+     - 0 (58 of 288 windows)
+     - 7,489 um2 cells, 53.7%
+   * - ``020_grade_signoff``, grade tile 004b, commit f516953
+     - sign-off slack and electrical, electrical FAIL
+     - +61.7
+     - 0
+     - +4.4
+     - -
+     - -
+     - -
+   * - ``020_grade_signoff``, grade tile 004c, commit 2e4fe31
+     - whole sign-off, PASS
+     - +41.0
+     - 0
+     - +9.9
+     - 0
+     - 0 (870 of 4,350 windows)
+     - 6,844 um2 top cells, 51.6%
+   * - ``020_grade_signoff`` section 4, grade tile flat
+     - routed
+     - +33.3
+     - 0
+     - +9.8
+     - -
+     - -
+     - -
+   * - ``020_grade_signoff`` section 4, grade partition 003b
+     - release run, PASS
+     - +14.6
+     - 0
+     - +10.8
+     - 0
+     - 0 (58 of 288 windows)
+     - 7,489 um2 cells, 53.7%
