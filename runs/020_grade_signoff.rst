@@ -56,7 +56,7 @@ Hold, func, FF                    +11.8 ps            +10.8 ps
 Setup, shift, SS                  +5.59 ns            +5.66 ns
 Clock mean arrival, SS            247.4 ps            255.5 ps
 Clock skew, port skew             43.4 ps, 23.8 ps    39.5 ps, 15.2 ps
-Power, sustained workload         97.6 mW            103.2 mW
+Power, sustained workload         97.6 mW             103.2 mW
 Static IR drop, worse rail        0.414%              0.440%
 DRC, router violations            0, 0                0, 0
 DRC windows drawn                 58 of 288           58 of 288
