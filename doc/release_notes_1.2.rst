@@ -140,6 +140,10 @@ section 13.
      - ``llr_port_1100mhz``
      - SIGNOFF PASS, 29 checks, all 23 record items within tolerance
      - The figures of the whole run
+   * - CI try on a clean clone of 1689ee4
+     - The same
+     - Passed, 20 min 8 s on an idle machine
+     - As below
    * - CI try on a clean clone of 2e4fe31
      - Function checks, the flow of release 1.0.1 and the grade's early
        checks

@@ -35,8 +35,8 @@ release-llr_tile_1100mhz`, about 2.4 hours) and `make signoff` from a clean
 checkout with all three releases in it.
 
 `signoff/pending` holds no open item. CI (`.ci/run` on a clean clone with an
-empty home) took 23 min 35 s at commit 2e4fe31, beside the grade tile's
-whole run. The history of releases 1.0 to 1.1 is in
+empty home) took 20 min 8 s at commit 1689ee4 on an idle machine, and
+23 min 35 s at commit 2e4fe31 beside the grade tile's whole run. The history of releases 1.0 to 1.1 is in
 [doc/release_notes.rst](doc/release_notes.rst) and
 [doc/release_notes_1.1.rst](doc/release_notes_1.1.rst), and release 1.2 in
 [doc/release_notes_1.2.rst](doc/release_notes_1.2.rst).
