@@ -25,17 +25,17 @@ SIGNOFF_JOBS   ?= 4
 SIGNOFF_RECORD ?= --record
 
 # ===============================================================
-# ECO 1 sources
+# Release 1.1 sources
 # ===============================================================
-# The RTL and bench changes of ECO 1 stand as patches on the released
-# files and are applied to a copy, so that the released RTL still
-# rebuilds its databases.
+# rtl/, designs/ and model/ hold release 1.1's design. The bench of
+# release 1.1 stands as a patch on the locked bench and is applied to a
+# copy, together with the sources, so that the levels of release 1.1
+# judge one folder.
 ECO1_SRC         := build/eco1/src
-ECO1_PATCHES     := eco/eco1_rtl.patch eco/eco1_bench.patch
+ECO1_PATCHES     := eco/eco1_bench.patch
 
-# The copy is remade when a patch or a released source changes. Its
-# design files name the copy's RTL and bench, so that sign-off of the
-# ECO levels judges the patched sources.
+# The copy is remade when the patch or a source changes. Its
+# design files name the copy's RTL and bench.
 ECO1_INPUTS      := $(ECO1_PATCHES) $(wildcard rtl/* tb/* models/* model/*.py designs/*.json) scripts/eco_designs.py
 ECO1_READY       := $(ECO1_SRC)/applied.txt
 

@@ -14,6 +14,7 @@
     "rtl/llr_ram_256x64.v",
     "rtl/llr_ack_unit.v",
     "rtl/llr_xbi_out.v",
+    "rtl/llr_replay_hold.v",
     "rtl/llr_replay_store.v",
     "rtl/llr_egress_queue.v",
     "rtl/llr_tx_framer.v",

@@ -8,6 +8,10 @@ WINDOW      = 256
 CREDIT_MOD  = 256
 VLS         = 4
 NAK_SLOTS   = 4
+REPLAY_HOLD = 1024
+HOLD_MOD    = 1 << 11
+NEVER       = -(1 << 62)
+FOREVER     = 1 << 62
 
 INIT        = 0
 INIT_DONE   = 1
@@ -165,13 +169,150 @@ def ack_valid(ack_ptr, next_seq, n):
     return in_range(n, seq_sub(ack_ptr, 1), seq_sub(next_seq, 1))
 
 
-def nak_action(ack_ptr, next_seq, staged_next, n):
-    # 'dropped', 'ignored' or 'replay' for NAK(n) at acceptance
+def nak_action(ack_ptr, next_seq, staged_next, n, hold=False):
+    # 'dropped', 'ignored' or 'replay' for NAK(n) at acceptance, with the
+    # replay hold of the VL set or not
     if not in_range(n, ack_ptr, next_seq):
         return "dropped"
     if n == next_seq or n == staged_next:
         return "ignored"
+    if hold and n == ack_ptr:
+        return "ignored"
     return "replay"
+
+
+class ReplayHold:
+    # Replay hold of one VL, cycle exact to the RTL. cycles is the register
+    # REPLAY_HOLD, and 0 gives the release 1.0 rule. Every call names its
+    # cycle. Calls come in cycle order, in any order within one cycle.
+
+    def __init__(self, cycles=REPLAY_HOLD):
+        self.writes     = [(NEVER, cycles)]
+        self.start      = None
+        self.keyed      = False
+        self.stop       = None
+        self.first      = None
+        self.pulled     = None
+        self.pull_cycle = None
+        self.dropped    = False
+        self.cleared    = None
+        self.before     = None
+
+    def value_at(self, cycle):
+        # REPLAY_HOLD in force in the cycle
+        value = self.writes[0][1]
+        for written, written_value in self.writes:
+            if written <= cycle:
+                value = written_value
+        return value
+
+    def write(self, value, cycle):
+        # register write of 11 bits, in force from the cycle given
+        self.writes = [entry for entry in self.writes if entry[0] < cycle]
+        self.writes.append((cycle, value % HOLD_MOD))
+
+    def timer_end(self):
+        # The timer counts from the cycle after the cycle in which the pull
+        # is seen, and the compare against the value in force ends the hold
+        # at the end of the cycle. 0 ends it before any pull.
+        begin = self.start + 1
+        for index, (written, value) in enumerate(self.writes):
+            following = self.writes[index + 1][0] if index + 1 < len(self.writes) else FOREVER
+            if following <= begin:
+                continue
+            low = max(written, begin)
+            if value == 0:
+                return low
+            if self.pulled is None:
+                continue
+            expiry = max(low, self.pulled + 1 + value)
+            if expiry < following:
+                return expiry
+        return None
+
+    def last(self):
+        # last cycle in which the hold is set, None while it has no end yet
+        ends = [cycle for cycle in (self.stop, self.timer_end()) if cycle is not None]
+        return min(ends) if ends else None
+
+    def active_at(self, cycle):
+        if self.before is not None and self.before[0] < cycle <= self.before[1]:
+            return True
+        if self.start is None or not self.keyed or self.value_at(self.start) == 0:
+            return False
+        last = self.last()
+        return self.start < cycle and (last is None or cycle <= last)
+
+    def end_at(self, cycle):
+        if self.stop is None or cycle < self.stop:
+            self.stop = cycle
+
+    def clear(self, cycle):
+        # Session clear or core reset, which also drops a waiting first flit.
+        # It wins over a replay start in its cycle.
+        self.end_at(cycle)
+        self.cleared = cycle
+        self.first   = None
+        if self.start == cycle:
+            self.keyed = False
+
+    def accept(self, ack_ptr, next_seq, staged_next, nak=None, ack=None, *, cycle):
+        # The VL's NAK and last ACK of one good codeword accepted in the
+        # cycle: the NAK's action (None without one) and the new ack pointer.
+        # The NAK decision is registered in the cycle before.
+        action  = None
+        pointer = ack_ptr
+        if nak is not None:
+            action = nak_action(ack_ptr, next_seq, staged_next, nak, self.active_at(cycle - 1))
+            if action != "dropped":
+                pointer = nak
+        if ack is not None and ack_valid(ack_ptr, next_seq, ack):
+            pointer = seq_add(ack, 1)
+
+        # The hold keys on the pointer after the NAK step and ends when the
+        # pointer takes another value. The flit pulled in the cycle of a
+        # replay start is the new first flit.
+        if action == "replay":
+            if self.active_at(cycle):
+                self.before = (self.start, cycle)
+            self.start   = cycle
+            self.keyed   = pointer == nak and self.cleared != cycle
+            self.stop    = None
+            self.first   = None if self.cleared == cycle else nak
+            self.pulled  = cycle if self.pull_cycle == cycle else None
+            self.dropped = False
+        elif self.start is not None and pointer != ack_ptr:
+            self.end_at(cycle)
+        return action, pointer
+
+    def staging_read(self, n, cycle):
+        # Staging read of NAK(n), from a good or a failed codeword, that
+        # cancels in the cycle given. Another number drops the first flit
+        # still waiting to be sent, and True is returned. A pull in the
+        # cycle of the drop comes after it, and a replay start in that
+        # cycle wins over it.
+        if self.first is None or self.dropped or n == self.first:
+            return False
+        if self.start == cycle:
+            return False
+        if self.pulled is not None and self.pulled < cycle:
+            return False
+        self.pulled  = None
+        self.dropped = True
+        self.first_dropped(cycle)
+        return True
+
+    def first_dropped(self, cycle):
+        # the timer can no longer start, so the hold ends
+        self.end_at(cycle)
+
+    def pull_first(self, cycle):
+        # The egress pulls the replay's first flit in the cycle given,
+        # unless it was dropped. The store sees the pull a cycle later.
+        self.pull_cycle = cycle
+        if self.first is None or self.dropped or self.pulled is not None:
+            return
+        self.pulled = cycle
 
 
 def credit_available(peer_total, sent_new):

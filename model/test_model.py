@@ -178,6 +178,192 @@ def test_transmit_rules():
     check(not link.egress_ready(10, 5, 0, 3, 5, 1, False, True, True), "credit covers queued and in flight")
     check(not link.egress_ready(10, 5, 0, 3, 0, 1, True, True, True), "no new flit during a replay")
     check(not link.egress_ready(10, 5, 0, 3, 0, 1, False, True, False), "no flit before the peer is up")
+    check(link.nak_action(12, 20, 20, 12, hold=True) == "ignored", "NAK of the ack pointer held")
+    check(link.nak_action(12, 20, 20, 14, hold=True) == "replay", "later NAK replays under the hold")
+    check(link.nak_action(12, 20, 20, 20, hold=True) == "ignored", "NAK of next_seq ignored under the hold")
+
+
+def test_replay_hold():
+    # one lost codeword: the first NAK replays, its repeats are held
+    hold = link.ReplayHold()
+    check(hold.accept(10, 20, 20, nak=12, ack=11, cycle=0) == ("replay", 12), "first NAK replays")
+    check(hold.active_at(1), "replay sets the hold")
+    for repeat in range(13):
+        check(hold.accept(12, 20, 20, nak=12, ack=11, cycle=17 * (repeat + 1)) == ("ignored", 12),
+              "repeat %d held" % repeat)
+    check(hold.active_at(240), "held repeats keep the hold")
+    check(hold.accept(12, 20, 20, nak=15, ack=14, cycle=255) == ("replay", 15), "NAK of another number restarts")
+    check(hold.active_at(2000), "restart sets the hold again, its timer waiting for the pull")
+
+    # NAK and ACK of one VL in one codeword: the hold keys on the NAK's number
+    hold = link.ReplayHold()
+    check(hold.accept(10, 20, 20, nak=12, ack=12, cycle=0) == ("replay", 13), "NAK and ACK in one codeword")
+    check(not hold.active_at(1), "the ACK past the NAK ends the hold at once")
+    check(hold.accept(13, 20, 20, nak=13, ack=12, cycle=17) == ("replay", 13), "new loss after the ACK replays")
+
+    # the ack pointer moves during the hold
+    hold = link.ReplayHold()
+    hold.accept(10, 20, 20, nak=12, ack=11, cycle=0)
+    check(hold.accept(12, 20, 20, ack=14, cycle=17) == (None, 15), "ACK moves the pointer")
+    check(hold.active_at(17) and not hold.active_at(18), "pointer move ends the hold after its cycle")
+    check(hold.accept(15, 20, 20, nak=15, ack=14, cycle=34) == ("replay", 15), "new loss at the new pointer replays")
+    hold.accept(15, 20, 20, nak=15, ack=14, cycle=51)
+    check(hold.accept(15, 20, 18, nak=18, ack=17, cycle=68) == ("ignored", 18), "NAK of the staged next_seq ignored")
+    check(not hold.active_at(69), "ignored NAK that moves the pointer ends the hold")
+
+    # the timer starts at the pull of the first flit and ends the hold
+    hold = link.ReplayHold()
+    hold.accept(10, 20, 20, nak=12, ack=11, cycle=0)
+    check(hold.active_at(2000), "timer waits for the pull")
+    hold.pull_first(2000)
+    check(hold.active_at(2001 + link.REPLAY_HOLD), "hold set in the cycle of the timer's compare")
+    check(not hold.active_at(2002 + link.REPLAY_HOLD), "hold ends a cycle after the compare")
+    check(hold.accept(12, 20, 20, nak=12, ack=11, cycle=2003 + link.REPLAY_HOLD) == ("replay", 12),
+          "repeat after the hold replays again")
+
+    # session clear
+    hold = link.ReplayHold(2047)
+    hold.accept(0, 4, 4, nak=0, ack=511, cycle=0)
+    hold.clear(10)
+    check(hold.accept(0, 3, 3, nak=0, ack=511, cycle=17) == ("replay", 0), "new session's first NAK replays")
+
+    # NAK and ACK of the pointer in one codeword under a running hold
+    hold = link.ReplayHold()
+    hold.accept(10, 20, 20, nak=12, ack=11, cycle=0)
+    check(hold.accept(12, 20, 20, nak=12, ack=12, cycle=17) == ("ignored", 13), "held NAK beside the ACK of its flit")
+    check(not hold.active_at(18), "that ACK ends the hold")
+
+    # a failed codeword's staging read drops the waiting first flit
+    hold = link.ReplayHold()
+    hold.accept(10, 20, 20, nak=12, ack=11, cycle=0)
+    check(not hold.staging_read(12, 5), "read of the same number keeps the first flit")
+    check(hold.staging_read(17, 22), "read of another number drops the first flit")
+    check(hold.active_at(22) and not hold.active_at(23), "the drop ends the hold after its cycle")
+    hold.pull_first(22)
+    check(not hold.active_at(23 + 4 * link.REPLAY_HOLD), "pull in the cycle of the drop starts no timer")
+    check(hold.accept(12, 20, 20, nak=12, ack=11, cycle=34) == ("replay", 12), "next repeat replays after the drop")
+    check(hold.active_at(35) and hold.first == 12, "that replay sets the hold again")
+    check(hold.accept(12, 20, 20, nak=12, ack=11, cycle=51) == ("ignored", 12), "its repeat is held")
+    hold.pull_first(52)
+    check(not hold.staging_read(17, 60), "read after the pull drops nothing")
+    check(hold.active_at(60), "the hold runs on after the pull")
+    check(not hold.active_at(54 + link.REPLAY_HOLD), "and ends at its timer")
+
+    # without the end at a drop the VL stops: every repeat is held
+    class HoldKeptAtDrop(link.ReplayHold):
+        def first_dropped(self, cycle):
+            pass
+
+    stopped = True
+    for rule in (HoldKeptAtDrop, link.ReplayHold):
+        hold = rule()
+        hold.accept(10, 20, 20, nak=12, ack=11, cycle=0)
+        hold.staging_read(17, 5)
+        hold.pull_first(5)
+        replays = 0
+        for codeword in range(1, 4 * link.REPLAY_HOLD // 17 + 1):
+            cycle = 17 * codeword
+            action, pointer = hold.accept(12, 20, 20, nak=12, ack=11, cycle=cycle)
+            replays += action == "replay"
+            hold.pull_first(cycle)
+        if rule is HoldKeptAtDrop:
+            stopped = replays == 0 and hold.active_at(cycle + 1)
+        else:
+            check(replays == 4, "drop, then one replay per REPLAY_HOLD")
+    check(stopped, "a hold kept at a drop holds every repeat")
+
+    # 0 gives the release 1.0 rule
+    generator = random.Random(2)
+    hold = link.ReplayHold(0)
+    same = True
+    ack_ptr = 0
+    next_seq = 40
+    for step in range(2000):
+        nak = (ack_ptr + generator.randrange(0, 4)) % link.SEQ_MOD
+        staged_next = next_seq if generator.randrange(4) else nak
+        expected = link.nak_action(ack_ptr, next_seq, staged_next, nak)
+        action, ack_ptr = hold.accept(ack_ptr, next_seq, staged_next, nak=nak, ack=(nak - 1) % link.SEQ_MOD,
+                                      cycle=17 * step)
+        same = same and action == expected and not hold.active_at(17 * step + 1)
+        if generator.randrange(8) == 0:
+            ack_ptr = link.seq_add(ack_ptr, 1)
+            next_seq = link.seq_add(next_seq, 1)
+    check(same, "REPLAY_HOLD 0 gives the release 1.0 actions")
+
+
+def repeat_after_pull(cycles, offset, pull_before_start=False, writes=(), pull=True):
+    # Action of a repeat accepted offset cycles after the pull of the first
+    # flit, for a replay started at cycle 100 and pulled at 103. The writes
+    # of REPLAY_HOLD are (cycles after the pull, value).
+    hold = link.ReplayHold(cycles)
+    start = 100
+    pulled = start if pull_before_start else start + 3
+    if pull_before_start:
+        hold.pull_first(pulled)
+    hold.accept(10, 20, 20, nak=12, ack=11, cycle=start)
+    if pull and not pull_before_start:
+        hold.pull_first(pulled)
+    for after, value in writes:
+        hold.write(value, pulled + after)
+    action, pointer = hold.accept(12, 20, 20, nak=12, ack=11, cycle=pulled + offset)
+    return action
+
+
+def test_replay_hold_cycles():
+    # The NAK decision is registered a cycle before acceptance and the hold
+    # ends a cycle after its timer's compare, as in the RTL.
+    for cycles in (1, 2, 40, 1024, 2047):
+        check(repeat_after_pull(cycles, cycles + 2) == "ignored", "H = %d: held at pull + H + 2" % cycles)
+        check(repeat_after_pull(cycles, cycles + 3) == "replay", "H = %d: replayed at pull + H + 3" % cycles)
+
+    # a pull in the cycle of the replay start, given before or after it
+    for before in (False, True):
+        check(repeat_after_pull(40, 42, before) == "ignored", "pull at the start (%s): held at + 42" % before)
+        check(repeat_after_pull(40, 43, before) == "replay", "pull at the start (%s): replayed at + 43" % before)
+
+    # A write at or below the running timer ends the hold in its first cycle
+    # in force. The timer reads 299 in the cycle 300 after the pull.
+    check(repeat_after_pull(1024, 301, writes=[(300, 100)]) == "ignored", "write below the timer: held a cycle after")
+    check(repeat_after_pull(1024, 302, writes=[(300, 100)]) == "replay", "write below the timer: replayed two after")
+    check(repeat_after_pull(1024, 302, writes=[(300, 299)]) == "replay", "write equal to the timer ends the hold")
+    check(repeat_after_pull(1024, 302, writes=[(300, 300)]) == "ignored", "write above the timer keeps the hold")
+    check(repeat_after_pull(1024, 303, writes=[(300, 300)]) == "replay", "write above the timer: its compare")
+
+    # 0 ends every hold, also one still waiting for its first pull
+    check(repeat_after_pull(1024, 301, writes=[(300, 0)]) == "ignored", "write of 0: held a cycle after")
+    check(repeat_after_pull(1024, 302, writes=[(300, 0)]) == "replay", "write of 0: replayed two after")
+    check(repeat_after_pull(1024, 301, writes=[(300, 0)], pull=False) == "ignored", "0 before the pull: held a cycle after")
+    check(repeat_after_pull(1024, 302, writes=[(300, 0)], pull=False) == "replay", "0 before the pull ends the hold")
+    check(repeat_after_pull(1024, 5000, pull=False) == "ignored", "without a pull the hold waits")
+
+    # a higher value lengthens a running hold, but a hold that has ended
+    # stays ended
+    check(repeat_after_pull(40, 62, writes=[(20, 60)]) == "ignored", "write above: held at pull + 62")
+    check(repeat_after_pull(40, 63, writes=[(20, 60)]) == "replay", "write above: replayed at pull + 63")
+    check(repeat_after_pull(1024, 2002, writes=[(300, 2000)]) == "ignored", "write of 2000: held at pull + 2002")
+    check(repeat_after_pull(1024, 2003, writes=[(300, 2000)]) == "replay", "write of 2000: replayed at pull + 2003")
+    check(repeat_after_pull(40, 101, writes=[(100, 2000)]) == "replay", "write after the end starts no hold")
+
+    # a session clear wins over a replay start in its cycle, in either order
+    for order in ("clear first", "start first"):
+        hold = link.ReplayHold(40)
+        if order == "clear first":
+            hold.clear(100)
+        hold.accept(10, 20, 20, nak=12, ack=11, cycle=100)
+        if order == "start first":
+            hold.clear(100)
+        check(hold.accept(12, 20, 20, nak=12, ack=11, cycle=117) == ("replay", 12), "%s: no hold after the clear" % order)
+
+    # a drop and a pull in one cycle, in either order: the drop wins
+    for order in ("read first", "pull first"):
+        hold = link.ReplayHold(40)
+        hold.accept(10, 20, 20, nak=12, ack=11, cycle=0)
+        if order == "pull first":
+            hold.pull_first(22)
+        check(hold.staging_read(17, 22), "%s: drop in the cycle of the pull" % order)
+        if order == "read first":
+            hold.pull_first(22)
+        check(hold.accept(12, 20, 20, nak=12, ack=11, cycle=24) == ("replay", 12), "%s: next repeat replays" % order)
 
 
 # ---------------------------------------------------------------
@@ -259,6 +445,8 @@ def main():
     test_receive_rules()
     test_rollback()
     test_transmit_rules()
+    test_replay_hold()
+    test_replay_hold_cycles()
     test_timing()
     test_groups(generator)
     print("%d passed, %d failed" % (results["passed"], results["failed"]))

@@ -116,6 +116,7 @@ module llr_port (
   wire        credit_apply;
   wire [31:0] credit_total;
   wire [7:0]  init_window;
+  wire [10:0] replay_hold;
   wire        good_increment;
   wire        corrected_increment;
   wire        failed_increment;
@@ -231,6 +232,7 @@ module llr_port (
     .dec_tag              (dec_data[159:128]),
     .tag_apply            (tag_apply),
     .session_clear        (session_clear),
+    .replay_hold          (replay_hold),
     .pulled_kind          (pulled_kind),
     .pulled_vl            (pulled_vl),
     .pulled_sequence      (pulled_sequence),
@@ -366,7 +368,8 @@ module llr_port (
     .nak_sent_increment     (nak_sent_increment),
     .nak_accepted_increment (nak_accepted_increment),
     .nak_ignored_increment  (nak_ignored_increment),
-    .init_window            (init_window)
+    .init_window            (init_window),
+    .replay_hold            (replay_hold)
   );
 
 endmodule

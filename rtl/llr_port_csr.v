@@ -27,7 +27,8 @@ module llr_port_csr (
   input  wire [2:0]  nak_ignored_increment,
 
   // settings
-  output reg  [7:0]  init_window
+  output reg  [7:0]  init_window,
+  output reg  [10:0] replay_hold
 );
 
   localparam ADDR_LINK_STATE      = 5'h00;
@@ -42,7 +43,9 @@ module llr_port_csr (
   localparam ADDR_NAK_IGNORED     = 5'h09;
   localparam ADDR_INIT_WINDOW     = 5'h10;
   localparam ADDR_SCRATCH         = 5'h11;
+  localparam ADDR_REPLAY_HOLD     = 5'h12;
   localparam INIT_WINDOW_RESET    = 8'd128;
+  localparam REPLAY_HOLD_RESET    = 11'd1024;
 
   // ---------------------------------------------------------------
   // Request register
@@ -125,12 +128,16 @@ module llr_port_csr (
     if (!unit_rst_n) begin
       init_window <= INIT_WINDOW_RESET;
       scratch     <= 32'd0;
+      replay_hold <= REPLAY_HOLD_RESET;
     end else if (write_strobe) begin
       if (request_addr == ADDR_INIT_WINDOW) begin
         init_window <= request_wdata[7:0];
       end
       if (request_addr == ADDR_SCRATCH) begin
         scratch <= request_wdata;
+      end
+      if (request_addr == ADDR_REPLAY_HOLD) begin
+        replay_hold <= request_wdata[10:0];
       end
     end
   end
@@ -154,6 +161,7 @@ module llr_port_csr (
       ADDR_NAK_IGNORED:    read_value = nak_ignored;
       ADDR_INIT_WINDOW:    read_value = {24'd0, init_window};
       ADDR_SCRATCH:        read_value = scratch;
+      ADDR_REPLAY_HOLD:    read_value = {21'd0, replay_hold};
       default:             read_value = 32'd0;
     endcase
   end

@@ -16,6 +16,9 @@ module llr_replay_store (
   input  wire         tag_apply,
   input  wire         session_clear,
 
+  // replay hold setting
+  input  wire [10:0]  replay_hold,
+
   // slot pulled in the cycle before
   input  wire [1:0]   pulled_kind,
   input  wire [1:0]   pulled_vl,
@@ -100,6 +103,11 @@ module llr_replay_store (
   wire [3:0]  fifo_pull;
   wire [63:0] read_low     [0:3];
   wire [63:0] read_high    [0:3];
+  wire [35:0] ack_offsets;
+  wire [35:0] nak_offsets;
+  wire [3:0]  ack_in_window;
+  wire [3:0]  nak_in_window;
+  wire [3:0]  nak_held;
 
   reg  [1:0] count;
   wire       flush;
@@ -315,7 +323,7 @@ module llr_replay_store (
         end else begin
           pre_ack_valid[v] <= ack_seen[v] & (ack_offset <= used);
           pre_nak_valid[v] <= nak_seen[v] & (nak_offset <= used);
-          pre_nak_go[v]    <= nak_seen[v] & (nak_offset <= used) & stage_loaded[v] & (nak_offset < stage_offset);
+          pre_nak_go[v]    <= nak_seen[v] & (nak_offset <= used) & stage_loaded[v] & (nak_offset < stage_offset) & ~nak_held[v];
         end
       end
 
@@ -324,6 +332,11 @@ module llr_replay_store (
       assign nak_drop[v]   = nak_seen[v] & ~pre_nak_valid[v];
       assign nak_accept[v] = pre_nak_go[v];
       assign nak_ignore[v] = pre_nak_valid[v] & ~pre_nak_go[v];
+
+      assign ack_offsets[9 * v +: 9] = ack_offset;
+      assign nak_offsets[9 * v +: 9] = nak_offset;
+      assign ack_in_window[v]        = pre_ack_valid[v];
+      assign nak_in_window[v]        = pre_nak_valid[v];
 
       assign window_used[9 * v +: 9]         = used;
       assign next_sequence[9 * v +: 9]       = next_after[v];
@@ -396,6 +409,28 @@ module llr_replay_store (
   endgenerate
 
   assign staged_flit = staging_data;
+
+  // ---------------------------------------------------------------
+  // Replay hold
+  // ---------------------------------------------------------------
+  // A NAK that names the ack pointer while its VL's hold runs repeats the
+  // NAK of the replay in progress. It is ignored through pre_nak_go, one
+  // cycle ahead of acceptance, so the acceptance loop is unchanged.
+  llr_replay_hold u_hold (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .replay_hold   (replay_hold),
+    .tag_apply     (tag_apply),
+    .session_clear (session_clear),
+    .replay_start  (start_now),
+    .ack_offset    (ack_offsets),
+    .nak_offset    (nak_offsets),
+    .ack_in_window (ack_in_window),
+    .nak_in_window (nak_in_window),
+    .first_pull    (staged_pull),
+    .first_cancel  (stage_cancel),
+    .nak_held      (nak_held)
+  );
 
   // ---------------------------------------------------------------
   // Replay reads, one VL to its end, then the lowest VL left
