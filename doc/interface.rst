@@ -197,7 +197,7 @@ the following cycle. The port keeps its sofs at least I cycles apart (section
 3.2), so that a peer of the same P never receives codewords closer than it
 takes them. Slot 0 is shown with ``pcs_tx_valid`` = 0 until I cycles have
 passed since the last pulled sof, and ``pcs_tx_ready`` is ignored while
-``pcs_tx_valid`` is 0. Every other slot is shown with ``pcs_tx_valid`` = 1. At
+``pcs_tx_valid`` is 0. After a core reset slot 0 is valid at once. Every other slot is shown with ``pcs_tx_valid`` = 1. At
 P = 16 the 17 slots already take 17 cycles, so ``pcs_tx_valid`` is 1 in every
 cycle out of reset. The slot shown may change until it is pulled, so the PCS must take
 ``pcs_tx_data`` in the pull cycle only. Until the pull, the following may
@@ -228,7 +228,8 @@ partition to the tile.
 
 The codeword identifier toggles once for every codeword that has at least one
 flit taken, so at most two codewords are open in the crossbar's staging buffer
-and their identifiers differ. In a beat with a flit (``xbi_valid`` = 1),
+and their identifiers differ. The first such codeword after a core reset has
+identifier 0. In a beat with a flit (``xbi_valid`` = 1),
 ``xbi_cw_id`` is the flit's codeword. In a beat with a status only, the status
 is for codeword ``xbi_cw_id``. In a beat with both, the status is for the other
 identifier (the inverse of ``xbi_cw_id``), because a status only rides with a
@@ -315,7 +316,8 @@ comes from the port's reserve while its reserve is not used up, and from the
 shared part otherwise. A return first frees a shared entry of that port, then a
 reserved one. Reserve grants do not check POOL_CAP, so POOL_CAP[v] must be at
 least 8 x POOL_RESERVE. Because every port keeps its own reserve on every VL,
-one congested port cannot take the whole pool and stop the others.
+one congested port cannot take the whole pool and stop the others. This needs
+POOL_RESERVE of at least 1. With 0 the whole pool is shared.
 
 A port advertises credits to its peer as a running total per VL, modulo 256, in
 the tag. The peer may send (total minus new flits sent) new flits on that VL.
@@ -525,7 +527,9 @@ pointer n (release 1.1)                 pointer to n + 1, which ends the
                                         hold.
 A NAK during a replay of another VL     The new VL's first flit takes the
                                         next flit slot. The rest of it follows
-                                        the replay in progress.
+                                        the replay in progress. Rests pending
+                                        on several VLs are sent one whole
+                                        rest at a time, lowest VL first.
 NAKs for several VLs in one codeword    First flits in VL order 0 to 3, one
                                         slot each, then the rest of each VL in
                                         turn.
@@ -573,7 +577,9 @@ Core reset during a register access     The access waits and completes once,
                                         reset cut is either performed again
                                         (a read then returns the value after
                                         the reset) or completes with the data
-                                        read before it.
+                                        read before it. A write whose
+                                        acknowledge the reset cut may leave
+                                        the register at its reset value.
 Register reset during a register        ``reg_ack`` is 0 from the third rclk
 access                                  edge of ``rrst_n`` low. The access
                                         may or may not have been performed,

@@ -150,7 +150,8 @@ A core reset alone has the following effects:
   change the read data while the front end samples it. A request whose
   acknowledge the reset cut either completes with the data read before the
   reset or is performed again. A repeat is harmless because no register has a
-  read side effect and a repeated write leaves the value written.
+  read side effect and a repeated write leaves the value written. A write whose
+  acknowledge the reset cut may leave the register at its reset value.
 
 A register reset alone has the following effects:
 
@@ -358,7 +359,9 @@ accepted (n is the receiver's committed expected number minus 1). After INIT
 the expected number is 0, so the ACK reads ACK(v, 511). NAK(v, n) says that
 flit n of VL v is missing and acknowledges up to n - 1. A NAK is carried only
 in slots 0 to 3 (slot v for VL v) and is repeated in every codeword until a
-good codeword commits flit n of VL v. Every other slot carries an ACK.
+good codeword commits flit n of VL v. Every other slot carries an ACK. A
+receiver ignores the acknowledge VL field and takes the VL from the slot
+index.
 
 The credit total is the running count, modulo 256, of credits granted to the
 peer on that VL in the current link session. Sequence numbers are nine bits,
@@ -378,6 +381,8 @@ Bits        Content
             as INIT)
 [9:2]       0
 ==========  =================================================================
+
+A receiver ignores bits [9:2].
 
 5.3  Window and credit sizes
 ----------------------------
@@ -444,7 +449,7 @@ committed, as follows:
   credit totals take effect one cycle later.
 * One pool credit per forwarded flit is requested on ``crd_req``.
 * NP[v] is set where a gap was marked and cleared where CE[v] passed the number
-  of the pending NAK.
+  of the pending NAK. When one codeword does both, NP[v] stays set.
 * Status good is sent.
 
 A codeword that fails in the decoder, is forced to fail, or is failed by
@@ -465,7 +470,8 @@ P = 16, slot 0 of the next codeword is checked at A + 1 at the earliest
 failed by rollback and the hold ends with that slot 0.
 
 A codeword is forced to fail when a flit's beat is not taken on ``xbi`` because
-the ingress slice has no room, and it then forwards no further flit. It is also
+the ingress slice has no room, and it then forwards no further flit. Its later
+slots are still checked and advance TE. It is also
 forced to fail when the status queue is full as it would forward its first
 flit, and it then forwards no flit. Either way it is counted once.
 
@@ -582,7 +588,8 @@ the delayed bank write.
 ----------------
 
 Each VL has an ack pointer (the oldest unacknowledged flit), a next sequence
-number and a replay hold. The replay hold, and every rule below that names it,
+number and a replay hold. For a codeword accepted at cycle A, next_seq counts
+the flits pulled up to cycle A - 3. The replay hold, and every rule below that names it,
 is from release 1.1. An acknowledge is applied only from a good codeword, at
 its acceptance, as follows:
 
@@ -693,12 +700,12 @@ into that VL's staging register, together with the staging snapshot of section
 7.3. There are four staging registers of 128 bits. A staging read always loads.
 At acceptance the staged flit moves to the transmit output register, where it
 is shown from A + 1 when slot A + 1 is a flit slot. On a failed codeword it is
-dropped. The rest of a replay is read up to two flits ahead and leaves at up to
-one flit per two slots.
+dropped. The rest of a replay is read up to two flits ahead and leaves at most
+one flit per two slots on average, up to two in consecutive slots.
 
 When a staging read names another number than a staged flit of that VL still
 waiting to be sent, the waiting flit is dropped, because the newer NAK shows
-that the peer holds it. The drop takes effect in the cycle after the read. The
+that the peer holds it. The rest of that replay is still sent. The drop takes effect in the cycle after the read. The
 slots shown in that cycle and in the next one are both chosen while the flit
 still counts as staged, so a pull in the cycle of the drop or in the next cycle
 still sends the flit when it is shown there, and neither pull is seen as its
@@ -712,7 +719,9 @@ its read keeps that flit.
 When one codeword NAKs several VLs, the first flit of each VL is sent in VL
 order 0 to 3, one slot each, and then the rest of each VL in turn. When a NAK
 on VL u is accepted while a replay of another VL runs, u's staged flit goes in
-the next flit slot, and the rest of u follows the replay in progress.
+the next flit slot, and the rest of u follows the replay in progress. Staged
+first flits that wait together go in VL order, ahead of every rest. Rests
+pending on several VLs are sent one whole rest at a time, lowest VL first.
 
 8  Link initialization
 ======================
@@ -740,7 +749,8 @@ INIT_DONE codewords are ignored.
 
 After a core reset the port holds in INIT and ignores every received codeword
 (control symbol, tags and flits, with no rollback and no NP) for 1024 cycles,
-counted from its first cycle out of reset (LINK_HOLD_CYCLES). The codewords are
+counted from its first cycle out of reset (LINK_HOLD_CYCLES). A codeword is
+ignored when it is accepted within these 1024 cycles. The codewords are
 still decoded and counted. Without the hold, a stale INIT_DONE that the peer
 sent before it saw the reset lets the reset port join the peer's old session
 (section 15.2, L1). The hold covers one round trip of the link: the port's own
@@ -761,7 +771,8 @@ initial window W lacks beyond U[v] and beyond its requests not yet granted,
 that is max(0, W - U[v] - Q[v]) with Q[v] the credits requested and not yet
 granted. W is the register INIT_WINDOW (default 128). The request goes out as
 pulses of at most 16 credits per VL per cycle. A peer reset therefore leaks
-nothing from the pool, and U[v] + Q[v] never exceeds W.
+nothing from the pool. A lowered INIT_WINDOW takes no unspent credit back, so
+the window in use can stay above it until a core reset.
 
 From release 1.1 a session clear also ends the replay hold of every VL and
 clears its timer, as a core reset does. The new session's first NAK of flit 0
@@ -946,12 +957,13 @@ the sof spacing limits the transmit side to 16 flits per I cycles, 0.640 per
 cycle at P = 11.
 
 From release 1.1, with one replay per lost codeword (section 7.3), the rate of
-new flits on a port under losses has an estimated floor. A lost codeword
+new flits on a port under losses has an estimated floor, for a loss-free rate
+r0 below about 0.4. A lost codeword
 pauses new flits on the VLs that it NAKs for about one loop of section 7.3,
 2A + 2L + 1 cycles, since it starts one replay; a replayed flit that is lost
 again waits for the hold to end instead (section 10.2). Counting every lost
 codeword as one loop, a port that loses k codewords in a run of T cycles, and
-that sends r0 new flits per cycle with no loss, sends at least about
+that sends r0 new flits per cycle with no loss, sends about
 
     r0 / (1 + k (2A + 2L + 1) / T)
 
