@@ -266,7 +266,7 @@ class ReplayHold:
             action = nak_action(ack_ptr, next_seq, staged_next, nak, self.active_at(cycle - 1))
             if action != "dropped":
                 pointer = nak
-        if ack is not None and ack_valid(ack_ptr, next_seq, ack):
+        if ack is not None and ack_valid(pointer, next_seq, ack):
             pointer = seq_add(ack, 1)
 
         # The hold keys on the pointer after the NAK step and ends when the

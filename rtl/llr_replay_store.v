@@ -228,6 +228,8 @@ module llr_replay_store (
       wire [8:0]   ack_offset;
       wire [8:0]   nak_offset;
       wire [8:0]   stage_offset;
+      wire         nak_valid;
+      wire         ack_past_nak;
       wire         slot_here;
       wire [8:0]   unwritten_here;
       wire [8:0]   next_seq_next;
@@ -314,6 +316,12 @@ module llr_replay_store (
       assign ack_offset   = ack_number[v] - ack_low;
       assign nak_offset   = nak_number[v] - ack_ptr[v];
       assign stage_offset = nak_snapshot[v] - ack_ptr[v];
+      assign nak_valid    = nak_seen[v] & (nak_offset <= used);
+
+      // A valid NAK of the codeword moves the pointer to its n before the
+      // ACK is applied, so the ACK's window starts at n - 1, which lies at
+      // nak_offset from the window start used here.
+      assign ack_past_nak = ~nak_valid | (ack_offset >= nak_offset);
 
       always @(posedge clk) begin
         if (!rst_n) begin
@@ -321,9 +329,9 @@ module llr_replay_store (
           pre_nak_valid[v] <= 1'b0;
           pre_nak_go[v]    <= 1'b0;
         end else begin
-          pre_ack_valid[v] <= ack_seen[v] & (ack_offset <= used);
-          pre_nak_valid[v] <= nak_seen[v] & (nak_offset <= used);
-          pre_nak_go[v]    <= nak_seen[v] & (nak_offset <= used) & stage_loaded[v] & (nak_offset < stage_offset) & ~nak_held[v];
+          pre_ack_valid[v] <= ack_seen[v] & (ack_offset <= used) & ack_past_nak;
+          pre_nak_valid[v] <= nak_valid;
+          pre_nak_go[v]    <= nak_valid & stage_loaded[v] & (nak_offset < stage_offset) & ~nak_held[v];
         end
       end
 
