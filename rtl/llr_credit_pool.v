@@ -33,30 +33,54 @@ module llr_credit_pool (
     end
   end
 
+  // reserve for stage one, in force at stage three, and a cycle before
+  reg [7:0] reserve_ahead;
+  reg [7:0] reserve_now;
+  reg [7:0] reserve_before;
+  reg       reserve_moved;
+
+  always @(posedge clk) begin
+    reserve_ahead  <= pool_reserve;
+    reserve_now    <= reserve_ahead;
+    reserve_before <= reserve_now;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reserve_moved <= 1'b0;
+    end else begin
+      reserve_moved <= reserve_now != reserve_before;
+    end
+  end
+
   // Each VL has its own arbiter of three stages and starts a round every
   // cycle. Stage one sizes each port's demand and splits it into a reserve
   // part and a shared part. Stage two sums the shared demand ahead of each
-  // port in round-robin order. Stage three grants the shared part while
-  // the shared free count covers it and updates the counters.
+  // port in round-robin order. Stage three offers the shared parts while
+  // the shared free count covers them, and grants from the reserve left at
+  // that cycle first, then from the offer.
   //
-  // Stage one works on counters that already hold the rounds in stages two
-  // and three as granted in full: their reserve parts always are, and the
-  // shortfall of a shared part is handed back to the demand count by stage
-  // three. So no demand is granted twice, and the free count, which only
-  // stage three changes, is exact in every round.
+  // A port's credits out are kept as its reserve left: the reserve in
+  // force less the credits out, negative by the shared entries it holds.
+  // So the split follows every grant, return and reserve change. Stage
+  // one plans on a second count that takes the rounds in flight as granted
+  // in full, which can only leave less reserve than stage three finds.
   genvar lane;
   generate
     for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
 
-      // demand not yet in a round, reserve entries held or in a round,
-      // shared entries held
-      reg [11:0] waiting       [0:PORTS-1];
-      reg [7:0]  reserve_held  [0:PORTS-1];
-      reg [10:0] shared_held   [0:PORTS-1];
+      // demand not yet in a round, reserve left at stage three and for
+      // the plan of stage one, offer not taken in the last round
+      reg [11:0] waiting      [0:PORTS-1];
+      reg [12:0] reserve_left [0:PORTS-1];
+      reg [12:0] plan_left    [0:PORTS-1];
+      reg [4:0]  offer_unused [0:PORTS-1];
 
-      reg [12:0] shared_base;
-      reg [12:0] base_applied;
-      reg [12:0] shared_free;
+      reg [13:0] shared_base;
+      reg [13:0] base_applied;
+      reg [13:0] shared_free;
+      reg [13:0] shared_counted;
+      reg [3:0]  freed_before;
       reg [7:0]  free_clipped;
       reg [2:0]  pointer;
 
@@ -65,17 +89,20 @@ module llr_credit_pool (
       // ---------------------------------------------------------------
 
       reg [4:0] want         [0:PORTS-1];
+      reg [4:0] room         [0:PORTS-1];
       reg [4:0] take_reserve [0:PORTS-1];
       reg [4:0] take_shared  [0:PORTS-1];
-
-      // reserve room, up to 16, prepared a cycle ahead
-      reg [4:0] room      [0:PORTS-1];
-      reg [4:0] room_next [0:PORTS-1];
-      reg [7:0] room_full;
 
       always @(*) begin
         for (int port = 0; port < PORTS; port = port + 1) begin
           want[port] = (waiting[port] > 12'd15) ? 5'd16 : waiting[port][4:0];
+          if (plan_left[port][12]) begin
+            room[port] = 5'd0;
+          end else if (|plan_left[port][11:4]) begin
+            room[port] = 5'd16;
+          end else begin
+            room[port] = plan_left[port][4:0];
+          end
           take_reserve[port] = (want[port] > room[port]) ? room[port] : want[port];
           take_shared[port]  = want[port] - take_reserve[port];
         end
@@ -83,13 +110,13 @@ module llr_credit_pool (
 
       // The round registers need no reset: the counters behind them are
       // held in reset, and a reset of three cycles clears them.
-      reg [4:0] split_reserve [0:PORTS-1];
-      reg [4:0] split_shared  [0:PORTS-1];
+      reg [4:0] split_want   [0:PORTS-1];
+      reg [4:0] split_shared [0:PORTS-1];
 
       always @(posedge clk) begin
         for (int port = 0; port < PORTS; port = port + 1) begin
-          split_reserve[port] <= take_reserve[port];
-          split_shared[port]  <= take_shared[port];
+          split_want[port]   <= want[port];
+          split_shared[port] <= take_shared[port];
         end
       end
 
@@ -133,16 +160,16 @@ module llr_credit_pool (
         end
       end
 
-      reg [4:0] round_reserve [0:PORTS-1];
-      reg [4:0] round_shared  [0:PORTS-1];
-      reg [6:0] round_ahead   [0:PORTS-1];
+      reg [4:0] round_want   [0:PORTS-1];
+      reg [4:0] round_shared [0:PORTS-1];
+      reg [6:0] round_ahead  [0:PORTS-1];
       reg [7:0] round_total;
 
       always @(posedge clk) begin
         for (int port = 0; port < PORTS; port = port + 1) begin
-          round_reserve[port] <= split_reserve[port];
-          round_shared[port]  <= split_shared[port];
-          round_ahead[port]   <= ahead[port];
+          round_want[port]   <= split_want[port];
+          round_shared[port] <= split_shared[port];
+          round_ahead[port]  <= ahead[port];
         end
         round_total <= total;
       end
@@ -152,8 +179,14 @@ module llr_credit_pool (
       // ---------------------------------------------------------------
 
       reg [8:0] left;
-      reg [4:0] give_shared [0:PORTS-1];
-      reg [4:0] grant       [0:PORTS-1];
+      reg       return_valid [0:PORTS-1];
+      reg [4:0] space        [0:PORTS-1];
+      reg [4:0] offer        [0:PORTS-1];
+      reg [5:0] reach        [0:PORTS-1];
+      reg [4:0] grant        [0:PORTS-1];
+      reg [4:0] from_reserve [0:PORTS-1];
+      reg [4:0] shortfall    [0:PORTS-1];
+      reg [4:0] unused       [0:PORTS-1];
       reg [7:0] given_total;
       reg       short_found;
       reg [2:0] pointer_next;
@@ -162,15 +195,36 @@ module llr_credit_pool (
         short_found  = 1'b0;
         pointer_next = pointer;
         for (int port = 0; port < PORTS; port = port + 1) begin
+
+          // A return counts before the grant of its cycle. A return with
+          // nothing out is ignored.
+          return_valid[port] = returned[4 * port + lane] & (reserve_left[port] != {5'd0, reserve_now});
+
+          // reserve left at the grant, up to 16
+          if (reserve_left[port][12]) begin
+            space[port] = 5'd0;
+          end else if (|reserve_left[port][11:4]) begin
+            space[port] = 5'd16;
+          end else begin
+            space[port] = {1'b0, reserve_left[port][3:0]} + {4'd0, return_valid[port]};
+          end
+
+          // shared offer in round-robin order
           left = {1'b0, free_clipped} - {2'd0, round_ahead[port]};
           if (left[8]) begin
-            give_shared[port] = 5'd0;
+            offer[port] = 5'd0;
           end else if (left >= {4'd0, round_shared[port]}) begin
-            give_shared[port] = round_shared[port];
+            offer[port] = round_shared[port];
           end else begin
-            give_shared[port] = left[4:0];
+            offer[port] = left[4:0];
           end
-          grant[port] = round_reserve[port] + give_shared[port];
+
+          // reserve first, then as much of the offer as the round needs
+          reach[port]        = {1'b0, space[port]} + {1'b0, offer[port]};
+          grant[port]        = (reach[port] > {1'b0, round_want[port]}) ? round_want[port] : reach[port][4:0];
+          from_reserve[port] = (round_want[port] > space[port]) ? space[port] : round_want[port];
+          shortfall[port]    = round_want[port] - grant[port];
+          unused[port]       = offer[port] + from_reserve[port] - grant[port];
 
           // The first port to go short has the next turn, unless it got
           // part of its demand; then the port after it has.
@@ -187,48 +241,71 @@ module llr_credit_pool (
       // counters
       // ---------------------------------------------------------------
 
-      reg        from_shared  [0:PORTS-1];
-      reg        from_reserve [0:PORTS-1];
       reg [3:0]  freed;
-      reg [12:0] base_next;
-      reg [12:0] free_next;
+      reg [13:0] unused_total;
+      reg [12:0] shared_held [0:PORTS-1];
+      reg [13:0] shared_sum;
+      reg [13:0] base_next;
+      reg [13:0] free_step;
+      reg [13:0] free_recount;
+      reg [13:0] free_next;
       reg [7:0]  clipped_next;
+      reg        hold_shared;
+      reg [12:0] reserve_step;
+      reg [12:0] plan_step;
+      reg [12:0] reserve_next   [0:PORTS-1];
+      reg [12:0] plan_next      [0:PORTS-1];
       reg [6:0]  waiting_change [0:PORTS-1];
-      reg [7:0]  reserve_next   [0:PORTS-1];
 
       always @(*) begin
-        freed = 4'd0;
-        for (int port = 0; port < PORTS; port = port + 1) begin
 
-          // A return frees a shared entry first. A return with nothing
-          // outstanding is ignored.
-          from_shared[port]  = returned[4 * port + lane] & (shared_held[port] != 11'd0);
-          from_reserve[port] = returned[4 * port + lane] & (shared_held[port] == 11'd0) & (reserve_held[port] != 8'd0);
-          freed = freed + {3'd0, from_shared[port]};
+        // A return frees a shared entry first
+        freed        = 4'd0;
+        unused_total = 14'd0;
+        for (int port = 0; port < PORTS; port = port + 1) begin
+          freed        = freed + {3'd0, returned[4 * port + lane] & reserve_left[port][12]};
+          unused_total = unused_total + {9'd0, offer_unused[port]};
         end
-        base_next = {2'd0, pool_cap[11 * lane +: 11]} - {2'd0, pool_reserve, 3'd0};
-        free_next = shared_free + shared_base - base_applied - {5'd0, given_total} + {9'd0, freed};
+
+        // shared entries out, taken as one's complement plus one
+        shared_sum = 14'd0;
+        for (int port = 0; port < PORTS; port = port + 1) begin
+          shared_held[port] = reserve_left[port][12] ? ~reserve_left[port] : 13'd0;
+          shared_sum        = shared_sum + {1'b0, shared_held[port]} + {13'd0, reserve_left[port][12]};
+        end
+
+        // An offer that a port did not take is charged for one cycle and
+        // handed back in the next. After a reserve change the free count
+        // is recounted from the shared entries out, and shared offers stop
+        // until the recount is in.
+        base_next    = {3'd0, pool_cap[11 * lane +: 11]} - {3'd0, pool_reserve, 3'd0};
+        free_step    = shared_free + shared_base - base_applied - {6'd0, given_total} + {10'd0, freed} + unused_total;
+        free_recount = shared_base - shared_counted + {10'd0, freed_before} + {10'd0, freed};
+        free_next    = reserve_moved ? free_recount : free_step;
+        hold_shared  = (reserve_ahead != reserve_now) | (reserve_now != reserve_before);
 
         // free count for stage three, up to 255
-        if (free_next[12]) begin
+        if (free_next[13] || hold_shared) begin
           clipped_next = 8'd0;
-        end else if (|free_next[11:8]) begin
+        end else if (|free_next[12:8]) begin
           clipped_next = 8'd255;
         end else begin
           clipped_next = free_next[7:0];
         end
 
+        // reserve left after the grant and return, and for the plan after
+        // the round that stage one takes
+        reserve_step = {5'd0, reserve_ahead} - {5'd0, reserve_now};
+        plan_step    = {5'd0, pool_reserve} - {5'd0, reserve_ahead};
         for (int port = 0; port < PORTS; port = port + 1) begin
-          reserve_next[port] = reserve_held[port] + {3'd0, take_reserve[port]} - {7'd0, from_reserve[port]};
-          room_full          = (pool_reserve > reserve_next[port]) ? (pool_reserve - reserve_next[port]) : 8'd0;
-          room_next[port]    = (room_full > 8'd15) ? 5'd16 : room_full[4:0];
+          reserve_next[port] = reserve_left[port] + reserve_step - {8'd0, grant[port]} + {12'd0, return_valid[port]};
+          plan_next[port]    = plan_left[port] + plan_step - {8'd0, want[port]} + {8'd0, shortfall[port]} + {12'd0, return_valid[port]};
         end
 
         // new demand and the shortfall of stage three come back, the round
         // that stage one takes leaves
         for (int port = 0; port < PORTS; port = port + 1) begin
-          waiting_change[port] = {2'd0, crd_req[20 * port + 5 * lane +: 5]} + {2'd0, round_shared[port]}
-                                 - {2'd0, give_shared[port]} - {2'd0, want[port]};
+          waiting_change[port] = {2'd0, crd_req[20 * port + 5 * lane +: 5]} + {2'd0, shortfall[port]} - {2'd0, want[port]};
         end
       end
 
@@ -236,39 +313,32 @@ module llr_credit_pool (
         if (!rst_n) begin
           for (int port = 0; port < PORTS; port = port + 1) begin
             waiting[port]      <= 12'd0;
-            reserve_held[port] <= 8'd0;
-            shared_held[port]  <= 11'd0;
+            reserve_left[port] <= {5'd0, reserve_ahead};
+            plan_left[port]    <= {5'd0, pool_reserve};
+            offer_unused[port] <= 5'd0;
           end
-          shared_base  <= 13'd0;
-          base_applied <= 13'd0;
-          shared_free  <= 13'd0;
-          free_clipped <= 8'd0;
-          pointer      <= 3'd0;
+          shared_base    <= 14'd0;
+          base_applied   <= 14'd0;
+          shared_free    <= 14'd0;
+          shared_counted <= 14'd0;
+          freed_before   <= 4'd0;
+          free_clipped   <= 8'd0;
+          pointer        <= 3'd0;
         end else begin
           for (int port = 0; port < PORTS; port = port + 1) begin
             waiting[port]      <= waiting[port] + {{5{waiting_change[port][6]}}, waiting_change[port]};
-            reserve_held[port] <= reserve_next[port];
-            shared_held[port]  <= shared_held[port] + {6'd0, give_shared[port]} - {10'd0, from_shared[port]};
+            reserve_left[port] <= reserve_next[port];
+            plan_left[port]    <= plan_next[port];
+            offer_unused[port] <= unused[port];
           end
-          shared_base  <= base_next;
-          base_applied <= shared_base;
-          shared_free  <= free_next;
-          free_clipped <= clipped_next;
+          shared_base    <= base_next;
+          base_applied   <= shared_base;
+          shared_free    <= free_next;
+          shared_counted <= shared_sum;
+          freed_before   <= freed;
+          free_clipped   <= clipped_next;
           if (short_found) begin
             pointer <= pointer_next;
-          end
-        end
-      end
-
-      // reserve room, reset to cut the loop through stage one
-      always @(posedge clk) begin
-        if (!rst_n) begin
-          for (int port = 0; port < PORTS; port = port + 1) begin
-            room[port] <= 5'd0;
-          end
-        end else begin
-          for (int port = 0; port < PORTS; port = port + 1) begin
-            room[port] <= room_next[port];
           end
         end
       end
@@ -295,7 +365,7 @@ module llr_credit_pool (
         assign crd_gnt[20 * port + 5 * lane +: 5] = granted[port];
       end
 
-      assign pool_free[11 * lane +: 11] = shared_free[12] ? 11'd0 : shared_free[10:0];
+      assign pool_free[11 * lane +: 11] = shared_free[13] ? 11'd0 : (|shared_free[12:11] ? 11'd2047 : shared_free[10:0]);
 
     end
   endgenerate
