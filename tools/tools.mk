@@ -269,6 +269,28 @@ build/%/bench_files.txt: designs/%.json
 .PRECIOUS: build/%/rtl_files.txt build/%/synth.v build/%/bench_files.txt
 
 # ===============================================================
+# Unit benches of the project
+# ===============================================================
+# Each runs in the simulator from the tree's RTL and must end in
+# BENCH PASS with no ERROR line.
+UNIT_BENCHES   := llr_credit_pool_tb llr_credit_pool_rules_tb llr_port_ack_window_tb
+UNIT_PORT_RTL   = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/llr_port.json"))["files"]))')
+
+UNIT_FILES_llr_credit_pool_tb       := rtl/llr_credit_pool.v
+UNIT_FILES_llr_credit_pool_rules_tb := rtl/llr_credit_pool.v
+UNIT_FILES_llr_port_ack_window_tb    = $(SIM_MODELS) models/ICGx1_ASAP7_75t_R.v $(UNIT_PORT_RTL)
+
+$(UNIT_BENCHES:%=unit-%): unit-%:
+	mkdir -p build/unit
+	$(SIM) sim --threads 1 --timescale 1ns/1ps -I rtl -I tb --top $* --seed 1 \
+	    $(UNIT_FILES_$*) tests/unit/$*.sv > build/unit/$*.log 2>&1; \
+	    status=$$?; grep -E '^(CASE|ERROR|BENCH)' build/unit/$*.log | head -n 40; \
+	    test $$status -eq 0 && grep -q '^BENCH PASS' build/unit/$*.log && ! grep -q '^ERROR' build/unit/$*.log
+
+.PHONY: unit-benches $(UNIT_BENCHES:%=unit-%)
+unit-benches: $(UNIT_BENCHES:%=unit-%)
+
+# ===============================================================
 # Scan shift, four-state reset and flat timing checks
 # ===============================================================
 # The check scripts fill in {files} and {top}
@@ -308,6 +330,8 @@ FLAT_CORNER    ?= slow
 FLAT_OUT_llr_port ?= build/signoff/llr_port
 FLAT_OUT_llr_tile ?= build/signoff/llr_tile
 FLAT_SDC       ?= constraints/llr_tile.func.sdc
+FLAT_FROM      ?=
+FLAT_NAME      ?=
 
 # Sign-off names its parasitics by the kit's corner
 FLAT_SPEF_slow := SS
@@ -319,8 +343,15 @@ flat-timing: $(call judged_or,)
 	    FLAT_PORT_NETLIST=$(FLAT_OUT_llr_port)/layout/final.v \
 	    FLAT_TILE_SPEF=$(FLAT_OUT_llr_tile)/parasitics/$(FLAT_SPEF_$(FLAT_CORNER)).spef \
 	    FLAT_PORT_SPEF=$(FLAT_OUT_llr_port)/parasitics/$(FLAT_SPEF_$(FLAT_CORNER)).spef \
-	    FLAT_SDC=$(FLAT_SDC) FLAT_CLOCK_TREE=1 \
-	    FLAT_REPORT=build/llr_tile/flat_$(FLAT_CORNER).rpt \
+	    FLAT_SDC=$(FLAT_SDC) FLAT_CLOCK_TREE=1 FLAT_FROM=$(FLAT_FROM) \
+	    FLAT_REPORT=build/llr_tile/flat$(FLAT_NAME)_$(FLAT_CORNER).rpt \
 	    $(CHECK_PNR_RUN) scripts/flat_timing.tcl
 
-.PHONY: scan-llr_port scan-llr_tile $(LEVELS:%=xprop-%) xprop-netlist-llr_port xprop-netlist-llr_tile flat-timing
+# The shift mode's paths from scan_en to every scan flop and clock gate
+# of both levels
+FLAT_SHIFT_SDC ?= constraints/llr_tile.shift.sdc
+
+flat-timing-scan-enable:
+	$(MAKE) flat-timing FLAT_SDC=$(FLAT_SHIFT_SDC) FLAT_FROM=scan_en FLAT_NAME=_scan_en
+
+.PHONY: scan-llr_port scan-llr_tile $(LEVELS:%=xprop-%) xprop-netlist-llr_port xprop-netlist-llr_tile flat-timing flat-timing-scan-enable
