@@ -15,8 +15,6 @@ judged_or       = $(if $(JUDGED),judged-check,$(1))
 include flow/llr_1100mhz.mk
 include flow/flow.mk
 include flow/backend.mk
-include flow/llr_port_eco1.mk
-include flow/llr_tile_eco1.mk
 
 PYTHON         ?= python3
 SIGNOFF        ?= signoff
@@ -133,18 +131,15 @@ decoder-unit:
 # ===============================================================
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
-# CI runs them on the patched sources of release 1.1, the product. The
-# release 1.0.1 bench on the released RTL stays a target of its own.
-FUNCTION_LEVELS := llr_port llr_tile llr_port_eco1 llr_tile_eco1
+# CI runs them on release 1.1's sources with its bench
+FUNCTION_LEVELS := llr_port_eco1 llr_tile_eco1
 
-.PHONY: $(FUNCTION_LEVELS:%=function-%) function-1.0.1
+.PHONY: $(FUNCTION_LEVELS:%=function-%)
 $(FUNCTION_LEVELS:%=function-%): function-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) \
 	    --out build/signoff/$*.function
 
 function-llr_port_eco1 function-llr_tile_eco1: $(ECO1_READY)
-
-function-1.0.1: function-llr_port function-llr_tile
 
 # ===============================================================
 # Long-link failures at the tile
@@ -177,13 +172,13 @@ bench-long-link-failures:
 .PHONY: early-llr_port early-llr_tile
 EARLY_DEF_llr_port ?= build/llr_port/3_global_place.def
 
-early-llr_port: $(EARLY_DEF_llr_port)
-	$(SIGNOFF) run signoff/llr_port.toml --early $< -j $(SIGNOFF_JOBS) \
-	    --out build/signoff/llr_port.early
+early-llr_port: $(EARLY_DEF_llr_port) $(ECO1_READY)
+	$(SIGNOFF) run signoff/llr_port_eco1.toml --early $< -j $(SIGNOFF_JOBS) \
+	    --out build/signoff/llr_port_eco1.early
 
-early-llr_tile: build/llr_tile/synth.v
-	$(SIGNOFF) run signoff/llr_tile.toml --early $< -j $(SIGNOFF_JOBS) \
-	    --out build/signoff/llr_tile.early
+early-llr_tile: build/llr_tile/synth.v $(ECO1_READY)
+	$(SIGNOFF) run signoff/llr_tile_eco1.toml --early $< -j $(SIGNOFF_JOBS) \
+	    --out build/signoff/llr_tile_eco1.early
 
 # The grade's levels, on the partition's global placement and the top's
 # netlist
@@ -238,22 +233,19 @@ targets-llr_tile: $(call judged_or,)
 # Continuous integration
 # ===============================================================
 # Four branches run side by side: the models with the decoder unit bench
-# at 11 and 16 positions, the function checks of each level on the
-# patched sources of release 1.1, and the flow. The flow rebuilds release
-# 1.0.1 and stops after global placement of the partition; equivalence
-# then proves that netlist equal to the released RTL. The
-# tile's early check reads a netlist synthesized before any partition is
-# routed, so with no timing of the partition. The flow then places the
-# 1.1 GHz grade's partition, checks its floorplan, and runs the early
-# checks of both grade levels the same way. Job counts add up to the
-# machine's 15 cores.
+# at 11 and 16 positions and the unit benches, the function checks of
+# each level of release 1.1, and the flow. The flow synthesizes the
+# partition and stops after its global placement; equivalence then proves
+# that netlist equal to the RTL. The tile's early check reads a netlist
+# synthesized before any partition is routed, so with no timing of the
+# partition. Job counts add up to the machine's 15 cores.
 CI_JOBS_PORT   ?= 4
 CI_JOBS_TILE   ?= 7
 CI_FLOW_THREADS ?= 4
 
 .PHONY: ci ci-models ci-function-llr_port ci-function-llr_tile ci-flow
-# The ECO 1 copy is made once before the parallel part: each part's own
-# make would otherwise apply the patches into the same folder at once.
+# The release 1.1 copy is made once before the parallel part: each part's
+# own make would otherwise apply the patch into the same folder at once.
 ci:
 	$(MAKE) eco1-sources
 	$(MAKE) -j 4 --output-sync=target ci-models ci-function-llr_port ci-function-llr_tile ci-flow
@@ -261,6 +253,7 @@ ci:
 ci-models: model-test model-test-eco1 vectors-check
 	$(MAKE) decoder-unit CHIEN_POSITIONS=11 BENCH_JOBS=2
 	$(MAKE) decoder-unit CHIEN_POSITIONS=16 BENCH_JOBS=2
+	$(MAKE) unit-benches
 
 ci-function-llr_port:
 	$(MAKE) function-llr_port_eco1 SIGNOFF_JOBS=$(CI_JOBS_PORT)
@@ -274,30 +267,18 @@ ci-flow:
 	$(MAKE) equiv-llr_port EQUIV_NETLIST_llr_port=build/llr_port/3_global_place.v TOOL_THREADS=$(CI_FLOW_THREADS)
 	$(MAKE) early-llr_port SIGNOFF_JOBS=$(CI_FLOW_THREADS)
 	$(MAKE) early-llr_tile SIGNOFF_JOBS=$(CI_FLOW_THREADS) TOOL_THREADS=$(CI_FLOW_THREADS) PORT_SLOW_LIB=
-	$(MAKE) early-llr_port_1100mhz SIGNOFF_JOBS=$(CI_FLOW_THREADS) TOOL_THREADS=$(CI_FLOW_THREADS)
-	$(PYTHON) scripts/check_floorplan.py --level llr_port --def $(GRADE_PORT)/3_global_place.def
-	$(MAKE) early-llr_tile_1100mhz SIGNOFF_JOBS=$(CI_FLOW_THREADS) TOOL_THREADS=$(CI_FLOW_THREADS) GRADE_PORT_BOX_LIB=
 
 # ===============================================================
 # Sign-off
 # ===============================================================
-# make signoff judges every release from a clean checkout: it builds
-# release 1.0.1 from its RTL to GDS, applies ECO 1 to the routed
-# databases of both levels and judges the ECO levels whole (release 1.1),
-# builds the 1.1 GHz grade from synthesis and judges its levels whole
-# (release 1.2), and runs the project's own checks of each release on the
-# files that its runs judged. make signoff-1.0.1 judges the release 1.0.1
-# levels themselves.
+# make signoff judges release 1.1 from a clean checkout: it synthesizes
+# and lays out both levels to GDS, runs the sign-off command at each
+# level whole, and runs the project's own checks on the files that the
+# runs judged. make signoff-1.2 does the same for the 1.1 GHz grade.
 #
-# A tile run reached 33 GB in its largest process and a partition's
-# mutant draw an estimated 15 GB, on a machine of 47 GB. Two runs go side
-# by side only where they fit: the two partition runs at the start, and
-# the own checks of release 1.1 beside the grade tile's run. The tiles'
-# runs wait for both partitions' runs and never overlap. One run takes
-# about 25 minutes a partition and 2 h 15 min a tile, so the whole takes
-# about 5 h 20 min instead of 6 h 15 min one after the other.
-SIGNOFF_JOBS_llr_port      ?= 4
-SIGNOFF_JOBS_llr_tile      ?= 10
+# A tile run reached 33 GB in its largest process on a machine of 47 GB,
+# so the tile's run waits for the partition's and nothing runs beside
+# it. One run takes about 25 minutes a partition and 2 h 15 min a tile.
 SIGNOFF_JOBS_llr_port_eco1 ?= 4
 SIGNOFF_JOBS_llr_tile_eco1 ?= 10
 SIGNOFF_JOBS_llr_port_1100mhz ?= 4
@@ -307,46 +288,34 @@ SIGNOFF_JOBS_llr_tile_1100mhz ?= 10
 # own checks read from the layout. Each run lists their checksums before
 # it starts and seals the list with its report and views when it ends;
 # a file that changed in between fails the run.
-JUDGED_READ_llr_port      := build/llr_port/synth.v build/llr_port/final.def build/llr_port/final.gds
-JUDGED_READ_llr_tile      := build/llr_tile/synth.v build/llr_tile/final.def build/llr_tile/final.gds \
+JUDGED_READ_llr_port_eco1 := build/llr_port/synth.v build/llr_port/final.def build/llr_port/final.gds
+JUDGED_READ_llr_tile_eco1 := build/llr_tile/synth.v build/llr_tile/final.def build/llr_tile/final.gds \
                              build/llr_port/llr_port.lef build/llr_port/final.gds \
                              $(foreach corner,slow typical fast,build/llr_port/llr_port_$(corner).lib)
-JUDGED_READ_llr_port_eco1 := build/llr_port_eco1/synth_eco.v build/llr_port_eco1/final.def \
-                             build/llr_port_eco1/final.gds build/llr_port/final.def
-JUDGED_READ_llr_tile_eco1 := build/llr_tile/synth.v build/llr_tile_eco1/final.def build/llr_tile_eco1/final.gds \
-                             build/llr_tile/final.def build/llr_port_eco1/llr_port.lef build/llr_port_eco1/final.gds \
-                             $(foreach corner,slow typical fast,build/llr_port_eco1/llr_port_$(corner).lib)
 JUDGED_READ_llr_port_1100mhz := $(GRADE_PORT)/synth.v $(GRADE_PORT)/final.def $(GRADE_PORT)/final.gds
 JUDGED_READ_llr_tile_1100mhz := $(GRADE_TILE)/synth.v $(GRADE_TILE)/final.def $(GRADE_TILE)/final.gds \
                              $(GRADE_PORT)/llr_port.lef $(GRADE_PORT)/final.gds \
                              $(foreach corner,slow typical fast,$(GRADE_PORT)/llr_port_$(corner).lib)
-JUDGED_llr_port           := $(JUDGED_READ_llr_port)
-JUDGED_llr_tile           := $(JUDGED_READ_llr_tile) build/llr_tile/final.v
 JUDGED_llr_port_eco1      := $(JUDGED_READ_llr_port_eco1) $(ECO1_READY)
-JUDGED_llr_tile_eco1      := $(JUDGED_READ_llr_tile_eco1) build/llr_tile_eco1/final.v $(ECO1_READY)
+JUDGED_llr_tile_eco1      := $(JUDGED_READ_llr_tile_eco1) build/llr_tile/final.v $(ECO1_READY)
 JUDGED_llr_port_1100mhz   := $(JUDGED_READ_llr_port_1100mhz) $(GRADE_DESIGNS_READY)
 JUDGED_llr_tile_1100mhz   := $(JUDGED_READ_llr_tile_1100mhz) $(GRADE_TILE)/final.v $(GRADE_DESIGNS_READY)
 JUDGED_RUN                 = $(PYTHON) scripts/judged_layout.py
 JUDGED_LEVELS             ?= llr_port_eco1 llr_tile_eco1
 
-SIGNED_LEVELS             := llr_port llr_tile llr_port_eco1 llr_tile_eco1 llr_port_1100mhz llr_tile_1100mhz
+SIGNED_LEVELS             := llr_port_eco1 llr_tile_eco1 llr_port_1100mhz llr_tile_1100mhz
 
-.PHONY: signoff signoff-1.0.1 signoff-1.1 signoff-1.2 $(SIGNED_LEVELS:%=signoff-%) own-checks own-checks-1.0.1 own-checks-1.2
-signoff:
-	$(MAKE) -j 2 signoff-1.1 signoff-1.2 SIGNOFF_ALL=1
+.PHONY: signoff signoff-1.1 signoff-1.2 $(SIGNED_LEVELS:%=signoff-%) own-checks own-checks-1.2
+signoff: signoff-1.1
 
-signoff-1.1: signoff-llr_port_eco1 signoff-llr_tile_eco1
+signoff-1.1:
+	$(MAKE) signoff-llr_port_eco1
+	$(MAKE) signoff-llr_tile_eco1
 	$(MAKE) own-checks
 
-ifdef SIGNOFF_ALL
-signoff-llr_tile_eco1: | signoff-llr_port_1100mhz
-signoff-llr_tile_1100mhz: | signoff-llr_tile_eco1
-endif
-
-signoff-1.0.1: signoff-llr_port signoff-llr_tile
-	$(MAKE) own-checks-1.0.1
-
-signoff-1.2: signoff-llr_port_1100mhz signoff-llr_tile_1100mhz
+signoff-1.2:
+	$(MAKE) signoff-llr_port_1100mhz
+	$(MAKE) signoff-llr_tile_1100mhz
 	$(MAKE) own-checks-1.2
 
 $(SIGNED_LEVELS:%=signoff-%): signoff-%:
@@ -355,10 +324,8 @@ $(SIGNED_LEVELS:%=signoff-%): signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS_$*) $(SIGNOFF_RECORD) --out build/signoff/$*
 	$(JUDGED_RUN) seal --list build/signoff/$*.judged --report build/signoff/$*/report.json --read $(JUDGED_READ_$*)
 
-signoff-llr_port: llr_port_layout
-signoff-llr_tile: llr_tile_final
-signoff-llr_port_eco1: llr_port_eco1_layout $(ECO1_READY)
-signoff-llr_tile_eco1: llr_tile_eco1_final $(ECO1_READY)
+signoff-llr_port_eco1: llr_port_layout $(ECO1_READY)
+signoff-llr_tile_eco1: llr_tile_final $(ECO1_READY)
 signoff-llr_port_1100mhz: grade-llr_port_layout $(GRADE_DESIGNS_READY)
 signoff-llr_tile_1100mhz: grade-llr_tile_final $(GRADE_DESIGNS_READY)
 
@@ -369,9 +336,8 @@ signoff-llr_tile_1100mhz: grade-llr_tile_final $(GRADE_DESIGNS_READY)
 RELEASE_OUT   := build/release
 RELEASE_LEVELS = llr_port_eco1 llr_tile_eco1
 
-.PHONY: release release-1.0.1 $(SIGNED_LEVELS:%=release-%)
+.PHONY: release $(SIGNED_LEVELS:%=release-%)
 release: $(RELEASE_LEVELS:%=release-%)
-release-1.0.1: release-llr_port release-llr_tile
 
 $(SIGNED_LEVELS:%=release-%): release-%:
 	mkdir -p $(RELEASE_OUT)
@@ -379,10 +345,8 @@ $(SIGNED_LEVELS:%=release-%): release-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS_$*) --release --out $(RELEASE_OUT)/$*
 	$(JUDGED_RUN) seal --list $(RELEASE_OUT)/$*.judged --report $(RELEASE_OUT)/$*/report.json --read $(JUDGED_READ_$*)
 
-release-llr_port: llr_port_layout
-release-llr_tile: llr_tile_final
-release-llr_port_eco1: llr_port_eco1_layout $(ECO1_READY)
-release-llr_tile_eco1: llr_tile_eco1_final $(ECO1_READY)
+release-llr_port_eco1: llr_port_layout $(ECO1_READY)
+release-llr_tile_eco1: llr_tile_final $(ECO1_READY)
 release-llr_port_1100mhz: grade-llr_port_layout $(GRADE_DESIGNS_READY)
 release-llr_tile_1100mhz: grade-llr_tile_final $(GRADE_DESIGNS_READY)
 
@@ -393,21 +357,22 @@ release-llr_tile_1100mhz: grade-llr_tile_final $(GRADE_DESIGNS_READY)
 OWN_RUNS    ?= build/signoff
 OWN_PORT     = $(word 1,$(OWN_LEVELS))
 OWN_TILE     = $(word 2,$(OWN_LEVELS))
+OWN_PORT_DIR ?= build/$(OWN_PORT)
+OWN_TILE_DIR ?= build/$(OWN_TILE)
 OWN_SETTINGS = JUDGED=1 JUDGED_LEVELS='$(OWN_LEVELS)' \
                CHECK_NETLIST_llr_port=$(OWN_RUNS)/$(OWN_PORT)/layout/final.v \
-               CHECK_NETLIST_llr_tile=build/$(OWN_TILE)/final.v \
+               CHECK_NETLIST_llr_tile=$(OWN_TILE_DIR)/final.v \
                FLAT_OUT_llr_port=$(OWN_RUNS)/$(OWN_PORT) FLAT_OUT_llr_tile=$(OWN_RUNS)/$(OWN_TILE) \
-               TARGET_DEF_llr_port=build/$(OWN_PORT)/final.def TARGET_DEF_llr_tile=build/$(OWN_TILE)/final.def \
-               TARGET_PORT_LEF=build/$(OWN_PORT)/llr_port.lef \
+               TARGET_DEF_llr_port=$(OWN_PORT_DIR)/final.def TARGET_DEF_llr_tile=$(OWN_TILE_DIR)/final.def \
+               TARGET_PORT_LEF=$(OWN_PORT_DIR)/llr_port.lef \
                TARGET_RUNS_llr_port=$(OWN_RUNS)/$(OWN_PORT) TARGET_RUNS_llr_tile=$(OWN_RUNS)/$(OWN_TILE) \
                MACRO_PORT_DEF=$(OWN_RUNS)/$(OWN_PORT)/layout/final.def \
-               MACRO_TILE_DEF=build/$(OWN_TILE)/final.def MACRO_TILE_GDS=build/$(OWN_TILE)/final.gds
+               MACRO_TILE_DEF=$(OWN_TILE_DIR)/final.def MACRO_TILE_GDS=$(OWN_TILE_DIR)/final.gds
 
+# Release 1.1's layouts are built in the flow's own folders
 own-checks:
-	$(MAKE) own-checks-of OWN_LEVELS='llr_port_eco1 llr_tile_eco1' OWN_DESIGNS=$(ECO1_SRC)/designs
-
-own-checks-1.0.1:
-	$(MAKE) own-checks-of OWN_LEVELS='llr_port llr_tile' OWN_DESIGNS=designs
+	$(MAKE) own-checks-of OWN_LEVELS='llr_port_eco1 llr_tile_eco1' OWN_DESIGNS=$(ECO1_SRC)/designs \
+	    OWN_PORT_DIR=build/llr_port OWN_TILE_DIR=build/llr_tile
 
 # The grade's own checks add its abstract against release 1.1's, and
 # time the tile flat with the grade's constraints
@@ -426,6 +391,8 @@ own-checks-of:
 	$(MAKE) $(OWN_SETTINGS) xprop-netlist-llr_port xprop-netlist-llr_tile
 	$(MAKE) $(OWN_SETTINGS) flat-timing FLAT_CORNER=slow
 	$(MAKE) $(OWN_SETTINGS) flat-timing FLAT_CORNER=fast
+	$(MAKE) $(OWN_SETTINGS) flat-timing-scan-enable FLAT_CORNER=slow
+	$(MAKE) $(OWN_SETTINGS) flat-timing-scan-enable FLAT_CORNER=fast
 	$(MAKE) $(OWN_SETTINGS) targets-llr_port targets-llr_tile
 	$(MAKE) $(OWN_SETTINGS) floorplan-final-llr_port floorplan-final-llr_tile
 	$(MAKE) $(OWN_SETTINGS) macros-check
@@ -528,7 +495,7 @@ macros-check-negative:
 # The grade's partition drops into the slots of release 1.1, so its
 # abstract must equal release 1.1's in size, pin names, directions,
 # uses, layers and shapes. A missing input fails the check.
-ABSTRACT_REFERENCE ?= build/llr_port_eco1/llr_port.lef
+ABSTRACT_REFERENCE ?= build/llr_port/llr_port.lef
 ABSTRACT_CANDIDATE ?= build/llr_port_1100mhz/llr_port.lef
 ABSTRACT_CHECK      = python3 scripts/check_abstract.py
 
@@ -572,28 +539,6 @@ mutant-egress-pop: $(ECO1_READY)
 	bash tests/mutants/egress_pop_seeds.sh $(ECO1_SRC) build/egress_pop_seeds
 
 # ===============================================================
-# Case H1 of ECO 1 on the release RTL
-# ===============================================================
-# The ECO's port bench against the release RTL, which restarts the replay
-# on every repeat of a NAK. The run is expected to fail, and the target
-# passes only when it fails on those restarts.
-ECO1_RELEASE_H1 := build/eco1/release_h1
-ECO1_PORT_FILES  = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/llr_port.json"))["files"]))')
-
-.PHONY: bench-eco1-release-h1
-bench-eco1-release-h1: eco1-sources
-	rm -rf $(ECO1_RELEASE_H1)
-	mkdir -p $(ECO1_RELEASE_H1)
-	verilator --binary --timing --timescale 1ns/1ps --threads 1 -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
-	    --top-module llr_port_tb --Mdir $(ECO1_RELEASE_H1)/obj -o llr_port_tb +incdir+rtl +incdir+$(ECO1_SRC)/tb \
-	    models/fakeram_256x64.v models/fakeregfile_64x64.v models/ICGx1_ASAP7_75t_R.v \
-	    $(ECO1_PORT_FILES) $(ECO1_SRC)/tb/llr_port_tb.sv > $(ECO1_RELEASE_H1)/build.log 2>&1 || { tail -n 20 $(ECO1_RELEASE_H1)/build.log; exit 1; }
-	$(ECO1_RELEASE_H1)/obj/llr_port_tb +test=hold +hold_case=H1 +period_ns=1 > $(ECO1_RELEASE_H1)/bench.log 2>&1; \
-	    status=$$?; grep -E 'ERROR|^H1|BENCH' $(ECO1_RELEASE_H1)/bench.log | head -n 10; \
-	    test $$status -ne 0 && grep -q '^BENCH FAIL' $(ECO1_RELEASE_H1)/bench.log && grep -q 'NAK_ACCEPTED [0-9]*, model 1$$' $(ECO1_RELEASE_H1)/bench.log
-	@echo "bench-eco1-release-h1: the release RTL restarts the replay on repeated NAKs, as expected"
-
-# ===============================================================
 # ECO 1 bench runs beyond the design files
 # ===============================================================
 # Every run of both levels but the hold cases, with REPLAY_HOLD at the
@@ -626,10 +571,9 @@ bench-eco1-extra: $(ECO1_EXTRA)/llr_port/obj/llr_port_tb $(ECO1_EXTRA)/llr_tile/
 # Each level's GDS, DEF, netlist, abstract, Liberty and SPEF at each
 # corner and SDC of each mode, collected with the kit set-up script and
 # the run records. The MANIFEST names the stage of every file. make
-# handoff collects release 1.1, the ECO layouts of both levels, under
-# build/handoff/1.1; make handoff-1.0.1 collects release 1.0.1 under
-# build/handoff/1.0.1, and make handoff-1.2 the 1.1 GHz grade under
-# build/handoff/1.2. The files keep the level's name in each.
+# handoff collects release 1.1 under build/handoff/1.1, and make
+# handoff-1.2 the 1.1 GHz grade under build/handoff/1.2. The files keep
+# the level's name in each.
 HANDOFF          := build/handoff
 HANDOFF_CORNERS  := slow typical fast
 HANDOFF_MODES    := func shift
@@ -641,8 +585,7 @@ handoff_views = build/$(2)/final.gds build/$(2)/final.def build/$(2)/final.v bui
                 $(foreach mode,$(HANDOFF_MODES),build/$(2)/$(1).$(mode).sdc)
 
 # $(1) level, $(2) build folder of its layout, $(3) release, $(4) the
-# extraction that wrote its SPEF files: the router's in release 1.0.1,
-# the open extractor of the ECO's timing set-up in release 1.1
+# extraction that wrote its SPEF files
 define handoff_rule
 $(HANDOFF)/$(3)/$(1)/MANIFEST: $(call handoff_views,$(1),$(2)) flow/kit_setup.sh scripts/check_withdrawn.py \
                           $(HANDOFF_RECORDS) scripts/handoff_manifest.py
@@ -659,13 +602,11 @@ $(HANDOFF)/$(3)/$(1)/MANIFEST: $(call handoff_views,$(1),$(2)) flow/kit_setup.sh
 	    $(foreach corner,$(HANDOFF_CORNERS),--model $(corner)=$(EXTRACTION_MODEL_$(corner))) --extractor $(4)
 	cat $$@
 endef
-$(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level),$(level),1.0.1,router)))
-$(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level),$(level)_eco1,1.1,open)))
+$(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level),$(level),1.1,router)))
 $(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level),$(level)$(GRADE_SUFFIX),1.2,router)))
 
-.PHONY: handoff handoff-1.0.1 handoff-1.2
+.PHONY: handoff handoff-1.2
 handoff: $(foreach level,$(LEVELS),$(HANDOFF)/1.1/$(level)/MANIFEST)
-handoff-1.0.1: $(foreach level,$(LEVELS),$(HANDOFF)/1.0.1/$(level)/MANIFEST)
 
 # The grade's views are made in its own folders first
 handoff-1.2:

@@ -32,7 +32,7 @@ set_timing_derate -late  -cell_delay 1.10 $typical_only_macros
 # ===============================================================
 # Port groups
 # ===============================================================
-set test_inputs   [get_ports {scan_in*}]
+set test_inputs   [get_ports {scan_en scan_in*}]
 set test_outputs  [get_ports {scan_out*}]
 set pcs_inputs    [get_ports {pcs_rx_valid pcs_rx_sof pcs_rx_data* pcs_tx_ready}]
 set pcs_outputs   [get_ports {pcs_tx_valid pcs_tx_sof pcs_tx_data*}]
@@ -50,13 +50,6 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 20 [all_outputs]
 
 # ===============================================================
-# Shift enable
-# ===============================================================
-# Scan flops load their scan inputs in this mode, so scan_en is held at 1,
-# which cuts the functional data paths into every flop.
-set_case_analysis 1 [get_ports scan_en]
-
-# ===============================================================
 # Port budgets, from the mean clock arrival at the registers
 # ===============================================================
 # The tile gives its ports 3000 ps of the 10 ns shift period; the top route
@@ -65,7 +58,11 @@ set shift_budget   4000
 
 set outside [at_mean_arrival clk]
 
-# Every data port
+# Every data port. scan_en is timed like the chains' ports: it changes
+# only between the last shift and the capture, which runs at the shift
+# rate, so the tree to the scan flops and clock gates has the rest of
+# one shift period, and the functional paths that it opens are timed
+# at that rate too.
 set_input_delay  {*}$outside -max $shift_budget $shift_inputs
 set_input_delay  {*}$outside -min 0             $shift_inputs
 set_output_delay {*}$outside -max $shift_budget $shift_outputs

@@ -57,8 +57,8 @@ set_load 5 [all_outputs]
 # ===============================================================
 # Scan enable
 # ===============================================================
-# scan_en is a test input, static in functional operation: held at 0, so
-# no functional path starts at it; the shift mode times its tree.
+# scan_en is held at 0 in functional operation. The shift mode times it
+# from its pin to every scan flop and clock gate.
 set_case_analysis 0 [get_ports scan_en]
 
 # ===============================================================

@@ -43,7 +43,7 @@ for {set chain 0} {$chain < 36} {incr chain} {
     lappend core_scan_in  "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
-set core_test_inputs   [get_ports $core_scan_in]
+set core_test_inputs   [get_ports [concat scan_en $core_scan_in]]
 set core_test_outputs  [get_ports $core_scan_out]
 set register_scan_in   [get_ports {scan_in[36]}]
 set register_scan_out  [get_ports {scan_out[36]}]
@@ -53,13 +53,6 @@ set register_scan_out  [get_ports {scan_out[36]}]
 # ===============================================================
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
-
-# ===============================================================
-# Shift enable
-# ===============================================================
-# Scan flops load their scan inputs in this mode, so scan_en is held at 1,
-# which cuts the functional data paths into every flop.
-set_case_analysis 1 [get_ports scan_en]
 
 # ===============================================================
 # Port budgets, from the mean clock arrival at the registers
@@ -91,7 +84,11 @@ set_input_delay  {*}$register_outside -min 0                $register_inputs
 set_output_delay {*}$register_outside -max $register_budget $register_outputs
 set_output_delay {*}$register_outside -min 0                $register_outputs
 
-# Scan chains
+# Scan chains and scan_en. scan_en changes only between the last shift
+# and the capture, which runs at the shift rate, so its tree to the scan
+# flops, the clock gates and the partitions' pins has the rest of one
+# shift period, and the functional paths that it opens are timed at
+# that rate too.
 set_input_delay  {*}$core_outside     -max $test_budget $core_test_inputs
 set_input_delay  {*}$core_outside     -min 0            $core_test_inputs
 set_output_delay {*}$core_outside     -max $test_budget $core_test_outputs

@@ -225,7 +225,7 @@ TILE_FINISH_SETTINGS  := $(TILE_BACKEND_SETTINGS) \
 TILE_BACKEND_COMMON   := $(PORT_FLOW)/corners.tcl $(PORT_FLOW)/checks.tcl $(KIT_VIEWS) \
                          $(PORT)/llr_port.lef $(PORT)/llr_port_slow.lib $(PORT)/llr_port_fast.lib
 
-$(TILE)/6_cts.stamp: $(TILE)/5_place.odb FORCE
+$(TILE)/6_cts.stamp: $(TILE)/5_place.odb $(PORT)/llr_port.lef $(PORT)/llr_port_slow.lib $(PORT)/llr_port_fast.lib FORCE
 	$(call stamp_recipe,$(TILE_FLOW)/cts.tcl $(TILE_BACKEND_COMMON) $(TILE)/5_place.odb $(TILE_SDC),$(TILE_CTS_SETTINGS) ASAP7_VT=$(ASAP7_VT))
 
 $(TILE)/6_cts.odb: $(TILE)/6_cts.stamp

@@ -63,11 +63,12 @@ PORT_NETLIST          ?= $(PORT)/synth.v
 PORT_SDC              ?= constraints/llr_port.func.sdc
 
 # The partition is 115 um wide on the 0.432 um step that the site and
-# the M5 tracks share; its height follows from the netlist at 50%.
-# A speed grade builds in folders named with its suffix, and keeps the
-# released slot's height.
+# the M5 tracks share. Release 1.1 and the speed grade keep the slot of
+# release 1.0, 233.280 um high, whose height followed from the netlist
+# at 50%. Set empty, the height is derived again. A speed grade builds
+# in folders named with its suffix.
 LAYOUT_SUFFIX         ?=
-PARTITION_HEIGHT      ?=
+PARTITION_HEIGHT      ?= 233.28
 
 PORT_SETTINGS         := NETLIST=$(PORT_NETLIST) \
                          SDC_FILE=$(PORT_SDC) \

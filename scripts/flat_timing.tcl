@@ -161,6 +161,41 @@ foreach {side label} {max setup min hold} {
     [list report_checks -path_delay $side -through $boundary -group_path_count 5 -digits 1]
 }
 
+# Paths from one named port: every scan enable pin of both levels must
+# end one, and every one must meet
+set from_name [expr {[info exists ::env(FLAT_FROM)] ? $::env(FLAT_FROM) : ""}]
+if {$from_name ne ""} {
+  set from_port [get_ports -quiet $from_name]
+  set enable_pins [get_pins -quiet -hierarchical */SE]
+  if {[llength $from_port] != 1 || [llength $enable_pins] == 0} {
+    lappend summary "flat: port $from_name or its scan enable pins not found"
+    set failed 1
+  } else {
+    foreach {side label} {max setup min hold} {
+      set paths [find_timing_paths -from $from_port -path_delay $side -group_path_count 1000000 -endpoint_path_count 1]
+      set worst ""
+      set reached 0
+      foreach path $paths {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+        if {[get_property [get_property $path endpoint] lib_pin_name] eq "SE"} {
+          incr reached
+        }
+      }
+      if {$worst eq "" || $worst < 0 || $reached < [llength $enable_pins]} {
+        set failed 1
+      }
+      set shown [expr {$worst eq "" ? "none" : [format %.1f $worst]}]
+      lappend summary [format "flat: %-5s %-5s from %s: worst slack %s ps, %d of %d scan enable pins reached, %d endpoints" \
+                           $corner $label $from_name $shown $reached [llength $enable_pins] [llength $paths]]
+      report_section $report "$label: worst paths from $from_name" \
+        [list report_checks -from $from_port -path_delay $side -group_path_count 5 -fields {slew cap fanout} -digits 1]
+    }
+  }
+}
+
 # Without wires or a clock tree the figures are estimates, never a pass
 if {$wires eq "none" || !$clock_tree} {
   lappend summary "flat: estimate only (parasitics $wires, clock tree $clock_tree)"

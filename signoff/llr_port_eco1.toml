@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# llr_port_eco1.toml  Sign-off of the partition after ECO 1
+# llr_port_eco1.toml  Sign-off of the partition of release 1.1
 # ---------------------------------------------------------------
 
 include = "signoff/llr_port_eco1.limits.toml"
@@ -8,12 +8,10 @@ design  = "build/eco1/src/designs/llr_port.json"
 # ===============================================================
 # Views
 # ===============================================================
-# The patched synthesis, with the modules that the patch left alone as
-# the release synthesized them, as the layout keeps them
 [files]
-synth = "build/llr_port_eco1/synth_eco.v"
-def   = "build/llr_port_eco1/final.def"
-gds   = "build/llr_port_eco1/final.gds"
+synth = "build/llr_port/synth.v"
+def   = "build/llr_port/final.def"
+gds   = "build/llr_port/final.gds"
 
 # Run-time copy of the kit, without the withdrawn RAM
 [platform]
@@ -144,46 +142,7 @@ stage  = "layout"
 reason = "flops become scan flops and are stitched into chains after the floorplan"
 
 # ===============================================================
-# ECO on the routed release 1.0.1 partition
-# ===============================================================
-[frozen]
-start  = "build/llr_port/final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-  # Gates of the old read data cones of csr_rdata[10:0], swept by the
-  # patch once the new cones, which add REPLAY_HOLD, took their loads
-  "u_csr/_1636_", "u_csr/_1643_", "u_csr/_1694_", "u_csr/_1700_",
-  "u_csr/_1703_", "u_csr/_1704_", "u_csr/_1884_", "u_csr/_1889_",
-  "u_csr/_1890_", "u_csr/_1931_", "u_csr/_1932_", "u_csr/_1933_",
-  "u_csr/_1934_", "u_csr/_1935_", "u_csr/_1936_", "u_csr/_1937_",
-  "u_csr/_1938_", "u_csr/_1939_", "u_csr/_1940_", "u_csr/_1941_",
-  "u_csr/_1942_", "u_csr/_1943_", "u_csr/_1944_", "u_csr/_1945_",
-  "u_csr/_1946_", "u_csr/_1947_", "u_csr/_1948_", "u_csr/_1949_",
-  "u_csr/_1987_", "u_csr/_2212_", "u_csr/_2213_", "u_csr/_2269_",
-  "u_csr/_2270_", "u_csr/_2271_", "u_csr/_2272_", "u_csr/_2273_",
-  "u_csr/_2274_", "u_csr/_2275_", "u_csr/_2276_", "u_csr/_2277_",
-  "u_csr/_2278_", "u_csr/_2279_", "u_csr/_2280_", "u_csr/_2281_",
-  "u_csr/_2282_", "u_csr/_2283_", "u_csr/_2284_", "u_csr/_2285_",
-  "u_csr/_2286_", "u_csr/_2287_", "u_csr/_2288_", "u_csr/_2289_",
-  "u_csr/_2290_", "u_csr/_2291_", "u_csr/_2292_", "u_csr/_2293_",
-  "u_csr/_2294_", "u_csr/_2295_", "u_csr/_2296_", "u_csr/_2297_",
-  "u_csr/_2298_", "u_csr/_2299_", "u_csr/_2300_", "u_csr/_2364_",
-  "u_csr/_2617_", "u_csr/_2618_", "u_csr/_2625_", "u_csr/_2626_",
-  "u_csr/_2627_",
-  # Gates of the old D cones of pre_nak_go[3:0], swept likewise once the
-  # new cones with the hold's term took their loads
-  "u_replay/_07063_", "u_replay/_07444_", "u_replay/_07445_",
-  "u_replay/_07623_", "u_replay/_07624_", "u_replay/_07987_",
-  "u_replay/_08008_",
-  # Flops of the replay hold and of REPLAY_HOLD, new sinks on leaves of
-  # the released tree
-  "u_replay/u_hold/*",
-  "u_csr/replay_hold*",
-]
-reason = "ECO 1 adds the replay hold and REPLAY_HOLD to the routed release 1.0.1 partition. The cones of the new and changed registers are copied from the patched synthesis, the gates that they leave without loads are removed, the new flops join leaves of the released clock tree and the scan chains, and every other cell keeps its place, size and connections to the tree"
-
-# ===============================================================
-# Goals of ECO 1
+# Goals of the replay hold
 # ===============================================================
 # The long-link failures run (link latency 429 each way, the peer on the
 # release 1.1 rule) starts at most one replay per NAKed number whose

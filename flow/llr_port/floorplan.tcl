@@ -64,7 +64,7 @@ set core_height   [expr {max($core_height, $column_height + $height_step)}]
 set core_height   [expr {ceil($core_height / $height_step) * $height_step}]
 set die_height    [expr {$core_height + 2 * $margin_y}]
 
-# A speed grade keeps the released slot, so its height is given
+# A given height keeps the released slot
 if {[info exists ::env(PARTITION_HEIGHT)] && $::env(PARTITION_HEIGHT) ne ""} {
   set die_height  $::env(PARTITION_HEIGHT)
   set core_height [expr {$die_height - 2 * $margin_y}]
