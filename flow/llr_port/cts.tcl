@@ -12,8 +12,9 @@ load_wire_values
 # Port buffers
 # ---------------------------------------------------------------
 
-# The clock gets its tree, and the scan enable is constant in both modes.
-buffer_bare_ports $::env(PORT_BUFFER) {clk scan_en}
+# The clock gets its tree. scan_en, which the shift mode times, gets a
+# port buffer ahead of its tree like every data port.
+buffer_bare_ports $::env(PORT_BUFFER) {clk}
 detailed_placement
 
 # ---------------------------------------------------------------

@@ -35,6 +35,14 @@ set hold_short   [expr {[worst_slack -min] < $hold_margin}]
 # enable's buffer tree out of the slew and capacitance checks. Sign-off
 # judges that tree in every mode, so the limits are repaired here with
 # the case lifted.
+proc scan_enable_hold {} {
+  set path [find_timing_paths -from [get_ports scan_en] -path_delay min]
+  if {$path eq ""} {
+    error "no timed path from scan_en"
+  }
+  return [get_property $path slack]
+}
+
 proc limit_faults {} {
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
@@ -75,6 +83,19 @@ if {$setup_short} {
 if {$hold_short || [worst_slack -min] < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin
 }
+
+# The shift mode times scan_en from its pin with a minimum delay of 0,
+# which the functional constraints leave out. Its short paths into scan
+# flops near the pin get hold buffers here, with the case lifted and the
+# setup of those paths left to the shift mode.
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+puts [format "eco: scan_en hold %.1f ps before its repair" [scan_enable_hold]]
+repair_timing -hold -hold_margin $hold_margin
+puts [format "eco: scan_en hold %.1f ps after its repair" [scan_enable_hold]]
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -124,5 +145,6 @@ if {$markers > 0} {
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 slack_line after
 unset_case_analysis [get_ports scan_en]
+puts [format "eco: scan_en hold %.1f ps at the end" [scan_enable_hold]]
 puts "eco: [limit_faults] slew and capacitance violations at the end"
 write_db [stage_db 8_eco]

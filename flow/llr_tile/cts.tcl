@@ -13,10 +13,9 @@ load_wire_values
 # Port buffers
 # ---------------------------------------------------------------
 
-# The clocks get their trees, and the scan enable is constant in both
-# modes. PORT_BUFFER_SKIP names the ports that have no row near their
-# pin for a buffer.
-buffer_bare_ports $::env(PORT_BUFFER) [concat {clk rclk scan_en} $::env(PORT_BUFFER_SKIP)]
+# The clocks get their trees. PORT_BUFFER_SKIP names the ports that have
+# no row near their pin for a buffer.
+buffer_bare_ports $::env(PORT_BUFFER) [concat {clk rclk} $::env(PORT_BUFFER_SKIP)]
 detailed_placement
 
 # Ports whose input reaches a load other than a buffer or inverter, or
@@ -75,7 +74,7 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 # logic, so such a port gets a buffer of its own again. An output whose
 # buffer also feeds logic inside keeps it.
 set rebuffered 0
-foreach name [unbuffered_ports [concat {clk rclk scan_en} $::env(PORT_BUFFER_SKIP)]] {
+foreach name [unbuffered_ports [concat {clk rclk} $::env(PORT_BUFFER_SKIP)]] {
   set net [[[ord::get_db_block] findBTerm $name] getNet]
   set_dont_touch [insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [$net getName] \
     -buffer_name port_buffer -net_name port_net]

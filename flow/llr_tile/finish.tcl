@@ -65,7 +65,7 @@ if {$antenna_faults > 0} {
 set bare {}
 foreach bterm [[ord::get_db_block] getBTerms] {
   set name [$bterm getName]
-  if {[$bterm getSigType] ne "SIGNAL" || [matches_any {clk rclk scan_en} $name]} {
+  if {[$bterm getSigType] ne "SIGNAL" || [matches_any {clk rclk} $name]} {
     continue
   }
   foreach iterm [[$bterm getNet] getITerms] {
