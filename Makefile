@@ -397,6 +397,7 @@ own-checks-of:
 	$(MAKE) $(OWN_SETTINGS) floorplan-final-llr_port floorplan-final-llr_tile
 	$(MAKE) $(OWN_SETTINGS) macros-check
 	$(MAKE) bench-long-link-failures LONG_LINK_DESIGN=$(OWN_DESIGNS)/llr_tile.json
+	$(MAKE) unit-benches mutant-pool-survivors
 
 # ===============================================================
 # Layouts that sign-off judged
@@ -537,6 +538,14 @@ abstract-check-negative:
 .PHONY: mutant-egress-pop
 mutant-egress-pop: $(ECO1_READY)
 	bash tests/mutants/egress_pop_seeds.sh $(ECO1_SRC) build/egress_pop_seeds
+
+# ===============================================================
+# Pool mutant that the tile bench leaves alive
+# ===============================================================
+# Mutant 31 of the tile's draw, caught by the pool's unit bench
+.PHONY: mutant-pool-survivors
+mutant-pool-survivors:
+	bash tests/mutants/pool_survivors.sh build/pool_survivors
 
 # ===============================================================
 # ECO 1 bench runs beyond the design files
