@@ -137,3 +137,30 @@ commit be5ffc8 on, tile 107 is caught (below).
   catches 107, and the tile's survivors are 0, 22, 98, 112 and 114
   (93.3% and 85.0%).
 
+
+6 Release 1.1.1
+===============
+
+Release 1.1.1 is laid out anew from the tree's RTL with the repairs of
+record 021, so the draws mutate the mended credit pool and replay store.
+The whole sign-off run of ``llr_port_eco1`` at commit ef3ff41 and the
+function checks of ``llr_tile_eco1`` at commit 20a0cbf left the survivors
+below: port 6, 23, 98, 99 and 108 (93.3% and 85.0%) and tile 0, 22, 31,
+96, 99 and 113 (90.0%, with two more proved equivalent, and 85.0%).
+
+* Port 6, 23, 98, 99 and 108 are release 1.1's, with the same reasons.
+  Port 23 (``ack_seen`` stuck at 1) now sits in the new term of
+  ``pre_ack_valid`` and keeps its reason.
+* Tile 0, 22, 99 and 113 are release 1.1's tile 0, 22, 98 and 112.
+* Tile 31, in the pool's count of shared entries held (lane 2, bit 12 of
+  ``~reserve_left``): only the recount after a POOL_RESERVE change reads
+  it, and the tile bench never writes POOL_RESERVE under traffic. The
+  pool's unit bench catches it: ``make mutant-pool-survivors`` applies it
+  to a copy of the pool, and the unit bench passes on the pool and fails
+  on the mutant (random case, 6,332 errors at seed 1).
+* Tile 96, the reset of ``offer_unused`` lost in lane 0: during a core
+  reset ``waiting`` is 0, so the round registers hold no demand from the
+  third reset cycle on, and ``unused`` (offer plus reserve part less grant)
+  is then 0 and loads the same value as the reset. The internal reset lasts
+  longer than three cycles (specification, section 2.3). Judged by
+  reasoning.
