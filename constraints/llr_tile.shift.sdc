@@ -98,6 +98,11 @@ set_input_delay  {*}$register_outside -min 0            $register_scan_in
 set_output_delay {*}$register_outside -max $test_budget $register_scan_out
 set_output_delay {*}$register_outside -min 0            $register_scan_out
 
+# scan_en also reaches the register front end's scan flops and clock
+# gates on rclk, where it gets the same budget against rclk
+set_input_delay  {*}$register_outside -max $test_budget -add_delay [get_ports scan_en]
+set_input_delay  {*}$register_outside -min 0            -add_delay [get_ports scan_en]
+
 # ===============================================================
 # Asynchronous resets
 # ===============================================================

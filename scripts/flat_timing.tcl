@@ -174,16 +174,18 @@ if {$from_name ne ""} {
     foreach {side label} {max setup min hold} {
       set paths [find_timing_paths -from $from_port -path_delay $side -group_path_count 1000000 -endpoint_path_count 1]
       set worst ""
-      set reached 0
+      set reached {}
       foreach path $paths {
         set slack [get_property $path slack]
         if {$worst eq "" || $slack < $worst} {
           set worst $slack
         }
-        if {[get_property [get_property $path endpoint] lib_pin_name] eq "SE"} {
-          incr reached
+        set endpoint [get_property $path endpoint]
+        if {[get_property $endpoint lib_pin_name] eq "SE"} {
+          dict set reached [get_full_name $endpoint] 1
         }
       }
+      set reached [dict size $reached]
       if {$worst eq "" || $worst < 0 || $reached < [llength $enable_pins]} {
         set failed 1
       }
