@@ -482,10 +482,11 @@ acceptance.
 7  RTL change
 =============
 
-The change is the patch ``eco/eco1_rtl.patch``, which applies to a copy of the
-files of release 1.0, so ``rtl/`` stays as released and make still rebuilds the
-release databases. It
-adds the module ``llr_replay_hold`` with one instance ``u_hold`` in
+The change is the patch ``eco/eco1_rtl.patch`` on the files of release 1.0.
+Up to commit 29c30c1 make applied it to a copy, so that ``rtl/`` stayed as
+released and make still rebuilt the release databases. From release 1.1.1
+``rtl/`` holds its result, and the patch stays in the tree outside the
+build. It adds the module ``llr_replay_hold`` with one instance ``u_hold`` in
 ``llr_replay_store``, the register in ``llr_port_csr``, and the hold in the
 reference model (``ReplayHold``). No existing name or port changes.
 
@@ -623,7 +624,8 @@ Models                                 Done, every run passes
 RTL and reference model patch          Done, with the end of the hold at a
                                        dropped first flit (E1) and the
                                        model's hold in the RTL's cycles (E4)
-Make rule that applies the patch       Done, ``make eco1-sources``
+Make rule that applies the patch       Done, ``make eco1-sources`` up to
+                                       commit 29c30c1
 Bench patch                            Done, ``+test=hold`` with every
                                        case of section 6 and the long-link
                                        failures run at both levels, a lost
