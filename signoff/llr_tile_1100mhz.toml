@@ -101,16 +101,18 @@ load_ff   = 5.0
 # ===============================================================
 # Clock-domain crossings
 # ===============================================================
+# With scan_en timed in the shift mode, the functional paths into the
+# synchronizers' first flops stay open there too
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
-modes  = ["func"]
+modes  = ["func", "shift"]
 reason = "asynchronous core reset, sampled by two clk flops"
 
 [[crossing]]
 scheme = "reset"
 from   = ["rrst_n"]
-modes  = ["func"]
+modes  = ["func", "shift"]
 reason = "asynchronous register reset, sampled by two rclk flops"
 
 
