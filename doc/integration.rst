@@ -24,11 +24,20 @@ partition and 29 at the tile and the same figures, and the figures that only the
 measures (clock arrival at the port registers, static IR drop, power, the DRC
 share) come from them. Each table names its layout or run.
 
+Release 1.1.1 was laid out anew at commit ef3ff41 by the same stages, in the
+same outline, slot and pin placement (partition DEF 23b71732..., tile DEF
+8d8beba9...). The pin tables generated from its tile DEF equal those of
+layout 002e below. The timing, drop and power figures below stay those of
+layouts 001f and 002e; release 1.1.1's are in the run record "Layouts and
+whole sign-off of release 1.1.1".
+
 After detailed routing, a timing ECO stage of the flow extracts the wires and
 repairs them with the placed cells locked. It first lifts the case analysis
 that holds ``scan_en`` at 0 and repairs slew and capacitance on every net, the
 scan enable tree included, then sets the case again, repairs timing and routes
-the changed nets again. Its results on the two layouts are listed below, from
+the changed nets again. From release 1.1.1 it also repairs the hold of the
+shift mode's paths from ``scan_en``, with the case lifted and a minimum input
+delay of 0, and ``scan_en`` has a port buffer at both levels. Its results on the two layouts are listed below, from
 the flow's own timing on extracted wires (setup at SS, hold at FF).
 
 ============  ======  ==================  ==================  ==========  ==========
@@ -130,7 +139,7 @@ Ports                                  Clock  func, max and min      shift, max 
 ``reg_*``                              rclk   2,500 ps, 0            3,000 ps, 0
 ``scan_in[35:0]``, ``scan_out[35:0]``  clk    300 ps, 0              3,000 ps, 0
 ``scan_in[36]``, ``scan_out[36]``      rclk   300 ps, 0              3,000 ps, 0
-``scan_en``                            none   held at 0              held at 1
+``scan_en``                            both   held at 0              3,000 ps, 0
 ``rst_n``                              clk    1.0 ns, no hold check  10 ns, no hold check
 ``rrst_n``                             rclk   5.0 ns, no hold check  10 ns, no hold check
 =====================================  =====  =====================  =====================
@@ -335,14 +344,13 @@ The keep-outs and rules at the tile's boundary are these:
 9  Hand-off views
 =================
 
-``make handoff`` builds the views of release 1.1 at both levels that are
-missing and collects each level's in ``build/handoff/1.1/llr_tile/`` and
-``build/handoff/1.1/llr_port/``, with a generated ``MANIFEST`` that names the
-flow stage of each file and marks the timing views as estimates. ``make
-handoff-1.0.1`` does the same for release 1.0.1 under ``build/handoff/1.0.1/``.
-The files keep the level's name in both releases. The views of layout 002e,
-and what each leaves out with the effect for the chip, are listed below; the
-views of release 1.1 have the same files and leave out the same.
+``make handoff`` builds the views of release 1.1.1 at both levels that are
+missing and collects each level's in ``build/handoff/1.1.1/llr_tile/`` and
+``build/handoff/1.1.1/llr_port/``, with a generated ``MANIFEST`` that names
+the flow stage of each file and marks the timing views as estimates. The
+files keep the level's name in every release. The views of layout 002e, and
+what each leaves out with the effect for the chip, are listed below; the
+views of release 1.1.1 have the same files and leave out the same.
 
 .. list-table::
    :header-rows: 1

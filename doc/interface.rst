@@ -132,11 +132,33 @@ Ports                                Clock  External delay     Driver, load
 pcs*                                 clk    0 to 350 ps        BUFx4, 5 fF
 xbi*, xbe*, xbc_ret                  clk    0 to 450 ps        BUFx4, 5 fF
 reg_*                                rclk   0 to 2.5 ns        BUFx4, 5 fF
-scan_en, scan_in, scan_out           clk    0 to 300 ps        BUFx4, 5 fF
+scan_in, scan_out                    clk    0 to 300 ps        BUFx4, 5 fF
 ===================================  =====  =================  ==============
 
 Scan chain 36 is timed on rclk. The delays count from the mean clock arrival at
 the tile's registers.
+
+``scan_en`` is held at 0 in mode ``func`` and timed in mode ``shift``, with
+0 to 3.0 ns of the 10 ns shift period against ``clk`` and against ``rclk``
+at the tile, and 0 to 4.0 ns at the partition. It changes only between the
+last shift and the capture, which runs at the shift rate, so its buffer tree
+to every scan flop and clock gate has the rest of one shift period. The
+partition's timing views have no arc at its ``scan_en`` pin, so the tile's
+own run times it to the top's registers, and the flat timing of both levels
+to every one of the 58,306 scan enable pins. The worst slack of the paths
+from ``scan_en`` in the whole runs and own checks of release 1.1.1 (run
+record "Layouts and whole sign-off of release 1.1.1") is listed below.
+
+=========================================  ============  ==================
+Paths from ``scan_en``, mode shift         Setup at SS   Hold at FF
+=========================================  ============  ==================
+Partition, from its pin (sign-off)         +4.61 ns      +7.3 ps or more
+Tile top, from the tile's pin (sign-off)   +5.65 ns      +9.4 ps or more
+Both levels flat, from the tile's pin      +4.62 ns      +41.8 ps
+=========================================  ============  ==================
+
+The hold figures of the two runs are each mode's worst hold, which lies on
+another path.
 
 The partition's own budgets are set from the tile's, as listed below. They are
 not among the specification's limits, because the partition is only ever used
@@ -152,13 +174,13 @@ pcs_tx_ready                         500 ps        Tile budget and 150 ps for
                                                    one buffered wire
 xbi_*, xbe_*, crd_*, csr_*, rst_n    600 ps        Top register and up to
                                                    600 um of spine wire
-scan_en, scan_in, scan_out           450 ps        Tile budget of 300 ps and
-                                                   the top's scan_en tree
+scan_in, scan_out                    450 ps        Tile budget of 300 ps and
+                                                   150 ps of top route
 ===================================  ============  ==========================
 
 Every partition output drives 20 fF, the top's wire up to its first buffer. In
 mode ``func``, ``scan_en`` is held at 0. In mode ``shift`` every data port of
-the partition has 4.0 ns.
+the partition, ``scan_en`` included, has 4.0 ns.
 
 The 1.1 GHz grade (release 1.2) keeps the tile's external delays above at a
 core clock period of 0.909 ns, so the chip meets the same budgets at the
@@ -439,8 +461,12 @@ bits wide and wrap. An access to an unmapped address completes, a read returns
 reads POOL_CAP[v] minus 8 x POOL_RESERVE minus the shared entries out, and 0
 when that is negative. It reads 768 with the default values from the third
 cycle after a core reset. It follows a grant one cycle later and a return two
-cycles later. The addresses 0x002, 0x003, 0x009 to 0x00B, 0x010 to 0x0FF and
-0x200 to 0x3FF are unmapped.
+cycles later. A return that arrives while a demand of the same port and VL
+is in the arbiter can leave it up to three entries low for one cycle. After a
+change of POOL_RESERVE takes effect it is counted again from the shared
+entries out, in two cycles in which shared grants pause. The addresses
+0x002, 0x003, 0x009 to 0x00B, 0x010 to 0x0FF and 0x200 to 0x3FF are
+unmapped.
 
 INIT_WINDOW is 8 bits wide, because credit totals are carried modulo 256 and
 the credits out on a VL must stay below 256. POOL_CAP and POOL_RESERVE are
@@ -467,7 +493,9 @@ Write to INIT_WINDOW and a session      The order is free. The next session
 clear in one cycle                      clear uses the new value.
 Write to POOL_CAP or POOL_RESERVE       Credits out stay out. Shared grants
 with credits out                        stop while the shared part is
-                                        exhausted.
+                                        exhausted. A port's shared entries
+                                        are its credits out above the new
+                                        POOL_RESERVE.
 Grants to several ports on one VL in    Reserve parts are always granted. The
 one cycle                               shared parts are granted in
                                         round-robin order while the pool
