@@ -391,3 +391,51 @@ the figure.
      - 0
      - 0 (58 of 288 windows)
      - 7,489 um2 cells, 53.7%
+   * - ``021_repair_tests``, credit pool and ACK window unit benches
+     - simulation, FAIL before the mends, PASS after
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``022_release_1_1_1_signoff``, trial partition, tree of 25253aa
+     - sign-off timing, electrical and slack FAIL on ``scan_en``
+     - +30.0 (flow)
+     - 0
+     - -21.3 (shift, SS)
+     - 0
+     - -
+     - -
+   * - ``022_release_1_1_1_signoff``, partition 23b71732, commit ef3ff41
+     - whole sign-off, PASS
+     - +56.2
+     - 0
+     - +7.3
+     - 0
+     - 0 (58 of 288 windows)
+     - 7,384 um2 cells, 53.3%
+   * - ``022_release_1_1_1_signoff``, tile 8d8beba9, commit f845b0d
+     - whole sign-off, PASS
+     - +60.8
+     - 0
+     - +9.4
+     - 0
+     - 0 (870 of 4,350 windows)
+     - 7,801 um2 top cells, 51.9%
+   * - ``022_release_1_1_1_signoff``, tile flat, functional
+     - routed
+     - +57.9
+     - 0
+     - +9.4
+     - -
+     - -
+     - -
+   * - ``022_release_1_1_1_signoff``, tile flat, shift mode from ``scan_en``
+     - routed
+     - +4,620
+     - 0
+     - +41.8
+     - -
+     - -
+     - -

@@ -45,18 +45,18 @@ llr_port_eco1,bench_replay_capacity_flits,256
 llr_port_eco1,bench_replay_latency_cycles,4
 llr_port_eco1,bench_rx_line_gbps,160
 llr_port_eco1,bench_tx_flits_per_cycle,0.607
-llr_port_eco1,cell_area_um2,7381.75
+llr_port_eco1,cell_area_um2,7383.94
 llr_port_eco1,core_area_um2,25914.6
 llr_port_eco1,die_area_um2,26806.7
 llr_port_eco1,excepted_endpoints,0
-llr_port_eco1,exceptions,2
-llr_port_eco1,hold_slack_ns,0.011778
+llr_port_eco1,exceptions,1
+llr_port_eco1,hold_slack_ns,0.007286
 llr_port_eco1,period_ns,1
-llr_port_eco1,power_mw,97.6007
-llr_port_eco1,setup_slack_ns,0.046774
-llr_port_eco1,synth_cells,43315
-llr_port_eco1,timed_endpoints,28276
-llr_port_eco1,wire_length_um,483962
+llr_port_eco1,power_mw,97.7596
+llr_port_eco1,setup_slack_ns,0.056156
+llr_port_eco1,synth_cells,43540
+llr_port_eco1,timed_endpoints,34780
+llr_port_eco1,wire_length_um,482932
 llr_tile,bench_fec_latency_cycles,42
 llr_tile,bench_replay_latency_cycles,3
 llr_tile,bench_rx_line_gbps,160
@@ -105,16 +105,16 @@ llr_tile_eco1,bench_replay_capacity_flits,256
 llr_tile_eco1,bench_replay_latency_cycles,4
 llr_tile_eco1,bench_rx_line_gbps,160
 llr_tile_eco1,bench_tx_flits_per_cycle,0.421
-llr_tile_eco1,cell_area_um2,6966.43
+llr_tile_eco1,cell_area_um2,7800.53
 llr_tile_eco1,core_area_um2,429651
 llr_tile_eco1,die_area_um2,433882
-llr_tile_eco1,excepted_endpoints,316
-llr_tile_eco1,exceptions,18
-llr_tile_eco1,hold_slack_ns,0.010477
+llr_tile_eco1,excepted_endpoints,12864
+llr_tile_eco1,exceptions,17
+llr_tile_eco1,hold_slack_ns,0.00939
 llr_tile_eco1,max_delays_ns,16
 llr_tile_eco1,period_ns,1
-llr_tile_eco1,power_mw,795.864
-llr_tile_eco1,setup_slack_ns,0.07578
-llr_tile_eco1,synth_cells,25342
-llr_tile_eco1,timed_endpoints,34448
-llr_tile_eco1,wire_length_um,1.04075e+06
+llr_tile_eco1,power_mw,797.805
+llr_tile_eco1,setup_slack_ns,0.060777
+llr_tile_eco1,synth_cells,32839
+llr_tile_eco1,timed_endpoints,42054
+llr_tile_eco1,wire_length_um,1.07848e+06

@@ -8,69 +8,83 @@ decoder, ack unit, transmit framer and a four-VL replay store on eight
 256x64 SRAMs, with the codeword delay line on three 64x64 register files) is
 hardened once and placed eight times in the tile top (`llr_tile`), which
 holds the crossbar slices, the shared credit pool and the register port.
-The block comes in two speed grades of one design: release 1.1 runs the
-core clock at 1.0 GHz, and release 1.2 at 1.1 GHz in the same outline,
-slots and pins.
+The block comes in two speed grades of one design in the same outline,
+slots and pins: release 1.1.1 runs the core clock at 1.0 GHz, and release
+1.2 at 1.1 GHz. Release 1.2 was laid out from the sources before the
+repairs of release 1.1.1 and has not been laid out again since.
 
-![Routed tile of the 1.1 GHz grade: six partitions on the south leg, two on the west leg, the notch at the northeast](doc/figures/llr_tile_1100mhz_routed.png)
+![Routed tile of release 1.1.1: six partitions on the south leg, two on the west leg, the notch at the northeast](doc/figures/llr_tile_routed.png)
 
-The picture is of the routed tile of release 1.2, layout 004c (record 020),
-drawn at commit b638bc2 by `make grade-llr_tile_routed_picture`.
+The picture is of the routed tile of release 1.1.1 (record 022), drawn at
+commit ef3ff41 by `make llr_tile_routed_picture`.
 
 ## Status
 
-**Release 1.1 (1.0 GHz) is released.** `make signoff`, run as one command
-from a clean checkout of commit cd52bcf with an empty build folder, gave
-SIGNOFF PASS at `llr_port_eco1` and `llr_tile_eco1`, every own check
-passed, and the release runs of the sign-off command passed at both levels
-with every recorded figure within tolerance (records 017 and 018).
+**Release 1.1.1 (1.0 GHz) is signed off at both levels.** It is release
+1.1's function with three repairs: the credit pool's accounting when
+POOL_RESERVE changes or a return races a grant, and the check of a VL's
+last ACK after the NAK of its codeword, each with a unit bench that fails
+on the sources before the repair (record 021); and `scan_en`, which no mode
+timed, is now timed in the shift mode. Both levels were laid out anew from
+the RTL at commit ef3ff41, and the whole runs of the sign-off command gave
+SIGNOFF PASS at `llr_port_eco1` (commit ef3ff41) and `llr_tile_eco1`
+(commit f845b0d; the commits between change the tile's shift constraints
+and configuration, not the layouts) in record 022. The
+project's own checks passed on the files that those runs sealed. The
+release runs of the sign-off command and `make signoff` from a clean
+checkout have not been run for release 1.1.1.
 
-**Release 1.2 (1.1 GHz) is signed off at both levels in whole runs, and not
-yet released.** The whole runs of the sign-off command gave SIGNOFF PASS at
-`llr_port_1100mhz` and `llr_tile_1100mhz` (record 020, commits ab6ed68 and
-2e4fe31), the project's own checks passed on the files that they sealed,
-and the partition's release run passed with all 23 recorded figures within
-tolerance. Still to run are the tile's release run (`make
-release-llr_tile_1100mhz`, about 2.4 hours) and `make signoff` from a clean
-checkout with all three releases in it.
+**Release 1.2 (1.1 GHz) is deferred.** Its figures below are of release
+1.1's sources before the repairs, laid out at commits ab6ed68 and 2e4fe31
+(record 020), where both levels gave SIGNOFF PASS and its partition's
+release run passed. It carries the three faults above. `make signoff-1.2`
+would lay it out again from the repaired sources, which has not been done.
+
+Release 1.1 (commit cd52bcf, records 017 and 018) was an ECO on the routed
+databases of release 1.0.1. Its ECO scripts and patches
+(`flow/llr_port_eco1.mk`, `flow/llr_tile_eco1.mk`, `flow/llr_port_eco1/`,
+`flow/llr_tile_eco1/`, `eco/eco1_rtl.patch`), the targets of release 1.0.1
+and its sign-off configurations (`signoff/llr_port.toml`,
+`signoff/llr_tile.toml`) stay in the tree outside the build and CI; they run
+at commit 29c30c1.
 
 `signoff/pending` holds no open item. CI (`.ci/run` on a clean clone with an
-empty home) took 20 min 8 s at commit 1689ee4 on an idle machine, and
-23 min 35 s at commit 2e4fe31 beside the grade tile's whole run. The history of releases 1.0 to 1.1 is in
-[doc/release_notes.rst](doc/release_notes.rst) and
-[doc/release_notes_1.1.rst](doc/release_notes_1.1.rst), and release 1.2 in
+empty home) took 19 min 28 s at commit f845b0d, beside the tile's whole
+sign-off run. The history of the releases is in
+[doc/release_notes.rst](doc/release_notes.rst),
+[doc/release_notes_1.1.rst](doc/release_notes_1.1.rst),
+[doc/release_notes_1.1.1.rst](doc/release_notes_1.1.1.rst) and
 [doc/release_notes_1.2.rst](doc/release_notes_1.2.rst).
 
 ## Targets and results
 
-The table gives each grade's results against its targets. Release 1.1's
-come from its release runs at commit be5ffc8 and the own checks on the
-files that they sealed (record 017), repeated by `make signoff` at cd52bcf
-(record 018). Release 1.2's come from the whole runs and own checks of
-record 020. "Own" marks a figure of the project's own scripts; the rest
-are the sign-off command's.
+The table gives each release's results against its targets. Release
+1.1.1's come from the whole runs of record 022 at commits ef3ff41 and
+f845b0d and the own checks on the files that they sealed; release 1.2's from the whole runs and
+own checks of record 020. "Own" marks a figure of the project's own scripts;
+the rest are the sign-off command's.
 
-| target | limit | 1.1 partition | 1.1 tile | 1.2 partition | 1.2 tile |
+| target | limit | 1.1.1 partition | 1.1.1 tile | 1.2 partition | 1.2 tile |
 |---|---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.0 ns, 0.909 ns | setup +46.8 ps | setup +75.8 ps | setup +14.6 ps | setup +41.0 ps |
-| hold at SS and FF | 8 ps uncertainty | +11.8 ps at FF | +10.5 ps at FF | +10.8 ps at FF | +9.9 ps at FF |
-| flat timing across the hierarchy | met | | setup +41.8 ps, hold +10.5 ps (own) | | setup +33.3 ps, hold +9.8 ps (own) |
-| shift mode | 10 ns | setup +5.59 ns | setup +6.36 ns | setup +5.66 ns | setup +6.28 ns |
+| core clock at SS, 0.63 V, 100 C | 1.0 ns, 0.909 ns | setup +56.2 ps | setup +60.8 ps | setup +14.6 ps | setup +41.0 ps |
+| hold at SS and FF | 8 ps uncertainty | +7.3 ps at FF | +9.4 ps at FF | +10.8 ps at FF | +9.9 ps at FF |
+| flat timing across the hierarchy | met | | setup +57.9 ps, hold +9.4 ps (own) | | setup +33.3 ps, hold +9.8 ps (own) |
+| shift mode | 10 ns | setup +4.61 ns, from `scan_en` | setup +5.65 ns, from `scan_en` | setup +5.66 ns | setup +6.28 ns |
+| `scan_en` in the shift mode | 3.0 ns at the tile, 4.0 ns at the partition (own budgets) | setup +4.61 ns | setup +5.65 ns; flat setup +4.62 ns, hold +41.8 ps (own) | not timed | not timed |
 | FEC latency | at most 44 cycles | 41 | 42 | 41 | 42 |
 | replay latency | at most 5 cycles | 4 | 4 | 4 | 4 |
 | receive throughput | at least 106.25 Gb/s | 160 Gb/s | 160 Gb/s | 176 Gb/s | 176 Gb/s on every port |
 | replay capacity | 256 flits per VL | 256 | 256 | 256 | 256 |
 | restarts per lost codeword, 429 cycles each way | at most 1 | 1 | 1 | 1 | 1 |
 | static IR drop | 0.6% partition, 2.4% top | 0.414% | 1.68% | 0.440% | 1.78% |
-| power, sustained workload | | 97.6 mW | 795.9 mW | 103.2 mW | 842.0 mW |
-| SLVT share | at most 28% of cells | 5.4% (own) | 18.4% of the top's cells (own) | 6.6% (own) | 24.2% of the top's cells (own) |
+| power, sustained workload | | 97.8 mW | 797.8 mW | 103.2 mW | 842.0 mW |
+| SLVT share | at most 28% of cells | 5.8% (own) | 17.5% of the top's cells (own) | 6.6% (own) | 24.2% of the top's cells (own) |
 | macros per partition | eleven, none 256x128 | 8 + 3 (own) | 88 in eight partitions, none 256x128 (own) | 8 + 3 (own) | 88 in eight partitions, none 256x128 (own) |
-| utilization | 50% at start | 49.9% at start, 53.3% routed | 51.7% routed | 50.6% at start, 53.7% routed | 51.6% routed |
+| utilization | 50% at start | 50.3% at start, 53.3% routed | 51.9% routed | 50.6% at start, 53.7% routed | 51.6% routed |
 | channels between partitions | at most 12 um | | 11.664 um (own) | | 11.664 um (own) |
-| partition abstract | release 1.1's | | | size, pins, layers and shapes equal (own) | |
 | DRC, LVS | clean | 0, PASS | 0, PASS | 0, PASS | 0, PASS |
 | die area | 26,807 and 433,883 um2 | 26,806.7 um2 | 433,882.1 um2 | 26,806.7 um2 | 433,882.1 um2 |
-| mutants, coverage | 85% and 70%, 90% | 93.3%, 85.0%, lines 99.0% | 93.3%, 85.0%, lines 99.1% | 93.3%, 85.0%, lines 99.0% | 93.3%, 85.0%, lines 99.1% |
+| mutants, coverage | 85% and 70%, 90% | 93.3%, 85.0%, lines 99.0% | 90.0%, 85.0%, lines 99.3% | 93.3%, 85.0%, lines 99.0% | 93.3%, 85.0%, lines 99.1% |
 
 The partition slot is 114.912 um by 233.280 um and the tile's L outline
 749.520 um by 578.880 um, with the notch from (381.456, 302.400) um, in
@@ -82,21 +96,35 @@ an estimate.
 
 ## Known weaknesses
 
-These are open in the released block and in the grade. They were found by
-the benches' authors, by the model checking, by the sign-off runs or by
-reasoning.
+These are open in release 1.1.1, and, where they say so, in the grade. They
+were found by the benches' authors, by the model checking, by the sign-off
+runs or by reasoning.
 
 - At the tile, forced failures under `xbi_ready` stalls are not predicted:
   only their sum and a nonzero forced count are checked.
 - The replay-latency check decides which NAKs are accepted by a rule that is
   narrower than the RTL's ignore rule. A case between the two would show as a
   false error, never as a false pass.
+- The ACK checker of the release 1.1 bench, which is locked, checks a VL's
+  last ACK against the pointer before the codeword's NAK, the fault that
+  release 1.1.1 mends in the RTL. None of its codewords mixes the two, so it
+  passes on both RTLs; the project's unit bench `llr_port_ack_window_tb`
+  checks the rule.
 - The level benches run at `CHIEN_POSITIONS` = 16 only. The decoder unit
   bench runs at every value, and in CI at 11 and 16.
-- Mutants that no bench catches and that change no specified output are
-  listed with their reasons in `runs/mutants_final.rst`; they were judged by
-  reasoning, not proved (partition 6, 23, 98, 99 and 108; tile 0, 22, 98,
-  112 and 114).
+- The level benches never write POOL_RESERVE or POOL_CAP under traffic. The
+  pool's unit bench does, at the pool's own pins.
+- After a return races a grant, POOL_FREE can read up to three entries per
+  port low for one cycle, and those credits are offered again three cycles
+  later. Shared grants stop for two cycles once a new POOL_RESERVE takes
+  effect. Near the reserve boundary the round-robin turn follows the shared
+  parts planned in stage one, which a racing return can make differ from
+  the parts granted.
+- Mutants that no level bench catches and that change no specified output
+  are listed with their reasons in `runs/mutants_final.rst`; they were
+  judged by reasoning, not proved (partition 6, 23, 98, 99 and 108; tile 0,
+  22, 96, 99 and 113). Tile 31 is caught by the pool's unit bench
+  (`make mutant-pool-survivors`).
 - After a rollback, idle VLs keep sending a NAK until a new flit of that VL
   commits, which costs bandwidth under failures, not correctness.
 - One VL alone reaches about 0.67 flits per cycle with the default
@@ -105,10 +133,14 @@ reasoning.
   partition's 58 of 288 and the tile's 870 of 4,350 windows of 10 um).
 - The memories have typical timing views only, so every path through them,
   and the timing views of both levels, are estimates.
+- The partition's timing views are written with `scan_en` held at 0, so
+  they have no arc at its pin. The tile's run times `scan_en` to the top's
+  scan flops and clock gates only; the path on into the partitions is
+  timed by the partition's run from its pin and, whole, by the flat timing
+  of the own checks.
 - The layout flow's stages read the constraints before the parasitics, so
   their port budgets count from another reference register than sign-off's,
-  and the router's extraction differs from sign-off's. The grade tile's
-  flow read hold at +7.7 ps where sign-off read +4.4 ps on layout 004b.
+  and the router's extraction differs from sign-off's.
 - The tile's timing view leaves out the path exceptions that name ports,
   so it is tighter there than the tile's own constraints.
 - The hold cases N1, N2 and W1 to W3 were seen to fail on mutated copies
@@ -118,9 +150,8 @@ reasoning.
 - The write cases W1 and W2 hold back the written ports' codewords while
   the register write runs, and the tile's write must end within 72 cycles
   (59 measured). W3 rests on losses staggered by 32 flits a port.
-- The tile's twelve bench runs take about 50 s in all, and the partition's
-  fifteen about 65 s with four jobs at the grade's period, over the 40 s
-  that the sign-off command names for short gate simulation and mutants.
+- Each level's bench runs take about 42 s in all, over the 40 s that the
+  sign-off command names for short gate simulation and mutants.
 - Of the hold cases only the first variant of N3 runs on VLs 1 to 3;
   every other hold case runs on VL 0 only. Case E1's forced failure writes
   the slot-0 tag, so it cannot move to another VL as it stands.
@@ -128,50 +159,46 @@ reasoning.
   bound for that run, not a figure of the link, and the setting rule of
   `REPLAY_HOLD` covers an error of up to 8 cycles in each direction's link
   latency.
-- The partition's ECO of release 1.1 copies cones by a comparison on random
-  patterns; equivalence of the final netlist to the patched RTL is the
-  proof, and its list of removed gates in `[frozen]` is written by name.
-- The grade's top uses 24.2% SLVT cells against the ceiling of 28%
-  (release 1.1's top 18.4%), so little Vt room is left for an ECO there.
-- In the 1.1 GHz grade the tile's tree clocks the partitions' registers
-  about 120 ps ahead of the top's. The partition's `pcs_tx_ready` budget
-  counts this (specification, section 17.2); no other budget does.
+- The grade's top uses 24.2% SLVT cells against the ceiling of 28%, so
+  little Vt room is left for an ECO there. In the grade the tile's tree
+  clocks the partitions' registers about 120 ps ahead of the top's; the
+  partition's `pcs_tx_ready` budget counts this (specification, section
+  17.2), no other budget does.
 - The GDS carries the dates of its writing, so a rebuilt layout with the
   same DEF has a new GDS, and a tile's run needs its partition's PASS on
   that GDS again.
 - A tile run needs about 33 GB of memory for its largest process and 12 GB
-  of disk. `make signoff` runs at most one tile run at a time and puts a
-  tile run beside the own checks only, but the two partition runs at its
-  start go side by side.
+  of disk, so `make signoff` runs the tile's run alone, after the
+  partition's.
 
 ## Using the repository
 
 The test command is `make ci`, which `.ci/run` calls. It runs four branches
-side by side: the reference model's self-test with the generated vectors and
-the decoder unit bench at 11 and 16 positions; the sign-off command's
-function checks (lock, design, bench, mutants, coverage) of each level of
-release 1.1; and the flow, which places release 1.0.1's partition, checks its
-floorplan and scan targets, proves that netlist equal to the RTL, runs the
-early constraint checks of both levels, and then places the grade's
-partition, checks its floorplan and runs the early checks of both grade
-levels. The lock check of every configuration compares the project's
-copies of the locked files, the limits of both grades and the bench of
-release 1.1 included, with the locked originals; in a clone that has no
-locked copy beside it, the sign-off command reports it as not applicable.
+side by side: the reference model's self-test with the generated vectors,
+the decoder unit bench at 11 and 16 positions and the project's unit
+benches; the sign-off command's function checks (lock, design, bench,
+mutants, coverage) of each level of release 1.1.1; and the flow, which
+synthesizes and places the partition, checks its floorplan and scan
+targets, proves that netlist equal to the RTL, and runs the early
+constraint checks of both levels. The lock check of every configuration
+compares the project's copies of the locked files, the limits of both
+grades and the release 1.1 bench included, with the locked originals; in a
+clone that has no locked copy beside it, the sign-off command reports it as
+not applicable.
 
 | target | what it does |
 |---|---|
 | `make ci` | the CI sequence above |
-| `make signoff` | every release from a clean checkout: release 1.0.1 to GDS, ECO 1 at both levels (release 1.1), the grade from synthesis (release 1.2), the sign-off command at each level of releases 1.1 and 1.2, and the own checks of each; the tile runs one at a time |
-| `make signoff-1.0.1`, `make signoff-1.1`, `make signoff-1.2` | one release's runs and own checks |
+| `make signoff` | release 1.1.1 from a clean checkout: both levels from synthesis to GDS, the sign-off command at the partition and then at the tile, and the own checks |
+| `make signoff-1.2` | the same for the 1.1 GHz grade, from the repaired sources |
 | `make release-LEVEL` | the release run of the sign-off command at one level, in `build/release` |
-| `make own-checks`, `make own-checks-1.2` | the own checks of release 1.1 or 1.2 on the files that their runs sealed |
-| `make synth-llr_port`, `make llr_port_layout`, `make llr_tile_final` | synthesis and layout of release 1.0.1 |
-| `make eco1-sources`, `make llr_port_eco1_layout`, `make llr_tile_eco1_final` | release 1.1's sources and its ECO on the routed databases |
+| `make own-checks`, `make own-checks-1.2` | the own checks of release 1.1.1 or 1.2 on the files that their runs sealed |
+| `make synth-llr_port`, `make llr_port_layout`, `make llr_tile_final` | synthesis and layout of release 1.1.1 |
+| `make unit-benches` | the unit benches of the credit pool and of the partition's ACK window |
 | `make grade-TARGET` | any layout target in the grade's folders, for example `make grade-llr_port_layout` or `make grade-llr_tile_final` |
 | `make synth-llr_port_1100mhz`, `make synth-llr_tile_1100mhz` | the grade's synthesis, with cells by unit |
-| `make handoff`, `make handoff-1.0.1`, `make handoff-1.2` | every hand-off view of a release, in `build/handoff` |
-| `make abstract-check` | the grade partition's abstract against release 1.1's |
+| `make handoff`, `make handoff-1.2` | every hand-off view of a release, in `build/handoff` |
+| `make abstract-check` | the grade partition's abstract against release 1.1.1's |
 | `make model`, `make vectors` | the Murphi models (needs the rumur package; outside CI), the generated vectors |
 
 The project needs the machine's `signoff` command, which is its sign-off:
@@ -184,7 +211,7 @@ and equivalence tools, their versions and which step each runs are listed in
 | folder | content |
 |---|---|
 | `rtl/` | the design, one module per file; `rtl/llr_params.vh` holds `CHIEN_POSITIONS` |
-| `eco/` | the RTL and bench changes of release 1.1, as patches |
+| `eco/` | the bench change of release 1.1, which make applies to a copy, and the RTL patch of its ECO, outside the build |
 | `models/` | behavioural models of the SRAM macros and the clock gate |
 | `tb/` | the self-checking benches of both levels |
 | `tests/` | unit benches, scan, reset and abstract checks; `tests/cases/` holds generated vectors |
