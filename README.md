@@ -49,8 +49,8 @@ and its sign-off configurations (`signoff/llr_port.toml`,
 at commit 29c30c1.
 
 `signoff/pending` holds no open item. CI (`.ci/run` on a clean clone with an
-empty home) took 19 min 28 s at commit f845b0d, beside the tile's whole
-sign-off run. The history of the releases is in
+empty home) took 17 min 15 s at commit 4ce12c6 on an idle machine, and
+19 min 28 s at commit f845b0d beside the tile's whole sign-off run. The history of the releases is in
 [doc/release_notes.rst](doc/release_notes.rst),
 [doc/release_notes_1.1.rst](doc/release_notes_1.1.rst),
 [doc/release_notes_1.1.1.rst](doc/release_notes_1.1.1.rst) and
