@@ -53,10 +53,18 @@ SYNTH_BLACKBOX_llr_tile := llr_port
 SYNTH_RESETS_llr_port   := rst_n
 SYNTH_RESETS_llr_tile   :=
 
-build/%/rtl_files.txt: designs/%.json $(wildcard rtl/*.v rtl/*.vh)
+# The file list takes a new date only when it or the checksums of the
+# RTL that it names change, so that a change to one level's RTL leaves
+# the other level's synthesis as it is.
+build/%/rtl_files.txt: designs/%.json $(wildcard rtl/*.v rtl/*.vh) scripts/rtl_files.py
 	mkdir -p $(@D)
 	python3 scripts/rtl_files.py $< $(if $(SYNTH_BLACKBOX_$*),--blackbox $(SYNTH_BLACKBOX_$*)) > $@.new
-	mv $@.new $@
+	md5sum $$(cat $@.new) $(wildcard rtl/*.vh) > $(@D)/rtl_files.md5.new
+	if cmp -s $@.new $@ && cmp -s $(@D)/rtl_files.md5.new $(@D)/rtl_files.md5; then \
+	    rm $@.new $(@D)/rtl_files.md5.new; \
+	else \
+	    mv $(@D)/rtl_files.md5.new $(@D)/rtl_files.md5; mv $@.new $@; \
+	fi
 
 build/%/synth.v: build/%/rtl_files.txt constraints/%.func.sdc tools/synth.tcl $(KIT_READY)
 	$(SYNTH) tools/synth.tcl top=$* out=build/$* files=build/$*/rtl_files.txt \
