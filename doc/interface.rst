@@ -336,10 +336,23 @@ entries on each VL (default 32), and the rest, POOL_CAP[v] minus
 are those granted to p minus the entries returned for p on ``xbc_ret``. A grant
 comes from the port's reserve while its reserve is not used up, and from the
 shared part otherwise. A return first frees a shared entry of that port, then a
-reserved one. Reserve grants do not check POOL_CAP, so POOL_CAP[v] must be at
-least 8 x POOL_RESERVE. Because every port keeps its own reserve on every VL,
+reserved one. POOL_CAP[v] must be at least 8 x POOL_RESERVE, so that every
+reserve fits in the pool. Because every port keeps its own reserve on every VL,
 one congested port cannot take the whole pool and stop the others. This needs
 POOL_RESERVE of at least 1. With 0 the whole pool is shared.
+
+No grant takes the credits out on a VL above POOL_CAP[v]. The rounds of a VL
+are limited while its shared free count (POOL_FREE before the clamp at 0) is
+below zero, and in the two cycles in which a new POOL_RESERVE takes effect. A
+write of POOL_CAP or POOL_RESERVE with credits out can leave more shared
+entries out than the new shared part, and so the count below zero. A limited
+round grants no shared credit and grants to one port only, the first port in
+round-robin order from the turn that has demand and reserve left. That port
+gets the least of its demand, its reserve left and POOL_CAP[v] minus the
+credits out of the cycle before, and the turn passes to the port after it. A
+limited round in the cycle after a grant on the same VL grants nothing. So
+reserve grants go on while the credits out are below POOL_CAP[v], and wait
+while they are at or above it.
 
 A port advertises credits to its peer as a running total per VL, modulo 256, in
 the tag. The peer may send (total minus new flits sent) new flits on that VL.
@@ -464,8 +477,8 @@ cycle after a core reset. It follows a grant one cycle later and a return two
 cycles later. A return that arrives while a demand of the same port and VL
 is in the arbiter can leave it up to three entries low for one cycle. After a
 change of POOL_RESERVE takes effect it is counted again from the shared
-entries out, in two cycles in which shared grants pause. The addresses
-0x002, 0x003, 0x009 to 0x00B, 0x010 to 0x0FF and 0x200 to 0x3FF are
+entries out, in two cycles in which the rounds are limited (section 4). The
+addresses 0x002, 0x003, 0x009 to 0x00B, 0x010 to 0x0FF and 0x200 to 0x3FF are
 unmapped.
 
 INIT_WINDOW is 8 bits wide, because credit totals are carried modulo 256 and
@@ -491,13 +504,20 @@ one cycle                               the value before or after the update,
                                         and the update is kept.
 Write to INIT_WINDOW and a session      The order is free. The next session
 clear in one cycle                      clear uses the new value.
-Write to POOL_CAP or POOL_RESERVE       Credits out stay out. Shared grants
-with credits out                        stop while the shared part is
-                                        exhausted. A port's shared entries
-                                        are its credits out above the new
-                                        POOL_RESERVE.
-Grants to several ports on one VL in    Reserve parts are always granted. The
-one cycle                               shared parts are granted in
+Write to POOL_CAP or POOL_RESERVE       Credits out stay out. A port's
+with credits out                        shared entries are its credits out
+                                        above the new POOL_RESERVE. Shared
+                                        grants stop while the shared part is
+                                        exhausted. While the shared entries
+                                        out exceed it, reserve grants go to
+                                        one port at a time and never take the
+                                        credits out above POOL_CAP, so while
+                                        the credits out are at POOL_CAP or
+                                        above, reserve grants wait too
+                                        (section 4).
+Grants to several ports on one VL in    Reserve parts are always granted,
+one cycle                               except in a limited round (section
+                                        4). The shared parts are granted in
                                         round-robin order while the pool
                                         covers them. The first port that goes
                                         short comes first in the next round,

@@ -62,18 +62,22 @@ module llr_credit_pool (
   //
   // A port's credits out are kept as its reserve left: the reserve in
   // force less the credits out, negative by the shared entries it holds.
-  // So the split follows every grant, return and reserve change. Stage
-  // one plans on a second count that takes the rounds in flight as granted
-  // in full, which can only leave less reserve than stage three finds.
+  // So the split follows every grant, return and reserve change.
+  //
+  // A size write with credits out can leave the shared free count below
+  // zero, and while a reserve write is applied the count is not yet
+  // known. In both cases the reserve left of the ports may exceed what
+  // POOL_CAP still allows, so the rounds are limited instead: one port in
+  // round-robin order is granted from its reserve left, up to POOL_CAP
+  // less the credits out, and only after a cycle with no grant on the VL.
   genvar lane;
   generate
     for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
 
-      // demand not yet in a round, reserve left at stage three and for
-      // the plan of stage one, offer not taken in the last round
+      // demand not yet in a round, reserve left, offer not taken in the
+      // last round
       reg [11:0] waiting      [0:PORTS-1];
       reg [12:0] reserve_left [0:PORTS-1];
-      reg [12:0] plan_left    [0:PORTS-1];
       reg [4:0]  offer_unused [0:PORTS-1];
 
       reg [13:0] shared_base;
@@ -82,26 +86,45 @@ module llr_credit_pool (
       reg [13:0] shared_counted;
       reg [3:0]  freed_before;
       reg [7:0]  free_clipped;
+      reg        limited;
+      reg [4:0]  headroom;
       reg [2:0]  pointer;
+
+      // rounds in stage two and stage three, grants of the last cycle
+      reg [4:0]  split_want   [0:PORTS-1];
+      reg [4:0]  round_want   [0:PORTS-1];
+      reg [4:0]  granted      [0:PORTS-1];
 
       // ---------------------------------------------------------------
       // stage one
       // ---------------------------------------------------------------
 
       reg [4:0] want         [0:PORTS-1];
+      reg [5:0] left_seen    [0:PORTS-1];
+      reg [5:0] in_flight    [0:PORTS-1];
+      reg [6:0] plan         [0:PORTS-1];
       reg [4:0] room         [0:PORTS-1];
       reg [4:0] take_reserve [0:PORTS-1];
       reg [4:0] take_shared  [0:PORTS-1];
+      reg       reserve_moving;
 
+      // The plan takes the two rounds in flight as granted in full, so it
+      // can only leave less reserve than stage three finds, and beyond 63
+      // the reserve left always covers them. While a reserve write is on
+      // its way the whole demand is planned as shared.
       always @(*) begin
+        reserve_moving = (pool_reserve != reserve_ahead) | (reserve_ahead != reserve_now);
         for (int port = 0; port < PORTS; port = port + 1) begin
-          want[port] = (waiting[port] > 12'd15) ? 5'd16 : waiting[port][4:0];
-          if (plan_left[port][12]) begin
+          want[port]      = (waiting[port] > 12'd15) ? 5'd16 : waiting[port][4:0];
+          left_seen[port] = (|reserve_left[port][11:6]) ? 6'd63 : reserve_left[port][5:0];
+          in_flight[port] = {1'b0, split_want[port]} + {1'b0, round_want[port]};
+          plan[port]      = {1'b0, left_seen[port]} - {1'b0, in_flight[port]};
+          if (reserve_left[port][12] || reserve_moving || plan[port][6]) begin
             room[port] = 5'd0;
-          end else if (|plan_left[port][11:4]) begin
+          end else if (plan[port] > 7'd15) begin
             room[port] = 5'd16;
           end else begin
-            room[port] = plan_left[port][4:0];
+            room[port] = plan[port][4:0];
           end
           take_reserve[port] = (want[port] > room[port]) ? room[port] : want[port];
           take_shared[port]  = want[port] - take_reserve[port];
@@ -110,7 +133,6 @@ module llr_credit_pool (
 
       // The round registers need no reset: the counters behind them are
       // held in reset, and a reset of three cycles clears them.
-      reg [4:0] split_want   [0:PORTS-1];
       reg [4:0] split_shared [0:PORTS-1];
 
       always @(posedge clk) begin
@@ -160,10 +182,38 @@ module llr_credit_pool (
         end
       end
 
-      reg [4:0] round_want   [0:PORTS-1];
+      // First port from the pointer with demand and reserve left, for a
+      // limited round. The plan of stage one would not serve here: it takes
+      // the rounds in flight as granted, and a limited round grants little.
+      reg [7:0]  has_reserve;
+      reg [15:0] doubled;
+      reg [7:0]  rotated;
+      reg [2:0]  first_step;
+      reg        first_found;
+      reg [2:0]  first_port;
+
+      always @(*) begin
+        for (int port = 0; port < PORTS; port = port + 1) begin
+          has_reserve[port] = (|split_want[port]) & !reserve_left[port][12] & (|reserve_left[port][11:0]);
+        end
+        doubled     = {has_reserve, has_reserve} >> pointer;
+        rotated     = doubled[7:0];
+        first_found = |rotated;
+        first_step  = 3'd0;
+        for (int step = PORTS - 1; step >= 0; step = step - 1) begin
+          if (rotated[step]) begin
+            first_step = step[2:0];
+          end
+        end
+        first_port = pointer + first_step;
+      end
+
       reg [4:0] round_shared [0:PORTS-1];
       reg [6:0] round_ahead  [0:PORTS-1];
       reg [7:0] round_total;
+      reg [2:0] round_first;
+      reg       round_found;
+      reg [7:0] round_single;
 
       always @(posedge clk) begin
         for (int port = 0; port < PORTS; port = port + 1) begin
@@ -172,6 +222,11 @@ module llr_credit_pool (
           round_ahead[port]  <= ahead[port];
         end
         round_total <= total;
+        round_first <= first_port;
+        round_found <= first_found;
+        for (int port = 0; port < PORTS; port = port + 1) begin
+          round_single[port] <= first_found & (first_port == port[2:0]);
+        end
       end
 
       // ---------------------------------------------------------------
@@ -185,11 +240,39 @@ module llr_credit_pool (
       reg [5:0] reach        [0:PORTS-1];
       reg [4:0] grant        [0:PORTS-1];
       reg [4:0] from_reserve [0:PORTS-1];
+      reg [4:0] single_want;
+      reg [4:0] limit;
+      reg [4:0] asked        [0:PORTS-1];
+      reg       granted_any;
       reg [4:0] shortfall    [0:PORTS-1];
       reg [4:0] unused       [0:PORTS-1];
       reg [7:0] given_total;
       reg       short_found;
       reg [2:0] pointer_next;
+
+      // A limited round grants only to its first port, and only after a
+      // cycle without a grant, so that the headroom counted a cycle ago
+      // still holds.
+      always @(*) begin
+        granted_any = 1'b0;
+        for (int port = 0; port < PORTS; port = port + 1) begin
+          granted_any = granted_any | (|granted[port]);
+        end
+        single_want = 5'd0;
+        for (int port = 0; port < PORTS; port = port + 1) begin
+          single_want = single_want | (round_single[port] ? round_want[port] : 5'd0);
+        end
+        limit = (single_want > headroom) ? headroom : single_want;
+        for (int port = 0; port < PORTS; port = port + 1) begin
+          if (!limited) begin
+            asked[port] = round_want[port];
+          end else if (round_single[port] && !granted_any) begin
+            asked[port] = limit;
+          end else begin
+            asked[port] = 5'd0;
+          end
+        end
+      end
 
       always @(*) begin
         short_found  = 1'b0;
@@ -221,8 +304,8 @@ module llr_credit_pool (
 
           // reserve first, then as much of the offer as the round needs
           reach[port]        = {1'b0, space[port]} + {1'b0, offer[port]};
-          grant[port]        = (reach[port] > {1'b0, round_want[port]}) ? round_want[port] : reach[port][4:0];
-          from_reserve[port] = (round_want[port] > space[port]) ? space[port] : round_want[port];
+          grant[port]        = (reach[port] > {1'b0, asked[port]}) ? asked[port] : reach[port][4:0];
+          from_reserve[port] = (asked[port] > space[port]) ? space[port] : asked[port];
           shortfall[port]    = round_want[port] - grant[port];
           unused[port]       = offer[port] + from_reserve[port] - grant[port];
 
@@ -251,10 +334,11 @@ module llr_credit_pool (
       reg [13:0] free_next;
       reg [7:0]  clipped_next;
       reg        hold_shared;
+      reg [10:0] reserve_sum;
+      reg [15:0] headroom_sum;
+      reg [4:0]  headroom_next;
       reg [12:0] reserve_step;
-      reg [12:0] plan_step;
       reg [12:0] reserve_next   [0:PORTS-1];
-      reg [12:0] plan_next      [0:PORTS-1];
       reg [6:0]  waiting_change [0:PORTS-1];
 
       always @(*) begin
@@ -284,6 +368,21 @@ module llr_credit_pool (
         free_next    = reserve_moved ? free_recount : free_step;
         hold_shared  = (reserve_ahead != reserve_now) | (reserve_now != reserve_before);
 
+        // POOL_CAP less the credits out, up to 16. The credits out are
+        // eight reserves less the reserve left, plus the shared entries.
+        reserve_sum = 11'd0;
+        for (int port = 0; port < PORTS; port = port + 1) begin
+          reserve_sum = reserve_sum + (reserve_left[port][12] ? 11'd0 : {3'd0, reserve_left[port][7:0]});
+        end
+        headroom_sum = {5'd0, pool_cap[11 * lane +: 11]} + {5'd0, reserve_sum} - {5'd0, reserve_now, 3'd0} - {2'd0, shared_sum};
+        if (headroom_sum[15]) begin
+          headroom_next = 5'd0;
+        end else if (headroom_sum > 16'd15) begin
+          headroom_next = 5'd16;
+        end else begin
+          headroom_next = headroom_sum[4:0];
+        end
+
         // free count for stage three, up to 255
         if (free_next[13] || hold_shared) begin
           clipped_next = 8'd0;
@@ -293,13 +392,10 @@ module llr_credit_pool (
           clipped_next = free_next[7:0];
         end
 
-        // reserve left after the grant and return, and for the plan after
-        // the round that stage one takes
+        // reserve left after the grant and return
         reserve_step = {5'd0, reserve_ahead} - {5'd0, reserve_now};
-        plan_step    = {5'd0, pool_reserve} - {5'd0, reserve_ahead};
         for (int port = 0; port < PORTS; port = port + 1) begin
           reserve_next[port] = reserve_left[port] + reserve_step - {8'd0, grant[port]} + {12'd0, return_valid[port]};
-          plan_next[port]    = plan_left[port] + plan_step - {8'd0, want[port]} + {8'd0, shortfall[port]} + {12'd0, return_valid[port]};
         end
 
         // new demand and the shortfall of stage three come back, the round
@@ -314,7 +410,6 @@ module llr_credit_pool (
           for (int port = 0; port < PORTS; port = port + 1) begin
             waiting[port]      <= 12'd0;
             reserve_left[port] <= {5'd0, reserve_ahead};
-            plan_left[port]    <= {5'd0, pool_reserve};
             offer_unused[port] <= 5'd0;
           end
           shared_base    <= 14'd0;
@@ -323,12 +418,13 @@ module llr_credit_pool (
           shared_counted <= 14'd0;
           freed_before   <= 4'd0;
           free_clipped   <= 8'd0;
+          limited        <= 1'b0;
+          headroom       <= 5'd0;
           pointer        <= 3'd0;
         end else begin
           for (int port = 0; port < PORTS; port = port + 1) begin
             waiting[port]      <= waiting[port] + {{5{waiting_change[port][6]}}, waiting_change[port]};
             reserve_left[port] <= reserve_next[port];
-            plan_left[port]    <= plan_next[port];
             offer_unused[port] <= unused[port];
           end
           shared_base    <= base_next;
@@ -337,7 +433,13 @@ module llr_credit_pool (
           shared_counted <= shared_sum;
           freed_before   <= freed;
           free_clipped   <= clipped_next;
-          if (short_found) begin
+          limited        <= free_next[13] | hold_shared;
+          headroom       <= headroom_next;
+          if (limited) begin
+            if (round_found && !granted_any) begin
+              pointer <= round_first + 3'd1;
+            end
+          end else if (short_found) begin
             pointer <= pointer_next;
           end
         end
@@ -346,8 +448,6 @@ module llr_credit_pool (
       // ---------------------------------------------------------------
       // grants
       // ---------------------------------------------------------------
-
-      reg [4:0] granted [0:PORTS-1];
 
       always @(posedge clk) begin
         if (!rst_n) begin

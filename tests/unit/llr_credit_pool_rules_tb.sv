@@ -100,7 +100,8 @@ module llr_credit_pool_rules_tb;
   function automatic int grant_allowance(int lane);
     int sum = 0;
     for (int port = 0; port < PORTS; port++) sum += above(reserve, outstanding(port, lane));
-    return sum + above(free_figure(lane), 0);
+    sum += above(free_figure(lane), 0);
+    return (sum < above(capacity[lane], total_out(lane))) ? sum : above(capacity[lane], total_out(lane));
   endfunction
 
   function automatic int free_reported(int lane);
@@ -120,6 +121,7 @@ module llr_credit_pool_rules_tb;
   // ---------------------------------------------------------------
 
   bit active        [PORTS][LANES];
+  bit held          [PORTS];
   int peer_credit   [PORTS][LANES];
   int demand_queue  [PORTS][LANES];
   int return_queue  [PORTS][LANES];
@@ -129,6 +131,7 @@ module llr_credit_pool_rules_tb;
   bit sending;
   bit returning;
   int send_percent;
+  int last_percent;
   int loop_min;
   int loop_max;
   int demand_delay;
@@ -157,6 +160,7 @@ module llr_credit_pool_rules_tb;
       peak_total[lane]  = 0;
       peak_shared[lane] = 0;
     end
+    for (int port = 0; port < PORTS; port++) held[port] = 1'b0;
     scheduled = 0;
     sending   = 1'b0;
     returning = 1'b1;
@@ -165,6 +169,7 @@ module llr_credit_pool_rules_tb;
   task automatic set_traffic(input int percent, input int loop_low, input int loop_high,
                              input int return_low, input int return_high);
     send_percent = percent;
+    last_percent = percent;
     loop_min     = loop_low;
     loop_max     = loop_high;
     demand_delay = 2;
@@ -190,17 +195,14 @@ module llr_credit_pool_rules_tb;
     int shared_after  = 0;
     int total_before  = 0;
     int total_after   = 0;
-    int reserve_grant = 0;
     for (int port = 0; port < PORTS; port++) begin
       shared_before += above(prior[port], reserve_value);
       shared_after  += above(after[port], reserve_value);
       total_before  += prior[port];
       total_after   += after[port];
-      reserve_grant += (after[port] < reserve_value ? after[port] : reserve_value)
-                     - (prior[port] < reserve_value ? prior[port] : reserve_value);
     end
     if (shared_after > shared_before && shared_after > cap_value - PORTS * reserve_value) return 1'b0;
-    if (total_after - reserve_grant > total_before && total_after - reserve_grant > cap_value) return 1'b0;
+    if (total_after > total_before && total_after > cap_value) return 1'b0;
     return 1'b1;
   endfunction
 
@@ -285,8 +287,8 @@ module llr_credit_pool_rules_tb;
 
         // peer sends a flit on a credit it holds
         send = 1'b0;
-        if (sending && active[port][lane] && peer_credit[port][lane] > 0) begin
-          send = random_range(0, 99) < send_percent;
+        if (sending && active[port][lane] && !held[port] && peer_credit[port][lane] > 0) begin
+          send = random_range(0, 99) < ((port == PORTS - 1) ? last_percent : send_percent);
         end
         if (send) begin
           peer_credit[port][lane]--;
@@ -306,7 +308,7 @@ module llr_credit_pool_rules_tb;
         // One return a cycle per port and VL. It counts from the cycle it is
         // driven, before the pool can see it, which only makes the grant
         // checks stricter on the bench's side.
-        give = returning && return_queue[port][lane] > 0;
+        give = returning && !held[port] && return_queue[port][lane] > 0;
         if (give) begin
           return_queue[port][lane]--;
           returned[port][lane]++;
@@ -388,7 +390,7 @@ module llr_credit_pool_rules_tb;
   function automatic int pending_returns();
     int sum = 0;
     for (int port = 0; port < PORTS; port++) begin
-      for (int lane = 0; lane < LANES; lane++) sum += return_queue[port][lane];
+      for (int lane = 0; lane < LANES; lane++) sum += held[port] ? 0 : return_queue[port][lane];
     end
     return sum;
   endfunction
@@ -407,10 +409,10 @@ module llr_credit_pool_rules_tb;
       end
       for (int port = 0; port < PORTS; port++) begin
         if (requested[port][lane] > granted[port][lane]) begin
-          if (outstanding(port, lane) < reserve) begin
-            fail($sformatf("%s: port %0d VL %0d waits for %0d with %0d out, under its reserve of %0d",
+          if (outstanding(port, lane) < reserve && total_out(lane) < capacity[lane]) begin
+            fail($sformatf("%s: port %0d VL %0d waits for %0d with %0d out, under its reserve of %0d, VL out %0d of %0d",
                            step, port, lane, requested[port][lane] - granted[port][lane],
-                           outstanding(port, lane), reserve));
+                           outstanding(port, lane), reserve, total_out(lane), capacity[lane]));
           end else if (figure > 0) begin
             fail($sformatf("%s: port %0d VL %0d waits for %0d while %0d shared entries are free",
                            step, port, lane, requested[port][lane] - granted[port][lane], figure));
@@ -463,8 +465,9 @@ module llr_credit_pool_rules_tb;
     sending = 1'b1;
   endtask
 
-  // run until every VL has its pool nearly taken and every port waits
-  task automatic run_until_dry(input int limit);
+  // run until every VL has its pool nearly taken and every port below
+  // the given one waits
+  task automatic run_until_dry(input int limit, input int ports);
     bit dry = 1'b0;
     int waited = 0;
     while (!dry && waited < limit) begin
@@ -473,7 +476,7 @@ module llr_credit_pool_rules_tb;
       dry = 1'b1;
       for (int lane = 0; lane < LANES; lane++) begin
         if (total_out(lane) < capacity[lane] - 24) dry = 1'b0;
-        for (int port = 0; port < PORTS; port++) begin
+        for (int port = 0; port < ports; port++) begin
           if (requested[port][lane] + demand_queue[port][lane] <= granted[port][lane]) dry = 1'b0;
         end
       end
@@ -487,48 +490,85 @@ module llr_credit_pool_rules_tb;
     return text;
   endfunction
 
-  // Returns stop with the pool dry, then POOL_RESERVE changes. The grants
-  // after the write must stay within what the new sizes leave.
-  task automatic reserve_write_case(input string name, input int reserve_first, input int reserve_next,
-                                    input int cap_limit);
+  // Returns stop with the pool dry, then POOL_RESERVE or POOL_CAP changes.
+  // The grants after the write must stay within what the new sizes leave,
+  // and the credits out within the larger of POOL_CAP and their count once
+  // the write has reached the rounds. Traffic can run on at the dry pool
+  // first, which spreads the holdings unevenly. Port 7 can get a smaller
+  // window and a peer that sends rarely. With idle holders, the
+  // ports that hold more than the new reserve then keep their credits and
+  // their returns, while the others get their returns back and go on
+  // sending, so only they can bring the credits out below POOL_CAP.
+  task automatic size_write_case(input string name, input int reserve_first, input int reserve_next,
+                                 input int cap_next, input int window, input int window_last,
+                                 input int settle, input bit idle_holders);
     int base      [LANES];
     int allowance [LANES];
     int extra     [LANES];
     int out_write [LANES];
+    int out_taken [LANES];
+    int limit     [LANES];
+    int held_ports;
     string figures;
     begin_case(name);
     apply_reset(CAP_DEFAULT, reserve_first);
-    start_full_traffic(WINDOW_DEFAULT);
-    run_until_dry(6000);
-    run(random_range(0, 20));
+    start_full_traffic(window);
+    for (int lane = 0; lane < LANES; lane++) demand_queue[PORTS - 1][lane] += window_last - window;
+    last_percent = (window_last < window) ? 5 : send_percent;
+    run_until_dry(6000, (window_last < window) ? PORTS - 1 : PORTS);
+    run(settle + random_range(0, 20));
     returning = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
       out_write[lane]  = total_out(lane);
       peak_total[lane] = 0;
     end
-    write_reserve(reserve_next);
+    figures = "VL0 held";
+    for (int port = 0; port < PORTS; port++) figures = {figures, $sformatf(" %0d", outstanding(port, 0))};
+    figures = {figures, "; "};
+    write_sizes(cap_next, cap_next, cap_next, cap_next, reserve_next);
     run(latency + 1);
     for (int lane = 0; lane < LANES; lane++) begin
-      allowance[lane] = grant_allowance(lane);
-      base[lane]      = 0;
+      allowance[lane]  = grant_allowance(lane);
+      out_taken[lane]  = total_out(lane);
+      peak_total[lane] = 0;
+      base[lane]       = 0;
       for (int port = 0; port < PORTS; port++) base[lane] += granted[port][lane];
     end
     run(1000);
     wait_rest(3000, "after the write");
-    figures = "";
     for (int lane = 0; lane < LANES; lane++) begin
       extra[lane] = -base[lane];
       for (int port = 0; port < PORTS; port++) extra[lane] += granted[port][lane];
+      limit[lane] = (out_taken[lane] > cap_next) ? out_taken[lane] : cap_next;
       if (extra[lane] > allowance[lane]) begin
         fail($sformatf("VL %0d granted %0d after the write, the new sizes leave %0d", lane, extra[lane], allowance[lane]));
       end
-      if (peak_total[lane] > cap_limit) begin
-        fail($sformatf("VL %0d credits out reached %0d, over %0d", lane, peak_total[lane], cap_limit));
+      if (peak_total[lane] > limit[lane]) begin
+        fail($sformatf("VL %0d credits out reached %0d, over %0d", lane, peak_total[lane], limit[lane]));
       end
       figures = {figures, $sformatf("VL%0d out %0d at the write, +%0d granted (allowed %0d), peak %0d; ",
                                     lane, out_write[lane], extra[lane], allowance[lane], peak_total[lane])};
     end
     check_rest("rest after the write");
+
+    // returns come back, to the ports under the new reserve only with idle holders
+    held_ports = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      held[port] = idle_holders && outstanding(port, 0) > reserve_next;
+      held_ports += held[port];
+    end
+    returning = 1'b1;
+    if (idle_holders) begin
+      run(1500);
+      sending = 1'b0;
+      wait_rest(3000, "returns to the ports under the reserve");
+      check_rest("rest with idle holders");
+      figures = {figures, $sformatf("%0d idle holders, out then%s; ", held_ports, out_list())};
+      for (int port = 0; port < PORTS; port++) held[port] = 1'b0;
+    end
+    sending = 1'b0;
+    wait_rest(3000, "returns after the write");
+    check_rest("rest after the returns");
     end_case(figures);
   endtask
 
@@ -540,7 +580,7 @@ module llr_credit_pool_rules_tb;
     begin_case("raise-lower");
     apply_reset(CAP_DEFAULT, RESERVE_DEFAULT);
     start_full_traffic(WINDOW_DEFAULT);
-    run_until_dry(6000);
+    run_until_dry(6000, PORTS);
     raised = random_range(60, 99);
     for (int lane = 0; lane < LANES; lane++) begin
       for (int port = 0; port < PORTS; port++) above_all &= outstanding(port, lane) >= raised;
@@ -571,7 +611,7 @@ module llr_credit_pool_rules_tb;
     begin_case("steady");
     apply_reset(CAP_DEFAULT, RESERVE_DEFAULT);
     start_full_traffic(WINDOW_DEFAULT);
-    run_until_dry(6000);
+    run_until_dry(6000, PORTS);
     run(3000);
     figures = $sformatf("out under traffic%s;", out_list());
     sending = 1'b0;
@@ -744,8 +784,18 @@ module llr_credit_pool_rules_tb;
 
     measure_latency();
     if (selected(cases, "steady"))      steady_case();
-    if (selected(cases, "raise"))       reserve_write_case("A, reserve raised", RESERVE_DEFAULT, 100, CAP_DEFAULT);
-    if (selected(cases, "lower"))       reserve_write_case("B, reserve lowered", 100, RESERVE_DEFAULT, CAP_DEFAULT);
+    if (selected(cases, "raise"))       size_write_case("A, reserve raised", RESERVE_DEFAULT, 100, CAP_DEFAULT,
+                                                        WINDOW_DEFAULT, WINDOW_DEFAULT, 0, 1'b0);
+    if (selected(cases, "lower"))       size_write_case("B, reserve lowered", 100, RESERVE_DEFAULT, CAP_DEFAULT,
+                                                        WINDOW_DEFAULT, WINDOW_DEFAULT, 0, 1'b0);
+    if (selected(cases, "raise-full"))  size_write_case("C, reserve raised to POOL_CAP / 8, uneven holdings",
+                                                        RESERVE_DEFAULT, CAP_DEFAULT / PORTS, CAP_DEFAULT,
+                                                        255, 255, 2000, 1'b0);
+    if (selected(cases, "cap-cut"))     size_write_case("D, POOL_CAP cut, port 7 under its reserve",
+                                                        RESERVE_DEFAULT, RESERVE_DEFAULT, 900, 255, 8, 2000, 1'b0);
+    if (selected(cases, "idle"))        size_write_case("E, reserve raised, idle holders of shared entries",
+                                                        RESERVE_DEFAULT, CAP_DEFAULT / PORTS, CAP_DEFAULT,
+                                                        255, 255, 2000, 1'b1);
     if (selected(cases, "raise-lower")) raise_lower_case();
     if (selected(cases, "race"))        race_case(0);
     if (selected(cases, "race"))        race_case(1);
