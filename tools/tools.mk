@@ -79,7 +79,8 @@ build/llr_tile/synth.v: $(PORT_SLOW_LIB)
 
 $(LEVELS:%=synth-%): synth-%: build/%/synth.v
 	python3 scripts/cell_counts.py $< --top $* --macro fakeram_256x64 --macro fakeregfile_64x64 \
-	    --macro llr_port --expand llr_decoder --slvt-limit 28 > build/$*/cell_counts.txt; \
+	    --macro llr_port --expand llr_decoder --slvt-limit 28 --limits signoff/$*.limits.toml \
+	    > build/$*/cell_counts.txt; \
 	    status=$$?; cat build/$*/cell_counts.txt; exit $$status
 
 # ===============================================================
