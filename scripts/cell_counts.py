@@ -6,6 +6,7 @@ import argparse
 import collections
 import re
 import sys
+import tomllib
 
 MODULE = re.compile(r"^\s*module\s+(\\\S+|[\w$]+)")
 INSTANCE = re.compile(r"^\s*(\\\S+|[\w$]+)\s+(#\s*\(.*?\)\s*)?(\\\S+|[\w$.\[\]]+)\s*\(")
@@ -64,6 +65,7 @@ def main():
     parser.add_argument("--macro", action="append", default=[])
     parser.add_argument("--expand", action="append", default=[])
     parser.add_argument("--slvt-limit", type=float, default=None)
+    parser.add_argument("--limits", help="limits file whose cells value is the ceiling of the logic cells")
     options = parser.parse_args()
 
     modules = read_netlist(options.netlist)
@@ -106,10 +108,22 @@ def main():
 
     total, _, _, _, flavors = summary(whole, macros)
     share = 100.0 * flavors["SL"] / total if total else 0.0
+    status = 0
     if options.slvt_limit is not None and share > options.slvt_limit:
         print(f"FAIL SLVT share {share:.1f}% is over {options.slvt_limit:g}%")
-        return 1
-    return 0
+        status = 1
+    if options.limits:
+        with open(options.limits, "rb") as stream:
+            ceiling = tomllib.load(stream).get("cells")
+        if not isinstance(ceiling, int):
+            print(f"FAIL {options.limits} gives no cell ceiling")
+            status = 1
+        elif total > ceiling:
+            print(f"FAIL {total} cells of logic, over the ceiling of {ceiling} in {options.limits}")
+            status = 1
+        else:
+            print(f"PASS {total} cells of logic, within the ceiling of {ceiling} in {options.limits}")
+    return status
 
 
 if __name__ == "__main__":
