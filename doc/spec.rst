@@ -1037,8 +1037,12 @@ time, the limit is first met at P = 15, and P = 16 has fewer cells than P = 15.
 P therefore stays at 16, which also keeps the decoder's margin of 1.5 over line
 rate. The planned sizes stay corrected to 42,561 cells for the partition and
 26,000 for the top, of which the credit pool that grants on every VL in every
-cycle takes 14,709. Both stay within the sign-off ceilings of 52,000 and 28,000
-cells, and the slot and the tile outline of section 13 are unchanged.
+cycle takes 14,709. The partition stays within its sign-off ceiling of 52,000
+cells. The top does not stay within its ceiling of 28,000: with each port's
+reserve kept per VL and the limit at POOL_CAP, the credit pool synthesizes to
+22,235 cells and the top's own logic to 33,161 (commit 79f3a85), 18% over. The
+top's cell count is an open miss. The slot and the tile outline of section 13
+are unchanged.
 
 12.3  Size at first synthesis
 -----------------------------
@@ -1212,7 +1216,8 @@ are estimates until sign-off measures both levels.
 Sign-off runs on two levels, ``llr_port`` and ``llr_tile``, in the two modes
 ``func`` and ``shift``. The partition is signed off alone, and the tile with
 the partition's views. The limits of each level are the specification's and are
-not relaxed. They are listed below.
+not relaxed. They are listed below. The top misses its cell ceiling (section
+12.2).
 
 =================================  ==================  ====================
 Limit                              ``llr_port``        ``llr_tile``
