@@ -20,12 +20,17 @@ was run on the RTL before the mend (commit 1cd1a0e) and on the mended RTL
 ``make unit-llr_credit_pool_rules_tb``, with the RTL of 1cd1a0e laid in a
 copy for the first run.
 
-The bench changed in three ways:
+The bench changed in four ways:
 
 * Every grant is held to POOL_CAP of the sizes in force, reserve grants
   too. Before, reserve grants were exempt from that check.
 * At a rest, a port below its reserve may wait only while its VL's
   credits out are at POOL_CAP or above.
+* Within the arbiter's latency after a write, a grant may follow any
+  POOL_CAP and any POOL_RESERVE of that span together, since the two are
+  separate registers that the bench writes in one cycle. Without this, the
+  random case failed once at seeds 2 and 3 on a grant that followed the
+  new POOL_CAP and the old POOL_RESERVE two cycles after a write.
 * Three cases are added. C raises POOL_RESERVE from 32 to 128
   (POOL_CAP / 8) after 2,000 cycles of traffic at the dry pool with
   windows of 255, which spreads the holdings between 116 and 138 on VL 0.
@@ -63,14 +68,14 @@ race, shared part 2 to 7               PASS, 0 of 72 rests wrong            PASS
 race, reserve 255                      PASS, 0 of 20 rests wrong            PASS, 0 of 20
 random, no reserve, writes at reset    PASS                                 PASS
 random, writes at reset                FAIL, 127 errors                     PASS
-random writes under traffic            FAIL, 6,871 errors                   PASS
+random writes under traffic            FAIL, 6,869 errors                   PASS
 =====================================  ===================================  ==========================
 
 Lines of the run before the mend::
 
     ERROR case D, POOL_CAP cut, port 7 under its reserve cycle 11364: VL 2 grant '{'h0, 'h0, 'h0, 'h0, 'h0, 'h0, 'h0, 'h1} takes credits out 1007 -> 1008, shared 765 -> 765 of 644 (POOL_CAP 900, POOL_RESERVE 32)
     ERROR case E, reserve raised, idle holders of shared entries cycle 14602: VL 0 grant '{'h3, 'h0, 'h0, 'ha, 'h0, 'hf, 'h0, 'h5} takes credits out 1021 -> 1054, shared 30 -> 30 of 0 (POOL_CAP 1024, POOL_RESERVE 128)
-    BENCH FAIL 13371 errors
+    BENCH FAIL 13369 errors
 
 The errors of the random case with writes at reset come from sizes with
 POOL_CAP under 8 x POOL_RESERVE, which the interface does not allow but
@@ -98,4 +103,5 @@ up to POOL_CAP less the credits out instead (interface, section 4).
 
 The level benches do not write POOL_RESERVE or POOL_CAP under traffic, so
 the limited rounds are exercised by this unit bench alone. The bench runs
-at one seed in the unit benches and in CI.
+at seed 1 in the unit benches and in CI; the mended pool also passed it at
+seeds 2 to 8, run once by hand.

@@ -189,6 +189,9 @@ module llr_credit_pool_rules_tb;
 
   // A size write reaches the arbiter's rounds in flight, so a grant up to the
   // measured latency after a write may follow either the old or the new sizes.
+  // POOL_CAP and POOL_RESERVE are registers of their own, written in
+  // separate accesses, and the bench writes them in one cycle: any
+  // POOL_CAP and any POOL_RESERVE of that span may then go together.
   function automatic bit grants_legal(int lane, int cap_value, int reserve_value,
                                       int prior [PORTS], int after [PORTS]);
     int shared_before = 0;
@@ -213,6 +216,7 @@ module llr_credit_pool_rules_tb;
     bit  any;
     bit  legal;
     int  slot;
+    int  reserve_slot;
     int  window;
     string note;
     window = (latency > HISTORY - 2) ? HISTORY - 2 : latency;
@@ -235,7 +239,10 @@ module llr_credit_pool_rules_tb;
         legal = 1'b0;
         for (int age = 0; age <= window; age++) begin
           slot = (cycle - 1 - age + HISTORY) % HISTORY;
-          legal |= grants_legal(lane, capacity_history[slot][lane], reserve_history[slot], prior, after);
+          for (int reserve_age = 0; reserve_age <= window; reserve_age++) begin
+            reserve_slot = (cycle - 1 - reserve_age + HISTORY) % HISTORY;
+            legal |= grants_legal(lane, capacity_history[slot][lane], reserve_history[reserve_slot], prior, after);
+          end
         end
         if (!legal) begin
           note = (capacity[lane] < PORTS * reserve) ? ", POOL_CAP under 8 x POOL_RESERVE" : "";
