@@ -253,7 +253,7 @@ TILE_ECO_SETTINGS    := $(TILE_ROUTE_SETTINGS) \
                          ECO_SLEW_MARGIN=10
 
 $(TILE)/8_eco.stamp: $(TILE)/8_route.odb FORCE
-	$(call stamp_recipe,$(TILE_FLOW)/eco.tcl $(PORT_FLOW)/eco.tcl $(TILE_BACKEND_COMMON) $(TILE)/8_route.odb $(TILE_SDC) $(KIT_DIR)/rcx_patterns.rules,$(TILE_ECO_SETTINGS))
+	$(call stamp_recipe,$(TILE_FLOW)/eco.tcl $(TILE_BACKEND_COMMON) $(TILE)/8_route.odb $(TILE_SDC) $(KIT_DIR)/rcx_patterns.rules,$(TILE_ECO_SETTINGS))
 
 $(TILE)/8_eco.odb: $(TILE)/8_eco.stamp
 	$(call run_stage,$(TILE_FLOW)/eco.tcl,llr_tile timing ECO,$(TILE_ECO_SETTINGS))
