@@ -580,7 +580,7 @@ bench-eco1-extra: $(ECO1_EXTRA)/llr_port/obj/llr_port_tb $(ECO1_EXTRA)/llr_tile/
 # Each level's GDS, DEF, netlist, abstract, Liberty and SPEF at each
 # corner and SDC of each mode, collected with the kit set-up script and
 # the run records. The MANIFEST names the stage of every file. make
-# handoff collects release 1.1.1 under build/handoff/1.1.1, and make
+# handoff collects release 1.1.2 under build/handoff/1.1.2, and make
 # handoff-1.2 the 1.1 GHz grade under build/handoff/1.2. The files keep
 # the level's name in each.
 HANDOFF          := build/handoff
@@ -611,11 +611,11 @@ $(HANDOFF)/$(3)/$(1)/MANIFEST: $(call handoff_views,$(1),$(2)) flow/kit_setup.sh
 	    $(foreach corner,$(HANDOFF_CORNERS),--model $(corner)=$(EXTRACTION_MODEL_$(corner))) --extractor $(4)
 	cat $$@
 endef
-$(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level),$(level),1.1.1,router)))
+$(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level),$(level),1.1.2,router)))
 $(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level),$(level)$(GRADE_SUFFIX),1.2,router)))
 
 .PHONY: handoff handoff-1.2
-handoff: $(foreach level,$(LEVELS),$(HANDOFF)/1.1.1/$(level)/MANIFEST)
+handoff: $(foreach level,$(LEVELS),$(HANDOFF)/1.1.2/$(level)/MANIFEST)
 
 # The grade's views are made in its own folders first
 handoff-1.2:
