@@ -238,10 +238,11 @@ targets-llr_tile: $(call judged_or,)
 # partition and stops after its global placement; equivalence then proves
 # that netlist equal to the RTL. The tile's early check reads a netlist
 # synthesized before any partition is routed, so with no timing of the
-# partition. Job counts add up to the machine's 15 cores.
-CI_JOBS_PORT   ?= 4
-CI_JOBS_TILE   ?= 7
-CI_FLOW_THREADS ?= 4
+# partition. Job counts add up to the machine's 15 cores, and most go to
+# the tile, whose mutants take longest.
+CI_JOBS_PORT   ?= 3
+CI_JOBS_TILE   ?= 10
+CI_FLOW_THREADS ?= 2
 
 .PHONY: ci ci-models ci-function-llr_port ci-function-llr_tile ci-flow
 # The release 1.1 copy is made once before the parallel part: each part's
