@@ -2,9 +2,9 @@
 .. 023_pool_cap_tests.rst  Tests of the credit pool's limit at POOL_CAP
 .. ---------------------------------------------------------------
 
-===========================================
+============================================
 Tests of the credit pool's limit at POOL_CAP
-===========================================
+============================================
 
 1 What ran
 ==========

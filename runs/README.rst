@@ -439,3 +439,43 @@ the figure.
      - -
      - -
      - -
+   * - ``023_pool_cap_tests``, credit pool rules bench
+     - simulation, FAIL before the limit at POOL_CAP, PASS after
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``024_release_1_1_2_tile``, tile 481d16bb, commit 8722d9e
+     - whole sign-off, FAIL on setup, stopped
+     - -2.1
+     - -2.1
+     - +10.1
+     - 0
+     - 0 (870 of 4,350 windows)
+     - 33,161 top cells, 51.9%
+   * - ``024_release_1_1_2_tile``, tile 3a48c5f8, commit 8c6d4d0
+     - whole sign-off, not ended (DRC, routing, levels, goals, faults, record)
+     - +14.7
+     - 0
+     - +10.1
+     - 0
+     - not ended
+     - 33,161 top cells, 51.9%
+   * - ``024_release_1_1_2_tile``, tile flat, functional
+     - routed
+     - +45.0
+     - 0
+     - +8.8
+     - -
+     - -
+     - -
+   * - ``024_release_1_1_2_tile``, tile flat, shift mode from ``scan_en``
+     - routed
+     - +4,658
+     - 0
+     - +32.4
+     - -
+     - -
+     - -

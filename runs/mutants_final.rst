@@ -164,3 +164,22 @@ below: port 6, 23, 98, 99 and 108 (93.3% and 85.0%) and tile 0, 22, 31,
   is then 0 and loads the same value as the reset. The internal reset lasts
   longer than three cycles (specification, section 2.3). Judged by
   reasoning.
+
+7 Release 1.1.2
+===============
+
+Release 1.1.2 changes the tile's credit pool (record 023), so the tile's
+draw mutates the pool with its limited rounds. The function checks of
+``llr_tile_eco1`` at commit 79f3a85 and its whole runs at commits 8722d9e
+and 8c6d4d0 left the survivors below: tile 0, 5, 22, 96, 99 and 113
+(90.0%, and 85.0% of the control mutants). The partition's draw is that
+of release 1.1.1.
+
+* Tile 0, 22, 96, 99 and 113 are release 1.1.1's, with the same reasons.
+* Tile 5 inverts lane 0's choice of the one port that a limited round
+  grants to. Rounds are limited only after a write of POOL_RESERVE or
+  POOL_CAP with credits out, which the tile bench never makes. The pool's
+  unit bench catches it: ``make mutant-pool-survivors`` applies it to a
+  copy of the pool beside release 1.1.1's tile 31, which the draw no
+  longer holds, and the unit bench passes on the pool and fails on each
+  mutant (3 and 5 cases, 1,141 and 173,084 errors, at seed 1).

@@ -9,36 +9,50 @@ decoder, ack unit, transmit framer and a four-VL replay store on eight
 hardened once and placed eight times in the tile top (`llr_tile`), which
 holds the crossbar slices, the shared credit pool and the register port.
 The block comes in two speed grades of one design in the same outline,
-slots and pins: release 1.1.1 runs the core clock at 1.0 GHz, and release
+slots and pins: release 1.1.2 runs the core clock at 1.0 GHz, and release
 1.2 at 1.1 GHz. Release 1.2 was laid out from the sources before the
-repairs of release 1.1.1 and has not been laid out again since.
+repairs of releases 1.1.1 and 1.1.2 and has not been laid out again since.
 
-![Routed tile of release 1.1.1: six partitions on the south leg, two on the west leg, the notch at the northeast](doc/figures/llr_tile_routed.png)
+![Routed tile of release 1.1.2: six partitions on the south leg, two on the west leg, the notch at the northeast](doc/figures/llr_tile_routed.png)
 
-The picture is of the routed tile of release 1.1.1 (record 022), drawn at
-commit ef3ff41 by `make llr_tile_routed_picture`.
+The picture is of the routed tile of release 1.1.2 (record 024), drawn at
+commit 8c6d4d0 by `make llr_tile_routed_picture`.
 
 ## Status
 
-**Release 1.1.1 (1.0 GHz) is signed off at both levels.** It is release
-1.1's function with three repairs: the credit pool's accounting when
-POOL_RESERVE changes or a return races a grant, and the check of a VL's
-last ACK after the NAK of its codeword, each with a unit bench that fails
-on the sources before the repair (record 021); and `scan_en`, which no mode
-timed, is now timed in the shift mode. Both levels were laid out anew from
-the RTL at commit ef3ff41, and the whole runs of the sign-off command gave
-SIGNOFF PASS at `llr_port_eco1` (commit ef3ff41) and `llr_tile_eco1`
-(commit f845b0d; the commits between change the tile's shift constraints
-and configuration, not the layouts) in record 022. The
-project's own checks passed on the files that those runs sealed. The
-release runs of the sign-off command and `make signoff` from a clean
-checkout have not been run for release 1.1.1.
+**Release 1.1.2 (1.0 GHz) is not signed off.** The top's own logic
+synthesizes to 33,161 cells against its ceiling of 28,000 (`tile-top-cells`
+in `signoff/pending`, specification section 12.2), and the tile's whole
+sign-off run had not ended when this commit was made (below). Release
+1.1.2 is release 1.1.1 with the credit pool's limit
+at POOL_CAP: no grant takes a VL's credits out above POOL_CAP, also after
+a write of POOL_RESERVE or POOL_CAP with credits out, and the pool's unit
+bench fails on the sources before the repair (record 023). The partition
+is release 1.1.1's, unchanged, with its SIGNOFF PASS at `llr_port_eco1`
+(commit ef3ff41, record 022). The tile was laid out anew from the RTL at
+commit 79f3a85. The whole run of its first layout missed setup by 2.1 ps
+on one crossbar input and passed every other check that ended, DRC and
+LVS among them. The second layout mends that miss in the timing ECO
+(commit 1cd41b9). Its whole run at `llr_tile_eco1` (commit 8c6d4d0, record
+024) passed every check that had ended when this commit was made, setup
+and hold at every corner among them; DRC, LVS, routing, levels, goals,
+faults and the record had not ended, so that layout has no verdict yet.
+The own checks passed on its files, except the check of the judged lists,
+which needs the run's seal. The release runs of the sign-off command and
+`make signoff` from a clean checkout have not been run for releases 1.1.1
+and 1.1.2.
+
+Release 1.1.1 (records 021 and 022) repaired release 1.1's credit pool
+accounting when POOL_RESERVE changes or a return races a grant and the
+check of a VL's last ACK after the NAK of its codeword, and timed
+`scan_en` in the shift mode.
 
 **Release 1.2 (1.1 GHz) is deferred.** Its figures below are of release
 1.1's sources before the repairs, laid out at commits ab6ed68 and 2e4fe31
 (record 020), where both levels gave SIGNOFF PASS and its partition's
-release run passed. It carries the three faults above. `make signoff-1.2`
-would lay it out again from the repaired sources, which has not been done.
+release run passed. It carries the faults that releases 1.1.1 and 1.1.2
+mend. `make signoff-1.2` would lay it out again from the repaired sources,
+which has not been done.
 
 Release 1.1 (commit cd52bcf, records 017 and 018) was an ECO on the routed
 databases of release 1.0.1. Its ECO scripts and patches
@@ -48,43 +62,49 @@ and its sign-off configurations (`signoff/llr_port.toml`,
 `signoff/llr_tile.toml`) stay in the tree outside the build and CI; they run
 at commit 29c30c1.
 
-`signoff/pending` holds no open item. CI (`.ci/run` on a clean clone with an
-empty home) took 17 min 15 s at commit 4ce12c6 on an idle machine, and
-19 min 28 s at commit f845b0d beside the tile's whole sign-off run. The history of the releases is in
+`signoff/pending` holds one open item, the top's cell count. CI
+(`.ci/run` on a clean clone with an empty home) took 16 min 50 s at commit
+879777a, beside the tile's whole sign-off run. The history of the releases
+is in
 [doc/release_notes.rst](doc/release_notes.rst),
 [doc/release_notes_1.1.rst](doc/release_notes_1.1.rst),
-[doc/release_notes_1.1.1.rst](doc/release_notes_1.1.1.rst) and
+[doc/release_notes_1.1.1.rst](doc/release_notes_1.1.1.rst),
+[doc/release_notes_1.1.2.rst](doc/release_notes_1.1.2.rst) and
 [doc/release_notes_1.2.rst](doc/release_notes_1.2.rst).
 
 ## Targets and results
 
 The table gives each release's results against its targets. Release
-1.1.1's come from the whole runs of record 022 at commits ef3ff41 and
-f845b0d and the own checks on the files that they sealed; release 1.2's from the whole runs and
-own checks of record 020. "Own" marks a figure of the project's own scripts;
-the rest are the sign-off command's.
+1.1.2's partition is release 1.1.1's, with the figures of its whole run at
+commit ef3ff41 (record 022); the tile's come from the checks that had ended
+in the unfinished whole run at commit 8c6d4d0, the function checks at
+commit 79f3a85 and the own checks on the second layout (record 024).
+Release 1.2's come from the whole runs and own checks of record 020. "Own"
+marks a figure of the project's own scripts; the rest are the sign-off
+command's.
 
-| target | limit | 1.1.1 partition | 1.1.1 tile | 1.2 partition | 1.2 tile |
+| target | limit | 1.1.2 partition | 1.1.2 tile | 1.2 partition | 1.2 tile |
 |---|---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.0 ns, 0.909 ns | setup +56.2 ps | setup +60.8 ps | setup +14.6 ps | setup +41.0 ps |
-| hold at SS and FF | 8 ps uncertainty | +7.3 ps at FF | +9.4 ps at FF | +10.8 ps at FF | +9.9 ps at FF |
-| flat timing across the hierarchy | met | | setup +57.9 ps, hold +9.4 ps (own) | | setup +33.3 ps, hold +9.8 ps (own) |
-| shift mode | 10 ns | setup +4.61 ns, from `scan_en` | setup +5.65 ns, from `scan_en` | setup +5.66 ns | setup +6.28 ns |
-| `scan_en` in the shift mode | 3.0 ns at the tile, 4.0 ns at the partition (own budgets) | setup +4.61 ns | setup +5.65 ns; flat setup +4.62 ns, hold +41.8 ps (own) | not timed | not timed |
+| cells of logic | 52,000 and 28,000 | 43,540 | **33,161 of the top, missed** | 44,307 | 25,930 of the top |
+| core clock at SS, 0.63 V, 100 C | 1.0 ns, 0.909 ns | setup +56.2 ps | setup +14.7 ps | setup +14.6 ps | setup +41.0 ps |
+| hold at SS and FF | 8 ps uncertainty | +7.3 ps at FF | +10.1 ps at FF | +10.8 ps at FF | +9.9 ps at FF |
+| flat timing across the hierarchy | met | | setup +45.0 ps, hold +8.8 ps (own) | | setup +33.3 ps, hold +9.8 ps (own) |
+| shift mode | 10 ns | setup +4.61 ns, from `scan_en` | setup +5.59 ns, from `scan_en` | setup +5.66 ns | setup +6.28 ns |
+| `scan_en` in the shift mode | 3.0 ns at the tile, 4.0 ns at the partition (own budgets) | setup +4.61 ns | setup +5.59 ns; flat setup +4.66 ns, hold +32.4 ps (own) | not timed | not timed |
 | FEC latency | at most 44 cycles | 41 | 42 | 41 | 42 |
 | replay latency | at most 5 cycles | 4 | 4 | 4 | 4 |
 | receive throughput | at least 106.25 Gb/s | 160 Gb/s | 160 Gb/s | 176 Gb/s | 176 Gb/s on every port |
 | replay capacity | 256 flits per VL | 256 | 256 | 256 | 256 |
 | restarts per lost codeword, 429 cycles each way | at most 1 | 1 | 1 | 1 | 1 |
 | static IR drop | 0.6% partition, 2.4% top | 0.414% | 1.68% | 0.440% | 1.78% |
-| power, sustained workload | | 97.8 mW | 797.8 mW | 103.2 mW | 842.0 mW |
-| SLVT share | at most 28% of cells | 5.8% (own) | 17.5% of the top's cells (own) | 6.6% (own) | 24.2% of the top's cells (own) |
+| power, sustained workload | | 97.8 mW | passed, figure not yet written | 103.2 mW | 842.0 mW |
+| SLVT share | at most 28% of cells | 5.8% (own) | 20.3% of the top's cells (own) | 6.6% (own) | 24.2% of the top's cells (own) |
 | macros per partition | eleven, none 256x128 | 8 + 3 (own) | 88 in eight partitions, none 256x128 (own) | 8 + 3 (own) | 88 in eight partitions, none 256x128 (own) |
-| utilization | 50% at start | 50.3% at start, 53.3% routed | 51.9% routed | 50.6% at start, 53.7% routed | 51.6% routed |
+| utilization | 50% at start | 50.3% at start, 53.3% routed | 51.9% routed (layout flow) | 50.6% at start, 53.7% routed | 51.6% routed |
 | channels between partitions | at most 12 um | | 11.664 um (own) | | 11.664 um (own) |
-| DRC, LVS | clean | 0, PASS | 0, PASS | 0, PASS | 0, PASS |
+| DRC, LVS | clean | 0, PASS | not ended; first layout 0, PASS | 0, PASS | 0, PASS |
 | die area | 26,807 and 433,883 um2 | 26,806.7 um2 | 433,882.1 um2 | 26,806.7 um2 | 433,882.1 um2 |
-| mutants, coverage | 85% and 70%, 90% | 93.3%, 85.0%, lines 99.0% | 90.0%, 85.0%, lines 99.3% | 93.3%, 85.0%, lines 99.0% | 93.3%, 85.0%, lines 99.1% |
+| mutants, coverage | 85% and 70%, 90% | 93.3%, 85.0%, lines 99.0% | 90.0%, 85.0%, lines 98.8% | 93.3%, 85.0%, lines 99.0% | 93.3%, 85.0%, lines 99.1% |
 
 The partition slot is 114.912 um by 233.280 um and the tile's L outline
 749.520 um by 578.880 um, with the notch from (381.456, 302.400) um, in
@@ -96,9 +116,14 @@ an estimate.
 
 ## Known weaknesses
 
-These are open in release 1.1.1, and, where they say so, in the grade. They
+These are open in release 1.1.2, and, where they say so, in the grade. They
 were found by the benches' authors, by the model checking, by the sign-off
 runs or by reasoning.
+
+- The top's own logic synthesizes to 33,161 cells against its ceiling of
+  28,000. The credit pool takes 22,235 of them: every port keeps its
+  credits out per VL against the reserve, with a round of three stages on
+  each VL in every cycle.
 
 - At the tile, forced failures under `xbi_ready` stalls are not predicted:
   only their sum and a nonzero forced count are checked.
@@ -107,7 +132,7 @@ runs or by reasoning.
   false error, never as a false pass.
 - The ACK checker of the release 1.1 bench, which is locked, checks a VL's
   last ACK against the pointer before the codeword's NAK, the fault that
-  release 1.1.1 mends in the RTL. None of its codewords mixes the two, so it
+  release 1.1.1 mended in the RTL. None of its codewords mixes the two, so it
   passes on both RTLs; the project's unit bench `llr_port_ack_window_tb`
   checks the rule.
 - The level benches run at `CHIEN_POSITIONS` = 16 only. The decoder unit
@@ -116,15 +141,21 @@ runs or by reasoning.
   pool's unit bench does, at the pool's own pins.
 - After a return races a grant, POOL_FREE can read up to three entries per
   port low for one cycle, and those credits are offered again three cycles
-  later. Shared grants stop for two cycles once a new POOL_RESERVE takes
-  effect. Near the reserve boundary the round-robin turn follows the shared
-  parts planned in stage one, which a racing return can make differ from
-  the parts granted.
+  later. A VL's rounds are limited for two cycles once a new POOL_RESERVE
+  takes effect, and for as long as a size write leaves more shared entries
+  out than the new shared part; a limited round grants to one port, at
+  most every other cycle, so the VL refills slowly until returns bring the
+  shared entries back within the shared part. Near the reserve boundary the
+  round-robin turn follows the shared parts planned in stage one, which a
+  racing return can make differ from the parts granted.
+- The pool's rules bench writes POOL_CAP and POOL_RESERVE in one cycle,
+  which the register port cannot, so after a write it accepts a grant that
+  follows any POOL_CAP and any POOL_RESERVE of the arbiter's latency.
 - Mutants that no level bench catches and that change no specified output
   are listed with their reasons in `runs/mutants_final.rst`; they were
   judged by reasoning, not proved (partition 6, 23, 98, 99 and 108; tile 0,
-  22, 96, 99 and 113). Tile 31 is caught by the pool's unit bench
-  (`make mutant-pool-survivors`).
+  22, 96, 99 and 113). Tile 5 of the present draw and tile 31 of release
+  1.1.1's are caught by the pool's unit bench (`make mutant-pool-survivors`).
 - After a rollback, idle VLs keep sending a NAK until a new flit of that VL
   commits, which costs bandwidth under failures, not correctness.
 - One VL alone reaches about 0.67 flits per cycle with the default
@@ -139,8 +170,11 @@ runs or by reasoning.
   timed by the partition's run from its pin and, whole, by the flat timing
   of the own checks.
 - The layout flow's stages read the constraints before the parasitics, so
-  their port budgets count from another reference register than sign-off's,
-  and the router's extraction differs from sign-off's.
+  their port budgets count from another reference register than sign-off's
+  (28 ps earlier on the crossbar inputs of the tile's first layout of
+  release 1.1.2). Only the tile's timing ECO counts them again after its
+  last extraction, and it mends what misses there by threshold swaps
+  alone. The router's extraction differs from sign-off's.
 - The tile's timing view leaves out the path exceptions that name ports,
   so it is tighter there than the tile's own constraints.
 - The hold cases N1, N2 and W1 to W3 were seen to fail on mutated copies
@@ -177,7 +211,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs four branches
 side by side: the reference model's self-test with the generated vectors,
 the decoder unit bench at 11 and 16 positions and the project's unit
 benches; the sign-off command's function checks (lock, design, bench,
-mutants, coverage) of each level of release 1.1.1; and the flow, which
+mutants, coverage) of each level of release 1.1.2; and the flow, which
 synthesizes and places the partition, checks its floorplan and scan
 targets, proves that netlist equal to the RTL, and runs the early
 constraint checks of both levels. The lock check of every configuration
@@ -189,16 +223,16 @@ not applicable.
 | target | what it does |
 |---|---|
 | `make ci` | the CI sequence above |
-| `make signoff` | release 1.1.1 from a clean checkout: both levels from synthesis to GDS, the sign-off command at the partition and then at the tile, and the own checks |
+| `make signoff` | release 1.1.2 from a clean checkout: both levels from synthesis to GDS, the sign-off command at the partition and then at the tile, and the own checks |
 | `make signoff-1.2` | the same for the 1.1 GHz grade, from the repaired sources |
 | `make release-LEVEL` | the release run of the sign-off command at one level, in `build/release` |
-| `make own-checks`, `make own-checks-1.2` | the own checks of release 1.1.1 or 1.2 on the files that their runs sealed |
-| `make synth-llr_port`, `make llr_port_layout`, `make llr_tile_final` | synthesis and layout of release 1.1.1 |
+| `make own-checks`, `make own-checks-1.2` | the own checks of release 1.1.2 or 1.2 on the files that their runs sealed |
+| `make synth-llr_port`, `make synth-llr_tile`, `make llr_port_layout`, `make llr_tile_final` | synthesis of release 1.1.2 with cells by unit, which fails on a level over its cell ceiling, and its layout |
 | `make unit-benches` | the unit benches of the credit pool and of the partition's ACK window |
 | `make grade-TARGET` | any layout target in the grade's folders, for example `make grade-llr_port_layout` or `make grade-llr_tile_final` |
 | `make synth-llr_port_1100mhz`, `make synth-llr_tile_1100mhz` | the grade's synthesis, with cells by unit |
 | `make handoff`, `make handoff-1.2` | every hand-off view of a release, in `build/handoff` |
-| `make abstract-check` | the grade partition's abstract against release 1.1.1's |
+| `make abstract-check` | the grade partition's abstract against release 1.1.2's |
 | `make model`, `make vectors` | the Murphi models (needs the rumur package; outside CI), the generated vectors |
 
 The project needs the machine's `signoff` command, which is its sign-off:
