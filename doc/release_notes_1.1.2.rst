@@ -14,15 +14,13 @@ POOL_RESERVE or POOL_CAP with credits out. The partition is that of release
 at commit 79f3a85 (record "Tile layout and whole sign-off of release
 1.1.2"). The whole run of its first layout missed setup by 2.1 ps on one
 crossbar input, which the timing ECO of the second layout mends. The whole
-run of the second layout (commit 8c6d4d0) passed every check that had
-ended when these notes were written, and had not ended DRC, LVS, routing,
-levels, goals, faults and the record. The own checks passed on the second
-layout, except the check of the judged lists, which needs that run's seal.
+run of the second layout gave SIGNOFF PASS at ``llr_tile_eco1`` (commit
+8c6d4d0, 29 checks), and the project's own checks passed on the files that
+that run sealed.
 
-The release is not signed off: the tile's whole run has no verdict yet,
-and the top's own logic synthesizes to 33,161 cells against the
-specification's ceiling of 28,000 (section 12.2), an open item in
-``signoff/pending``.
+The release is not signed off: the top's own logic synthesizes to 33,161
+cells against the specification's ceiling of 28,000 (section 12.2), an
+open item in ``signoff/pending``.
 
 1  What changed from release 1.1.1
 ==================================
@@ -94,15 +92,16 @@ Top           ``llr_tile``  1          new, DEF 3a48c5f8 (first layout
        u_ingress0/tile_cw_valid; 18 checks passed, DRC and LVS among them
    * - Whole sign-off run of the tile's second layout, commit 8c6d4d0
      - ``llr_tile_eco1``
-     - Not ended
-     - Every check that ended passed: setup +14.7 ps at SS, hold +10.1 ps
-       at FF (func), shift setup +5.59 ns, drop 1.68%, mutants 90.0% and
-       85.0%; DRC, LVS, routing, levels, goals, faults and record not ended
-   * - Own checks on the second layout, run in parts before the run's
-       seal
+     - SIGNOFF PASS, 29 checks
+     - Setup +14.7 ps at SS, hold +10.1 ps at FF (func), shift setup
+       +5.59 ns from ``scan_en``, drop 1.68%, 797.3 mW, DRC 0 (870 of 4,350
+       windows), lines 98.8%, branches 97.9%, mutants 90.0% and 85.0%, one
+       replay start per lost codeword and 0.304 new flits per cycle,
+       3 h 09 min beside two CI trials, 28.2 GB peak
+   * - Own checks (``make own-checks``) on the sealed files
      - Both levels
-     - Passed, judged lists not checked
-     - Scan shift, four-state reset simulation, flat timing (setup +45.0 ps
+     - Passed
+     - Judged lists, scan shift, four-state reset simulation, flat timing (setup +45.0 ps
        at SS, hold +8.8 ps at FF), flat timing of the shift mode from
        ``scan_en`` to all 57,962 scan enable pins (setup +4,658 ps, hold
        +32.4 ps at FF), the targets (SLVT 5.8% and 20.3%, channels
@@ -112,9 +111,7 @@ Top           ``llr_tile``  1          new, DEF 3a48c5f8 (first layout
 4  Open
 =======
 
-The whole run of the tile's second layout must be run to its end, and the
-own checks' judged lists checked against its seal. The top's cell count is
-over its ceiling. The release runs of the sign-off command
+The top's cell count is over its ceiling. The release runs of the sign-off command
 (``make release``) and ``make signoff`` from a clean checkout with an empty
 build folder have not been run for release 1.1.1 or 1.1.2.
 Release 1.2 is deferred: its layouts are of the sources of release 1.1.

@@ -68,22 +68,30 @@ checks and GDS of the second layout (DEF 3a48c5f8) took 4 min 12 s.
 4 Whole run of the second layout
 ================================
 
-The whole run of the second layout started at commit 8c6d4d0. Its DRC
-and IR-drop items waited while two CI trials ran beside it, and it had not
-ended when this record was written, after 2 h 48 min, with DRC on the
-first 345 of its 870 windows. The checks that had ended all passed, 25 of
-them with lock, and the figures are listed below.
+The whole run of the second layout at commit 8c6d4d0 gave SIGNOFF PASS
+with 29 checks, after 3 h 09 min with a peak of 28.2 GB; its DRC and
+IR-drop items waited while two CI trials ran beside it::
+
+    SIGNOFF PASS llr_tile_eco1: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The figures of both runs are listed below.
 
 ===================================  ====================  ====================
 Figure                               First layout          Second layout
                                      (8722d9e)             (8c6d4d0)
 ===================================  ====================  ====================
-Setup at SS, func                    -2.1 ps (FAIL)        +14.7 ps
+Verdict                              FAIL, stopped         SIGNOFF PASS
+Setup at SS, func                    -2.1 ps               +14.7 ps
 Hold at FF, func                     +10.1 ps              +10.1 ps
 Setup at SS, shift                   not read              +5.59 ns
 Static IR drop, VDD and VSS          not ended             1.68%, 1.59%
+Power, sustained workload            not ended             797.3 mW
+Synthesized cells of the top         33,161                33,161
+Utilization, routed                  51.9%                 51.9%
+Lines, branches                      98.8%, 97.9%          98.8%, 97.9%
 Mutants, control mutants             90.0%, 85.0%          90.0%, 85.0%
-LVS, DRC                             PASS, PASS            PASS, not ended
+LVS, DRC                             PASS, PASS            PASS, 0 (870 of 4,350
+                                                           windows)
 ===================================  ====================  ====================
 
 The setup of the second layout's worst endpoints, all crossbar inputs,
@@ -97,12 +105,14 @@ reads +14.7 to +16.5 ps::
 ============
 
 The own checks ran on the second layout, with sign-off's netlist and
-parasitics of the unfinished run, in parts and without the check of the
-judged lists, which needs the run's seal. All parts passed.
+parasitics, first in parts while the run's last items went on, and then
+whole by ``make own-checks`` on the files that the run sealed, which
+passed in 20 min.
 
 =====================================  =========================================
 Check                                  Result
 =====================================  =========================================
+Judged lists                           PASS, 18 and 24 files as judged
 Scan shift, both levels                PASS, 37 chains at the tile
 Four-state reset, RTL and netlists     PASS
 Flat timing                            setup +45.0 ps at SS, hold +8.8 ps at FF
@@ -117,6 +127,5 @@ Unit benches, pool mutants             PASS; the pool bench fails on both mutant
 6 What was not run
 ==================
 
-The rest of the second layout's whole run, the check of the judged lists,
-the release run of the sign-off command and ``make signoff`` from a clean
+The release run of the sign-off command and ``make signoff`` from a clean
 checkout were not run. The partition was not judged again.

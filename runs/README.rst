@@ -456,12 +456,12 @@ the figure.
      - 0 (870 of 4,350 windows)
      - 33,161 top cells, 51.9%
    * - ``024_release_1_1_2_tile``, tile 3a48c5f8, commit 8c6d4d0
-     - whole sign-off, not ended (DRC, routing, levels, goals, faults, record)
+     - whole sign-off, PASS
      - +14.7
      - 0
      - +10.1
      - 0
-     - not ended
+     - 0 (870 of 4,350 windows)
      - 33,161 top cells, 51.9%
    * - ``024_release_1_1_2_tile``, tile flat, functional
      - routed

@@ -105,16 +105,16 @@ llr_tile_eco1,bench_replay_capacity_flits,256
 llr_tile_eco1,bench_replay_latency_cycles,4
 llr_tile_eco1,bench_rx_line_gbps,160
 llr_tile_eco1,bench_tx_flits_per_cycle,0.421
-llr_tile_eco1,cell_area_um2,7800.53
+llr_tile_eco1,cell_area_um2,7795.74
 llr_tile_eco1,core_area_um2,429651
 llr_tile_eco1,die_area_um2,433882
-llr_tile_eco1,excepted_endpoints,12864
+llr_tile_eco1,excepted_endpoints,12176
 llr_tile_eco1,exceptions,17
-llr_tile_eco1,hold_slack_ns,0.00939
+llr_tile_eco1,hold_slack_ns,0.010068
 llr_tile_eco1,max_delays_ns,16
 llr_tile_eco1,period_ns,1
-llr_tile_eco1,power_mw,797.805
-llr_tile_eco1,setup_slack_ns,0.060777
-llr_tile_eco1,synth_cells,32839
-llr_tile_eco1,timed_endpoints,42054
-llr_tile_eco1,wire_length_um,1.07848e+06
+llr_tile_eco1,power_mw,797.31
+llr_tile_eco1,setup_slack_ns,0.014651
+llr_tile_eco1,synth_cells,33161
+llr_tile_eco1,timed_endpoints,40334
+llr_tile_eco1,wire_length_um,1.08626e+06

@@ -20,11 +20,10 @@ commit 8c6d4d0 by `make llr_tile_routed_picture`.
 
 ## Status
 
-**Release 1.1.2 (1.0 GHz) is not signed off.** The top's own logic
-synthesizes to 33,161 cells against its ceiling of 28,000 (`tile-top-cells`
-in `signoff/pending`, specification section 12.2), and the tile's whole
-sign-off run had not ended when this commit was made (below). Release
-1.1.2 is release 1.1.1 with the credit pool's limit
+**Release 1.1.2 (1.0 GHz) gives SIGNOFF PASS at both levels, but is not
+signed off: the top's own logic synthesizes to 33,161 cells against its
+ceiling of 28,000** (`tile-top-cells` in `signoff/pending`, specification
+section 12.2). Release 1.1.2 is release 1.1.1 with the credit pool's limit
 at POOL_CAP: no grant takes a VL's credits out above POOL_CAP, also after
 a write of POOL_RESERVE or POOL_CAP with credits out, and the pool's unit
 bench fails on the sources before the repair (record 023). The partition
@@ -33,14 +32,11 @@ is release 1.1.1's, unchanged, with its SIGNOFF PASS at `llr_port_eco1`
 commit 79f3a85. The whole run of its first layout missed setup by 2.1 ps
 on one crossbar input and passed every other check that ended, DRC and
 LVS among them. The second layout mends that miss in the timing ECO
-(commit 1cd41b9). Its whole run at `llr_tile_eco1` (commit 8c6d4d0, record
-024) passed every check that had ended when this commit was made, setup
-and hold at every corner among them; DRC, LVS, routing, levels, goals,
-faults and the record had not ended, so that layout has no verdict yet.
-The own checks passed on its files, except the check of the judged lists,
-which needs the run's seal. The release runs of the sign-off command and
-`make signoff` from a clean checkout have not been run for releases 1.1.1
-and 1.1.2.
+(commit 1cd41b9), and its whole run gave SIGNOFF PASS at `llr_tile_eco1`
+(commit 8c6d4d0, record 024, 29 checks). The own checks passed on the
+files that this run sealed (`make own-checks`, 20 min). The release runs
+of the sign-off command and `make signoff` from a clean checkout have not
+been run for releases 1.1.1 and 1.1.2.
 
 Release 1.1.1 (records 021 and 022) repaired release 1.1's credit pool
 accounting when POOL_RESERVE changes or a return races a grant and the
@@ -76,9 +72,8 @@ is in
 
 The table gives each release's results against its targets. Release
 1.1.2's partition is release 1.1.1's, with the figures of its whole run at
-commit ef3ff41 (record 022); the tile's come from the checks that had ended
-in the unfinished whole run at commit 8c6d4d0, the function checks at
-commit 79f3a85 and the own checks on the second layout (record 024).
+commit ef3ff41 (record 022); the tile's come from the whole run at commit
+8c6d4d0 and the own checks on the files that it sealed (record 024).
 Release 1.2's come from the whole runs and own checks of record 020. "Own"
 marks a figure of the project's own scripts; the rest are the sign-off
 command's.
@@ -97,12 +92,12 @@ command's.
 | replay capacity | 256 flits per VL | 256 | 256 | 256 | 256 |
 | restarts per lost codeword, 429 cycles each way | at most 1 | 1 | 1 | 1 | 1 |
 | static IR drop | 0.6% partition, 2.4% top | 0.414% | 1.68% | 0.440% | 1.78% |
-| power, sustained workload | | 97.8 mW | passed, figure not yet written | 103.2 mW | 842.0 mW |
+| power, sustained workload | | 97.8 mW | 797.3 mW | 103.2 mW | 842.0 mW |
 | SLVT share | at most 28% of cells | 5.8% (own) | 20.3% of the top's cells (own) | 6.6% (own) | 24.2% of the top's cells (own) |
 | macros per partition | eleven, none 256x128 | 8 + 3 (own) | 88 in eight partitions, none 256x128 (own) | 8 + 3 (own) | 88 in eight partitions, none 256x128 (own) |
-| utilization | 50% at start | 50.3% at start, 53.3% routed | 51.9% routed (layout flow) | 50.6% at start, 53.7% routed | 51.6% routed |
+| utilization | 50% at start | 50.3% at start, 53.3% routed | 51.9% routed | 50.6% at start, 53.7% routed | 51.6% routed |
 | channels between partitions | at most 12 um | | 11.664 um (own) | | 11.664 um (own) |
-| DRC, LVS | clean | 0, PASS | not ended; first layout 0, PASS | 0, PASS | 0, PASS |
+| DRC, LVS | clean | 0, PASS | 0, PASS | 0, PASS | 0, PASS |
 | die area | 26,807 and 433,883 um2 | 26,806.7 um2 | 433,882.1 um2 | 26,806.7 um2 | 433,882.1 um2 |
 | mutants, coverage | 85% and 70%, 90% | 93.3%, 85.0%, lines 99.0% | 90.0%, 85.0%, lines 98.8% | 93.3%, 85.0%, lines 99.0% | 93.3%, 85.0%, lines 99.1% |
 
