@@ -283,6 +283,7 @@ build/%/bench_files.txt: designs/%.json
 # Each runs in the simulator from the tree's RTL and must end in
 # BENCH PASS with no ERROR line.
 UNIT_BENCHES   := llr_credit_pool_tb llr_credit_pool_rules_tb llr_port_ack_window_tb
+UNIT_SIZES     := 11 16
 UNIT_PORT_RTL   = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/llr_port.json"))["files"]))')
 
 UNIT_FILES_llr_credit_pool_tb       := rtl/llr_credit_pool.v
@@ -297,7 +298,42 @@ $(UNIT_BENCHES:%=unit-%): unit-%:
 	    test $$status -eq 0 && grep -q '^BENCH PASS' build/unit/$*.log && ! grep -q '^ERROR' build/unit/$*.log
 
 .PHONY: unit-benches $(UNIT_BENCHES:%=unit-%)
-unit-benches: $(UNIT_BENCHES:%=unit-%)
+unit-benches: $(UNIT_BENCHES:%=unit-%) $(UNIT_SIZES:%=unit-llr_tile_tx_spacing_tb-p%)
+
+# Benches at a given CHIEN_POSITIONS
+# The tile's transmit spacing bench runs at 11, where the framer builds its
+# sof spacing, and at 16, where it builds none. A copy of the parameter
+# file with the value goes first on the include path.
+UNIT_TILE_RTL    = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/llr_tile.json"))["files"]))')
+UNIT_FILES_llr_tile_tx_spacing_tb = $(SIM_MODELS) models/ICGx1_ASAP7_75t_R.v $(UNIT_TILE_RTL)
+
+build/unit/p%/llr_params.vh: rtl/llr_params.vh
+	mkdir -p $(@D)
+	sed 's/^\(localparam CHIEN_POSITIONS *= *\)[0-9]*;/\1$*;/' $< > $@
+	grep -q '^localparam CHIEN_POSITIONS *= *$*;' $@
+
+.PRECIOUS: build/unit/p%/llr_params.vh
+
+unit-llr_tile_tx_spacing_tb-p%: build/unit/p%/llr_params.vh
+	$(SIM) sim --threads 1 --timescale 1ns/1ps -I build/unit/p$* -I rtl --top llr_tile_tx_spacing_tb --seed 1 \
+	    $(UNIT_FILES_llr_tile_tx_spacing_tb) tests/unit/llr_tile_tx_spacing_tb.sv > build/unit/llr_tile_tx_spacing_tb_p$*.log 2>&1; \
+	    status=$$?; grep -E '^(CASE|ERROR|BENCH)' build/unit/llr_tile_tx_spacing_tb_p$*.log | head -n 40; \
+	    test $$status -eq 0 && grep -q '^BENCH PASS' build/unit/llr_tile_tx_spacing_tb_p$*.log && \
+	    ! grep -q '^ERROR' build/unit/llr_tile_tx_spacing_tb_p$*.log
+
+# The spacing bench must fail at 11 on the framer with its spacing test
+# inverted, which the level benches at 16 never build
+MUTANT_FRAMER := build/mutant_framer_spacing
+
+.PHONY: mutant-framer-spacing
+mutant-framer-spacing: build/unit/p11/llr_params.vh
+	bash tests/mutants/framer_spacing.sh $(MUTANT_FRAMER)
+	$(SIM) sim --threads 1 --timescale 1ns/1ps -I build/unit/p11 -I rtl --top llr_tile_tx_spacing_tb --seed 1 \
+	    $(filter-out rtl/llr_tx_framer.v,$(UNIT_FILES_llr_tile_tx_spacing_tb)) $(MUTANT_FRAMER)/llr_tx_framer.v \
+	    tests/unit/llr_tile_tx_spacing_tb.sv > $(MUTANT_FRAMER)/bench.log 2>&1; \
+	    status=$$?; grep -E '^(CASE|BENCH)' $(MUTANT_FRAMER)/bench.log | head -n 20; \
+	    echo "mutant bench exit $$status, $$(grep -c '^ERROR' $(MUTANT_FRAMER)/bench.log) ERROR lines printed"; \
+	    test $$status -ne 0 && grep -q '^BENCH FAIL' $(MUTANT_FRAMER)/bench.log
 
 # ===============================================================
 # Scan shift, four-state reset and flat timing checks
