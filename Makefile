@@ -255,6 +255,7 @@ ci-models: model-test model-test-eco1 vectors-check
 	$(MAKE) decoder-unit CHIEN_POSITIONS=11 BENCH_JOBS=2
 	$(MAKE) decoder-unit CHIEN_POSITIONS=16 BENCH_JOBS=2
 	$(MAKE) unit-benches
+	$(MAKE) mutant-framer-spacing
 
 ci-function-llr_port:
 	$(MAKE) function-llr_port_eco1 SIGNOFF_JOBS=$(CI_JOBS_PORT)
@@ -398,7 +399,7 @@ own-checks-of:
 	$(MAKE) $(OWN_SETTINGS) floorplan-final-llr_port floorplan-final-llr_tile
 	$(MAKE) $(OWN_SETTINGS) macros-check
 	$(MAKE) bench-long-link-failures LONG_LINK_DESIGN=$(OWN_DESIGNS)/llr_tile.json
-	$(MAKE) unit-benches mutant-pool-survivors
+	$(MAKE) unit-benches mutant-pool-survivors mutant-framer-spacing
 
 # ===============================================================
 # Layouts that sign-off judged

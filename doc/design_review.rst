@@ -265,7 +265,9 @@ specification, section 15. Bench runs are named by their plusarg.
      - P = 16 keeps I = 17 against 25.6 (S 12.2). The PCS must keep its sofs
        at least I apart (I 3.2).
      - The benches' peers never send sofs closer than I and check the
-       port's transmit sofs against I.
+       port's transmit sofs against I, at P = 16. The tile's transmit
+       spacing bench checks them at every port at P = 11 and 16, and fails
+       at 11 on the framer with its spacing test inverted.
    * - R25
      - Below P = 16 the next codeword's slot 0 is checked at A + 1 and its
        staged reads move to 40 + f(v). The replay pipeline model assumes slot
@@ -288,7 +290,9 @@ specification, section 15. Bench runs are named by their plusarg.
      - Low
      - At P = 16 no spacing logic is built and ``pcs_tx_valid`` is 1 from
        reset (S 7). The integration notes name the signal for P below 16.
-     - Port and tile benches at P = 16.
+     - Port and tile benches at P = 16. The tile's transmit spacing bench
+       at P = 11 and 16, which checks slot 0 valid at once after each of
+       two core resets.
 
 2  Review of ECO 1
 ==================

@@ -183,3 +183,41 @@ of release 1.1.1.
   copy of the pool beside release 1.1.1's tile 31, which the draw no
   longer holds, and the unit bench passes on the pool and fails on each
   mutant (3 and 5 cases, 1,141 and 173,084 errors, at seed 1).
+
+8 Logic built only below 16 positions
+=====================================
+
+The sign-off command draws its mutants from the design at
+``CHIEN_POSITIONS`` = 16, and the level benches run there. Logic that is
+generated only for a smaller P is therefore never mutated by the draw and
+never run by the level benches. The framer's sof spacing is such logic:
+its generate branch is built only when the codeword interval exceeds 17
+cycles, so at P = 16 no output can show a fault in it.
+
+The mutant below inverts the spacing test (``rtl/llr_tx_framer.v``, the
+line ``assign spaced = sof_age == LAST_AGE;`` with ``!=``). At P = 11 it
+holds slot 0 invalid for one cycle after a reset and never after a pulled
+sof, so the port sends sofs 17 cycles apart where the interval is 25.
+Every check of CI passed on it.
+
+The tile's transmit spacing bench (``tests/unit/llr_tile_tx_spacing_tb.sv``)
+checks the framing of every PCS transmit port of the tile in every cycle,
+under eight pull patterns and two core resets. ``make unit-benches`` runs
+it at P = 11 and 16, and ``make mutant-framer-spacing`` runs it at 11 on a
+copy of the framer with the mutant. Both run in CI. The results at seed 1
+on the RTL of commit 0997614 are listed below.
+
+=====================  =====  ======  =====  ==========================
+Run                    P      Result  Sofs   Violations
+=====================  =====  ======  =====  ==========================
+design                 11     PASS    975    0
+design                 16     PASS    1,232  0
+mutant                 11     FAIL    1,205  1,829 (slot 0 wait 968,
+                                             sof spacing 861)
+=====================  =====  ======  =====  ==========================
+
+The bench also passed at P = 12 to 15 and at seeds 1, 2, 3, 7 and 42 at
+every P from 11 to 16, and under Verilator at 11 and 16 (with the
+mutant too), in
+runs outside CI. It drives no traffic, so every slot that it sees is
+empty.

@@ -130,8 +130,12 @@ runs or by reasoning.
   release 1.1.1 mended in the RTL. None of its codewords mixes the two, so it
   passes on both RTLs; the project's unit bench `llr_port_ack_window_tb`
   checks the rule.
-- The level benches run at `CHIEN_POSITIONS` = 16 only. The decoder unit
-  bench runs at every value, and in CI at 11 and 16.
+- The level benches run at `CHIEN_POSITIONS` = 16 only, where the framer
+  builds no sof spacing. The decoder unit bench runs at every value, and in
+  CI at 11 and 16. The tile's transmit spacing bench
+  (`llr_tile_tx_spacing_tb`) checks the framing and the sof spacing at
+  the tile's PCS transmit ports in CI at 11 and 16, with no traffic, so
+  it holds empty slots only.
 - The level benches never write POOL_RESERVE or POOL_CAP under traffic. The
   pool's unit bench does, at the pool's own pins.
 - After a return races a grant, POOL_FREE can read up to three entries per
@@ -204,8 +208,8 @@ runs or by reasoning.
 
 The test command is `make ci`, which `.ci/run` calls. It runs four branches
 side by side: the reference model's self-test with the generated vectors,
-the decoder unit bench at 11 and 16 positions and the project's unit
-benches; the sign-off command's function checks (lock, design, bench,
+the decoder unit bench at 11 and 16 positions, the project's unit
+benches and the transmit spacing bench on the framer mutant; the sign-off command's function checks (lock, design, bench,
 mutants, coverage) of each level of release 1.1.2; and the flow, which
 synthesizes and places the partition, checks its floorplan and scan
 targets, proves that netlist equal to the RTL, and runs the early
@@ -223,7 +227,8 @@ not applicable.
 | `make release-LEVEL` | the release run of the sign-off command at one level, in `build/release` |
 | `make own-checks`, `make own-checks-1.2` | the own checks of release 1.1.2 or 1.2 on the files that their runs sealed |
 | `make synth-llr_port`, `make synth-llr_tile`, `make llr_port_layout`, `make llr_tile_final` | synthesis of release 1.1.2 with cells by unit, which fails on a level over its cell ceiling, and its layout |
-| `make unit-benches` | the unit benches of the credit pool and of the partition's ACK window |
+| `make unit-benches` | the unit benches of the credit pool and of the partition's ACK window, and the tile's transmit spacing bench at 11 and 16 positions |
+| `make mutant-pool-survivors`, `make mutant-framer-spacing` | the unit benches on mutated copies of the credit pool and of the framer, which must fail |
 | `make grade-TARGET` | any layout target in the grade's folders, for example `make grade-llr_port_layout` or `make grade-llr_tile_final` |
 | `make synth-llr_port_1100mhz`, `make synth-llr_tile_1100mhz` | the grade's synthesis, with cells by unit |
 | `make handoff`, `make handoff-1.2` | every hand-off view of a release, in `build/handoff` |
