@@ -216,8 +216,7 @@ mutant                 11     FAIL    1,205  1,829 (slot 0 wait 968,
                                              sof spacing 861)
 =====================  =====  ======  =====  ==========================
 
-The bench also passed at P = 12 to 15 and at seeds 1, 2, 3, 7 and 42 at
-every P from 11 to 16, and under Verilator at 11 and 16 (with the
-mutant too), in
-runs outside CI. It drives no traffic, so every slot that it sees is
-empty.
+In runs outside CI the bench also passed at seeds 1, 2, 3, 7 and 42 at
+every P from 11 to 16, and it passed under Verilator at 11 and 16 and
+failed there on the mutant. It drives no traffic, so every slot that it
+sees is empty.
