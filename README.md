@@ -59,8 +59,8 @@ and its sign-off configurations (`signoff/llr_port.toml`,
 at commit 29c30c1.
 
 `signoff/pending` holds one open item, the top's cell count. CI
-(`.ci/run` on a clean clone with an empty home) took 16 min 50 s at commit
-879777a, beside the tile's whole sign-off run. The history of the releases
+(`.ci/run` on a clean clone with an empty home) passed in 19 min 3 s at
+commit 69315cd. The history of the releases
 is in
 [doc/release_notes.rst](doc/release_notes.rst),
 [doc/release_notes_1.1.rst](doc/release_notes_1.1.rst),
